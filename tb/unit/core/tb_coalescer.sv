@@ -191,7 +191,7 @@ module tb_coalescer;
         if (!core_rst) begin
             if (dut.pipe.refills_open == 0 && dut.pipe.refill_now)
                 refill_start = cycle;
-            if (dut.pipe.refills_open == 1 && dut.pipe.refill_done && dut.pipe.s3_valid &&
+            if (dut.pipe.refills_open == 1 && dut.pipe.refill_done && dut.pipe.s4_valid &&
                 !dut.pipe.refill_now && cycle - refill_start > refill_longest)
                 refill_longest = cycle - refill_start;
         end
@@ -207,11 +207,11 @@ module tb_coalescer;
     integer order_takes = 0;
     always @(posedge core_clk) begin
         if (!core_rst && dut.pipe.order_wait) order_waits = order_waits + 1;
-        if (!core_rst && dut.pipe.s3_valid && dut.pipe.s3_kind == 3'd0 && dut.pipe.s3[654] &&
+        if (!core_rst && dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd0 && dut.pipe.s4[654] &&
             dut.pipe.a_take && !dut.pipe.order_room && dut.pipe.in_pend != 4'd0) begin
             order_takes = order_takes + 1;
-            complain("in-order record took an entry while its line waited", dut.pipe.s3_queue,
-                     dut.pipe.s3[29:14]);
+            complain("in-order record took an entry while its line waited", dut.pipe.s4_queue,
+                     dut.pipe.s4[29:14]);
         end
     end
 
