@@ -294,6 +294,14 @@ and otherwise the base chosen in S4. An init, or a WF that jumps, starts
 from the empty line instead. Both selects are registered one stage early,
 so the line loop is a select followed by the per-slot merge.
 
+The base line select of S4 and the selects of the S5 merge (line loop,
+empty line, slot write, advance, image from the operation) are registered
+once for every 32-bit column of the line, 16 copies each, and the lap bits
+once for the top column of every slot. Each copy drives 32 bits instead of
+512. The copies carry the ``keep`` attribute on their ``always`` block,
+because synthesis would otherwise merge registers with the same input.
+
+
 The RAM address comes from the S1 register rather than from the issue
 choice, because the 83 blocks that it drives are spread over the die. The
 distance from the RAM read to each write is the same as with an address
@@ -724,6 +732,14 @@ the pipeline, the engine, the FIFOs and the free-list counter. RAM contents
 are kept and are not trusted, so a queue is used only after an init. While in reset no stream accepts a transfer and
 ``creg_ack`` stays low. A register access in the first cycle after reset is
 served normally.
+
+In the pipeline only the stage valid bits, the write enables and pushes,
+the queue compares, the counters and the issue holds are reset. The
+operation bundles, lines, contexts, commands, output items and event
+words are datapath registers without a reset, and they keep whatever they
+held. Every use of them is qualified by the valid bit of their stage, so
+they cannot reach a control output before a valid operation has loaded
+them. This keeps ``core_rst`` off about 9,000 flip-flops of the pipeline.
 
 Cycle table
 ~~~~~~~~~~~

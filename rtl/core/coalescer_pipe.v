@@ -211,14 +211,17 @@ module coalescer_pipe (
     // Register the issued operation before it addresses the RAMs, whose
     // blocks are spread over the die
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             s1_valid <= 1'b0;
-            s1 <= {BW{1'b0}};
-        end else begin
+        else
             s1_valid <= issue_valid;
-            s1 <= issue_bits;
-        end
     end
+
+    // Only the valid bits and the state below carry a reset. Datapath
+    // registers do not, so that core_rst stays off the wide line and bundle
+    // registers, and every use of them is qualified by a valid bit.
+    always @(posedge clk)
+        s1 <= issue_bits;
 
     wire [10:0] read_queue = b_queue(s1);
     assign check_queue = read_queue;
@@ -256,17 +259,17 @@ module coalescer_pipe (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s2_valid <= 1'b0;
-            s2 <= {BW{1'b0}};
             s2_ctl_write <= 1'b0;
-            s2_ctl_queue <= 11'd0;
-            s2_ctl_data <= 24'd0;
         end else begin
             s2_valid <= s1_valid;
-            s2 <= s1;
             s2_ctl_write <= control_write;
-            s2_ctl_queue <= control_write_queue;
-            s2_ctl_data <= control_write_data;
         end
+    end
+
+    always @(posedge clk) begin
+        s2 <= s1;
+        s2_ctl_queue <= control_write_queue;
+        s2_ctl_data <= control_write_data;
     end
 
 
@@ -281,15 +284,16 @@ module coalescer_pipe (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s3_valid <= 1'b0;
-            s3 <= {BW{1'b0}};
             s3_ctl_hit <= 1'b0;
-            s3_ctl_data <= 24'd0;
         end else begin
             s3_valid <= s2_valid;
-            s3 <= s2;
             s3_ctl_hit <= s2_ctl_write & (s2_ctl_queue == b_queue(s2));
-            s3_ctl_data <= s2_ctl_data;
         end
+    end
+
+    always @(posedge clk) begin
+        s3 <= s2;
+        s3_ctl_data <= s2_ctl_data;
     end
 
     wire [23:0] s3_control = s3_ctl_hit ? s3_ctl_data : check_control;
@@ -417,7 +421,6 @@ module coalescer_pipe (
     reg [1:0]   s4_slot;
     reg [127:0] s4_entry;
     reg [7:0]   s4_reject;
-    reg [2:0]   s4_line_sel;
     reg         s4_ecc_used;
     reg [7:0]   s4_corrected;
     reg [7:0]   s4_uncorrectable;
@@ -426,46 +429,32 @@ module coalescer_pipe (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            s4_live <= 1'b0;
             s4_valid <= 1'b0;
-            s4 <= {BW{1'b0}};
-            s4_base_ctx <= 144'd0;
             s4_loop <= 1'b0;
-            s4_dec_line <= 512'd0;
-            s4_k <= 4'd0;
-            s4_j5 <= 5'd0;
-            s4_stale <= 1'b0;
-            s4_near <= 1'b0;
-            s4_e3 <= 3'd0;
-            s4_slot <= 2'd0;
-            s4_entry <= 128'd0;
-            s4_reject <= 8'd0;
-            s4_line_sel <= 3'd0;
             s4_ecc_used <= 1'b0;
-            s4_corrected <= 8'd0;
-            s4_uncorrectable <= 8'd0;
-            s4_syndromes <= 64'd0;
         end else begin
-            s4_live <= live_bit;
             s4_valid <= s3_valid;
-            s4 <= s3;
-            s4_base_ctx <= s3_base_ctx;
             s4_loop <= s3_same;
-            s4_dec_line <= s3_line;
-            s4_k <= s3_k;
-            s4_j5 <= s3_j5;
-            s4_stale <= s3_stale;
-            s4_near <= s3_near;
-            s4_e3 <= s3_e3;
-            s4_slot <= s3_slot;
-            s4_entry <= s3_entry;
-            s4_reject <= s3_reject;
-            s4_line_sel <= s3_line_sel;
             s4_ecc_used <= s3_valid & (s3_line_sel == 3'd0) & ~s3_same;
-            s4_corrected <= s3_corrected;
-            s4_uncorrectable <= s3_uncorrectable;
-            s4_syndromes <= s3_syndromes;
         end
+    end
+
+    always @(posedge clk) begin
+        s4_live <= live_bit;
+        s4 <= s3;
+        s4_base_ctx <= s3_base_ctx;
+        s4_dec_line <= s3_line;
+        s4_k <= s3_k;
+        s4_j5 <= s3_j5;
+        s4_stale <= s3_stale;
+        s4_near <= s3_near;
+        s4_e3 <= s3_e3;
+        s4_slot <= s3_slot;
+        s4_entry <= s3_entry;
+        s4_reject <= s3_reject;
+        s4_corrected <= s3_corrected;
+        s4_uncorrectable <= s3_uncorrectable;
+        s4_syndromes <= s3_syndromes;
     end
 
     // ------------------------------------------------------------------
@@ -593,7 +582,7 @@ module coalescer_pipe (
     reg [143:0] ctx_out;
     reg [3:0]   adv_n;
     reg [3:0]   wmask;
-    reg         use_empty;
+    reg         empty_now;
     reg         empty_lap;
     reg         line_adv;
     reg         new_lap;
@@ -645,7 +634,7 @@ module coalescer_pipe (
         j = 0;
         adv_n = 4'd0;
         wmask = 4'd0;
-        use_empty = 1'b0;
+        empty_now = 1'b0;
         empty_lap = 1'b0;
         line_adv = 1'b0;
         new_lap = adv_open[s4_k - 4'd2];
@@ -805,7 +794,7 @@ module coalescer_pipe (
                             wslot = 2'd0;
                             pois = s4_pois;
                             win = s4_aux[104:0];
-                            use_empty = 1'b1;
+                            empty_now = 1'b1;
                             empty_lap = s4_op_line[s4_k - 4'd2];
                             wmask = s4_mask;
                             o_valid = 1'b1;
@@ -878,7 +867,7 @@ module coalescer_pipe (
                     gen = s4[659] ? ~in_gen : 1'b0;
                     wslot = 2'd0; fill = 4'd0; pend = 4'd0; open = 14'd0;
                     win = 105'd0;
-                    use_empty = 1'b1;
+                    empty_now = 1'b1;
                     empty_lap = 1'b0;
                 end
 
@@ -961,51 +950,55 @@ module coalescer_pipe (
         end
     end
 
-    // Select the base line from RAM or an older operation
-    reg [511:0] s4_base_line;
-    always @(*) begin
-        case (s4_line_sel)
-            3'd1: s4_base_line = s6_line;
-            3'd2: s4_base_line = s7_line;
-            3'd3: s4_base_line = s8_line;
-            3'd4: s4_base_line = s9_line;
-            default: s4_base_line = s4_dec_line;
-        endcase
-    end
+    // Select the base line from RAM or an older operation. Each 32-bit
+    // column of the line has its own copy of the select register, kept
+    // through synthesis, because one select driving all 512 bits congested
+    // the routing around the pipeline.
+    wire [511:0] s4_base_line;
+    genvar c;
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : base_column
+            reg [2:0] line_sel;
+            (* keep *)
+            always @(posedge clk)
+                line_sel <= s3_line_sel;
+
+            assign s4_base_line[32*c +: 32] =
+                (line_sel == 3'd1) ? s6_line[32*c +: 32] :
+                (line_sel == 3'd2) ? s7_line[32*c +: 32] :
+                (line_sel == 3'd3) ? s8_line[32*c +: 32] :
+                (line_sel == 3'd4) ? s9_line[32*c +: 32] : s4_dec_line[32*c +: 32];
+        end
+    endgenerate
 
     // S4 side effects on the store and counters
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             link_write <= 1'b0;
-            link_addr <= 10'd0;
-            link_data <= 44'd0;
             evt3_push <= 1'b0;
-            evt3_bits <= 72'd0;
             status_valid <= 1'b0;
-            status_data <= 32'd0;
             done_valid <= 1'b0;
             done_teardown <= 1'b0;
-            done_queue <= 11'd0;
         end else begin
             link_write <= l_write;
-            link_addr <= spare0;
-            link_data <= l_data;
             evt3_push <= e_valid | (|q_count);
-            evt3_bits <= {q_count, e_valid, e_code, s4_queue, b_index(s4), e_detail};
             status_valid <= st_valid;
-            status_data <= {in_open, in_wslot, in_open, 2'b00};
             done_valid <= dn_valid;
             done_teardown <= dn_teardown;
-            done_queue <= s4_queue;
         end
+    end
+
+    always @(posedge clk) begin
+        link_addr <= spare0;
+        link_data <= l_data;
+        evt3_bits <= {q_count, e_valid, e_code, s4_queue, b_index(s4), e_detail};
+        status_data <= {in_open, in_wslot, in_open, 2'b00};
+        done_queue <= s4_queue;
     end
 
     // ------------------------------------------------------------------
     // S5 merge
     // ------------------------------------------------------------------
-    reg         s5_wmask_any;
-    reg [3:0]   s5_wmask;
-    reg         s5_use_empty, s5_empty_lap, s5_adv, s5_new_lap, s5_img_direct;
     reg         s5_o_valid, s5_o_kind, s5_o_partial, s5_o_pois;
     reg [13:0]  s5_o_line;
     reg [15:0]  s5_o_written;
@@ -1016,7 +1009,6 @@ module coalescer_pipe (
     reg         s5_ecc_corrected, s5_ecc_uncorrectable;
     reg [2:0]   s5_bad_word;
     reg [7:0]   s5_bad_syndrome;
-    reg         s5_loop;
     reg [13:0]  s5_line_start;
     reg         s5_c_valid;
     reg         s5_c_advance;
@@ -1036,115 +1028,95 @@ module coalescer_pipe (
     reg [104:0] s5_c_window;
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             s5_valid <= 1'b0;
-            s5 <= {BW{1'b0}};
-            s5_ctx <= 144'd0;
-            s5_adv_n <= 4'd0;
-            s5_base_line <= 512'd0;
-            s5_wmask_any <= 1'b0;
-            s5_wmask <= 4'd0;
-            s5_use_empty <= 1'b0;
-            s5_empty_lap <= 1'b0;
-            s5_adv <= 1'b0;
-            s5_new_lap <= 1'b0;
-            s5_img_direct <= 1'b0;
-            s5_o_valid <= 1'b0;
-            s5_o_kind <= 1'b0;
-            s5_o_partial <= 1'b0;
-            s5_o_pois <= 1'b0;
-            s5_o_line <= 14'd0;
-            s5_o_written <= 16'd0;
-            s5_k <= 4'd0;
-            s5_st_write <= 1'b0;
-            s5_st_addr <= 10'd0;
-            s5_entry <= 128'd0;
-            s5_ecc_corrected <= 1'b0;
-            s5_ecc_uncorrectable <= 1'b0;
-            s5_bad_word <= 3'd0;
-            s5_bad_syndrome <= 8'd0;
-            s5_loop <= 1'b0;
-            s5_line_start <= 14'd0;
-            s5_c_valid <= 1'b0;
-            s5_c_advance <= 1'b0;
-            s5_c_refill <= 1'b0;
-            s5_c_adv_head <= 10'd0;
-            s5_c_adv_mask <= 4'd0;
-            s5_c_kind <= 3'd0;
-            s5_c_line_sel <= 2'd0;
-            s5_c_head <= 10'd0;
-            s5_c_mask <= 4'd0;
-            s5_c_far <= 1'b0;
-            s5_c_purge <= 1'b0;
-            s5_c_gen <= 1'b0;
-            s5_c_jw <= 3'd0;
-            s5_c_slot <= 2'd0;
-            s5_c_adv_open <= 14'd0;
-            s5_c_window <= 105'd0;
-        end else begin
+        else
             s5_valid <= s4_valid;
-            s5 <= s4;
-            if (s4_kind == OP_REC)
-                s5[541:30] <= {4{s4_entry}};
-            s5_ctx <= ctx_out;
-            s5_adv_n <= adv_n;
-            s5_base_line <= s4_base_line;
-            s5_wmask_any <= |wmask;
-            s5_wmask <= wmask;
-            s5_use_empty <= use_empty;
-            s5_empty_lap <= empty_lap;
-            s5_adv <= line_adv;
-            s5_new_lap <= new_lap;
-            s5_img_direct <= img_direct;
-            s5_o_valid <= o_valid;
-            s5_o_kind <= o_kind;
-            s5_o_partial <= o_partial;
-            s5_o_pois <= o_pois;
-            s5_o_line <= o_line;
-            s5_o_written <= o_written;
-            s5_k <= s4_k;
-            s5_st_write <= st_write;
-            s5_st_addr <= spare0;
-            s5_entry <= s4_entry;
-            s5_ecc_corrected <= s4_ecc_corrected & in_up & (s4_kind != OP_INIT);
-            s5_ecc_uncorrectable <= s4_ecc_uncorrectable & in_up & (s4_kind != OP_INIT);
-            s5_bad_word <= s4_bad_word;
-            s5_bad_syndrome <= s4_bad_syndrome;
-            s5_loop <= s4_loop;
-            s5_line_start <= in_open;
-            s5_c_valid <= c_valid;
-            s5_c_advance <= complete & ~in_td & (in_far | adv_gather);
-            s5_c_refill <= in_far;
-            s5_c_adv_head <= adv_line[14:5];
-            s5_c_adv_mask <= adv_gather ? adv_mask : 4'd0;
-            s5_c_kind <= c_kind;
-            s5_c_line_sel <= c_line_sel;
-            s5_c_head <= c_head;
-            s5_c_mask <= c_mask;
-            s5_c_far <= c_far;
-            s5_c_purge <= c_purge;
-            s5_c_gen <= in_gen;
-            s5_c_jw <= jw3;
-            s5_c_slot <= s4_slot;
-            s5_c_adv_open <= adv_open;
-            s5_c_window <= in_win;
-        end
+    end
+
+    always @(posedge clk) begin
+        s5 <= s4;
+        if (s4_kind == OP_REC)
+            s5[541:30] <= {4{s4_entry}};
+        s5_ctx <= ctx_out;
+        s5_adv_n <= adv_n;
+        s5_base_line <= s4_base_line;
+        s5_o_valid <= o_valid;
+        s5_o_kind <= o_kind;
+        s5_o_partial <= o_partial;
+        s5_o_pois <= o_pois;
+        s5_o_line <= o_line;
+        s5_o_written <= o_written;
+        s5_k <= s4_k;
+        s5_st_write <= st_write;
+        s5_st_addr <= spare0;
+        s5_entry <= s4_entry;
+        s5_ecc_corrected <= s4_ecc_corrected & in_up & (s4_kind != OP_INIT);
+        s5_ecc_uncorrectable <= s4_ecc_uncorrectable & in_up & (s4_kind != OP_INIT);
+        s5_bad_word <= s4_bad_word;
+        s5_bad_syndrome <= s4_bad_syndrome;
+        s5_line_start <= in_open;
+        s5_c_valid <= c_valid;
+        s5_c_advance <= complete & ~in_td & (in_far | adv_gather);
+        s5_c_refill <= in_far;
+        s5_c_adv_head <= adv_line[14:5];
+        s5_c_adv_mask <= adv_gather ? adv_mask : 4'd0;
+        s5_c_kind <= c_kind;
+        s5_c_line_sel <= c_line_sel;
+        s5_c_head <= c_head;
+        s5_c_mask <= c_mask;
+        s5_c_far <= c_far;
+        s5_c_purge <= c_purge;
+        s5_c_gen <= in_gen;
+        s5_c_jw <= jw3;
+        s5_c_slot <= s4_slot;
+        s5_c_adv_open <= adv_open;
+        s5_c_window <= in_win;
     end
 
     // Merge the slots; the line loop
-    wire [511:0] s5_source = s5_loop ? s6_line : s5_base_line;
-    wire [511:0] s5_empty_line = {4{s5_empty_lap, 127'd0}};
-    wire [511:0] s5_start = s5_use_empty ? s5_empty_line : s5_source;
     wire [511:0] s5_data = b_data(s5);
-    reg  [511:0] s5_merged;
-    integer      sl;
-    always @(*) begin
-        for (sl = 0; sl < 4; sl = sl + 1)
-            s5_merged[128*sl +: 128] = s5_wmask[sl] ? s5_data[128*sl +: 128]
-                                                    : s5_start[128*sl +: 128];
-    end
-    wire [511:0] s5_line_next = s5_adv ? {4{s5_new_lap, 127'd0}} : s5_merged;
-    wire [511:0] s5_image = s5_img_direct ? s5_data : s5_merged;
+    wire [511:0] s5_line_next;
+    wire [511:0] s5_image;
+
+    // Copy the merge selects to every column, as for the base line. The lap
+    // bit of an empty line is bit 127 of each slot, so only the top column
+    // of a slot keeps a copy of the two lap bits.
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : merge_column
+            reg loop, use_empty, write_slot, advance, direct;
+            (* keep *)
+            always @(posedge clk) begin
+                loop <= s4_loop;
+                use_empty <= empty_now;
+                write_slot <= wmask[c / 4];
+                advance <= line_adv;
+                direct <= img_direct;
+            end
+
+            wire [31:0] empty_word;
+            wire [31:0] next_word;
+            if (c % 4 == 3) begin : lap
+                reg empty_lap_copy, new_lap_copy;
+                (* keep *)
+                always @(posedge clk) begin
+                    empty_lap_copy <= empty_lap;
+                    new_lap_copy <= new_lap;
+                end
+                assign empty_word = {empty_lap_copy, 31'd0};
+                assign next_word = {new_lap_copy, 31'd0};
+            end else begin : plain
+                assign empty_word = 32'd0;
+                assign next_word = 32'd0;
+            end
+
+            wire [31:0] source = loop ? s6_line[32*c +: 32] : s5_base_line[32*c +: 32];
+            wire [31:0] start = use_empty ? empty_word : source;
+            wire [31:0] merged = write_slot ? s5_data[32*c +: 32] : start;
+            assign s5_line_next[32*c +: 32] = advance ? next_word : merged;
+            assign s5_image[32*c +: 32] = direct ? s5_data[32*c +: 32] : merged;
+        end
+    endgenerate
 
     // Assemble the engine command in S5
     wire [13:0] s5_line_mask = 14'h3FFF >> (4'd15 - s5_k);
@@ -1159,27 +1131,27 @@ module coalescer_pipe (
                             (s5_cmd_line_sel == 2'd2) ? s5_c_adv_open : s5_line_start;
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             cmd_push <= 1'b0;
-            cmd_bits <= 300'd0;
-        end else begin
+        else
             cmd_push <= s5_valid & s5_cmd_valid;
-            cmd_bits <= {s5_entry, s5_c_purge, s5_c_far, s5_c_window, b_index(s5), s5_c_slot,
-                         s5_cmd_mask, s5_cmd_head, s5_c_line, s5_k, s5_c_gen, b_queue(s5), s5_cmd_kind};
-        end
     end
+
+    always @(posedge clk)
+        cmd_bits <= {s5_entry, s5_c_purge, s5_c_far, s5_c_window, b_index(s5), s5_c_slot,
+                     s5_cmd_mask, s5_cmd_head, s5_c_line, s5_k, s5_c_gen, b_queue(s5), s5_cmd_kind};
 
     // Write the context in S5
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             ctx_write <= 1'b0;
-            ctx_write_addr <= 11'd0;
-            ctx_write_data <= 144'd0;
-        end else begin
+        else
             ctx_write <= s4_valid;
-            ctx_write_addr <= s4_queue;
-            ctx_write_data <= ctx_out;
-        end
+    end
+
+    always @(posedge clk) begin
+        ctx_write_addr <= s4_queue;
+        ctx_write_data <= ctx_out;
     end
 
     // Encode the stored record
@@ -1194,47 +1166,37 @@ module coalescer_pipe (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s6_valid <= 1'b0;
-            s6 <= {BW{1'b0}};
-            s6_ctx <= 144'd0;
-            s6_line <= 512'd0;
             s7_valid <= 1'b0;
-            s7_queue <= 11'd0;
-            s7_ctx <= 144'd0;
-            s7_line <= 512'd0;
-            s8_line <= 512'd0;
-            s9_line <= 512'd0;
             store_write <= 1'b0;
-            store_addr <= 10'd0;
-            s6_store_word <= 144'd0;
             out_push <= 1'b0;
-            out_bits <= 560'd0;
             evt4_push <= 1'b0;
-            evt4_bits <= 72'd0;
             line_write <= 1'b0;
-            line_write_addr <= 11'd0;
         end else begin
             s6_valid <= s5_valid;
-            s6 <= s5;
-            s6_ctx <= s5_ctx;
-            s6_line <= s5_line_next;
             s7_valid <= s6_valid;
-            s7_queue <= b_queue(s6);
-            s7_ctx <= s6_ctx;
-            s7_line <= s6_line;
-            s8_line <= s7_line;
-            s9_line <= s8_line;
             store_write <= s5_valid & s5_st_write;
-            store_addr <= s5_st_addr;
-            s6_store_word <= {s5_entry_check, s5_entry};
             out_push <= s5_valid & s5_o_valid;
-            out_bits <= {s5_k, s5_o_written, s5_o_pois, s5_o_partial, s5_image, s5_o_line,
-                         b_queue(s5), s5_o_kind};
             evt4_push <= s5_valid & (s5_ecc_corrected | s5_ecc_uncorrectable);
-            evt4_bits <= {4'd0, 1'b1, s5_ecc_uncorrectable ? 8'h0B : 8'h0A, b_queue(s5),
-                          {s5_line_start, 2'b00}, 16'd0, s5_bad_syndrome, 5'd0, s5_bad_word};
             line_write <= s5_valid;
-            line_write_addr <= b_queue(s5);
         end
+    end
+
+    always @(posedge clk) begin
+        s6 <= s5;
+        s6_ctx <= s5_ctx;
+        s6_line <= s5_line_next;
+        s7_queue <= b_queue(s6);
+        s7_ctx <= s6_ctx;
+        s7_line <= s6_line;
+        s8_line <= s7_line;
+        s9_line <= s8_line;
+        store_addr <= s5_st_addr;
+        s6_store_word <= {s5_entry_check, s5_entry};
+        out_bits <= {s5_k, s5_o_written, s5_o_pois, s5_o_partial, s5_image, s5_o_line,
+                     b_queue(s5), s5_o_kind};
+        evt4_bits <= {4'd0, 1'b1, s5_ecc_uncorrectable ? 8'h0B : 8'h0A, b_queue(s5),
+                      {s5_line_start, 2'b00}, 16'd0, s5_bad_syndrome, 5'd0, s5_bad_word};
+        line_write_addr <= b_queue(s5);
     end
 
     assign store_data = s6_store_word;
@@ -1340,7 +1302,7 @@ module coalescer_pipe (
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, adv_line[4], s5_wmask_any, defer_count, s3_control[15:5], s4_ctx_in_now,
+    wire unused = &{1'b0, adv_line[4], defer_count, s3_control[15:5], s4_ctx_in_now,
                     s3_ahead[1:0], s3_record[116:96], s6_ctx[143:135], b_mask(s6)};
     /* verilator lint_on UNUSEDSIGNAL */
 

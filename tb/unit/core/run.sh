@@ -47,8 +47,8 @@ PY
 }
 
 plant no_line_loop coalescer_pipe.v \
-    "wire [511:0] s5_source = s5_loop ? s6_line : s5_base_line;" \
-    "wire [511:0] s5_source = s5_base_line;"
+    "wire [31:0] source = loop ? s6_line[32*c +: 32] : s5_base_line[32*c +: 32];" \
+    "wire [31:0] source = s5_base_line[32*c +: 32];"
 plant written_on_store_image coalescer_pipe.v \
     "                                    win[15*(j-1) +: 5] = 5'b10000;" \
     "                                    win[15*(j-1) +: 5] = 5'b10000;
