@@ -126,6 +126,7 @@ module coalescer_pipe (
     // S0 issue
     // ------------------------------------------------------------------
     reg  [7:0]  refills_open;
+    reg         refill_started;
     reg         order_hold;
     reg         defer_inflight;
     wire        defer_empty;
@@ -147,7 +148,8 @@ module coalescer_pipe (
     wire engine_ahead;
     wire take_eop = ~rst & ~take_reg & eop_valid & ~defer_inflight & space & cmd_space_engine;
     wire take_defer = ~rst & ~take_reg & ~take_eop & ~defer_empty & ~defer_inflight &
-                      ~engine_ahead & (refills_open == 8'd0) & ~order_hold & space & cmd_space;
+                      ~engine_ahead & (refills_open == 8'd0) & ~refill_started & ~order_hold &
+                      space & cmd_space;
     wire take_flush = ~rst & ~take_reg & ~take_eop & ~take_defer & flush_valid &
                       space & cmd_space & quiet;
     wire take_rec = ~rst & ~take_reg & ~take_eop & ~take_defer & ~take_flush &
@@ -585,7 +587,6 @@ module coalescer_pipe (
     reg         empty_now;
     reg         empty_lap;
     reg         line_adv;
-    reg         new_lap;
     reg         img_direct;
     reg         o_valid;
     reg         o_kind;
@@ -637,7 +638,6 @@ module coalescer_pipe (
         empty_now = 1'b0;
         empty_lap = 1'b0;
         line_adv = 1'b0;
-        new_lap = adv_open[s4_k - 4'd2];
         img_direct = 1'b0;
         o_valid = 1'b0;
         o_kind = 1'b0;
@@ -1076,6 +1076,7 @@ module coalescer_pipe (
 
     // Merge the slots; the line loop
     wire [511:0] s5_data = b_data(s5);
+    wire         s5_new_lap = s5_c_adv_open[s5_k - 4'd2];
     wire [511:0] s5_line_next;
     wire [511:0] s5_image;
 
@@ -1097,14 +1098,12 @@ module coalescer_pipe (
             wire [31:0] empty_word;
             wire [31:0] next_word;
             if (c % 4 == 3) begin : lap
-                reg empty_lap_copy, new_lap_copy;
+                reg empty_lap_copy;
                 (* keep *)
-                always @(posedge clk) begin
+                always @(posedge clk)
                     empty_lap_copy <= empty_lap;
-                    new_lap_copy <= new_lap;
-                end
                 assign empty_word = {empty_lap_copy, 31'd0};
-                assign next_word = {new_lap_copy, 31'd0};
+                assign next_word = {s5_new_lap, 31'd0};
             end else begin : plain
                 assign empty_word = 32'd0;
                 assign next_word = 32'd0;
@@ -1217,9 +1216,24 @@ module coalescer_pipe (
     reg        defer_pop;
 
     // Keep only the record fields of a deferred operation
+    // Register a deferred record before it enters the buffer, since the
+    // buffer slots sit away from the context stage. The holds below see the
+    // registered push as a record in the buffer.
+    reg         defer_push;
+    reg [156:0] defer_data;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            defer_push <= 1'b0;
+        else
+            defer_push <= defer_now;
+    end
+
+    always @(posedge clk)
+        defer_data <= {s4[655], s4[654], s4[157:3]};
+
     core_fifo #(.WIDTH(157), .DEPTH_LOG2(3), .FLOPS(1)) defer_fifo (
-        .clk(clk), .rst(rst), .push(defer_now),
-        .push_data({s4[655], s4[654], s4[157:3]}), .pop(defer_pop),
+        .clk(clk), .rst(rst), .push(defer_push),
+        .push_data(defer_data), .pop(defer_pop),
         .head(defer_head), .empty(defer_empty), .count(defer_count)
     );
 
@@ -1228,6 +1242,7 @@ module coalescer_pipe (
                           (s3_valid & (b_kind(s3) == OP_GM | b_kind(s3) == OP_WF)) |
                           (s4_valid & (s4_kind == OP_GM | s4_kind == OP_WF));
 
+    reg       refill_finished;
     reg [5:0] held_general;
     reg [5:0] held_ordered;
     reg [10:0] hold_queue;
@@ -1235,6 +1250,8 @@ module coalescer_pipe (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             refills_open <= 8'd0;
+            refill_started <= 1'b0;
+            refill_finished <= 1'b0;
             order_hold <= 1'b0;
             hold_queue <= 11'd0;
             defer_inflight <= 1'b0;
@@ -1245,7 +1262,11 @@ module coalescer_pipe (
             frame_done_general <= 1'b0;
         end else begin
             defer_pop <= 1'b0;
-            refills_open <= refills_open + {7'd0, refill_now} - {7'd0, refill_done & s4_valid};
+            // Count refills a cycle after S4, off the context loop. The issue
+            // holds also see the refill that is being counted.
+            refill_started <= refill_now;
+            refill_finished <= refill_done;
+            refills_open <= refills_open + {7'd0, refill_started} - {7'd0, refill_finished};
 
             // Hold deferred records until an engine operation of the waiting
             // queue has passed S4
@@ -1266,12 +1287,13 @@ module coalescer_pipe (
             // Release frame ends once no record is held back
             frame_done <= 1'b0;
             frame_done_general <= 1'b0;
-            if (defer_empty && !defer_inflight && !defer_now && held_general != 6'd0) begin
+            if (defer_empty && !defer_push && !defer_inflight && !defer_now && held_general != 6'd0) begin
                 frame_done <= 1'b1;
                 frame_done_general <= 1'b1;
                 held_general <= held_general - 6'd1 + {5'd0, frame_end & ~s4[654]};
                 held_ordered <= held_ordered + {5'd0, frame_end & s4[654]};
-            end else if (defer_empty && !defer_inflight && !defer_now && held_ordered != 6'd0) begin
+            end else if (defer_empty && !defer_push && !defer_inflight && !defer_now &&
+                         held_ordered != 6'd0) begin
                 frame_done <= 1'b1;
                 held_ordered <= held_ordered - 6'd1 + {5'd0, frame_end & s4[654]};
                 held_general <= held_general + {5'd0, frame_end & ~s4[654]};
@@ -1296,8 +1318,8 @@ module coalescer_pipe (
             // bound while the engine waits for room for its own operations.
             cmd_space <= (cmd_count < 5'd2);
             cmd_space_engine <= (cmd_count < 5'd10);
-            quiet <= (refills_open == 8'd0) & (refill_now == 1'b0) & defer_empty & ~defer_inflight &
-                     ~take_defer & ~defer_now;
+            quiet <= (refills_open == 8'd0) & ~refill_now & ~refill_started & defer_empty & ~defer_push &
+                     ~defer_inflight & ~take_defer & ~defer_now;
         end
     end
 
