@@ -958,6 +958,9 @@ module coalescer_pipe (
     genvar c;
     generate
         for (c = 0; c < 16; c = c + 1) begin : base_column
+            // Keep FSM extraction off the copies, since yosys 0.69 crashes in
+            // fsm_extract on a kept register of this shape
+            (* fsm_encoding = "none" *)
             reg [2:0] line_sel;
             (* keep *)
             always @(posedge clk)
