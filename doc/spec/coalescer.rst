@@ -254,13 +254,13 @@ cycle, in order and without stalls after issue.
        commands to the store engine, events and counts, summary of the
        line's word errors; the context loop
    * - S5 merge
-     - slot merge, output image; the line loop; context write; the
-       gather or refill command of an advance
+     - slot merge, output image; the line loop; the gather or refill
+       command of an advance
    * - S6 write
-     - SECDED encode and line RAM write, store data write, output item
-       queued
+     - context write, SECDED encode and line RAM write, store data write,
+       output item queued
 
-Every valid operation writes its context in S5 and its line in S6, also
+Every valid operation writes its context and its line in S6, also
 when nothing changed, so every operation is a forwarding source. Engine
 commands are assembled in S5, registered, and written to the command FIFO
 a cycle later. An operation reads the RAMs in S1, so it misses the writes of the
@@ -275,8 +275,8 @@ forwarding.
      - Forwarded to an operation Y from
      - Select made in
    * - context
-     - end of S5
-     - the operation one ahead (S4 loop), and those two to four ahead
+     - end of S6
+     - the operation one ahead (S4 loop), and those two to five ahead
        (their S4 results, registered)
      - S3, from queue compares made in S2
    * - line
@@ -296,10 +296,17 @@ so the line loop is a select followed by the per-slot merge.
 
 The base line select of S4 and the selects of the S5 merge (line loop,
 empty line, slot write, advance, image from the operation) are registered
-once for every 32-bit column of the line, 16 copies each, and the lap bits
-once for the top column of every slot. Each copy drives 32 bits instead of
-512. The copies carry the ``keep`` attribute on their ``always`` block,
-because synthesis would otherwise merge registers with the same input.
+once for every 32-bit column of the line, 16 copies each, and the lap bit
+of the empty line once for the top column of every slot. Each copy drives
+32 bits instead of 512. The copies carry the ``keep`` attribute on their
+``always`` block, because synthesis would otherwise merge registers with
+the same input. The lap bit of the line after an advance is taken in S5
+from the registered new open line.
+
+The context is written from its S5 register and not from the S4 result, so
+that the context loop ends at registers beside the pipeline rather than at
+the write ports of the context RAM. This costs one more forwarding source
+(the operation five ahead).
 
 
 The RAM address comes from the S1 register rather than from the issue
@@ -314,7 +321,11 @@ A record's distance d is computed in S3 against the context that the
 operation one ahead sees, since that is known a cycle early. If that
 operation advances the queue by n lines, S4 uses ``j - n`` in place of
 the line distance j. The S4 loop holds that five-bit subtraction and the
-adder of the new open line, and otherwise only selects.
+adder of the new open line, and otherwise only selects. The subtraction
+takes only registered inputs and the loop select follows it. Without a
+loop, the hit on the open line or a window line comes one-hot from S3.
+The seven window lines are checked in parallel and the hit picks the
+result.
 
 Operations and issue
 ~~~~~~~~~~~~~~~~~~~~
@@ -739,7 +750,8 @@ operation bundles, lines, contexts, commands, output items and event
 words are datapath registers without a reset, and they keep whatever they
 held. Every use of them is qualified by the valid bit of their stage, so
 they cannot reach a control output before a valid operation has loaded
-them. This keeps ``core_rst`` off about 9,000 flip-flops of the pipeline.
+them. This takes ``core_rst`` off 8,243 of the 8,372 flip-flops in the
+pipeline that had it.
 
 Cycle table
 ~~~~~~~~~~~

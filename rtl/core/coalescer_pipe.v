@@ -322,7 +322,7 @@ module coalescer_pipe (
     reg          s4_valid, s5_valid, s6_valid, s7_valid;
     reg [BW-1:0] s4, s5, s6;
     reg [10:0]   s7_queue;
-    reg [143:0]  s4_base_ctx, s5_ctx, s6_ctx, s7_ctx;
+    reg [143:0]  s4_base_ctx, s5_ctx, s6_ctx, s7_ctx, s8_ctx;
     reg          s4_loop;
     reg [3:0]    s5_adv_n;
     reg [511:0]  s4_dec_line;
@@ -353,6 +353,8 @@ module coalescer_pipe (
             s3_base_ctx = s6_ctx;
         else if (s3_match[4])
             s3_base_ctx = s7_ctx;
+        else if (s3_match[5])
+            s3_base_ctx = s8_ctx;
         else
             s3_base_ctx = ctx_read_data;
     end
@@ -417,6 +419,7 @@ module coalescer_pipe (
     // S4 registers of the precompute
     reg [3:0]   s4_k;
     reg [4:0]   s4_j5;
+    reg [7:0]   s4_hit;
     reg         s4_stale;
     reg         s4_near;
     reg [2:0]   s4_e3;
@@ -448,6 +451,7 @@ module coalescer_pipe (
         s4_dec_line <= s3_line;
         s4_k <= s3_k;
         s4_j5 <= s3_j5;
+        s4_hit <= (8'b0000_0001 << s3_j5[2:0]) & {8{s3_j5[4:3] == 2'b00}};
         s4_stale <= s3_stale;
         s4_near <= s3_near;
         s4_e3 <= s3_e3;
@@ -480,7 +484,6 @@ module coalescer_pipe (
     wire [7:0] s4_bad_syndrome = s4_syndromes[8*s4_bad_word +: 8];
 
     wire [143:0] ctx_in = s4_loop ? s5_ctx : s4_base_ctx;
-    wire [3:0]   n_adj = s4_loop ? s5_adv_n : 4'd0;
     wire [13:0]  s4_line_mask = 14'h3FFF >> (4'd15 - s4_k);
     wire [2:0]   s4_kind = b_kind(s4);
     wire [10:0]  s4_queue = b_queue(s4);
@@ -504,8 +507,8 @@ module coalescer_pipe (
     wire         in_gen = ctx_in[C_GEN];
 
     // Distance of the record or line from the open line
-    wire         passed = ~s4_stale & (s4_j5 < {1'b0, n_adj});
-    wire         j_far_wrap = s4_stale & s4_near & ({1'b0, s4_e3} < n_adj);
+    wire         passed = ~s4_stale & s4_loop & (s4_j5 < {1'b0, s5_adv_n});
+    wire         j_far_wrap = s4_stale & s4_near & s4_loop & ({1'b0, s4_e3} < s5_adv_n);
 
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
@@ -547,25 +550,35 @@ module coalescer_pipe (
     wire [3:0]   adv_mask = in_td ? 4'd0 : adv_line[3:0];
     wire         adv_gather = (adv_mask != 4'd0) & (adv_mask != 4'b1111);
 
-    // Window line that the record or line falls in
-    wire [4:0]   jw = s4_j5 - {1'b0, n_adj};
-    wire [2:0]   jw3 = jw[2:0];
-    reg  [14:0]  wline;
-    always @(*) begin
-        case (jw3)
-            3'd1: wline = win_base[14:0];
-            3'd2: wline = win_base[29:15];
-            3'd3: wline = win_base[44:30];
-            3'd4: wline = win_base[59:45];
-            3'd5: wline = win_base[74:60];
-            3'd6: wline = win_base[89:75];
-            3'd7: wline = win_base[104:90];
-            default: wline = 15'd0;
-        endcase
-    end
-    wire         j_open = (jw == 5'd0);
-    wire         j_window = (jw != 5'd0) & (jw <= 5'd7);
+    // Window line that the record or line falls in. The loop select is
+    // taken after the subtraction, and the hits without a loop come from S3.
+    wire [4:0]   jw_loop = s4_j5 - {1'b0, s5_adv_n};
+    wire [2:0]   jw3 = s4_loop ? jw_loop[2:0] : s4_j5[2:0];
     wire [3:0]   bit_s = 4'b0001 << s4_slot;
+    wire [7:0]   line_hit;
+    wire [7:1]   line_dup;
+    wire [7:1]   line_full;
+    wire [14:0]  wline_part [1:7];
+
+    // Check every window line in parallel and pick the one hit
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : window_line
+            assign line_hit[w] = s4_loop ? (jw_loop == w) : s4_hit[w];
+            if (w > 0) begin : check
+                wire [14:0] entry = win_base[15*(w-1) +: 15];
+                assign line_dup[w] = entry[4] | (|(entry[3:0] & bit_s));
+                assign line_full[w] = ((entry[3:0] | bit_s) == 4'b1111);
+                assign wline_part[w] = {15{line_hit[w]}} & entry;
+            end
+        end
+    endgenerate
+
+    wire [14:0]  wline = wline_part[1] | wline_part[2] | wline_part[3] | wline_part[4] |
+                         wline_part[5] | wline_part[6] | wline_part[7];
+    wire         j_open = line_hit[0];
+    wire         j_window = |line_hit[7:1];
+    wire         rec_dup = |(line_hit[7:1] & line_dup);
+    wire         rec_full = |(line_hit[7:1] & line_full);
     wire [3:0]   merged_now = in_fill & ~in_pend;
     wire [1:0]   first_empty = ~merged_now[0] ? 2'd0 : ~merged_now[1] ? 2'd1 :
                                ~merged_now[2] ? 2'd2 : 2'd3;
@@ -703,16 +716,16 @@ module coalescer_pipe (
                         end
                     end else if (!s4_stale && j_window) begin
                         // Store in a window line
-                        if (wline[4] || wline[{2'b00, s4_slot}]) begin
+                        if (rec_dup) begin
                             reject = 1'b1;
                             e_code = 8'h02;
-                        end else if ((wline[3:0] | bit_s) == 4'b1111) begin
+                        end else if (rec_full) begin
                             c_valid = 1'b1;
                             c_kind = CMD_STOREOUT;
                             c_line_sel = 2'd1;
                             q_count[0] = 1'b1;
                             for (j = 1; j <= 7; j = j + 1)
-                                if ({29'd0, jw3} == j)
+                                if (line_hit[j])
                                     win[15*(j-1) +: 4] = 4'b1111;
                         end else if (order_defer) begin
                             defer_now = 1'b1;
@@ -728,7 +741,7 @@ module coalescer_pipe (
                             st_write = 1'b1;
                             q_count[0] = 1'b1;
                             for (j = 1; j <= 7; j = j + 1)
-                                if ({29'd0, jw3} == j)
+                                if (line_hit[j])
                                     win[15*(j-1) +: 15] = {spare0, 1'b0, wline[3:0] | bit_s};
                         end
                     end else begin
@@ -776,7 +789,7 @@ module coalescer_pipe (
                             o_pois = s4_pois;
                             img_direct = 1'b1;
                             for (j = 1; j <= 7; j = j + 1)
-                                if (j_window && {29'd0, jw3} == j)
+                                if (line_hit[j])
                                     win[15*(j-1) +: 5] = 5'b10000;
                         end
                     end
@@ -1143,17 +1156,19 @@ module coalescer_pipe (
         cmd_bits <= {s5_entry, s5_c_purge, s5_c_far, s5_c_window, b_index(s5), s5_c_slot,
                      s5_cmd_mask, s5_cmd_head, s5_c_line, s5_k, s5_c_gen, b_queue(s5), s5_cmd_kind};
 
-    // Write the context in S5
+    // Write the context from the S5 register, a cycle after the context
+    // loop, so that the loop does not reach the write ports of the spread
+    // context RAM. Forwarding covers the operation five ahead instead.
     always @(posedge clk or posedge rst) begin
         if (rst)
             ctx_write <= 1'b0;
         else
-            ctx_write <= s4_valid;
+            ctx_write <= s5_valid;
     end
 
     always @(posedge clk) begin
-        ctx_write_addr <= s4_queue;
-        ctx_write_data <= ctx_out;
+        ctx_write_addr <= b_queue(s5);
+        ctx_write_data <= s5_ctx;
     end
 
     // Encode the stored record
@@ -1189,6 +1204,7 @@ module coalescer_pipe (
         s6_line <= s5_line_next;
         s7_queue <= b_queue(s6);
         s7_ctx <= s6_ctx;
+        s8_ctx <= s7_ctx;
         s7_line <= s6_line;
         s8_line <= s7_line;
         s9_line <= s8_line;
@@ -1327,7 +1343,7 @@ module coalescer_pipe (
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, adv_line[4], defer_count, s3_control[15:5], s4_ctx_in_now,
+    wire unused = &{1'b0, adv_line[4], wline[4], defer_count, s3_control[15:5], s4_ctx_in_now,
                     s3_ahead[1:0], s3_record[116:96], s6_ctx[143:135], b_mask(s6)};
     /* verilator lint_on UNUSEDSIGNAL */
 
