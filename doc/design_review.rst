@@ -514,3 +514,85 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Model: coalescer model. Top level: ``coal_cex_*`` cases, which pass
        but approximate the timing of the races at the pins, so they do not
        show that the RTL is free of them.
+   * - 41
+     - A line finished in the store engine can be passed by later lines
+     - Many queues have three slots filled, so every record in flight is
+       charged a line. Record R completes queue A's window line 1, whose
+       other three records are stored, so its line leaves by a store-out
+       about 213 ns after R passes S3. A frame granted 125 ns after R's
+       frame completes four open lines directly, and their images reach
+       the output ahead of R's line. R's bound never counted them, and R
+       reaches the pins after 2,124 ns.
+     - high
+     - None yet. The line's place in the output order must be reserved
+       when R passes S3 (an item that the store-out or gather fills), and
+       the time from S3 to the image must be bounded and added to R's
+       path.
+     - Not covered yet.
+   * - 42
+     - A paced teardown line holds the store engine
+     - A timeout flush of queue C leaves at cycle 0, and queue A is torn
+       down with one stored line, whose line may not leave before cycle
+       150. Queue B's record R completes a window line at cycle 2, and its
+       store-out waits behind A's teardown line in the engine order. R's
+       line leaves after about 2.5 us. With 300 stored lines (row 21) the
+       engine and then every queue wait up to 600 us.
+     - high
+     - None yet. A teardown must run as a background job of the engine
+       that issues one line whenever the flush pacing allows and serves
+       other commands in between, and lines that wait for the pacing must
+       not be counted as output work.
+     - Not covered yet.
+   * - 43
+     - The latency limit of the grant rule has no margin
+     - A record in slot 2 ends 86 ns after its grant, not 102 ns. The
+       writeback share admits a 4-unit frame after every line in
+       progress, which is worse than the 38/34 average, and the unit FIFO
+       crossing, gearbox and ODDRX2F delay the last unit by up to 48 ns.
+       With 453 units allowed ahead of and including R's line, a slot 2
+       record can take 2,015 ns.
+     - medium
+     - The limit of the grant rule is derived from slot 2, the exact share
+       rule and 48 ns of output delay, which gives 440 units.
+     - Top level: ``latency_worst``, ``credit_three_slot_burst``.
+   * - 44
+     - A far record can be missing from the line counts
+     - Queue A's far line g holds three records, and its fourth record x
+       passes S3, so x's frame reports done. The store engine decides the
+       far insert later. Until then g is still counted as a three-slot
+       line, which no record in flight can pair with, and not as a full
+       line. A grant at the limit in that window leaves g's line out, and
+       R reaches the pins after 2,075 ns.
+     - medium
+     - A far insert that is not yet decided must be counted as a full
+       line, or the frame's ``frame_done`` held until the insert is
+       decided.
+     - Not covered yet.
+   * - 45
+     - A link restart drops frames in the FIFO from the records in flight
+     - The control registers take the receive link down while 8 frames
+       sit in the receive FIFO and bring it up again. Both credit counts
+       are cleared, so new grants see none of the up to 32 records ahead,
+       which can complete 544 units of lines, about 2.4 us. An old frame
+       that reports done in the new epoch must not lower the new epoch's
+       count either.
+     - low
+     - The records in flight must be counted from this epoch's grants not
+       yet accepted and from every accepted frame not yet done, whatever
+       its epoch.
+     - Not covered yet.
+   * - 46
+     - No design meets 50 M records/s on a round-robin spread with the
+       latency limit
+     - 128 queues each receive one record in turn, so every fourth round
+       completes 128 lines in 128 records. The last of those lines leaves
+       at least 127 x 68 = 8,636 ns after the first, so the 2 us limit
+       forces the round to last at least 6,636 ns. The other three rounds
+       take at least 385 x 16 = 6,160 ns at the link's peak. 512 records
+       take at least 12,796 ns, 40.0 M records/s.
+     - high
+     - None possible. The latency limit is kept and the arithmetic is
+       recorded under Figures checked against each other in the
+       specification. Random spread over many queues is run as well.
+     - Top level: ``rate_spread`` (ceiling 40.0 M/s),
+       ``rate_spread_random``.
