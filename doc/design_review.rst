@@ -8,7 +8,9 @@ Specification were derived. Rows 28 to 34 were found later, by the link
 protocol model, the unit testbenches and the revision of the receive
 budget, and each of them changed the protocol or a budget. Rows 35 to 40
 were found by the top-level testbench, the coalescer model and the
-full-length runs. Each row gives the failing case, the fix now in the
+full-length runs. Rows 41 to 46 were found by working cases through the
+reworked credit grant rule of the Specification (Credits and latency)
+before it was built. Each row gives the failing case, the fix now in the
 design or the reason for none, and the test or run that covers it.
 
 A fault is high when it breaks a requirement in traffic that the device
