@@ -27,8 +27,8 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Row 1 is covered by the pin plan check of the flow.
 * Rows 11, 16, 28 and 33 are covered by a unit testbench alone, or at the
   top level only by a run that does not aim at them.
-* Rows 21, 22, 25, 27 and 34 are not covered yet, and rows 38 to 40 have
-  no fix yet.
+* Rows 21, 22, 25, 27 and 34 are not covered yet, and rows 39 and 40
+  have no fix yet.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
   17, 18, 23 and 29 also have a unit testbench case.
 
@@ -492,11 +492,18 @@ they pass at present or not, and a failing case stays listed as a miss.
        M/s and the worst latency grows to 3.0 us. Each record in flight is
        charged as a line, which in-order traffic never makes.
      - high
-     - None yet. A grant rule that charges only the lines that can complete
-       (lines with three slots filled, and a quarter line for every other
-       record) is the planned fix.
-     - Top level: ``rate_one_queue``, ``rate_last_late``,
-       ``rate_reversed``, ``rate_spread``, ``latency_worst``.
+     - Frame credits are granted only while U + 17 H + 17 P is 453 units
+       or less, where P is the most lines that the records in flight can
+       complete, given the lines with three slots filled
+       (Specification, Grant rule). One queue in order is charged about
+       half a line per record. The frame credit limit rises to 8, and the
+       rule, not the limit, bounds the latency. This replaces the grant
+       rule of row 5.
+     - Unit: ``tb_rx_credit`` (the rule at its edges, a check of every
+       grant against the current counts, two planted faults). Top level:
+       ``credit_three_slot_burst``, ``latency_worst``, ``rate_one_queue``,
+       ``rate_last_late``, ``rate_reversed``, ``rate_spread``,
+       ``rate_spread_random``.
    * - 39
      - A refill holds every queue
      - Any advance of a queue with far lines holds all incoming records

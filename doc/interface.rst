@@ -434,10 +434,15 @@ frame, resent or new, spends a credit of the new epoch (a general frame also
 an early credit). The credit sender grants nothing in a new epoch until two
 status words of that epoch have been sent in full, so its first toggle reaches
 a receiver that has already cleared its counts. It then grants from actual
-free space. A frame credit lasts from its grant until its frame has been
-placed by the coalescer (``frame_done``), and an early credit until its
-general frame has been placed (``frame_done_general``). General frames still
-in the receive FIFO at a restart go on counting against the reorder store.
+free space. The device also holds frame credits back while the output work
+that can stand ahead of a new record is near the latency bound
+(Specification, Credits and latency, Grant rule). On a quiet link the ASIC
+therefore holds fewer frame credits than a limit of 8 when more than 21
+lines have exactly three slots filled. A frame credit lasts from its grant
+until its frame has been placed by the coalescer (``frame_done``), and an
+early credit until its general frame has been placed
+(``frame_done_general``). General frames still in the receive FIFO at a
+restart go on counting against the reorder store.
 
 A sender that leaves its own reset ignores status words until one shows
 TRAIN, and treats the next UP word as a new epoch whose replay tag is its
@@ -676,8 +681,9 @@ Global registers
      - RW
      - [4:0] frame credits, [12:8] early credits, reset value in the
        Specification. The fields are taken as written. A frame credit limit
-       above 6 voids the latency bound, and one above 15 breaks the
-       sequence check.
+       above 15 breaks the sequence check. The latency bound holds at any
+       limit, because the grant rule of the Specification holds frame
+       credits back.
    * - ``0x000010``
      - ``TX_REPLAY_TIMER``
      - RW

@@ -41,15 +41,15 @@ the section named in the last column.
      - 60.55 M records/s
      - Receive eye budget and tracking
    * - ``RX_CREDIT_LIMIT`` reset value
-     - ``0x00000606`` (6 frame credits, 6 early credits)
+     - ``0x00000808`` (8 frame credits, 8 early credits)
      - Credits and latency
    * - Life of a frame credit
      - from its grant until ``frame_done`` for that frame (in the FIFO, in
        flight and in the core pipeline all count)
      - Credits and latency
-   * - ``out_units_queued`` bound for frame credit grants
-     - a frame credit is granted only while ``out_units_queued`` is 34 or
-       less
+   * - Output bound for frame credit grants
+     - a frame credit is granted only while U + 17 H + 17 P is 453 units
+       or less
      - Credits and latency
    * - Writeback and interrupt share of the output
      - one 4-unit writeback or interrupt frame may pass waiting lines after
@@ -78,10 +78,10 @@ the section named in the last column.
      - 8 status clock cycles, 160 ns at 50 MHz
      - Credits and latency
    * - Worst latency of a record that completes a line
-     - 1,950 ns against the limit of 2,000 ns
+     - 1,999 ns against the limit of 2,000 ns
      - Credits and latency
    * - Coalescer cycles per record, averaged over a training interval
-     - at most 1.46
+     - at most 1.47
      - Coalescer rate
 
 Data path
@@ -142,7 +142,7 @@ not wait for three others. The ``in_order`` flag selects the credit class
 
 The sequence number must tell a new frame ahead of the next expected
 number from a resent copy behind it. Ahead of it there can be at most the
-frame credit limit less one, 5 frames. Behind it lie the frames that the
+frame credit limit less one, 7 frames. Behind it lie the frames that the
 ASIC resends after acting on a status word that is already old. A word can
 be up to two word periods (320 ns) old when the ASIC uses it, and in that
 time the device accepts at most 320 / 64 = 5 frames. A 5-bit number with a
@@ -273,11 +273,11 @@ engine's occupancy per command as well as its latency. The rate runs
 
 The training bursts tighten the target. A burst stops the input for
 2.048 us in every 65.536 us, and through a burst the coalescer can only work
-off what the frame credits let into the FIFO, 24 records. At t ns per
-record it therefore places (65.536 us - 2.048 us) / t + 24 records per
-interval, and 50 M records/s needs 3,277. This gives t of at most 19.5 ns,
-or 1.46 core cycles per record averaged over the interval. A pattern that
-needs exactly 1.5 cycles reaches only 48.8 M records/s.
+off what the frame credits let into the FIFO, 32 records. At t ns per
+record it therefore places (65.536 us - 2.048 us) / t + 32 records per
+interval, and 50 M records/s needs 3,277. This gives t of at most 19.6 ns,
+or 1.47 core cycles per record averaged over the interval. A pattern that
+needs exactly 1.5 cycles reaches only 48.9 M records/s.
 
 Output budget
 -------------
@@ -368,9 +368,11 @@ from the last UI of the record's slot at the receive pins to the last unit
 of its line frame at the transmit pins. The worst case arises when every
 record in flight completes a line, for example when three slots of many
 queues are filled first and the fourth slots then follow. Each record
-then costs a 17-unit line frame (68 ns) at the output. Receive credits
-bound how many such records the device holds, and this section derives
-them.
+then costs a 17-unit line frame (68 ns) at the output. In-order traffic of
+one queue completes a line only with every fourth record, so a bound that
+charges every record as a line holds it far below the rate. The frame
+credits therefore count the lines that the records in flight can actually
+complete, and this section derives that rule.
 
 Credit loop
 ~~~~~~~~~~~
@@ -404,13 +406,13 @@ the reuse of that credit is:
      - 350 to 434 ns
 
 At 50 M records/s in full frames a frame is needed every 80 ns, so the
-loop needs 434 / 80 = 5.4, that is 6, frame credits. Six credits carry
-6 frames per 434 ns, 55.3 M records/s in the worst loop, and 53.6 M
-records/s after the training bursts take their 3.1%. Five credits would
-give 46 M records/s in the worst loop, which is too few.
+loop needs 434 / 80 = 5.4 frame credits. The limit of 8 credits carries
+8 frames per 434 ns, more than the link's 62.5 M records/s, and keeps
+50 M records/s for any loop up to 8 x 80 = 640 ns, or 620 ns once the
+training bursts take their 3.1%.
 
 The times for capture, crossing and the coalescer are allocations that the
-units must meet, because the loop must stay within 6 x 80 = 480 ns.
+units must meet.
 
 Early credits
 ~~~~~~~~~~~~~
@@ -423,11 +425,12 @@ one included:
   1,024 - ``store_used`` >= 4 x (general frames not done + 1)
 
 A record raises ``store_used`` by at most one (see Line coalescer,
-Reorder store), so a granted general frame always finds its entries. Six
-early credits let general traffic run at the same rate as in-order traffic
-and reserve 24 of the 1,024 entries. When the store fills, early credits
-stop and in-order frames go on with frame credits alone, fill the holes and
-drain the store.
+Reorder store), so a granted general frame always finds its entries.
+Eight early credits let general traffic run at the same rate as in-order
+traffic and reserve at most 32 of the 1,024 entries, well inside the 128
+entries that in-order records leave free. When the store fills, early
+credits stop and in-order frames go on with frame credits alone, fill the
+holes and drain the store.
 
 Grant rule
 ~~~~~~~~~~
@@ -438,24 +441,60 @@ the following hold:
 * The link is UP, and two status words of the current epoch have been
   sent in full.
 * The frames granted and not yet done are fewer than the frame credit
-  limit (6).
-* ``out_units_queued`` is 34 or less.
+  limit (8).
+* U + 17 H + 17 P <= 453, with the terms of the table below.
 * The last toggle of the pin is at least four core cycles old.
 
-``out_units_queued`` must count every line unit between the coalescer's
-stage S4 and the pins: line images in S4, S5 and the coalescer's output
-FIFO, images held in the write scheduler, frames in the transmit link not
-yet sent for the first time, and units in the unit FIFO. Otherwise line
-images that wait in the coalescer after their frames have reported
-``frame_done`` are seen by nothing. The coalescer reports the line images
-that it holds as ``out_lines_held``, and the top level adds 17 units for
-each to the scheduler's ``out_units_queued`` before the sum reaches the
-receive link.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Term
+     - Meaning
+   * - U
+     - ``out_units_queued`` of the write scheduler and the transmit link,
+       the units not yet sent for the first time
+   * - H
+     - ``out_lines_held`` of the coalescer, the lines that will leave it
+       without any further record (line images on their way to the
+       scheduler, and full lines not yet imaged)
+   * - F
+     - frames granted and not yet done
+   * - N
+     - 4 (F + 1), the records in flight with the new frame, every frame
+       charged as four records
+   * - T
+     - ``lines_three`` of the coalescer, the lines with exactly three slots
+       filled (open lines, window lines and far lines)
+   * - P
+     - m + floor((N - m) / 2) with m = min(N, T), the most lines that N
+       records can complete
+
+A line completes only when a record fills its last empty slot. A record
+completes a three-slot line alone, and any other line needs at least two
+records, so N records complete at most P lines. P equals floor((N + m) / 2),
+which is the form that the unit computes.
 
 Early credits follow the rule of the section above, in addition to the
 first and last conditions. Both counts are cleared when the link leaves UP,
 as the Interface section Credits states. A resend within an epoch spends
 no credit, and after a restart every frame spends a credit of the new epoch.
+
+The comparison is pipelined for timing. The room 453 - 17 P is computed in
+three registered steps from F and from T (held at 255 when larger, which
+leaves P unchanged because N is at most 128). A grant compares U + 17 H,
+taken in the same cycle, with that room, and waits while F or T stands
+above the value that the room was computed from. Because P never falls
+when F or T grows, a room computed from older values is never larger than
+the room of the current ones, so a grant never passes that the current
+values forbid. A grant raises F at once, so the next grant waits until the
+room includes it, which the four-cycle toggle age requires anyway.
+
+Each count must include a record before its frame leaves F. The coalescer
+adds a record's effect to H and T no later than the cycle in which
+``frame_done`` pulses for its frame, and F falls one cycle later, so a
+record is counted in at least one term in every cycle. A line that moves
+from T to H is counted in at least one of them in every cycle.
 
 Flush pacing
 ~~~~~~~~~~~~
@@ -469,34 +508,44 @@ lines therefore takes up to n x 2 us.
 Worst latency
 ~~~~~~~~~~~~~
 
-Let R be the last record of a frame, in slot 3, that completes a line, and
-consider the moment its frame credit is granted. Ahead of R there can be
-at most the 34 units of ``out_units_queued``, the records of the 5 other
-frames not yet done and the 3 earlier slots of R's own frame, 23 records
-in all, each completing a line. Nothing else can get ahead of R except one
-paced flush line and the writeback share.
+Let R be a record that completes a line, and consider the moment its frame
+credit is granted. Ahead of R's line, and including it, there can be at
+most the U units and H lines queued at the grant, the lines that the
+records of the frames not yet done and of R's own frame complete, and one
+paced flush line. The records in flight number at most N, so they complete
+at most P lines, R's line among them. Nothing else can get ahead of R
+except the writeback share.
+
+With the writeback share each line unit takes 4 ns x 38 / 34 = 4.47 ns.
+R arrives no sooner than 102 ns after the grant (18 ns to the pin, 20 ns
+for the ASIC, assumed as its shortest reaction, and 64 ns for the frame)
+when it sits in slot 3. A record in an earlier slot arrives up to 48 ns
+sooner, but the up to three records behind it in its frame cannot get
+ahead of its line, which saves 51 units (228 ns). The limit of 2 us therefore allows (2,000 + 102) / 4.47 = 470 units ahead
+of and including R's line.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
      - Line units
-   * - ``out_units_queued`` at the grant
-     - 34
-   * - 23 records ahead, one line each
-     - 391
+   * - U + 17 H + 17 P at the grant, by the grant rule
+     - 453 at most
    * - one flush line
      - 17
-   * - the line of R
-     - 17
    * - total
-     - 459
+     - 470
 
-With the writeback share each line unit takes 4 ns x 38 / 34 = 4.47 ns, so
-the output needs 459 x 4.47 = 2,052 ns from the grant. R arrives no sooner
-than 102 ns after the grant (18 ns to the pin, 20 ns for the ASIC, assumed
-as its shortest reaction, and 64 ns for the frame). The worst latency is
-therefore 2,052 - 102 = 1,950 ns, 50 ns inside the limit.
+The output needs 470 x 4.47 = 2,101 ns from the grant, so the worst
+latency is 2,101 - 102 = 1,999 ns.
+
+The rule leaves room where traffic needs it. One queue in order has at
+most one three-slot line, so with 8 frames in flight P = 1 + 15 = 16 and
+272 units, and U + 17 H may reach 181 units (10 lines) before grants stop.
+The frame credit limit is then what stops grants. When every record in
+flight can complete a line (T of at least N), P = N, and an idle output
+allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
+would.
 
 The path of R from the receive pins to the output queue is 349 ns (48 + 40
 + 160 + 53 + 48 ns for capture, crossing, coalescer, scheduler and frame
@@ -504,23 +553,45 @@ build, and the unit crossing and ODDRX2F). With the assumed ASIC reaction R
 arrives at most 186 ns after the grant, so its line waits in the output
 queue long before the work ahead of it is done, and the bound above
 governs. A slower ASIC only lets more of that work drain before R
-arrives. If the output goes idle before R's line is ready, the records
-ahead of R arrived at the link rate of 16 ns each, which only lowers the
+arrives. If the output goes idle before R's line is ready, only lines of
+records that arrive after that moment stand ahead of R, and those records
+arrive no faster than the link rate of 16 ns each, which only lowers the
 figure. At light load the latency is R's path, a frame in progress and its
 own frame, 349 + 68 + 68 = 485 ns.
 
 A refill (see Line coalescer, Line advance) holds R for at most 56 core
-cycles (747 ns) after the commands ahead of it, which makes R's path
-349 + 747 = 1,096 ns, still short of the output time above. A gather that
-R's line waits for comes after the same commands. The bound therefore needs
-every engine command to be short. The far insert is not bounded yet, and
-the design review records the case in which it breaks the limit.
+cycles (747 ns) after the commands ahead of it, which adds to R's path
+but stays short of the output time above. A gather that R's line waits for
+comes after the same commands. The bound therefore needs every engine
+command to be short. The far insert is not bounded yet, and the design
+review records the case in which it breaks the limit.
 
-The frame credit limit has no slack. A seventh credit adds 68 units,
-304 ns, and breaks the bound, while five credits miss the rate. A value
-above 6 written to ``RX_CREDIT_LIMIT`` voids the bound. The bound also
-assumes that the host bridge keeps granting transmit credits while it is
-UP (assumed).
+The frame credit limit no longer bounds the latency, so a larger value
+written to ``RX_CREDIT_LIMIT`` only adds frames that the rule may hold
+back. It must not exceed 15, because of the sequence window (see Receive
+frame). The bound assumes that the host bridge keeps granting transmit
+credits while it is UP (assumed).
+
+Rate on spread traffic
+~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``rate_spread`` sends one record to each of 128 queues in turn, in
+ring order within each queue. Every fourth pass then completes 128 lines
+within 128 records, while the three passes before it complete none. The
+line of the last record of such a pass leaves after every line of the pass
+ahead of it. The output sends one line per 68 ns at best (17 units, no
+writeback passing), so if the pass's completing records arrive between
+times c1 and c128, the last line leaves no sooner than c1 + 128 x 68 ns,
+and the limit requires c128 + 2,000 ns at most. The pass must therefore
+spread over at least 128 x 68 - 2,000 = 6,704 ns, whatever the design,
+even with no delay inside the device. The three other passes (384 records)
+take at least 384 x 16 = 6,144 ns at the link's 62.5 M records/s. Every
+512 records thus take at least 12,848 ns, and no design can sustain more
+than 512 / 12.848 us = 39.9 M records/s on this pattern under the 2 us
+limit. With the writeback share (76 ns a line) the figure for this design
+is 512 / (6,144 + 128 x 76 - 2,000) ns = 36.9 M records/s. The run
+therefore cannot reach 50 M records/s, and the rate that it measures is
+compared with these figures.
 
 Queue depths
 ~~~~~~~~~~~~
@@ -533,14 +604,14 @@ Queue depths
      - Most that the rules above allow
    * - receive FIFO
      - 128 frames
-     - 6 frames
+     - 8 frames
    * - coalescer pipeline and deferral buffer
      - S0 to S3, 16 deferred records
      - counted in the frame credits
    * - coalescer output FIFO, scheduler items, transmit frames not yet
        sent, unit FIFO
      - 16 items, 2 items, 511 frames, 64 units
-     - 459 line units ahead of any record, 27 lines
+     - 470 line units ahead of any record, 27 lines
    * - replay buffer
      - 512 frames
      - 511 unacknowledged
@@ -1315,7 +1386,7 @@ and the arithmetic is recorded here.
      - 75 / 62.5 = 1.2 at one cycle per record, but patterns with early
        records need up to 1.5 cycles, 50 M records/s
      - the FIFO drains after a burst only while the input is below 50 M
-       records/s, and the frame credits bound the backlog to 6 frames
+       records/s, and the frame credits bound the backlog to 8 frames
    * - RAM sizes
      - contexts 2,048 x 144 = 16 EBR, lines 2,048 x 576 = 64 EBR, store
        1,024 x 144 = 8 EBR, replay 512 x 17 x 36 = 17 EBR, receive FIFO

@@ -60,8 +60,8 @@ module asic_model #(
   // Credits and link view
   integer     frame_credits = 0;
   integer     early_credits = 0;
-  integer     frame_credit_limit = 6;
-  integer     early_credit_limit = 6;
+  integer     frame_credit_limit = 8;
+  integer     early_credit_limit = 8;
   reg         hold_credits = 1'b0;
   reg [2:0]   link_state = STATE_DOWN;
   reg [1:0]   link_epoch = 2'd0;

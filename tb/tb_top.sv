@@ -147,6 +147,26 @@ module tb_top;
     end
   endtask
 
+  // Count the frame credits that the grant rule leaves on a quiet link,
+  // where only lines with three slots filled still count. Without a probe
+  // of that count, as on the stand-in and the netlist, none is assumed.
+  function automatic integer idle_credits();
+    integer three, records, alone;
+    begin
+`ifdef TB_LINES_THREE
+      three = `TB_LINES_THREE;
+`else
+      three = 0;
+`endif
+      idle_credits = 0;
+      for (integer frames = 0; frames < asic.frame_credit_limit; frames = frames + 1) begin
+        records = 4 * (frames + 1);
+        alone = three < records ? three : records;
+        if (17 * ((records + alone) / 2) <= 453) idle_credits = frames + 1;
+      end
+    end
+  endfunction
+
   // Wait until every frame is acknowledged and the output is quiet
   task automatic drain(input integer timeout_us);
     time limit;
@@ -162,11 +182,11 @@ module tb_top;
         $display("%0t tb: drained, %0d frames acknowledged, %0d host frames", $time,
                  asic.sequence_base, hb.frames_accepted);
         limit = $time + 64'd5000000;
-        while (asic.frame_credits != asic.frame_credit_limit && !asic.hold_credits && $time < limit)
+        while (asic.frame_credits != idle_credits() && !asic.hold_credits && $time < limit)
           #100000;
-        if (asic.frame_credits != asic.frame_credit_limit && !asic.hold_credits)
-          fail("drain", $sformatf("ASIC holds %0d frame credits 5 us after the link went quiet, limit %0d",
-                                  asic.frame_credits, asic.frame_credit_limit));
+        if (asic.frame_credits != idle_credits() && !asic.hold_credits)
+          fail("drain", $sformatf("ASIC holds %0d frame credits 5 us after the link went quiet, expected %0d of %0d",
+                                  asic.frame_credits, idle_credits(), asic.frame_credit_limit));
         else if ($time > limit - 64'd4900000)
           $display("%0t tb: ASIC reached its full frame credits only now", $time);
       end

@@ -66,11 +66,15 @@ Flow-control counts that cross units are plain levels in ``core_clk``:
    * - ``store_used[10:0]``
      - line coalescer
      - reorder store entries in use
-   * - ``out_lines_held[4:0]``
+   * - ``out_lines_held[5:0]``
      - line coalescer
-     - output items held for the write scheduler, the one being written
-       included; the top level adds 17 units for each to
-       ``out_units_queued`` before the sum reaches the receive link
+     - lines that will leave the coalescer without any further record: line
+       images on their way to the write scheduler, the one being written
+       included, and full lines not yet imaged
+   * - ``lines_three[11:0]``
+     - line coalescer
+     - lines with exactly three slots filled, over open, window and far
+       lines of every queue
    * - ``frame_done``, ``frame_done_general``
      - line coalescer
      - one-cycle pulse when the last record of a frame has been placed,
@@ -83,8 +87,17 @@ Flow-control counts that cross units are plain levels in ``core_clk``:
      - count of accepted data frames, modulo 32, in ``core_clk``
    * - ``out_units_queued[11:0]``
      - write scheduler and transmit link
-     - transmit units waiting ahead of the pins, including line images
-       held in the scheduler
+     - transmit units not yet sent for the first time, including line
+       images held in the scheduler
+
+The receive link reads ``out_units_queued``, ``out_lines_held`` and
+``lines_three`` for its frame credit rule (see Credits and latency). The
+coalescer includes the effect of a record in ``out_lines_held`` and
+``lines_three`` no later than the cycle in which ``frame_done`` pulses for
+its frame, and a line that moves from ``lines_three`` to
+``out_lines_held`` is counted in at least one of them in every cycle. The
+write scheduler does not count a line that passes straight through to the
+transmit link, which is part of the fixed path of a record.
 
 Register ownership
 ~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 // Receive credits
 module rx_credit #(
-    parameter OUT_UNITS_LIMIT = 34
+    parameter UNITS_AHEAD_LIMIT = 453
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -12,13 +12,15 @@ module rx_credit #(
     input  wire        frame_done,
     input  wire        frame_done_general,
     input  wire [11:0] out_units_queued,
+    input  wire [5:0]  out_lines_held,
+    input  wire [11:0] lines_three,
     input  wire [4:0]  frame_limit,
     input  wire [4:0]  early_limit,
     output reg         credit_frame,
     output reg         credit_early
 );
 
-    localparam [11:0] UNIT_LIMIT = OUT_UNITS_LIMIT;
+    localparam [12:0] AHEAD_LIMIT = UNITS_AHEAD_LIMIT;
 
     reg [7:0] accepted_seen;
     reg [7:0] general_seen;
@@ -37,10 +39,71 @@ module rx_credit #(
 
     // A frame is counted from its grant until frame_done: first as a credit
     // out, then as an accepted frame
-    wire [7:0]  frame_total = {2'b00, frame_out} + {1'b0, accepted_undone};
+    wire [7:0] frame_total = {2'b00, frame_out} + {1'b0, accepted_undone};
+
+    // Bound the lines that the records in flight can complete, the new
+    // frame included and every frame charged as four records. With
+    // N = 4 (frames + 1) records and T three-slot lines, the most is
+    // (N + min(N, T)) / 2, which is 2 (frames + 1) plus half of min(N, T).
+    wire [4:0]  frames_now = frame_total[7:5] != 3'd0 ? 5'd31 : frame_total[4:0];
+    wire [7:0]  three_now  = lines_three[11:8] != 4'd0 ? 8'hFF : lines_three[7:0];
+
+    // Compute the room left for output units in three registered steps. A
+    // grant then sees frame and three-slot counts three cycles old, so it
+    // waits while either count stands above the one that the room was
+    // computed from, because the room only shrinks as they grow.
+    reg [4:0]  frames_first;
+    reg [7:0]  three_first;
+    reg [4:0]  frames_second;
+    reg [7:0]  three_second;
+    reg [12:0] base_second;
+    reg [6:0]  half_alone;
+    reg [4:0]  frames_sampled;
+    reg [7:0]  three_sampled;
+    reg [12:0] room;
+    reg        room_valid;
+
+    wire [5:0]  frames_new   = {1'b0, frames_first} + 6'd1;
+    wire [6:0]  half_records = {frames_new, 1'b0};
+    wire [6:0]  half_three   = three_first[7:1];
+    wire [13:0] room_next   = {1'b0, base_second} - {3'd0, half_alone, 4'b0000} - {7'd0, half_alone};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            frames_first   <= 5'd0;
+            three_first    <= 8'd0;
+            frames_second  <= 5'd0;
+            three_second   <= 8'd0;
+            base_second    <= 13'd0;
+            half_alone     <= 7'd0;
+            frames_sampled <= 5'd0;
+            three_sampled  <= 8'd0;
+            room           <= 13'd0;
+            room_valid     <= 1'b0;
+        end else begin
+            frames_first   <= frames_now;
+            three_first    <= three_now;
+
+            frames_second  <= frames_first;
+            three_second   <= three_first;
+            base_second    <= AHEAD_LIMIT - {2'd0, frames_new, 5'd0} - {6'd0, frames_new, 1'b0};
+            half_alone     <= half_three < half_records ? half_three : half_records;
+
+            frames_sampled <= frames_second;
+            three_sampled  <= three_second;
+            room           <= room_next[12:0];
+            room_valid     <= !base_second[12] && !room_next[13];
+        end
+    end
+
+    // Compare the units ahead with the room
+    wire [12:0] units_ahead   = {1'b0, out_units_queued} + {3'd0, out_lines_held, 4'd0} +
+                                {7'd0, out_lines_held};
+    wire        counts_steady = frames_now <= frames_sampled && three_now <= three_sampled;
+    wire        room_left     = room_valid && counts_steady && units_ahead <= room;
+
     wire        frame_grant = link_up && grant_allowed && frame_wait == 2'd0 &&
-                              frame_total < {3'd0, frame_limit} &&
-                              out_units_queued <= UNIT_LIMIT;
+                              frame_total < {3'd0, frame_limit} && room_left;
 
     // Grant an early credit while the store keeps four entries for every
     // general frame granted and not yet done, the new one included
@@ -55,6 +118,12 @@ module rx_credit #(
     // epoch is kept. Accepted frames go on counting until they are placed.
     wire frame_take = accepted_step && frame_out != 6'd0;
     wire early_take = general_step && early_out != 6'd0;
+
+    // Prepare both counts so that a grant only selects one
+    wire [5:0] frame_kept = frame_out - {5'd0, frame_take};
+    wire [5:0] frame_more = frame_out + {5'd0, !frame_take};
+    wire [5:0] early_kept = early_out - {5'd0, early_take};
+    wire [5:0] early_more = early_out + {5'd0, !early_take};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -76,8 +145,8 @@ module rx_credit #(
                 frame_out <= 6'd0;
                 early_out <= 6'd0;
             end else begin
-                frame_out <= frame_out - {5'd0, frame_take} + {5'd0, frame_grant};
-                early_out <= early_out - {5'd0, early_take} + {5'd0, early_grant};
+                frame_out <= frame_grant ? frame_more : frame_kept;
+                early_out <= early_grant ? early_more : early_kept;
             end
 
             // Count accepted frames until their last record is placed

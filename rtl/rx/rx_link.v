@@ -1,8 +1,8 @@
 // Receive link
 module rx_link #(
-    parameter OUT_UNITS_LIMIT     = 34,
-    parameter FRAME_CREDITS_RESET = 6,
-    parameter EARLY_CREDITS_RESET = 6,
+    parameter UNITS_AHEAD_LIMIT   = 453,
+    parameter FRAME_CREDITS_RESET = 8,
+    parameter EARLY_CREDITS_RESET = 8,
     parameter SWEEP_DWELL         = 16,
     parameter LOCK_FRAMES         = 4,
     parameter LOSS_FRAMES         = 8,
@@ -29,6 +29,8 @@ module rx_link #(
     input  wire         frame_done,
     input  wire         frame_done_general,
     input  wire [11:0]  out_units_queued,
+    input  wire [5:0]   out_lines_held,
+    input  wire [11:0]  lines_three,
 
     output wire         rx_stat_clk,
     output wire         rx_stat_strobe,
@@ -348,14 +350,15 @@ module rx_link #(
     wire       grant_allowed = announce_core[0] && announce_core[2:1] == epoch;
 
     rx_credit #(
-        .OUT_UNITS_LIMIT(OUT_UNITS_LIMIT)
+        .UNITS_AHEAD_LIMIT(UNITS_AHEAD_LIMIT)
     ) credit (
         .clk(core_clk), .rst(core_rst),
         .link_up(link_up), .grant_allowed(grant_allowed),
         .accepted(published_core), .general(general_core),
         .store_used(store_used),
         .frame_done(frame_done), .frame_done_general(frame_done_general),
-        .out_units_queued(out_units_queued),
+        .out_units_queued(out_units_queued), .out_lines_held(out_lines_held),
+        .lines_three(lines_three),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .credit_frame(rx_credit_frame), .credit_early(rx_credit_early)
     );

@@ -1,7 +1,7 @@
 // Receive link registers and events
 module rx_registers #(
-    parameter FRAME_CREDITS_RESET = 6,
-    parameter EARLY_CREDITS_RESET = 6,
+    parameter FRAME_CREDITS_RESET = 8,
+    parameter EARLY_CREDITS_RESET = 8,
     parameter STATUS_TIMEOUT      = 14
 ) (
     input  wire        clk,

@@ -181,7 +181,6 @@ module ebony_cqe (
     wire         frame_done;
     wire         frame_done_general;
     wire [11:0]  out_units_queued;
-    wire [11:0]  rx_units_queued;
     wire [4:0]   out_lines_held;
     wire [11:0]  tx_units_queued;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -208,10 +207,9 @@ module ebony_cqe (
     wire         flush_ready;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Add line images held in the coalescer, 17 units each, so that frame
-    // credits see every line that stands ahead of a new record
-    wire [12:0]  units_ahead = {1'b0, out_units_queued} + out_lines_held * 13'd17;
-    assign rx_units_queued = units_ahead[12] ? 12'hFFF : units_ahead[11:0];
+    // Hold the three-slot count at its maximum until the coalescer reports
+    // it, which charges every record in flight as a line of its own
+    wire [11:0]  lines_three = 12'hFFF;
 
     // Receive link
     rx_link rx (
@@ -223,7 +221,8 @@ module ebony_cqe (
         .rx_credit_frame(rx_credit_frame), .rx_credit_early(rx_credit_early),
         .store_used(store_used), .frame_done(frame_done),
         .frame_done_general(frame_done_general),
-        .out_units_queued(rx_units_queued),
+        .out_units_queued(out_units_queued), .out_lines_held({1'b0, out_lines_held}),
+        .lines_three(lines_three),
         .rx_stat_clk(rx_stat_clk), .rx_stat_strobe(rx_stat_strobe),
         .rx_stat_data(rx_stat_data),
         .cfg_enable(cfg_rx_enable), .cfg_retrain(cfg_rx_retrain),

@@ -143,7 +143,7 @@ module cqe_standin (
   initial forever begin
     #60000;
     if (rx_state == STATE_UP && rx_words_up >= 2) begin
-      if (frame_granted - frame_done < 6 + (fault_extra_credit ? 4 : 0)) begin
+      if (frame_granted - frame_done < 8 + (fault_extra_credit ? 4 : 0)) begin
         rx_credit_frame = ~rx_credit_frame;
         frame_granted = frame_granted + 1;
       end else if (early_granted - early_done < 6) begin

@@ -3,7 +3,7 @@
 set -u
 
 cd "$(dirname "$0")/../../.."
-out=build/rx
+out=${BUILD:-build/rx}
 mkdir -p "$out"
 
 models=$(ls sim/ecp5/*.v)
@@ -57,6 +57,51 @@ else
     echo "rx: tb_rx_link with 600 ps jitter on verilator FAIL, see $out/tb_rx_link_jitter_verilator.log"
     status=1
 fi
+
+run_test tb_rx_credit rtl/rx/rx_credit.v
+
+# Plant one fault per copy of the credit unit; the testbench must fail on each
+plant_credit() {
+    name=$1; from=$2; to=$3
+    copy=$out/planted_$name
+    mkdir -p "$copy"
+    python3 - rtl/rx/rx_credit.v "$copy/rx_credit.v" "$from" "$to" <<'PY'
+import sys
+source, target, old, new = sys.argv[1:5]
+text = open(source).read()
+if old not in text:
+    sys.exit("plant: line not found in " + source)
+open(target, "w").write(text.replace(old, new, 1))
+PY
+    if [ $? -ne 0 ]; then
+        echo "rx: planted $name could not be planted"
+        status=1
+        return
+    fi
+    echo "rx: tb_rx_credit with planted $name on icarus"
+    if iverilog -g2012 -o "$copy/tb.vvp" -s tb_rx_credit tb/unit/rx/tb_rx_credit.sv "$copy/rx_credit.v" &&
+       vvp -n "$copy/tb.vvp" > "$copy/icarus.log" 2>&1; then
+        if grep -q "^FAIL tb_rx_credit" "$copy/icarus.log"; then
+            echo "rx: planted $name caught"
+        elif grep -q "^PASS tb_rx_credit" "$copy/icarus.log"; then
+            echo "rx: planted $name NOT caught"
+            status=1
+        else
+            echo "rx: planted $name gave no verdict, see $copy/icarus.log"
+            status=1
+        fi
+    else
+        echo "rx: planted $name did not build or run, see $copy/icarus.log"
+        status=1
+    fi
+}
+
+plant_credit stale_counts \
+    "wire        counts_steady = frames_now <= frames_sampled && three_now <= three_sampled;" \
+    "wire        counts_steady = 1'b1;"
+plant_credit no_held_lines \
+    "{1'b0, out_units_queued} + {3'd0, out_lines_held, 4'd0} +" \
+    "{1'b0, out_units_queued} + {3'd0, 6'd0, 4'd0} +"
 
 if [ $status -eq 0 ]; then
     echo "rx: all PASS"

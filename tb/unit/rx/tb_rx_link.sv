@@ -71,7 +71,7 @@ module tb_rx_link;
         .rec_in_order(rec_in_order), .rec_frame_last(rec_frame_last),
         .rx_credit_frame(rx_credit_frame), .rx_credit_early(rx_credit_early),
         .store_used(11'd0), .frame_done(frame_done), .frame_done_general(frame_done_general),
-        .out_units_queued(12'd0),
+        .out_units_queued(12'd0), .out_lines_held(6'd0), .lines_three(12'd0),
         .rx_stat_clk(rx_stat_clk), .rx_stat_strobe(rx_stat_strobe), .rx_stat_data(rx_stat_data),
         .cfg_enable(cfg_enable), .cfg_retrain(cfg_retrain),
         .link_state(link_state), .next_expected(next_expected),
@@ -415,7 +415,7 @@ module tb_rx_link;
         end
         if (credit_early_sync[2] != credit_early_sync[1] && dev_state == STATE_UP)
             early_credits = early_credits + 1;
-        if (frame_credits > 6) fail("more than six frame credits out");
+        if (frame_credits > 8) fail("more than eight frame credits out");
     end
 
     // Stop the ASIC at a chosen UI of a frame and bring it back
@@ -678,11 +678,11 @@ module tb_rx_link;
         // Credit limit register, reset value and write
         creg_read(24'h00000C, lane_word);
         $display("  RX_CREDIT_LIMIT reads %08h", lane_word);
-        if (lane_word != 32'h00000606) fail("RX_CREDIT_LIMIT reset value is not 0x00000606");
+        if (lane_word != 32'h00000808) fail("RX_CREDIT_LIMIT reset value is not 0x00000808");
         creg_write(24'h00000C, 32'h00000405);
         creg_read(24'h00000C, lane_word);
         if (lane_word != 32'h00000405) fail("RX_CREDIT_LIMIT write did not take");
-        creg_write(24'h00000C, 32'h00000606);
+        creg_write(24'h00000C, 32'h00000808);
 
         // Traffic with one frame corrupted on the wire
         $display("Traffic with a CRC error");
