@@ -8,7 +8,9 @@ Specification were derived. Rows 28 to 34 were found later, by the link
 protocol model, the unit testbenches and the revision of the receive
 budget, and each of them changed the protocol or a budget. Rows 35 to 40
 were found by the top-level testbench, the coalescer model and the
-full-length runs. Each row gives the failing case, the fix now in the
+full-length runs. Rows 41 to 46 were found by working cases through the
+reworked credit grant rule of the Specification (Credits and latency)
+before it was built. Each row gives the failing case, the fix now in the
 design or the reason for none, and the test or run that covers it.
 
 A fault is high when it breaks a requirement in traffic that the device
@@ -25,8 +27,8 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Row 1 is covered by the pin plan check of the flow.
 * Rows 11, 16, 28 and 33 are covered by a unit testbench alone, or at the
   top level only by a run that does not aim at them.
-* Rows 21, 22, 25, 27 and 34 are not covered yet, and rows 38 to 40 have
-  no fix yet.
+* Rows 21, 22, 25, 27 and 34 are not covered yet, and rows 39 and 40
+  have no fix yet.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
   17, 18, 23 and 29 also have a unit testbench case.
 
@@ -492,11 +494,18 @@ they pass at present or not, and a failing case stays listed as a miss.
        M/s and the worst latency grows to 3.0 us. Each record in flight is
        charged as a line, which in-order traffic never makes.
      - high
-     - None yet. A grant rule that charges only the lines that can complete
-       (lines with three slots filled, and a quarter line for every other
-       record) is the planned fix.
-     - Top level: ``rate_one_queue``, ``rate_last_late``,
-       ``rate_reversed``, ``rate_spread``, ``latency_worst``.
+     - Frame credits are granted only while U + 17 H + 17 P is 453 units
+       or less, where P is the most lines that the records in flight can
+       complete, given the lines with three slots filled
+       (Specification, Grant rule). One queue in order is charged about
+       half a line per record. The frame credit limit rises to 8, and the
+       rule, not the limit, bounds the latency. This replaces the grant
+       rule of row 5.
+     - Unit: ``tb_rx_credit`` (the rule at its edges, a check of every
+       grant against the current counts, two planted faults). Top level:
+       ``credit_three_slot_burst``, ``latency_worst``, ``rate_one_queue``,
+       ``rate_last_late``, ``rate_reversed``, ``rate_spread``,
+       ``rate_spread_random``.
    * - 39
      - A refill holds every queue
      - Any advance of a queue with far lines holds all incoming records
@@ -516,3 +525,85 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Model: coalescer model. Top level: ``coal_cex_*`` cases, which pass
        but approximate the timing of the races at the pins, so they do not
        show that the RTL is free of them.
+   * - 41
+     - A line finished in the store engine can be passed by later lines
+     - Many queues have three slots filled, so every record in flight is
+       charged a line. Record R completes queue A's window line 1, whose
+       other three records are stored, so its line leaves by a store-out
+       about 213 ns after R passes S3. A frame granted 125 ns after R's
+       frame completes four open lines directly, and their images reach
+       the output ahead of R's line. R's bound never counted them, and R
+       reaches the pins after 2,124 ns.
+     - high
+     - None yet. The line's place in the output order must be reserved
+       when R passes S3 (an item that the store-out or gather fills), and
+       the time from S3 to the image must be bounded and added to R's
+       path.
+     - Not covered yet.
+   * - 42
+     - A paced teardown line holds the store engine
+     - A timeout flush of queue C leaves at cycle 0, and queue A is torn
+       down with one stored line, whose line may not leave before cycle
+       150. Queue B's record R completes a window line at cycle 2, and its
+       store-out waits behind A's teardown line in the engine order. R's
+       line leaves after about 2.5 us. With 300 stored lines (row 21) the
+       engine and then every queue wait up to 600 us.
+     - high
+     - None yet. A teardown must run as a background job of the engine
+       that issues one line whenever the flush pacing allows and serves
+       other commands in between, and lines that wait for the pacing must
+       not be counted as output work.
+     - Not covered yet.
+   * - 43
+     - The latency limit of the grant rule has no margin
+     - A record in slot 2 ends 86 ns after its grant, not 102 ns. The
+       writeback share admits a 4-unit frame after every line in
+       progress, which is worse than the 38/34 average, and the unit FIFO
+       crossing, gearbox and ODDRX2F delay the last unit by up to 48 ns.
+       With 453 units allowed ahead of and including R's line, a slot 2
+       record can take 2,015 ns.
+     - medium
+     - The limit of the grant rule is derived from slot 2, the exact share
+       rule and 48 ns of output delay, which gives 440 units.
+     - Top level: ``latency_worst``, ``credit_three_slot_burst``.
+   * - 44
+     - A far record can be missing from the line counts
+     - Queue A's far line g holds three records, and its fourth record x
+       passes S3, so x's frame reports done. The store engine decides the
+       far insert later. Until then g is still counted as a three-slot
+       line, which no record in flight can pair with, and not as a full
+       line. A grant at the limit in that window leaves g's line out, and
+       R reaches the pins after 2,075 ns.
+     - medium
+     - A far insert that is not yet decided must be counted as a full
+       line, or the frame's ``frame_done`` held until the insert is
+       decided.
+     - Not covered yet.
+   * - 45
+     - A link restart drops frames in the FIFO from the records in flight
+     - The control registers take the receive link down while 8 frames
+       sit in the receive FIFO and bring it up again. Both credit counts
+       are cleared, so new grants see none of the up to 32 records ahead,
+       which can complete 544 units of lines, about 2.4 us. An old frame
+       that reports done in the new epoch must not lower the new epoch's
+       count either.
+     - low
+     - The records in flight must be counted from this epoch's grants not
+       yet accepted and from every accepted frame not yet done, whatever
+       its epoch.
+     - Not covered yet.
+   * - 46
+     - No design meets 50 M records/s on a round-robin spread with the
+       latency limit
+     - 128 queues each receive one record in turn, so every fourth round
+       completes 128 lines in 128 records. The last of those lines leaves
+       at least 127 x 68 = 8,636 ns after the first, so the 2 us limit
+       forces the round to last at least 6,636 ns. The other three rounds
+       take at least 385 x 16 = 6,160 ns at the link's peak. 512 records
+       take at least 12,796 ns, 40.0 M records/s.
+     - high
+     - None possible. The latency limit is kept and the arithmetic is
+       recorded under Figures checked against each other in the
+       specification. Random spread over many queues is run as well.
+     - Top level: ``rate_spread`` (ceiling 40.0 M/s),
+       ``rate_spread_random``.
