@@ -9,6 +9,8 @@ STAMP  := python3 flow/stamp.py
 SPEED  ?= 8
 SEED   ?= 1
 PLACER := static
+ROUTER := router2
+THREADS ?= 3
 DEVICE := --85k --package CABGA554 --speed $(SPEED)
 CLOCKS := --clock core_clk:75 --clock ctrl_clk:50 --clock rx_clk:125 --clock tx_clk:125
 
@@ -66,15 +68,17 @@ pack: synth
 	  $(STAMP) write $(FLOW)/pack.sha "$(DEVICE) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF); }
 	python3 flow/report.py pack $(FLOW)/pack.log $(FLOW)/pack.json
 
-# Full-size place and route
+# Full-size place and route. Router2 is used because router1 did not
+# converge on the full device, and HEATMAP=1 adds its congestion maps.
 PNR := $(FLOW)/pnr_s$(SPEED)_seed$(SEED)
-PNR_OPTIONS := $(DEVICE) --seed $(SEED) --placer $(PLACER) --threads 3
+PNR_OPTIONS := $(DEVICE) --seed $(SEED) --placer $(PLACER) --router $(ROUTER) --threads $(THREADS)
+PNR_HEATMAP := $(if $(HEATMAP),--router2-heatmap $(PNR)_heat)
 
 pnr: synth
 	@$(STAMP) check $(PNR).sha "$(PNR_OPTIONS) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF) -- $(PNR).config $(PNR).json || { \
-	  echo "pnr: nextpnr-ecp5 speed $(SPEED), seed $(SEED), placer $(PLACER)"; \
-	  timeout 3600 nextpnr-ecp5 $(PNR_OPTIONS) --json $(FLOW)/$(TOP).json --lpf $(LPF) \
-	    --textcfg $(PNR).config --report $(PNR).json -q -l $(PNR).log; \
+	  echo "pnr: nextpnr-ecp5 speed $(SPEED), seed $(SEED), placer $(PLACER), $(ROUTER)"; \
+	  timeout 5400 nextpnr-ecp5 $(PNR_OPTIONS) $(PNR_HEATMAP) --json $(FLOW)/$(TOP).json --lpf $(LPF) \
+	    --placed-svg $(PNR)_placed.svg --textcfg $(PNR).config --report $(PNR).json -q -l $(PNR).log; \
 	  ! grep -q "^Info: Program finished normally" $(PNR).log || \
 	    $(STAMP) write $(PNR).sha "$(PNR_OPTIONS) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF); }
 	python3 flow/report.py route $(PNR).log $(PNR).json $(CLOCKS)

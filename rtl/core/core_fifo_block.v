@@ -65,8 +65,6 @@ module core_fifo_block #(
             read_ptr <= 0;
             stored <= 0;
             fetching <= 1'b0;
-            buffer0 <= {WIDTH{1'b0}};
-            buffer1 <= {WIDTH{1'b0}};
             valid0 <= 1'b0;
             valid1 <= 1'b0;
         end else begin
@@ -76,11 +74,14 @@ module core_fifo_block #(
                 read_ptr <= read_ptr + 1'b1;
             stored <= stored + {{ADDR_BITS{1'b0}}, push} - {{ADDR_BITS{1'b0}}, fetch};
             fetching <= fetch;
-            buffer0 <= next0;
-            buffer1 <= next1;
             valid0 <= next_valid0;
             valid1 <= next_valid1;
         end
+    end
+
+    always @(posedge clk) begin
+        buffer0 <= next0;
+        buffer1 <= next1;
     end
 
 endmodule

@@ -60,23 +60,21 @@ module event_merge (
         if (rst) begin
             turn <= 3'd0;
             qcnt_valid <= 4'd0;
-            qcnt_queue <= 11'd0;
             evt_valid <= 1'b0;
-            evt_code <= 8'd0;
-            evt_queue <= 11'd0;
-            evt_index <= 16'd0;
-            evt_detail <= 32'd0;
         end else begin
             if (found)
                 turn <= (chosen == 3'd4) ? 3'd0 : chosen + 3'd1;
             qcnt_valid <= found ? item[71:68] : 4'd0;
-            qcnt_queue <= item[58:48];
             evt_valid <= found & item[67];
-            evt_code <= item[66:59];
-            evt_queue <= item[58:48];
-            evt_index <= item[47:32];
-            evt_detail <= item[31:0];
         end
+    end
+
+    always @(posedge clk) begin
+        qcnt_queue <= item[58:48];
+        evt_code <= item[66:59];
+        evt_queue <= item[58:48];
+        evt_index <= item[47:32];
+        evt_detail <= item[31:0];
     end
 
 endmodule

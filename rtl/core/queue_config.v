@@ -255,27 +255,16 @@ module queue_config (
         if (rst) begin
             state <= IDLE;
             pending <= 1'b0;
-            pending_write <= 1'b0;
-            pending_addr <= 24'd0;
-            pending_wdata <= 32'd0;
-            req_write <= 1'b0;
-            req_addr <= 24'd0;
-            req_wdata <= 32'd0;
             creg_ack <= 1'b0;
             creg_rdata <= 32'd0;
             ctl_write <= 1'b0;
-            ctl_addr <= 11'd0;
-            ctl_wdata <= 24'd0;
             adr_write <= 1'b0;
-            adr_wdata <= 130'd0;
             op_valid <= 1'b0;
             op_kind <= OP_STATUS;
             op_queue <= 11'd0;
             op_purge <= 1'b0;
             peak_reset <= 1'b0;
             evt_valid <= 1'b0;
-            evt_queue <= 11'd0;
-            evt_detail <= 32'd0;
         end else begin
             creg_ack <= 1'b0;
             creg_rdata <= 32'd0;
@@ -285,12 +274,8 @@ module queue_config (
             evt_valid <= 1'b0;
 
             // Hold a request that arrives while busy
-            if (creg_req) begin
+            if (creg_req)
                 pending <= 1'b1;
-                pending_write <= creg_we;
-                pending_addr <= creg_addr;
-                pending_wdata <= creg_wdata;
-            end
 
             if (op_valid && op_ready && state != ISSUE)
                 op_valid <= 1'b0;
@@ -299,10 +284,6 @@ module queue_config (
                 IDLE: begin
                     if (pending) begin
                         pending <= creg_req;
-                        req_write <= pending_write;
-                        req_addr <= pending_addr;
-                        req_wdata <= pending_wdata;
-                        ctl_addr <= pending_addr[15:5];
                         if (pending_addr == 24'h000014) begin
                             creg_ack <= 1'b1;
                             creg_rdata <= {5'd0, store_peak, 5'd0, store_used};
@@ -311,7 +292,6 @@ module queue_config (
                             state <= READ;
                         end
                     end else if (!done_empty) begin
-                        ctl_addr <= done_head[10:0];
                         state <= DONE_READ;
                     end
                 end
@@ -332,15 +312,9 @@ module queue_config (
                     end else if (!in_queue_space) begin
                         state <= IDLE;
                     end else if (req_write) begin
-                        ctl_wdata <= next_control;
-                        adr_wdata <= next_address;
                         ctl_write <= offset == 3'd0;
                         adr_write <= (offset == 3'd0) | (~log_locked & (offset != 3'd6));
-                        if (log_locked) begin
-                            evt_valid <= 1'b1;
-                            evt_queue <= queue;
-                            evt_detail <= {27'd0, offset, 2'd0};
-                        end
+                        evt_valid <= log_locked;
                         if (need_op && offset == 3'd0) begin
                             op_valid <= 1'b1;
                             op_kind <= need_kind;
@@ -383,14 +357,42 @@ module queue_config (
 
                 // Clear the pending bits, and the enable after a teardown
                 DONE_WRITE: begin
-                    ctl_wdata <= done_head[11] ? {~live_tag, ctl_q[15:7], 2'b00, ctl_q[4:1], 1'b0}
-                                               : {ctl_q[23:7], 1'b0, ctl_q[5:0]};
                     ctl_write <= 1'b1;
                     state <= IDLE;
                 end
 
                 default: state <= IDLE;
             endcase
+        end
+    end
+
+    // Load the request and write payloads, which need no reset
+    wire decide_write = state == DECIDE && !(op_valid && !op_ready) && in_queue_space && req_write;
+
+    always @(posedge clk) begin
+        if (creg_req) begin
+            pending_write <= creg_we;
+            pending_addr <= creg_addr;
+            pending_wdata <= creg_wdata;
+        end
+
+        if (state == IDLE && pending) begin
+            req_write <= pending_write;
+            req_addr <= pending_addr;
+            req_wdata <= pending_wdata;
+            ctl_addr <= pending_addr[15:5];
+        end else if (state == IDLE && !done_empty) begin
+            ctl_addr <= done_head[10:0];
+        end
+
+        if (decide_write) begin
+            ctl_wdata <= next_control;
+            adr_wdata <= next_address;
+            evt_queue <= queue;
+            evt_detail <= {27'd0, offset, 2'd0};
+        end else if (state == DONE_WRITE) begin
+            ctl_wdata <= done_head[11] ? {~live_tag, ctl_q[15:7], 2'b00, ctl_q[4:1], 1'b0}
+                                       : {ctl_q[23:7], 1'b0, ctl_q[5:0]};
         end
     end
 

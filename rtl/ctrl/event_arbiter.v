@@ -88,16 +88,18 @@ module event_arbiter #(
         if (rst) begin
             turn      <= 2'd0;
             log_valid <= 1'b0;
-            log_entry <= 99'd0;
             log_lost  <= 1'b0;
         end else begin
             log_valid <= |pick;
             log_lost  <= |(keep & full);
-            if (|pick) begin
-                log_entry <= head[chosen];
-                turn      <= chosen == 2'd2 ? 2'd0 : chosen + 2'd1;
-            end
+            if (|pick)
+                turn <= chosen == 2'd2 ? 2'd0 : chosen + 2'd1;
         end
+    end
+
+    always @(posedge clk) begin
+        if (|pick)
+            log_entry <= head[chosen];
     end
 
 endmodule

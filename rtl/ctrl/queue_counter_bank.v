@@ -65,19 +65,24 @@ module queue_counter_bank (
             count[stage_queue] <= current + 32'd1;
     end
 
+    // Carry queues and values beside the pipeline
+    always @(posedge clk) begin
+        if (read_req && !take_read)
+            read_pending_queue <= read_queue;
+        stage_queue <= address;
+        last_queue  <= stage_queue;
+        last_value  <= current + 32'd1;
+    end
+
     // Advance the pipeline
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             push_ptr           <= 5'd0;
             pop_ptr            <= 5'd0;
             read_pending       <= 1'b0;
-            read_pending_queue <= 11'd0;
             stage_inc          <= 1'b0;
             stage_read         <= 1'b0;
-            stage_queue        <= 11'd0;
             last_write         <= 1'b0;
-            last_queue         <= 11'd0;
-            last_value         <= 32'd0;
             read_ack           <= 1'b0;
             read_data          <= 32'd0;
         end else begin
@@ -86,20 +91,14 @@ module queue_counter_bank (
             if (take_inc)
                 pop_ptr <= pop_ptr + 5'd1;
 
-            if (read_req && !take_read) begin
-                read_pending       <= 1'b1;
-                read_pending_queue <= read_queue;
-            end else if (take_read) begin
+            if (read_req && !take_read)
+                read_pending <= 1'b1;
+            else if (take_read)
                 read_pending <= 1'b0;
-            end
 
-            stage_inc   <= take_inc;
-            stage_read  <= take_read;
-            stage_queue <= address;
-
+            stage_inc  <= take_inc;
+            stage_read <= take_read;
             last_write <= stage_inc;
-            last_queue <= stage_queue;
-            last_value <= current + 32'd1;
 
             read_ack  <= stage_read;
             read_data <= stage_read ? current : 32'd0;

@@ -199,21 +199,24 @@ module write_scheduler #(
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            job_busy  <= 1'b0;
-            job_step  <= 2'd0;
-            job_kind  <= JOB_LINE;
-            job_queue <= 11'd0;
+            job_busy <= 1'b0;
+            job_step <= 2'd0;
         end else if (pick) begin
-            job_busy  <= 1'b1;
-            job_step  <= 2'd0;
-            job_queue <= pick_queue;
-            job_kind  <= pick_interrupt ? JOB_INTERRUPT :
-                         pick_index     ? JOB_INDEX :
-                         pick_writeback ? JOB_WRITEBACK : JOB_LINE;
+            job_busy <= 1'b1;
+            job_step <= 2'd0;
         end else if (job_busy) begin
             job_step <= job_step + 2'd1;
             if (job_step == 2'd1)
                 job_busy <= 1'b0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (pick) begin
+            job_queue <= pick_queue;
+            job_kind  <= pick_interrupt ? JOB_INTERRUPT :
+                         pick_index     ? JOB_INDEX :
+                         pick_writeback ? JOB_WRITEBACK : JOB_LINE;
         end
     end
 
@@ -244,17 +247,21 @@ module write_scheduler #(
     assign pending_push  = finish_item && !table_dirty;
     assign pending_queue = job_queue;
 
+    wire interrupt_raise = finish_wb && table_dirty && qcfg_int_enable;
+
     always @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+        if (core_rst)
             interrupt_pending <= 1'b0;
-            interrupt_queue   <= 11'd0;
-            interrupt_vector  <= 8'd0;
-        end else if (finish_wb && table_dirty && qcfg_int_enable) begin
+        else if (interrupt_raise)
             interrupt_pending <= 1'b1;
-            interrupt_queue   <= job_queue;
-            interrupt_vector  <= qcfg_vector;
-        end else if (finish_int) begin
+        else if (finish_int)
             interrupt_pending <= 1'b0;
+    end
+
+    always @(posedge core_clk) begin
+        if (interrupt_raise) begin
+            interrupt_queue  <= job_queue;
+            interrupt_vector <= qcfg_vector;
         end
     end
 
@@ -297,17 +304,18 @@ module write_scheduler #(
     end
 
     // Count lines as they leave
+    wire frame_taken = frm_valid && frm_ready && frame_line;
+
     always @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+        if (core_rst)
             qcnt_valid <= 4'd0;
-            qcnt_queue <= 11'd0;
-        end else begin
-            qcnt_valid <= 4'd0;
-            if (frm_valid && frm_ready && frame_line) begin
-                qcnt_valid <= {1'b0, frame_partial, !frame_partial, 1'b0};
-                qcnt_queue <= frame_queue;
-            end
-        end
+        else
+            qcnt_valid <= frame_taken ? {1'b0, frame_partial, !frame_partial, 1'b0} : 4'd0;
+    end
+
+    always @(posedge core_clk) begin
+        if (frame_taken)
+            qcnt_queue <= frame_queue;
     end
 
     // Mark a head item that arrived at the last edge, and a frame that the

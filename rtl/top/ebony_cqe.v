@@ -96,12 +96,27 @@ module ebony_cqe (
     // Resets
     wire cpu_core_reset = 1'b0;
     wire cpu_ctrl_reset = 1'b0;
-    wire core_rst;
     wire ctrl_rst;
     wire board_reset = !board_rst_n || !pll_lock;
+    wire core_reset_request = board_reset || cpu_core_reset;
+    wire core_reset_synced;
 
-    reset_sync core_reset_sync (
-        .clk(core_clk), .rst_in(board_reset || cpu_core_reset), .rst_out(core_rst)
+    // Release the core reset after two synchronizer stages and a third stage
+    // of one copy per unit, so that no single net reaches every reset pin.
+    // The ctrl_block copy keeps the name core_rst.
+    wire core_rst;
+    wire core_rst_rx;
+    wire core_rst_core;
+    wire core_rst_sched;
+    wire core_rst_tx;
+
+    reset_sync #(.STAGES(2)) core_reset_sync (
+        .clk(core_clk), .rst_in(core_reset_request), .rst_out(core_reset_synced)
+    );
+
+    reset_tree #(.COPIES(5)) core_reset_tree (
+        .clk(core_clk), .rst_in(core_reset_request), .rst_sync(core_reset_synced),
+        .rst_out({core_rst_tx, core_rst_sched, core_rst_core, core_rst_rx, core_rst})
     );
 
     reset_sync ctrl_reset_sync (
@@ -216,7 +231,7 @@ module ebony_cqe (
     // Receive link
     rx_link rx (
         .rx_clk_p(rx_clk_p), .rx_data_p(rx_data_p), .rx_frame_p(rx_frame_p),
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(core_rst_rx),
         .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data),
         .rec_in_order(rec_in_order), .rec_frame_last(rec_frame_last),
@@ -237,7 +252,7 @@ module ebony_cqe (
 
     // Record check, contexts and line coalescer
     coalescer_core core (
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(core_rst_core),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data),
         .rec_in_order(rec_in_order), .rec_frame_last(rec_frame_last),
         .cfg_accept_enable(cfg_accept_enable),
@@ -262,7 +277,7 @@ module ebony_cqe (
 
     // Write scheduler
     write_scheduler sched (
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(core_rst_sched),
         .out_valid(out_valid), .out_ready(out_ready), .out_kind(out_kind),
         .out_queue(out_queue), .out_line(out_line), .out_data(out_data),
         .out_partial(out_partial), .out_poisoned(out_poisoned),
@@ -279,7 +294,7 @@ module ebony_cqe (
     // Transmit link
     tx_link tx (
         .tx_eclk_pll(tx_eclk), .tx_eclk90_pll(tx_eclk90), .pll_lock(pll_lock),
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(core_rst_tx),
         .tx_clk_p(tx_clk_p), .tx_data_p(tx_data_p), .tx_frame_p(tx_frame_p),
         .tx_credit(tx_credit),
         .hb_stat_clk(hb_stat_clk), .hb_stat_strobe(hb_stat_strobe),
