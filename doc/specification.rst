@@ -1123,7 +1123,7 @@ of the destination clock.
    * - ``board_rst_n``, PLL lock
      - ``core_clk``, ``ctrl_clk``
      - reset release
-     - ``reset_sync``
+     - ``reset_sync``, and ``reset_tree`` for ``core_clk``
      - not applicable
 
 The flow checks the routed delay of each crossing against 8 ns, the
@@ -1143,6 +1143,19 @@ Reset plan
 Each clock domain has a separate reset, asserted asynchronously and released
 synchronously in its clock by ``reset_sync``. The table gives what a
 reset of one domain alone does.
+
+The core reset is released through two ``reset_sync`` stages and a third
+stage in ``reset_tree``, which holds one flip-flop per unit (receive link,
+coalescer, write scheduler, transmit link and control block). Every copy
+is asserted asynchronously with the request and released on the same
+``core_clk`` edge, three edges after the request ends, as with a single
+three-stage synchronizer, so the copies add no reset latency. The copy of
+the control block is the net ``core_rst`` that the testbench watches.
+Only valid bits, pointers, counters and state take the core reset.
+Payload registers (addresses, write data, event fields and queue numbers
+beside a valid bit) are not reset. Their readers qualify them with the
+valid bit beside them, and the four-state Icarus runs check that no
+unknown value reaches a control output after reset.
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
 # Placement picture
-"""Render nextpnr's --placed-svg output as a small PNG density map.
-
-Usage: placement_png.py PLACED.svg OUT.png [WIDTH]
-
-Every filled rectangle of the SVG is a placed cell and every outlined one
-an empty site. Each tile of the device becomes a block of pixels, red in
-proportion to the share of its sites in use and light grey when empty.
-"""
+import argparse
 import re
 import struct
 import sys
@@ -31,15 +24,30 @@ def write_png(path, width, height, pixels):
         out.write(chunk(b"IEND", b""))
 
 
+def read_heat(path, columns, rows):
+    heat = [[0] * columns for _ in range(rows)]
+    for x, line in enumerate(open(path).read().splitlines()):
+        for y, value in enumerate(line.rstrip(",").split(",")):
+            if value and int(value) and x < columns and y < rows:
+                heat[y][x] = int(value)
+    return heat
+
+
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: placement_png.py PLACED.svg OUT.png [WIDTH]")
-    text = open(sys.argv[1]).read()
+    parser = argparse.ArgumentParser(
+        description="Draw nextpnr's --placed-svg output as a PNG map of used sites per tile, red by "
+                    "density, with the tiles of a router2 congestion map in blue.")
+    parser.add_argument("svg")
+    parser.add_argument("png")
+    parser.add_argument("width", nargs="?", type=int, default=640)
+    parser.add_argument("--heat", help="router2 congestion_by_coordinate CSV")
+    args = parser.parse_args()
+    text = open(args.svg).read()
     header = re.search(r'viewBox="0 0 ([\d.]+) ([\d.]+)"', text)
     if not header:
-        sys.exit("placement_png: no viewBox in %s" % sys.argv[1])
+        sys.exit("placement_png: no viewBox in %s" % args.svg)
     view_width, view_height = float(header.group(1)), float(header.group(2))
-    width = int(sys.argv[3]) if len(sys.argv) > 3 else 640
+    width = args.width
     scale = width / view_width
     height = int(view_height * scale) + 1
 
@@ -59,7 +67,9 @@ def main():
             used[row][column] += 1
             cells += 1
     if cells == 0:
-        sys.exit("placement_png: no placed cells in %s" % sys.argv[1])
+        sys.exit("placement_png: no placed cells in %s" % args.svg)
+    heat = read_heat(args.heat, columns, rows) if args.heat else [[0] * columns for _ in range(rows)]
+    hottest = max(max(row) for row in heat) or 1
 
     # Shade each tile by the share of its sites in use
     block = max(1, width // columns)
@@ -68,7 +78,11 @@ def main():
     for row in range(rows):
         line = []
         for column in range(columns):
-            if sites[row][column] == 0:
+            if heat[row][column]:
+                level = min(1.0, 0.3 + heat[row][column] / hottest)
+                fade = int(220 * (1 - level))
+                colour = [fade, fade, 255]
+            elif sites[row][column] == 0:
                 colour = [255, 255, 255]
             elif used[row][column] == 0:
                 colour = [230, 230, 230]
@@ -78,8 +92,10 @@ def main():
                 colour = [255, fade, fade]
             line += colour * block
         pixels += [line] * block
-    write_png(sys.argv[2], width, height, pixels)
-    print("placement_png: %d placed cells drawn into %s (%dx%d)" % (cells, sys.argv[2], width, height))
+    write_png(args.png, width, height, pixels)
+    marked = sum(1 for row in heat for value in row if value)
+    print("placement_png: %d placed cells and %d congested tiles drawn into %s (%dx%d)"
+          % (cells, marked, args.png, width, height))
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # nextpnr report parser
 import argparse
+import glob
 import json
 import re
 import sys
@@ -11,6 +12,7 @@ IDLE = re.compile(r"^Info: Clock '(.+)' has no interior paths$")
 CROSS = re.compile(r"^Info: Max delay (.+?)\s+-> (.+?)\s*: ([\d.]+) ns$")
 HOLD = re.compile(r"Hold/min time violation")
 CONSTRAIN = re.compile(r"constraining clock net '(.+)' to ([\d.]+) MHz|Derived frequency constraint of ([\d.]+) MHz for net (\S+)")
+ROUTER2 = re.compile(r"^Info:\s+iter=(\d+) wires=(\d+) overused=(\d+) overuse=(\d+)")
 
 
 def short_name(name):
@@ -23,17 +25,79 @@ def fail(errors, text):
     print("  FAIL " + text)
 
 
+def read_numbers(path):
+    rows = []
+    for line in open(path).read().splitlines():
+        line = line.rstrip(",")
+        if line:
+            rows.append([int(value) for value in line.split(",")])
+    return rows
+
+
+def congestion(prefix, count):
+    """Summarize the last router2 heatmap of a run: nets, wire types, region."""
+    pattern = re.compile(re.escape(prefix) + r"_congestion_by_net_(\d+)\.csv$")
+    numbers = [int(m.group(1)) for m in map(pattern.match, glob.glob(prefix + "_congestion_by_net_*.csv")) if m]
+    if not numbers:
+        print("  FAIL no router2 heatmap with prefix %s" % prefix)
+        return 1
+    last = max(numbers)
+    print("report: congestion at router2 iteration %d" % last)
+
+    # Rank the nets by their overused wires
+    nets = []
+    for line in open("%s_congestion_by_net_%d.csv" % (prefix, last)).read().splitlines():
+        name, _, value = line.rpartition(",")
+        if not name or not value.isdigit():
+            print("  FAIL unparsed heatmap line: %r" % line)
+            return 1
+        nets.append((int(value), name))
+    nets.sort(reverse=True)
+    print("  %d nets on overused wires, the most congested:" % len(nets))
+    for value, name in nets[:count]:
+        print("  %6d  %s" % (value, name[:110]))
+
+    # Rank the wire types by wires bound to two nets or more
+    types = []
+    lines = open("%s_congestion_by_wiretype_%d.csv" % (prefix, last)).read().splitlines()
+    for line in lines[1:]:
+        fields = line.rstrip(",").split(",")
+        types.append((sum(int(v) for v in fields[3:]), fields[0]))
+    types.sort(reverse=True)
+    print("  overused wires by type: " + ", ".join("%s %d" % (name.replace("WIRE_TYPE_", ""), value)
+                                                 for value, name in types[:4] if value))
+
+    # Find the smallest box that holds most of the overuse
+    grid = read_numbers("%s_congestion_by_coordinate_%d.csv" % (prefix, last))
+    cells = [(x, y, v) for x, row in enumerate(grid) for y, v in enumerate(row) if v]
+    total = sum(v for _, _, v in cells)
+    if not total:
+        print("  no overused tile")
+        return 0
+    peak = max(cells, key=lambda c: c[2])
+    xs = sorted(x for x, _, v in cells for _ in range(v))
+    ys = sorted(y for _, y, v in cells for _ in range(v))
+    low, high = int(0.1 * (total - 1)), int(0.9 * (total - 1))
+    print("  overuse %d on %d tiles, peak %d at X%d/Y%d" % (total, len(cells), peak[2], peak[0], peak[1]))
+    print("  80%% of the overuse within X%d to X%d, Y%d to Y%d" % (xs[low], xs[high], ys[low], ys[high]))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=["pack", "route"])
-    parser.add_argument("log")
-    parser.add_argument("report")
+    parser.add_argument("stage", choices=["pack", "route", "congestion"])
+    parser.add_argument("log", help="nextpnr log, or for congestion the heatmap prefix")
+    parser.add_argument("report", nargs="?", default="")
+    parser.add_argument("--nets", type=int, default=12, help="congested nets to list")
     parser.add_argument("--clock", action="append", default=[],
                         help="expected clock as name:MHz, name is the last part of the net")
     parser.add_argument("--crossing-bound", type=float, default=8.0,
                         help="longest routed delay in ns allowed between two clocks")
     args = parser.parse_args()
     errors = []
+
+    if args.stage == "congestion":
+        sys.exit(congestion(args.log, args.nets))
 
     print("report: %s %s" % (args.stage, args.log))
     try:
@@ -80,6 +144,14 @@ def main():
     if args.stage == "pack":
         print("report: %s" % ("FAIL" if errors else "PASS"))
         sys.exit(1 if errors else 0)
+
+    # Show how far router2 came
+    progress = [ROUTER2.match(line) for line in lines]
+    progress = [m for m in progress if m]
+    if progress:
+        best = min(progress, key=lambda m: int(m.group(3)))
+        print("  router2: %d iterations, last with %s overused wires, fewest %s at iteration %s"
+              % (len(progress), progress[-1].group(3), best.group(3), best.group(1)))
 
     # Take the timing report after routing, the last one in the log
     blocks = [i for i, line in enumerate(lines) if "Max frequency for clock" in line]
