@@ -39,7 +39,8 @@ Targets
      - the planted faults of ``tests/mutants.tsv``
      - yes
    * - ``pnr``
-     - full place and route, static placer, on the committed seed
+     - full place and route, static placer and router2, on the committed
+       seed
      - no
    * - ``pnr-seeds``
      - ``pnr`` on seeds 1 to 4
@@ -54,6 +55,11 @@ Targets
    * - ``model``
      - the protocol models in ``model/``
      - no
+
+``HEATMAP=1`` makes ``pnr`` write the router2 congestion maps of every
+iteration next to its log, and ``THREADS`` sets the nextpnr threads
+(3 by default, 1 when you run several seeds at once). Router2 is used
+because router1 did not converge on the full device.
 
 ``make ci`` runs the CI targets in order, and ``.ci/run`` runs them one by
 one on a fresh machine and ends with a line of the form ``N passed, N
@@ -78,7 +84,16 @@ of a section cannot be parsed, when the log and the JSON report disagree,
 when a clock misses its constraint, when an expected clock is absent, when
 a crossing is longer than 8 ns (one 125 MHz period), or when nextpnr lists
 a hold violation. nextpnr prints hold violations only when there are some,
-so a routed design with none shows a count of zero.
+so a routed design with none shows a count of zero. It also prints how far
+router2 came, which tells a run that stopped short from one that diverged.
+
+``flow/report.py congestion PREFIX`` reads the last router2 congestion map
+of a run made with ``HEATMAP=1`` (``PREFIX`` is
+``build/flow/pnr_s8_seed1_heat``). It lists the nets with the most
+overused wires, the overused wire types and the box that holds 80% of the
+overuse. ``flow/placement_png.py`` draws the placement of a run as a small
+picture, red by the share of used sites in each tile, and with ``--heat``
+it marks the congested tiles of such a map in blue.
 
 Pin plan check
 --------------

@@ -107,6 +107,7 @@ module ebony_cqe (
     wire core_rst;
     wire core_rst_rx;
     wire core_rst_core;
+    wire core_rst_coalescer;
     wire core_rst_sched;
     wire core_rst_tx;
 
@@ -116,8 +117,13 @@ module ebony_cqe (
 
     reset_tree #(.COPIES(5)) core_reset_tree (
         .clk(core_clk), .rst_in(core_reset_request), .rst_sync(core_reset_synced),
-        .rst_out({core_rst_tx, core_rst_sched, core_rst_core, core_rst_rx, core_rst})
+        .rst_out({core_rst_tx, core_rst_sched, core_rst_coalescer, core_rst_rx, core_rst})
     );
+
+    // Put the coalescer copy on a global network. Its 11,000 reset pins
+    // sit in the densest region of the die, where they kept fabric routing
+    // from converging.
+    DCCA core_reset_global (.CLKI(core_rst_coalescer), .CE(1'b1), .CLKO(core_rst_core));
 
     reset_sync ctrl_reset_sync (
         .clk(ctrl_clk), .rst_in(board_reset || cpu_ctrl_reset), .rst_out(ctrl_rst)

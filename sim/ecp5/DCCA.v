@@ -1,0 +1,10 @@
+// ECP5 global buffer
+module DCCA (
+    input  wire CLKI,
+    input  wire CE,
+    output wire CLKO
+);
+
+    assign CLKO = CLKI & CE;
+
+endmodule
