@@ -197,13 +197,17 @@ module write_scheduler #(
     assign table_read_queue = pick_queue;
     assign pending_pop      = pick_writeback;
 
+    // The job queue is reset because it addresses the configuration RAM
+    // through qcfg_rd_queue, a port that must not show an unknown value.
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            job_busy <= 1'b0;
-            job_step <= 2'd0;
+            job_busy  <= 1'b0;
+            job_step  <= 2'd0;
+            job_queue <= 11'd0;
         end else if (pick) begin
-            job_busy <= 1'b1;
-            job_step <= 2'd0;
+            job_busy  <= 1'b1;
+            job_step  <= 2'd0;
+            job_queue <= pick_queue;
         end else if (job_busy) begin
             job_step <= job_step + 2'd1;
             if (job_step == 2'd1)
@@ -212,12 +216,10 @@ module write_scheduler #(
     end
 
     always @(posedge core_clk) begin
-        if (pick) begin
-            job_queue <= pick_queue;
-            job_kind  <= pick_interrupt ? JOB_INTERRUPT :
-                         pick_index     ? JOB_INDEX :
-                         pick_writeback ? JOB_WRITEBACK : JOB_LINE;
-        end
+        if (pick)
+            job_kind <= pick_interrupt ? JOB_INTERRUPT :
+                        pick_index     ? JOB_INDEX :
+                        pick_writeback ? JOB_WRITEBACK : JOB_LINE;
     end
 
     // Count line units toward the next writeback or interrupt
