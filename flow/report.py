@@ -34,14 +34,17 @@ def read_numbers(path):
     return rows
 
 
-def congestion(prefix, count):
-    """Summarize the last router2 heatmap of a run: nets, wire types, region."""
+def congestion(prefix, count, iteration):
+    """Summarize one router2 heatmap of a run, the last by default: nets, wire types, region."""
     pattern = re.compile(re.escape(prefix) + r"_congestion_by_net_(\d+)\.csv$")
     numbers = [int(m.group(1)) for m in map(pattern.match, glob.glob(prefix + "_congestion_by_net_*.csv")) if m]
     if not numbers:
         print("  FAIL no router2 heatmap with prefix %s" % prefix)
         return 1
-    last = max(numbers)
+    last = iteration or max(numbers)
+    if last not in numbers:
+        print("  FAIL no router2 heatmap of iteration %d with prefix %s" % (last, prefix))
+        return 1
     print("report: congestion at router2 iteration %d" % last)
 
     # Rank the nets by their overused wires
@@ -89,6 +92,7 @@ def main():
     parser.add_argument("log", help="nextpnr log, or for congestion the heatmap prefix")
     parser.add_argument("report", nargs="?", default="")
     parser.add_argument("--nets", type=int, default=12, help="congested nets to list")
+    parser.add_argument("--iteration", type=int, default=0, help="router2 iteration of the heatmap")
     parser.add_argument("--clock", action="append", default=[],
                         help="expected clock as name:MHz, name is the last part of the net")
     parser.add_argument("--crossing-bound", type=float, default=8.0,
@@ -97,15 +101,21 @@ def main():
     errors = []
 
     if args.stage == "congestion":
-        sys.exit(congestion(args.log, args.nets))
+        sys.exit(congestion(args.log, args.nets, args.iteration))
 
     print("report: %s %s" % (args.stage, args.log))
     try:
         lines = open(args.log).read().splitlines()
+    except OSError as exc:
+        fail(errors, "cannot read the log: %s" % exc)
+        sys.exit(1)
+
+    # Go on without the report of a run that stopped, so the log still shows how far it came
+    try:
         report = json.load(open(args.report))
     except (OSError, ValueError) as exc:
-        fail(errors, "cannot read inputs: %s" % exc)
-        sys.exit(1)
+        fail(errors, "cannot read the report: %s" % exc)
+        report = {}
 
     # Check the run itself
     if not any(line.startswith("Info: Program finished normally") for line in lines):
@@ -191,8 +201,8 @@ def main():
         elif abs(entry["achieved"] - last[name][0]) > 0.05:
             fail(errors, "log and report disagree on %s" % name)
 
-    # Judge every clock
-    print("  %-36s %10s %10s %6s" % ("clock", "Fmax MHz", "target", "result"))
+    # Judge every clock, on the placement estimates when routing did not end
+    print("  %-36s %10s %10s %6s" % ("clock", "Fmax MHz" if route_end >= 0 else "estimate", "target", "result"))
     for name, (fmax, verdict, target) in sorted(last.items()):
         print("  %-36s %10.2f %10.2f %6s" % (name, fmax, target, verdict))
         if verdict != "PASS":

@@ -4,7 +4,10 @@ Run records
 Each record keeps the tool figures and a short note of one run that decided
 something, failed runs included, with the fix that followed. The picture of
 a placement is drawn from nextpnr's ``--placed-svg`` output by
-``flow/placement_png.py`` (generated file, committed with its generator).
+``flow/placement_png.py`` (generated file, committed with its generator),
+with the congested tiles of a router2 heatmap in blue where the record
+says so. The congested nets and regions are listed by ``flow/report.py
+congestion``.
 
 .. list-table::
    :header-rows: 1
@@ -21,3 +24,13 @@ a placement is drawn from nextpnr's ``--placed-svg`` output by
      - da12ed3
      - LFE5U-85F-8BG554, seed 1, static placer, router1 and router2
      - placed, routing did not converge
+   * - ``pnr_s8_acdf2c9.rst``
+     - acdf2c9
+     - LFE5U-85F-8BG554, seed 1, static placer, router2
+     - placed, routing diverged from 460 overused wires, the coalescer
+       reset copy among the worst nets
+   * - ``pnr_s8_11d0fce.rst``
+     - 11d0fce
+     - LFE5U-85F-8BG554, seed 1, static placer, router2
+     - routed in about 17 minutes with the coalescer reset on a global
+       network, core_clk and rx_clk miss timing
