@@ -55,7 +55,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | full-size place and route on LFE5U-85F-8BG554, committed seed (`SPEED=7` for grade 7) |
+| `make pnr` | full-size place and route on LFE5U-85F-8BG554 with router2, committed seed (`SPEED=7` for grade 7, `HEATMAP=1` for congestion maps) |
 | `make pnr-seeds` | the committed seed and three others, all reported |
 | `make bit` | ecppack of the routed design |
 | `make ooc` | out-of-context timing of the core units |
@@ -76,6 +76,10 @@ and the full-length runs were run at dfca1e8.
 
 - Lint, synthesis and packing of the whole design pass. The pin plan passes
   its check against the Trellis database (61 pins).
+- The full device places and routes at grade 8 with router2 in about 17
+  minutes, with no hold violation, and the bitstream packs (11d0fce,
+  seed 1, `runs/pnr_s8_11d0fce.rst`). The coalescer copy of the core reset
+  runs on a global network, which is what made routing converge.
 - The top-level testbench passes 51 of its 54 short cases (dfca1e8),
   among them one queue in order, each line's last record three places late,
   reversed groups, spread traffic, the ring wrap with a next-lap record
@@ -108,9 +112,8 @@ and the full-length runs were run at dfca1e8.
 
 | Issue | Figure | Cause or reason |
 |---|---|---|
-| `core_clk` misses 75 MHz | 40.37 MHz routed at grade 8 (66eea80); 48.66 MHz placement estimate (da12ed3); 69.4 MHz (grade 8) and 60.1 MHz (grade 7) for the coalescer alone out of context (daf4400, seed 1; a second placement of the same netlist gave 58.6 and 53.9 MHz) | long S3 context loop and wide forwarding selects in the coalescer, see `runs/` |
-| `rx_clk` misses 125 MHz | 77.14 MHz routed at grade 8 (66eea80) | training engine path through its LUT RAM edge table, spread away from bank 6 |
-| Full device does not route at da12ed3 | router1 and router2 did not converge | local congestion at the coalescer's line selects, `runs/pnr_s8_da12ed3.rst` |
+| `core_clk` misses 75 MHz | 53.12 MHz routed at grade 8 (11d0fce); 40.37 MHz routed at grade 8 (66eea80); 69.4 MHz (grade 8) and 60.1 MHz (grade 7) for the coalescer alone out of context (daf4400, seed 1; a second placement of the same netlist gave 58.6 and 53.9 MHz) | long S3 context loop and wide forwarding selects in the coalescer, see `runs/` |
+| `rx_clk` misses 125 MHz | 68.64 MHz routed at grade 8 (11d0fce); 77.14 MHz (66eea80) | training engine path through its LUT RAM edge table, spread away from bank 6 |
 | Grade 7 not closed | no grade 7 route finished | follows the grade 8 misses |
 | `make pnr-seeds` not run | | no routed result to compare |
 | Sustained rate below 50 M records/s | 42.28 (`rate_one_queue`), 41.27 (`rate_last_late`), 43.78 (`rate_reversed`), 29.61 (`rate_spread`, 128 queues) M records/s at dfca1e8 | six frame credits with every held line counted, as the latency bound needs; a grant rule that counts the lines with three slots filled is the planned fix |
