@@ -69,12 +69,15 @@ pack: synth
 	python3 flow/report.py pack $(FLOW)/pack.log $(FLOW)/pack.json
 
 # Full-size place and route. Router2 is used because router1 did not
-# converge on the full device, and HEATMAP=1 adds its congestion maps.
+# converge on the full device, and HEATMAP=1 adds its congestion maps. A
+# reset net with thousands of pins in fabric routing kept router2 from
+# converging, so such a netlist is refused before the run.
 PNR := $(FLOW)/pnr_s$(SPEED)_seed$(SEED)
 PNR_OPTIONS := $(DEVICE) --seed $(SEED) --placer $(PLACER) --router $(ROUTER) --threads $(THREADS)
 PNR_HEATMAP := $(if $(HEATMAP),--router2-heatmap $(PNR)_heat)
 
 pnr: synth
+	python3 flow/report.py fanout $(FLOW)/$(TOP).json
 	@$(STAMP) check $(PNR).sha "$(PNR_OPTIONS) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF) -- $(PNR).config $(PNR).json || { \
 	  echo "pnr: nextpnr-ecp5 speed $(SPEED), seed $(SEED), placer $(PLACER), $(ROUTER)"; \
 	  timeout 5400 nextpnr-ecp5 $(PNR_OPTIONS) $(PNR_HEATMAP) --json $(FLOW)/$(TOP).json --lpf $(LPF) \

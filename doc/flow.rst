@@ -87,6 +87,12 @@ a hold violation. nextpnr prints hold violations only when there are some,
 so a routed design with none shows a count of zero. It also prints how far
 router2 came, which tells a run that stopped short from one that diverged.
 
+Before placement, ``make pnr`` runs ``flow/report.py fanout`` on the
+netlist. It lists the nets with the most reset (LSR) pins and fails when a
+net in fabric routing drives more than 4,000 of them, because such a net
+kept router2 from converging on the full device. A net driven by a DCCA is
+routed on a global network and is exempt.
+
 ``flow/report.py congestion PREFIX`` reads the last router2 congestion map
 of a run made with ``HEATMAP=1`` (``PREFIX`` is
 ``build/flow/pnr_s8_seed1_heat``). It lists the nets with the most

@@ -86,13 +86,58 @@ def congestion(prefix, count, iteration):
     return 0
 
 
+def fanout(path, limit):
+    """Fail when one net in fabric routing drives more reset pins than the limit."""
+    try:
+        design = json.load(open(path))
+    except (OSError, ValueError) as exc:
+        print("  FAIL cannot read the netlist: %s" % exc)
+        return 1
+    tops = [m for m in design["modules"].values() if m.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        print("  FAIL no single top module in %s" % path)
+        return 1
+    top = tops[0]
+
+    # Name each net bit, and mark the bits that a global buffer drives
+    names = {}
+    for name, net in top["netnames"].items():
+        for bit in net["bits"]:
+            if isinstance(bit, int) and (bit not in names or len(name) < len(names[bit])):
+                names[bit] = name
+    global_bits = {bit for cell in top["cells"].values() if cell["type"] == "DCCA"
+                   for bit in cell["connections"]["CLKO"]}
+
+    # Count the LSR pins on every net
+    pins = {}
+    for cell in top["cells"].values():
+        if cell["type"] == "TRELLIS_FF":
+            bit = cell["connections"]["LSR"][0]
+            if isinstance(bit, int):
+                pins[bit] = pins.get(bit, 0) + 1
+    ranked = sorted(((count, bit) for bit, count in pins.items()), reverse=True)
+    print("report: reset fanout of %s" % path)
+    status = 0
+    for count, bit in ranked[:6]:
+        routed = "global" if bit in global_bits else "fabric"
+        print("  %6d  %-7s %s" % (count, routed, names.get(bit, bit)))
+        if routed == "fabric" and count > limit:
+            print("  FAIL %s drives %d reset pins in fabric routing, limit %d"
+                  % (names.get(bit, bit), count, limit))
+            status = 1
+    print("report: %s" % ("FAIL" if status else "PASS"))
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=["pack", "route", "congestion"])
-    parser.add_argument("log", help="nextpnr log, or for congestion the heatmap prefix")
+    parser.add_argument("stage", choices=["pack", "route", "congestion", "fanout"])
+    parser.add_argument("log", help="nextpnr log, the heatmap prefix for congestion, the netlist for fanout")
     parser.add_argument("report", nargs="?", default="")
     parser.add_argument("--nets", type=int, default=12, help="congested nets to list")
     parser.add_argument("--iteration", type=int, default=0, help="router2 iteration of the heatmap")
+    parser.add_argument("--reset-limit", type=int, default=4000,
+                        help="most reset pins that one net in fabric routing may drive")
     parser.add_argument("--clock", action="append", default=[],
                         help="expected clock as name:MHz, name is the last part of the net")
     parser.add_argument("--crossing-bound", type=float, default=8.0,
@@ -102,6 +147,8 @@ def main():
 
     if args.stage == "congestion":
         sys.exit(congestion(args.log, args.nets, args.iteration))
+    if args.stage == "fanout":
+        sys.exit(fanout(args.log, args.reset_limit))
 
     print("report: %s %s" % (args.stage, args.log))
     try:
