@@ -65,6 +65,14 @@ build sit in the same module.
    * - ``store_used[10:0]``
      - out
      - reorder store entries allocated, records and marks
+   * - ``out_lines_held[5:0]``
+     - out
+     - lines that leave without another record (see Line counts),
+       saturating at 63
+   * - ``lines_three[11:0]``
+     - out
+     - lines with exactly three slots filled (see Line counts), saturating
+       at 4,095
    * - ``frame_done``, ``frame_done_general``
      - out
      - last record of a frame placed, and the frame was general
@@ -643,8 +651,9 @@ Credits and frame ends
 
 Every record reaches S3 in order, and a record that needs an entry takes
 it there. ``frame_done`` (with ``frame_done_general`` from the frame's
-``in_order`` bit) is pulsed when a record with ``rec_frame_last`` leaves S3
-without being deferred. While the deferral buffer holds records or
+``in_order`` bit) is pulsed in the cycle after a record with
+``rec_frame_last`` leaves S4, unless the record was deferred, so that the
+line counts already hold its change. While the deferral buffer holds records or
 re-issued ones are in flight, frame ends are counted and released one per
 cycle afterwards, so that no frame is reported before all its records have
 taken their entries.
@@ -659,6 +668,107 @@ of its open line is not 0, it is deferred and frame ends are held as for
 a refill. The gather or store-out that ``pend`` shows is already on its
 way, so the wait always ends. An in-order record that needs an entry with
 ``pend`` at 0 can only follow a lost lower record, and it takes the entry.
+
+Line counts
+~~~~~~~~~~~
+
+The receive link grants frame credits only while the output work that can
+get ahead of a new record stays within the latency budget. It reads two
+levels from the coalescer. ``out_lines_held`` counts the lines that will
+leave without any further record, and ``lines_three`` counts the lines with
+exactly three slots filled over every queue. Both are upper bounds. The
+effect of a record is included no later than the cycle in which
+``frame_done`` pulses for its frame, and a line that moves from one count
+to the other is counted in at least one of them in every cycle.
+
+``out_lines_held`` is the sum of these terms:
+
+* output items held for the write scheduler, the one being taken included,
+  the item being written into the output FIFO (S5) and the item in S4,
+  whatever their kind;
+* full lines of the contexts that wait for their image, which are open
+  lines with ``fill`` at ``1111`` and window lines with mask ``1111``;
+* far lines that the engine has completed, until their GM has passed S4;
+* far records that have left S4 and that the engine has not yet decided.
+
+``lines_three`` is the sum of the open lines whose ``fill`` has three bits
+set, the window lines whose mask has three bits set, the far line nodes
+with three records and the far records not yet decided.
+Since ``fill`` includes the slots reserved by the store, an open line that
+waits for a gather is counted by its reserved slots too.
+
+The context terms are kept without logic behind the context loop. S3
+registers the counts of the context that an operation reads, S4 computes
+the counts of the context that it writes, and the difference is added at
+the end of S4. This is why ``frame_done`` follows a frame's last record by
+one more cycle (see Credits and frame ends). The engine keeps its far terms
+and takes away what an operation hands to the pipeline (a completed far
+line, or the three-record nodes of a WF or TL) only when the pipeline
+reports that operation past S4, one cycle after the context terms have
+taken it over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``lines_three``
+     - ``out_lines_held``
+   * - a record fills a third slot of an open or window line
+     - +1
+     -
+   * - a record completes the open line, no slot pending
+     - -1
+     - +1 (image)
+   * - a record fills the fourth slot of an open line with slots pending,
+       or of a window line (store-out)
+     - -1
+     - +1 (full line)
+   * - a GM for that line reaches S3
+     -
+     - image replaces the full line
+   * - a far record leaves S4
+     - +1
+     - +1
+   * - the engine decides the far record
+     - -1, and +1 if its node reaches three records
+     - -1
+   * - the engine completes a far line with the record
+     - -1 for the node
+     - +1 (completed far line)
+   * - its GM passes S4
+     -
+     - the image replaces the completed far line
+   * - an advance opens a window line
+     - unchanged
+     - unchanged
+   * - a WF installs far nodes in the window
+     - context terms +n, far terms -n a cycle later
+     -
+   * - a flush sends a partial open line
+     - unchanged, the line stays open
+     - +1 (image)
+   * - a TL of a far node passes S4
+     - -1 if the node had three records
+     - +1 (image)
+   * - a TD reaches S3
+     - -1 for every three-slot line left in the context
+     - -1 for every full line left
+   * - an init over a live context, and its purge
+     - the old context's lines, and the far nodes as the purge returns
+       them
+     - the old context's full lines
+   * - the scheduler takes an item
+     -
+     - -1
+   * - ``core_rst``
+     - 0
+     - 0
+
+A rejected or deferred record changes neither count. During a teardown an
+advance keeps the mask of the line that it opens, although no gather is
+sent, so that the line stays counted until the TD or its TL image. An init
+over a context that was not live removes nothing, because that context was
+never counted.
 
 Reset
 ~~~~~
@@ -758,8 +868,10 @@ and 7 (seed 1).
 The EBR count is over the budget because the budget holds no queue
 configuration RAM (3 + 15 EBR). The link table needs 3 EBR for its 44-bit
 rows, and the far heads and the free list take 3 more. The far tail table
-(2 EBR) was added after these figures were taken, and the unit has not been
-synthesized again since. The timing is far from the aim of 100 MHz and
+(2 EBR) was added after these figures were taken. The line counts came
+later still. Synthesized alone with and without them, they add 310 LUT4,
+49 CCU2C, 3 LUT RAM and 86 flip-flops (18,627 LUT4 and 17,021 flip-flops in
+all), and the unit has not been placed and routed again since. The timing is far from the aim of 100 MHz and
 below 75 MHz at both grades. The slowest path at both grades runs from the
 issue choice in S0 (the stage valid bits and the space checks) through the
 queue select to the read address of the line RAM, whose 64 EBR are spread
@@ -820,10 +932,20 @@ place its output elsewhere than ``build/core/unit``.
      - forced single and double errors in the line RAM and in stored
        records
      - pass
+   * - ``tb_coalescer``, line counts
+     - every cycle of every case, both counts against the lines placed
+       by the records of each reported frame, a flushed three-slot line,
+       the output stalled at random while 99 lines fill from the window and
+       the far list, a teardown of three-slot open, window and far lines,
+       a teardown that meets the gather of the open line, and every count
+       at rest after each case and 0 after the last teardown
+     - pass
    * - planted faults
      - line loop forwarding removed, written index moved by a store
        image, single-bit correction removed, far tail never used, in-order
-       hold removed, records held at 7 commands
+       hold removed, records held at 7 commands, undecided far records left
+       out of ``out_lines_held``, the mask of a line opened during a
+       teardown dropped
      - each caught
 
 The testbench offers a record in every cycle and takes every output item

@@ -27,7 +27,8 @@ module coalescer_core (
     input  wire [1:0]   flush_kind,
 
     output wire [10:0]  store_used,
-    output wire [4:0]   out_lines_held,
+    output wire [5:0]   out_lines_held,
+    output wire [11:0]  lines_three,
     output wire         frame_done,
     output wire         frame_done_general,
 
@@ -119,6 +120,13 @@ module coalescer_core (
     wire [4:0]   evt_push;
     wire [359:0] evt_bits;
     wire [19:0]  evt_counts;
+    wire [11:0]  context_three;
+    wire [11:0]  context_full;
+    wire [5:0]   far_waiting;
+    wire         image_staged;
+    wire         engine_settle;
+    wire [9:0]   far_three;
+    wire [5:0]   far_full;
 
     coalescer_pipe pipe (
         .clk(core_clk), .rst(core_rst),
@@ -143,7 +151,10 @@ module coalescer_core (
         .out_push(out_push), .out_bits(out_bits), .out_count(out_count),
         .evt3_push(evt_push[0]), .evt3_bits(evt_bits[71:0]), .evt3_count(evt_counts[3:0]),
         .evt4_push(evt_push[1]), .evt4_bits(evt_bits[143:72]), .evt4_count(evt_counts[7:4]),
-        .frame_done(frame_done), .frame_done_general(frame_done_general)
+        .frame_done(frame_done), .frame_done_general(frame_done_general),
+        .far_decided(evt_push[3]), .context_three(context_three), .context_full(context_full),
+        .far_waiting(far_waiting), .image_staged(image_staged),
+        .engine_settle(engine_settle)
     );
 
     // Reorder store
@@ -156,7 +167,8 @@ module coalescer_core (
         .link_write(link_write), .link_addr(link_addr), .link_data(link_data),
         .store_write(store_write), .store_addr(store_addr), .store_data(store_data),
         .ecc_push(evt_push[2]), .ecc_bits(evt_bits[215:144]), .ecc_count(evt_counts[11:8]),
-        .far_push(evt_push[3]), .far_bits(evt_bits[287:216]), .far_count(evt_counts[15:12])
+        .far_push(evt_push[3]), .far_bits(evt_bits[287:216]), .far_count(evt_counts[15:12]),
+        .settle(engine_settle), .far_three(far_three), .far_full(far_full)
     );
 
     // Count the entries held for S3 as free
@@ -194,8 +206,17 @@ module coalescer_core (
         .pop(out_valid & out_ready), .head(out_head), .empty(out_empty), .count(out_count)
     );
 
-    // Count items held for the scheduler, the one being pushed included
-    assign out_lines_held = out_count + {4'd0, out_push};
+    // Count the lines that leave without another record: items held for the
+    // scheduler, the one being pushed and the one in S4 included, full lines
+    // waiting for their image, and far records not yet decided
+    wire [12:0] held_sum = {8'd0, out_count} + {12'd0, out_push} + {12'd0, image_staged} +
+                           {1'd0, context_full} + {7'd0, far_full} + {7'd0, far_waiting};
+    assign out_lines_held = (held_sum > 13'd63) ? 6'd63 : held_sum[5:0];
+
+    // Count the lines with three slots filled, far records not yet decided
+    // included
+    wire [12:0] three_sum = {1'd0, context_three} + {3'd0, far_three} + {7'd0, far_waiting};
+    assign lines_three = three_sum[12] ? 12'hFFF : three_sum[11:0];
 
     assign out_valid = ~out_empty;
     assign out_kind = out_head[0];

@@ -66,7 +66,14 @@ module coalescer_pipe (
     input  wire [3:0]   evt4_count,
 
     output reg          frame_done,
-    output reg          frame_done_general
+    output reg          frame_done_general,
+
+    input  wire         far_decided,
+    output reg  [11:0]  context_three,
+    output reg  [11:0]  context_full,
+    output reg  [5:0]   far_waiting,
+    output wire         image_staged,
+    output reg          engine_settle
 );
 
     // Operation kinds
@@ -513,7 +520,9 @@ module coalescer_pipe (
             default: begin adv_win = 105'd0;       adv_line = 15'd0; end
         endcase
     end
-    wire [3:0]   adv_mask = in_td ? 4'd0 : adv_line[3:0];
+    // Keep the mask of a stored line that opens during a teardown, so that it
+    // stays counted until the teardown is done; no gather is sent for it
+    wire [3:0]   adv_mask = adv_line[3:0];
     wire         adv_gather = (adv_mask != 4'd0) & (adv_mask != 4'b1111);
 
     // Window line that the record or line falls in
@@ -1223,6 +1232,8 @@ module coalescer_pipe (
 
     reg [5:0] held_general;
     reg [5:0] held_ordered;
+    reg       frame_placed;
+    reg       frame_placed_general;
     reg [10:0] hold_queue;
 
     always @(posedge clk or posedge rst) begin
@@ -1234,8 +1245,8 @@ module coalescer_pipe (
             defer_pop <= 1'b0;
             held_general <= 6'd0;
             held_ordered <= 6'd0;
-            frame_done <= 1'b0;
-            frame_done_general <= 1'b0;
+            frame_placed <= 1'b0;
+            frame_placed_general <= 1'b0;
         end else begin
             defer_pop <= 1'b0;
             refills_open <= refills_open + {7'd0, refill_now} - {7'd0, refill_done & s3_valid};
@@ -1257,15 +1268,15 @@ module coalescer_pipe (
             end
 
             // Release frame ends once no record is held back
-            frame_done <= 1'b0;
-            frame_done_general <= 1'b0;
+            frame_placed <= 1'b0;
+            frame_placed_general <= 1'b0;
             if (defer_empty && !defer_inflight && !defer_now && held_general != 6'd0) begin
-                frame_done <= 1'b1;
-                frame_done_general <= 1'b1;
+                frame_placed <= 1'b1;
+                frame_placed_general <= 1'b1;
                 held_general <= held_general - 6'd1 + {5'd0, frame_end & ~s3[654]};
                 held_ordered <= held_ordered + {5'd0, frame_end & s3[654]};
             end else if (defer_empty && !defer_inflight && !defer_now && held_ordered != 6'd0) begin
-                frame_done <= 1'b1;
+                frame_placed <= 1'b1;
                 held_ordered <= held_ordered - 6'd1 + {5'd0, frame_end & s3[654]};
                 held_general <= held_general + {5'd0, frame_end & ~s3[654]};
             end else begin
@@ -1291,6 +1302,82 @@ module coalescer_pipe (
             cmd_space_engine <= (cmd_count < 5'd11);
             quiet <= (refills_open == 8'd0) & (refill_now == 1'b0) & defer_empty & ~defer_inflight &
                      ~take_defer & ~defer_now;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Line counts
+    // ------------------------------------------------------------------
+    function [2:0] slots_of;
+        input [3:0] mask;
+        slots_of = {2'd0, mask[0]} + {2'd0, mask[1]} + {2'd0, mask[2]} + {2'd0, mask[3]};
+    endfunction
+
+    // Count the open and window lines with three slots filled
+    function [3:0] lines_at_three;
+        input [143:0] word;
+        integer l;
+        begin
+            lines_at_three = {3'd0, slots_of(word[C_FILL +: 4]) == 3'd3};
+            for (l = 0; l < 7; l = l + 1)
+                lines_at_three = lines_at_three +
+                                 {3'd0, slots_of(word[C_WIN + 15*l +: 4]) == 3'd3};
+        end
+    endfunction
+
+    // Count the full lines that wait for their image
+    function [3:0] lines_full;
+        input [143:0] word;
+        integer l;
+        begin
+            lines_full = {3'd0, word[C_FILL +: 4] == 4'b1111};
+            for (l = 0; l < 7; l = l + 1)
+                lines_full = lines_full + {3'd0, word[C_WIN + 15*l +: 4] == 4'b1111};
+        end
+    endfunction
+
+    // Take the old context's lines out in S3 and the new context's lines in
+    // from S4, so that no count logic follows the context loop. An init
+    // over a context that was not live removes nothing, because that
+    // context was never counted.
+    wire       counted_before = s3_valid & in_up & ~((s3_kind == OP_INIT) & ~s3[659]);
+    wire       counted_after = s4_valid & s4_ctx[C_UP];
+    wire [3:0] three_after = counted_after ? lines_at_three(s4_ctx) : 4'd0;
+    wire [3:0] full_after = counted_after ? lines_full(s4_ctx) : 4'd0;
+    wire       far_sent = s4_valid & s4_c_valid & (s4_c_kind == CMD_FAR);
+    reg  [3:0] s4_three_before;
+    reg  [3:0] s4_full_before;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s4_three_before <= 4'd0;
+            s4_full_before <= 4'd0;
+            context_three <= 12'd0;
+            context_full <= 12'd0;
+            far_waiting <= 6'd0;
+            engine_settle <= 1'b0;
+        end else begin
+            s4_three_before <= counted_before ? lines_at_three(ctx_in) : 4'd0;
+            s4_full_before <= counted_before ? lines_full(ctx_in) : 4'd0;
+            context_three <= context_three + {8'd0, three_after} - {8'd0, s4_three_before};
+            context_full <= context_full + {8'd0, full_after} - {8'd0, s4_full_before};
+            far_waiting <= far_waiting + {5'd0, far_sent} - {5'd0, far_decided};
+            engine_settle <= s4_valid & (b_kind(s4) == OP_GM || b_kind(s4) == OP_WF ||
+                                         b_kind(s4) == OP_TL || b_kind(s4) == OP_TD);
+        end
+    end
+
+    assign image_staged = s4_valid & s4_o_valid;
+
+    // Report a frame end one cycle after S4, when the counts above hold
+    // the changes of its records
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            frame_done <= 1'b0;
+            frame_done_general <= 1'b0;
+        end else begin
+            frame_done <= frame_placed;
+            frame_done_general <= frame_placed_general;
         end
     end
 

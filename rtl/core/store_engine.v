@@ -29,7 +29,11 @@ module store_engine (
     input  wire [3:0]   ecc_count,
     output reg          far_push,
     output reg  [71:0]  far_bits,
-    input  wire [3:0]   far_count
+    input  wire [3:0]   far_count,
+
+    input  wire         settle,
+    output reg  [9:0]   far_three,
+    output reg  [5:0]   far_full
 );
 
     // Pipeline operation kinds made here
@@ -56,6 +60,11 @@ module store_engine (
     localparam ROW_RUN = 2'b10;
 
     localparam [11:0] NONE = 12'h800;
+
+    // Job description flags for the line counts: a completed far line, and a
+    // far line of three records that leaves in a teardown
+    localparam [179:0] SETTLE_FULL = 180'd1 << 163;
+    localparam [179:0] SETTLE_THREE = 180'd1 << 164;
 
     // ------------------------------------------------------------------
     // Store RAMs
@@ -163,6 +172,7 @@ module store_engine (
 
     reg          eop_push;
     reg  [652:0] eop_push_bits;
+    reg  [4:0]   eop_settle;
     wire         eop_empty;
     wire [2:0]   eop_count;
 
@@ -451,6 +461,7 @@ module store_engine (
     reg         collect_clear;
     reg         fsm_eop;
     reg [652:0] fsm_eop_bits;
+    reg [4:0]   fsm_settle;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -462,11 +473,13 @@ module store_engine (
             collect_pois <= 1'b0;
             eop_push <= 1'b0;
             eop_push_bits <= 653'd0;
+            eop_settle <= 5'd0;
             ecc_push <= 1'b0;
             ecc_bits <= 72'd0;
         end else begin
             eop_push <= fsm_eop;
             eop_push_bits <= fsm_eop_bits;
+            eop_settle <= fsm_settle;
             ecc_push <= t3_valid & (t3_corrected | t3_uncorrectable);
             ecc_bits <= {4'd0, 1'b1, t3_uncorrectable ? 8'h0D : 8'h0C, d_queue,
                          t3_record[111:96], t3_syndrome, 7'd0, t3_high, 6'd0, t3_entry};
@@ -485,11 +498,13 @@ module store_engine (
                             eop_push <= 1'b1;
                             eop_push_bits <= {asm_data, 107'd0, asm_pois, asm_mask, d_line,
                                               d_gen, d_queue, OP_GM};
+                            eop_settle <= {4'd0, desc_head[163]};
                         end
                         MODE_TL: begin
                             eop_push <= 1'b1;
                             eop_push_bits <= {asm_data, 107'd0, asm_pois, asm_mask, d_line,
                                               d_gen, d_queue, OP_TL};
+                            eop_settle <= {3'd0, desc_head[164], 1'b0};
                         end
                         MODE_COLLECT: begin
                             collect_data <= asm_data;
@@ -549,6 +564,10 @@ module store_engine (
     reg [104:0] window;
     reg [2:0]   win_index;
     reg [1:0]   free_step;
+    reg         three_up;
+    reg         three_down;
+    reg         full_up;
+    reg [3:0]   refill_three;
 
     wire [2:0]   k_kind = cmd[2:0];
     wire [10:0]  k_queue = cmd[13:3];
@@ -673,6 +692,11 @@ module store_engine (
             fsm_row_wdata <= 44'd0;
             fsm_eop <= 1'b0;
             fsm_eop_bits <= 653'd0;
+            fsm_settle <= 5'd0;
+            three_up <= 1'b0;
+            three_down <= 1'b0;
+            full_up <= 1'b0;
+            refill_three <= 4'd0;
             head_write <= 1'b0;
             head_queue <= 11'd0;
             head_wdata <= 12'd0;
@@ -697,6 +721,10 @@ module store_engine (
             fsm_free <= 1'b0;
             fsm_row_write <= 1'b0;
             fsm_eop <= 1'b0;
+            fsm_settle <= 5'd0;
+            three_up <= 1'b0;
+            three_down <= 1'b0;
+            full_up <= 1'b0;
             head_write <= 1'b0;
             tail_write <= 1'b0;
             far_push <= 1'b0;
@@ -779,6 +807,7 @@ module store_engine (
                         fsm_row_addr <= k_head;
                         fsm_row_wdata <= {ROW_RECORD, k_slot, 30'd0, row_q[21:12]};
                         row <= {row_q[43:26], row_q[25:22] | rec_bit, k_head, row_q[11:0]};
+                        three_up <= (ones(row_q[25:22] | rec_bit) == 3'd3);
                         far_push <= 1'b1;
                         far_bits <= far_event(1'b1, k_queue, k_index);
                         cur <= {2'b00, tail};
@@ -829,6 +858,7 @@ module store_engine (
                             fsm_row_wdata <= {ROW_RECORD, k_slot, 30'd0, row_q[21:12]};
                             row <= {row_q[43:26], row_q[25:22] | rec_bit, k_head,
                                     row_q[11:0]};
+                            three_up <= (ones(row_q[25:22] | rec_bit) == 3'd3);
                             far_push <= 1'b1;
                             far_bits <= far_event(1'b1, k_queue, k_index);
                             state <= S_FAR_WRITE2;
@@ -843,7 +873,9 @@ module store_engine (
                             job_extra_entry <= k_head;
                             job_extra_slot <= k_slot;
                             job_desc <= describe(MODE_GM, k_queue, k_gen, rec_line, k_k,
-                                                 1'b0, 2'd0, 128'd0);
+                                                 1'b0, 2'd0, 128'd0) | SETTLE_FULL;
+                            three_down <= 1'b1;
+                            full_up <= 1'b1;
                             far_push <= 1'b1;
                             far_bits <= far_event(1'b1, k_queue, k_index);
                             state <= S_FAR_OUT;
@@ -966,6 +998,7 @@ module store_engine (
                         open_line <= k_line;
                         jumped <= 1'b0;
                         window <= 105'd0;
+                        refill_three <= 4'd0;
                         collect_clear <= 1'b1;
                         state <= S_REF_HEAD;
                     end
@@ -1027,12 +1060,14 @@ module store_engine (
                         job_extra <= 1'b0;
                         job_desc <= describe(MODE_COLLECT, k_queue, k_gen, open_line, k_k,
                                              1'b0, 2'd0, 128'd0);
+                        refill_three <= refill_three + {3'd0, ones(row_q[25:22]) == 3'd3};
                         cur <= row_q[11:0];
                         state <= S_REF_OPEN;
                     end else if (d_row <= 14'd7) begin
                         for (b = 1; b <= 7; b = b + 1)
                             if ({18'd0, d_row} == b)
                                 window[15*(b-1) +: 15] <= {cur[9:0], 1'b0, row_q[25:22]};
+                        refill_three <= refill_three + {3'd0, ones(row_q[25:22]) == 3'd3};
                         fsm_row_write <= 1'b1;
                         fsm_row_addr <= cur[9:0];
                         fsm_row_wdata <= {ROW_RECORD, row_q[41:40], 30'd0, row_q[21:12]};
@@ -1055,6 +1090,7 @@ module store_engine (
                         fsm_eop <= 1'b1;
                         fsm_eop_bits <= {collect_data, ~cur[11], jumped, window, collect_pois,
                                          collect_mask, open_line, k_gen, k_queue, OP_WF};
+                        fsm_settle <= {refill_three, 1'b0};
                         state <= S_IDLE;
                     end
                 end
@@ -1113,7 +1149,10 @@ module store_engine (
                         job_free_node <= 1'b1;
                         job_extra <= 1'b0;
                         job_desc <= describe(k_kind == CMD_TEARDOWN ? MODE_TL : MODE_DISCARD,
-                                             k_queue, k_gen, row_line, k_k, 1'b0, 2'd0, 128'd0);
+                                             k_queue, k_gen, row_line, k_k, 1'b0, 2'd0, 128'd0) |
+                                    ((k_kind == CMD_TEARDOWN && ones(row_q[25:22]) == 3'd3) ?
+                                     SETTLE_THREE : 180'd0);
+                        three_down <= (k_kind != CMD_TEARDOWN) && (ones(row_q[25:22]) == 3'd3);
                     end
                     cur <= row_q[11:0];
                     state <= S_TD_READ;
@@ -1137,8 +1176,35 @@ module store_engine (
         end
     end
 
+    // ------------------------------------------------------------------
+    // Far line counts
+    // ------------------------------------------------------------------
+    // Keep what each operation takes from the counts until the pipeline
+    // reports it past the context stage, where the context counts take over
+    wire [4:0] settle_head;
+    wire       settle_empty;
+    wire [4:0] settle_count;
+
+    core_fifo #(.WIDTH(5), .DEPTH_LOG2(4)) settle_fifo (
+        .clk(clk), .rst(rst), .push(eop_push), .push_data(eop_settle), .pop(settle),
+        .head(settle_head), .empty(settle_empty), .count(settle_count)
+    );
+
+    wire [3:0] settle_three = settle ? settle_head[4:1] : 4'd0;
+    wire       settle_full = settle & settle_head[0];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            far_three <= 10'd0;
+            far_full <= 6'd0;
+        end else begin
+            far_three <= far_three + {9'd0, three_up} - {9'd0, three_down} - {6'd0, settle_three};
+            far_full <= far_full + {5'd0, full_up} - {5'd0, settle_full};
+        end
+    end
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, desc_head[179:163], cmd[299:172], next_row[41:40], row_rdata[43:42],
+    wire unused = &{1'b0, desc_head[179:165], settle_empty, settle_count, cmd[299:172], next_row[41:40], row_rdata[43:42],
                     td_line[4], row_rdata[39:22], row_rdata[11:10]};
     /* verilator lint_on UNUSEDSIGNAL */
 

@@ -202,7 +202,8 @@ module ebony_cqe (
     wire         frame_done;
     wire         frame_done_general;
     wire [11:0]  out_units_queued;
-    wire [4:0]   out_lines_held;
+    wire [5:0]   out_lines_held;
+    wire [11:0]  lines_three;
     wire [11:0]  tx_units_queued;
     /* verilator lint_off UNUSEDSIGNAL */
     // No unit at this level reads the receive FIFO levels
@@ -228,10 +229,6 @@ module ebony_cqe (
     wire         flush_ready;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Hold the three-slot count at its maximum until the coalescer reports
-    // it, which charges every record in flight as a line of its own
-    wire [11:0]  lines_three = 12'hFFF;
-
     // Receive link
     rx_link rx (
         .rx_clk_p(rx_clk_p), .rx_data_p(rx_data_p), .rx_frame_p(rx_frame_p),
@@ -242,7 +239,7 @@ module ebony_cqe (
         .rx_credit_frame(rx_credit_frame), .rx_credit_early(rx_credit_early),
         .store_used(store_used), .frame_done(frame_done),
         .frame_done_general(frame_done_general),
-        .out_units_queued(out_units_queued), .out_lines_held({1'b0, out_lines_held}),
+        .out_units_queued(out_units_queued), .out_lines_held(out_lines_held),
         .lines_three(lines_three),
         .rx_stat_clk(rx_stat_clk), .rx_stat_strobe(rx_stat_strobe),
         .rx_stat_data(rx_stat_data),
@@ -265,7 +262,7 @@ module ebony_cqe (
         .out_queue(out_queue), .out_line(out_line), .out_data(out_data),
         .out_partial(out_partial), .out_poisoned(out_poisoned),
         .out_written(out_written), .out_log2size(out_log2size),
-        .out_lines_held(out_lines_held),
+        .out_lines_held(out_lines_held), .lines_three(lines_three),
         .flush_valid(flush_valid), .flush_ready(flush_ready),
         .flush_queue(flush_queue), .flush_kind(flush_kind),
         .store_used(store_used), .frame_done(frame_done),

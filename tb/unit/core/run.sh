@@ -16,7 +16,7 @@ run() {
         return 2
     fi
     timeout 1800 vvp -n "$build/$name.vvp" > "$build/$name.log" 2>&1
-    grep -E "^tb_[a-z]+: (rate|PASS|FAIL|ERROR|longest)" "$build/$name.log" | head -30
+    grep -E "^tb_[a-z]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts)" "$build/$name.log" | head -30
     grep -q -E "^tb_[a-z]+: PASS" "$build/$name.log"
 }
 
@@ -65,6 +65,12 @@ plant no_order_hold coalescer_pipe.v \
 plant record_bound_7 coalescer_pipe.v \
     "cmd_space <= (cmd_count < 5'd4);" \
     "cmd_space <= (cmd_count < 5'd7);"
+plant held_without_far_records coalescer_core.v \
+    "{7'd0, far_waiting};" \
+    "{7'd0, 6'd0};"
+plant teardown_drops_open_mask coalescer_pipe.v \
+    "wire [3:0]   adv_mask = adv_line[3:0];" \
+    "wire [3:0]   adv_mask = in_td ? 4'd0 : adv_line[3:0];"
 
 [ $status -eq 0 ] && echo "run: all unit checks passed" || echo "run: FAILED"
 exit $status

@@ -29,6 +29,8 @@ module tb_coalescer;
     reg  [10:0]  flush_queue = 11'd0;
     reg  [1:0]   flush_kind = 2'd0;
     wire [10:0]  store_used;
+    wire [5:0]   out_lines_held;
+    wire [11:0]  lines_three;
     wire         frame_done;
     wire         frame_done_general;
     reg  [10:0]  qcfg_rd_queue = 11'd0;
@@ -62,7 +64,8 @@ module tb_coalescer;
         .out_log2size(out_log2size),
         .flush_valid(flush_valid), .flush_ready(flush_ready), .flush_queue(flush_queue),
         .flush_kind(flush_kind),
-        .store_used(store_used), .frame_done(frame_done), .frame_done_general(frame_done_general),
+        .store_used(store_used), .out_lines_held(out_lines_held), .lines_three(lines_three),
+        .frame_done(frame_done), .frame_done_general(frame_done_general),
         .qcfg_rd_queue(qcfg_rd_queue), .qcfg_ring_base(qcfg_ring_base),
         .qcfg_wb_addr(qcfg_wb_addr), .qcfg_int_enable(qcfg_int_enable),
         .qcfg_vector(qcfg_vector), .qcfg_moderation(qcfg_moderation),
@@ -226,6 +229,22 @@ module tb_coalescer;
         end
     end
 
+    // Line count truth, kept by the scoreboard further down
+    localparam LINES = KEYS / 4;
+    integer line_records [0:LINES-1];
+    reg     tearing [0:2047];
+    integer truth_three = 0;
+    integer truth_full = 0;
+    integer truth_torn = 0;
+    integer list_placed = 0;
+    integer count_checks = 0;
+    integer three_peak = 0;
+    integer held_peak = 0;
+    integer placed_key;
+    integer placed_index;
+    integer three_moving;
+    reg     placed_last;
+
     // ------------------------------------------------------------------
     // Stimulus
     // ------------------------------------------------------------------
@@ -234,6 +253,8 @@ module tb_coalescer;
     integer list_index [0:MAX_RECORDS-1];
     integer list_variant [0:MAX_RECORDS-1];
     reg     list_in_order [0:MAX_RECORDS-1];
+    reg     list_land [0:MAX_RECORDS-1];
+    reg     list_last [0:MAX_RECORDS-1];
     reg     next_in_order = 1'b0;
     integer list_count = 0;
     integer list_next = 0;
@@ -246,6 +267,7 @@ module tb_coalescer;
         if (rec_valid && rec_ready) begin
             if (first_accept < 0) first_accept = cycle;
             last_accept = cycle;
+            list_last[list_next] = rec_frame_last;
             list_next <= list_next + 1;
         end
     end
@@ -270,6 +292,7 @@ module tb_coalescer;
             list_index[list_count] = index;
             list_variant[list_count] = variant;
             list_in_order[list_count] = next_in_order;
+            list_land[list_count] = expect_land;
             list_count = list_count + 1;
             if (expect_land) begin
                 sent[key_of(q, index)] = sent[key_of(q, index)] + 1;
@@ -328,6 +351,8 @@ module tb_coalescer;
                 end
             ring_log2[q] = k[3:0];
             written[q] = 16'd0;
+            lines_clear(q);
+            tearing[q] = 1'b0;
             reg_write(24'h100000 + 32 * q, 32'd0);
             reg_write(24'h100000 + 32 * q, {15'd0, 1'b0, 7'd0, 4'd0, k[3:0], 1'b1});
         end
@@ -351,7 +376,8 @@ module tb_coalescer;
             accepted = 0; rejected = 0; images = 0; partial_images = 0;
             poisoned_images = 0; index_items = 0; frames_done = 0; general_done = 0;
             first_accept = -1; last_accept = -1;
-            list_count = 0; list_next = 0;
+            check_counts_idle("the previous test");
+            list_count = 0; list_next = 0; list_placed = 0;
         end
     endtask
 
@@ -380,7 +406,11 @@ module tb_coalescer;
     endtask
 
     task reset_dut;
+        integer lk;
         begin
+            for (lk = 0; lk < LINES; lk = lk + 1) line_records[lk] = 0;
+            for (lk = 0; lk < 2048; lk = lk + 1) tearing[lk] = 1'b0;
+            truth_three = 0; truth_full = 0; truth_torn = 0;
             core_rst = 1'b1;
             repeat (4) @(posedge core_clk);
             @(negedge core_clk);
@@ -397,6 +427,136 @@ module tb_coalescer;
                      name, list_count, last_accept - first_accept + 1, cycles_per_record,
                      cycles_per_record <= 1.5 ? "" : ", ABOVE 1.5");
             if (cycles_per_record > 1.5) errors = errors + 1;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Line count scoreboard: records placed per line from the frame ends,
+    // lines taken out when their image leaves
+    // ------------------------------------------------------------------
+
+    function integer line_key(input integer q, input integer index);
+        line_key = key_of(q, index) / 4;
+    endfunction
+
+    // Move one line's record count and keep the sums
+    task line_step(input integer q, input integer lk, input integer change);
+        integer old_count, new_count;
+        begin
+            old_count = line_records[lk];
+            new_count = old_count + change;
+            line_records[lk] = new_count;
+            if (tearing[q]) begin
+                if (old_count == 3) truth_torn = truth_torn - 1;
+                if (new_count == 3) truth_torn = truth_torn + 1;
+            end else begin
+                if (old_count == 3) truth_three = truth_three - 1;
+                if (new_count == 3) truth_three = truth_three + 1;
+            end
+            if (old_count == 4) truth_full = truth_full - 1;
+            if (new_count == 4) truth_full = truth_full + 1;
+        end
+    endtask
+
+    // Drop every line of a queue
+    task lines_clear(input integer q);
+        integer index, lk;
+        begin
+            for (index = 0; index < 8192; index = index + 4)
+                if (q >= 2044 || index < 128) begin
+                    lk = line_key(q, index);
+                    if (line_records[lk] != 0) line_step(q, lk, -line_records[lk]);
+                end
+        end
+    endtask
+
+    // Start a teardown: its three-slot lines may now leave as partial images
+    task lines_tear(input integer q);
+        integer index, lk;
+        begin
+            for (index = 0; index < 8192; index = index + 4)
+                if (q >= 2044 || index < 128) begin
+                    lk = line_key(q, index);
+                    if (line_records[lk] == 3) begin
+                        truth_three = truth_three - 1;
+                        truth_torn = truth_torn + 1;
+                    end
+                end
+            tearing[q] = 1'b1;
+        end
+    endtask
+
+    always @(negedge core_clk) begin
+        if (!core_rst) begin
+            // Place the records of each frame reported done
+            if (frame_done) begin
+                placed_last = 1'b0;
+                while (!placed_last && list_placed < list_next) begin
+                    if (list_land[list_placed]) begin
+                        placed_key = line_key(list_queue[list_placed], list_index[list_placed]);
+                        line_step(list_queue[list_placed], placed_key, 1);
+                    end
+                    placed_last = list_last[list_placed];
+                    list_placed = list_placed + 1;
+                end
+                if (!placed_last) complain("frame end ahead of its records", 0, list_placed);
+            end
+
+            // Check both counts as upper bounds
+            count_checks = count_checks + 1;
+            if (lines_three > three_peak) three_peak = lines_three;
+            if (out_lines_held > held_peak) held_peak = out_lines_held;
+            // A three-slot line whose fourth record is on its way may already
+            // count as held
+            three_moving = 0;
+            for (placed_index = list_placed; placed_index < list_next; placed_index = placed_index + 1)
+                if (list_land[placed_index] && !tearing[list_queue[placed_index]] &&
+                    line_records[line_key(list_queue[placed_index], list_index[placed_index])] == 3)
+                    three_moving = three_moving + 1;
+            if (lines_three < truth_three - three_moving)
+                complain("lines_three below the three-slot lines placed", truth_three, lines_three);
+            if (out_lines_held < 63 && out_lines_held < truth_full)
+                complain("out_lines_held below the full lines placed", truth_full, out_lines_held);
+            if (lines_three + out_lines_held < truth_three + truth_full + truth_torn)
+                complain("line counts below the lines of a teardown", truth_torn, lines_three);
+            if (dut.store.settle && dut.store.settle_empty)
+                complain("engine settle with nothing to settle", 0, 0);
+
+            // Take out the line of an item that leaves in this cycle
+            if (out_valid && out_ready) begin
+                placed_key = line_key(out_queue, out_line * 4);
+                if (out_kind == 1'b0 && !out_partial)
+                    line_step(out_queue, placed_key, -4);
+                else if (out_kind == 1'b0 && tearing[out_queue] && line_records[placed_key] == 3)
+                    line_step(out_queue, placed_key, -3);
+                else if (out_kind == 1'b1 && tearing[out_queue]) begin
+                    lines_clear(out_queue);
+                    tearing[out_queue] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // Compare the counts exactly once nothing moves
+    task check_counts_idle(input [8*48-1:0] name);
+        begin
+            if (lines_three != truth_three + truth_torn || out_lines_held != truth_full) begin
+                errors = errors + 1;
+                $display("tb_coalescer: ERROR line counts at rest after %0s: three %0d (placed %0d), held %0d (placed %0d)",
+                         name, lines_three, truth_three + truth_torn, out_lines_held, truth_full);
+            end
+            if (list_placed != list_next) begin
+                errors = errors + 1;
+                $display("tb_coalescer: ERROR %0d records taken but no frame end after %0s",
+                         list_next - list_placed, name);
+            end
+        end
+    endtask
+
+    task teardown_queue(input integer q);
+        begin
+            lines_tear(q);
+            reg_write(24'h100000 + 32 * q, {23'd0, 1'b1, 3'd0, ring_log2[q], 1'b1});
         end
     endtask
 
@@ -619,7 +779,7 @@ module tb_coalescer;
         add(2046, 0, 0, 1); add(2046, 5, 0, 1); add(2046, 6, 0, 1);
         add(2046, 200, 0, 1); add(2046, 201, 0, 1); add(2046, 402, 0, 1);
         run_list; settle(40);
-        reg_write(24'h100000 + 32 * 2046, {23'd0, 1'b1, 3'd0, 4'd10, 1'b1});
+        teardown_queue(2046);
         settle(100);
         check_landed("teardown", 2046, 2046);
         expect_equal("partial images at teardown", partial_images, 4);
@@ -668,6 +828,85 @@ module tb_coalescer;
         expect_equal("store double-bit events", events[13], 1);
         expect_equal("poisoned images", poisoned_images, 1);
         expect_equal("images from the store", images, 2);
+
+        // Line counts: a flushed three-slot line stays counted
+        $display("tb_coalescer: line counts, flush of a three-slot line");
+        clear_counts;
+        enable_queue(2047, 10);
+        add(2047, 0, 0, 1); add(2047, 1, 0, 1); add(2047, 2, 0, 1);
+        run_list; settle(20);
+        expect_equal("lines_three before the flush", lines_three, 1);
+        reg_write(24'h100000 + 32 * 2047, {22'd0, 1'b1, 1'b0, 3'd0, 4'd10, 1'b1});
+        settle(20);
+        expect_equal("partial images", partial_images, 1);
+        expect_equal("lines_three after the flush", lines_three, 1);
+        add(2047, 3, 0, 1);
+        run_list; settle(20);
+        expect_equal("lines_three after the fourth slot", lines_three, 0);
+
+        // Line counts with the output stalled
+        $display("tb_coalescer: line counts with the output stalled");
+        clear_counts;
+        for (n = 4; n < 400; n = n + 1)
+            if (n % 4 != 3) add(2047, n, 0, 1);
+        for (n = 7; n < 400; n = n + 4) add(2047, n, 0, 1);
+        while (list_next < list_count) begin
+            @(posedge core_clk);
+            #1 out_ready = ($random & 3) == 0;
+        end
+        out_ready = 1'b1;
+        settle(200);
+        check_landed("output stalled", 2047, 2047);
+        $display("tb_coalescer: highest counts %0d three-slot lines, %0d held lines",
+                 three_peak, held_peak);
+
+        // Line counts through a teardown of three-slot lines in the open
+        // line, the window and the far list
+        $display("tb_coalescer: teardown of three-slot lines");
+        clear_counts;
+        enable_queue(2046, 10);
+        for (n = 4; n < 7; n = n + 1) add(2046, n, 0, 1);
+        for (n = 9; n < 12; n = n + 1) add(2046, n, 0, 1);
+        add(2046, 13, 0, 1); add(2046, 14, 0, 1);
+        for (n = 100; n < 103; n = n + 1) add(2046, n, 0, 1);
+        for (n = 200; n < 203; n = n + 1) add(2046, n, 0, 1);
+        add(2046, 300, 0, 1);
+        for (n = 0; n < 4; n = n + 1) add(2046, n, 0, 1);
+        run_list; settle(100);
+        expect_equal("three-slot lines before the teardown", lines_three, 4);
+        teardown_queue(2046);
+        settle(200);
+        expect_equal("three-slot lines after the teardown", lines_three, 0);
+        expect_equal("held lines after the teardown", out_lines_held, 0);
+        expect_equal("store entries after the teardown", store_used, 0);
+
+        // A teardown that meets the gather of the open line
+        $display("tb_coalescer: teardown while the open line waits for its gather");
+        clear_counts;
+        enable_queue(2046, 10);
+        for (n = 4; n < 7; n = n + 1) add(2046, n, 0, 1);
+        for (n = 9; n < 12; n = n + 1) add(2046, n, 0, 1);
+        run_list; settle(40);
+        for (n = 0; n < 4; n = n + 1) add(2046, n, 0, 1);
+        add(2046, 7, 0, 1);
+        run_list;
+        teardown_queue(2046);
+        settle(200);
+        expect_equal("three-slot lines after the teardown", lines_three, 0);
+        expect_equal("held lines after the teardown", out_lines_held, 0);
+        expect_equal("store entries after the teardown", store_used, 0);
+
+        // Tear every queue down, so both counts return to zero
+        $display("tb_coalescer: teardown of every queue with lines");
+        clear_counts;
+        teardown_queue(2044); teardown_queue(2045); teardown_queue(2047);
+        settle(400);
+        check_counts_idle("the last teardown");
+        expect_equal("three-slot lines at the end", lines_three, 0);
+        expect_equal("held lines at the end", out_lines_held, 0);
+        expect_equal("store entries at the end", store_used, 0);
+        $display("tb_coalescer: line counts checked in %0d cycles, highest %0d three-slot and %0d held",
+                 count_checks, three_peak, held_peak);
 
         if (errors == 0) $display("tb_coalescer: PASS");
         else $display("tb_coalescer: FAIL, %0d errors", errors);
