@@ -96,13 +96,34 @@ module ebony_cqe (
     // Resets
     wire cpu_core_reset = 1'b0;
     wire cpu_ctrl_reset = 1'b0;
-    wire core_rst;
     wire ctrl_rst;
     wire board_reset = !board_rst_n || !pll_lock;
+    wire core_reset_request = board_reset || cpu_core_reset;
+    wire core_reset_synced;
 
-    reset_sync core_reset_sync (
-        .clk(core_clk), .rst_in(board_reset || cpu_core_reset), .rst_out(core_rst)
+    // Release the core reset after two synchronizer stages and a third stage
+    // of one copy per unit, so that no single net reaches every reset pin.
+    // The ctrl_block copy keeps the name core_rst.
+    wire core_rst;
+    wire core_rst_rx;
+    wire core_rst_core;
+    wire core_rst_coalescer;
+    wire core_rst_sched;
+    wire core_rst_tx;
+
+    reset_sync #(.STAGES(2)) core_reset_sync (
+        .clk(core_clk), .rst_in(core_reset_request), .rst_out(core_reset_synced)
     );
+
+    reset_tree #(.COPIES(5)) core_reset_tree (
+        .clk(core_clk), .rst_in(core_reset_request), .rst_sync(core_reset_synced),
+        .rst_out({core_rst_tx, core_rst_sched, core_rst_coalescer, core_rst_rx, core_rst})
+    );
+
+    // Put the coalescer copy on a global network. Its 11,000 reset pins
+    // sit in the densest region of the die, where they kept fabric routing
+    // from converging.
+    DCCA core_reset_global (.CLKI(core_rst_coalescer), .CE(1'b1), .CLKO(core_rst_core));
 
     reset_sync ctrl_reset_sync (
         .clk(ctrl_clk), .rst_in(board_reset || cpu_ctrl_reset), .rst_out(ctrl_rst)
@@ -181,8 +202,8 @@ module ebony_cqe (
     wire         frame_done;
     wire         frame_done_general;
     wire [11:0]  out_units_queued;
-    wire [11:0]  rx_units_queued;
-    wire [4:0]   out_lines_held;
+    wire [5:0]   out_lines_held;
+    wire [11:0]  lines_three;
     wire [11:0]  tx_units_queued;
     /* verilator lint_off UNUSEDSIGNAL */
     // No unit at this level reads the receive FIFO levels
@@ -208,22 +229,18 @@ module ebony_cqe (
     wire         flush_ready;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Add line images held in the coalescer, 17 units each, so that frame
-    // credits see every line that stands ahead of a new record
-    wire [12:0]  units_ahead = {1'b0, out_units_queued} + out_lines_held * 13'd17;
-    assign rx_units_queued = units_ahead[12] ? 12'hFFF : units_ahead[11:0];
-
     // Receive link
     rx_link rx (
         .rx_clk_p(rx_clk_p), .rx_data_p(rx_data_p), .rx_frame_p(rx_frame_p),
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(core_rst_rx),
         .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data),
         .rec_in_order(rec_in_order), .rec_frame_last(rec_frame_last),
         .rx_credit_frame(rx_credit_frame), .rx_credit_early(rx_credit_early),
         .store_used(store_used), .frame_done(frame_done),
         .frame_done_general(frame_done_general),
-        .out_units_queued(rx_units_queued),
+        .out_units_queued(out_units_queued), .out_lines_held(out_lines_held),
+        .lines_three(lines_three),
         .rx_stat_clk(rx_stat_clk), .rx_stat_strobe(rx_stat_strobe),
         .rx_stat_data(rx_stat_data),
         .cfg_enable(cfg_rx_enable), .cfg_retrain(cfg_rx_retrain),
@@ -237,7 +254,7 @@ module ebony_cqe (
 
     // Record check, contexts and line coalescer
     coalescer_core core (
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(core_rst_core),
         .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_data(rec_data),
         .rec_in_order(rec_in_order), .rec_frame_last(rec_frame_last),
         .cfg_accept_enable(cfg_accept_enable),
@@ -245,7 +262,7 @@ module ebony_cqe (
         .out_queue(out_queue), .out_line(out_line), .out_data(out_data),
         .out_partial(out_partial), .out_poisoned(out_poisoned),
         .out_written(out_written), .out_log2size(out_log2size),
-        .out_lines_held(out_lines_held),
+        .out_lines_held(out_lines_held), .lines_three(lines_three),
         .flush_valid(flush_valid), .flush_ready(flush_ready),
         .flush_queue(flush_queue), .flush_kind(flush_kind),
         .store_used(store_used), .frame_done(frame_done),
@@ -262,7 +279,7 @@ module ebony_cqe (
 
     // Write scheduler
     write_scheduler sched (
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(core_rst_sched),
         .out_valid(out_valid), .out_ready(out_ready), .out_kind(out_kind),
         .out_queue(out_queue), .out_line(out_line), .out_data(out_data),
         .out_partial(out_partial), .out_poisoned(out_poisoned),
@@ -279,7 +296,7 @@ module ebony_cqe (
     // Transmit link
     tx_link tx (
         .tx_eclk_pll(tx_eclk), .tx_eclk90_pll(tx_eclk90), .pll_lock(pll_lock),
-        .core_clk(core_clk), .core_rst(core_rst),
+        .core_clk(core_clk), .core_rst(core_rst_tx),
         .tx_clk_p(tx_clk_p), .tx_data_p(tx_data_p), .tx_frame_p(tx_frame_p),
         .tx_credit(tx_credit),
         .hb_stat_clk(hb_stat_clk), .hb_stat_strobe(hb_stat_strobe),
