@@ -892,10 +892,12 @@ any of these patterns, because none of them has far lines.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The unit was synthesized alone with ``yosys synth_ecp5 -nowidelut -top
-coalescer_core`` and placed and routed out of context with ``nextpnr-ecp5
---85k --package CABGA554 --out-of-context --freq 100`` at speed grades 8
-and 7, on seeds 1 and 2.
+The unit is synthesized alone and placed and routed out of context with
+``flow/ooc.sh`` (``yosys synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --85k
+--package CABGA554 --out-of-context --freq 75 --placer heap``) at speed
+grades 8 and 7, on seeds 1 and 2. The figures below are for the
+seven-stage pipeline with the in-order hold and the command bound of 2,
+before the line counts were added.
 
 .. list-table::
    :header-rows: 1
@@ -903,53 +905,63 @@ and 7, on seeds 1 and 2.
    * - Figure
      - Budget
      - Result
-   * - LUT4
+   * - LUT4 (yosys)
      - 19,500
-     - 18,250
+     - 18,673
+   * - logic cells (nextpnr ``TRELLIS_COMB``)
+     - none given
+     - 21,583
    * - LUT RAM (TRELLIS_DPR16X4)
      - none given
      - 349
    * - flip-flops
      - none given
-     - 17,639
+     - 17,673
    * - EBR (DP16KD)
      - 92
-     - 111
+     - 113
 
 The EBR count is over the budget because the budget holds no queue
 configuration RAM (3 + 15 EBR). The link table needs 3 EBR for its 44-bit
-rows, and the far heads and the free list take 3 more. The S1 register,
-the registered queue compares and the word error flags add 738
-flip-flops to the six-stage pipeline.
+rows, the far heads and the free list take 3 more, and the far tail table
+takes 2. The S1 register, the registered queue compares and the word error
+flags add 738 flip-flops to the six-stage pipeline. The line counts add
+310 LUT4, 49 CCU2C, 3 LUT RAM and 86 flip-flops when the unit is
+synthesized with and without them.
 
 .. list-table::
    :header-rows: 1
 
    * - Speed grade
      - Seed
-     - Six stages, address from the issue choice
-     - Seven stages
+     - Six stages
+     - Seven stages, without the in-order hold
+     - Seven stages, with the in-order hold
    * - 8
      - 1
      - 58.6 MHz
      - 76.8 MHz
+     - 60.5 MHz
    * - 8
      - 2
      - 68.7 MHz
      - 82.9 MHz
+     - 65.8 MHz
    * - 7
      - 1
      - 53.9 MHz
      - 75.7 MHz
+     - 51.6 MHz
    * - 7
      - 2
      - 59.6 MHz
      - 72.6 MHz
+     - 56.6 MHz
 
 The six-stage figures come from the same commands run on the design
-before this change. An earlier run of that design reached 69.4 MHz at
-speed 8 and 60.1 MHz at speed 7 on seed 1, which shows how far placement
-alone moves them.
+before the issue register was added. An earlier run of that design reached
+69.4 MHz at speed 8 and 60.1 MHz at speed 7 on seed 1, which shows how far
+placement alone moves them.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
@@ -961,47 +973,20 @@ After those were moved to S2 it became the error summary of the eight
 decoded words (12.4 ns at speed 8). The summary is now made in S4, and the
 command of an advance is chosen in S5 instead of S4.
 
-The unit now reaches 75 MHz out of context on three of the four runs, but
-it misses that figure at speed 7 on seed 2 and stays well short of the aim
-of 100 MHz at both grades. The full device has not been placed again. The
-slowest paths are these, and every one of them is mostly routing:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Slowest path
-     - Delay
-   * - speed 8, seed 1
-     - store engine, command fields through the distance compares of a far
-       node to the enable of the far event register
-     - 13.0 ns (2.6 ns logic)
-   * - speed 8, seed 2
-     - S4, loop select through ``j - n``, classification and line
-       completion to the refill count
-     - 12.1 ns (3.8 ns logic)
-   * - speed 7, seed 1
-     - S4, loop select through the window and the adder of the new open
-       line to its lap bit
-     - 13.2 ns (2.5 ns logic)
-   * - speed 7, seed 2
-     - store engine, reader state to the enable of the store read address
-       register
-     - 13.8 ns (2.8 ns logic)
-
-The lap bit can be taken from the registered open line in S5. The refill
-count can be updated a cycle later if the holds on issue keep seeing the
-refill that starts in that cycle. The far walk can register its distances
-in the row hold cycle at the cost of one cycle per node, which raises the
-refill bound. The build before the last change reached 80.8 MHz at speed 8
-on seed 1 with the error summary as its slowest path, and the last change
-lowered that figure because the far walk was placed worse.
+The in-order hold adds the store level and the pending slots of the open
+line to the deferral decision of S4. On all four runs the slowest path
+then runs from the loop select through ``j - n``, the window line, the
+classification and the deferral decision to the write enable of the
+deferral buffer, whose 8 slots of 157 bits are placed away from the
+context stage (16.5 ns at speed 8 on seed 1, with 13.9 ns of routing and
+3.9 ns on the last net). The unit therefore misses 75 MHz on all four
+runs.
 
 Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs two self-checking testbenches in Icarus and
-then six copies of the RTL with a fault planted in each. Set ``BUILD`` to
+then eight copies of the RTL with a fault planted in each. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
 .. list-table::
@@ -1059,10 +1044,14 @@ place its output elsewhere than ``build/core/unit``.
    * - planted faults
      - line loop forwarding removed, written index moved by a store
        image, single-bit correction removed, far tail never used, in-order
-       hold removed, records held at 7 commands, undecided far records left
+       hold removed, records held at 5 commands, undecided far records left
        out of ``out_lines_held``, the mask of a line opened during a
        teardown dropped
      - each caught
+
+Records held at 3 or 4 commands are not caught, although the bound
+derivation shows that either lets records alone reach the engine bound.
+The far run case needs records at 5 commands to stop.
 
 The testbench offers a record in every cycle and takes every output item
 at once. It does not stall the output, reset in mid-traffic, collide a
