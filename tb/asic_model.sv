@@ -127,13 +127,21 @@ module asic_model #(
     integer id;
     begin
       previous[0] = p0; previous[1] = p1; previous[2] = p2; previous[3] = p3;
+
+      // Clear every link before the first frame, because a record can name a
+      // later record as its predecessor before that record is loaded
+      if (loaded == 0)
+        for (integer i = 0; i < 4 * MAX_FRAMES; i = i + 1) begin
+          record_next[i] = -1;
+          record_prefix[i] = 1'b0;
+        end
+
       frame_records[loaded] = records;
       frame_mask[loaded] = mask;
       frame_sent[loaded] = 1'b0;
       for (integer s = 0; s < 4; s = s + 1) begin
         id = 4 * loaded + s;
         record_previous[id] = previous[s];
-        record_next[id] = -1;
         record_sent[id] = 1'b0;
         record_prefix[id] = 1'b0;
         if (previous[s] >= 0) record_next[previous[s]] = id;

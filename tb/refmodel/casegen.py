@@ -43,6 +43,9 @@ class Case:
         self.plusargs = []
         self.next_base = 0x100000000
         self.last_id = {}
+        self.waiting = {}
+        self.frame_lines = []
+        self.chain_now = []
         self.epoch = {}
         self.expect = {"queues": {}, "frames": [], "counters": False,
                        "registers": [], "limits": {}}
@@ -158,6 +161,7 @@ class Case:
             position += len(group)
             records = []
             chain = []
+            self.chain_now = chain
             for queue, index in group:
                 records.append(self.record_for(queue, index))
                 record_id = 4 * len(self.frames) + len(records) - 1
@@ -169,11 +173,36 @@ class Case:
                     previous = -1
                 else:
                     previous = self.last_id.get(before, -2)
-                self.last_id.setdefault(key, record_id)
+
+                # Leave a record whose lower neighbour comes later waiting for it
+                if previous == -2 and key not in self.last_id and index > 0:
+                    self.waiting.setdefault(before, (len(self.frames), len(records) - 1))
+                if key not in self.last_id:
+                    self.last_id[key] = record_id
+                    self.link_waiting(key, record_id)
                 chain.append(previous)
             self.add_frame(records, chain)
         self.pending = []
         self.emit("go")
+
+    # A record is in order once every lower index of its queue has been
+    # sent, so a record packed ahead of its lower neighbour points forward to
+    # it. Without the link the ASIC would treat it and every later record of
+    # its queue as general for the rest of the run.
+    def link_waiting(self, key, record_id):
+        waiting = self.waiting.pop(key, None)
+        if waiting is None:
+            return
+        frame, slot = waiting
+        if frame == len(self.frames):
+            self.chain_now[slot] = record_id
+        else:
+            self.frame_lines[frame][1][slot] = record_id
+            self.emit_frame(frame)
+
+    def emit_frame(self, frame):
+        line, previous, words, mask = self.frame_lines[frame]
+        self.stim[line] = "fr %x %s %s" % (mask, " ".join(words), " ".join(str(p) for p in previous))
 
     def add_frame(self, records, chain):
         mask = (1 << len(records)) - 1
@@ -182,7 +211,9 @@ class Case:
             record = records[slot] if slot < len(records) else 0
             words += ["%08x" % ((record >> (32 * w)) & 0xFFFFFFFF) for w in (3, 2, 1, 0)]
         previous = chain + [-2] * (4 - len(chain))
-        self.emit("fr", "%x" % mask, " ".join(words), " ".join(str(p) for p in previous))
+        self.stim.append("")
+        self.frame_lines.append((len(self.stim) - 1, previous, words, mask))
+        self.emit_frame(len(self.frames))
         self.frames.append(records)
         self.expect["frames"].append(["%032x" % r for r in records])
 
@@ -292,6 +323,12 @@ class Case:
                                              "value": "%x" % int(args[2], 0),
                                              "mask": "%x" % int(args[3], 0) if len(args) > 3
                                              else "ffffffff"})
+        elif op == "sample_reg":
+            address = NAMED_REGISTERS.get(args[0])
+            address = int(args[0], 0) if address is None else address
+            for _ in range(int(args[2])):
+                self.emit("wait", int(float(args[1]) * 1000))
+                self.emit("qr", "%06x" % address)
         elif op == "read_reg":
             address = NAMED_REGISTERS.get(args[0])
             self.emit("qr", "%06x" % (int(args[0], 0) if address is None else address))

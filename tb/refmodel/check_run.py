@@ -6,8 +6,10 @@ import sys
 
 from cqe_ref import Model, empty_slot, load_json
 
+REG_STORE_STATUS = 0x14
 REG_RECORDS_REJECTED = 0x40
 QUEUE_COUNTERS = 0x200000
+STORE_LIMITS = ("store_full_entries", "min_store_peak", "min_frames_ahead", "min_in_order_while_full")
 
 
 class Run:
@@ -425,6 +427,45 @@ class Checker:
         if recoveries:
             self.figures["worst_recovery_us"] = round(max(recoveries) / 1e6, 2)
 
+    # Reorder store fill and the in-order frames that pass it
+
+    def measure_store(self):
+        limits = self.expect.get("limits", {})
+        if not any(name in limits for name in STORE_LIMITS):
+            return
+        reads = [(int(w[1]), int(w[3], 16)) for _, w in self.run.of("REG")
+                 if int(w[2], 16) == REG_STORE_STATUS]
+        if reads:
+            self.figures["store_peak"] = max(max(v & 0x7FF, (v >> 16) & 0x7FF) for _, v in reads)
+
+        # Count in-order frames sent while an older frame waited, which the
+        # ASIC does only when it holds no early credit
+        news = [(int(w[1]), int(w[3])) for _, w in self.run.of("ANEW")]
+        unsent = sorted({index for _, index in news})
+        done = set()
+        lowest = 0
+        ahead = []
+        for time, index in news:
+            while lowest < len(unsent) and unsent[lowest] in done:
+                lowest += 1
+            if lowest < len(unsent) and unsent[lowest] < index:
+                ahead.append(time)
+            done.add(index)
+        if news:
+            self.figures["frames_ahead"] = len(ahead)
+
+        # Count in-order frames sent between two reads that show the store full
+        mark = limits.get("store_full_entries")
+        if mark is not None and reads:
+            full = 0
+            in_order = [int(w[1]) for _, w in self.run.of("ANEW") if w[4] == "1"]
+            for time in in_order:
+                before = [v for t, v in reads if t <= time]
+                after = [v for t, v in reads if t >= time]
+                if before and after and (before[-1] & 0x7FF) >= mark and (after[0] & 0x7FF) >= mark:
+                    full += 1
+            self.figures["in_order_while_full"] = full
+
     def check_figures(self):
         for item in self.expect.get("log_counts", []):
             count = len(self.run.of(item["kind"]))
@@ -445,6 +486,11 @@ class Checker:
         if "max_line_run" in limits and self.figures["longest_line_run"] > limits["max_line_run"]:
             self.fail("%d line frames in a row while writebacks waited, share allows %d"
                       % (self.figures["longest_line_run"], limits["max_line_run"]))
+        for name in ("store_peak", "frames_ahead", "in_order_while_full"):
+            if "min_" + name in limits:
+                value = self.figures.get(name)
+                if value is None or value < limits["min_" + name]:
+                    self.fail("%s is %s, expected at least %d" % (name, value, limits["min_" + name]))
         if limits.get("recovery_us"):
             recovery = self.figures.get("worst_recovery_us")
             if recovery is None or recovery > limits["recovery_us"]:
@@ -469,6 +515,7 @@ class Checker:
         self.check_writes(model, completion_time)
         self.check_registers(model)
         self.measure(new_frames)
+        self.measure_store()
         self.check_figures()
         self.model = model
         return not self.failures

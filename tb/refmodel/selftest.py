@@ -117,6 +117,63 @@ for name, text in cases.items():
     logs[name] = (expect, lines)
 
 
+# Expand a case and return its stimulus frames with their records
+
+
+def expand_text(name, text):
+    path = os.path.join(work, name + ".case")
+    with open(path, "w") as handle:
+        handle.write(text)
+    case = expand(path, os.path.join(work, name), False)
+    frames = []
+    with open(os.path.join(work, name, "stim.txt")) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == "fr":
+                frames.append([int(p) for p in words[18:22]])
+    records = [((r >> 117) & 0x7FF, (r >> 96) & 0xFFFF) for f in case.frames for r in f]
+    return records, frames
+
+
+# A record sent ahead of its lower neighbour points forward to it
+
+records, frames = expand_text("forward", "queue 9 size 6\nfill 1\nindices 9 0 1 2 4 5 6 3 7\nsend\n")
+report("chain_points_forward", frames[3][0] == 4 * 6 and frames[6][0] == 4 * 2 and frames[7][0] == 4 * 5,
+       "previous of 4, 3 and 7: %d, %d, %d" % (frames[3][0], frames[6][0], frames[7][0]))
+records, frames = expand_text("forward_in_frame", "queue 9 size 6\nindices 9 0 1 3 2\nsend\n")
+report("chain_points_forward_in_frame", frames[0] == [-1, 0, 3, 1], "previous %s" % frames[0])
+
+
+# Store figures from ASIC frames and STORE_STATUS reads
+
+
+def store_figures(limits, lines):
+    with tempfile.NamedTemporaryFile("w", suffix=".log", delete=False) as handle:
+        handle.write("\n".join(lines) + "\n")
+        path = handle.name
+    checker = Checker({"limits": limits}, Run(path))
+    checker.measure_store()
+    checker.check_figures()
+    os.unlink(path)
+    return checker.figures, checker.failures
+
+
+store_log = ["REG 1000 000014 03e803d0", "ANEW 2000 0 0 0", "ANEW 3000 1 2 1", "ANEW 4000 2 3 1",
+             "REG 5000 000014 03fa03fe", "ANEW 6000 3 1 0", "REG 7000 000014 03800390"]
+store_limits = {"store_full_entries": 997, "min_store_peak": 1000, "min_frames_ahead": 2,
+                "min_in_order_while_full": 1}
+figures, failures = store_figures(store_limits, store_log)
+report("store_figures", figures.get("store_peak") == 1022 and figures.get("frames_ahead") == 2
+       and figures.get("in_order_while_full") == 0 and failures == ["in_order_while_full is 0, expected at least 1"],
+       "%s %s" % (figures, failures))
+store_log[0] = "REG 1000 000014 03e803e5"
+figures, failures = store_figures(store_limits, store_log)
+report("store_figures_full", figures.get("in_order_while_full") == 2 and not failures,
+       "%s %s" % (figures, failures))
+figures, failures = store_figures(store_limits, [line for line in store_log if not line.startswith("REG")])
+report("store_figures_without_reads_fail", len(failures) == 2, "; ".join(failures))
+
+
 # Plant one fault at a time and expect the checker to catch it
 
 
