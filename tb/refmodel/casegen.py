@@ -137,6 +137,15 @@ class Case:
             for queue in range(first_queue, first_queue + queues):
                 self.add(queue, [index])
 
+    def spread_random(self, args):
+        first_queue, queues, first, count, seed = (int(a) for a in args[:5])
+        order = [queue for queue in range(first_queue, first_queue + queues) for _ in range(count)]
+        random.Random(seed).shuffle(order)
+        next_index = {queue: first for queue in range(first_queue, first_queue + queues)}
+        for queue in order:
+            self.add(queue, [next_index[queue]])
+            next_index[queue] += 1
+
     def last_slots(self, args):
         first_queue, queues, line = (int(a) for a in args[:3])
         for slot in range(3):
@@ -231,6 +240,8 @@ class Case:
             self.add(int(args[0]), [-int(a) for a in args[1:]])
         elif op == "spread":
             self.spread(args)
+        elif op == "spread_random":
+            self.spread_random(args)
         elif op == "last_slots":
             self.last_slots(args)
         elif op == "fill":

@@ -99,6 +99,8 @@ cases = {
     "wrap": "queue 5 size 6\npattern in_order 5 0 62\nindices 5 64 62 63\nsend\n",
     "spread": "queue 6 size 6\nqueue 7 size 6\nqueue 8 size 6 interrupt vector 9\n"
               "spread 6 3 0 20\nsend\n",
+    "spread_random": "queue 6 size 6\nqueue 7 size 6\nqueue 8 size 6\nqueue 9 size 6\n"
+                     "spread_random 6 4 0 24 5\nsend\n",
 }
 
 work = tempfile.mkdtemp()
@@ -133,6 +135,24 @@ def expand_text(name, text):
                 frames.append([int(p) for p in words[18:22]])
     records = [((r >> 117) & 0x7FF, (r >> 96) & 0xFFFF) for f in case.frames for r in f]
     return records, frames
+
+
+# Random spread keeps each queue in ring order and follows its seed
+
+records, _ = expand_text("random_a", "queue 6 size 6\nqueue 7 size 6\nqueue 8 size 6\n"
+                         "spread_random 6 3 4 20 11\nsend\n")
+again, _ = expand_text("random_b", "queue 6 size 6\nqueue 7 size 6\nqueue 8 size 6\n"
+                       "spread_random 6 3 4 20 11\nsend\n")
+other, _ = expand_text("random_c", "queue 6 size 6\nqueue 7 size 6\nqueue 8 size 6\n"
+                       "spread_random 6 3 4 20 12\nsend\n")
+per_queue = {q: [i for rq, i in records if rq == q] for q in (6, 7, 8)}
+report("spread_random_ring_order", all(per_queue[q] == list(range(4, 24)) for q in per_queue),
+       "; ".join("%d: %s" % (q, per_queue[q][:6]) for q in per_queue))
+queues = [q for q, _ in records]
+round_robin = [6, 7, 8] * 20
+report("spread_random_not_round_robin", queues != round_robin and len(queues) == 60)
+report("spread_random_same_seed", records == again)
+report("spread_random_other_seed", [q for q, _ in other] != queues)
 
 
 # A record sent ahead of its lower neighbour points forward to it
