@@ -34,3 +34,9 @@ congestion``.
      - LFE5U-85F-8BG554, seed 1, static placer, router2
      - routed in about 17 minutes with the coalescer reset on a global
        network, core_clk and rx_clk miss timing
+   * - ``pnr_s8_11d0fce_seeds.rst``
+     - 11d0fce, ca25924
+     - LFE5U-85F-8BG554 seeds 2 to 4, LFE5U-85F-7BG554 seed 1, static
+       placer, router2
+     - seed 3 routed, seeds 2 and 4 and grade 7 diverged after coming down
+       to 57, 30 and 2 overused wires
