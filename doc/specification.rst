@@ -48,7 +48,7 @@ the section named in the last column.
        flight and in the core pipeline all count)
      - Credits and latency
    * - Output bound for frame credit grants
-     - a frame credit is granted only while U + 17 H + 17 P is 453 units
+     - a frame credit is granted only while U + 17 H + 17 P is 440 units
        or less
      - Credits and latency
    * - Writeback and interrupt share of the output
@@ -78,7 +78,7 @@ the section named in the last column.
      - 8 status clock cycles, 160 ns at 50 MHz
      - Credits and latency
    * - Worst latency of a record that completes a line
-     - 1,999 ns against the limit of 2,000 ns
+     - 1,998 ns against the limit of 2,000 ns
      - Credits and latency
    * - Coalescer cycles per record, averaged over a training interval
      - at most 1.47
@@ -442,7 +442,7 @@ the following hold:
   sent in full.
 * The frames granted and not yet done are fewer than the frame credit
   limit (8).
-* U + 17 H + 17 P <= 453, with the terms of the table below.
+* U + 17 H + 17 P <= 440, with the terms of the table below.
 * The last toggle of the pin is at least four core cycles old.
 
 .. list-table::
@@ -480,7 +480,7 @@ first and last conditions. Both counts are cleared when the link leaves UP,
 as the Interface section Credits states. A resend within an epoch spends
 no credit, and after a restart every frame spends a credit of the new epoch.
 
-The comparison is pipelined for timing. The room 453 - 17 P is computed in
+The comparison is pipelined for timing. The room 440 - 17 P is computed in
 three registered steps from F and from T (held at 255 when larger, which
 leaves P unchanged because N is at most 128). A grant compares U + 17 H,
 taken in the same cycle, with that room, and waits while F or T stands
@@ -513,35 +513,55 @@ credit is granted. Ahead of R's line, and including it, there can be at
 most the U units and H lines queued at the grant, the lines that the
 records of the frames not yet done and of R's own frame complete, and one
 paced flush line. The records in flight number at most N, so they complete
-at most P lines, R's line among them. Nothing else can get ahead of R
-except the writeback share.
+at most P lines, R's line among them. In all at most
+X = U + 17 H + 17 P + 17 line units stand ahead of and including R's line.
+Nothing else can get ahead of R except the writeback share.
 
-With the writeback share each line unit takes 4 ns x 38 / 34 = 4.47 ns.
-R arrives no sooner than 102 ns after the grant (18 ns to the pin, 20 ns
-for the ASIC, assumed as its shortest reaction, and 64 ns for the frame)
-when it sits in slot 3. A record in an earlier slot arrives up to 48 ns
-sooner, but the up to three records behind it in its frame cannot get
-ahead of its line, which saves 51 units (228 ns). The limit of 2 us therefore allows (2,000 + 102) / 4.47 = 470 units ahead
-of and including R's line.
+R arrives no sooner than 18 ns to the pin, 20 ns for the ASIC (assumed as
+its shortest reaction) and 16 (s + 1) ns for its slot s after the grant. A
+record behind R in its frame cannot complete a line ahead of R's line. In
+slot 0 or 1, R has at least two records behind it, so P is at least one
+line (68 ns) lower than charged, which more than makes up for the earlier
+arrival. In slot 2 the one record behind it may leave P unchanged. The
+worst case is therefore R in slot 2, which arrives 86 ns after the grant.
+
+The writeback share counts the line units sent since the last short frame.
+One 4-unit frame can therefore pass right after the line in progress, and
+one more after every further 34 line units, 1 + floor((X - 17) / 34) in
+all. The last unit of R's line reaches the pins up to 48 ns after it
+leaves the unit queue (unit FIFO crossing, gearbox and ODDRX2F). The
+latency is therefore at most
+4 ns x (X + 4 (1 + floor((X - 17) / 34))) + 48 ns - 86 ns, which stays
+within 2 us for X of 457 units at most.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
-     - Line units
+     - Value
    * - U + 17 H + 17 P at the grant, by the grant rule
-     - 453 at most
+     - 440 units at most
    * - one flush line
-     - 17
-   * - total
-     - 470
+     - 17 units
+   * - X, line units ahead of and including R's line
+     - 457 units
+   * - short frames passing, 1 + floor(440 / 34) = 13
+     - 52 units
+   * - output time, 4 ns x 509 units
+     - 2,036 ns
+   * - delay of the last unit to the pins
+     - 48 ns
+   * - arrival of R after the grant
+     - -86 ns
+   * - worst latency
+     - 1,998 ns
 
-The output needs 470 x 4.47 = 2,101 ns from the grant, so the worst
-latency is 2,101 - 102 = 1,999 ns.
+One more unit in X would give 2,002 ns, so 440 is the largest limit that
+the rule can use.
 
 The rule leaves room where traffic needs it. One queue in order has at
 most one three-slot line, so with 8 frames in flight P = 1 + 15 = 16 and
-272 units, and U + 17 H may reach 181 units (10 lines) before grants stop.
+272 units, and U + 17 H may reach 168 units (9 lines) before grants stop.
 The frame credit limit is then what stops grants. When every record in
 flight can complete a line (T of at least N), P = N, and an idle output
 allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
@@ -611,7 +631,7 @@ Queue depths
    * - coalescer output FIFO, scheduler items, transmit frames not yet
        sent, unit FIFO
      - 16 items, 2 items, 511 frames, 64 units
-     - 470 line units ahead of any record, 27 lines
+     - 457 line units ahead of any record, 26 lines
    * - replay buffer
      - 512 frames
      - 511 unacknowledged

@@ -62,6 +62,8 @@ module asic_model #(
   integer     early_credits = 0;
   integer     frame_credit_limit = 8;
   integer     early_credit_limit = 8;
+  time        frame_counted_at = 0;
+  time        early_counted_at = 0;
   reg         hold_credits = 1'b0;
   reg [2:0]   link_state = STATE_DOWN;
   reg [1:0]   link_epoch = 2'd0;
@@ -258,13 +260,29 @@ module asic_model #(
     build_lanes({4'b1011, 2'b00, 1'b0, 4'b0000, wire_sequence(sequence_pointer), 16'd0}, 512'd0, 1'b0);
   endtask
 
+  // Use a credit no sooner than 17 ns after counting its toggle, so that
+  // a frame starts at least 38 ns after the grant (one core cycle, the
+  // output and the shortest ASIC reaction that the latency bound assumes).
+  // Toggles come at least 53 ns apart, so only the last one can be too new.
+  localparam time CREDIT_REACTION = 17000;
+
+  function automatic integer frame_credits_ready();
+    frame_credits_ready = frame_credits -
+                          (frame_credits > 0 && $time - frame_counted_at < CREDIT_REACTION ? 1 : 0);
+  endfunction
+
+  function automatic integer early_credits_ready();
+    early_credits_ready = early_credits -
+                          (early_credits > 0 && $time - early_counted_at < CREDIT_REACTION ? 1 : 0);
+  endfunction
+
   // Pick the next stimulus frame that the credits allow
   function automatic integer pick_new_frame();
     integer choice;
     begin
       choice = -1;
       if (first_unsent < released) begin
-        if (frame_in_order(first_unsent) || early_credits > 0)
+        if (frame_in_order(first_unsent) || early_credits_ready() > 0)
           choice = first_unsent;
         else
           for (integer i = first_unsent + 1; i < released && choice < 0; i = i + 1)
@@ -300,10 +318,11 @@ module asic_model #(
         if (sequence_pointer < sequence_top && sequence_pointer - sequence_base < WINDOW) begin
           index = sent_frame[sequence_pointer];
           in_order = sent_in_order[sequence_pointer];
-          if (need_credit && (hold_credits || frame_credits == 0 || (!in_order && early_credits == 0)))
+          if (need_credit && (hold_credits || frame_credits_ready() == 0 ||
+                              (!in_order && early_credits_ready() == 0)))
             index = -1;
         end else if (sequence_pointer == sequence_top && sequence_top - sequence_base < WINDOW &&
-                     frame_credits > 0 && !hold_credits) begin
+                     frame_credits_ready() > 0 && !hold_credits) begin
           index = pick_new_frame();
           if (index >= 0) begin
             in_order = frame_in_order(index);
@@ -350,11 +369,13 @@ module asic_model #(
       credit_sync_early = {credit_sync_early[1:0], rx_credit_early === 1'b1};
       if (credit_sync_frame[2] != credit_sync_frame[1]) begin
         frame_credits = frame_credits + 1;
+        frame_counted_at = $time;
         if (frame_credits > frame_credit_limit)
           fail("asic", $sformatf("holds %0d frame credits, limit %0d", frame_credits, frame_credit_limit));
       end
       if (credit_sync_early[2] != credit_sync_early[1]) begin
         early_credits = early_credits + 1;
+        early_counted_at = $time;
         if (early_credits > early_credit_limit)
           fail("asic", $sformatf("holds %0d early credits, limit %0d", early_credits, early_credit_limit));
       end

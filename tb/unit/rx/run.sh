@@ -99,6 +99,12 @@ PY
 plant_credit stale_counts \
     "wire        counts_steady = frames_now <= frames_sampled && three_now <= three_sampled;" \
     "wire        counts_steady = 1'b1;"
+plant_credit restart_drops_frames \
+    "            if (!link_up) begin
+                frame_out <= 6'd0;" \
+    "            if (!link_up) begin
+                accepted_undone <= 7'd0;
+                frame_out <= 6'd0;"
 plant_credit no_held_lines \
     "{1'b0, out_units_queued} + {3'd0, out_lines_held, 4'd0} +" \
     "{1'b0, out_units_queued} + {3'd0, 6'd0, 4'd0} +"

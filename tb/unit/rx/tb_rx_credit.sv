@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_rx_credit;
 
-    localparam integer LIMIT = 453;
+    localparam integer LIMIT = 440;
 
     reg         clk = 0;
     reg         rst = 1;
@@ -161,6 +161,39 @@ module tb_rx_credit;
         end
     endtask
 
+    // Take the link down with frames accepted and not done; they still
+    // count after the restart, whatever epoch granted them
+    task automatic restart_with_frames(input integer frames);
+        begin
+            units = 0;
+            held = 0;
+            three = 0;
+            frame_limit = 8;
+            restart();
+            repeat (100) @(posedge clk);
+            for (integer i = 0; i < frames; i = i + 1) begin
+                #1 accepted = accepted + 8'd1;
+                credits_held = credits_held - 1;
+                undone = undone + 1;
+                repeat (6) @(posedge clk);
+            end
+            #1 link_up = 0;
+            repeat (4) @(posedge clk);
+            #1 link_up = 1;
+            credits_held = 0;
+            repeat (100) @(posedge clk);
+            if (credits_held != 8 - frames) begin
+                errors = errors + 1;
+                $display("tb_rx_credit: ERROR %0d frames not done across a restart, %0d credits after it, expected %0d",
+                         frames, credits_held, 8 - frames);
+            end else begin
+                $display("tb_rx_credit: %0d frames not done across a restart, %0d credits after it as expected",
+                         frames, credits_held);
+            end
+            undone = 0;
+        end
+    endtask
+
     // Random traffic with counts that move every cycle
     integer seed = 1;
     integer frame_gap = 0;
@@ -242,21 +275,20 @@ module tb_rx_credit;
         edge_case(0, 0, 0, 8);
         edge_case(0, 0, 0, 15);
         edge_case(0, 0, 4095, 8);
-        edge_case(45, 0, 4095, 8);
-        edge_case(46, 0, 4095, 8);
-        edge_case(28, 1, 4095, 8);
-        edge_case(29, 1, 4095, 8);
-        edge_case(0, 0, 8, 8);
-        edge_case(0, 0, 9, 8);
+        edge_case(32, 0, 4095, 8);
+        edge_case(33, 0, 4095, 8);
+        edge_case(15, 1, 4095, 8);
+        edge_case(16, 1, 4095, 8);
+        edge_case(0, 0, 19, 8);
         edge_case(0, 0, 20, 8);
-        edge_case(0, 0, 21, 8);
-        edge_case(0, 0, 22, 8);
-        edge_case(181, 0, 1, 8);
-        edge_case(182, 0, 1, 8);
-        edge_case(385, 0, 0, 8);
-        edge_case(386, 0, 0, 8);
+        edge_case(0, 0, 255, 8);
+        edge_case(0, 0, 256, 8);
+        edge_case(168, 0, 1, 8);
+        edge_case(169, 0, 1, 8);
+        edge_case(372, 0, 0, 8);
+        edge_case(373, 0, 0, 8);
+        edge_case(0, 23, 0, 8);
         edge_case(0, 24, 0, 8);
-        edge_case(0, 25, 0, 8);
         edge_case(4095, 63, 4095, 8);
 
         // Store reservation of the early credits
@@ -264,6 +296,9 @@ module tb_rx_credit;
         early_case(1024 - 31, 7);
         early_case(1024 - 4, 1);
         early_case(1024 - 3, 0);
+
+        // Frames in the FIFO across a restart
+        restart_with_frames(5);
 
         // Random traffic against the rule on current values
         random_traffic(200000);
