@@ -48,7 +48,7 @@ the section named in the last column.
        flight and in the core pipeline all count)
      - Credits and latency
    * - Output bound for frame credit grants
-     - a frame credit is granted only while U + 17 H + 17 P is 440 units
+     - a frame credit is granted only while U + 17 H + 17 P is 423 units
        or less
      - Credits and latency
    * - Writeback and interrupt share of the output
@@ -379,40 +379,50 @@ Credit loop
 
 A frame credit is held from its grant until the coalescer reports
 ``frame_done`` for that frame, so it covers the frame in flight, in the
-FIFO and in the coalescer pipeline up to stage S3. The loop from a grant to
-the reuse of that credit is:
+FIFO and in the coalescer pipeline. The table gives the time that each step
+of the loop is allowed and the times measured in ``rate_one_queue`` over the
+1,871 credits that the ASIC model used at once (the others waited in the
+ASIC for data or a training burst).
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Time
+     - Allowed
+     - Measured
    * - grant to toggle of the credit pin (one core cycle and the output)
      - 18 ns
+     - 13.3 ns, no output delay in simulation
    * - ASIC synchronizer and reaction (assumed)
      - 20 to 40 ns
+     - 25 to 33 ns
    * - wait for the next frame boundary, frames being back to back
      - 0 to 64 ns
+     - 3 to 67 ns
    * - frame on the link
      - 64 ns
-   * - capture, deskew, frame check and FIFO publish (6 ``rx_clk``)
+     - 64 ns
+   * - board trace, capture, deskew, frame check and FIFO publish
+       (6 ``rx_clk``)
      - 48 ns
+     - 61 ns
    * - FIFO pointer crossing (3 core cycles)
      - 40 ns
-   * - FIFO read to ``frame_done`` of the frame's last record (12 core
-       cycles)
+     - 40 to 53 ns
+   * - FIFO read to ``frame_done`` of the frame's last record
      - 160 ns
+     - 133 ns (1 cycle to the read, 9 to ``frame_done``)
    * - loop
      - 350 to 434 ns
+     - 347 to 413 ns
 
-At 50 M records/s in full frames a frame is needed every 80 ns, so the
-loop needs 434 / 80 = 5.4 frame credits. The limit of 8 credits carries
-8 frames per 434 ns, more than the link's 62.5 M records/s, and keeps
-50 M records/s for any loop up to 8 x 80 = 640 ns, or 620 ns once the
-training bursts take their 3.1%.
-
-The times for capture, crossing and the coalescer are allocations that the
-units must meet.
+The receive path takes 13 ns more than its allocation, and the crossing up
+to 13 ns more, while the coalescer takes 27 ns less, so the loop stays
+within the table. At 50 M records/s in full frames a frame is needed every
+80 ns, so the loop needs 434 / 80 = 5.4 frame credits. The limit of 8
+credits carries 8 frames per 434 ns, more than the link's 62.5 M
+records/s, and keeps 50 M records/s for any loop up to 8 x 80 = 640 ns, or
+620 ns once the training bursts take their 3.1%.
 
 Early credits
 ~~~~~~~~~~~~~
@@ -442,7 +452,7 @@ the following hold:
   sent in full.
 * The frames granted and not yet done are fewer than the frame credit
   limit (8).
-* U + 17 H + 17 P <= 440, with the terms of the table below.
+* U + 17 H + 17 P <= 423, with the terms of the table below.
 * The last toggle of the pin is at least four core cycles old.
 
 .. list-table::
@@ -480,7 +490,7 @@ first and last conditions. Both counts are cleared when the link leaves UP,
 as the Interface section Credits states. A resend within an epoch spends
 no credit, and after a restart every frame spends a credit of the new epoch.
 
-The comparison is pipelined for timing. The room 440 - 17 P is computed in
+The comparison is pipelined for timing. The room 423 - 17 P is computed in
 three registered steps from F and from T (held at 255 when larger, which
 leaves P unchanged because N is at most 128). A grant compares U + 17 H,
 taken in the same cycle, with that room, and waits while F or T stands
@@ -513,9 +523,12 @@ credit is granted. Ahead of R's line, and including it, there can be at
 most the U units and H lines queued at the grant, the lines that the
 records of the frames not yet done and of R's own frame complete, and one
 paced flush line. The records in flight number at most N, so they complete
-at most P lines, R's line among them. In all at most
-X = U + 17 H + 17 P + 17 line units stand ahead of and including R's line.
-Nothing else can get ahead of R except the writeback share.
+at most P lines, R's line among them. The write scheduler leaves the line
+of its current job out of ``out_units_queued``, because it treats a line
+that passes straight through as fixed latency, so one more line is
+charged for it. In all at most X = U + 17 H + 17 P + 34 line units stand
+ahead of and including R's line. Nothing else can get ahead of R except
+the writeback share.
 
 R arrives no sooner than 18 ns to the pin, 20 ns for the ASIC (assumed as
 its shortest reaction) and 16 (s + 1) ns for its slot s after the grant. A
@@ -540,8 +553,10 @@ within 2 us for X of 457 units at most.
    * - Term
      - Value
    * - U + 17 H + 17 P at the grant, by the grant rule
-     - 440 units at most
+     - 423 units at most
    * - one flush line
+     - 17 units
+   * - the line of the scheduler's current job
      - 17 units
    * - X, line units ahead of and including R's line
      - 457 units
@@ -556,12 +571,16 @@ within 2 us for X of 457 units at most.
    * - worst latency
      - 1,998 ns
 
-One more unit in X would give 2,002 ns, so 440 is the largest limit that
-the rule can use.
+One more unit in X would give 2,002 ns, so 423 is the largest limit that
+the rule can use. The bound also assumes that the transmit link sends
+without gaps while frames wait for it. The testbench shows a gap of 24 ns
+ahead of a short frame that follows a line in some alignments (16 times in
+``latency_worst``, 4 of them within 2 us), which the bound does not
+cover.
 
 The rule leaves room where traffic needs it. One queue in order has at
 most one three-slot line, so with 8 frames in flight P = 1 + 15 = 16 and
-272 units, and U + 17 H may reach 168 units (9 lines) before grants stop.
+272 units, and U + 17 H may reach 151 units (8 lines) before grants stop.
 The frame credit limit is then what stops grants. When every record in
 flight can complete a line (T of at least N), P = N, and an idle output
 allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
