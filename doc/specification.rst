@@ -623,14 +623,16 @@ writeback passing), so if the pass's completing records arrive between
 times c1 and c128, the last line leaves no sooner than c1 + 128 x 68 ns,
 and the limit requires c128 + 2,000 ns at most. The pass must therefore
 spread over at least 128 x 68 - 2,000 = 6,704 ns, whatever the design,
-even with no delay inside the device. The three other passes (384 records)
-take at least 384 x 16 = 6,144 ns at the link's 62.5 M records/s. Every
-512 records thus take at least 12,848 ns, and no design can sustain more
-than 512 / 12.848 us = 39.9 M records/s on this pattern under the 2 us
-limit. With the writeback share (76 ns a line) the figure for this design
-is 512 / (6,144 + 128 x 76 - 2,000) ns = 36.9 M records/s. The run
-therefore cannot reach 50 M records/s, and the rate that it measures is
-compared with these figures.
+even with no delay inside the device. The 384 records of the three other
+passes and the first completing record of the next take at least
+385 x 16 = 6,160 ns at the link's 62.5 M records/s. Every 512 records thus
+take at least 12,864 ns, and no design can sustain more than
+512 / 12.864 us = 39.8 M records/s on this pattern under the 2 us limit,
+or 38.6 M records/s once the training bursts take their 3.1%. With the
+writeback share (76 ns a line) the figure for this design is
+512 / (6,160 + 128 x 76 - 2,000) ns = 36.9 M records/s, 35.7 M records/s
+with the training bursts. The run therefore cannot reach 50 M records/s,
+and the rate that it measures is compared with these figures.
 
 Queue depths
 ~~~~~~~~~~~~
