@@ -26,7 +26,7 @@ VERILATOR := verilator --binary --timing -j 3 -Wno-fatal --timescale 1ps/1ps \
              --top-module tb_top -Wno-lint -Wno-style
 RUN       := python3 run_case.py
 
-.PHONY: ci lint short full models selftest verilator icarus coverage netlist summary clean
+.PHONY: ci lint short full models selftest verilator icarus coverage netlist ram-check summary clean
 .DEFAULT_GOAL := ci
 
 ci:
@@ -132,6 +132,7 @@ $(BUILD)/full/%/result: $(ROOT)/tests/cases/full/%.case FORCE
 NETLIST := $(BUILD)/netlist
 CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_sim.v
 SMOKE   ?= register_reset_values one_queue_in_order
+CELL_MODELS := netlist/tbuf.v netlist/dp16kd.v
 
 $(NETLIST)/ebony_cqe_net.v: $(RTL) $(ROOT)/flow/synth.tcl
 	@mkdir -p $(NETLIST)
@@ -141,18 +142,65 @@ $(NETLIST)/ebony_cqe_net.v: $(RTL) $(ROOT)/flow/synth.tcl
 	  { echo "FAIL netlist synthesis: see $(NETLIST)/synth.log"; exit 1; }
 	@yosys -q -p "read_json $(NETLIST)/ebony_cqe.json; write_verilog -noattr $@"
 
-$(NETLIST)/obj/Vtb_top: $(NETLIST)/ebony_cqe_net.v $(TB) netlist/tbuf.v Makefile
+# The installed cell library declares DP16KD without a body, so every block
+# RAM would read zero. Drop that declaration and use the model in netlist/.
+$(NETLIST)/cells_sim.v: $(CELLS) Makefile
 	@test -f $(CELLS) || { echo "FAIL netlist build: no ECP5 cell models at $(CELLS)"; exit 1; }
+	@mkdir -p $(NETLIST)
+	@awk '/^\(\*.*\*\)$$/ { held = $$0; next } \
+	  /^module DP16KD\(/ { skip = 1; held = "" } \
+	  held != "" { print held; held = "" } \
+	  !skip { print } /^endmodule/ { skip = 0 }' $(CELLS) > $@
+	@test $$(grep -c "^module DP16KD(" $(CELLS)) -eq 1 && test $$(grep -c "^module DP16KD" $@) -eq 0 || \
+	  { rm -f $@; echo "FAIL netlist build: DP16KD not found once in $(CELLS)"; exit 1; }
+
+$(NETLIST)/obj/Vtb_top: $(NETLIST)/ebony_cqe_net.v $(NETLIST)/cells_sim.v $(TB) $(CELL_MODELS) Makefile
 	@echo "BUILD verilator testbench on the synthesized netlist"
-	@$(VERILATOR) --Mdir $(NETLIST)/obj -I$(dir $(CELLS)) $(MODELS) $(CELLS) netlist/tbuf.v $< $(TB) \
+	@$(VERILATOR) --Mdir $(NETLIST)/obj -I$(dir $(CELLS)) $(MODELS) $(NETLIST)/cells_sim.v $(CELL_MODELS) $< $(TB) \
 	  > $(NETLIST)/build.log 2>&1 || { tail -40 $(NETLIST)/build.log; \
 	  echo "FAIL netlist build: see $(NETLIST)/build.log"; exit 1; }
 
+# Check the block RAM model on the RAM shapes of the design, synthesized
+# alone, against the same RAMs in RTL
+RAM_CHECK   := $(NETLIST)/ram_check
+RAM_SOURCES := netlist/ram_check.v $(ROOT)/rtl/core/core_ram.v $(ROOT)/rtl/core/core_ram_rw.v
+RAM_BUILD   := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+               --top-module ram_check_tb
+
+$(RAM_CHECK)/ram_check_net.v: $(RAM_SOURCES)
+	@mkdir -p $(RAM_CHECK)
+	@echo "SYNTH yosys synth_ecp5 of the block RAM shapes"
+	@yosys -q -l $(RAM_CHECK)/synth.log -p "read_verilog $(RAM_SOURCES); synth_ecp5 -top ram_check -nowidelut; \
+	  write_verilog -noattr $@" > /dev/null || { echo "FAIL ram_check synthesis: see $(RAM_CHECK)/synth.log"; exit 1; }
+
+$(RAM_CHECK)/rtl/Vram_check_tb: $(RAM_SOURCES) netlist/ram_check_tb.sv
+	@mkdir -p $(RAM_CHECK)
+	@$(RAM_BUILD) --Mdir $(RAM_CHECK)/rtl $(RAM_SOURCES) netlist/ram_check_tb.sv > $(RAM_CHECK)/rtl.log 2>&1 || \
+	  { echo "FAIL ram_check build: see $(RAM_CHECK)/rtl.log"; exit 1; }
+
+$(RAM_CHECK)/net/Vram_check_tb: $(RAM_CHECK)/ram_check_net.v $(NETLIST)/cells_sim.v netlist/dp16kd.v netlist/ram_check_tb.sv
+	@$(RAM_BUILD) --Mdir $(RAM_CHECK)/net -I$(dir $(CELLS)) $(NETLIST)/cells_sim.v netlist/dp16kd.v $< \
+	  netlist/ram_check_tb.sv > $(RAM_CHECK)/net.log 2>&1 || { echo "FAIL ram_check build: see $(RAM_CHECK)/net.log"; exit 1; }
+
+ram-check: $(RAM_CHECK)/rtl/Vram_check_tb $(RAM_CHECK)/net/Vram_check_tb
+	@echo "RUN ram_check on the RTL and on the netlist"
+	@$(RAM_CHECK)/rtl/Vram_check_tb | grep -v "^-" > $(RAM_CHECK)/rtl.out; \
+	$(RAM_CHECK)/net/Vram_check_tb | grep -v "^-" > $(RAM_CHECK)/net.out; \
+	shapes=$$(grep -o "DATA_WIDTH_[AB](32'd[0-9]*)" $(RAM_CHECK)/ram_check_net.v | sed "s/.*'d//; s/)//" | \
+	  paste -d/ - - | sort -u | paste -sd" " -); \
+	echo "  block RAM port widths in the netlist: $$shapes"; \
+	if [ $$(wc -l < $(RAM_CHECK)/rtl.out) -ne 20000 ]; then echo "FAIL ram_check: the RTL run stopped early"; \
+	elif [ "$$shapes" != "18/18 36/36 9/18 9/9" ]; then echo "FAIL ram_check: the netlist lacks a RAM shape"; \
+	elif cmp -s $(RAM_CHECK)/rtl.out $(RAM_CHECK)/net.out; then echo "PASS ram_check"; \
+	else echo "FAIL ram_check: netlist reads differ, first at output $$(cmp $(RAM_CHECK)/rtl.out $(RAM_CHECK)/net.out \
+	  | grep -o "line [0-9]*")"; fi > $(RAM_CHECK)/result; cat $(RAM_CHECK)/result
+
 netlist: $(NETLIST)/obj/Vtb_top
+	-@$(MAKE) --no-print-directory ram-check
 	-@for name in $(SMOKE); do \
 	  $(RUN) $(ROOT)/tests/cases/$$name.case --sim verilator --binary $< --out $(NETLIST) --wall 3000 --quiet; \
 	done
-	@$(MAKE) --no-print-directory summary RESULTS="$(patsubst %,$(NETLIST)/%/result,$(SMOKE))"
+	@$(MAKE) --no-print-directory summary RESULTS="$(RAM_CHECK)/result $(patsubst %,$(NETLIST)/%/result,$(SMOKE))"
 
 # Line coverage of the design over the short cases
 $(BUILD)/coverage/obj/Vtb_top: $(TB) $(RTL) $(MODELS) Makefile
