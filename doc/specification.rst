@@ -48,7 +48,7 @@ the section named in the last column.
        flight and in the core pipeline all count)
      - Credits and latency
    * - Output bound for frame credit grants
-     - a frame credit is granted only while U + 17 H + 17 P is 453 units
+     - a frame credit is granted only while U + 17 H + 17 P is 423 units
        or less
      - Credits and latency
    * - Writeback and interrupt share of the output
@@ -78,7 +78,7 @@ the section named in the last column.
      - 8 status clock cycles, 160 ns at 50 MHz
      - Credits and latency
    * - Worst latency of a record that completes a line
-     - 1,999 ns against the limit of 2,000 ns
+     - 1,998 ns against the limit of 2,000 ns
      - Credits and latency
    * - Coalescer cycles per record, averaged over a training interval
      - at most 1.47
@@ -379,40 +379,50 @@ Credit loop
 
 A frame credit is held from its grant until the coalescer reports
 ``frame_done`` for that frame, so it covers the frame in flight, in the
-FIFO and in the coalescer pipeline up to stage S3. The loop from a grant to
-the reuse of that credit is:
+FIFO and in the coalescer pipeline. The table gives the time that each step
+of the loop is allowed and the times measured in ``rate_one_queue`` over the
+1,871 credits that the ASIC model used at once (the others waited in the
+ASIC for data or a training burst).
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Time
+     - Allowed
+     - Measured
    * - grant to toggle of the credit pin (one core cycle and the output)
      - 18 ns
+     - 13.3 ns, no output delay in simulation
    * - ASIC synchronizer and reaction (assumed)
      - 20 to 40 ns
+     - 25 to 33 ns
    * - wait for the next frame boundary, frames being back to back
      - 0 to 64 ns
+     - 3 to 67 ns
    * - frame on the link
      - 64 ns
-   * - capture, deskew, frame check and FIFO publish (6 ``rx_clk``)
+     - 64 ns
+   * - board trace, capture, deskew, frame check and FIFO publish
+       (6 ``rx_clk``)
      - 48 ns
+     - 61 ns
    * - FIFO pointer crossing (3 core cycles)
      - 40 ns
-   * - FIFO read to ``frame_done`` of the frame's last record (12 core
-       cycles)
+     - 40 to 53 ns
+   * - FIFO read to ``frame_done`` of the frame's last record
      - 160 ns
+     - 133 ns (1 cycle to the read, 9 to ``frame_done``)
    * - loop
      - 350 to 434 ns
+     - 347 to 413 ns
 
-At 50 M records/s in full frames a frame is needed every 80 ns, so the
-loop needs 434 / 80 = 5.4 frame credits. The limit of 8 credits carries
-8 frames per 434 ns, more than the link's 62.5 M records/s, and keeps
-50 M records/s for any loop up to 8 x 80 = 640 ns, or 620 ns once the
-training bursts take their 3.1%.
-
-The times for capture, crossing and the coalescer are allocations that the
-units must meet.
+The receive path takes 13 ns more than its allocation, and the crossing up
+to 13 ns more, while the coalescer takes 27 ns less, so the loop stays
+within the table. At 50 M records/s in full frames a frame is needed every
+80 ns, so the loop needs 434 / 80 = 5.4 frame credits. The limit of 8
+credits carries 8 frames per 434 ns, more than the link's 62.5 M
+records/s, and keeps 50 M records/s for any loop up to 8 x 80 = 640 ns, or
+620 ns once the training bursts take their 3.1%.
 
 Early credits
 ~~~~~~~~~~~~~
@@ -442,7 +452,7 @@ the following hold:
   sent in full.
 * The frames granted and not yet done are fewer than the frame credit
   limit (8).
-* U + 17 H + 17 P <= 453, with the terms of the table below.
+* U + 17 H + 17 P <= 423, with the terms of the table below.
 * The last toggle of the pin is at least four core cycles old.
 
 .. list-table::
@@ -480,7 +490,7 @@ first and last conditions. Both counts are cleared when the link leaves UP,
 as the Interface section Credits states. A resend within an epoch spends
 no credit, and after a restart every frame spends a credit of the new epoch.
 
-The comparison is pipelined for timing. The room 453 - 17 P is computed in
+The comparison is pipelined for timing. The room 423 - 17 P is computed in
 three registered steps from F and from T (held at 255 when larger, which
 leaves P unchanged because N is at most 128). A grant compares U + 17 H,
 taken in the same cycle, with that room, and waits while F or T stands
@@ -513,35 +523,64 @@ credit is granted. Ahead of R's line, and including it, there can be at
 most the U units and H lines queued at the grant, the lines that the
 records of the frames not yet done and of R's own frame complete, and one
 paced flush line. The records in flight number at most N, so they complete
-at most P lines, R's line among them. Nothing else can get ahead of R
-except the writeback share.
+at most P lines, R's line among them. The write scheduler leaves the line
+of its current job out of ``out_units_queued``, because it treats a line
+that passes straight through as fixed latency, so one more line is
+charged for it. In all at most X = U + 17 H + 17 P + 34 line units stand
+ahead of and including R's line. Nothing else can get ahead of R except
+the writeback share.
 
-With the writeback share each line unit takes 4 ns x 38 / 34 = 4.47 ns.
-R arrives no sooner than 102 ns after the grant (18 ns to the pin, 20 ns
-for the ASIC, assumed as its shortest reaction, and 64 ns for the frame)
-when it sits in slot 3. A record in an earlier slot arrives up to 48 ns
-sooner, but the up to three records behind it in its frame cannot get
-ahead of its line, which saves 51 units (228 ns). The limit of 2 us therefore allows (2,000 + 102) / 4.47 = 470 units ahead
-of and including R's line.
+R arrives no sooner than 18 ns to the pin, 20 ns for the ASIC (assumed as
+its shortest reaction) and 16 (s + 1) ns for its slot s after the grant. A
+record behind R in its frame cannot complete a line ahead of R's line. In
+slot 0 or 1, R has at least two records behind it, so P is at least one
+line (68 ns) lower than charged, which more than makes up for the earlier
+arrival. In slot 2 the one record behind it may leave P unchanged. The
+worst case is therefore R in slot 2, which arrives 86 ns after the grant.
+
+The writeback share counts the line units sent since the last short frame.
+One 4-unit frame can therefore pass right after the line in progress, and
+one more after every further 34 line units, 1 + floor((X - 17) / 34) in
+all. The last unit of R's line reaches the pins up to 48 ns after it
+leaves the unit queue (unit FIFO crossing, gearbox and ODDRX2F). The
+latency is therefore at most
+4 ns x (X + 4 (1 + floor((X - 17) / 34))) + 48 ns - 86 ns, which stays
+within 2 us for X of 457 units at most.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
-     - Line units
+     - Value
    * - U + 17 H + 17 P at the grant, by the grant rule
-     - 453 at most
+     - 423 units at most
    * - one flush line
-     - 17
-   * - total
-     - 470
+     - 17 units
+   * - the line of the scheduler's current job
+     - 17 units
+   * - X, line units ahead of and including R's line
+     - 457 units
+   * - short frames passing, 1 + floor(440 / 34) = 13
+     - 52 units
+   * - output time, 4 ns x 509 units
+     - 2,036 ns
+   * - delay of the last unit to the pins
+     - 48 ns
+   * - arrival of R after the grant
+     - -86 ns
+   * - worst latency
+     - 1,998 ns
 
-The output needs 470 x 4.47 = 2,101 ns from the grant, so the worst
-latency is 2,101 - 102 = 1,999 ns.
+One more unit in X would give 2,002 ns, so 423 is the largest limit that
+the rule can use. The bound also assumes that the transmit link sends
+without gaps while frames wait for it. The testbench shows a gap of 24 ns
+ahead of a short frame that follows a line in some alignments (16 times in
+``latency_worst``, 4 of them within 2 us), which the bound does not
+cover.
 
 The rule leaves room where traffic needs it. One queue in order has at
 most one three-slot line, so with 8 frames in flight P = 1 + 15 = 16 and
-272 units, and U + 17 H may reach 181 units (10 lines) before grants stop.
+272 units, and U + 17 H may reach 151 units (8 lines) before grants stop.
 The frame credit limit is then what stops grants. When every record in
 flight can complete a line (T of at least N), P = N, and an idle output
 allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
@@ -584,14 +623,16 @@ writeback passing), so if the pass's completing records arrive between
 times c1 and c128, the last line leaves no sooner than c1 + 128 x 68 ns,
 and the limit requires c128 + 2,000 ns at most. The pass must therefore
 spread over at least 128 x 68 - 2,000 = 6,704 ns, whatever the design,
-even with no delay inside the device. The three other passes (384 records)
-take at least 384 x 16 = 6,144 ns at the link's 62.5 M records/s. Every
-512 records thus take at least 12,848 ns, and no design can sustain more
-than 512 / 12.848 us = 39.9 M records/s on this pattern under the 2 us
-limit. With the writeback share (76 ns a line) the figure for this design
-is 512 / (6,144 + 128 x 76 - 2,000) ns = 36.9 M records/s. The run
-therefore cannot reach 50 M records/s, and the rate that it measures is
-compared with these figures.
+even with no delay inside the device. The 384 records of the three other
+passes and the first completing record of the next take at least
+385 x 16 = 6,160 ns at the link's 62.5 M records/s. Every 512 records thus
+take at least 12,864 ns, and no design can sustain more than
+512 / 12.864 us = 39.8 M records/s on this pattern under the 2 us limit,
+or 38.6 M records/s once the training bursts take their 3.1%. With the
+writeback share (76 ns a line) the figure for this design is
+512 / (6,160 + 128 x 76 - 2,000) ns = 36.9 M records/s, 35.7 M records/s
+with the training bursts. The run therefore cannot reach 50 M records/s,
+and the rate that it measures is compared with these figures.
 
 Queue depths
 ~~~~~~~~~~~~
@@ -611,7 +652,7 @@ Queue depths
    * - coalescer output FIFO, scheduler items, transmit frames not yet
        sent, unit FIFO
      - 16 items, 2 items, 511 frames, 64 units
-     - 470 line units ahead of any record, 27 lines
+     - 457 line units ahead of any record, 26 lines
    * - replay buffer
      - 512 frames
      - 511 unacknowledged
