@@ -328,12 +328,14 @@ so an operation that is k ahead in S2 is still k ahead in S3.
 A record's distance d is computed in S3 against the context that the
 operation one ahead sees, since that is known a cycle early. If that
 operation advances the queue by n lines, S4 uses ``j - n`` in place of
-the line distance j. The S4 loop holds that five-bit subtraction and the
-adder of the new open line, and otherwise only selects. The subtraction
-takes only registered inputs and the loop select follows it. Without a
-loop, the hit on the open line or a window line comes one-hot from S3.
-The seven window lines are checked in parallel and the hit picks the
-result.
+the line distance j. That subtraction is made in S3, while the operation
+one ahead is in S4, for the skip count that it would advance by, and its
+completion only chooses between the results with and without the advance
+as they are registered. The hits on the open line and the window lines
+reach S4 one-hot, both with and without the advance, and the loop select
+picks one set. The seven window lines are checked in parallel and the hit
+picks the result, so the S4 loop holds the adder of the new open line and
+otherwise only selects.
 
 Operations and issue
 ~~~~~~~~~~~~~~~~~~~~
@@ -368,8 +370,9 @@ bound leaves room for every operation from that cycle's S0 to the write
 into the queue, plus the one issued next.
 
 * ``cfg_accept_enable`` is low, or the unit is in reset.
-* A refill was outstanding or starting, the deferral buffer held or took a
-  record, or a re-issued record had not yet left S4.
+* A refill was outstanding, starting or being counted, the deferral
+  buffer held or took a record or had one on its way in, or a re-issued
+  record had not yet left S4.
 * The output FIFO (16 items) held 8 items or more.
 * The command FIFO of the store engine (16, and one staged command) held 2
   commands or more. Engine operations are held only at 10 or more.
@@ -444,6 +447,15 @@ again.
 rules apply to the flush stream and to deferred records. The deferral
 buffer holds 8 records, more than the operations that can be in S0 to S3
 when a refill starts.
+
+The outstanding refills are counted a cycle after S4, from registered
+copies of the start and the end of a refill, because the count and its
+holds would otherwise sit at the end of the context loop. The holds see
+the registered start as well as the count, so no record issues in the
+cycle between, and the entry opens one cycle after the WF has left S4. A
+deferred record is likewise registered once before it enters the buffer,
+and the holds and the frame end release treat that register as part of
+the buffer.
 
 Classification
 ~~~~~~~~~~~~~~

@@ -331,7 +331,6 @@ module coalescer_pipe (
     reg [10:0]   s7_queue;
     reg [143:0]  s4_base_ctx, s5_ctx, s6_ctx, s7_ctx, s8_ctx;
     reg          s4_loop;
-    reg [3:0]    s5_adv_n;
     reg [511:0]  s4_dec_line;
     reg [511:0]  s5_base_line;
     reg [511:0]  s6_line, s7_line, s8_line, s9_line;
@@ -425,11 +424,13 @@ module coalescer_pipe (
 
     // S4 registers of the precompute
     reg [3:0]   s4_k;
-    reg [4:0]   s4_j5;
+    reg [2:0]   s4_j3;
     reg [7:0]   s4_hit;
+    reg [7:0]   s4_hit_loop;
+    reg [2:0]   s4_jw3_loop;
+    reg         s4_passed_loop;
+    reg         s4_wrap_loop;
     reg         s4_stale;
-    reg         s4_near;
-    reg [2:0]   s4_e3;
     reg [1:0]   s4_slot;
     reg [127:0] s4_entry;
     reg [7:0]   s4_reject;
@@ -457,11 +458,8 @@ module coalescer_pipe (
         s4_base_ctx <= s3_base_ctx;
         s4_dec_line <= s3_line;
         s4_k <= s3_k;
-        s4_j5 <= s3_j5;
-        s4_hit <= (8'b0000_0001 << s3_j5[2:0]) & {8{s3_j5[4:3] == 2'b00}};
+        s4_j3 <= s3_j5[2:0];
         s4_stale <= s3_stale;
-        s4_near <= s3_near;
-        s4_e3 <= s3_e3;
         s4_slot <= s3_slot;
         s4_entry <= s3_entry;
         s4_reject <= s3_reject;
@@ -514,8 +512,8 @@ module coalescer_pipe (
     wire         in_gen = ctx_in[C_GEN];
 
     // Distance of the record or line from the open line
-    wire         passed = ~s4_stale & s4_loop & (s4_j5 < {1'b0, s5_adv_n});
-    wire         j_far_wrap = s4_stale & s4_near & s4_loop & ({1'b0, s4_e3} < s5_adv_n);
+    wire         passed = s4_loop & s4_passed_loop;
+    wire         j_far_wrap = s4_loop & s4_wrap_loop;
 
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
@@ -559,10 +557,8 @@ module coalescer_pipe (
     wire [3:0]   adv_mask = adv_line[3:0];
     wire         adv_gather = (adv_mask != 4'd0) & (adv_mask != 4'b1111);
 
-    // Window line that the record or line falls in. The loop select is
-    // taken after the subtraction, and the hits without a loop come from S3.
-    wire [4:0]   jw_loop = s4_j5 - {1'b0, s5_adv_n};
-    wire [2:0]   jw3 = s4_loop ? jw_loop[2:0] : s4_j5[2:0];
+    // Window line that the record or line falls in, with both hits from S3
+    wire [2:0]   jw3 = s4_loop ? s4_jw3_loop : s4_j3;
     wire [3:0]   bit_s = 4'b0001 << s4_slot;
     wire [7:0]   line_hit;
     wire [7:1]   line_dup;
@@ -572,7 +568,7 @@ module coalescer_pipe (
     // Check every window line in parallel and pick the one hit
     generate
         for (w = 0; w < 8; w = w + 1) begin : window_line
-            assign line_hit[w] = s4_loop ? (jw_loop == w) : s4_hit[w];
+            assign line_hit[w] = s4_loop ? s4_hit_loop[w] : s4_hit[w];
             if (w > 0) begin : check
                 wire [14:0] entry = win_base[15*(w-1) +: 15];
                 assign line_dup[w] = entry[4] | (|(entry[3:0] & bit_s));
@@ -604,7 +600,6 @@ module coalescer_pipe (
 
     // Decisions of S4
     reg [143:0] ctx_out;
-    reg [3:0]   adv_n;
     reg [3:0]   wmask;
     reg         empty_now;
     reg         empty_lap;
@@ -655,7 +650,6 @@ module coalescer_pipe (
         wslot = in_wslot; fill = in_fill; pend = in_pend; open = in_open;
         win = win_base;
         j = 0;
-        adv_n = 4'd0;
         wmask = 4'd0;
         empty_now = 1'b0;
         empty_lap = 1'b0;
@@ -917,7 +911,6 @@ module coalescer_pipe (
                 pend = adv_mask;
                 wslot = 2'd0;
                 pois = 1'b0;
-                adv_n = skip;
                 o_written = {adv_open, 2'b00};
                 if (!in_td && in_far) begin
                     rp = 1'b1;
@@ -938,6 +931,25 @@ module coalescer_pipe (
         ctx_out[C_OPEN +: 14] = open;
         ctx_out[C_WIN +: 105] = win;
         ctx_out[C_GEN] = gen;
+    end
+
+    // Work out the distance of the operation behind, now in S3, against
+    // this operation's advance as well as without one. The advance is only
+    // known at the end of the context loop, so it merely selects here, and
+    // the subtraction stays out of the next operation's S4.
+    wire [4:0]  behind_skip = s3_j5 - {1'b0, skip};
+    wire [7:0]  behind_hit_plain = (8'b0000_0001 << s3_j5[2:0]) & {8{s3_j5[4:3] == 2'b00}};
+    wire [7:0]  behind_hit_skip = (8'b0000_0001 << behind_skip[2:0]) &
+                                  {8{behind_skip[4:3] == 2'b00}};
+    wire        behind_passed = ~s3_stale & (s3_j5 < {1'b0, skip});
+    wire        behind_wrap = s3_stale & s3_near & ({1'b0, s3_e3} < skip);
+
+    always @(posedge clk) begin
+        s4_hit <= behind_hit_plain;
+        s4_hit_loop <= complete ? behind_hit_skip : behind_hit_plain;
+        s4_jw3_loop <= complete ? behind_skip[2:0] : s3_j5[2:0];
+        s4_passed_loop <= complete & behind_passed;
+        s4_wrap_loop <= complete & behind_wrap;
     end
 
     // Keep two free entries at hand, so that an allocation in S4 does not
@@ -1064,7 +1076,6 @@ module coalescer_pipe (
         if (s4_kind == OP_REC)
             s5[541:30] <= {4{s4_entry}};
         s5_ctx <= ctx_out;
-        s5_adv_n <= adv_n;
         s5_base_line <= s4_base_line;
         s5_o_valid <= o_valid;
         s5_o_kind <= o_kind;
