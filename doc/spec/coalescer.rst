@@ -328,10 +328,11 @@ so an operation that is k ahead in S2 is still k ahead in S3.
 A record's distance d is computed in S3 against the context that the
 operation one ahead sees, since that is known a cycle early. If that
 operation advances the queue by n lines, S4 uses ``j - n`` in place of
-the line distance j. That subtraction is made in S3, while the operation
-one ahead is in S4, for the skip count that it would advance by, and its
-completion only chooses between the results with and without the advance
-as they are registered. The hits on the open line and the window lines
+the line distance j. That step is made in S3, while the operation one
+ahead is in S4, by shifting a one-hot form of j by the skip count that the
+operation would advance by, and its completion only chooses between the
+results with and without the advance as they are registered. No carry
+chain is left in either loop. The hits on the open line and the window lines
 reach S4 one-hot, both with and without the advance, and the loop select
 picks one set. The seven window lines are checked in parallel and the hit
 picks the result, so the S4 loop holds the adder of the new open line and
@@ -738,9 +739,11 @@ Credits and frame ends
 
 Every record reaches S4 in order, and a record that needs an entry takes
 it there. ``frame_done`` (with ``frame_done_general`` from the frame's
-``in_order`` bit) is pulsed when a record with ``rec_frame_last`` leaves
-S5, unless the record was deferred, so that the line counts already hold
-its change. While the deferral buffer holds records or
+``in_order`` bit) is pulsed three cycles after a record with
+``rec_frame_last`` was in S4, unless the record was deferred. The line
+counts hold the change of the record a cycle earlier. The frame end is
+counted a cycle after S4 and released in the next cycle, so that neither
+step sits at the end of the context loop. While the deferral buffer holds records or
 re-issued ones are in flight, frame ends are counted and released one per
 cycle afterwards, so that no frame is reported before all its records have
 taken their entries.

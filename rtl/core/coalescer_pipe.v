@@ -331,6 +331,8 @@ module coalescer_pipe (
     reg [10:0]   s7_queue;
     reg [143:0]  s4_base_ctx, s5_ctx, s6_ctx, s7_ctx, s8_ctx;
     reg          s4_loop;
+    reg          s4_loop_hit;
+    reg          s4_loop_line;
     reg [511:0]  s4_dec_line;
     reg [511:0]  s5_base_line;
     reg [511:0]  s6_line, s7_line, s8_line, s9_line;
@@ -452,6 +454,15 @@ module coalescer_pipe (
         end
     end
 
+    // Keep two more copies of the loop select, one for the window hits and
+    // one for the line columns, so that the copy of the context select is
+    // not pulled towards the line RAM
+    (* keep *)
+    always @(posedge clk) begin
+        s4_loop_hit <= s3_same;
+        s4_loop_line <= s3_same;
+    end
+
     always @(posedge clk) begin
         s4_live <= live_bit;
         s4 <= s3;
@@ -512,8 +523,8 @@ module coalescer_pipe (
     wire         in_gen = ctx_in[C_GEN];
 
     // Distance of the record or line from the open line
-    wire         passed = s4_loop & s4_passed_loop;
-    wire         j_far_wrap = s4_loop & s4_wrap_loop;
+    wire         passed = s4_loop_hit & s4_passed_loop;
+    wire         j_far_wrap = s4_loop_hit & s4_wrap_loop;
 
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
@@ -558,7 +569,7 @@ module coalescer_pipe (
     wire         adv_gather = (adv_mask != 4'd0) & (adv_mask != 4'b1111);
 
     // Window line that the record or line falls in, with both hits from S3
-    wire [2:0]   jw3 = s4_loop ? s4_jw3_loop : s4_j3;
+    wire [2:0]   jw3 = s4_loop_hit ? s4_jw3_loop : s4_j3;
     wire [3:0]   bit_s = 4'b0001 << s4_slot;
     wire [7:0]   line_hit;
     wire [7:1]   line_dup;
@@ -568,7 +579,7 @@ module coalescer_pipe (
     // Check every window line in parallel and pick the one hit
     generate
         for (w = 0; w < 8; w = w + 1) begin : window_line
-            assign line_hit[w] = s4_loop ? s4_hit_loop[w] : s4_hit[w];
+            assign line_hit[w] = s4_loop_hit ? s4_hit_loop[w] : s4_hit[w];
             if (w > 0) begin : check
                 wire [14:0] entry = win_base[15*(w-1) +: 15];
                 assign line_dup[w] = entry[4] | (|(entry[3:0] & bit_s));
@@ -935,19 +946,42 @@ module coalescer_pipe (
 
     // Work out the distance of the operation behind, now in S3, against
     // this operation's advance as well as without one. The advance is only
-    // known at the end of the context loop, so it merely selects here, and
-    // the subtraction stays out of the next operation's S4.
-    wire [4:0]  behind_skip = s3_j5 - {1'b0, skip};
-    wire [7:0]  behind_hit_plain = (8'b0000_0001 << s3_j5[2:0]) & {8{s3_j5[4:3] == 2'b00}};
-    wire [7:0]  behind_hit_skip = (8'b0000_0001 << behind_skip[2:0]) &
-                                  {8{behind_skip[4:3] == 2'b00}};
-    wire        behind_passed = ~s3_stale & (s3_j5 < {1'b0, skip});
-    wire        behind_wrap = s3_stale & s3_near & ({1'b0, s3_e3} < skip);
+    // known at the end of the context loop, so it merely selects here. The
+    // skip count shifts a one-hot distance, which keeps a carry chain out of
+    // both loops.
+    wire [15:0] behind_onehot = (16'd1 << s3_j5[3:0]) & {16{~s3_j5[4]}};
+    wire [7:0]  behind_hit_plain = behind_onehot[7:0];
+    wire [2:0]  behind_jw3 = s3_j5[2:0] - skip[2:0];
+    reg  [7:0]  behind_hit_skip;
+    reg         behind_below;
+    reg         behind_e3_below;
+    always @(*) begin
+        case (skip)
+            4'd1: begin behind_hit_skip = behind_onehot[8:1];  behind_below = (s3_j5 < 5'd1);
+                        behind_e3_below = (s3_e3 < 3'd1); end
+            4'd2: begin behind_hit_skip = behind_onehot[9:2];  behind_below = (s3_j5 < 5'd2);
+                        behind_e3_below = (s3_e3 < 3'd2); end
+            4'd3: begin behind_hit_skip = behind_onehot[10:3]; behind_below = (s3_j5 < 5'd3);
+                        behind_e3_below = (s3_e3 < 3'd3); end
+            4'd4: begin behind_hit_skip = behind_onehot[11:4]; behind_below = (s3_j5 < 5'd4);
+                        behind_e3_below = (s3_e3 < 3'd4); end
+            4'd5: begin behind_hit_skip = behind_onehot[12:5]; behind_below = (s3_j5 < 5'd5);
+                        behind_e3_below = (s3_e3 < 3'd5); end
+            4'd6: begin behind_hit_skip = behind_onehot[13:6]; behind_below = (s3_j5 < 5'd6);
+                        behind_e3_below = (s3_e3 < 3'd6); end
+            4'd7: begin behind_hit_skip = behind_onehot[14:7]; behind_below = (s3_j5 < 5'd7);
+                        behind_e3_below = (s3_e3 < 3'd7); end
+            default: begin behind_hit_skip = behind_onehot[15:8]; behind_below = (s3_j5 < 5'd8);
+                        behind_e3_below = 1'b1; end
+        endcase
+    end
+    wire        behind_passed = ~s3_stale & behind_below;
+    wire        behind_wrap = s3_stale & s3_near & behind_e3_below;
 
     always @(posedge clk) begin
         s4_hit <= behind_hit_plain;
         s4_hit_loop <= complete ? behind_hit_skip : behind_hit_plain;
-        s4_jw3_loop <= complete ? behind_skip[2:0] : s3_j5[2:0];
+        s4_jw3_loop <= complete ? behind_jw3 : s3_j5[2:0];
         s4_passed_loop <= complete & behind_passed;
         s4_wrap_loop <= complete & behind_wrap;
     end
@@ -1124,7 +1158,7 @@ module coalescer_pipe (
             reg loop, use_empty, write_slot, advance, direct;
             (* keep *)
             always @(posedge clk) begin
-                loop <= s4_loop;
+                loop <= s4_loop_line;
                 use_empty <= empty_now;
                 write_slot <= wmask[c / 4];
                 advance <= line_adv;
@@ -1284,8 +1318,8 @@ module coalescer_pipe (
     reg       refill_finished;
     reg [5:0] held_general;
     reg [5:0] held_ordered;
-    reg       frame_placed;
-    reg       frame_placed_general;
+    reg       frame_seen_general;
+    reg       frame_seen_ordered;
     reg [10:0] hold_queue;
 
     always @(posedge clk or posedge rst) begin
@@ -1299,8 +1333,10 @@ module coalescer_pipe (
             defer_pop <= 1'b0;
             held_general <= 6'd0;
             held_ordered <= 6'd0;
-            frame_placed <= 1'b0;
-            frame_placed_general <= 1'b0;
+            frame_seen_general <= 1'b0;
+            frame_seen_ordered <= 1'b0;
+            frame_done <= 1'b0;
+            frame_done_general <= 1'b0;
         end else begin
             defer_pop <= 1'b0;
             // Count refills a cycle after S4, off the context loop. The issue
@@ -1325,22 +1361,28 @@ module coalescer_pipe (
                 defer_inflight <= 1'b0;
             end
 
-            // Release frame ends once no record is held back
-            frame_placed <= 1'b0;
-            frame_placed_general <= 1'b0;
-            if (defer_empty && !defer_push && !defer_inflight && !defer_now && held_general != 6'd0) begin
-                frame_placed <= 1'b1;
-                frame_placed_general <= 1'b1;
-                held_general <= held_general - 6'd1 + {5'd0, frame_end & ~s4[654]};
-                held_ordered <= held_ordered + {5'd0, frame_end & s4[654]};
-            end else if (defer_empty && !defer_push && !defer_inflight && !defer_now &&
-                         held_ordered != 6'd0) begin
-                frame_placed <= 1'b1;
-                held_ordered <= held_ordered - 6'd1 + {5'd0, frame_end & s4[654]};
-                held_general <= held_general + {5'd0, frame_end & ~s4[654]};
+            // Count the frame ends of S4 a cycle later, off the context
+            // loop. A record deferred in that cycle shows as a push below.
+            frame_seen_general <= frame_end & ~s4[654];
+            frame_seen_ordered <= frame_end & s4[654];
+
+            // Release frame ends once no record is held back. The release
+            // comes two cycles after S5, when the line counts hold the
+            // changes of the frame's records.
+            frame_done <= 1'b0;
+            frame_done_general <= 1'b0;
+            if (defer_empty && !defer_push && !defer_inflight && held_general != 6'd0) begin
+                frame_done <= 1'b1;
+                frame_done_general <= 1'b1;
+                held_general <= held_general - 6'd1 + {5'd0, frame_seen_general};
+                held_ordered <= held_ordered + {5'd0, frame_seen_ordered};
+            end else if (defer_empty && !defer_push && !defer_inflight && held_ordered != 6'd0) begin
+                frame_done <= 1'b1;
+                held_ordered <= held_ordered - 6'd1 + {5'd0, frame_seen_ordered};
+                held_general <= held_general + {5'd0, frame_seen_general};
             end else begin
-                held_general <= held_general + {5'd0, frame_end & ~s4[654]};
-                held_ordered <= held_ordered + {5'd0, frame_end & s4[654]};
+                held_general <= held_general + {5'd0, frame_seen_general};
+                held_ordered <= held_ordered + {5'd0, frame_seen_ordered};
             end
         end
     end
@@ -1427,18 +1469,6 @@ module coalescer_pipe (
     end
 
     assign image_staged = s5_valid & s5_o_valid;
-
-    // Report a frame end one cycle after S4, when the counts above hold
-    // the changes of its records
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            frame_done <= 1'b0;
-            frame_done_general <= 1'b0;
-        end else begin
-            frame_done <= frame_placed;
-            frame_done_general <= frame_placed_general;
-        end
-    end
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, adv_line[4], wline[4], defer_count, s3_control[15:5], s4_ctx_in_now,
