@@ -40,3 +40,8 @@ congestion``.
        placer, router2
      - seed 3 routed, seeds 2 and 4 and grade 7 diverged after coming down
        to 57, 30 and 2 overused wires
+   * - ``pnr_s8_11d0fce_heap.rst``
+     - 11d0fce
+     - LFE5U-85F-8BG554 seeds 2 and 4, heap placer, router2
+     - seed 2 routed, seed 4 diverged in the transmit sender's issue logic,
+       the static placer stays
