@@ -482,7 +482,9 @@ they pass at present or not, and a failing case stays listed as a miss.
        bound of 11, the engine waits for room for its own operations and
        nothing moves.
      - high
-     - Records are held from 4 commands.
+     - Records are held from 4 commands. With the issue register of the
+       seven-stage pipeline, 8 operations are not yet counted, the engine
+       bound is 10 and records are held from 2 commands.
      - Unit: ``tb_coalescer`` deadlock case with its planted fault.
    * - 38
      - Frame credits cannot meet both the rate and the latency bound

@@ -171,12 +171,12 @@ module coalescer_core (
         .settle(engine_settle), .far_three(far_three), .far_full(far_full)
     );
 
-    // Count the entries held for S3 as free
+    // Count the entries held for S4 as free
     assign store_used = store_taken - {9'd0, spare_count};
 
     // Keep 128 entries from in-order records, four for each of the 31 early
     // credits that the receive link can grant at most, and a few for the
-    // records that pass S3 before this flag follows
+    // records that pass S4 before this flag follows
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst)
             order_room <= 1'b0;
@@ -207,7 +207,7 @@ module coalescer_core (
     );
 
     // Count the lines that leave without another record: items held for the
-    // scheduler, the one being pushed and the one in S4 included, full lines
+    // scheduler, the one being pushed and the one in S5 included, full lines
     // waiting for their image, and far records not yet decided
     wire [12:0] held_sum = {8'd0, out_count} + {12'd0, out_push} + {12'd0, image_staged} +
                            {1'd0, context_full} + {7'd0, far_full} + {7'd0, far_waiting};

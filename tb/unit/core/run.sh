@@ -47,8 +47,8 @@ PY
 }
 
 plant no_line_loop coalescer_pipe.v \
-    "wire [511:0] s4_source = s4_loop ? s5_line : s4_base_line;" \
-    "wire [511:0] s4_source = s4_base_line;"
+    "wire [511:0] s5_source = s5_loop ? s6_line : s5_base_line;" \
+    "wire [511:0] s5_source = s5_base_line;"
 plant written_on_store_image coalescer_pipe.v \
     "                                    win[15*(j-1) +: 5] = 5'b10000;" \
     "                                    win[15*(j-1) +: 5] = 5'b10000;
@@ -60,11 +60,11 @@ plant no_far_tail store_engine.v \
     "state <= head_rdata[11] ? S_FAR_READ : S_TAIL_READ;" \
     "state <= S_FAR_READ;"
 plant no_order_hold coalescer_pipe.v \
-    "wire         order_defer = s3[654] & ~order_room & (in_pend != 4'd0);" \
+    "wire         order_defer = s4[654] & ~order_room & (in_pend != 4'd0);" \
     "wire         order_defer = 1'b0;"
-plant record_bound_7 coalescer_pipe.v \
-    "cmd_space <= (cmd_count < 5'd4);" \
-    "cmd_space <= (cmd_count < 5'd7);"
+plant record_bound_5 coalescer_pipe.v \
+    "cmd_space <= (cmd_count < 5'd2);" \
+    "cmd_space <= (cmd_count < 5'd5);"
 plant held_without_far_records coalescer_core.v \
     "{7'd0, far_waiting};" \
     "{7'd0, 6'd0};"
