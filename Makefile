@@ -105,9 +105,9 @@ bit: pnr
 	  $(STAMP) write $(PNR)_bit.sha "--compress" $(PNR).config; }
 	@ls -l $(PNR).bit
 
-# Out-of-context timing of the core units
+# Out-of-context timing of the core units and the two links
 ooc: | $(FLOW)
-	SPEED=$(SPEED) FLOW=$(FLOW) sh flow/ooc.sh coalescer_core write_scheduler ctrl_block
+	SPEED=$(SPEED) SEED=$(SEED) FLOW=$(FLOW) sh flow/ooc.sh coalescer_core write_scheduler ctrl_block rx_link tx_link
 
 # Planted faults, each must be caught by its check
 mutants:

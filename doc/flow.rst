@@ -50,7 +50,8 @@ Targets
      - no
    * - ``ooc``
      - out-of-context place and route of ``coalescer_core``,
-       ``write_scheduler`` and ``ctrl_block`` at 75 MHz
+       ``write_scheduler``, ``ctrl_block``, ``rx_link`` and ``tx_link``,
+       every clock at its aim
      - no
    * - ``model``
      - the protocol models in ``model/``
@@ -100,6 +101,54 @@ overused wires, the overused wire types and the box that holds 80% of the
 overuse. ``flow/placement_png.py`` draws the placement of a run as a small
 picture, red by the share of used sites in each tile, and with ``--heat``
 it marks the congested tiles of such a map in blue.
+
+Out-of-context timing
+---------------------
+
+``make ooc`` synthesizes each unit on its own with ``synth_ecp5
+-nowidelut`` and places and routes it with ``nextpnr-ecp5
+--out-of-context`` and the heap placer. Every clock of a unit is
+constrained by an SDC file at an aim about a third above its requirement,
+so that the unit keeps a margin for the longer routes of the full device.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock net
+     - Aim
+     - Requirement
+   * - ``coalescer_core``, ``write_scheduler``
+     - ``core_clk``
+     - 100 MHz
+     - 75 MHz
+   * - ``ctrl_block``
+     - ``core_clk``, ``ctrl_clk``
+     - 100 MHz, 67 MHz
+     - 75 MHz, 50 MHz
+   * - ``rx_link``
+     - ``rx_clk_p`` (``rx_clk``), ``core_clk``, ``ctrl_clk``
+     - 167 MHz, 100 MHz, 67 MHz
+     - 125 MHz, 75 MHz, 50 MHz
+   * - ``tx_link``
+     - ``tx_eclk_pll`` (``tx_clk``), ``core_clk``, ``hb_stat_clk``
+     - 167 MHz, 100 MHz, 67 MHz
+     - 125 MHz, 75 MHz, 50 MHz
+
+nextpnr places no I/O logic without pins, so the two links are built with
+stand-ins for the modules that hold their I/O primitives.
+``tb/unit/rx/ooc_rx_capture.v`` replaces ``rx_capture`` and
+``tb/unit/tx/ooc_tx_phy.v`` replaces ``tx_phy``. In each, the word clock
+enters on the forwarded or PLL clock port, and every lane ends in
+registers of the word clock. The edge clock, the gearboxes and the delay
+lines are therefore not timed, and the routes from the I/O cells at the
+die edge into the fabric are timed only in the full device.
+
+``flow/report.py`` judges each run as described above, with a required
+column added. A run fails when a clock misses its aim or its requirement.
+``SPEED`` and ``SEED`` select the grade and the placer seed, and
+``THREADS`` the nextpnr threads (3 by default). The outputs are
+``build/flow/ooc_<unit>_s<grade>_seed<seed>.*``.
 
 Pin plan check
 --------------

@@ -140,6 +140,8 @@ def main():
                         help="most reset pins that one net in fabric routing may drive")
     parser.add_argument("--clock", action="append", default=[],
                         help="expected clock as name:MHz, name is the last part of the net")
+    parser.add_argument("--require", action="append", default=[],
+                        help="required clock as name:MHz when the constraint is an aim above it")
     parser.add_argument("--crossing-bound", type=float, default=8.0,
                         help="longest routed delay in ns allowed between two clocks")
     args = parser.parse_args()
@@ -249,9 +251,17 @@ def main():
             fail(errors, "log and report disagree on %s" % name)
 
     # Judge every clock, on the placement estimates when routing did not end
-    print("  %-36s %10s %10s %6s" % ("clock", "Fmax MHz" if route_end >= 0 else "estimate", "target", "result"))
+    required = {}
+    for item in args.require:
+        name, _, mhz = item.partition(":")
+        required[name] = float(mhz)
+    print("  %-36s %10s %10s %10s %6s" % ("clock", "Fmax MHz" if route_end >= 0 else "estimate", "target",
+                                          "required", "result"))
     for name, (fmax, verdict, target) in sorted(last.items()):
-        print("  %-36s %10.2f %10.2f %6s" % (name, fmax, target, verdict))
+        need = required.get(short_name(name))
+        print("  %-36s %10.2f %10.2f %10s %6s" % (name, fmax, target, "-" if need is None else "%.2f" % need, verdict))
+        if need is not None and fmax < need:
+            fail(errors, "clock %s at %.2f MHz misses its requirement of %.2f MHz" % (name, fmax, need))
         if verdict != "PASS":
             fail(errors, "clock %s at %.2f MHz misses %.2f MHz" % (name, fmax, target))
             for path in report.get("critical_paths", []):
@@ -259,7 +269,10 @@ def main():
                     print("    from %s" % path["path"][0]["from"]["cell"][:100])
                     print("    to   %s" % path["path"][-1]["to"]["cell"][:100])
     for name in sorted(idle):
-        print("  %-36s %10s %10s %6s" % (name, "-", "-", "idle"))
+        print("  %-36s %10s %10s %10s %6s" % (name, "-", "-", "-", "idle"))
+    for name in required:
+        if not [n for n in last if short_name(n) == name]:
+            fail(errors, "required clock %s has no Fmax in the timing report" % name)
     for item in args.clock:
         name, _, mhz = item.partition(":")
         found = [n for n in list(last) + list(idle) if short_name(n) == name]

@@ -12,7 +12,10 @@ module rx_capture (
     input  wire [16:0] delay_move,
     input  wire [16:0] delay_direction,
     output wire [16:0] delay_limit,
-    output wire [67:0] lane_words
+    output wire [67:0] lane_words,
+
+    input  wire        ctrl_clk,
+    output wire        rx_stat_clk
 );
 
     wire        rx_eclk;
@@ -55,5 +58,10 @@ module rx_capture (
             );
         end
     endgenerate
+
+    // Forward ctrl_clk inverted, so the status outputs change on its falling edge
+    ODDRX1F status_clock (
+        .SCLK(ctrl_clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(rx_stat_clk)
+    );
 
 endmodule

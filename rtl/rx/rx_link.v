@@ -80,7 +80,7 @@ module rx_link #(
         .eclk_stop(eclk_stop), .divider_reset(divider_reset), .rx_clk(rx_clk),
         .delay_loadn(!delay_load), .delay_move(delay_move),
         .delay_direction(delay_direction), .delay_limit(delay_limit),
-        .lane_words(lane_words)
+        .lane_words(lane_words), .ctrl_clk(ctrl_clk), .rx_stat_clk(rx_stat_clk)
     );
 
     // Reset the receive domains. The published pointer, next expected number
@@ -321,11 +321,6 @@ module rx_link #(
         .state(state_ctrl[4:2]), .epoch(state_ctrl[1:0]), .state_known(state_known),
         .stat_strobe(rx_stat_strobe), .stat_data(rx_stat_data),
         .announced_epoch(announced_epoch), .announced(announced)
-    );
-
-    // Forward ctrl_clk inverted, so the outputs change on its falling edge
-    ODDRX1F status_clock (
-        .SCLK(ctrl_clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(rx_stat_clk)
     );
 
     // Announcement of the epoch back to the credit unit, also sent again

@@ -1,4 +1,6 @@
 // Transmit output stand-in for out-of-context timing
+// verilator lint_off DECLFILENAME
+// The stand-in keeps the name of the module that it replaces
 module tx_phy #(
     parameter [17:0] BANK2_LANES = 18'h3FC00
 ) (
