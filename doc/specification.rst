@@ -129,7 +129,11 @@ takes 8 UI and four records take 32 UI. The frame lane carries 32 header
 bits in the same 32 UI. At 500 Mb/s a frame lasts 64 ns, which gives the
 full link rate of 4 records per 64 ns, or 62.5 M records/s. Each IDDRX2F
 delivers 4 UI per ``rx_clk`` cycle, so a frame is exactly 8 ``rx_clk``
-cycles and slot s occupies words 2s and 2s+1 of its frame.
+cycles and slot s occupies words 2s and 2s+1 of its frame. Slot s is
+written into the receive FIFO in word 2s + 3, the second word that holds
+the assembled record, so that the write takes the frame's flags and the
+FIFO space from registers. The last slot is therefore written in word 1 of
+the next frame, on the same edge that publishes its frame.
 
 The 32 header bits are spent as follows: a 4-bit start pattern, a 2-bit
 type, the ``in_order`` flag, a 4-bit valid mask, a 5-bit sequence number
@@ -800,13 +804,16 @@ Initial training
 
 In state TRAIN the ASIC sends PRBS-7 on all 17 lanes. The training engine
 loads tap 0 into the DELAYF of each lane and then steps all lanes through the taps
-together. At each tap it pulses MOVE (2 ``rx_clk`` cycles), waits 4 cycles
-for the data to settle, reseeds the lane's PRBS predictor and compares 16
-words (64 UI) with the prediction, about 25 ``rx_clk`` cycles per tap. A
-sweep of 128 taps therefore takes about 25.6 us. Moving each lane to its
-centre takes at most 254 cycles (2 us), after which all lanes must pass a
-further 16-word comparison. A lane without an eye of 16 taps, or a failed
-comparison, restarts the sweep.
+together. At each tap it sends the new tap to the lanes (1 ``rx_clk``
+cycle), pulses MOVE (2 cycles), sees every lane arrive (2 cycles, because
+the arrival flags are registered twice on their way across the lanes),
+waits 4 cycles for the data to settle, reseeds the lane's PRBS predictor
+and compares 16 words (64 UI) with the prediction, about 28 ``rx_clk``
+cycles per tap. A sweep of 128 taps therefore takes about 28.7 us. The
+centre of each lane is then chosen in 5 cycles, one lane after another,
+and moving each lane to its centre takes at most 254 cycles (2 us), after
+which all lanes must pass a further 16-word comparison. A lane without an
+eye of 16 taps, or a failed comparison, restarts the sweep.
 
 Deskew then finds each lane's whole-UI offset by comparing its stream with
 a local PRBS-7 reference, and a fabric shift register delays the earlier
@@ -863,22 +870,31 @@ tap. Its turn then passes without a probe.
      - ``rx_clk`` cycles
    * - recognize the burst from its first training frame
      - 2
-   * - move from the centre to the recorded edge, at most 42 taps at 2
-       cycles each
-     - 84
-   * - settle, then check 4 words (the frame lane finds them in two
-       frames)
-     - 12 + 16
-   * - move one tap outside, settle, check 4 words
-     - 3 + 12 + 16
-   * - move the edge and the centre
-     - 1
-   * - return to the centre, at most 43 taps
-     - 86
-   * - settle before data frames resume
-     - 12
+   * - send the target, then move from the centre to the recorded edge, at
+       most 42 taps at 2 cycles each
+     - 1 + 84
+   * - see the lane arrive, settle, then check 4 words (the frame lane
+       finds them in two frames)
+     - 1 + 12 + 16
+   * - move one tap outside, see it arrive, settle, check 4 words
+     - 4 + 1 + 12 + 16
+   * - register the new edges, then move the edge and the centre
+     - 2
+   * - send the target and return to the centre, at most 43 taps
+     - 1 + 86
+   * - see the lane arrive and settle before data frames resume
+     - 1 + 12
    * - total, against a burst of 32 frames (256 cycles)
-     - 244 (30.5 frames)
+     - 251 (31.4 frames)
+
+The engine sends each target to the lanes a cycle after it decides it and
+sees a lane's arrival two cycles late, because both cross all 17 lanes
+through registers. It counts the settling time from the late arrival to
+11 and checks a sample registered a cycle earlier, so the words checked
+are those 12 cycles after the arrival, as the table counts them. The two
+checks at the edge and outside it need at most 147 cycles, and a probe
+that has not finished them after 150 cycles returns the lane to its centre
+without a change.
 
 The frames that arrive while a probe runs are dropped. If any of them was
 not a good training frame (a burst cut short by an ASIC reset, for

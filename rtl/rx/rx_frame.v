@@ -188,28 +188,39 @@ module rx_frame #(
         end
     end
 
-    // Write each slot a word late
+    // Write each slot two words late, in the second word that holds it, so
+    // that the write takes the frame's flags and space from registers. The
+    // last slot is written in word 1 of the next frame, on the same edge that
+    // may publish its frame.
     wire [7:0] backlog   = published - read_count;
     wire       space_now = backlog != 8'd128;
-    wire       slot_time = (word_index == 3'd0) || (word_index == 3'd2) ||
-                           (word_index == 3'd4) || (word_index == 3'd6);
+    wire [3:0] valid_now = {header[0], frame_bits[3], frame_bits[2], frame_bits[1]};
     wire [1:0] slot      = word_index[2:1] - 2'd1;
-    wire [3:0] valid_now = (word_index == 3'd2) ? {header[0], frame_bits[3], frame_bits[2], frame_bits[1]}
-                                                : slot_valid;
-    wire       order_now = (word_index == 3'd2) ? header[1] : frame_in_order;
-    wire       space_use = (word_index == 3'd2) ? space_now : frame_space;
-    wire [3:0] above     = {1'b0, valid_now[3], |valid_now[3:2], |valid_now[3:1]};
+    wire [3:0] above     = {1'b0, slot_valid[3], |slot_valid[3:2], |slot_valid[3:1]};
 
-    assign fifo_we    = trained && slot_time && space_use;
+    assign fifo_we    = trained && word_index[0] && frame_space;
     assign fifo_waddr = {published[6:0], slot};
-    assign fifo_wdata = {!above[slot] && valid_now[slot], order_now, valid_now[slot], record_hold};
+    assign fifo_wdata = {!above[slot] && slot_valid[slot], frame_in_order, slot_valid[slot], record_hold};
 
     // Spot a training burst
     wire start_now    = header[3:0] == 4'b1011;
     wire training_now = start_now && frame_bits[3] && !frame_bits[2];
 
-    assign burst_start = trained && locked && word_index == 3'd1 && training_now &&
-                         !previous_training && !probe_busy;
+    // Check the start pattern a word ahead, so that only the type bits and
+    // the probe flag are left for the cycle of the burst start. The word
+    // count holds only while the framer hunts, so an armed start always
+    // meets word 1.
+    reg burst_armed;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            burst_armed <= 1'b0;
+        else
+            burst_armed <= trained && locked && word_index == 3'd0 && frame_bits == 4'b1011 &&
+                           !previous_training;
+    end
+
+    assign burst_start = burst_armed && frame_bits[3] && !frame_bits[2] && !probe_busy;
 
     // Judge the frame that has just ended
     wire [15:0] crc_total = data_crc ^ header_carried;
@@ -302,7 +313,7 @@ module rx_frame #(
 
             if (word_index == 3'd2) begin
                 slot_valid     <= valid_now;
-                frame_in_order <= order_now;
+                frame_in_order <= header[1];
                 frame_space    <= space_now;
             end
 

@@ -8,7 +8,7 @@ module rx_lane (
     input  wire       target_we,
     input  wire [6:0] target_value,
     input  wire       target_less,
-    output wire       at_target,
+    output reg        at_target,
     output wire       delay_move,
     output wire       delay_direction,
     input  wire       delay_limit,
@@ -120,12 +120,21 @@ module rx_lane (
         end
     end
 
-    assign at_target       = (tap == target) && !move_q;
+    // Report arrival a cycle late, so that the engine's wide checks start
+    // from registers
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            at_target <= 1'b0;
+        else
+            at_target <= (tap == target) && !move_q;
+    end
+
     assign delay_move      = move_q;
     assign delay_direction = direction_q;
 
-    // Delay by whole bits, first by words
-    wire [4:0] delay_bits = skew + {3'b000, frame_offset};
+    // Delay by whole bits, first by words. The sum is registered, so a new
+    // skew or frame offset takes effect a cycle later.
+    reg  [4:0] delay_bits;
     reg  [7:0] window;
 
     always @(*) begin
@@ -146,11 +155,13 @@ module rx_lane (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            skew     <= 5'd0;
-            word_out <= 4'd0;
+            skew       <= 5'd0;
+            delay_bits <= 5'd0;
+            word_out   <= 4'd0;
         end else begin
             if (skew_we)
                 skew <= skew_value;
+            delay_bits <= skew + {3'b000, frame_offset};
             word_out <= {shifted[0], shifted[1], shifted[2], shifted[3]};
         end
     end
