@@ -796,8 +796,8 @@ taps are allowed for it.
 The receive link unit testbench (``tb/unit/rx``) trains 17 lanes with
 board skews of up to 14.6 UI. With board jitter of 100 ps either way it
 reports eyes of 60 to 73 taps and leaves the sampling points of all lanes
-within 30 ps of each other after deskew. A second run with 600 ps either
-way, an 800 ps eye, reports 32 to 36 taps and 53 ps.
+within 31 ps of each other after deskew. A second run with 600 ps either
+way, an 800 ps eye, reports 33 to 36 taps and 62 ps.
 
 Initial training
 ~~~~~~~~~~~~~~~~
@@ -828,8 +828,8 @@ PRBS-7 has a period of 127 UI, and the shift register covers 0 to 17 UI
 board. A lane that needs more than 17 UI, or lanes that disagree after the
 shift, restart the sweep. Deskew and the final check take about 2 us.
 
-The receive link unit testbench measures state TRAIN at 2,443 core cycles
-(32.6 us) from power-up, with the sweep, the moves to the centres and the
+The receive link unit testbench measures state TRAIN at 2,735 core cycles
+(36.5 us) from power-up, with the sweep, the moves to the centres and the
 deskew included.
 
 Frame alignment and lock
@@ -922,7 +922,7 @@ Receive link control
 
 The link states and the events that leave them are given in the
 Interface, section Link states. The timeout of 16,383 core cycles (218 us)
-in TRAIN or ALIGN is about 6.7 times the training time measured above, so
+in TRAIN or ALIGN is about 6 times the training time measured above, so
 it fires only when the ASIC does not send PRBS or idle frames as it should.
 
 Transmit link
@@ -1403,7 +1403,7 @@ held in reset, ``RX_CLOCK_LOSSES`` counts, and event ``0x07`` is logged.
    * - ECLKSYNCB stop, CLKDIVF reset and release (32 core cycles)
      - 0.4 us
    * - state TRAIN: sweep, moves to the centres and deskew (measured)
-     - 32.6 us
+     - 36.5 us
    * - state ALIGN: frame alignment and lock on 4 frames (measured)
      - 0.9 to 4.7 us
    * - state UP, two status words of the new epoch before the first credit
@@ -1411,15 +1411,15 @@ held in reset, ``RX_CLOCK_LOSSES`` counts, and event ``0x07`` is logged.
    * - ASIC resumes from the next expected number (assumed)
      - 1 us
    * - total
-     - 541 us
+     - 545 us
 
 The measured rows come from the receive link unit testbench
 (``tb/unit/rx``, Verilator and Icarus). It stops the forwarded clock for
 2 us at eight positions of a frame (UI 0, 5, 10, 15, 16, 21, 26 and 31),
-and the link is UP again 2,786 to 3,054 core cycles (37 to 40 us) after
+and the link is UP again 3,076 to 3,377 core cycles (41 to 45 us) after
 the clock stopped, with each frame accepted once.
 
-The device's share is about 40 us, so the ASIC may take up to about
+The device's share is about 45 us, so the ASIC may take up to about
 0.95 ms to bring its clock back. Nothing is lost or doubled on the device
 side, because a frame is accepted whole or not at all, the published FIFO
 pointer and the next expected number survive the receive reset, and the

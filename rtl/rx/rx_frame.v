@@ -148,6 +148,7 @@ module rx_frame #(
     reg          verdict_start_ok;
     reg  [1:0]   verdict_type;
     reg  [4:0]   verdict_seq;
+    reg  [4:0]   verdict_distance;
     reg          verdict_in_order;
     reg          verdict_space;
     reg  [15:0]  verdict_crc;
@@ -225,7 +226,7 @@ module rx_frame #(
     // Judge the frame that has just ended
     wire [15:0] crc_total = data_crc ^ header_carried;
     wire [4:0]  next      = published[4:0];
-    wire [4:0]  distance  = verdict_seq - next;
+    wire [4:0]  distance  = verdict_distance;
     wire        judge     = verdict_ready && verdict_clean && locked && run;
     wire        frame_bad = !verdict_start_ok || !verdict_crc_ok;
     wire        is_data   = verdict_type == 2'b01;
@@ -281,6 +282,7 @@ module rx_frame #(
             verdict_start_ok  <= 1'b0;
             verdict_type      <= 2'd0;
             verdict_seq       <= 5'd0;
+            verdict_distance  <= 5'd0;
             verdict_in_order  <= 1'b0;
             verdict_space     <= 1'b0;
             verdict_crc       <= 16'd0;
@@ -320,7 +322,9 @@ module rx_frame #(
             if (word_index == 3'd1)
                 previous_training <= training_now;
 
-            // Close the frame
+            // Close the frame. The distance to the next expected number is
+            // taken here, a word ahead of the verdict, because the number
+            // moves only on the verdict itself.
             if (word_index == 3'd0) begin
                 verdict_ready    <= frame_whole;
                 verdict_clean    <= !frame_tainted;
@@ -328,6 +332,7 @@ module rx_frame #(
                 verdict_start_ok <= header[31:28] == 4'b1011;
                 verdict_type     <= header[27:26];
                 verdict_seq      <= header[20:16];
+                verdict_distance <= header[20:16] - published[4:0];
                 verdict_in_order <= header[25];
                 verdict_space    <= frame_space;
                 verdict_crc      <= crc_total;

@@ -447,14 +447,16 @@ module rx_train #(
     reg  [2:0]  probe_state;
     reg  [4:0]  probe_lane;
     reg         probe_side;
-    reg  [6:0]  probe_edge;
+    reg  [6:0]  probe_outside;
     reg  [6:0]  probe_centre;
     reg  [6:0]  probe_left;
     reg  [6:0]  probe_right;
     reg         probe_good_in;
     reg         probe_good_out;
     reg  [3:0]  probe_settle;
+    reg         probe_settled;
     reg  [2:0]  probe_checked;
+    reg         probe_last;
     reg  [8:0]  probe_timer;
     reg  [6:0]  holdoff;
     reg  [4:0]  robin_lane;
@@ -516,18 +518,27 @@ module rx_train #(
             probe_word = probe_word | (words[4*j +: 4] & {4{probe_select[j]}});
     end
 
-    always @(*) begin
-        expect_value = TRAIN_PATTERN[4*frame_word +: 4];
-        expect_mask  = 4'b0000;
-        if (!probe_select[16]) begin
-            if (frame_word != 3'd0 && frame_word != 3'd2)
-                expect_mask = 4'b1111;
-        end else if (frame_word == 3'd0) begin
-            expect_value = 4'b1101;
-            expect_mask  = 4'b1111;
-        end else if (frame_word == 3'd1) begin
-            expect_value = 4'b0001;
-            expect_mask  = 4'b0011;
+    // Work out the expected word a word ahead. A probe runs only while the
+    // framer is locked, and then the word count steps every cycle.
+    wire [2:0] next_word = frame_word + 3'd1;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            expect_value <= 4'd0;
+            expect_mask  <= 4'd0;
+        end else begin
+            expect_value <= TRAIN_PATTERN[4*next_word +: 4];
+            expect_mask  <= 4'b0000;
+            if (!probe_select[16]) begin
+                if (next_word != 3'd0 && next_word != 3'd2)
+                    expect_mask <= 4'b1111;
+            end else if (next_word == 3'd0) begin
+                expect_value <= 4'b1101;
+                expect_mask  <= 4'b1111;
+            end else if (next_word == 3'd1) begin
+                expect_value <= 4'b0001;
+                expect_mask  <= 4'b0011;
+            end
         end
     end
 
@@ -936,14 +947,16 @@ module rx_train #(
             probe_lane     <= 5'd0;
             probe_select   <= 17'd0;
             probe_side     <= 1'b0;
-            probe_edge     <= 7'd0;
+            probe_outside  <= 7'd0;
             probe_centre   <= 7'd0;
             probe_left     <= 7'd0;
             probe_right    <= 7'd0;
             probe_good_in  <= 1'b0;
             probe_good_out <= 1'b0;
             probe_settle   <= 4'd0;
+            probe_settled  <= 1'b0;
             probe_checked  <= 3'd0;
+            probe_last     <= 1'b0;
             probe_timer    <= 9'd0;
             holdoff        <= 7'd0;
             robin_lane     <= 5'd0;
@@ -967,12 +980,14 @@ module rx_train #(
                             probe_lane     <= robin_lane;
                             probe_select   <= 17'd1 << robin_lane;
                             probe_side     <= robin_side;
-                            probe_edge     <= robin_edge;
+                            probe_outside  <= robin_side ? robin_edge + 7'd1 : robin_edge - 7'd1;
                             probe_centre   <= robin_tap;
                             probe_left     <= robin_left;
                             probe_right    <= robin_right;
                             probe_settle   <= 4'd0;
+                            probe_settled  <= 1'b0;
                             probe_checked  <= 3'd0;
+                            probe_last     <= 1'b0;
                             probe_good_in  <= 1'b1;
                             probe_good_out <= 1'b1;
                             probe_timer    <= 9'd0;
@@ -999,11 +1014,14 @@ module rx_train #(
                         probe_value   <= probe_centre;
                         probe_less    <= probe_side;
                         probe_settle  <= 4'd0;
-                        probe_state  <= P_RETURN;
+                        probe_settled <= 1'b0;
+                        probe_state   <= P_RETURN;
                     end else if (!probe_moved) begin
-                        probe_settle <= 4'd0;
-                    end else if (probe_settle != PROBE_SETTLE) begin
-                        probe_settle <= probe_settle + 4'd1;
+                        probe_settle  <= 4'd0;
+                        probe_settled <= 1'b0;
+                    end else if (!probe_settled) begin
+                        probe_settle  <= probe_settle + 4'd1;
+                        probe_settled <= probe_settle == PROBE_SETTLE - 1;
                     end else if (probe_sample) begin
                         if (!probe_match) begin
                             if (probe_state == P_IN)
@@ -1012,17 +1030,20 @@ module rx_train #(
                                 probe_good_out <= 1'b0;
                         end
                         probe_checked <= probe_checked + 3'd1;
-                        if (probe_checked == PROBE_CHECK - 1) begin
+                        probe_last    <= probe_checked == PROBE_CHECK - 2;
+                        if (probe_last) begin
                             probe_checked <= 3'd0;
+                            probe_last    <= 1'b0;
                             probe_settle  <= 4'd0;
+                            probe_settled <= 1'b0;
                             if (probe_state == P_IN) begin
                                 probe_command <= 1'b1;
                                 probe_target  <= probe_lane;
-                                probe_value   <= probe_side ? probe_edge + 7'd1 : probe_edge - 7'd1;
+                                probe_value   <= probe_outside;
                                 probe_less    <= !probe_side;
                                 probe_state   <= P_OUT;
                             end else begin
-                                probe_state  <= P_SHIFT;
+                                probe_state   <= P_SHIFT;
                             end
                         end
                     end
@@ -1038,6 +1059,7 @@ module rx_train #(
                     probe_less    <= probe_side;
                     probe_centre  <= new_centre;
                     probe_settle  <= 4'd0;
+                    probe_settled <= 1'b0;
                     probe_state   <= P_RETURN;
                 end
 
@@ -1045,9 +1067,11 @@ module rx_train #(
                 // the deskew stage
                 P_RETURN: begin
                     if (!probe_moved) begin
-                        probe_settle <= 4'd0;
-                    end else if (probe_settle != PROBE_SETTLE) begin
-                        probe_settle <= probe_settle + 4'd1;
+                        probe_settle  <= 4'd0;
+                        probe_settled <= 1'b0;
+                    end else if (!probe_settled) begin
+                        probe_settle  <= probe_settle + 4'd1;
+                        probe_settled <= probe_settle == PROBE_SETTLE - 1;
                     end else begin
                         probe_busy  <= 1'b0;
                         holdoff     <= HOLDOFF_FRAMES;
