@@ -226,10 +226,23 @@ module tx_link #(
     assign outstanding = {1'b0, head - ack};
     assign next_seq    = head;
 
+    // Register the full window for the next cycle, counting a frame that is
+    // accepted now. An acknowledgement that arrives at the same time frees
+    // the window a cycle late, which costs a cycle and never lets a 512th
+    // frame in.
+    reg window_full;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            window_full <= 1'b0;
+        else
+            window_full <= outstanding[8:0] == 9'd511 || (outstanding[8:0] == 9'd510 && accept);
+    end
+
     tx_frame_build build (
         .clk(core_clk), .rst(core_rst),
         .frm_valid(frm_valid), .frm_ready(frm_ready), .frm_bits(frm_bits), .frm_units(frm_units),
-        .seq(head), .window_full(head - ack == 9'd511), .accept(accept),
+        .seq(head), .window_full(window_full), .accept(accept),
         .open_line(open_line), .open_units(open_units),
         .close_write(close_write), .close_seq(close_seq), .close_unit(close_unit)
     );
