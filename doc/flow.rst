@@ -139,7 +139,7 @@ nextpnr places no I/O logic without pins, so the two links are built with
 stand-ins for the modules that hold their I/O primitives.
 ``tb/unit/rx/ooc_rx_capture.v`` replaces ``rx_capture`` and
 ``tb/unit/tx/ooc_tx_phy.v`` replaces ``tx_phy``. In each, the word clock
-enters on the forwarded or PLL clock port, and every lane ends in
+enters on the forwarded or PLL clock port, and every lane passes through
 registers of the word clock. The edge clock, the gearboxes and the delay
 lines are therefore not timed, and the routes from the I/O cells at the
 die edge into the fabric are timed only in the full device.

@@ -45,3 +45,9 @@ congestion``.
      - LFE5U-85F-8BG554 seeds 2 and 4, heap placer, router2
      - seed 2 routed, seed 4 diverged in the transmit sender's issue logic,
        the static placer stays
+   * - ``ooc_links.rst``
+     - 0cb302a, ed567f0, 7be183e
+     - ``rx_link`` and ``tx_link`` out of context, grades 8 and 7, seeds 1
+       and 2, heap placer
+     - ``rx_clk`` from 72 to 82 MHz up to 152 to 174 MHz, meets 125 MHz at
+       both grades and its 167 MHz aim at grade 8 with seed 2 only

@@ -542,8 +542,8 @@ module rx_train #(
         end
     end
 
-    // Register the lane under probe. Its sample and its arrival at the target
-    // are a cycle old, well inside the settling time that precedes a check.
+    // Register the checks on the lane under probe. Its sample is a cycle old
+    // and its arrival two cycles, which the probe sequencer counts in.
     reg probe_match;
     reg probe_sample;
     reg probe_moved;
