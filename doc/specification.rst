@@ -48,7 +48,7 @@ the section named in the last column.
        flight and in the core pipeline all count)
      - Credits and latency
    * - Output bound for frame credit grants
-     - a frame credit is granted only while U + 17 H + 17 P is 423 units
+     - a frame credit is granted only while U + 17 H + 17 P is 399 units
        or less
      - Credits and latency
    * - Writeback and interrupt share of the output
@@ -456,7 +456,7 @@ the following hold:
   sent in full.
 * The frames granted and not yet done are fewer than the frame credit
   limit (8).
-* U + 17 H + 17 P <= 423, with the terms of the table below.
+* U + 17 H + 17 P <= 399, with the terms of the table below.
 * The last toggle of the pin is at least four core cycles old.
 
 .. list-table::
@@ -494,15 +494,24 @@ first and last conditions. Both counts are cleared when the link leaves UP,
 as the Interface section Credits states. A resend within an epoch spends
 no credit, and after a restart every frame spends a credit of the new epoch.
 
-The comparison is pipelined for timing. The room 423 - 17 P is computed in
+The comparison is pipelined for timing. The room 399 - 17 P is computed in
 three registered steps from F and from T (held at 255 when larger, which
 leaves P unchanged because N is at most 128). A grant compares U + 17 H,
-taken in the same cycle, with that room, and waits while F or T stands
-above the value that the room was computed from. Because P never falls
-when F or T grows, a room computed from older values is never larger than
-the room of the current ones, so a grant never passes that the current
-values forbid. A grant raises F at once, so the next grant waits until the
-room includes it, which the four-cycle toggle age requires anyway.
+taken in the same cycle, with that room. Because P never falls when F or
+T grows, a room computed from older values is never larger than the room
+of the current ones as long as neither count has grown since, so a grant
+never passes that the current values forbid. The unit uses three rooms:
+
+* the room of the sampled F and T, while neither count stands above its
+  sample;
+* that room less one line (17 units), while T stands at most two above its
+  sample, because two more three-slot lines raise P by one line at most;
+* the room of one frame fewer than the sample, while F stands below its
+  sample, so that a frame done frees its room at once instead of three
+  cycles later.
+
+A grant raises F at once, so the next grant waits until the room includes
+it, which the four-cycle toggle age requires anyway.
 
 Each count must include a record before its frame leaves F. The coalescer
 adds a record's effect to H and T no later than the cycle in which
@@ -545,11 +554,17 @@ worst case is therefore R in slot 2, which arrives 86 ns after the grant.
 The writeback share counts the line units sent since the last short frame.
 One 4-unit frame can therefore pass right after the line in progress, and
 one more after every further 34 line units, 1 + floor((X - 17) / 34) in
-all. The last unit of R's line reaches the pins up to 48 ns after it
-leaves the unit queue (unit FIFO crossing, gearbox and ODDRX2F). The
-latency is therefore at most
-4 ns x (X + 4 (1 + floor((X - 17) / 34))) + 48 ns - 86 ns, which stays
-within 2 us for X of 457 units at most.
+all. The transmit link also leaves the output idle for 24 ns ahead of a
+short frame that follows a line in some alignments, although its sender
+issues units without a pause. The testbench shows up to four such gaps
+within 2 us in ``latency_worst`` (16 in the whole run), so 24 units
+(96 ns) are kept for them. This allowance is measured, not derived, and
+the limit can return to 423 once the transmit path sends without gaps.
+The last unit of R's line reaches the pins up to 48 ns after it leaves the
+unit queue (unit FIFO crossing, gearbox and ODDRX2F). The latency is
+therefore at most
+4 ns x (X + 4 (1 + floor((X - 17) / 34)) + 24) + 48 ns - 86 ns, which
+stays within 2 us for X of 433 units at most.
 
 .. list-table::
    :header-rows: 1
@@ -557,15 +572,17 @@ within 2 us for X of 457 units at most.
    * - Term
      - Value
    * - U + 17 H + 17 P at the grant, by the grant rule
-     - 423 units at most
+     - 399 units at most
    * - one flush line
      - 17 units
    * - the line of the scheduler's current job
      - 17 units
    * - X, line units ahead of and including R's line
-     - 457 units
-   * - short frames passing, 1 + floor(440 / 34) = 13
+     - 433 units
+   * - short frames passing, 1 + floor(416 / 34) = 13
      - 52 units
+   * - gaps of the transmit link
+     - 24 units
    * - output time, 4 ns x 509 units
      - 2,036 ns
    * - delay of the last unit to the pins
@@ -575,19 +592,15 @@ within 2 us for X of 457 units at most.
    * - worst latency
      - 1,998 ns
 
-One more unit in X would give 2,002 ns, so 423 is the largest limit that
-the rule can use. The bound also assumes that the transmit link sends
-without gaps while frames wait for it. The testbench shows a gap of 24 ns
-ahead of a short frame that follows a line in some alignments (16 times in
-``latency_worst``, 4 of them within 2 us), which the bound does not
-cover.
+One more unit in X would give 2,002 ns, so 399 is the largest limit that
+the rule can use with this allowance.
 
 The rule leaves room where traffic needs it. One queue in order has at
 most one three-slot line, so with 8 frames in flight P = 1 + 15 = 16 and
-272 units, and U + 17 H may reach 151 units (8 lines) before grants stop.
+272 units, and U + 17 H may reach 127 units (7 lines) before grants stop.
 The frame credit limit is then what stops grants. When every record in
 flight can complete a line (T of at least N), P = N, and an idle output
-allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
+allows 5 frames (17 x 20 = 340 units), as a bound of one line per record
 would.
 
 The path of R from the receive pins to the output queue is 349 ns (48 + 40
@@ -656,7 +669,7 @@ Queue depths
    * - coalescer output FIFO, scheduler items, transmit frames not yet
        sent, unit FIFO
      - 16 items, 2 items, 511 frames, 64 units
-     - 457 line units ahead of any record, 26 lines
+     - 433 line units ahead of any record, 25 lines
    * - replay buffer
      - 512 frames
      - 511 unacknowledged

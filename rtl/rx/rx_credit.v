@@ -1,6 +1,6 @@
 // Receive credits
 module rx_credit #(
-    parameter UNITS_AHEAD_LIMIT = 423
+    parameter UNITS_AHEAD_LIMIT = 399
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -50,8 +50,11 @@ module rx_credit #(
 
     // Compute the room left for output units in three registered steps. A
     // grant then sees frame and three-slot counts three cycles old, so it
-    // waits while either count stands above the one that the room was
-    // computed from, because the room only shrinks as they grow.
+    // waits while the frame count stands above the one that the room was
+    // computed from, because the room only shrinks as the counts grow. Two
+    // more three-slot lines complete at most one more line, so up to two
+    // the grant goes on with a room of one line less. A room for one frame
+    // fewer is kept beside it, so that a frame done is used at once.
     reg [4:0]  frames_first;
     reg [7:0]  three_first;
     reg [4:0]  frames_second;
@@ -60,13 +63,24 @@ module rx_credit #(
     reg [6:0]  half_alone;
     reg [4:0]  frames_sampled;
     reg [7:0]  three_sampled;
+    reg [8:0]  three_margin;
     reg [12:0] room;
     reg        room_valid;
+    reg [12:0] room_short;
+    reg        room_short_valid;
+    reg [12:0] base_fewer;
+    reg        base_fewer_valid;
+    reg [6:0]  half_fewer;
+    reg [12:0] room_fewer;
+    reg        room_fewer_valid;
 
     wire [5:0]  frames_new   = {1'b0, frames_first} + 6'd1;
     wire [6:0]  half_records = {frames_new, 1'b0};
     wire [6:0]  half_three   = three_first[7:1];
     wire [13:0] room_next   = {1'b0, base_second} - {3'd0, half_alone, 4'b0000} - {7'd0, half_alone};
+    wire [13:0] room_less   = room_next - 14'd17;
+    wire [6:0]  half_first  = {1'b0, frames_first, 1'b0};
+    wire [13:0] fewer_next  = {1'b0, base_fewer} - {3'd0, half_fewer, 4'b0000} - {7'd0, half_fewer};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -78,8 +92,16 @@ module rx_credit #(
             half_alone     <= 7'd0;
             frames_sampled <= 5'd0;
             three_sampled  <= 8'd0;
+            three_margin   <= 9'd0;
             room           <= 13'd0;
             room_valid     <= 1'b0;
+            room_short     <= 13'd0;
+            room_short_valid <= 1'b0;
+            base_fewer     <= 13'd0;
+            base_fewer_valid <= 1'b0;
+            half_fewer     <= 7'd0;
+            room_fewer     <= 13'd0;
+            room_fewer_valid <= 1'b0;
         end else begin
             frames_first   <= frames_now;
             three_first    <= three_now;
@@ -88,19 +110,33 @@ module rx_credit #(
             three_second   <= three_first;
             base_second    <= AHEAD_LIMIT - {2'd0, frames_new, 5'd0} - {6'd0, frames_new, 1'b0};
             half_alone     <= half_three < half_records ? half_three : half_records;
+            base_fewer     <= AHEAD_LIMIT - {3'd0, frames_first, 5'd0} - {7'd0, frames_first, 1'b0};
+            base_fewer_valid <= frames_first != 5'd0;
+            half_fewer     <= half_three < half_first ? half_three : half_first;
 
             frames_sampled <= frames_second;
             three_sampled  <= three_second;
+            three_margin   <= {1'b0, three_second} + 9'd2;
             room           <= room_next[12:0];
             room_valid     <= !base_second[12] && !room_next[13];
+            room_short     <= room_less[12:0];
+            room_short_valid <= !base_second[12] && !room_less[13];
+            room_fewer     <= fewer_next[12:0];
+            room_fewer_valid <= base_fewer_valid && !base_fewer[12] && !fewer_next[13];
         end
     end
 
     // Compare the units ahead with the room
     wire [12:0] units_ahead   = {1'b0, out_units_queued} + {3'd0, out_lines_held, 4'd0} +
                                 {7'd0, out_lines_held};
-    wire        counts_steady = frames_now <= frames_sampled && three_now <= three_sampled;
-    wire        room_left     = room_valid && counts_steady && units_ahead <= room;
+    wire        frames_steady = frames_now <= frames_sampled;
+    wire        frames_fewer  = frames_now < frames_sampled;
+    wire        three_steady  = three_now <= three_sampled;
+    wire        room_left     = (frames_steady && room_valid && three_steady && units_ahead <= room) ||
+                                (frames_steady && room_short_valid && {1'b0, three_now} <= three_margin &&
+                                 units_ahead <= room_short) ||
+                                (frames_fewer && room_fewer_valid && three_steady &&
+                                 units_ahead <= room_fewer);
 
     wire        frame_grant = link_up && grant_allowed && frame_wait == 2'd0 &&
                               frame_total < {3'd0, frame_limit} && room_left;

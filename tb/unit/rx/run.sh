@@ -96,9 +96,15 @@ PY
     fi
 }
 
-plant_credit stale_counts \
-    "wire        counts_steady = frames_now <= frames_sampled && three_now <= three_sampled;" \
-    "wire        counts_steady = 1'b1;"
+plant_credit stale_three \
+    "wire        three_steady  = three_now <= three_sampled;" \
+    "wire        three_steady  = 1'b1;"
+plant_credit margin_without_less \
+    "units_ahead <= room_short) ||" \
+    "units_ahead <= room) ||"
+plant_credit fewer_room_always \
+    "wire        frames_fewer  = frames_now < frames_sampled;" \
+    "wire        frames_fewer  = frames_now <= frames_sampled;"
 plant_credit restart_drops_frames \
     "            if (!link_up) begin
                 frame_out <= 6'd0;" \

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_rx_credit;
 
-    localparam integer LIMIT = 423;
+    localparam integer LIMIT = 399;
 
     reg         clk = 0;
     reg         rst = 1;
@@ -275,20 +275,20 @@ module tb_rx_credit;
         edge_case(0, 0, 0, 8);
         edge_case(0, 0, 0, 15);
         edge_case(0, 0, 4095, 8);
-        edge_case(15, 0, 4095, 8);
-        edge_case(16, 0, 4095, 8);
-        edge_case(66, 1, 4095, 8);
-        edge_case(67, 1, 4095, 8);
-        edge_case(0, 0, 17, 8);
-        edge_case(0, 0, 18, 8);
+        edge_case(59, 0, 4095, 8);
+        edge_case(60, 0, 4095, 8);
+        edge_case(42, 1, 4095, 8);
+        edge_case(43, 1, 4095, 8);
+        edge_case(0, 0, 15, 8);
+        edge_case(0, 0, 16, 8);
         edge_case(0, 0, 255, 8);
         edge_case(0, 0, 256, 8);
-        edge_case(151, 0, 1, 8);
-        edge_case(152, 0, 1, 8);
-        edge_case(355, 0, 0, 8);
-        edge_case(356, 0, 0, 8);
+        edge_case(127, 0, 1, 8);
+        edge_case(128, 0, 1, 8);
+        edge_case(331, 0, 0, 8);
+        edge_case(332, 0, 0, 8);
+        edge_case(0, 21, 0, 8);
         edge_case(0, 22, 0, 8);
-        edge_case(0, 23, 0, 8);
         edge_case(4095, 63, 4095, 8);
 
         // Store reservation of the early credits
