@@ -48,7 +48,7 @@ the section named in the last column.
        flight and in the core pipeline all count)
      - Credits and latency
    * - Output bound for frame credit grants
-     - a frame credit is granted only while U + 17 H + 17 P is 423 units
+     - a frame credit is granted only while U + 17 H + 17 P is 399 units
        or less
      - Credits and latency
    * - Writeback and interrupt share of the output
@@ -129,7 +129,11 @@ takes 8 UI and four records take 32 UI. The frame lane carries 32 header
 bits in the same 32 UI. At 500 Mb/s a frame lasts 64 ns, which gives the
 full link rate of 4 records per 64 ns, or 62.5 M records/s. Each IDDRX2F
 delivers 4 UI per ``rx_clk`` cycle, so a frame is exactly 8 ``rx_clk``
-cycles and slot s occupies words 2s and 2s+1 of its frame.
+cycles and slot s occupies words 2s and 2s+1 of its frame. Slot s is
+written into the receive FIFO in word 2s + 3, the second word that holds
+the assembled record, so that the write takes the frame's flags and the
+FIFO space from registers. The last slot is therefore written in word 1 of
+the next frame, on the same edge that publishes its frame.
 
 The 32 header bits are spent as follows: a 4-bit start pattern, a 2-bit
 type, the ``in_order`` flag, a 4-bit valid mask, a 5-bit sequence number
@@ -452,7 +456,7 @@ the following hold:
   sent in full.
 * The frames granted and not yet done are fewer than the frame credit
   limit (8).
-* U + 17 H + 17 P <= 423, with the terms of the table below.
+* U + 17 H + 17 P <= 399, with the terms of the table below.
 * The last toggle of the pin is at least four core cycles old.
 
 .. list-table::
@@ -490,15 +494,24 @@ first and last conditions. Both counts are cleared when the link leaves UP,
 as the Interface section Credits states. A resend within an epoch spends
 no credit, and after a restart every frame spends a credit of the new epoch.
 
-The comparison is pipelined for timing. The room 423 - 17 P is computed in
+The comparison is pipelined for timing. The room 399 - 17 P is computed in
 three registered steps from F and from T (held at 255 when larger, which
 leaves P unchanged because N is at most 128). A grant compares U + 17 H,
-taken in the same cycle, with that room, and waits while F or T stands
-above the value that the room was computed from. Because P never falls
-when F or T grows, a room computed from older values is never larger than
-the room of the current ones, so a grant never passes that the current
-values forbid. A grant raises F at once, so the next grant waits until the
-room includes it, which the four-cycle toggle age requires anyway.
+taken in the same cycle, with that room. Because P never falls when F or
+T grows, a room computed from older values is never larger than the room
+of the current ones as long as neither count has grown since, so a grant
+never passes that the current values forbid. The unit uses three rooms:
+
+* the room of the sampled F and T, while neither count stands above its
+  sample;
+* that room less one line (17 units), while T stands at most two above its
+  sample, because two more three-slot lines raise P by one line at most;
+* the room of one frame fewer than the sample, while F stands below its
+  sample, so that a frame done frees its room at once instead of three
+  cycles later.
+
+A grant raises F at once, so the next grant waits until the room includes
+it, which the four-cycle toggle age requires anyway.
 
 Each count must include a record before its frame leaves F. The coalescer
 adds a record's effect to H and T no later than the cycle in which
@@ -541,11 +554,17 @@ worst case is therefore R in slot 2, which arrives 86 ns after the grant.
 The writeback share counts the line units sent since the last short frame.
 One 4-unit frame can therefore pass right after the line in progress, and
 one more after every further 34 line units, 1 + floor((X - 17) / 34) in
-all. The last unit of R's line reaches the pins up to 48 ns after it
-leaves the unit queue (unit FIFO crossing, gearbox and ODDRX2F). The
-latency is therefore at most
-4 ns x (X + 4 (1 + floor((X - 17) / 34))) + 48 ns - 86 ns, which stays
-within 2 us for X of 457 units at most.
+all. The transmit link also leaves the output idle for 24 ns ahead of a
+short frame that follows a line in some alignments, although its sender
+issues units without a pause. The testbench shows up to four such gaps
+within 2 us in ``latency_worst`` (16 in the whole run), so 24 units
+(96 ns) are kept for them. This allowance is measured, not derived, and
+the limit can return to 423 once the transmit path sends without gaps.
+The last unit of R's line reaches the pins up to 48 ns after it leaves the
+unit queue (unit FIFO crossing, gearbox and ODDRX2F). The latency is
+therefore at most
+4 ns x (X + 4 (1 + floor((X - 17) / 34)) + 24) + 48 ns - 86 ns, which
+stays within 2 us for X of 433 units at most.
 
 .. list-table::
    :header-rows: 1
@@ -553,15 +572,17 @@ within 2 us for X of 457 units at most.
    * - Term
      - Value
    * - U + 17 H + 17 P at the grant, by the grant rule
-     - 423 units at most
+     - 399 units at most
    * - one flush line
      - 17 units
    * - the line of the scheduler's current job
      - 17 units
    * - X, line units ahead of and including R's line
-     - 457 units
-   * - short frames passing, 1 + floor(440 / 34) = 13
+     - 433 units
+   * - short frames passing, 1 + floor(416 / 34) = 13
      - 52 units
+   * - gaps of the transmit link
+     - 24 units
    * - output time, 4 ns x 509 units
      - 2,036 ns
    * - delay of the last unit to the pins
@@ -571,19 +592,15 @@ within 2 us for X of 457 units at most.
    * - worst latency
      - 1,998 ns
 
-One more unit in X would give 2,002 ns, so 423 is the largest limit that
-the rule can use. The bound also assumes that the transmit link sends
-without gaps while frames wait for it. The testbench shows a gap of 24 ns
-ahead of a short frame that follows a line in some alignments (16 times in
-``latency_worst``, 4 of them within 2 us), which the bound does not
-cover.
+One more unit in X would give 2,002 ns, so 399 is the largest limit that
+the rule can use with this allowance.
 
 The rule leaves room where traffic needs it. One queue in order has at
 most one three-slot line, so with 8 frames in flight P = 1 + 15 = 16 and
-272 units, and U + 17 H may reach 151 units (8 lines) before grants stop.
+272 units, and U + 17 H may reach 127 units (7 lines) before grants stop.
 The frame credit limit is then what stops grants. When every record in
 flight can complete a line (T of at least N), P = N, and an idle output
-allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
+allows 5 frames (17 x 20 = 340 units), as a bound of one line per record
 would.
 
 The path of R from the receive pins to the output queue is 349 ns (48 + 40
@@ -652,7 +669,7 @@ Queue depths
    * - coalescer output FIFO, scheduler items, transmit frames not yet
        sent, unit FIFO
      - 16 items, 2 items, 511 frames, 64 units
-     - 457 line units ahead of any record, 26 lines
+     - 433 line units ahead of any record, 25 lines
    * - replay buffer
      - 512 frames
      - 511 unacknowledged
@@ -792,21 +809,24 @@ taps are allowed for it.
 The receive link unit testbench (``tb/unit/rx``) trains 17 lanes with
 board skews of up to 14.6 UI. With board jitter of 100 ps either way it
 reports eyes of 60 to 73 taps and leaves the sampling points of all lanes
-within 30 ps of each other after deskew. A second run with 600 ps either
-way, an 800 ps eye, reports 32 to 36 taps and 53 ps.
+within 31 ps of each other after deskew. A second run with 600 ps either
+way, an 800 ps eye, reports 33 to 36 taps and 62 ps.
 
 Initial training
 ~~~~~~~~~~~~~~~~
 
 In state TRAIN the ASIC sends PRBS-7 on all 17 lanes. The training engine
 loads tap 0 into the DELAYF of each lane and then steps all lanes through the taps
-together. At each tap it pulses MOVE (2 ``rx_clk`` cycles), waits 4 cycles
-for the data to settle, reseeds the lane's PRBS predictor and compares 16
-words (64 UI) with the prediction, about 25 ``rx_clk`` cycles per tap. A
-sweep of 128 taps therefore takes about 25.6 us. Moving each lane to its
-centre takes at most 254 cycles (2 us), after which all lanes must pass a
-further 16-word comparison. A lane without an eye of 16 taps, or a failed
-comparison, restarts the sweep.
+together. At each tap it sends the new tap to the lanes (1 ``rx_clk``
+cycle), pulses MOVE (2 cycles), sees every lane arrive (2 cycles, because
+the arrival flags are registered twice on their way across the lanes),
+waits 4 cycles for the data to settle, reseeds the lane's PRBS predictor
+and compares 16 words (64 UI) with the prediction, about 28 ``rx_clk``
+cycles per tap. A sweep of 128 taps therefore takes about 28.7 us. The
+centre of each lane is then chosen in 5 cycles, one lane after another,
+and moving each lane to its centre takes at most 254 cycles (2 us), after
+which all lanes must pass a further 16-word comparison. A lane without an
+eye of 16 taps, or a failed comparison, restarts the sweep.
 
 Deskew then finds each lane's whole-UI offset by comparing its stream with
 a local PRBS-7 reference, and a fabric shift register delays the earlier
@@ -821,8 +841,8 @@ PRBS-7 has a period of 127 UI, and the shift register covers 0 to 17 UI
 board. A lane that needs more than 17 UI, or lanes that disagree after the
 shift, restart the sweep. Deskew and the final check take about 2 us.
 
-The receive link unit testbench measures state TRAIN at 2,443 core cycles
-(32.6 us) from power-up, with the sweep, the moves to the centres and the
+The receive link unit testbench measures state TRAIN at 2,735 core cycles
+(36.5 us) from power-up, with the sweep, the moves to the centres and the
 deskew included.
 
 Frame alignment and lock
@@ -863,22 +883,31 @@ tap. Its turn then passes without a probe.
      - ``rx_clk`` cycles
    * - recognize the burst from its first training frame
      - 2
-   * - move from the centre to the recorded edge, at most 42 taps at 2
-       cycles each
-     - 84
-   * - settle, then check 4 words (the frame lane finds them in two
-       frames)
-     - 12 + 16
-   * - move one tap outside, settle, check 4 words
-     - 3 + 12 + 16
-   * - move the edge and the centre
-     - 1
-   * - return to the centre, at most 43 taps
-     - 86
-   * - settle before data frames resume
-     - 12
+   * - send the target, then move from the centre to the recorded edge, at
+       most 42 taps at 2 cycles each
+     - 1 + 84
+   * - see the lane arrive, settle, then check 4 words (the frame lane
+       finds them in two frames)
+     - 1 + 12 + 16
+   * - move one tap outside, see it arrive, settle, check 4 words
+     - 4 + 1 + 12 + 16
+   * - register the new edges, then move the edge and the centre
+     - 2
+   * - send the target and return to the centre, at most 43 taps
+     - 1 + 86
+   * - see the lane arrive and settle before data frames resume
+     - 1 + 12
    * - total, against a burst of 32 frames (256 cycles)
-     - 244 (30.5 frames)
+     - 251 (31.4 frames)
+
+The engine sends each target to the lanes a cycle after it decides it and
+sees a lane's arrival two cycles late, because both cross all 17 lanes
+through registers. It counts the settling time from the late arrival to
+11 and checks a sample registered a cycle earlier, so the words checked
+are those 12 cycles after the arrival, as the table counts them. The two
+checks at the edge and outside it need at most 147 cycles, and a probe
+that has not finished them after 150 cycles returns the lane to its centre
+without a change.
 
 The frames that arrive while a probe runs are dropped. If any of them was
 not a good training frame (a burst cut short by an ASIC reset, for
@@ -906,7 +935,7 @@ Receive link control
 
 The link states and the events that leave them are given in the
 Interface, section Link states. The timeout of 16,383 core cycles (218 us)
-in TRAIN or ALIGN is about 6.7 times the training time measured above, so
+in TRAIN or ALIGN is about 6 times the training time measured above, so
 it fires only when the ASIC does not send PRBS or idle frames as it should.
 
 Transmit link
@@ -1387,7 +1416,7 @@ held in reset, ``RX_CLOCK_LOSSES`` counts, and event ``0x07`` is logged.
    * - ECLKSYNCB stop, CLKDIVF reset and release (32 core cycles)
      - 0.4 us
    * - state TRAIN: sweep, moves to the centres and deskew (measured)
-     - 32.6 us
+     - 36.5 us
    * - state ALIGN: frame alignment and lock on 4 frames (measured)
      - 0.9 to 4.7 us
    * - state UP, two status words of the new epoch before the first credit
@@ -1395,15 +1424,15 @@ held in reset, ``RX_CLOCK_LOSSES`` counts, and event ``0x07`` is logged.
    * - ASIC resumes from the next expected number (assumed)
      - 1 us
    * - total
-     - 541 us
+     - 545 us
 
 The measured rows come from the receive link unit testbench
 (``tb/unit/rx``, Verilator and Icarus). It stops the forwarded clock for
 2 us at eight positions of a frame (UI 0, 5, 10, 15, 16, 21, 26 and 31),
-and the link is UP again 2,786 to 3,054 core cycles (37 to 40 us) after
+and the link is UP again 3,076 to 3,377 core cycles (41 to 45 us) after
 the clock stopped, with each frame accepted once.
 
-The device's share is about 40 us, so the ASIC may take up to about
+The device's share is about 45 us, so the ASIC may take up to about
 0.95 ms to bring its clock back. Nothing is lost or doubled on the device
 side, because a frame is accepted whole or not at all, the published FIFO
 pointer and the next expected number survive the receive reset, and the
