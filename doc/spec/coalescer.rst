@@ -330,11 +330,10 @@ operation one ahead sees, since that is known a cycle early. If that
 operation advances the queue by n lines, S4 uses ``j - n`` in place of
 the line distance j. That step is made in S3, while the operation one
 ahead is in S4, by shifting a one-hot form of j by the skip count that the
-operation would advance by, and its completion only chooses between the
-results with and without the advance as they are registered. No carry
-chain is left in either loop. The hits on the open line and the window lines
+operation would advance by. The hits on the open line and the window lines
 reach S4 one-hot, both with and without the advance, and the loop select
-picks one set. The seven window lines are checked in parallel and the hit
+together with the registered completion of the operation ahead picks one
+set. No carry chain is left in either loop. The seven window lines are checked in parallel and the hit
 picks the result, so the S4 loop holds the adder of the new open line and
 otherwise only selects.
 

@@ -428,10 +428,11 @@ module coalescer_pipe (
     reg [3:0]   s4_k;
     reg [2:0]   s4_j3;
     reg [7:0]   s4_hit;
-    reg [7:0]   s4_hit_loop;
-    reg [2:0]   s4_jw3_loop;
-    reg         s4_passed_loop;
-    reg         s4_wrap_loop;
+    reg [7:0]   s4_hit_skip;
+    reg [2:0]   s4_jw3_skip;
+    reg         s4_passed_skip;
+    reg         s4_wrap_skip;
+    reg         s5_advanced;
     reg         s4_stale;
     reg [1:0]   s4_slot;
     reg [127:0] s4_entry;
@@ -523,8 +524,9 @@ module coalescer_pipe (
     wire         in_gen = ctx_in[C_GEN];
 
     // Distance of the record or line from the open line
-    wire         passed = s4_loop_hit & s4_passed_loop;
-    wire         j_far_wrap = s4_loop_hit & s4_wrap_loop;
+    wire         loop_advanced = s4_loop_hit & s5_advanced;
+    wire         passed = loop_advanced & s4_passed_skip;
+    wire         j_far_wrap = loop_advanced & s4_wrap_skip;
 
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
@@ -569,7 +571,7 @@ module coalescer_pipe (
     wire         adv_gather = (adv_mask != 4'd0) & (adv_mask != 4'b1111);
 
     // Window line that the record or line falls in, with both hits from S3
-    wire [2:0]   jw3 = s4_loop_hit ? s4_jw3_loop : s4_j3;
+    wire [2:0]   jw3 = loop_advanced ? s4_jw3_skip : s4_j3;
     wire [3:0]   bit_s = 4'b0001 << s4_slot;
     wire [7:0]   line_hit;
     wire [7:1]   line_dup;
@@ -579,7 +581,7 @@ module coalescer_pipe (
     // Check every window line in parallel and pick the one hit
     generate
         for (w = 0; w < 8; w = w + 1) begin : window_line
-            assign line_hit[w] = s4_loop_hit ? s4_hit_loop[w] : s4_hit[w];
+            assign line_hit[w] = loop_advanced ? s4_hit_skip[w] : s4_hit[w];
             if (w > 0) begin : check
                 wire [14:0] entry = win_base[15*(w-1) +: 15];
                 assign line_dup[w] = entry[4] | (|(entry[3:0] & bit_s));
@@ -945,46 +947,48 @@ module coalescer_pipe (
     end
 
     // Work out the distance of the operation behind, now in S3, against
-    // this operation's advance as well as without one. The advance is only
-    // known at the end of the context loop, so it merely selects here. The
-    // skip count shifts a one-hot distance, which keeps a carry chain out of
-    // both loops.
+    // this operation's advance as well as without one. Only the skip count
+    // is needed here, which shifts a one-hot form of the distance, and the
+    // registered completion chooses in S4. This keeps carry chains and the
+    // end of the context loop out of both paths.
     wire [15:0] behind_onehot = (16'd1 << s3_j5[3:0]) & {16{~s3_j5[4]}};
-    wire [7:0]  behind_hit_plain = behind_onehot[7:0];
+    wire [6:0]  behind_e3_onehot = 7'd1 << s3_e3;
     wire [2:0]  behind_jw3 = s3_j5[2:0] - skip[2:0];
     reg  [7:0]  behind_hit_skip;
     reg         behind_below;
     reg         behind_e3_below;
     always @(*) begin
         case (skip)
-            4'd1: begin behind_hit_skip = behind_onehot[8:1];  behind_below = (s3_j5 < 5'd1);
-                        behind_e3_below = (s3_e3 < 3'd1); end
-            4'd2: begin behind_hit_skip = behind_onehot[9:2];  behind_below = (s3_j5 < 5'd2);
-                        behind_e3_below = (s3_e3 < 3'd2); end
-            4'd3: begin behind_hit_skip = behind_onehot[10:3]; behind_below = (s3_j5 < 5'd3);
-                        behind_e3_below = (s3_e3 < 3'd3); end
-            4'd4: begin behind_hit_skip = behind_onehot[11:4]; behind_below = (s3_j5 < 5'd4);
-                        behind_e3_below = (s3_e3 < 3'd4); end
-            4'd5: begin behind_hit_skip = behind_onehot[12:5]; behind_below = (s3_j5 < 5'd5);
-                        behind_e3_below = (s3_e3 < 3'd5); end
-            4'd6: begin behind_hit_skip = behind_onehot[13:6]; behind_below = (s3_j5 < 5'd6);
-                        behind_e3_below = (s3_e3 < 3'd6); end
-            4'd7: begin behind_hit_skip = behind_onehot[14:7]; behind_below = (s3_j5 < 5'd7);
-                        behind_e3_below = (s3_e3 < 3'd7); end
-            default: begin behind_hit_skip = behind_onehot[15:8]; behind_below = (s3_j5 < 5'd8);
+            4'd1: begin behind_hit_skip = behind_onehot[8:1];  behind_below = behind_onehot[0];
+                        behind_e3_below = behind_e3_onehot[0]; end
+            4'd2: begin behind_hit_skip = behind_onehot[9:2];  behind_below = |behind_onehot[1:0];
+                        behind_e3_below = |behind_e3_onehot[1:0]; end
+            4'd3: begin behind_hit_skip = behind_onehot[10:3]; behind_below = |behind_onehot[2:0];
+                        behind_e3_below = |behind_e3_onehot[2:0]; end
+            4'd4: begin behind_hit_skip = behind_onehot[11:4]; behind_below = |behind_onehot[3:0];
+                        behind_e3_below = |behind_e3_onehot[3:0]; end
+            4'd5: begin behind_hit_skip = behind_onehot[12:5]; behind_below = |behind_onehot[4:0];
+                        behind_e3_below = |behind_e3_onehot[4:0]; end
+            4'd6: begin behind_hit_skip = behind_onehot[13:6]; behind_below = |behind_onehot[5:0];
+                        behind_e3_below = |behind_e3_onehot[5:0]; end
+            4'd7: begin behind_hit_skip = behind_onehot[14:7]; behind_below = |behind_onehot[6:0];
+                        behind_e3_below = |behind_e3_onehot[6:0]; end
+            default: begin behind_hit_skip = behind_onehot[15:8]; behind_below = |behind_onehot[7:0];
                         behind_e3_below = 1'b1; end
         endcase
     end
-    wire        behind_passed = ~s3_stale & behind_below;
-    wire        behind_wrap = s3_stale & s3_near & behind_e3_below;
 
     always @(posedge clk) begin
-        s4_hit <= behind_hit_plain;
-        s4_hit_loop <= complete ? behind_hit_skip : behind_hit_plain;
-        s4_jw3_loop <= complete ? behind_jw3 : s3_j5[2:0];
-        s4_passed_loop <= complete & behind_passed;
-        s4_wrap_loop <= complete & behind_wrap;
+        s4_hit <= behind_onehot[7:0];
+        s4_hit_skip <= behind_hit_skip;
+        s4_jw3_skip <= behind_jw3;
+        s4_passed_skip <= ~s3_stale & behind_below;
+        s4_wrap_skip <= s3_stale & s3_near & behind_e3_below;
     end
+
+    (* keep *)
+    always @(posedge clk)
+        s5_advanced <= complete;
 
     // Keep two free entries at hand, so that an allocation in S4 does not
     // reach into the engine's free list in the same cycle
