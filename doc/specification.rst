@@ -615,12 +615,15 @@ arrive no faster than the link rate of 16 ns each, which only lowers the
 figure. At light load the latency is R's path, a frame in progress and its
 own frame, 349 + 68 + 68 = 485 ns.
 
-A refill (see Line coalescer, Line advance) holds R for at most 56 core
-cycles (747 ns) after the commands ahead of it, which adds to R's path
-but stays short of the output time above. A gather that R's line waits for
-comes after the same commands. The bound therefore needs every engine
-command to be short. The far insert is not bounded yet, and the design
-review records the case in which it breaks the limit.
+A refill (see Line coalescer, Line advance) holds only the records of its
+own queue. If R belongs to that queue, it waits for at most 66 core cycles
+(880 ns) after the commands ahead of it, which adds to R's path but stays
+short of the output time above. A record of another queue waits for a
+refill only when four records are deferred, which the refilling queue
+alone can cause by sending four records during its refill. A gather that R's line
+waits for comes after the same commands. The bound therefore needs every
+engine command to be short. The far insert is not bounded yet, and the
+design review records the case in which it breaks the limit.
 
 The frame credit limit no longer bounds the latency, so a larger value
 written to ``RX_CREDIT_LIMIT`` only adds frames that the rule may hold

@@ -157,7 +157,8 @@ first cycle after reset. A write that issues an operation is acknowledged
 when the operation is queued, and a second such write waits until the first
 has been issued. A ``Q_STATUS`` read is acknowledged when its status
 operation leaves S4, which takes at most 9 cycles because status reads are
-issued even while a refill holds the entry. ``STORE_STATUS`` gives
+issued even while other register operations wait for a refill.
+``STORE_STATUS`` gives
 ``store_used`` and the highest value since it was last read.
 
 You should not write a ``Q_TIMEOUT`` value and expect the timeout unit to
@@ -349,8 +350,10 @@ bound leaves room for every operation from that cycle's S0 to the write
 into the queue, plus the one issued next.
 
 * ``cfg_accept_enable`` is low, or the unit is in reset.
-* A refill was outstanding or starting, the deferral buffer held or took a
-  record, or a re-issued record had not yet left S4.
+* The deferral buffer held 3 records or more, or 48 frame ends of either
+  kind were held (see Credits and frame ends).
+* A flush request or a register operation other than a status read was
+  waiting.
 * The output FIFO (16 items) held 8 items or more.
 * The command FIFO of the store engine (16, and one staged command) held 2
   commands or more. Engine operations are held only at 10 or more.
@@ -409,22 +412,36 @@ lets them fill it to 12, and the unit testbench then stops in the far run
 case. The cycle table is unchanged at the bound of 2, because no pattern
 in it keeps more than one command waiting.
 
-The refill hold applies to flush requests and to register operations other
-than status reads as well, so that a teardown never starts while a refill
-is moving nodes into the window. It is global rather than per queue, which
-costs rate only on queues with far lines. A deferred record is re-issued
-only when no GM or WF is in S1 to S4 and no engine operation is issued
-meanwhile, so it cannot be deferred a second time by a refill and the
-deferred records of a queue keep their order. While an in-order record
-waits for its open line (see Credits and frame ends), no deferred record
-is re-issued until a GM, WF or TD of that queue has left S4. A record
-that is re-issued and still finds its open line waiting is deferred
-again.
+Records are not held for a refill. A record of a queue whose refill is
+outstanding finds ``refill`` set in S4 and is deferred. So is a record of a
+queue that has a record in the deferral buffer, or one re-issued and not
+yet past S4, which S3 finds by comparing its queue with theirs. No record
+of a refilling queue therefore passes the refill, the deferred records of a
+queue keep their order, and records of other queues go on meanwhile. With
+the buffer at 3 records, records are held, because the 4 operations in S1
+to S4, the one at issue and the one that S4 defers in the cycle of the
+check may all be deferred.
+
+Flush requests and register operations other than status reads are issued
+only when no refill is outstanding or starting, no record is deferred or
+re-issued, and S1 to S4 are empty. Records are held while such an
+operation waits, so that it gets its empty pipeline. A teardown can then
+never meet in S4 a refill that an operation ahead of it starts, and it
+never starts while a refill is moving nodes into the window.
+
+A deferred record is re-issued only when its queue has no refill
+outstanding, no GM or WF is in S1 to S4 and no engine operation is issued
+meanwhile, so it cannot be deferred a second time by a refill. A table of
+4 queues holds the refills outstanding. When more are open, every queue
+counts as refilling until none is. The check is registered, so it waits a
+cycle after the head of the buffer changes. While an in-order record
+waits for its open line (see Credits and frame ends), no deferred record is
+re-issued until a GM, WF or TD of that queue has left S4. A record that is
+re-issued and still finds its open line waiting is deferred again.
 
 ``rec_ready`` is high exactly when a record would be issued. The same space
 rules apply to the flush stream and to deferred records. The deferral
-buffer holds 8 records, more than the operations that can be in S0 to S3
-when a refill starts.
+buffer holds 8 records.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -441,7 +458,8 @@ ahead, d = (index - 4 * open) modulo 2^(k+1), j = d / 4 and s = d mod 4.
      - rejected, ``0x03`` or ``0x04`` from S3
    * - ``teardown`` set, or ``up`` clear
      - rejected, ``0x03``
-   * - ``refill`` set
+   * - ``refill`` set, or a record of the queue deferred and not yet
+       placed
      - deferred, unchanged, into the deferral buffer
    * - d at least 2^k, or the line lies behind the open line left by an
        advance of the operation one ahead
@@ -488,9 +506,12 @@ line and advances the queue in S4, in the same cycle:
    ``fill`` and ``pend`` become 0.
 4. Set ``wslot`` to 0, clear ``poisoned``, and give the next operation of
    the queue the empty line of the new open line.
-5. If ``far`` is set, send a refill command in place of the gather (the
-   refill carries the gather), set ``refill``, and hold the entry until the
-   WF has left S4.
+5. If ``far`` is set, set ``refill`` and send a refill command in place of
+   the gather (the refill carries the gather). The queue's records are
+   deferred until the WF has left S4. An advance that opens a leaving line
+   sends no refill, because the store-out of that line completes it and
+   advances the queue again before a refill would land. That advance sends
+   the refill, which is counted once.
 
 Records of the queue are never held for an advance without a refill. An
 advance without a refill takes the one S4 cycle. The skip count, the new
@@ -498,7 +519,7 @@ open line and the shifted window are worked out from the incoming context
 in parallel with the operation, and the operation only selects them, so the
 S4 loop holds one adder and a few selects. A refill takes at most 67
 cycles after the commands ahead of it, as derived under Store
-engine, and records wait at the entry meanwhile.
+engine, and the queue's own records are deferred meanwhile.
 
 The empty line of open line L has in every slot bit 127 equal to bit k-2
 of L (the lap bit) and every other bit zero.
@@ -610,8 +631,12 @@ A GM for line g arrives in S4 in one of three cases. If g is the open line,
 its slots are merged, ``pend`` loses them, and the line may complete. If g
 is in the window, the line is leaving: its image goes out as a full line,
 it becomes written, and the written index stays. If g is a far line, its
-image goes out and the context is unchanged. A GM can never find its line
-behind the open line, because an advance stops at a leaving line.
+image goes out and the context is unchanged. The engine marks the GM of a
+far line that it completed, and S4 sends such a GM as a far image wherever
+the open line has moved meanwhile, since the queue can advance to that line
+or bring it into the window before the GM arrives. The refill that follows
+finds the line as a run. A GM can never find its line behind the open line,
+because an advance stops at a leaving line.
 
 A WF op installs the nodes it popped into the window, merges any records
 of the open line that it carries, and clears ``refill``. If it jumped a run, it sets the new open line, merges the
@@ -740,12 +765,12 @@ to the other is counted in at least one of them in every cycle.
 ``out_lines_held`` is the sum of these terms:
 
 * output items held for the write scheduler, the one being taken included,
-  the item being written into the output FIFO (S5) and the item in S4,
+  the item being written into the output FIFO (S6) and the item in S5,
   whatever their kind;
 * full lines of the contexts that wait for their image, which are open
   lines with ``fill`` at ``1111`` and window lines with mask ``1111``;
-* far lines that the engine has completed, until their GM has passed S4;
-* far records that have left S4 and that the engine has not yet decided.
+* far lines that the engine has completed, until their GM has passed S5;
+* far records that have left S5 and that the engine has not yet decided.
 
 ``lines_three`` is the sum of the open lines whose ``fill`` has three bits
 set, the window lines whose mask has three bits set, the far line nodes
@@ -753,14 +778,14 @@ with three records and the far records not yet decided.
 Since ``fill`` includes the slots reserved by the store, an open line that
 waits for a gather is counted by its reserved slots too.
 
-The context terms are kept without logic behind the context loop. S3
-registers the counts of the context that an operation reads, S4 computes
+The context terms are kept without logic behind the context loop. S4
+registers the counts of the context that an operation reads, S5 computes
 the counts of the context that it writes, and the difference is added at
-the end of S4. This is why ``frame_done`` follows a frame's last record by
+the end of S5. This is why ``frame_done`` follows a frame's last record by
 one more cycle (see Credits and frame ends). The engine keeps its far terms
 and takes away what an operation hands to the pipeline (a completed far
 line, or the three-record nodes of a WF or TL) only when the pipeline
-reports that operation past S4, one cycle after the context terms have
+reports that operation past S5, one cycle after the context terms have
 taken it over.
 
 .. list-table::
@@ -779,10 +804,10 @@ taken it over.
        or of a window line (store-out)
      - -1
      - +1 (full line)
-   * - a GM for that line reaches S3
+   * - a GM for that line reaches S4
      -
      - image replaces the full line
-   * - a far record leaves S4
+   * - a far record leaves S5
      - +1
      - +1
    * - the engine decides the far record
@@ -791,7 +816,7 @@ taken it over.
    * - the engine completes a far line with the record
      - -1 for the node
      - +1 (completed far line)
-   * - its GM passes S4
+   * - its GM passes S5
      -
      - the image replaces the completed far line
    * - an advance opens a window line
@@ -803,10 +828,10 @@ taken it over.
    * - a flush sends a partial open line
      - unchanged, the line stays open
      - +1 (image)
-   * - a TL of a far node passes S4
+   * - a TL of a far node passes S5
      - -1 if the node had three records
      - +1 (image)
-   * - a TD reaches S3
+   * - a TD reaches S4
      - -1 for every three-slot line left in the context
      - -1 for every full line left
    * - an init over a live context, and its purge
@@ -1041,12 +1066,25 @@ place its output elsewhere than ``build/core/unit``.
        a teardown that meets the gather of the open line, and every count
        at rest after each case and 0 after the last teardown
      - pass
+   * - ``tb_coalescer``, refill of one queue
+     - line 0 of a queue with far lines 8 to 15 completes, and the refill
+       pops 8 nodes while two other queues complete a line each and three
+       records of the refilling queue arrive behind it
+     - pass, both lines of the other queues left during the refill of 52
+       cycles, 3 records deferred
+   * - ``tb_coalescer``, teardown behind a refill
+     - a far record of line 8, then records 0 to 3, and a teardown request
+       on the flush stream as soon as record 3 is taken, so that the
+       advance that starts the refill is still in the pipeline
+     - pass, line 8 leaves as a partial image and the store is empty
    * - planted faults
      - line loop forwarding removed, written index moved by a store
        image, single-bit correction removed, far tail never used, in-order
        hold removed, records held at 5 commands, undecided far records left
        out of ``out_lines_held``, the mask of a line opened during a
-       teardown dropped
+       teardown dropped, records of a refilling queue not deferred,
+       records held for every refill again, a teardown issued behind
+       operations still in S1 to S4
      - each caught
 
 Records held at 3 or 4 commands are not caught, although the bound
@@ -1054,6 +1092,9 @@ derivation shows that either lets records alone reach the engine bound.
 The far run case needs records at 5 commands to stop.
 
 The testbench offers a record in every cycle and takes every output item
-at once. It does not stall the output, reset in mid-traffic, collide a
-register write with a record, check the scheduler read port, or run random
-traffic, and it uses 2,044 of the 2,048 queues for the spread pattern.
+at once, except in the line count case with the output stalled. It does
+not reset in mid-traffic, collide a register write with a record, check the
+scheduler read port, or run random traffic, and it uses 2,044 of the 2,048
+queues for the spread pattern. It checks the order of a queue's deferred
+records only through the entries that land, which the order does not
+change, so a fault in that order would not be seen.

@@ -399,3 +399,36 @@ the right-hand column, and the RTL should do the same.
      - A credit is granted in any cycle in which the entries outside the
        in-order reserve cover every general frame in flight plus the new
        one. A frame is in flight from the grant until its frame end.
+
+Rules in the RTL
+~~~~~~~~~~~~~~~~
+
+The RTL takes three of the model's rules as they are and two in another
+form. The model was not run again with the RTL forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule of the model
+     - RTL
+   * - An advance that stops at a leaving line sends no refill command
+     - as in the model. The refill is counted once, at the first advance,
+       and the advance that the store-out makes sends the command.
+   * - The engine marks a GM from a far insert, and S3 sends it as a far
+       image without touching the context
+     - as in the model, with the mark in the GM's auxiliary field.
+   * - The oldest deferred operation is reissued only when its queue has no
+       refill outstanding
+     - as in the model, with a table of 4 refilling queues. With more
+       refills open, no deferred record is reissued until none is.
+   * - A record or flush of a busy queue waits at the entry
+     - a record of a busy queue is issued and deferred in S3 instead,
+       because the entry is one stream and a record held there would stop
+       every queue behind it. A queue is busy while its refill is
+       outstanding or while a record of it is deferred or reissued and not
+       yet past S3. Records are held only while the deferral buffer holds 4
+       records or more.
+   * - A teardown that finds ``refill`` set in S3 is deferred
+     - a flush or teardown is issued only into an empty S1 to S3 with no
+       refill outstanding or starting, and records are held while it waits,
+       so a teardown never finds ``refill`` set.

@@ -144,6 +144,9 @@ module coalescer_pipe (
     reg cmd_space;
     reg cmd_space_engine;
     reg quiet;
+    reg record_room;
+    reg record_yield;
+    reg defer_head_free;
 
     // A status read changes nothing, so it need not wait for a refill
     wire take_reg = ~rst & reg_op_valid & space & cmd_space &
@@ -154,11 +157,15 @@ module coalescer_pipe (
     wire engine_ahead;
     wire take_eop = ~rst & ~take_reg & eop_valid & ~defer_inflight & space & cmd_space_engine;
     wire take_defer = ~rst & ~take_reg & ~take_eop & ~defer_empty & ~defer_inflight &
-                      ~engine_ahead & (refills_open == 8'd0) & ~order_hold & space & cmd_space;
+                      ~engine_ahead & defer_head_free & ~order_hold & space & cmd_space;
     wire take_flush = ~rst & ~take_reg & ~take_eop & ~take_defer & flush_valid &
                       space & cmd_space & quiet;
+
+    // Records go on during a refill: those of the refilling queue, and those
+    // behind a deferred record of their queue, are deferred in S4
     wire take_rec = ~rst & ~take_reg & ~take_eop & ~take_defer & ~take_flush &
-                    rec_valid & cfg_accept_enable & space & cmd_space & quiet;
+                    rec_valid & cfg_accept_enable & space & cmd_space & record_room &
+                    ~record_yield;
 
     assign reg_op_ready = take_reg;
     assign eop_ready = take_eop;
@@ -430,10 +437,13 @@ module coalescer_pipe (
     reg [7:0]   s4_uncorrectable;
     reg [63:0]  s4_syndromes;
     reg         s4_live;
+    reg         s4_follow;
+    wire        s3_follow;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s4_live <= 1'b0;
+            s4_follow <= 1'b0;
             s4_valid <= 1'b0;
             s4 <= {BW{1'b0}};
             s4_base_ctx <= 144'd0;
@@ -454,6 +464,7 @@ module coalescer_pipe (
             s4_syndromes <= 64'd0;
         end else begin
             s4_live <= live_bit;
+            s4_follow <= s3_follow;
             s4_valid <= s3_valid;
             s4 <= s3;
             s4_base_ctx <= s3_base_ctx;
@@ -704,7 +715,7 @@ module coalescer_pipe (
                     end else if (!in_up || in_td) begin
                         reject = 1'b1;
                         e_code = 8'h03;
-                    end else if (in_rp) begin
+                    end else if (in_rp || (s4_follow && !s4[656])) begin
                         defer_now = 1'b1;
                         frame_end = 1'b0;
                     end else if (passed || (s4_stale && !j_far_wrap)) begin
@@ -778,7 +789,10 @@ module coalescer_pipe (
 
                 OP_GM: begin
                     if (in_up && s4[660] == in_gen) begin
-                        if (j_open) begin
+                        // Send a far line that completed in the store as it is,
+                        // wherever the open line has moved meanwhile; a refill
+                        // finds the line as a run
+                        if (j_open && !s4_aux[106]) begin
                             fill = in_fill | s4_mask;
                             pend = in_pend & ~s4_mask;
                             wmask = s4_mask;
@@ -796,7 +810,7 @@ module coalescer_pipe (
                             o_pois = s4_pois;
                             img_direct = 1'b1;
                             for (j = 1; j <= 7; j = j + 1)
-                                if (j_window && {29'd0, jw3} == j)
+                                if (j_window && !s4_aux[106] && {29'd0, jw3} == j)
                                     win[15*(j-1) +: 5] = 5'b10000;
                         end
                     end
@@ -917,9 +931,11 @@ module coalescer_pipe (
                 pois = 1'b0;
                 adv_n = skip;
                 o_written = {adv_open, 2'b00};
+                // Count a refill once, although a chain of advances over
+                // leaving lines may send it later
                 if (!in_td && in_far) begin
                     rp = 1'b1;
-                    refill_now = 1'b1;
+                    refill_now = ~in_rp | (s4_kind == OP_WF);
                 end
             end
         end
@@ -1122,7 +1138,10 @@ module coalescer_pipe (
             s5_loop <= s4_loop;
             s5_line_start <= in_open;
             s5_c_valid <= c_valid;
-            s5_c_advance <= complete & ~in_td & (in_far | adv_gather);
+            // Send no refill from a leaving line, since its store-out advances
+            // the queue again before the refill would land; that advance
+            // sends it
+            s5_c_advance <= complete & ~in_td & ((in_far & (adv_mask != 4'b1111)) | adv_gather);
             s5_c_refill <= in_far;
             s5_c_adv_head <= adv_line[14:5];
             s5_c_adv_mask <= adv_gather ? adv_mask : 4'd0;
@@ -1275,6 +1294,102 @@ module coalescer_pipe (
                           (s3_valid & (b_kind(s3) == OP_GM | b_kind(s3) == OP_WF)) |
                           (s4_valid & (s4_kind == OP_GM | s4_kind == OP_WF));
 
+    // ------------------------------------------------------------------
+    // Deferred queues and refills per queue
+    // ------------------------------------------------------------------
+    // Keep the queue of every deferred record beside the deferral buffer,
+    // so that a later record of the same queue is deferred behind it
+    reg [10:0] deferred_queue [0:7];
+    reg [7:0]  deferred_valid;
+    reg [2:0]  deferred_write;
+    reg [2:0]  deferred_read;
+    reg [10:0] reissue_queue;
+    reg        follow;
+    integer    d;
+
+    always @(*) begin
+        follow = (defer_now & (s4_queue == b_queue(s3))) |
+                 (defer_inflight & (reissue_queue == b_queue(s3)));
+        for (d = 0; d < 8; d = d + 1)
+            if (deferred_valid[d] && deferred_queue[d] == b_queue(s3))
+                follow = 1'b1;
+    end
+    assign s3_follow = follow;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            deferred_valid <= 8'd0;
+            deferred_write <= 3'd0;
+            deferred_read <= 3'd0;
+            reissue_queue <= 11'd0;
+        end else begin
+            if (defer_now) begin
+                deferred_queue[deferred_write] <= s4_queue;
+                deferred_write <= deferred_write + 3'd1;
+            end
+            if (defer_pop)
+                deferred_read <= deferred_read + 3'd1;
+            for (d = 0; d < 8; d = d + 1)
+                if (defer_now && deferred_write == d[2:0])
+                    deferred_valid[d] <= 1'b1;
+                else if (defer_pop && deferred_read == d[2:0])
+                    deferred_valid[d] <= 1'b0;
+            if (take_defer)
+                reissue_queue <= defer_head[10:0];
+        end
+    end
+
+    // Keep the queues with a refill outstanding. When more refills are open
+    // than the table holds, every queue counts as refilling until none is.
+    reg [10:0] refill_queue [0:3];
+    reg [3:0]  refill_valid;
+    reg        refill_overflow;
+    reg [3:0]  refill_set;
+    reg [3:0]  refill_clear;
+    reg        head_refilling;
+    integer    r;
+
+    // Pick a free entry for a refill that starts, and the entry of the
+    // queue whose WF passes S4
+    always @(*) begin
+        refill_set = 4'd0;
+        refill_clear = 4'd0;
+        head_refilling = refill_overflow | (refill_now & (s4_queue == defer_head[10:0]));
+        for (r = 0; r < 4; r = r + 1) begin
+            if (refill_now && !refill_valid[r] && refill_set == 4'd0)
+                refill_set[r] = 1'b1;
+            if (s4_valid && refill_done && refill_valid[r] && refill_queue[r] == s4_queue &&
+                refill_clear == 4'd0)
+                refill_clear[r] = 1'b1;
+            if (refill_valid[r] && refill_queue[r] == defer_head[10:0])
+                head_refilling = 1'b1;
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            refill_valid <= 4'd0;
+            refill_overflow <= 1'b0;
+            defer_head_free <= 1'b0;
+        end else begin
+            for (r = 0; r < 4; r = r + 1)
+                if (refill_set[r]) begin
+                    refill_queue[r] <= s4_queue;
+                    refill_valid[r] <= 1'b1;
+                end else if (refill_clear[r]) begin
+                    refill_valid[r] <= 1'b0;
+                end
+            if (refill_now && refill_set == 4'd0)
+                refill_overflow <= 1'b1;
+            else if (refills_open == 8'd0)
+                refill_overflow <= 1'b0;
+
+            // Check the head a cycle after it changes, since the check is
+            // registered
+            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~head_refilling;
+        end
+    end
+
     reg [5:0] held_general;
     reg [5:0] held_ordered;
     reg       frame_placed;
@@ -1338,6 +1453,8 @@ module coalescer_pipe (
             cmd_space <= 1'b0;
             cmd_space_engine <= 1'b0;
             quiet <= 1'b0;
+            record_room <= 1'b0;
+            record_yield <= 1'b0;
         end else begin
             space <= (out_count < 5'd8) & (evt3_count < 4'd2) & (evt4_count < 4'd1);
             // Hold records at 2 commands, since up to 8 issued operations are
@@ -1345,8 +1462,19 @@ module coalescer_pipe (
             // bound while the engine waits for room for its own operations.
             cmd_space <= (cmd_count < 5'd2);
             cmd_space_engine <= (cmd_count < 5'd10);
+            // Issue flushes and register operations other than status reads
+            // only into an empty S1 to S4, so that no advance ahead of a
+            // teardown starts a refill that the teardown misses
             quiet <= (refills_open == 8'd0) & (refill_now == 1'b0) & defer_empty & ~defer_inflight &
-                     ~take_defer & ~defer_now;
+                     ~take_defer & ~defer_now & ~issue_valid & ~s1_valid & ~s2_valid & ~s3_valid;
+
+            // Hold records while the deferral buffer (8) might not take every
+            // record of S1 to S4, the one issued meanwhile and the one S4
+            // defers now, and while a flush or register operation waits for
+            // an empty pipeline
+            record_room <= (defer_count < 4'd3) & (held_general < 6'd48) &
+                           (held_ordered < 6'd48);
+            record_yield <= flush_valid | (reg_op_valid & (reg_op_kind != 2'd0));
         end
     end
 
@@ -1427,7 +1555,7 @@ module coalescer_pipe (
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, adv_line[4], s5_wmask_any, defer_count, s3_control[15:5], s4_ctx_in_now,
+    wire unused = &{1'b0, adv_line[4], s5_wmask_any, s3_control[15:5], s4_ctx_in_now,
                     s3_ahead[1:0], s3_record[116:96], s6_ctx[143:135], b_mask(s6)};
     /* verilator lint_on UNUSEDSIGNAL */
 

@@ -496,8 +496,9 @@ module store_engine (
                     case (d_mode)
                         MODE_GM: begin
                             eop_push <= 1'b1;
-                            eop_push_bits <= {asm_data, 107'd0, asm_pois, asm_mask, d_line,
-                                              d_gen, d_queue, OP_GM};
+                            // Mark the GM of a far line completed here
+                            eop_push_bits <= {asm_data, desc_head[163], 106'd0, asm_pois, asm_mask,
+                                              d_line, d_gen, d_queue, OP_GM};
                             eop_settle <= {4'd0, desc_head[163]};
                         end
                         MODE_TL: begin

@@ -16,7 +16,7 @@ run() {
         return 2
     fi
     timeout 1800 vvp -n "$build/$name.vvp" > "$build/$name.log" 2>&1
-    grep -E "^tb_[a-z]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts)" "$build/$name.log" | head -30
+    grep -E "^tb_[a-z]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other)" "$build/$name.log" | head -30
     grep -q -E "^tb_[a-z]+: PASS" "$build/$name.log"
 }
 
@@ -71,6 +71,15 @@ plant held_without_far_records coalescer_core.v \
 plant teardown_drops_open_mask coalescer_pipe.v \
     "wire [3:0]   adv_mask = adv_line[3:0];" \
     "wire [3:0]   adv_mask = in_td ? 4'd0 : adv_line[3:0];"
+plant no_refill_defer coalescer_pipe.v \
+    "end else if (in_rp || (s4_follow && !s4[656])) begin" \
+    "end else if (s4_follow && !s4[656]) begin"
+plant global_refill_hold coalescer_pipe.v \
+    "rec_valid & cfg_accept_enable & space & cmd_space & record_room &" \
+    "rec_valid & cfg_accept_enable & space & cmd_space & record_room & (refills_open == 8'd0) &"
+plant teardown_into_busy_pipeline coalescer_pipe.v \
+    "~take_defer & ~defer_now & ~issue_valid & ~s1_valid & ~s2_valid & ~s3_valid;" \
+    "~take_defer & ~defer_now;"
 
 [ $status -eq 0 ] && echo "run: all unit checks passed" || echo "run: FAILED"
 exit $status

@@ -200,6 +200,14 @@ module tb_coalescer;
         end
     end
 
+    // Count full lines of other queues that leave while a refill is open
+    integer refill_queue_watched = -1;
+    integer lines_during_refill = 0;
+    always @(posedge core_clk)
+        if (!core_rst && refill_queue_watched >= 0 && out_valid && out_ready && !out_kind &&
+            !out_partial && out_queue != refill_queue_watched && dut.pipe.refills_open != 0)
+            lines_during_refill = lines_during_refill + 1;
+
     // Count records held back during refills
     integer deferred_records = 0;
     always @(posedge core_clk)
@@ -895,6 +903,55 @@ module tb_coalescer;
         expect_equal("three-slot lines after the teardown", lines_three, 0);
         expect_equal("held lines after the teardown", out_lines_held, 0);
         expect_equal("store entries after the teardown", store_used, 0);
+
+        // Lines of other queues complete while a long refill runs
+        $display("tb_coalescer: other queues complete lines during a long refill");
+        clear_counts;
+        enable_queue(2045, 12);
+        enable_queue(2046, 10);
+        enable_queue(2047, 10);
+        for (n = 4; n < 32; n = n + 1) add(2045, n, 0, 1);
+        for (g = 8; g < 16; g = g + 1) add(2045, 4 * g, 0, 1);
+        for (n = 1; n < 4; n = n + 1) add(2045, n, 0, 1);
+        for (n = 0; n < 3; n = n + 1) add(2046, n, 0, 1);
+        run_list; settle(100);
+        refill_longest = 0;
+        deferred_records = 0;
+        refill_queue_watched = 2045;
+        add(2045, 0, 0, 1);
+        for (n = 0; n < 4; n = n + 1) add(2047, n, 0, 1);
+        add(2046, 3, 0, 1);
+        add(2045, 33, 0, 1); add(2045, 37, 0, 1); add(2045, 41, 0, 1);
+        run_list; settle(200);
+        refill_queue_watched = -1;
+        $display("tb_coalescer: %0d lines of other queues left during the refill, longest refill %0d cycles, %0d records deferred",
+                 lines_during_refill, refill_longest, deferred_records);
+        if (lines_during_refill < 2) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR other queues waited for the refill");
+        end
+        for (g = 8; g < 16; g = g + 1)
+            for (n = 4 * g + 1; n < 4 * g + 4; n = n + 1)
+                if (n != 33 && n != 37 && n != 41) add(2045, n, 0, 1);
+        run_list; settle(200);
+        check_landed("lines during a refill", 2045, 2047);
+        expect_equal("written index after the refill case", written[2045], 64);
+        expect_equal("rejected records", rejected, 0);
+
+        // A teardown right behind the advance that starts a refill
+        $display("tb_coalescer: teardown right behind an advance that starts a refill");
+        clear_counts;
+        enable_queue(2046, 10);
+        add(2046, 32, 0, 1);
+        run_list; settle(40);
+        for (n = 0; n < 4; n = n + 1) add(2046, n, 0, 1);
+        run_list;
+        lines_tear(2046);
+        flush_stream(2046, 2);
+        settle(200);
+        check_landed("teardown behind a refill", 2046, 2046);
+        expect_equal("store entries after the teardown", store_used, 0);
+        expect_equal("three-slot lines after the teardown", lines_three, 0);
 
         // Tear every queue down, so both counts return to zero
         $display("tb_coalescer: teardown of every queue with lines");
