@@ -37,7 +37,7 @@ Receive link
 ``core_clk`` of the receive link reached 101.9 to 128.4 MHz and
 ``ctrl_clk`` 231.9 to 287.9 MHz in the four runs after the change, so
 both meet their aims. No hold violation was listed, and the longest
-routed delay between two clocks was 2.6 ns.
+routed delay between two clocks was 3.1 ns.
 
 .. list-table:: Resources of ``rx_link``
    :header-rows: 1
@@ -130,9 +130,42 @@ full test, ``frm_ready`` and the frame accept into the unit counters,
 frame accepted in the same cycle. The transmit link uses 3,737 LUTs after
 packing, 1,468 flip-flops and 17 DP16KD.
 
+Full device
+-----------
+
+``make pnr`` at 0d29c8d (grade 8, seed 1, static placer, router2) placed
+the whole design and estimated the clocks before routing as follows.
+
+.. list-table:: Placement estimates of the full device, grade 8, seed 1
+   :header-rows: 1
+
+   * - Clock
+     - Estimate
+     - Target
+   * - ``rx_clk``
+     - 160.44 MHz
+     - 125 MHz
+   * - ``tx_clk``
+     - 220.99 MHz
+     - 125 MHz
+   * - ``core_clk``
+     - 53.35 MHz
+     - 75 MHz
+   * - ``ctrl_clk``
+     - 207.08 MHz
+     - 50 MHz
+   * - ``hb_stat_clk``
+     - 199.88 MHz
+     - 50 MHz
+
+``rx_clk`` had been estimated at 73.7 MHz at da12ed3 and routed at
+68.64 MHz at 11d0fce. Router2 then came down to about 1,000 overused wires
+by its 24th iteration, rose again to 3,700 by its 43rd, and the run was
+stopped after 28 minutes, so no routed figure is recorded.
+
 What was not run
 ----------------
 
-No full-device route was run with these changes, so the placement of the
-receive engine near bank 6 is not yet checked. Grade 7 runs of the other
-three units of ``make ooc`` were not repeated here.
+No full-device route finished with these changes, so the routed delay of
+the receive engine near bank 6 is not yet checked. Grade 7 runs of the
+other three units of ``make ooc`` were not repeated here.
