@@ -145,6 +145,9 @@ module coalescer_pipe (
     reg cmd_space;
     reg cmd_space_engine;
     reg quiet;
+    reg record_room;
+    reg record_yield;
+    reg defer_head_free;
 
     // A status read changes nothing, so it need not wait for a refill
     wire take_reg = ~rst & reg_op_valid & space & cmd_space &
@@ -155,12 +158,15 @@ module coalescer_pipe (
     wire engine_ahead;
     wire take_eop = ~rst & ~take_reg & eop_valid & ~defer_inflight & space & cmd_space_engine;
     wire take_defer = ~rst & ~take_reg & ~take_eop & ~defer_empty & ~defer_inflight &
-                      ~engine_ahead & (refills_open == 8'd0) & ~refill_started & ~order_hold &
-                      space & cmd_space;
+                      ~engine_ahead & defer_head_free & ~order_hold & space & cmd_space;
     wire take_flush = ~rst & ~take_reg & ~take_eop & ~take_defer & flush_valid &
                       space & cmd_space & quiet;
+
+    // Records go on during a refill: those of the refilling queue, and those
+    // behind a deferred record of their queue, are deferred in S4
     wire take_rec = ~rst & ~take_reg & ~take_eop & ~take_defer & ~take_flush &
-                    rec_valid & cfg_accept_enable & space & cmd_space & quiet;
+                    rec_valid & cfg_accept_enable & space & cmd_space & record_room &
+                    ~record_yield;
 
     assign reg_op_ready = take_reg;
     assign eop_ready = take_eop;
@@ -442,13 +448,17 @@ module coalescer_pipe (
     reg [7:0]   s4_uncorrectable;
     reg [63:0]  s4_syndromes;
     reg         s4_live;
+    reg         s4_follow;
+    wire        s3_follow;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            s4_follow <= 1'b0;
             s4_valid <= 1'b0;
             s4_loop <= 1'b0;
             s4_ecc_used <= 1'b0;
         end else begin
+            s4_follow <= s3_follow;
             s4_valid <= s3_valid;
             s4_loop <= s3_same;
             s4_ecc_used <= s3_valid & (s3_line_sel == 3'd0) & ~s3_same;
@@ -713,7 +723,7 @@ module coalescer_pipe (
                     end else if (!in_up || in_td) begin
                         reject = 1'b1;
                         e_code = 8'h03;
-                    end else if (in_rp) begin
+                    end else if (in_rp || (s4_follow && !s4[656])) begin
                         defer_now = 1'b1;
                         frame_end = 1'b0;
                     end else if (passed || (s4_stale && !j_far_wrap)) begin
@@ -787,7 +797,10 @@ module coalescer_pipe (
 
                 OP_GM: begin
                     if (in_up && s4[660] == in_gen) begin
-                        if (j_open) begin
+                        // Send a far line that completed in the store as it is,
+                        // wherever the open line has moved meanwhile; a refill
+                        // finds the line as a run
+                        if (j_open && !s4_aux[106]) begin
                             fill = in_fill | s4_mask;
                             pend = in_pend & ~s4_mask;
                             wmask = s4_mask;
@@ -805,7 +818,7 @@ module coalescer_pipe (
                             o_pois = s4_pois;
                             img_direct = 1'b1;
                             for (j = 1; j <= 7; j = j + 1)
-                                if (line_hit[j])
+                                if (!s4_aux[106] && line_hit[j])
                                     win[15*(j-1) +: 5] = 5'b10000;
                         end
                     end
@@ -925,9 +938,11 @@ module coalescer_pipe (
                 wslot = 2'd0;
                 pois = 1'b0;
                 o_written = {adv_open, 2'b00};
+                // Count a refill once, although a chain of advances over
+                // leaving lines may send it later
                 if (!in_td && in_far) begin
                     rp = 1'b1;
-                    refill_now = 1'b1;
+                    refill_now = ~in_rp | (s4_kind == OP_WF);
                 end
             end
         end
@@ -1131,7 +1146,9 @@ module coalescer_pipe (
         s5_bad_syndrome <= s4_bad_syndrome;
         s5_line_start <= in_open;
         s5_c_valid <= c_valid;
-        s5_c_advance <= complete & ~in_td & (in_far | adv_gather);
+        // Send no refill from a leaving line, since its store-out advances
+        // the queue again before the refill would land; that advance sends it
+        s5_c_advance <= complete & ~in_td & ((in_far & (adv_mask != 4'b1111)) | adv_gather);
         s5_c_refill <= in_far;
         s5_c_adv_head <= adv_line[14:5];
         s5_c_adv_mask <= adv_gather ? adv_mask : 4'd0;
@@ -1320,6 +1337,111 @@ module coalescer_pipe (
                           (s4_valid & (s4_kind == OP_GM | s4_kind == OP_WF));
 
     reg       refill_finished;
+    reg [10:0] refill_seen_queue;
+
+    // Register the queue of S4 with the refill start and end
+    always @(posedge clk)
+        refill_seen_queue <= s4_queue;
+
+    // ------------------------------------------------------------------
+    // Deferred queues and refills per queue
+    // ------------------------------------------------------------------
+    // Keep the queue of every deferred record beside the deferral buffer,
+    // so that a later record of the same queue is deferred behind it
+    reg [10:0] deferred_queue [0:7];
+    reg [7:0]  deferred_valid;
+    reg [2:0]  deferred_write;
+    reg [2:0]  deferred_read;
+    reg [10:0] reissue_queue;
+    reg        follow;
+    integer    d;
+
+    always @(*) begin
+        follow = (defer_now & (s4_queue == b_queue(s3))) |
+                 (defer_inflight & (reissue_queue == b_queue(s3)));
+        for (d = 0; d < 8; d = d + 1)
+            if (deferred_valid[d] && deferred_queue[d] == b_queue(s3))
+                follow = 1'b1;
+    end
+    assign s3_follow = follow;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            deferred_valid <= 8'd0;
+            deferred_write <= 3'd0;
+            deferred_read <= 3'd0;
+            reissue_queue <= 11'd0;
+        end else begin
+            if (defer_now) begin
+                deferred_queue[deferred_write] <= s4_queue;
+                deferred_write <= deferred_write + 3'd1;
+            end
+            if (defer_pop)
+                deferred_read <= deferred_read + 3'd1;
+            for (d = 0; d < 8; d = d + 1)
+                if (defer_now && deferred_write == d[2:0])
+                    deferred_valid[d] <= 1'b1;
+                else if (defer_pop && deferred_read == d[2:0])
+                    deferred_valid[d] <= 1'b0;
+            if (take_defer)
+                reissue_queue <= defer_head[10:0];
+        end
+    end
+
+    // Keep the queues with a refill outstanding. When more refills are open
+    // than the table holds, every queue counts as refilling until none is.
+    reg [10:0] refill_queue [0:3];
+    reg [3:0]  refill_valid;
+    reg        refill_overflow;
+    reg [3:0]  refill_set;
+    reg [3:0]  refill_clear;
+    reg        head_refilling;
+    integer    r;
+
+    // Pick a free entry for a refill that started, and the entry of the
+    // queue whose WF passed S4. Both are taken from the registered copies a
+    // cycle after S4, so the head check also looks at a refill that is
+    // starting now or waiting for its entry.
+    always @(*) begin
+        refill_set = 4'd0;
+        refill_clear = 4'd0;
+        head_refilling = refill_overflow | (refill_now & (s4_queue == defer_head[10:0])) |
+                         (refill_started & (refill_seen_queue == defer_head[10:0]));
+        for (r = 0; r < 4; r = r + 1) begin
+            if (refill_started && !refill_valid[r] && refill_set == 4'd0)
+                refill_set[r] = 1'b1;
+            if (refill_finished && refill_valid[r] && refill_queue[r] == refill_seen_queue &&
+                refill_clear == 4'd0)
+                refill_clear[r] = 1'b1;
+            if (refill_valid[r] && refill_queue[r] == defer_head[10:0])
+                head_refilling = 1'b1;
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            refill_valid <= 4'd0;
+            refill_overflow <= 1'b0;
+            defer_head_free <= 1'b0;
+        end else begin
+            for (r = 0; r < 4; r = r + 1)
+                if (refill_set[r]) begin
+                    refill_queue[r] <= refill_seen_queue;
+                    refill_valid[r] <= 1'b1;
+                end else if (refill_clear[r]) begin
+                    refill_valid[r] <= 1'b0;
+                end
+            if (refill_started && refill_set == 4'd0)
+                refill_overflow <= 1'b1;
+            else if (refills_open == 8'd0 && !refill_started)
+                refill_overflow <= 1'b0;
+
+            // Check the head a cycle after it changes, since the check is
+            // registered
+            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~head_refilling;
+        end
+    end
+
     reg [5:0] held_general;
     reg [5:0] held_ordered;
     reg       frame_seen_general;
@@ -1398,6 +1520,8 @@ module coalescer_pipe (
             cmd_space <= 1'b0;
             cmd_space_engine <= 1'b0;
             quiet <= 1'b0;
+            record_room <= 1'b0;
+            record_yield <= 1'b0;
         end else begin
             space <= (out_count < 5'd8) & (evt3_count < 4'd2) & (evt4_count < 4'd1);
             // Hold records at 2 commands, since up to 8 issued operations are
@@ -1405,8 +1529,21 @@ module coalescer_pipe (
             // bound while the engine waits for room for its own operations.
             cmd_space <= (cmd_count < 5'd2);
             cmd_space_engine <= (cmd_count < 5'd10);
-            quiet <= (refills_open == 8'd0) & ~refill_now & ~refill_started & defer_empty & ~defer_push &
-                     ~defer_inflight & ~take_defer & ~defer_now;
+            // Issue flushes and register operations other than status reads
+            // only into an empty S1 to S4, so that no advance ahead of a
+            // teardown starts a refill that the teardown misses
+            quiet <= (refills_open == 8'd0) & ~refill_now & ~refill_started & defer_empty &
+                     ~defer_push & ~defer_inflight &
+                     ~take_defer & ~defer_now & ~issue_valid & ~s1_valid & ~s2_valid & ~s3_valid;
+
+            // Hold records while the deferral buffer (8) might not take every
+            // record of S1 to S4, the one issued meanwhile and the one S4
+            // defers now, and while a flush or register operation waits for
+            // an empty pipeline. The record on its way into the buffer counts
+            // as held.
+            record_room <= (defer_count + {3'd0, defer_push} < 4'd3) & (held_general < 6'd48) &
+                           (held_ordered < 6'd48);
+            record_yield <= flush_valid | (reg_op_valid & (reg_op_kind != 2'd0));
         end
     end
 
@@ -1475,7 +1612,7 @@ module coalescer_pipe (
     assign image_staged = s5_valid & s5_o_valid;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, adv_line[4], wline[4], defer_count, s3_control[15:5], s4_ctx_in_now,
+    wire unused = &{1'b0, adv_line[4], wline[4], s3_control[15:5], s4_ctx_in_now,
                     s3_ahead[1:0], s3_record[116:96], s6_ctx[143:135], b_mask(s6)};
     /* verilator lint_on UNUSEDSIGNAL */
 
