@@ -1356,8 +1356,11 @@ module coalescer_pipe (
     reg        follow;
     integer    d;
 
+    // The table is written from the registered push, a cycle after S4, so
+    // the record on its way into the buffer is compared on its own
     always @(*) begin
         follow = (defer_now & (s4_queue == b_queue(s3))) |
+                 (defer_push & (defer_data[10:0] == b_queue(s3))) |
                  (defer_inflight & (reissue_queue == b_queue(s3)));
         for (d = 0; d < 8; d = d + 1)
             if (deferred_valid[d] && deferred_queue[d] == b_queue(s3))
@@ -1372,14 +1375,14 @@ module coalescer_pipe (
             deferred_read <= 3'd0;
             reissue_queue <= 11'd0;
         end else begin
-            if (defer_now) begin
-                deferred_queue[deferred_write] <= s4_queue;
+            if (defer_push) begin
+                deferred_queue[deferred_write] <= defer_data[10:0];
                 deferred_write <= deferred_write + 3'd1;
             end
             if (defer_pop)
                 deferred_read <= deferred_read + 3'd1;
             for (d = 0; d < 8; d = d + 1)
-                if (defer_now && deferred_write == d[2:0])
+                if (defer_push && deferred_write == d[2:0])
                     deferred_valid[d] <= 1'b1;
                 else if (defer_pop && deferred_read == d[2:0])
                     deferred_valid[d] <= 1'b0;
