@@ -287,23 +287,59 @@ module write_scheduler #(
 
     always @(posedge core_clk) begin
         if (finish_line) begin
-            frm_bits      <= {4'd1, 9'd0, head_partial, head_poisoned, 7'd0, line_addr,
-                              head_data, 32'd0};
             frm_units     <= 5'd17;
             frame_line    <= 1'b1;
             frame_partial <= head_partial;
             frame_queue   <= job_queue;
-        end else if (finish_wb) begin
-            frm_bits      <= {4'd2, 9'd0, qcfg_wb_addr, 18'd0, 5'd0, job_queue, table_written,
-                              32'd0, 468'd0};
-            frm_units     <= 5'd4;
-            frame_line    <= 1'b0;
-        end else if (finish_int) begin
-            frm_bits      <= {4'd3, 9'd0, interrupt_vector, interrupt_queue, 80'd0, 32'd0, 468'd0};
+        end else if (finish_wb || finish_int) begin
             frm_units     <= 5'd4;
             frame_line    <= 1'b0;
         end
     end
+
+    // Register the frame selects a cycle ahead, one copy per 36-bit unit.
+    // A finish always follows the step-0 cycle of its job, so each copy
+    // equals its finish signal, and no single net reaches all 612 bits.
+    localparam UNITS = 17;
+
+    wire [611:0] line_frame      = {4'd1, 9'd0, head_partial, head_poisoned, 7'd0, line_addr,
+                                    head_data, 32'd0};
+    wire [611:0] writeback_frame = {4'd2, 9'd0, qcfg_wb_addr, 18'd0, 5'd0, job_queue, table_written,
+                                    32'd0, 468'd0};
+    wire [611:0] interrupt_frame = {4'd3, 9'd0, interrupt_vector, interrupt_queue, 80'd0, 32'd0,
+                                    468'd0};
+    wire         finish_next     = job_busy && job_step == 2'd0;
+
+    reg [UNITS-1:0] load_line;
+    reg [UNITS-1:0] load_writeback;
+    reg [UNITS-1:0] load_interrupt;
+
+    genvar u;
+    generate
+        for (u = 0; u < UNITS; u = u + 1) begin : unit
+            (* keep *)
+            always @(posedge core_clk or posedge core_rst) begin
+                if (core_rst) begin
+                    load_line[u]      <= 1'b0;
+                    load_writeback[u] <= 1'b0;
+                    load_interrupt[u] <= 1'b0;
+                end else begin
+                    load_line[u]      <= finish_next && job_kind == JOB_LINE;
+                    load_writeback[u] <= finish_next && job_kind == JOB_WRITEBACK;
+                    load_interrupt[u] <= finish_next && job_kind == JOB_INTERRUPT;
+                end
+            end
+
+            always @(posedge core_clk) begin
+                if (load_line[u])
+                    frm_bits[36*u +: 36] <= line_frame[36*u +: 36];
+                else if (load_writeback[u])
+                    frm_bits[36*u +: 36] <= writeback_frame[36*u +: 36];
+                else if (load_interrupt[u])
+                    frm_bits[36*u +: 36] <= interrupt_frame[36*u +: 36];
+            end
+        end
+    endgenerate
 
     // Count lines as they leave
     wire frame_taken = frm_valid && frm_ready && frame_line;
