@@ -93,6 +93,12 @@ net in fabric routing drives more than 4,000 of them, because such a net
 kept router2 from converging on the full device. A net driven by a DCCA is
 routed on a global network and is exempt.
 
+The write scheduler loads its frame register from select copies that are
+registered a cycle ahead of the finish signals they replace. A k-induction
+proof (depth 3) shows that every copy equals its finish signal after
+reset. Run it outside CI with ``cd rtl/sched && sby -f write_scheduler.sby
+-d ../../build/flow/write_scheduler_prove``.
+
 ``flow/report.py congestion PREFIX`` reads the last router2 congestion map
 of a run made with ``HEATMAP=1`` (``PREFIX`` is
 ``build/flow/pnr_s8_seed1_heat``). It lists the nets with the most

@@ -383,6 +383,24 @@ module write_scheduler #(
 
     assign out_units_queued = held_units[12] ? 12'hFFF : held_units[11:0];
 
+    // Check that every select copy equals its finish signal
+`ifdef FORMAL
+    reg formal_started = 1'b0;
+
+    always @(posedge core_clk)
+        formal_started <= 1'b1;
+
+    always @(*) begin
+        if (!formal_started)
+            assume (core_rst);
+        if (formal_started) begin
+            assert (load_line == {UNITS{finish_line}});
+            assert (load_writeback == {UNITS{finish_wb}});
+            assert (load_interrupt == {UNITS{finish_int}});
+        end
+    end
+`endif
+
     // verilator lint_off UNUSEDSIGNAL
     // Moderation is not applied yet, so every writeback of a queue with
     // interrupts enabled is followed by its interrupt.
