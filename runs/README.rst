@@ -45,3 +45,13 @@ congestion``.
      - LFE5U-85F-8BG554 seeds 2 and 4, heap placer, router2
      - seed 2 routed, seed 4 diverged in the transmit sender's issue logic,
        the static placer stays
+   * - ``pnr_s8_27b0763.rst``
+     - 27b0763
+     - LFE5U-85F-8BG554 seeds 1 and 2, static placer, router2
+     - the seven-stage coalescer does not route, seeds diverge from 654
+       and 2,072 overused wires
+   * - ``pnr_s8_8b47d91.rst``
+     - 8b47d91
+     - LFE5U-85F-8BG554 seed 2, static placer, router2
+     - scheduler frame selects registered per unit, down to 183 overused
+       wires but diverged, the rest in the transmit link
