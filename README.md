@@ -76,10 +76,11 @@ and the full-length runs were run at dfca1e8.
 
 - Lint, synthesis and packing of the whole design pass. The pin plan passes
   its check against the Trellis database (61 pins).
-- The full device places and routes at grade 8 with router2 in about 17
-  minutes, with no hold violation, and the bitstream packs (11d0fce,
+- The full device placed and routed at grade 8 with router2 in about 17
+  minutes, with no hold violation, and the bitstream packed (11d0fce,
   seed 1, `runs/pnr_s8_11d0fce.rst`). The coalescer copy of the core reset
-  runs on a global network, which is what made routing converge.
+  runs on a global network, which is what made routing converge. Seed 3
+  and the heap placer on seed 2 also routed at that commit.
 - The top-level testbench passes 51 of its 54 short cases (dfca1e8),
   among them one queue in order, each line's last record three places late,
   reversed groups, spread traffic, the ring wrap with a next-lap record
@@ -114,8 +115,10 @@ and the full-length runs were run at dfca1e8.
 |---|---|---|
 | `core_clk` misses 75 MHz | 53.12 MHz routed at grade 8 (11d0fce); 40.37 MHz routed at grade 8 (66eea80); 69.4 MHz (grade 8) and 60.1 MHz (grade 7) for the coalescer alone out of context (daf4400, seed 1; a second placement of the same netlist gave 58.6 and 53.9 MHz) | long S3 context loop and wide forwarding selects in the coalescer, see `runs/` |
 | `rx_clk` misses 125 MHz | 68.64 MHz routed at grade 8 (11d0fce); 77.14 MHz (66eea80) | training engine path through its LUT RAM edge table, spread away from bank 6 |
-| Grade 7 not closed | no grade 7 route finished | follows the grade 8 misses |
-| `make pnr-seeds` not run | | no routed result to compare |
+| Full device does not route on main | router2 diverges from 654 and 2,072 overused wires on seeds 1 and 2 (27b0763), and from 183 on seed 2 with the scheduler's frame selects registered (8b47d91) | the seven-stage coalescer adds 846 flip-flops in the densest region, and the 612-bit frame path into the transmit sender and replay logic at the right edge stays congested, `runs/pnr_s8_27b0763.rst`, `runs/pnr_s8_8b47d91.rst` |
+| Routing margin | 2 of 4 grade 8 seeds routed at 11d0fce | seeds 2 and 4 diverged after 57 and 30 overused wires in the same frame path, `runs/pnr_s8_11d0fce_seeds.rst` |
+| Grade 7 not closed | no grade 7 route finished; at ca25924 router2 came down to 2 overused wires and diverged | follows the grade 8 misses |
+| `make pnr-seeds` fails | seeds 1 and 3 routed at 11d0fce, seeds 2 and 4 did not, timing fails on every seed | the routing margin and the clock misses above |
 | Sustained rate below 50 M records/s | 42.28 (`rate_one_queue`), 41.27 (`rate_last_late`), 43.78 (`rate_reversed`), 29.61 (`rate_spread`, 128 queues) M records/s at dfca1e8 | six frame credits with every held line counted, as the latency bound needs; a grant rule that counts the lines with three slots filled is the planned fix |
 | `store_full_in_order` fails | stops at 257 of 510 frames with 1,022 store entries in use | the stimulus needs 1,524 general entries against 1,024, because the case generator marks every record after queue 9 index 4 as general; the case must be rebuilt |
 | `coal_cex_inorder_takes_entry` fails on latency | 2,741 ns | no record is rejected any more, but every advance of a queue with far lines holds all records for its refill |
