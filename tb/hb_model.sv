@@ -46,9 +46,11 @@ module hb_model #(
 
   // Injected faults
   integer    corrupt_at [0:15];
+  integer    corrupt_number_at [0:15];
   integer    lose_at [0:15];
   integer    reject_at [0:15];
   integer    corrupt_count = 0;
+  integer    corrupt_number_count = 0;
   integer    lose_count = 0;
   integer    reject_count = 0;
   integer    reject_permille = 0;
@@ -375,16 +377,24 @@ module hb_model #(
       frames_received = frames_received + 1;
       last_frame_time = $time;
       bits_count = 36 * frame_length;
+      frame_number = frame_bits[607:599];
+      reference = reported_abs - (hold_acks ? 0 : 16);
+      frame_abs = reference + {23'd0, frame_number - reference[8:0]};
+
+      // Flip a payload bit by arrival index or on the first arrival of a number
       for (integer i = 0; i < corrupt_count; i = i + 1)
         if (corrupt_at[i] == frames_received - 1) begin
           frame_bits[611 - 20] = ~frame_bits[611 - 20];
           corrupt_at[i] = -1;
           $display("%0t hb: bit error injected in frame %0d", $time, frames_received - 1);
         end
+      for (integer i = 0; i < corrupt_number_count; i = i + 1)
+        if (corrupt_number_at[i] == frame_abs) begin
+          frame_bits[611 - 20] = ~frame_bits[611 - 20];
+          corrupt_number_at[i] = -1;
+          $display("%0t hb: bit error injected in the first arrival of frame number %0d", $time, frame_abs);
+        end
       crc = crc32_frame(frame_bits, bits_count - 32);
-      frame_number = frame_bits[607:599];
-      reference = reported_abs - (hold_acks ? 0 : 16);
-      frame_abs = reference + {23'd0, frame_number - reference[8:0]};
       if (crc != frame_bits[611 - bits_count + 32 -: 32]) begin
         $fdisplay(log_fd, "HBCRC %0t %0d", $time, frame_number);
         request_replay("crc");

@@ -363,6 +363,11 @@ module tb_top;
             hb.corrupt_at[hb.corrupt_count] = number;
             hb.corrupt_count = hb.corrupt_count + 1;
           end
+          "txbadnum": begin
+            status = $fscanf(stim_fd, "%d", number);
+            hb.corrupt_number_at[hb.corrupt_number_count] = number;
+            hb.corrupt_number_count = hb.corrupt_number_count + 1;
+          end
           "txlose": begin
             status = $fscanf(stim_fd, "%d", number);
             hb.lose_at[hb.lose_count] = number;

@@ -296,6 +296,8 @@ class Case:
         elif op in ("tx_bad_crc", "tx_lose_start", "hb_reject"):
             code = {"tx_bad_crc": "txbad", "tx_lose_start": "txlose", "hb_reject": "hbrej"}[op]
             self.emit(code, int(args[0]))
+        elif op == "tx_bad_crc_number":
+            self.emit("txbadnum", int(args[0]))
         elif op == "hb_replay":
             self.emit("hbreplay")
         elif op == "hb_reject_random":
