@@ -385,7 +385,7 @@ A frame credit is held from its grant until the coalescer reports
 ``frame_done`` for that frame, so it covers the frame in flight, in the
 FIFO and in the coalescer pipeline. The table gives the time that each step
 of the loop is allowed and the times measured in ``rate_one_queue`` over the
-1,871 credits that the ASIC model used at once (the others waited in the
+1,881 credits that the ASIC model used at once (the others waited in the
 ASIC for data or a training burst).
 
 .. list-table::
@@ -415,16 +415,17 @@ ASIC for data or a training burst).
      - 40 to 53 ns
    * - FIFO read to ``frame_done`` of the frame's last record
      - 160 ns
-     - 133 ns (1 cycle to the read, 9 to ``frame_done``)
+     - 147 to 213 ns (1 to 3 cycles to the read, 10 to 13 to
+       ``frame_done``)
    * - loop
      - 350 to 434 ns
-     - 347 to 413 ns
+     - 360 to 440 ns
 
-The receive path takes 13 ns more than its allocation, and the crossing up
-to 13 ns more, while the coalescer takes 27 ns less, so the loop stays
-within the table. At 50 M records/s in full frames a frame is needed every
-80 ns, so the loop needs 434 / 80 = 5.4 frame credits. The limit of 8
-credits carries 8 frames per 434 ns, more than the link's 62.5 M
+The receive path takes 13 ns more than its allocation, the crossing up to
+13 ns more and the coalescer up to 53 ns more, so the longest loop exceeds
+the table by 6 ns. At 50 M records/s in full frames a frame is needed every
+80 ns, so the longest loop needs 440 / 80 = 5.5 frame credits. The limit
+of 8 credits carries 8 frames per 440 ns, more than the link's 62.5 M
 records/s, and keeps 50 M records/s for any loop up to 8 x 80 = 640 ns, or
 620 ns once the training bursts take their 3.1%.
 
