@@ -50,11 +50,11 @@ module rx_credit #(
 
     // Compute the room left for output units in three registered steps. A
     // grant then sees frame and three-slot counts three cycles old, so it
-    // waits while the frame count stands above the one that the room was
-    // computed from, because the room only shrinks as the counts grow. Two
-    // more three-slot lines complete at most one more line, so up to two
-    // the grant goes on with a room of one line less. A room for one frame
-    // fewer is kept beside it, so that a frame done is used at once.
+    // waits while either count stands above the one that the room was
+    // computed from, because the room only shrinks as the counts grow. Up
+    // to two more three-slot lines complete at most one more line, so for
+    // those the grant goes on with a room of one line less. A room for one
+    // frame fewer is kept beside it, so that a frame done is used at once.
     reg [4:0]  frames_first;
     reg [7:0]  three_first;
     reg [4:0]  frames_second;
