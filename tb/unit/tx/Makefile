@@ -74,26 +74,42 @@ synth: | $(BUILD)
 		synth_ecp5 -top tx_link -json $(BUILD)/tx_ooc.json"
 	@grep -E "LUT4|DP16KD|DPR16X4|TRELLIS_FF|CCU2C" $(BUILD)/synth_sched.txt $(BUILD)/synth_tx.txt
 
-# Out-of-context ports have no pins, so the unconstrained-port check is
-# switched off for these runs only. Placement estimates may miss on the
-# way, so only the routed figures count, and nextpnr reports a routed miss
-# as an error while still ending normally.
+# Out of context, nextpnr removes the buffers of the ports, so the ports take
+# no pin and no LPF is given. The clocks are constrained from a Python
+# script instead, and the run fails if nextpnr times a clock that the script
+# does not constrain. Placement estimates may miss on the way, so only the
+# routed figures count, and nextpnr reports a routed miss as an error while
+# still ending normally.
 SPEED    ?= 8
 CORE_MHZ ?= 100
 TX_MHZ   ?= 167
-OOC      := --85k --package CABGA554 --speed $(SPEED) --out-of-context --lpf-allow-unconstrained --seed 1
+HB_MHZ   ?= 50
+OOC      := --85k --package CABGA554 --speed $(SPEED) --out-of-context --seed 1
 timing: synth
 	@echo "timing: write_scheduler, speed grade $(SPEED)"
-	printf 'FREQUENCY NET "core_clk" $(CORE_MHZ) MHz;\n' > $(BUILD)/sched.lpf
-	-nextpnr-ecp5 $(OOC) --json $(BUILD)/sched.json --lpf $(BUILD)/sched.lpf > $(BUILD)/pnr_sched_$(SPEED).log 2>&1
+	printf 'ctx.addClock("core_clk", $(CORE_MHZ))\n' > $(BUILD)/sched_clocks.py
+	-nextpnr-ecp5 $(OOC) --json $(BUILD)/sched.json --pre-pack $(BUILD)/sched_clocks.py > $(BUILD)/pnr_sched_$(SPEED).log 2>&1
 	@echo "timing: tx_link, speed grade $(SPEED)"
-	printf 'FREQUENCY NET "core_clk" $(CORE_MHZ) MHz;\nFREQUENCY NET "tx_eclk_pll" $(TX_MHZ) MHz;\n' > $(BUILD)/tx.lpf
-	-nextpnr-ecp5 $(OOC) --json $(BUILD)/tx_ooc.json --lpf $(BUILD)/tx.lpf > $(BUILD)/pnr_tx_$(SPEED).log 2>&1
+	printf 'ctx.addClock("core_clk", $(CORE_MHZ))\nctx.addClock("tx_eclk_pll", $(TX_MHZ))\nctx.addClock("hb_stat_clk", $(HB_MHZ))\n' \
+		> $(BUILD)/tx_clocks.py
+	-nextpnr-ecp5 $(OOC) --json $(BUILD)/tx_ooc.json --pre-pack $(BUILD)/tx_clocks.py > $(BUILD)/pnr_tx_$(SPEED).log 2>&1
 	@grep "Max frequency" $(BUILD)/pnr_sched_$(SPEED).log | tail -1
 	@grep "Max frequency" $(BUILD)/pnr_tx_$(SPEED).log | tail -3
 	@grep -q "Program finished normally" $(BUILD)/pnr_sched_$(SPEED).log
 	@grep -q "Program finished normally" $(BUILD)/pnr_tx_$(SPEED).log
 	@! grep "^ERROR" $(BUILD)/pnr_sched_$(SPEED).log $(BUILD)/pnr_tx_$(SPEED).log
+
+# Check that every timed clock has its own constraint
+	@for unit in sched tx; do \
+		log=$(BUILD)/pnr_$${unit}_$(SPEED).log; \
+		clocks=$$(grep -o "Max frequency for clock *'[^']*'" $$log | sed "s/.*'\(.*\)'/\1/" | sort -u); \
+		[ -n "$$clocks" ] || { echo "timing: $$unit reports no clock"; exit 1; }; \
+		for clock in $$clocks; do \
+			grep -q "constraining clock net '$$clock'" $$log || \
+				{ echo "timing: clock $$clock of $$unit has no constraint"; exit 1; }; \
+		done; \
+		echo "timing: $$unit clocks constrained:" $$clocks; \
+	done
 	@echo "timing: both units meet their targets at speed grade $(SPEED)"
 
 clean:
