@@ -51,3 +51,13 @@ congestion``.
        and 2, heap placer
      - ``rx_clk`` from 72 to 82 MHz up to 152 to 174 MHz, meets 125 MHz at
        both grades and its 167 MHz aim at grade 8 with seed 2 only
+   * - ``pnr_s8_27b0763.rst``
+     - 27b0763
+     - LFE5U-85F-8BG554 seeds 1 and 2, static placer, router2
+     - the seven-stage coalescer does not route, seeds diverge from 654
+       and 2,072 overused wires
+   * - ``pnr_s8_8b47d91.rst``
+     - 8b47d91
+     - LFE5U-85F-8BG554 seed 2, static placer, router2
+     - scheduler frame selects registered per unit, down to 183 overused
+       wires but diverged, the rest in the transmit link
