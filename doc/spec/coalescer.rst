@@ -472,8 +472,9 @@ see the registered start as well as the count and the table, so nothing
 issues in the cycle between, and a queue leaves the table one cycle after
 its WF has left S4. A deferred record is likewise registered once before
 it enters the buffer. The holds, the record limit of the buffer and the
-frame end release treat that register as part of the buffer, while the
-queue of the record joins the queue table of the buffer at once.
+frame end release treat that register as part of the buffer, and S3
+compares its queue on its own until the record has joined the queue
+table of the buffer.
 
 Classification
 ~~~~~~~~~~~~~~
