@@ -901,8 +901,8 @@ operation bundles, lines, contexts, commands, output items and event
 words are datapath registers without a reset, and they keep whatever they
 held. Every use of them is qualified by the valid bit of their stage, so
 they cannot reach a control output before a valid operation has loaded
-them. This takes ``core_rst`` off 8,243 of the 8,372 flip-flops in the
-pipeline that had it.
+them. This leaves ``core_rst`` on 138 flip-flops of the pipeline, against
+8,372 before. The store engine still has it on 3,749 flip-flops.
 
 Cycle table
 ~~~~~~~~~~~
@@ -963,10 +963,8 @@ Resources and timing
 
 The unit is synthesized alone and placed and routed out of context with
 ``flow/ooc.sh`` (``yosys synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --85k
---package CABGA554 --out-of-context --freq 75 --placer heap``) at speed
-grades 8 and 7, on seeds 1 and 2. The figures below are for the
-seven-stage pipeline with the in-order hold and the command bound of 2,
-before the line counts were added.
+--package CABGA554 --out-of-context --placer heap``) at speed grades 8 and
+7. The resources below are those of the current design.
 
 .. list-table::
    :header-rows: 1
@@ -976,16 +974,19 @@ before the line counts were added.
      - Result
    * - LUT4 (yosys)
      - 19,500
-     - 18,673
+     - 19,121
+   * - CCU2C (yosys)
+     - none given
+     - 343
    * - logic cells (nextpnr ``TRELLIS_COMB``)
      - none given
-     - 21,583
+     - 22,177
    * - LUT RAM (TRELLIS_DPR16X4)
      - none given
-     - 349
+     - 352
    * - flip-flops
      - none given
-     - 17,673
+     - 18,121
    * - EBR (DP16KD)
      - 92
      - 113
@@ -1001,55 +1002,81 @@ synthesized with and without them.
 .. list-table::
    :header-rows: 1
 
-   * - Speed grade
-     - Seed
-     - Six stages
-     - Seven stages, without the in-order hold
-     - Seven stages, with the in-order hold
-   * - 8
-     - 1
+   * - Design
+     - Speed 8, seed 1
+     - Speed 8, seed 2
+     - Speed 7, seed 1
+     - Speed 7, seed 2
+   * - six stages
      - 58.6 MHz
-     - 76.8 MHz
-     - 60.5 MHz
-   * - 8
-     - 2
      - 68.7 MHz
-     - 82.9 MHz
-     - 65.8 MHz
-   * - 7
-     - 1
      - 53.9 MHz
-     - 75.7 MHz
-     - 51.6 MHz
-   * - 7
-     - 2
      - 59.6 MHz
+   * - seven stages, without the in-order hold
+     - 76.8 MHz
+     - 82.9 MHz
+     - 75.7 MHz
      - 72.6 MHz
+   * - seven stages, with the in-order hold
+     - 60.5 MHz
+     - 65.8 MHz
+     - 51.6 MHz
      - 56.6 MHz
+   * - current design
+     - 71.3 MHz
+     - not run
+     - 63.9 MHz
+     - not run
 
-The six-stage figures come from the same commands run on the design
-before the issue register was added. An earlier run of that design reached
-69.4 MHz at speed 8 and 60.1 MHz at speed 7 on seed 1, which shows how far
-placement alone moves them.
+The six-stage figures come from the design before the issue register was
+added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
+MHz at speed 7 on seed 1, which shows how far placement alone moves them.
+The current design holds the line counts and the per-queue refill hold,
+which the rows above it do not, and it was placed with a target of 100 MHz
+where the rows above used 75 MHz.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
-queue select to the read address of the control RAM, with 3.5 to 3.9 ns
-of routing on the last net. Once the issued operation was registered in
-S1, the slowest path moved to the forwarding compares in S3 (queue
-compare, context select and the distance subtractor, 15.0 ns at speed 8).
-After those were moved to S2 it became the error summary of the eight
-decoded words (12.4 ns at speed 8). The summary is now made in S4, and the
-command of an advance is chosen in S5 instead of S4.
+queue select to the read address of the control RAM. Once the issued
+operation was registered in S1, the slowest path moved to the forwarding
+compares in S3, and after those were moved to S2 it became the error
+summary of the eight decoded words, which is now made in S4.
 
-The in-order hold adds the store level and the pending slots of the open
-line to the deferral decision of S4. On all four runs the slowest path
-then runs from the loop select through ``j - n``, the window line, the
-classification and the deferral decision to the write enable of the
-deferral buffer, whose 8 slots of 157 bits are placed away from the
-context stage (16.5 ns at speed 8 on seed 1, with 13.9 ns of routing and
-3.9 ns on the last net). The unit therefore misses 75 MHz on all four
-runs.
+The in-order hold added the store level and the pending slots of the open
+line to the deferral decision of S4, and on all four runs the slowest path
+then ran from the loop select through ``j - n``, the window line and the
+classification to the write enable of the deferral buffer, whose slots
+are placed away from the context stage (16.5 ns at speed 8 on seed 1, 3.9
+ns of it on the last net).
+
+The current design keeps the end of the context loop away from wide or
+distant registers. The deferral push, the queue table of the deferral
+buffer, the refill count and table, and the frame end count are all
+registered a cycle after S4. The context is written from its S5 register.
+The window lines are checked in parallel with one-hot hits, the distance
+to the line of the operation behind is shifted by the skip count in S3,
+and the line selects are copied to every column. Along the way the unit
+reached 76.8 MHz at speed 8 on seed 1, before the per-queue refill hold
+was added. The slowest paths of the current design are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slowest path
+     - Delay
+   * - speed 8, seed 1
+     - S3, from the queue compare through the context base, the open line
+       of the operation ahead and the distance subtraction to the one-hot
+       hits shifted by that operation's skip count
+     - 14.0 ns (3.3 ns logic)
+   * - speed 7, seed 1
+     - from the ``store_used`` subtraction of the unit into the
+       ``STORE_STATUS`` maximum of the queue configuration
+     - 15.7 ns (3.4 ns logic)
+
+Both paths are mostly routing. The aim of 100 MHz is not met at either
+grade, and 75 MHz is not met out of context at either grade.
 
 Verification
 ~~~~~~~~~~~~
