@@ -439,6 +439,7 @@ module coalescer_pipe (
     reg         s4_live;
     reg         s4_follow;
     wire        s3_follow;
+    reg         s5_deferred;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -715,7 +716,7 @@ module coalescer_pipe (
                     end else if (!in_up || in_td) begin
                         reject = 1'b1;
                         e_code = 8'h03;
-                    end else if (in_rp || (s4_follow && !s4[656])) begin
+                    end else if (in_rp || ((s4_follow || (s4_loop && s5_deferred)) && !s4[656])) begin
                         defer_now = 1'b1;
                         frame_end = 1'b0;
                     end else if (passed || (s4_stale && !j_far_wrap)) begin
@@ -1292,13 +1293,18 @@ module coalescer_pipe (
     assign engine_ahead = (s1_valid & (b_kind(s1) == OP_GM | b_kind(s1) == OP_WF)) |
                           (s2_valid & (b_kind(s2) == OP_GM | b_kind(s2) == OP_WF)) |
                           (s3_valid & (b_kind(s3) == OP_GM | b_kind(s3) == OP_WF)) |
-                          (s4_valid & (s4_kind == OP_GM | s4_kind == OP_WF));
+                          (s4_valid & (s4_kind == OP_GM | s4_kind == OP_WF)) |
+                          (s5_valid & (b_kind(s5) == OP_GM | b_kind(s5) == OP_WF));
 
     // ------------------------------------------------------------------
     // Deferred queues and refills per queue
     // ------------------------------------------------------------------
     // Keep the queue of every deferred record beside the deferral buffer,
-    // so that a later record of the same queue is deferred behind it
+    // so that a later record of the same queue is deferred behind it. The
+    // copy is written a cycle after the deferral, which keeps the deferral
+    // decision of S4 off these registers; S3 compares with the record
+    // deferred in the cycle before, and S4 defers a record right behind one
+    // of its own queue that S4 has just deferred.
     reg [10:0] deferred_queue [0:7];
     reg [7:0]  deferred_valid;
     reg [2:0]  deferred_write;
@@ -1308,7 +1314,7 @@ module coalescer_pipe (
     integer    d;
 
     always @(*) begin
-        follow = (defer_now & (s4_queue == b_queue(s3))) |
+        follow = (s5_deferred & (b_queue(s5) == b_queue(s3))) |
                  (defer_inflight & (reissue_queue == b_queue(s3)));
         for (d = 0; d < 8; d = d + 1)
             if (deferred_valid[d] && deferred_queue[d] == b_queue(s3))
@@ -1318,19 +1324,21 @@ module coalescer_pipe (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            s5_deferred <= 1'b0;
             deferred_valid <= 8'd0;
             deferred_write <= 3'd0;
             deferred_read <= 3'd0;
             reissue_queue <= 11'd0;
         end else begin
-            if (defer_now) begin
-                deferred_queue[deferred_write] <= s4_queue;
+            s5_deferred <= defer_now;
+            if (s5_deferred) begin
+                deferred_queue[deferred_write] <= b_queue(s5);
                 deferred_write <= deferred_write + 3'd1;
             end
             if (defer_pop)
                 deferred_read <= deferred_read + 3'd1;
             for (d = 0; d < 8; d = d + 1)
-                if (defer_now && deferred_write == d[2:0])
+                if (s5_deferred && deferred_write == d[2:0])
                     deferred_valid[d] <= 1'b1;
                 else if (defer_pop && deferred_read == d[2:0])
                     deferred_valid[d] <= 1'b0;
@@ -1354,7 +1362,7 @@ module coalescer_pipe (
     always @(*) begin
         refill_set = 4'd0;
         refill_clear = 4'd0;
-        head_refilling = refill_overflow | (refill_now & (s4_queue == defer_head[10:0]));
+        head_refilling = refill_overflow;
         for (r = 0; r < 4; r = r + 1) begin
             if (refill_now && !refill_valid[r] && refill_set == 4'd0)
                 refill_set[r] = 1'b1;
@@ -1385,8 +1393,12 @@ module coalescer_pipe (
                 refill_overflow <= 1'b0;
 
             // Check the head a cycle after it changes, since the check is
-            // registered
-            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~head_refilling;
+            // registered. A refill that starts meanwhile is caught by
+            // engine_ahead for a GM or WF up to S5, and by the re-issued
+            // record in flight otherwise, since no other record of the
+            // head's queue can advance it.
+            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~defer_inflight &
+                               ~head_refilling;
         end
     end
 
