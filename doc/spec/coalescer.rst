@@ -415,7 +415,8 @@ in it keeps more than one command waiting.
 Records are not held for a refill. A record of a queue whose refill is
 outstanding finds ``refill`` set in S4 and is deferred. So is a record of a
 queue that has a record in the deferral buffer, or one re-issued and not
-yet past S4, which S3 finds by comparing its queue with theirs. No record
+yet past S4, which S3 finds by comparing its queue with theirs, and a
+record right behind one of its own queue that S4 has just deferred. No record
 of a refilling queue therefore passes the refill, the deferred records of a
 queue keep their order, and records of other queues go on meanwhile. With
 the buffer at 3 records, records are held, because the 4 operations in S1
@@ -430,14 +431,18 @@ never meet in S4 a refill that an operation ahead of it starts, and it
 never starts while a refill is moving nodes into the window.
 
 A deferred record is re-issued only when its queue has no refill
-outstanding, no GM or WF is in S1 to S4 and no engine operation is issued
+outstanding, no GM or WF is in S1 to S5 and no engine operation is issued
 meanwhile, so it cannot be deferred a second time by a refill. A table of
 4 queues holds the refills outstanding. When more are open, every queue
 counts as refilling until none is. The check is registered, so it waits a
-cycle after the head of the buffer changes. While an in-order record
-waits for its open line (see Credits and frame ends), no deferred record is
-re-issued until a GM, WF or TD of that queue has left S4. A record that is
-re-issued and still finds its open line waiting is deferred again.
+cycle after the head of the buffer changes and after a re-issued record
+has left S4. A refill that starts in the cycle of the check is therefore
+started by a GM or WF, which is still in S5, or by the re-issued record,
+because every other record of the head's queue is deferred. While an
+in-order record waits for its open line (see Credits and frame ends), no
+deferred record is re-issued until a GM, WF or TD of that queue has left
+S4. A record that is re-issued and still finds its open line waiting is
+deferred again.
 
 ``rec_ready`` is high exactly when a record would be issued. The same space
 rules apply to the flush stream and to deferred records. The deferral

@@ -404,7 +404,8 @@ Rules in the RTL
 ~~~~~~~~~~~~~~~~
 
 The RTL takes three of the model's rules as they are and two in another
-form. The model was not run again with the RTL forms.
+form. The RTL has one stage more than the model, and its context stage is
+S4. The model was not run again with the RTL forms.
 
 .. list-table::
    :header-rows: 1
@@ -422,13 +423,13 @@ form. The model was not run again with the RTL forms.
      - as in the model, with a table of 4 refilling queues. With more
        refills open, no deferred record is reissued until none is.
    * - A record or flush of a busy queue waits at the entry
-     - a record of a busy queue is issued and deferred in S3 instead,
+     - a record of a busy queue is issued and deferred in S4 instead,
        because the entry is one stream and a record held there would stop
        every queue behind it. A queue is busy while its refill is
        outstanding or while a record of it is deferred or reissued and not
-       yet past S3. Records are held only while the deferral buffer holds 4
+       yet past S4. Records are held only while the deferral buffer holds 3
        records or more.
    * - A teardown that finds ``refill`` set in S3 is deferred
-     - a flush or teardown is issued only into an empty S1 to S3 with no
+     - a flush or teardown is issued only into an empty S1 to S4 with no
        refill outstanding or starting, and records are held while it waits,
        so a teardown never finds ``refill`` set.
