@@ -10,7 +10,8 @@ budget, and each of them changed the protocol or a budget. Rows 35 to 40
 were found by the top-level testbench, the coalescer model and the
 full-length runs. Rows 41 to 46 were found by working cases through the
 reworked credit grant rule of the Specification (Credits and latency)
-before it was built. Each row gives the failing case, the fix now in the
+before it was built, and row 47 by the top-level cases run on the
+built rule. Each row gives the failing case, the fix now in the
 design or the reason for none, and the test or run that covers it.
 
 A fault is high when it breaks a requirement in traffic that the device
@@ -27,8 +28,8 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Row 1 is covered by the pin plan check of the flow.
 * Rows 11, 16, 28 and 33 are covered by a unit testbench alone, or at the
   top level only by a run that does not aim at them.
-* Rows 21, 22, 25, 27 and 34 are not covered yet, and rows 39 and 40
-  have no fix yet.
+* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 41, 42 and 47
+  have no fix yet, and row 46 has none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
   17, 18, 23 and 29 also have a unit testbench case.
 
@@ -94,7 +95,8 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Credits on their own toggle pins from ``core_clk`` (loop 350 to
        434 ns). Every record in flight counts as a 17-unit line. Six frame
        credits, held until ``frame_done``, and grants only while
-       ``out_units_queued`` is 34 or less give 1,950 ns at worst.
+       ``out_units_queued`` is 34 or less give 1,950 ns at worst. Row 38
+       replaced this grant rule.
      - Top level: ``latency_worst``.
    * - 6
      - Early records cost two merge passes
@@ -513,8 +515,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        until its window fill passes, about 32 cycles a line. Behind a hole
        that releases many lines, other queues' lines take up to 6.1 us.
      - high
-     - None yet. The hold must be narrowed to the refilling queue.
-     - Top level: ``hole_behind_queue``, ``coal_cex_inorder_takes_entry``.
+     - Only records of the refilling queue wait, and S4 defers them and
+       those behind a deferred record of their queue until the queue has
+       no refill outstanding. Other queues' records go on.
+     - Unit: ``tb_coalescer`` refill case (other queues' lines leave during
+       a 52-cycle refill) with planted faults. Top level:
+       ``coal_cex_inorder_takes_entry``. ``hole_behind_queue`` still fails,
+       for the reason of row 47.
    * - 40
      - Pipeline races found by the coalescer model
      - An advance that stops at a leaving line sends a refill based on it;
@@ -522,10 +529,15 @@ they pass at present or not, and a failing case stays listed as a miss.
        opened; a teardown meets a refill that is moving a record into the
        window (``doc/spec/coalescer_model.rst``).
      - medium
-     - The model's rules are not yet in the RTL.
-     - Model: coalescer model. Top level: ``coal_cex_*`` cases, which pass
-       but approximate the timing of the races at the pins, so they do not
-       show that the RTL is free of them.
+     - An advance onto a leaving line sends no refill, and the next advance
+       sends it. A far line that completes in the store leaves as an image
+       without touching the context. A teardown, flush or register
+       operation issues only into an empty S1 to S4. The model was not run
+       again with these forms of its rules.
+     - Unit: ``tb_coalescer`` teardown behind a refill, with the planted
+       fault that brings back the model's counterexample. Top level:
+       ``coal_cex_*`` cases, which approximate the timing of the races at
+       the pins.
    * - 41
      - A line finished in the store engine can be passed by later lines
      - Many queues have three slots filled, so every record in flight is
@@ -565,7 +577,9 @@ they pass at present or not, and a failing case stays listed as a miss.
        record can take 2,015 ns.
      - medium
      - The limit of the grant rule is derived from slot 2, the exact share
-       rule and 48 ns of output delay, which gives 440 units.
+       rule and 48 ns of output delay, which gives 440 units, and lowered
+       further for the write scheduler's current line and measured
+       transmit gaps (row 38).
      - Top level: ``latency_worst``, ``credit_three_slot_burst``.
    * - 44
      - A far record can be missing from the line counts
@@ -576,10 +590,11 @@ they pass at present or not, and a failing case stays listed as a miss.
        line. A grant at the limit in that window leaves g's line out, and
        R reaches the pins after 2,075 ns.
      - medium
-     - A far insert that is not yet decided must be counted as a full
-       line, or the frame's ``frame_done`` held until the insert is
-       decided.
-     - Not covered yet.
+     - A far record sent to the engine and not yet decided is counted in
+       both line counts, and ``frame_done`` pulses the cycle after the
+       record leaves S5, when the counts hold it.
+     - Unit: ``tb_coalescer`` count scoreboard (both bounds checked every
+       cycle, with two planted faults).
    * - 45
      - A link restart drops frames in the FIFO from the records in flight
      - The control registers take the receive link down while 8 frames
@@ -589,22 +604,37 @@ they pass at present or not, and a failing case stays listed as a miss.
        that reports done in the new epoch must not lower the new epoch's
        count either.
      - low
-     - The records in flight must be counted from this epoch's grants not
-       yet accepted and from every accepted frame not yet done, whatever
-       its epoch.
-     - Not covered yet.
+     - Accepted frames stay counted across a restart until they are done,
+       whatever their epoch.
+     - Unit: ``tb_rx_credit`` restart with five frames not yet done, with
+       a planted fault.
    * - 46
      - No design meets 50 M records/s on a round-robin spread with the
        latency limit
      - 128 queues each receive one record in turn, so every fourth round
        completes 128 lines in 128 records. The last of those lines leaves
-       at least 127 x 68 = 8,636 ns after the first, so the 2 us limit
-       forces the round to last at least 6,636 ns. The other three rounds
-       take at least 385 x 16 = 6,160 ns at the link's peak. 512 records
-       take at least 12,796 ns, 40.0 M records/s.
+       at least 128 x 68 = 8,704 ns after the first of them arrives, so
+       the 2 us limit forces the round to last at least 6,704 ns. The
+       other three rounds take at least 385 x 16 = 6,160 ns at the link's
+       peak. 512 records take at least 12,864 ns, 39.8 M records/s.
      - high
      - None possible. The latency limit is kept and the arithmetic is
        recorded under Figures checked against each other in the
        specification. Random spread over many queues is run as well.
-     - Top level: ``rate_spread`` (ceiling 40.0 M/s),
+     - Top level: ``rate_spread`` (ceiling 39.8 M/s),
        ``rate_spread_random``.
+   * - 47
+     - Far lines complete slower than credits admit them
+     - A hole in queue 11 leaves lines 19 to 54 to fill in the far list.
+       Each line takes about 53 core cycles in the store engine (four far
+       inserts, the completion and the run join), while 8 frames of
+       credits keep records arriving. The grant rule charges output time
+       only, so engine commands queue up and the lines take up to 6.4 us.
+       A queue whose far list holds three-slot lines starts a refill at
+       every line completion, which the rule does not charge either
+       (``store_full_in_order``, 3.1 us).
+     - high
+     - None yet. The grant rule must also charge the engine time of the
+       records in flight that can go far, or the far path must take about
+       one record per cycle.
+     - Top level: ``hole_behind_queue``, ``store_full_in_order``.

@@ -1486,14 +1486,15 @@ and the arithmetic is recorded here.
    * - 50 M records/s sustained, and 2 us for a record that completes a
        line
      - Q queues that each receive one record in turn complete Q lines in
-       Q records every fourth round. The lines leave at least 68 ns
-       apart, so the round must last (Q - 1) x 68 - 2,000 ns, and the
-       other 3Q + 1 records take 16 ns each at the link's peak. The rate
-       is at most 4Q / ((Q - 1) x 68 - 2,000 + (3Q + 1) x 16) records per
-       ns, 40.0 M records/s for 128 queues (36.5 M/s with the training
-       bursts and the writeback share), and 50 M records/s is possible
-       up to 57 queues (46 with the share).
-     - The latency limit is kept. A round-robin spread over more than 46
+       Q records every fourth round. The last of those lines leaves no
+       sooner than Q x 68 ns after the first completing record arrives,
+       so the round must last Q x 68 - 2,000 ns, and the other 3Q + 1
+       records take 16 ns each at the link's peak. The rate is at most
+       4Q / (Q x 68 - 2,000 + (3Q + 1) x 16) records per ns, 39.8 M
+       records/s for 128 queues (see Rate on spread traffic), and 50 M
+       records/s is possible up to 55 queues (45 with the writeback
+       share).
+     - The latency limit is kept. A round-robin spread over more than 45
        queues runs below 50 M records/s, and random spread is the case
        that shows the rate over many queues.
 
