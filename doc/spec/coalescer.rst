@@ -1026,9 +1026,9 @@ synthesized with and without them.
      - 51.6 MHz
      - 56.6 MHz
    * - current design
-     - 71.3 MHz
+     - 67.7 MHz
      - not run
-     - 63.9 MHz
+     - 63.1 MHz
      - not run
 
 The six-stage figures come from the design before the issue register was
@@ -1060,7 +1060,8 @@ The window lines are checked in parallel with one-hot hits, the distance
 to the line of the operation behind is shifted by the skip count in S3,
 and the line selects are copied to every column. Along the way the unit
 reached 76.8 MHz at speed 8 on seed 1, before the per-queue refill hold
-was added. The slowest paths of the current design are these:
+was added, and 71.3 MHz with it before its deferral copy was registered.
+The slowest paths of the current design are these:
 
 .. list-table::
    :header-rows: 1
@@ -1069,14 +1070,15 @@ was added. The slowest paths of the current design are these:
      - Slowest path
      - Delay
    * - speed 8, seed 1
-     - S3, from the queue compare through the context base, the open line
-       of the operation ahead and the distance subtraction to the one-hot
-       hits shifted by that operation's skip count
-     - 14.0 ns (3.3 ns logic)
+     - S4, from the loop select through the incoming window and the skip
+       count to the gather mask of an advance, which synthesis clears
+       through the reset input of its register
+     - 14.8 ns (3.2 ns logic)
    * - speed 7, seed 1
-     - from the ``store_used`` subtraction of the unit into the
-       ``STORE_STATUS`` maximum of the queue configuration
-     - 15.7 ns (3.4 ns logic)
+     - S3, from the queue compare through the context base, the distance
+       subtraction and the one-hot distance to the hits shifted by the
+       skip count of the operation ahead
+     - 15.9 ns (3.8 ns logic)
 
 Both paths are mostly routing. The aim of 100 MHz is not met at either
 grade, and 75 MHz is not met out of context at either grade.
