@@ -1296,7 +1296,7 @@ is asserted asynchronously with the request and released on the same
 ``core_clk`` edge, three edges after the request ends, as with a single
 three-stage synchronizer, so the copies add no reset latency. The copy of
 the control block is the net ``core_rst`` that the testbench watches.
-The copy of the coalescer drives about 11,000 reset pins, so it reaches
+The copy of the coalescer drives 11,000 to 12,000 reset pins, so it reaches
 them through a DCCA on a global network (``core_rst_core``) rather than
 through fabric routing. Its routed delay counts against the ``core_clk``
 period like any other register input.

@@ -61,3 +61,8 @@ congestion``.
      - LFE5U-85F-8BG554 seed 2, static placer, router2
      - scheduler frame selects registered per unit, down to 183 overused
        wires but diverged, the rest in the transmit link
+   * - ``pnr_s8_6074e50.rst``
+     - 6074e50
+     - LFE5U-85F-8BG554 seeds 1 and 2, static placer, router2
+     - seed 2 routed in about 30 minutes, rx_clk meets 125 MHz, core_clk
+       misses on the credit rule path

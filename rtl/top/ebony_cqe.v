@@ -120,9 +120,9 @@ module ebony_cqe (
         .rst_out({core_rst_tx, core_rst_sched, core_rst_coalescer, core_rst_rx, core_rst})
     );
 
-    // Put the coalescer copy on a global network. Its 11,000 reset pins
-    // sit in the densest region of the die, where they kept fabric routing
-    // from converging.
+    // Put the coalescer copy on a global network. Its 11,000 to 12,000
+    // reset pins sit in the densest region of the die, where they kept
+    // fabric routing from converging.
     DCCA core_reset_global (.CLKI(core_rst_coalescer), .CE(1'b1), .CLKO(core_rst_core));
 
     reset_sync ctrl_reset_sync (
