@@ -263,13 +263,13 @@ cycle, in order and without stalls after issue.
        commands to the store engine, events and counts, summary of the
        line's word errors; the context loop
    * - S5 merge
-     - slot merge, output image; the line loop; context write; the
-       gather or refill command of an advance
+     - slot merge, output image; the line loop; the gather or refill
+       command of an advance
    * - S6 write
-     - SECDED encode and line RAM write, store data write, output item
-       queued
+     - context write, SECDED encode and line RAM write, store data write,
+       output item queued
 
-Every valid operation writes its context in S5 and its line in S6, also
+Every valid operation writes its context and its line in S6, also
 when nothing changed, so every operation is a forwarding source. Engine
 commands are assembled in S5, registered, and written to the command FIFO
 a cycle later. An operation reads the RAMs in S1, so it misses the writes of the
@@ -284,8 +284,8 @@ forwarding.
      - Forwarded to an operation Y from
      - Select made in
    * - context
-     - end of S5
-     - the operation one ahead (S4 loop), and those two to four ahead
+     - end of S6
+     - the operation one ahead (S4 loop), and those two to five ahead
        (their S4 results, registered)
      - S3, from queue compares made in S2
    * - line
@@ -303,6 +303,21 @@ and otherwise the base chosen in S4. An init, or a WF that jumps, starts
 from the empty line instead. Both selects are registered one stage early,
 so the line loop is a select followed by the per-slot merge.
 
+The base line select of S4 and the selects of the S5 merge (line loop,
+empty line, slot write, advance, image from the operation) are registered
+once for every 32-bit column of the line, 16 copies each, and the lap bit
+of the empty line once for the top column of every slot. Each copy drives
+32 bits instead of 512. The copies carry the ``keep`` attribute on their
+``always`` block, because synthesis would otherwise merge registers with
+the same input. The lap bit of the line after an advance is taken in S5
+from the registered new open line.
+
+The context is written from its S5 register and not from the S4 result, so
+that the context loop ends at registers beside the pipeline rather than at
+the write ports of the context RAM. This costs one more forwarding source
+(the operation five ahead).
+
+
 The RAM address comes from the S1 register rather than from the issue
 choice, because the 83 blocks that it drives are spread over the die. The
 distance from the RAM read to each write is the same as with an address
@@ -314,8 +329,14 @@ so an operation that is k ahead in S2 is still k ahead in S3.
 A record's distance d is computed in S3 against the context that the
 operation one ahead sees, since that is known a cycle early. If that
 operation advances the queue by n lines, S4 uses ``j - n`` in place of
-the line distance j. The S4 loop holds that five-bit subtraction and the
-adder of the new open line, and otherwise only selects.
+the line distance j. That step is made in S3, while the operation one
+ahead is in S4, by shifting a one-hot form of j by the skip count that the
+operation would advance by. The hits on the open line and the window lines
+reach S4 one-hot, both with and without the advance, and the loop select
+together with the registered completion of the operation ahead picks one
+set. No carry chain is left in either loop. The seven window lines are checked in parallel and the hit
+picks the result, so the S4 loop holds the adder of the new open line and
+otherwise only selects.
 
 Operations and issue
 ~~~~~~~~~~~~~~~~~~~~
@@ -350,8 +371,8 @@ bound leaves room for every operation from that cycle's S0 to the write
 into the queue, plus the one issued next.
 
 * ``cfg_accept_enable`` is low, or the unit is in reset.
-* The deferral buffer held 3 records or more, or 48 frame ends of either
-  kind were held (see Credits and frame ends).
+* The deferral buffer held 3 records or more, counting one on its way in,
+  or 48 frame ends of either kind were held (see Credits and frame ends).
 * A flush request or a register operation other than a status read was
   waiting.
 * The output FIFO (16 items) held 8 items or more.
@@ -415,7 +436,8 @@ in it keeps more than one command waiting.
 Records are not held for a refill. A record of a queue whose refill is
 outstanding finds ``refill`` set in S4 and is deferred. So is a record of a
 queue that has a record in the deferral buffer, or one re-issued and not
-yet past S4, which S3 finds by comparing its queue with theirs. No record
+yet past S4, which S3 finds by comparing its queue with theirs, and a
+record right behind one of its own queue that S4 has just deferred. No record
 of a refilling queue therefore passes the refill, the deferred records of a
 queue keep their order, and records of other queues go on meanwhile. With
 the buffer at 3 records, records are held, because the 4 operations in S1
@@ -430,18 +452,32 @@ never meet in S4 a refill that an operation ahead of it starts, and it
 never starts while a refill is moving nodes into the window.
 
 A deferred record is re-issued only when its queue has no refill
-outstanding, no GM or WF is in S1 to S4 and no engine operation is issued
+outstanding, no GM or WF is in S1 to S5 and no engine operation is issued
 meanwhile, so it cannot be deferred a second time by a refill. A table of
 4 queues holds the refills outstanding. When more are open, every queue
 counts as refilling until none is. The check is registered, so it waits a
-cycle after the head of the buffer changes. While an in-order record
-waits for its open line (see Credits and frame ends), no deferred record is
-re-issued until a GM, WF or TD of that queue has left S4. A record that is
-re-issued and still finds its open line waiting is deferred again.
+cycle after the head of the buffer changes and after a re-issued record
+has left S4. A refill that starts in the cycle of the check is therefore
+started by a GM or WF, which is still in S5, or by the re-issued record,
+because every other record of the head's queue is deferred. While an
+in-order record waits for its open line (see Credits and frame ends), no
+deferred record is re-issued until a GM, WF or TD of that queue has left
+S4. A record that is re-issued and still finds its open line waiting is
+deferred again.
 
 ``rec_ready`` is high exactly when a record would be issued. The same space
 rules apply to the flush stream and to deferred records. The deferral
 buffer holds 8 records.
+
+The outstanding refills are counted, and the table of refilling queues is
+written, a cycle after S4 from registered copies of the start and the end
+of a refill and of the queue, because the count and the table would
+otherwise sit at the end of the context loop. The holds and the head check
+see the registered start as well as the count and the table, so nothing
+issues in the cycle between, and a queue leaves the table one cycle after
+its WF has left S4. A deferred record is likewise registered once before
+it enters the buffer. The holds, the record limit of the buffer and the
+frame end release treat that register as part of the buffer.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -732,9 +768,11 @@ Credits and frame ends
 
 Every record reaches S4 in order, and a record that needs an entry takes
 it there. ``frame_done`` (with ``frame_done_general`` from the frame's
-``in_order`` bit) is pulsed when a record with ``rec_frame_last`` leaves
-S5, unless the record was deferred, so that the line counts already hold
-its change. While the deferral buffer holds records or
+``in_order`` bit) is pulsed three cycles after a record with
+``rec_frame_last`` was in S4, unless the record was deferred. The line
+counts hold the change of the record a cycle earlier. The frame end is
+counted a cycle after S4 and released in the next cycle, so that neither
+step sits at the end of the context loop. While the deferral buffer holds records or
 re-issued ones are in flight, frame ends are counted and released one per
 cycle afterwards, so that no frame is reported before all its records have
 taken their entries.
@@ -860,6 +898,15 @@ are kept and are not trusted, so a queue is used only after an init. While in re
 ``creg_ack`` stays low. A register access in the first cycle after reset is
 served normally.
 
+In the pipeline only the stage valid bits, the write enables and pushes,
+the queue compares, the counters and the issue holds are reset. The
+operation bundles, lines, contexts, commands, output items and event
+words are datapath registers without a reset, and they keep whatever they
+held. Every use of them is qualified by the valid bit of their stage, so
+they cannot reach a control output before a valid operation has loaded
+them. This leaves ``core_rst`` on 138 flip-flops of the pipeline, against
+8,372 before. The store engine still has it on 3,749 flip-flops.
+
 Cycle table
 ~~~~~~~~~~~
 
@@ -919,10 +966,8 @@ Resources and timing
 
 The unit is synthesized alone and placed and routed out of context with
 ``flow/ooc.sh`` (``yosys synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --85k
---package CABGA554 --out-of-context --freq 75 --placer heap``) at speed
-grades 8 and 7, on seeds 1 and 2. The figures below are for the
-seven-stage pipeline with the in-order hold and the command bound of 2,
-before the line counts were added.
+--package CABGA554 --out-of-context --placer heap``) at speed grades 8 and
+7. The resources below are those of the current design.
 
 .. list-table::
    :header-rows: 1
@@ -932,16 +977,19 @@ before the line counts were added.
      - Result
    * - LUT4 (yosys)
      - 19,500
-     - 18,673
+     - 19,121
+   * - CCU2C (yosys)
+     - none given
+     - 343
    * - logic cells (nextpnr ``TRELLIS_COMB``)
      - none given
-     - 21,583
+     - 22,177
    * - LUT RAM (TRELLIS_DPR16X4)
      - none given
-     - 349
+     - 352
    * - flip-flops
      - none given
-     - 17,673
+     - 18,121
    * - EBR (DP16KD)
      - 92
      - 113
@@ -957,55 +1005,81 @@ synthesized with and without them.
 .. list-table::
    :header-rows: 1
 
-   * - Speed grade
-     - Seed
-     - Six stages
-     - Seven stages, without the in-order hold
-     - Seven stages, with the in-order hold
-   * - 8
-     - 1
+   * - Design
+     - Speed 8, seed 1
+     - Speed 8, seed 2
+     - Speed 7, seed 1
+     - Speed 7, seed 2
+   * - six stages
      - 58.6 MHz
-     - 76.8 MHz
-     - 60.5 MHz
-   * - 8
-     - 2
      - 68.7 MHz
-     - 82.9 MHz
-     - 65.8 MHz
-   * - 7
-     - 1
      - 53.9 MHz
-     - 75.7 MHz
-     - 51.6 MHz
-   * - 7
-     - 2
      - 59.6 MHz
+   * - seven stages, without the in-order hold
+     - 76.8 MHz
+     - 82.9 MHz
+     - 75.7 MHz
      - 72.6 MHz
+   * - seven stages, with the in-order hold
+     - 60.5 MHz
+     - 65.8 MHz
+     - 51.6 MHz
      - 56.6 MHz
+   * - current design
+     - 71.3 MHz
+     - not run
+     - 63.9 MHz
+     - not run
 
-The six-stage figures come from the same commands run on the design
-before the issue register was added. An earlier run of that design reached
-69.4 MHz at speed 8 and 60.1 MHz at speed 7 on seed 1, which shows how far
-placement alone moves them.
+The six-stage figures come from the design before the issue register was
+added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
+MHz at speed 7 on seed 1, which shows how far placement alone moves them.
+The current design holds the line counts and the per-queue refill hold,
+which the rows above it do not, and it was placed with a target of 100 MHz
+where the rows above used 75 MHz.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
-queue select to the read address of the control RAM, with 3.5 to 3.9 ns
-of routing on the last net. Once the issued operation was registered in
-S1, the slowest path moved to the forwarding compares in S3 (queue
-compare, context select and the distance subtractor, 15.0 ns at speed 8).
-After those were moved to S2 it became the error summary of the eight
-decoded words (12.4 ns at speed 8). The summary is now made in S4, and the
-command of an advance is chosen in S5 instead of S4.
+queue select to the read address of the control RAM. Once the issued
+operation was registered in S1, the slowest path moved to the forwarding
+compares in S3, and after those were moved to S2 it became the error
+summary of the eight decoded words, which is now made in S4.
 
-The in-order hold adds the store level and the pending slots of the open
-line to the deferral decision of S4. On all four runs the slowest path
-then runs from the loop select through ``j - n``, the window line, the
-classification and the deferral decision to the write enable of the
-deferral buffer, whose 8 slots of 157 bits are placed away from the
-context stage (16.5 ns at speed 8 on seed 1, with 13.9 ns of routing and
-3.9 ns on the last net). The unit therefore misses 75 MHz on all four
-runs.
+The in-order hold added the store level and the pending slots of the open
+line to the deferral decision of S4, and on all four runs the slowest path
+then ran from the loop select through ``j - n``, the window line and the
+classification to the write enable of the deferral buffer, whose slots
+are placed away from the context stage (16.5 ns at speed 8 on seed 1, 3.9
+ns of it on the last net).
+
+The current design keeps the end of the context loop away from wide or
+distant registers. The deferral push, the queue table of the deferral
+buffer, the refill count and table, and the frame end count are all
+registered a cycle after S4. The context is written from its S5 register.
+The window lines are checked in parallel with one-hot hits, the distance
+to the line of the operation behind is shifted by the skip count in S3,
+and the line selects are copied to every column. Along the way the unit
+reached 76.8 MHz at speed 8 on seed 1, before the per-queue refill hold
+was added. The slowest paths of the current design are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slowest path
+     - Delay
+   * - speed 8, seed 1
+     - S3, from the queue compare through the context base, the open line
+       of the operation ahead and the distance subtraction to the one-hot
+       hits shifted by that operation's skip count
+     - 14.0 ns (3.3 ns logic)
+   * - speed 7, seed 1
+     - from the ``store_used`` subtraction of the unit into the
+       ``STORE_STATUS`` maximum of the queue configuration
+     - 15.7 ns (3.4 ns logic)
+
+Both paths are mostly routing. The aim of 100 MHz is not met at either
+grade, and 75 MHz is not met out of context at either grade.
 
 Verification
 ~~~~~~~~~~~~

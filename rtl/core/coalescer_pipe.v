@@ -133,6 +133,7 @@ module coalescer_pipe (
     // S0 issue
     // ------------------------------------------------------------------
     reg  [7:0]  refills_open;
+    reg         refill_started;
     reg         order_hold;
     reg         defer_inflight;
     wire        defer_empty;
@@ -225,14 +226,17 @@ module coalescer_pipe (
     // Register the issued operation before it addresses the RAMs, whose
     // blocks are spread over the die
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             s1_valid <= 1'b0;
-            s1 <= {BW{1'b0}};
-        end else begin
+        else
             s1_valid <= issue_valid;
-            s1 <= issue_bits;
-        end
     end
+
+    // Only the valid bits and the state below carry a reset. Datapath
+    // registers do not, so that core_rst stays off the wide line and bundle
+    // registers, and every use of them is qualified by a valid bit.
+    always @(posedge clk)
+        s1 <= issue_bits;
 
     wire [10:0] read_queue = b_queue(s1);
     assign check_queue = read_queue;
@@ -270,17 +274,17 @@ module coalescer_pipe (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s2_valid <= 1'b0;
-            s2 <= {BW{1'b0}};
             s2_ctl_write <= 1'b0;
-            s2_ctl_queue <= 11'd0;
-            s2_ctl_data <= 24'd0;
         end else begin
             s2_valid <= s1_valid;
-            s2 <= s1;
             s2_ctl_write <= control_write;
-            s2_ctl_queue <= control_write_queue;
-            s2_ctl_data <= control_write_data;
         end
+    end
+
+    always @(posedge clk) begin
+        s2 <= s1;
+        s2_ctl_queue <= control_write_queue;
+        s2_ctl_data <= control_write_data;
     end
 
 
@@ -295,15 +299,16 @@ module coalescer_pipe (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s3_valid <= 1'b0;
-            s3 <= {BW{1'b0}};
             s3_ctl_hit <= 1'b0;
-            s3_ctl_data <= 24'd0;
         end else begin
             s3_valid <= s2_valid;
-            s3 <= s2;
             s3_ctl_hit <= s2_ctl_write & (s2_ctl_queue == b_queue(s2));
-            s3_ctl_data <= s2_ctl_data;
         end
+    end
+
+    always @(posedge clk) begin
+        s3 <= s2;
+        s3_ctl_data <= s2_ctl_data;
     end
 
     wire [23:0] s3_control = s3_ctl_hit ? s3_ctl_data : check_control;
@@ -330,9 +335,10 @@ module coalescer_pipe (
     reg          s4_valid, s5_valid, s6_valid, s7_valid;
     reg [BW-1:0] s4, s5, s6;
     reg [10:0]   s7_queue;
-    reg [143:0]  s4_base_ctx, s5_ctx, s6_ctx, s7_ctx;
+    reg [143:0]  s4_base_ctx, s5_ctx, s6_ctx, s7_ctx, s8_ctx;
     reg          s4_loop;
-    reg [3:0]    s5_adv_n;
+    reg          s4_loop_hit;
+    reg          s4_loop_line;
     reg [511:0]  s4_dec_line;
     reg [511:0]  s5_base_line;
     reg [511:0]  s6_line, s7_line, s8_line, s9_line;
@@ -361,6 +367,8 @@ module coalescer_pipe (
             s3_base_ctx = s6_ctx;
         else if (s3_match[4])
             s3_base_ctx = s7_ctx;
+        else if (s3_match[5])
+            s3_base_ctx = s8_ctx;
         else
             s3_base_ctx = ctx_read_data;
     end
@@ -424,14 +432,17 @@ module coalescer_pipe (
 
     // S4 registers of the precompute
     reg [3:0]   s4_k;
-    reg [4:0]   s4_j5;
+    reg [2:0]   s4_j3;
+    reg [7:0]   s4_hit;
+    reg [7:0]   s4_hit_skip;
+    reg [2:0]   s4_jw3_skip;
+    reg         s4_passed_skip;
+    reg         s4_wrap_skip;
+    reg         s5_advanced;
     reg         s4_stale;
-    reg         s4_near;
-    reg [2:0]   s4_e3;
     reg [1:0]   s4_slot;
     reg [127:0] s4_entry;
     reg [7:0]   s4_reject;
-    reg [2:0]   s4_line_sel;
     reg         s4_ecc_used;
     reg [7:0]   s4_corrected;
     reg [7:0]   s4_uncorrectable;
@@ -439,51 +450,45 @@ module coalescer_pipe (
     reg         s4_live;
     reg         s4_follow;
     wire        s3_follow;
+    reg         s5_deferred;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            s4_live <= 1'b0;
             s4_follow <= 1'b0;
             s4_valid <= 1'b0;
-            s4 <= {BW{1'b0}};
-            s4_base_ctx <= 144'd0;
             s4_loop <= 1'b0;
-            s4_dec_line <= 512'd0;
-            s4_k <= 4'd0;
-            s4_j5 <= 5'd0;
-            s4_stale <= 1'b0;
-            s4_near <= 1'b0;
-            s4_e3 <= 3'd0;
-            s4_slot <= 2'd0;
-            s4_entry <= 128'd0;
-            s4_reject <= 8'd0;
-            s4_line_sel <= 3'd0;
             s4_ecc_used <= 1'b0;
-            s4_corrected <= 8'd0;
-            s4_uncorrectable <= 8'd0;
-            s4_syndromes <= 64'd0;
         end else begin
-            s4_live <= live_bit;
             s4_follow <= s3_follow;
             s4_valid <= s3_valid;
-            s4 <= s3;
-            s4_base_ctx <= s3_base_ctx;
             s4_loop <= s3_same;
-            s4_dec_line <= s3_line;
-            s4_k <= s3_k;
-            s4_j5 <= s3_j5;
-            s4_stale <= s3_stale;
-            s4_near <= s3_near;
-            s4_e3 <= s3_e3;
-            s4_slot <= s3_slot;
-            s4_entry <= s3_entry;
-            s4_reject <= s3_reject;
-            s4_line_sel <= s3_line_sel;
             s4_ecc_used <= s3_valid & (s3_line_sel == 3'd0) & ~s3_same;
-            s4_corrected <= s3_corrected;
-            s4_uncorrectable <= s3_uncorrectable;
-            s4_syndromes <= s3_syndromes;
         end
+    end
+
+    // Keep two more copies of the loop select, one for the window hits and
+    // one for the line columns, so that the copy of the context select is
+    // not pulled towards the line RAM
+    (* keep *)
+    always @(posedge clk) begin
+        s4_loop_hit <= s3_same;
+        s4_loop_line <= s3_same;
+    end
+
+    always @(posedge clk) begin
+        s4_live <= live_bit;
+        s4 <= s3;
+        s4_base_ctx <= s3_base_ctx;
+        s4_dec_line <= s3_line;
+        s4_k <= s3_k;
+        s4_j3 <= s3_j5[2:0];
+        s4_stale <= s3_stale;
+        s4_slot <= s3_slot;
+        s4_entry <= s3_entry;
+        s4_reject <= s3_reject;
+        s4_corrected <= s3_corrected;
+        s4_uncorrectable <= s3_uncorrectable;
+        s4_syndromes <= s3_syndromes;
     end
 
     // ------------------------------------------------------------------
@@ -507,7 +512,6 @@ module coalescer_pipe (
     wire [7:0] s4_bad_syndrome = s4_syndromes[8*s4_bad_word +: 8];
 
     wire [143:0] ctx_in = s4_loop ? s5_ctx : s4_base_ctx;
-    wire [3:0]   n_adj = s4_loop ? s5_adv_n : 4'd0;
     wire [13:0]  s4_line_mask = 14'h3FFF >> (4'd15 - s4_k);
     wire [2:0]   s4_kind = b_kind(s4);
     wire [10:0]  s4_queue = b_queue(s4);
@@ -531,8 +535,9 @@ module coalescer_pipe (
     wire         in_gen = ctx_in[C_GEN];
 
     // Distance of the record or line from the open line
-    wire         passed = ~s4_stale & (s4_j5 < {1'b0, n_adj});
-    wire         j_far_wrap = s4_stale & s4_near & ({1'b0, s4_e3} < n_adj);
+    wire         loop_advanced = s4_loop_hit & s5_advanced;
+    wire         passed = loop_advanced & s4_passed_skip;
+    wire         j_far_wrap = loop_advanced & s4_wrap_skip;
 
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
@@ -576,25 +581,33 @@ module coalescer_pipe (
     wire [3:0]   adv_mask = adv_line[3:0];
     wire         adv_gather = (adv_mask != 4'd0) & (adv_mask != 4'b1111);
 
-    // Window line that the record or line falls in
-    wire [4:0]   jw = s4_j5 - {1'b0, n_adj};
-    wire [2:0]   jw3 = jw[2:0];
-    reg  [14:0]  wline;
-    always @(*) begin
-        case (jw3)
-            3'd1: wline = win_base[14:0];
-            3'd2: wline = win_base[29:15];
-            3'd3: wline = win_base[44:30];
-            3'd4: wline = win_base[59:45];
-            3'd5: wline = win_base[74:60];
-            3'd6: wline = win_base[89:75];
-            3'd7: wline = win_base[104:90];
-            default: wline = 15'd0;
-        endcase
-    end
-    wire         j_open = (jw == 5'd0);
-    wire         j_window = (jw != 5'd0) & (jw <= 5'd7);
+    // Window line that the record or line falls in, with both hits from S3
+    wire [2:0]   jw3 = loop_advanced ? s4_jw3_skip : s4_j3;
     wire [3:0]   bit_s = 4'b0001 << s4_slot;
+    wire [7:0]   line_hit;
+    wire [7:1]   line_dup;
+    wire [7:1]   line_full;
+    wire [14:0]  wline_part [1:7];
+
+    // Check every window line in parallel and pick the one hit
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : window_line
+            assign line_hit[w] = loop_advanced ? s4_hit_skip[w] : s4_hit[w];
+            if (w > 0) begin : check
+                wire [14:0] entry = win_base[15*(w-1) +: 15];
+                assign line_dup[w] = entry[4] | (|(entry[3:0] & bit_s));
+                assign line_full[w] = ((entry[3:0] | bit_s) == 4'b1111);
+                assign wline_part[w] = {15{line_hit[w]}} & entry;
+            end
+        end
+    endgenerate
+
+    wire [14:0]  wline = wline_part[1] | wline_part[2] | wline_part[3] | wline_part[4] |
+                         wline_part[5] | wline_part[6] | wline_part[7];
+    wire         j_open = line_hit[0];
+    wire         j_window = |line_hit[7:1];
+    wire         rec_dup = |(line_hit[7:1] & line_dup);
+    wire         rec_full = |(line_hit[7:1] & line_full);
     wire [3:0]   merged_now = in_fill & ~in_pend;
     wire [1:0]   first_empty = ~merged_now[0] ? 2'd0 : ~merged_now[1] ? 2'd1 :
                                ~merged_now[2] ? 2'd2 : 2'd3;
@@ -611,12 +624,10 @@ module coalescer_pipe (
 
     // Decisions of S4
     reg [143:0] ctx_out;
-    reg [3:0]   adv_n;
     reg [3:0]   wmask;
-    reg         use_empty;
+    reg         empty_now;
     reg         empty_lap;
     reg         line_adv;
-    reg         new_lap;
     reg         img_direct;
     reg         o_valid;
     reg         o_kind;
@@ -663,12 +674,10 @@ module coalescer_pipe (
         wslot = in_wslot; fill = in_fill; pend = in_pend; open = in_open;
         win = win_base;
         j = 0;
-        adv_n = 4'd0;
         wmask = 4'd0;
-        use_empty = 1'b0;
+        empty_now = 1'b0;
         empty_lap = 1'b0;
         line_adv = 1'b0;
-        new_lap = adv_open[s4_k - 4'd2];
         img_direct = 1'b0;
         o_valid = 1'b0;
         o_kind = 1'b0;
@@ -715,7 +724,7 @@ module coalescer_pipe (
                     end else if (!in_up || in_td) begin
                         reject = 1'b1;
                         e_code = 8'h03;
-                    end else if (in_rp || (s4_follow && !s4[656])) begin
+                    end else if (in_rp || ((s4_follow || (s4_loop && s5_deferred)) && !s4[656])) begin
                         defer_now = 1'b1;
                         frame_end = 1'b0;
                     end else if (passed || (s4_stale && !j_far_wrap)) begin
@@ -734,16 +743,16 @@ module coalescer_pipe (
                         end
                     end else if (!s4_stale && j_window) begin
                         // Store in a window line
-                        if (wline[4] || wline[{2'b00, s4_slot}]) begin
+                        if (rec_dup) begin
                             reject = 1'b1;
                             e_code = 8'h02;
-                        end else if ((wline[3:0] | bit_s) == 4'b1111) begin
+                        end else if (rec_full) begin
                             c_valid = 1'b1;
                             c_kind = CMD_STOREOUT;
                             c_line_sel = 2'd1;
                             q_count[0] = 1'b1;
                             for (j = 1; j <= 7; j = j + 1)
-                                if ({29'd0, jw3} == j)
+                                if (line_hit[j])
                                     win[15*(j-1) +: 4] = 4'b1111;
                         end else if (order_defer) begin
                             defer_now = 1'b1;
@@ -759,7 +768,7 @@ module coalescer_pipe (
                             st_write = 1'b1;
                             q_count[0] = 1'b1;
                             for (j = 1; j <= 7; j = j + 1)
-                                if ({29'd0, jw3} == j)
+                                if (line_hit[j])
                                     win[15*(j-1) +: 15] = {spare0, 1'b0, wline[3:0] | bit_s};
                         end
                     end else begin
@@ -810,7 +819,7 @@ module coalescer_pipe (
                             o_pois = s4_pois;
                             img_direct = 1'b1;
                             for (j = 1; j <= 7; j = j + 1)
-                                if (j_window && !s4_aux[106] && {29'd0, jw3} == j)
+                                if (!s4_aux[106] && line_hit[j])
                                     win[15*(j-1) +: 5] = 5'b10000;
                         end
                     end
@@ -828,7 +837,7 @@ module coalescer_pipe (
                             wslot = 2'd0;
                             pois = s4_pois;
                             win = s4_aux[104:0];
-                            use_empty = 1'b1;
+                            empty_now = 1'b1;
                             empty_lap = s4_op_line[s4_k - 4'd2];
                             wmask = s4_mask;
                             o_valid = 1'b1;
@@ -901,7 +910,7 @@ module coalescer_pipe (
                     gen = s4[659] ? ~in_gen : 1'b0;
                     wslot = 2'd0; fill = 4'd0; pend = 4'd0; open = 14'd0;
                     win = 105'd0;
-                    use_empty = 1'b1;
+                    empty_now = 1'b1;
                     empty_lap = 1'b0;
                 end
 
@@ -929,7 +938,6 @@ module coalescer_pipe (
                 pend = adv_mask;
                 wslot = 2'd0;
                 pois = 1'b0;
-                adv_n = skip;
                 o_written = {adv_open, 2'b00};
                 // Count a refill once, although a chain of advances over
                 // leaving lines may send it later
@@ -953,6 +961,50 @@ module coalescer_pipe (
         ctx_out[C_WIN +: 105] = win;
         ctx_out[C_GEN] = gen;
     end
+
+    // Work out the distance of the operation behind, now in S3, against
+    // this operation's advance as well as without one. Only the skip count
+    // is needed here, which shifts a one-hot form of the distance, and the
+    // registered completion chooses in S4. This keeps carry chains and the
+    // end of the context loop out of both paths.
+    wire [15:0] behind_onehot = (16'd1 << s3_j5[3:0]) & {16{~s3_j5[4]}};
+    wire [6:0]  behind_e3_onehot = 7'd1 << s3_e3;
+    wire [2:0]  behind_jw3 = s3_j5[2:0] - skip[2:0];
+    reg  [7:0]  behind_hit_skip;
+    reg         behind_below;
+    reg         behind_e3_below;
+    always @(*) begin
+        case (skip)
+            4'd1: begin behind_hit_skip = behind_onehot[8:1];  behind_below = behind_onehot[0];
+                        behind_e3_below = behind_e3_onehot[0]; end
+            4'd2: begin behind_hit_skip = behind_onehot[9:2];  behind_below = |behind_onehot[1:0];
+                        behind_e3_below = |behind_e3_onehot[1:0]; end
+            4'd3: begin behind_hit_skip = behind_onehot[10:3]; behind_below = |behind_onehot[2:0];
+                        behind_e3_below = |behind_e3_onehot[2:0]; end
+            4'd4: begin behind_hit_skip = behind_onehot[11:4]; behind_below = |behind_onehot[3:0];
+                        behind_e3_below = |behind_e3_onehot[3:0]; end
+            4'd5: begin behind_hit_skip = behind_onehot[12:5]; behind_below = |behind_onehot[4:0];
+                        behind_e3_below = |behind_e3_onehot[4:0]; end
+            4'd6: begin behind_hit_skip = behind_onehot[13:6]; behind_below = |behind_onehot[5:0];
+                        behind_e3_below = |behind_e3_onehot[5:0]; end
+            4'd7: begin behind_hit_skip = behind_onehot[14:7]; behind_below = |behind_onehot[6:0];
+                        behind_e3_below = |behind_e3_onehot[6:0]; end
+            default: begin behind_hit_skip = behind_onehot[15:8]; behind_below = |behind_onehot[7:0];
+                        behind_e3_below = 1'b1; end
+        endcase
+    end
+
+    always @(posedge clk) begin
+        s4_hit <= behind_onehot[7:0];
+        s4_hit_skip <= behind_hit_skip;
+        s4_jw3_skip <= behind_jw3;
+        s4_passed_skip <= ~s3_stale & behind_below;
+        s4_wrap_skip <= s3_stale & s3_near & behind_e3_below;
+    end
+
+    (* keep *)
+    always @(posedge clk)
+        s5_advanced <= complete;
 
     // Keep two free entries at hand, so that an allocation in S4 does not
     // reach into the engine's free list in the same cycle
@@ -986,51 +1038,58 @@ module coalescer_pipe (
         end
     end
 
-    // Select the base line from RAM or an older operation
-    reg [511:0] s4_base_line;
-    always @(*) begin
-        case (s4_line_sel)
-            3'd1: s4_base_line = s6_line;
-            3'd2: s4_base_line = s7_line;
-            3'd3: s4_base_line = s8_line;
-            3'd4: s4_base_line = s9_line;
-            default: s4_base_line = s4_dec_line;
-        endcase
-    end
+    // Select the base line from RAM or an older operation. Each 32-bit
+    // column of the line has its own copy of the select register, kept
+    // through synthesis, because one select driving all 512 bits congested
+    // the routing around the pipeline.
+    wire [511:0] s4_base_line;
+    genvar c;
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : base_column
+            // Keep FSM extraction off the copies, since yosys 0.69 crashes in
+            // fsm_extract on a kept register of this shape
+            (* fsm_encoding = "none" *)
+            reg [2:0] line_sel;
+            (* keep *)
+            always @(posedge clk)
+                line_sel <= s3_line_sel;
+
+            assign s4_base_line[32*c +: 32] =
+                (line_sel == 3'd1) ? s6_line[32*c +: 32] :
+                (line_sel == 3'd2) ? s7_line[32*c +: 32] :
+                (line_sel == 3'd3) ? s8_line[32*c +: 32] :
+                (line_sel == 3'd4) ? s9_line[32*c +: 32] : s4_dec_line[32*c +: 32];
+        end
+    endgenerate
 
     // S4 side effects on the store and counters
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             link_write <= 1'b0;
-            link_addr <= 10'd0;
-            link_data <= 44'd0;
             evt3_push <= 1'b0;
-            evt3_bits <= 72'd0;
             status_valid <= 1'b0;
-            status_data <= 32'd0;
             done_valid <= 1'b0;
             done_teardown <= 1'b0;
-            done_queue <= 11'd0;
         end else begin
             link_write <= l_write;
-            link_addr <= spare0;
-            link_data <= l_data;
             evt3_push <= e_valid | (|q_count);
-            evt3_bits <= {q_count, e_valid, e_code, s4_queue, b_index(s4), e_detail};
             status_valid <= st_valid;
-            status_data <= {in_open, in_wslot, in_open, 2'b00};
             done_valid <= dn_valid;
             done_teardown <= dn_teardown;
-            done_queue <= s4_queue;
         end
+    end
+
+    always @(posedge clk) begin
+        link_addr <= spare0;
+        link_data <= l_data;
+        evt3_bits <= {q_count, e_valid, e_code, s4_queue, b_index(s4), e_detail};
+        status_data <= {in_open, in_wslot, in_open, 2'b00};
+        done_queue <= s4_queue;
     end
 
     // ------------------------------------------------------------------
     // S5 merge
     // ------------------------------------------------------------------
-    reg         s5_wmask_any;
-    reg [3:0]   s5_wmask;
-    reg         s5_use_empty, s5_empty_lap, s5_adv, s5_new_lap, s5_img_direct;
     reg         s5_o_valid, s5_o_kind, s5_o_partial, s5_o_pois;
     reg [13:0]  s5_o_line;
     reg [15:0]  s5_o_written;
@@ -1041,7 +1100,6 @@ module coalescer_pipe (
     reg         s5_ecc_corrected, s5_ecc_uncorrectable;
     reg [2:0]   s5_bad_word;
     reg [7:0]   s5_bad_syndrome;
-    reg         s5_loop;
     reg [13:0]  s5_line_start;
     reg         s5_c_valid;
     reg         s5_c_advance;
@@ -1061,118 +1119,95 @@ module coalescer_pipe (
     reg [104:0] s5_c_window;
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             s5_valid <= 1'b0;
-            s5 <= {BW{1'b0}};
-            s5_ctx <= 144'd0;
-            s5_adv_n <= 4'd0;
-            s5_base_line <= 512'd0;
-            s5_wmask_any <= 1'b0;
-            s5_wmask <= 4'd0;
-            s5_use_empty <= 1'b0;
-            s5_empty_lap <= 1'b0;
-            s5_adv <= 1'b0;
-            s5_new_lap <= 1'b0;
-            s5_img_direct <= 1'b0;
-            s5_o_valid <= 1'b0;
-            s5_o_kind <= 1'b0;
-            s5_o_partial <= 1'b0;
-            s5_o_pois <= 1'b0;
-            s5_o_line <= 14'd0;
-            s5_o_written <= 16'd0;
-            s5_k <= 4'd0;
-            s5_st_write <= 1'b0;
-            s5_st_addr <= 10'd0;
-            s5_entry <= 128'd0;
-            s5_ecc_corrected <= 1'b0;
-            s5_ecc_uncorrectable <= 1'b0;
-            s5_bad_word <= 3'd0;
-            s5_bad_syndrome <= 8'd0;
-            s5_loop <= 1'b0;
-            s5_line_start <= 14'd0;
-            s5_c_valid <= 1'b0;
-            s5_c_advance <= 1'b0;
-            s5_c_refill <= 1'b0;
-            s5_c_adv_head <= 10'd0;
-            s5_c_adv_mask <= 4'd0;
-            s5_c_kind <= 3'd0;
-            s5_c_line_sel <= 2'd0;
-            s5_c_head <= 10'd0;
-            s5_c_mask <= 4'd0;
-            s5_c_far <= 1'b0;
-            s5_c_purge <= 1'b0;
-            s5_c_gen <= 1'b0;
-            s5_c_jw <= 3'd0;
-            s5_c_slot <= 2'd0;
-            s5_c_adv_open <= 14'd0;
-            s5_c_window <= 105'd0;
-        end else begin
+        else
             s5_valid <= s4_valid;
-            s5 <= s4;
-            if (s4_kind == OP_REC)
-                s5[541:30] <= {4{s4_entry}};
-            s5_ctx <= ctx_out;
-            s5_adv_n <= adv_n;
-            s5_base_line <= s4_base_line;
-            s5_wmask_any <= |wmask;
-            s5_wmask <= wmask;
-            s5_use_empty <= use_empty;
-            s5_empty_lap <= empty_lap;
-            s5_adv <= line_adv;
-            s5_new_lap <= new_lap;
-            s5_img_direct <= img_direct;
-            s5_o_valid <= o_valid;
-            s5_o_kind <= o_kind;
-            s5_o_partial <= o_partial;
-            s5_o_pois <= o_pois;
-            s5_o_line <= o_line;
-            s5_o_written <= o_written;
-            s5_k <= s4_k;
-            s5_st_write <= st_write;
-            s5_st_addr <= spare0;
-            s5_entry <= s4_entry;
-            s5_ecc_corrected <= s4_ecc_corrected & in_up & (s4_kind != OP_INIT);
-            s5_ecc_uncorrectable <= s4_ecc_uncorrectable & in_up & (s4_kind != OP_INIT);
-            s5_bad_word <= s4_bad_word;
-            s5_bad_syndrome <= s4_bad_syndrome;
-            s5_loop <= s4_loop;
-            s5_line_start <= in_open;
-            s5_c_valid <= c_valid;
-            // Send no refill from a leaving line, since its store-out advances
-            // the queue again before the refill would land; that advance
-            // sends it
-            s5_c_advance <= complete & ~in_td & ((in_far & (adv_mask != 4'b1111)) | adv_gather);
-            s5_c_refill <= in_far;
-            s5_c_adv_head <= adv_line[14:5];
-            s5_c_adv_mask <= adv_gather ? adv_mask : 4'd0;
-            s5_c_kind <= c_kind;
-            s5_c_line_sel <= c_line_sel;
-            s5_c_head <= c_head;
-            s5_c_mask <= c_mask;
-            s5_c_far <= c_far;
-            s5_c_purge <= c_purge;
-            s5_c_gen <= in_gen;
-            s5_c_jw <= jw3;
-            s5_c_slot <= s4_slot;
-            s5_c_adv_open <= adv_open;
-            s5_c_window <= in_win;
-        end
+    end
+
+    always @(posedge clk) begin
+        s5 <= s4;
+        if (s4_kind == OP_REC)
+            s5[541:30] <= {4{s4_entry}};
+        s5_ctx <= ctx_out;
+        s5_base_line <= s4_base_line;
+        s5_o_valid <= o_valid;
+        s5_o_kind <= o_kind;
+        s5_o_partial <= o_partial;
+        s5_o_pois <= o_pois;
+        s5_o_line <= o_line;
+        s5_o_written <= o_written;
+        s5_k <= s4_k;
+        s5_st_write <= st_write;
+        s5_st_addr <= spare0;
+        s5_entry <= s4_entry;
+        s5_ecc_corrected <= s4_ecc_corrected & in_up & (s4_kind != OP_INIT);
+        s5_ecc_uncorrectable <= s4_ecc_uncorrectable & in_up & (s4_kind != OP_INIT);
+        s5_bad_word <= s4_bad_word;
+        s5_bad_syndrome <= s4_bad_syndrome;
+        s5_line_start <= in_open;
+        s5_c_valid <= c_valid;
+        // Send no refill from a leaving line, since its store-out advances
+        // the queue again before the refill would land; that advance sends it
+        s5_c_advance <= complete & ~in_td & ((in_far & (adv_mask != 4'b1111)) | adv_gather);
+        s5_c_refill <= in_far;
+        s5_c_adv_head <= adv_line[14:5];
+        s5_c_adv_mask <= adv_gather ? adv_mask : 4'd0;
+        s5_c_kind <= c_kind;
+        s5_c_line_sel <= c_line_sel;
+        s5_c_head <= c_head;
+        s5_c_mask <= c_mask;
+        s5_c_far <= c_far;
+        s5_c_purge <= c_purge;
+        s5_c_gen <= in_gen;
+        s5_c_jw <= jw3;
+        s5_c_slot <= s4_slot;
+        s5_c_adv_open <= adv_open;
+        s5_c_window <= in_win;
     end
 
     // Merge the slots; the line loop
-    wire [511:0] s5_source = s5_loop ? s6_line : s5_base_line;
-    wire [511:0] s5_empty_line = {4{s5_empty_lap, 127'd0}};
-    wire [511:0] s5_start = s5_use_empty ? s5_empty_line : s5_source;
     wire [511:0] s5_data = b_data(s5);
-    reg  [511:0] s5_merged;
-    integer      sl;
-    always @(*) begin
-        for (sl = 0; sl < 4; sl = sl + 1)
-            s5_merged[128*sl +: 128] = s5_wmask[sl] ? s5_data[128*sl +: 128]
-                                                    : s5_start[128*sl +: 128];
-    end
-    wire [511:0] s5_line_next = s5_adv ? {4{s5_new_lap, 127'd0}} : s5_merged;
-    wire [511:0] s5_image = s5_img_direct ? s5_data : s5_merged;
+    wire         s5_new_lap = s5_c_adv_open[s5_k - 4'd2];
+    wire [511:0] s5_line_next;
+    wire [511:0] s5_image;
+
+    // Copy the merge selects to every column, as for the base line. The lap
+    // bit of an empty line is bit 127 of each slot, so only the top column
+    // of a slot keeps a copy of the two lap bits.
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : merge_column
+            reg loop, use_empty, write_slot, advance, direct;
+            (* keep *)
+            always @(posedge clk) begin
+                loop <= s4_loop_line;
+                use_empty <= empty_now;
+                write_slot <= wmask[c / 4];
+                advance <= line_adv;
+                direct <= img_direct;
+            end
+
+            wire [31:0] empty_word;
+            wire [31:0] next_word;
+            if (c % 4 == 3) begin : lap
+                reg empty_lap_copy;
+                (* keep *)
+                always @(posedge clk)
+                    empty_lap_copy <= empty_lap;
+                assign empty_word = {empty_lap_copy, 31'd0};
+                assign next_word = {s5_new_lap, 31'd0};
+            end else begin : plain
+                assign empty_word = 32'd0;
+                assign next_word = 32'd0;
+            end
+
+            wire [31:0] source = loop ? s6_line[32*c +: 32] : s5_base_line[32*c +: 32];
+            wire [31:0] start = use_empty ? empty_word : source;
+            wire [31:0] merged = write_slot ? s5_data[32*c +: 32] : start;
+            assign s5_line_next[32*c +: 32] = advance ? next_word : merged;
+            assign s5_image[32*c +: 32] = direct ? s5_data[32*c +: 32] : merged;
+        end
+    endgenerate
 
     // Assemble the engine command in S5
     wire [13:0] s5_line_mask = 14'h3FFF >> (4'd15 - s5_k);
@@ -1187,27 +1222,29 @@ module coalescer_pipe (
                             (s5_cmd_line_sel == 2'd2) ? s5_c_adv_open : s5_line_start;
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             cmd_push <= 1'b0;
-            cmd_bits <= 300'd0;
-        end else begin
+        else
             cmd_push <= s5_valid & s5_cmd_valid;
-            cmd_bits <= {s5_entry, s5_c_purge, s5_c_far, s5_c_window, b_index(s5), s5_c_slot,
-                         s5_cmd_mask, s5_cmd_head, s5_c_line, s5_k, s5_c_gen, b_queue(s5), s5_cmd_kind};
-        end
     end
 
-    // Write the context in S5
+    always @(posedge clk)
+        cmd_bits <= {s5_entry, s5_c_purge, s5_c_far, s5_c_window, b_index(s5), s5_c_slot,
+                     s5_cmd_mask, s5_cmd_head, s5_c_line, s5_k, s5_c_gen, b_queue(s5), s5_cmd_kind};
+
+    // Write the context from the S5 register, a cycle after the context
+    // loop, so that the loop does not reach the write ports of the spread
+    // context RAM. Forwarding covers the operation five ahead instead.
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             ctx_write <= 1'b0;
-            ctx_write_addr <= 11'd0;
-            ctx_write_data <= 144'd0;
-        end else begin
-            ctx_write <= s4_valid;
-            ctx_write_addr <= s4_queue;
-            ctx_write_data <= ctx_out;
-        end
+        else
+            ctx_write <= s5_valid;
+    end
+
+    always @(posedge clk) begin
+        ctx_write_addr <= b_queue(s5);
+        ctx_write_data <= s5_ctx;
     end
 
     // Encode the stored record
@@ -1222,47 +1259,38 @@ module coalescer_pipe (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s6_valid <= 1'b0;
-            s6 <= {BW{1'b0}};
-            s6_ctx <= 144'd0;
-            s6_line <= 512'd0;
             s7_valid <= 1'b0;
-            s7_queue <= 11'd0;
-            s7_ctx <= 144'd0;
-            s7_line <= 512'd0;
-            s8_line <= 512'd0;
-            s9_line <= 512'd0;
             store_write <= 1'b0;
-            store_addr <= 10'd0;
-            s6_store_word <= 144'd0;
             out_push <= 1'b0;
-            out_bits <= 560'd0;
             evt4_push <= 1'b0;
-            evt4_bits <= 72'd0;
             line_write <= 1'b0;
-            line_write_addr <= 11'd0;
         end else begin
             s6_valid <= s5_valid;
-            s6 <= s5;
-            s6_ctx <= s5_ctx;
-            s6_line <= s5_line_next;
             s7_valid <= s6_valid;
-            s7_queue <= b_queue(s6);
-            s7_ctx <= s6_ctx;
-            s7_line <= s6_line;
-            s8_line <= s7_line;
-            s9_line <= s8_line;
             store_write <= s5_valid & s5_st_write;
-            store_addr <= s5_st_addr;
-            s6_store_word <= {s5_entry_check, s5_entry};
             out_push <= s5_valid & s5_o_valid;
-            out_bits <= {s5_k, s5_o_written, s5_o_pois, s5_o_partial, s5_image, s5_o_line,
-                         b_queue(s5), s5_o_kind};
             evt4_push <= s5_valid & (s5_ecc_corrected | s5_ecc_uncorrectable);
-            evt4_bits <= {4'd0, 1'b1, s5_ecc_uncorrectable ? 8'h0B : 8'h0A, b_queue(s5),
-                          {s5_line_start, 2'b00}, 16'd0, s5_bad_syndrome, 5'd0, s5_bad_word};
             line_write <= s5_valid;
-            line_write_addr <= b_queue(s5);
         end
+    end
+
+    always @(posedge clk) begin
+        s6 <= s5;
+        s6_ctx <= s5_ctx;
+        s6_line <= s5_line_next;
+        s7_queue <= b_queue(s6);
+        s7_ctx <= s6_ctx;
+        s8_ctx <= s7_ctx;
+        s7_line <= s6_line;
+        s8_line <= s7_line;
+        s9_line <= s8_line;
+        store_addr <= s5_st_addr;
+        s6_store_word <= {s5_entry_check, s5_entry};
+        out_bits <= {s5_k, s5_o_written, s5_o_pois, s5_o_partial, s5_image, s5_o_line,
+                     b_queue(s5), s5_o_kind};
+        evt4_bits <= {4'd0, 1'b1, s5_ecc_uncorrectable ? 8'h0B : 8'h0A, b_queue(s5),
+                      {s5_line_start, 2'b00}, 16'd0, s5_bad_syndrome, 5'd0, s5_bad_word};
+        line_write_addr <= b_queue(s5);
     end
 
     assign store_data = s6_store_word;
@@ -1283,22 +1311,49 @@ module coalescer_pipe (
     reg        defer_pop;
 
     // Keep only the record fields of a deferred operation
+    // Register a deferred record before it enters the buffer, since the
+    // buffer slots sit away from the context stage. The holds below see the
+    // registered push as a record in the buffer.
+    reg         defer_push;
+    reg [156:0] defer_data;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            defer_push <= 1'b0;
+        else
+            defer_push <= defer_now;
+    end
+
+    always @(posedge clk)
+        defer_data <= {s4[655], s4[654], s4[157:3]};
+
     core_fifo #(.WIDTH(157), .DEPTH_LOG2(3), .FLOPS(1)) defer_fifo (
-        .clk(clk), .rst(rst), .push(defer_now),
-        .push_data({s4[655], s4[654], s4[157:3]}), .pop(defer_pop),
+        .clk(clk), .rst(rst), .push(defer_push),
+        .push_data(defer_data), .pop(defer_pop),
         .head(defer_head), .empty(defer_empty), .count(defer_count)
     );
 
     assign engine_ahead = (s1_valid & (b_kind(s1) == OP_GM | b_kind(s1) == OP_WF)) |
                           (s2_valid & (b_kind(s2) == OP_GM | b_kind(s2) == OP_WF)) |
                           (s3_valid & (b_kind(s3) == OP_GM | b_kind(s3) == OP_WF)) |
-                          (s4_valid & (s4_kind == OP_GM | s4_kind == OP_WF));
+                          (s4_valid & (s4_kind == OP_GM | s4_kind == OP_WF)) |
+                          (s5_valid & (b_kind(s5) == OP_GM | b_kind(s5) == OP_WF));
+
+    reg       refill_finished;
+    reg [10:0] refill_seen_queue;
+
+    // Register the queue of S4 with the refill start and end
+    always @(posedge clk)
+        refill_seen_queue <= s4_queue;
 
     // ------------------------------------------------------------------
     // Deferred queues and refills per queue
     // ------------------------------------------------------------------
     // Keep the queue of every deferred record beside the deferral buffer,
-    // so that a later record of the same queue is deferred behind it
+    // so that a later record of the same queue is deferred behind it. The
+    // copy is written a cycle after the deferral, which keeps the deferral
+    // decision of S4 off these registers; S3 compares with the record
+    // deferred in the cycle before, and S4 defers a record right behind one
+    // of its own queue that S4 has just deferred.
     reg [10:0] deferred_queue [0:7];
     reg [7:0]  deferred_valid;
     reg [2:0]  deferred_write;
@@ -1308,7 +1363,7 @@ module coalescer_pipe (
     integer    d;
 
     always @(*) begin
-        follow = (defer_now & (s4_queue == b_queue(s3))) |
+        follow = (s5_deferred & (b_queue(s5) == b_queue(s3))) |
                  (defer_inflight & (reissue_queue == b_queue(s3)));
         for (d = 0; d < 8; d = d + 1)
             if (deferred_valid[d] && deferred_queue[d] == b_queue(s3))
@@ -1318,19 +1373,21 @@ module coalescer_pipe (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
+            s5_deferred <= 1'b0;
             deferred_valid <= 8'd0;
             deferred_write <= 3'd0;
             deferred_read <= 3'd0;
             reissue_queue <= 11'd0;
         end else begin
-            if (defer_now) begin
-                deferred_queue[deferred_write] <= s4_queue;
+            s5_deferred <= defer_now;
+            if (s5_deferred) begin
+                deferred_queue[deferred_write] <= b_queue(s5);
                 deferred_write <= deferred_write + 3'd1;
             end
             if (defer_pop)
                 deferred_read <= deferred_read + 3'd1;
             for (d = 0; d < 8; d = d + 1)
-                if (defer_now && deferred_write == d[2:0])
+                if (s5_deferred && deferred_write == d[2:0])
                     deferred_valid[d] <= 1'b1;
                 else if (defer_pop && deferred_read == d[2:0])
                     deferred_valid[d] <= 1'b0;
@@ -1349,16 +1406,19 @@ module coalescer_pipe (
     reg        head_refilling;
     integer    r;
 
-    // Pick a free entry for a refill that starts, and the entry of the
-    // queue whose WF passes S4
+    // Pick a free entry for a refill that started, and the entry of the
+    // queue whose WF passed S4. Both are taken from the registered copies a
+    // cycle after S4, so the head check also looks at a refill that is
+    // starting now or waiting for its entry.
     always @(*) begin
         refill_set = 4'd0;
         refill_clear = 4'd0;
-        head_refilling = refill_overflow | (refill_now & (s4_queue == defer_head[10:0]));
+        head_refilling = refill_overflow |
+                         (refill_started & (refill_seen_queue == defer_head[10:0]));
         for (r = 0; r < 4; r = r + 1) begin
-            if (refill_now && !refill_valid[r] && refill_set == 4'd0)
+            if (refill_started && !refill_valid[r] && refill_set == 4'd0)
                 refill_set[r] = 1'b1;
-            if (s4_valid && refill_done && refill_valid[r] && refill_queue[r] == s4_queue &&
+            if (refill_finished && refill_valid[r] && refill_queue[r] == refill_seen_queue &&
                 refill_clear == 4'd0)
                 refill_clear[r] = 1'b1;
             if (refill_valid[r] && refill_queue[r] == defer_head[10:0])
@@ -1374,42 +1434,54 @@ module coalescer_pipe (
         end else begin
             for (r = 0; r < 4; r = r + 1)
                 if (refill_set[r]) begin
-                    refill_queue[r] <= s4_queue;
+                    refill_queue[r] <= refill_seen_queue;
                     refill_valid[r] <= 1'b1;
                 end else if (refill_clear[r]) begin
                     refill_valid[r] <= 1'b0;
                 end
-            if (refill_now && refill_set == 4'd0)
+            if (refill_started && refill_set == 4'd0)
                 refill_overflow <= 1'b1;
-            else if (refills_open == 8'd0)
+            else if (refills_open == 8'd0 && !refill_started)
                 refill_overflow <= 1'b0;
 
             // Check the head a cycle after it changes, since the check is
-            // registered
-            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~head_refilling;
+            // registered. A refill that starts meanwhile is caught by
+            // engine_ahead for a GM or WF up to S5, and by the re-issued
+            // record in flight otherwise, since no other record of the
+            // head's queue can advance it.
+            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~defer_inflight &
+                               ~head_refilling;
         end
     end
 
     reg [5:0] held_general;
     reg [5:0] held_ordered;
-    reg       frame_placed;
-    reg       frame_placed_general;
+    reg       frame_seen_general;
+    reg       frame_seen_ordered;
     reg [10:0] hold_queue;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             refills_open <= 8'd0;
+            refill_started <= 1'b0;
+            refill_finished <= 1'b0;
             order_hold <= 1'b0;
             hold_queue <= 11'd0;
             defer_inflight <= 1'b0;
             defer_pop <= 1'b0;
             held_general <= 6'd0;
             held_ordered <= 6'd0;
-            frame_placed <= 1'b0;
-            frame_placed_general <= 1'b0;
+            frame_seen_general <= 1'b0;
+            frame_seen_ordered <= 1'b0;
+            frame_done <= 1'b0;
+            frame_done_general <= 1'b0;
         end else begin
             defer_pop <= 1'b0;
-            refills_open <= refills_open + {7'd0, refill_now} - {7'd0, refill_done & s4_valid};
+            // Count refills a cycle after S4, off the context loop. The issue
+            // holds also see the refill that is being counted.
+            refill_started <= refill_now;
+            refill_finished <= refill_done;
+            refills_open <= refills_open + {7'd0, refill_started} - {7'd0, refill_finished};
 
             // Hold deferred records until an engine operation of the waiting
             // queue has passed S4
@@ -1427,21 +1499,28 @@ module coalescer_pipe (
                 defer_inflight <= 1'b0;
             end
 
-            // Release frame ends once no record is held back
-            frame_placed <= 1'b0;
-            frame_placed_general <= 1'b0;
-            if (defer_empty && !defer_inflight && !defer_now && held_general != 6'd0) begin
-                frame_placed <= 1'b1;
-                frame_placed_general <= 1'b1;
-                held_general <= held_general - 6'd1 + {5'd0, frame_end & ~s4[654]};
-                held_ordered <= held_ordered + {5'd0, frame_end & s4[654]};
-            end else if (defer_empty && !defer_inflight && !defer_now && held_ordered != 6'd0) begin
-                frame_placed <= 1'b1;
-                held_ordered <= held_ordered - 6'd1 + {5'd0, frame_end & s4[654]};
-                held_general <= held_general + {5'd0, frame_end & ~s4[654]};
+            // Count the frame ends of S4 a cycle later, off the context
+            // loop. A record deferred in that cycle shows as a push below.
+            frame_seen_general <= frame_end & ~s4[654];
+            frame_seen_ordered <= frame_end & s4[654];
+
+            // Release frame ends once no record is held back. The release
+            // comes two cycles after S5, when the line counts hold the
+            // changes of the frame's records.
+            frame_done <= 1'b0;
+            frame_done_general <= 1'b0;
+            if (defer_empty && !defer_push && !defer_inflight && held_general != 6'd0) begin
+                frame_done <= 1'b1;
+                frame_done_general <= 1'b1;
+                held_general <= held_general - 6'd1 + {5'd0, frame_seen_general};
+                held_ordered <= held_ordered + {5'd0, frame_seen_ordered};
+            end else if (defer_empty && !defer_push && !defer_inflight && held_ordered != 6'd0) begin
+                frame_done <= 1'b1;
+                held_ordered <= held_ordered - 6'd1 + {5'd0, frame_seen_ordered};
+                held_general <= held_general + {5'd0, frame_seen_general};
             end else begin
-                held_general <= held_general + {5'd0, frame_end & ~s4[654]};
-                held_ordered <= held_ordered + {5'd0, frame_end & s4[654]};
+                held_general <= held_general + {5'd0, frame_seen_general};
+                held_ordered <= held_ordered + {5'd0, frame_seen_ordered};
             end
         end
     end
@@ -1465,14 +1544,16 @@ module coalescer_pipe (
             // Issue flushes and register operations other than status reads
             // only into an empty S1 to S4, so that no advance ahead of a
             // teardown starts a refill that the teardown misses
-            quiet <= (refills_open == 8'd0) & (refill_now == 1'b0) & defer_empty & ~defer_inflight &
+            quiet <= (refills_open == 8'd0) & ~refill_now & ~refill_started & defer_empty &
+                     ~defer_push & ~defer_inflight &
                      ~take_defer & ~defer_now & ~issue_valid & ~s1_valid & ~s2_valid & ~s3_valid;
 
             // Hold records while the deferral buffer (8) might not take every
             // record of S1 to S4, the one issued meanwhile and the one S4
             // defers now, and while a flush or register operation waits for
-            // an empty pipeline
-            record_room <= (defer_count < 4'd3) & (held_general < 6'd48) &
+            // an empty pipeline. The record on its way into the buffer counts
+            // as held.
+            record_room <= (defer_count + {3'd0, defer_push} < 4'd3) & (held_general < 6'd48) &
                            (held_ordered < 6'd48);
             record_yield <= flush_valid | (reg_op_valid & (reg_op_kind != 2'd0));
         end
@@ -1542,20 +1623,8 @@ module coalescer_pipe (
 
     assign image_staged = s5_valid & s5_o_valid;
 
-    // Report a frame end one cycle after S4, when the counts above hold
-    // the changes of its records
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            frame_done <= 1'b0;
-            frame_done_general <= 1'b0;
-        end else begin
-            frame_done <= frame_placed;
-            frame_done_general <= frame_placed_general;
-        end
-    end
-
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, adv_line[4], s5_wmask_any, s3_control[15:5], s4_ctx_in_now,
+    wire unused = &{1'b0, adv_line[4], wline[4], s3_control[15:5], s4_ctx_in_now,
                     s3_ahead[1:0], s3_record[116:96], s6_ctx[143:135], b_mask(s6)};
     /* verilator lint_on UNUSEDSIGNAL */
 
