@@ -65,4 +65,4 @@ congestion``.
      - 6074e50
      - LFE5U-85F-8BG554 seeds 1 and 2, static placer, router2
      - seed 2 routed in about 30 minutes, rx_clk meets 125 MHz, core_clk
-       misses on the credit rule path
+       misses on the credit rule path, seed 1 diverged from 179

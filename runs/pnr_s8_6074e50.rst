@@ -11,9 +11,9 @@ parallel.
 
 Seed 2 routed at router2 iteration 131, after 6.9 minutes of simulated
 annealing and 11.4 minutes of router2, about 30 minutes in all. ecppack
-packed the bitstream (1,300,336 bytes). Seed 1 had come down to 190
-overused wires at iteration 46 and was still falling when this record was
-written.
+packed the bitstream (1,300,336 bytes). Seed 1 did not route. It came
+down to 179 overused wires at iteration 57, diverged, and was stopped at
+iteration 108 with 811.
 
 .. code-block:: text
 
@@ -97,9 +97,9 @@ seed.
 What failed or went unchecked
 -----------------------------
 
-``core_clk`` misses 75 MHz, so ``make pnr`` fails on timing. Seed 1 did
-not finish routing before this record was written, and seeds 3 and 4 and
-grade 7 were not run at this commit. The seed 1 heatmap at iteration 46
-puts the remaining overuse in X69 to X109 and Y39 to Y68, on the transmit
-sender (``tx.accept``, ``tx.sender.issue_word``, ``tx.start_units``) and
-on ``core.image_staged``.
+``core_clk`` misses 75 MHz, so ``make pnr`` fails on timing. The
+committed seed 1 does not route, and seeds 3 and 4 and grade 7 were not
+run at this commit. The seed 1 heatmap at iteration 46 puts the remaining
+overuse in X69 to X109 and Y39 to Y68, on the transmit sender
+(``tx.accept``, ``tx.sender.issue_word``, ``tx.start_units``) and on
+``core.image_staged``.

@@ -115,7 +115,7 @@ and the full-length runs were run at dfca1e8.
 |---|---|---|
 | `core_clk` misses 75 MHz | 51.95 MHz routed at grade 8, seed 2 (6074e50), on the path from the coalescer's held-line counts into the frame credit rule; 53.12 MHz routed at grade 8 (11d0fce); 40.37 MHz routed at grade 8 (66eea80); 69.4 MHz (grade 8) and 60.1 MHz (grade 7) for the coalescer alone out of context (daf4400, seed 1; a second placement of the same netlist gave 58.6 and 53.9 MHz) | long S3 context loop and wide forwarding selects in the coalescer, see `runs/` |
 | `rx_clk` met on one route only | 136.82 MHz routed at grade 8, seed 2 (6074e50), against 125 MHz; 68.64 MHz at 11d0fce before the training engine was pipelined | grade 7 and the other seeds have not routed at 6074e50 |
-| Full device routes on few seeds | seed 2 routed at 6074e50, seed 1 at 190 overused wires and falling when last checked; at 27b0763 and 8b47d91 no seed routed | the seven-stage coalescer adds 846 flip-flops in the densest region, and the 612-bit frame path into the transmit sender and replay logic at the right edge stays congested, `runs/pnr_s8_27b0763.rst`, `runs/pnr_s8_8b47d91.rst`, `runs/pnr_s8_6074e50.rst` |
+| Full device routes on few seeds | seed 2 routed at 6074e50, the committed seed 1 diverged from 179 overused wires; at 27b0763 and 8b47d91 no seed routed | the seven-stage coalescer adds 846 flip-flops in the densest region, and the 612-bit frame path into the transmit sender and replay logic at the right edge stays congested, `runs/pnr_s8_27b0763.rst`, `runs/pnr_s8_8b47d91.rst`, `runs/pnr_s8_6074e50.rst` |
 | Routing margin | 2 of 4 grade 8 seeds routed at 11d0fce | seeds 2 and 4 diverged after 57 and 30 overused wires in the same frame path, `runs/pnr_s8_11d0fce_seeds.rst` |
 | Grade 7 not closed | no grade 7 route finished; at ca25924 router2 came down to 2 overused wires and diverged | follows the grade 8 misses |
 | `make pnr-seeds` fails | seeds 1 and 3 routed at 11d0fce, seeds 2 and 4 did not, timing fails on every seed | the routing margin and the clock misses above |
