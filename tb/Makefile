@@ -134,13 +134,25 @@ CELLS   := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_sim.v
 SMOKE   ?= register_reset_values one_queue_in_order
 CELL_MODELS := netlist/tbuf.v netlist/dp16kd.v
 
+# Only the defines that read a top-level wire that synthesis keeps by name
+# apply to the netlist, see README.rst
+space := $(subst ,, )
+NETLIST_DEFINES := $(filter -DTB_CORE_RESET_OUT=% -DTB_CTRL_RESET_OUT=%,$(DEFINES))
+DEFINE_NAMES := $(subst $(space),|,$(strip $(foreach define,$(DEFINES),$(firstword $(subst =, ,$(patsubst -D%,%,$(define)))))))
+PROBES  := $(patsubst dut.%,%,$(foreach define,$(NETLIST_DEFINES),$(lastword $(subst =, ,$(define)))))
+
 $(NETLIST)/ebony_cqe_net.v: $(RTL) $(ROOT)/flow/synth.tcl
 	@mkdir -p $(NETLIST)
+	@if grep -lE "\`(ifdef|ifndef|elsif)[[:space:]]+($(DEFINE_NAMES))\b" $(RTL); then \
+	  echo "FAIL netlist synthesis: the design sources above test a testbench define, so synthesis needs it"; exit 1; fi
 	@echo "SYNTH yosys synth_ecp5 of the design for the netlist smoke test"
 	@cd $(ROOT) && TOP=ebony_cqe JSON=$(abspath $(NETLIST))/ebony_cqe.json STAT=$(abspath $(NETLIST))/stat.txt \
 	  yosys -q -l $(abspath $(NETLIST))/synth.log -c flow/synth.tcl > /dev/null || \
 	  { echo "FAIL netlist synthesis: see $(NETLIST)/synth.log"; exit 1; }
-	@yosys -q -p "read_json $(NETLIST)/ebony_cqe.json; write_verilog -noattr $@"
+	@yosys -q -p "read_json $(NETLIST)/ebony_cqe.json; write_verilog -noattr $@.tmp"
+	@for probe in $(PROBES); do grep -qE "^  wire (\[[0-9]+:0\] )?$$probe;" $@.tmp || \
+	  { echo "FAIL netlist synthesis: probe wire $$probe not in the netlist"; exit 1; }; done
+	@mv $@.tmp $@
 
 # The installed cell library declares DP16KD without a body, so every block
 # RAM would read zero. Drop that declaration and use the model in netlist/.
@@ -156,7 +168,8 @@ $(NETLIST)/cells_sim.v: $(CELLS) Makefile
 
 $(NETLIST)/obj/Vtb_top: $(NETLIST)/ebony_cqe_net.v $(NETLIST)/cells_sim.v $(TB) $(CELL_MODELS) Makefile
 	@echo "BUILD verilator testbench on the synthesized netlist"
-	@$(VERILATOR) --Mdir $(NETLIST)/obj -I$(dir $(CELLS)) $(MODELS) $(NETLIST)/cells_sim.v $(CELL_MODELS) $< $(TB) \
+	@echo "  defines: $(NETLIST_DEFINES)"
+	@$(VERILATOR) $(NETLIST_DEFINES) --Mdir $(NETLIST)/obj -I$(dir $(CELLS)) $(MODELS) $(NETLIST)/cells_sim.v $(CELL_MODELS) $< $(TB) \
 	  > $(NETLIST)/build.log 2>&1 || { tail -40 $(NETLIST)/build.log; \
 	  echo "FAIL netlist build: see $(NETLIST)/build.log"; exit 1; }
 
