@@ -26,11 +26,11 @@ module coalescer_core (
     input  wire [10:0]  flush_queue,
     input  wire [1:0]   flush_kind,
 
-    output wire [10:0]  store_used,
-    output wire [5:0]   out_lines_held,
-    output wire [11:0]  lines_three,
-    output wire         frame_done,
-    output wire         frame_done_general,
+    output reg  [10:0]  store_used,
+    output reg  [5:0]   out_lines_held,
+    output reg  [11:0]  lines_three,
+    output reg          frame_done,
+    output reg          frame_done_general,
 
     input  wire [10:0]  qcfg_rd_queue,
     output wire [51:12] qcfg_ring_base,
@@ -76,6 +76,7 @@ module coalescer_core (
     wire         cfg_evt_valid;
     wire [10:0]  cfg_evt_queue;
     wire [31:0]  cfg_evt_detail;
+    wire [10:0]  store_count;
 
     queue_config configuration (
         .clk(core_clk), .rst(core_rst),
@@ -91,7 +92,7 @@ module coalescer_core (
         .op_purge(reg_op_purge), .op_ready(reg_op_ready),
         .status_valid(status_valid), .status_data(status_data),
         .done_valid(done_valid), .done_teardown(done_teardown), .done_queue(done_queue),
-        .store_used(store_used),
+        .store_used(store_count),
         .evt_valid(cfg_evt_valid), .evt_queue(cfg_evt_queue), .evt_detail(cfg_evt_detail)
     );
 
@@ -127,6 +128,8 @@ module coalescer_core (
     wire         engine_settle;
     wire [9:0]   far_three;
     wire [5:0]   far_full;
+    wire         placed;
+    wire         placed_general;
 
     coalescer_pipe pipe (
         .clk(core_clk), .rst(core_rst),
@@ -151,7 +154,7 @@ module coalescer_core (
         .out_push(out_push), .out_bits(out_bits), .out_count(out_count),
         .evt3_push(evt_push[0]), .evt3_bits(evt_bits[71:0]), .evt3_count(evt_counts[3:0]),
         .evt4_push(evt_push[1]), .evt4_bits(evt_bits[143:72]), .evt4_count(evt_counts[7:4]),
-        .frame_done(frame_done), .frame_done_general(frame_done_general),
+        .frame_done(placed), .frame_done_general(placed_general),
         .far_decided(evt_push[3]), .context_three(context_three), .context_full(context_full),
         .far_waiting(far_waiting), .image_staged(image_staged),
         .engine_settle(engine_settle)
@@ -172,7 +175,7 @@ module coalescer_core (
     );
 
     // Count the entries held for S4 as free
-    assign store_used = store_taken - {9'd0, spare_count};
+    assign store_count = store_taken - {9'd0, spare_count};
 
     // Keep 128 entries from in-order records, four for each of the 31 early
     // credits that the receive link can grant at most, and a few for the
@@ -181,7 +184,7 @@ module coalescer_core (
         if (core_rst)
             order_room <= 1'b0;
         else
-            order_room <= (store_used < 11'd896);
+            order_room <= (store_count < 11'd896);
     end
 
     // Register events; their rate is one per register access, so their queue
@@ -208,15 +211,53 @@ module coalescer_core (
 
     // Count the lines that leave without another record: items held for the
     // scheduler, the one being pushed and the one in S5 included, full lines
-    // waiting for their image, and far records not yet decided
-    wire [12:0] held_sum = {8'd0, out_count} + {12'd0, out_push} + {12'd0, image_staged} +
-                           {1'd0, context_full} + {7'd0, far_full} + {7'd0, far_waiting};
-    assign out_lines_held = (held_sum > 13'd63) ? 6'd63 : held_sum[5:0];
+    // waiting for their image, and far records not yet decided. Count the
+    // lines with three slots filled, far records not yet decided included.
+    // The sums take two registered steps, so the counts reach the port two
+    // cycles late and the frame done pulses one cycle late. The receive link
+    // registers all of them again, and its frame count falls a cycle after
+    // the pulse, so a record still meets its own count before its frame is
+    // released.
+    reg  [5:0]  held_near;
+    reg  [6:0]  held_far;
+    reg  [6:0]  full_lines;
+    reg  [11:0] three_near;
+    reg  [10:0] three_far;
+    reg  [10:0] used_first;
 
-    // Count the lines with three slots filled, far records not yet decided
-    // included
-    wire [12:0] three_sum = {1'd0, context_three} + {3'd0, far_three} + {7'd0, far_waiting};
-    assign lines_three = three_sum[12] ? 12'hFFF : three_sum[11:0];
+    wire [7:0]  held_sum  = {2'd0, held_near} + {1'b0, held_far} + {1'b0, full_lines};
+    wire [12:0] three_sum = {1'b0, three_near} + {2'd0, three_far};
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            held_near          <= 6'd0;
+            held_far           <= 7'd0;
+            full_lines         <= 7'd0;
+            three_near         <= 12'd0;
+            three_far          <= 11'd0;
+            used_first         <= 11'd0;
+            out_lines_held     <= 6'd0;
+            lines_three        <= 12'd0;
+            store_used         <= 11'd0;
+            frame_done         <= 1'b0;
+            frame_done_general <= 1'b0;
+        end else begin
+            // Add the near and far terms
+            held_near  <= {1'b0, out_count} + {5'd0, out_push} + {5'd0, image_staged};
+            held_far   <= {1'b0, far_full} + {1'b0, far_waiting};
+            full_lines <= context_full[11:6] != 6'd0 ? 7'd64 : {1'b0, context_full[5:0]};
+            three_near <= context_three;
+            three_far  <= {1'b0, far_three} + {5'd0, far_waiting};
+            used_first <= store_count;
+
+            // Total, hold at the top, and send
+            out_lines_held     <= held_sum[7:6] != 2'd0 ? 6'd63 : held_sum[5:0];
+            lines_three        <= three_sum[12] ? 12'hFFF : three_sum[11:0];
+            store_used         <= used_first;
+            frame_done         <= placed;
+            frame_done_general <= placed_general;
+        end
+    end
 
     assign out_valid = ~out_empty;
     assign out_kind = out_head[0];

@@ -20,7 +20,45 @@ module rx_credit #(
     output reg         credit_early
 );
 
-    localparam [12:0] AHEAD_LIMIT = UNITS_AHEAD_LIMIT;
+    // Register the counts as they arrive. The coalescer sends its counts two
+    // cycles and its frame done one cycle after the state that they show, so
+    // the frame count here falls in the same cycle in which the counts first
+    // show the frame's last record, three cycles after it was placed. A
+    // frame done that arrives any earlier would release records that no
+    // count shows yet. The units queued are registered twice, and the first
+    // register is free to be placed near the write scheduler. These
+    // registers and the frame counts of the first step leave reset full, so
+    // that no grant follows from cleared counts.
+    reg [11:0] units_sent;
+    reg [11:0] units_arrived;
+    reg [5:0]  held_arrived;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The rule needs only half of the three-slot count
+    reg [11:0] three_arrived;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [10:0] store_arrived;
+    reg        done_arrived;
+    reg        done_general_arrived;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            units_sent           <= 12'hFFF;
+            units_arrived        <= 12'hFFF;
+            held_arrived         <= 6'h3F;
+            three_arrived        <= 12'hFFF;
+            store_arrived        <= 11'h7FF;
+            done_arrived         <= 1'b0;
+            done_general_arrived <= 1'b0;
+        end else begin
+            units_sent           <= out_units_queued;
+            units_arrived        <= units_sent;
+            held_arrived         <= out_lines_held;
+            three_arrived        <= lines_three;
+            store_arrived        <= store_used;
+            done_arrived         <= frame_done;
+            done_general_arrived <= frame_done_general;
+        end
+    end
 
     reg [7:0] accepted_seen;
     reg [7:0] general_seen;
@@ -30,124 +68,112 @@ module rx_credit #(
     reg [6:0] general_unplaced;
     reg [1:0] frame_wait;
     reg [1:0] early_wait;
+    reg [2:0] frame_rises;
+    reg [2:0] early_rises;
 
     // The published count moves at most once per frame, 64 ns, so it steps
     // by one at most between two core cycles
     wire       accepted_step = accepted != accepted_seen;
     wire       general_step  = general != general_seen;
-    wire       placed        = frame_done && frame_done_general;
+    wire       placed        = done_arrived && done_general_arrived;
 
     // A frame is counted from its grant until frame_done: first as a credit
     // out, then as an accepted frame
-    wire [7:0] frame_total = {2'b00, frame_out} + {1'b0, accepted_undone};
+    wire [7:0] frame_total   = {2'b00, frame_out} + {1'b0, accepted_undone};
+    wire [7:0] general_total = {2'b00, early_out} + {1'b0, general_unplaced};
 
-    // Bound the lines that the records in flight can complete, the new
-    // frame included and every frame charged as four records. With
-    // N = 4 (frames + 1) records and T three-slot lines, the most is
-    // (N + min(N, T)) / 2, which is 2 (frames + 1) plus half of min(N, T).
-    wire [4:0]  frames_now = frame_total[7:5] != 3'd0 ? 5'd31 : frame_total[4:0];
-    wire [7:0]  three_now  = lines_three[11:8] != 4'd0 ? 8'hFF : lines_three[7:0];
+    // Rooms by frames in flight, kept as tables so that no adder follows the
+    // frame count in its step
+    localparam [13:0] AHEAD_LIMIT = UNITS_AHEAD_LIMIT;
 
-    // Compute the room left for output units in three registered steps. A
-    // grant then sees frame and three-slot counts three cycles old, so it
-    // waits while either count stands above the one that the room was
-    // computed from, because the room only shrinks as the counts grow. Up
-    // to two more three-slot lines complete at most one more line, so for
-    // those the grant goes on with a room of one line less. A room for one
-    // frame fewer is kept beside it, so that a frame done is used at once.
+    function automatic [13:0] room_after(input [4:0] frames, input [13:0] per_frame);
+        reg [13:0] room;
+        integer    f;
+        begin
+            room       = AHEAD_LIMIT;
+            room_after = 14'd0;
+            for (f = 0; f < 32; f = f + 1) begin
+                room = room - per_frame;
+                room_after = room_after | (frames == f[4:0] ? room : 14'd0);
+            end
+        end
+    endfunction
+
+    // Evaluate the rule on one snapshot in three registered steps. With
+    // A = U + 17 H, h = floor(min(T, 255) / 2) and F frames in flight,
+    // 17 P = 34 (F + 1) + 17 min(h, 2 (F + 1)), so the rule holds when
+    // A + 17 h <= limit - 34 (F + 1) or A <= limit - 68 (F + 1).
     reg [4:0]  frames_first;
-    reg [7:0]  three_first;
-    reg [4:0]  frames_second;
-    reg [7:0]  three_second;
-    reg [12:0] base_second;
-    reg [6:0]  half_alone;
-    reg [4:0]  frames_sampled;
-    reg [7:0]  three_sampled;
-    reg [8:0]  three_margin;
-    reg [12:0] room;
-    reg        room_valid;
-    reg [12:0] room_short;
-    reg        room_short_valid;
-    reg [12:0] base_fewer;
-    reg        base_fewer_valid;
-    reg [6:0]  half_fewer;
-    reg [12:0] room_fewer;
-    reg        room_fewer_valid;
+    reg [11:0] units_first;
+    reg [10:0] held_first;
+    reg [11:0] three_first;
+    reg [12:0] ahead_second;
+    reg [13:0] room_one;
+    reg [13:0] room_two;
+    reg        frame_limit_ok;
+    reg        frame_fits;
 
-    wire [5:0]  frames_new   = {1'b0, frames_first} + 6'd1;
-    wire [6:0]  half_records = {frames_new, 1'b0};
-    wire [6:0]  half_three   = three_first[7:1];
-    wire [13:0] room_next   = {1'b0, base_second} - {3'd0, half_alone, 4'b0000} - {7'd0, half_alone};
-    wire [13:0] room_less   = room_next - 14'd17;
-    wire [6:0]  half_first  = {1'b0, frames_first, 1'b0};
-    wire [13:0] fewer_next  = {1'b0, base_fewer} - {3'd0, half_fewer, 4'b0000} - {7'd0, half_fewer};
+    reg [4:0]  general_first;
+    reg [10:0] store_first;
+    reg [11:0] store_need;
+    reg        early_limit_ok;
+    reg        early_fits;
+
+    wire [6:0]  three_half    = three_arrived[11:8] != 4'd0 ? 7'h7F : three_arrived[7:1];
+    wire [13:0] room_one_next = room_after(frames_first, 14'd34) - {2'b00, three_first};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            frames_first   <= 5'd0;
-            three_first    <= 8'd0;
-            frames_second  <= 5'd0;
-            three_second   <= 8'd0;
-            base_second    <= 13'd0;
-            half_alone     <= 7'd0;
-            frames_sampled <= 5'd0;
-            three_sampled  <= 8'd0;
-            three_margin   <= 9'd0;
-            room           <= 13'd0;
-            room_valid     <= 1'b0;
-            room_short     <= 13'd0;
-            room_short_valid <= 1'b0;
-            base_fewer     <= 13'd0;
-            base_fewer_valid <= 1'b0;
-            half_fewer     <= 7'd0;
-            room_fewer     <= 13'd0;
-            room_fewer_valid <= 1'b0;
+            frames_first   <= 5'd31;
+            units_first    <= 12'd0;
+            held_first     <= 11'd0;
+            three_first    <= 12'd0;
+            ahead_second   <= 13'd0;
+            room_one       <= 14'd0;
+            room_two       <= 14'd0;
+            frame_limit_ok <= 1'b0;
+            frame_fits     <= 1'b0;
+            general_first  <= 5'd31;
+            store_first    <= 11'd0;
+            store_need     <= 12'd0;
+            early_limit_ok <= 1'b0;
+            early_fits     <= 1'b0;
         end else begin
-            frames_first   <= frames_now;
-            three_first    <= three_now;
+            // Take the snapshot and scale the line counts to units
+            frames_first <= frame_total[7:5] != 3'd0 ? 5'd31 : frame_total[4:0];
+            units_first  <= units_arrived;
+            held_first   <= {1'b0, held_arrived, 4'd0} + {5'd0, held_arrived};
+            three_first  <= {1'b0, three_half, 4'd0} + {5'd0, three_half};
 
-            frames_second  <= frames_first;
-            three_second   <= three_first;
-            base_second    <= AHEAD_LIMIT - {2'd0, frames_new, 5'd0} - {6'd0, frames_new, 1'b0};
-            half_alone     <= half_three < half_records ? half_three : half_records;
-            base_fewer     <= AHEAD_LIMIT - {3'd0, frames_first, 5'd0} - {7'd0, frames_first, 1'b0};
-            base_fewer_valid <= frames_first != 5'd0;
-            half_fewer     <= half_three < half_first ? half_three : half_first;
+            // Add the output terms and look up the rooms
+            ahead_second   <= {1'b0, units_first} + {2'b00, held_first};
+            room_one       <= room_one_next;
+            room_two       <= room_after(frames_first, 14'd68);
+            frame_limit_ok <= frames_first < frame_limit;
 
-            frames_sampled <= frames_second;
-            three_sampled  <= three_second;
-            three_margin   <= {1'b0, three_second} + 9'd2;
-            room           <= room_next[12:0];
-            room_valid     <= !base_second[12] && !room_next[13];
-            room_short     <= room_less[12:0];
-            room_short_valid <= !base_second[12] && !room_less[13];
-            room_fewer     <= fewer_next[12:0];
-            room_fewer_valid <= base_fewer_valid && !base_fewer[12] && !fewer_next[13];
+            // Compare
+            frame_fits <= frame_limit_ok &&
+                          ((!room_one[13] && ahead_second <= room_one[12:0]) ||
+                           (!room_two[13] && ahead_second <= room_two[12:0]));
+
+            // Early credits: the store keeps four entries for every general
+            // frame granted and not yet placed, the new one included
+            general_first  <= general_total[7:5] != 3'd0 ? 5'd31 : general_total[4:0];
+            store_first    <= store_arrived;
+            store_need     <= {1'b0, store_first} + {5'd0, general_first, 2'b00};
+            early_limit_ok <= general_first < early_limit;
+            early_fits     <= early_limit_ok && store_need <= 12'd1020;
         end
     end
 
-    // Compare the units ahead with the room
-    wire [12:0] units_ahead   = {1'b0, out_units_queued} + {3'd0, out_lines_held, 4'd0} +
-                                {7'd0, out_lines_held};
-    wire        frames_steady = frames_now <= frames_sampled;
-    wire        frames_fewer  = frames_now < frames_sampled;
-    wire        three_steady  = three_now <= three_sampled;
-    wire        room_left     = (frames_steady && room_valid && three_steady && units_ahead <= room) ||
-                                (frames_steady && room_short_valid && {1'b0, three_now} <= three_margin &&
-                                 units_ahead <= room_short) ||
-                                (frames_fewer && room_fewer_valid && three_steady &&
-                                 units_ahead <= room_fewer);
+    // A verdict holds for the frame count of its snapshot, three cycles old,
+    // so a grant also needs that count not to have risen since. It rises
+    // only with a grant or with a frame accepted while no credit is out.
+    wire frame_steady = frame_rises == 3'd0;
+    wire early_steady = early_rises == 3'd0;
 
-    wire        frame_grant = link_up && grant_allowed && frame_wait == 2'd0 &&
-                              frame_total < {3'd0, frame_limit} && room_left;
-
-    // Grant an early credit while the store keeps four entries for every
-    // general frame granted and not yet done, the new one included
-    wire [7:0]  general_total = {2'b00, early_out} + {1'b0, general_unplaced};
-    wire [7:0]  general_held  = general_total + 8'd1;
-    wire [11:0] store_need    = {1'b0, store_used} + {2'b00, general_held, 2'b00};
-    wire        early_grant   = link_up && grant_allowed && early_wait == 2'd0 &&
-                                general_total < {3'd0, early_limit} && store_need <= 12'd1024;
+    wire frame_grant = link_up && grant_allowed && frame_wait == 2'd0 && frame_steady && frame_fits;
+    wire early_grant = link_up && grant_allowed && early_wait == 2'd0 && early_steady && early_fits;
 
     // Every frame accepted in an epoch spent a credit of that epoch, resends
     // included, so the counts out clear at a restart and nothing of the old
@@ -171,6 +197,8 @@ module rx_credit #(
             general_unplaced <= 7'd0;
             frame_wait       <= 2'd0;
             early_wait       <= 2'd0;
+            frame_rises      <= 3'd0;
+            early_rises      <= 3'd0;
             credit_frame     <= 1'b0;
             credit_early     <= 1'b0;
         end else begin
@@ -186,15 +214,18 @@ module rx_credit #(
             end
 
             // Count accepted frames until their last record is placed
-            if (accepted_step && !frame_done && accepted_undone != 7'd127)
+            if (accepted_step && !done_arrived && accepted_undone != 7'd127)
                 accepted_undone <= accepted_undone + 7'd1;
-            else if (!accepted_step && frame_done && accepted_undone != 7'd0)
+            else if (!accepted_step && done_arrived && accepted_undone != 7'd0)
                 accepted_undone <= accepted_undone - 7'd1;
 
             if (general_step && !placed && general_unplaced != 7'd127)
                 general_unplaced <= general_unplaced + 7'd1;
             else if (!general_step && placed && general_unplaced != 7'd0)
                 general_unplaced <= general_unplaced - 7'd1;
+
+            frame_rises <= {frame_rises[1:0], frame_grant || (accepted_step && frame_out == 6'd0)};
+            early_rises <= {early_rises[1:0], early_grant || (general_step && early_out == 6'd0)};
 
             // Space toggles at least four cycles apart
             if (frame_grant) begin

@@ -494,10 +494,16 @@ module tb_coalescer;
         end
     endtask
 
+    // The line counts leave the core a cycle after the frame done that
+    // follows them, so the records of a frame are placed a cycle late
+    reg frame_done_late = 1'b0;
+
+    always @(posedge core_clk) frame_done_late <= frame_done;
+
     always @(negedge core_clk) begin
         if (!core_rst) begin
             // Place the records of each frame reported done
-            if (frame_done) begin
+            if (frame_done_late) begin
                 placed_last = 1'b0;
                 while (!placed_last && list_placed < list_next) begin
                     if (list_land[list_placed]) begin

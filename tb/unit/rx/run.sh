@@ -96,24 +96,28 @@ PY
     fi
 }
 
-plant_credit stale_three \
-    "wire        three_steady  = three_now <= three_sampled;" \
-    "wire        three_steady  = 1'b1;"
-plant_credit margin_without_less \
-    "units_ahead <= room_short) ||" \
-    "units_ahead <= room) ||"
-plant_credit fewer_room_always \
-    "wire        frames_fewer  = frames_now < frames_sampled;" \
-    "wire        frames_fewer  = frames_now <= frames_sampled;"
+plant_credit done_without_delay \
+    "            if (accepted_step && !done_arrived && accepted_undone != 7'd127)
+                accepted_undone <= accepted_undone + 7'd1;
+            else if (!accepted_step && done_arrived && accepted_undone != 7'd0)" \
+    "            if (accepted_step && !frame_done && accepted_undone != 7'd127)
+                accepted_undone <= accepted_undone + 7'd1;
+            else if (!accepted_step && frame_done && accepted_undone != 7'd0)"
+plant_credit placed_without_delay \
+    "wire       placed        = done_arrived && done_general_arrived;" \
+    "wire       placed        = frame_done && frame_done_general;"
+plant_credit no_held_lines \
+    "held_first   <= {1'b0, held_arrived, 4'd0} + {5'd0, held_arrived};" \
+    "held_first   <= 11'd0;"
+plant_credit second_room_short \
+    "room_after(frames_first, 14'd68)" \
+    "room_after(frames_first, 14'd34)"
 plant_credit restart_drops_frames \
     "            if (!link_up) begin
                 frame_out <= 6'd0;" \
     "            if (!link_up) begin
                 accepted_undone <= 7'd0;
                 frame_out <= 6'd0;"
-plant_credit no_held_lines \
-    "{1'b0, out_units_queued} + {3'd0, out_lines_held, 4'd0} +" \
-    "{1'b0, out_units_queued} + {3'd0, 6'd0, 4'd0} +"
 
 if [ $status -eq 0 ]; then
     echo "rx: all PASS"

@@ -21,11 +21,34 @@ module tb_rx_credit;
     wire        credit_frame;
     wire        credit_early;
 
-    rx_credit dut (
+    // The coalescer sends its counts two cycles after the state that they
+    // show and its frame done one cycle after; the scheduler count comes
+    // straight from its adders
+    reg  [5:0]  held_sum = 0;
+    reg  [11:0] three_sum = 0;
+    reg  [10:0] used_sum = 0;
+    reg  [5:0]  held_port = 0;
+    reg  [11:0] three_port = 0;
+    reg  [10:0] used_port = 0;
+    reg         done_port = 0;
+    reg         done_general_port = 0;
+
+    always @(posedge clk) begin
+        held_sum          <= held;
+        three_sum         <= three;
+        used_sum          <= store_used;
+        held_port         <= held_sum;
+        three_port        <= three_sum;
+        used_port         <= used_sum;
+        done_port         <= frame_done;
+        done_general_port <= frame_done_general;
+    end
+
+    rx_credit #(.UNITS_AHEAD_LIMIT(LIMIT)) dut (
         .clk(clk), .rst(rst), .link_up(link_up), .grant_allowed(grant_allowed),
-        .accepted(accepted), .general(general), .store_used(store_used),
-        .frame_done(frame_done), .frame_done_general(frame_done_general),
-        .out_units_queued(units), .out_lines_held(held), .lines_three(three),
+        .accepted(accepted), .general(general), .store_used(used_port),
+        .frame_done(done_port), .frame_done_general(done_general_port),
+        .out_units_queued(units), .out_lines_held(held_port), .lines_three(three_port),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .credit_frame(credit_frame), .credit_early(credit_early)
     );
@@ -34,7 +57,9 @@ module tb_rx_credit;
 
     integer errors = 0;
     integer grants = 0;
+    integer early_grants = 0;
     integer tight_grants = 0;
+    integer tight_early = 0;
     integer blocked_by_rule = 0;
 
     // Most lines that n records can complete with t three-slot lines
@@ -46,9 +71,9 @@ module tb_rx_credit;
         end
     endfunction
 
-    function automatic integer units_charged(input integer frames, input integer u, input integer h,
+    function automatic integer units_charged(input integer records, input integer u, input integer h,
                                              input integer t);
-        units_charged = u + 17 * h + 17 * completable(4 * (frames + 1), t);
+        units_charged = u + 17 * h + 17 * completable(records, t);
     endfunction
 
     // Frame credits that the rule allows with nothing in flight
@@ -57,47 +82,92 @@ module tb_rx_credit;
         begin
             expected_credits = 0;
             for (integer f = 0; f < limit; f = f + 1)
-                if (units_charged(f, u, h, t) <= LIMIT) expected_credits = f + 1;
+                if (units_charged(4 * (f + 1), u, h, t) <= LIMIT) expected_credits = f + 1;
         end
     endfunction
 
-    // Credit bookkeeping of the testbench, apart from the unit's own
+    // Credits and records of the testbench, apart from the unit's own. A
+    // record not yet placed counts four to a credit held or a frame not yet
+    // started, and the frame being placed counts the records it has left.
+    // The exact rule counts every record once: by its effect on U, H and T
+    // once placed, and as a record in flight before.
     integer credits_held = 0;
     integer early_held = 0;
     integer undone = 0;
+    integer undone_seen = 0;
+    integer general_undone = 0;
+    integer records_unplaced = 0;
+    integer general_unplaced = 0;
     reg     last_frame = 0;
     reg     last_early = 0;
+    reg     done_seen = 0;
 
-    // Count the toggles of both pins, then check the rule on the current
-    // values in every cycle with a grant
+    // Follow the frame done as far as the unit's frame count
+    always @(posedge clk) begin
+        done_seen <= done_port;
+        if (done_seen) undone_seen = undone_seen - 1;
+    end
+
+    // Count the toggles of both pins, then check each grant against the
+    // rule on the current, exact values
     always @(negedge clk) begin
-        if (credit_frame != last_frame) credits_held = credits_held + 1;
-        if (credit_early != last_early) early_held = early_held + 1;
+        if (credit_frame != last_frame) begin
+            credits_held = credits_held + 1;
+            records_unplaced = records_unplaced + 4;
+        end
+        if (credit_early != last_early) begin
+            early_held = early_held + 1;
+            general_unplaced = general_unplaced + 4;
+        end
         last_frame = credit_frame;
         last_early = credit_early;
 
         if (!rst && dut.frame_grant) begin
             grants = grants + 1;
-            if (credits_held + undone != dut.frame_total) begin
+            if (credits_held + undone_seen != dut.frame_total) begin
                 errors = errors + 1;
                 $display("tb_rx_credit: ERROR at %0t frames in flight %0d, unit counts %0d",
-                         $time, credits_held + undone, dut.frame_total);
+                         $time, credits_held + undone_seen, dut.frame_total);
             end
             if (credits_held + undone >= frame_limit ||
-                units_charged(credits_held + undone, units, held, three) > LIMIT) begin
+                units_charged(records_unplaced + 4, units, held, three) > LIMIT) begin
                 errors = errors + 1;
                 if (errors < 10)
-                    $display("tb_rx_credit: ERROR at %0t grant with %0d frames, U %0d H %0d T %0d charges %0d units",
-                             $time, credits_held + undone, units, held, three,
-                             units_charged(credits_held + undone, units, held, three));
+                    $display("tb_rx_credit: ERROR at %0t grant with %0d frames, %0d records in flight, U %0d H %0d T %0d charges %0d units",
+                             $time, credits_held + undone, records_unplaced, units, held, three,
+                             units_charged(records_unplaced + 4, units, held, three));
             end
-            if (units_charged(credits_held + undone, units, held, three) > LIMIT - 17)
+            if (units_charged(records_unplaced + 4, units, held, three) > LIMIT - 17)
                 tight_grants = tight_grants + 1;
         end
+
+        if (!rst && dut.early_grant) begin
+            early_grants = early_grants + 1;
+            if (early_held + general_undone >= early_limit ||
+                store_used + general_unplaced + 4 > 1024) begin
+                errors = errors + 1;
+                if (errors < 10)
+                    $display("tb_rx_credit: ERROR at %0t early grant with %0d general frames, store %0d used and %0d general records in flight",
+                             $time, early_held + general_undone, store_used, general_unplaced);
+            end
+            if (store_used + general_unplaced + 4 > 1020)
+                tight_early = tight_early + 1;
+        end
+
         if (!rst && link_up && grant_allowed && !dut.frame_grant && dut.frame_wait == 2'd0 &&
             credits_held + undone < frame_limit)
             blocked_by_rule = blocked_by_rule + 1;
     end
+
+    // Credits held by the ASIC are lost when the link leaves UP
+    task automatic drop_credits();
+        begin
+            records_unplaced = records_unplaced - 4 * credits_held;
+            general_unplaced = general_unplaced - 4 * early_held;
+            credits_held = 0;
+            early_held = 0;
+        end
+    endtask
 
     task automatic restart();
         begin
@@ -113,6 +183,10 @@ module tb_rx_credit;
             credits_held = 0;
             early_held = 0;
             undone = 0;
+            undone_seen = 0;
+            general_undone = 0;
+            records_unplaced = 0;
+            general_unplaced = 0;
             @(posedge clk);
             #1 link_up = 1;
             grant_allowed = 1;
@@ -175,12 +249,14 @@ module tb_rx_credit;
                 #1 accepted = accepted + 8'd1;
                 credits_held = credits_held - 1;
                 undone = undone + 1;
+                undone_seen = undone_seen + 1;
                 repeat (6) @(posedge clk);
             end
             #1 link_up = 0;
+            @(negedge clk);
+            #1 drop_credits();
             repeat (4) @(posedge clk);
             #1 link_up = 1;
-            credits_held = 0;
             repeat (100) @(posedge clk);
             if (credits_held != 8 - frames) begin
                 errors = errors + 1;
@@ -190,36 +266,82 @@ module tb_rx_credit;
                 $display("tb_rx_credit: %0d frames not done across a restart, %0d credits after it as expected",
                          frames, credits_held);
             end
-            undone = 0;
         end
     endtask
 
-    // Random traffic with counts that move every cycle
-    integer seed = 1;
-    integer frame_gap = 0;
-    integer done_pending = 0;
-
-    function automatic integer walk(input integer value, input integer low, input integer high,
-                                    input integer step);
-        integer next;
+    // Hold five credits at the rule's edge with one three-slot line, then
+    // place a frame whose last record completes that line as the frame is
+    // done. Were the frame released before the counts show the line, the
+    // room of a sixth credit would open for a cycle.
+    task automatic done_meets_count();
         begin
-            next = value + ($random(seed) % (step + 1));
-            if (next < low) next = low;
-            if (next > high) next = high;
-            walk = next;
+            units = LIMIT - 170;
+            held = 0;
+            three = 1;
+            frame_limit = 8;
+            restart();
+            repeat (100) @(posedge clk);
+            #1 accepted = accepted + 8'd1;
+            credits_held = credits_held - 1;
+            undone = undone + 1;
+            undone_seen = undone_seen + 1;
+            repeat (10) @(posedge clk);
+            for (integer i = 0; i < 4; i = i + 1) begin
+                #1 records_unplaced = records_unplaced - 1;
+                if (i == 3) begin
+                    three = 0;
+                    held = 1;
+                    frame_done = 1;
+                    undone = undone - 1;
+                end
+                @(posedge clk);
+            end
+            #1 frame_done = 0;
+            repeat (50) @(posedge clk);
+            if (credits_held != 4) begin
+                errors = errors + 1;
+                $display("tb_rx_credit: ERROR a frame done with its last line, %0d credits after it, expected 4",
+                         credits_held);
+            end else begin
+                $display("tb_rx_credit: a frame done with its last line, %0d credits after it as expected",
+                         credits_held);
+            end
         end
+    endtask
+
+    // Traffic of records that fill the lines one slot at a time. The unit
+    // sees the counts late, as the coalescer sends them, while every grant
+    // is checked against the counts of this cycle.
+    integer seed = 1;
+
+    function automatic integer chance(input integer sixteenths);
+        chance = ($unsigned($random(seed)) % 16) < sixteenths;
     endfunction
 
-    task automatic random_traffic(input integer cycles);
-        integer u, h, t;
+    task automatic lagged_traffic(input integer cycles);
+        integer u, h, t, pairs, used;
+        integer waiting, left, gap, drain, mode, mode_left, choice;
+        reg [63:0] general_flags;
+        reg        left_general;
         begin
-            u = 100;
-            h = 3;
-            t = 10;
-            units = u;
-            held = h;
-            three = t;
+            u = 0;
+            h = 0;
+            t = 5;
+            pairs = 20;
+            used = 900;
+            waiting = 0;
+            left = 0;
+            gap = 0;
+            mode = 1;
+            mode_left = 1000;
+            general_flags = 64'd0;
+            left_general = 0;
+            units = 0;
+            held = 0;
+            three = 5;
+            store_used = 900;
             frame_limit = 8;
+            early_limit = 8;
             restart();
             for (integer c = 0; c < cycles; c = c + 1) begin
                 @(posedge clk);
@@ -227,46 +349,97 @@ module tb_rx_credit;
                 frame_done = 0;
                 frame_done_general = 0;
 
-                // Place the frame whose last record was taken before
-                if (done_pending > 0 && undone > 0 && ($random(seed) & 3) == 0) begin
-                    frame_done = 1;
-                    done_pending = done_pending - 1;
+                // Drop the link now and then, which clears the credits out
+                if (($random(seed) & 8191) == 0) begin
+                    link_up = 0;
+                    @(negedge clk);
+                    #1 drop_credits();
+                    repeat (4) @(posedge clk);
+                    #1 link_up = 1;
                 end
 
-                // Send a frame on a held credit, one per 64 ns at most
-                frame_gap = frame_gap - 1;
-                if (credits_held > 0 && frame_gap <= 0 && ($random(seed) & 1)) begin
+                // Place a record of the oldest frame. It completes a three-slot
+                // line, fills the third slot of a line, fills an earlier slot,
+                // or starts a line. A general record takes a store entry.
+                if (chance(13)) begin
+                    if (left == 0 && waiting > 0) begin
+                        left = 4;
+                        left_general = general_flags[0];
+                        general_flags = general_flags >> 1;
+                        waiting = waiting - 1;
+                    end
+                    if (left > 0) begin
+                        choice = $unsigned($random(seed)) % 16;
+                        if (t > 0 && choice < 6) begin
+                            t = t - 1;
+                            h = h + 1;
+                        end else if (pairs > 0 && choice < 11) begin
+                            pairs = pairs - 1;
+                            t = t + 1;
+                        end else if (choice < 14 && pairs < 200) begin
+                            pairs = pairs + 1;
+                        end
+                        if (left_general) begin
+                            used = used + 1;
+                            general_unplaced = general_unplaced - 1;
+                        end
+                        records_unplaced = records_unplaced - 1;
+                        left = left - 1;
+                        if (left == 0) begin
+                            frame_done = 1;
+                            frame_done_general = left_general;
+                            undone = undone - 1;
+                            if (left_general) general_undone = general_undone - 1;
+                        end
+                    end
+                end
+
+                // Move held lines to the output and send units, with the
+                // output stalled, slow or fast for a while
+                mode_left = mode_left - 1;
+                if (mode_left <= 0) begin
+                    mode = $unsigned($random(seed)) % 3;
+                    mode_left = 300 + $unsigned($random(seed)) % 3000;
+                end
+                if (h > 0 && u < 4000 && chance(5)) begin
+                    h = h - 1;
+                    u = u + 17;
+                end
+                drain = mode == 0 ? 0 : mode == 1 ? $unsigned($random(seed)) % 4 : 3 + chance(6);
+                u = u > drain ? u - drain : 0;
+
+                // Free store entries
+                if (used > 0 && chance(mode == 2 ? 6 : 1)) used = used - 1;
+
+                // Send a frame on a held credit, one per 64 ns at most, and
+                // make it general when an early credit is held too
+                gap = gap - 1;
+                if (credits_held > 0 && gap <= 0 && chance(8)) begin
+                    if (early_held > 0 && chance(8)) begin
+                        general = general + 8'd1;
+                        early_held = early_held - 1;
+                        general_undone = general_undone + 1;
+                        general_flags[waiting] = 1'b1;
+                    end else begin
+                        general_flags[waiting] = 1'b0;
+                    end
                     accepted = accepted + 8'd1;
                     credits_held = credits_held - 1;
                     undone = undone + 1;
-                    done_pending = done_pending + 1;
-                    frame_gap = 5;
+                    undone_seen = undone_seen + 1;
+                    waiting = waiting + 1;
+                    gap = 5;
                 end
 
-                // Move the counts, with now and then a jump
-                u = walk(u, 0, 500, 6);
-                h = walk(h, 0, 20, 1);
-                t = walk(t, 0, 120, 2);
-                if (($random(seed) & 255) == 0) t = walk(t, 0, 120, 40);
-                if (($random(seed) & 255) == 1) u = walk(u, 0, 500, 120);
-                units = u;
-                held = h;
-                three = t;
-
-                // Drop the link now and then, which clears the credits out
-                if (($random(seed) & 4095) == 0) begin
-                    link_up = 0;
-                    frame_done = 0;
-                    repeat (4) @(posedge clk);
-                    #1 link_up = 1;
-                    credits_held = 0;
-                end
+                units = u[11:0];
+                held = h > 63 ? 6'd63 : h[5:0];
+                three = t[11:0];
+                store_used = used[10:0];
             end
             frame_done = 0;
+            frame_done_general = 0;
         end
     endtask
-
-    always @(posedge clk) if (frame_done) undone = undone - 1;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -275,20 +448,20 @@ module tb_rx_credit;
         edge_case(0, 0, 0, 8);
         edge_case(0, 0, 0, 15);
         edge_case(0, 0, 4095, 8);
-        edge_case(59, 0, 4095, 8);
-        edge_case(60, 0, 4095, 8);
-        edge_case(42, 1, 4095, 8);
-        edge_case(43, 1, 4095, 8);
-        edge_case(0, 0, 15, 8);
-        edge_case(0, 0, 16, 8);
+        edge_case(LIMIT - 340, 0, 4095, 8);
+        edge_case(LIMIT - 339, 0, 4095, 8);
+        edge_case(LIMIT - 357, 1, 4095, 8);
+        edge_case(LIMIT - 356, 1, 4095, 8);
+        edge_case(0, 0, 2 * (LIMIT / 17) - 31, 8);
+        edge_case(0, 0, 2 * (LIMIT / 17) - 30, 8);
         edge_case(0, 0, 255, 8);
         edge_case(0, 0, 256, 8);
-        edge_case(127, 0, 1, 8);
-        edge_case(128, 0, 1, 8);
-        edge_case(331, 0, 0, 8);
-        edge_case(332, 0, 0, 8);
-        edge_case(0, 21, 0, 8);
-        edge_case(0, 22, 0, 8);
+        edge_case(LIMIT - 272, 0, 1, 8);
+        edge_case(LIMIT - 271, 0, 1, 8);
+        edge_case(LIMIT - 68, 0, 0, 8);
+        edge_case(LIMIT - 67, 0, 0, 8);
+        edge_case(0, (LIMIT - 34) / 17, 0, 8);
+        edge_case(0, (LIMIT - 34) / 17 + 1, 0, 8);
         edge_case(4095, 63, 4095, 8);
 
         // Store reservation of the early credits
@@ -300,13 +473,18 @@ module tb_rx_credit;
         // Frames in the FIFO across a restart
         restart_with_frames(5);
 
-        // Random traffic against the rule on current values
-        random_traffic(200000);
-        $display("tb_rx_credit: random traffic, %0d grants, %0d within 17 units of the limit, %0d cycles held by the rule",
+        // A frame done and its last line arriving together
+        done_meets_count();
+
+        // Records placed while the counts travel
+        lagged_traffic(200000);
+        $display("tb_rx_credit: lagged traffic, %0d grants, %0d within 17 units of the limit, %0d cycles held by the rule",
                  grants, tight_grants, blocked_by_rule);
-        if (tight_grants < 100) begin
+        $display("tb_rx_credit: lagged traffic, %0d early grants, %0d within 4 entries of the store",
+                 early_grants, tight_early);
+        if (tight_grants < 100 || tight_early < 20) begin
             errors = errors + 1;
-            $display("tb_rx_credit: ERROR too few grants near the limit to test it");
+            $display("tb_rx_credit: ERROR too few grants near the limits to test them");
         end
 
         if (errors == 0) $display("PASS tb_rx_credit");

@@ -696,13 +696,16 @@ module tb_rx_link;
         if (events_crc == 0) fail("no CRC error event");
         if (events_reserved != 1) fail("no event for the reserved frame type");
 
-        // ASIC reset on every word of a frame, once resending two frames
-        // that the device already holds
+        // ASIC reset on every word of a frame, with two frames that the
+        // device already holds resent
         for (reset_round = 0; reset_round < 8; reset_round = reset_round + 1) begin
             $display("ASIC reset at UI %0d of a frame", 4 * reset_round + (reset_round % 4));
             frames_wanted = frames_wanted + 60;
             #(2000000 + $urandom_range(0, 64000));
-            if (reset_round == 3) resend_behind = 2;
+            // Resend two held frames from the fourth round on until the
+            // device reports a duplicate, since resent frames that arrive
+            // under a training probe are dropped without an event
+            if (reset_round >= 3 && events_duplicate == 0) resend_behind = 2;
             recovery_start = cycle;
             asic_reset_at(4 * reset_round + (reset_round % 4), 2000000);
             wait_up(900, "link not UP after the ASIC reset");
