@@ -199,8 +199,16 @@ module tx_sender #(
     // gap, and a writer slower than the pins never lets the reader catch up
     // inside a frame. A longer pause adds FLUSH_GROUPS idle groups to let
     // the reader start on the last frame.
-    wire gap      = !active && !issue && !abort;
-    wire gap_last = idle_cycles != 3'd0;
+    //
+    // A frame that is ready and waits only for FIFO room is not a pause, as
+    // fill there would send idle units ahead of it. The next frame closes
+    // the open group instead. If the wait ends otherwise (a resend request),
+    // the fill still reaches the reader in time: more than 48 units were
+    // held a cycle before, and a fill decided then is read at most 42 units
+    // later, allowing for both crossings.
+    wire held_back = enable && !active && !room && can_start;
+    wire gap       = !active && !issue && !abort && !held_back;
+    wire gap_last  = idle_cycles != 3'd0;
 
     reg [151:0] units_next;
     reg [2:0]   count_next;

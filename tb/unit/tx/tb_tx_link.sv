@@ -191,6 +191,8 @@ module tb_tx_link;
     integer      frame_units = 0;
     integer      frame_fill = 0;
     reg          in_frame = 1'b0;
+    reg          count_idle = 1'b0;
+    integer      idle_units = 0;
     reg          aligned = 1'b0;
 
     // PRBS check state
@@ -280,6 +282,8 @@ module tb_tx_link;
                 end
             end else if (data != 36'd0) begin
                 fail($sformatf("non-idle unit %h between frames", data));
+            end else if (count_idle) begin
+                idle_units = idle_units + 1;
             end
         end
     endtask
@@ -413,6 +417,7 @@ module tb_tx_link;
     integer pace = 0;
     integer pace_count = 0;
     integer lines_only = 0;
+    reg     steady = 1'b0;
 
     always @(posedge core_clk) begin
         if (frm_valid && frm_ready) begin
@@ -422,7 +427,7 @@ module tb_tx_link;
         end
         pace_count = pace_count + 1;
         if ((!frm_valid || frm_ready) && !core_rst && source_count < source_limit
-            && !stall_source && (pace == 0 ? $urandom % 4 != 0 : pace_count >= pace)) begin
+            && !stall_source && (pace == 0 ? steady || $urandom % 4 != 0 : pace_count >= pace)) begin
             pace_count = 0;
             make_frame(source_count);
             if (lines_only) begin
@@ -465,6 +470,21 @@ module tb_tx_link;
     integer     close_bypassed = 0;
     integer     close_writes = 0;
     integer     direct_starts = 0;
+
+    // Count waits for FIFO room that end without a start, after which the
+    // open group is closed with idle fill from a full FIFO
+    reg     held_last = 1'b0;
+    integer held_waits = 0;
+    integer held_fills = 0;
+
+    always @(posedge core_clk) begin
+        if (held_last && !dut.sender.held_back) begin
+            held_waits = held_waits + 1;
+            if (!dut.sender.start)
+                held_fills = held_fills + 1;
+        end
+        held_last = dut.sender.held_back;
+    end
 
     always @(posedge core_clk) begin
         if (!core_rst) begin
@@ -673,6 +693,26 @@ module tb_tx_link;
             fail($sformatf("single frames: a line reached the pins %0d ps after acceptance, limit 96000 ps",
                            first_max[0]));
 
+        // Frames offered in every cycle fill the unit FIFO, so the pins must
+        // carry them back to back. Idle units are counted from the first
+        // refusal of FIFO room until the sender has started every frame. The
+        // planted fault lets a frame that waits for room count as a pause.
+        if (plant == "backtoback")
+            force dut.sender.held_back = 1'b0;
+        steady = 1'b1;
+        idle_units = 0;
+        source_limit = source_limit + 300;
+        wait (!dut.sender.room);
+        count_idle = 1'b1;
+        wait (source_count == source_limit && dut.sender.send_seq == dut.head);
+        count_idle = 1'b0;
+        steady = 1'b0;
+        drain("back to back", 100);
+        release dut.sender.held_back;
+        $display("%0t back to back: %0d idle units between frames at the pins", $time, idle_units);
+        if (idle_units != 0)
+            fail($sformatf("back to back: %0d idle units between frames while the FIFO was full", idle_units));
+
         // One rejection, and a second one during the resend
         reject_at = received + 30;
         source_limit = source_limit + 200;
@@ -781,6 +821,8 @@ module tb_tx_link;
         $display("check units read %0d times, each after its write or, %0d times, on it",
                  close_reads, close_bypassed);
         $display("%0d lines started in the cycle they were accepted", direct_starts);
+        $display("%0d waits for FIFO room between frames, %0d of them ended without a start",
+                 held_waits, held_fills);
         if (direct_starts == 0 || close_bypassed == 0)
             fail("no line took its first word or check unit from the frame build");
         if (errors == 0)
