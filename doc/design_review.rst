@@ -496,10 +496,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        M/s and the worst latency grows to 3.0 us. Each record in flight is
        charged as a line, which in-order traffic never makes.
      - high
-     - Frame credits are granted only while U + 17 H + 17 P is 399 units
+     - Frame credits are granted only while U + 17 H + 17 P is 423 units
        or less (row 43, with one more line for the write scheduler's
-       current job and 24 units for gaps of the transmit link), where P is the most lines that the records in flight can
-       complete, given the lines with three slots filled
+       current job), where P is the most lines that the records in flight
+       can complete, given the lines with three slots filled
        (Specification, Grant rule). One queue in order is charged about
        half a line per record. The frame credit limit rises to 8, and the
        rule, not the limit, bounds the latency. This replaces the grant

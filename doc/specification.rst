@@ -48,7 +48,7 @@ the section named in the last column.
        flight and in the core pipeline all count)
      - Credits and latency
    * - Output bound for frame credit grants
-     - a frame credit is granted only while U + 17 H + 17 P is 399 units
+     - a frame credit is granted only while U + 17 H + 17 P is 423 units
        or less
      - Credits and latency
    * - Writeback and interrupt share of the output
@@ -457,7 +457,7 @@ the following hold:
   sent in full.
 * The frames granted and not yet done are fewer than the frame credit
   limit (8).
-* U + 17 H + 17 P <= 399, with the terms of the table below.
+* U + 17 H + 17 P <= 423, with the terms of the table below.
 * The last toggle of the pin is at least four core cycles old.
 
 .. list-table::
@@ -495,7 +495,7 @@ first and last conditions. Both counts are cleared when the link leaves UP,
 as the Interface section Credits states. A resend within an epoch spends
 no credit, and after a restart every frame spends a credit of the new epoch.
 
-The comparison is pipelined for timing. The room 399 - 17 P is computed in
+The comparison is pipelined for timing. The room 423 - 17 P is computed in
 three registered steps from F and from T (held at 255 when larger, which
 leaves P unchanged because N is at most 128). A grant compares U + 17 H,
 taken in the same cycle, with that room. Because P never falls when F or
@@ -555,17 +555,14 @@ worst case is therefore R in slot 2, which arrives 86 ns after the grant.
 The writeback share counts the line units sent since the last short frame.
 One 4-unit frame can therefore pass right after the line in progress, and
 one more after every further 34 line units, 1 + floor((X - 17) / 34) in
-all. The transmit link also leaves the output idle for 24 ns ahead of a
-short frame that follows a line in some alignments, although its sender
-issues units without a pause. The testbench shows up to four such gaps
-within 2 us in ``latency_worst`` (16 in the whole run), so 24 units
-(96 ns) are kept for them. This allowance is measured, not derived, and
-the limit can return to 423 once the transmit path sends without gaps.
-The last unit of R's line reaches the pins up to 48 ns after it leaves the
-unit queue (unit FIFO crossing, gearbox and ODDRX2F). The latency is
-therefore at most
-4 ns x (X + 4 (1 + floor((X - 17) / 34)) + 24) + 48 ns - 86 ns, which
-stays within 2 us for X of 433 units at most.
+all. The transmit link sends queued frames back to back. Its sender
+writes idle units into the unit FIFO only while it has no frame ready, and
+a frame that waits only for room in that FIFO follows the frame before it
+without idle units. The last unit of R's line reaches the pins up to 48 ns
+after it leaves the unit queue (unit FIFO crossing, gearbox and ODDRX2F).
+The latency is therefore at most
+4 ns x (X + 4 (1 + floor((X - 17) / 34))) + 48 ns - 86 ns, which stays
+within 2 us for X of 457 units at most.
 
 .. list-table::
    :header-rows: 1
@@ -573,17 +570,15 @@ stays within 2 us for X of 433 units at most.
    * - Term
      - Value
    * - U + 17 H + 17 P at the grant, by the grant rule
-     - 399 units at most
+     - 423 units at most
    * - one flush line
      - 17 units
    * - the line of the scheduler's current job
      - 17 units
    * - X, line units ahead of and including R's line
-     - 433 units
-   * - short frames passing, 1 + floor(416 / 34) = 13
+     - 457 units
+   * - short frames passing, 1 + floor(440 / 34) = 13
      - 52 units
-   * - gaps of the transmit link
-     - 24 units
    * - output time, 4 ns x 509 units
      - 2,036 ns
    * - delay of the last unit to the pins
@@ -593,15 +588,15 @@ stays within 2 us for X of 433 units at most.
    * - worst latency
      - 1,998 ns
 
-One more unit in X would give 2,002 ns, so 399 is the largest limit that
-the rule can use with this allowance.
+One more unit in X would give 2,002 ns, so 423 is the largest limit that
+the rule can use.
 
 The rule leaves room where traffic needs it. One queue in order has at
 most one three-slot line, so with 8 frames in flight P = 1 + 15 = 16 and
-272 units, and U + 17 H may reach 127 units (7 lines) before grants stop.
+272 units, and U + 17 H may reach 151 units (8 lines) before grants stop.
 The frame credit limit is then what stops grants. When every record in
 flight can complete a line (T of at least N), P = N, and an idle output
-allows 5 frames (17 x 20 = 340 units), as a bound of one line per record
+allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
 would.
 
 The path of R from the receive pins to the output queue is 349 ns (48 + 40
@@ -673,7 +668,7 @@ Queue depths
    * - coalescer output FIFO, scheduler items, transmit frames not yet
        sent, unit FIFO
      - 16 items, 2 items, 511 frames, 64 units
-     - 433 line units ahead of any record, 25 lines
+     - 457 line units ahead of any record, 26 lines
    * - replay buffer
      - 512 frames
      - 511 unacknowledged

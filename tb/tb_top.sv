@@ -162,7 +162,7 @@ module tb_top;
       for (integer frames = 0; frames < asic.frame_credit_limit; frames = frames + 1) begin
         records = 4 * (frames + 1);
         alone = three < records ? three : records;
-        if (17 * ((records + alone) / 2) <= 399) idle_credits = frames + 1;
+        if (17 * ((records + alone) / 2) <= 423) idle_credits = frames + 1;
       end
     end
   endfunction

@@ -1,6 +1,6 @@
 // Receive credits
 module rx_credit #(
-    parameter UNITS_AHEAD_LIMIT = 399
+    parameter UNITS_AHEAD_LIMIT = 423
 ) (
     input  wire        clk,
     input  wire        rst,

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_rx_credit;
 
-    localparam integer LIMIT = 399;
+    localparam integer LIMIT = 423;
 
     reg         clk = 0;
     reg         rst = 1;
@@ -275,20 +275,20 @@ module tb_rx_credit;
         edge_case(0, 0, 0, 8);
         edge_case(0, 0, 0, 15);
         edge_case(0, 0, 4095, 8);
-        edge_case(59, 0, 4095, 8);
-        edge_case(60, 0, 4095, 8);
-        edge_case(42, 1, 4095, 8);
-        edge_case(43, 1, 4095, 8);
-        edge_case(0, 0, 15, 8);
-        edge_case(0, 0, 16, 8);
+        edge_case(LIMIT - 340, 0, 4095, 8);
+        edge_case(LIMIT - 339, 0, 4095, 8);
+        edge_case(LIMIT - 357, 1, 4095, 8);
+        edge_case(LIMIT - 356, 1, 4095, 8);
+        edge_case(0, 0, 2 * (LIMIT / 17) - 31, 8);
+        edge_case(0, 0, 2 * (LIMIT / 17) - 30, 8);
         edge_case(0, 0, 255, 8);
         edge_case(0, 0, 256, 8);
-        edge_case(127, 0, 1, 8);
-        edge_case(128, 0, 1, 8);
-        edge_case(331, 0, 0, 8);
-        edge_case(332, 0, 0, 8);
-        edge_case(0, 21, 0, 8);
-        edge_case(0, 22, 0, 8);
+        edge_case(LIMIT - 272, 0, 1, 8);
+        edge_case(LIMIT - 271, 0, 1, 8);
+        edge_case(LIMIT - 68, 0, 0, 8);
+        edge_case(LIMIT - 67, 0, 0, 8);
+        edge_case(0, (LIMIT - 34) / 17, 0, 8);
+        edge_case(0, (LIMIT - 34) / 17 + 1, 0, 8);
         edge_case(4095, 63, 4095, 8);
 
         // Store reservation of the early credits
