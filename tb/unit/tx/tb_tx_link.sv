@@ -476,6 +476,7 @@ module tb_tx_link;
     reg     held_last = 1'b0;
     integer held_waits = 0;
     integer held_fills = 0;
+    integer fills_before = 0;
 
     always @(posedge core_clk) begin
         if (held_last && !dut.sender.held_back) begin
@@ -693,26 +694,6 @@ module tb_tx_link;
             fail($sformatf("single frames: a line reached the pins %0d ps after acceptance, limit 96000 ps",
                            first_max[0]));
 
-        // Frames offered in every cycle fill the unit FIFO, so the pins must
-        // carry them back to back. Idle units are counted from the first
-        // refusal of FIFO room until the sender has started every frame. The
-        // planted fault lets a frame that waits for room count as a pause.
-        if (plant == "backtoback")
-            force dut.sender.held_back = 1'b0;
-        steady = 1'b1;
-        idle_units = 0;
-        source_limit = source_limit + 300;
-        wait (!dut.sender.room);
-        count_idle = 1'b1;
-        wait (source_count == source_limit && dut.sender.send_seq == dut.head);
-        count_idle = 1'b0;
-        steady = 1'b0;
-        drain("back to back", 100);
-        release dut.sender.held_back;
-        $display("%0t back to back: %0d idle units between frames at the pins", $time, idle_units);
-        if (idle_units != 0)
-            fail($sformatf("back to back: %0d idle units between frames while the FIFO was full", idle_units));
-
         // One rejection, and a second one during the resend
         reject_at = received + 30;
         source_limit = source_limit + 200;
@@ -815,6 +796,61 @@ module tb_tx_link;
         @(posedge core_clk);
         cfg_retrain <= 1'b0;
         drain("after local retrain", 400);
+
+        // Damaged frames count as errors again from here
+        damage_allowed = 0;
+
+        // Frames offered in every cycle fill the unit FIFO, so the pins must
+        // carry them back to back. Idle units are counted from the first
+        // refusal of FIFO room until the sender has started every frame. The
+        // planted fault lets a frame that waits for room count as a pause.
+        if (plant == "backtoback")
+            force dut.sender.held_back = 1'b0;
+        steady = 1'b1;
+        idle_units = 0;
+        source_limit = source_limit + 300;
+        wait (!dut.sender.room);
+        count_idle = 1'b1;
+        wait (source_count == source_limit && dut.sender.send_seq == dut.head);
+        count_idle = 1'b0;
+        steady = 1'b0;
+        drain("back to back", 100);
+        release dut.sender.held_back;
+        $display("%0t back to back: %0d idle units between frames at the pins", $time, idle_units);
+        if (idle_units != 0)
+            fail($sformatf("back to back: %0d idle units between frames while the FIFO was full", idle_units));
+
+        // A resend request that ends a wait for FIFO room, forced on the
+        // sender 20 times. The open group is then closed with idle fill from
+        // a full FIFO, which must reach the reader before the frame tail does.
+        // The planted fault holds the wait and its fill back for 30 more
+        // cycles, so the reader reaches the open group.
+        fills_before = held_fills;
+        steady = 1'b1;
+        source_limit = source_limit + 3000;
+        repeat (20) begin
+            do @(negedge core_clk); while (!dut.sender.held_back && source_count < source_limit);
+            force dut.sender.rewind = 1'b1;
+            @(negedge core_clk);
+            release dut.sender.rewind;
+            if (plant == "latefill") begin
+                force dut.sender.room = 1'b0;
+                force dut.sender.held_back = 1'b1;
+                repeat (30) @(negedge core_clk);
+                release dut.sender.room;
+                release dut.sender.held_back;
+            end
+            if (verbose)
+                $display("%0t resend from a full FIFO: request forced, %0d frames accepted", $time, accepted);
+            repeat (40) @(posedge core_clk);
+        end
+        steady = 1'b0;
+        drain("resend from a full FIFO", 400);
+        $display("%0t resend from a full FIFO: %0d waits for room ended without a start", $time,
+                 held_fills - fills_before);
+        if (held_fills - fills_before < 20)
+            fail($sformatf("resend from a full FIFO: only %0d waits for room ended in a fill",
+                           held_fills - fills_before));
 
         $display("received %0d frames, accepted %0d, CRC errors %0d, truncated %0d, gaps %0d, duplicates %0d",
                  received, accepted, crc_errors, truncated, gaps, duplicates);
