@@ -556,8 +556,8 @@ The writeback share counts the line units sent since the last short frame.
 One 4-unit frame can therefore pass right after the line in progress, and
 one more after every further 34 line units, 1 + floor((X - 17) / 34) in
 all. The transmit link sends queued frames back to back. Its sender
-writes idle units into the unit FIFO only while it has no frame ready, and
-a frame that waits only for room in that FIFO follows the frame before it
+writes idle units into the unit FIFO only while no frame may start, and a
+frame that waits only for room in that FIFO follows the frame before it
 without idle units. The last unit of R's line reaches the pins up to 48 ns
 after it leaves the unit queue (unit FIFO crossing, gearbox and ODDRX2F).
 The latency is therefore at most
