@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_rx_credit;
 
-    localparam integer LIMIT = 399;
+    localparam integer LIMIT = 423;
 
     reg         clk = 0;
     reg         rst = 1;
