@@ -10,8 +10,9 @@ budget, and each of them changed the protocol or a budget. Rows 35 to 40
 were found by the top-level testbench, the coalescer model and the
 full-length runs. Rows 41 to 46 were found by working cases through the
 reworked credit grant rule of the Specification (Credits and latency)
-before it was built, and row 47 by the top-level cases run on the
-built rule. Each row gives the failing case, the fix now in the
+before it was built, row 47 by the top-level cases run on the
+built rule, and row 48 by working cases through the registered count
+path of that rule. Each row gives the failing case, the fix now in the
 design or the reason for none, and the test or run that covers it.
 
 A fault is high when it breaks a requirement in traffic that the device
@@ -638,3 +639,20 @@ they pass at present or not, and a failing case stays listed as a miss.
        records in flight that can go far, or the far path must take about
        one record per cycle.
      - Top level: ``hole_behind_queue``, ``store_full_in_order``.
+   * - 48
+     - A frame done that arrives ahead of the counts releases a record
+       that no term shows
+     - The counts and ``frame_done`` get registers at both ends of the die
+       crossing. Five credits stand at the edge of the rule with one
+       three-slot line, and the last record of a frame completes that
+       line as the frame is done. If F falls before H and T show the
+       record, the snapshot counts the line neither as held nor as
+       completable, and a sixth credit passes at 440 units against 423.
+     - high
+     - ``frame_done`` has one register fewer than the counts, because the
+       frame count adds one, so F falls in the cycle in which H and T
+       first show the frame's last record. U is never older than H
+       (Specification, Count path).
+     - Unit: ``tb_rx_credit`` frame done with its last line, and every
+       grant of the random case against the rule on exact counts, with
+       the planted fault ``done_without_delay``.

@@ -495,30 +495,95 @@ first and last conditions. Both counts are cleared when the link leaves UP,
 as the Interface section Credits states. A resend within an epoch spends
 no credit, and after a restart every frame spends a credit of the new epoch.
 
-The comparison is pipelined for timing. The room 423 - 17 P is computed in
-three registered steps from F and from T (held at 255 when larger, which
-leaves P unchanged because N is at most 128). A grant compares U + 17 H,
-taken in the same cycle, with that room. Because P never falls when F or
-T grows, a room computed from older values is never larger than the room
-of the current ones as long as neither count has grown since, so a grant
-never passes that the current values forbid. The unit uses three rooms:
+Count path
+~~~~~~~~~~
 
-* the room of the sampled F and T, while neither count stands above its
-  sample;
-* that room less one line (17 units), while T stands at most two above its
-  sample, because two more three-slot lines raise P by one line at most;
-* the room of one frame fewer than the sample, while F stands below its
-  sample, so that a frame done frees its room at once instead of three
-  cycles later.
+The counts cross the die from the coalescer (mid-die) and the write
+scheduler to the credit unit in the receive link on the left side. Each
+long wire has a register at both ends, so that it stands alone in its
+cycle:
 
-A grant raises F at once, so the next grant waits until the room includes
-it, which the four-cycle toggle age requires anyway.
+.. list-table::
+   :header-rows: 1
 
-Each count must include a record before its frame leaves F. The coalescer
-adds a record's effect to H and T no later than the cycle in which
-``frame_done`` pulses for its frame, and F falls one cycle later, so a
-record is counted in at least one term in every cycle. A line that moves
-from T to H is counted in at least one of them in every cycle.
+   * - Input
+     - Registers at the source
+     - Registers in the credit unit
+     - Age in the credit unit
+   * - H (``out_lines_held``), T (``lines_three``), ``store_used``
+     - 2 (the sum, then the output)
+     - 1
+     - 3 cycles
+   * - ``frame_done``, ``frame_done_general``
+     - 1
+     - 1
+     - 2 cycles, and F falls one cycle later
+   * - U (``out_units_queued``)
+     - none
+     - 2 (the first is placed freely)
+     - 2 cycles
+
+The unit takes F, U, H and T of one cycle as a snapshot and evaluates the
+rule on it in three registered steps. It scales H and T to units, then
+adds U + 17 H and looks up the rooms of F in two tables, and then
+compares. With h = floor(min(T, 255) / 2) and the limit L, floor(min(N, T)
+/ 2) equals min(2 (F + 1), h) because N is even, so the rule holds exactly
+when
+
+  U + 17 H + 17 h <= L - 34 (F + 1), or U + 17 H <= L - 68 (F + 1).
+
+A verdict is used three cycles after its snapshot, and only while F has
+not risen since. F rises with a grant, which the four-cycle toggle age
+keeps out of that window anyway, and with a frame accepted while no credit
+is out. A frame done in the window only makes the verdict stricter than
+needed. The input registers and the frame counts of the first step leave
+reset at their full values, so that no grant follows from cleared counts.
+The early rule takes the same three steps, with ``store_used`` three cycles
+old and the general frame count falling with ``frame_done_general`` as F
+does.
+
+Late counts and exact counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Consider the rule on exact, current counts, with the records in flight
+counted one by one: a record counts in N until it is placed and by its
+effect on U, H and T after that. Placing a record never raises this
+charge (a record that completes a three-slot line moves one line from P
+to H), a line that moves from H to U leaves it unchanged, and sending
+units lowers it. Between two grants the exact charge therefore never
+rises.
+
+Let s be the coalescer cycle whose H and T the snapshot holds. The
+snapshot charges every record not yet placed at s, because a frame leaves
+F only in the cycle in which H and T first show its last record. It
+charges every line held at s, in H or, if the line has moved on, in U,
+because U is one cycle newer than H. It also charges every frame granted
+since s as four records. Its charge is at least the exact charge at s plus
+the grants since, and so at least the exact charge of every later cycle up
+to the next grant. A grant therefore never passes that the rule on exact,
+current counts would refuse, although the unit decides on H and T six
+cycles old.
+
+Two orderings carry this argument, and a change to the registers must keep
+both. ``frame_done`` must not lower F before H and T show the frame's last
+record, or that record is counted nowhere. U must not be older than H, or
+a line on its way to the scheduler is counted nowhere. ``frame_done`` has
+one register fewer than the counts because the frame count adds one. The
+credit unit testbench holds five credits at the edge of the rule, places a
+frame whose last record completes the only three-slot line as the frame
+is done, and fails with a sixth credit when ``frame_done`` skips its
+register in the credit unit.
+
+The rule with F on current counts charges a placed record twice until its
+frame is done, in H or T and as one of the four records of its frame, so
+it can refuse a grant that the snapshot allows, by at most a line for each
+record placed in the last six cycles. The latency bound needs every record
+counted once, which the snapshot does. A far record not yet decided counts
+in both H and T (see Line coalescer, Line counts), which only adds.
+
+General records follow the same argument with ``store_used``. In-order
+records take store entries only while fewer than 896 are used (see Line
+coalescer, Credits and frame ends), whatever the early rule sees.
 
 Flush pacing
 ~~~~~~~~~~~~

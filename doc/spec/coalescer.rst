@@ -800,6 +800,13 @@ effect of a record is included no later than the cycle in which
 ``frame_done`` pulses for its frame, and a line that moves from one count
 to the other is counted in at least one of them in every cycle.
 
+Both counts and ``store_used`` leave the core through two registers (the
+sum, then the output), and ``frame_done`` and ``frame_done_general``
+through one, because they cross the die to the receive link. At the ports
+a record's effect therefore shows up to one cycle after the pulse for its
+frame. The receive link is built for exactly this order (Specification,
+Count path).
+
 ``out_lines_held`` is the sum of these terms:
 
 * output items held for the write scheduler, the one being taken included,
