@@ -429,6 +429,37 @@ of 8 credits carries 8 frames per 440 ns, more than the link's 62.5 M
 records/s, and keeps 50 M records/s for any loop up to 8 x 80 = 640 ns, or
 620 ns once the training bursts take their 3.1%.
 
+The loop above was measured while ``frame_done`` lowered F in the next
+cycle and a grant could follow in that cycle. The credit unit now sees a
+frame done three cycles after the coalescer places the frame, and judges
+the freed room three cycles after that (see Count path), so a credit that
+waits for a frame done is granted five core cycles (67 ns) later. The loop
+becomes 427 to 507 ns, 507 / 80 = 6.3 frame credits carry 50 M records/s,
+and the limit of 8 carries 63.1 M records/s. Where the output terms stop
+grants instead, the unit sees U five cycles and H six cycles late, and the
+output sends up to 17 units in five cycles, so the rule holds back up to
+one line earlier than the exact counts would. The full-length runs show
+what this costs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Counts taken at once (e5a760d)
+     - Counts registered (ba2f1f5)
+   * - ``rate_one_queue``
+     - 51.22 M records/s
+     - 51.22 M records/s
+   * - ``rate_last_late``
+     - 51.20 M records/s
+     - 51.09 M records/s
+   * - ``rate_reversed``
+     - 51.53 M records/s
+     - 51.27 M records/s
+   * - ``latency_worst``, worst line latency
+     - 1,907.9 ns
+     - 1,891.9 ns
+
 Early credits
 ~~~~~~~~~~~~~
 

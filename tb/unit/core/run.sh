@@ -66,8 +66,8 @@ plant record_bound_5 coalescer_pipe.v \
     "cmd_space <= (cmd_count < 5'd2);" \
     "cmd_space <= (cmd_count < 5'd5);"
 plant held_without_far_records coalescer_core.v \
-    "{7'd0, far_waiting};" \
-    "{7'd0, 6'd0};"
+    "{1'b0, far_full} + {1'b0, far_waiting};" \
+    "{1'b0, far_full} + {1'b0, 6'd0};"
 plant teardown_drops_open_mask coalescer_pipe.v \
     "wire [3:0]   adv_mask = adv_line[3:0];" \
     "wire [3:0]   adv_mask = in_td ? 4'd0 : adv_line[3:0];"
