@@ -66,3 +66,8 @@ congestion``.
      - LFE5U-85F-8BG554 seeds 1 and 2, static placer, router2
      - seed 2 routed in about 30 minutes, rx_clk meets 125 MHz, core_clk
        misses on the credit rule path, seed 1 diverged from 179
+   * - ``pnr_s8_e5a760d.rst``
+     - e5a760d
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2
+     - seed 4 routed in about 16 minutes, core_clk 52.04 MHz on the credit
+       rule path, seeds 1 to 3 diverged
