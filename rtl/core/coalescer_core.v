@@ -31,6 +31,8 @@ module coalescer_core (
     output reg  [11:0]  lines_three,
     output reg          frame_done,
     output reg          frame_done_general,
+    output reg          far_busy,
+    output reg  [5:0]   far_queued,
 
     input  wire [10:0]  qcfg_rd_queue,
     output wire [51:12] qcfg_ring_base,
@@ -224,9 +226,18 @@ module coalescer_core (
     reg  [11:0] three_near;
     reg  [10:0] three_far;
     reg  [10:0] used_first;
+    reg         far_first;
+    reg  [5:0]  queued_first;
+    reg  [7:0]  far_quiet;
 
     wire [7:0]  held_sum  = {2'd0, held_near} + {1'b0, held_far} + {1'b0, full_lines};
     wire [12:0] three_sum = {1'b0, three_near} + {2'd0, three_far};
+
+    // The far path counts as busy while far records wait for the engine,
+    // far nodes hold three records or far lines wait for their image, and
+    // for 255 cycles after, because far nodes with fewer records show in no
+    // count
+    wire        far_seen  = far_waiting != 6'd0 || far_three != 10'd0 || far_full != 6'd0;
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
@@ -241,6 +252,11 @@ module coalescer_core (
             store_used         <= 11'd0;
             frame_done         <= 1'b0;
             frame_done_general <= 1'b0;
+            far_quiet          <= 8'hFF;
+            far_first          <= 1'b0;
+            queued_first       <= 6'd0;
+            far_busy           <= 1'b0;
+            far_queued         <= 6'd0;
         end else begin
             // Add the near and far terms
             held_near  <= {1'b0, out_count} + {5'd0, out_push} + {5'd0, image_staged};
@@ -250,12 +266,19 @@ module coalescer_core (
             three_far  <= {1'b0, far_three} + {5'd0, far_waiting};
             used_first <= store_count;
 
+            // Time the far path out
+            far_quiet    <= far_seen ? 8'd0 : far_quiet + {7'd0, far_quiet != 8'hFF};
+            far_first    <= far_seen || far_quiet != 8'hFF;
+            queued_first <= far_waiting;
+
             // Total, hold at the top, and send
             out_lines_held     <= held_sum[7:6] != 2'd0 ? 6'd63 : held_sum[5:0];
             lines_three        <= three_sum[12] ? 12'hFFF : three_sum[11:0];
             store_used         <= used_first;
             frame_done         <= placed;
             frame_done_general <= placed_general;
+            far_busy           <= far_first;
+            far_queued         <= queued_first;
         end
     end
 

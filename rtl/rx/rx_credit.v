@@ -1,6 +1,7 @@
 // Receive credits
 module rx_credit #(
-    parameter UNITS_AHEAD_LIMIT = 423
+    parameter UNITS_AHEAD_LIMIT = 423,
+    parameter FAR_RECORD_UNITS  = 44
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -14,6 +15,8 @@ module rx_credit #(
     input  wire [11:0] out_units_queued,
     input  wire [5:0]  out_lines_held,
     input  wire [11:0] lines_three,
+    input  wire        far_busy,
+    input  wire [5:0]  far_queued,
     input  wire [4:0]  frame_limit,
     input  wire [4:0]  early_limit,
     output reg         credit_frame,
@@ -37,6 +40,8 @@ module rx_credit #(
     reg [11:0] three_arrived;
     /* verilator lint_on UNUSEDSIGNAL */
     reg [10:0] store_arrived;
+    reg        far_arrived;
+    reg [5:0]  queued_arrived;
     reg        done_arrived;
     reg        done_general_arrived;
 
@@ -47,6 +52,8 @@ module rx_credit #(
             held_arrived         <= 6'h3F;
             three_arrived        <= 12'hFFF;
             store_arrived        <= 11'h7FF;
+            far_arrived          <= 1'b1;
+            queued_arrived       <= 6'h3F;
             done_arrived         <= 1'b0;
             done_general_arrived <= 1'b0;
         end else begin
@@ -55,6 +62,8 @@ module rx_credit #(
             held_arrived         <= out_lines_held;
             three_arrived        <= lines_three;
             store_arrived        <= store_used;
+            far_arrived          <= far_busy;
+            queued_arrived       <= far_queued;
             done_arrived         <= frame_done;
             done_general_arrived <= frame_done_general;
         end
@@ -99,12 +108,31 @@ module rx_credit #(
         end
     endfunction
 
+    // Engine time of the far records waiting, in output units
+    localparam [13:0] FAR_UNITS = FAR_RECORD_UNITS;
+
+    function automatic [12:0] far_units(input [5:0] records);
+        reg [13:0] units;
+        integer    r;
+        begin
+            units     = 14'd0;
+            far_units = 13'd0;
+            for (r = 0; r < 64; r = r + 1) begin
+                far_units = far_units | (records == r[5:0] ? units[12:0] : 13'd0);
+                units = units + FAR_UNITS;
+            end
+        end
+    endfunction
+
     // Evaluate the rule on one snapshot in three registered steps. With
     // A = U + 17 H, h = floor(min(T, 255) / 2) and F frames in flight,
     // 17 P = 34 (F + 1) + 17 min(h, 2 (F + 1)), so the rule holds when
-    // A + 17 h <= limit - 34 (F + 1) or A <= limit - 68 (F + 1).
+    // A + 17 h <= limit - 34 (F + 1) or A <= limit - 68 (F + 1). While the
+    // far path is busy, A also holds the engine time of the far records
+    // waiting, and every record in flight is charged as one more.
     reg [4:0]  frames_first;
-    reg [11:0] units_first;
+    reg        far_first;
+    reg [12:0] units_first;
     reg [10:0] held_first;
     reg [11:0] three_first;
     reg [12:0] ahead_second;
@@ -120,12 +148,17 @@ module rx_credit #(
     reg        early_fits;
 
     wire [6:0]  three_half    = three_arrived[11:8] != 4'd0 ? 7'h7F : three_arrived[7:1];
-    wire [13:0] room_one_next = room_after(frames_first, 14'd34) - {2'b00, three_first};
+    wire [13:0] room_one_base = far_first ? room_after(frames_first, 14'd34 + 4 * FAR_UNITS) :
+                                            room_after(frames_first, 14'd34);
+    wire [13:0] room_two_next = far_first ? room_after(frames_first, 14'd68 + 4 * FAR_UNITS) :
+                                            room_after(frames_first, 14'd68);
+    wire [13:0] room_one_next = room_one_base - {2'b00, three_first};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             frames_first   <= 5'd31;
-            units_first    <= 12'd0;
+            far_first      <= 1'b1;
+            units_first    <= 13'd0;
             held_first     <= 11'd0;
             three_first    <= 12'd0;
             ahead_second   <= 13'd0;
@@ -141,14 +174,15 @@ module rx_credit #(
         end else begin
             // Take the snapshot and scale the line counts to units
             frames_first <= frame_total[7:5] != 3'd0 ? 5'd31 : frame_total[4:0];
-            units_first  <= units_arrived;
+            far_first    <= far_arrived;
+            units_first  <= {1'b0, units_arrived} + far_units(queued_arrived);
             held_first   <= {1'b0, held_arrived, 4'd0} + {5'd0, held_arrived};
             three_first  <= {1'b0, three_half, 4'd0} + {5'd0, three_half};
 
             // Add the output terms and look up the rooms
-            ahead_second   <= {1'b0, units_first} + {2'b00, held_first};
+            ahead_second   <= units_first + {2'b00, held_first};
             room_one       <= room_one_next;
-            room_two       <= room_after(frames_first, 14'd68);
+            room_two       <= room_two_next;
             frame_limit_ok <= frames_first < frame_limit;
 
             // Compare

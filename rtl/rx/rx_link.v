@@ -31,6 +31,8 @@ module rx_link #(
     input  wire [11:0]  out_units_queued,
     input  wire [5:0]   out_lines_held,
     input  wire [11:0]  lines_three,
+    input  wire         far_busy,
+    input  wire [5:0]   far_queued,
 
     output wire         rx_stat_clk,
     output wire         rx_stat_strobe,
@@ -353,7 +355,7 @@ module rx_link #(
         .store_used(store_used),
         .frame_done(frame_done), .frame_done_general(frame_done_general),
         .out_units_queued(out_units_queued), .out_lines_held(out_lines_held),
-        .lines_three(lines_three),
+        .lines_three(lines_three), .far_busy(far_busy), .far_queued(far_queued),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .credit_frame(rx_credit_frame), .credit_early(rx_credit_early)
     );

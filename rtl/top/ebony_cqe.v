@@ -204,6 +204,8 @@ module ebony_cqe (
     wire [11:0]  out_units_queued;
     wire [5:0]   out_lines_held;
     wire [11:0]  lines_three;
+    wire         far_busy;
+    wire [5:0]   far_queued;
     wire [11:0]  tx_units_queued;
     /* verilator lint_off UNUSEDSIGNAL */
     // No unit at this level reads the receive FIFO levels
@@ -240,7 +242,7 @@ module ebony_cqe (
         .store_used(store_used), .frame_done(frame_done),
         .frame_done_general(frame_done_general),
         .out_units_queued(out_units_queued), .out_lines_held(out_lines_held),
-        .lines_three(lines_three),
+        .lines_three(lines_three), .far_busy(far_busy), .far_queued(far_queued),
         .rx_stat_clk(rx_stat_clk), .rx_stat_strobe(rx_stat_strobe),
         .rx_stat_data(rx_stat_data),
         .cfg_enable(cfg_rx_enable), .cfg_retrain(cfg_rx_retrain),
@@ -263,6 +265,7 @@ module ebony_cqe (
         .out_partial(out_partial), .out_poisoned(out_poisoned),
         .out_written(out_written), .out_log2size(out_log2size),
         .out_lines_held(out_lines_held), .lines_three(lines_three),
+        .far_busy(far_busy), .far_queued(far_queued),
         .flush_valid(flush_valid), .flush_ready(flush_ready),
         .flush_queue(flush_queue), .flush_kind(flush_kind),
         .store_used(store_used), .frame_done(frame_done),

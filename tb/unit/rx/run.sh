@@ -112,6 +112,12 @@ plant_credit no_held_lines \
 plant_credit second_room_short \
     "room_after(frames_first, 14'd68)" \
     "room_after(frames_first, 14'd34)"
+plant_credit no_far_charge \
+    "far_first    <= far_arrived;" \
+    "far_first    <= 1'b0;"
+plant_credit no_far_queued \
+    "units_first  <= {1'b0, units_arrived} + far_units(queued_arrived);" \
+    "units_first  <= {1'b0, units_arrived};"
 plant_credit restart_drops_frames \
     "            if (!link_up) begin
                 frame_out <= 6'd0;" \

@@ -3,6 +3,7 @@
 module tb_rx_credit;
 
     localparam integer LIMIT = 423;
+    localparam integer FAR_UNITS = 44;
 
     reg         clk = 0;
     reg         rst = 1;
@@ -16,6 +17,8 @@ module tb_rx_credit;
     reg  [11:0] units = 0;
     reg  [5:0]  held = 0;
     reg  [11:0] three = 0;
+    reg         far = 0;
+    reg  [5:0]  queued = 0;
     reg  [4:0]  frame_limit = 8;
     reg  [4:0]  early_limit = 8;
     wire        credit_frame;
@@ -30,6 +33,10 @@ module tb_rx_credit;
     reg  [5:0]  held_port = 0;
     reg  [11:0] three_port = 0;
     reg  [10:0] used_port = 0;
+    reg         far_sum = 0;
+    reg         far_port = 0;
+    reg  [5:0]  queued_sum = 0;
+    reg  [5:0]  queued_port = 0;
     reg         done_port = 0;
     reg         done_general_port = 0;
 
@@ -40,6 +47,10 @@ module tb_rx_credit;
         held_port         <= held_sum;
         three_port        <= three_sum;
         used_port         <= used_sum;
+        far_sum           <= far;
+        far_port          <= far_sum;
+        queued_sum        <= queued;
+        queued_port       <= queued_sum;
         done_port         <= frame_done;
         done_general_port <= frame_done_general;
     end
@@ -49,6 +60,7 @@ module tb_rx_credit;
         .accepted(accepted), .general(general), .store_used(used_port),
         .frame_done(done_port), .frame_done_general(done_general_port),
         .out_units_queued(units), .out_lines_held(held_port), .lines_three(three_port),
+        .far_busy(far_port), .far_queued(queued_port),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .credit_frame(credit_frame), .credit_early(credit_early)
     );
@@ -60,6 +72,7 @@ module tb_rx_credit;
     integer early_grants = 0;
     integer tight_grants = 0;
     integer tight_early = 0;
+    integer far_grants = 0;
     integer blocked_by_rule = 0;
 
     // Most lines that n records can complete with t three-slot lines
@@ -76,6 +89,13 @@ module tb_rx_credit;
         units_charged = u + 17 * h + 17 * completable(records, t);
     endfunction
 
+    // The same with the engine time of the far records waiting and of every
+    // record in flight, while the far path is busy
+    function automatic integer far_charged(input integer records, input integer u, input integer h,
+                                           input integer t, input integer w, input integer busy);
+        far_charged = units_charged(records, u, h, t) + (busy ? FAR_UNITS * (records + w) : 0);
+    endfunction
+
     // Frame credits that the rule allows with nothing in flight
     function automatic integer expected_credits(input integer u, input integer h, input integer t,
                                                 input integer limit);
@@ -83,6 +103,15 @@ module tb_rx_credit;
             expected_credits = 0;
             for (integer f = 0; f < limit; f = f + 1)
                 if (units_charged(4 * (f + 1), u, h, t) <= LIMIT) expected_credits = f + 1;
+        end
+    endfunction
+
+    function automatic integer expected_far_credits(input integer u, input integer h, input integer t,
+                                                    input integer w);
+        begin
+            expected_far_credits = 0;
+            for (integer f = 0; f < 8; f = f + 1)
+                if (far_charged(4 * (f + 1), u, h, t, w, 1) <= LIMIT) expected_far_credits = f + 1;
         end
     endfunction
 
@@ -101,6 +130,12 @@ module tb_rx_credit;
     reg     last_frame = 0;
     reg     last_early = 0;
     reg     done_seen = 0;
+    integer far_age = 0;
+    integer far_settled;
+
+    // Charge the far path from the sixth cycle that it is busy, when the
+    // unit's snapshot can show it
+    always @(posedge clk) far_age <= far ? (far_age < 8 ? far_age + 1 : 8) : 0;
 
     // Follow the frame done as far as the unit's frame count
     always @(posedge clk) begin
@@ -122,6 +157,7 @@ module tb_rx_credit;
         last_frame = credit_frame;
         last_early = credit_early;
 
+        far_settled = far_age >= 7;
         if (!rst && dut.frame_grant) begin
             grants = grants + 1;
             if (credits_held + undone_seen != dut.frame_total) begin
@@ -130,15 +166,16 @@ module tb_rx_credit;
                          $time, credits_held + undone_seen, dut.frame_total);
             end
             if (credits_held + undone >= frame_limit ||
-                units_charged(records_unplaced + 4, units, held, three) > LIMIT) begin
+                far_charged(records_unplaced + 4, units, held, three, queued, far_settled) > LIMIT) begin
                 errors = errors + 1;
                 if (errors < 10)
-                    $display("tb_rx_credit: ERROR at %0t grant with %0d frames, %0d records in flight, U %0d H %0d T %0d charges %0d units",
-                             $time, credits_held + undone, records_unplaced, units, held, three,
-                             units_charged(records_unplaced + 4, units, held, three));
+                    $display("tb_rx_credit: ERROR at %0t grant with %0d frames, %0d records in flight, U %0d H %0d T %0d W %0d far %0d charges %0d units",
+                             $time, credits_held + undone, records_unplaced, units, held, three, queued,
+                             far_settled, far_charged(records_unplaced + 4, units, held, three, queued, far_settled));
             end
-            if (units_charged(records_unplaced + 4, units, held, three) > LIMIT - 17)
+            if (far_charged(records_unplaced + 4, units, held, three, queued, far_settled) > LIMIT - 17)
                 tight_grants = tight_grants + 1;
+            if (far_settled) far_grants = far_grants + 1;
         end
 
         if (!rst && dut.early_grant) begin
@@ -318,11 +355,30 @@ module tb_rx_credit;
         chance = ($unsigned($random(seed)) % 16) < sixteenths;
     endfunction
 
+    // A record completes a three-slot line, fills the third slot of a line,
+    // fills an earlier slot, or starts a line
+    task automatic fill_slot(inout integer t, inout integer h, inout integer pairs);
+        integer choice;
+        begin
+            choice = $unsigned($random(seed)) % 16;
+            if (t > 0 && choice < 6) begin
+                t = t - 1;
+                h = h + 1;
+            end else if (pairs > 0 && choice < 11) begin
+                pairs = pairs - 1;
+                t = t + 1;
+            end else if (choice < 14 && pairs < 200) begin
+                pairs = pairs + 1;
+            end
+        end
+    endtask
+
     task automatic lagged_traffic(input integer cycles);
-        integer u, h, t, pairs, used;
-        integer waiting, left, gap, drain, mode, mode_left, choice;
+        integer u, h, t, w, pairs, used;
+        integer waiting, left, gap, drain, mode, mode_left, far_left;
         reg [63:0] general_flags;
         reg        left_general;
+        reg        far_phase;
         begin
             u = 0;
             h = 0;
@@ -334,6 +390,11 @@ module tb_rx_credit;
             gap = 0;
             mode = 1;
             mode_left = 1000;
+            w = 0;
+            far_left = 5000;
+            far_phase = 0;
+            far = 0;
+            queued = 0;
             general_flags = 64'd0;
             left_general = 0;
             units = 0;
@@ -358,9 +419,25 @@ module tb_rx_credit;
                     #1 link_up = 1;
                 end
 
-                // Place a record of the oldest frame. It completes a three-slot
-                // line, fills the third slot of a line, fills an earlier slot,
-                // or starts a line. A general record takes a store entry.
+                // Busy the far path for a while, and let it go idle once its
+                // last far record is decided
+                far_left = far_left - 1;
+                if (far_left <= 0) begin
+                    far_phase = !far_phase;
+                    far_left = (far_phase ? 2000 : 6000) + $unsigned($random(seed)) % 6000;
+                end
+                if (far_phase) far = 1;
+                else if (w == 0) far = 0;
+
+                // Decide a far record now and then, about one in 16 cycles
+                if (w > 0 && chance(1)) begin
+                    w = w - 1;
+                    fill_slot(t, h, pairs);
+                end
+
+                // Place a record of the oldest frame, while the far path is
+                // busy now and then as a far record. A general record takes
+                // a store entry.
                 if (chance(13)) begin
                     if (left == 0 && waiting > 0) begin
                         left = 4;
@@ -369,16 +446,10 @@ module tb_rx_credit;
                         waiting = waiting - 1;
                     end
                     if (left > 0) begin
-                        choice = $unsigned($random(seed)) % 16;
-                        if (t > 0 && choice < 6) begin
-                            t = t - 1;
-                            h = h + 1;
-                        end else if (pairs > 0 && choice < 11) begin
-                            pairs = pairs - 1;
-                            t = t + 1;
-                        end else if (choice < 14 && pairs < 200) begin
-                            pairs = pairs + 1;
-                        end
+                        if (far_phase && w < 60 && chance(8))
+                            w = w + 1;
+                        else
+                            fill_slot(t, h, pairs);
                         if (left_general) begin
                             used = used + 1;
                             general_unplaced = general_unplaced - 1;
@@ -409,7 +480,7 @@ module tb_rx_credit;
                 u = u > drain ? u - drain : 0;
 
                 // Free store entries
-                if (used > 0 && chance(mode == 2 ? 6 : 1)) used = used - 1;
+                if (used > 0 && chance(mode == 2 ? 4 : 1)) used = used - 1;
 
                 // Send a frame on a held credit, one per 64 ns at most, and
                 // make it general when an early credit is held too
@@ -434,10 +505,39 @@ module tb_rx_credit;
                 units = u[11:0];
                 held = h > 63 ? 6'd63 : h[5:0];
                 three = t[11:0];
+                queued = w[5:0];
                 store_used = used[10:0];
             end
             frame_done = 0;
             frame_done_general = 0;
+            far = 0;
+            queued = 0;
+        end
+    endtask
+
+    // Grant from an empty link while the far path is busy
+    task automatic far_case(input integer u, input integer w);
+        integer expected;
+        begin
+            units = u[11:0];
+            held = 0;
+            three = 0;
+            far = 1;
+            queued = w[5:0];
+            frame_limit = 8;
+            restart();
+            repeat (200) @(posedge clk);
+            expected = expected_far_credits(u, 0, 0, w);
+            if (credits_held != expected) begin
+                errors = errors + 1;
+                $display("tb_rx_credit: ERROR far path busy, U %0d W %0d granted %0d, rule allows %0d",
+                         u, w, credits_held, expected);
+            end else begin
+                $display("tb_rx_credit: far path busy, U %0d W %0d granted %0d as the rule allows",
+                         u, w, credits_held);
+            end
+            far = 0;
+            queued = 0;
         end
     endtask
 
@@ -473,6 +573,14 @@ module tb_rx_credit;
         // Frames in the FIFO across a restart
         restart_with_frames(5);
 
+        // Engine time of the far path
+        far_case(0, 0);
+        far_case(LIMIT - 420, 0);
+        far_case(LIMIT - 419, 0);
+        far_case(0, (LIMIT - 210) / FAR_UNITS);
+        far_case(0, (LIMIT - 210) / FAR_UNITS + 1);
+        far_case(0, 63);
+
         // A frame done and its last line arriving together
         done_meets_count();
 
@@ -482,7 +590,8 @@ module tb_rx_credit;
                  grants, tight_grants, blocked_by_rule);
         $display("tb_rx_credit: lagged traffic, %0d early grants, %0d within 4 entries of the store",
                  early_grants, tight_early);
-        if (tight_grants < 100 || tight_early < 20) begin
+        $display("tb_rx_credit: lagged traffic, %0d grants while the far path was busy", far_grants);
+        if (tight_grants < 100 || tight_early < 20 || far_grants < 100) begin
             errors = errors + 1;
             $display("tb_rx_credit: ERROR too few grants near the limits to test them");
         end
