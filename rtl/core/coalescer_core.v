@@ -234,10 +234,13 @@ module coalescer_core (
     wire [12:0] three_sum = {1'b0, three_near} + {2'd0, three_far};
 
     // The far path counts as busy while far records wait for the engine,
-    // far nodes hold three records or far lines wait for their image, and
-    // for 255 cycles after, because far nodes with fewer records show in no
-    // count
-    wire        far_seen  = far_waiting != 6'd0 || far_three != 10'd0 || far_full != 6'd0;
+    // far lines wait for their image, or the engine has commands while far
+    // nodes hold three records, because each advance of such a queue needs
+    // a refill. It stays busy for 255 cycles after, between the records of
+    // a far line. Three-record nodes alone do not count, or a hole that is
+    // never filled would hold the charge on a quiet link.
+    wire        far_seen  = far_waiting != 6'd0 || far_full != 6'd0 ||
+                            (far_three != 10'd0 && cmd_count != 5'd0);
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
