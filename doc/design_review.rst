@@ -635,10 +635,17 @@ they pass at present or not, and a failing case stays listed as a miss.
        every line completion, which the rule does not charge either
        (``store_full_in_order``, 3.1 us).
      - high
-     - None yet. The grant rule must also charge the engine time of the
-       records in flight that can go far, or the far path must take about
-       one record per cycle.
-     - Top level: ``hole_behind_queue``, ``store_full_in_order``.
+     - While the far path is busy, the grant rule charges 44 output units
+       of engine time for every record in flight and every far record not
+       yet decided (Specification, Far path charge).
+       ``store_full_in_order`` now passes. The 8 frames granted before the
+       first far record are not charged, so ``hole_behind_queue`` still
+       misses on lines 8 to 14. A far path of about one record per cycle
+       would cover that case too.
+     - Top level: ``hole_behind_queue`` (5,006.5 ns, a listed miss),
+       ``store_full_in_order`` (738.6 ns). Unit: ``tb_rx_credit`` far
+       cases and far phases of the random case, with the planted faults
+       ``no_far_charge`` and ``no_far_queued``.
    * - 48
      - A frame done that arrives ahead of the counts releases a record
        that no term shows

@@ -436,7 +436,9 @@ status words of that epoch have been sent in full, so its first toggle reaches
 a receiver that has already cleared its counts. It then grants from actual
 free space. The device also holds frame credits back while the output work
 that can stand ahead of a new record is near the latency bound
-(Specification, Credits and latency, Grant rule). On a quiet link the ASIC
+(Specification, Credits and latency, Grant rule), and holds at most two
+out while the reorder store completes far lines (Specification, Far path
+charge). On a quiet link the ASIC
 therefore holds fewer frame credits than a limit of 8 when more than 17
 lines have exactly three slots filled. A frame credit lasts from its grant
 until its frame has been placed by the coalescer (``frame_done``), and an

@@ -541,7 +541,8 @@ cycle:
      - Registers at the source
      - Registers in the credit unit
      - Age in the credit unit
-   * - H (``out_lines_held``), T (``lines_three``), ``store_used``
+   * - H (``out_lines_held``), T (``lines_three``), ``store_used``,
+       ``far_busy``, ``far_queued``
      - 2 (the sum, then the output)
      - 1
      - 3 cycles
@@ -572,6 +573,15 @@ reset at their full values, so that no grant follows from cleared counts.
 The early rule takes the same three steps, with ``store_used`` three cycles
 old and the general frame count falling with ``frame_done_general`` as F
 does.
+
+Out of context at grade 8 on seed 1 (``make ooc``), ``rx_link`` reaches
+126.7 MHz on ``core_clk`` at 77b8602, and its slowest path is the read of
+the receive FIFO, not the credit unit. The credit unit placed and routed
+alone reaches 146.7 MHz. Its slowest path runs from the frame count of the
+first step through the room tables with the far flag (six LUT levels) and
+a two-cell carry chain into the first room, 6.8 ns. ``coalescer_core``
+reaches 69.7 MHz at e3f67a2 on a path of its S3 context loop, and the
+count registers are not on it.
 
 Late counts and exact counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -615,6 +625,81 @@ in both H and T (see Line coalescer, Line counts), which only adds.
 General records follow the same argument with ``store_used``. In-order
 records take store entries only while fewer than 896 are used (see Line
 coalescer, Credits and frame ends), whatever the early rule sees.
+
+Far path charge
+~~~~~~~~~~~~~~~
+
+The store engine completes far lines much more slowly than the output
+sends them. A record that lands 8 or more lines ahead of its queue's open
+line is a far insert, and records are held while the engine has two
+commands queued (see Line coalescer, Operations and issue), so every record
+behind a far record waits for its engine time as well. In
+``hole_behind_queue`` a far line takes about 53 core cycles (four far
+inserts, the completion and the run join), which is 13.25 cycles or 177 ns
+per record. The output sends 44 units (4 ns each) in that time. With 8
+frames of credits out, 32 far records can stand ahead of the record that
+completes a line, 5.7 us of engine time that the output terms do not show.
+
+The rule therefore charges engine time in output units while the far path
+is busy:
+
+  U + 17 H + 44 W + 17 P + 176 (F + 1) <= L
+
+W is ``far_queued``, the far records that the engine has not yet decided.
+The term 176 (F + 1) charges the 4 (F + 1) records in flight at 44 units
+each, because the unit cannot tell which of them will go far. The far
+path is busy (``far_busy``) while W or the completed far lines waiting for
+their image are not zero, or while the engine has commands and far nodes
+hold three records, because every advance of such a queue sends a refill.
+It stays busy for 255 core cycles (3.4 us) after, between the records of a
+far line. Far nodes that only wait for records do not make it busy, so
+that a hole that is never filled does not hold the charge on a quiet
+link. Both signals take the registers of the counts (see Count
+path), so a far record moves from N to W in one snapshot. With nothing
+else queued the rule allows two frames, because 210 (F + 1) <= 423 only for
+F + 1 <= 2, which keeps about 8 records ahead of any record, 1.4 us of
+engine time.
+
+In the unit the charge is folded into the steps of the snapshot. The
+first step adds 44 W to U, and the rooms of F come from a second pair of
+tables with 34 + 176 and 68 + 176 units per frame.
+
+Traffic without far lines never sets ``far_busy``, so one queue in order,
+the late last record and reversed groups keep their rates. The charge is
+calibrated on the far path as it runs and is not a bound, and it stays out
+of the argument under Late counts and exact counts, since a far path that
+turns busy raises the charge without a grant. A far insert
+that walks the list takes 4 cycles per node passed, and a refill up to 60
+engine cycles. The charge also starts only once the far path is seen
+busy, so the records already granted when the first far record arrives
+are not covered. That is the case that still misses in
+``hole_behind_queue``, where the first far lines (8 to 14) complete behind
+the 8 frames granted before the far path started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case or run
+     - Without the charge (fec4795)
+     - With the charge (4d68795)
+   * - ``hole_behind_queue``, worst line latency
+     - 6,400.0 ns
+     - 5,006.5 ns (lines 8 to 14, see above)
+   * - ``store_full_in_order``, worst line latency
+     - 3,287.1 ns
+     - 738.6 ns
+   * - ``rate_one_queue``
+     - 51.22 M records/s
+     - 51.22 M records/s
+   * - ``rate_last_late``
+     - 51.09 M records/s
+     - 51.09 M records/s
+   * - ``rate_reversed``
+     - 51.27 M records/s
+     - 51.27 M records/s
+   * - ``latency_worst``, worst line latency
+     - 1,891.9 ns
+     - 1,891.9 ns
 
 Flush pacing
 ~~~~~~~~~~~~
@@ -714,8 +799,9 @@ short of the output time above. A record of another queue waits for a
 refill only when four records are deferred, which the refilling queue
 alone can cause by sending four records during its refill. A gather that R's line
 waits for comes after the same commands. The bound therefore needs every
-engine command to be short. The far insert is not bounded yet, and the
-design review records the case in which it breaks the limit.
+engine command to be short. The far insert is not bounded. The grant
+rule charges the far path instead (see Far path charge), and the design
+review records the case that the charge does not cover.
 
 The frame credit limit no longer bounds the latency, so a larger value
 written to ``RX_CREDIT_LIMIT`` only adds frames that the rule may hold

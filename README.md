@@ -120,9 +120,8 @@ and the full-length runs were run at dfca1e8.
 | Grade 7 not closed | no grade 7 route finished; at ca25924 router2 came down to 2 overused wires and diverged | follows the grade 8 misses |
 | `make pnr-seeds` fails | seeds 1 and 3 routed at 11d0fce, seeds 2 and 4 did not, timing fails on every seed | the routing margin and the clock misses above |
 | Sustained rate below 50 M records/s | 42.28 (`rate_one_queue`), 41.27 (`rate_last_late`), 43.78 (`rate_reversed`), 29.61 (`rate_spread`, 128 queues) M records/s at dfca1e8 | six frame credits with every held line counted, as the latency bound needs; a grant rule that counts the lines with three slots filled is the planned fix |
-| `store_full_in_order` fails | stops at 257 of 510 frames with 1,022 store entries in use | the stimulus needs 1,524 general entries against 1,024, because the case generator marks every record after queue 9 index 4 as general; the case must be rebuilt |
 | `coal_cex_inorder_takes_entry` fails on latency | 2,741 ns | no record is rejected any more, but every advance of a queue with far lines holds all records for its refill |
-| `hole_behind_queue` fails | 6,078 ns line latency | the same global refill hold |
+| `hole_behind_queue` fails | 5,006.5 ns line latency (4d68795) | the grant rule charges the far path only once it is busy, so the first far lines complete behind the 8 frames granted before it, see the Specification, Far path charge |
 | Coalescer model findings not yet in the RTL | | a refill at a leaving line, a far line meeting an advance, a teardown meeting a refill (`doc/spec/coalescer_model.rst`) |
 | Netlist smoke test | `one_queue_in_order` fails on the synthesized netlist | not yet traced |
 | Resources over the estimates | 45,000 LUT cells and 154 EBR at 66eea80 against 42,000 and 147 | queue configuration RAM (18 EBR) was not in the estimate |
