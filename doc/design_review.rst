@@ -506,7 +506,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        rule, not the limit, bounds the latency. This replaces the grant
        rule of row 5.
      - Unit: ``tb_rx_credit`` (the rule at its edges, a check of every
-       grant against the current counts, two planted faults). Top level:
+       grant against the exact current counts, seven planted faults). Top level:
        ``credit_three_slot_burst``, ``latency_worst``, ``rate_one_queue``,
        ``rate_last_late``, ``rate_reversed``, ``rate_spread``,
        ``rate_spread_random``.
