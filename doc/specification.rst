@@ -438,8 +438,9 @@ becomes 427 to 507 ns, 507 / 80 = 6.3 frame credits carry 50 M records/s,
 and the limit of 8 carries 63.1 M records/s. Where the output terms stop
 grants instead, the unit sees U five cycles and H six cycles late, and the
 output sends up to 17 units in five cycles, so the rule holds back up to
-one line earlier than the exact counts would. The full-length runs show
-what this costs:
+one line earlier than the exact counts would. That costs rate only where
+the output terms bind, as on random spread traffic. The full-length runs
+show the cost:
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +457,9 @@ what this costs:
    * - ``rate_reversed``
      - 51.53 M records/s
      - 51.27 M records/s
+   * - ``rate_spread_random``
+     - 44.79 M records/s
+     - 42.56 M records/s
    * - ``latency_worst``, worst line latency
      - 1,907.9 ns
      - 1,891.9 ns
