@@ -213,8 +213,9 @@ The sequence number has 9 bits and at most 511 frames are unacknowledged.
 With 512 outstanding, an acknowledgement with ``next`` equal to the oldest
 number would mean either that all 512 arrived or that the oldest was
 rejected, and the link would deadlock or double 512 frames. The replay
-buffer keeps one 17-unit slot per sequence number, 512 x 17 x 36 bits,
-which is 17 EBR in 512 x 36 mode. A short frame uses 4 units of its slot.
+buffer keeps one 17-unit slot per sequence number, 512 x 17 x 36 bits in
+17 EBR (see Transmit link, Frame build and sender). A short frame uses 4
+units of its slot.
 
 The window is far larger than the acknowledgement loop needs. The worst
 acknowledge delay (see Transmit link) is 1.24 us, in which the link sends
@@ -939,6 +940,55 @@ it fires only when the ASIC does not send PRBS or idle frames as it should.
 
 Transmit link
 -------------
+
+Frame build and sender
+~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit link takes a frame from the write scheduler in one cycle and
+then moves it in words of four units (144 bits), the width at which the
+sender writes the unit FIFO. The replay buffer is organized by word to
+match. Sixteen EBR in 2048 x 9 mode hold words 0 to 3 of every slot at
+the address formed by the sequence number and the word, and each EBR
+returns a quarter of one unit, so a read gives the four units of a word
+with no multiplexer behind the RAMs. The unit that carries the check
+(unit 16 of a line, unit 3 of a short frame) has a 512 x 36 EBR of its
+own, so the two write ports never meet.
+
+.. list-table:: Line accepted on the edge that ends cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Frame build
+     - Sender, line started at acceptance
+   * - t
+     - word 0 written, words 1 to 3 loaded into a shift register
+     - word 0 read
+   * - t + 1 to t + 3
+     - words 1 to 3 written, one per cycle
+     - words 1 to 3 read, words 0 to 2 packed
+   * - t + 4
+     - check unit written, the next frame may be accepted
+     - check unit read, word 3 packed
+
+Every word is folded into the CRC-32 on the edge that writes it, and a
+line adds its 4 tail bits when its check unit is written. A line is
+accepted at most every fourth cycle, and a short frame,
+whose check is written in the cycle after acceptance, every cycle. A line
+that arrives while nothing waits starts in the cycle it is accepted, so the
+sender reads each word on the edge that writes it, and the RAM returns old
+data. The sender compares its read address with the write address of the
+same edge and then takes the word from the frame build's register of the
+last word written. A start one cycle later reads every word after its
+write, and a pause for FIFO room is handled by the same comparison. The
+check unit of a line that is read on the edge that writes it is taken from
+the close in the same way.
+
+The shift register and the word lanes are selected by registered copies of
+their conditions, one for each unit, so that no net selects more than 36
+bits. The unit testbench checks every copy against its condition in every
+cycle. This form keeps wide multiplexers out of the transmit link, where
+a 612-bit read multiplexer and frame selects had kept router2 from
+converging on the full device.
 
 Acknowledgement and replay timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,9 +11,13 @@ module tx_frame_build (
     input  wire [8:0]     seq,
     input  wire           window_full,
     output wire           accept,
-
     output wire           open_line,
-    output wire [575:0]   open_units,
+
+    output wire           word_write,
+    output wire [8:0]     word_seq,
+    output wire [1:0]     word_index,
+    output wire [143:0]   word_units,
+    output reg  [143:0]   word_held,
 
     output wire           close_write,
     output wire [8:0]     close_seq,
@@ -26,14 +30,10 @@ module tx_frame_build (
     reg         line;
     reg [1:0]   step;
     reg [8:0]   frame_seq;
-    reg [431:0] rest;
     reg [3:0]   tail;
     reg [31:0]  crc;
 
-    wire         last_step = line ? step == 2'd3 : step == 2'd0;
-    reg  [143:0] chunk;
-    reg  [143:0] chunk_next;
-    wire [31:0]  crc_next;
+    wire last_step = line ? step == 2'd3 : step == 2'd0;
 
     function [31:0] crc_forward;
         input [31:0]  state;
@@ -49,8 +49,96 @@ module tx_frame_build (
         end
     endfunction
 
-    // Undo a number of zero input bits, so that a short frame can be padded
-    // at its head to the common 144-bit step.
+    // verilator lint_off UNUSEDSIGNAL
+    // The sequence and check fields arrive as zero and are replaced.
+    wire [8:0]  seq_unused   = frm_bits[607:599];
+    wire [31:0] check_unused = frm_bits[31:0];
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign frm_ready = !rst && !window_full && (!busy || last_step);
+    assign accept    = frm_valid && frm_ready;
+    assign open_line = frm_units == 5'd17;
+
+    // Take a frame
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            busy <= 1'b0;
+            line <= 1'b0;
+            step <= 2'd0;
+        end else if (accept) begin
+            busy <= 1'b1;
+            line <= open_line;
+            step <= 2'd0;
+        end else if (busy) begin
+            busy <= !last_step;
+            step <= step + 2'd1;
+        end
+    end
+
+    wire [611:32] frame_in = {frm_bits[611:608], seq, frm_bits[598:32]};
+
+    always @(posedge clk) begin
+        if (accept) begin
+            frame_seq <= seq;
+            tail      <= open_line ? frame_in[35:32] : frame_in[503:500];
+        end
+    end
+
+    // Register the load condition (!busy || last_step) a cycle ahead, one
+    // kept copy per unit of the word registers, so that no net selects all
+    // 576 bits. The testbench checks every copy against the condition.
+    localparam COPIES = 15;
+
+    wire load_next = accept ? !open_line :
+                     busy && !last_step ? line && step == 2'd2 : 1'b1;
+
+    reg [COPIES-1:0] load;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < COPIES; copy = copy + 1) begin : load_copy
+            (* keep *)
+            always @(posedge clk or posedge rst) begin
+                if (rst)
+                    load[copy] <= 1'b1;
+                else
+                    load[copy] <= load_next;
+            end
+        end
+    endgenerate
+
+    // Write word 0 on acceptance and shift words 1 to 3 out one per step.
+    // The frame is loaded whenever the build could accept, because a load
+    // that is not accepted is never written.
+    reg [431:0] rest;
+
+    genvar u;
+    generate
+        for (u = 0; u < 4; u = u + 1) begin : word_unit
+            assign word_units[143-36*u -: 36] = load[8+u] ? frame_in[611-36*u -: 36]
+                                                          : rest[431-36*u -: 36];
+
+            always @(posedge clk) begin
+                rest[431-36*u -: 36] <= load[u]   ? frame_in[467-36*u -: 36] : rest[287-36*u -: 36];
+                rest[287-36*u -: 36] <= load[4+u] ? frame_in[323-36*u -: 36] : rest[143-36*u -: 36];
+                rest[143-36*u -: 36] <= frame_in[179-36*u -: 36];
+            end
+        end
+    endgenerate
+
+    assign word_write = accept || (busy && line && step != 2'd3);
+    assign word_seq   = load[12] ? seq : frame_seq;
+    assign word_index = load[13] ? 2'd0 : step + 2'd1;
+
+    always @(posedge clk) begin
+        word_held <= word_units;
+    end
+
+    // Fold each word into the CRC as it is written. Each check bit is one
+    // parity over the state and data bits that feed it, so synthesis sees
+    // a flat XOR tree. A line then adds its 4 tail bits. A short frame
+    // covers only the first 112 bits of its word, so its check takes the
+    // last 32 bits back out of the state.
     function [31:0] crc_backward;
         input [31:0]  state;
         input integer count;
@@ -68,74 +156,46 @@ module tx_frame_build (
         end
     endfunction
 
-    // verilator lint_off UNUSEDSIGNAL
-    // The sequence and check fields arrive as zero and are replaced.
-    wire [8:0]  seq_unused   = frm_bits[607:599];
-    wire [31:0] check_unused = frm_bits[31:0];
-    // verilator lint_on UNUSEDSIGNAL
-
-    assign frm_ready = !rst && !window_full && (!busy || last_step);
-    assign accept    = frm_valid && frm_ready;
-
-    // Take a frame and fold in its type field
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            busy <= 1'b0;
-            line <= 1'b0;
-            step <= 2'd0;
-        end else if (accept) begin
-            busy <= 1'b1;
-            line <= frm_units == 5'd17;
-            step <= 2'd0;
-        end else if (busy) begin
-            busy <= !last_step;
-            step <= step + 2'd1;
-        end
-    end
-
-    wire [611:32] frame_in = {frm_bits[611:608], seq, frm_bits[598:32]};
-
-    always @(posedge clk) begin
-        if (accept) begin
-            frame_seq <= seq;
-            rest      <= frame_in[463:32];
-            tail      <= frm_units == 5'd17 ? frame_in[35:32] : frame_in[503:500];
-            if (frm_units == 5'd17) begin
-                crc   <= crc_forward(32'hFFFFFFFF, {140'd0, frm_bits[611:608]}, 4);
-                chunk <= frame_in[607:464];
-            end else begin
-                crc   <= crc_backward(crc_forward(32'hFFFFFFFF, {140'd0, frm_bits[611:608]}, 4), 36);
-                chunk <= {36'd0, frame_in[607:500]};
-            end
-        end else if (busy) begin
-            crc   <= crc_next;
-            chunk <= chunk_next;
-        end
-    end
-
-    // Feed chunks 1 to 3 of a line
-    always @(*) begin
-        case (step)
-            2'd0:    chunk_next = rest[431:288];
-            2'd1:    chunk_next = rest[287:144];
-            default: chunk_next = rest[143:0];
-        endcase
-    end
-
-    // Build each check bit as one parity over the state and chunk bits that
-    // feed it, so that synthesis sees a flat XOR tree instead of 144 steps.
-    function [176*32-1:0] crc_responses;
+    // Responses of the word step, the tail step and the short check to
+    // each input bit, state bits last
+    function [176*32-1:0] word_responses;
         input integer unused;
         integer k;
         begin
             for (k = 0; k < 32; k = k + 1)
-                crc_responses[32*(144+k) +: 32] = crc_forward(32'd1 << k, 144'd0, 144);
+                word_responses[32*(144+k) +: 32] = crc_forward(32'd1 << k, 144'd0, 144);
             for (k = 0; k < 144; k = k + 1)
-                crc_responses[32*k +: 32] = crc_forward(32'd0, 144'd1 << k, 144);
+                word_responses[32*k +: 32] = crc_forward(32'd0, 144'd1 << k, 144);
         end
     endfunction
 
-    localparam [176*32-1:0] RESPONSES = crc_responses(0);
+    function [36*32-1:0] tail_responses;
+        input integer unused;
+        integer k;
+        begin
+            for (k = 0; k < 32; k = k + 1)
+                tail_responses[32*(4+k) +: 32] = crc_forward(32'd1 << k, 144'd0, 4);
+            for (k = 0; k < 4; k = k + 1)
+                tail_responses[32*k +: 32] = crc_forward(32'd0, 144'd1 << k, 4);
+        end
+    endfunction
+
+    function [64*32-1:0] short_responses;
+        input integer unused;
+        integer k;
+        begin
+            for (k = 0; k < 32; k = k + 1) begin
+                short_responses[32*(32+k) +: 32] = crc_backward(32'd1 << k, 32);
+                short_responses[32*k +: 32] =
+                    crc_backward(crc_forward(32'd0, 144'd1 << k, 32), 32);
+            end
+        end
+    endfunction
+
+    localparam [176*32-1:0] WORD_RESPONSES  = word_responses(0);
+    localparam [36*32-1:0]  TAIL_RESPONSES  = tail_responses(0);
+    localparam [64*32-1:0]  SHORT_RESPONSES = short_responses(0);
+    localparam [31:0]       WORD_START      = crc_forward(32'hFFFFFFFF, 144'd0, 144);
 
     function [175:0] crc_column;
         input [176*32-1:0] responses;
@@ -147,21 +207,32 @@ module tx_frame_build (
         end
     endfunction
 
+    wire [31:0] crc_state = load[14] ? 32'd0 : crc;
+    wire [31:0] crc_next;
+    wire [31:0] line_check;
+    wire [31:0] short_check;
+
     genvar b;
     generate
         for (b = 0; b < 32; b = b + 1) begin : check_bit
-            localparam [175:0] TAPS = crc_column(RESPONSES, b);
-            assign crc_next[b] = ^({crc, chunk} & TAPS);
+            localparam [175:0] WORD_TAPS  = crc_column(WORD_RESPONSES, b);
+            localparam [175:0] TAIL_TAPS  = crc_column({4480'd0, TAIL_RESPONSES}, b);
+            localparam [175:0] SHORT_TAPS = crc_column({3584'd0, SHORT_RESPONSES}, b);
+
+            assign crc_next[b]    = ^({crc_state, word_units} & WORD_TAPS) ^ (load[14] & WORD_START[b]);
+            assign line_check[b]  = ^({crc, tail} & TAIL_TAPS[35:0]);
+            assign short_check[b] = ^({crc, word_held[31:0]} & SHORT_TAPS[63:0]);
         end
     endgenerate
 
-    // Write the first sixteen units at once, so that a line can leave
-    // before its check is known, and the unit that carries the check last
-    assign open_line  = frm_units == 5'd17;
-    assign open_units = frame_in[611:36];
+    always @(posedge clk) begin
+        if (word_write)
+            crc <= crc_next;
+    end
 
+    // Write the unit that carries the check last
     assign close_write = busy && last_step;
     assign close_seq   = frame_seq;
-    assign close_unit  = {tail, crc_next};
+    assign close_unit  = {tail, line ? line_check : short_check};
 
 endmodule

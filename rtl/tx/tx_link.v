@@ -218,7 +218,11 @@ module tx_link #(
     reg  [8:0]   built;
     wire         accept;
     wire         open_line;
-    wire [575:0] open_units;
+    wire         word_write;
+    wire [8:0]   word_seq;
+    wire [1:0]   word_index;
+    wire [143:0] word_units;
+    wire [143:0] word_held;
     wire         close_write;
     wire [8:0]   close_seq;
     wire [35:0]  close_unit;
@@ -242,8 +246,9 @@ module tx_link #(
     tx_frame_build build (
         .clk(core_clk), .rst(core_rst),
         .frm_valid(frm_valid), .frm_ready(frm_ready), .frm_bits(frm_bits), .frm_units(frm_units),
-        .seq(head), .window_full(window_full), .accept(accept),
-        .open_line(open_line), .open_units(open_units),
+        .seq(head), .window_full(window_full), .accept(accept), .open_line(open_line),
+        .word_write(word_write), .word_seq(word_seq), .word_index(word_index),
+        .word_units(word_units), .word_held(word_held),
         .close_write(close_write), .close_seq(close_seq), .close_unit(close_unit)
     );
 
@@ -260,14 +265,19 @@ module tx_link #(
     end
 
     wire [8:0]   read_seq;
-    wire [611:0] read_units;
+    wire [1:0]   read_index;
+    wire [143:0] read_units;
+    wire [35:0]  read_check;
     wire         length_line;
 
     tx_replay_buffer replay (
         .clk(core_clk),
-        .open_write(accept), .open_seq(head), .open_line(open_line), .open_units(open_units),
+        .open_write(accept), .open_seq(head), .open_line(open_line),
+        .word_write(word_write), .word_seq(word_seq), .word_index(word_index),
+        .word_units(word_units),
         .close_write(close_write), .close_seq(close_seq), .close_unit(close_unit),
-        .read_seq(read_seq), .read_units(read_units),
+        .read_seq(read_seq), .read_index(read_index), .read_units(read_units),
+        .read_check(read_check),
         .length_seq(send_seq), .length_line(length_line)
     );
 
@@ -288,10 +298,13 @@ module tx_link #(
         .enable(running && cfg_enable && state == STATE_UP),
         .abort(restart), .renew(link_restart),
         .rewind(tag_replay || timer_fire), .ack(ack), .head(head), .built(built),
-        .accept(accept), .accept_line(open_line), .accept_units(open_units[575:432]),
+        .accept(accept), .accept_line(open_line),
+        .word_write(word_write), .word_seq(word_seq), .word_index(word_index),
+        .word_held(word_held),
         .close_write(close_write), .close_seq(close_seq), .close_unit(close_unit),
         .credit_add(credit_add), .credit_clear(link_restart || state != STATE_UP),
-        .read_seq(read_seq), .read_units(read_units), .length_line(length_line),
+        .read_seq(read_seq), .read_index(read_index), .read_units(read_units),
+        .read_check(read_check), .length_line(length_line),
         .fifo_open(running), .fifo_held(fifo_held),
         .write_count(write_count), .write_units(write_units),
         .send_seq(send_seq), .fresh_seq(fresh_seq), .unsent_seq(unsent_seq),

@@ -5,50 +5,66 @@ module tx_replay_buffer (
     input  wire         open_write,
     input  wire [8:0]   open_seq,
     input  wire         open_line,
-    input  wire [575:0] open_units,
+
+    input  wire         word_write,
+    input  wire [8:0]   word_seq,
+    input  wire [1:0]   word_index,
+    input  wire [143:0] word_units,
 
     input  wire         close_write,
     input  wire [8:0]   close_seq,
     input  wire [35:0]  close_unit,
 
     input  wire [8:0]   read_seq,
-    output wire [611:0] read_units,
+    input  wire [1:0]   read_index,
+    output wire [143:0] read_units,
+    output reg  [35:0]  read_check,
 
     input  wire [8:0]   length_seq,
     output wire         length_line
 );
 
-    // One RAM per unit position, one slot per sequence number. The last RAM
-    // holds the unit with the check, unit 16 of a line or unit 3 of a short
-    // frame, so that the two write ports never meet. Every RAM reads each
-    // cycle and the sender takes only the words it asked for, so a read of
-    // the slot being written is never used and no bypass is built.
-    genvar u;
-    generate
-        for (u = 0; u < 17; u = u + 1) begin : unit_ram
-            (* no_rw_check *)
-            reg [35:0] slots [0:511];
-            reg [35:0] data;
+    // Words 0 to 3 of a slot sit at four addresses of the word RAMs, so a
+    // read returns the four units that the sender sends together. Each RAM
+    // is 2048 x 9 and holds a quarter unit of every word, which needs no
+    // output multiplexer. The unit with the check (unit 16 of a line, unit
+    // 3 of a short frame) has a RAM of its own, so the two write ports
+    // never meet. A read of a word on the edge that writes it returns old
+    // data, and the sender then takes the word from the frame build.
+    wire [10:0] write_address = {word_seq, word_index};
+    wire [10:0] read_address  = {read_seq, read_index};
 
-            if (u < 16) begin : open_port
-                always @(posedge clk) begin
-                    if (open_write)
-                        slots[open_seq] <= open_units[575-36*u -: 36];
-                end
-            end else begin : close_port
-                always @(posedge clk) begin
-                    if (close_write)
-                        slots[close_seq] <= close_unit;
-                end
+    genvar p;
+    generate
+        for (p = 0; p < 16; p = p + 1) begin : word_ram
+            (* no_rw_check *)
+            reg [8:0] slots [0:2047];
+            reg [8:0] data;
+
+            always @(posedge clk) begin
+                if (word_write)
+                    slots[write_address] <= word_units[143-9*p -: 9];
             end
 
             always @(posedge clk) begin
-                data <= slots[read_seq];
+                data <= slots[read_address];
             end
 
-            assign read_units[611-36*u -: 36] = data;
+            assign read_units[143-9*p -: 9] = data;
         end
     endgenerate
+
+    (* no_rw_check *)
+    reg [35:0] check_slots [0:511];
+
+    always @(posedge clk) begin
+        if (close_write)
+            check_slots[close_seq] <= close_unit;
+    end
+
+    always @(posedge clk) begin
+        read_check <= check_slots[read_seq];
+    end
 
     // Keep each slot's length where the sender can see it at once
     (* no_rw_check *)

@@ -16,7 +16,10 @@ module tx_sender #(
 
     input  wire         accept,
     input  wire         accept_line,
-    input  wire [143:0] accept_units,
+    input  wire         word_write,
+    input  wire [8:0]   word_seq,
+    input  wire [1:0]   word_index,
+    input  wire [143:0] word_held,
     input  wire         close_write,
     input  wire [8:0]   close_seq,
     input  wire [35:0]  close_unit,
@@ -25,7 +28,9 @@ module tx_sender #(
     input  wire         credit_clear,
 
     output wire [8:0]   read_seq,
-    input  wire [611:0] read_units,
+    output wire [1:0]   read_index,
+    input  wire [143:0] read_units,
+    input  wire [35:0]  read_check,
     input  wire         length_line,
 
     input  wire         fifo_open,
@@ -50,18 +55,14 @@ module tx_sender #(
 
     reg         stage_valid;
     reg [2:0]   stage_word;
-    reg         stage_short;
-    reg         stage_direct;
     reg         stage_close;
-    reg [143:0] direct_units;
     reg [35:0]  close_hold;
     reg [2:0] idle_cycles;
     reg [1:0] flush_groups;
     reg [1:0] phase;
 
     // Pick the next word to read. A line that arrives while nothing waits
-    // starts in the cycle it is accepted, and its first word is taken from
-    // the frame build because the buffer is written on the same edge.
+    // starts in the cycle it is accepted.
     wire direct      = accept && accept_line && send_seq == head;
     wire slot_line   = direct || length_line;
     wire is_new      = send_seq == fresh_seq;
@@ -73,7 +74,8 @@ module tx_sender #(
     wire start       = issue && !active;
     wire [2:0] issue_word = active ? word : 3'd0;
 
-    assign read_seq = active ? frame_seq : send_seq;
+    assign read_seq   = active ? frame_seq : send_seq;
+    assign read_index = issue_word[1:0];
 
     // Report each frame as it enters the send pipeline
     assign start_units = !start ? 5'd0 : slot_line ? 5'd17 : 5'd4;
@@ -152,46 +154,73 @@ module tx_sender #(
             credits <= credits - 10'd1;
     end
 
-    // Pack the word read one cycle earlier. The check unit of a line can
-    // be written on the edge that reads it, and is then taken from the
-    // frame build as well.
+    // Pack the word read one cycle earlier. A word that the frame build
+    // writes on the edge that reads it is taken from the build's copy of
+    // the last word written, and the check unit of a line likewise from
+    // the close. Each lane has its own registered selects, which also
+    // clear the units of a cycle without a frame word to give idle units.
+    wire bypass_next = word_write && {read_seq, read_index} == {word_seq, word_index};
+    wire check_last  = issue_word == 3'd4;
+    wire check_short = start && !slot_line;
+
+    wire [3:0] lane_used = {!check_short, 2'b11, !check_last};
+
+    reg [3:0] take_ram;
+    reg [3:0] take_held;
+    reg       take_check_first;
+    reg       take_check_last;
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            stage_valid  <= 1'b0;
-            stage_word   <= 3'd0;
-            stage_short  <= 1'b0;
-            stage_direct <= 1'b0;
-            stage_close  <= 1'b0;
+            stage_valid      <= 1'b0;
+            stage_word       <= 3'd0;
+            stage_close      <= 1'b0;
+            take_check_first <= 1'b0;
+            take_check_last  <= 1'b0;
         end else begin
-            stage_valid  <= issue;
-            stage_word   <= issue_word;
-            stage_short  <= start && !slot_line;
-            stage_direct <= start && direct;
-            stage_close  <= issue && issue_word == 3'd4 && close_write && close_seq == frame_seq;
+            stage_valid      <= issue;
+            stage_word       <= issue_word;
+            stage_close      <= issue && check_last && close_write && close_seq == frame_seq;
+            take_check_first <= issue && check_last;
+            take_check_last  <= issue && check_short;
         end
     end
 
+    genvar l;
+    generate
+        for (l = 0; l < 4; l = l + 1) begin : lane_take
+            (* keep *)
+            always @(posedge clk or posedge rst) begin
+                if (rst) begin
+                    take_ram[l]  <= 1'b0;
+                    take_held[l] <= 1'b0;
+                end else begin
+                    take_ram[l]  <= issue && !bypass_next && lane_used[l];
+                    take_held[l] <= issue && bypass_next && lane_used[l];
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (direct)
-            direct_units <= accept_units;
         if (close_write)
             close_hold <= close_unit;
     end
 
-    wire [35:0] unit_at [0:16];
-    genvar u;
+    wire [35:0] check_unit = stage_close ? close_hold : read_check;
+    wire [35:0] lane [0:3];
+
     generate
-        for (u = 0; u < 17; u = u + 1) begin : unit_split
-            if (u < 4) begin : head_unit
-                assign unit_at[u] = stage_direct ? direct_units[143-36*u -: 36]
-                                                 : read_units[611-36*u -: 36];
-            end else if (u < 16) begin : body_unit
-                assign unit_at[u] = read_units[611-36*u -: 36];
-            end else begin : check_unit
-                assign unit_at[u] = stage_close ? close_hold : read_units[611-36*u -: 36];
-            end
+        for (l = 0; l < 4; l = l + 1) begin : lane_select
+            assign lane[l] = (read_units[143-36*l -: 36] & {36{take_ram[l]}}) |
+                             (word_held[143-36*l -: 36] & {36{take_held[l]}});
         end
     endgenerate
+
+    wire [35:0] unit_first = lane[0] | (check_unit & {36{take_check_first}});
+    wire [35:0] unit_last  = lane[3] | (check_unit & {36{take_check_last}});
+    wire [1:0]  mark       = stage_valid ? 2'b10 : 2'b00;
+    wire [1:0]  mark_first = stage_valid ? {1'b1, stage_word == 3'd0} : 2'b00;
 
     // Write the word, or idle units between frames. After any cycle
     // without a frame word the open group is closed with idle units, so a
@@ -214,17 +243,9 @@ module tx_sender #(
     reg [2:0]   count_next;
 
     always @(*) begin
-        units_next = 152'd0;
+        units_next = {mark, unit_last, mark, lane[2], mark, lane[1], mark_first, unit_first};
         count_next = 3'd0;
         if (stage_valid && !abort) begin
-            case (stage_word)
-                3'd0: units_next = {2'b10, stage_short ? unit_at[16] : unit_at[3],
-                                    2'b10, unit_at[2], 2'b10, unit_at[1], 2'b11, unit_at[0]};
-                3'd1: units_next = {2'b10, unit_at[7],  2'b10, unit_at[6],  2'b10, unit_at[5],  2'b10, unit_at[4]};
-                3'd2: units_next = {2'b10, unit_at[11], 2'b10, unit_at[10], 2'b10, unit_at[9],  2'b10, unit_at[8]};
-                3'd3: units_next = {2'b10, unit_at[15], 2'b10, unit_at[14], 2'b10, unit_at[13], 2'b10, unit_at[12]};
-                default: units_next = {114'd0, 2'b10, unit_at[16]};
-            endcase
             count_next = stage_word == 3'd4 ? 3'd1 : 3'd4;
         end else if (gap_last && !abort) begin
             if (phase != 2'd0)

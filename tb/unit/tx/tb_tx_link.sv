@@ -509,6 +509,31 @@ module tb_tx_link;
         end
     end
 
+    // Every load copy of the frame build equals its condition. The planted
+    // fault sets all copies for one cycle in mid-line.
+    integer load_checks = 0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst) begin
+            load_checks = load_checks + 1;
+            if (dut.build.load != {15{!dut.build.busy || dut.build.last_step}})
+                fail($sformatf("frame build load copies %b, busy %b, step %0d",
+                               dut.build.load, dut.build.busy, dut.build.step));
+        end
+    end
+
+    initial begin
+        if ($test$plusargs("plant=loadcopy")) begin
+            wait (received == 60);
+            @(negedge core_clk);
+            while (!(dut.build.busy && dut.build.line && dut.build.step == 2'd0))
+                @(negedge core_clk);
+            force dut.build.load = {15{1'b1}};
+            @(negedge core_clk);
+            release dut.build.load;
+        end
+    end
+
     // Events and link restarts
     integer events_replay = 0;
     integer events_timer = 0;
