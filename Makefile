@@ -67,6 +67,7 @@ pack: synth
 	    --report $(FLOW)/pack.json -q -l $(FLOW)/pack.log && \
 	  $(STAMP) write $(FLOW)/pack.sha "$(DEVICE) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF); }
 	python3 flow/report.py pack $(FLOW)/pack.log $(FLOW)/pack.json
+	python3 flow/report.py fanout $(FLOW)/$(TOP).json
 
 # Full-size place and route. Router2 is used because router1 did not
 # converge on the full device, and HEATMAP=1 adds its congestion maps. A

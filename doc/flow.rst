@@ -88,11 +88,14 @@ a hold violation. nextpnr prints hold violations only when there are some,
 so a routed design with none shows a count of zero. It also prints how far
 router2 came, which tells a run that stopped short from one that diverged.
 
-Before placement, ``make pnr`` runs ``flow/report.py fanout`` on the
-netlist. It lists the nets with the most reset (LSR) pins and fails when a
-net in fabric routing drives more than 4,000 of them, because such a net
-kept router2 from converging on the full device. A net driven by a DCCA is
-routed on a global network and is exempt.
+After packing, and again before placement, ``make pack`` and ``make pnr``
+run ``flow/report.py fanout`` on the netlist, so CI checks it too. It
+lists the nets with the most reset (LSR) pins and fails when a net in
+fabric routing drives more than 4,000 of them, because such a net kept
+router2 from converging on the full device. A net driven by a DCCA is
+routed on a global network and is exempt. With ``--reset-limit 400`` the
+check fails on ``core_rst_rx`` (466 pins at e5a760d), which shows that it
+can fail.
 
 The write scheduler loads its frame register from select copies that are
 registered a cycle ahead of the finish signals they replace. A k-induction
