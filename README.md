@@ -69,63 +69,78 @@ goes to `build/`.
 
 ## Status
 
-Figures below name the commit that made them. The short testbench cases
-and the full-length runs were run at dfca1e8.
+Every figure below names the commit and the target that made it. The
+short cases, the full-length runs, coverage, the netlist smoke test, both
+protocol models and the full-size place and route were run at e5a760d.
 
 ### Met
 
-- Lint, synthesis and packing of the whole design pass. The pin plan passes
-  its check against the Trellis database (61 pins).
-- The full device placed and routed at grade 8 with router2 in about 17
-  minutes, with no hold violation, and the bitstream packed (11d0fce,
-  seed 1, `runs/pnr_s8_11d0fce.rst`). The coalescer copy of the core reset
-  runs on a global network, which is what made routing converge. Seed 3
-  and the heap placer on seed 2 also routed at that commit.
-- The top-level testbench passes 51 of its 54 short cases (dfca1e8),
-  among them one queue in order, each line's last record three places late,
-  reversed groups, spread traffic, the ring wrap with a next-lap record
-  early, CRC errors on both links, a rejection during a replay, the full
-  replay window, an ASIC reset on each of eight edges of a frame, the
-  written index when a line leaves from the store, the credit restart, a
-  lost transmit start marker, the writeback share, each domain's reset alone
-  with an access as it ends, and all 14 link model counterexamples.
-- The four-state Icarus runs of `one_queue_in_order`, `credit_restart` and
-  `teardown_partial` show no unknown value on any control output after
-  reset (part of `make ci`, dfca1e8).
-- Worst latency of a record that completes a line: 1,910.7 ns against 2 us
-  (`latency_worst`, dfca1e8).
-- Recovery after an ASIC reset: 58.4 us from clock stop to traffic
-  (`recovery_asic_reset`, dfca1e8), against 1 ms.
-- Both Murphi models pass under five minutes: the link model with 2,506,924
-  states and the coalescer model with 19,885,105 states, and every planted
-  copy fails (11 and 7).
-- The coalescer alone meets the cycle target in its unit testbench: 1.00
-  (in order), 1.25 (last record late), 1.19 (reversed groups) and 1.00
-  (2,044 queues) cycles per record against 1.5.
-- Line coverage of the short cases: 92.1% of 3,380 RTL lines against 90%
-  (`make -C tb coverage` at 9e46ea4).
-- `make ci` passes in a fresh clone with an empty HOME in 11 minutes 44
-  seconds (1733a62), with the three known misses shown.
-- The planted faults of `tests/mutants.tsv` (four, one in the constraints)
-  are each caught.
+- `make ci` passes in a fresh clone with an empty HOME: 7 of 7 stages in
+  13 minutes 24 seconds (9b9bc9f). Lint, synthesis and packing of the
+  whole design pass, and the pin plan passes its check against the Trellis
+  database (61 pins).
+- The full device places and routes at grade 8 on seed 4 with no hold
+  violation, in about 16 minutes, and ecppack packs its bitstream
+  (e5a760d, `runs/pnr_s8_e5a760d.rst`). `rx_clk` (135.96 MHz against
+  125), `tx_clk` (193.84 against 125), `ctrl_clk` (167.45 against 50) and
+  `hb_stat_clk` (141.16 against 50) meet their targets on that route, and
+  the longest crossing is 5.75 ns against its 8 ns bound.
+- The top-level testbench passes 53 of its 55 checks (lint, reference
+  model self-test, the model counterexample cases, 41 short cases and three
+  four-state Icarus runs), with the two listed misses below (`make -C tb`,
+  9b9bc9f; the 41 short cases again at e5a760d with the same result).
+  Among them are one queue in order, each line's last record three places
+  late, reversed groups, spread traffic, the ring wrap with a next-lap
+  record early, CRC errors on both links, a rejection during a replay, the
+  full replay window, an ASIC reset on each of eight edges of a frame, the
+  store filling with in-order frames flowing, the written index when a line
+  leaves from the store, the credit restart, a lost transmit start marker,
+  the writeback share, each domain's reset alone with an access as it ends,
+  and all 14 link model counterexamples.
+- Sustained input rate at the pins (`make -C tb full`, e5a760d): 51.22 M
+  records/s for one queue in order (`rate_one_queue`), 51.20 with each
+  line's last record three places late (`rate_last_late`) and 51.53 with
+  reversed groups (`rate_reversed`), against 50.
+- Worst latency of a record that completes a line: 1,907.9 ns against
+  2 us (`latency_worst`, e5a760d).
+- Recovery after an ASIC reset: 62.2 us from clock stop to traffic
+  (`recovery_asic_reset`, e5a760d), against 1 ms.
+- Both Murphi models pass under five minutes (`make model`, e5a760d): the
+  link model with 2,506,924 states in 90 s and the coalescer model with
+  19,885,105 states in 128 s. Every planted copy is caught: 11 of the link
+  model (`make -C model mutants`) and 7 of the coalescer
+  model (`model/broken/plant.py`).
+- The coalescer alone meets the cycle target in its unit testbench
+  (`tb/unit/core/run.sh`, e5a760d): 1.000 (in order), 1.249 (each line's
+  last record three places late), 1.249 (one swap per line), 1.189
+  (reversed groups) and 1.000 (2,044 queues) cycles per record against
+  1.5. Ten of its eleven planted faults are caught, see the known issues.
+- Line coverage of the short cases: 93.2% of 3,777 RTL lines against 90%
+  (`make -C tb coverage`, e5a760d).
+- The smoke test on the synthesized netlist passes: the block RAM model
+  check, `register_reset_values` and `one_queue_in_order` (`make -C tb
+  netlist`, e5a760d). A four-state Icarus run of `one_queue_in_order`,
+  `credit_restart` and `teardown_partial` shows no unknown value on any
+  control output after reset (part of `make ci`).
+- The planted faults of `tests/mutants.tsv` (five, one in the constraints)
+  are each caught in `make ci`.
 
 ### Known issues
 
 | Issue | Figure | Cause or reason |
 |---|---|---|
-| `core_clk` misses 75 MHz | 51.95 MHz routed at grade 8, seed 2 (6074e50), on the path from the coalescer's held-line counts into the frame credit rule; 53.12 MHz routed at grade 8 (11d0fce); 40.37 MHz routed at grade 8 (66eea80); 69.4 MHz (grade 8) and 60.1 MHz (grade 7) for the coalescer alone out of context (daf4400, seed 1; a second placement of the same netlist gave 58.6 and 53.9 MHz) | long S3 context loop and wide forwarding selects in the coalescer, see `runs/` |
-| `rx_clk` met on one route only | 136.82 MHz routed at grade 8, seed 2 (6074e50), against 125 MHz; 68.64 MHz at 11d0fce before the training engine was pipelined | grade 7 and the other seeds have not routed at 6074e50 |
-| Full device routes on few seeds | seed 2 routed at 6074e50, the committed seed 1 diverged from 179 overused wires; at 27b0763 and 8b47d91 no seed routed | the seven-stage coalescer adds 846 flip-flops in the densest region, and the 612-bit frame path into the transmit sender and replay logic at the right edge stays congested, `runs/pnr_s8_27b0763.rst`, `runs/pnr_s8_8b47d91.rst`, `runs/pnr_s8_6074e50.rst` |
-| Routing margin | 2 of 4 grade 8 seeds routed at 11d0fce | seeds 2 and 4 diverged after 57 and 30 overused wires in the same frame path, `runs/pnr_s8_11d0fce_seeds.rst` |
-| Grade 7 not closed | no grade 7 route finished; at ca25924 router2 came down to 2 overused wires and diverged | follows the grade 8 misses |
-| `make pnr-seeds` fails | seeds 1 and 3 routed at 11d0fce, seeds 2 and 4 did not, timing fails on every seed | the routing margin and the clock misses above |
-| Sustained rate below 50 M records/s | 42.28 (`rate_one_queue`), 41.27 (`rate_last_late`), 43.78 (`rate_reversed`), 29.61 (`rate_spread`, 128 queues) M records/s at dfca1e8 | six frame credits with every held line counted, as the latency bound needs; a grant rule that counts the lines with three slots filled is the planned fix |
-| `store_full_in_order` fails | stops at 257 of 510 frames with 1,022 store entries in use | the stimulus needs 1,524 general entries against 1,024, because the case generator marks every record after queue 9 index 4 as general; the case must be rebuilt |
-| `coal_cex_inorder_takes_entry` fails on latency | 2,741 ns | no record is rejected any more, but every advance of a queue with far lines holds all records for its refill |
-| `hole_behind_queue` fails | 6,078 ns line latency | the same global refill hold |
-| Coalescer model findings not yet in the RTL | | a refill at a leaving line, a far line meeting an advance, a teardown meeting a refill (`doc/spec/coalescer_model.rst`) |
-| Netlist smoke test | `one_queue_in_order` fails on the synthesized netlist | not yet traced |
-| Resources over the estimates | 45,000 LUT cells and 154 EBR at 66eea80 against 42,000 and 147 | queue configuration RAM (18 EBR) was not in the estimate |
+| `core_clk` misses 75 MHz | 52.04 MHz routed at grade 8, seed 4 (e5a760d); 51.95 MHz at 6074e50, seed 2; 67.7 MHz (grade 8) and 63.1 MHz (grade 7) for the coalescer alone out of context (9b9bc9f, seed 1) | the held-line counts of the coalescer reach the frame credit rule in the same cycle, across the die (19.2 ns, 13.65 ns of it routing), and the coalescer's S3 and S4 paths are mostly routing, `runs/pnr_s8_e5a760d.rst`, `doc/spec/coalescer.rst` |
+| Committed seed does not route | seed 4 of seeds 1 to 4 routed at e5a760d, seeds 1 and 3 came down to 57 and 156 overused wires and diverged | congestion in the transmit sender, the 612-bit frame path and the coalescer's held-line count at the right half of the die, `runs/pnr_s8_e5a760d.rst`, `runs/pnr_s8_6074e50.rst` |
+| `make pnr` and `make pnr-seeds` fail | timing fails on every routed seed, and the committed seed does not route | the two issues above |
+| Grade 7 not closed | no grade 7 route has finished; at ca25924 router2 came down to 2 overused wires and diverged | follows the grade 8 misses |
+| `rate_spread` below 50 M records/s | 31.77 M records/s (e5a760d) | a round robin over 128 queues completes 128 lines in every fourth pass, and no design can sustain more than 39.8 M records/s on it under the 2 us limit (36.9 with the writeback share), see the Specification, Rate on spread traffic |
+| `rate_spread_random` below 50 M records/s | 44.79 M records/s (e5a760d) | while more lines have three slots filled than records are in flight, the grant rule charges every record in flight a line, which allows about 45 M records/s over the credit loop |
+| `hole_behind_queue` misses 2 us | 6,479.4 ns line latency (e5a760d) | far lines complete in the store engine at about 53 core cycles each while the grant rule charges output time only, review row 47 |
+| `store_full_in_order` misses 2 us | 3,356.5 ns line latency (e5a760d) | every line of a queue whose far list holds three-slot lines completes behind a refill that the grant rule does not charge, review row 47 |
+| Store-out lines can be passed by later lines | no test yet | review row 41: a line finished in the store engine has no reserved place in the output order |
+| Paced teardown lines hold the store engine | no test yet | review row 42: flush pacing is not built, and a teardown runs in the engine's command order |
+| Resources over the estimate | 157 EBR against 147 (e5a760d, seed 4); 35,400 LUT4 cells against 42,000 | the queue configuration RAM was not in the estimate |
+| Coalescer unit test misses a planted fault | `planted_global_refill_hold` is not caught, so `tb/unit/core/run.sh` fails (e5a760d) | with the refill at 28 cycles, the refill case still sees two lines of other queues leave when every queue waits for the refill, so it no longer tells the per-queue hold from the global one |
 | Not built | | timeout flush unit, interrupt moderation, control CPU, register flush of one queue (hook and register bit only) |
 | Assumed device figure | DELAYF tap 25 ps | not confirmed from the device documentation |
 
