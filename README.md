@@ -140,7 +140,7 @@ protocol models and the full-size place and route were run at e5a760d.
 | Store-out lines can be passed by later lines | no test yet | review row 41: a line finished in the store engine has no reserved place in the output order |
 | Paced teardown lines hold the store engine | no test yet | review row 42: flush pacing is not built, and a teardown runs in the engine's command order |
 | Resources over the estimate | 157 EBR against 147 (e5a760d, seed 4); 35,400 LUT4 cells against 42,000 | the queue configuration RAM was not in the estimate |
-| Coalescer unit test misses a planted fault | `planted_global_refill_hold` is not caught, so `tb/unit/core/run.sh` fails (e5a760d) | with the refill at 28 cycles, the refill case still sees two lines of other queues leave when every queue waits for the refill, so it no longer tells the per-queue hold from the global one |
+| Coalescer unit test misses a planted fault | `planted_global_refill_hold` is not caught, so `tb/unit/core/run.sh` fails (e5a760d) | not yet traced; the refill case of the testbench passes with every queue held for the refill, so it no longer tells the per-queue hold from the global one |
 | Not built | | timeout flush unit, interrupt moderation, control CPU, register flush of one queue (hook and register bit only) |
 | Assumed device figure | DELAYF tap 25 ps | not confirmed from the device documentation |
 
