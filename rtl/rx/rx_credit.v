@@ -127,9 +127,9 @@ module rx_credit #(
     // Evaluate the rule on one snapshot in three registered steps. With
     // A = U + 17 H, h = floor(min(T, 255) / 2) and F frames in flight,
     // 17 P = 34 (F + 1) + 17 min(h, 2 (F + 1)), so the rule holds when
-    // A + 17 h <= limit - 34 (F + 1) or A <= limit - 68 (F + 1). While the
-    // far path is busy, A also holds the engine time of the far records
-    // waiting, and every record in flight is charged as one more.
+    // A + 17 h <= limit - 34 (F + 1) or A <= limit - 68 (F + 1). A also
+    // holds the engine time of the far records waiting, and while the far
+    // path is busy every record in flight is charged as a far record.
     reg [4:0]  frames_first;
     reg        far_first;
     reg [12:0] units_first;
