@@ -71,3 +71,9 @@ congestion``.
      - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2
      - seed 4 routed in about 16 minutes, core_clk 52.04 MHz on the credit
        rule path, seeds 1 to 3 diverged
+   * - ``pnr_s8_9901127.rst``
+     - 9901127, f91aac2
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2
+     - transmit link moves frames in 144-bit words, seeds 1, 3 and 4 route
+       at both commits, seed 2 diverges in the coalescer, core_clk misses
+       on every seed
