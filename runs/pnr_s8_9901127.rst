@@ -167,7 +167,8 @@ Y43, and took 872 s of router2 to route.
      - 157
      - 157
 
-No routed run listed a hold violation. The longest routed delay between
+ecppack packed the bitstream of f91aac2 seed 1 (1,272,568 bytes). No
+routed run listed a hold violation. The longest routed delay between
 two clocks was 5.52 ns (``core_clk`` to ``rx_clk``, f91aac2 seed 1),
 inside the 8 ns bound.
 
@@ -209,4 +210,4 @@ also misses ``rx_clk`` (84.28 MHz, from ``rx.frame.published`` into the
 frame store RAM). Seed 2 diverges at both commits in the coalescer, and
 the runs were stopped while the overuse grew. The seeds were run one by
 one with ``make pnr SEED=n``, not with ``make pnr-seeds``. Grade 7 was not
-run, and no bitstream was packed.
+run.
