@@ -77,3 +77,8 @@ congestion``.
      - transmit link moves frames in 144-bit words, seeds 1, 3 and 4 route
        at both commits, seed 2 diverges in the coalescer, core_clk misses
        on every seed
+   * - ``pnr_s8_804f9ac.rst``
+     - 804f9ac
+     - LFE5U-85F-8BG554 seeds 1 and 4, static placer, router2
+     - registered credit counts, seed 1 routed with core_clk at 69.22 MHz
+       on a store engine path, seed 4 diverged
