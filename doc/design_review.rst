@@ -637,7 +637,9 @@ they pass at present or not, and a failing case stays listed as a miss.
      - high
      - While the far path is busy, the grant rule charges 44 output units
        of engine time for every record in flight and every far record not
-       yet decided (Specification, Far path charge).
+       yet decided (Specification, Far path charge). The 44 units are
+       calibrated on the far path as measured, not derived as a bound, so
+       a slower far walk or refill can still exceed 2 us.
        ``store_full_in_order`` now passes. The 8 frames granted before the
        first far record are not charged, so ``hole_behind_queue`` still
        misses on lines 8 to 14. A far path of about one record per cycle
