@@ -126,6 +126,8 @@ module rx_frame #(
 
     reg  [31:0]  header;
     reg  [15:0]  header_crc;
+    reg  [63:0]  crc_data;
+    reg          crc_first;
     reg  [15:0]  data_crc;
     reg  [15:0]  header_carried;
     reg  [63:0]  record_high;
@@ -142,7 +144,9 @@ module rx_frame #(
     reg  [6:0]   repeat_timer;
     reg          probe_loss;
 
+    reg          verdict_due;
     reg          verdict_ready;
+    reg  [15:0]  verdict_check;
     reg          verdict_clean;
     reg          verdict_crc_ok;
     reg          verdict_start_ok;
@@ -191,10 +195,12 @@ module rx_frame #(
 
     // Write each slot two words late, in the second word that holds it, so
     // that the write takes the frame's flags and space from registers. The
-    // last slot is written in word 1 of the next frame, on the same edge that
-    // may publish its frame.
+    // last slot is written in word 1 of the next frame, a cycle before the
+    // verdict that may publish its frame. That verdict falls in word 2, so
+    // the space taken in word 2 must count the frame it publishes. Both
+    // limits are compared first, to keep the verdict out of the subtraction.
     wire [7:0] backlog   = published - read_count;
-    wire       space_now = backlog != 8'd128;
+    wire       space_now = publish ? backlog != 8'd127 : backlog != 8'd128;
     wire [3:0] valid_now = {header[0], frame_bits[3], frame_bits[2], frame_bits[1]};
     wire [1:0] slot      = word_index[2:1] - 2'd1;
     wire [3:0] above     = {1'b0, slot_valid[3], |slot_valid[3:2], |slot_valid[3:1]};
@@ -223,7 +229,8 @@ module rx_frame #(
 
     assign burst_start = burst_armed && frame_bits[3] && !frame_bits[2] && !probe_busy;
 
-    // Judge the frame that has just ended
+    // Judge the frame that has just ended. Its last word reaches the CRC in
+    // word 0 of the next frame, so the verdict is ready in word 2.
     wire [15:0] crc_total = data_crc ^ header_carried;
     wire [4:0]  next      = published[4:0];
     wire [4:0]  distance  = verdict_distance;
@@ -261,6 +268,8 @@ module rx_frame #(
             lock_lost         <= 1'b0;
             header            <= 32'd0;
             header_crc        <= 16'd0;
+            crc_data          <= 64'd0;
+            crc_first         <= 1'b0;
             data_crc          <= 16'd0;
             header_carried    <= 16'd0;
             record_high       <= 64'd0;
@@ -276,7 +285,9 @@ module rx_frame #(
             replay_open       <= 1'b0;
             repeat_timer      <= 7'd0;
             probe_loss        <= 1'b0;
+            verdict_due       <= 1'b0;
             verdict_ready     <= 1'b0;
+            verdict_check     <= 16'd0;
             verdict_clean     <= 1'b0;
             verdict_crc_ok    <= 1'b0;
             verdict_start_ok  <= 1'b0;
@@ -290,21 +301,28 @@ module rx_frame #(
             event_data        <= 40'd0;
         end else begin
             event_valid   <= 1'b0;
+            verdict_due   <= 1'b0;
             verdict_ready <= 1'b0;
 
             // Count words of the frame
             word_index <= word_index + 3'd1;
             header     <= {header[27:0], frame_bits};
 
-            // Accumulate CRCs and records
-            if (word_index == 3'd0) begin
+            // Accumulate CRCs and records. The data CRC takes its own
+            // copy of each word a cycle late, so that the lane registers
+            // can stay at the pins while the copy is placed at the XOR tree.
+            crc_data  <= data_word;
+            crc_first <= word_index == 3'd0;
+
+            if (crc_first)
+                data_crc <= crc_word(16'h0000, crc_data);
+            else
+                data_crc <= crc_word(data_crc, crc_data);
+
+            if (word_index == 3'd0)
                 header_crc <= crc_four(16'hFFFF, frame_bits);
-                data_crc   <= crc_word(16'h0000, data_word);
-            end else begin
-                data_crc <= crc_word(data_crc, data_word);
-                if (word_index <= 3'd3)
-                    header_crc <= crc_four(header_crc, frame_bits);
-            end
+            else if (word_index <= 3'd3)
+                header_crc <= crc_four(header_crc, frame_bits);
             if (word_index == 3'd4)
                 header_carried <= carry_header(header_crc);
 
@@ -323,23 +341,29 @@ module rx_frame #(
                 previous_training <= training_now;
 
             // Close the frame. The distance to the next expected number is
-            // taken here, a word ahead of the verdict, because the number
-            // moves only on the verdict itself.
+            // taken here, ahead of the verdict, because the number moves only
+            // on the verdict itself.
             if (word_index == 3'd0) begin
-                verdict_ready    <= frame_whole;
+                verdict_due      <= frame_whole;
+                verdict_check    <= header[15:0];
                 verdict_clean    <= !frame_tainted;
-                verdict_crc_ok   <= crc_total == header[15:0];
                 verdict_start_ok <= header[31:28] == 4'b1011;
                 verdict_type     <= header[27:26];
                 verdict_seq      <= header[20:16];
                 verdict_distance <= header[20:16] - published[4:0];
                 verdict_in_order <= header[25];
                 verdict_space    <= frame_space;
-                verdict_crc      <= crc_total;
                 frame_tainted    <= probe_busy || !trained;
                 frame_whole      <= 1'b1;
             end else if (probe_busy) begin
                 frame_tainted <= 1'b1;
+            end
+
+            // Check the CRC once the last word is in
+            if (verdict_due) begin
+                verdict_ready  <= 1'b1;
+                verdict_crc_ok <= crc_total == verdict_check;
+                verdict_crc    <= crc_total;
             end
 
             // Hunt over 32 bit positions

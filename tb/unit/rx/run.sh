@@ -59,13 +59,14 @@ else
 fi
 
 run_test tb_rx_credit rtl/rx/rx_credit.v
+run_test tb_rx_frame rtl/rx/rx_frame.v
 
-# Plant one fault per copy of the credit unit; the testbench must fail on each
-plant_credit() {
-    name=$1; from=$2; to=$3
+# Plant one fault per copy of a unit; its testbench must fail on each
+plant() {
+    bench=$1; unit=$2; name=$3; from=$4; to=$5
     copy=$out/planted_$name
     mkdir -p "$copy"
-    python3 - rtl/rx/rx_credit.v "$copy/rx_credit.v" "$from" "$to" <<'PY'
+    python3 - "rtl/rx/$unit.v" "$copy/$unit.v" "$from" "$to" <<'PY'
 import sys
 source, target, old, new = sys.argv[1:5]
 text = open(source).read()
@@ -78,12 +79,12 @@ PY
         status=1
         return
     fi
-    echo "rx: tb_rx_credit with planted $name on icarus"
-    if iverilog -g2012 -o "$copy/tb.vvp" -s tb_rx_credit tb/unit/rx/tb_rx_credit.sv "$copy/rx_credit.v" &&
+    echo "rx: $bench with planted $name on icarus"
+    if iverilog -g2012 -o "$copy/tb.vvp" -s "$bench" "tb/unit/rx/$bench.sv" "$copy/$unit.v" &&
        vvp -n "$copy/tb.vvp" > "$copy/icarus.log" 2>&1; then
-        if grep -q "^FAIL tb_rx_credit" "$copy/icarus.log"; then
+        if grep -q "^FAIL $bench" "$copy/icarus.log"; then
             echo "rx: planted $name caught"
-        elif grep -q "^PASS tb_rx_credit" "$copy/icarus.log"; then
+        elif grep -q "^PASS $bench" "$copy/icarus.log"; then
             echo "rx: planted $name NOT caught"
             status=1
         else
@@ -96,34 +97,46 @@ PY
     fi
 }
 
-plant_credit done_without_delay \
+plant tb_rx_credit rx_credit done_without_delay \
     "            if (accepted_step && !done_arrived && accepted_undone != 7'd127)
                 accepted_undone <= accepted_undone + 7'd1;
             else if (!accepted_step && done_arrived && accepted_undone != 7'd0)" \
     "            if (accepted_step && !frame_done && accepted_undone != 7'd127)
                 accepted_undone <= accepted_undone + 7'd1;
             else if (!accepted_step && frame_done && accepted_undone != 7'd0)"
-plant_credit placed_without_delay \
+plant tb_rx_credit rx_credit placed_without_delay \
     "wire       placed        = done_arrived && done_general_arrived;" \
     "wire       placed        = frame_done && frame_done_general;"
-plant_credit no_held_lines \
+plant tb_rx_credit rx_credit no_held_lines \
     "held_first   <= {1'b0, held_arrived, 4'd0} + {5'd0, held_arrived};" \
     "held_first   <= 11'd0;"
-plant_credit second_room_short \
+plant tb_rx_credit rx_credit second_room_short \
     "room_after(frames_first, 14'd68)" \
     "room_after(frames_first, 14'd34)"
-plant_credit no_far_charge \
+plant tb_rx_credit rx_credit no_far_charge \
     "far_first    <= far_arrived;" \
     "far_first    <= 1'b0;"
-plant_credit no_far_queued \
+plant tb_rx_credit rx_credit no_far_queued \
     "units_first  <= {1'b0, units_arrived} + far_units(queued_arrived);" \
     "units_first  <= {1'b0, units_arrived};"
-plant_credit restart_drops_frames \
+plant tb_rx_credit rx_credit restart_drops_frames \
     "            if (!link_up) begin
                 frame_out <= 6'd0;" \
     "            if (!link_up) begin
                 accepted_undone <= 7'd0;
                 frame_out <= 6'd0;"
+
+# Framer faults
+plant tb_rx_frame rx_frame space_without_publish \
+    "wire       space_now = publish ? backlog != 8'd127 : backlog != 8'd128;" \
+    "wire       space_now = backlog != 8'd128;"
+plant tb_rx_frame rx_frame crc_without_copy \
+    "data_crc <= crc_word(data_crc, crc_data);" \
+    "data_crc <= crc_word(data_crc, data_word);"
+plant tb_rx_frame rx_frame publish_early \
+    "verdict_due      <= frame_whole;" \
+    "verdict_due      <= frame_whole;
+                verdict_ready    <= frame_whole;"
 
 if [ $status -eq 0 ]; then
     echo "rx: all PASS"
