@@ -133,7 +133,7 @@ cycles and slot s occupies words 2s and 2s+1 of its frame. Slot s is
 written into the receive FIFO in word 2s + 3, the second word that holds
 the assembled record, so that the write takes the frame's flags and the
 FIFO space from registers. The last slot is therefore written in word 1 of
-the next frame, on the same edge that publishes its frame.
+the next frame, one cycle before its frame can be published.
 
 The 32 header bits are spent as follows: a 4-bit start pattern, a 2-bit
 type, the ``in_order`` flag, a 4-bit valid mask, a 5-bit sequence number
@@ -159,6 +159,50 @@ three bits and every burst of up to 16 bits. In UI 8s + k the 16 data lanes
 carry record bits 127 - 16k down to 112 - 16k, which are 16 consecutive
 bits in CRC order, so a disturbance of all lanes within one UI is always
 caught.
+
+The data CRC is computed from its own copy of the lane words, registered
+once more inside the framer. The lane word registers sit next to their pins
+at the left edge, and every word bit fans out into the CRC tree of about
+six LUT levels, so without the copy a single route from a lane register to
+the tree could take 3.5 ns of the 8 ns ``rx_clk`` period (full-device route
+at 10551c6, seed 3, 108.74 MHz). The copy moves the last word of a frame
+into the CRC in word 0 of the next frame, and the frame is judged and
+published in word 2. The space for the next frame is taken on that same
+edge, so it counts a frame that is published there. A frame is therefore
+published three ``rx_clk`` edges after the edge that takes its last word,
+one cycle (8 ns) later than without the copy. Frame alignment is not
+slowed, because the framer skips one frame after every move of the boundary
+in any case, and ``tb_rx_link`` measures ALIGN at 347 core cycles with and
+without the copy. The unit testbench ``tb_rx_frame`` checks the three
+edges, and the receive credit loop below counts the extra cycle.
+
+.. list-table:: Out-of-context ``rx_link`` at grade 8 (``SEED=n SPEED=8 THREADS=1 sh flow/ooc.sh rx_link``), a4ca68e without and 8e026a0 with the copy
+   :header-rows: 1
+
+   * - Seed
+     - ``rx_clk_p`` without
+     - ``rx_clk_p`` with
+     - ``core_clk`` without
+     - ``core_clk`` with
+   * - 1
+     - 175.44 MHz
+     - 177.53 MHz
+     - 126.74 MHz
+     - 115.63 MHz
+   * - 2
+     - 164.66 MHz
+     - 165.51 MHz
+     - 120.82 MHz
+     - 121.20 MHz
+
+Without the copy, the slowest ``rx_clk_p`` path of seed 2 ran from the
+word register of lane 14 through seven LUT levels of the CRC tree into
+the data CRC (6.08 ns, 4.42 ns of it routing). With the copy, the slowest
+path of both seeds runs from a lane word register into the probe check of
+the training engine (5.63 and 6.05 ns, six LUT levels), and no CRC path
+is the slowest. ``core_clk`` has no path through the framer, so its
+spread between runs is placement noise. The copy adds 82 flip-flops. The
+full-device place and route has not been run with it.
 
 Record and entry
 ----------------
@@ -408,8 +452,8 @@ ASIC for data or a training burst).
      - 64 ns
      - 64 ns
    * - board trace, capture, deskew, frame check and FIFO publish
-       (6 ``rx_clk``)
-     - 48 ns
+       (7 ``rx_clk``)
+     - 56 ns
      - 61 ns
    * - FIFO pointer crossing (3 core cycles)
      - 40 ns
@@ -419,14 +463,19 @@ ASIC for data or a training burst).
      - 147 to 213 ns (1 to 3 cycles to the read, 10 to 13 to
        ``frame_done``)
    * - loop
-     - 350 to 434 ns
+     - 358 to 442 ns
      - 360 to 440 ns
+
+The measured column was taken before the framer had its own CRC copy of
+the lane words (see Receive frame). The copy adds exactly one ``rx_clk``
+cycle to the receive step, so that step now takes 69 ns and the measured
+loop 368 to 448 ns. ``rate_one_queue`` has not been run again since.
 
 The receive path takes 13 ns more than its allocation, the crossing up to
 13 ns more and the coalescer up to 53 ns more, so the longest loop exceeds
 the table by 6 ns. At 50 M records/s in full frames a frame is needed every
-80 ns, so the longest loop needs 440 / 80 = 5.5 frame credits. The limit
-of 8 credits carries 8 frames per 440 ns, more than the link's 62.5 M
+80 ns, so the longest loop needs 448 / 80 = 5.6 frame credits. The limit
+of 8 credits carries 8 frames per 448 ns, more than the link's 62.5 M
 records/s, and keeps 50 M records/s for any loop up to 8 x 80 = 640 ns, or
 620 ns once the training bursts take their 3.1%.
 
@@ -435,8 +484,8 @@ cycle and a grant could follow in that cycle. The credit unit now sees a
 frame done three cycles after the coalescer places the frame, and judges
 the freed room three cycles after that (see Count path), so a credit that
 waits for a frame done is granted five core cycles (67 ns) later. The loop
-becomes 427 to 507 ns, 507 / 80 = 6.3 frame credits carry 50 M records/s,
-and the limit of 8 carries 63.1 M records/s. Where the output terms stop
+becomes 435 to 515 ns with the CRC copy, 515 / 80 = 6.4 frame credits carry
+50 M records/s, and the limit of 8 carries 62.1 M records/s. Where the output terms stop
 grants instead, the unit sees U five cycles and H six cycles late, and the
 output sends up to 17 units in five cycles, so the rule holds back up to
 one line earlier than the exact counts would. That costs rate only where
@@ -785,7 +834,7 @@ flight can complete a line (T of at least N), P = N, and an idle output
 allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
 would.
 
-The path of R from the receive pins to the output queue is 349 ns (48 + 40
+The path of R from the receive pins to the output queue is 357 ns (56 + 40
 + 160 + 53 + 48 ns for capture, crossing, coalescer, scheduler and frame
 build, and the unit crossing and ODDRX2F). With the assumed ASIC reaction R
 arrives at most 186 ns after the grant, so its line waits in the output
@@ -795,7 +844,7 @@ arrives. If the output goes idle before R's line is ready, only lines of
 records that arrive after that moment stand ahead of R, and those records
 arrive no faster than the link rate of 16 ns each, which only lowers the
 figure. At light load the latency is R's path, a frame in progress and its
-own frame, 349 + 68 + 68 = 485 ns.
+own frame, 357 + 68 + 68 = 493 ns.
 
 A refill (see Line coalescer, Line advance) holds only the records of its
 own queue. If R belongs to that queue, it waits for at most 66 core cycles
