@@ -484,12 +484,13 @@ cycle and a grant could follow in that cycle. The credit unit now sees a
 frame done three cycles after the coalescer places the frame, and judges
 the freed room three cycles after that (see Count path), so a credit that
 waits for a frame done is granted five core cycles (67 ns) later. The loop
-becomes 435 to 515 ns with the CRC copy, 515 / 80 = 6.4 frame credits carry
-50 M records/s, and the limit of 8 carries 62.1 M records/s. Where the output terms stop
-grants instead, the unit sees U five cycles and H six cycles late, and the
-output sends up to 17 units in five cycles, so the rule holds back up to
-one line earlier than the exact counts would. That costs rate only where
-the output terms bind, as on random spread traffic. The full-length runs
+becomes 435 to 515 ns with the CRC copy, 515 / 80 = 6.4 frame credits
+carry 50 M records/s, and the limit of 8 carries 62.1 M records/s. Where
+the output terms stop grants instead, the unit sees U five cycles and H six
+cycles late, and the output sends up to 17 units in five cycles, so the
+rule holds back up to one line earlier than the exact counts would. That
+costs rate only where the output terms bind, as on random spread traffic.
+The full-length runs
 show the cost:
 
 .. list-table::
