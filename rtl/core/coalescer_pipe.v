@@ -129,6 +129,43 @@ module coalescer_pipe (
     function [3:0] b_mask;   input [BW-1:0] b; b_mask = b[545:542];   endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Written flags of the seven window lines
+    function [6:0] written_of;
+        /* verilator lint_off UNUSEDSIGNAL */
+        input [104:0] window;
+        /* verilator lint_on UNUSEDSIGNAL */
+        written_of = {window[94], window[79], window[64], window[49],
+                      window[34], window[19], window[4]};
+    endfunction
+
+    // Lines that an advance moves by: the open line and the written lines
+    // right after it, or only the open line during a teardown
+    function [3:0] skip_of;
+        input [6:0] written;
+        input       teardown;
+        begin
+            casez (written)
+                7'b??????0: skip_of = 4'd1;
+                7'b?????01: skip_of = 4'd2;
+                7'b????011: skip_of = 4'd3;
+                7'b???0111: skip_of = 4'd4;
+                7'b??01111: skip_of = 4'd5;
+                7'b?011111: skip_of = 4'd6;
+                7'b0111111: skip_of = 4'd7;
+                default:    skip_of = 4'd8;
+            endcase
+            if (teardown)
+                skip_of = 4'd1;
+        end
+    endfunction
+
+    // Written flags of the window that such an advance leaves
+    function [6:0] written_after;
+        input [6:0] written;
+        input       teardown;
+        written_after = written >> skip_of(written, teardown);
+    endfunction
+
     // ------------------------------------------------------------------
     // S0 issue
     // ------------------------------------------------------------------
@@ -311,6 +348,11 @@ module coalescer_pipe (
         s3_ctl_data <= s2_ctl_data;
     end
 
+    // Line that a record or an engine operation refers to
+    reg [13:0] s3_target_line;
+    always @(posedge clk)
+        s3_target_line <= (b_kind(s2) == OP_REC) ? s2[29:16] : s2[27:14];
+
     wire [23:0] s3_control = s3_ctl_hit ? s3_ctl_data : check_control;
     wire        live_bit = (s3_control[23:16] == live_tag);
 
@@ -358,6 +400,38 @@ module coalescer_pipe (
         end
     end
 
+    // Pick the source of the open line a stage early as well, one select
+    // per source, so that S3 starts its distance from registers. The
+    // operation one ahead is in S3 now and its own loop select is s3_same.
+    wire       ahead_same = s3_valid & (b_queue(s3) == b_queue(s2));
+    wire       ahead_init = b_kind(s3) == OP_INIT;
+    wire       ahead_jump = (b_kind(s3) == OP_WF) & s3[547 + 105];
+    wire [5:2] older_same = {s7_valid & (s7_queue == b_queue(s2)),
+                             s6_valid & (b_queue(s6) == b_queue(s2)),
+                             s5_valid & (b_queue(s5) == b_queue(s2)),
+                             s4_valid & (b_queue(s4) == b_queue(s2))};
+    reg        open_from_loop, open_from_base, open_from_jump;
+    reg        open_from_s6, open_from_s7, open_from_s8, open_from_ram;
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            open_from_loop <= 1'b0;
+            open_from_base <= 1'b0;
+            open_from_jump <= 1'b0;
+            open_from_s6 <= 1'b0;
+            open_from_s7 <= 1'b0;
+            open_from_s8 <= 1'b0;
+            open_from_ram <= 1'b0;
+        end else begin
+            open_from_loop <= ahead_same ? (~ahead_init & ~ahead_jump & s3_match[1]) : older_same[2];
+            open_from_base <= ahead_same & ~ahead_init & ~ahead_jump & ~s3_match[1];
+            open_from_jump <= ahead_same & ~ahead_init & ahead_jump;
+            open_from_s6 <= ~ahead_same & ~older_same[2] & older_same[3];
+            open_from_s7 <= ~ahead_same & ~older_same[2] & ~older_same[3] & older_same[4];
+            open_from_s8 <= ~ahead_same & (older_same[5:2] == 4'b1000);
+            open_from_ram <= ~ahead_same & (older_same[5:2] == 4'b0000);
+        end
+    end
+
     // Choose the context base, newest first
     reg [143:0] s3_base_ctx;
     always @(*) begin
@@ -390,18 +464,13 @@ module coalescer_pipe (
 
     // Open line as the operation one ahead leaves it, less its advance
     wire        s3_same = s3_match[1];
-    wire [143:0] s4_ctx_in_now = s4_loop ? s5_ctx : s4_base_ctx;
-    reg  [13:0] s3_open_pre;
-    always @(*) begin
-        if (!s3_same)
-            s3_open_pre = s3_base_ctx[C_OPEN +: 14];
-        else if (b_kind(s4) == OP_INIT)
-            s3_open_pre = 14'd0;
-        else if (b_kind(s4) == OP_WF && s4[547 + 105])
-            s3_open_pre = s4[27:14];
-        else
-            s3_open_pre = s4_ctx_in_now[C_OPEN +: 14];
-    end
+    wire [13:0] s3_open_pre = ({14{open_from_loop}} & s5_ctx[C_OPEN +: 14]) |
+                              ({14{open_from_base}} & s4_base_ctx[C_OPEN +: 14]) |
+                              ({14{open_from_jump}} & s4[27:14]) |
+                              ({14{open_from_s6}} & s6_ctx[C_OPEN +: 14]) |
+                              ({14{open_from_s7}} & s7_ctx[C_OPEN +: 14]) |
+                              ({14{open_from_s8}} & s8_ctx[C_OPEN +: 14]) |
+                              ({14{open_from_ram}} & ctx_read_data[C_OPEN +: 14]);
 
     // Record check and distance
     wire [3:0]  s3_k = s3_control[4:1];
@@ -409,17 +478,18 @@ module coalescer_pipe (
     wire        s3_size_ok = (s3_k >= 4'd6);
     wire [15:0] s3_index = b_index(s3);
     wire [15:0] s3_index_mask = 16'hFFFF >> (4'd15 - s3_k);
-    wire [13:0] s3_line_mask = 14'h3FFF >> (4'd15 - s3_k);
     wire [15:0] s3_pos_mask = 16'hFFFF >> (5'd16 - {1'b0, s3_k});
     wire        s3_range_ok = s3_size_ok & ((s3_index & ~s3_index_mask) == 16'd0);
-    wire [15:0] s3_dist = (s3_index - {s3_open_pre, 2'b00}) & s3_index_mask;
-    wire        s3_stale = |(s3_dist & (16'h0001 << s3_k));
-    wire [15:0] s3_ahead = s3_dist & s3_pos_mask;
-    wire [13:0] s3_line_dist = (s3[27:14] - s3_open_pre) & s3_line_mask;
-    wire [13:0] s3_lines = b_kind(s3) == OP_REC ? s3_ahead[15:2] : s3_line_dist;
-    wire [4:0]  s3_j5 = (|s3_lines[13:5]) ? 5'd31 : s3_lines[4:0];
-    wire        s3_near = (s3_ahead[15:5] == 11'd0);
-    wire [2:0]  s3_e3 = s3_ahead[4:2];
+
+    // Line distance from the open line. A record keeps its lap bit apart
+    // as the stale flag; an engine operation counts it in the distance.
+    wire [13:0] s3_gap = s3_target_line - s3_open_pre;
+    wire [13:0] s3_gap_mask = (b_kind(s3) == OP_REC) ? 14'h3FFF >> (5'd16 - {1'b0, s3_k})
+                                                     : 14'h3FFF >> (4'd15 - s3_k);
+    wire [13:0] s3_lines = s3_gap & s3_gap_mask;
+    wire        s3_stale = |(s3_gap & (14'd1 << (s3_k - 4'd2)));
+    wire        s3_near = (s3_lines[13:3] == 11'd0);
+    wire        s3_close = (s3_lines[13:4] == 10'd0);
     wire [1:0]  s3_slot = s3_index[1:0];
     wire        s3_phase = ~|(s3_index & (16'h0001 << s3_k));
 
@@ -430,7 +500,19 @@ module coalescer_pipe (
                              ~s3_enabled ? 8'h03 :
                              ~s3_range_ok ? 8'h04 : 8'h00;
 
+    // Skip count of the advance that this operation may make in S4, from
+    // the base context, and from the S4 result below when the operation one
+    // ahead has the same queue
+    wire        s3_wf_merge = (b_kind(s3) == OP_WF) & ~s3[547 + 105];
+    wire [6:0]  s3_merge_written = s3_wf_merge ? written_of(s3[547 +: 105]) : 7'd0;
+    wire [3:0]  s3_skip_base = skip_of(written_of(s3_base_ctx[C_WIN +: 105]) | s3_merge_written,
+                                       s3_base_ctx[C_TD]);
+
     // S4 registers of the precompute
+    reg [3:0]   skip;
+    reg [3:0]   skip_behind;
+    reg         s3_same_skip;
+    reg         s4_loop_window;
     reg [3:0]   s4_k;
     reg [2:0]   s4_j3;
     reg [7:0]   s4_hit;
@@ -473,7 +555,14 @@ module coalescer_pipe (
     always @(posedge clk) begin
         s4_loop_hit <= s3_same;
         s4_loop_line <= s3_same;
+        s4_loop_window <= s3_same;
     end
+
+    // Keep a copy of the same-queue flag for the skip select, next to the
+    // context stage
+    (* keep *)
+    always @(posedge clk)
+        s3_same_skip <= s3_valid & (b_queue(s3) == b_queue(s2));
 
     always @(posedge clk) begin
         s4_live <= live_bit;
@@ -481,7 +570,7 @@ module coalescer_pipe (
         s4_base_ctx <= s3_base_ctx;
         s4_dec_line <= s3_line;
         s4_k <= s3_k;
-        s4_j3 <= s3_j5[2:0];
+        s4_j3 <= s3_gap[2:0];
         s4_stale <= s3_stale;
         s4_slot <= s3_slot;
         s4_entry <= s3_entry;
@@ -511,7 +600,8 @@ module coalescer_pipe (
     end
     wire [7:0] s4_bad_syndrome = s4_syndromes[8*s4_bad_word +: 8];
 
-    wire [143:0] ctx_in = s4_loop ? s5_ctx : s4_base_ctx;
+    wire [143:0] ctx_in = {s4_loop_window ? s5_ctx[143:C_WIN] : s4_base_ctx[143:C_WIN],
+                           s4_loop ? s5_ctx[C_WIN-1:0] : s4_base_ctx[C_WIN-1:0]};
     wire [13:0]  s4_line_mask = 14'h3FFF >> (4'd15 - s4_k);
     wire [2:0]   s4_kind = b_kind(s4);
     wire [10:0]  s4_queue = b_queue(s4);
@@ -543,23 +633,7 @@ module coalescer_pipe (
     // parallel with the operation itself
     wire         wf_merge = (s4_kind == OP_WF) & ~s4_aux[105];
     wire [104:0] win_base = wf_merge ? (in_win | s4_aux[104:0]) : in_win;
-    wire [6:0]   written_bits = {win_base[94], win_base[79], win_base[64], win_base[49],
-                                 win_base[34], win_base[19], win_base[4]};
-    reg  [3:0]   skip;
-    always @(*) begin
-        casez (written_bits)
-            7'b??????0: skip = 4'd1;
-            7'b?????01: skip = 4'd2;
-            7'b????011: skip = 4'd3;
-            7'b???0111: skip = 4'd4;
-            7'b??01111: skip = 4'd5;
-            7'b?011111: skip = 4'd6;
-            7'b0111111: skip = 4'd7;
-            default:    skip = 4'd8;
-        endcase
-        if (in_td)
-            skip = 4'd1;
-    end
+    wire [6:0]   written_bits = written_of(win_base);
 
     wire [13:0]  adv_open = (in_open + {10'd0, skip}) & s4_line_mask;
     reg  [104:0] adv_win;
@@ -665,6 +739,7 @@ module coalescer_pipe (
     reg [3:0]   fill, pend;
     reg [13:0]  open;
     reg [104:0] win;
+    reg [104:0] win_kept;
     reg         complete;
     reg         reject;
     integer     j;
@@ -673,6 +748,7 @@ module coalescer_pipe (
         up = in_up; td = in_td; rp = in_rp; far = in_far; pois = in_pois; gen = in_gen;
         wslot = in_wslot; fill = in_fill; pend = in_pend; open = in_open;
         win = win_base;
+        win_kept = win_base;
         j = 0;
         wmask = 4'd0;
         empty_now = 1'b0;
@@ -926,6 +1002,7 @@ module coalescer_pipe (
             end
 
             // Advance past a complete open line
+            win_kept = win;
             if (complete) begin
                 o_valid = 1'b1;
                 o_partial = 1'b0;
@@ -962,42 +1039,41 @@ module coalescer_pipe (
         ctx_out[C_GEN] = gen;
     end
 
-    // Work out the distance of the operation behind, now in S3, against
-    // this operation's advance as well as without one. Only the skip count
-    // is needed here, which shifts a one-hot form of the distance, and the
-    // registered completion chooses in S4. This keeps carry chains and the
-    // end of the context loop out of both paths.
-    wire [15:0] behind_onehot = (16'd1 << s3_j5[3:0]) & {16{~s3_j5[4]}};
-    wire [6:0]  behind_e3_onehot = 7'd1 << s3_e3;
-    wire [2:0]  behind_jw3 = s3_j5[2:0] - skip[2:0];
-    reg  [7:0]  behind_hit_skip;
-    reg         behind_below;
-    reg         behind_e3_below;
-    always @(*) begin
-        case (skip)
-            4'd1: begin behind_hit_skip = behind_onehot[8:1];  behind_below = behind_onehot[0];
-                        behind_e3_below = behind_e3_onehot[0]; end
-            4'd2: begin behind_hit_skip = behind_onehot[9:2];  behind_below = |behind_onehot[1:0];
-                        behind_e3_below = |behind_e3_onehot[1:0]; end
-            4'd3: begin behind_hit_skip = behind_onehot[10:3]; behind_below = |behind_onehot[2:0];
-                        behind_e3_below = |behind_e3_onehot[2:0]; end
-            4'd4: begin behind_hit_skip = behind_onehot[11:4]; behind_below = |behind_onehot[3:0];
-                        behind_e3_below = |behind_e3_onehot[3:0]; end
-            4'd5: begin behind_hit_skip = behind_onehot[12:5]; behind_below = |behind_onehot[4:0];
-                        behind_e3_below = |behind_e3_onehot[4:0]; end
-            4'd6: begin behind_hit_skip = behind_onehot[13:6]; behind_below = |behind_onehot[5:0];
-                        behind_e3_below = |behind_e3_onehot[5:0]; end
-            4'd7: begin behind_hit_skip = behind_onehot[14:7]; behind_below = |behind_onehot[6:0];
-                        behind_e3_below = |behind_e3_onehot[6:0]; end
-            default: begin behind_hit_skip = behind_onehot[15:8]; behind_below = |behind_onehot[7:0];
-                        behind_e3_below = 1'b1; end
-        endcase
+    // Work out the skip count of the operation behind from this result, with
+    // the advance taken apart so that the completion only picks one of two
+    wire [3:0]  skip_kept = skip_of(written_of(win_kept) | s3_merge_written, td);
+    wire [3:0]  skip_moved = skip_of(written_after(written_bits, in_td) | s3_merge_written, in_td);
+    wire [3:0]  skip_next = complete ? skip_moved : skip_kept;
+
+    (* keep *)
+    always @(posedge clk) begin
+        skip <= s3_same_skip ? skip_next : s3_skip_base;
+        skip_behind <= s3_same_skip ? skip_next : s3_skip_base;
     end
 
+    // Work out the hits of the operation behind, now in S3, against this
+    // operation's advance as well as without one. The skip count is a
+    // register, so each hit is a compare of the low distance bits with a
+    // value that is ready at the start of the cycle, and the registered
+    // completion chooses in S4. No carry chain or context loop is in either
+    // path.
+    wire [3:0]  behind_low = s3_lines[3:0];
+    reg  [7:0]  behind_hit;
+    reg  [7:0]  behind_hit_skip;
+    integer     h;
+    always @(*) begin
+        for (h = 0; h < 8; h = h + 1) begin
+            behind_hit[h] = s3_close & (behind_low == h[3:0]);
+            behind_hit_skip[h] = s3_close & (behind_low == h[3:0] + skip_behind);
+        end
+    end
+    wire        behind_below = s3_close & (behind_low < skip_behind);
+    wire        behind_e3_below = skip_behind[3] | (s3_gap[2:0] < skip_behind[2:0]);
+
     always @(posedge clk) begin
-        s4_hit <= behind_onehot[7:0];
+        s4_hit <= behind_hit;
         s4_hit_skip <= behind_hit_skip;
-        s4_jw3_skip <= behind_jw3;
+        s4_jw3_skip <= s3_gap[2:0] - skip_behind[2:0];
         s4_passed_skip <= ~s3_stale & behind_below;
         s4_wrap_skip <= s3_stale & s3_near & behind_e3_below;
     end
@@ -1106,6 +1182,7 @@ module coalescer_pipe (
     reg         s5_c_refill;
     reg [9:0]   s5_c_adv_head;
     reg [3:0]   s5_c_adv_mask;
+    reg         s5_c_adv_gather;
     reg [2:0]   s5_c_kind;
     reg [1:0]   s5_c_line_sel;
     reg [9:0]   s5_c_head;
@@ -1152,7 +1229,8 @@ module coalescer_pipe (
         s5_c_advance <= complete & ~in_td & ((in_far & (adv_mask != 4'b1111)) | adv_gather);
         s5_c_refill <= in_far;
         s5_c_adv_head <= adv_line[14:5];
-        s5_c_adv_mask <= adv_gather ? adv_mask : 4'd0;
+        s5_c_adv_mask <= adv_mask;
+        s5_c_adv_gather <= adv_gather;
         s5_c_kind <= c_kind;
         s5_c_line_sel <= c_line_sel;
         s5_c_head <= c_head;
@@ -1217,7 +1295,7 @@ module coalescer_pipe (
     wire [2:0]  s5_cmd_kind = !s5_c_advance ? s5_c_kind : s5_c_refill ? CMD_REFILL : CMD_GATHER;
     wire [1:0]  s5_cmd_line_sel = s5_c_advance ? 2'd2 : s5_c_line_sel;
     wire [9:0]  s5_cmd_head = s5_c_advance ? s5_c_adv_head : s5_c_head;
-    wire [3:0]  s5_cmd_mask = s5_c_advance ? s5_c_adv_mask : s5_c_mask;
+    wire [3:0]  s5_cmd_mask = !s5_c_advance ? s5_c_mask : s5_c_adv_gather ? s5_c_adv_mask : 4'd0;
     wire [13:0] s5_c_line = (s5_cmd_line_sel == 2'd1) ? (s5_line_start + {11'd0, s5_c_jw}) & s5_line_mask :
                             (s5_cmd_line_sel == 2'd2) ? s5_c_adv_open : s5_line_start;
 
@@ -1624,8 +1702,8 @@ module coalescer_pipe (
     assign image_staged = s5_valid & s5_o_valid;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire unused = &{1'b0, adv_line[4], wline[4], s3_control[15:5], s4_ctx_in_now,
-                    s3_ahead[1:0], s3_record[116:96], s6_ctx[143:135], b_mask(s6)};
+    wire unused = &{1'b0, adv_line[4], wline[4], s3_control[15:5],
+                    s3_record[116:96], s6_ctx[143:135], b_mask(s6)};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

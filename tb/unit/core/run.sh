@@ -16,7 +16,7 @@ run() {
         return 2
     fi
     timeout 1800 vvp -n "$build/$name.vvp" > "$build/$name.log" 2>&1
-    grep -E "^tb_[a-z]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other)" "$build/$name.log" | head -30
+    grep -E "^tb_[a-z]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|[0-9]+ advances)" "$build/$name.log" | head -30
     grep -q -E "^tb_[a-z]+: PASS" "$build/$name.log"
 }
 
@@ -80,6 +80,10 @@ plant global_refill_hold coalescer_pipe.v \
 plant teardown_into_busy_pipeline coalescer_pipe.v \
     "~take_defer & ~defer_now & ~issue_valid & ~s1_valid & ~s2_valid & ~s3_valid;" \
     "~take_defer & ~defer_now;"
+
+plant skip_without_advance coalescer_pipe.v \
+    "wire [3:0]  skip_next = complete ? skip_moved : skip_kept;" \
+    "wire [3:0]  skip_next = skip_kept;"
 
 [ $status -eq 0 ] && echo "run: all unit checks passed" || echo "run: FAILED"
 exit $status

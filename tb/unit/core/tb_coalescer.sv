@@ -237,6 +237,81 @@ module tb_coalescer;
         end
     end
 
+    // Check the skip count, the open line and the hits, which the pipeline
+    // works out a cycle early, against their direct forms
+    function [3:0] direct_skip(input [6:0] written, input teardown);
+        integer n;
+        begin
+            n = 0;
+            while (n < 7 && written[n]) n = n + 1;
+            direct_skip = teardown ? 4'd1 : n[3:0] + 4'd1;
+        end
+    endfunction
+
+    integer early_checks = 0;
+    integer double_advances = 0;
+    reg [13:0] direct_open;
+    reg [15:0] direct_dist;
+    reg [13:0] direct_lines;
+    reg [3:0]  ahead_skip;
+    reg        direct_stale;
+    integer    w;
+    always @(posedge core_clk) begin
+        // The skip count only matters to an advance
+        if (!core_rst && dut.pipe.s4_valid && dut.pipe.complete) begin
+            early_checks = early_checks + 1;
+            if (dut.pipe.s4_loop && dut.pipe.s5_advanced)
+                double_advances = double_advances + 1;
+            ahead_skip = direct_skip(dut.pipe.written_bits, dut.pipe.in_td);
+            if (dut.pipe.skip !== ahead_skip || dut.pipe.skip_behind !== ahead_skip)
+                complain("skip count differs from its direct form", dut.pipe.s4_queue,
+                         dut.pipe.s4[29:14]);
+        end
+        if (!core_rst && dut.pipe.s3_valid) begin
+            if (!dut.pipe.s3_same)
+                direct_open = dut.pipe.s3_base_ctx[15 +: 14];
+            else if (dut.pipe.s4[2:0] == 3'd6)
+                direct_open = 14'd0;
+            else if (dut.pipe.s4[2:0] == 3'd2 && dut.pipe.s4[547 + 105])
+                direct_open = dut.pipe.s4[27:14];
+            else
+                direct_open = dut.pipe.in_open;
+            if (dut.pipe.s3_open_pre !== direct_open)
+                complain("open line differs from its direct form", dut.pipe.s3[13:3],
+                         dut.pipe.s3[29:14]);
+
+            // Hits of a record in range and of a gather merge
+            if ((dut.pipe.s3[2:0] == 3'd0 && dut.pipe.s3_reject == 8'd0) ||
+                dut.pipe.s3[2:0] == 3'd1) begin
+                ahead_skip = direct_skip(dut.pipe.written_bits, dut.pipe.in_td);
+                direct_dist = (dut.pipe.s3_index - {direct_open, 2'b00}) &
+                              (16'hFFFF >> (4'd15 - dut.pipe.s3_k));
+                direct_stale = |(direct_dist & (16'h0001 << dut.pipe.s3_k));
+                if (dut.pipe.s3[2:0] == 3'd0)
+                    direct_lines = (direct_dist & (16'hFFFF >> (5'd16 - {1'b0, dut.pipe.s3_k}))) >> 2;
+                else
+                    direct_lines = (dut.pipe.s3[27:14] - direct_open) &
+                                   (14'h3FFF >> (4'd15 - dut.pipe.s3_k));
+                for (w = 0; w < 8; w = w + 1) begin
+                    if (dut.pipe.behind_hit[w] !== (direct_lines == w))
+                        complain("hit differs from its direct form", dut.pipe.s3[13:3],
+                                 dut.pipe.s3[29:14]);
+                    if (dut.pipe.s3_same && dut.pipe.complete &&
+                        dut.pipe.behind_hit_skip[w] !== (direct_lines == w + ahead_skip))
+                        complain("hit after an advance differs from its direct form",
+                                 dut.pipe.s3[13:3], dut.pipe.s3[29:14]);
+                end
+                if (dut.pipe.s3[2:0] == 3'd0 && dut.pipe.s3_stale !== direct_stale)
+                    complain("stale flag differs from its direct form", dut.pipe.s3[13:3],
+                             dut.pipe.s3[29:14]);
+                if (dut.pipe.s3[2:0] == 3'd0 && dut.pipe.s3_same && dut.pipe.complete &&
+                    dut.pipe.behind_below !== (direct_lines < ahead_skip))
+                    complain("passed flag differs from its direct form", dut.pipe.s3[13:3],
+                             dut.pipe.s3[29:14]);
+            end
+        end
+    end
+
     // Line count truth, kept by the scoreboard further down
     localparam LINES = KEYS / 4;
     integer line_records [0:LINES-1];
@@ -657,6 +732,30 @@ module tb_coalescer;
         check_landed("2,044 queues", 0, 2043);
         expect_equal("full lines", images, 2 * 2044);
 
+        // A gather merge that completes the open line right behind the record
+        // that opened it, with a written line after it. Each queue waits one
+        // more cycle before the completing record, so that some gather lands
+        // in the next issue slot.
+        $display("tb_coalescer: advance right behind an advance");
+        clear_counts;
+        for (q = 0; q < 40; q = q + 1) begin
+            for (n = 8; n < 11; n = n + 1) add(q, n, 0, 1);
+            for (n = 16; n < 20; n = n + 1) add(q, n, 0, 1);
+            run_list; settle(40);
+            for (n = 12; n < 16; n = n + 1) add(q, n, 0, 1);
+            run_list;
+            repeat (q) @(posedge core_clk);
+            add(q, 11, 0, 1);
+            run_list; settle(40);
+            expect_equal("written index after two advances", written[q], 20);
+        end
+        check_landed("advance right behind an advance", 0, 39);
+        $display("tb_coalescer: %0d advances right behind an advance of their queue", double_advances);
+        if (double_advances == 0) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR no advance came right behind another");
+        end
+
         // Ring wrap with a next-lap record early
         $display("tb_coalescer: ring wrap with a next-lap record early");
         clear_counts;
@@ -964,6 +1063,7 @@ module tb_coalescer;
         expect_equal("store entries at the end", store_used, 0);
         $display("tb_coalescer: line counts checked in %0d cycles, highest %0d three-slot and %0d held",
                  count_checks, three_peak, held_peak);
+        $display("tb_coalescer: early forms checked in %0d cycles", early_checks);
 
         if (errors == 0) $display("tb_coalescer: PASS");
         else $display("tb_coalescer: FAIL, %0d errors", errors);
