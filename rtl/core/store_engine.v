@@ -592,15 +592,24 @@ module store_engine (
     always @(posedge clk)
         row_q <= row_rdata;
 
-    // Distances from the open line of the command
+    // Distances from the open line of the command, registered beside the
+    // row. The command and the open line do not change while a row is read,
+    // so each distance matches the row register it sits next to.
     wire [13:0] row_line = row_q[39:26];
     wire [13:0] row_last = row_q[25:12];
     wire [1:0]  row_kind = row_q[43:42];
-    wire [13:0] d_rec = (rec_line - k_line) & lmask;
-    wire [13:0] d_row = (row_line - open_line) & lmask;
-    wire [13:0] d_row_last = (row_last - open_line) & lmask;
-    wire [13:0] d_row_rec = (row_line - k_line) & lmask;
-    wire [13:0] d_last_rec = (row_last - k_line) & lmask;
+    reg  [13:0] d_rec;
+    reg  [13:0] d_row;
+    reg  [13:0] d_row_last;
+    reg  [13:0] d_row_rec;
+    reg  [13:0] d_last_rec;
+    always @(posedge clk) begin
+        d_rec <= (rec_line - k_line) & lmask;
+        d_row <= (row_rdata[39:26] - open_line) & lmask;
+        d_row_last <= (row_rdata[25:12] - open_line) & lmask;
+        d_row_rec <= (row_rdata[39:26] - k_line) & lmask;
+        d_last_rec <= (row_rdata[25:12] - k_line) & lmask;
+    end
 
     function [43:0] node_row;
         input [1:0]  slot;
