@@ -327,16 +327,25 @@ in S2 and registered. This is exact because no stage stalls after issue,
 so an operation that is k ahead in S2 is still k ahead in S3.
 
 A record's distance d is computed in S3 against the context that the
-operation one ahead sees, since that is known a cycle early. If that
-operation advances the queue by n lines, S4 uses ``j - n`` in place of
-the line distance j. That step is made in S3, while the operation one
-ahead is in S4, by shifting a one-hot form of j by the skip count that the
-operation would advance by. The hits on the open line and the window lines
-reach S4 one-hot, both with and without the advance, and the loop select
-together with the registered completion of the operation ahead picks one
-set. No carry chain is left in either loop. The seven window lines are checked in parallel and the hit
-picks the result, so the S4 loop holds the adder of the new open line and
-otherwise only selects.
+operation one ahead sees, since that is known a cycle early. S2 registers
+one select for each place that the open line of that context can come from
+(the S4 loop, the base context of the operation one ahead, the line of a
+WF that jumps, the operations two to five ahead and the RAM), so the
+subtraction in S3 starts from registers. If the operation one ahead
+advances the queue by n lines, S4 uses ``j - n`` in place of the line
+distance j. That step is made in S3, while the operation one ahead is in
+S4, by comparing the low four bits of j with ``w + n`` for every window line
+w. The hits on the open line and the window lines reach S4 one-hot, both
+with and without the advance, and the loop select together with the
+registered completion of the operation ahead picks one set.
+
+The skip count n of every operation is registered as it enters S4. S3 takes
+it from the base context. When the operation one ahead has the same queue,
+S4 takes it from its own result instead, and works out the count after its
+advance and the count without one in parallel, so that the completion only
+picks one of them. No carry chain is left in either loop. The seven window
+lines are checked in parallel and the hit picks the result, so the S4 loop
+holds the adder of the new open line and otherwise only selects.
 
 Operations and issue
 ~~~~~~~~~~~~~~~~~~~~
@@ -550,10 +559,11 @@ line and advances the queue in S4, in the same cycle:
    the refill, which is counted once.
 
 Records of the queue are never held for an advance without a refill. An
-advance without a refill takes the one S4 cycle. The skip count, the new
-open line and the shifted window are worked out from the incoming context
-in parallel with the operation, and the operation only selects them, so the
-S4 loop holds one adder and a few selects. A refill takes at most 67
+advance without a refill takes the one S4 cycle. The skip count arrives
+registered (see Pipeline), the new open line and the shifted window are
+worked out from the incoming context in parallel with the operation, and
+the operation only selects them, so the S4 loop holds one adder and a few
+selects. A refill takes at most 67
 cycles after the commands ahead of it, as derived under Store
 engine, and the queue's own records are deferred meanwhile.
 
@@ -609,10 +619,13 @@ The engine takes commands from the command FIFO in order, no earlier than
 the third cycle after the S4 cycle that sent them, so every store and link
 write of earlier operations is complete. It reads one store entry per
 cycle through the store's output register and SECDED decoder, and walks one
-far node every four cycles (link read, RAM output, row register, compare). Gathers and store-outs go straight to the
-reader, which overlaps the reads of one command with the assembly of the
-one before. The other commands wait until the reader is idle. The operations it makes go to the pipeline
-entry in the same order as its commands.
+far node every four cycles (link read, RAM output, row register, compare).
+The distances of the row from the open line and from the record's line are
+registered beside the row, so the compare starts from registers. Gathers
+and store-outs go straight to the reader, which overlaps the reads of one
+command with the assembly of the one before. The other commands wait until
+the reader is idle. The operations it makes go to the pipeline entry in the
+same order as its commands.
 
 .. list-table::
    :header-rows: 1
@@ -1025,18 +1038,25 @@ synthesized with and without them.
      - 65.8 MHz
      - 51.6 MHz
      - 56.6 MHz
-   * - current design
+   * - per-queue refill hold and line counts (9b9bc9f)
      - 67.7 MHz
-     - not run
+     - 72.1 MHz
      - 63.1 MHz
+     - not run
+   * - skip count and distances registered (8d59eea)
+     - 85.2 MHz
+     - 77.3 MHz
+     - not run
      - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
 MHz at speed 7 on seed 1, which shows how far placement alone moves them.
-The current design holds the line counts and the per-queue refill hold,
-which the rows above it do not, and it was placed with a target of 100 MHz
-where the rows above used 75 MHz.
+The last two rows hold the line counts and the per-queue refill hold,
+which the rows above them do not, and they were placed with a target of
+100 MHz where the rows above used 75 MHz. Each figure of the last two rows
+comes from ``flow/ooc.sh coalescer_core`` at the commit given, with seeds
+1 and 2 run side by side on one thread each.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
@@ -1052,16 +1072,29 @@ classification to the write enable of the deferral buffer, whose slots
 are placed away from the context stage (16.5 ns at speed 8 on seed 1, 3.9
 ns of it on the last net).
 
-The current design keeps the end of the context loop away from wide or
-distant registers. The deferral push, the queue table of the deferral
-buffer, the refill count and table, and the frame end count are all
-registered a cycle after S4. The context is written from its S5 register.
-The window lines are checked in parallel with one-hot hits, the distance
-to the line of the operation behind is shifted by the skip count in S3,
-and the line selects are copied to every column. Along the way the unit
-reached 76.8 MHz at speed 8 on seed 1, before the per-queue refill hold
-was added, and 71.3 MHz with it before its deferral copy was registered.
-The slowest paths of the current design are these:
+Later changes kept the end of the context loop away from wide or distant
+registers. The deferral push, the queue table of the deferral buffer, the
+refill count and table, and the frame end count are all registered a cycle
+after S4. The context is written from its S5 register. The window lines
+are checked in parallel with one-hot hits, and the line selects are copied
+to every column. Along the way the unit reached 76.8 MHz at speed 8 on seed
+1, before the per-queue refill hold was added, and 71.3 MHz with it before
+its deferral copy was registered.
+
+At 9b9bc9f the slowest paths still ran through the skip count. At speed 8
+on seed 1 the path went from the loop select through the incoming window
+and the priority encode of its written flags to the gather mask of an
+advance, which synthesis cleared through the reset input of its register
+(14.8 ns, 3.2 ns of it logic). At speed 7 on seed 1 it went from the queue
+compare through the context base, the distance subtraction and the one-hot
+distance to the hits shifted by that skip count (15.9 ns, 3.8 ns logic).
+On seed 2 at speed 8 it ran in the store engine, from the command through
+two subtractions and a compare to the far tail write (13.9 ns).
+
+At 8d59eea the skip count is a register, the open line source is chosen in
+S2, the hits are compares of registered values, the gather mask is plain
+data and the store engine compares registered distances. The slowest paths
+are these:
 
 .. list-table::
    :header-rows: 1
@@ -1070,24 +1103,24 @@ The slowest paths of the current design are these:
      - Slowest path
      - Delay
    * - speed 8, seed 1
-     - S4, from the loop select through the incoming window and the skip
-       count to the gather mask of an advance, which synthesis clears
-       through the reset input of its register
-     - 14.8 ns (3.2 ns logic)
-   * - speed 7, seed 1
-     - S3, from the queue compare through the context base, the distance
-       subtraction and the one-hot distance to the hits shifted by the
-       skip count of the operation ahead
-     - 15.9 ns (3.8 ns logic)
+     - S4, from the loop select through the fill and pending slots of the
+       incoming context and the deferral decision to the window of the
+       context result
+     - 11.7 ns (2.2 ns logic)
+   * - speed 8, seed 2
+     - from an event push of the store engine through the turn of the
+       event merge to the pop of the rejection event queue
+     - 12.9 ns (2.6 ns logic)
 
-Both paths are mostly routing. The aim of 100 MHz is not met at either
-grade, and 75 MHz is not met out of context at either grade.
+Both paths are mostly routing. The aim of 100 MHz is not met. The 75 MHz
+requirement is met out of context at speed 8 on both seeds, and speed 7
+has not been run at this commit.
 
 Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs two self-checking testbenches in Icarus and
-then eight copies of the RTL with a fault planted in each. Set ``BUILD`` to
+then twelve copies of the RTL with a fault planted in each. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
 .. list-table::
@@ -1153,6 +1186,18 @@ place its output elsewhere than ``build/core/unit``.
        on the flush stream as soon as record 3 is taken, so that the
        advance that starts the refill is still in the pipeline
      - pass, line 8 leaves as a partial image and the store is empty
+   * - ``tb_coalescer``, advance right behind an advance
+     - on 40 queues, line 4 leaves from the store, line 3 fills to leaving
+       and the last record of line 2 follows after 0 to 39 idle cycles, so
+       that the gather of line 3 completes it right behind that record
+     - pass, one such pair, written index 20 on every queue
+   * - ``tb_coalescer``, early forms
+     - in every cycle with an advance, the registered skip count against
+       the written flags of the incoming window, and for every record in
+       range and every GM in S3, the open line, the hits with and without
+       the advance, the stale flag and the passed flag against the direct
+       subtraction
+     - pass, 7,920 advances checked
    * - planted faults
      - line loop forwarding removed, written index moved by a store
        image, single-bit correction removed, far tail never used, in-order
@@ -1160,7 +1205,8 @@ place its output elsewhere than ``build/core/unit``.
        out of ``out_lines_held``, the mask of a line opened during a
        teardown dropped, records of a refilling queue not deferred,
        records held for every refill again, a teardown issued behind
-       operations still in S1 to S4
+       operations still in S1 to S4, the skip count of the operation
+       behind an advance taken from the window before it
      - each caught
 
 Records held at 3 or 4 commands are not caught, although the bound
