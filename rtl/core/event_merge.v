@@ -21,7 +21,7 @@ module event_merge (
     wire [4:0]   empty;
     wire [359:0] heads;
     reg  [4:0]   pop;
-    reg  [2:0]   turn;
+    reg  [4:0]   turn_mask;
 
     genvar i;
     generate
@@ -34,38 +34,41 @@ module event_merge (
         end
     endgenerate
 
-    // Take the sources in turn, starting after the last one served
-    reg [2:0] chosen;
-    reg       found;
-    integer   step;
-    reg [2:0] candidate;
-    reg [3:0] sum;
-    always @(*) begin
-        chosen = 3'd0;
-        found = 1'b0;
-        for (step = 4; step >= 0; step = step - 1) begin
-            sum = {1'b0, turn} + {1'b0, step[2:0]};
-            candidate = (sum >= 4'd5) ? sum[2:0] - 3'd5 : sum[2:0];
-            if (!empty[candidate]) begin
-                chosen = candidate;
-                found = 1'b1;
-            end
-        end
-        pop = found ? (5'b00001 << chosen) : 5'd0;
-    end
+    function [4:0] lowest;
+        input [4:0] bits;
+        lowest = {bits[4] & ~|bits[3:0], bits[3] & ~|bits[2:0], bits[2] & ~|bits[1:0],
+                  bits[1] & ~bits[0], bits[0]};
+    endfunction
 
-    wire [71:0] item = heads[72*chosen +: 72];
+    // Take the sources in turn, starting after the last one served. The
+    // sources at or after the turn are tried first, then all of them, each
+    // by a one-hot pick of the lowest, so the grant is a few levels deep.
+    wire [4:0] request = ~empty;
+    wire [4:0] request_late = request & turn_mask;
+    wire       found = |request;
+    always @(*)
+        pop = (|request_late) ? lowest(request_late) : lowest(request);
+
+    reg [71:0] item;
+    integer    source_index;
+    always @(*) begin
+        item = 72'd0;
+        for (source_index = 0; source_index < 5; source_index = source_index + 1)
+            item = item | ({72{pop[source_index]}} & heads[72*source_index +: 72]);
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            turn <= 3'd0;
+            turn_mask <= 5'b11111;
             qcnt_valid <= 4'd0;
             evt_valid <= 1'b0;
         end else begin
+            // Start the next turn after the source served, all of them after
+            // the last one
             if (found)
-                turn <= (chosen == 3'd4) ? 3'd0 : chosen + 3'd1;
-            qcnt_valid <= found ? item[71:68] : 4'd0;
-            evt_valid <= found & item[67];
+                turn_mask <= pop[4] ? 5'b11111 : {|pop[3:0], |pop[2:0], |pop[1:0], pop[0], 1'b0};
+            qcnt_valid <= item[71:68];
+            evt_valid <= item[67];
         end
     end
 
