@@ -182,13 +182,14 @@ module coalescer_pipe (
     reg cmd_space;
     reg cmd_space_engine;
     reg quiet;
+    reg quiet_context;
     reg record_room;
     reg record_yield;
     reg defer_head_free;
 
     // A status read changes nothing, so it need not wait for a refill
     wire take_reg = ~rst & reg_op_valid & space & cmd_space &
-                    (quiet | (reg_op_kind == 2'd0));
+                    ((quiet & quiet_context) | (reg_op_kind == 2'd0));
 
     // Re-issue a deferred record only with no engine operation ahead of it,
     // so that no refill can start between its issue and its S4 cycle.
@@ -197,7 +198,7 @@ module coalescer_pipe (
     wire take_defer = ~rst & ~take_reg & ~take_eop & ~defer_empty & ~defer_inflight &
                       ~engine_ahead & defer_head_free & ~order_hold & space & cmd_space;
     wire take_flush = ~rst & ~take_reg & ~take_eop & ~take_defer & flush_valid &
-                      space & cmd_space & quiet;
+                      space & cmd_space & quiet & quiet_context;
 
     // Records go on during a refill: those of the refilling queue, and those
     // behind a deferred record of their queue, are deferred in S4
@@ -378,8 +379,7 @@ module coalescer_pipe (
     reg [BW-1:0] s4, s5, s6;
     reg [10:0]   s7_queue;
     reg [143:0]  s4_base_ctx, s5_ctx, s6_ctx, s7_ctx, s8_ctx;
-    reg          s4_loop;
-    reg          s4_loop_hit;
+    reg [143:0]  s5_loop_ctx;
     reg          s4_loop_line;
     reg [511:0]  s4_dec_line;
     reg [511:0]  s5_base_line;
@@ -512,15 +512,15 @@ module coalescer_pipe (
     reg [3:0]   skip;
     reg [3:0]   skip_behind;
     reg         s3_same_skip;
-    reg         s4_loop_window;
+    reg         s3_same_ctx;
+    reg         s4_advanced_behind;
+    reg         s4_defer_behind;
+    reg         s4_stale_advanced;
     reg [3:0]   s4_k;
     reg [2:0]   s4_j3;
     reg [7:0]   s4_hit;
     reg [7:0]   s4_hit_skip;
     reg [2:0]   s4_jw3_skip;
-    reg         s4_passed_skip;
-    reg         s4_wrap_skip;
-    reg         s5_advanced;
     reg         s4_stale;
     reg [1:0]   s4_slot;
     reg [127:0] s4_entry;
@@ -530,44 +530,37 @@ module coalescer_pipe (
     reg [7:0]   s4_uncorrectable;
     reg [63:0]  s4_syndromes;
     reg         s4_live;
-    reg         s4_follow;
     wire        s3_follow;
     reg         s5_deferred;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            s4_follow <= 1'b0;
             s4_valid <= 1'b0;
-            s4_loop <= 1'b0;
             s4_ecc_used <= 1'b0;
         end else begin
-            s4_follow <= s3_follow;
             s4_valid <= s3_valid;
-            s4_loop <= s3_same;
             s4_ecc_used <= s3_valid & (s3_line_sel == 3'd0) & ~s3_same;
         end
     end
 
-    // Keep two more copies of the loop select, one for the window hits and
-    // one for the line columns, so that the copy of the context select is
-    // not pulled towards the line RAM
-    (* keep *)
-    always @(posedge clk) begin
-        s4_loop_hit <= s3_same;
-        s4_loop_line <= s3_same;
-        s4_loop_window <= s3_same;
-    end
-
-    // Keep a copy of the same-queue flag for the skip select, next to the
+    // Keep a copy of the loop select for the line columns, away from the
     // context stage
     (* keep *)
     always @(posedge clk)
+        s4_loop_line <= s3_same;
+
+    // Keep copies of the same-queue flag for the skip select and for the
+    // context loop, next to the context stage
+    (* keep *)
+    always @(posedge clk) begin
         s3_same_skip <= s3_valid & (b_queue(s3) == b_queue(s2));
+        s3_same_ctx <= s3_valid & (b_queue(s3) == b_queue(s2));
+    end
 
     always @(posedge clk) begin
         s4_live <= live_bit;
         s4 <= s3;
-        s4_base_ctx <= s3_base_ctx;
+        s4_base_ctx <= s3_same_ctx ? 144'd0 : s3_base_ctx;
         s4_dec_line <= s3_line;
         s4_k <= s3_k;
         s4_j3 <= s3_gap[2:0];
@@ -600,8 +593,10 @@ module coalescer_pipe (
     end
     wire [7:0] s4_bad_syndrome = s4_syndromes[8*s4_bad_word +: 8];
 
-    wire [143:0] ctx_in = {s4_loop_window ? s5_ctx[143:C_WIN] : s4_base_ctx[143:C_WIN],
-                           s4_loop ? s5_ctx[C_WIN-1:0] : s4_base_ctx[C_WIN-1:0]};
+    // The loop copy of the context and the base context are each cleared
+    // when the other one applies (see S5), so the incoming context is an OR
+    // of two registers and no select sits at the start of the loop
+    wire [143:0] ctx_in = s5_loop_ctx | s4_base_ctx;
     wire [13:0]  s4_line_mask = 14'h3FFF >> (4'd15 - s4_k);
     wire [2:0]   s4_kind = b_kind(s4);
     wire [10:0]  s4_queue = b_queue(s4);
@@ -625,9 +620,7 @@ module coalescer_pipe (
     wire         in_gen = ctx_in[C_GEN];
 
     // Distance of the record or line from the open line
-    wire         loop_advanced = s4_loop_hit & s5_advanced;
-    wire         passed = loop_advanced & s4_passed_skip;
-    wire         j_far_wrap = loop_advanced & s4_wrap_skip;
+    wire         loop_advanced = s4_advanced_behind;
 
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
@@ -800,10 +793,10 @@ module coalescer_pipe (
                     end else if (!in_up || in_td) begin
                         reject = 1'b1;
                         e_code = 8'h03;
-                    end else if (in_rp || ((s4_follow || (s4_loop && s5_deferred)) && !s4[656])) begin
+                    end else if (in_rp || s4_defer_behind) begin
                         defer_now = 1'b1;
                         frame_end = 1'b0;
-                    end else if (passed || (s4_stale && !j_far_wrap)) begin
+                    end else if (loop_advanced ? s4_stale_advanced : s4_stale) begin
                         reject = 1'b1;
                         e_code = 8'h01;
                     end else if (!s4_stale && j_open) begin
@@ -1074,13 +1067,18 @@ module coalescer_pipe (
         s4_hit <= behind_hit;
         s4_hit_skip <= behind_hit_skip;
         s4_jw3_skip <= s3_gap[2:0] - skip_behind[2:0];
-        s4_passed_skip <= ~s3_stale & behind_below;
-        s4_wrap_skip <= s3_stale & s3_near & behind_e3_below;
     end
 
+    // Register what the operation behind needs of this decision, each beside
+    // the context stage: whether it follows an advance or a deferral of its
+    // queue, and whether it is stale after the advance
     (* keep *)
-    always @(posedge clk)
-        s5_advanced <= complete;
+    always @(posedge clk) begin
+        s4_advanced_behind <= s3_same_ctx & complete;
+        s4_defer_behind <= (s3_follow | (s3_same_ctx & defer_now)) & ~s3[656];
+        s4_stale_advanced <= (~s3_stale & behind_below) |
+                             (s3_stale & ~(s3_near & behind_e3_below));
+    end
 
     // Keep two free entries at hand, so that an allocation in S4 does not
     // reach into the engine's free list in the same cycle
@@ -1243,6 +1241,12 @@ module coalescer_pipe (
         s5_c_adv_open <= adv_open;
         s5_c_window <= in_win;
     end
+
+    // Keep the context for the operation behind only when it has the same
+    // queue, and clear it through the reset input otherwise. The select is a
+    // register, so the clear is off the loop.
+    always @(posedge clk)
+        s5_loop_ctx <= s3_same_ctx ? ctx_out : 144'd0;
 
     // Merge the slots; the line loop
     wire [511:0] s5_data = b_data(s5);
@@ -1610,6 +1614,7 @@ module coalescer_pipe (
             cmd_space <= 1'b0;
             cmd_space_engine <= 1'b0;
             quiet <= 1'b0;
+            quiet_context <= 1'b0;
             record_room <= 1'b0;
             record_yield <= 1'b0;
         end else begin
@@ -1622,9 +1627,12 @@ module coalescer_pipe (
             // Issue flushes and register operations other than status reads
             // only into an empty S1 to S4, so that no advance ahead of a
             // teardown starts a refill that the teardown misses
-            quiet <= (refills_open == 8'd0) & ~refill_now & ~refill_started & defer_empty &
+            quiet <= (refills_open == 8'd0) & ~refill_started & defer_empty &
                      ~defer_push & ~defer_inflight &
-                     ~take_defer & ~defer_now & ~issue_valid & ~s1_valid & ~s2_valid & ~s3_valid;
+                     ~take_defer & ~issue_valid & ~s1_valid & ~s2_valid & ~s3_valid;
+            // Keep the terms of the S4 decision in a register of their own,
+            // since they arrive at the end of the context loop
+            quiet_context <= ~refill_now & ~defer_now;
 
             // Hold records while the deferral buffer (8) might not take every
             // record of S1 to S4, the one issued meanwhile and the one S4

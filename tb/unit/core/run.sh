@@ -72,14 +72,14 @@ plant teardown_drops_open_mask coalescer_pipe.v \
     "wire [3:0]   adv_mask = adv_line[3:0];" \
     "wire [3:0]   adv_mask = in_td ? 4'd0 : adv_line[3:0];"
 plant no_refill_defer coalescer_pipe.v \
-    "end else if (in_rp || ((s4_follow || (s4_loop && s5_deferred)) && !s4[656])) begin" \
-    "end else if ((s4_follow || (s4_loop && s5_deferred)) && !s4[656]) begin"
+    "end else if (in_rp || s4_defer_behind) begin" \
+    "end else if (s4_defer_behind) begin"
 plant global_refill_hold coalescer_pipe.v \
     "rec_valid & cfg_accept_enable & space & cmd_space & record_room &" \
     "rec_valid & cfg_accept_enable & space & cmd_space & record_room & (refills_open == 8'd0) &"
 plant teardown_into_busy_pipeline coalescer_pipe.v \
-    "~take_defer & ~defer_now & ~issue_valid & ~s1_valid & ~s2_valid & ~s3_valid;" \
-    "~take_defer & ~defer_now;"
+    "~take_defer & ~issue_valid & ~s1_valid & ~s2_valid & ~s3_valid;" \
+    "~take_defer;"
 
 plant skip_without_advance coalescer_pipe.v \
     "wire [3:0]  skip_next = complete ? skip_moved : skip_kept;" \

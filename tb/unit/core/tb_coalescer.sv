@@ -260,7 +260,7 @@ module tb_coalescer;
         // The skip count only matters to an advance
         if (!core_rst && dut.pipe.s4_valid && dut.pipe.complete) begin
             early_checks = early_checks + 1;
-            if (dut.pipe.s4_loop && dut.pipe.s5_advanced)
+            if (dut.pipe.s4_advanced_behind)
                 double_advances = double_advances + 1;
             ahead_skip = direct_skip(dut.pipe.written_bits, dut.pipe.in_td);
             if (dut.pipe.skip !== ahead_skip || dut.pipe.skip_behind !== ahead_skip)
