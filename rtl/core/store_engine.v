@@ -277,8 +277,15 @@ module store_engine (
     reg  [9:0]  fsm_row_addr;
     reg  [43:0] fsm_row_wdata;
 
-    // Chain walk and the next address
-    wire [9:0] chain_next = rd_node_next ? row_rdata[21:12] : row_rdata[9:0];
+    // Chain walk and the next address. The link RAM has no output register,
+    // so its row reaches both read addresses through a single AND-OR with
+    // selects made from registers; every other address source is merged
+    // ahead of it.
+    wire       walking = ~rd_start & rd_busy & (rd_left != 3'd0);
+    wire       walk_low = walking & ~rd_node_next;
+    wire       walk_high = walking & rd_node_next;
+    wire [9:0] chain_next = ({10{walk_low}} & row_rdata[9:0]) | ({10{walk_high}} & row_rdata[21:12]);
+    reg [9:0]  issue_other;
     reg        rd_issue_now;
     reg [9:0]  rd_issue_entry;
     reg        rd_issue_chain;
@@ -289,7 +296,7 @@ module store_engine (
 
     always @(*) begin
         rd_issue_now = 1'b0;
-        rd_issue_entry = 10'd0;
+        issue_other = 10'd0;
         rd_issue_chain = 1'b0;
         rd_issue_first = 1'b0;
         rd_issue_last = 1'b0;
@@ -299,24 +306,23 @@ module store_engine (
             rd_issue_now = 1'b1;
             rd_issue_first = 1'b1;
             if (job_count != 3'd0) begin
-                rd_issue_entry = job_head;
+                issue_other = job_head;
                 rd_issue_chain = 1'b1;
                 rd_issue_last = (job_count == 3'd1) & ~job_extra;
                 rd_issue_free = ~job_node | job_free_node;
             end else begin
-                rd_issue_entry = job_extra_entry;
+                issue_other = job_extra_entry;
                 rd_issue_slot = job_extra_slot;
                 rd_issue_last = 1'b1;
             end
         end else if (rd_busy) begin
             if (rd_left != 3'd0) begin
                 rd_issue_now = 1'b1;
-                rd_issue_entry = chain_next;
                 rd_issue_chain = 1'b1;
                 rd_issue_last = (rd_left == 3'd1) & ~rd_extra;
             end else if (rd_extra) begin
                 rd_issue_now = 1'b1;
-                rd_issue_entry = rd_extra_entry;
+                issue_other = rd_extra_entry;
                 rd_issue_slot = rd_extra_slot;
                 rd_issue_last = 1'b1;
             end
@@ -324,11 +330,12 @@ module store_engine (
     end
 
     always @(*) begin
+        rd_issue_entry = chain_next | issue_other;
         read_entry = rd_issue_entry;
         free_push = rd_issue_now ? rd_issue_free : fsm_free;
         free_push_entry = rd_issue_now ? rd_issue_entry : fsm_free_entry;
         row_write = rd_issue_now ? 1'b0 : fsm_row_write;
-        row_addr = rd_issue_now ? rd_issue_entry : fsm_row_addr;
+        row_addr = chain_next | (rd_issue_now ? issue_other : fsm_row_addr);
         row_wdata = fsm_row_wdata;
         desc_push = rd_start;
     end
