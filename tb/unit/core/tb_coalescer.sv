@@ -1024,6 +1024,11 @@ module tb_coalescer;
         deferred_records = 0;
         refill_queue_watched = 2045;
         add(2045, 0, 0, 1);
+        run_list;
+
+        // Offer the other queues only once the refill is counted, so that a
+        // hold of every record during a refill would keep their lines back
+        repeat (8) @(posedge core_clk);
         for (n = 0; n < 4; n = n + 1) add(2047, n, 0, 1);
         add(2046, 3, 0, 1);
         add(2045, 33, 0, 1); add(2045, 37, 0, 1); add(2045, 41, 0, 1);
@@ -1031,7 +1036,7 @@ module tb_coalescer;
         refill_queue_watched = -1;
         $display("tb_coalescer: %0d lines of other queues left during the refill, longest refill %0d cycles, %0d records deferred",
                  lines_during_refill, refill_longest, deferred_records);
-        if (lines_during_refill < 2) begin
+        if (lines_during_refill < 2 || deferred_records < 3) begin
             errors = errors + 1;
             $display("tb_coalescer: ERROR other queues waited for the refill");
         end
