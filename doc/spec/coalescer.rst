@@ -303,6 +303,17 @@ and otherwise the base chosen in S4. An init, or a WF that jumps, starts
 from the empty line instead. Both selects are registered one stage early,
 so the line loop is a select followed by the per-slot merge.
 
+The context loop has no select at all. The S4 result is registered twice:
+once for forwarding and the context write, and once for the operation
+behind, in a copy that is cleared through its reset input when that
+operation has another queue. The base context of S4 is cleared in the same
+way when the operation has the queue of the one ahead, so the incoming
+context is the OR of the two registers. Both clears come from a registered
+queue compare, so they do not lengthen the loop. What the operation behind
+needs of the S4 decision (whether its queue advanced or deferred a record
+right ahead of it, and whether it is stale after that advance) is also
+registered beside the context stage.
+
 The base line select of S4 and the selects of the S5 merge (line loop,
 empty line, slot write, advance, image from the operation) are registered
 once for every 32-bit column of the line, 16 copies each, and the lap bit
@@ -336,8 +347,8 @@ advances the queue by n lines, S4 uses ``j - n`` in place of the line
 distance j. That step is made in S3, while the operation one ahead is in
 S4, by comparing the low four bits of j with ``w + n`` for every window line
 w. The hits on the open line and the window lines reach S4 one-hot, both
-with and without the advance, and the loop select together with the
-registered completion of the operation ahead picks one set.
+with and without the advance, and a register that is set when the
+operation ahead has the same queue and completes its line picks one set.
 
 The skip count n of every operation is registered as it enters S4. S3 takes
 it from the base context. When the operation one ahead has the same queue,
@@ -987,7 +998,7 @@ Resources and timing
 The unit is synthesized alone and placed and routed out of context with
 ``flow/ooc.sh`` (``yosys synth_ecp5 -nowidelut``, then ``nextpnr-ecp5 --85k
 --package CABGA554 --out-of-context --placer heap``) at speed grades 8 and
-7. The resources below are those of the current design.
+7. The resources below are those of the design at c51a5bf.
 
 .. list-table::
    :header-rows: 1
@@ -997,19 +1008,19 @@ The unit is synthesized alone and placed and routed out of context with
      - Result
    * - LUT4 (yosys)
      - 19,500
-     - 19,121
+     - 18,726
    * - CCU2C (yosys)
      - none given
-     - 343
+     - 327
    * - logic cells (nextpnr ``TRELLIS_COMB``)
      - none given
-     - 22,177
+     - 21,746
    * - LUT RAM (TRELLIS_DPR16X4)
      - none given
      - 352
    * - flip-flops
      - none given
-     - 18,121
+     - 18,443
    * - EBR (DP16KD)
      - 92
      - 113
@@ -1055,15 +1066,22 @@ synthesized with and without them.
      - 77.3 MHz
      - not run
      - not run
+   * - context loop without a select (b3019dd)
+     - 87.2 MHz
+     - 86.3 MHz
+     - 72.4 MHz
+     - 72.3 MHz
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
 MHz at speed 7 on seed 1, which shows how far placement alone moves them.
-The last two rows hold the line counts and the per-queue refill hold,
+The last three rows hold the line counts and the per-queue refill hold,
 which the rows above them do not, and they were placed with a target of
-100 MHz where the rows above used 75 MHz. Each figure of the last two rows
-comes from ``flow/ooc.sh coalescer_core`` at the commit given, with seeds
-1 and 2 run side by side on one thread each.
+100 MHz where the rows above used 75 MHz. Each figure of the last three
+rows comes from ``flow/ooc.sh coalescer_core`` at the commit given, with
+seeds 1 and 2 run side by side on one thread each. The speed 7 figures of
+the last row come from c51a5bf, which merges the rest of the design into
+b3019dd and leaves the core sources unchanged.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
@@ -1077,16 +1095,14 @@ line to the deferral decision of S4, and on all four runs the slowest path
 then ran from the loop select through ``j - n``, the window line and the
 classification to the write enable of the deferral buffer, whose slots
 are placed away from the context stage (16.5 ns at speed 8 on seed 1, 3.9
-ns of it on the last net).
-
-Later changes kept the end of the context loop away from wide or distant
-registers. The deferral push, the queue table of the deferral buffer, the
-refill count and table, and the frame end count are all registered a cycle
-after S4. The context is written from its S5 register. The window lines
-are checked in parallel with one-hot hits, and the line selects are copied
-to every column. Along the way the unit reached 76.8 MHz at speed 8 on seed
-1, before the per-queue refill hold was added, and 71.3 MHz with it before
-its deferral copy was registered.
+ns of it on the last net). Later changes kept the end of the context loop
+away from wide or distant registers. The deferral push, the queue table of
+the deferral buffer, the refill count and table, and the frame end count
+are all registered a cycle after S4, and the context is written from its S5
+register. The window lines are checked in parallel with one-hot hits, and
+the line selects are copied to every column. Along the way the unit reached
+76.8 MHz at speed 8 on seed 1, before the per-queue refill hold was added,
+and 71.3 MHz with it before its deferral copy was registered.
 
 At 9b9bc9f the slowest paths still ran through the skip count. At speed 8
 on seed 1 the path went from the loop select through the incoming window
@@ -1100,8 +1116,16 @@ two subtractions and a compare to the far tail write (13.9 ns).
 
 At 8d59eea the skip count is a register, the open line source is chosen in
 S2, the hits are compares of registered values, the gather mask is plain
-data and the store engine compares registered distances. The slowest paths
-are these:
+data and the store engine compares registered distances. The slowest path
+moved to the deferral decision of S4 on seed 1 (11.7 ns, 2.0 ns of it on
+the first net from a loop select placed away from the context logic), and
+to the turn of the event merge on seed 2 (12.9 ns).
+
+At b3019dd the context loop starts from the OR of two registers, the flags
+that the operation behind takes from the S4 decision are registered beside
+the context stage, the event merge uses a one-hot turn, and the chain walk
+of the store engine reaches the read addresses through one AND-OR. The
+slowest paths are these:
 
 .. list-table::
    :header-rows: 1
@@ -1110,18 +1134,31 @@ are these:
      - Slowest path
      - Delay
    * - speed 8, seed 1
-     - S4, from the loop select through the fill and pending slots of the
-       incoming context and the deferral decision to the window of the
-       context result
-     - 11.7 ns (2.2 ns logic)
+     - store engine, from the read pointer of the job description FIFO
+       through the slot selects of the line assembler to the staged image
+     - 11.5 ns (2.3 ns logic)
    * - speed 8, seed 2
-     - from an event push of the store engine through the turn of the
-       event merge to the pop of the rejection event queue
-     - 12.9 ns (2.6 ns logic)
+     - store engine chain walk, from the link RAM output through the
+       address select to the read address of the store data RAM
+     - 11.6 ns (4.8 ns logic, 4.3 ns of it the RAM output)
+   * - speed 7, seed 1
+     - S4, from the operation kind through the window line check and the
+       deferral decision to the in-order hold, whose register sits beside
+       the issue logic 2.7 ns away
+     - 13.8 ns (2.5 ns logic)
+   * - speed 7, seed 2
+     - S4, from the live flag of the queue, whose register sits beside the
+       control RAM 3.0 ns away, through the deferral decision to the window
+       of the context result
+     - 13.8 ns (2.8 ns logic)
 
-Both paths are mostly routing. The aim of 100 MHz is not met. The 75 MHz
-requirement is met out of context at speed 8 on both seeds, and speed 7
-has not been run at this commit.
+The paths are mostly routing. The link RAM has no output register, so its
+read and the wire to the data RAM are in the chain walk by design. The aim
+of 100 MHz is not met at either grade. At speed 8 the 75 MHz requirement
+is met out of context on both seeds, with at least 86.3 MHz. At speed 7 it
+is not met (72.4 and 72.3 MHz, against 63.1 MHz on seed 1 at 9b9bc9f), and
+both speed 7 paths end at registers of the deferral and issue logic that
+are placed far from the context stage.
 
 Verification
 ~~~~~~~~~~~~
@@ -1185,7 +1222,9 @@ place its output elsewhere than ``build/core/unit``.
    * - ``tb_coalescer``, refill of one queue
      - line 0 of a queue with far lines 8 to 15 completes, and the refill
        pops 8 nodes while two other queues complete a line each and three
-       records of the refilling queue arrive behind it
+       records of the refilling queue arrive behind it. The other queues
+       are offered 8 cycles after the record that starts the refill, once
+       the refill is counted.
      - pass, both lines of the other queues left during the refill of 52
        cycles, 3 records deferred
    * - ``tb_coalescer``, teardown behind a refill
