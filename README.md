@@ -129,14 +129,13 @@ protocol models and the full-size place and route were run at e5a760d.
 
 | Issue | Figure | Cause or reason |
 |---|---|---|
-| `core_clk` misses 75 MHz | 52.04 MHz routed at grade 8, seed 4 (e5a760d); 51.95 MHz at 6074e50, seed 2; 67.7 MHz (grade 8) and 63.1 MHz (grade 7) for the coalescer alone out of context (9b9bc9f, seed 1) | the held-line counts of the coalescer reach the frame credit rule in the same cycle, across the die (19.2 ns, 13.65 ns of it routing), and the coalescer's S3 and S4 paths are mostly routing, `runs/pnr_s8_e5a760d.rst`, `doc/spec/coalescer.rst` |
+| `core_clk` misses 75 MHz | 52.04 MHz routed at grade 8, seed 4 (e5a760d); 51.95 MHz at 6074e50, seed 2; 67.7 MHz (grade 8) and 63.1 MHz (grade 7) for the coalescer alone out of context (9b9bc9f, seed 1) | at e5a760d the held-line counts of the coalescer reached the frame credit rule in the same cycle, across the die (19.2 ns, 13.65 ns of it routing), which fec4795 registers at both ends of the crossing (not yet routed), and the coalescer's S3 and S4 paths are mostly routing, `runs/pnr_s8_e5a760d.rst`, `doc/spec/coalescer.rst` |
 | Committed seed does not route | seed 4 of seeds 1 to 4 routed at e5a760d, seeds 1 and 3 came down to 57 and 156 overused wires and diverged | congestion in the transmit sender, the 612-bit frame path and the coalescer's held-line count at the right half of the die, `runs/pnr_s8_e5a760d.rst`, `runs/pnr_s8_6074e50.rst` |
 | `make pnr` and `make pnr-seeds` fail | timing fails on every routed seed, and the committed seed does not route | the two issues above |
 | Grade 7 not closed | no grade 7 route has finished; at ca25924 router2 came down to 2 overused wires and diverged | follows the grade 8 misses |
-| `rate_spread` below 50 M records/s | 31.77 M records/s (e5a760d) | a round robin over 128 queues completes 128 lines in every fourth pass, and no design can sustain more than 39.8 M records/s on it under the 2 us limit (36.9 with the writeback share), see the Specification, Rate on spread traffic |
-| `rate_spread_random` below 50 M records/s | 44.79 M records/s (e5a760d) | while more lines have three slots filled than records are in flight, the grant rule charges every record in flight a line, which allows about 45 M records/s over the credit loop |
-| `hole_behind_queue` misses 2 us | 6,479.4 ns line latency (e5a760d) | far lines complete in the store engine at about 53 core cycles each while the grant rule charges output time only, review row 47 |
-| `store_full_in_order` misses 2 us | 3,356.5 ns line latency (e5a760d) | every line of a queue whose far list holds three-slot lines completes behind a refill that the grant rule does not charge, review row 47 |
+| `rate_spread` below 50 M records/s | 32.53 M records/s (4d68795); 31.77 at e5a760d | a round robin over 128 queues completes 128 lines in every fourth pass, and no design can sustain more than 39.8 M records/s on it under the 2 us limit (36.9 with the writeback share), see the Specification, Rate on spread traffic |
+| `rate_spread_random` below 50 M records/s | 42.56 M records/s (4d68795); 44.79 at e5a760d | while more lines have three slots filled than records are in flight, the grant rule charges every record in flight a line, and the registered counts hold back up to one line more, see the Specification, Credit loop |
+| `hole_behind_queue` misses 2 us | 5,006.5 ns line latency (4d68795); 6,479.4 ns at e5a760d | the grant rule charges the engine time of the far path once it is busy, and the first far lines (8 to 14) complete behind the 8 frames granted before that, review row 47, Specification, Far path charge |
 | Store-out lines can be passed by later lines | no test yet | review row 41: a line finished in the store engine has no reserved place in the output order |
 | Paced teardown lines hold the store engine | no test yet | review row 42: flush pacing is not built, and a teardown runs in the engine's command order |
 | Resources over the estimate | 157 EBR against 147 (e5a760d, seed 4); 35,400 LUT4 cells against 42,000 | the queue configuration RAM was not in the estimate |
