@@ -82,3 +82,8 @@ congestion``.
      - LFE5U-85F-8BG554 seeds 1 and 4, static placer, router2
      - registered credit counts, seed 1 routed with core_clk at 69.22 MHz
        on a store engine path, seed 4 diverged
+   * - ``pnr_s8_10551c6.rst``
+     - 10551c6
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2
+     - seeds 1, 2 and 3 routed, core_clk 60.37 to 66.21 MHz on store
+       engine paths, rx_clk misses on seed 3, seed 4 diverged
