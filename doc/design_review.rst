@@ -644,8 +644,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        first far record are not charged, so ``hole_behind_queue`` still
        misses on lines 8 to 14. A far path of about one record per cycle
        would cover that case too.
-     - Top level: ``hole_behind_queue`` (5,006.5 ns, a listed miss),
-       ``store_full_in_order`` (738.6 ns). Unit: ``tb_rx_credit`` far
+     - Top level: ``hole_behind_queue`` (5,014.5 ns at 5d82608, a listed
+       miss), ``store_full_in_order`` (738.6 ns). Unit: ``tb_rx_credit`` far
        cases and far phases of the random case, with the planted faults
        ``no_far_charge`` and ``no_far_queued``.
    * - 48
