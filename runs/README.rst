@@ -87,3 +87,10 @@ congestion``.
      - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2
      - seeds 1, 2 and 3 routed, core_clk 60.37 to 66.21 MHz on store
        engine paths, rx_clk misses on seed 3, seed 4 diverged
+   * - ``pnr_s8_5d82608.rst``
+     - 4c4dede, 5d82608
+     - LFE5U-85F-8BG554 seeds 1 to 4 (4c4dede), seeds 1 to 7 (5d82608),
+       static placer, router2
+     - with the coalescer timing changes core_clk reaches 67.98 MHz
+       (4c4dede seed 1), seeds 1 and 4 route at 4c4dede and only seed 6
+       at 5d82608

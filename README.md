@@ -69,77 +69,94 @@ goes to `build/`.
 
 ## Status
 
-Every figure below names the commit and the target that made it. The
-short cases, the full-length runs, coverage, the netlist smoke test, both
-protocol models and the full-size place and route were run at e5a760d.
+Every figure below names the commit and the target that made it. Commit
+5d82608 is main with the receive framer's CRC copy of the lane words, the
+last change to the design.
 
 ### Met
 
 - `make ci` passes in a fresh clone with an empty HOME: 7 of 7 stages in
-  13 minutes 24 seconds (9b9bc9f). Lint, synthesis and packing of the
-  whole design pass, and the pin plan passes its check against the Trellis
-  database (61 pins).
-- The full device places and routes at grade 8 on seed 4 with no hold
-  violation, in about 16 minutes, and ecppack packs its bitstream
-  (e5a760d, `runs/pnr_s8_e5a760d.rst`). `rx_clk` (135.96 MHz against
-  125), `tx_clk` (193.84 against 125), `ctrl_clk` (167.45 against 50) and
-  `hb_stat_clk` (141.16 against 50) meet their targets on that route, and
-  the longest crossing is 5.75 ns against its 8 ns bound.
-- The top-level testbench passes 53 of its 55 checks (lint, reference
+  12 minutes 26 seconds (5d82608). Lint, synthesis and packing of the
+  whole design pass, the reset fanout gate passes after packing, and the
+  pin plan passes its check against the Trellis database (61 pins).
+- The full device places and routes at grade 8 with no hold violation,
+  and ecppack packs its bitstream: at 5d82608 on seed 6, the only one of
+  seeds 1 to 7 that routed, in about 8 minutes, at 4c4dede on the
+  committed seed 1 and on seed 4, and at 10551c6 on seeds 1, 2 and 3
+  (`runs/pnr_s8_5d82608.rst`, `runs/pnr_s8_10551c6.rst`). On seed 6 of
+  5d82608, `rx_clk` (141.30 MHz against 125), `tx_clk` (206.40 against
+  125), `ctrl_clk` (160.36 against 50) and `hb_stat_clk` (153.37 against
+  50) meet their targets, and the longest crossing is 4.58 ns against its
+  8 ns bound.
+- The top-level testbench passes 54 of its 55 checks (lint, reference
   model self-test, the model counterexample cases, 41 short cases and three
-  four-state Icarus runs), with the two listed misses below (`make -C tb`,
-  9b9bc9f; the 41 short cases again at e5a760d with the same result).
-  Among them are one queue in order, each line's last record three places
-  late, reversed groups, spread traffic, the ring wrap with a next-lap
-  record early, CRC errors on both links, a rejection during a replay, the
-  full replay window, an ASIC reset on each of eight edges of a frame, the
-  store filling with in-order frames flowing, the written index when a line
-  leaves from the store, the credit restart, a lost transmit start marker,
-  the writeback share, each domain's reset alone with an access as it ends,
-  and all 14 link model counterexamples.
-- Sustained input rate at the pins (`make -C tb full`, e5a760d): 51.22 M
-  records/s for one queue in order (`rate_one_queue`), 51.20 with each
-  line's last record three places late (`rate_last_late`) and 51.53 with
+  four-state Icarus runs) with one listed miss, `hole_behind_queue`
+  (`make -C tb` inside `make ci`, 5d82608). Among the passing cases are one
+  queue in order, each line's last record three places late, reversed
+  groups, spread traffic, the ring wrap with a next-lap record early, CRC
+  errors on both links, a rejection during a replay, the full replay
+  window, an ASIC reset on each of eight edges of a frame, the store
+  filling to 1,024 entries with in-order frames flowing
+  (`store_full_in_order`, 738.6 ns worst line latency), the written index
+  when a line leaves from the store, the credit restart, a lost transmit
+  start marker, the writeback share, each domain's reset alone with an
+  access as it ends, and all 14 link model counterexamples.
+- Sustained input rate at the pins (`make -C tb full`, 5d82608): 51.17 M
+  records/s for one queue in order (`rate_one_queue`), 51.04 with each
+  line's last record three places late (`rate_last_late`) and 51.38 with
   reversed groups (`rate_reversed`), against 50.
 - Worst latency of a record that completes a line: 1,907.9 ns against
-  2 us (`latency_worst`, e5a760d).
-- Recovery after an ASIC reset: 62.2 us from clock stop to traffic
-  (`recovery_asic_reset`, e5a760d), against 1 ms.
-- Both Murphi models pass under five minutes (`make model`, e5a760d): the
-  link model with 2,506,924 states in 90 s and the coalescer model with
-  19,885,105 states in 128 s. Every planted copy is caught: 11 of the link
-  model (`make -C model mutants`) and 7 of the coalescer
-  model (`model/broken/plant.py`).
-- The coalescer alone meets the cycle target in its unit testbench
-  (`tb/unit/core/run.sh`, e5a760d): 1.000 (in order), 1.249 (each line's
-  last record three places late), 1.249 (one swap per line), 1.189
-  (reversed groups) and 1.000 (2,044 queues) cycles per record against
-  1.5. Ten of its eleven planted faults are caught, see the known issues.
-- Line coverage of the short cases: 93.2% of 3,777 RTL lines against 90%
-  (`make -C tb coverage`, e5a760d).
+  2 us (`latency_worst`, 5d82608).
+- Recovery after an ASIC reset: 61.04 us from clock stop to traffic
+  (`recovery_asic_reset`, 5d82608), against 1 ms.
+- Line coverage of the short cases: 92.6% of 3,886 RTL lines against 90%
+  (`make -C tb coverage`, 4c4dede).
 - The smoke test on the synthesized netlist passes: the block RAM model
   check, `register_reset_values` and `one_queue_in_order` (`make -C tb
-  netlist`, e5a760d). A four-state Icarus run of `one_queue_in_order`,
+  netlist`, 4c4dede). A four-state Icarus run of `one_queue_in_order`,
   `credit_restart` and `teardown_partial` shows no unknown value on any
-  control output after reset (part of `make ci`).
+  control output after reset (part of `make ci`, 5d82608).
+- Both Murphi models pass under five minutes (`make model`, e5a760d; the
+  models have not changed since): the link model with 2,506,924 states in
+  90 s and the coalescer model with 19,885,105 states in 128 s. Every
+  planted copy is caught: 11 of the link model (`make -C model mutants`)
+  and 7 of the coalescer model (`model/broken/plant.py`).
+- The coalescer alone meets the cycle target in its unit testbench
+  (`tb/unit/core/run.sh`, ee5b5af): 1.000 (in order), 1.249 (each line's
+  last record three places late), 1.249 (one swap per line), 1.189
+  (reversed groups) and 1.000 (2,044 queues) cycles per record against
+  1.5, and all 12 of its planted faults are caught.
+- The coalescer alone meets 75 MHz out of context at grade 8: 87.18 MHz
+  on seed 1 and 86.34 MHz on seed 2 (`flow/ooc.sh coalescer_core`,
+  b3019dd), against 67.65 and 72.05 MHz at 9b9bc9f. The transmit link
+  (`tx_link`, 9901127: `core_clk` 115.34, `tx_eclk_pll` 221.39 MHz), the
+  write scheduler (126.28 MHz) and the receive link (`rx_link`, 8e026a0:
+  `rx_clk_p` 177.53 and 165.51 MHz on seeds 1 and 2) meet their
+  requirements out of context at grade 8.
+- The unit testbenches of the receive link (`tb/unit/rx/run.sh`, 8e026a0,
+  ten planted faults) and of the transmit link and scheduler (`make -C
+  tb/unit/tx sim plants`, 9901127, 18 planted faults) pass and catch every
+  planted fault. They are not part of `make ci`.
 - The planted faults of `tests/mutants.tsv` (five, one in the constraints)
-  are each caught in `make ci`.
+  are each caught in `make ci` (5d82608).
 
 ### Known issues
 
 | Issue | Figure | Cause or reason |
 |---|---|---|
-| `core_clk` misses 75 MHz | 52.04 MHz routed at grade 8, seed 4 (e5a760d); 51.95 MHz at 6074e50, seed 2; 67.7 MHz (grade 8) and 63.1 MHz (grade 7) for the coalescer alone out of context (9b9bc9f, seed 1) | at e5a760d the held-line counts of the coalescer reached the frame credit rule in the same cycle, across the die (19.2 ns, 13.65 ns of it routing), which fec4795 registers at both ends of the crossing (not yet routed), and the coalescer's S3 and S4 paths are mostly routing, `runs/pnr_s8_e5a760d.rst`, `doc/spec/coalescer.rst` |
-| Committed seed does not route | seed 4 of seeds 1 to 4 routed at e5a760d, seeds 1 and 3 came down to 57 and 156 overused wires and diverged | congestion in the transmit sender, the 612-bit frame path and the coalescer's held-line count at the right half of the die, `runs/pnr_s8_e5a760d.rst`, `runs/pnr_s8_6074e50.rst` |
-| `make pnr` and `make pnr-seeds` fail | timing fails on every routed seed, and the committed seed does not route | the two issues above |
-| Grade 7 not closed | no grade 7 route has finished; at ca25924 router2 came down to 2 overused wires and diverged | follows the grade 8 misses |
-| `rate_spread` below 50 M records/s | 32.53 M records/s (4d68795); 31.77 at e5a760d | a round robin over 128 queues completes 128 lines in every fourth pass, and no design can sustain more than 39.8 M records/s on it under the 2 us limit (36.9 with the writeback share), see the Specification, Rate on spread traffic |
-| `rate_spread_random` below 50 M records/s | 42.56 M records/s (4d68795); 44.79 at e5a760d | while more lines have three slots filled than records are in flight, the grant rule charges every record in flight a line, and the registered counts hold back up to one line more, see the Specification, Credit loop |
-| `hole_behind_queue` misses 2 us | 5,006.5 ns line latency (4d68795); 6,479.4 ns at e5a760d | the grant rule charges the engine time of the far path once it is busy, and the first far lines (8 to 14) complete behind the 8 frames granted before that, review row 47, Specification, Far path charge |
+| `core_clk` misses 75 MHz | 65.27 MHz routed at grade 8 (5d82608, seed 6); 67.98 MHz at 4c4dede, seed 1, the best routed figure; 52.04 MHz at e5a760d | every remaining path is mostly routing from a RAM to logic placed away from it: the store engine assembler and far list state, the line RAM column outputs into the S3 SECDED decoder, and the queue configuration read address, `runs/pnr_s8_5d82608.rst` |
+| Committed seed does not route at 5d82608 | seed 1 came down to 4 overused wires and diverged; of seeds 1 to 7 only seed 6 routed | the routing margin moves from seed to seed with small changes of the netlist (seeds 1 and 4 routed at 4c4dede, seeds 1 to 3 at 10551c6), and the remaining overuse sits in the coalescer pipeline in the middle of the die, `runs/pnr_s8_9901127.rst` |
+| `make pnr` and `make pnr-seeds` fail | timing fails on every routed seed | the two issues above |
+| `rx_clk` margin | 119.72 MHz at 4c4dede, seed 4, and 108.74 MHz at 10551c6, seed 3, against 125 | the lane word registers drove the CRC tree directly; 5d82608 gives the CRC its own register copy (141.30 MHz on seed 6), which has routed on one seed so far |
+| Grade 7 not closed | no grade 7 route of the full device has been run to the end; the coalescer alone reaches 72.37 and 72.31 MHz out of context at grade 7 (c51a5bf, seeds 1 and 2) against 75 | S4 deferral and `s4_live` paths to registers placed far from the context logic, `doc/spec/coalescer.rst` |
+| `hole_behind_queue` misses 2 us | 5,014.5 ns line latency (5d82608); 6,479.4 ns at e5a760d | the grant rule charges the engine time of the far path only once the path is busy, and the first far lines (8 to 14) complete behind the 8 frames granted before that, review row 47, Specification, Far path charge |
+| `rate_spread` below 50 M records/s | 32.58 M records/s (5d82608) | a round robin over 128 queues completes 128 lines in every fourth pass, and no design can sustain more than 39.8 M records/s on it under the 2 us limit (36.9 with the writeback share), see the Specification, Rate on spread traffic |
+| `rate_spread_random` below 50 M records/s | 42.38 M records/s (5d82608); 44.79 at e5a760d before the counts were registered | while more lines have three slots filled than records are in flight, the grant rule charges every record in flight a line, and the registered counts hold back up to one line more, see the Specification, Credit loop |
+| Far path charge is calibrated | 44 output units per record in flight while the far path is busy | set from the measured engine time, not derived as a bound, so a slower far walk or refill can still exceed 2 us, review row 47 |
 | Store-out lines can be passed by later lines | no test yet | review row 41: a line finished in the store engine has no reserved place in the output order |
 | Paced teardown lines hold the store engine | no test yet | review row 42: flush pacing is not built, and a teardown runs in the engine's command order |
-| Resources over the estimate | 157 EBR against 147 (e5a760d, seed 4); 35,400 LUT4 cells against 42,000 | the queue configuration RAM was not in the estimate |
-| Coalescer unit test misses a planted fault | `planted_global_refill_hold` is not caught, so `tb/unit/core/run.sh` fails (e5a760d) | not yet traced; the refill case of the testbench passes with every queue held for the refill, so it no longer tells the per-queue hold from the global one |
+| Resources over the estimate | 157 EBR against 147 (every routed run); about 35,100 LUT4 cells against 42,000 | the queue configuration RAM was not in the estimate |
+| Unit testbenches outside CI | `tb/unit/core`, `tb/unit/rx`, `tb/unit/tx` | the coalescer suite takes about 35 minutes on Icarus, so the unit suites run by hand |
 | Not built | | timeout flush unit, interrupt moderation, control CPU, register flush of one queue (hook and register bit only) |
 | Assumed device figure | DELAYF tap 25 ps | not confirmed from the device documentation |
 
