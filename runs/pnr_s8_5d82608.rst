@@ -24,7 +24,7 @@ Routing
      - routed at iteration 116
      - 4 overused wires at iteration 93, diverged, stopped at iteration
        325 with 1,710; run again with ``--threads 3`` and the heatmap,
-       the same 4 at iteration 93, stopped at iteration 214
+       the same 4 at iteration 93, stopped at iteration 218
    * - 2
      - 574 at iteration 25, diverged, stopped at iteration 52
      - 19 at iteration 152, diverged, stopped at iteration 266
