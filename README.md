@@ -79,11 +79,12 @@ last change to the design.
   12 minutes 26 seconds (5d82608). Lint, synthesis and packing of the
   whole design pass, the reset fanout gate passes after packing, and the
   pin plan passes its check against the Trellis database (61 pins).
-- The full device places and routes at grade 8 with no hold violation,
-  and ecppack packs its bitstream: at 5d82608 on seed 6, the only one of
-  seeds 1 to 7 that routed, in about 8 minutes, at 4c4dede on the
-  committed seed 1 and on seed 4, and at 10551c6 on seeds 1, 2 and 3
-  (`runs/pnr_s8_5d82608.rst`, `runs/pnr_s8_10551c6.rst`). On seed 6 of
+- The full device places and routes at grade 8 with no hold violation:
+  at 5d82608 on seed 6, the only one of seeds 1 to 7 that routed, in
+  about 8 minutes, at 4c4dede on the committed seed 1 and on seed 4, and
+  at 10551c6 on seeds 1, 2 and 3 (`runs/pnr_s8_5d82608.rst`,
+  `runs/pnr_s8_10551c6.rst`). ecppack packs the bitstreams of 5d82608
+  seed 6 and 4c4dede seed 1. On seed 6 of
   5d82608, `rx_clk` (141.30 MHz against 125), `tx_clk` (206.40 against
   125), `ctrl_clk` (160.36 against 50) and `hb_stat_clk` (153.37 against
   50) meet their targets, and the longest crossing is 4.58 ns against its
