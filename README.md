@@ -76,7 +76,8 @@ last change to the design.
 ### Met
 
 - `make ci` passes in a fresh clone with an empty HOME: 7 of 7 stages in
-  12 minutes 26 seconds (5d82608). Lint, synthesis and packing of the
+  8 minutes 18 seconds (427c40b), and in 12 minutes 26 seconds at 5d82608
+  with place-and-route runs sharing the machine. Lint, synthesis and packing of the
   whole design pass, the reset fanout gate passes after packing, and the
   pin plan passes its check against the Trellis database (61 pins).
 - The full device places and routes at grade 8 with no hold violation:
