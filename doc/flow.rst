@@ -134,9 +134,14 @@ check fails on ``core_rst_rx`` (466 pins at e5a760d), which shows that it
 can fail.
 
 The write scheduler loads its frame register from select copies that are
-registered a cycle ahead of the finish signals they replace. A k-induction
-proof (depth 3) shows that every copy equals its finish signal after
-reset. Run it outside CI with ``cd rtl/sched && sby -f write_scheduler.sby
+registered a cycle ahead of the finish signals they replace, and it picks
+a job in the cycle in which the job before finishes. A k-induction proof
+(depth 4) shows that every copy equals its finish signal after reset, that
+a job's last cycle sees the configuration of its own queue, that an item
+job keeps the head item until it finishes, and that no read of the
+written-index table falls in a cycle that writes it. With the table read
+moved to the cycle of the pick, the induction fails on that last
+assertion. Run it outside CI with ``cd rtl/sched && sby -f write_scheduler.sby
 -d ../../build/flow/write_scheduler_prove``.
 
 ``flow/report.py congestion PREFIX`` reads the last router2 congestion map

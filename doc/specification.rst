@@ -436,6 +436,55 @@ for the 255 messages of other vectors, 39 us more. Without interrupts the
 bound is 2,048 x 152 ns = 311 us. At the sustained rate without a backlog
 a whole round takes the 437 us given above.
 
+Scheduler cycles
+~~~~~~~~~~~~~~~~
+
+The write scheduler runs one job at a time: a line image, a written index
+item, a pending writeback or an interrupt message. A job is picked in
+cycle P and finishes in cycle P + 3, when the ring base and writeback
+address of its queue arrive from the queue configuration read port. That
+port takes three cycles, because an address register sits beside each
+group of three of its 15 RAM blocks, so the pick only has to reach those
+registers. The job loads the frame register as it finishes, and the next
+job is picked in the same cycle. A job that finds the frame register
+still full waits in its last cycle until the transmit link has taken the
+frame, so the pick never depends on the link's ready.
+
+The written-index table is read in cycle P + 1 from the registered job
+queue. The job before writes its entry on the edge that ends cycle P, even
+when it finishes in that cycle, so the read always sees it and a job that
+follows another of the same queue needs no bypass. The table output is
+registered once more before the job uses it.
+
+At full line rate the output sends one line frame in every 68 ns, 5.1 core
+cycles, and the writeback share passes one short frame after every two
+line frames. The scheduler therefore has to run one and a half jobs in
+every 5.1 cycles, or three jobs in the 11.4 cycles that the output needs
+for 38 units. The frame build of the transmit link takes a line frame at
+most every fourth cycle and a short frame in one cycle, which delays some
+hand-overs further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheduler
+     - Cycles for two lines and one short frame
+     - With the frame build
+   * - jobs one after the other, two-cycle read port
+     - 9
+     - 11
+   * - jobs one after the other, three-cycle read port
+     - 12
+     - 12
+   * - next job picked as one finishes, three-cycle read port
+     - 9
+     - 10
+
+Only the last row keeps up with the 11.4 cycles of the output while the
+read address is registered, and it leaves 1.4 cycles of margin in every
+38 units. Lines alone leave the scheduler every fourth cycle, at the pace
+of the frame build, against 5.1 cycles at the output.
+
 Credits and latency
 -------------------
 
@@ -1007,8 +1056,8 @@ flight can complete a line (T of at least N), P = N, and an idle output
 allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
 would.
 
-The path of R from the receive pins to the output queue is 357 ns (56 + 40
-+ 160 + 53 + 48 ns for capture, crossing, coalescer, scheduler and frame
+The path of R from the receive pins to the output queue is 371 ns (56 + 40
++ 160 + 67 + 48 ns for capture, crossing, coalescer, scheduler and frame
 build, and the unit crossing and ODDRX2F). With the assumed ASIC reaction R
 arrives at most 186 ns after the grant, so its line waits in the output
 queue long before the work ahead of it is done, and the bound above
@@ -1017,7 +1066,7 @@ arrives. If the output goes idle before R's line is ready, only lines of
 records that arrive after that moment stand ahead of R, and those records
 arrive no faster than the link rate of 16 ns each, which only lowers the
 figure. At light load the latency is R's path, a frame in progress and its
-own frame, 357 + 68 + 68 = 493 ns.
+own frame, 371 + 68 + 68 = 507 ns.
 
 A refill (see Line coalescer, Line advance) holds only the records of its
 own queue. If R belongs to that queue, it waits for at most 69 core cycles

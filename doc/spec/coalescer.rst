@@ -78,7 +78,7 @@ build sit in the same module.
      - last record of a frame placed, and the frame was general
    * - ``qcfg_*``
      - in, out
-     - read port of the write scheduler, data two cycles after
+     - read port of the write scheduler, data three cycles after
        ``qcfg_rd_queue``
    * - ``qcnt_valid[3:0]``, ``qcnt_queue``
      - out
@@ -115,9 +115,11 @@ control RAM holds enable, ring size, interrupt enable, vector, the two
 pending bits of teardown and flush, and a live tag. It is read by the
 pipeline on one port and by the register bus on the other. The address RAM holds ring base,
 writeback address, interrupt enable, vector, moderation and timeout. Its
-second port is the read port of the write scheduler, with its output
-registered so that ``qcfg_*`` follow ``qcfg_rd_queue`` by exactly two
-cycles. Interrupt enable and vector are written to both RAMs.
+second port is the read port of the write scheduler. The RAM is built as
+five groups of three blocks, and each group has its own register of
+``qcfg_rd_queue`` beside it and a register on its output, so that
+``qcfg_*`` follow ``qcfg_rd_queue`` by exactly three cycles. Interrupt
+enable and vector are written to both RAMs.
 
 A queue is live while its live tag equals the tag of the current reset
 epoch, and it is enabled when it is live and its ``Q_CONTROL[0]`` is set.

@@ -149,7 +149,7 @@ ORs the acknowledges and read data.
        through a read port of its own (``qcfg_rd_queue`` in,
        ``qcfg_ring_base[51:12]``, ``qcfg_wb_addr[51:3]``,
        ``qcfg_int_enable``, ``qcfg_vector[7:0]``,
-       ``qcfg_moderation[15:0]`` out, two cycles later)
+       ``qcfg_moderation[15:0]`` out, three cycles later)
    * - transmit link
      - ``TX_REPLAY_TIMER``, ``TX_OUTSTANDING``
    * - interrupt unit

@@ -132,11 +132,32 @@ module queue_config (
     reg  [129:0] adr_wdata;
     wire [129:0] adr_port;
 
-    core_ram_rw #(.WIDTH(130), .ADDR_BITS(11), .OUTPUT_REG(1)) address_ram (
-        .clk(clk), .a_write(adr_write), .a_addr(ctl_addr), .a_write_data(adr_wdata),
-        .a_read_data(adr_rdata), .b_write(1'b0), .b_addr(qcfg_rd_queue), .b_write_data(130'd0),
-        .b_read_data(adr_port)
-    );
+    // Split the RAM into groups of three blocks, each with a register of the
+    // scheduler's read queue beside it. The pick then drives only these
+    // registers, and qcfg_* follow qcfg_rd_queue by three cycles.
+    localparam GROUP_BITS = 27;
+    localparam GROUPS = 5;
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : address_group
+            localparam LOW = GROUP_BITS * group;
+            localparam WIDTH = (130 - LOW < GROUP_BITS) ? 130 - LOW : GROUP_BITS;
+
+            reg [10:0] read_queue;
+
+            (* keep *)
+            always @(posedge clk)
+                read_queue <= qcfg_rd_queue;
+
+            core_ram_rw #(.WIDTH(WIDTH), .ADDR_BITS(11), .OUTPUT_REG(1)) address_ram (
+                .clk(clk), .a_write(adr_write), .a_addr(ctl_addr),
+                .a_write_data(adr_wdata[LOW +: WIDTH]), .a_read_data(adr_rdata[LOW +: WIDTH]),
+                .b_write(1'b0), .b_addr(read_queue), .b_write_data({WIDTH{1'b0}}),
+                .b_read_data(adr_port[LOW +: WIDTH])
+            );
+        end
+    endgenerate
 
     assign qcfg_ring_base = adr_port[39:0];
     assign qcfg_wb_addr = adr_port[88:40];

@@ -110,13 +110,12 @@ module write_scheduler #(
     wire [15:0]  head_written  = item_head[19:4];
     wire [3:0]   head_log2size = item_head[3:0];
 
-    wire line_waiting = item_count != 2'd0 && !head_kind;
-
     // Queues with unreported entries, each listed once
     (* no_rw_check *)
     reg  [10:0] pending_ram [0:2047];
     reg  [11:0] pending_write;
     reg  [11:0] pending_read;
+    reg  [10:0] pending_fetched;
     reg  [10:0] pending_head;
     reg         pending_valid;
     reg         pending_fetch;
@@ -129,9 +128,13 @@ module write_scheduler #(
             pending_ram[pending_write[10:0]] <= pending_queue;
     end
 
+    // Register the fetched queue beside the pick, since the RAM may sit far
+    // from it and its output is slow
     always @(posedge core_clk) begin
         if (!pending_valid && !pending_fetch && pending_read != pending_write)
-            pending_head <= pending_ram[pending_read[10:0]];
+            pending_fetched <= pending_ram[pending_read[10:0]];
+        if (pending_fetch)
+            pending_head <= pending_fetched;
     end
 
     always @(posedge core_clk or posedge core_rst) begin
@@ -155,11 +158,11 @@ module write_scheduler #(
         end
     end
 
-    // Written index and pending mark of every queue. A job reads its entry
-    // only after the previous job has written, so no bypass is built.
+    // Written index and pending mark of every queue
     (* no_rw_check *)
     reg  [16:0] table_ram [0:2047];
     reg  [16:0] table_data;
+    reg  [16:0] table_entry;
     wire        table_read;
     wire [10:0] table_read_queue;
     wire        table_write;
@@ -171,12 +174,16 @@ module write_scheduler #(
             table_ram[table_write_queue] <= table_write_data;
         if (table_read)
             table_data <= table_ram[table_read_queue];
+        table_entry <= table_data;
     end
 
-    wire        table_dirty   = table_data[16];
-    wire [15:0] table_written = table_data[15:0];
+    wire        table_dirty   = table_entry[16];
+    wire [15:0] table_written = table_entry[15:0];
 
-    // Pick the next job
+    // Job state. A job is picked in cycle P and finishes in its last step,
+    // three cycles later at the earliest, when the configuration of its
+    // queue is there. The next job is picked in the cycle in which one
+    // finishes, so at most one job is on its way at any time.
     reg        job_busy;
     reg [1:0]  job_step;
     reg [1:0]  job_kind;
@@ -185,28 +192,64 @@ module write_scheduler #(
     reg [10:0] interrupt_queue;
     reg [7:0]  interrupt_vector;
 
-    wire out_free     = !frm_valid || frm_ready;
-    wire share_open   = !line_waiting || share_count >= SHARE;
-    wire can_decide   = !init && !job_busy;
+    localparam [1:0] STEP_LAST = 2'd2;
 
-    // Take a writeback only while the interrupt unit can count it
-    wire pick_interrupt = can_decide && out_free && intr_valid && share_open;
-    wire pick_index     = can_decide && !pick_interrupt && item_count != 2'd0 && head_kind;
-    wire pick_writeback = can_decide && out_free && !pick_interrupt && !pick_index &&
-                          pending_valid && share_open && wb_count_ready;
-    wire pick_line      = can_decide && out_free && !pick_interrupt && !pick_index &&
-                          !pick_writeback && line_waiting;
+    wire job_item  = job_kind == JOB_LINE || job_kind == JOB_INDEX;
+    wire job_frame = job_kind != JOB_INDEX;
+
+    // Finish only into an empty frame register, so that no job waits on
+    // the transmit link's ready in the cycle of its pick
+    wire finish      = job_busy && job_step == STEP_LAST && !(job_frame && frm_valid);
+    wire finish_line = finish && job_kind == JOB_LINE;
+    wire finish_item = finish && job_item;
+    wire finish_wb   = finish && job_kind == JOB_WRITEBACK;
+    wire finish_int  = finish && job_kind == JOB_INTERRUPT;
+
+    // Pick from the item behind the head while the head is the job on its way
+    wire        head_claimed    = job_busy && job_item;
+    wire        candidate_valid = head_claimed ? item_count == 2'd2 : item_count != 2'd0;
+    wire        candidate_kind  = head_claimed ? item_next[ITEM_BITS-1] : head_kind;
+    wire [10:0] candidate_queue = head_claimed ? item_next[ITEM_BITS-2 -: 11] : head_queue;
+    wire        candidate_line  = candidate_valid && !candidate_kind;
+
+    // Take a writeback only while the interrupt unit can count it. The
+    // ready is used a cycle late, which its count FIFO allows because jobs
+    // finish at least three cycles apart.
+    reg count_ready;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            count_ready <= 1'b0;
+        else
+            count_ready <= wb_count_ready;
+    end
+
+    // Pick the next job
+    wire share_open     = !candidate_line || share_count >= SHARE;
+    wire can_decide     = !init && (!job_busy || finish);
+    wire candidate_wb   = !(candidate_valid && candidate_kind) && pending_valid && share_open &&
+                          count_ready;
+
+    wire pick_interrupt = can_decide && intr_valid && share_open;
+    wire pick_index     = can_decide && !pick_interrupt && candidate_valid && candidate_kind;
+    wire pick_writeback = can_decide && !pick_interrupt && candidate_wb;
+    wire pick_line      = can_decide && !pick_interrupt && !candidate_wb && candidate_line;
     wire pick           = pick_interrupt || pick_index || pick_writeback || pick_line;
 
-    wire [10:0] pick_queue = pick_writeback ? pending_head :
-                             pick_interrupt ? intr_queue : head_queue;
+    // An interrupt job needs no configuration, so the read queue is chosen
+    // without the interrupt unit's signals and changes only where a job may
+    // be picked. It stays steady until the configuration arrives.
+    wire [10:0] pick_queue = candidate_wb ? pending_head : candidate_queue;
 
-    // Keep the read queue steady until the configuration arrives
-    assign qcfg_rd_queue    = pick ? pick_queue : job_queue;
-    assign table_read       = pick;
-    assign table_read_queue = pick_queue;
+    assign qcfg_rd_queue    = can_decide ? pick_queue : job_queue;
     assign pending_pop      = pick_writeback;
     assign intr_ready       = pick_interrupt;
+
+    // Read the table in the cycle after the pick. The job before has then
+    // written its entry, even when it finished in the cycle of the pick, so
+    // no bypass is needed.
+    assign table_read       = job_busy && job_step == 2'd0;
+    assign table_read_queue = job_queue;
 
     // The job queue is reset because it addresses the configuration RAM
     // through qcfg_rd_queue, a port that must not show an unknown value.
@@ -219,10 +262,10 @@ module write_scheduler #(
             job_busy  <= 1'b1;
             job_step  <= 2'd0;
             job_queue <= pick_queue;
-        end else if (job_busy) begin
-            job_step <= job_step + 2'd1;
-            if (job_step == 2'd1)
-                job_busy <= 1'b0;
+        end else if (finish) begin
+            job_busy  <= 1'b0;
+        end else if (job_busy && job_step != STEP_LAST) begin
+            job_step  <= job_step + 2'd1;
         end
     end
 
@@ -239,17 +282,11 @@ module write_scheduler #(
             share_count <= 8'd0;
         else if (pick_line)
             share_count <= share_count + 8'd17 > SHARE_CAP ? SHARE_CAP : share_count + 8'd17;
-        else if ((pick_writeback || pick_interrupt) && line_waiting)
+        else if ((pick_writeback || pick_interrupt) && candidate_line)
             share_count <= share_count - SHARE;
     end
 
-    // Finish the job once the configuration is there
-    wire finish      = job_busy && job_step == 2'd1;
-    wire finish_line = finish && job_kind == JOB_LINE;
-    wire finish_item = finish && (job_kind == JOB_LINE || job_kind == JOB_INDEX);
-    wire finish_wb   = finish && job_kind == JOB_WRITEBACK;
-    wire finish_int  = finish && job_kind == JOB_INTERRUPT;
-
+    // Finish the job
     assign item_pop = finish_item;
 
     assign table_write       = init || finish_item || (finish_wb && table_dirty);
@@ -309,7 +346,8 @@ module write_scheduler #(
     end
 
     // Register the frame selects a cycle ahead, one copy per 36-bit unit.
-    // A finish always follows the step-0 cycle of its job, so each copy
+    // A job reaches its last step from the step before or waits in it, and
+    // it finishes there once the frame register is empty, so each copy
     // equals its finish signal, and no single net reaches all 612 bits.
     localparam UNITS = 17;
 
@@ -319,7 +357,9 @@ module write_scheduler #(
                                     32'd0, 468'd0};
     wire [611:0] interrupt_frame = {4'd3, 9'd0, interrupt_vector, interrupt_queue, 80'd0, 32'd0,
                                     468'd0};
-    wire         finish_next     = job_busy && job_step == 2'd0;
+    wire         last_next       = job_busy && (job_step == STEP_LAST - 2'd1 ||
+                                                (job_step == STEP_LAST && !finish));
+    wire         finish_next     = last_next && (!frm_valid || frm_ready);
 
     reg [UNITS-1:0] load_line;
     reg [UNITS-1:0] load_writeback;
@@ -372,28 +412,71 @@ module write_scheduler #(
     // from the cycle after the coalescer hands it over until the link counts
     // it, including a line that passes straight through, so the grant rule
     // needs no allowance for the line in hand.
+    wire        first_line = item_count != 2'd0 && !head_kind;
     wire        next_line  = item_count == 2'd2 && !item_next[ITEM_BITS-1];
-    wire [5:0]  held_lines = (line_waiting ? 6'd17 : 6'd0) + (next_line ? 6'd17 : 6'd0);
+    wire [5:0]  held_lines = (first_line ? 6'd17 : 6'd0) + (next_line ? 6'd17 : 6'd0);
     wire [12:0] held_units = {1'b0, tx_units_queued} + {7'd0, held_lines}
                            + {8'd0, frm_valid ? frm_units : 5'd0};
 
     assign out_units_queued = held_units[12] ? 12'hFFF : held_units[11:0];
 
-    // Check that every select copy equals its finish signal
+    // Check the select copies and the job overlap
 `ifdef FORMAL
-    reg formal_started = 1'b0;
+    reg        formal_started = 1'b0;
+    reg [1:0]  formal_cycles = 2'd0;
+    reg [10:0] read_queue_1;
+    reg [10:0] read_queue_2;
+    reg [10:0] read_queue_3;
 
-    always @(posedge core_clk)
+    // Count FIFO of the vector unit: four entries, ready below three
+    (* anyseq *) reg formal_count_pop;
+    reg [2:0]  formal_counts = 3'd0;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            formal_counts <= 3'd0;
+        else
+            formal_counts <= formal_counts + {2'd0, wb_count_valid} -
+                             {2'd0, formal_count_pop && formal_counts != 3'd0};
+    end
+
+    always @(posedge core_clk) begin
         formal_started <= 1'b1;
+        if (formal_cycles != 2'd3)
+            formal_cycles <= formal_cycles + 2'd1;
+        read_queue_1 <= qcfg_rd_queue;
+        read_queue_2 <= read_queue_1;
+        read_queue_3 <= read_queue_2;
+    end
 
     always @(*) begin
         if (!formal_started)
             assume (core_rst);
+        assume (wb_count_ready == (!core_rst && formal_counts < 3'd3));
         if (formal_started) begin
             assert (load_line == {UNITS{finish_line}});
             assert (load_writeback == {UNITS{finish_wb}});
             assert (load_interrupt == {UNITS{finish_int}});
+            assert (job_step <= STEP_LAST);
+            assert (item_count <= 2'd2);
+            assert (!(init && job_busy));
+
+            // The item job owns the head item until it finishes
+            assert (!head_claimed || (item_count != 2'd0 && head_queue == job_queue &&
+                                      head_kind == (job_kind == JOB_INDEX)));
+
+            // No table read meets a table write
+            assert (!(table_read && table_write));
+
+            // No count is pushed into a full FIFO
+            assert ({1'b0, formal_counts} + {3'd0, wb_count_valid} +
+                    {3'd0, job_busy && job_kind == JOB_WRITEBACK} <= 4'd4);
+            assert (!wb_count_valid || !job_busy || job_step == 2'd0);
         end
+
+        // The configuration in the last step is that of the job's queue
+        if (formal_cycles == 2'd3 && job_busy && job_step == STEP_LAST)
+            assert (read_queue_3 == job_queue);
     end
 `endif
 

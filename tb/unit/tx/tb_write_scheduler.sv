@@ -33,7 +33,7 @@ module tb_write_scheduler;
     wire [3:0]   qcnt_valid;
     wire [10:0]  qcnt_queue;
     wire         wb_count_valid;
-    reg          wb_count_ready = 1'b1;
+    wire         wb_count_ready;
     wire [7:0]   wb_count_vector;
     wire [10:0]  wb_count_queue;
     wire         intr_valid;
@@ -59,6 +59,27 @@ module tb_write_scheduler;
         end
         if (intr_ready && messages_held)
             message_read <= message_read + 1;
+    end
+
+    // Count FIFO of the vector unit: four entries, ready below three, taken
+    // slowly at random in the mixed and spread phases so that it fills
+    integer count_held = 0;
+    integer count_full_seen = 0;
+    integer count_take_share = 5;
+
+    assign wb_count_ready = !core_rst && count_held < 3;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            count_held = 0;
+        end else begin
+            if (wb_count_valid && count_held == 4)
+                fail("writeback count pushed into a full count FIFO");
+            if (count_held >= 3)
+                count_full_seen = count_full_seen + 1;
+            count_held = count_held + (wb_count_valid && count_held < 4 ? 1 : 0) -
+                         (count_held != 0 && ($urandom % 100) < count_take_share ? 1 : 0);
+        end
     end
 
     write_scheduler dut (
@@ -92,7 +113,7 @@ module tb_write_scheduler;
         end
     endtask
 
-    // Queue configuration, read two cycles after the queue is presented
+    // Queue configuration, read three cycles after the queue is presented
     reg [51:12] ring_base [0:2047];
     reg [51:3]  wb_addr [0:2047];
     reg         int_enable [0:2047];
@@ -100,18 +121,45 @@ module tb_write_scheduler;
     reg [3:0]   log2size [0:2047];
     reg [10:0]  config_stage1;
     reg [10:0]  config_stage2;
+    reg [10:0]  config_stage3;
 
     always @(posedge core_clk) begin
         config_stage1   <= qcfg_rd_queue;
         config_stage2   <= config_stage1;
+        config_stage3   <= config_stage2;
     end
 
     always @(*) begin
-        qcfg_ring_base  = ring_base[config_stage2];
-        qcfg_wb_addr    = wb_addr[config_stage2];
-        qcfg_int_enable = int_enable[config_stage2];
-        qcfg_vector     = vector[config_stage2];
+        qcfg_ring_base  = ring_base[config_stage3];
+        qcfg_wb_addr    = wb_addr[config_stage3];
+        qcfg_int_enable = int_enable[config_stage3];
+        qcfg_vector     = vector[config_stage3];
         qcfg_moderation = 16'd0;
+    end
+
+    // Every read of the written-index table returns the last value written,
+    // including a write on the edge of the read. The planted fault reads the
+    // table in the cycle of the pick, as a job would without the overlap
+    // rule, so a job picked as another finishes reads a stale entry.
+    reg [16:0] table_model [0:2047];
+    reg        table_checked = 1'b0;
+    reg [10:0] table_checked_queue;
+    integer    table_reads = 0;
+    integer    table_stale = 0;
+
+    always @(negedge core_clk) begin
+        if (table_checked) begin
+            table_reads = table_reads + 1;
+            if (dut.table_data !== table_model[table_checked_queue]) begin
+                table_stale = table_stale + 1;
+                fail($sformatf("table read of queue %0d gives %h, last written %h", table_checked_queue,
+                               dut.table_data, table_model[table_checked_queue]));
+            end
+        end
+        if (!core_rst && dut.table_write)
+            table_model[dut.table_write_queue] = dut.table_write_data;
+        table_checked       = !core_rst && dut.table_read;
+        table_checked_queue = dut.table_read_queue;
     end
 
     // Coalescer model: one open line per queue
@@ -478,6 +526,12 @@ module tb_write_scheduler;
         if (!$value$plusargs("plant=%s", plant))
             plant = "none";
         $display("tb_write_scheduler: planted fault %s", plant);
+        if (plant == "countready")
+            force dut.count_ready = 1'b1;
+        if (plant == "tableread") begin
+            force dut.table_read = dut.pick;
+            force dut.table_read_queue = dut.pick_queue;
+        end
 
         for (q = 0; q < 2048; q = q + 1) begin
             ring_base[q]  = {$urandom, $urandom} & 40'hFF_FFFF_FFFF;
@@ -529,6 +583,7 @@ module tb_write_scheduler;
         check_reported("spread");
 
         // Full lines at 12.5 M/s, one every six core cycles
+        count_take_share = 100;
         queue_count = 16;
         index_share = 0;
         partial_share = 0;
@@ -571,6 +626,10 @@ module tb_write_scheduler;
         check_final("backlog");
         check_reported("backlog");
 
+        $display("%0t table: %0d reads checked against the last value written", $time, table_reads);
+        $display("%0t counts: the count FIFO held three or more in %0d cycles", $time, count_full_seen);
+        if (count_full_seen == 0)
+            fail("the count FIFO never filled to its ready limit");
         if (counted_full != full_lines || counted_partial != partial_lines)
             fail($sformatf("line counts %0d full, %0d partial against %0d and %0d sent",
                            counted_full, counted_partial, full_lines, partial_lines));
