@@ -448,7 +448,11 @@ group of three of its 15 RAM blocks, so the pick only has to reach those
 registers. The job loads the frame register as it finishes, and the next
 job is picked in the same cycle. A job that finds the frame register
 still full waits in its last cycle until the transmit link has taken the
-frame, so the pick never depends on the link's ready.
+frame, so the pick never depends on the link's ready. An interrupt job
+needs no configuration, so the read queue is chosen from the scheduler's
+own registers alone (the items, the pending writeback list and the
+registered count ready of the vector unit), and it changes only in a cycle
+in which a job may be picked.
 
 The written-index table is read in cycle P + 1 from the registered job
 queue. The job before writes its entry on the edge that ends cycle P, even

@@ -201,7 +201,10 @@ every third cycle, so checks get at least two cycles in three and pass all
 therefore raises its message from T to T + 6.2 us after its first counted
 writeback (1 us of deadline rounding, 5.12 us of checks and the pipeline).
 The scheduler offers a writeback only while the vector unit can take its
-count, so no count is lost.
+count, so no count is lost. It registers ``wb_count_ready`` and uses it one
+cycle late. Jobs finish at least three cycles apart, so at most one count
+is on its way when it picks a writeback, and the count FIFO (four entries,
+ready below three) has room for that count and the new one.
 
 A word of the vector RAM carries the tag of the reset epoch in which it was
 written, as the queue control RAM does, and a word with another tag reads
