@@ -890,9 +890,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        strips for the word-clock logic of both links. The coalescer RAMs
        have a region of their own, because a logic region widened by EBR
        sites stalled the placer's annealer on about half of the seeds.
-       Seeds 2 to 4 still diverge at the defer FIFO of the coalescer,
-       whose eight 157-bit entries are flip-flops. Built in LUT RAM, the
-       same FIFO let all three route at 68372fd, a change not yet made.
+       Seeds 2 to 4 still diverged at the defer FIFO of the coalescer,
+       whose eight 157-bit entries were flip-flops. Built in LUT RAM, the
+       same FIFO let all three route at 68372fd, and the design now holds
+       it in LUT RAM with its head in a register.
      - ``make pnr`` and ``make pnr-seeds`` with the regions (the committed
        seed routed at 5e8fe15, 1044857 and 68372fd).
    * - 61

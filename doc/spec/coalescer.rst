@@ -552,7 +552,11 @@ exactly as long as if it had been set from S4.
 
 ``rec_ready`` is high exactly when a record would be issued. The same space
 rules apply to the flush stream and to deferred records. The deferral
-buffer holds 8 records.
+buffer holds 8 records. It is built in LUT RAM with its head in a
+register, so the issue select and the head check read no RAM. The head
+register loads from the RAM when the head is taken, and straight from the
+pushed record when the buffer is empty or holds only the head that is
+being taken.
 
 The outstanding refills are counted, and the table of refilling queues is
 written, a cycle after S4 from registered copies of the start and the end
@@ -1544,7 +1548,7 @@ MHz), and the 75 MHz requirement at speed 7 by the store engine on seed 1
 Verification
 ~~~~~~~~~~~~
 
-``tb/unit/core/run.sh`` runs two self-checking testbenches built with
+``tb/unit/core/run.sh`` runs three self-checking testbenches built with
 Verilator and then fourteen copies of the RTL with a fault planted in each,
 ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
@@ -1559,6 +1563,11 @@ place its output elsewhere than ``build/core/unit``.
      - 200 random words, every single flip corrected with the syndrome of
        its rule column, 11 double flips each detected, and the correction
        driven with all 256 syndromes against the code rule
+     - pass
+   * - ``tb_core_fifo``
+     - the FIFO with its head in a register, 20,000 cycles of random pushes
+       and pops against a reference queue, with the FIFO full and with a
+       push and a pop in one cycle
      - pass
    * - ``tb_coalescer``, rate patterns
      - the five patterns of the cycle table, every entry landed with its

@@ -1509,7 +1509,10 @@ module coalescer_pipe (
     always @(posedge clk)
         defer_data <= {s4[655], s4[654], s4[157:3]};
 
-    core_fifo #(.WIDTH(157), .DEPTH_LOG2(3), .FLOPS(1)) defer_fifo (
+    // Keep the buffer in LUT RAM with its head in a register. In flip-flops
+    // its slot select took about a thousand LUTs whose nets led the
+    // congestion of the routed device.
+    core_fifo #(.WIDTH(157), .DEPTH_LOG2(3), .HEAD_REG(1)) defer_fifo (
         .clk(clk), .rst(rst), .push(defer_push),
         .push_data(defer_data), .pop(defer_pop),
         .head(defer_head), .empty(defer_empty), .count(defer_count)

@@ -23,12 +23,13 @@ run() {
     fi
     timeout 600 "$build/$name.obj/V$top" > "$build/$name.log" 2>&1
     rm -rf "$build/$name.obj"
-    grep -E "^tb_[a-z]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|output order|[0-9]+ advances)" "$build/$name.log" | head -30
-    grep -q -E "^tb_[a-z]+: PASS" "$build/$name.log"
+    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|[0-9]+ advances)" "$build/$name.log" | head -30
+    grep -q -E "^tb_[a-z_]+: PASS" "$build/$name.log"
 }
 
 run secded tb/unit/core/tb_secded.sv rtl/core/secded_encode.v rtl/core/secded_correct.v \
     rtl/core/secded_decode.v || status=1
+run fifo tb/unit/core/tb_core_fifo.sv rtl/core/core_fifo.v || status=1
 run coalescer tb/unit/core/tb_coalescer.sv rtl/core/*.v || status=1
 
 # Stop here in a quick run, which leaves out the planted faults
