@@ -98,8 +98,13 @@ limit or when a prefix matches no cell, so that a renamed unit cannot
 drop out of its region unnoticed. The script is an input of the ``pnr``
 stamp.
 
-``make ci`` runs the CI targets in order, and ``.ci/run`` runs them one by
-one on a fresh machine and ends with a line of the form ``N passed, N
+``make ci`` runs the CI targets, and ``.ci/run`` runs it on a fresh machine.
+The firmware build and the lint come first. The top-level testbench, the
+unit testbenches (control block, CPU, interrupt unit, coalescer and both
+links) and the chain of pin check, synthesis and packing then run side by
+side in three lanes, and the planted faults run last. Each stage writes
+its log to ``build/ci/<stage>.log``, which is printed whole when the lanes
+have ended, and the run ends with a line of the form ``N passed, N
 failed``. ``SPEED=7`` selects speed grade 7 for ``pnr``, ``bit`` and
 ``ooc``, and ``SEED`` selects another placer seed. The committed seed is 1.
 
