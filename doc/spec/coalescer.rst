@@ -118,8 +118,10 @@ writeback address, interrupt enable, vector, moderation and timeout. Its
 second port is the read port of the write scheduler. The RAM is built as
 five groups of three blocks, and each group has its own register of
 ``qcfg_rd_queue`` beside it and a register on its output, so that
-``qcfg_*`` follow ``qcfg_rd_queue`` by exactly three cycles. Interrupt
-enable and vector are written to both RAMs.
+``qcfg_*`` follow ``qcfg_rd_queue`` by exactly three cycles. The fifth
+group holds only moderation and timeout bits, which the scheduler does not
+read, so synthesis removes its read port and register. Interrupt enable
+and vector are written to both RAMs.
 
 A queue is live while its live tag equals the tag of the current reset
 epoch, and it is enabled when it is live and its ``Q_CONTROL[0]`` is set.
