@@ -870,7 +870,6 @@ module store_engine (
             job_extra <= 1'b0;
             job_extra_entry <= 10'd0;
             job_extra_slot <= 2'd0;
-            job_desc <= 180'd0;
             fsm_free <= 1'b0;
             fsm_free_entry <= 10'd0;
             fsm_row_write <= 1'b0;
@@ -965,8 +964,6 @@ module store_engine (
                             job_node <= 1'b0;
                             job_free_node <= 1'b1;
                             job_extra <= 1'b0;
-                            job_desc <= describe(MODE_GM, c_queue, c_gen, c_line, c_k,
-                                                 c_kind == CMD_STOREOUT, c_slot, c_record);
                         end else if (c_kind == CMD_FAR) begin
                             state <= S_WAIT_HEAD;
                             after_head <= S_FAR_HEAD;
@@ -1090,8 +1087,6 @@ module store_engine (
                             job_extra <= 1'b1;
                             job_extra_entry <= k_head;
                             job_extra_slot <= k_slot;
-                            job_desc <= describe(MODE_GM, k_queue, k_gen, rec_line, k_k,
-                                                 1'b0, 2'd0, 128'd0) | SETTLE_FULL;
                             three_down <= 1'b1;
                             full_up <= 1'b1;
                             far_push <= 1'b1;
@@ -1210,8 +1205,6 @@ module store_engine (
                             job_node <= 1'b0;
                             job_free_node <= 1'b1;
                             job_extra <= 1'b0;
-                            job_desc <= describe(MODE_COLLECT, k_queue, k_gen, k_line, k_k,
-                                                 1'b0, 2'd0, 128'd0);
                         end
                         open_line <= k_line;
                         jumped <= 1'b0;
@@ -1276,8 +1269,6 @@ module store_engine (
                         job_node <= 1'b1;
                         job_free_node <= 1'b1;
                         job_extra <= 1'b0;
-                        job_desc <= describe(MODE_COLLECT, k_queue, k_gen, open_line, k_k,
-                                             1'b0, 2'd0, 128'd0);
                         refill_three <= refill_three + {3'd0, ones(row_q[25:22]) == 3'd3};
                         cur <= row_q[11:0];
                         state <= S_REF_OPEN;
@@ -1327,9 +1318,6 @@ module store_engine (
                                 job_node <= 1'b0;
                                 job_free_node <= 1'b1;
                                 job_extra <= 1'b0;
-                                job_desc <= describe(MODE_DISCARD, k_queue, k_gen,
-                                                     (k_line + {11'd0, win_index}) & lmask,
-                                                     k_k, 1'b0, 2'd0, 128'd0);
                             end
                             win_index <= (win_index == 3'd7) ? 3'd0 : win_index + 3'd1;
                         end
@@ -1362,8 +1350,6 @@ module store_engine (
                         job_node <= 1'b1;
                         job_free_node <= 1'b1;
                         job_extra <= 1'b0;
-                        job_desc <= describe(MODE_DISCARD, k_queue, k_gen, row_line, k_k, 1'b0,
-                                             2'd0, 128'd0);
                         three_down <= (ones(row_q[25:22]) == 3'd3);
                     end
                     cur <= row_q[11:0];
@@ -1397,9 +1383,6 @@ module store_engine (
                         job_node <= 1'b0;
                         job_free_node <= 1'b1;
                         job_extra <= 1'b0;
-                        job_desc <= describe(MODE_TL, bg_queue, bg_gen,
-                                             (bg_line + {11'd0, bg_index}) & bg_lmask, bg_k,
-                                             1'b0, 2'd0, 128'd0);
                         state <= S_IDLE;
                     end
                 end
@@ -1432,9 +1415,6 @@ module store_engine (
                         job_node <= 1'b1;
                         job_free_node <= 1'b1;
                         job_extra <= 1'b0;
-                        job_desc <= describe(MODE_TL, bg_queue, bg_gen, row_line, bg_k, 1'b0,
-                                             2'd0, 128'd0) |
-                                    (ones(row_q[25:22]) == 3'd3 ? SETTLE_THREE : 180'd0);
                         state <= S_IDLE;
                     end
                 end
@@ -1454,6 +1434,49 @@ module store_engine (
                 default: state <= S_IDLE;
             endcase
         end
+    end
+
+    // Description of the job that the current state may start
+    reg [179:0] desc_next;
+    always @(*) begin
+        case (state)
+            S_FAR_EVAL:
+                desc_next = describe(MODE_GM, k_queue, k_gen, rec_line, k_k, 1'b0, 2'd0,
+                                     c_record) | SETTLE_FULL;
+            S_REF_GATHER:
+                desc_next = describe(MODE_COLLECT, k_queue, k_gen, k_line, k_k, 1'b0, 2'd0,
+                                     c_record);
+            S_REF_EVAL:
+                desc_next = describe(MODE_COLLECT, k_queue, k_gen, open_line, k_k, 1'b0, 2'd0,
+                                     c_record);
+            S_TD_WIN:
+                desc_next = describe(MODE_DISCARD, k_queue, k_gen,
+                                     (k_line + {11'd0, win_index}) & lmask, k_k, 1'b0, 2'd0,
+                                     c_record);
+            S_TD_EVAL:
+                desc_next = describe(MODE_DISCARD, k_queue, k_gen, row_line, k_k, 1'b0, 2'd0,
+                                     c_record);
+            S_BG_WIN:
+                desc_next = describe(MODE_TL, bg_queue, bg_gen,
+                                     (bg_line + {11'd0, bg_index}) & bg_lmask, bg_k, 1'b0, 2'd0,
+                                     c_record);
+            S_BG_EVAL:
+                desc_next = describe(MODE_TL, bg_queue, bg_gen, row_line, bg_k, 1'b0, 2'd0,
+                                     c_record) |
+                            (ones(row_q[25:22]) == 3'd3 ? SETTLE_THREE : 180'd0);
+            default:
+                desc_next = describe(MODE_GM, c_queue, c_gen, c_line, c_k,
+                                     c_kind == CMD_STOREOUT, c_slot, c_record);
+        endcase
+    end
+
+    // Load the description whenever no job waits for the reader, so that its
+    // enable comes from three registers and not from the state's decision.
+    // Every state that starts a job sees job_valid low (or rd_start when
+    // idle), and the record field is read only for a carried record.
+    always @(posedge clk) begin
+        if (~job_valid | rd_start)
+            job_desc <= desc_next;
     end
 
     // ------------------------------------------------------------------

@@ -33,14 +33,32 @@ module queue_counters (
     assign inc_queue[2] = sched_qcnt_queue;
     assign inc_queue[3] = core_qcnt_queue;
 
+    // Register each read before the banks. Their RAMs are placed in the outer
+    // EBR row, far from the bus bridge beside the QSPI pins, and the request
+    // reaches the RAM address through the bank's port arbitration.
+    reg         read_req;
+    reg  [1:0]  read_bank;
+    reg  [10:0] read_queue;
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            read_req <= 1'b0;
+        else
+            read_req <= creg_req && !creg_we && mine;
+    end
+
+    always @(posedge clk) begin
+        read_bank  <= creg_addr[3:2];
+        read_queue <= queue;
+    end
+
     genvar t;
     generate
         for (t = 0; t < 4; t = t + 1) begin : bank
             queue_counter_bank counters (
                 .clk(clk), .rst(rst),
                 .inc_valid(inc_valid[t]), .inc_queue(inc_queue[t]),
-                .read_req(creg_req && !creg_we && mine && creg_addr[3:2] == t),
-                .read_queue(queue),
+                .read_req(read_req && read_bank == t),
+                .read_queue(read_queue),
                 .read_ack(read_ack[t]), .read_data(read_data[t])
             );
         end
