@@ -99,6 +99,13 @@ The transmit link (``tx_link``) numbers each frame, adds the CRC-32, keeps
 the frame for replay and serializes it. The control CPU and the QSPI target
 run in ``ctrl_clk``.
 
+The receive FIFO is read one record slot per ``core_clk`` cycle into two
+stream registers, and the coalescer takes its records from them. Its
+ready signal therefore reaches only those registers and not the FIFO
+RAMs at the left edge of the die. The registers add one core cycle
+(13.3 ns) to the path of every record, and their records stay counted in
+the frame credits until the frame is done.
+
 .. list-table::
    :header-rows: 1
 
@@ -1223,6 +1230,9 @@ Queue depths
    * - receive FIFO
      - 128 frames
      - 8 frames
+   * - receive stream registers
+     - 2 records
+     - counted in the frame credits
    * - coalescer pipeline and deferral buffer
      - S0 to S3, 16 deferred records
      - counted in the frame credits

@@ -22,18 +22,31 @@ module rx_reader (
 
     wire available = published != read_count;
 
-    // The RAM output register is the stream register: it advances when it is
-    // empty, holds an empty slot, or is taken
-    assign rec_valid      = loaded && read_data[128];
-    assign rec_in_order   = loaded && read_data[129];
-    assign rec_frame_last = loaded && read_data[130];
-    assign rec_data       = read_data[127:0];
+    // Two stream registers take the records from the RAM output register,
+    // so that the coalescer sees flip-flops and its ready stays beside them.
+    // The RAM sits at the left edge and the coalescer mid-die, and the
+    // handshake through the RAM output was a path there and back.
+    reg  [130:0] held [0:1];
+    reg  [1:0]   held_count;
+    reg          held_first;
+    reg          held_next;
 
-    wire advance = !rec_valid || rec_ready;
+    wire ram_valid = loaded && read_data[128];
+    wire held_full = held_count == 2'd2;
+    wire push      = ram_valid && !held_full;
+    wire pop       = held_count != 2'd0 && rec_ready;
+
+    // Advance the RAM output when it is empty, holds an empty slot, or moves on
+    wire advance = !ram_valid || !held_full;
 
     assign read_enable    = advance && available;
     assign read_address   = {read_count[6:0], slot};
     assign frames_waiting = published - read_count;
+
+    assign rec_valid      = held_count != 2'd0;
+    assign rec_in_order   = rec_valid && held[held_first][129];
+    assign rec_frame_last = rec_valid && held[held_first][130];
+    assign rec_data       = held[held_first][127:0];
 
     // Read all four slots of each frame, then release it
     always @(posedge clk or posedge rst) begin
@@ -49,6 +62,26 @@ module rx_reader (
                     read_count <= read_count + 8'd1;
             end
         end
+    end
+
+    // Count and point the stream registers
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            held_count <= 2'd0;
+            held_first <= 1'b0;
+            held_next  <= 1'b0;
+        end else begin
+            held_count <= held_count + {1'b0, push} - {1'b0, pop};
+            if (pop)
+                held_first <= !held_first;
+            if (push)
+                held_next <= !held_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (push)
+            held[held_next] <= read_data;
     end
 
 endmodule
