@@ -1908,14 +1908,14 @@ Floorplan
 The full device is placed with five regions, which ``flow/floorplan.py``
 creates before placement. The line coalescer (``coalescer_core``, with its
 pipeline, store engine, queue configuration, event queues and output FIFO)
-fills a band across the middle of the die, and its RAMs take three of
-the four EBR rows. The receive word-clock logic (the lanes, the training
+fills a band across the lower two thirds of the die, and its RAMs take the
+three lower EBR rows. The receive word-clock logic (the lanes, the training
 engine and the framer) stays in a strip beside bank 6, and the transmit
 word-clock logic (the unit FIFO and the gearbox) in a strip beside banks
 2 and 3.
-Every other EBR is placed in the outer RAM region, which is the bottom EBR
-row and the columns of the middle rows that lie beside bank 6. The rest of
-the logic has no region.
+Every other EBR is placed in the outer RAM region, which is the top EBR
+row, next to the control logic at the QSPI pins, and the columns of the
+lower rows that lie beside bank 6. The rest of the logic has no region.
 
 .. list-table:: Regions of the LFE5U-85F (tile coordinates)
    :header-rows: 1
@@ -1925,12 +1925,12 @@ the logic has no region.
      - EBR sites
      - Cells
    * - ``coalescer``
-     - X21 to X112, Y11 to Y81
+     - X21 to X112, Y23 to Y93
      - none
      - names ``core.*``
    * - ``coalescer_ram``
      - none
-     - rows 22, 46 and 70 from X17
+     - rows 46, 70 and 82 from X17
      - DP16KD named ``core.*``
    * - ``rx_word``
      - X2 to X20, Y35 to Y93
@@ -1942,19 +1942,22 @@ the logic has no region.
      - ``tx.fifo``, ``tx.gearbox``
    * - ``outer_ram``
      - none
-     - row 82, and rows 22, 46 and 70 up to X16
+     - row 22, and rows 46, 70 and 82 up to X16
      - every other DP16KD
 
 The sizes follow from the netlist after packing. A logic tile holds four
 slices, which are 8 LUTs and 8 flip-flops, and rows 10, 34 and 58
 (multipliers) and 22, 46, 70 and 82 (EBRs) hold no slices. The band from
-Y11 to Y81 therefore has 66 rows of logic, and with 92 columns it holds
-6,072 tiles or 48,576 LUTs. It began at Y23 (5,060 tiles), which held the
-coalescer at 53% of its LUTs at ce4d5b8, but the output queue of the
-store engine and the pipeline changes took the coalescer to 27,711 LUTs
-at bd78aeb, 68% of that band, so the band was extended upwards by the 11
-rows between the multiplier row 10 and the EBR row 22, where only the
-control logic beside the QSPI pins competed for tiles. The receive strip has 55 rows of 19 columns,
+Y23 to Y93 therefore has 66 rows of logic, and with 92 columns it holds
+6,072 tiles or 48,576 LUTs. It began at Y23 to Y81 (5,060 tiles), which
+held the coalescer at 53% of its LUTs at ce4d5b8, but the output queue of
+the store engine and the pipeline changes took the coalescer to 27,711
+LUTs at bd78aeb, 68% of that band. The band was first extended upwards
+to Y11, and then three of four seeds diverged with their overuse between
+the top of the band and EBR row 22, where the control logic beside the
+QSPI pins shares the tiles (run record of 0aab306). Extended downwards
+to Y93 instead, with the coalescer RAMs in rows 46, 70 and 82, the same
+netlist routed on all four seeds. The receive strip has 55 rows of 19 columns,
 1,045 tiles or 8,360 LUTs. A region must not be filled above 60% of its
 LUTs or flip-flops by its own cells, and its EBRs must fit its EBR sites.
 Without regions, the box in which router2 could not resolve its last
@@ -1962,7 +1965,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at bd78aeb (printed by ``make pnr``)
+.. list-table:: Fill of the regions at ccff080 with the receive stream registers (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -1970,20 +1973,20 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 27,711 of 48,576 (57%)
-     - 19,597 of 48,576 (40%)
+     - 25,608 of 48,576 (53%)
+     - 18,181 of 48,576 (37%)
      - none
    * - ``coalescer_ram``
      - none
      - none
      - 112 of 138
    * - ``rx_word``
-     - 4,214 of 8,360 (50%)
-     - 2,506 of 8,360 (30%)
+     - 4,211 of 8,360 (50%)
+     - 2,507 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 769 of 5,280 (15%)
-     - 141 of 5,280 (3%)
+     - 792 of 5,280 (15%)
+     - 157 of 5,280 (3%)
      - none
    * - ``outer_ram``
      - none

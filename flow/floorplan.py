@@ -17,9 +17,9 @@ FILL_LIMIT = 0.60
 REGIONS = {
     "rx_word": dict(box=(2, 35, 20, 93), ebr=()),
     "tx_word": dict(box=(113, 23, 124, 81), ebr=()),
-    "coalescer": dict(box=(21, 11, 112, 81), ebr=()),
-    "coalescer_ram": dict(box=None, ebr=(((22, 46, 70), (17, 124)),)),
-    "outer_ram": dict(box=None, ebr=(((82,), (2, 124)), ((22, 46, 70), (2, 16)))),
+    "coalescer": dict(box=(21, 23, 112, 93), ebr=()),
+    "coalescer_ram": dict(box=None, ebr=(((46, 70, 82), (17, 124)),)),
+    "outer_ram": dict(box=None, ebr=(((22,), (2, 124)), ((46, 70, 82), (2, 16)))),
 }
 
 # Units by cell name prefix and cell types, the first match wins. Only units

@@ -131,3 +131,11 @@ congestion``.
      - the coalescer outgrew its band at bd78aeb and the band was
        extended; seed 4 routes (core_clk 69.03 MHz in the store engine),
        seeds 1 to 3 diverge
+   * - ``pnr_s8_0aab306.rst``
+     - 0aab306
+     - LFE5U-85F-8BG554 seeds 1 to 4 with the coalescer band from Y11 and
+       from Y23 to Y93, defer FIFO in LUT RAM, static placer, router2
+     - with the band from Y11 seed 4 routes (core_clk 73.53 MHz, rx_clk
+       110.01) and seeds 1 to 3 diverge next to EBR row 22; with the band
+       moved to Y23 to Y93 and the coalescer RAMs to rows 46, 70 and 82
+       all four seeds route, core_clk 60.93 to 66.09 MHz
