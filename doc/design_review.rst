@@ -50,7 +50,7 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Rows 21, 22, 25, 27 and 34 are not covered yet, rows 47, 50, 52, 53, 54,
   58 and 76 have no fix yet, and rows 46, 56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
-  17, 18, 23 and 29 also have a unit testbench case.
+  17, 18, 23, 29 and 74 also have a unit testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -1092,12 +1092,19 @@ they pass at present or not, and a failing case stays listed as a miss.
        the next message. No message passes a writeback, but with a count
        limit C a message can follow fewer than C new writebacks.
      - medium
-     - None in the design. The testbench checks what holds: the k-th
-       message of a vector follows at least k writebacks of it (k times C
-       with a count limit alone) and carries a queue that wrote back since
-       the message before the last. The Interface sentence on covered
-       writebacks should name the count that meets the take.
-     - Top level: ``interrupt_behind_writeback``, ``moderation_count``.
+     - The write scheduler reports every message frame that it hands to
+       the transmit link on the writeback count stream, behind the
+       writebacks handed before it, and the vector unit ends the wait of a
+       message only when it takes that entry. A message therefore covers
+       exactly the writebacks between the message before it and itself on
+       the link, and each message follows at least C writebacks that no
+       earlier message covered (Interface, Interrupt vectors).
+     - Unit: ``tb_intr`` hands the count of the last covered writeback in
+       the cycle of the take, with no limit and with C = 3, and the
+       design before the fix fails it. Top level:
+       ``interrupt_behind_writeback`` and ``moderation_count``, with the
+       checker tightened to the rule. The design before the fix fails
+       ``interrupt_behind_writeback`` on 28 messages under it.
    * - 75
      - A core reset toggles a receive credit pin
      - The link is drained and the ASIC holds all 8 frame credits after an

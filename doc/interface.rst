@@ -1105,8 +1105,8 @@ vector 255 read as zero.
      - ``VEC_STATUS``
      - RO
      - [7:0] writebacks counted and not yet signalled (holds at 255), [8]
-       a message waits to be sent, [26:16] queue of the last counted
-       writeback
+       a message waits to be handed to the transmit link, [26:16] queue of
+       the last counted writeback
    * - ``0xC``
      - reserved
      - RO
@@ -1115,11 +1115,20 @@ vector 255 read as zero.
 An enabled vector raises an interrupt message when its count reaches C
 (C of 1 or more), when T microseconds have passed since the first
 writeback that it counted (T of 1 or more), or at every writeback when C
-and T are both 0. Raising a message clears the count. While the message
-waits to be sent, further writebacks of the vector are covered by it and
-not counted, so at most one message per vector waits. A disabled vector
+and T are both 0. Raising a message clears the count. A disabled vector
 counts its writebacks and raises no message until it is enabled again. The
 Specification gives the bound on the time limit.
+
+A message covers exactly the writebacks of its vector that are handed to
+the transmit link after the previous message of the vector and before the
+message itself. Those handed while the message waits are covered and not
+counted, so at most one message per vector waits, and the count toward
+the next message starts with the first writeback handed after the
+message. This includes a writeback handed in the last job before the
+message, whose count reaches the vector as the message is taken. Every
+message therefore follows at least one writeback that no earlier message
+covered (at least C with a count limit alone), and the k-th message of a
+vector follows at least k x C of its writebacks.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -1162,7 +1171,9 @@ Where requests meet
        and a message carries the queue of the last one counted before it
        was raised.
    * - a writeback of a vector whose message waits
-     - Covered by the waiting message and not counted.
+     - Covered by the message and not counted if its frame is handed to the
+       transmit link before the message frame, and counted toward the next
+       message otherwise.
    * - ``VEC_MODERATION`` written while writebacks are counted
      - The new count limit applies at once. The running time limit keeps
        its deadline, and the new one applies from the next first

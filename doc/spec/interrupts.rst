@@ -166,8 +166,11 @@ Interrupt vectors
 A queue with ``Q_CONTROL[16]`` set reports to vector ``Q_CONTROL[31:24]``.
 The write scheduler counts a writeback toward the vector when it hands the
 writeback frame of such a queue to the transmit link, and passes the
-vector and the queue to the vector unit. The final writeback of a teardown
-counts like any other. The unit keeps, for each vector, the settings of
+vector and the queue to the vector unit. It reports every interrupt
+message frame that it hands over on the same stream
+(``wb_count_message``), so the vector unit sees writebacks and messages in
+the order in which they go onto the link. The final writeback of a
+teardown counts like any other. The unit keeps, for each vector, the settings of
 its registers and a count state: the writebacks counted and not yet
 signalled, the deadline of the first of them, the queue of the last one,
 and whether its message waits.
@@ -177,11 +180,22 @@ enabled vector raises a message when its count reaches C (C of 1 or more),
 when T microseconds have passed since its first counted writeback (T of 1
 or more), or on every writeback when both are 0. Raising a message clears
 the count and places the vector and the queue of the last counted
-writeback in the message queue. While the message waits there, further
-writebacks of the vector are covered by it and are not counted, so a
-vector has at most one message waiting. A disabled vector counts its
-writebacks and raises nothing, and once it is enabled again the first
-check that meets a limit raises the message.
+writeback in the message queue. The message waits from then until the
+vector unit sees its frame handed over on the stream. Writebacks seen
+while it waits are covered by it and are not counted, so a vector has at
+most one message waiting. A disabled vector counts its writebacks and
+raises nothing, and once it is enabled again the first check that meets a
+limit raises the message.
+
+Because the wait ends at the message's own place in the stream, a message
+covers exactly the writebacks between the previous message of its vector
+and itself on the link, which is the rule of the Interface, section
+Interrupt vectors. The scheduler hands the count of a writeback over three
+cycles after it starts the job, so a writeback in the job just before a
+message is seen by the vector unit in the cycle in which the scheduler
+takes the message. Ending the wait when the message is taken, as an
+earlier design did, counted such a writeback toward the next message, and
+a message could then follow fewer than C new writebacks.
 
 The write scheduler sends the message at the head of the message queue as
 an interrupt message frame. It takes messages ahead of pending writebacks,
@@ -192,16 +206,18 @@ and replays them in order, so no message reaches the host bridge before
 the writeback of the entries that raised it.
 
 The vector RAM is read, changed and written by one pipeline that takes one
-operation per cycle, in this order of priority: the message taken by the
-write scheduler (which ends the wait), a register access, a counted
-writeback, and a check of the next vector for its time limit. Checks take
-every cycle that nothing else needs. The scheduler starts a job at most
-every third cycle, so checks get at least two cycles in three and pass all
-256 vectors within 384 cycles (5.12 us). A vector with time limit T
+operation per cycle, in this order of priority: a register access, the
+next entry of the stream (a counted writeback, or a message handed over,
+which ends the wait), and a check of the next vector for its time limit.
+The stream entries wait in a four-entry queue and are taken in order.
+Checks take every cycle that nothing else needs. The scheduler starts a
+job at most every third cycle, so checks get at least two cycles in three
+and pass all 256 vectors within 384 cycles (5.12 us). A vector with time limit T
 therefore raises its message from T to T + 6.2 us after its first counted
 writeback (1 us of deadline rounding, 5.12 us of checks and the pipeline).
-The scheduler offers a writeback only while the vector unit can take its
-count, so no count is lost.
+The scheduler offers a writeback of a queue with interrupts enabled, or a
+message, only while the vector unit can take its entry
+(``wb_count_ready``), so no entry is lost.
 
 A word of the vector RAM carries the tag of the reset epoch in which it was
 written, as the queue control RAM does, and a word with another tag reads
@@ -277,8 +293,10 @@ Unit testbench
 Verilator. Stand-ins of the coalescer, the credit unit and the write
 scheduler take flushes, grant them and take messages after random waits,
 and a reference model of the armed queues and of the vector counts checks
-every flush and every message as it happens. The real credit unit is run
-beside them on a quiet link.
+every flush and every message as it happens. The scheduler stand-in, like
+the scheduler, starts a job at most every third cycle and hands the
+writeback or message of a job to the stream three cycles after it starts.
+The real credit unit is run beside them on a quiet link.
 
 .. list-table::
    :header-rows: 1
@@ -299,9 +317,14 @@ beside them on a quiet link.
      - ``no_spacing``: the issuer spacing is removed
    * - every one of the 256 vectors raises one message for one writeback
      - ``absorb_lost``: a message names a queue that was not counted
-   * - writebacks covered by a waiting message, and a writeback counted
-       in the cycle in which the message is taken raises a new message
-     - ``count_first``: a count goes ahead of the message taken
+   * - writebacks covered by a waiting message
+     - ``covered_counted``: a writeback seen while the message waits is
+       counted
+   * - each message follows at least C writebacks (one without a count
+       limit) handed since the message before it, also when the count of
+       the last of them reaches the unit in the cycle in which the message
+       is taken (vectors 11 and 13, 25 rounds)
+     - none planted; the design before the fix of review row 74 fails it
    * - count limit, time limit from T to T + 6.4 us, disabled vector,
        count limit lowered while counting, ``VEC_STATUS`` fields
      -

@@ -47,10 +47,12 @@ payload steady while ``valid`` is high and ``ready`` is low.
        has carried); never held back
    * - writeback count
      - write scheduler, interrupt unit
-     - ``wb_count_valid``, ``wb_count_ready``, ``wb_count_vector[7:0]``,
-       ``wb_count_queue[10:0]``; the scheduler offers a writeback of a
-       queue with interrupts enabled only while ``wb_count_ready`` is high,
-       and pulses ``wb_count_valid`` as it hands the frame over
+     - ``wb_count_valid``, ``wb_count_ready``, ``wb_count_message``,
+       ``wb_count_vector[7:0]``, ``wb_count_queue[10:0]``; the scheduler
+       offers a writeback of a queue with interrupts enabled, or an
+       interrupt message, only while ``wb_count_ready`` is high, and pulses
+       ``wb_count_valid`` as it hands the frame over, with
+       ``wb_count_message`` set for a message
    * - interrupt message
      - interrupt unit, write scheduler
      - ``intr_valid``, ``intr_ready``, ``intr_vector[7:0]``,

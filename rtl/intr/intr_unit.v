@@ -19,6 +19,7 @@ module intr_unit #(
 
     input  wire        wb_count_valid,
     output wire        wb_count_ready,
+    input  wire        wb_count_message,
     input  wire [7:0]  wb_count_vector,
     input  wire [10:0] wb_count_queue,
 
@@ -129,7 +130,8 @@ module intr_unit #(
     vector_unit vectors (
         .clk(core_clk), .rst(core_rst), .now(now), .now_ahead(now_ahead), .epoch(epoch),
         .wb_count_valid(wb_count_valid), .wb_count_ready(wb_count_ready),
-        .wb_count_vector(wb_count_vector), .wb_count_queue(wb_count_queue),
+        .wb_count_message(wb_count_message), .wb_count_vector(wb_count_vector),
+        .wb_count_queue(wb_count_queue),
         .intr_valid(intr_valid), .intr_ready(intr_ready), .intr_vector(intr_vector),
         .intr_queue(intr_queue),
         .reg_valid(creg_req && vector_regs), .reg_write(creg_we),

@@ -8,6 +8,7 @@ module vector_unit (
 
     input  wire        wb_count_valid,
     output wire        wb_count_ready,
+    input  wire        wb_count_message,
     input  wire [7:0]  wb_count_vector,
     input  wire [10:0] wb_count_queue,
 
@@ -43,23 +44,21 @@ module vector_unit (
     localparam [2:0] OP_COUNT = 3'd2;
     localparam [2:0] OP_CHECK = 3'd3;
 
-    // Queue the writeback counts
+    // Queue the writebacks and messages handed to the link, in link order
     wire        count_empty;
-    wire [18:0] count_head;
+    wire [19:0] count_head;
     wire [2:0]  count_held;
     wire        count_pop;
 
-    core_fifo #(.WIDTH(19), .DEPTH_LOG2(2)) count_fifo (
+    core_fifo #(.WIDTH(20), .DEPTH_LOG2(2)) count_fifo (
         .clk(clk), .rst(rst), .push(wb_count_valid),
-        .push_data({wb_count_queue, wb_count_vector}), .pop(count_pop),
+        .push_data({wb_count_message, wb_count_queue, wb_count_vector}), .pop(count_pop),
         .head(count_head), .empty(count_empty), .count(count_held)
     );
 
     assign wb_count_ready = !rst && count_held < 3'd3;
 
-    // Hold a message taken by the scheduler and a register access
-    reg        taken_pending;
-    reg [7:0]  taken_vector;
+    // Hold a register access
     reg        reg_pending;
     reg        reg_pending_write;
     reg [1:0]  reg_pending_offset;
@@ -71,33 +70,28 @@ module vector_unit (
 
     wire       message_taken = intr_valid && intr_ready;
 
-    // Pick one operation per cycle. A message taken goes first, so that no
-    // later count is treated as covered by it.
-    wire       pick_taken = taken_pending;
-    wire       pick_reg   = !pick_taken && reg_pending;
-    wire       pick_count = !pick_taken && !pick_reg && !count_empty;
-    wire       pick_check = !pick_taken && !pick_reg && !pick_count;
+    // Pick one operation per cycle. A message ends its wait only when its
+    // frame is handed over, behind the writebacks that precede it on the
+    // link, so none of those counts toward the next message.
+    wire       pick_reg    = reg_pending;
+    wire       pick_stream = !pick_reg && !count_empty;
+    wire       pick_check  = !pick_reg && !pick_stream;
 
-    assign count_pop = pick_count && !rst;
+    assign count_pop = pick_stream && !rst;
 
-    wire [2:0] pick_op     = pick_taken ? OP_TAKEN : pick_reg ? OP_REG :
-                             pick_count ? OP_COUNT : OP_CHECK;
-    wire [7:0] pick_vector = pick_taken ? taken_vector : pick_reg ? reg_pending_vector :
-                             pick_count ? count_head[7:0] : check_vector;
+    wire [2:0] pick_op     = pick_reg ? OP_REG : !pick_stream ? OP_CHECK :
+                             count_head[19] ? OP_TAKEN : OP_COUNT;
+    wire [7:0] pick_vector = pick_reg ? reg_pending_vector :
+                             pick_stream ? count_head[7:0] : check_vector;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            taken_pending  <= 1'b0;
             reg_pending    <= 1'b0;
             check_vector   <= 8'd0;
             messages_taken <= 32'd0;
         end else begin
-            if (message_taken) begin
-                taken_pending  <= 1'b1;
+            if (message_taken)
                 messages_taken <= messages_taken + 32'd1;
-            end else if (pick_taken) begin
-                taken_pending <= 1'b0;
-            end
             if (reg_valid)
                 reg_pending <= 1'b1;
             else if (pick_reg)
@@ -108,8 +102,6 @@ module vector_unit (
     end
 
     always @(posedge clk) begin
-        if (message_taken)
-            taken_vector <= intr_vector;
         if (reg_valid) begin
             reg_pending_write  <= reg_write;
             reg_pending_offset <= reg_offset;

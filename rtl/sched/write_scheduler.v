@@ -33,6 +33,7 @@ module write_scheduler #(
 
     output reg          wb_count_valid,
     input  wire         wb_count_ready,
+    output reg          wb_count_message,
     output reg  [7:0]   wb_count_vector,
     output reg  [10:0]  wb_count_queue,
 
@@ -189,8 +190,8 @@ module write_scheduler #(
     wire share_open   = !line_waiting || share_count >= SHARE;
     wire can_decide   = !init && !job_busy;
 
-    // Take a writeback only while the interrupt unit can count it
-    wire pick_interrupt = can_decide && out_free && intr_valid && share_open;
+    // Take a writeback or a message only while the interrupt unit can count it
+    wire pick_interrupt = can_decide && out_free && intr_valid && share_open && wb_count_ready;
     wire pick_index     = can_decide && !pick_interrupt && item_count != 2'd0 && head_kind;
     wire pick_writeback = can_decide && out_free && !pick_interrupt && !pick_index &&
                           pending_valid && share_open && wb_count_ready;
@@ -260,18 +261,21 @@ module write_scheduler #(
     assign pending_push  = finish_item && !table_dirty;
     assign pending_queue = job_queue;
 
-    // Count each writeback of a queue with interrupts enabled toward its
-    // vector as its frame is handed over
+    // Report each writeback of a queue with interrupts enabled, and each
+    // message, to the interrupt unit as its frame is handed over. Both go in
+    // one stream, so a message ends its wait behind exactly the writebacks
+    // that precede it on the link.
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst)
             wb_count_valid <= 1'b0;
         else
-            wb_count_valid <= finish_wb && table_dirty && qcfg_int_enable;
+            wb_count_valid <= (finish_wb && table_dirty && qcfg_int_enable) || finish_int;
     end
 
     always @(posedge core_clk) begin
-        wb_count_vector <= qcfg_vector;
-        wb_count_queue  <= job_queue;
+        wb_count_message <= finish_int;
+        wb_count_vector  <= finish_int ? interrupt_vector : qcfg_vector;
+        wb_count_queue   <= job_queue;
         if (pick_interrupt) begin
             interrupt_queue  <= intr_queue;
             interrupt_vector <= intr_vector;

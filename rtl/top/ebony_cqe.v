@@ -265,6 +265,7 @@ module ebony_cqe #(
     wire         line_event_waiting;
     wire         wb_count_valid;
     wire         wb_count_ready;
+    wire         wb_count_message;
     wire [7:0]   wb_count_vector;
     wire [10:0]  wb_count_queue;
     wire         intr_valid;
@@ -340,7 +341,8 @@ module ebony_cqe #(
         .frm_units(frm_units),
         .tx_units_queued(tx_units_queued), .out_units_queued(out_units_queued),
         .wb_count_valid(wb_count_valid), .wb_count_ready(wb_count_ready),
-        .wb_count_vector(wb_count_vector), .wb_count_queue(wb_count_queue),
+        .wb_count_message(wb_count_message), .wb_count_vector(wb_count_vector),
+        .wb_count_queue(wb_count_queue),
         .intr_valid(intr_valid), .intr_ready(intr_ready), .intr_vector(intr_vector),
         .intr_queue(intr_queue),
         .qcnt_valid(sched_qcnt_valid), .qcnt_queue(sched_qcnt_queue)
@@ -355,7 +357,8 @@ module ebony_cqe #(
         .flush_valid(flush_valid), .flush_ready(flush_ready), .flush_queue(flush_queue),
         .flush_kind(flush_kind),
         .wb_count_valid(wb_count_valid), .wb_count_ready(wb_count_ready),
-        .wb_count_vector(wb_count_vector), .wb_count_queue(wb_count_queue),
+        .wb_count_message(wb_count_message), .wb_count_vector(wb_count_vector),
+        .wb_count_queue(wb_count_queue),
         .intr_valid(intr_valid), .intr_ready(intr_ready), .intr_vector(intr_vector),
         .intr_queue(intr_queue),
         .creg_req(creg_req), .creg_we(creg_we), .creg_addr(creg_addr),

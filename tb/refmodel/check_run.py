@@ -344,9 +344,9 @@ class Checker:
         self.figures["longest_line_run"] = longest_run
 
     # Interrupt messages against the writebacks and moderation of each vector.
-    # At most one message of a vector waits, and a writeback handed while it
-    # waits may still be counted toward the next one, so the writebacks that
-    # a message counted lie after the message before the last one.
+    # A message covers exactly the writebacks of its vector between the
+    # message before it and itself on the link, so it follows at least one
+    # of them (C with a count limit alone) and names the queue of one.
 
     def check_vectors(self, vector_events):
         ends = self.run.of("END")
@@ -389,23 +389,21 @@ class Checker:
         for k, (number, time, q) in enumerate(messages):
             if not enabled:
                 self.fail("line %d: vector %d is disabled and sent a message" % (number, vector))
-            before = [item for item in writebacks if item[0] < number]
-            oldest = messages[k - 2][0] if k >= 2 else -1
             previous = messages[k - 1][0] if k >= 1 else -1
-            need = (k + 1) * (count if count and not limit else 1)
-            if len(before) < need:
-                self.fail("line %d: vector %d message %d follows only %d writebacks of the vector"
-                          % (number, vector, k + 1, len(before)))
+            covered = [item for item in writebacks if previous < item[0] < number]
+            need = count if count and not limit else 1
+            if len(covered) < need:
+                self.fail("line %d: vector %d message %d follows %d writebacks of the vector since the "
+                          "message before it, at least %d needed" % (number, vector, k + 1, len(covered), need))
                 continue
-            if not any(queue == q and line > oldest for line, _, queue in before):
+            if not any(queue == q for _, _, queue in covered):
                 self.fail("line %d: vector %d message carries queue %d, which wrote back none of the "
-                          "writebacks that it can have counted" % (number, vector, q))
-            window = [wrote for line, wrote, _ in before if line > oldest]
-            if limit and window and (not count or len(window) < count) and time < window[0] + limit - 200000:
-                self.fail("line %d: vector %d message %.2f us after its first possible writeback, time "
-                          "limit %d us" % (number, vector, (time - window[0]) / 1e6, limit // 1000000))
-            fresh = [wrote for line, wrote, _ in before if line > previous]
-            if limit and fresh and time > fresh[0] + limit + VECTOR_TIME_SLACK:
+                          "writebacks since the message before it" % (number, vector, q))
+            fresh = [wrote for _, wrote, _ in covered]
+            if limit and (not count or len(fresh) < count) and time < fresh[0] + limit - 200000:
+                self.fail("line %d: vector %d message %.2f us after its first writeback, time "
+                          "limit %d us" % (number, vector, (time - fresh[0]) / 1e6, limit // 1000000))
+            if limit and time > fresh[0] + limit + VECTOR_TIME_SLACK:
                 self.fail("line %d: vector %d message %.2f us after the first writeback since the last "
                           "message, time limit %d us" % (number, vector, (time - fresh[0]) / 1e6,
                                                             limit // 1000000))

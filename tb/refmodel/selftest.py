@@ -293,6 +293,22 @@ def message_missing(lines):
     raise AssertionError("no message of vector 9")
 
 
+def message_without_writeback(lines):
+    # Hand a message of vector 9 after the next writeback of the vector, so
+    # that the message after it follows no writeback of its own
+    out, index = mutate(lines, "INT")
+    messages = [position for position in index if out[position].split()[3] == "9"]
+    for position, later in zip(messages, messages[1:]):
+        for other in range(position + 1, later):
+            words = out[other].split()
+            if words[0] == "WB" and (int(words[4], 16) >> 16) & 0x7FF in (6, 7):
+                message = out.pop(position).split()
+                message[1] = str(int(words[1]) + 1000)
+                out.insert(other, " ".join(message))
+                return out
+    raise AssertionError("no writeback of vector 9 between two of its messages")
+
+
 def missing_last_writeback(lines):
     out, index = mutate(lines, "WB")
     del out[index[-1]]
@@ -329,6 +345,7 @@ faults = (
     ("interrupt_other_queue", "vectors", interrupt_other_queue),
     ("moderation_ignored", "vectors", moderation_ignored),
     ("message_missing", "vectors", message_missing),
+    ("message_without_writeback", "vectors", message_without_writeback),
 )
 for name, case, function in faults:
     expect, lines = logs[case]

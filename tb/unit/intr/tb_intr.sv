@@ -40,6 +40,7 @@ module tb_intr;
     wire [1:0]  flush_kind;
     reg         wb_count_valid = 1'b0;
     wire        wb_count_ready;
+    reg         wb_count_message = 1'b0;
     reg  [7:0]  wb_count_vector = 8'd0;
     reg  [10:0] wb_count_queue = 11'd0;
     wire        intr_valid;
@@ -61,7 +62,8 @@ module tb_intr;
         .flush_valid(flush_valid), .flush_ready(flush_ready), .flush_queue(flush_queue),
         .flush_kind(flush_kind),
         .wb_count_valid(wb_count_valid), .wb_count_ready(wb_count_ready),
-        .wb_count_vector(wb_count_vector), .wb_count_queue(wb_count_queue),
+        .wb_count_message(wb_count_message), .wb_count_vector(wb_count_vector),
+        .wb_count_queue(wb_count_queue),
         .intr_valid(intr_valid), .intr_ready(intr_ready), .intr_vector(intr_vector),
         .intr_queue(intr_queue),
         .creg_req(creg_req), .creg_we(creg_we), .creg_addr(creg_addr),
@@ -148,8 +150,8 @@ module tb_intr;
             force dut.timeouts.flush_grant = dut.timeouts.flush_want;
         else if (plant == "no_spacing")
             force dut.timeouts.spacing = 7'd0;
-        else if (plant == "count_first")
-            force dut.vectors.pick_taken = dut.vectors.taken_pending && dut.vectors.count_empty;
+        else if (plant == "covered_counted")
+            force dut.vectors.waiting = 1'b0;
         else if (plant == "absorb_lost")
             force dut.vectors.next_queue = dut.vectors.queue;
         else if (plant == "epoch_every_edge")
@@ -306,8 +308,12 @@ module tb_intr;
         end
     end
 
-    // Write scheduler stand-in: counts and message takes
+    // Write scheduler stand-in. Like the scheduler, it starts a job (a
+    // writeback or a message) at most every third cycle and hands it to the
+    // count stream three cycles after the start, so the stream carries
+    // writebacks and messages in link order.
     reg     take_hold = 1'b0;
+    reg     take_now = 1'b0;
     integer messages = 0;
 
     integer vector_counts [0:255];
@@ -320,61 +326,85 @@ module tb_intr;
     time    vector_last_count [0:255];
     reg     queue_counted [0:255][0:7];
 
+    reg         count_request = 1'b0;
+    reg  [7:0]  request_vector = 8'd0;
+    reg  [10:0] request_queue = 11'd0;
+    reg  [1:0]  hand_valid = 2'd0;
+    reg  [19:0] hand_entry [0:1];
+    integer     job_wait = 0;
+
     task automatic count(input integer vector, input integer queue);
         begin
             @(negedge clk);
-            while (!wb_count_ready) @(negedge clk);
-            wb_count_valid  = 1'b1;
-            wb_count_vector = vector;
-            wb_count_queue  = queue;
-            if (vector_counts[vector] == 0)
-                vector_first[vector] = $time;
-            vector_counts[vector] = vector_counts[vector] + 1;
-            vector_last_count[vector] = $time;
-            queue_counted[vector][queue % 8] = 1'b1;
-            @(negedge clk);
-            wb_count_valid = 1'b0;
-            repeat (2) @(negedge clk);
+            request_vector = vector;
+            request_queue  = queue;
+            count_request  = 1'b1;
+            while (count_request) @(negedge clk);
+        end
+    endtask
+
+    // Check a message against the writebacks handed since the last message
+    // of its vector, which are exactly the ones that precede it on the link
+    task automatic take_message(input integer vector, input integer queue);
+        integer need;
+        begin
+            messages = messages + 1;
+            vector_messages[vector] = vector_messages[vector] + 1;
+            need = vector_limit[vector] != 0 && vector_time[vector] == 0 ? vector_limit[vector] : 1;
+            if (vector_counts[vector] < need)
+                fail($sformatf("message of vector %0d follows %0d writebacks since its last message, needs %0d",
+                               vector, vector_counts[vector], need));
+            if (!queue_counted[vector][queue % 8])
+                fail($sformatf("message of vector %0d names queue %0d, not counted", vector, queue));
+            if (vector_time[vector] != 0 && vector_limit[vector] == 0 && vector_counts[vector] != 0) begin
+                if ($time < vector_first[vector] + 64'd1000000 * vector_time[vector])
+                    fail($sformatf("message of vector %0d %0d ns after its first writeback, time %0d us",
+                                   vector, ($time - vector_first[vector]) / 1000, vector_time[vector]));
+                if ($time > vector_first[vector] + 64'd1000000 * vector_time[vector] +
+                            64'd1000 * $rtoi(1000.0 * MODERATION_BOUND_US))
+                    fail($sformatf("message of vector %0d %0d ns after its first writeback, time %0d us",
+                                   vector, ($time - vector_first[vector]) / 1000, vector_time[vector]));
+            end
+            if (!vector_enable[vector])
+                fail($sformatf("message of disabled vector %0d", vector));
+            vector_counts[vector] = 0;
+            for (int q = 0; q < 8; q++)
+                queue_counted[vector][q] = 1'b0;
+            vector_last_take[vector] = $time;
         end
     endtask
 
     always @(posedge clk) begin
+        wb_count_valid   <= hand_valid[1];
+        wb_count_message <= hand_entry[1][19];
+        wb_count_queue   <= hand_entry[1][18:8];
+        wb_count_vector  <= hand_entry[1][7:0];
+        hand_valid       <= {hand_valid[0], 1'b0};
+        hand_entry[1]    <= hand_entry[0];
+        if (job_wait > 0)
+            job_wait = job_wait - 1;
+
+        // Start a job, a message ahead of a writeback
         if (intr_valid && intr_ready) begin
-            messages = messages + 1;
-            vector_messages[intr_vector] = vector_messages[intr_vector] + 1;
-            if (vector_counts[intr_vector] == 0)
-                fail($sformatf("message of vector %0d with no writeback counted", intr_vector));
-            if (!queue_counted[intr_vector][intr_queue % 8])
-                fail($sformatf("message of vector %0d names queue %0d, not counted", intr_vector,
-                               intr_queue));
-            if (vector_limit[intr_vector] != 0 && vector_counts[intr_vector] < vector_limit[intr_vector] &&
-                vector_time[intr_vector] == 0)
-                fail($sformatf("message of vector %0d after %0d writebacks, limit %0d", intr_vector,
-                               vector_counts[intr_vector], vector_limit[intr_vector]));
-            if (vector_time[intr_vector] != 0 && vector_limit[intr_vector] == 0) begin
-                if ($time < vector_first[intr_vector] + 64'd1000000 * vector_time[intr_vector])
-                    fail($sformatf("message of vector %0d %0d ns after its first writeback, time %0d us",
-                                   intr_vector, ($time - vector_first[intr_vector]) / 1000,
-                                   vector_time[intr_vector]));
-                if ($time > vector_first[intr_vector] + 64'd1000000 * vector_time[intr_vector] +
-                            64'd1000 * $rtoi(1000.0 * MODERATION_BOUND_US))
-                    fail($sformatf("message of vector %0d %0d ns after its first writeback, time %0d us",
-                                   intr_vector, ($time - vector_first[intr_vector]) / 1000,
-                                   vector_time[intr_vector]));
-            end
-            if (!vector_enable[intr_vector])
-                fail($sformatf("message of disabled vector %0d", intr_vector));
-            vector_counts[intr_vector] = 0;
-            for (int q = 0; q < 8; q++)
-                queue_counted[intr_vector][q] = 1'b0;
-            vector_last_take[intr_vector] = $time;
+            take_message(intr_vector, intr_queue);
+            hand_valid[0] <= 1'b1;
+            hand_entry[0] <= {1'b1, intr_queue, intr_vector};
+            job_wait = 2;
+        end else if (count_request && job_wait == 0 && wb_count_ready) begin
+            if (vector_counts[request_vector] == 0)
+                vector_first[request_vector] = $time;
+            vector_counts[request_vector] = vector_counts[request_vector] + 1;
+            vector_last_count[request_vector] = $time;
+            queue_counted[request_vector][request_queue % 8] = 1'b1;
+            hand_valid[0] <= 1'b1;
+            hand_entry[0] <= {1'b0, request_queue, request_vector};
+            count_request = 1'b0;
+            job_wait = 2;
         end
+
+        intr_ready <= job_wait == 0 && wb_count_ready &&
+                      (take_now || (!take_hold && ($urandom % 4) != 0));
     end
-
-    reg take_now = 1'b0;
-
-    always @(posedge clk)
-        intr_ready <= take_now || (!take_hold && ($urandom % 4) != 0);
 
     // Every counted writeback of an enabled vector without limits is signalled
     task automatic expect_signalled(input string phase);
@@ -384,6 +414,47 @@ module tb_intr;
                     vector_counts[v] != 0 && vector_last_count[v] >= vector_last_take[v])
                     fail($sformatf("%s: vector %0d has %0d writebacks counted and no message",
                                    phase, v, vector_counts[v]));
+        end
+    endtask
+
+    // Hand two writebacks while the message of their vector waits, and
+    // take the message in the first job after them, so that the count of
+    // the second reaches the unit in the cycle of the take. Both are
+    // covered, and the next message needs a full count of new writebacks.
+    task automatic writebacks_before_take(input integer vector, input integer limit,
+                                          input integer rounds);
+        integer expected;
+        begin
+            set_moderation(vector, limit, 0);
+            expected = vector_messages[vector];
+            for (int round = 0; round < rounds; round++) begin
+                take_hold = 1'b1;
+                for (int n = 0; n < (limit == 0 ? 1 : limit); n++)
+                    count(vector, 20 + n);
+                repeat (20) @(posedge clk);
+                count(vector, 21);
+                count(vector, 22);
+                take_now = 1'b1;
+                while (vector_messages[vector] == expected) @(negedge clk);
+                take_now = 1'b0;
+                take_hold = 1'b0;
+                expected = expected + 1;
+
+                // Count new writebacks one short of the limit
+                for (int n = 0; n < limit - 1; n++)
+                    count(vector, 23 + n);
+                wait_us(2);
+                if (vector_messages[vector] != expected)
+                    fail($sformatf("vector %0d: %0d messages in round %0d, expected %0d", vector,
+                                   vector_messages[vector], round, expected));
+                count(vector, 27);
+                wait_us(2);
+                expected = expected + 1;
+                if (vector_messages[vector] != expected)
+                    fail($sformatf("vector %0d: no message for a full count in round %0d", vector,
+                                   round));
+            end
+            expect_signalled("writebacks handed just before the message");
         end
     endtask
 
@@ -530,32 +601,10 @@ module tb_intr;
         if (vector_messages[10] != 2)
             fail($sformatf("vector 10: %0d messages, expected 2", vector_messages[10]));
 
-        // A writeback counted in the cycle in which the message is taken
-        $display("%0t tb_intr: writeback as the message is taken", $time);
-        for (int round = 0; round < 20; round++) begin
-            take_hold = 1'b1;
-            count(11, round % 8);
-            repeat (10) @(posedge clk);
-            @(negedge clk);
-            while (!wb_count_ready) @(negedge clk);
-            take_now = 1'b1;
-            @(negedge clk);
-            take_now = 1'b0;
-            wb_count_valid  = 1'b1;
-            wb_count_vector = 8'd11;
-            wb_count_queue  = 11'd4;
-            @(negedge clk);
-            wb_count_valid = 1'b0;
-            if (vector_messages[11] != 2 * round + 2)
-                fail($sformatf("vector 11: message not taken in round %0d", round));
-            vector_counts[11] = vector_counts[11] + 1;
-            vector_first[11] = $time;
-            vector_last_count[11] = $time;
-            queue_counted[11][4] = 1'b1;
-            take_hold = 1'b0;
-            wait_us(1);
-            expect_signalled("writeback as the message is taken");
-        end
+        // Writebacks handed right before the message is taken
+        $display("%0t tb_intr: writebacks handed just before the message", $time);
+        writebacks_before_take(11, 0, 20);
+        writebacks_before_take(13, 3, 5);
 
         // Count limit
         $display("%0t tb_intr: count limit", $time);

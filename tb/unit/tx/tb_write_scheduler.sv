@@ -34,6 +34,7 @@ module tb_write_scheduler;
     wire [10:0]  qcnt_queue;
     wire         wb_count_valid;
     reg          wb_count_ready = 1'b1;
+    wire         wb_count_message;
     wire [7:0]   wb_count_vector;
     wire [10:0]  wb_count_queue;
     wire         intr_valid;
@@ -42,18 +43,20 @@ module tb_write_scheduler;
     wire [10:0]  intr_queue;
 
     // Interrupt unit stand-in without moderation: every counted writeback
-    // becomes a message at once, shown in the cycle of its count
+    // becomes a message at once, shown in the cycle of its count. A message
+    // handed over comes back on the count stream and is not counted.
     reg [18:0] message_slots [0:63];
     integer    message_write = 0;
     integer    message_read = 0;
     wire       messages_held = message_write != message_read;
+    wire       counted = wb_count_valid && !wb_count_message;
 
-    assign intr_valid  = messages_held || wb_count_valid;
+    assign intr_valid  = messages_held || counted;
     assign intr_vector = messages_held ? message_slots[message_read % 64][7:0] : wb_count_vector;
     assign intr_queue  = messages_held ? message_slots[message_read % 64][18:8] : wb_count_queue;
 
     always @(posedge core_clk) begin
-        if (wb_count_valid && !(intr_ready && !messages_held)) begin
+        if (counted && !(intr_ready && !messages_held)) begin
             message_slots[message_write % 64] <= {wb_count_queue, wb_count_vector};
             message_write <= message_write + 1;
         end
@@ -72,7 +75,8 @@ module tb_write_scheduler;
         .frm_valid(frm_valid), .frm_ready(frm_ready), .frm_bits(frm_bits), .frm_units(frm_units),
         .tx_units_queued(tx_units_queued), .out_units_queued(out_units_queued),
         .wb_count_valid(wb_count_valid), .wb_count_ready(wb_count_ready),
-        .wb_count_vector(wb_count_vector), .wb_count_queue(wb_count_queue),
+        .wb_count_message(wb_count_message), .wb_count_vector(wb_count_vector),
+        .wb_count_queue(wb_count_queue),
         .intr_valid(intr_valid), .intr_ready(intr_ready), .intr_vector(intr_vector),
         .intr_queue(intr_queue),
         .qcnt_valid(qcnt_valid), .qcnt_queue(qcnt_queue)
