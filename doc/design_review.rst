@@ -1098,13 +1098,15 @@ they pass at present or not, and a failing case stays listed as a miss.
        message only when it takes that entry. A message therefore covers
        exactly the writebacks between the message before it and itself on
        the link, and each message follows at least C writebacks that no
-       earlier message covered (Interface, Interrupt vectors).
+       earlier message covered (Interface, Interrupt vectors), at
+       37a5a3f.
      - Unit: ``tb_intr`` hands the count of the last covered writeback in
        the cycle of the take, with no limit and with C = 3, and the
        design before the fix fails it. Top level:
        ``interrupt_behind_writeback`` and ``moderation_count``, with the
-       checker tightened to the rule. The design before the fix fails
-       ``interrupt_behind_writeback`` on 28 messages under it.
+       checker tightened to the rule, pass at 37a5a3f. The design before
+       the fix fails ``interrupt_behind_writeback`` on 28 messages under
+       it, and sends 285 messages there against 276 with the fix.
    * - 75
      - A core reset toggles a receive credit pin
      - The link is drained and the ASIC holds all 8 frame credits after an

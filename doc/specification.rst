@@ -2051,9 +2051,39 @@ increment is ordered against that clear as the Interface, section Queue
 counters, states. An increment of a queue that is not yet clear waits in
 the bank's backlog of 16 increments, which would overflow if more than 15
 waited. That cannot happen because every increment comes from a record,
-and no record arrives before the receive link has trained again. The tap
-sweep of the training alone takes about 28.7 us, longer than the 27.3 us
-of the clear.
+accepted or rejected, and no record arrives before the receive link is UP
+again. The clear takes 2,048 core cycles (27.3 us) after the reset ends,
+and the steps below, counted from the state machines of the receive link,
+come first in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the core reset ends
+     - Shortest time
+   * - DOWN: the clock detector starts at its loss limit, then 75 steady
+       core cycles
+     - 1.01 us
+   * - edge clock and divider restart (32 core cycles)
+     - 0.43 us
+   * - tap sweep: 128 taps of at least 28 ``rx_clk`` cycles (25 sequencer
+       steps and 3 cycles while the tap reaches the lanes)
+     - 28.67 us
+   * - centres chosen, 5 cycles for each of 17 lanes
+     - 0.68 us
+   * - ALIGN: lock on 4 frames
+     - 0.26 us
+   * - total
+     - 31.05 us
+
+The margin is therefore at least 3.7 us before the moves to the centres,
+the deskew, the credits and the first frame are counted, and the training
+does not get shorter with any board or ASIC. With the link hooks active the
+firmware check adds about 17 us. In ``counters_after_core_reset`` (37a5a3f,
+``make -C tb``, hooks active) the link is UP again 58.8 us after the core
+reset was requested, so the clear is not a hazard and is left as it is. A change that shortens the
+sweep below 25 us must also shorten the clear or hold records until it
+has ended.
 
 A core reset takes the receive and transmit domains with it, and their
 kept state too, because the records in the FIFO and the frames in the

@@ -253,16 +253,19 @@ Resources
 ~~~~~~~~~
 
 Synthesis and placement of ``intr_unit`` alone (``flow/ooc.sh intr_unit``,
-grade 8, seed 1, at 59c6210) give the figures below. The unit uses 8 EBR
+grade 8, seed 1, at 37a5a3f) give the figures below. The unit uses 8 EBR
 against the 6 of the estimate, because the armed flags need a RAM of their
 own to be read and written at one event per cycle while the scan reads the
 deadlines, and the message queue takes one block. Its logic stays well
-inside the 4,000 LUTs of the estimate. ``core_clk`` reaches 111.10 MHz
-against 75, and 94.83 MHz at grade 7 (``SPEED=7``, seed 1, at the same
-logic with only ``TIMEOUT_STATUS[16]`` changed). Before the vector pipeline compared the vector a cycle early
-and judged the limits from the stored fields (at 82af572), the same run
-reached 68.45 MHz on the path from the forwarded word through the count
-update into the message queue.
+inside the 4,000 LUTs of the estimate. ``core_clk`` reaches 102.59 MHz
+against 75 and the aim of 100, on the path from the registered vector word
+through the count limit compare into ``raise`` and the word written back.
+At 59c6210, before messages went into the count stream, the same run
+reached 111.10 MHz, and 94.83 MHz at grade 7 (``SPEED=7``, seed 1). Grade
+7 has not been run at 37a5a3f. Before the vector pipeline compared the vector a
+cycle early and judged the limits from the stored fields (at 82af572), the
+same run reached 68.45 MHz on the path from the forwarded word through the
+count update into the message queue.
 In the synthesis of the whole design without flattening (``make
 resources``, 9f6bdc7) the unit takes 1,035 LUT sites, 8 EBR and 887
 flip-flops against 4,000 LUTs and 6 EBR.
@@ -273,17 +276,17 @@ flip-flops against 4,000 LUTs and 6 EBR.
    * - Cell
      - Count
    * - LUT4 (synthesis without wide LUTs)
-     - 722
+     - 704
    * - CCU2C (two LUTs each)
      - 128
    * - TRELLIS_DPR16X4
      - 5
    * - TRELLIS_FF
-     - 884
+     - 878
    * - DP16KD
      - 8
    * - LUTs after placement, of 83,640
-     - 1,082
+     - 1,064
 
 Unit testbench
 ~~~~~~~~~~~~~~
@@ -342,9 +345,10 @@ Top-level cases
 ~~~~~~~~~~~~~~~
 
 The top-level cases of the unit pass in the short run of ``make -C tb`` at
-ce4d5b8, which passes 72 of its 74 checks with the two listed misses.
-Line coverage of the short cases (``make -C tb coverage``, e0fcb08, the
-same logic) is 93.8% for ``intr_unit``, 100% for ``timeout_unit``, 98.3%
+37a5a3f, which passes 79 of its 81 checks with the two listed misses
+(``hole_behind_queue`` and ``store_out_order``). Line coverage of the
+short cases (``make -C tb coverage``, e0fcb08, before the count stream
+carried messages) is 93.8% for ``intr_unit``, 100% for ``timeout_unit``, 98.3%
 for ``vector_unit`` and 100% for ``intr_ram``.
 
 .. list-table::
@@ -365,7 +369,7 @@ for ``vector_unit`` and 100% for ``intr_ram``.
    * - ``timeout_many_queues`` (48 queues, in-order traffic at 49.34 M
        records/s)
      - pass
-     - 1,312.6 ns
+     - 1,336.4 ns
    * - ``timeout_meets_flush``
      - pass
      - 482.9 ns
@@ -374,7 +378,7 @@ for ``vector_unit`` and 100% for ``intr_ram``.
      - 1,383.5 ns
    * - ``interrupt_behind_writeback``
      - pass
-     - 1,883.6 ns
+     - 1,883.8 ns
    * - ``moderation_count``
      - pass
      - 525.4 ns
