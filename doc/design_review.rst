@@ -1030,14 +1030,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        although the message frame went out ahead of it, and no message
        ever reports those entries.
      - high
-     - The message taken by the scheduler has the highest priority in the
-       vector pipeline, and the scheduler starts a job at most every third
-       cycle, so the record is written before any later writeback is
-       counted.
-     - Unit: ``tb_intr`` writeback counted as the message is taken, with
-       the planted fault ``count_first``. Top level: the checks of a
-       missing message in ``moderation_count`` and
-       ``interrupt_all_vectors``.
+     - The scheduler hands the message frame to the vector unit on the
+       count stream in link order, and the wait ends when that entry is
+       taken, so every writeback handed after the message is counted
+       after the wait has ended (row 74, 37a5a3f).
+     - Unit: ``tb_intr`` counts writebacks right after each take and
+       requires their message. Top level: the checks of a missing message
+       in ``moderation_count`` and ``interrupt_all_vectors``.
    * - 71
      - Queue counters keep their counts through a core reset
      - Queue 2000 counts 64 records and 16 full lines, and the core is
@@ -1101,8 +1100,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        the link, and each message follows at least C writebacks that no
        earlier message covered (Interface, Interrupt vectors), at
        37a5a3f.
-     - Unit: ``tb_intr`` hands the count of the last covered writeback in
-       the cycle of the take, with no limit and with C = 3, and the
+     - Unit: ``tb_intr`` hands the count of the last covered writeback
+       right after the take, with no limit and with C = 3, and the
        design before the fix fails it. Top level:
        ``interrupt_behind_writeback`` and ``moderation_count``, with the
        checker tightened to the rule, pass at 37a5a3f. The design before

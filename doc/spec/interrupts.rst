@@ -190,10 +190,11 @@ limit raises the message.
 Because the wait ends at the message's own place in the stream, a message
 covers exactly the writebacks between the previous message of its vector
 and itself on the link, which is the rule of the Interface, section
-Interrupt vectors. The scheduler hands the count of a writeback over three
-cycles after it starts the job, so a writeback in the job just before a
-message is seen by the vector unit in the cycle in which the scheduler
-takes the message. Ending the wait when the message is taken, as an
+Interrupt vectors. The scheduler hands the count of a writeback over a
+cycle after the job finishes, and it picks the next job in the cycle in
+which one finishes, so the count of a writeback in the job just before a
+message reaches the vector unit a cycle after the scheduler has taken the
+message. Ending the wait when the message is taken, as an
 earlier design did, counted such a writeback toward the next message, and
 a message could then follow fewer than C new writebacks.
 
@@ -217,7 +218,11 @@ therefore raises its message from T to T + 6.2 us after its first counted
 writeback (1 us of deadline rounding, 5.12 us of checks and the pipeline).
 The scheduler offers a writeback of a queue with interrupts enabled, or a
 message, only while the vector unit can take its entry
-(``wb_count_ready``), so no entry is lost.
+(``wb_count_ready``), so no entry is lost. It registers ``wb_count_ready``
+and uses it one cycle late. Jobs finish at least three cycles apart, so at
+most one entry is on its way when it picks a writeback or a message, and
+the count FIFO (four entries, ready below three) has room for that entry
+and the new one.
 
 A word of the vector RAM carries the tag of the reset epoch in which it was
 written, as the queue control RAM does, and a word with another tag reads
@@ -298,7 +303,7 @@ scheduler take flushes, grant them and take messages after random waits,
 and a reference model of the armed queues and of the vector counts checks
 every flush and every message as it happens. The scheduler stand-in, like
 the scheduler, starts a job at most every third cycle and hands the
-writeback or message of a job to the stream three cycles after it starts.
+writeback or message of a job to the stream four cycles after it starts.
 The real credit unit is run beside them on a quiet link.
 
 .. list-table::
@@ -325,8 +330,8 @@ The real credit unit is run beside them on a quiet link.
        counted
    * - each message follows at least C writebacks (one without a count
        limit) handed since the message before it, also when the count of
-       the last of them reaches the unit in the cycle in which the message
-       is taken (vectors 11 and 13, 25 rounds)
+       the last of them reaches the unit after the message is taken
+       (vectors 11 and 13, 25 rounds)
      - none planted; the design before the fix of review row 74 fails it
    * - count limit, time limit from T to T + 6.4 us, disabled vector,
        count limit lowered while counting, ``VEC_STATUS`` fields

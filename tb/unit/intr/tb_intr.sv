@@ -310,8 +310,8 @@ module tb_intr;
 
     // Write scheduler stand-in. Like the scheduler, it starts a job (a
     // writeback or a message) at most every third cycle and hands it to the
-    // count stream three cycles after the start, so the stream carries
-    // writebacks and messages in link order.
+    // count stream four cycles after the start, a cycle after the next job
+    // can start, so the stream carries writebacks and messages in link order.
     reg     take_hold = 1'b0;
     reg     take_now = 1'b0;
     integer messages = 0;
@@ -329,8 +329,8 @@ module tb_intr;
     reg         count_request = 1'b0;
     reg  [7:0]  request_vector = 8'd0;
     reg  [10:0] request_queue = 11'd0;
-    reg  [1:0]  hand_valid = 2'd0;
-    reg  [19:0] hand_entry [0:1];
+    reg  [2:0]  hand_valid = 3'd0;
+    reg  [19:0] hand_entry [0:2];
     integer     job_wait = 0;
 
     task automatic count(input integer vector, input integer queue);
@@ -375,11 +375,12 @@ module tb_intr;
     endtask
 
     always @(posedge clk) begin
-        wb_count_valid   <= hand_valid[1];
-        wb_count_message <= hand_entry[1][19];
-        wb_count_queue   <= hand_entry[1][18:8];
-        wb_count_vector  <= hand_entry[1][7:0];
-        hand_valid       <= {hand_valid[0], 1'b0};
+        wb_count_valid   <= hand_valid[2];
+        wb_count_message <= hand_entry[2][19];
+        wb_count_queue   <= hand_entry[2][18:8];
+        wb_count_vector  <= hand_entry[2][7:0];
+        hand_valid       <= {hand_valid[1:0], 1'b0};
+        hand_entry[2]    <= hand_entry[1];
         hand_entry[1]    <= hand_entry[0];
         if (job_wait > 0)
             job_wait = job_wait - 1;
@@ -419,7 +420,7 @@ module tb_intr;
 
     // Hand two writebacks while the message of their vector waits, and
     // take the message in the first job after them, so that the count of
-    // the second reaches the unit in the cycle of the take. Both are
+    // the second reaches the unit a cycle after the take. Both are
     // covered, and the next message needs a full count of new writebacks.
     task automatic writebacks_before_take(input integer vector, input integer limit,
                                           input integer rounds);
