@@ -1124,11 +1124,12 @@ the transmit link after the previous message of the vector and before the
 message itself. Those handed while the message waits are covered and not
 counted, so at most one message per vector waits, and the count toward
 the next message starts with the first writeback handed after the
-message. This includes a writeback handed in the last job before the
-message, whose count reaches the vector as the message is taken. Every
-message therefore follows at least one writeback that no earlier message
-covered (at least C with a count limit alone), and the k-th message of a
-vector follows at least k x C of its writebacks.
+message. A writeback handed in the last job before the message is covered
+too, although its count reaches the vector after the scheduler has taken
+the message from its queue. Every message therefore follows at least one
+writeback that no earlier message covered (at least C with a count limit
+alone), and the k-th message of a vector follows at least k x C of its
+writebacks.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
