@@ -280,12 +280,14 @@ run. The first run of M05 to M10 missed three rows:
      - Outcome
      - Reason
    * - M05, ``rx_train``, ``count_hits[AT_3]`` inverted
-     - listed miss
+     - caught after a check was added
      - ``T_START`` then ends in its first cycle without loading tap zero.
        After a reset the reset itself has loaded it, and when a failed
        sweep restarts, each lane walks back to tap zero before the first
-       compare. The fault only costs time on a restart, and no testbench
-       restarts a sweep.
+       compare, which only costs time. The receive link testbench now
+       holds one lane high through the first sweep after a retrain, so
+       that the sweep restarts, and checks that every sweep step starts
+       from the taps loaded at the start of its sweep.
    * - M06, ``coalescer_pipe``, ``engine_ahead`` counts every S2 operation
      - caught after a check was added
      - Deferred records were held back longer than needed without an

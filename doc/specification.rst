@@ -1352,6 +1352,12 @@ The receive link unit testbench measures state TRAIN at 2,735 core cycles
 (36.5 us) from power-up, with the sweep, the moves to the centres and the
 deskew included.
 
+A restarted sweep loads tap 0 again, as the first one does. The unit
+testbench holds one data lane high through the first sweep after a
+retrain, so that the sweep restarts, and checks at the DELAYF controls
+that every sweep step starts from the taps loaded at the start of its
+sweep.
+
 Frame alignment and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -32,7 +32,7 @@ run_test() {
 
     echo "rx: $name on verilator"
     if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-           --top-module "$name" -Mdir "$out/vl_$name" -j 3 "tb/unit/rx/$name.sv" "$@" \
+           --top-module "$name" -Mdir "$out/vl_$name" -j ${JOBS:-3} "tb/unit/rx/$name.sv" "$@" \
            > "$out/${name}_verilator_build.log" 2>&1 &&
        "$out/vl_$name/V$name" > "$out/${name}_verilator.log" 2>&1 &&
        grep -q "^PASS $name" "$out/${name}_verilator.log"; then

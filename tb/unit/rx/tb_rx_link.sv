@@ -175,15 +175,17 @@ module tb_rx_link;
     integer      early_credits = 0;
     integer      credits_granted = 0;
 
-    // Forwarded clock and one UI per clock edge
+    // Forwarded clock and one UI per clock edge. A lane in stuck_lanes
+    // stays high whatever the ASIC sends.
     reg [16:0] ui_bits;
+    reg [16:0] stuck_lanes = 0;
 
     always begin
         #(UI_PS);
         if (asic_running) begin
             asic_clk = ~asic_clk;
             next_ui(ui_bits);
-            asic_lanes = ui_bits;
+            asic_lanes = ui_bits | stuck_lanes;
         end
     end
 
@@ -575,6 +577,50 @@ module tb_rx_link;
         end
     end
 
+    // Follow every delay line from its LOADN and MOVE pulses. A cycle in
+    // which all 17 lanes move up together is a sweep step, and every lane
+    // must then sit at the tap that the steps since the last load give.
+    integer line_tap [0:16];
+    integer sweep_steps = -1;
+    integer sweeps_started = 0;
+    integer sweeps_finished = 0;
+    integer sweep_faults = 0;
+
+    initial
+        for (lane_index = 0; lane_index < 17; lane_index = lane_index + 1)
+            line_tap[lane_index] = -1;
+
+    always @(posedge dut.rx_clk) begin : sweep_monitor
+        integer l;
+        reg     off_tap;
+        if (dut.delay_load) begin
+            for (l = 0; l < 17; l = l + 1) line_tap[l] = 0;
+            sweep_steps = 0;
+        end else if (dut.delay_move != 17'd0) begin
+            if (dut.delay_move == 17'h1FFFF && dut.delay_direction == 17'd0) begin
+                off_tap = 0;
+                for (l = 0; l < 17; l = l + 1)
+                    if (line_tap[l] != sweep_steps) off_tap = 1;
+                if (off_tap) begin
+                    sweep_faults = sweep_faults + 1;
+                    if (sweep_faults <= 3) begin
+                        $display("  sweep step with lane 0 at tap %0d, lane 16 at tap %0d, %0d steps after the last load",
+                                 line_tap[0], line_tap[16], sweep_steps);
+                        fail("sweep step not from the taps loaded at its start");
+                    end
+                end
+                if (sweep_steps == 0) sweeps_started = sweeps_started + 1;
+                if (sweep_steps >= 0) sweep_steps = sweep_steps + 1;
+                if (sweep_steps == 127) sweeps_finished = sweeps_finished + 1;
+            end
+            for (l = 0; l < 17; l = l + 1)
+                if (dut.delay_move[l] && line_tap[l] >= 0) begin
+                    if (!dut.delay_direction[l] && line_tap[l] != 127) line_tap[l] = line_tap[l] + 1;
+                    if (dut.delay_direction[l] && line_tap[l] != 0) line_tap[l] = line_tap[l] - 1;
+                end
+        end
+    end
+
     // Measure the link states in core cycles
     integer cycle = 0;
     integer train_start = 0, align_start = 0, up_start = 0;
@@ -650,6 +696,9 @@ module tb_rx_link;
     endtask
 
     integer tap_before;
+    integer sweeps_before;
+    integer stuck_cycles;
+    integer release_cycle;
     integer reset_round;
     integer worst_recovery = 0;
     integer recovery_start;
@@ -758,6 +807,36 @@ module tb_rx_link;
         if (lane_word[6:0] >= tap_before) fail("probe did not follow the drift");
         wait_frames_done(300);
 
+        // Hold lane 9 high through the first sweep after a retrain. The lane
+        // then has no eye, so the sweep must restart from loaded taps and
+        // the link must not leave TRAIN before the lane is released.
+        $display("Sweep restart with lane 9 stuck high");
+        frames_wanted = frames_wanted + 60;
+        #2000000;
+        sweeps_before = sweeps_finished;
+        @(negedge core_clk) cfg_retrain = 1'b1;
+        @(negedge core_clk) cfg_retrain = 1'b0;
+        while (link_state != STATE_DOWN) @(negedge core_clk);
+        stuck_lanes = 17'h00200;
+        stuck_cycles = 0;
+        while (sweeps_finished == sweeps_before && stuck_cycles < 7500) begin
+            @(negedge core_clk);
+            stuck_cycles = stuck_cycles + 1;
+        end
+        stuck_lanes = 17'd0;
+        release_cycle = cycle;
+        if (sweeps_finished == sweeps_before) fail("no sweep within 100 us of the retrain");
+        $display("  lane 9 released %0d core cycles after the link went down", stuck_cycles);
+        wait_up(900, "link not UP after the sweep restart");
+        if (link_state != STATE_UP) disable phases;
+        $display("  %0d sweeps, UP %0d core cycles after the release", sweeps_finished - sweeps_before,
+                 up_start - release_cycle);
+        if (sweeps_finished - sweeps_before < 2) fail("the sweep with a stuck lane did not restart");
+        if (align_start < release_cycle) fail("link left TRAIN with a lane stuck");
+        wait_frames_done(300);
+        if (expect_frame != frames_wanted) fail("frames missing after the sweep restart");
+        read_lanes(0);
+
         end
 
         // Final tallies
@@ -768,6 +847,8 @@ module tb_rx_link;
                  events_crc, events_gap, events_duplicate, events_clock, events_reserved, events_other);
         $display("  status words %0d, %0d with a bad check field; credits granted %0d",
                  status_words, status_bad, credits_granted);
+        $display("  sweeps %0d started, %0d finished, %0d steps off their loaded taps",
+                 sweeps_started, sweeps_finished, sweep_faults);
         if (records_wrong != 0) fail("records differ from the frames sent");
         if (status_bad != 0) fail("status word with a bad check field");
         if (events_other != 0) fail("unexpected event code");
