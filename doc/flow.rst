@@ -294,12 +294,14 @@ run. The first run of M05 to M10 missed three rows:
        error. The coalescer testbench now checks that the hold is set
        exactly while a GM or WF is in S1 to S5.
    * - M09, ``timeout_unit``, ``scan_valid_2`` set by the reset
-     - listed miss
+     - caught after a check was added
      - The first cycle after a core reset checks word 0 of the deadline
-       RAM, which the reset has just read and which the scan reads again
-       two cycles later. At most one flush offer for queue 0 or 1 comes two
-       cycles early, and no testbench resets the core while one of them is
-       due.
+       RAM, which the scan reads again two cycles later. A queue of word 0
+       that is due at once after the reset is handed to the issuer by
+       both reads, and the second read comes before the disarming of the
+       first flush reaches the RAM, so the queue is flushed twice. The
+       interrupt unit testbench now resets the core while queues 0 and 1
+       are armed and checks that each is flushed at most once after it.
 
 After the store engine was rewritten, the text of M07 stood nearest to
 another statement (the free flag of the refill gather job), and the run

@@ -229,7 +229,9 @@ Resets
 A core reset clears the flush issuer, the scan, the event and message
 queues and every vector (by the epoch tag). It keeps the timeout values,
 which match ``Q_TIMEOUT`` as the register reads after the reset, and the
-armed flags and deadlines, which a queue init clears. During the reset the
+armed flags and deadlines, which a queue init clears. It also restarts
+*now* at 0, so a deadline kept through the reset can fall due at once or
+as much as 65.5 ms later. During the reset the
 unit holds ``flush_valid``, ``flush_want``, the message stream and its
 register acknowledge low.
 
@@ -309,6 +311,13 @@ beside them on a quiet link.
        reset values
      - ``epoch_every_edge``: the epoch steps on every edge of a reset and
        comes round to its old value
+   * - a core reset of 1 and of 8 cycles while the flush of queue 1 is
+       offered and queue 0 is armed on a timeout of 65,535 us, so that its
+       deadline is due as the reset ends: each queue flushed at most once
+       after the reset, and a line event in the first cycle after it arms
+       its queue
+     - M09 of the planted-fault table: the scan reads word 0 twice after a
+       reset and flushes queue 0 twice
    * - quiet link: 6 frame credits with 48 three-slot lines, a flush
        granted within 32 cycles, a second one only after the first is
        counted

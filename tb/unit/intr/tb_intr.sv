@@ -224,8 +224,10 @@ module tb_intr;
         end
     endtask
 
-    // Reference state of each queue
+    // Reference state of each queue. A queue armed when the core was last
+    // reset may be flushed once, at any time, and is not armed in the model.
     reg     armed [0:2047];
+    reg     armed_before_reset [0:2047];
     time    armed_at [0:2047];
     integer flushes [0:2047];
     time    last_flush_at [0:2047];
@@ -282,9 +284,9 @@ module tb_intr;
                 fail($sformatf("flush of queue %0d taken without a grant", flush_queue));
             if (flushes_taken > 0 && $time - last_take < SPACING * PERIOD)
                 fail($sformatf("flushes %0d ps apart", $time - last_take));
-            if (!armed[flush_queue]) begin
+            if (!armed[flush_queue] && !armed_before_reset[flush_queue]) begin
                 fail($sformatf("flush of queue %0d, which has no waiting entry", flush_queue));
-            end else begin
+            end else if (armed[flush_queue]) begin
                 if ($time < armed_at[flush_queue] + 64'd1000000 * timeout_us[flush_queue])
                     fail($sformatf("queue %0d flushed %0d ns after arming, timeout %0d us",
                                    flush_queue, ($time - armed_at[flush_queue]) / 1000,
@@ -298,6 +300,7 @@ module tb_intr;
             if (due_ahead == 0)
                 $display("%0t tb_intr: queue %0d flushed", $time, flush_queue);
             armed[flush_queue] = 1'b0;
+            armed_before_reset[flush_queue] = 1'b0;
             flushes[flush_queue] = flushes[flush_queue] + 1;
             last_flush_at[flush_queue] = $time;
             flushes_taken = flushes_taken + 1;
@@ -414,12 +417,81 @@ module tb_intr;
         #(64'd1000000 * us);
     endtask
 
+    // Reset the core while queue 1 is due and its flush is offered, with
+    // queue 0 armed on the longest timeout. Both stay armed through the
+    // reset, so each may be flushed once after it, and never twice. The
+    // microsecond count restarts with the reset, and queue 0 is armed 20 us
+    // after the count last started, so its deadline lies 20 us beyond 2^16 us
+    // of the restarted count and reads as due at once. Queue 2 is armed by a
+    // line event in the first cycle after the reset.
+    task automatic reset_while_due(input integer reset_cycles);
+        integer flushes_before [0:2];
+        integer after_reset;
+        integer waited;
+        begin
+            $display("%0t tb_intr: core reset of %0d cycles while a timeout is due", $time, reset_cycles);
+            set_timeout(0, 65535);
+            set_timeout(1, 4);
+            set_timeout(2, 4);
+            for (int q = 0; q < 3; q++)
+                flushes_before[q] = flushes[q];
+            wait_us(20);
+
+            // Hold the flush of queue 1 at its offer
+            force flush_ready = 1'b0;
+            line_event(0, 1'b1);
+            line_event(1, 1'b1);
+            waited = 0;
+            while (!(flush_valid && flush_queue == 11'd1) && waited < 30 * TICK) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (!flush_valid)
+                fail("queue 1 not offered for a flush within 30 us");
+
+            // Reset, and arm queue 2 in the first cycle after it
+            rst = 1'b1;
+            for (int q = 0; q < 2048; q++)
+                if (armed[q]) begin
+                    armed[q] = 1'b0;
+                    armed_before_reset[q] = 1'b1;
+                end
+            repeat (reset_cycles) begin
+                @(posedge clk);
+                if (flush_valid || flush_want)
+                    fail("flush offered or asked for during a core reset");
+            end
+            @(negedge clk);
+            rst = 1'b0;
+            line_event(2, 1'b1);
+            release flush_ready;
+
+            // Each queue armed before the reset at most once, queue 2 once on
+            // its own timeout
+            wait_us(60);
+            for (int q = 0; q < 2; q++)
+                if (flushes[q] - flushes_before[q] > 1)
+                    fail($sformatf("queue %0d flushed %0d times after a reset while armed", q,
+                                   flushes[q] - flushes_before[q]));
+            if (flushes[2] - flushes_before[2] != 1)
+                fail($sformatf("queue 2 armed as the reset ended: %0d flushes", flushes[2] - flushes_before[2]));
+            after_reset = 0;
+            for (int q = 0; q < 3; q++)
+                after_reset = after_reset + flushes[q] - flushes_before[q];
+            $display("%0t tb_intr: flushes after the reset: queue 0 %0d, queue 1 %0d, queue 2 %0d", $time,
+                     flushes[0] - flushes_before[0], flushes[1] - flushes_before[1],
+                     flushes[2] - flushes_before[2]);
+            reg_expect(24'h000070, after_reset, "TIMEOUT_FLUSHES after a reset while due");
+        end
+    endtask
+
     integer expected_flushes;
 
     initial begin
         for (int q = 0; q < 2048; q++) begin
             timeout_us[q] = 0;
             armed[q] = 1'b0;
+            armed_before_reset[q] = 1'b0;
             flushes[q] = 0;
         end
         for (int v = 0; v < 256; v++) begin
@@ -626,6 +698,10 @@ module tb_intr;
         reg_expect(24'h3003C4, 32'd0, "VEC_MODERATION after a core reset");
         reg_expect(24'h3003C8, 32'd0, "VEC_STATUS after a core reset");
         reg_expect(24'h000070, 32'd0, "TIMEOUT_FLUSHES after a core reset");
+
+        // Core resets while a timeout is due
+        reset_while_due(1);
+        reset_while_due(8);
 
         if (errors == 0)
             $display("PASS tb_intr");
