@@ -1133,3 +1133,33 @@ they pass at present or not, and a failing case stays listed as a miss.
        stay.
      - Top level: ``rate_last_late`` and ``rate_reversed`` (listed misses
        at e1bcf02).
+   * - 94
+     - A rate regression passes CI
+     - Commit 6202ff1 takes ``rate_last_late`` from 50.92 to 38.54 M
+       records/s, and every stage of CI passes, because the rates are
+       measured only in the full-length runs outside CI.
+     - medium
+     - The short case ``rate_last_late_short`` (2,048 records, about 17 s
+       on Verilator) requires 51.6 M records/s, which is 50 without the
+       training bursts that its 512 frames end before. It reads 52.48 at
+       f4b5300, 39.52 at 6202ff1 and 39.40 on the design of e1bcf02.
+     - Top level: ``rate_last_late_short`` (a listed miss until row 76 is
+       fixed).
+   * - 95
+     - The top-level check of the count limit passes a message that
+       follows fewer than C new writebacks
+     - Eight queues share a vector with a count limit of 2 and complete
+       their lines together (``interrupt_count_covered``). The writebacks
+       of queues 24 to 26 are handed while the message of queue 23 waits,
+       and the next message follows the writeback of queue 27 alone. The
+       checker required only k times C writebacks before the k-th message,
+       which the covered writebacks make up, so the fault of row 74 passed
+       every case.
+     - medium
+     - The checker reports the fewest writebacks that a message follows
+       since the message of its vector before it (``new_writebacks``), and
+       a case requires a least value with ``limit min_new_writebacks``.
+       ``interrupt_count_covered`` requires 2 and reads 1 on the design of
+       e1bcf02.
+     - Top level: ``interrupt_count_covered`` (a listed miss until row 74
+       is fixed).

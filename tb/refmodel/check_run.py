@@ -333,6 +333,7 @@ class Checker:
                 self.fail("queue %d: last writeback %s, expected written index %d"
                           % (q, written[q], expected))
         self.check_vectors(vector_events)
+        self.count_new_writebacks(vector_events)
         if vector_events:
             self.figures["interrupt_messages"] = sum(1 for events in vector_events.values()
                                                      for event in events if event[0] == "INT")
@@ -423,6 +424,29 @@ class Checker:
         elif limit and end - pending[0] > limit + VECTOR_TIME_SLACK:
             self.fail("vector %d: no message %.2f us after the first writeback, time limit %d us"
                       % (vector, (end - pending[0]) / 1e6, limit // 1000000))
+
+    # The fewest writebacks of its vector that a message follows since the
+    # message of the vector before it, or since the last core reset. A
+    # writeback handed while a message waits is covered by that message, so
+    # with a count limit C every message follows at least C of them.
+
+    def count_new_writebacks(self, vector_events):
+        resets = [int(w[1]) for _, w in self.run.of("DRESET") if w[2] in ("core", "corehigh", "board")]
+        fewest = None
+        for events in vector_events.values():
+            since = 0
+            epoch = 0
+            for kind, time, _, _ in sorted(events, key=lambda event: event[3]):
+                passed = sum(1 for reset in resets if reset <= time)
+                if passed != epoch:
+                    epoch, since = passed, 0
+                if kind == "WB":
+                    since += 1
+                else:
+                    fewest = since if fewest is None else min(fewest, since)
+                    since = 0
+        if fewest is not None:
+            self.figures["new_writebacks"] = fewest
 
     # Every entry that joins the open line of a queue with a timeout leaves
     # in a line image within the timeout and the slack of the scan, and a
@@ -655,7 +679,7 @@ class Checker:
             self.fail("%d line frames in a row while writebacks waited, share allows %d"
                       % (self.figures["longest_line_run"], limits["max_line_run"]))
         for name in ("store_peak", "frames_ahead", "in_order_while_full", "interrupt_messages",
-                     "vectors_with_messages", "latency_lines"):
+                     "vectors_with_messages", "latency_lines", "new_writebacks"):
             if "min_" + name in limits:
                 value = self.figures.get(name)
                 if value is None or value < limits["min_" + name]:
