@@ -1149,18 +1149,19 @@ they pass at present or not, and a failing case stays listed as a miss.
    * - 95
      - The top-level check of the count limit passes a message that
        follows fewer than C new writebacks
-     - Eight queues share a vector with a count limit of 2 and complete
+     - Eight queues share a vector with a count limit of 3 and complete
        their lines together (``interrupt_count_covered``). The writebacks
-       of queues 24 to 26 are handed while the message of queue 23 waits,
-       and the next message follows the writeback of queue 27 alone. The
-       checker required only k times C writebacks before the k-th message,
-       which the covered writebacks make up, so the fault of row 74 passed
-       every case.
+       of queues 24, 20 and 25 are handed while the message of queue 23
+       waits, and the next message follows the writebacks of queues 26 and
+       27 alone. The checker required only k times C writebacks before the
+       k-th message, which the covered writebacks make up, so the fault of
+       row 74 passed every case.
      - medium
      - The checker reports the fewest writebacks that a message follows
        since the message of its vector before it (``new_writebacks``), and
        a case requires a least value with ``limit min_new_writebacks``.
-       ``interrupt_count_covered`` requires 2 and reads 1 on the design of
-       e1bcf02.
+       ``interrupt_count_covered`` requires 3 and reads 2 at 3b52704. With
+       a count limit of 2 it read 1 on the design of e1bcf02 and 2 once the
+       write scheduler used the count ready a cycle late (f970d4d).
      - Top level: ``interrupt_count_covered`` (a listed miss until row 74
        is fixed).
