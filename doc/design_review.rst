@@ -1107,6 +1107,9 @@ they pass at present or not, and a failing case stays listed as a miss.
        checker tightened to the rule, pass at 37a5a3f. The design before
        the fix fails ``interrupt_behind_writeback`` on 28 messages under
        it, and sends 285 messages there against 276 with the fix.
+       ``interrupt_count_covered`` (row 95) passes with the fix, with
+       every message after at least 4 new writebacks against the limit of
+       3.
    * - 75
      - A core reset toggles a receive credit pin
      - The link is drained and the ASIC holds all 8 frame credits after an
