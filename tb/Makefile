@@ -222,10 +222,14 @@ $(NETLIST)/cells_sim.v: $(CELLS) Makefile
 	@test $$(grep -c "^module DP16KD(" $(CELLS)) -eq 1 && test $$(grep -c "^module DP16KD" $@) -eq 0 || \
 	  { rm -f $@; echo "FAIL netlist build: DP16KD not found once in $(CELLS)"; exit 1; }
 
+# Compile the netlist model at -O1, since gcc took over an hour at the
+# default -Os on one of its flat classes and 6 minutes at -O1
+NETLIST_OPT := -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
+
 $(NETLIST)/obj/Vtb_top: $(NETLIST)/ebony_cqe_net.v $(NETLIST)/cells_sim.v $(TB) $(CELL_MODELS) Makefile
 	@echo "BUILD verilator testbench on the synthesized netlist"
 	@echo "  defines: $(NETLIST_DEFINES)"
-	@$(VERILATOR) $(NETLIST_DEFINES) --Mdir $(NETLIST)/obj -I$(dir $(CELLS)) $(MODELS) $(NETLIST)/cells_sim.v $(CELL_MODELS) $< $(TB) \
+	@$(VERILATOR) $(NETLIST_OPT) $(NETLIST_DEFINES) --Mdir $(NETLIST)/obj -I$(dir $(CELLS)) $(MODELS) $(NETLIST)/cells_sim.v $(CELL_MODELS) $< $(TB) \
 	  > $(NETLIST)/build.log 2>&1 || { tail -40 $(NETLIST)/build.log; \
 	  echo "FAIL netlist build: see $(NETLIST)/build.log"; exit 1; }
 
