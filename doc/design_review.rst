@@ -50,7 +50,7 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Rows 21, 22, 25, 27 and 34 are not covered yet, rows 47, 50, 52, 53, 54,
   58 and 76 have no fix yet, and rows 46, 56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
-  17, 18, 23 and 29 also have a unit testbench case.
+  17, 18, 23, 29 and 74 also have a unit testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -1030,14 +1030,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        although the message frame went out ahead of it, and no message
        ever reports those entries.
      - high
-     - The message taken by the scheduler has the highest priority in the
-       vector pipeline, and the scheduler starts a job at most every third
-       cycle, so the record is written before any later writeback is
-       counted.
-     - Unit: ``tb_intr`` writeback counted as the message is taken, with
-       the planted fault ``count_first``. Top level: the checks of a
-       missing message in ``moderation_count`` and
-       ``interrupt_all_vectors``.
+     - The scheduler hands the message frame to the vector unit on the
+       count stream in link order, and the wait ends when that entry is
+       taken, so every writeback handed after the message is counted
+       after the wait has ended (row 74, 37a5a3f).
+     - Unit: ``tb_intr`` counts writebacks right after each take and
+       requires their message. Top level: the checks of a missing message
+       in ``moderation_count`` and ``interrupt_all_vectors``.
    * - 71
      - Queue counters keep their counts through a core reset
      - Queue 2000 counts 64 records and 16 full lines, and the core is
@@ -1093,12 +1092,24 @@ they pass at present or not, and a failing case stays listed as a miss.
        the next message. No message passes a writeback, but with a count
        limit C a message can follow fewer than C new writebacks.
      - medium
-     - None in the design. The testbench checks what holds: the k-th
-       message of a vector follows at least k writebacks of it (k times C
-       with a count limit alone) and carries a queue that wrote back since
-       the message before the last. The Interface sentence on covered
-       writebacks should name the count that meets the take.
-     - Top level: ``interrupt_behind_writeback``, ``moderation_count``.
+     - The write scheduler reports every message frame that it hands to
+       the transmit link on the writeback count stream, behind the
+       writebacks handed before it, and the vector unit ends the wait of a
+       message only when it takes that entry. A message therefore covers
+       exactly the writebacks between the message before it and itself on
+       the link, and each message follows at least C writebacks that no
+       earlier message covered (Interface, Interrupt vectors), at
+       37a5a3f.
+     - Unit: ``tb_intr`` hands the count of the last covered writeback
+       right after the take, with no limit and with C = 3, and the
+       design before the fix fails it. Top level:
+       ``interrupt_behind_writeback`` and ``moderation_count``, with the
+       checker tightened to the rule, pass at 37a5a3f. The design before
+       the fix fails ``interrupt_behind_writeback`` on 28 messages under
+       it, and sends 285 messages there against 276 with the fix.
+       ``interrupt_count_covered`` (row 95) passes with the fix, with
+       every message after at least 4 new writebacks against the limit of
+       3.
    * - 75
      - A core reset toggles a receive credit pin
      - The link is drained and the ASIC holds all 8 frame credits after an
@@ -1134,3 +1145,34 @@ they pass at present or not, and a failing case stays listed as a miss.
        stay.
      - Top level: ``rate_last_late`` and ``rate_reversed`` (listed misses
        at e1bcf02).
+   * - 94
+     - A rate regression passes CI
+     - Commit 6202ff1 takes ``rate_last_late`` from 50.92 to 38.54 M
+       records/s, and every stage of CI passes, because the rates are
+       measured only in the full-length runs outside CI.
+     - medium
+     - The short case ``rate_last_late_short`` (2,048 records, about 17 s
+       on Verilator) requires 51.6 M records/s, which is 50 without the
+       training bursts that its 512 frames end before. It reads 52.48 at
+       f4b5300, 39.52 at 6202ff1 and 39.40 on the design of e1bcf02.
+     - Top level: ``rate_last_late_short`` (a listed miss until row 76 is
+       fixed).
+   * - 95
+     - The top-level check of the count limit passes a message that
+       follows fewer than C new writebacks
+     - Eight queues share a vector with a count limit of 3 and complete
+       their lines together (``interrupt_count_covered``). The writebacks
+       of queues 24, 20 and 25 are handed while the message of queue 23
+       waits, and the next message follows the writebacks of queues 26 and
+       27 alone. The checker required only k times C writebacks before the
+       k-th message, which the covered writebacks make up, so the fault of
+       row 74 passed every case.
+     - medium
+     - The checker reports the fewest writebacks that a message follows
+       since the message of its vector before it (``new_writebacks``), and
+       a case requires a least value with ``limit min_new_writebacks``.
+       ``interrupt_count_covered`` requires 3 and reads 2 at 3b52704. With
+       a count limit of 2 it read 1 on the design of e1bcf02 and 2 once the
+       write scheduler used the count ready a cycle late (f970d4d).
+     - Top level: ``interrupt_count_covered`` (a listed miss until row 74
+       is fixed).
