@@ -89,17 +89,17 @@ module write_scheduler #(
             item_count <= item_count + {1'b0, item_push} - {1'b0, item_pop};
     end
 
+    // Load the item registers without waiting for item_push, which comes
+    // from the coalescer's output FIFO across the die. A register loaded
+    // without a push holds no item, because the count then stays below it,
+    // and no push comes while both are full.
     always @(posedge core_clk) begin
-        if (item_pop) begin
+        if (item_pop)
             item_head <= item_count == 2'd2 ? item_next : item_in;
-            if (item_push)
-                item_next <= item_in;
-        end else if (item_push) begin
-            if (item_count == 2'd0)
-                item_head <= item_in;
-            else
-                item_next <= item_in;
-        end
+        else if (item_count == 2'd0)
+            item_head <= item_in;
+        if (item_count == 2'd1)
+            item_next <= item_in;
     end
 
     wire         head_kind     = item_head[ITEM_BITS-1];
