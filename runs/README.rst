@@ -139,3 +139,17 @@ congestion``.
        110.01) and seeds 1 to 3 diverge next to EBR row 22; with the band
        moved to Y23 to Y93 and the coalescer RAMs to rows 46, 70 and 82
        all four seeds route, core_clk 60.93 to 66.09 MHz
+   * - ``pnr_s8_ccff080.rst``
+     - ccff080
+     - LFE5U-85F-8BG554 seeds 1 to 4 with the receive stream registers and
+       the band to Y93, static placer, router2
+     - all four seeds route and seed 2 meets every clock (core_clk 75.79
+       MHz, bitstream packed by hand); the others stop at the scheduler's
+       item register enables and the coalescer pipeline
+   * - ``pnr_s8_449ff55.rst``
+     - 449ff55
+     - LFE5U-85F-8BG554 seeds 1 to 4 with the scheduler item registers of
+       9b40030, static placer, router2
+     - all four seeds route, core_clk 68.56 to 74.47 MHz on paths of the
+       coalescer pipeline, the output queue, the interrupt vectors and the
+       store engine's assembler; rx_clk 122.16 MHz on seed 4
