@@ -928,6 +928,13 @@ module store_engine (
             if (rd_start)
                 job_valid <= 1'b0;
 
+            // Build the WF or TD operation in every cycle, so that its 652
+            // flip-flops need no enable; fsm_eop marks the cycle that sends it
+            fsm_eop_bits <= (state == S_BG_DONE) ?
+                            {512'd0, 107'd0, 1'b0, 4'd0, bg_line, bg_gen, bg_queue, OP_TD} :
+                            {collect_data, ~cur[11], jumped, window, collect_pois,
+                             collect_mask, open_line, k_gen, k_queue, OP_WF};
+
             // Copy the staged command in every idle cycle, so that the wide
             // command register is enabled by the state alone
             if (state == S_IDLE)
@@ -1297,8 +1304,6 @@ module store_engine (
                         head_write <= 1'b1;
                         head_wdata <= cur;
                         fsm_eop <= 1'b1;
-                        fsm_eop_bits <= {collect_data, ~cur[11], jumped, window, collect_pois,
-                                         collect_mask, open_line, k_gen, k_queue, OP_WF};
                         fsm_settle <= {refill_three, 1'b0};
                         state <= S_IDLE;
                     end
@@ -1424,8 +1429,6 @@ module store_engine (
                         head_write <= 1'b1;
                         head_wdata <= NONE;
                         fsm_eop <= 1'b1;
-                        fsm_eop_bits <= {512'd0, 107'd0, 1'b0, 4'd0, bg_line, bg_gen, bg_queue,
-                                         OP_TD};
                         bg_active <= 1'b0;
                         state <= S_IDLE;
                     end
