@@ -26,7 +26,8 @@ timeout flush and the interrupt vectors before they were built, and rows
 71 to 73 by checking the reset plan of the Specification against the RTL
 and by the case written for it. Rows 74 and 75 were found by the
 top-level cases of the interrupt vectors and by ``reset_each_domain``,
-and row 76 by the full-length runs at the last design commit.
+and row 76 by the full-length runs at the last design commit. Rows 84 to
+86 were found by the full-device place and route runs.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -1145,6 +1146,54 @@ they pass at present or not, and a failing case stays listed as a miss.
        stay.
      - Top level: ``rate_last_late`` and ``rate_reversed`` (listed misses
        at e1bcf02).
+   * - 84
+     - The coalescer band from Y11 leaves no routing margin
+     - With the band from Y11 to Y81 and the coalescer RAMs in rows 22, 46
+       and 70, seeds 1 to 3 of 0aab306 came down to 304, 471 and 244
+       overused wires and then diverged. The overuse lay between the top
+       of the band and row 22 (X45 to X76, Y16 to Y42), where the control
+       logic beside the QSPI pins shares the tiles and the RAMs of row 22
+       draw their line buses.
+     - high
+     - The band runs from Y23 to Y93 (the same 6,072 tiles), the coalescer
+       RAMs take rows 46, 70 and 82, and the other RAMs row 22 beside the
+       control logic (Specification, Floorplan). All four seeds route at
+       0aab306, ccff080 and 449ff55.
+     - Runs: ``make pnr-seeds`` (run records of 0aab306, ccff080 and
+       449ff55).
+   * - 85
+     - The record handshake runs from the receive FIFO RAM to the coalescer
+       and back
+     - The record valid came from the FIFO RAM output (4.26 ns after the
+       clock) at the left edge, and the coalescer's ready went back to the
+       RAM's read enable, so one ``core_clk`` path crossed from X10 to X52
+       and back (66.09 and 65.34 MHz on seeds 1 and 2 with the band to
+       Y93).
+     - high
+     - Two stream registers take the records from the RAM output, and the
+       coalescer's ready reaches only them (Specification, Data path). Each
+       record takes one core cycle more, and the listed misses
+       ``store_out_order`` and ``hole_behind_queue`` grew by 16 ns at
+       0b5691e. ``latency_worst`` was not run again.
+     - Unit: ``tb_rx_link``. Top level: every short case. Runs: run record
+       of ccff080.
+   * - 86
+     - Wide registers are enabled by decisions made across the die
+     - The job description of the store engine (180 bits), the scheduler's
+       two item registers (560 bits each) and the WF and TD operation of
+       the store engine (652 bits) were loaded only in the cycle that
+       started their job or took their item, so each clock enable waited
+       for the deciding logic and then crossed the region of its register
+       (69.03 MHz at e1bcf02, 64.02 and 61.84 MHz at ccff080, 70.93 MHz at
+       449ff55, a single enable net of 8.44 ns).
+     - medium
+     - Each register loads whenever its old value is no longer needed (no
+       job waiting, an item count below it, the cycle before the send),
+       from registers or one decode, and a valid bit beside it marks the
+       value in use.
+     - Unit: ``tb_coalescer``, ``tb_write_scheduler``. Runs: run records
+       of ccff080 and 449ff55 (the WF and TD operation was not routed in
+       either).
    * - 94
      - A rate regression passes CI
      - Commit 6202ff1 takes ``rate_last_late`` from 50.92 to 38.54 M
