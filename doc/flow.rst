@@ -87,7 +87,10 @@ Targets
 iteration next to its log (a new run first removes the maps of an earlier
 one), and ``THREADS`` sets the nextpnr threads
 (3 by default, 1 when you run several seeds at once). Router2 is used
-because router1 did not converge on the full device.
+because router1 did not converge on the full device. Note that ``bit``
+depends on ``pnr`` and ``synth``, so after any change of the sources it
+synthesizes, places and routes again before it packs, with the
+``THREADS`` of its own command line.
 
 Before placement, ``pnr`` runs ``flow/floorplan.py`` inside nextpnr
 (``--pre-place``). The script sorts the packed cells into the regions of
