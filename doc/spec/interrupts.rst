@@ -260,19 +260,20 @@ Resources
 ~~~~~~~~~
 
 Synthesis and placement of ``intr_unit`` alone (``flow/ooc.sh intr_unit``,
-grade 8, seed 1, at 37a5a3f) give the figures below. The unit uses 8 EBR
+grade 8, seed 1, at 428f1f5) give the figures below. The unit uses 8 EBR
 against the 6 of the estimate, because the armed flags need a RAM of their
 own to be read and written at one event per cycle while the scan reads the
 deadlines, and the message queue takes one block. Its logic stays well
-inside the 4,000 LUTs of the estimate. ``core_clk`` reaches 102.59 MHz
-against 75 and the aim of 100, on the path from the registered vector word
-through the count limit compare into ``raise`` and the word written back.
-At 59c6210, before messages went into the count stream, the same run
-reached 111.10 MHz, and 94.83 MHz at grade 7 (``SPEED=7``, seed 1). Grade
-7 has not been run at 37a5a3f. Before the vector pipeline compared the vector a
-cycle early and judged the limits from the stored fields (at 82af572), the
-same run reached 68.45 MHz on the path from the forwarded word through the
-count update into the message queue.
+inside the 4,000 LUTs of the estimate. ``core_clk`` reaches 109.63 MHz
+against 75 and the aim of 100, and 102.35 MHz at grade 7 (``SPEED=7``,
+seed 1, same commit). At 37a5a3f, with the same vector unit and the older
+count FIFO, grade 8 gave 102.59 MHz on the path from the registered vector
+word through the count limit compare into ``raise``, and at 59c6210, before
+messages went into the count stream, 111.10 MHz (94.83 MHz at grade 7).
+Before the vector pipeline compared the vector a cycle early and judged
+the limits from the stored fields (at 82af572), the same run reached 68.45
+MHz on the path from the forwarded word through the count update into the
+message queue.
 In the synthesis of the whole design without flattening (``make
 resources``, 9f6bdc7) the unit takes 1,035 LUT sites, 8 EBR and 887
 flip-flops against 4,000 LUTs and 6 EBR.
@@ -283,7 +284,7 @@ flip-flops against 4,000 LUTs and 6 EBR.
    * - Cell
      - Count
    * - LUT4 (synthesis without wide LUTs)
-     - 704
+     - 709
    * - CCU2C (two LUTs each)
      - 128
    * - TRELLIS_DPR16X4
@@ -293,7 +294,7 @@ flip-flops against 4,000 LUTs and 6 EBR.
    * - DP16KD
      - 8
    * - LUTs after placement, of 83,640
-     - 1,064
+     - 1,069
 
 Unit testbench
 ~~~~~~~~~~~~~~
