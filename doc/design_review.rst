@@ -26,7 +26,8 @@ timeout flush and the interrupt vectors before they were built, and rows
 71 to 73 by checking the reset plan of the Specification against the RTL
 and by the case written for it. Rows 74 and 75 were found by the
 top-level cases of the interrupt vectors and by ``reset_each_domain``,
-and row 76 by the full-length runs at the last design commit.
+and row 76 by the full-length runs at the last design commit. Row 92
+was found while the fix of row 74 was tested.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -45,8 +46,8 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Row 1 is covered by the pin plan check of the flow, rows 60 to 62 by
   place and route runs of the flow, and row 59 by the build stamp of the
   testbench.
-* Rows 11, 16, 28, 33, 49, 64, 65 and 72 are covered by a unit testbench
-  alone, or at the top level only by a run that does not aim at them.
+* Rows 11, 16, 28, 33, 49, 64, 65, 72 and 92 are covered by a unit
+  testbench alone, or at the top level only by a run that does not aim at them.
 * Rows 21, 22, 25, 27 and 34 are not covered yet, rows 47, 50, 52, 53, 54,
   58 and 76 have no fix yet, and rows 46, 56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
@@ -1145,6 +1146,22 @@ they pass at present or not, and a failing case stays listed as a miss.
        stay.
      - Top level: ``rate_last_late`` and ``rate_reversed`` (listed misses
        at e1bcf02).
+   * - 92
+     - The interrupt unit testbench cannot reach the order of row 74
+     - The write scheduler stand-in of ``tb_intr`` drove each count in the
+       cycle in which it took the writeback, and took messages in any
+       cycle, while the scheduler hands a count over a cycle after its job
+       finishes and may take a message in that job's last cycle. The count
+       of a writeback handed just before a message therefore never reached
+       the vector unit after the take, and the fault of row 74 passed the
+       unit testbench.
+     - medium
+     - The stand-in starts a job at most every third cycle and hands the
+       writeback or message of each job to the stream four cycles after
+       its start, as the scheduler does, and checks every message against
+       the writebacks handed since the message before it. With it, the
+       design before the fix of row 74 fails (37a5a3f).
+     - Unit: ``tb_intr`` (vectors 11 and 13).
    * - 94
      - A rate regression passes CI
      - Commit 6202ff1 takes ``rate_last_late`` from 50.92 to 38.54 M
