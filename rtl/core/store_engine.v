@@ -273,7 +273,10 @@ module store_engine (
         else
             reader_room <= ({1'b0, eop_count} + {1'b0, jobs_open} < 4'd3) & (ecc_count < 4'd3);
     end
-    wire rd_start = job_valid & ~rd_busy & reader_room;
+    // A job starts only after the link write before it, since a fast far
+    // completion writes the node row that the job reads next
+    reg  fsm_row_write;
+    wire rd_start = job_valid & ~rd_busy & reader_room & ~fsm_row_write;
 
     // Count the jobs between their start and their last read in the assembler
     always @(posedge clk or posedge rst) begin
@@ -286,7 +289,6 @@ module store_engine (
     // Slow-path requests for the free list and the link port
     reg         fsm_free;
     reg  [9:0]  fsm_free_entry;
-    reg         fsm_row_write;
     reg  [9:0]  fsm_row_addr;
     reg  [43:0] fsm_row_wdata;
 
@@ -617,6 +619,7 @@ module store_engine (
     localparam S_BG_READ = 5'd28;
     localparam S_BG_EVAL = 5'd29;
     localparam S_BG_DONE = 5'd30;
+    localparam S_FAST = 5'd31;
 
     reg [4:0]   state;
     reg [4:0]   after_head;
@@ -664,13 +667,41 @@ module store_engine (
     reg  [13:0] rec_next;
     reg  [13:0] rec_prev;
     reg  [3:0]  rec_bit;
+
+    // Tail of one queue's far list, kept in registers so that a far record
+    // at or beyond the tail is decided without reading the list. The tail
+    // row may be newer than its copy in the link RAM (tail_dirty); it is
+    // written back before any other command reads a far list.
+    reg         tail_valid;
+    reg         tail_dirty;
+    reg  [10:0] tail_queue;
+    reg  [9:0]  tail_entry;
+    reg  [43:0] tail_row;
+    reg         tail_prev_known;
+    reg  [11:0] tail_prev;
+    reg  [43:0] tail_prev_row;
+    reg         tail_hit;
+    reg         tail_same;
+    reg         tail_taken;
+    reg         tail_fills;
+    reg  [13:0] rec_dist;
+    reg  [13:0] tail_dist;
+    wire [13:0] tail_line = (tail_row[43:42] == ROW_RUN) ? tail_row[25:12] : tail_row[39:26];
+    wire [3:0]  c_rec_bit = 4'b0001 << cmd_head[48:47];
+
     always @(posedge clk) begin
         if (state == S_IDLE) begin
             lmask <= c_lmask;
             rec_line <= c_rec_line;
             rec_next <= (c_rec_line + 14'd1) & c_lmask;
             rec_prev <= (c_rec_line - 14'd1) & c_lmask;
-            rec_bit <= 4'b0001 << cmd_head[48:47];
+            rec_bit <= c_rec_bit;
+            rec_dist <= (c_rec_line - c_line) & c_lmask;
+            tail_dist <= (tail_line - c_line) & c_lmask;
+            tail_hit <= tail_valid & (tail_queue == c_queue);
+            tail_same <= (tail_row[43:42] == ROW_NODE) & (tail_row[39:26] == c_rec_line);
+            tail_taken <= |(tail_row[25:22] & c_rec_bit);
+            tail_fills <= ((tail_row[25:22] | c_rec_bit) == 4'b1111);
         end
     end
 
@@ -773,7 +804,17 @@ module store_engine (
 
     wire [14:0] td_line = window_line(k_window, win_index);
 
-    wire fsm_ready = reader_idle & ~eop_push & (eop_count < 3'd3) & (far_count < 4'd6);
+    wire fsm_ready = reader_idle & ~eop_push & (eop_count < 3'd3) & (far_count < 4'd6) &
+                     ~tail_dirty;
+
+    // Outcome of a far record against the cached tail
+    wire tail_beyond = (rec_dist > tail_dist);
+    wire tail_join = ~tail_prev[11] & (tail_prev_row[43:42] == ROW_RUN) &
+                     (tail_prev_row[25:12] == rec_prev);
+
+    // The link write of a fast decision waits while the reader issues, and
+    // the next decision waits until it has landed
+    wire fast_room = ~fsm_row_write & (far_count < 4'd6);
 
     // ------------------------------------------------------------------
     // Flush pacing and the teardown job
@@ -913,10 +954,20 @@ module store_engine (
             bg_index <= 3'd0;
             bg_walk <= 1'b0;
             bg_cur <= NONE;
+            tail_valid <= 1'b0;
+            tail_dirty <= 1'b0;
+            tail_queue <= 11'd0;
+            tail_entry <= 10'd0;
+            tail_row <= 44'd0;
+            tail_prev_known <= 1'b0;
+            tail_prev <= NONE;
+            tail_prev_row <= 44'd0;
         end else begin
             cmd_pop <= 1'b0;
-            fsm_free <= 1'b0;
-            fsm_row_write <= 1'b0;
+
+            // Keep a free or link write that the reader displaced
+            fsm_free <= fsm_free & rd_issue_now;
+            fsm_row_write <= fsm_row_write & rd_issue_now;
             fsm_eop <= 1'b0;
             fsm_settle <= 5'd0;
             three_up <= 1'b0;
@@ -949,10 +1000,19 @@ module store_engine (
                 bg_cur <= NONE;
             end
 
+            // Write back the cached tail row once the cache is dropped
+            if (tail_dirty && !tail_valid && reader_idle) begin
+                fsm_row_write <= 1'b1;
+                fsm_row_addr <= tail_entry;
+                fsm_row_wdata <= tail_row;
+                tail_dirty <= 1'b0;
+            end
+
             case (state)
                 S_IDLE: begin
                     if (bg_go) begin
                         head_queue <= bg_queue;
+                        tail_valid <= 1'b0;
                         state <= bg_walk ? S_BG_READ : S_BG_WIN;
                     end else if (cmd_load) begin
                         cmd_pop <= 1'b1;
@@ -968,13 +1028,90 @@ module store_engine (
                             job_desc <= describe(MODE_GM, c_queue, c_gen, c_line, c_k,
                                                  c_kind == CMD_STOREOUT, c_slot, c_record);
                         end else if (c_kind == CMD_FAR) begin
-                            state <= S_WAIT_HEAD;
+                            state <= S_FAST;
+                        end else begin
+                            // Every other command may change a far list
+                            tail_valid <= 1'b0;
+                            if (c_kind == CMD_REFILL) begin
+                                state <= S_REF_GATHER;
+                            end else if (c_kind != CMD_TEARDOWN) begin
+                                state <= S_TD_WIN;
+                                win_index <= 3'd1;
+                            end
+                        end
+                    end
+                end
+
+                // Decide a far record at or beyond the cached tail with one
+                // link write, else drop the cache and take the slow path
+                S_FAST: begin
+                    if (!tail_hit) begin
+                        tail_valid <= 1'b0;
+                        state <= fsm_ready ? S_FAR_HEAD : S_WAIT_HEAD;
+                        after_head <= S_FAR_HEAD;
+                    end else if (fast_room) begin
+                        state <= S_IDLE;
+                        if (tail_same && !tail_taken && !tail_fills) begin
+                            // Add the record to the tail node
+                            fsm_row_write <= 1'b1;
+                            fsm_row_addr <= k_head;
+                            fsm_row_wdata <= {ROW_RECORD, k_slot, 30'd0, tail_row[21:12]};
+                            tail_row <= {tail_row[43:26], tail_row[25:22] | rec_bit, k_head,
+                                         tail_row[11:0]};
+                            tail_dirty <= 1'b1;
+                            three_up <= (ones(tail_row[25:22] | rec_bit) == 3'd3);
+                            far_push <= 1'b1;
+                            far_bits <= far_event(1'b1, k_queue, k_index);
+                        end else if (tail_same && !tail_taken && tail_prev_known) begin
+                            // Complete the tail line: write the node row for
+                            // the reader, and join the run before it or turn
+                            // the node into a run
+                            fsm_row_write <= 1'b1;
+                            fsm_row_addr <= tail_entry;
+                            fsm_row_wdata <= tail_row;
+                            job_valid <= 1'b1;
+                            job_head <= tail_entry;
+                            job_count <= ones(tail_row[25:22]);
+                            job_node <= 1'b1;
+                            job_free_node <= tail_join;
+                            job_extra <= 1'b1;
+                            job_extra_entry <= k_head;
+                            job_extra_slot <= k_slot;
+                            job_desc <= describe(MODE_GM, k_queue, k_gen, rec_line, k_k,
+                                                 1'b0, 2'd0, 128'd0) | SETTLE_FULL;
+                            three_down <= 1'b1;
+                            full_up <= 1'b1;
+                            far_push <= 1'b1;
+                            far_bits <= far_event(1'b1, k_queue, k_index);
+                            tail_dirty <= 1'b1;
+                            if (tail_join) begin
+                                tail_write <= 1'b1;
+                                tail_wdata <= tail_prev[9:0];
+                                tail_entry <= tail_prev[9:0];
+                                tail_row <= {tail_prev_row[43:26], rec_line, tail_row[11:0]};
+                                tail_prev_known <= 1'b0;
+                            end else begin
+                                tail_row <= run_row(rec_line, rec_line, tail_row[11:0]);
+                            end
+                        end else if (tail_beyond) begin
+                            // Append a node behind the tail
+                            fsm_row_write <= 1'b1;
+                            fsm_row_addr <= tail_entry;
+                            fsm_row_wdata <= set_next(tail_row, {2'b00, k_head});
+                            tail_write <= 1'b1;
+                            tail_wdata <= k_head;
+                            tail_prev <= {2'b00, tail_entry};
+                            tail_prev_row <= set_next(tail_row, {2'b00, k_head});
+                            tail_prev_known <= 1'b1;
+                            tail_entry <= k_head;
+                            tail_row <= node_row(k_slot, rec_line, rec_bit, 10'd0, NONE);
+                            tail_dirty <= 1'b1;
+                            far_push <= 1'b1;
+                            far_bits <= far_event(1'b1, k_queue, k_index);
+                        end else begin
+                            tail_valid <= 1'b0;
+                            state <= fsm_ready ? S_FAR_HEAD : S_WAIT_HEAD;
                             after_head <= S_FAR_HEAD;
-                        end else if (c_kind == CMD_REFILL) begin
-                            state <= S_REF_GATHER;
-                        end else if (c_kind != CMD_TEARDOWN) begin
-                            state <= S_TD_WIN;
-                            win_index <= 3'd1;
                         end
                     end
                 end
@@ -1019,6 +1156,13 @@ module store_engine (
                         row <= set_next(row_q, {2'b00, k_head});
                         cur <= {2'b00, tail};
                         state <= S_FAR_WRITE2;
+                        tail_valid <= 1'b1;
+                        tail_queue <= k_queue;
+                        tail_entry <= k_head;
+                        tail_row <= node_row(k_slot, rec_line, rec_bit, 10'd0, NONE);
+                        tail_prev <= {2'b00, tail};
+                        tail_prev_row <= set_next(row_q, {2'b00, k_head});
+                        tail_prev_known <= 1'b1;
                     end else if (row_kind == ROW_NODE && row_same && !row_slot_taken &&
                                  !row_fills) begin
                         fsm_row_write <= 1'b1;
@@ -1030,6 +1174,11 @@ module store_engine (
                         far_bits <= far_event(1'b1, k_queue, k_index);
                         cur <= {2'b00, tail};
                         state <= S_FAR_WRITE2;
+                        tail_valid <= 1'b1;
+                        tail_queue <= k_queue;
+                        tail_entry <= tail;
+                        tail_row <= {row_q[43:26], row_q[25:22] | rec_bit, k_head, row_q[11:0]};
+                        tail_prev_known <= 1'b0;
                     end else begin
                         state <= S_FAR_READ;
                     end
@@ -1127,6 +1276,13 @@ module store_engine (
                         if (cur[11]) begin
                             tail_write <= 1'b1;
                             tail_wdata <= k_head;
+                            tail_valid <= 1'b1;
+                            tail_queue <= k_queue;
+                            tail_entry <= k_head;
+                            tail_row <= node_row(k_slot, rec_line, rec_bit, 10'd0, NONE);
+                            tail_prev <= prev;
+                            tail_prev_row <= set_next(prev_row, {2'b00, k_head});
+                            tail_prev_known <= 1'b1;
                         end
                         if (prev[11]) begin
                             head_write <= 1'b1;
@@ -1488,7 +1644,7 @@ module store_engine (
                     class_data_low, class_data_high,
                     desc_head[179:165], desc_count, settle_empty, settle_count, cmd[299:172], cmd[2:0],
                     next_row[41:40], link_row[43:42], link_row[39:22], link_row[11:10], td_line[4],
-                    bg_window_line[4], bg_cur[10]};
+                    bg_window_line[4], bg_cur[10], tail_prev[10], tail_prev_row[11:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -121,6 +121,15 @@ plant no_store_out_place coalescer_pipe.v \
 plant short_flush_pacing store_engine.v \
     "localparam [7:0] PACE_CYCLES = 8'd150;" \
     "localparam [7:0] PACE_CYCLES = 8'd40;"
+plant no_cached_tail store_engine.v \
+    "tail_hit <= tail_valid & (tail_queue == c_queue);" \
+    "tail_hit <= 1'b0;"
+plant short_tail_join store_engine.v \
+    "tail_row <= {tail_prev_row[43:26], rec_line, tail_row[11:0]};" \
+    "tail_row <= {tail_prev_row[43:26], rec_prev, tail_row[11:0]};"
+plant lost_displaced_write store_engine.v \
+    "fsm_row_write <= fsm_row_write & rd_issue_now;" \
+    "fsm_row_write <= 1'b0;"
 
 # Collect the verdicts, every plant must be caught
 wait

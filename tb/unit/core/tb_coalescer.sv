@@ -555,6 +555,8 @@ module tb_coalescer;
 
     // Report cycles per record of the last list
     real cycles_per_record;
+    localparam real FAR_ORDER_LIMIT = 3.5;
+    localparam real FAR_TURN_LIMIT = 10.0;
     task report_rate(input [8*48-1:0] name);
         begin
             cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
@@ -901,6 +903,64 @@ module tb_coalescer;
         run_list; settle(200);
         check_landed("far run", 2044, 2044);
         expect_equal("written index after the far run", written[2044], 4 * 311);
+        expect_equal("store entries left", store_used, 0);
+        expect_equal("rejected records", rejected, 0);
+
+        // Far lines filled in ring order behind a hole, each record at or
+        // beyond the tail of the far list
+        $display("tb_coalescer: far lines 8 to 199 filled in order behind a hole in line 0");
+        clear_counts;
+        enable_queue(2045, 12);
+        for (n = 0; n < 3; n = n + 1) add(2045, n, 0, 1);
+        for (n = 4; n < 32; n = n + 1) add(2045, n, 0, 1);
+        run_list; settle(100);
+        clear_counts;
+        for (n = 32; n < 800; n = n + 1) add(2045, n, 0, 1);
+        run_list; settle(100);
+        cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
+        $display("tb_coalescer: far records in order, %0d in %0d cycles, %0.3f cycles per record%0s",
+                 list_count, last_accept - first_accept + 1, cycles_per_record,
+                 cycles_per_record <= FAR_ORDER_LIMIT ? "" : ", ABOVE THE LIMIT");
+        if (cycles_per_record > FAR_ORDER_LIMIT) errors = errors + 1;
+        expect_equal("far lines out before the hole", images, 192);
+        add(2045, 3, 0, 1);
+        for (n = 800; n < 808; n = n + 1) add(2045, n, 0, 1);
+        run_list; settle(200);
+        check_landed("far lines behind a hole", 2045, 2045);
+        expect_equal("written index after the hole", written[2045], 808);
+        expect_equal("store entries left", store_used, 0);
+        expect_equal("rejected records", rejected, 0);
+
+        // Far records of two queues in turn, so that every record misses
+        // the cached tail and reads the tail of its list
+        $display("tb_coalescer: far records of two queues in turn, three slots of lines 8 to 87");
+        clear_counts;
+        enable_queue(2046, 10);
+        enable_queue(2047, 10);
+        for (g = 8; g < 88; g = g + 1)
+            for (n = 0; n < 3; n = n + 1) begin
+                add(2046, 4 * g + n, 0, 1);
+                add(2047, 4 * g + n, 0, 1);
+            end
+        run_list; settle(100);
+        cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
+        $display("tb_coalescer: far records in turn, %0d in %0d cycles, %0.3f cycles per record%0s",
+                 list_count, last_accept - first_accept + 1, cycles_per_record,
+                 cycles_per_record <= FAR_TURN_LIMIT ? "" : ", ABOVE THE LIMIT");
+        if (cycles_per_record > FAR_TURN_LIMIT) errors = errors + 1;
+        clear_counts;
+        for (g = 8; g < 88; g = g + 1) begin
+            add(2046, 4 * g + 3, 0, 1);
+            add(2047, 4 * g + 3, 0, 1);
+        end
+        for (n = 0; n < 32; n = n + 1) begin
+            add(2046, n, 0, 1);
+            add(2047, n, 0, 1);
+        end
+        run_list; settle(200);
+        check_landed("far records in turn", 2046, 2047);
+        expect_equal("written index of the first queue", written[2046], 352);
+        expect_equal("written index of the second queue", written[2047], 352);
         expect_equal("store entries left", store_used, 0);
         expect_equal("rejected records", rejected, 0);
 
