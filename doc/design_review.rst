@@ -26,7 +26,9 @@ timeout flush and the interrupt vectors before they were built, and rows
 71 to 73 by checking the reset plan of the Specification against the RTL
 and by the case written for it. Rows 74 and 75 were found by the
 top-level cases of the interrupt vectors and by ``reset_each_domain``,
-and row 76 by the full-length runs at the last design commit.
+and row 76 by the full-length runs at the last design commit. Rows 87 and
+88 were found by working cases through the cached far tail of the store
+engine as it was built, row 87 with the case written for it.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -47,8 +49,8 @@ they pass at present or not, and a failing case stays listed as a miss.
   testbench.
 * Rows 11, 16, 28, 33, 49, 64, 65 and 72 are covered by a unit testbench
   alone, or at the top level only by a run that does not aim at them.
-* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 47, 50, 52, 53, 54,
-  58 and 76 have no fix yet, and rows 46, 56 and 57 have none possible.
+* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
+  58, 76 and 87 have no fix yet, and rows 46, 56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
   17, 18, 23 and 29 also have a unit testbench case.
 
@@ -539,8 +541,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        no refill outstanding. Other queues' records go on.
      - Unit: ``tb_coalescer`` refill case (other queues' lines leave during
        a 52-cycle refill) with planted faults. Top level:
-       ``coal_cex_inorder_takes_entry``. ``hole_behind_queue`` still fails,
-       for the reason of row 47.
+       ``coal_cex_inorder_takes_entry``, ``hole_behind_queue``.
    * - 40
      - Pipeline races found by the coalescer model
      - An advance that stops at a leaving line sends a refill based on it;
@@ -670,15 +671,21 @@ they pass at present or not, and a failing case stays listed as a miss.
      - While the far path is busy, the grant rule charges 44 output units
        of engine time for every record in flight and every far record not
        yet decided (Specification, Far path charge). The 44 units are
-       calibrated on the far path as measured, not derived as a bound, so
-       a slower far walk or refill can still exceed 2 us.
-       ``store_full_in_order`` now passes. The 8 frames granted before the
-       first far record are not charged, so ``hole_behind_queue`` still
-       misses on lines 8 to 14. A far path of about one record per cycle
-       would cover that case too. Row 57 shows that no grant rule can
-       replace the calibrated charge by a bound.
-     - Top level: ``hole_behind_queue`` (5,014.5 ns at 5d82608, a listed
-       miss), ``store_full_in_order`` (738.6 ns). Unit: ``tb_rx_credit`` far
+       calibrated, not derived as a bound. The store engine keeps the tail
+       of one queue's far list in registers, so a record at or beyond the
+       tail is decided in 2 engine cycles with one link write, and the
+       record that completes the tail line in 3, with the run join made
+       in the registers (Line coalescer, Store engine). A far line of this
+       case takes 9 engine cycles instead of about 53, so the 8 frames
+       granted before the first far record no longer hold lines 8 to 14
+       past the limit. A far record that misses the cache, walks its list
+       or meets a refill is still covered by the calibrated charge alone
+       (rows 57 and 87).
+     - Top level: ``hole_behind_queue`` (1,653.0 ns at 57be642, 5,237.1
+       ns at e1bcf02), ``store_full_in_order``. Unit: ``tb_coalescer`` far
+       lines filled in order behind a hole (3.36 cycles per record against
+       a limit of 3.5, 13.58 before the cache), with the planted faults
+       ``no_cached_tail`` and ``short_tail_join``; ``tb_rx_credit`` far
        cases and far phases of the random case, with the planted faults
        ``no_far_charge`` and ``no_far_queued``.
    * - 48
@@ -836,12 +843,11 @@ they pass at present or not, and a failing case stays listed as a miss.
        general frame at a time, and ``rate_last_late``, whose frames are
        all general, falls from 51 to about 9 M records/s.
      - high
-     - None in the grant rule. The calibrated charge of row 47 stays, and
-       ``hole_behind_queue`` stays a listed miss until the far path takes
-       records at the rate of the pipeline or a walk is bounded
+     - None in the grant rule. The calibrated charge of row 47 stays. The
+       cached far tail of row 47 lets ``hole_behind_queue`` pass, but a
+       record that misses the cache or walks its list is still not bounded
        (Specification, Far path charge).
-     - Top level: ``hole_behind_queue`` (a listed miss),
-       ``rate_last_late``.
+     - Top level: ``hole_behind_queue``, ``rate_last_late``.
    * - 58
      - The first pass of a round-robin spread waits for the output
      - In ``rate_spread`` the first pass of a round opens 128 empty lines
@@ -1133,3 +1139,36 @@ they pass at present or not, and a failing case stays listed as a miss.
        stay.
      - Top level: ``rate_last_late`` and ``rate_reversed`` (listed misses
        at e1bcf02).
+   * - 87
+     - Far records of two queues in turn miss the cached far tail
+     - Queues 20 and 21 each have a hole in line 0 and then fill lines 1
+       to 60 in ring order, one record of each queue in turn. The engine
+       caches the tail of one far list, so every far record misses and
+       reads the tail of its list (8 cycles), and the record that
+       completes a line walks from the head, about 55 cycles a line as
+       before the cache. The 8 frames granted before the far path is seen
+       busy hold the first far lines (9 and 10) of both queues for up to
+       4,557.1 ns, and the later lines, which the charge covers, pass.
+     - high
+     - None yet. A cached tail for each of a few queues would cover a few
+       interleaved holes, but holes in more queues than there are cached
+       tails would miss again, and the calibrated charge of row 47 stays
+       the only cover for them (row 57).
+     - Top level: ``hole_behind_two_queues`` (a listed miss at 57be642).
+       Unit: ``tb_coalescer`` far records of two queues in turn (7.94
+       cycles per record against a limit of 10), with the planted fault
+       ``no_far_tail``.
+   * - 88
+     - The record bound feeds the cached far tail in bursts
+     - The far lines of one queue fill in ring order at the cached tail.
+       The engine can decide such a record in 2 cycles, 9 a line, but
+       records are held from 2 commands with up to 8 issued operations not
+       yet counted, so the engine runs in bursts and waits between them.
+       The unit testbench measures 3.36 cycles per record for lines filled
+       in order and 2.79 for three-slot far lines.
+     - low
+     - None. The bound of 2 commands keeps records alone from reaching the
+       engine bound (Line coalescer, Operations and issue), and at 3.36
+       cycles per record ``hole_behind_queue`` passes at 1,653.0 ns.
+     - Unit: ``tb_coalescer`` far lines in order behind a hole and far
+       tail cases (57be642). Top level: ``hole_behind_queue``.

@@ -732,16 +732,24 @@ coalescer, Credits and frame ends), whatever the early rule sees.
 Far path charge
 ~~~~~~~~~~~~~~~
 
-The store engine completes far lines much more slowly than the output
-sends them. A record that lands 8 or more lines ahead of its queue's open
-line is a far insert, and records are held while the engine has two
-commands queued (see Line coalescer, Operations and issue), so every record
-behind a far record waits for its engine time as well. In
-``hole_behind_queue`` a far line takes about 53 core cycles (four far
-inserts, the completion and the run join), which is 13.25 cycles or 177 ns
-per record. The output sends 44 units (4 ns each) in that time. With 8
-frames of credits out, 32 far records can stand ahead of the record that
-completes a line, 5.7 us of engine time that the output terms do not show.
+A record that lands 8 or more lines ahead of its queue's open line is a
+far insert, and records are held while the engine has two commands queued
+(see Line coalescer, Operations and issue), so every record behind a far
+record waits for its engine time as well. The engine decides a far record
+at the tail of its list from a cached copy of the tail (see Line
+coalescer, Store engine). In ``hole_behind_queue``, where lines 8 to 60 of
+queue 11 fill in ring order behind a hole, a far line then takes 9 engine
+cycles: 2 for each of its first three records and 3 for the record that
+completes it. Because the record bound of two commands feeds the engine in
+bursts, the coalescer unit testbench measures 3.36 core cycles per record
+on that pattern (45 ns, 11 output units of 4 ns).
+
+Before the tail was cached, a far line took about 53 cycles (four far
+inserts that read the tail or walked the list, the completion and the run
+join), 13.25 cycles or 177 ns per record. The output sends 44 units in
+that time. With 8 frames of credits out, 32 far records could stand ahead
+of the record that completes a line, 5.7 us of engine time that the output
+terms do not show.
 
 The rule therefore charges engine time in output units while the far path
 is busy:
@@ -768,22 +776,29 @@ first step adds 44 W to U, and the rooms of F come from a second pair of
 tables with 34 + 176 and 68 + 176 units per frame.
 
 Traffic without far lines never sets ``far_busy``, so one queue in order,
-the late last record and reversed groups keep their rates. The charge is
-calibrated on the far path as it runs and is not a bound, and it stays out
-of the argument under Late counts and exact counts, since a far path that
-turns busy raises the charge without a grant. A far insert
-that walks the list takes 4 cycles per node passed, and a refill up to 60
-engine cycles. The charge also starts only once the far path is seen
-busy, so the records already granted when the first far record arrives
-are not covered. That is the case that still misses in
-``hole_behind_queue``, where the first far lines (8 to 14) complete behind
-the 8 frames granted before the far path started.
+the late last record and reversed groups keep their rates. The charge of
+44 units a record was calibrated on the far path before the tail was
+cached and is kept. A record at the cached tail now needs about a quarter
+of it, and the rest covers the records that miss the cache (8 cycles at
+the tail) and the refills of ``store_full_in_order``. The charge is still
+not a bound, and it stays out of the argument under Late counts and exact
+counts, since a far path that turns busy raises the charge without a
+grant. A far insert that walks the list takes 4 cycles per node passed,
+and a refill up to 62 engine cycles. The charge also starts only once the
+far path is seen busy, so the records already granted when the first far
+record arrives are not covered. In ``hole_behind_queue`` the first far
+lines (8 to 14) complete behind the 8 frames granted before the far path
+started. At 3.36 cycles per record those 32 records take about 108 cycles
+(1.4 us) in the engine, and the case passes with a worst line latency of
+1,653.0 ns, against 5,237.1 ns before the cache.
 
 A charge derived as a bound would have to start at the grant. The engine
-table of Line coalescer, Store engine gives the worst cycles. A far
-record that lands at the tail of its list takes 8 engine cycles and 12
-more when it completes the line, so at least 20 cycles (267 ns, 67 output
-units) are owed for every record that can become far. A record that walks
+table of Line coalescer, Store engine gives the worst cycles. Any far
+record can miss the cached tail, because the records of another queue or
+a refill drop it. A record that misses and lands at the tail of its list
+takes 8 engine cycles and 12 more when it completes the line, so at least
+20 cycles (267 ns, 67 output units) are owed for every record that can
+become far. A record that walks
 the list takes 4 cycles for every node passed, and a list can hold up to
 1,024 nodes, so a single record can take more than 4,000 cycles. A refill
 adds up to 60 cycles for every advance of a queue with a far list. Nothing
@@ -796,9 +811,10 @@ at a time, about 4 records per credit loop of 450 ns, 9 M records/s.
 Every frame of ``rate_last_late`` and three quarters of those of
 ``rate_reversed`` are general (56a499f), so both would fall from 51 to
 about 9 M records/s. No grant rule can both bound the far path and keep
-those rates. The far path itself has to take records at the rate of the
-pipeline, or a walk has to be bounded, before ``hole_behind_queue`` can
-pass, and the case stays a listed miss until then.
+those rates. The cached tail brings records that fill a far list in ring
+order close to the rate of the pipeline, which is what
+``hole_behind_queue`` needs. A far record that misses the cache, walks the
+list or meets a refill is still only covered by the calibrated charge.
 
 .. list-table::
    :header-rows: 1
@@ -806,24 +822,37 @@ pass, and the case stays a listed miss until then.
    * - Case or run
      - Without the charge (fec4795)
      - With the charge (4d68795)
+     - With the cached tail (57be642)
    * - ``hole_behind_queue``, worst line latency
      - 6,400.0 ns
      - 5,006.5 ns (lines 8 to 14, see above)
+     - 1,653.0 ns
    * - ``store_full_in_order``, worst line latency
      - 3,287.1 ns
      - 738.6 ns
+     - 811.9 ns
    * - ``rate_one_queue``
      - 51.22 M records/s
      - 51.22 M records/s
+     - 51.17 M records/s
    * - ``rate_last_late``
      - 51.09 M records/s
      - 51.09 M records/s
+     - 38.67 M records/s
    * - ``rate_reversed``
      - 51.27 M records/s
      - 51.27 M records/s
+     - 49.56 M records/s
    * - ``latency_worst``, worst line latency
      - 1,891.9 ns
      - 1,891.9 ns
+     - 1,885.7 ns
+
+In the last column the two cases come from ``make -C tb ci`` and the runs
+from ``make -C tb full``, both at 57be642. The rate
+runs have no far lines, and their figures equal those of e1bcf02, where
+the reserved output places of review row 76 hold ``rate_last_late`` and
+``rate_reversed`` below 50 M records/s.
 
 Timeout flush charge
 ~~~~~~~~~~~~~~~~~~~~

@@ -719,6 +719,37 @@ from registers. The other commands wait until the reader is idle. The
 operations it makes go to the pipeline entry in the same order as its
 commands.
 
+The engine keeps the tail of one queue's far list in registers: the tail
+entry with its row and, where it is known, the element before the tail with
+its row. A far record of that queue that lands at the tail node or beyond
+it is decided from these registers in the cycle after the engine takes it,
+with a single link write:
+
+* A record for the tail node's line whose slot is empty is chained to the
+  node. Only the record row is written, and the node row stays in the
+  registers.
+* A record beyond the tail gets a new node, which becomes the cached tail,
+  and the old tail row is written with its next pointer.
+* A record that completes the tail node's line writes the node row and
+  hands the node, its chained records and the record to the reader, as a
+  far insert that walked to the node would. If the element before the node
+  is a run that ends on the line before, the run is extended in the
+  registers and the reader returns the node's entry. Otherwise the node
+  becomes a run.
+
+Any other far record drops the cache and takes the slow path from the far
+head and tail tables, which loads the cache again when its result is a
+new tail node or a record added to the tail node. A record that completes
+the tail node while the element before it is not known takes the slow path
+as well. A refill, teardown, purge and every step of the teardown job drop
+the cache before they start. A cached tail row that is newer than the
+link RAM is written back once the cache is dropped and the reader is idle,
+and every state that reads a far list waits for that write. The link write
+of a fast decision goes in the first cycle in which the reader issues no
+read, the next decision waits until the write has landed, and a reader job
+does not start while a write waits, so the job of a completed line reads
+the node row just written.
+
 .. list-table::
    :header-rows: 1
 
@@ -742,8 +773,10 @@ commands.
        reaches four records sends its line, becomes a run and joins its
        neighbours
      - accept or reject count and event, GM for a completed far line
-     - 8 at the tail, otherwise 4 per node passed + 13, or + 27 for a
-       completed line
+     - 2 at the cached tail, 3 when that completes the line; 8 at the
+       tail otherwise, and 2 more when a cached tail of another queue is
+       written back first; otherwise 4 per node passed + 13, or + 27 for
+       a completed line
    * - refill
      - pop nodes within the new window, jump a run that starts at the open
        line, read the open line's records if it came from the far list
@@ -768,8 +801,13 @@ for 2r - 1 cycles, and the next gather or store-out starts reading right
 after, so a store-out occupies the reader for 5 cycles although its GM
 takes 10 to appear.
 
-A far insert that passes p nodes compares the record with the next node in
-cycle 4p + 10. If the record completes that node's line, the engine hands
+A far record at the cached tail is decided in cycle 1, and the engine takes
+its next command in cycle 2. When the record completes the line, the node
+row is written in cycle 2, the reader starts in cycle 3 with the node and
+reads the two chained records and the record in cycles 5, 7 and 8, so the
+GM is at the head of the operation FIFO after 13 cycles, and the engine
+takes its next command in cycle 3. A far insert on the slow path that
+passes p nodes compares the record with the next node in cycle 4p + 10. If the record completes that node's line, the engine hands
 the node, its two chained records and the record to the reader (reads 1,
 3, 5 and 6 cycles after the compare), waits until the GM has been pushed
 (10 cycles after the compare), and then reads the next node and joins the
@@ -791,8 +829,11 @@ These are the bounds that the grant rule may charge for the engine:
 
    * - Work
      - Worst engine cycles
-   * - far record decided at the tail node or beyond it
-     - 8
+   * - far record decided at the cached tail
+     - 2, or 3 when it completes the line, with the GM at the head of the
+       operation FIFO after 13
+   * - far record decided at the tail node or beyond it otherwise
+     - 10
    * - far record that passes p nodes of its far list
      - 4p + 13
    * - far record that completes its line after p nodes
@@ -1545,7 +1586,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs two self-checking testbenches built with
-Verilator and then fourteen copies of the RTL with a fault planted in each,
+Verilator and then seventeen copies of the RTL with a fault planted in each,
 ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -1576,8 +1617,21 @@ place its output elsewhere than ``build/core/unit``.
      - three slots of far lines 8 to 307 on a ring of 4,096, then the
        fourth slots, which join the lines into one run, and lines 308 to
        310 behind it
-     - pass, 8.00 cycles per far record, written index 1,244 and the store
-       empty at the end
+     - pass, 2.79 cycles per far record (8.00 before the tail was cached),
+       written index 1,244 and the store empty at the end
+   * - ``tb_coalescer``, far lines in order behind a hole
+     - entries 0 to 2 and 4 to 31, then 32 to 799 in order on a ring of
+       4,096, so that lines 8 to 199 fill at the cached tail and join into
+       one run, then entry 3 and 800 to 807
+     - pass, 3.36 cycles per far record against a limit of 3.5 (13.58
+       before the tail was cached), 192 far lines out before the hole
+       fills, written index 808 and the store empty at the end
+   * - ``tb_coalescer``, far records of two queues in turn
+     - three slots of far lines 8 to 87 on two rings of 1,024, one record
+       of each queue in turn, so that every record misses the cached
+       tail, then the fourth slots and lines 0 to 7
+     - pass, 7.94 cycles per far record against a limit of 10, written
+       index 352 on both queues and the store empty at the end
    * - ``tb_coalescer``, in-order hold
      - 0 and 5, then 1 to 10 in order, with 900 store entries in use
      - pass, 1 record held, none took an entry
@@ -1646,10 +1700,16 @@ place its output elsewhere than ``build/core/unit``.
        records held for every refill again, a teardown issued behind
        operations still in S1 to S4, the skip count of the operation
        behind an advance taken from the window before it, no output place
-       reserved for a store-out, flush pacing of 40 cycles
-     - each caught
+       reserved for a store-out, flush pacing of 40 cycles, the cached far
+       tail never used, a run joined at the cached tail one line short, a
+       link write of a fast far decision dropped when a reader read
+       displaces it
+     - each caught (57be642)
 
-Records held at 3 or 4 commands are not caught, although the bound
+The far rows give the figures of 57be642 (``tb/unit/core/run.sh``). The
+planted fault of the far tail is caught by the case of two queues in turn,
+where every record misses the cache, and the cached tail never used by the
+limit of the far lines in order. Records held at 3 or 4 commands are not caught, although the bound
 derivation shows that either lets records alone reach the engine bound.
 The far run case needs records at 5 commands to stop.
 
