@@ -98,8 +98,13 @@ limit or when a prefix matches no cell, so that a renamed unit cannot
 drop out of its region unnoticed. The script is an input of the ``pnr``
 stamp.
 
-``make ci`` runs the CI targets in order, and ``.ci/run`` runs them one by
-one on a fresh machine and ends with a line of the form ``N passed, N
+``make ci`` runs the CI targets, and ``.ci/run`` runs it on a fresh machine.
+The firmware build and the lint come first. The top-level testbench, the
+unit testbenches (control block, CPU, interrupt unit, coalescer and both
+links) and the chain of pin check, synthesis and packing then run side by
+side in three lanes, and the planted faults run last. Each stage writes
+its log to ``build/ci/<stage>.log``, which is printed whole when the lanes
+have ended, and the run ends with a line of the form ``N passed, N
 failed``. ``SPEED=7`` selects speed grade 7 for ``pnr``, ``bit`` and
 ``ooc``, and ``SEED`` selects another placer seed. The committed seed is 1.
 
@@ -134,9 +139,14 @@ check fails on ``core_rst_rx`` (466 pins at e5a760d), which shows that it
 can fail.
 
 The write scheduler loads its frame register from select copies that are
-registered a cycle ahead of the finish signals they replace. A k-induction
-proof (depth 3) shows that every copy equals its finish signal after
-reset. Run it outside CI with ``cd rtl/sched && sby -f write_scheduler.sby
+registered a cycle ahead of the finish signals they replace, and it picks
+a job in the cycle in which the job before finishes. A k-induction proof
+(depth 4) shows that every copy equals its finish signal after reset, that
+a job's last cycle sees the configuration of its own queue, that an item
+job keeps the head item until it finishes, and that no read of the
+written-index table falls in a cycle that writes it. With the table read
+moved to the cycle of the pick, the induction fails on that last
+assertion. Run it outside CI with ``cd rtl/sched && sby -f write_scheduler.sby
 -d ../../build/flow/write_scheduler_prove``.
 
 ``flow/report.py congestion PREFIX`` reads the last router2 congestion map
@@ -280,24 +290,28 @@ run. The first run of M05 to M10 missed three rows:
      - Outcome
      - Reason
    * - M05, ``rx_train``, ``count_hits[AT_3]`` inverted
-     - listed miss
+     - caught after a check was added
      - ``T_START`` then ends in its first cycle without loading tap zero.
        After a reset the reset itself has loaded it, and when a failed
        sweep restarts, each lane walks back to tap zero before the first
-       compare. The fault only costs time on a restart, and no testbench
-       restarts a sweep.
+       compare, which only costs time. The receive link testbench now
+       holds one lane high through the first sweep after a retrain, so
+       that the sweep restarts, and checks that every sweep step starts
+       from the taps loaded at the start of its sweep.
    * - M06, ``coalescer_pipe``, ``engine_ahead`` counts every S2 operation
      - caught after a check was added
      - Deferred records were held back longer than needed without an
        error. The coalescer testbench now checks that the hold is set
        exactly while a GM or WF is in S1 to S5.
    * - M09, ``timeout_unit``, ``scan_valid_2`` set by the reset
-     - listed miss
+     - caught after a check was added
      - The first cycle after a core reset checks word 0 of the deadline
-       RAM, which the reset has just read and which the scan reads again
-       two cycles later. At most one flush offer for queue 0 or 1 comes two
-       cycles early, and no testbench resets the core while one of them is
-       due.
+       RAM, which the scan reads again two cycles later. A queue of word 0
+       that is due at once after the reset is handed to the issuer by
+       both reads, and the second read comes before the disarming of the
+       first flush reaches the RAM, so the queue is flushed twice. The
+       interrupt unit testbench now resets the core while queues 0 and 1
+       are armed and checks that each is flushed at most once after it.
 
 After the store engine was rewritten, the text of M07 stood nearest to
 another statement (the free flag of the refill gather job), and the run

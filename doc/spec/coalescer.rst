@@ -78,7 +78,7 @@ build sit in the same module.
      - last record of a frame placed, and the frame was general
    * - ``qcfg_*``
      - in, out
-     - read port of the write scheduler, data two cycles after
+     - read port of the write scheduler, data three cycles after
        ``qcfg_rd_queue``
    * - ``qcnt_valid[3:0]``, ``qcnt_queue``
      - out
@@ -115,9 +115,13 @@ control RAM holds enable, ring size, interrupt enable, vector, the two
 pending bits of teardown and flush, and a live tag. It is read by the
 pipeline on one port and by the register bus on the other. The address RAM holds ring base,
 writeback address, interrupt enable, vector, moderation and timeout. Its
-second port is the read port of the write scheduler, with its output
-registered so that ``qcfg_*`` follow ``qcfg_rd_queue`` by exactly two
-cycles. Interrupt enable and vector are written to both RAMs.
+second port is the read port of the write scheduler. The RAM is built as
+five groups of three blocks, and each group has its own register of
+``qcfg_rd_queue`` beside it and a register on its output, so that
+``qcfg_*`` follow ``qcfg_rd_queue`` by exactly three cycles. The fifth
+group holds only moderation and timeout bits, which the scheduler does not
+read, so synthesis removes its read port and register. Interrupt enable
+and vector are written to both RAMs.
 
 A queue is live while its live tag equals the tag of the current reset
 epoch, and it is enabled when it is live and its ``Q_CONTROL[0]`` is set.
@@ -552,7 +556,11 @@ exactly as long as if it had been set from S4.
 
 ``rec_ready`` is high exactly when a record would be issued. The same space
 rules apply to the flush stream and to deferred records. The deferral
-buffer holds 8 records.
+buffer holds 8 records. It is built in LUT RAM with its head in a
+register, so the issue select and the head check read no RAM. The head
+register loads from the RAM when the head is taken, and straight from the
+pushed record when the buffer is empty or holds only the head that is
+being taken.
 
 The outstanding refills are counted, and the table of refilling queues is
 written, a cycle after S4 from registered copies of the start and the end
@@ -1585,7 +1593,7 @@ MHz), and the 75 MHz requirement at speed 7 by the store engine on seed 1
 Verification
 ~~~~~~~~~~~~
 
-``tb/unit/core/run.sh`` runs two self-checking testbenches built with
+``tb/unit/core/run.sh`` runs three self-checking testbenches built with
 Verilator and then seventeen copies of the RTL with a fault planted in each,
 ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
@@ -1600,6 +1608,11 @@ place its output elsewhere than ``build/core/unit``.
      - 200 random words, every single flip corrected with the syndrome of
        its rule column, 11 double flips each detected, and the correction
        driven with all 256 syndromes against the code rule
+     - pass
+   * - ``tb_core_fifo``
+     - the FIFO with its head in a register, 20,000 cycles of random pushes
+       and pops against a reference queue, with the FIFO full and with a
+       push and a pop in one cycle
      - pass
    * - ``tb_coalescer``, rate patterns
      - the five patterns of the cycle table, every entry landed with its

@@ -201,7 +201,10 @@ every third cycle, so checks get at least two cycles in three and pass all
 therefore raises its message from T to T + 6.2 us after its first counted
 writeback (1 us of deadline rounding, 5.12 us of checks and the pipeline).
 The scheduler offers a writeback only while the vector unit can take its
-count, so no count is lost.
+count, so no count is lost. It registers ``wb_count_ready`` and uses it one
+cycle late. Jobs finish at least three cycles apart, so at most one count
+is on its way when it picks a writeback, and the count FIFO (four entries,
+ready below three) has room for that count and the new one.
 
 A word of the vector RAM carries the tag of the reset epoch in which it was
 written, as the queue control RAM does, and a word with another tag reads
@@ -229,7 +232,9 @@ Resets
 A core reset clears the flush issuer, the scan, the event and message
 queues and every vector (by the epoch tag). It keeps the timeout values,
 which match ``Q_TIMEOUT`` as the register reads after the reset, and the
-armed flags and deadlines, which a queue init clears. During the reset the
+armed flags and deadlines, which a queue init clears. It also restarts
+*now* at 0, so a deadline kept through the reset can fall due at once or
+as much as 65.5 ms later. During the reset the
 unit holds ``flush_valid``, ``flush_want``, the message stream and its
 register acknowledge low.
 
@@ -309,6 +314,13 @@ beside them on a quiet link.
        reset values
      - ``epoch_every_edge``: the epoch steps on every edge of a reset and
        comes round to its old value
+   * - a core reset of 1 and of 8 cycles while the flush of queue 1 is
+       offered and queue 0 is armed on a timeout of 65,535 us, so that its
+       deadline is due as the reset ends: each queue flushed at most once
+       after the reset, and a line event in the first cycle after it arms
+       its queue
+     - M09 of the planted-fault table: the scan reads word 0 twice after a
+       reset and flushes queue 0 twice
    * - quiet link: 6 frame credits with 48 three-slot lines, a flush
        granted within 32 cycles, a second one only after the first is
        counted
