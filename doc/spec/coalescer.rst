@@ -401,6 +401,18 @@ picks one of them. No carry chain is left in either loop. The seven window
 lines are checked in parallel and the hit picks the result, so the S4 loop
 holds the adder of the new open line and otherwise only selects.
 
+S3 also registers the kind flags that S4 needs (a record in range, the
+same and not stale, a GM of a line that is not a far line, a WF that
+merges, a WF that jumps, a flush), each with the valid bit, and the
+generation check of an engine operation. The check compares the
+operation's generation with that of the S4 result of the operation one
+ahead when both have the same queue, and with that of the base context
+otherwise, so it needs no compare in S4. The written index of a partial
+image is one flat term beside the completion, and a GM of a queue in
+teardown sends its partial image whether or not it completes the line,
+since a completion then replaces it with the full image. The completion
+therefore enters each context field once, in the last select.
+
 Operations and issue
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -432,7 +444,10 @@ The fields that only engine operations use (line data above the record,
 mask, poisoned flag, aux and generation) are loaded from the engine's
 stream whatever is issued, so the issue select drives only the kind,
 queue, index, record and flag fields. Every use of those fields is
-qualified by the operation kind.
+qualified by the operation kind. Each source is first found ready on its
+own terms, and the priority then masks the lower ones, so no take waits
+for the one above it. The select is an AND-OR of the takes for every
+bit, and a bit is zero when nothing issues.
 
 A record is issued only when none of the following holds. The conditions
 are registered, so each refers to the cycle before the issue, and each

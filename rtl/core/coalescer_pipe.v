@@ -207,28 +207,34 @@ module coalescer_pipe (
     wire reg_paced = reg_op_kind[1];
     wire flush_paced = flush_kind != 2'd0;
 
-    // A status read changes nothing, so it need not wait for a refill
-    wire take_reg = ~rst & reg_op_valid & space & cmd_space & (~reg_paced | pace_open) &
-                    ((quiet & quiet_context) | (reg_op_kind == 2'd0));
-
-    // Re-issue a deferred record only with no engine operation ahead of it,
-    // so that no refill can start between its issue and its S4 cycle.
+    // Decide each source on its own terms and rank them afterwards, so
+    // that no take waits for the one above it and the issue select is one
+    // AND-OR level per bit. A status read changes nothing, so it need not
+    // wait for a refill. A deferred record is re-issued only with no engine
+    // operation ahead of it, so that no refill can start between its issue
+    // and its S4 cycle.
     reg  engine_ahead;
-    wire take_eop = ~rst & ~take_reg & eop_valid & ~defer_inflight & space_engine & cmd_space_engine;
-    wire take_defer = ~rst & ~take_reg & ~take_eop & ~defer_empty & ~defer_inflight &
-                      ~engine_ahead & defer_head_free & ~order_hold & ~order_waited &
-                      space & cmd_space;
-    wire take_flush = ~rst & ~take_reg & ~take_eop & ~take_defer & flush_valid &
-                      (~flush_paced | pace_open) & space & cmd_space & quiet & quiet_context;
-
-    assign pace_want = (reg_op_valid & reg_paced) | (flush_valid & flush_paced);
-    assign pace_take = (take_reg & reg_paced) | (take_flush & flush_paced);
+    wire ready_reg = ~rst & reg_op_valid & space & cmd_space & (~reg_paced | pace_open) &
+                     ((quiet & quiet_context) | (reg_op_kind == 2'd0));
+    wire ready_eop = ~rst & eop_valid & ~defer_inflight & space_engine & cmd_space_engine;
+    wire ready_defer = ~rst & ~defer_empty & ~defer_inflight & ~engine_ahead & defer_head_free &
+                       ~order_hold & ~order_waited & space & cmd_space;
+    wire ready_flush = ~rst & flush_valid & (~flush_paced | pace_open) & space & cmd_space &
+                       quiet & quiet_context;
 
     // Records go on during a refill: those of the refilling queue, and those
     // behind a deferred record of their queue, are deferred in S4
-    wire take_rec = ~rst & ~take_reg & ~take_eop & ~take_defer & ~take_flush &
-                    rec_valid & cfg_accept_enable & space & cmd_space & record_room &
-                    ~record_yield;
+    wire ready_rec = ~rst & rec_valid & cfg_accept_enable & space & cmd_space & record_room &
+                     ~record_yield;
+
+    wire take_reg = ready_reg;
+    wire take_eop = ready_eop & ~ready_reg;
+    wire take_defer = ready_defer & ~ready_reg & ~ready_eop;
+    wire take_flush = ready_flush & ~ready_reg & ~ready_eop & ~ready_defer;
+    wire take_rec = ready_rec & ~ready_reg & ~ready_eop & ~ready_defer & ~ready_flush;
+
+    assign pace_want = (reg_op_valid & reg_paced) | (flush_valid & flush_paced);
+    assign pace_take = (take_reg & reg_paced) | (take_flush & flush_paced);
 
     assign reg_op_ready = take_reg;
     assign eop_ready = take_eop;
@@ -237,49 +243,43 @@ module coalescer_pipe (
 
     reg [BW-1:0] issue_bits;
     reg          issue_valid;
+    reg [2:0]    reg_kind;
 
     // The fields that only engine operations use (line data above the
     // record, mask, poisoned, aux and generation) take the engine bundle
     // whatever is issued, so that no select drives them. Every use of them
     // is qualified by the operation kind.
     always @(*) begin
+        case (reg_op_kind)
+            2'd0: reg_kind = OP_STATUS;
+            2'd1: reg_kind = OP_INIT;
+            default: reg_kind = OP_FLUSH;
+        endcase
+
+        issue_valid = take_reg | take_eop | take_defer | take_flush | take_rec;
         issue_bits = {BW{1'b0}};
         issue_bits[541:158] = eop_bits[652:269];
         issue_bits[653:542] = eop_bits[140:29];
         issue_bits[660] = eop_bits[14];
-        issue_valid = take_reg | take_eop | take_defer | take_flush | take_rec;
-        if (take_reg) begin
-            case (reg_op_kind)
-                2'd0: issue_bits[2:0] = OP_STATUS;
-                2'd1: issue_bits[2:0] = OP_INIT;
-                default: issue_bits[2:0] = OP_FLUSH;
-            endcase
-            issue_bits[13:3] = reg_op_queue;
-            issue_bits[658:657] = (reg_op_kind == 2'd3) ? FLUSH_TEARDOWN : FLUSH_REGISTER;
-            issue_bits[659] = reg_op_purge;
-        end else if (take_eop) begin
-            issue_bits[2:0] = eop_bits[2:0];
-            issue_bits[13:3] = eop_bits[13:3];
-            issue_bits[29:14] = {2'b00, eop_bits[28:15]};
-            issue_bits[157:30] = eop_bits[268:141];
-        end else if (take_defer) begin
-            issue_bits[2:0] = OP_REC;
-            issue_bits[157:3] = defer_head[154:0];
-            issue_bits[654] = defer_head[155];
-            issue_bits[655] = defer_head[156];
-            issue_bits[656] = 1'b1;
-        end else if (take_flush) begin
-            issue_bits[2:0] = OP_FLUSH;
-            issue_bits[13:3] = flush_queue;
-            issue_bits[658:657] = flush_kind;
-        end else begin
-            issue_bits[2:0] = OP_REC;
-            issue_bits[13:3] = rec_data[127:117];
-            issue_bits[29:14] = rec_data[111:96];
-            issue_bits[157:30] = rec_data;
-            issue_bits[654] = rec_in_order;
-            issue_bits[655] = rec_frame_last;
-        end
+
+        issue_bits[2:0] = ({3{take_reg}} & reg_kind) | ({3{take_eop}} & eop_bits[2:0]) |
+                          ({3{take_flush}} & OP_FLUSH);
+        issue_bits[13:3] = ({11{take_reg}} & reg_op_queue) | ({11{take_eop}} & eop_bits[13:3]) |
+                           ({11{take_defer}} & defer_head[10:0]) |
+                           ({11{take_flush}} & flush_queue) | ({11{take_rec}} & rec_data[127:117]);
+        issue_bits[29:14] = ({16{take_eop}} & {2'b00, eop_bits[28:15]}) |
+                            ({16{take_defer}} & defer_head[26:11]) |
+                            ({16{take_rec}} & rec_data[111:96]);
+        issue_bits[157:30] = ({128{take_eop}} & eop_bits[268:141]) |
+                             ({128{take_defer}} & defer_head[154:27]) |
+                             ({128{take_rec}} & rec_data);
+        issue_bits[654] = (take_defer & defer_head[155]) | (take_rec & rec_in_order);
+        issue_bits[655] = (take_defer & defer_head[156]) | (take_rec & rec_frame_last);
+        issue_bits[656] = take_defer;
+        issue_bits[658:657] = ({2{take_reg}} & ((reg_op_kind == 2'd3) ? FLUSH_TEARDOWN
+                                                                      : FLUSH_REGISTER)) |
+                              ({2{take_flush}} & flush_kind);
+        issue_bits[659] = take_reg & reg_op_purge;
     end
 
     // ------------------------------------------------------------------
@@ -590,6 +590,8 @@ module coalescer_pipe (
     reg [63:0]  s4_syndromes;
     wire        s3_follow;
     reg         s5_deferred;
+    reg         s4_rec_good, s4_rec_near, s4_gm_near, s4_wf_merge, s4_wf_jump, s4_flush;
+    reg         s4_gen_match;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -685,8 +687,7 @@ module coalescer_pipe (
 
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
-    wire         wf_merge = (s4_kind == OP_WF) & ~s4_aux[105];
-    wire [104:0] win_base = wf_merge ? (in_win | s4_aux[104:0]) : in_win;
+    wire [104:0] win_base = s4_wf_merge ? (in_win | s4_aux[104:0]) : in_win;
     wire [6:0]   written_bits = written_of(win_base);
 
     wire [13:0]  adv_open = (in_open + {10'd0, skip}) & s4_line_mask;
@@ -759,12 +760,11 @@ module coalescer_pipe (
     // line that they hit, so each line needs only its own duplicate and
     // full checks and not the OR over all seven.
     wire         stale_now = loop_advanced ? s4_stale_advanced : s4_stale;
-    wire         gen_match = s4[660] == in_gen;
-    wire         rec_window = s4_valid & (s4_kind == OP_REC) & (s4_reject == 8'd0) & in_up &
-                              ~in_td & ~in_rp & ~s4_defer_behind & ~stale_now & ~s4_stale;
+    wire         gen_match = s4_gen_match;
+    wire         rec_window = s4_rec_near & in_up & ~in_td & ~in_rp & ~s4_defer_behind & ~stale_now;
     wire         rec_alloc = rec_window & ~order_defer & spare0_valid;
-    wire         gm_window = s4_valid & (s4_kind == OP_GM) & in_up & gen_match & ~s4_aux[106];
-    wire         wf_jump = s4_valid & (s4_kind == OP_WF) & in_up & gen_match & s4_aux[105];
+    wire         gm_window = s4_gm_near & in_up & gen_match;
+    wire         wf_jump = s4_wf_jump & in_up & gen_match;
     wire         init_now = s4_valid & (s4_kind == OP_INIT);
     wire [104:0] win_next;
     wire [6:0]   written_next;
@@ -788,9 +788,8 @@ module coalescer_pipe (
     endgenerate
 
     // Completion of the open line by a record, a GM or a WF merge
-    wire         gm_open = s4_valid & (s4_kind == OP_GM) & in_up & gen_match & j_open &
-                           ~s4_aux[106];
-    wire         wf_open = s4_valid & (s4_kind == OP_WF) & in_up & gen_match & ~s4_aux[105];
+    wire         gm_open = gm_window & j_open;
+    wire         wf_open = s4_wf_merge & in_up & gen_match;
     wire         open_complete =
         (rec_window & j_open & (in_fill == ~bit_s) & (in_pend == 4'd0)) |
         ((gm_open | wf_open) & ((in_fill | s4_mask) == 4'b1111) & ((in_pend & ~s4_mask) == 4'd0));
@@ -798,8 +797,7 @@ module coalescer_pipe (
     // Deferral, order wait and refill start of S4, as flat terms. A record
     // reaches the far case when it is stale without the advance ahead but
     // not after it, or when it hits neither the open line nor the window.
-    wire         rec_live = s4_valid & (s4_kind == OP_REC) & (s4_reject == 8'd0) & in_up &
-                            ~in_td;
+    wire         rec_live = s4_rec_good & in_up & ~in_td;
     wire         rec_far = rec_live & ~in_rp & ~s4_defer_behind & ~stale_now &
                            (s4_stale | (~j_open & ~j_window));
     wire         window_free = |(line_hit[7:1] & ~line_dup & ~line_full);
@@ -807,6 +805,10 @@ module coalescer_pipe (
     wire         defer_record = (rec_live & (in_rp | s4_defer_behind)) | order_wait_now;
     wire         refill_start = open_complete & ~in_td & in_far &
                                 (~in_rp | (s4_kind == OP_WF));
+
+    // Partial image of the open line, which moves the written index
+    wire         partial_open = (gm_open & in_td) | (s4_flush & in_up & (merged_now != 4'd0));
+    wire         written_moves = partial_open & (first_empty > in_wslot);
 
     // Decisions of S4
     reg [143:0] ctx_out;
@@ -967,7 +969,7 @@ module coalescer_pipe (
                 end
 
                 OP_GM: begin
-                    if (in_up && s4[660] == in_gen) begin
+                    if (in_up && gen_match) begin
                         // Send a far line that completed in the store as it is,
                         // wherever the open line has moved meanwhile; a refill
                         // finds the line as a run
@@ -976,7 +978,8 @@ module coalescer_pipe (
                             pend = in_pend & ~s4_mask;
                             wmask = s4_mask;
                             pois = pois | s4_pois;
-                            if (in_td && !complete) begin
+                            // A completing GM sends its full image below
+                            if (in_td) begin
                                 o_valid = 1'b1;
                                 o_partial = 1'b1;
                                 o_pois = pois;
@@ -992,7 +995,7 @@ module coalescer_pipe (
 
                 OP_WF: begin
                     refill_done = 1'b1;
-                    if (in_up && s4[660] == in_gen) begin
+                    if (in_up && gen_match) begin
                         rp = 1'b0;
                         far = s4_aux[106];
                         if (s4_aux[105]) begin
@@ -1018,7 +1021,7 @@ module coalescer_pipe (
                 end
 
                 OP_TL: begin
-                    if (s4[660] == in_gen) begin
+                    if (gen_match) begin
                         o_valid = 1'b1;
                         o_partial = 1'b1;
                         o_line = s4_op_line;
@@ -1028,7 +1031,7 @@ module coalescer_pipe (
                 end
 
                 OP_TD: begin
-                    if (s4[660] == in_gen) begin
+                    if (gen_match) begin
                         o_valid = 1'b1;
                         o_kind = 1'b1;
                         up = 1'b0;
@@ -1081,7 +1084,7 @@ module coalescer_pipe (
             endcase
 
             // Partial image of the open line moves the written index
-            if (o_valid && o_partial && !img_direct && first_empty > in_wslot) begin
+            if (written_moves) begin
                 wslot = first_empty;
                 o_written = {in_open, first_empty};
             end
@@ -1131,6 +1134,30 @@ module coalescer_pipe (
         skip <= s3_same_skip ? skip_next : s3_skip_base;
         skip_behind <= s3_same_skip ? skip_next : s3_skip_base;
     end
+
+    // Decode the kind and check the generation of the operation behind a
+    // stage early, so that the terms of S4 start from registers
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            s4_rec_good <= 1'b0;
+            s4_rec_near <= 1'b0;
+            s4_gm_near <= 1'b0;
+            s4_wf_merge <= 1'b0;
+            s4_wf_jump <= 1'b0;
+            s4_flush <= 1'b0;
+        end else begin
+            s4_rec_good <= s3_valid & (b_kind(s3) == OP_REC) & (s3_reject == 8'd0);
+            s4_rec_near <= s3_valid & (b_kind(s3) == OP_REC) & (s3_reject == 8'd0) & ~s3_stale;
+            s4_gm_near <= s3_valid & (b_kind(s3) == OP_GM) & ~s3[547 + 106];
+            s4_wf_merge <= s3_valid & (b_kind(s3) == OP_WF) & ~s3[547 + 105];
+            s4_wf_jump <= s3_valid & (b_kind(s3) == OP_WF) & s3[547 + 105];
+            s4_flush <= s3_valid & (b_kind(s3) == OP_FLUSH);
+        end
+    end
+
+    (* keep *)
+    always @(posedge clk)
+        s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_out[C_GEN] : s3_base_ctx[C_GEN]);
 
     // Work out the hits of the operation behind, now in S3, against this
     // operation's advance as well as without one. The skip count is a

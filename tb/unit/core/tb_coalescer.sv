@@ -364,6 +364,30 @@ module tb_coalescer;
         end
     end
 
+    // Kind flags and generation check that S3 registers for S4, against
+    // their direct forms in every cycle
+    integer flag_checks = 0;
+    always @(posedge core_clk) begin
+        if (!core_rst) begin
+            flag_checks = flag_checks + 1;
+            if (dut.pipe.s4_valid && dut.pipe.s4_gen_match !== (dut.pipe.s4[660] == dut.pipe.in_gen))
+                complain("generation check differs from its direct form", dut.pipe.s4_queue,
+                         dut.pipe.s4[29:14]);
+            if (dut.pipe.s4_rec_good !== (dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd0 &&
+                                          dut.pipe.s4_reject == 8'd0) ||
+                dut.pipe.s4_rec_near !== (dut.pipe.s4_rec_good && !dut.pipe.s4_stale) ||
+                dut.pipe.s4_gm_near !== (dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd1 &&
+                                         !dut.pipe.s4_aux[106]) ||
+                dut.pipe.s4_wf_merge !== (dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd2 &&
+                                          !dut.pipe.s4_aux[105]) ||
+                dut.pipe.s4_wf_jump !== (dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd2 &&
+                                         dut.pipe.s4_aux[105]) ||
+                dut.pipe.s4_flush !== (dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd5))
+                complain("kind flags of S4 differ from their direct forms", dut.pipe.s4_queue,
+                         dut.pipe.s4[29:14]);
+        end
+    end
+
     // Line count truth, kept by the scoreboard further down
     localparam LINES = KEYS / 4;
     integer line_records [0:LINES-1];
@@ -1136,6 +1160,8 @@ module tb_coalescer;
         $display("tb_coalescer: line counts checked in %0d cycles, highest %0d three-slot and %0d held",
                  count_checks, three_peak, held_peak);
         $display("tb_coalescer: early forms checked in %0d cycles", early_checks);
+        $display("tb_coalescer: kind flags and generation check of S4 checked in %0d cycles",
+                 flag_checks);
         $display("tb_coalescer: output order checked on %0d lines, paced lines at least %0d cycles apart",
                  order_checked, paced_closest);
 
