@@ -99,6 +99,13 @@ The transmit link (``tx_link``) numbers each frame, adds the CRC-32, keeps
 the frame for replay and serializes it. The control CPU and the QSPI target
 run in ``ctrl_clk``.
 
+The receive FIFO is read one record slot per ``core_clk`` cycle into two
+stream registers, and the coalescer takes its records from them. Its
+ready signal therefore reaches only those registers and not the FIFO
+RAMs at the left edge of the die. The registers add one core cycle
+(13.3 ns) to the path of every record, and their records stay counted in
+the frame credits until the frame is done.
+
 .. list-table::
    :header-rows: 1
 
@@ -435,6 +442,59 @@ queue moved. A message that it raises without moderation waits at most
 for the 255 messages of other vectors, 39 us more. Without interrupts the
 bound is 2,048 x 152 ns = 311 us. At the sustained rate without a backlog
 a whole round takes the 437 us given above.
+
+Scheduler cycles
+~~~~~~~~~~~~~~~~
+
+The write scheduler runs one job at a time: a line image, a written index
+item, a pending writeback or an interrupt message. A job is picked in
+cycle P and finishes in cycle P + 3, when the ring base and writeback
+address of its queue arrive from the queue configuration read port. That
+port takes three cycles, because an address register sits beside each
+group of three of its 15 RAM blocks, so the pick only has to reach those
+registers. The job loads the frame register as it finishes, and the next
+job is picked in the same cycle. A job that finds the frame register
+still full waits in its last cycle until the transmit link has taken the
+frame, so the pick never depends on the link's ready. An interrupt job
+needs no configuration, so the read queue is chosen from the scheduler's
+own registers alone (the items, the pending writeback list and the
+registered count ready of the vector unit), and it changes only in a cycle
+in which a job may be picked.
+
+The written-index table is read in cycle P + 1 from the registered job
+queue. The job before writes its entry on the edge that ends cycle P, even
+when it finishes in that cycle, so the read always sees it and a job that
+follows another of the same queue needs no bypass. The table output is
+registered once more before the job uses it.
+
+At full line rate the output sends one line frame in every 68 ns, 5.1 core
+cycles, and the writeback share passes one short frame after every two
+line frames. The scheduler therefore has to run one and a half jobs in
+every 5.1 cycles, or three jobs in the 11.4 cycles that the output needs
+for 38 units. The frame build of the transmit link takes a line frame at
+most every fourth cycle and a short frame in one cycle, which delays some
+hand-overs further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheduler
+     - Cycles for two lines and one short frame
+     - With the frame build
+   * - jobs one after the other, two-cycle read port
+     - 9
+     - 11
+   * - jobs one after the other, three-cycle read port
+     - 12
+     - 12
+   * - next job picked as one finishes, three-cycle read port
+     - 9
+     - 10
+
+Only the last row keeps up with the 11.4 cycles of the output while the
+read address is registered, and it leaves 1.4 cycles of margin in every
+38 units. Lines alone leave the scheduler every fourth cycle, at the pace
+of the frame build, against 5.1 cycles at the output.
 
 Credits and latency
 -------------------
@@ -1007,8 +1067,8 @@ flight can complete a line (T of at least N), P = N, and an idle output
 allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
 would.
 
-The path of R from the receive pins to the output queue is 357 ns (56 + 40
-+ 160 + 53 + 48 ns for capture, crossing, coalescer, scheduler and frame
+The path of R from the receive pins to the output queue is 371 ns (56 + 40
++ 160 + 67 + 48 ns for capture, crossing, coalescer, scheduler and frame
 build, and the unit crossing and ODDRX2F). With the assumed ASIC reaction R
 arrives at most 186 ns after the grant, so its line waits in the output
 queue long before the work ahead of it is done, and the bound above
@@ -1017,7 +1077,7 @@ arrives. If the output goes idle before R's line is ready, only lines of
 records that arrive after that moment stand ahead of R, and those records
 arrive no faster than the link rate of 16 ns each, which only lowers the
 figure. At light load the latency is R's path, a frame in progress and its
-own frame, 357 + 68 + 68 = 493 ns.
+own frame, 371 + 68 + 68 = 507 ns.
 
 A refill (see Line coalescer, Line advance) holds only the records of its
 own queue. If R belongs to that queue, it waits for at most 69 core cycles
@@ -1170,6 +1230,9 @@ Queue depths
    * - receive FIFO
      - 128 frames
      - 8 frames
+   * - receive stream registers
+     - 2 records
+     - counted in the frame credits
    * - coalescer pipeline and deferral buffer
      - S0 to S3, 16 deferred records
      - counted in the frame credits
@@ -1351,6 +1414,12 @@ shift, restart the sweep. Deskew and the final check take about 2 us.
 The receive link unit testbench measures state TRAIN at 2,735 core cycles
 (36.5 us) from power-up, with the sweep, the moves to the centres and the
 deskew included.
+
+A restarted sweep loads tap 0 again, as the first one does. The unit
+testbench holds one data lane high through the first sweep after a
+retrain, so that the sweep restarts, and checks at the DELAYF controls
+that every sweep step starts from the taps loaded at the start of its
+sweep.
 
 Frame alignment and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1845,14 +1914,14 @@ Floorplan
 The full device is placed with five regions, which ``flow/floorplan.py``
 creates before placement. The line coalescer (``coalescer_core``, with its
 pipeline, store engine, queue configuration, event queues and output FIFO)
-fills a band across the middle of the die, and its RAMs take three of
-the four EBR rows. The receive word-clock logic (the lanes, the training
+fills a band across the lower two thirds of the die, and its RAMs take the
+three lower EBR rows. The receive word-clock logic (the lanes, the training
 engine and the framer) stays in a strip beside bank 6, and the transmit
 word-clock logic (the unit FIFO and the gearbox) in a strip beside banks
 2 and 3.
-Every other EBR is placed in the outer RAM region, which is the bottom EBR
-row and the columns of the middle rows that lie beside bank 6. The rest of
-the logic has no region.
+Every other EBR is placed in the outer RAM region, which is the top EBR
+row, next to the control logic at the QSPI pins, and the columns of the
+lower rows that lie beside bank 6. The rest of the logic has no region.
 
 .. list-table:: Regions of the LFE5U-85F (tile coordinates)
    :header-rows: 1
@@ -1862,12 +1931,12 @@ the logic has no region.
      - EBR sites
      - Cells
    * - ``coalescer``
-     - X21 to X112, Y11 to Y81
+     - X21 to X112, Y23 to Y93
      - none
      - names ``core.*``
    * - ``coalescer_ram``
      - none
-     - rows 22, 46 and 70 from X17
+     - rows 46, 70 and 82 from X17
      - DP16KD named ``core.*``
    * - ``rx_word``
      - X2 to X20, Y35 to Y93
@@ -1879,19 +1948,22 @@ the logic has no region.
      - ``tx.fifo``, ``tx.gearbox``
    * - ``outer_ram``
      - none
-     - row 82, and rows 22, 46 and 70 up to X16
+     - row 22, and rows 46, 70 and 82 up to X16
      - every other DP16KD
 
 The sizes follow from the netlist after packing. A logic tile holds four
 slices, which are 8 LUTs and 8 flip-flops, and rows 10, 34 and 58
 (multipliers) and 22, 46, 70 and 82 (EBRs) hold no slices. The band from
-Y11 to Y81 therefore has 66 rows of logic, and with 92 columns it holds
-6,072 tiles or 48,576 LUTs. It began at Y23 (5,060 tiles), which held the
-coalescer at 53% of its LUTs at ce4d5b8, but the output queue of the
-store engine and the pipeline changes took the coalescer to 27,711 LUTs
-at bd78aeb, 68% of that band, so the band was extended upwards by the 11
-rows between the multiplier row 10 and the EBR row 22, where only the
-control logic beside the QSPI pins competed for tiles. The receive strip has 55 rows of 19 columns,
+Y23 to Y93 therefore has 66 rows of logic, and with 92 columns it holds
+6,072 tiles or 48,576 LUTs. It began at Y23 to Y81 (5,060 tiles), which
+held the coalescer at 53% of its LUTs at ce4d5b8, but the output queue of
+the store engine and the pipeline changes took the coalescer to 27,711
+LUTs at bd78aeb, 68% of that band. The band was first extended upwards
+to Y11, and then three of four seeds diverged with their overuse between
+the top of the band and EBR row 22, where the control logic beside the
+QSPI pins shares the tiles (run record of 0aab306). Extended downwards
+to Y93 instead, with the coalescer RAMs in rows 46, 70 and 82, the same
+netlist routed on all four seeds. The receive strip has 55 rows of 19 columns,
 1,045 tiles or 8,360 LUTs. A region must not be filled above 60% of its
 LUTs or flip-flops by its own cells, and its EBRs must fit its EBR sites.
 Without regions, the box in which router2 could not resolve its last
@@ -1899,7 +1971,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at bd78aeb (printed by ``make pnr``)
+.. list-table:: Fill of the regions at ccff080 with the receive stream registers (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -1907,20 +1979,20 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 27,711 of 48,576 (57%)
-     - 19,597 of 48,576 (40%)
+     - 25,608 of 48,576 (53%)
+     - 18,181 of 48,576 (37%)
      - none
    * - ``coalescer_ram``
      - none
      - none
      - 112 of 138
    * - ``rx_word``
-     - 4,214 of 8,360 (50%)
-     - 2,506 of 8,360 (30%)
+     - 4,211 of 8,360 (50%)
+     - 2,507 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 769 of 5,280 (15%)
-     - 141 of 5,280 (3%)
+     - 792 of 5,280 (15%)
+     - 157 of 5,280 (3%)
      - none
    * - ``outer_ram``
      - none
@@ -2051,9 +2123,39 @@ increment is ordered against that clear as the Interface, section Queue
 counters, states. An increment of a queue that is not yet clear waits in
 the bank's backlog of 16 increments, which would overflow if more than 15
 waited. That cannot happen because every increment comes from a record,
-and no record arrives before the receive link has trained again. The tap
-sweep of the training alone takes about 28.7 us, longer than the 27.3 us
-of the clear.
+accepted or rejected, and no record arrives before the receive link is UP
+again. The clear takes 2,048 core cycles (27.3 us) after the reset ends,
+and the steps below, counted from the state machines of the receive link,
+come first in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the core reset ends
+     - Shortest time
+   * - DOWN: the clock detector starts at its loss limit, then 75 steady
+       core cycles
+     - 1.01 us
+   * - edge clock and divider restart (32 core cycles)
+     - 0.43 us
+   * - tap sweep: 128 taps of at least 28 ``rx_clk`` cycles (25 sequencer
+       steps and 3 cycles while the tap reaches the lanes)
+     - 28.67 us
+   * - centres chosen, 5 cycles for each of 17 lanes
+     - 0.68 us
+   * - ALIGN: lock on 4 frames
+     - 0.26 us
+   * - total
+     - 31.05 us
+
+The margin is therefore at least 3.7 us before the moves to the centres,
+the deskew, the credits and the first frame are counted, and the training
+does not get shorter with any board or ASIC. With the link hooks active the
+firmware check adds about 17 us. In ``counters_after_core_reset`` (37a5a3f,
+``make -C tb``, hooks active) the link is UP again 58.8 us after the core
+reset was requested, so the clear is not a hazard and is left as it is. A change that shortens the
+sweep below 25 us must also shorten the clear or hold records until it
+has ended.
 
 A core reset takes the receive and transmit domains with it, and their
 kept state too, because the records in the FIFO and the frames in the

@@ -47,10 +47,12 @@ payload steady while ``valid`` is high and ``ready`` is low.
        has carried); never held back
    * - writeback count
      - write scheduler, interrupt unit
-     - ``wb_count_valid``, ``wb_count_ready``, ``wb_count_vector[7:0]``,
-       ``wb_count_queue[10:0]``; the scheduler offers a writeback of a
-       queue with interrupts enabled only while ``wb_count_ready`` is high,
-       and pulses ``wb_count_valid`` as it hands the frame over
+     - ``wb_count_valid``, ``wb_count_ready``, ``wb_count_message``,
+       ``wb_count_vector[7:0]``, ``wb_count_queue[10:0]``; the scheduler
+       offers a writeback of a queue with interrupts enabled, or an
+       interrupt message, only while ``wb_count_ready`` is high, and pulses
+       ``wb_count_valid`` as it hands the frame over, with
+       ``wb_count_message`` set for a message
    * - interrupt message
      - interrupt unit, write scheduler
      - ``intr_valid``, ``intr_ready``, ``intr_vector[7:0]``,
@@ -149,7 +151,7 @@ ORs the acknowledges and read data.
        through a read port of its own (``qcfg_rd_queue`` in,
        ``qcfg_ring_base[51:12]``, ``qcfg_wb_addr[51:3]``,
        ``qcfg_int_enable``, ``qcfg_vector[7:0]``,
-       ``qcfg_moderation[15:0]`` out, two cycles later)
+       ``qcfg_moderation[15:0]`` out, three cycles later)
    * - transmit link
      - ``TX_REPLAY_TIMER``, ``TX_OUTSTANDING``
    * - interrupt unit

@@ -333,6 +333,7 @@ class Checker:
                 self.fail("queue %d: last writeback %s, expected written index %d"
                           % (q, written[q], expected))
         self.check_vectors(vector_events)
+        self.count_new_writebacks(vector_events)
         if vector_events:
             self.figures["interrupt_messages"] = sum(1 for events in vector_events.values()
                                                      for event in events if event[0] == "INT")
@@ -344,9 +345,9 @@ class Checker:
         self.figures["longest_line_run"] = longest_run
 
     # Interrupt messages against the writebacks and moderation of each vector.
-    # At most one message of a vector waits, and a writeback handed while it
-    # waits may still be counted toward the next one, so the writebacks that
-    # a message counted lie after the message before the last one.
+    # A message covers exactly the writebacks of its vector between the
+    # message before it and itself on the link, so it follows at least one
+    # of them (C with a count limit alone) and names the queue of one.
 
     def check_vectors(self, vector_events):
         ends = self.run.of("END")
@@ -389,23 +390,21 @@ class Checker:
         for k, (number, time, q) in enumerate(messages):
             if not enabled:
                 self.fail("line %d: vector %d is disabled and sent a message" % (number, vector))
-            before = [item for item in writebacks if item[0] < number]
-            oldest = messages[k - 2][0] if k >= 2 else -1
             previous = messages[k - 1][0] if k >= 1 else -1
-            need = (k + 1) * (count if count and not limit else 1)
-            if len(before) < need:
-                self.fail("line %d: vector %d message %d follows only %d writebacks of the vector"
-                          % (number, vector, k + 1, len(before)))
+            covered = [item for item in writebacks if previous < item[0] < number]
+            need = count if count and not limit else 1
+            if len(covered) < need:
+                self.fail("line %d: vector %d message %d follows %d writebacks of the vector since the "
+                          "message before it, at least %d needed" % (number, vector, k + 1, len(covered), need))
                 continue
-            if not any(queue == q and line > oldest for line, _, queue in before):
+            if not any(queue == q for _, _, queue in covered):
                 self.fail("line %d: vector %d message carries queue %d, which wrote back none of the "
-                          "writebacks that it can have counted" % (number, vector, q))
-            window = [wrote for line, wrote, _ in before if line > oldest]
-            if limit and window and (not count or len(window) < count) and time < window[0] + limit - 200000:
-                self.fail("line %d: vector %d message %.2f us after its first possible writeback, time "
-                          "limit %d us" % (number, vector, (time - window[0]) / 1e6, limit // 1000000))
-            fresh = [wrote for line, wrote, _ in before if line > previous]
-            if limit and fresh and time > fresh[0] + limit + VECTOR_TIME_SLACK:
+                          "writebacks since the message before it" % (number, vector, q))
+            fresh = [wrote for _, wrote, _ in covered]
+            if limit and (not count or len(fresh) < count) and time < fresh[0] + limit - 200000:
+                self.fail("line %d: vector %d message %.2f us after its first writeback, time "
+                          "limit %d us" % (number, vector, (time - fresh[0]) / 1e6, limit // 1000000))
+            if limit and time > fresh[0] + limit + VECTOR_TIME_SLACK:
                 self.fail("line %d: vector %d message %.2f us after the first writeback since the last "
                           "message, time limit %d us" % (number, vector, (time - fresh[0]) / 1e6,
                                                             limit // 1000000))
@@ -423,6 +422,29 @@ class Checker:
         elif limit and end - pending[0] > limit + VECTOR_TIME_SLACK:
             self.fail("vector %d: no message %.2f us after the first writeback, time limit %d us"
                       % (vector, (end - pending[0]) / 1e6, limit // 1000000))
+
+    # The fewest writebacks of its vector that a message follows since the
+    # message of the vector before it, or since the last core reset. A
+    # writeback handed while a message waits is covered by that message, so
+    # with a count limit C every message follows at least C of them.
+
+    def count_new_writebacks(self, vector_events):
+        resets = [int(w[1]) for _, w in self.run.of("DRESET") if w[2] in ("core", "corehigh", "board")]
+        fewest = None
+        for events in vector_events.values():
+            since = 0
+            epoch = 0
+            for kind, time, _, _ in sorted(events, key=lambda event: event[3]):
+                passed = sum(1 for reset in resets if reset <= time)
+                if passed != epoch:
+                    epoch, since = passed, 0
+                if kind == "WB":
+                    since += 1
+                else:
+                    fewest = since if fewest is None else min(fewest, since)
+                    since = 0
+        if fewest is not None:
+            self.figures["new_writebacks"] = fewest
 
     # Every entry that joins the open line of a queue with a timeout leaves
     # in a line image within the timeout and the slack of the scan, and a
@@ -655,7 +677,7 @@ class Checker:
             self.fail("%d line frames in a row while writebacks waited, share allows %d"
                       % (self.figures["longest_line_run"], limits["max_line_run"]))
         for name in ("store_peak", "frames_ahead", "in_order_while_full", "interrupt_messages",
-                     "vectors_with_messages", "latency_lines"):
+                     "vectors_with_messages", "latency_lines", "new_writebacks"):
             if "min_" + name in limits:
                 value = self.figures.get(name)
                 if value is None or value < limits["min_" + name]:
