@@ -166,8 +166,11 @@ Interrupt vectors
 A queue with ``Q_CONTROL[16]`` set reports to vector ``Q_CONTROL[31:24]``.
 The write scheduler counts a writeback toward the vector when it hands the
 writeback frame of such a queue to the transmit link, and passes the
-vector and the queue to the vector unit. The final writeback of a teardown
-counts like any other. The unit keeps, for each vector, the settings of
+vector and the queue to the vector unit. It reports every interrupt
+message frame that it hands over on the same stream
+(``wb_count_message``), so the vector unit sees writebacks and messages in
+the order in which they go onto the link. The final writeback of a
+teardown counts like any other. The unit keeps, for each vector, the settings of
 its registers and a count state: the writebacks counted and not yet
 signalled, the deadline of the first of them, the queue of the last one,
 and whether its message waits.
@@ -177,11 +180,23 @@ enabled vector raises a message when its count reaches C (C of 1 or more),
 when T microseconds have passed since its first counted writeback (T of 1
 or more), or on every writeback when both are 0. Raising a message clears
 the count and places the vector and the queue of the last counted
-writeback in the message queue. While the message waits there, further
-writebacks of the vector are covered by it and are not counted, so a
-vector has at most one message waiting. A disabled vector counts its
-writebacks and raises nothing, and once it is enabled again the first
-check that meets a limit raises the message.
+writeback in the message queue. The message waits from then until the
+vector unit sees its frame handed over on the stream. Writebacks seen
+while it waits are covered by it and are not counted, so a vector has at
+most one message waiting. A disabled vector counts its writebacks and
+raises nothing, and once it is enabled again the first check that meets a
+limit raises the message.
+
+Because the wait ends at the message's own place in the stream, a message
+covers exactly the writebacks between the previous message of its vector
+and itself on the link, which is the rule of the Interface, section
+Interrupt vectors. The scheduler hands the count of a writeback over a
+cycle after the job finishes, and it picks the next job in the cycle in
+which one finishes, so the count of a writeback in the job just before a
+message reaches the vector unit a cycle after the scheduler has taken the
+message. Ending the wait when the message is taken, as an
+earlier design did, counted such a writeback toward the next message, and
+a message could then follow fewer than C new writebacks.
 
 The write scheduler sends the message at the head of the message queue as
 an interrupt message frame. It takes messages ahead of pending writebacks,
@@ -192,19 +207,22 @@ and replays them in order, so no message reaches the host bridge before
 the writeback of the entries that raised it.
 
 The vector RAM is read, changed and written by one pipeline that takes one
-operation per cycle, in this order of priority: the message taken by the
-write scheduler (which ends the wait), a register access, a counted
-writeback, and a check of the next vector for its time limit. Checks take
-every cycle that nothing else needs. The scheduler starts a job at most
-every third cycle, so checks get at least two cycles in three and pass all
-256 vectors within 384 cycles (5.12 us). A vector with time limit T
+operation per cycle, in this order of priority: a register access, the
+next entry of the stream (a counted writeback, or a message handed over,
+which ends the wait), and a check of the next vector for its time limit.
+The stream entries wait in a four-entry queue and are taken in order.
+Checks take every cycle that nothing else needs. The scheduler starts a
+job at most every third cycle, so checks get at least two cycles in three
+and pass all 256 vectors within 384 cycles (5.12 us). A vector with time limit T
 therefore raises its message from T to T + 6.2 us after its first counted
 writeback (1 us of deadline rounding, 5.12 us of checks and the pipeline).
-The scheduler offers a writeback only while the vector unit can take its
-count, so no count is lost. It registers ``wb_count_ready`` and uses it one
-cycle late. Jobs finish at least three cycles apart, so at most one count
-is on its way when it picks a writeback, and the count FIFO (four entries,
-ready below three) has room for that count and the new one.
+The scheduler offers a writeback of a queue with interrupts enabled, or a
+message, only while the vector unit can take its entry
+(``wb_count_ready``), so no entry is lost. It registers ``wb_count_ready``
+and uses it one cycle late. Jobs finish at least three cycles apart, so at
+most one entry is on its way when it picks a writeback or a message, and
+the count FIFO (four entries, ready below three) has room for that entry
+and the new one.
 
 A word of the vector RAM carries the tag of the reset epoch in which it was
 written, as the queue control RAM does, and a word with another tag reads
@@ -242,16 +260,19 @@ Resources
 ~~~~~~~~~
 
 Synthesis and placement of ``intr_unit`` alone (``flow/ooc.sh intr_unit``,
-grade 8, seed 1, at 59c6210) give the figures below. The unit uses 8 EBR
+grade 8, seed 1, at 37a5a3f) give the figures below. The unit uses 8 EBR
 against the 6 of the estimate, because the armed flags need a RAM of their
 own to be read and written at one event per cycle while the scan reads the
 deadlines, and the message queue takes one block. Its logic stays well
-inside the 4,000 LUTs of the estimate. ``core_clk`` reaches 111.10 MHz
-against 75, and 94.83 MHz at grade 7 (``SPEED=7``, seed 1, at the same
-logic with only ``TIMEOUT_STATUS[16]`` changed). Before the vector pipeline compared the vector a cycle early
-and judged the limits from the stored fields (at 82af572), the same run
-reached 68.45 MHz on the path from the forwarded word through the count
-update into the message queue.
+inside the 4,000 LUTs of the estimate. ``core_clk`` reaches 102.59 MHz
+against 75 and the aim of 100, on the path from the registered vector word
+through the count limit compare into ``raise`` and the word written back.
+At 59c6210, before messages went into the count stream, the same run
+reached 111.10 MHz, and 94.83 MHz at grade 7 (``SPEED=7``, seed 1). Grade
+7 has not been run at 37a5a3f. Before the vector pipeline compared the vector a
+cycle early and judged the limits from the stored fields (at 82af572), the
+same run reached 68.45 MHz on the path from the forwarded word through the
+count update into the message queue.
 In the synthesis of the whole design without flattening (``make
 resources``, 9f6bdc7) the unit takes 1,035 LUT sites, 8 EBR and 887
 flip-flops against 4,000 LUTs and 6 EBR.
@@ -262,17 +283,17 @@ flip-flops against 4,000 LUTs and 6 EBR.
    * - Cell
      - Count
    * - LUT4 (synthesis without wide LUTs)
-     - 722
+     - 704
    * - CCU2C (two LUTs each)
      - 128
    * - TRELLIS_DPR16X4
      - 5
    * - TRELLIS_FF
-     - 884
+     - 878
    * - DP16KD
      - 8
    * - LUTs after placement, of 83,640
-     - 1,082
+     - 1,064
 
 Unit testbench
 ~~~~~~~~~~~~~~
@@ -282,8 +303,10 @@ Unit testbench
 Verilator. Stand-ins of the coalescer, the credit unit and the write
 scheduler take flushes, grant them and take messages after random waits,
 and a reference model of the armed queues and of the vector counts checks
-every flush and every message as it happens. The real credit unit is run
-beside them on a quiet link.
+every flush and every message as it happens. The scheduler stand-in, like
+the scheduler, starts a job at most every third cycle and hands the
+writeback or message of a job to the stream four cycles after it starts.
+The real credit unit is run beside them on a quiet link.
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +327,14 @@ beside them on a quiet link.
      - ``no_spacing``: the issuer spacing is removed
    * - every one of the 256 vectors raises one message for one writeback
      - ``absorb_lost``: a message names a queue that was not counted
-   * - writebacks covered by a waiting message, and a writeback counted
-       in the cycle in which the message is taken raises a new message
-     - ``count_first``: a count goes ahead of the message taken
+   * - writebacks covered by a waiting message
+     - ``covered_counted``: a writeback seen while the message waits is
+       counted
+   * - each message follows at least C writebacks (one without a count
+       limit) handed since the message before it, also when the count of
+       the last of them reaches the unit after the message is taken
+       (vectors 11 and 13, 25 rounds)
+     - none planted; the design before the fix of review row 74 fails it
    * - count limit, time limit from T to T + 6.4 us, disabled vector,
        count limit lowered while counting, ``VEC_STATUS`` fields
      -
@@ -331,9 +359,10 @@ Top-level cases
 ~~~~~~~~~~~~~~~
 
 The top-level cases of the unit pass in the short run of ``make -C tb`` at
-ce4d5b8, which passes 72 of its 74 checks with the two listed misses.
-Line coverage of the short cases (``make -C tb coverage``, e0fcb08, the
-same logic) is 93.8% for ``intr_unit``, 100% for ``timeout_unit``, 98.3%
+37a5a3f, which passes 79 of its 81 checks with the two listed misses
+(``hole_behind_queue`` and ``store_out_order``). Line coverage of the
+short cases (``make -C tb coverage``, e0fcb08, before the count stream
+carried messages) is 93.8% for ``intr_unit``, 100% for ``timeout_unit``, 98.3%
 for ``vector_unit`` and 100% for ``intr_ram``.
 
 .. list-table::
@@ -354,7 +383,7 @@ for ``vector_unit`` and 100% for ``intr_ram``.
    * - ``timeout_many_queues`` (48 queues, in-order traffic at 49.34 M
        records/s)
      - pass
-     - 1,312.6 ns
+     - 1,336.4 ns
    * - ``timeout_meets_flush``
      - pass
      - 482.9 ns
@@ -363,7 +392,7 @@ for ``vector_unit`` and 100% for ``intr_ram``.
      - 1,383.5 ns
    * - ``interrupt_behind_writeback``
      - pass
-     - 1,883.6 ns
+     - 1,883.8 ns
    * - ``moderation_count``
      - pass
      - 525.4 ns
