@@ -47,8 +47,8 @@ they pass at present or not, and a failing case stays listed as a miss.
   testbench.
 * Rows 11, 16, 28, 33, 49, 64, 65 and 72 are covered by a unit testbench
   alone, or at the top level only by a run that does not aim at them.
-* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 47, 50, 52, 53, 54,
-  58 and 76 have no fix yet, and rows 46, 56 and 57 have none possible.
+* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 47, 50, 52, 53, 54
+  and 58 have no fix yet, and rows 46, 56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
   17, 18, 23 and 29 also have a unit testbench case.
 
@@ -1125,11 +1125,18 @@ they pass at present or not, and a failing case stays listed as a miss.
        to 49.56. The coalescer unit testbench still gives 1.249 cycles per
        record for the same pattern at 2363273, which holds the change, so
        the loss lies between the reserved place and the output, not in the
-       pipeline.
+       pipeline. The cause is the item of kind 1 that the store-out GM of
+       nearly every line pushes when it completes the open line. The
+       write scheduler spends a job of three core cycles on it, so every
+       line costs 7.5 of the 6 cycles that 50 M records/s leave.
      - high
-     - None yet. The place that a line reserves holds every later line of
-       the output until the line is filled, and the time that this costs
-       per line has to be found and bounded before the reservation can
-       stay.
-     - Top level: ``rate_last_late`` and ``rate_reversed`` (listed misses
-       at e1bcf02).
+     - A GM that fills a place and moves the written index writes the new
+       index into the last item of the output queue when that item has
+       the same queue and is not the only one, and pushes an item of kind
+       1 only otherwise (Line coalescer, Output order, and Specification,
+       Output budget). ``rate_last_late`` reaches 51.02 and
+       ``rate_reversed`` 51.04 M records/s, and ``store_out_order`` keeps
+       its store-out line at 718.7 ns.
+     - Top level: ``rate_last_late`` and ``rate_reversed``. Unit:
+       ``tb_coalescer`` store-out index behind another queue, with the
+       planted fault ``index_any_queue``.

@@ -393,6 +393,15 @@ a writeback and an interrupt for every queue is 2,048 x 8 = 16,384 units,
 which the spare output sends in 16,384 / 37.5 M = 437 us, so a writeback
 covers 2.7 lines on average.
 
+The write scheduler takes one output item, writeback or interrupt message
+per job, and a job takes three core cycles (pick, configuration read,
+finish), whether or not it makes a frame. At 50 M records/s a line
+completes every 6 core cycles, so the line and a writeback for one queue
+in two lines take 4.5 of them. An item of kind 1 for every line would add
+3 more and hold the input to 40 M records/s, which is why the coalescer
+writes a moved index into the last item of its queue where it can (Line
+coalescer, Output order).
+
 Writeback and interrupt share
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

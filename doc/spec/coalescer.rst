@@ -454,8 +454,9 @@ into the queue, plus the one issued next.
 Each bound follows from the operations that a count does not yet show
 when an operation issues. Every operation sends at most one command, one
 output item (or reserved place) and one event of each kind. A GM that
-fills a reserved place may also send an item of kind 1, which goes to the
-queue while its image goes to the image FIFO (see Output order). The command and the output item
+fills a reserved place may also send an item of kind 1, or write its
+index into the last item, while its image goes to the image FIFO (see
+Output order). The command and the output item
 are registered at the end of S5 and written a cycle later, the rejection
 event at the end of S4 and the line error event at the end of S5.
 
@@ -867,10 +868,44 @@ push an item in the same cycle. A place at the head of the queue waits
 for its image. It leaves with the written index of its reservation,
 because every item behind it in the queue was made later. If the GM
 completes the open line (the queue has advanced onto the leaving line
-meanwhile), it moves the written index, and it pushes an item of kind 1
-with the new index at the tail. If the GM finds its generation gone (a
-purge came between), it fills its place with a void image, and the place
-is dropped at the head.
+meanwhile), it moves the written index. If the queue holds at least two
+items and the last of them (a line, an index or a place) has the same
+queue, the new index is written into that item. Otherwise an item of
+kind 1 with the new index is pushed at the tail. If the GM finds its
+generation gone (a purge came between), it fills its place with a void
+image, and the place is dropped at the head. A void place that has taken
+a moved index leaves as an item of kind 1 with that index instead.
+
+Writing the index into the last item gives the write scheduler exactly
+what an item of kind 1 right behind it would give, because every line that
+the index covers is in that item or ahead of it. The written index of
+the item only grows, since the index that it takes was moved later. The
+item of kind 1 is avoided because the write scheduler spends a job of
+three core cycles on every item, with or without a frame (Specification,
+Output budget). With each line's last record three places late, almost
+every line of the queue leaves by a store-out whose GM completes the open
+line, and an item of kind 1 for each of them brought ``rate_last_late``
+from 50.92 to 38.54 M records/s when the places were built. The table
+gives ``rate_last_late`` (``make -C tb full``) at the last design commit
+before the index was written into the last item (bd78aeb) and with it.
+The item counts and busy cycles come from a monitor bound into a copy of
+the testbench for these two runs, which is not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Item of kind 1
+     - Index in the last item
+   * - input rate
+     - 38.67 M records/s
+     - 51.02 M records/s
+   * - line items, index items and writebacks taken by the scheduler
+     - 2,027, 1,844 and 1,017
+     - 2,031, 2 and 1,059
+   * - core cycles in which an item waited for the scheduler
+     - 11,501
+     - 1,700
 
 Records are held from 16 items in the queue, so at most 15 + 8 items of
 records, reservations included, are in it, and the image FIFO never fills.
@@ -1545,7 +1580,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs two self-checking testbenches built with
-Verilator and then fourteen copies of the RTL with a fault planted in each,
+Verilator and then fifteen copies of the RTL with a fault planted in each,
 ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -1620,18 +1655,24 @@ place its output elsewhere than ``build/core/unit``.
        and the last record of line 2 follows after 0 to 39 idle cycles, so
        that the gather of line 3 completes it right behind that record
      - pass, one such pair, written index 20 on every queue
+   * - ``tb_coalescer``, store-out index behind another queue
+     - on 16 queues, line 3 leaves by a store-out, the record that
+       completes line 2 follows, and a line of another queue completes
+       right behind it, so that the store-out GM moves the written index
+       while the last output item belongs to the other queue
+     - pass, written index 16 on each queue and 12 on each other queue
    * - ``tb_coalescer``, early forms
      - in every cycle with an advance, the registered skip count against
        the written flags of the incoming window, and for every record in
        range and every GM in S3, the open line, the hits with and without
        the advance, the stale flag and the passed flag against the direct
        subtraction
-     - pass, 7,920 advances checked
+     - pass, 7,971 advances checked
    * - ``tb_coalescer``, output order
      - in every case, each full line that a record completed in the open
        line or by a store-out leaves after the lines that records
        completed before it passed S4
-     - pass, 8,507 lines checked
+     - pass, 8,555 lines checked
    * - ``tb_coalescer``, flush pacing
      - in every case, register flushes, teardowns and teardown lines reach
        S5 at least 130 cycles apart, and each teardown waits for
@@ -1646,7 +1687,8 @@ place its output elsewhere than ``build/core/unit``.
        records held for every refill again, a teardown issued behind
        operations still in S1 to S4, the skip count of the operation
        behind an advance taken from the window before it, no output place
-       reserved for a store-out, flush pacing of 40 cycles
+       reserved for a store-out, flush pacing of 40 cycles, a moved
+       index written into the last item of any queue
      - each caught
 
 Records held at 3 or 4 commands are not caught, although the bound
@@ -1661,4 +1703,7 @@ queues for the spread pattern. It checks the order of a queue's deferred
 records only through the entries that land, which the order does not
 change, so a fault in that order would not be seen. The output order check
 leaves out lines that wait for a gather and far lines, whose order is not
-kept (see Output order).
+kept (see Output order). No case makes a void place take a moved index,
+so the item of kind 1 that such a place leaves as is not exercised, and
+since the testbench takes every item at once, only the full-length rate
+runs show whether moved indices go into the last item.

@@ -22,13 +22,10 @@ module output_queue (
     reg  [5:0]   write_ptr;
     reg  [5:0]   read_ptr;
     reg  [4:0]   reserved;
-    reg  [560:0] slots [0:63];
-    wire [560:0] slot_head = slots[read_ptr];
-
-    always @(posedge clk) begin
-        if (push | reserve)
-            slots[write_ptr] <= {reserve, push_bits};
-    end
+    reg  [544:0] slots [0:63];
+    reg  [16:0]  written_slots [0:63];
+    wire [544:0] slot_head = slots[read_ptr];
+    wire [16:0]  written_head = written_slots[read_ptr];
 
     // Keep the images of reserved places in their own FIFO, in the order of
     // the reservations, so that a fill never needs the write port of the
@@ -44,20 +41,47 @@ module output_queue (
         .pop(image_pop), .head(image_head), .empty(image_empty), .count(image_count)
     );
 
-    // Present a reserved place with its image and the written index that it
-    // had when it was reserved, and drop a place whose image was void
-    wire head_reserved = slot_head[560];
+    // Present a reserved place with its image and the written index of its
+    // reservation or the one moved into it later. Drop a place whose image
+    // was void, unless it took a moved index, which then leaves alone as an
+    // item of kind 1.
+    wire head_reserved = slot_head[544];
     wire head_ready = (count != 7'd0) & (~head_reserved | ~image_empty);
     wire head_void = head_reserved & image_head[527];
-    wire drop = head_ready & head_void;
+    wire head_merged = written_head[16];
+    wire drop = head_ready & head_void & ~head_merged;
     wire take = (head_valid & pop) | drop;
 
-    assign head_valid = head_ready & ~head_void;
+    assign head_valid = head_ready & (~head_void | head_merged);
     assign head_bits = head_reserved ?
-        {slot_head[559:540], image_head[526], 1'b0, image_head[511:0], image_head[525:512],
-         slot_head[11:1], 1'b0} :
-        slot_head[559:0];
+        {slot_head[543:540], written_head[15:0], image_head[526], 1'b0, image_head[511:0],
+         image_head[525:512], slot_head[11:1], head_void} :
+        {slot_head[543:540], written_head[15:0], slot_head[539:0]};
     assign image_pop = take & head_reserved;
+
+    // Write the index that a fill moves into the last item when that item
+    // has the same queue, in place of an item of kind 1 behind it, because
+    // every such item costs the write scheduler a job without a frame
+    reg  [5:0]   tail_ptr;
+    reg  [10:0]  tail_queue;
+    wire         tail_stays = count > 7'd1;
+    wire         merge = push & fill & tail_stays & (tail_queue == push_bits[11:1]);
+    wire         place = (push & ~merge) | reserve;
+
+    always @(posedge clk) begin
+        if (place)
+            slots[write_ptr] <= {reserve, push_bits[559:556], push_bits[539:0]};
+        if (place | merge)
+            written_slots[merge ? tail_ptr : write_ptr] <= {merge, push_bits[555:540]};
+    end
+
+    // Track the last item placed
+    always @(posedge clk) begin
+        if (place) begin
+            tail_ptr <= write_ptr;
+            tail_queue <= push_bits[11:1];
+        end
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -66,11 +90,11 @@ module output_queue (
             count <= 7'd0;
             reserved <= 5'd0;
         end else begin
-            if (push | reserve)
+            if (place)
                 write_ptr <= write_ptr + 6'd1;
             if (take)
                 read_ptr <= read_ptr + 6'd1;
-            count <= count + {6'd0, push | reserve} - {6'd0, take};
+            count <= count + {6'd0, place} - {6'd0, take};
             reserved <= reserved + {4'd0, reserve} - {4'd0, take & head_reserved};
         end
     end

@@ -118,6 +118,9 @@ plant no_store_out_place coalescer_pipe.v \
         s5_o_fill <= (s4_kind == OP_GM) & s4_aux[105];" \
     "s5_o_reserve <= 1'b0;
         s5_o_fill <= 1'b0;"
+plant index_any_queue output_queue.v \
+    "wire         merge = push & fill & tail_stays & (tail_queue == push_bits[11:1]);" \
+    "wire         merge = push & fill & tail_stays;"
 plant short_flush_pacing store_engine.v \
     "localparam [7:0] PACE_CYCLES = 8'd150;" \
     "localparam [7:0] PACE_CYCLES = 8'd40;"

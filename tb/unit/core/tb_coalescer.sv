@@ -823,6 +823,27 @@ module tb_coalescer;
             $display("tb_coalescer: ERROR no advance came right behind another");
         end
 
+        // A store-out that moves the written index while the last output
+        // item belongs to another queue. The record that completes the open
+        // line comes right behind the store-out record, and a line of the
+        // other queue right behind it, before the store-out GM arrives.
+        $display("tb_coalescer: store-out index behind a line of another queue");
+        clear_counts;
+        for (q = 300; q < 316; q = q + 1) begin
+            for (n = 8; n < 11; n = n + 1) add(q, n, 0, 1);
+            for (n = 12; n < 15; n = n + 1) add(q, n, 0, 1);
+            for (n = 8; n < 11; n = n + 1) add(q + 100, n, 0, 1);
+            run_list; settle(40);
+            add(q, 15, 0, 1);
+            add(q, 11, 0, 1);
+            add(q + 100, 11, 0, 1);
+            run_list; settle(40);
+            expect_equal("written index after the store-out", written[q], 16);
+            expect_equal("written index of the other queue", written[q + 100], 12);
+        end
+        check_landed("store-out index behind another queue", 300, 315);
+        check_landed("line of another queue behind a store-out", 400, 415);
+
         // Ring wrap with a next-lap record early
         $display("tb_coalescer: ring wrap with a next-lap record early");
         clear_counts;
