@@ -394,8 +394,8 @@ which the spare output sends in 16,384 / 37.5 M = 437 us, so a writeback
 covers 2.7 lines on average.
 
 The write scheduler takes one output item, writeback or interrupt message
-per job, and a job takes three core cycles (pick, configuration read,
-finish), whether or not it makes a frame. At 50 M records/s a line
+per job, and a job takes three core cycles, whether or not it makes a
+frame. At 50 M records/s a line
 completes every 6 core cycles, so the line and a writeback for one queue
 in two lines take 4.5 of them. An item of kind 1 for every line would add
 3 more and hold the input to 40 M records/s, which is why the coalescer
