@@ -33,6 +33,7 @@ module write_scheduler #(
 
     output reg          wb_count_valid,
     input  wire         wb_count_ready,
+    output reg          wb_count_message,
     output reg  [7:0]   wb_count_vector,
     output reg  [10:0]  wb_count_queue,
 
@@ -212,9 +213,9 @@ module write_scheduler #(
     wire [10:0] candidate_queue = head_claimed ? item_next[ITEM_BITS-2 -: 11] : head_queue;
     wire        candidate_line  = candidate_valid && !candidate_kind;
 
-    // Take a writeback only while the interrupt unit can count it. The
-    // ready is used a cycle late, which its count FIFO allows because jobs
-    // finish at least three cycles apart.
+    // Take a writeback or a message only while the interrupt unit can take
+    // its entry. The ready is used a cycle late, which its count FIFO allows
+    // because jobs finish at least three cycles apart.
     reg count_ready;
 
     always @(posedge core_clk or posedge core_rst) begin
@@ -230,7 +231,7 @@ module write_scheduler #(
     wire candidate_wb   = !(candidate_valid && candidate_kind) && pending_valid && share_open &&
                           count_ready;
 
-    wire pick_interrupt = can_decide && intr_valid && share_open;
+    wire pick_interrupt = can_decide && intr_valid && share_open && count_ready;
     wire pick_index     = can_decide && !pick_interrupt && candidate_valid && candidate_kind;
     wire pick_writeback = can_decide && !pick_interrupt && candidate_wb;
     wire pick_line      = can_decide && !pick_interrupt && !candidate_wb && candidate_line;
@@ -297,18 +298,21 @@ module write_scheduler #(
     assign pending_push  = finish_item && !table_dirty;
     assign pending_queue = job_queue;
 
-    // Count each writeback of a queue with interrupts enabled toward its
-    // vector as its frame is handed over
+    // Report each writeback of a queue with interrupts enabled, and each
+    // message, to the interrupt unit as its frame is handed over. Both go in
+    // one stream, so a message ends its wait behind exactly the writebacks
+    // that precede it on the link.
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst)
             wb_count_valid <= 1'b0;
         else
-            wb_count_valid <= finish_wb && table_dirty && qcfg_int_enable;
+            wb_count_valid <= (finish_wb && table_dirty && qcfg_int_enable) || finish_int;
     end
 
     always @(posedge core_clk) begin
-        wb_count_vector <= qcfg_vector;
-        wb_count_queue  <= job_queue;
+        wb_count_message <= finish_int;
+        wb_count_vector  <= finish_int ? interrupt_vector : qcfg_vector;
+        wb_count_queue   <= job_queue;
         if (pick_interrupt) begin
             interrupt_queue  <= intr_queue;
             interrupt_vector <= intr_vector;
@@ -470,7 +474,8 @@ module write_scheduler #(
 
             // No count is pushed into a full FIFO
             assert ({1'b0, formal_counts} + {3'd0, wb_count_valid} +
-                    {3'd0, job_busy && job_kind == JOB_WRITEBACK} <= 4'd4);
+                    {3'd0, job_busy && (job_kind == JOB_WRITEBACK ||
+                                        job_kind == JOB_INTERRUPT)} <= 4'd4);
             assert (!wb_count_valid || !job_busy || job_step == 2'd0);
         end
 
