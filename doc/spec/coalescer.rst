@@ -405,6 +405,18 @@ picks one of them. No carry chain is left in either loop. The seven window
 lines are checked in parallel and the hit picks the result, so the S4 loop
 holds the adder of the new open line and otherwise only selects.
 
+S3 also registers the kind flags that S4 needs (a record in range, the
+same and not stale, a GM of a line that is not a far line, a WF that
+merges, a WF that jumps, a flush), each with the valid bit, and the
+generation check of an engine operation. The check compares the
+operation's generation with that of the S4 result of the operation one
+ahead when both have the same queue, and with that of the base context
+otherwise, so it needs no compare in S4. The written index of a partial
+image is one flat term beside the completion, and a GM of a queue in
+teardown sends its partial image whether or not it completes the line,
+since a completion then replaces it with the full image. The completion
+therefore enters each context field once, in the last select.
+
 Operations and issue
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -436,7 +448,10 @@ The fields that only engine operations use (line data above the record,
 mask, poisoned flag, aux and generation) are loaded from the engine's
 stream whatever is issued, so the issue select drives only the kind,
 queue, index, record and flag fields. Every use of those fields is
-qualified by the operation kind.
+qualified by the operation kind. Each source is first found ready on its
+own terms, and the priority then masks the lower ones, so no take waits
+for the one above it. The select is an AND-OR of the takes for every
+bit, and a bit is zero when nothing issues.
 
 A record is issued only when none of the following holds. The conditions
 are registered, so each refers to the cycle before the issue, and each
@@ -458,8 +473,9 @@ into the queue, plus the one issued next.
 Each bound follows from the operations that a count does not yet show
 when an operation issues. Every operation sends at most one command, one
 output item (or reserved place) and one event of each kind. A GM that
-fills a reserved place may also send an item of kind 1, which goes to the
-queue while its image goes to the image FIFO (see Output order). The command and the output item
+fills a reserved place may also send an item of kind 1, or write its
+index into the last item, while its image goes to the image FIFO (see
+Output order). The command and the output item
 are registered at the end of S5 and written a cycle later, the rejection
 event at the end of S4 and the line error event at the end of S5.
 
@@ -727,6 +743,37 @@ from registers. The other commands wait until the reader is idle. The
 operations it makes go to the pipeline entry in the same order as its
 commands.
 
+The engine keeps the tail of one queue's far list in registers: the tail
+entry with its row and, where it is known, the element before the tail with
+its row. A far record of that queue that lands at the tail node or beyond
+it is decided from these registers in the cycle after the engine takes it,
+with a single link write:
+
+* A record for the tail node's line whose slot is empty is chained to the
+  node. Only the record row is written, and the node row stays in the
+  registers.
+* A record beyond the tail gets a new node, which becomes the cached tail,
+  and the old tail row is written with its next pointer.
+* A record that completes the tail node's line writes the node row and
+  hands the node, its chained records and the record to the reader, as a
+  far insert that walked to the node would. If the element before the node
+  is a run that ends on the line before, the run is extended in the
+  registers and the reader returns the node's entry. Otherwise the node
+  becomes a run.
+
+Any other far record drops the cache and takes the slow path from the far
+head and tail tables, which loads the cache again when its result is a
+new tail node or a record added to the tail node. A record that completes
+the tail node while the element before it is not known takes the slow path
+as well. A refill, teardown, purge and every step of the teardown job drop
+the cache before they start. A cached tail row that is newer than the
+link RAM is written back once the cache is dropped and the reader is idle,
+and every state that reads a far list waits for that write. The link write
+of a fast decision goes in the first cycle in which the reader issues no
+read, the next decision waits until the write has landed, and a reader job
+does not start while a write waits, so the job of a completed line reads
+the node row just written.
+
 .. list-table::
    :header-rows: 1
 
@@ -750,8 +797,10 @@ commands.
        reaches four records sends its line, becomes a run and joins its
        neighbours
      - accept or reject count and event, GM for a completed far line
-     - 8 at the tail, otherwise 4 per node passed + 13, or + 27 for a
-       completed line
+     - 2 at the cached tail, 3 when that completes the line; 8 at the
+       tail otherwise, and 2 more when a cached tail of another queue is
+       written back first; otherwise 4 per node passed + 13, or + 27 for
+       a completed line
    * - refill
      - pop nodes within the new window, jump a run that starts at the open
        line, read the open line's records if it came from the far list
@@ -776,8 +825,13 @@ for 2r - 1 cycles, and the next gather or store-out starts reading right
 after, so a store-out occupies the reader for 5 cycles although its GM
 takes 10 to appear.
 
-A far insert that passes p nodes compares the record with the next node in
-cycle 4p + 10. If the record completes that node's line, the engine hands
+A far record at the cached tail is decided in cycle 1, and the engine takes
+its next command in cycle 2. When the record completes the line, the node
+row is written in cycle 2, the reader starts in cycle 3 with the node and
+reads the two chained records and the record in cycles 5, 7 and 8, so the
+GM is at the head of the operation FIFO after 13 cycles, and the engine
+takes its next command in cycle 3. A far insert on the slow path that
+passes p nodes compares the record with the next node in cycle 4p + 10. If the record completes that node's line, the engine hands
 the node, its two chained records and the record to the reader (reads 1,
 3, 5 and 6 cycles after the compare), waits until the GM has been pushed
 (10 cycles after the compare), and then reads the next node and joins the
@@ -799,8 +853,11 @@ These are the bounds that the grant rule may charge for the engine:
 
    * - Work
      - Worst engine cycles
-   * - far record decided at the tail node or beyond it
-     - 8
+   * - far record decided at the cached tail
+     - 2, or 3 when it completes the line, with the GM at the head of the
+       operation FIFO after 13
+   * - far record decided at the tail node or beyond it otherwise
+     - 10
    * - far record that passes p nodes of its far list
      - 4p + 13
    * - far record that completes its line after p nodes
@@ -875,10 +932,44 @@ push an item in the same cycle. A place at the head of the queue waits
 for its image. It leaves with the written index of its reservation,
 because every item behind it in the queue was made later. If the GM
 completes the open line (the queue has advanced onto the leaving line
-meanwhile), it moves the written index, and it pushes an item of kind 1
-with the new index at the tail. If the GM finds its generation gone (a
-purge came between), it fills its place with a void image, and the place
-is dropped at the head.
+meanwhile), it moves the written index. If the queue holds at least two
+items and the last of them (a line, an index or a place) has the same
+queue, the new index is written into that item. Otherwise an item of
+kind 1 with the new index is pushed at the tail. If the GM finds its
+generation gone (a purge came between), it fills its place with a void
+image, and the place is dropped at the head. A void place that has taken
+a moved index leaves as an item of kind 1 with that index instead.
+
+Writing the index into the last item gives the write scheduler exactly
+what an item of kind 1 right behind it would give, because every line that
+the index covers is in that item or ahead of it. The written index of
+the item only grows, since the index that it takes was moved later. The
+item of kind 1 is avoided because the write scheduler spends a job of
+three core cycles on every item, with or without a frame (Specification,
+Output budget). With each line's last record three places late, almost
+every line of the queue leaves by a store-out whose GM completes the open
+line, and an item of kind 1 for each of them brought ``rate_last_late``
+from 50.92 to 38.54 M records/s when the places were built. The table
+gives ``rate_last_late`` (``make -C tb full``) at the last design commit
+before the index was written into the last item (bd78aeb) and with it.
+The item counts and busy cycles come from a monitor bound into a copy of
+the testbench for these two runs, which is not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Item of kind 1
+     - Index in the last item
+   * - input rate
+     - 38.67 M records/s
+     - 51.02 M records/s
+   * - line items, index items and writebacks taken by the scheduler
+     - 2,027, 1,844 and 1,017
+     - 2,031, 2 and 1,059
+   * - core cycles in which an item waited for the scheduler
+     - 11,501
+     - 1,700
 
 Records are held from 16 items in the queue, so at most 15 + 8 items of
 records, reservations included, are in it, and the image FIFO never fills.
@@ -1553,7 +1644,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then fourteen copies of the RTL with a fault planted in each,
+Verilator and then eighteen copies of the RTL with a fault planted in each,
 ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -1589,8 +1680,21 @@ place its output elsewhere than ``build/core/unit``.
      - three slots of far lines 8 to 307 on a ring of 4,096, then the
        fourth slots, which join the lines into one run, and lines 308 to
        310 behind it
-     - pass, 8.00 cycles per far record, written index 1,244 and the store
-       empty at the end
+     - pass, 2.79 cycles per far record (8.00 before the tail was cached),
+       written index 1,244 and the store empty at the end
+   * - ``tb_coalescer``, far lines in order behind a hole
+     - entries 0 to 2 and 4 to 31, then 32 to 799 in order on a ring of
+       4,096, so that lines 8 to 199 fill at the cached tail and join into
+       one run, then entry 3 and 800 to 807
+     - pass, 3.36 cycles per far record against a limit of 3.5 (13.58
+       before the tail was cached), 192 far lines out before the hole
+       fills, written index 808 and the store empty at the end
+   * - ``tb_coalescer``, far records of two queues in turn
+     - three slots of far lines 8 to 87 on two rings of 1,024, one record
+       of each queue in turn, so that every record misses the cached
+       tail, then the fourth slots and lines 0 to 7
+     - pass, 7.94 cycles per far record against a limit of 10, written
+       index 352 on both queues and the store empty at the end
    * - ``tb_coalescer``, in-order hold
      - 0 and 5, then 1 to 10 in order, with 900 store entries in use
      - pass, 1 record held, none took an entry
@@ -1633,18 +1737,24 @@ place its output elsewhere than ``build/core/unit``.
        and the last record of line 2 follows after 0 to 39 idle cycles, so
        that the gather of line 3 completes it right behind that record
      - pass, one such pair, written index 20 on every queue
+   * - ``tb_coalescer``, store-out index behind another queue
+     - on 16 queues, line 3 leaves by a store-out, the record that
+       completes line 2 follows, and a line of another queue completes
+       right behind it, so that the store-out GM moves the written index
+       while the last output item belongs to the other queue
+     - pass, written index 16 on each queue and 12 on each other queue
    * - ``tb_coalescer``, early forms
      - in every cycle with an advance, the registered skip count against
        the written flags of the incoming window, and for every record in
        range and every GM in S3, the open line, the hits with and without
        the advance, the stale flag and the passed flag against the direct
        subtraction
-     - pass, 7,920 advances checked
+     - pass, 7,971 advances checked
    * - ``tb_coalescer``, output order
      - in every case, each full line that a record completed in the open
        line or by a store-out leaves after the lines that records
        completed before it passed S4
-     - pass, 8,507 lines checked
+     - pass, 8,555 lines checked
    * - ``tb_coalescer``, flush pacing
      - in every case, register flushes, teardowns and teardown lines reach
        S5 at least 130 cycles apart, and each teardown waits for
@@ -1659,10 +1769,16 @@ place its output elsewhere than ``build/core/unit``.
        records held for every refill again, a teardown issued behind
        operations still in S1 to S4, the skip count of the operation
        behind an advance taken from the window before it, no output place
-       reserved for a store-out, flush pacing of 40 cycles
+       reserved for a store-out, flush pacing of 40 cycles, a moved
+       index written into the last item of any queue, the cached far tail
+       never used, a run joined at the cached tail one line short, a link
+       write of a fast far decision dropped when a reader read displaces it
      - each caught
 
-Records held at 3 or 4 commands are not caught, although the bound
+The far rows give the figures of 57be642 (``tb/unit/core/run.sh``). The
+planted fault of the far tail is caught by the case of two queues in turn,
+where every record misses the cache, and the cached tail never used by the
+limit of the far lines in order. Records held at 3 or 4 commands are not caught, although the bound
 derivation shows that either lets records alone reach the engine bound.
 The far run case needs records at 5 commands to stop.
 
@@ -1674,4 +1790,7 @@ queues for the spread pattern. It checks the order of a queue's deferred
 records only through the entries that land, which the order does not
 change, so a fault in that order would not be seen. The output order check
 leaves out lines that wait for a gather and far lines, whose order is not
-kept (see Output order).
+kept (see Output order). No case makes a void place take a moved index,
+so the item of kind 1 that such a place leaves as is not exercised, and
+since the testbench takes every item at once, only the full-length rate
+runs show whether moved indices go into the last item.
