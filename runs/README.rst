@@ -153,3 +153,11 @@ congestion``.
      - all four seeds route, core_clk 68.56 to 74.47 MHz on paths of the
        coalescer pipeline, the output queue, the interrupt vectors and the
        store engine's assembler; rx_clk 122.16 MHz on seed 4
+   * - ``pnr_s8_a04a231.rst``
+     - a04a231, 9b40030
+     - LFE5U-85F-8BG554 seeds 1 to 4, LFE5U-85F-7BG554 seeds 1 and 2,
+       static placer, router2
+     - every run routes, grade 7 included; core_clk 68.90 to 72.13 MHz at
+       grade 8 and 59.06 and 64.20 at grade 7 on the coalescer pipeline,
+       the transmit sender and the output queue; rx_clk misses on grade 8
+       seed 3 and at grade 7
