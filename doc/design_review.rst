@@ -26,7 +26,9 @@ timeout flush and the interrupt vectors before they were built, and rows
 71 to 73 by checking the reset plan of the Specification against the RTL
 and by the case written for it. Rows 74 and 75 were found by the
 top-level cases of the interrupt vectors and by ``reset_each_domain``,
-and row 76 by the full-length runs at the last design commit.
+and row 76 by the full-length runs at the last design commit. Rows 82
+and 83 were found by tracing the scheduler's paths and by the full-length
+runs after its jobs were made to overlap.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -727,11 +729,26 @@ they pass at present or not, and a failing case stays listed as a miss.
        each 68 ns line frame (5.1 core cycles). That takes 6 cycles, so the
        output idles and the rate falls below 50 M records/s.
      - medium
-     - None yet. The scheduler must pick its next job in the cycle in which
-       a job finishes, with a bypass of its written-index table, before
-       the read port can take a third cycle. Otherwise the address RAM must
-       be placed beside the scheduler.
-     - Full-device runs (``runs/``). Not covered by a test.
+     - The scheduler picks its next job in the cycle in which a job
+       finishes, so jobs still start every three cycles, and the read port
+       takes a third cycle with a register of ``qcfg_rd_queue`` beside each
+       group of three blocks. The written-index table is read in the cycle
+       after the pick, after the job before has written, so no bypass is
+       needed. The read queue is chosen from the scheduler's own registers,
+       and a job waits in its last cycle for an empty frame register
+       instead of testing the link's ready at the pick. Two lines and one
+       short frame take 10 cycles against 11.4 at the output (Specification,
+       Scheduler cycles).
+     - ``write_scheduler.sby`` proof of the overlap (it fails with the table
+       read in the cycle of the pick). Unit: ``tb_write_scheduler`` table
+       read and count FIFO checks, planted faults ``tableread`` and
+       ``countready``. Full length at 2b41fb7: ``rate_one_queue`` 51.02 M
+       records/s, ``latency_worst`` 1,860.8 ns. Out of context 150.01 MHz
+       (127.86 at 5420d9e, grade 8, seed 1). Not yet confirmed routed:
+       ``make pnr SEED=4`` at 2b41fb7 diverged (least overuse 414 wires at
+       iteration 37, over 8,000 at 76), with ``core_clk`` estimated at
+       71.12 MHz after placement. ``rate_reversed`` passes at 2b41fb7
+       (50.94 M records/s, 49.56 at ccff080).
    * - 51
      - The S4 decision loads registers beside the issue logic
      - A record that waits for its open line, or that takes a store entry,
@@ -1134,3 +1151,36 @@ they pass at present or not, and a failing case stays listed as a miss.
        stay.
      - Top level: ``rate_last_late`` and ``rate_reversed`` (listed misses
        at e1bcf02).
+   * - 82
+     - The pick still reaches the message FIFO of the vector unit
+     - ``intr_ready`` is the scheduler's interrupt pick, and the message
+       FIFO pops its two-entry buffer and decides its next fetch from it
+       in the same cycle, so one ``core_clk`` path runs from the FIFO head
+       through the pick and back into the FIFO. On seed 4 of 68372fd the
+       routed ``core_clk`` path ended there. Since 2b41fb7 the pick no
+       longer waits on the transmit link's ready, but the round trip
+       remains.
+     - medium
+     - None yet. A message register in the scheduler would make
+       ``intr_ready`` a register, but it would take each message before
+       its frame is built, so writebacks handed over in between would
+       count toward the next message, the case of row 74 made wider. A
+       fetch that ignores the pop of the same cycle would shorten the path
+       inside the FIFO instead.
+     - Full-device runs (``runs/``). Not covered by a test.
+   * - 83
+     - The third read cycle costs spread traffic some rate
+     - Full-length runs on the commit before the overlapped jobs (ccff080)
+       and on 2b41fb7, which adds them: ``rate_spread`` falls from 32.59
+       to 31.98 M records/s and ``rate_spread_random`` from 44.0 to 43.4,
+       while ``rate_reversed`` rises from 49.56 to 50.94 and
+       ``rate_last_late`` from 38.67 to 39.66. A line now spends one cycle
+       more in the scheduler and in ``out_units_queued``, and the record
+       path is 13 ns longer, which the grant rule sees on traffic where
+       every record in flight may complete a line. The cause has not been
+       traced further.
+     - low
+     - None. Both cases already miss 50 M records/s for the reasons of
+       rows 46, 56 and 57, and the loss is 2% of their rate.
+     - Top level: ``rate_spread`` and ``rate_spread_random`` (listed
+       misses).
