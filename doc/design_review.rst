@@ -777,10 +777,16 @@ they pass at present or not, and a failing case stays listed as a miss.
        1,682.0 to 2,090.8 ns with the places, while the store-out line
        falls from 1,634.0 to 718.7 ns.
      - high
-     - None yet. The grant rule must charge the time that an unfilled
-       place can still hold the output, or the engine must serve a
-       store-out ahead of the commands before it.
-     - Top level: ``store_out_order`` (2,090.8 ns, a listed miss).
+     - None yet. A charge of the wait must be made whenever a window line
+       holds three stored records, not only while a place waits, because
+       the records behind the place are granted before it exists. A copy
+       that adds 16 lines (the full wait) to H while a place waits leaves
+       ``store_out_order`` at 2,122.8 ns and drops ``rate_last_late`` from
+       50.76 to 33.66 M records/s, and 6 lines drop it to 48.48
+       (Specification, Store-out wait). The engine must serve a store-out
+       ahead of the commands before it instead.
+     - Top level: ``store_out_order`` (2,122.8 ns at 9366e28, a listed
+       miss).
    * - 54
      - Three-slot lines of a queue in teardown stay in T
      - A queue with 300 stored three-slot lines is torn down. Its lines
@@ -1147,7 +1153,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        the same queue and is not the only one, and pushes an item of kind
        1 only otherwise (Line coalescer, Output order, and Specification,
        Output budget). ``rate_last_late`` reaches 51.02 and
-       ``rate_reversed`` 51.04 M records/s at 1a6aa36, and
+       ``rate_reversed`` 51.04 M records/s at 1a6aa36, and 50.76 and 51.07
+       at d209ee7 with the receive stream registers, and
        ``store_out_order`` keeps its store-out line at 718.7 ns.
      - Top level: ``rate_last_late``, ``rate_reversed`` and
        ``rate_last_late_short``. Unit:

@@ -1105,6 +1105,68 @@ back. It must not exceed 15, because of the sequence window (see Receive
 frame). The bound assumes that the host bridge keeps granting transmit
 credits while it is UP (assumed).
 
+Store-out wait
+~~~~~~~~~~~~~~
+
+A line that a record completes in the window leaves by a store-out, and
+its record reserves its place in the output queue (Line coalescer, Output
+order). Lines that later records complete queue behind that place, and
+while the place stands at the head without its image the output idles.
+The budget of Worst latency counts the units ahead of R's line as if the
+output worked on them from the grant, and 440 units is already the
+largest limit, so any idle time ahead of R's line breaks the bound. This
+is the fault of review row 53, and it has no fix yet.
+
+The place is filled at most 77 core cycles (1,027 ns, 257 units) after
+its record was in S4 when only gathers and store-outs are ahead of the
+store-out, and later with far inserts, refills, purges or a teardown step
+ahead. A charge for that wait must be made at every grant at which a
+place can still come to stand ahead of R's line. That is the case not
+only while a place waits for its image, but whenever a window line holds
+three stored records, because any record in flight may complete it. In
+``store_out_order`` the record that reserves the place and the 32 records
+that complete lines behind it are granted before the place exists, so a
+charge of existing places alone changes nothing there.
+
+With a window line of three stored records at most grants, as in
+``rate_last_late``, a charge of the full wait would be made at most
+grants. It leaves 440 - 257 = 183 units for U, 17 H and the 34 units
+that each frame in flight costs one queue, so at most four frames can be
+in flight, about two thirds of what the credit loop needs at 50 M
+records/s. The table gives ``rate_last_late`` (``make -C tb full``) on a
+copy of 9366e28 that adds a fixed number of lines to H while any place
+waits for its image. The copy is not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines added to H while a place waits
+     - ``rate_last_late``
+     - ``store_out_order``, worst line
+   * - 0 (as built)
+     - 50.76 M records/s
+     - 2,122.8 ns
+   * - 3
+     - 50.59 M records/s
+     -
+   * - 6
+     - 48.48 M records/s
+     - 2,122.8 ns
+   * - 16 (the full wait of 257 units)
+     - 33.66 M records/s
+     - 2,122.8 ns
+
+A charge of the wait therefore costs the one-queue rates their target
+before it covers the case at all. What remains is a shorter wait. If the
+store engine served store-outs ahead of the commands queued before them,
+a place would wait for at most one reader job and the store-outs ahead of
+it, and each of those fills a place whose line then keeps the output busy.
+A store-out GM may arrive before the gather of the open line, since it
+then finds its line in the window and leaves it written, so the output
+order of the places allows this. The command order that purges and
+teardowns need, and the protocol model of the coalescer, would have to be
+reworked with it.
+
 Rate on spread traffic
 ~~~~~~~~~~~~~~~~~~~~~~
 

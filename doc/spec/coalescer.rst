@@ -968,7 +968,8 @@ their engine cycles from the engine table.
 
 The lines behind a place wait for its fill as well, and the output idles
 meanwhile once the items ahead of the place have been sent. The grant rule
-charges those lines in U and H, but not the wait (review row 53). A line
+charges those lines in U and H, but not the wait (review row 53,
+Specification, Store-out wait). A line
 that a record fills in the open line while its stored slots wait for a
 gather gets no place, because the gather was sent before the record and
 its GM cannot fill places in the order of the reservations. Later lines can
