@@ -28,7 +28,10 @@ and by the case written for it. Rows 74 and 75 were found by the
 top-level cases of the interrupt vectors and by ``reset_each_domain``,
 and row 76 by the full-length runs at the last design commit. Rows 82
 and 83 were found by tracing the scheduler's paths and by the full-length
-runs after its jobs were made to overlap.
+runs after its jobs were made to overlap. Rows 87 and 88 were found by
+working cases through the cached far tail of the store engine as it was
+built, row 87 with the case written for it. Row 92 was found while the fix
+of row 74 was tested.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -47,12 +50,12 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Row 1 is covered by the pin plan check of the flow, rows 60 to 62 by
   place and route runs of the flow, and row 59 by the build stamp of the
   testbench.
-* Rows 11, 16, 28, 33, 49, 64, 65 and 72 are covered by a unit testbench
-  alone, or at the top level only by a run that does not aim at them.
-* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 47, 50, 52, 53, 54,
-  58 and 76 have no fix yet, and rows 46, 56 and 57 have none possible.
+* Rows 11, 16, 28, 33, 49, 64, 65, 72 and 92 are covered by a unit
+  testbench alone, or at the top level only by a run that does not aim at them.
+* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
+  58 and 87 have no fix yet, and rows 46, 56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
-  17, 18, 23 and 29 also have a unit testbench case.
+  17, 18, 23, 29 and 74 also have a unit testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +544,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        no refill outstanding. Other queues' records go on.
      - Unit: ``tb_coalescer`` refill case (other queues' lines leave during
        a 52-cycle refill) with planted faults. Top level:
-       ``coal_cex_inorder_takes_entry``. ``hole_behind_queue`` still fails,
-       for the reason of row 47.
+       ``coal_cex_inorder_takes_entry``, ``hole_behind_queue``.
    * - 40
      - Pipeline races found by the coalescer model
      - An advance that stops at a leaving line sends a refill based on it;
@@ -672,15 +674,21 @@ they pass at present or not, and a failing case stays listed as a miss.
      - While the far path is busy, the grant rule charges 44 output units
        of engine time for every record in flight and every far record not
        yet decided (Specification, Far path charge). The 44 units are
-       calibrated on the far path as measured, not derived as a bound, so
-       a slower far walk or refill can still exceed 2 us.
-       ``store_full_in_order`` now passes. The 8 frames granted before the
-       first far record are not charged, so ``hole_behind_queue`` still
-       misses on lines 8 to 14. A far path of about one record per cycle
-       would cover that case too. Row 57 shows that no grant rule can
-       replace the calibrated charge by a bound.
-     - Top level: ``hole_behind_queue`` (5,014.5 ns at 5d82608, a listed
-       miss), ``store_full_in_order`` (738.6 ns). Unit: ``tb_rx_credit`` far
+       calibrated, not derived as a bound. The store engine keeps the tail
+       of one queue's far list in registers, so a record at or beyond the
+       tail is decided in 2 engine cycles with one link write, and the
+       record that completes the tail line in 3, with the run join made
+       in the registers (Line coalescer, Store engine). A far line of this
+       case takes 9 engine cycles instead of about 53, so the 8 frames
+       granted before the first far record no longer hold lines 8 to 14
+       past the limit. A far record that misses the cache, walks its list
+       or meets a refill is still covered by the calibrated charge alone
+       (rows 57 and 87).
+     - Top level: ``hole_behind_queue`` (1,653.0 ns at 57be642, 5,237.1
+       ns at e1bcf02), ``store_full_in_order``. Unit: ``tb_coalescer`` far
+       lines filled in order behind a hole (3.36 cycles per record against
+       a limit of 3.5, 13.58 before the cache), with the planted faults
+       ``no_cached_tail`` and ``short_tail_join``; ``tb_rx_credit`` far
        cases and far phases of the random case, with the planted faults
        ``no_far_charge`` and ``no_far_queued``.
    * - 48
@@ -794,10 +802,16 @@ they pass at present or not, and a failing case stays listed as a miss.
        1,682.0 to 2,090.8 ns with the places, while the store-out line
        falls from 1,634.0 to 718.7 ns.
      - high
-     - None yet. The grant rule must charge the time that an unfilled
-       place can still hold the output, or the engine must serve a
-       store-out ahead of the commands before it.
-     - Top level: ``store_out_order`` (2,090.8 ns, a listed miss).
+     - None yet. A charge of the wait must be made whenever a window line
+       holds three stored records, not only while a place waits, because
+       the records behind the place are granted before it exists. A copy
+       that adds 16 lines (the full wait) to H while a place waits leaves
+       ``store_out_order`` at 2,122.8 ns and drops ``rate_last_late`` from
+       50.76 to 33.66 M records/s, and 6 lines drop it to 48.48
+       (Specification, Store-out wait). The engine must serve a store-out
+       ahead of the commands before it instead.
+     - Top level: ``store_out_order`` (2,122.8 ns at 9366e28, a listed
+       miss).
    * - 54
      - Three-slot lines of a queue in teardown stay in T
      - A queue with 300 stored three-slot lines is torn down. Its lines
@@ -853,12 +867,11 @@ they pass at present or not, and a failing case stays listed as a miss.
        general frame at a time, and ``rate_last_late``, whose frames are
        all general, falls from 51 to about 9 M records/s.
      - high
-     - None in the grant rule. The calibrated charge of row 47 stays, and
-       ``hole_behind_queue`` stays a listed miss until the far path takes
-       records at the rate of the pipeline or a walk is bounded
+     - None in the grant rule. The calibrated charge of row 47 stays. The
+       cached far tail of row 47 lets ``hole_behind_queue`` pass, but a
+       record that misses the cache or walks its list is still not bounded
        (Specification, Far path charge).
-     - Top level: ``hole_behind_queue`` (a listed miss),
-       ``rate_last_late``.
+     - Top level: ``hole_behind_queue``, ``rate_last_late``.
    * - 58
      - The first pass of a round-robin spread waits for the output
      - In ``rate_spread`` the first pass of a round opens 128 empty lines
@@ -1047,14 +1060,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        although the message frame went out ahead of it, and no message
        ever reports those entries.
      - high
-     - The message taken by the scheduler has the highest priority in the
-       vector pipeline, and the scheduler starts a job at most every third
-       cycle, so the record is written before any later writeback is
-       counted.
-     - Unit: ``tb_intr`` writeback counted as the message is taken, with
-       the planted fault ``count_first``. Top level: the checks of a
-       missing message in ``moderation_count`` and
-       ``interrupt_all_vectors``.
+     - The scheduler hands the message frame to the vector unit on the
+       count stream in link order, and the wait ends when that entry is
+       taken, so every writeback handed after the message is counted
+       after the wait has ended (row 74, 37a5a3f).
+     - Unit: ``tb_intr`` counts writebacks right after each take and
+       requires their message. Top level: the checks of a missing message
+       in ``moderation_count`` and ``interrupt_all_vectors``.
    * - 71
      - Queue counters keep their counts through a core reset
      - Queue 2000 counts 64 records and 16 full lines, and the core is
@@ -1110,12 +1122,24 @@ they pass at present or not, and a failing case stays listed as a miss.
        the next message. No message passes a writeback, but with a count
        limit C a message can follow fewer than C new writebacks.
      - medium
-     - None in the design. The testbench checks what holds: the k-th
-       message of a vector follows at least k writebacks of it (k times C
-       with a count limit alone) and carries a queue that wrote back since
-       the message before the last. The Interface sentence on covered
-       writebacks should name the count that meets the take.
-     - Top level: ``interrupt_behind_writeback``, ``moderation_count``.
+     - The write scheduler reports every message frame that it hands to
+       the transmit link on the writeback count stream, behind the
+       writebacks handed before it, and the vector unit ends the wait of a
+       message only when it takes that entry. A message therefore covers
+       exactly the writebacks between the message before it and itself on
+       the link, and each message follows at least C writebacks that no
+       earlier message covered (Interface, Interrupt vectors), at
+       37a5a3f.
+     - Unit: ``tb_intr`` hands the count of the last covered writeback
+       right after the take, with no limit and with C = 3, and the
+       design before the fix fails it. Top level:
+       ``interrupt_behind_writeback`` and ``moderation_count``, with the
+       checker tightened to the rule, pass at 37a5a3f. The design before
+       the fix fails ``interrupt_behind_writeback`` on 28 messages under
+       it, and sends 285 messages there against 276 with the fix.
+       ``interrupt_count_covered`` (row 95) passes with the fix, with
+       every message after at least 4 new writebacks against the limit of
+       3.
    * - 75
      - A core reset toggles a receive credit pin
      - The link is drained and the ASIC holds all 8 frame credits after an
@@ -1143,14 +1167,23 @@ they pass at present or not, and a failing case stays listed as a miss.
        to 49.56. The coalescer unit testbench still gives 1.249 cycles per
        record for the same pattern at 2363273, which holds the change, so
        the loss lies between the reserved place and the output, not in the
-       pipeline.
+       pipeline. The cause is the item of kind 1 that the store-out GM of
+       nearly every line pushes when it completes the open line. The
+       write scheduler spends a job of three core cycles on it, so every
+       line costs 7.5 of the 6 cycles that 50 M records/s leave.
      - high
-     - None yet. The place that a line reserves holds every later line of
-       the output until the line is filled, and the time that this costs
-       per line has to be found and bounded before the reservation can
-       stay.
-     - Top level: ``rate_last_late`` and ``rate_reversed`` (listed misses
-       at e1bcf02).
+     - A GM that fills a place and moves the written index writes the new
+       index into the last item of the output queue when that item has
+       the same queue and is not the only one, and pushes an item of kind
+       1 only otherwise (Line coalescer, Output order, and Specification,
+       Output budget). ``rate_last_late`` reaches 51.02 and
+       ``rate_reversed`` 51.04 M records/s at 1a6aa36, and 50.76 and 51.07
+       at d209ee7 with the receive stream registers, and
+       ``store_out_order`` keeps its store-out line at 718.7 ns.
+     - Top level: ``rate_last_late``, ``rate_reversed`` and
+       ``rate_last_late_short``. Unit:
+       ``tb_coalescer`` store-out index behind another queue, with the
+       planted fault ``index_any_queue``.
    * - 82
      - The pick still reaches the message FIFO of the vector unit
      - ``intr_ready`` is the scheduler's interrupt pick, and the message
@@ -1184,3 +1217,83 @@ they pass at present or not, and a failing case stays listed as a miss.
        rows 46, 56 and 57, and the loss is 2% of their rate.
      - Top level: ``rate_spread`` and ``rate_spread_random`` (listed
        misses).
+   * - 87
+     - Far records of two queues in turn miss the cached far tail
+     - Queues 20 and 21 each have a hole in line 0 and then fill lines 1
+       to 60 in ring order, one record of each queue in turn. The engine
+       caches the tail of one far list, so every far record misses and
+       reads the tail of its list (8 cycles), and the record that
+       completes a line walks from the head, about 55 cycles a line as
+       before the cache. The 8 frames granted before the far path is seen
+       busy hold the first far lines (9 and 10) of both queues for up to
+       4,557.1 ns, and the later lines, which the charge covers, pass.
+     - high
+     - None yet. A cached tail for each of a few queues would cover a few
+       interleaved holes, but holes in more queues than there are cached
+       tails would miss again, and the calibrated charge of row 47 stays
+       the only cover for them (row 57).
+     - Top level: ``hole_behind_two_queues`` (a listed miss at 57be642).
+       Unit: ``tb_coalescer`` far records of two queues in turn (7.94
+       cycles per record against a limit of 10), with the planted fault
+       ``no_far_tail``.
+   * - 88
+     - The record bound feeds the cached far tail in bursts
+     - The far lines of one queue fill in ring order at the cached tail.
+       The engine can decide such a record in 2 cycles, 9 a line, but
+       records are held from 2 commands with up to 8 issued operations not
+       yet counted, so the engine runs in bursts and waits between them.
+       The unit testbench measures 3.36 cycles per record for lines filled
+       in order and 2.79 for three-slot far lines.
+     - low
+     - None. The bound of 2 commands keeps records alone from reaching the
+       engine bound (Line coalescer, Operations and issue), and at 3.36
+       cycles per record ``hole_behind_queue`` passes at 1,653.0 ns.
+     - Unit: ``tb_coalescer`` far lines in order behind a hole and far
+       tail cases (57be642). Top level: ``hole_behind_queue``.
+   * - 92
+     - The interrupt unit testbench cannot reach the order of row 74
+     - The write scheduler stand-in of ``tb_intr`` drove each count in the
+       cycle in which it took the writeback, and took messages in any
+       cycle, while the scheduler hands a count over a cycle after its job
+       finishes and may take a message in that job's last cycle. The count
+       of a writeback handed just before a message therefore never reached
+       the vector unit after the take, and the fault of row 74 passed the
+       unit testbench.
+     - medium
+     - The stand-in starts a job at most every third cycle and hands the
+       writeback or message of each job to the stream four cycles after
+       its start, as the scheduler does, and checks every message against
+       the writebacks handed since the message before it. With it, the
+       design before the fix of row 74 fails (37a5a3f).
+     - Unit: ``tb_intr`` (vectors 11 and 13).
+   * - 94
+     - A rate regression passes CI
+     - Commit 6202ff1 takes ``rate_last_late`` from 50.92 to 38.54 M
+       records/s, and every stage of CI passes, because the rates are
+       measured only in the full-length runs outside CI.
+     - medium
+     - The short case ``rate_last_late_short`` (2,048 records, about 17 s
+       on Verilator) requires 51.6 M records/s, which is 50 without the
+       training bursts that its 512 frames end before. It reads 52.48 at
+       f4b5300, 39.52 at 6202ff1 and 39.40 on the design of e1bcf02, and
+       52.59 with the fix of row 76.
+     - Top level: ``rate_last_late_short``.
+   * - 95
+     - The top-level check of the count limit passes a message that
+       follows fewer than C new writebacks
+     - Eight queues share a vector with a count limit of 3 and complete
+       their lines together (``interrupt_count_covered``). The writebacks
+       of queues 24, 20 and 25 are handed while the message of queue 23
+       waits, and the next message follows the writebacks of queues 26 and
+       27 alone. The checker required only k times C writebacks before the
+       k-th message, which the covered writebacks make up, so the fault of
+       row 74 passed every case.
+     - medium
+     - The checker reports the fewest writebacks that a message follows
+       since the message of its vector before it (``new_writebacks``), and
+       a case requires a least value with ``limit min_new_writebacks``.
+       ``interrupt_count_covered`` requires 3 and reads 2 at 3b52704. With
+       a count limit of 2 it read 1 on the design of e1bcf02 and 2 once the
+       write scheduler used the count ready a cycle late (f970d4d).
+     - Top level: ``interrupt_count_covered`` (a listed miss until row 74
+       is fixed).

@@ -40,6 +40,7 @@ module tb_intr;
     wire [1:0]  flush_kind;
     reg         wb_count_valid = 1'b0;
     wire        wb_count_ready;
+    reg         wb_count_message = 1'b0;
     reg  [7:0]  wb_count_vector = 8'd0;
     reg  [10:0] wb_count_queue = 11'd0;
     wire        intr_valid;
@@ -61,7 +62,8 @@ module tb_intr;
         .flush_valid(flush_valid), .flush_ready(flush_ready), .flush_queue(flush_queue),
         .flush_kind(flush_kind),
         .wb_count_valid(wb_count_valid), .wb_count_ready(wb_count_ready),
-        .wb_count_vector(wb_count_vector), .wb_count_queue(wb_count_queue),
+        .wb_count_message(wb_count_message), .wb_count_vector(wb_count_vector),
+        .wb_count_queue(wb_count_queue),
         .intr_valid(intr_valid), .intr_ready(intr_ready), .intr_vector(intr_vector),
         .intr_queue(intr_queue),
         .creg_req(creg_req), .creg_we(creg_we), .creg_addr(creg_addr),
@@ -148,8 +150,8 @@ module tb_intr;
             force dut.timeouts.flush_grant = dut.timeouts.flush_want;
         else if (plant == "no_spacing")
             force dut.timeouts.spacing = 7'd0;
-        else if (plant == "count_first")
-            force dut.vectors.pick_taken = dut.vectors.taken_pending && dut.vectors.count_empty;
+        else if (plant == "covered_counted")
+            force dut.vectors.waiting = 1'b0;
         else if (plant == "absorb_lost")
             force dut.vectors.next_queue = dut.vectors.queue;
         else if (plant == "epoch_every_edge")
@@ -224,8 +226,10 @@ module tb_intr;
         end
     endtask
 
-    // Reference state of each queue
+    // Reference state of each queue. A queue armed when the core was last
+    // reset may be flushed once, at any time, and is not armed in the model.
     reg     armed [0:2047];
+    reg     armed_before_reset [0:2047];
     time    armed_at [0:2047];
     integer flushes [0:2047];
     time    last_flush_at [0:2047];
@@ -282,9 +286,9 @@ module tb_intr;
                 fail($sformatf("flush of queue %0d taken without a grant", flush_queue));
             if (flushes_taken > 0 && $time - last_take < SPACING * PERIOD)
                 fail($sformatf("flushes %0d ps apart", $time - last_take));
-            if (!armed[flush_queue]) begin
+            if (!armed[flush_queue] && !armed_before_reset[flush_queue]) begin
                 fail($sformatf("flush of queue %0d, which has no waiting entry", flush_queue));
-            end else begin
+            end else if (armed[flush_queue]) begin
                 if ($time < armed_at[flush_queue] + 64'd1000000 * timeout_us[flush_queue])
                     fail($sformatf("queue %0d flushed %0d ns after arming, timeout %0d us",
                                    flush_queue, ($time - armed_at[flush_queue]) / 1000,
@@ -298,6 +302,7 @@ module tb_intr;
             if (due_ahead == 0)
                 $display("%0t tb_intr: queue %0d flushed", $time, flush_queue);
             armed[flush_queue] = 1'b0;
+            armed_before_reset[flush_queue] = 1'b0;
             flushes[flush_queue] = flushes[flush_queue] + 1;
             last_flush_at[flush_queue] = $time;
             flushes_taken = flushes_taken + 1;
@@ -306,8 +311,12 @@ module tb_intr;
         end
     end
 
-    // Write scheduler stand-in: counts and message takes
+    // Write scheduler stand-in. Like the scheduler, it starts a job (a
+    // writeback or a message) at most every third cycle and hands it to the
+    // count stream four cycles after the start, a cycle after the next job
+    // can start, so the stream carries writebacks and messages in link order.
     reg     take_hold = 1'b0;
+    reg     take_now = 1'b0;
     integer messages = 0;
 
     integer vector_counts [0:255];
@@ -320,61 +329,86 @@ module tb_intr;
     time    vector_last_count [0:255];
     reg     queue_counted [0:255][0:7];
 
+    reg         count_request = 1'b0;
+    reg  [7:0]  request_vector = 8'd0;
+    reg  [10:0] request_queue = 11'd0;
+    reg  [2:0]  hand_valid = 3'd0;
+    reg  [19:0] hand_entry [0:2];
+    integer     job_wait = 0;
+
     task automatic count(input integer vector, input integer queue);
         begin
             @(negedge clk);
-            while (!wb_count_ready) @(negedge clk);
-            wb_count_valid  = 1'b1;
-            wb_count_vector = vector;
-            wb_count_queue  = queue;
-            if (vector_counts[vector] == 0)
-                vector_first[vector] = $time;
-            vector_counts[vector] = vector_counts[vector] + 1;
-            vector_last_count[vector] = $time;
-            queue_counted[vector][queue % 8] = 1'b1;
-            @(negedge clk);
-            wb_count_valid = 1'b0;
-            repeat (2) @(negedge clk);
+            request_vector = vector;
+            request_queue  = queue;
+            count_request  = 1'b1;
+            while (count_request) @(negedge clk);
+        end
+    endtask
+
+    // Check a message against the writebacks handed since the last message
+    // of its vector, which are exactly the ones that precede it on the link
+    task automatic take_message(input integer vector, input integer queue);
+        integer need;
+        begin
+            messages = messages + 1;
+            vector_messages[vector] = vector_messages[vector] + 1;
+            need = vector_limit[vector] != 0 && vector_time[vector] == 0 ? vector_limit[vector] : 1;
+            if (vector_counts[vector] < need)
+                fail($sformatf("message of vector %0d follows %0d writebacks since its last message, needs %0d",
+                               vector, vector_counts[vector], need));
+            if (!queue_counted[vector][queue % 8])
+                fail($sformatf("message of vector %0d names queue %0d, not counted", vector, queue));
+            if (vector_time[vector] != 0 && vector_limit[vector] == 0 && vector_counts[vector] != 0) begin
+                if ($time < vector_first[vector] + 64'd1000000 * vector_time[vector])
+                    fail($sformatf("message of vector %0d %0d ns after its first writeback, time %0d us",
+                                   vector, ($time - vector_first[vector]) / 1000, vector_time[vector]));
+                if ($time > vector_first[vector] + 64'd1000000 * vector_time[vector] +
+                            64'd1000 * $rtoi(1000.0 * MODERATION_BOUND_US))
+                    fail($sformatf("message of vector %0d %0d ns after its first writeback, time %0d us",
+                                   vector, ($time - vector_first[vector]) / 1000, vector_time[vector]));
+            end
+            if (!vector_enable[vector])
+                fail($sformatf("message of disabled vector %0d", vector));
+            vector_counts[vector] = 0;
+            for (int q = 0; q < 8; q++)
+                queue_counted[vector][q] = 1'b0;
+            vector_last_take[vector] = $time;
         end
     endtask
 
     always @(posedge clk) begin
+        wb_count_valid   <= hand_valid[2];
+        wb_count_message <= hand_entry[2][19];
+        wb_count_queue   <= hand_entry[2][18:8];
+        wb_count_vector  <= hand_entry[2][7:0];
+        hand_valid       <= {hand_valid[1:0], 1'b0};
+        hand_entry[2]    <= hand_entry[1];
+        hand_entry[1]    <= hand_entry[0];
+        if (job_wait > 0)
+            job_wait = job_wait - 1;
+
+        // Start a job, a message ahead of a writeback
         if (intr_valid && intr_ready) begin
-            messages = messages + 1;
-            vector_messages[intr_vector] = vector_messages[intr_vector] + 1;
-            if (vector_counts[intr_vector] == 0)
-                fail($sformatf("message of vector %0d with no writeback counted", intr_vector));
-            if (!queue_counted[intr_vector][intr_queue % 8])
-                fail($sformatf("message of vector %0d names queue %0d, not counted", intr_vector,
-                               intr_queue));
-            if (vector_limit[intr_vector] != 0 && vector_counts[intr_vector] < vector_limit[intr_vector] &&
-                vector_time[intr_vector] == 0)
-                fail($sformatf("message of vector %0d after %0d writebacks, limit %0d", intr_vector,
-                               vector_counts[intr_vector], vector_limit[intr_vector]));
-            if (vector_time[intr_vector] != 0 && vector_limit[intr_vector] == 0) begin
-                if ($time < vector_first[intr_vector] + 64'd1000000 * vector_time[intr_vector])
-                    fail($sformatf("message of vector %0d %0d ns after its first writeback, time %0d us",
-                                   intr_vector, ($time - vector_first[intr_vector]) / 1000,
-                                   vector_time[intr_vector]));
-                if ($time > vector_first[intr_vector] + 64'd1000000 * vector_time[intr_vector] +
-                            64'd1000 * $rtoi(1000.0 * MODERATION_BOUND_US))
-                    fail($sformatf("message of vector %0d %0d ns after its first writeback, time %0d us",
-                                   intr_vector, ($time - vector_first[intr_vector]) / 1000,
-                                   vector_time[intr_vector]));
-            end
-            if (!vector_enable[intr_vector])
-                fail($sformatf("message of disabled vector %0d", intr_vector));
-            vector_counts[intr_vector] = 0;
-            for (int q = 0; q < 8; q++)
-                queue_counted[intr_vector][q] = 1'b0;
-            vector_last_take[intr_vector] = $time;
+            take_message(intr_vector, intr_queue);
+            hand_valid[0] <= 1'b1;
+            hand_entry[0] <= {1'b1, intr_queue, intr_vector};
+            job_wait = 2;
+        end else if (count_request && job_wait == 0 && wb_count_ready) begin
+            if (vector_counts[request_vector] == 0)
+                vector_first[request_vector] = $time;
+            vector_counts[request_vector] = vector_counts[request_vector] + 1;
+            vector_last_count[request_vector] = $time;
+            queue_counted[request_vector][request_queue % 8] = 1'b1;
+            hand_valid[0] <= 1'b1;
+            hand_entry[0] <= {1'b0, request_queue, request_vector};
+            count_request = 1'b0;
+            job_wait = 2;
         end
+
+        intr_ready <= job_wait == 0 && wb_count_ready &&
+                      (take_now || (!take_hold && ($urandom % 4) != 0));
     end
-
-    reg take_now = 1'b0;
-
-    always @(posedge clk)
-        intr_ready <= take_now || (!take_hold && ($urandom % 4) != 0);
 
     // Every counted writeback of an enabled vector without limits is signalled
     task automatic expect_signalled(input string phase);
@@ -384,6 +418,47 @@ module tb_intr;
                     vector_counts[v] != 0 && vector_last_count[v] >= vector_last_take[v])
                     fail($sformatf("%s: vector %0d has %0d writebacks counted and no message",
                                    phase, v, vector_counts[v]));
+        end
+    endtask
+
+    // Hand two writebacks while the message of their vector waits, and
+    // take the message in the first job after them, so that the count of
+    // the second reaches the unit a cycle after the take. Both are
+    // covered, and the next message needs a full count of new writebacks.
+    task automatic writebacks_before_take(input integer vector, input integer limit,
+                                          input integer rounds);
+        integer expected;
+        begin
+            set_moderation(vector, limit, 0);
+            expected = vector_messages[vector];
+            for (int round = 0; round < rounds; round++) begin
+                take_hold = 1'b1;
+                for (int n = 0; n < (limit == 0 ? 1 : limit); n++)
+                    count(vector, 20 + n);
+                repeat (20) @(posedge clk);
+                count(vector, 21);
+                count(vector, 22);
+                take_now = 1'b1;
+                while (vector_messages[vector] == expected) @(negedge clk);
+                take_now = 1'b0;
+                take_hold = 1'b0;
+                expected = expected + 1;
+
+                // Count new writebacks one short of the limit
+                for (int n = 0; n < limit - 1; n++)
+                    count(vector, 23 + n);
+                wait_us(2);
+                if (vector_messages[vector] != expected)
+                    fail($sformatf("vector %0d: %0d messages in round %0d, expected %0d", vector,
+                                   vector_messages[vector], round, expected));
+                count(vector, 27);
+                wait_us(2);
+                expected = expected + 1;
+                if (vector_messages[vector] != expected)
+                    fail($sformatf("vector %0d: no message for a full count in round %0d", vector,
+                                   round));
+            end
+            expect_signalled("writebacks handed just before the message");
         end
     endtask
 
@@ -414,12 +489,81 @@ module tb_intr;
         #(64'd1000000 * us);
     endtask
 
+    // Reset the core while queue 1 is due and its flush is offered, with
+    // queue 0 armed on the longest timeout. Both stay armed through the
+    // reset, so each may be flushed once after it, and never twice. The
+    // microsecond count restarts with the reset, and queue 0 is armed 20 us
+    // after the count last started, so its deadline lies 20 us beyond 2^16 us
+    // of the restarted count and reads as due at once. Queue 2 is armed by a
+    // line event in the first cycle after the reset.
+    task automatic reset_while_due(input integer reset_cycles);
+        integer flushes_before [0:2];
+        integer after_reset;
+        integer waited;
+        begin
+            $display("%0t tb_intr: core reset of %0d cycles while a timeout is due", $time, reset_cycles);
+            set_timeout(0, 65535);
+            set_timeout(1, 4);
+            set_timeout(2, 4);
+            for (int q = 0; q < 3; q++)
+                flushes_before[q] = flushes[q];
+            wait_us(20);
+
+            // Hold the flush of queue 1 at its offer
+            force flush_ready = 1'b0;
+            line_event(0, 1'b1);
+            line_event(1, 1'b1);
+            waited = 0;
+            while (!(flush_valid && flush_queue == 11'd1) && waited < 30 * TICK) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (!flush_valid)
+                fail("queue 1 not offered for a flush within 30 us");
+
+            // Reset, and arm queue 2 in the first cycle after it
+            rst = 1'b1;
+            for (int q = 0; q < 2048; q++)
+                if (armed[q]) begin
+                    armed[q] = 1'b0;
+                    armed_before_reset[q] = 1'b1;
+                end
+            repeat (reset_cycles) begin
+                @(posedge clk);
+                if (flush_valid || flush_want)
+                    fail("flush offered or asked for during a core reset");
+            end
+            @(negedge clk);
+            rst = 1'b0;
+            line_event(2, 1'b1);
+            release flush_ready;
+
+            // Each queue armed before the reset at most once, queue 2 once on
+            // its own timeout
+            wait_us(60);
+            for (int q = 0; q < 2; q++)
+                if (flushes[q] - flushes_before[q] > 1)
+                    fail($sformatf("queue %0d flushed %0d times after a reset while armed", q,
+                                   flushes[q] - flushes_before[q]));
+            if (flushes[2] - flushes_before[2] != 1)
+                fail($sformatf("queue 2 armed as the reset ended: %0d flushes", flushes[2] - flushes_before[2]));
+            after_reset = 0;
+            for (int q = 0; q < 3; q++)
+                after_reset = after_reset + flushes[q] - flushes_before[q];
+            $display("%0t tb_intr: flushes after the reset: queue 0 %0d, queue 1 %0d, queue 2 %0d", $time,
+                     flushes[0] - flushes_before[0], flushes[1] - flushes_before[1],
+                     flushes[2] - flushes_before[2]);
+            reg_expect(24'h000070, after_reset, "TIMEOUT_FLUSHES after a reset while due");
+        end
+    endtask
+
     integer expected_flushes;
 
     initial begin
         for (int q = 0; q < 2048; q++) begin
             timeout_us[q] = 0;
             armed[q] = 1'b0;
+            armed_before_reset[q] = 1'b0;
             flushes[q] = 0;
         end
         for (int v = 0; v < 256; v++) begin
@@ -530,32 +674,10 @@ module tb_intr;
         if (vector_messages[10] != 2)
             fail($sformatf("vector 10: %0d messages, expected 2", vector_messages[10]));
 
-        // A writeback counted in the cycle in which the message is taken
-        $display("%0t tb_intr: writeback as the message is taken", $time);
-        for (int round = 0; round < 20; round++) begin
-            take_hold = 1'b1;
-            count(11, round % 8);
-            repeat (10) @(posedge clk);
-            @(negedge clk);
-            while (!wb_count_ready) @(negedge clk);
-            take_now = 1'b1;
-            @(negedge clk);
-            take_now = 1'b0;
-            wb_count_valid  = 1'b1;
-            wb_count_vector = 8'd11;
-            wb_count_queue  = 11'd4;
-            @(negedge clk);
-            wb_count_valid = 1'b0;
-            if (vector_messages[11] != 2 * round + 2)
-                fail($sformatf("vector 11: message not taken in round %0d", round));
-            vector_counts[11] = vector_counts[11] + 1;
-            vector_first[11] = $time;
-            vector_last_count[11] = $time;
-            queue_counted[11][4] = 1'b1;
-            take_hold = 1'b0;
-            wait_us(1);
-            expect_signalled("writeback as the message is taken");
-        end
+        // Writebacks handed right before the message is taken
+        $display("%0t tb_intr: writebacks handed just before the message", $time);
+        writebacks_before_take(11, 0, 20);
+        writebacks_before_take(13, 3, 5);
 
         // Count limit
         $display("%0t tb_intr: count limit", $time);
@@ -626,6 +748,10 @@ module tb_intr;
         reg_expect(24'h3003C4, 32'd0, "VEC_MODERATION after a core reset");
         reg_expect(24'h3003C8, 32'd0, "VEC_STATUS after a core reset");
         reg_expect(24'h000070, 32'd0, "TIMEOUT_FLUSHES after a core reset");
+
+        // Core resets while a timeout is due
+        reset_while_due(1);
+        reset_while_due(8);
 
         if (errors == 0)
             $display("PASS tb_intr");
