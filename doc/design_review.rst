@@ -1195,11 +1195,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        remains.
      - medium
      - None yet. A message register in the scheduler would make
-       ``intr_ready`` a register, but it would take each message before
-       its frame is built, so writebacks handed over in between would
-       count toward the next message, the case of row 74 made wider. A
-       fetch that ignores the pop of the same cycle would shorten the path
-       inside the FIFO instead.
+       ``intr_ready`` a register. Before 37a5a3f it would have widened the
+       case of row 74, because a message ended its wait when it was taken.
+       Since then a message ends its wait when its frame is handed over,
+       so the register no longer changes what is counted.
      - Full-device runs (``runs/``). Not covered by a test.
    * - 83
      - The third read cycle costs spread traffic some rate
