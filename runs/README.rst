@@ -161,3 +161,10 @@ congestion``.
        grade 8 and 59.06 and 64.20 at grade 7 on the coalescer pipeline,
        the transmit sender and the output queue; rx_clk misses on grade 8
        seed 3 and at grade 7
+   * - ``pnr_s8_2f8b2bc.rst``
+     - 2f8b2bc
+     - LFE5U-85F-8BG554 seeds 1 to 4, LFE5U-85F-7BG554 seeds 1 and 2,
+       static placer, router2
+     - every run routes and meets rx_clk; core_clk 63.69 to 72.61 MHz at
+       grade 8 and 58.82 and 60.38 at grade 7, mostly at the write of the
+       coalescer output FIFO; ctrl_clk 48.56 MHz on grade 7 seed 1
