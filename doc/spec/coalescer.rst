@@ -338,6 +338,15 @@ needs of the S4 decision (whether its queue advanced or deferred a record
 right ahead of it, and whether it is stale after that advance) is also
 registered beside the context stage.
 
+The completion of the open line does not select the context result in S4.
+Both registers of the result hold it twice, once as the operation leaves
+it without an advance and once with the fields that an advance sets (open
+line, ``fill``, ``pend``, ``wslot``, ``poisoned``, ``refill`` and the
+window), and a registered copy of the completion picks one after the
+register. In the loop copy that pick shares a LUT with the OR of the base
+context. The completion thus drives two registers and the image fields
+instead of every context bit.
+
 A queue that is not live has no trusted context, so S3 clears ``up`` of the
 base context when the control word read in S1 does not carry the live tag.
 The loop copy is not checked again. It already carries the check of the
@@ -451,7 +460,9 @@ queue, index, record and flag fields. Every use of those fields is
 qualified by the operation kind. Each source is first found ready on its
 own terms, and the priority then masks the lower ones, so no take waits
 for the one above it. The select is an AND-OR of the takes for every
-bit, and a bit is zero when nothing issues.
+bit. The record fields are selected whenever no other source is ready,
+without the record's own terms, so that ``rec_ready`` and the select share
+no logic.
 
 A record is issued only when none of the following holds. The conditions
 are registered, so each refers to the cycle before the issue, and each
@@ -1349,6 +1360,34 @@ synthesized with and without them.
      - 96.4 MHz
      - 74.5 MHz
      - not run
+   * - output queue and store-out places (5420d9e, the design of bd78aeb)
+     - 77.8 MHz
+     - not run
+     - 68.7 MHz (bd78aeb)
+     - not run
+   * - deferral buffer in LUT RAM (d7f8ebc)
+     - 80.2 MHz
+     - not run
+     - not run
+     - not run
+   * - kind flags and generation check from S3, issue takes side by side
+       (cf6af67)
+     - 92.1 MHz
+     - 86.4 MHz
+     - 80.8 MHz
+     - not run
+   * - the same merged with the store engine's job description enable and
+       the other changes of main (6322b53)
+     - 84.0 MHz
+     - 90.2 MHz
+     - 68.1 MHz
+     - not run
+   * - context result with and without the advance, record fields picked
+       apart from ``rec_ready`` (SPLIT)
+     - 97.6 MHz
+     - 87.3 MHz
+     - 91.3 MHz
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -1563,6 +1602,53 @@ pipeline alone would reach 85.7 MHz there. The aim of 100 MHz is therefore
 missed by the issue path and the store engine at speed 8 (95.3 and 96.4
 MHz), and the 75 MHz requirement at speed 7 by the store engine on seed 1
 (74.5 MHz, against 79.7 MHz for a2b92b7 on the same seed).
+
+The output queue with its reserved places (64 items and 16 images, both
+in LUT RAM) took the unit from 352 to 942 LUT RAM cells and spread it
+over more of the die. At 5420d9e the slowest path on seed 1 ran from the
+generation bit of the incoming context through the completion and the
+partial image of a GM in teardown to the written slot of the context
+result, 12.85 ns with 10.66 ns of it routing. The deferral buffer in LUT
+RAM saved 850 LUT4 and 1,099 flip-flops and moved the slowest path to
+the issue select (12.47 ns from the quiet flags through the chain of
+takes). At cf6af67 S4 starts from registered kind flags and the takes are
+decided side by side. The store engine's job description enable then
+limited both seeds, and with the engine on a clock of its own (an
+analysis copy, not kept) the pipeline reached 92.7 MHz on seed 1, limited
+by the window update. After the merge with the engine change (6322b53)
+the slowest paths were the completion into the context result on seed 1
+(11.91 ns) and at speed 7 (14.69 ns), where the completion's last LUT sat
+beside the line columns 3.0 ns away from the context logic, and the issue
+path through ``rec_ready`` on seed 2 (11.08 ns). The registers of the
+context result therefore hold it with and without the advance, and the
+record fields of the issue select no longer wait for the record's own
+terms. The slowest paths of that design are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slowest path
+     - Delay
+   * - speed 8, seed 1
+     - S4, from the registered completion of the loop copy through the
+       deferral of a record to the window of the result
+     - 10.25 ns (2.0 ns logic)
+   * - speed 8, seed 2
+     - S4, from the loop copy of the advance mask, placed 26 columns away,
+       through the store allocation of a record to the window of the result
+     - 11.45 ns (2.0 ns logic)
+   * - speed 7, seed 1
+     - S4, from the registered completion of the loop copy through the
+       window line check and the deferral of a record to the registered
+       deferral flag of the issue holds
+     - 10.95 ns (2.3 ns logic)
+
+At that design the unit takes 19,307 LUT4, 333 CCU2C, 982 LUT RAM, 18,492
+flip-flops and 113 EBR (yosys). The aim of 100 MHz is still missed at
+speed 8 by the S4 loop (97.6 and 87.3 MHz, Design review, row 81), and at
+speed 7 the unit meets the 75 MHz requirement on seed 1 with 91.3 MHz.
+Seed 2 was not run at speed 7.
 
 Verification
 ~~~~~~~~~~~~

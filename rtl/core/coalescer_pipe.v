@@ -233,6 +233,11 @@ module coalescer_pipe (
     wire take_flush = ready_flush & ~ready_reg & ~ready_eop & ~ready_defer;
     wire take_rec = ready_rec & ~ready_reg & ~ready_eop & ~ready_defer & ~ready_flush;
 
+    // Select the record fields whenever no other source is taken. The
+    // fields are qualified by s1_valid, so the select need not wait for the
+    // record's own terms, and rec_ready keeps its logic apart.
+    wire pick_rec = ~ready_reg & ~ready_eop & ~ready_defer & ~ready_flush;
+
     assign pace_want = (reg_op_valid & reg_paced) | (flush_valid & flush_paced);
     assign pace_take = (take_reg & reg_paced) | (take_flush & flush_paced);
 
@@ -266,15 +271,15 @@ module coalescer_pipe (
                           ({3{take_flush}} & OP_FLUSH);
         issue_bits[13:3] = ({11{take_reg}} & reg_op_queue) | ({11{take_eop}} & eop_bits[13:3]) |
                            ({11{take_defer}} & defer_head[10:0]) |
-                           ({11{take_flush}} & flush_queue) | ({11{take_rec}} & rec_data[127:117]);
+                           ({11{take_flush}} & flush_queue) | ({11{pick_rec}} & rec_data[127:117]);
         issue_bits[29:14] = ({16{take_eop}} & {2'b00, eop_bits[28:15]}) |
                             ({16{take_defer}} & defer_head[26:11]) |
-                            ({16{take_rec}} & rec_data[111:96]);
+                            ({16{pick_rec}} & rec_data[111:96]);
         issue_bits[157:30] = ({128{take_eop}} & eop_bits[268:141]) |
                              ({128{take_defer}} & defer_head[154:27]) |
-                             ({128{take_rec}} & rec_data);
-        issue_bits[654] = (take_defer & defer_head[155]) | (take_rec & rec_in_order);
-        issue_bits[655] = (take_defer & defer_head[156]) | (take_rec & rec_frame_last);
+                             ({128{pick_rec}} & rec_data);
+        issue_bits[654] = (take_defer & defer_head[155]) | (pick_rec & rec_in_order);
+        issue_bits[655] = (take_defer & defer_head[156]) | (pick_rec & rec_frame_last);
         issue_bits[656] = take_defer;
         issue_bits[658:657] = ({2{take_reg}} & ((reg_op_kind == 2'd3) ? FLUSH_TEARDOWN
                                                                       : FLUSH_REGISTER)) |
@@ -437,8 +442,8 @@ module coalescer_pipe (
     reg          s4_valid, s5_valid, s6_valid, s7_valid;
     reg [BW-1:0] s4, s5, s6;
     reg [10:0]   s7_queue;
-    reg [143:0]  s4_base_ctx, s5_ctx, s6_ctx, s7_ctx, s8_ctx;
-    reg [143:0]  s5_loop_ctx;
+    reg [143:0]  s4_base_ctx, s6_ctx, s7_ctx, s8_ctx;
+    wire [143:0] s5_ctx;
     reg          s4_loop_line;
     reg [511:0]  s4_dec_line;
     reg [511:0]  s5_base_line;
@@ -657,10 +662,40 @@ module coalescer_pipe (
     end
     wire [7:0] s4_bad_syndrome = s4_syndromes[8*s4_bad_word +: 8];
 
+    // Context after an advance: the result without it, with the fields that
+    // an advance sets
+    function [143:0] advanced_of;
+        input [143:0] kept;
+        input [13:0]  open_line;
+        input [3:0]   mask;
+        input         refill;
+        input [104:0] window;
+        begin
+            advanced_of = kept;
+            advanced_of[C_RP] = refill;
+            advanced_of[C_POIS] = 1'b0;
+            advanced_of[C_WSLOT +: 2] = 2'd0;
+            advanced_of[C_FILL +: 4] = mask;
+            advanced_of[C_PEND +: 4] = mask;
+            advanced_of[C_OPEN +: 14] = open_line;
+            advanced_of[C_WIN +: 105] = window;
+        end
+    endfunction
+
     // The loop copy of the context and the base context are each cleared
     // when the other one applies (see S5), so the incoming context is an OR
-    // of two registers and no select sits at the start of the loop
-    wire [143:0] ctx_in = s5_loop_ctx | s4_base_ctx;
+    // of two registers. The loop copy holds the result with and without the
+    // advance, and the registered completion picks one in the same LUT.
+    reg  [143:0] s5_loop_kept;
+    reg          s5_loop_moved;
+    reg  [13:0]  s5_loop_open;
+    reg  [3:0]   s5_loop_mask;
+    reg          s5_loop_refill;
+    reg  [104:0] s5_loop_window;
+    wire [143:0] loop_ctx = s5_loop_moved ? advanced_of(s5_loop_kept, s5_loop_open, s5_loop_mask,
+                                                        s5_loop_refill, s5_loop_window)
+                                          : s5_loop_kept;
+    wire [143:0] ctx_in = loop_ctx | s4_base_ctx;
     wire [13:0]  s4_line_mask = 14'h3FFF >> (4'd15 - s4_k);
     wire [2:0]   s4_kind = b_kind(s4);
     wire [10:0]  s4_queue = b_queue(s4);
@@ -811,7 +846,7 @@ module coalescer_pipe (
     wire         written_moves = partial_open & (first_empty > in_wslot);
 
     // Decisions of S4
-    reg [143:0] ctx_out;
+    reg [143:0] ctx_kept;
     reg [3:0]   wmask;
     reg         empty_now;
     reg         empty_lap;
@@ -1089,39 +1124,35 @@ module coalescer_pipe (
                 o_written = {in_open, first_empty};
             end
 
-            // Advance past a complete open line
+            // Send the image of a complete open line. The context of the
+            // advance is chosen after the S4 register (see below).
             if (complete) begin
                 o_valid = 1'b1;
                 o_partial = 1'b0;
                 o_line = in_open;
                 o_pois = pois;
                 line_adv = 1'b1;
-                open = adv_open;
-                fill = adv_mask;
-                pend = adv_mask;
-                wslot = 2'd0;
-                pois = 1'b0;
                 o_written = {adv_open, 2'b00};
-                // Count a refill once, although a chain of advances over
-                // leaving lines may send it later
-                if (!in_td && in_far)
-                    rp = 1'b1;
             end
         end
 
-        ctx_out = 144'd0;
-        ctx_out[C_UP] = up;
-        ctx_out[C_TD] = td;
-        ctx_out[C_RP] = rp;
-        ctx_out[C_FAR] = far;
-        ctx_out[C_POIS] = pois;
-        ctx_out[C_WSLOT +: 2] = wslot;
-        ctx_out[C_FILL +: 4] = fill;
-        ctx_out[C_PEND +: 4] = pend;
-        ctx_out[C_OPEN +: 14] = open;
-        ctx_out[C_WIN +: 105] = complete ? adv_win : win_next;
-        ctx_out[C_GEN] = gen;
+        ctx_kept = 144'd0;
+        ctx_kept[C_UP] = up;
+        ctx_kept[C_TD] = td;
+        ctx_kept[C_RP] = rp;
+        ctx_kept[C_FAR] = far;
+        ctx_kept[C_POIS] = pois;
+        ctx_kept[C_WSLOT +: 2] = wslot;
+        ctx_kept[C_FILL +: 4] = fill;
+        ctx_kept[C_PEND +: 4] = pend;
+        ctx_kept[C_OPEN +: 14] = open;
+        ctx_kept[C_WIN +: 105] = win_next;
+        ctx_kept[C_GEN] = gen;
     end
+
+    // Count a refill once, although a chain of advances over leaving lines
+    // may send it later
+    wire moved_refill = ctx_kept[C_RP] | (~in_td & in_far);
 
     // Work out the skip count of the operation behind from this result, with
     // the advance taken apart so that the completion only picks one of two
@@ -1157,7 +1188,7 @@ module coalescer_pipe (
 
     (* keep *)
     always @(posedge clk)
-        s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_out[C_GEN] : s3_base_ctx[C_GEN]);
+        s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_kept[C_GEN] : s3_base_ctx[C_GEN]);
 
     // Work out the hits of the operation behind, now in S3, against this
     // operation's advance as well as without one. The skip count is a
@@ -1281,6 +1312,12 @@ module coalescer_pipe (
     // ------------------------------------------------------------------
     reg         s5_o_valid, s5_o_kind, s5_o_partial, s5_o_pois;
     reg         s5_o_reserve, s5_o_fill, s5_o_moved;
+    reg [143:0] s5_kept_ctx;
+    reg         s5_moved;
+    reg [13:0]  s5_moved_open;
+    reg [3:0]   s5_moved_mask;
+    reg         s5_moved_refill;
+    reg [104:0] s5_moved_window;
     reg [13:0]  s5_o_line;
     reg [15:0]  s5_o_written;
     reg [3:0]   s5_k;
@@ -1320,7 +1357,12 @@ module coalescer_pipe (
         s5 <= s4;
         if (s4_kind == OP_REC)
             s5[541:30] <= {4{s4_entry}};
-        s5_ctx <= ctx_out;
+        s5_kept_ctx <= ctx_kept;
+        s5_moved <= complete;
+        s5_moved_open <= adv_open;
+        s5_moved_mask <= adv_mask;
+        s5_moved_refill <= moved_refill;
+        s5_moved_window <= adv_win;
         s5_base_line <= s4_base_line;
         s5_o_valid <= o_valid;
         s5_o_kind <= o_kind;
@@ -1365,9 +1407,22 @@ module coalescer_pipe (
 
     // Keep the context for the operation behind only when it has the same
     // queue, and clear it through the reset input otherwise. The select is a
-    // register, so the clear is off the loop.
-    always @(posedge clk)
-        s5_loop_ctx <= s3_same_ctx ? ctx_out : 144'd0;
+    // register, so the clear is off the loop. Both forms of the result are
+    // kept, so that the completion drives one register here instead of
+    // every context bit.
+    (* keep *)
+    always @(posedge clk) begin
+        s5_loop_kept <= s3_same_ctx ? ctx_kept : 144'd0;
+        s5_loop_moved <= complete;
+        s5_loop_open <= s3_same_ctx ? adv_open : 14'd0;
+        s5_loop_mask <= s3_same_ctx ? adv_mask : 4'd0;
+        s5_loop_refill <= s3_same_ctx & moved_refill;
+        s5_loop_window <= s3_same_ctx ? adv_win : 105'd0;
+    end
+
+    assign s5_ctx = s5_moved ? advanced_of(s5_kept_ctx, s5_moved_open, s5_moved_mask,
+                                           s5_moved_refill, s5_moved_window)
+                             : s5_kept_ctx;
 
     // Merge the slots; the line loop
     wire [511:0] s5_data = b_data(s5);
