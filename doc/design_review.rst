@@ -27,6 +27,8 @@ timeout flush and the interrupt vectors before they were built, and rows
 and by the case written for it. Rows 74 and 75 were found by the
 top-level cases of the interrupt vectors and by ``reset_each_domain``,
 and row 76 by the full-length runs at the last design commit.
+Row 80 was found by planting faults in the coalescer unit testbench, and
+row 81 by the out-of-context runs of the coalescer.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -1176,3 +1178,41 @@ they pass at present or not, and a failing case stays listed as a miss.
        write scheduler used the count ready a cycle late (f970d4d).
      - Top level: ``interrupt_count_covered`` (a listed miss until row 74
        is fixed).
+   * - 80
+     - Generation check of S4 not reached by the coalescer unit testbench
+     - A queue is enabled again while a gather or store-out of its old life
+       is still on its way, so that the GM of the old generation reaches
+       S4 right behind the init or after it and must be dropped. The unit
+       testbench never sends such a GM. With the generation check of S4
+       forced true, or taken from the base context also when the
+       operation one ahead has the same queue, ``tb_coalescer`` still
+       passes (found by planting both faults at cf6af67).
+     - medium
+     - None yet in the tests. The testbench compares the registered check
+       with its direct form in every cycle, which shows that the
+       precompute follows the context, but a case with an engine
+       operation of an old generation is still missing.
+     - Unit: the direct-form check of ``tb_coalescer`` only. Whether a
+       top-level case sends such a GM was not checked.
+   * - 81
+     - Coalescer short of its out-of-context aim of 100 MHz
+     - The unit placed and routed alone at grade 8 (``flow/ooc.sh
+       coalescer_core``) reaches 97.6 and 87.3 MHz on seeds 1 and 2 at
+       8e430e5, against the aim of 100 MHz. Both slowest paths are the S4
+       context loop, from the loop copy of the result through the
+       deferral or store allocation of a record to the window of the
+       result (10.25 and 11.45 ns, 8.2 and 9.4 ns of it routing), because
+       the loop registers and the S4 logic are placed up to 26 columns
+       apart. The figure moves by several MHz between seeds and between
+       commits that leave the pipeline alone (cf6af67 gives 92.1 and 86.4
+       MHz, its merge 6322b53 gives 84.0 and 90.2).
+     - medium
+     - In part. The deferral buffer is in LUT RAM, S4 starts from
+       registered kind flags, the issue takes are decided side by side,
+       and the completion picks the context result after the register
+       (Line coalescer, Pipeline and Operations and issue). At grade 7
+       the unit now meets 75 MHz with 91.3 MHz on seed 1 (68.7 at
+       bd78aeb). What is left is routing inside the S4 loop, which the
+       unit placed alone does not keep together.
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
+       1 and 2 and at grade 7 on seed 1.

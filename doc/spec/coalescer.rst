@@ -1383,7 +1383,7 @@ synthesized with and without them.
      - 68.1 MHz
      - not run
    * - context result with and without the advance, record fields picked
-       apart from ``rec_ready`` (SPLIT)
+       apart from ``rec_ready`` (8e430e5)
      - 97.6 MHz
      - 87.3 MHz
      - 91.3 MHz
