@@ -1837,6 +1837,12 @@ place its output elsewhere than ``build/core/unit``.
        the advance, the stale flag and the passed flag against the direct
        subtraction
      - pass, 7,971 advances checked
+   * - ``tb_coalescer``, kind flags
+     - in every cycle, the kind flags and the generation check that S3
+       registers for S4 against their direct forms
+     - pass. No engine operation of an old generation reaches S4, so a
+       wrong check would change nothing else that the testbench sees
+       (Design review, row 80).
    * - ``tb_coalescer``, output order
      - in every case, each full line that a record completed in the open
        line or by a store-out leaves after the lines that records
