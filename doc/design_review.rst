@@ -30,7 +30,8 @@ and row 76 by the full-length runs at the last design commit.
 Row 80 was found by planting faults in the coalescer unit testbench, and
 row 81 by the out-of-context runs of the coalescer. Rows 82
 and 83 were found by tracing the scheduler's paths and by the full-length
-runs after its jobs were made to overlap. Rows 87 and 88 were found by
+runs after its jobs were made to overlap, and rows 84 to 86 by the
+full-device place and route runs. Rows 87 and 88 were found by
 working cases through the cached far tail of the store engine as it was
 built, row 87 with the case written for it. Row 92 was found while the fix
 of row 74 was tested.
@@ -1256,6 +1257,54 @@ they pass at present or not, and a failing case stays listed as a miss.
        rows 46, 56 and 57, and the loss is 2% of their rate.
      - Top level: ``rate_spread`` and ``rate_spread_random`` (listed
        misses).
+   * - 84
+     - The coalescer band from Y11 leaves no routing margin
+     - With the band from Y11 to Y81 and the coalescer RAMs in rows 22, 46
+       and 70, seeds 1 to 3 of 0aab306 came down to 304, 471 and 244
+       overused wires and then diverged. The overuse lay between the top
+       of the band and row 22 (X45 to X76, Y16 to Y42), where the control
+       logic beside the QSPI pins shares the tiles and the RAMs of row 22
+       draw their line buses.
+     - high
+     - The band runs from Y23 to Y93 (the same 6,072 tiles), the coalescer
+       RAMs take rows 46, 70 and 82, and the other RAMs row 22 beside the
+       control logic (Specification, Floorplan). All four seeds route at
+       0aab306, ccff080 and 449ff55.
+     - Runs: ``make pnr-seeds`` (run records of 0aab306, ccff080 and
+       449ff55).
+   * - 85
+     - The record handshake runs from the receive FIFO RAM to the coalescer
+       and back
+     - The record valid came from the FIFO RAM output (4.26 ns after the
+       clock) at the left edge, and the coalescer's ready went back to the
+       RAM's read enable, so one ``core_clk`` path crossed from X10 to X52
+       and back (66.09 and 65.34 MHz on seeds 1 and 2 with the band to
+       Y93).
+     - high
+     - Two stream registers take the records from the RAM output, and the
+       coalescer's ready reaches only them (Specification, Data path). Each
+       record takes one core cycle more, and the listed misses
+       ``store_out_order`` and ``hole_behind_queue`` grew by 16 ns at
+       0b5691e. ``latency_worst`` was not run again.
+     - Unit: ``tb_rx_link``. Top level: every short case. Runs: run record
+       of ccff080.
+   * - 86
+     - Wide registers are enabled by decisions made across the die
+     - The job description of the store engine (180 bits), the scheduler's
+       two item registers (560 bits each) and the WF and TD operation of
+       the store engine (652 bits) were loaded only in the cycle that
+       started their job or took their item, so each clock enable waited
+       for the deciding logic and then crossed the region of its register
+       (69.03 MHz at e1bcf02, 64.02 and 61.84 MHz at ccff080, 70.93 MHz at
+       449ff55, a single enable net of 8.44 ns).
+     - medium
+     - Each register loads whenever its old value is no longer needed (no
+       job waiting, an item count below it, the cycle before the send),
+       from registers or one decode, and a valid bit beside it marks the
+       value in use.
+     - Unit: ``tb_coalescer``, ``tb_write_scheduler``. Runs: run records
+       of ccff080 and 449ff55 (the WF and TD operation was not routed in
+       either).
    * - 87
      - Far records of two queues in turn miss the cached far tail
      - Queues 20 and 21 each have a hole in line 0 and then fill lines 1
