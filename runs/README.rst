@@ -168,3 +168,9 @@ congestion``.
      - every run routes and meets rx_clk; core_clk 63.69 to 72.61 MHz at
        grade 8 and 58.82 and 60.38 at grade 7, mostly at the write of the
        coalescer output FIFO; ctrl_clk 48.56 MHz on grade 7 seed 1
+   * - ``pnr_s8_234225d.rst``
+     - 234225d
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2
+     - every seed routes and meets every clock but core_clk, 63.68 to
+       69.09 MHz on the interrupt vectors, the store engine pacing and
+       assembler and the output queue
