@@ -669,9 +669,10 @@ module store_engine (
     reg  [3:0]  rec_bit;
 
     // Tail of one queue's far list, kept in registers so that a far record
-    // at or beyond the tail is decided without reading the list. The tail
-    // row may be newer than its copy in the link RAM (tail_dirty); it is
-    // written back before any other command reads a far list.
+    // at or beyond the tail is decided without reading the list, and the
+    // tail of a second queue parked beside it. A tail row may be newer than
+    // its copy in the link RAM (tail_dirty, park_dirty); it is written back
+    // before any other command reads that far list.
     reg         tail_valid;
     reg         tail_dirty;
     reg  [10:0] tail_queue;
@@ -680,6 +681,15 @@ module store_engine (
     reg         tail_prev_known;
     reg  [11:0] tail_prev;
     reg  [43:0] tail_prev_row;
+    reg         park_valid;
+    reg         park_dirty;
+    reg  [10:0] park_queue;
+    reg  [9:0]  park_entry;
+    reg  [43:0] park_row;
+    reg         park_prev_known;
+    reg  [11:0] park_prev;
+    reg  [43:0] park_prev_row;
+    reg         park_hit;
     reg         tail_hit;
     reg         tail_same;
     reg         tail_taken;
@@ -688,6 +698,10 @@ module store_engine (
     reg  [13:0] tail_dist;
     wire [13:0] tail_line = (tail_row[43:42] == ROW_RUN) ? tail_row[25:12] : tail_row[39:26];
     wire [3:0]  c_rec_bit = 4'b0001 << cmd_head[48:47];
+    wire [13:0] park_line = (park_row[43:42] == ROW_RUN) ? park_row[25:12] : park_row[39:26];
+
+    // Swap the parked tail in when the record belongs to its queue
+    wire        park_swap = (state == S_FAST) & ~tail_hit & park_hit & ~(tail_dirty & ~tail_valid);
 
     always @(posedge clk) begin
         if (state == S_IDLE) begin
@@ -699,9 +713,17 @@ module store_engine (
             rec_dist <= (c_rec_line - c_line) & c_lmask;
             tail_dist <= (tail_line - c_line) & c_lmask;
             tail_hit <= tail_valid & (tail_queue == c_queue);
+            park_hit <= park_valid & (park_queue == c_queue);
             tail_same <= (tail_row[43:42] == ROW_NODE) & (tail_row[39:26] == c_rec_line);
             tail_taken <= |(tail_row[25:22] & c_rec_bit);
             tail_fills <= ((tail_row[25:22] | c_rec_bit) == 4'b1111);
+        end else if (park_swap) begin
+            tail_hit <= 1'b1;
+            park_hit <= 1'b0;
+            tail_dist <= (park_line - k_line) & lmask;
+            tail_same <= (park_row[43:42] == ROW_NODE) & (park_row[39:26] == rec_line);
+            tail_taken <= |(park_row[25:22] & rec_bit);
+            tail_fills <= ((park_row[25:22] | rec_bit) == 4'b1111);
         end
     end
 
@@ -804,8 +826,9 @@ module store_engine (
 
     wire [14:0] td_line = window_line(k_window, win_index);
 
+    wire flush_wait = (tail_dirty & ~tail_valid) | (park_dirty & ~park_valid);
     wire fsm_ready = reader_idle & ~eop_push & (eop_count < 3'd3) & (far_count < 4'd6) &
-                     ~tail_dirty;
+                     ~flush_wait;
 
     // Outcome of a far record against the cached tail
     wire tail_beyond = (rec_dist > tail_dist);
@@ -961,6 +984,14 @@ module store_engine (
             tail_prev_known <= 1'b0;
             tail_prev <= NONE;
             tail_prev_row <= 44'd0;
+            park_valid <= 1'b0;
+            park_dirty <= 1'b0;
+            park_queue <= 11'd0;
+            park_entry <= 10'd0;
+            park_row <= 44'd0;
+            park_prev_known <= 1'b0;
+            park_prev <= NONE;
+            park_prev_row <= 44'd0;
         end else begin
             cmd_pop <= 1'b0;
 
@@ -999,12 +1030,20 @@ module store_engine (
                 bg_cur <= NONE;
             end
 
-            // Write back the cached tail row once the cache is dropped
-            if (tail_dirty && !tail_valid && reader_idle) begin
-                fsm_row_write <= 1'b1;
-                fsm_row_addr <= tail_entry;
-                fsm_row_wdata <= tail_row;
-                tail_dirty <= 1'b0;
+            // Write back a cached tail row once its entry is dropped, except
+            // in a cycle in which a fast decision may use the link port
+            if (reader_idle && !(state == S_FAST && tail_hit)) begin
+                if (tail_dirty && !tail_valid) begin
+                    fsm_row_write <= 1'b1;
+                    fsm_row_addr <= tail_entry;
+                    fsm_row_wdata <= tail_row;
+                    tail_dirty <= 1'b0;
+                end else if (park_dirty && !park_valid) begin
+                    fsm_row_write <= 1'b1;
+                    fsm_row_addr <= park_entry;
+                    fsm_row_wdata <= park_row;
+                    park_dirty <= 1'b0;
+                end
             end
 
             case (state)
@@ -1012,6 +1051,7 @@ module store_engine (
                     if (bg_go) begin
                         head_queue <= bg_queue;
                         tail_valid <= 1'b0;
+                        park_valid <= 1'b0;
                         state <= bg_walk ? S_BG_READ : S_BG_WIN;
                     end else if (cmd_load) begin
                         cmd_pop <= 1'b1;
@@ -1029,6 +1069,7 @@ module store_engine (
                         end else begin
                             // Every other command may change a far list
                             tail_valid <= 1'b0;
+                            park_valid <= 1'b0;
                             if (c_kind == CMD_REFILL) begin
                                 state <= S_REF_GATHER;
                             end else if (c_kind != CMD_TEARDOWN) begin
@@ -1042,10 +1083,47 @@ module store_engine (
                 // Decide a far record at or beyond the cached tail with one
                 // link write, else drop the cache and take the slow path
                 S_FAST: begin
-                    if (!tail_hit) begin
-                        tail_valid <= 1'b0;
-                        state <= fsm_ready ? S_FAR_HEAD : S_WAIT_HEAD;
-                        after_head <= S_FAR_HEAD;
+                    if (!tail_hit && tail_dirty && !tail_valid) begin
+                        // Wait for the write-back of the dropped tail
+                    end else if (park_swap) begin
+                        // Swap in the parked tail and decide again
+                        tail_valid <= park_valid;
+                        tail_dirty <= park_dirty;
+                        tail_queue <= park_queue;
+                        tail_entry <= park_entry;
+                        tail_row <= park_row;
+                        tail_prev_known <= park_prev_known;
+                        tail_prev <= park_prev;
+                        tail_prev_row <= park_prev_row;
+                        park_valid <= tail_valid;
+                        park_dirty <= tail_dirty;
+                        park_queue <= tail_queue;
+                        park_entry <= tail_entry;
+                        park_row <= tail_row;
+                        park_prev_known <= tail_prev_known;
+                        park_prev <= tail_prev;
+                        park_prev_row <= tail_prev_row;
+                    end else if (!tail_hit) begin
+                        if (tail_valid && park_dirty) begin
+                            // Drop the parked tail first, which is written back
+                            park_valid <= 1'b0;
+                        end else begin
+                            // Park the tail and take the slow path
+                            if (tail_valid) begin
+                                park_valid <= 1'b1;
+                                park_dirty <= tail_dirty;
+                                park_queue <= tail_queue;
+                                park_entry <= tail_entry;
+                                park_row <= tail_row;
+                                park_prev_known <= tail_prev_known;
+                                park_prev <= tail_prev;
+                                park_prev_row <= tail_prev_row;
+                            end
+                            tail_valid <= 1'b0;
+                            tail_dirty <= 1'b0;
+                            state <= fsm_ready ? S_FAR_HEAD : S_WAIT_HEAD;
+                            after_head <= S_FAR_HEAD;
+                        end
                     end else if (fast_room) begin
                         state <= S_IDLE;
                         if (tail_same && !tail_taken && !tail_fills) begin

@@ -126,8 +126,16 @@ plant short_flush_pacing store_engine.v \
     "localparam [7:0] PACE_CYCLES = 8'd150;" \
     "localparam [7:0] PACE_CYCLES = 8'd40;"
 plant no_cached_tail store_engine.v \
-    "tail_hit <= tail_valid & (tail_queue == c_queue);" \
-    "tail_hit <= 1'b0;"
+    "tail_hit <= tail_valid & (tail_queue == c_queue);
+            park_hit <= park_valid & (park_queue == c_queue);" \
+    "tail_hit <= 1'b0;
+            park_hit <= 1'b0;"
+plant no_parked_tail store_engine.v \
+    "park_hit <= park_valid & (park_queue == c_queue);" \
+    "park_hit <= 1'b0;"
+plant park_over_newer_row store_engine.v \
+    "if (tail_valid && park_dirty) begin" \
+    "if (1'b0) begin"
 plant short_tail_join store_engine.v \
     "tail_row <= {tail_prev_row[43:26], rec_line, tail_row[11:0]};" \
     "tail_row <= {tail_prev_row[43:26], rec_prev, tail_row[11:0]};"

@@ -580,6 +580,7 @@ module tb_coalescer;
     // Report cycles per record of the last list
     real cycles_per_record;
     localparam real FAR_ORDER_LIMIT = 3.5;
+    localparam real FAR_TWO_LIMIT = 4.0;
     localparam real FAR_TURN_LIMIT = 10.0;
     task report_rate(input [8*48-1:0] name);
         begin
@@ -976,8 +977,8 @@ module tb_coalescer;
         expect_equal("store entries left", store_used, 0);
         expect_equal("rejected records", rejected, 0);
 
-        // Far records of two queues in turn, so that every record misses
-        // the cached tail and reads the tail of its list
+        // Far records of two queues in turn, which the cached and the
+        // parked tail decide
         $display("tb_coalescer: far records of two queues in turn, three slots of lines 8 to 87");
         clear_counts;
         enable_queue(2046, 10);
@@ -989,10 +990,10 @@ module tb_coalescer;
             end
         run_list; settle(100);
         cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
-        $display("tb_coalescer: far records in turn, %0d in %0d cycles, %0.3f cycles per record%0s",
+        $display("tb_coalescer: far records of two queues, %0d in %0d cycles, %0.3f cycles per record%0s",
                  list_count, last_accept - first_accept + 1, cycles_per_record,
-                 cycles_per_record <= FAR_TURN_LIMIT ? "" : ", ABOVE THE LIMIT");
-        if (cycles_per_record > FAR_TURN_LIMIT) errors = errors + 1;
+                 cycles_per_record <= FAR_TWO_LIMIT ? "" : ", ABOVE THE LIMIT");
+        if (cycles_per_record > FAR_TWO_LIMIT) errors = errors + 1;
         clear_counts;
         for (g = 8; g < 88; g = g + 1) begin
             add(2046, 4 * g + 3, 0, 1);
@@ -1003,9 +1004,42 @@ module tb_coalescer;
             add(2047, n, 0, 1);
         end
         run_list; settle(200);
-        check_landed("far records in turn", 2046, 2047);
+        check_landed("far records of two queues", 2046, 2047);
         expect_equal("written index of the first queue", written[2046], 352);
         expect_equal("written index of the second queue", written[2047], 352);
+        expect_equal("store entries left", store_used, 0);
+        expect_equal("rejected records", rejected, 0);
+
+        // Far records of three queues: two in turn, then three of the third
+        // for each line, so that the third misses both tails, reads the tail
+        // of its list and drops a parked tail that is newer than the link RAM
+        $display("tb_coalescer: far records of three queues, three slots of lines 8 to 87");
+        clear_counts;
+        enable_queue(2045, 10);
+        enable_queue(2046, 10);
+        enable_queue(2047, 10);
+        for (g = 8; g < 88; g = g + 1) begin
+            for (n = 0; n < 3; n = n + 1) begin
+                add(2045, 4 * g + n, 0, 1);
+                add(2046, 4 * g + n, 0, 1);
+            end
+            for (n = 0; n < 3; n = n + 1) add(2047, 4 * g + n, 0, 1);
+        end
+        run_list; settle(100);
+        cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
+        $display("tb_coalescer: far records of three queues, %0d in %0d cycles, %0.3f cycles per record%0s",
+                 list_count, last_accept - first_accept + 1, cycles_per_record,
+                 cycles_per_record <= FAR_TURN_LIMIT ? "" : ", ABOVE THE LIMIT");
+        if (cycles_per_record > FAR_TURN_LIMIT) errors = errors + 1;
+        clear_counts;
+        for (g = 8; g < 88; g = g + 1)
+            for (q = 2045; q < 2048; q = q + 1) add(q, 4 * g + 3, 0, 1);
+        for (n = 0; n < 32; n = n + 1)
+            for (q = 2045; q < 2048; q = q + 1) add(q, n, 0, 1);
+        run_list; settle(200);
+        check_landed("far records of three queues", 2045, 2047);
+        for (q = 2045; q < 2048; q = q + 1)
+            expect_equal("written index after three queues in turn", written[q], 352);
         expect_equal("store entries left", store_used, 0);
         expect_equal("rejected records", rejected, 0);
 
