@@ -1160,24 +1160,30 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``tb_coalescer`` store-out index behind another queue, with the
        planted fault ``index_any_queue``.
    * - 87
-     - Far records of two queues in turn miss the cached far tail
+     - Far records of several queues in turn miss the cached far tail
      - Queues 20 and 21 each have a hole in line 0 and then fill lines 1
-       to 60 in ring order, one record of each queue in turn. The engine
-       caches the tail of one far list, so every far record misses and
-       reads the tail of its list (8 cycles), and the record that
-       completes a line walks from the head, about 55 cycles a line as
-       before the cache. The 8 frames granted before the far path is seen
-       busy hold the first far lines (9 and 10) of both queues for up to
-       4,557.1 ns, and the later lines, which the charge covers, pass.
+       to 60 in ring order, one record of each queue in turn. With the
+       tail of one far list cached, every far record misses and reads the
+       tail of its list (8 cycles), and the record that completes a line
+       walks from the head, about 55 cycles a line as before the cache.
+       The 8 frames granted before the far path is seen busy hold the
+       first far lines (9 and 10) of both queues for up to 4,557.1 ns at
+       57be642.
      - high
-     - None yet. A cached tail for each of a few queues would cover a few
-       interleaved holes, but holes in more queues than there are cached
-       tails would miss again, and the calibrated charge of row 47 stays
-       the only cover for them (row 57).
-     - Top level: ``hole_behind_two_queues`` (a listed miss at 57be642).
-       Unit: ``tb_coalescer`` far records of two queues in turn (7.94
-       cycles per record against a limit of 10), with the planted fault
-       ``no_far_tail``.
+     - Partly fixed. A second set of tail registers parks the tail of one
+       more queue and swaps it in with one cycle (Line coalescer, Store
+       engine), so two queues in turn pass at 1,893.0 ns and three at
+       1,709.3 ns (c38e23d). With four queues in turn every record misses
+       both tails, and under the calibrated charge of row 47 every line of
+       the last queue takes about 2.15 us. Any fixed number of cached
+       tails is defeated by holes in more queues, so that case has no fix
+       yet (row 57).
+     - Top level: ``hole_behind_two_queues``, ``hole_behind_three_queues``
+       and ``hole_behind_four_queues`` (a listed miss at 2,249.5 ns). Unit:
+       ``tb_coalescer`` far records of two queues in turn (3.57 cycles per
+       record against a limit of 4) and of three queues (5.11 against
+       10), with the planted faults ``no_far_tail``, ``no_parked_tail``
+       and ``park_over_newer_row``.
    * - 88
      - The record bound feeds the cached far tail in bursts
      - The far lines of one queue fill in ring order at the cached tail.

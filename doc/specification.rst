@@ -805,8 +805,9 @@ A record that lands 8 or more lines ahead of its queue's open line is a
 far insert, and records are held while the engine has two commands queued
 (see Line coalescer, Operations and issue), so every record behind a far
 record waits for its engine time as well. The engine decides a far record
-at the tail of its list from a cached copy of the tail (see Line
-coalescer, Store engine). In ``hole_behind_queue``, where lines 8 to 60 of
+at the tail of its list from a cached copy of the tail, and keeps a
+second, parked copy for one more queue (see Line coalescer, Store
+engine). In ``hole_behind_queue``, where lines 8 to 60 of
 queue 11 fill in ring order behind a hole, a far line then takes 9 engine
 cycles: 2 for each of its first three records and 3 for the record that
 completes it. Because the record bound of two commands feeds the engine in
@@ -859,7 +860,15 @@ record arrives are not covered. In ``hole_behind_queue`` the first far
 lines (8 to 14) complete behind the 8 frames granted before the far path
 started. At 3.36 cycles per record those 32 records take about 108 cycles
 (1.4 us) in the engine, and the case passes with a worst line latency of
-1,653.0 ns, against 5,237.1 ns before the cache.
+1,653.0 ns, against 5,237.1 ns before the cache. With the parked tail,
+two queues that fill their far lines in turn (``hole_behind_two_queues``)
+pass at 1,893.0 ns, and three at 1,709.3 ns, where the far records of one
+queue in three miss. With four queues in turn every record misses both
+tails and takes the slow path, about 55 cycles a line as before the
+cache, and ``hole_behind_four_queues`` misses the limit at 2,249.5 ns on
+every line of its last queue, so the calibrated charge does not cover
+that pattern (review row 87). These figures are from ``make -C tb
+verilator`` at c38e23d.
 
 A charge derived as a bound would have to start at the grant. The engine
 table of Line coalescer, Store engine gives the worst cycles. Any far

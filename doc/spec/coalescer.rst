@@ -761,13 +761,19 @@ with a single link write:
   registers and the reader returns the node's entry. Otherwise the node
   becomes a run.
 
-Any other far record drops the cache and takes the slow path from the far
-head and tail tables, which loads the cache again when its result is a
-new tail node or a record added to the tail node. A record that completes
-the tail node while the element before it is not known takes the slow path
-as well. A refill, teardown, purge and every step of the teardown job drop
-the cache before they start. A cached tail row that is newer than the
-link RAM is written back once the cache is dropped and the reader is idle,
+A second set of the same registers holds the tail of one more queue. A
+far record of that queue swaps the two sets in one cycle and is then
+decided as above, so the far records of two queues in turn take one cycle
+more each. A far record of a third queue moves the cached tail into the
+parked set, whose old tail is first written back if it is newer than the
+link RAM, and takes the slow path from the far head and tail tables. A
+far record that its cached tail cannot decide drops that tail and takes
+the slow path too, and so does a record that completes the tail node
+while the element before it is not known. The slow path loads the cached
+set again when its result is a new tail node or a record added to the
+tail node. A refill, teardown, purge and every step of the teardown job drop
+both tails before they start. A cached or parked tail row that is newer
+than the link RAM is written back once it is dropped and the reader is idle,
 and every state that reads a far list waits for that write. The link write
 of a fast decision goes in the first cycle in which the reader issues no
 read, the next decision waits until the write has landed, and a reader job
@@ -797,9 +803,9 @@ the node row just written.
        reaches four records sends its line, becomes a run and joins its
        neighbours
      - accept or reject count and event, GM for a completed far line
-     - 2 at the cached tail, 3 when that completes the line; 8 at the
-       tail otherwise, and 2 more when a cached tail of another queue is
-       written back first; otherwise 4 per node passed + 13, or + 27 for
+     - 2 at the cached tail, 3 when that completes the line, 1 more from
+       the parked tail; 8 at the tail otherwise, and 2 more when a tail of
+       another queue is written back first; otherwise 4 per node passed + 13, or + 27 for
        a completed line
    * - refill
      - pop nodes within the new window, jump a run that starts at the open
@@ -855,7 +861,7 @@ These are the bounds that the grant rule may charge for the engine:
      - Worst engine cycles
    * - far record decided at the cached tail
      - 2, or 3 when it completes the line, with the GM at the head of the
-       operation FIFO after 13
+       operation FIFO after 13, and 1 more from the parked tail
    * - far record decided at the tail node or beyond it otherwise
      - 10
    * - far record that passes p nodes of its far list
@@ -1644,7 +1650,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then eighteen copies of the RTL with a fault planted in each,
+Verilator and then twenty copies of the RTL with a fault planted in each,
 ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -1691,10 +1697,17 @@ place its output elsewhere than ``build/core/unit``.
        fills, written index 808 and the store empty at the end
    * - ``tb_coalescer``, far records of two queues in turn
      - three slots of far lines 8 to 87 on two rings of 1,024, one record
-       of each queue in turn, so that every record misses the cached
-       tail, then the fourth slots and lines 0 to 7
-     - pass, 7.94 cycles per far record against a limit of 10, written
-       index 352 on both queues and the store empty at the end
+       of each queue in turn, so that the cached and the parked tail
+       swap at every record, then the fourth slots and lines 0 to 7
+     - pass, 3.57 cycles per far record against a limit of 4 (7.94 with
+       one cached tail), written index 352 on both queues and the store
+       empty at the end
+   * - ``tb_coalescer``, far records of three queues
+     - the same lines on three rings, for each line three records of two
+       queues in turn and then three of the third, whose first record
+       misses both tails and drops a parked tail newer than the link RAM
+     - pass, 5.11 cycles per far record against a limit of 10, written
+       index 352 on all three queues and the store empty at the end
    * - ``tb_coalescer``, in-order hold
      - 0 and 5, then 1 to 10 in order, with 900 store entries in use
      - pass, 1 record held, none took an entry
@@ -1772,13 +1785,16 @@ place its output elsewhere than ``build/core/unit``.
        reserved for a store-out, flush pacing of 40 cycles, a moved
        index written into the last item of any queue, the cached far tail
        never used, a run joined at the cached tail one line short, a link
-       write of a fast far decision dropped when a reader read displaces it
-     - each caught
+       write of a fast far decision dropped when a reader read displaces
+       it, the parked tail never used, a parked tail newer than the link
+       RAM overwritten by the cached one
+     - each caught (c38e23d)
 
-The far rows give the figures of 57be642 (``tb/unit/core/run.sh``). The
-planted fault of the far tail is caught by the case of two queues in turn,
-where every record misses the cache, and the cached tail never used by the
-limit of the far lines in order. Records held at 3 or 4 commands are not caught, although the bound
+The far rows give the figures of c38e23d (``tb/unit/core/run.sh``). The
+planted fault of the far tail is caught by the case of three queues, whose
+third queue misses both tails, the cached tail never used by the limit of
+the far lines in order, and the parked tail never used by the limit of two
+queues in turn. Records held at 3 or 4 commands are not caught, although the bound
 derivation shows that either lets records alone reach the engine bound.
 The far run case needs records at 5 commands to stop.
 
