@@ -1554,6 +1554,15 @@ assembler no longer reads the FIFO.
    * - command register and its decoded fields enabled by the idle state
      - 119.5 MHz
      - 119.9 MHz
+   * - far list tail cached and parked in registers (c38e23d)
+     - 114.0 MHz
+     - not run
+
+With the far list tail cached and parked (c38e23d), the slowest path on
+seed 1 runs from the registered row flags of the slow path through the
+decision of a far record at the cached tail, which also tests the parked
+tail, into the enable of the tail table write data (8.77 ns, 6.75 ns of it
+routing). Seed 2 was not run at that commit.
 
 Before the changes the slowest path on seed 1 ran from the read pointer of
 the description FIFO through the lap bit and the slot selects to the

@@ -671,8 +671,8 @@ module store_engine (
     // Tail of one queue's far list, kept in registers so that a far record
     // at or beyond the tail is decided without reading the list, and the
     // tail of a second queue parked beside it. A tail row may be newer than
-    // its copy in the link RAM (tail_dirty, park_dirty); it is written back
-    // before any other command reads that far list.
+    // its copy in the link RAM (tail_dirty, park_dirty), and it is written
+    // back before any other command reads that far list.
     reg         tail_valid;
     reg         tail_dirty;
     reg  [10:0] tail_queue;
