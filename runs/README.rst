@@ -139,3 +139,25 @@ congestion``.
        110.01) and seeds 1 to 3 diverge next to EBR row 22; with the band
        moved to Y23 to Y93 and the coalescer RAMs to rows 46, 70 and 82
        all four seeds route, core_clk 60.93 to 66.09 MHz
+   * - ``pnr_s8_ccff080.rst``
+     - ccff080
+     - LFE5U-85F-8BG554 seeds 1 to 4 with the receive stream registers and
+       the band to Y93, static placer, router2
+     - all four seeds route and seed 2 meets every clock (core_clk 75.79
+       MHz, bitstream packed by hand); the others stop at the scheduler's
+       item register enables and the coalescer pipeline
+   * - ``pnr_s8_449ff55.rst``
+     - 449ff55
+     - LFE5U-85F-8BG554 seeds 1 to 4 with the scheduler item registers of
+       9b40030, static placer, router2
+     - all four seeds route, core_clk 68.56 to 74.47 MHz on paths of the
+       coalescer pipeline, the output queue, the interrupt vectors and the
+       store engine's assembler; rx_clk 122.16 MHz on seed 4
+   * - ``pnr_s8_a04a231.rst``
+     - a04a231, 9b40030
+     - LFE5U-85F-8BG554 seeds 1 to 4, LFE5U-85F-7BG554 seeds 1 and 2,
+       static placer, router2
+     - every run routes, grade 7 included; core_clk 68.90 to 72.13 MHz at
+       grade 8 and 59.06 and 64.20 at grade 7 on the coalescer pipeline,
+       the transmit sender and the output queue; rx_clk misses on grade 8
+       seed 3 and at grade 7
