@@ -1194,12 +1194,18 @@ they pass at present or not, and a failing case stays listed as a miss.
        longer waits on the transmit link's ready, but the round trip
        remains.
      - medium
-     - None yet. A message register in the scheduler would make
-       ``intr_ready`` a register. Before 37a5a3f it would have widened the
-       case of row 74, because a message ended its wait when it was taken.
-       Since then a message ends its wait when its frame is handed over,
-       so the register no longer changes what is counted.
-     - Full-device runs (``runs/``). Not covered by a test.
+     - The scheduler takes the head message into a register of its own
+       whenever that register is empty, so ``intr_ready`` is a register.
+       Before 37a5a3f this would have widened the case of row 74, because
+       a message ended its wait when it was taken. Since then a message
+       ends its wait when its frame is handed over, so taking it early
+       changes nothing that is counted.
+     - ``write_scheduler.sby`` proof (the register's ready and its
+       content never both set). Unit: ``tb_write_scheduler`` with the
+       planted fault ``messageready``. Top level: ``moderation_count``,
+       ``interrupt_all_vectors``, ``interrupt_behind_writeback``. Out of
+       context 146.82 MHz (grade 8, seed 1). Not yet confirmed in a routed
+       run.
    * - 83
      - The third read cycle costs spread traffic some rate
      - Full-length runs on the commit before the overlapped jobs (ccff080)

@@ -468,7 +468,9 @@ frame, so the pick never depends on the link's ready. An interrupt job
 needs no configuration, so the read queue is chosen from the scheduler's
 own registers alone (the items, the pending writeback list and the
 registered count ready of the vector unit), and it changes only in a cycle
-in which a job may be picked.
+in which a job may be picked. The message at the head of the vector unit's
+queue is taken into a register of the scheduler, so the pick does not
+reach back into that queue either.
 
 The written-index table is read in cycle P + 1 from the registered job
 queue. The job before writes its entry on the edge that ends cycle P, even

@@ -198,8 +198,12 @@ message. Ending the wait when the message is taken, as an
 earlier design did, counted such a writeback toward the next message, and
 a message could then follow fewer than C new writebacks.
 
-The write scheduler sends the message at the head of the message queue as
-an interrupt message frame. It takes messages ahead of pending writebacks,
+The write scheduler takes the message at the head of the message queue
+into a register of its own whenever that register is empty, so
+``intr_ready`` is a register, and sends it from there as an interrupt
+message frame. Taking it early changes nothing that is counted, because
+its wait ends only when its frame is handed over. It sends messages ahead
+of pending writebacks,
 and both kinds share the spare output by the rule of Writeback and
 interrupt share. A message is raised only after a writeback that it
 covers has been handed to the transmit link, which keeps frames in order

@@ -225,17 +225,49 @@ module write_scheduler #(
             count_ready <= wb_count_ready;
     end
 
+    // Hold the message at the head of the interrupt unit's queue, so that its
+    // ready is a register and the pick does not reach back into that queue.
+    // A message ends its wait only when its frame is handed over, so taking
+    // it early changes nothing that is counted.
+    reg        message_held;
+    reg        message_room;
+    reg [10:0] message_queue;
+    reg [7:0]  message_vector;
+    wire       message_take = intr_valid && intr_ready;
+    wire       message_next;
+
+    assign intr_ready = message_room;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            message_held <= 1'b0;
+            message_room <= 1'b0;
+        end else begin
+            message_held <= message_next;
+            message_room <= !message_next;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (message_take) begin
+            message_queue  <= intr_queue;
+            message_vector <= intr_vector;
+        end
+    end
+
     // Pick the next job
     wire share_open     = !candidate_line || share_count >= SHARE;
     wire can_decide     = !init && (!job_busy || finish);
     wire candidate_wb   = !(candidate_valid && candidate_kind) && pending_valid && share_open &&
                           count_ready;
 
-    wire pick_interrupt = can_decide && intr_valid && share_open && count_ready;
+    wire pick_interrupt = can_decide && message_held && share_open && count_ready;
     wire pick_index     = can_decide && !pick_interrupt && candidate_valid && candidate_kind;
     wire pick_writeback = can_decide && !pick_interrupt && candidate_wb;
     wire pick_line      = can_decide && !pick_interrupt && !candidate_wb && candidate_line;
     wire pick           = pick_interrupt || pick_index || pick_writeback || pick_line;
+
+    assign message_next = message_take || (message_held && !pick_interrupt);
 
     // An interrupt job needs no configuration, so the read queue is chosen
     // without the interrupt unit's signals and changes only where a job may
@@ -244,7 +276,6 @@ module write_scheduler #(
 
     assign qcfg_rd_queue    = can_decide ? pick_queue : job_queue;
     assign pending_pop      = pick_writeback;
-    assign intr_ready       = pick_interrupt;
 
     // Read the table in the cycle after the pick. The job before has then
     // written its entry, even when it finished in the cycle of the pick, so
@@ -314,8 +345,8 @@ module write_scheduler #(
         wb_count_vector  <= finish_int ? interrupt_vector : qcfg_vector;
         wb_count_queue   <= job_queue;
         if (pick_interrupt) begin
-            interrupt_queue  <= intr_queue;
-            interrupt_vector <= intr_vector;
+            interrupt_queue  <= message_queue;
+            interrupt_vector <= message_vector;
         end
     end
 
@@ -464,6 +495,7 @@ module write_scheduler #(
             assert (job_step <= STEP_LAST);
             assert (item_count <= 2'd2);
             assert (!(init && job_busy));
+            assert (!(message_room && message_held));
 
             // The item job owns the head item until it finishes
             assert (!head_claimed || (item_count != 2'd0 && head_queue == job_queue &&

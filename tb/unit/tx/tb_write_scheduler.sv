@@ -496,6 +496,7 @@ module tb_write_scheduler;
             waited = 0;
             while ((items_sent < item_limit || dut.item_count != 0 || dut.pending_valid ||
                     dut.pending_read != dut.pending_write || dut.job_busy || messages_held ||
+                    dut.message_held ||
                     frm_valid) && waited < limit_cycles) begin
                 @(posedge core_clk);
                 waited = waited + 1;
@@ -530,6 +531,8 @@ module tb_write_scheduler;
         if (!$value$plusargs("plant=%s", plant))
             plant = "none";
         $display("tb_write_scheduler: planted fault %s", plant);
+        if (plant == "messageready")
+            force dut.message_room = 1'b1;
         if (plant == "countready")
             force dut.count_ready = 1'b1;
         if (plant == "tableread") begin
