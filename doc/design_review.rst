@@ -755,10 +755,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        read and count FIFO checks, planted faults ``tableread`` and
        ``countready``. Full length at 2b41fb7: ``rate_one_queue`` 51.02 M
        records/s, ``latency_worst`` 1,860.8 ns. Out of context 150.01 MHz
-       (127.86 at 5420d9e, grade 8, seed 1). Not yet confirmed routed:
-       ``make pnr SEED=4`` at 2b41fb7 diverged (least overuse 414 wires at
-       iteration 37, over 8,000 at 76), with ``core_clk`` estimated at
-       71.12 MHz after placement. ``rate_reversed`` passes at 2b41fb7
+       (127.86 at 5420d9e, grade 8, seed 1). ``make pnr SEED=4`` at
+       2b41fb7 diverged (least overuse 414 wires at iteration 37, over
+       8,000 at 76). In the routed runs of 449ff55, a04a231 and 2f8b2bc,
+       which hold the change (``runs/``, 14 runs at grades 8 and 7), no
+       limiting ``core_clk`` path ends at the read address or in the
+       scheduler, so the path is below the worst of each run (63.69 MHz
+       or more at grade 8) but is not shown to meet 75 MHz. ``rate_reversed`` passes at 2b41fb7
        (50.94 M records/s, 49.56 at ccff080).
    * - 51
      - The S4 decision loads registers beside the issue logic
