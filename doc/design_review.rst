@@ -755,10 +755,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        read and count FIFO checks, planted faults ``tableread`` and
        ``countready``. Full length at 2b41fb7: ``rate_one_queue`` 51.02 M
        records/s, ``latency_worst`` 1,860.8 ns. Out of context 150.01 MHz
-       (127.86 at 5420d9e, grade 8, seed 1). Not yet confirmed routed:
-       ``make pnr SEED=4`` at 2b41fb7 diverged (least overuse 414 wires at
-       iteration 37, over 8,000 at 76), with ``core_clk`` estimated at
-       71.12 MHz after placement. ``rate_reversed`` passes at 2b41fb7
+       (127.86 at 5420d9e, grade 8, seed 1). ``make pnr SEED=4`` at
+       2b41fb7 diverged (least overuse 414 wires at iteration 37, over
+       8,000 at 76). In the routed runs of 449ff55, a04a231 and 2f8b2bc,
+       which hold the change (``runs/``, 14 runs at grades 8 and 7), no
+       limiting ``core_clk`` path ends at the read address or in the
+       scheduler, so the path is below the worst of each run (63.69 MHz
+       or more at grade 8) but is not shown to meet 75 MHz. ``rate_reversed`` passes at 2b41fb7
        (50.94 M records/s, 49.56 at ccff080).
    * - 51
      - The S4 decision loads registers beside the issue logic
@@ -1235,12 +1238,18 @@ they pass at present or not, and a failing case stays listed as a miss.
        longer waits on the transmit link's ready, but the round trip
        remains.
      - medium
-     - None yet. A message register in the scheduler would make
-       ``intr_ready`` a register. Before 37a5a3f it would have widened the
-       case of row 74, because a message ended its wait when it was taken.
-       Since then a message ends its wait when its frame is handed over,
-       so the register no longer changes what is counted.
-     - Full-device runs (``runs/``). Not covered by a test.
+     - The scheduler takes the head message into a register of its own
+       whenever that register is empty, so ``intr_ready`` is a register.
+       Before 37a5a3f this would have widened the case of row 74, because
+       a message ended its wait when it was taken. Since then a message
+       ends its wait when its frame is handed over, so taking it early
+       changes nothing that is counted.
+     - ``write_scheduler.sby`` proof (the register's ready and its
+       content never both set). Unit: ``tb_write_scheduler`` with the
+       planted fault ``messageready``. Top level: ``moderation_count``,
+       ``interrupt_all_vectors``, ``interrupt_behind_writeback``. Out of
+       context 146.82 MHz (grade 8, seed 1). Not yet confirmed in a routed
+       run.
    * - 83
      - The third read cycle costs spread traffic some rate
      - Full-length runs on the commit before the overlapped jobs (ccff080)
@@ -1306,24 +1315,30 @@ they pass at present or not, and a failing case stays listed as a miss.
        of ccff080 and 449ff55 (the WF and TD operation was not routed in
        either).
    * - 87
-     - Far records of two queues in turn miss the cached far tail
+     - Far records of several queues in turn miss the cached far tail
      - Queues 20 and 21 each have a hole in line 0 and then fill lines 1
-       to 60 in ring order, one record of each queue in turn. The engine
-       caches the tail of one far list, so every far record misses and
-       reads the tail of its list (8 cycles), and the record that
-       completes a line walks from the head, about 55 cycles a line as
-       before the cache. The 8 frames granted before the far path is seen
-       busy hold the first far lines (9 and 10) of both queues for up to
-       4,557.1 ns, and the later lines, which the charge covers, pass.
+       to 60 in ring order, one record of each queue in turn. With the
+       tail of one far list cached, every far record misses and reads the
+       tail of its list (8 cycles), and the record that completes a line
+       walks from the head, about 55 cycles a line as before the cache.
+       The 8 frames granted before the far path is seen busy hold the
+       first far lines (9 and 10) of both queues for up to 4,557.1 ns at
+       57be642.
      - high
-     - None yet. A cached tail for each of a few queues would cover a few
-       interleaved holes, but holes in more queues than there are cached
-       tails would miss again, and the calibrated charge of row 47 stays
-       the only cover for them (row 57).
-     - Top level: ``hole_behind_two_queues`` (a listed miss at 57be642).
-       Unit: ``tb_coalescer`` far records of two queues in turn (7.94
-       cycles per record against a limit of 10), with the planted fault
-       ``no_far_tail``.
+     - Partly fixed. A second set of tail registers parks the tail of one
+       more queue and swaps it in with one cycle (Line coalescer, Store
+       engine), so two queues in turn pass at 1,893.0 ns and three at
+       1,709.3 ns (c38e23d). With four queues in turn every record misses
+       both tails, and under the calibrated charge of row 47 every line of
+       the last queue takes about 2.15 us. Any fixed number of cached
+       tails is defeated by holes in more queues, so that case has no fix
+       yet (row 57).
+     - Top level: ``hole_behind_two_queues``, ``hole_behind_three_queues``
+       and ``hole_behind_four_queues`` (a listed miss at 2,249.5 ns). Unit:
+       ``tb_coalescer`` far records of two queues in turn (3.57 cycles per
+       record against a limit of 4) and of three queues (5.11 against
+       10), with the planted faults ``no_far_tail``, ``no_parked_tail``
+       and ``park_over_newer_row``.
    * - 88
      - The record bound feeds the cached far tail in bursts
      - The far lines of one queue fill in ring order at the cached tail.
