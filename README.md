@@ -78,6 +78,29 @@ goes to `build/`.
 
 ## Status
 
+The figures in the lists below come from e1bcf02 unless they name another
+commit. The design changed after it, up to 2231c46, and these results of
+the later commits replace the older ones where they differ:
+
+- `make ci` passes in a fresh clone with an empty HOME at 2231c46, 11 of
+  11 stages in 12.4 minutes on a shared machine, with the testbench, the
+  unit testbenches and synthesis in parallel lanes.
+- `rate_last_late` 50.76 and `rate_reversed` 51.07 M records/s are met
+  again (e24b73c, review row 76 closed), with `rate_one_queue` 51.17 and
+  `latency_worst` 1,872.0 ns. `rate_last_late_short` guards the rate in CI.
+- `hole_behind_queue` passes at 1,677.0 ns (cached and parked far tails,
+  c38e23d); `hole_behind_four_queues` is a listed miss at 2,249.5 ns
+  (review row 87). `store_out_order` still misses at 2,122.8 ns (row 53).
+- Review rows 50 (scheduler read address) and 74 (count moderation) are
+  fixed; planted faults M05 and M09 are caught, so `make mutants` has no
+  listed miss.
+- Place and route at grade 8: at ccff080 every seed routed and seed 2 met
+  every clock (`core_clk` 75.79 MHz); at 234225d every seed routes and
+  meets every clock but `core_clk` (63.68 to 69.09 MHz), so `make pnr`
+  still fails. Grade 7 routes but misses (`runs/README.rst`).
+- `rate_spread` 31.98 and `rate_spread_random` 43.4 M records/s (2b41fb7)
+  stay listed misses.
+
 Every figure below names the commit and the target that made it. Commit
 bd78aeb is the last change to the design; e1bcf02 changes only the
 floorplan regions of the flow, and later commits change documents only.
