@@ -107,22 +107,26 @@ pack: synth
 # maps of an earlier run are removed first, since the congestion report
 # reads the highest iteration it finds. A
 # reset net with thousands of pins in fabric routing kept router2 from
-# converging, so such a netlist is refused before the run.
+# converging, so such a netlist is refused before the run. Timing-driven
+# rip-up reroutes the arcs that miss their slack once no wire is overused
+# (run record of a4c9d38).
 PNR := $(FLOW)/pnr_s$(SPEED)_seed$(SEED)
-PNR_OPTIONS := $(DEVICE) --seed $(SEED) --placer $(PLACER) --router $(ROUTER) --threads $(THREADS)
+PNR_OPTIONS := $(DEVICE) --seed $(SEED) --placer $(PLACER) --router $(ROUTER) --threads $(THREADS) --tmg-ripup
 PNR_HEATMAP := $(if $(HEATMAP),--router2-heatmap $(PNR)_heat)
 FLOORPLAN := flow/floorplan.py
 
 pnr: synth
 	python3 flow/report.py fanout $(FLOW)/$(TOP).json
-	@$(STAMP) check $(PNR).sha "$(PNR_OPTIONS) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF) $(FLOORPLAN) -- $(PNR).config $(PNR).json || { \
+	@$(STAMP) check $(PNR).sha "$(PNR_OPTIONS) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF) $(FLOORPLAN) flow/arcs.py -- $(PNR).config $(PNR).json || { \
 	  echo "pnr: nextpnr-ecp5 speed $(SPEED), seed $(SEED), placer $(PLACER), $(ROUTER)"; \
 	  rm -f $(PNR)_heat_*.csv; \
-	  timeout 5400 nextpnr-ecp5 $(PNR_OPTIONS) $(PNR_HEATMAP) --json $(FLOW)/$(TOP).json --lpf $(LPF) --pre-place $(FLOORPLAN) \
-	    --placed-svg $(PNR)_placed.svg --textcfg $(PNR).config --report $(PNR).json -q -l $(PNR).log; \
+	  ARCS=$(PNR)_arcs.tsv timeout 5400 nextpnr-ecp5 $(PNR_OPTIONS) $(PNR_HEATMAP) --json $(FLOW)/$(TOP).json --lpf $(LPF) \
+	    --pre-place $(FLOORPLAN) --post-route flow/arcs.py --placed-svg $(PNR)_placed.svg --textcfg $(PNR).config \
+	    --report $(PNR).json --detailed-timing-report -q -l $(PNR).log; \
 	  ! grep -q "^Info: Program finished normally" $(PNR).log || \
-	    $(STAMP) write $(PNR).sha "$(PNR_OPTIONS) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF) $(FLOORPLAN); }
-	python3 flow/report.py route $(PNR).log $(PNR).json $(CLOCKS)
+	    $(STAMP) write $(PNR).sha "$(PNR_OPTIONS) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF) $(FLOORPLAN) flow/arcs.py; }
+	@status=0; python3 flow/report.py route $(PNR).log $(PNR).json $(CLOCKS) || status=1; \
+	python3 flow/paths.py $(PNR)_arcs.tsv $(PNR).json --clock core_clk:75 || status=1; exit $$status
 
 # Committed seed and three others, all reported. The committed seed and at
 # least one other must meet every clock.
