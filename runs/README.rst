@@ -174,3 +174,11 @@ congestion``.
      - every seed routes and meets every clock but core_clk, 63.68 to
        69.09 MHz on the interrupt vectors, the store engine pacing and
        assembler and the output queue
+   * - ``pnr_s8_a4c9d38.rst``
+     - a4c9d38
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2 without and
+       with timing-driven rip-up
+     - every seed fails in the S5 forwarding of the coalescer pipeline,
+       and with rip-up the committed seed meets every clock (core_clk
+       76.05 MHz) while seeds 2 and 3 miss by 0.06 and 0.08 ns and seed 4
+       falls from 67.13 to 65.63 MHz
