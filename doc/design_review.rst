@@ -1398,5 +1398,5 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``interrupt_count_covered`` requires 3 and reads 2 at 3b52704. With
        a count limit of 2 it read 1 on the design of e1bcf02 and 2 once the
        write scheduler used the count ready a cycle late (f970d4d).
-     - Top level: ``interrupt_count_covered`` (a listed miss until row 74
-       is fixed).
+     - Top level: ``interrupt_count_covered``, which reads 2 against 3
+       before the fix of row 74 and 4 with it (428f1f5).

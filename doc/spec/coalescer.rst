@@ -694,12 +694,13 @@ The store has 1,024 entries. An entry holds one record, a far line node
    * - Link row
      - Bits
    * - record
-     - [41:40] ``00``, [11:10] slot, [9:0] next record of the same line
+     - [43:42] ``00``, [41:40] slot, [9:0] next record of the same line
    * - far line node
-     - [41:40] ``01``, [39:26] line, [25:22] mask, [21:12] chain of its
-       other records, [11:0] next node (bit 11 set means none)
+     - [43:42] ``01``, [41:40] slot of the node's own record, [39:26]
+       line, [25:22] mask, [21:12] chain of its other records, [11:0] next
+       node (bit 11 set means none)
    * - run mark
-     - [41:40] ``10``, [39:26] first line, [25:12] last line, [11:0] next
+     - [43:42] ``10``, [39:26] first line, [25:12] last line, [11:0] next
        node
 
 A chain is walked for exactly as many records as its mask has bits (less
