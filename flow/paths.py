@@ -236,8 +236,12 @@ def main():
     failing = [node for node in ranked if required_slack(node) < 0]
     print("paths: %s at %.2f ns, %d endpoints timed, %d fail" % (clock_name, period, len(exact), len(failing)))
     units = collections.Counter(unit_of(node[0]) for node in failing)
-    for unit, count in units.most_common(12):
-        print("  %6d failing endpoints in %s" % (count, unit))
+    worst = {}
+    for node in ranked:
+        worst.setdefault(unit_of(node[0]), required_slack(node))
+    print("paths: worst slack and failing endpoints by unit")
+    for unit, slack in sorted(worst.items(), key=lambda item: item[1])[:12]:
+        print("  %-28s %6.2f ns %6d" % (unit[:28], slack, units[unit]))
 
     # Show where each unit was placed
     spread = collections.defaultdict(list)
