@@ -2022,11 +2022,12 @@ receive pairs if a pair of bank 6 cannot take its IDDRX2F.
 Floorplan
 ---------
 
-The full device is placed with five regions, which ``flow/floorplan.py``
+The full device is placed with six regions, which ``flow/floorplan.py``
 creates before placement. The line coalescer (``coalescer_core``, with its
 pipeline, store engine, queue configuration, event queues and output FIFO)
 fills a band across the lower two thirds of the die, and its RAMs take the
-three lower EBR rows. The receive word-clock logic (the lanes, the training
+three lower EBR rows, with the RAMs of the store engine together at their
+left end. The receive word-clock logic (the lanes, the training
 engine and the framer) stays in a strip beside bank 6, and the transmit
 word-clock logic (the unit FIFO and the gearbox) in a strip beside banks
 2 and 3.
@@ -2045,10 +2046,14 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
      - X21 to X112, Y23 to Y93
      - none
      - names ``core.*``
+   * - ``store_ram``
+     - none
+     - rows 46, 70 and 82 from X17 to X30
+     - DP16KD named ``core.store.*``
    * - ``coalescer_ram``
      - none
-     - rows 46, 70 and 82 from X17
-     - DP16KD named ``core.*``
+     - rows 46, 70 and 82 from X31
+     - every other DP16KD named ``core.*``
    * - ``rx_word``
      - X2 to X20, Y35 to Y93
      - none
@@ -2082,7 +2087,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at ccff080 with the receive stream registers (printed by ``make pnr``)
+.. list-table:: Fill of the regions at a4c9d38 (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -2090,20 +2095,24 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 25,608 of 48,576 (53%)
-     - 18,181 of 48,576 (37%)
+     - 27,921 of 48,576 (57%)
+     - 19,023 of 48,576 (39%)
      - none
+   * - ``store_ram``
+     - none
+     - none
+     - 16 of 18
    * - ``coalescer_ram``
      - none
      - none
-     - 112 of 138
+     - 96 of 120
    * - ``rx_word``
-     - 4,211 of 8,360 (50%)
-     - 2,507 of 8,360 (30%)
+     - 4,193 of 8,360 (50%)
+     - 2,506 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 792 of 5,280 (15%)
-     - 157 of 5,280 (3%)
+     - 789 of 5,280 (15%)
+     - 149 of 5,280 (3%)
      - none
    * - ``outer_ram``
      - none
@@ -2134,8 +2143,23 @@ box. When EBR sites widened the bounding box of the coalescer logic
 beyond its tiles, that point could lie where no logic site of the region
 is near, and the search did not end (the stalled seeds at 5e8fe15,
 1044857 and 92821ce). The logic regions are therefore plain rectangles,
-and every EBR belongs to one of the two EBR regions, which share no site,
-so that no EBR is ever swapped out of its region.
+and every EBR belongs to one of the three EBR regions, which share no
+site, so that no EBR is ever swapped out of its region.
+
+The store engine has 16 EBRs: the store entries (8), the link RAM (3),
+the far head and far tail tables (2 each) and the returned-entry FIFO
+(1). Rows 46, 70 and 82 have EBR sites at X17, X19, X22, X24, X26 and X28,
+so the columns X17 to X30 hold 18 sites, the fewest that take all 16 with
+one spare row site. When the store RAMs shared the coalescer region, the
+placer put the store entries at the left end of the rows (X26 to X37) and
+the link and far tables at the right end (X105 to X114), next to the
+context RAM of the pipeline. The engine then spanned the band (10% to 90%
+of its cells from X26 to X109), and one register of its reader reached
+130 assembler LUTs over 63 tiles in 11.00 ns (seed 1 at a4c9d38). With
+its RAMs together the engine keeps to X24 to X64, the placer moves the
+context RAM next to it, and its worst slack on seeds 1 to 3 rose from
+0.65, 0.28 and 0.72 ns to 1.42, 0.32 and 0.93 ns (run record of a4c9d38
+with the store RAM region).
 
 The script stops the run when a region is over its limit or when a name
 prefix matches no cell.

@@ -13,12 +13,15 @@ FILL_LIMIT = 0.60
 # annealer can swap a constrained cell out of its region, and it then
 # searches for a site around the nearest point of the region's bounding
 # box, so a logic region must not be widened by EBR sites beyond its logic
-# or that search never ends.
+# or that search never ends. The store engine's RAMs take the left end of
+# the coalescer rows together, because the placer otherwise splits them
+# between both ends and the engine spans the band.
 REGIONS = {
     "rx_word": dict(box=(2, 35, 20, 93), ebr=()),
     "tx_word": dict(box=(113, 23, 124, 81), ebr=()),
     "coalescer": dict(box=(21, 23, 112, 93), ebr=()),
-    "coalescer_ram": dict(box=None, ebr=(((46, 70, 82), (17, 124)),)),
+    "store_ram": dict(box=None, ebr=(((46, 70, 82), (17, 30)),)),
+    "coalescer_ram": dict(box=None, ebr=(((46, 70, 82), (31, 124)),)),
     "outer_ram": dict(box=None, ebr=(((22,), (2, 124)), ((46, 70, 82), (2, 16)))),
 }
 
@@ -32,6 +35,7 @@ UNITS = [
     ("tx.fifo.", "tx_word", LOGIC_TYPES),
     ("tx.gearbox.", "tx_word", LOGIC_TYPES),
     ("core.", "coalescer", LOGIC_TYPES),
+    ("core.store.", "store_ram", RAM),
     ("core.", "coalescer_ram", RAM),
     ("", "outer_ram", RAM),
 ]
