@@ -109,9 +109,10 @@ pack: synth
 # reset net with thousands of pins in fabric routing kept router2 from
 # converging, so such a netlist is refused before the run. Timing-driven
 # rip-up reroutes the arcs that miss their slack once no wire is overused
-# (run record of a4c9d38).
+# (run record of a4c9d38). RIPUP= leaves it out.
 PNR := $(FLOW)/pnr_s$(SPEED)_seed$(SEED)
-PNR_OPTIONS := $(DEVICE) --seed $(SEED) --placer $(PLACER) --router $(ROUTER) --threads $(THREADS) --tmg-ripup
+RIPUP ?= --tmg-ripup
+PNR_OPTIONS := $(DEVICE) --seed $(SEED) --placer $(PLACER) --router $(ROUTER) --threads $(THREADS) $(RIPUP)
 PNR_HEATMAP := $(if $(HEATMAP),--router2-heatmap $(PNR)_heat)
 FLOORPLAN := flow/floorplan.py
 

@@ -96,7 +96,8 @@ it raised ``core_clk`` on seeds 1 to 3 from 68.43, 71.44 and 68.80 MHz to
 keeps rerouting while an arc fails, up to its limit of 1,500 iterations,
 so a seed that cannot meet ``core_clk`` routes for about half an hour and
 may end below the figure that it reaches without the option (seed 4 of
-a4c9d38, 65.63 against 67.13 MHz). Note that ``bit``
+a4c9d38, 65.63 against 67.13 MHz). ``RIPUP=`` leaves the option out, so that such
+a run ends in about 12 minutes. Note that ``bit``
 depends on ``pnr`` and ``synth``, so after any change of the sources it
 synthesizes, places and routes again before it packs, with the
 ``THREADS`` of its own command line.
