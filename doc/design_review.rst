@@ -34,7 +34,8 @@ runs after its jobs were made to overlap, and rows 84 to 86 by the
 full-device place and route runs. Rows 87 and 88 were found by
 working cases through the cached far tail of the store engine as it was
 built, row 87 with the case written for it. Row 92 was found while the fix
-of row 74 was tested.
+of row 74 was tested. Rows 96 and 97 were found by reading the routed
+paths of the full device net by net.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -50,8 +51,8 @@ runs of ``make -C tb full`` outside CI. Unit means a unit testbench in
 ``tb/unit``, and model means ``make model``. A row names its cases whether
 they pass at present or not, and a failing case stays listed as a miss.
 
-* Row 1 is covered by the pin plan check of the flow, rows 60 to 62 by
-  place and route runs of the flow, and row 59 by the build stamp of the
+* Row 1 is covered by the pin plan check of the flow, rows 60 to 62, 96
+  and 97 by place and route runs of the flow, and row 59 by the build stamp of the
   testbench.
 * Rows 11, 16, 28, 33, 49, 64, 65, 72 and 92 are covered by a unit
   testbench alone, or at the top level only by a run that does not aim at them.
@@ -1400,3 +1401,31 @@ they pass at present or not, and a failing case stays listed as a miss.
        write scheduler used the count ready a cycle late (f970d4d).
      - Top level: ``interrupt_count_covered``, which reads 2 against 3
        before the fix of row 74 and 4 with it (428f1f5).
+   * - 96
+     - The router leaves failing arcs on detours
+     - Seeds 1 to 4 of a4c9d38 route with no overused wire and
+       ``core_clk`` at 67.13 to 71.44 MHz. On the worst paths single nets
+       take 2.20 ns within one tile (seed 4) and 2.77 ns over 5 tiles
+       (seed 3), because router2 stops once its arcs are legal and weighs
+       congestion alone.
+     - medium
+     - ``make pnr`` runs router2 with timing-driven rip-up, which reroutes
+       every net with an arc that misses its slack. Seeds 1 to 3 reach
+       76.05, 74.69 and 74.53 MHz on the same placements. A seed that
+       cannot meet ``core_clk`` reroutes up to the router's limit of 1,500
+       iterations (about 27 minutes) and may end lower (seed 4, 65.63
+       against 67.13 MHz).
+     - Runs: run record of a4c9d38.
+   * - 97
+     - The store engine is split between both ends of the EBR rows
+     - With every coalescer RAM in one region, the placer put the store
+       entries at X26 to X37 and the link and far tables at X105 to X114.
+       One register of the reader (``d_carried_hot``) then drives 130
+       assembler LUTs over 63 tiles in 11.00 ns, slack -0.38 ns (seed 1 at
+       a4c9d38).
+     - medium
+     - The 16 EBRs of the store engine have their own region at X17 to
+       X30 (Specification, Floorplan). The engine keeps to X24 to X64, and
+       its worst slack on seeds 1 to 4 is 1.42, 0.32, 0.93 and 0.73 ns
+       against 0.65, 0.28, 0.72 and -0.14 ns before, both with rip-up.
+     - Runs: run record of a4c9d38 with the store RAM region.

@@ -2157,9 +2157,9 @@ context RAM of the pipeline. The engine then spanned the band (10% to 90%
 of its cells from X26 to X109), and one register of its reader reached
 130 assembler LUTs over 63 tiles in 11.00 ns (seed 1 at a4c9d38). With
 its RAMs together the engine keeps to X24 to X64, the placer moves the
-context RAM next to it, and its worst slack on seeds 1 to 3 rose from
-0.65, 0.28 and 0.72 ns to 1.42, 0.32 and 0.93 ns (run record of a4c9d38
-with the store RAM region).
+context RAM next to it, and its worst slack on seeds 1 to 4 rose from
+0.65, 0.28, 0.72 and -0.14 ns to 1.42, 0.32, 0.93 and 0.73 ns (run record
+of a4c9d38 with the store RAM region).
 
 The script stops the run when a region is over its limit or when a name
 prefix matches no cell.

@@ -182,3 +182,11 @@ congestion``.
        and with rip-up the committed seed meets every clock (core_clk
        76.05 MHz) while seeds 2 and 3 miss by 0.06 and 0.08 ns and seed 4
        falls from 67.13 to 65.63 MHz
+   * - ``pnr_s8_a4c9d38_store.rst``
+     - a4c9d38, floorplan of ccb25e5
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2 with rip-up,
+       store engine RAMs in their own region
+     - the store engine keeps to X24 to X64, seeds 2 and 4 meet every
+       clock, seed 3 meets every clock but its reset crossing into
+       ``rx_clk`` takes 8.06 ns, and the committed seed misses core_clk by
+       0.10 ns
