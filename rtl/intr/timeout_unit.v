@@ -166,14 +166,18 @@ module timeout_unit #(
     endfunction
     // verilator lint_on UNUSEDSIGNAL
 
-    wire [1:0] written_now;
+    // Compare the word with the writes a cycle ahead, so that the due test
+    // of the RAM data meets only registers
+    reg  [1:0] event_match, write_match, older_match;
+    wire [1:0] written_now = ({2{write_valid}} & event_match) | write_match | older_match;
     genvar h;
     generate
         for (h = 0; h < 2; h = h + 1) begin : half
-            assign written_now[h] =
-                (write_valid && write_queue == {scan_word_2, h[0]}) ||
-                (older_valid && older_queue == {scan_word_2, h[0]}) ||
-                (oldest_valid && oldest_queue == {scan_word_2, h[0]});
+            always @(posedge clk) begin
+                event_match[h] <= event_queue_2 == {scan_word_1, h[0]};
+                write_match[h] <= write_valid && write_queue == {scan_word_1, h[0]};
+                older_match[h] <= older_valid && older_queue == {scan_word_1, h[0]};
+            end
         end
     endgenerate
 

@@ -7,7 +7,8 @@ mkdir -p "$out"
 
 sources="tb/unit/intr/tb_intr.sv rtl/rx/rx_credit.v rtl/intr/intr_unit.v rtl/intr/timeout_unit.v rtl/intr/vector_unit.v
          rtl/intr/intr_ram.v rtl/core/core_ram.v rtl/core/core_fifo.v rtl/core/core_fifo_block.v"
-plants="no_forward no_grant no_spacing covered_counted absorb_lost epoch_every_edge"
+plants="no_forward no_grant no_spacing covered_counted absorb_lost epoch_every_edge stale_forward
+        no_clash_wait"
 status=0
 
 # Build and run on both simulators

@@ -153,9 +153,54 @@ module tb_intr;
         else if (plant == "covered_counted")
             force dut.vectors.waiting = 1'b0;
         else if (plant == "absorb_lost")
-            force dut.vectors.next_queue = dut.vectors.queue;
+            force dut.vectors.next_queue = dut.vectors.held_queue;
         else if (plant == "epoch_every_edge")
             force dut.in_reset_before = 1'b0;
+        else if (plant == "stale_forward")
+            force dut.vectors.hit_oldest = 1'b0;
+        else if (plant == "no_clash_wait") begin
+            force dut.vectors.reg_clash = 1'b0;
+            force dut.vectors.stream_clash = 1'b0;
+            force dut.vectors.check_clash = 1'b0;
+        end
+    end
+
+    // Check the word that each operation of the vector pipeline reads
+    // against a copy of every word written, one cycle later, when the write
+    // of the operation just ahead is in the write register. An older epoch
+    // must read as the reset values.
+    reg [69:0] vector_copy [0:255];
+    reg [69:0] vector_expected;
+    reg [69:0] read_stored;
+    reg        read_current;
+    reg [7:0]  read_epoch;
+    integer    stale_reads = 0;
+
+    initial
+        for (int v = 0; v < 256; v++)
+            vector_copy[v] = 70'd0;
+
+    always @(posedge clk) begin
+        if (!rst && dut.vectors.op_live_4) begin
+            vector_expected = dut.vectors.write_valid &&
+                              dut.vectors.write_vector == dut.vectors.op_vector_4 ?
+                              dut.vectors.write_word : vector_copy[dut.vectors.op_vector_4];
+            if (read_stored !== vector_expected ||
+                read_current !== (vector_expected[7:0] == read_epoch)) begin
+                stale_reads = stale_reads + 1;
+                if (stale_reads <= 4)
+                    fail($sformatf("vector %0d read a stale word %h, last written %h",
+                                   dut.vectors.op_vector_4, read_stored, vector_expected));
+            end
+        end
+        if (!rst && dut.vectors.op_live_1 && dut.vectors.op_live_2 &&
+            dut.vectors.op_vector_1 == dut.vectors.op_vector_2)
+            fail($sformatf("vector %0d operated on in two cycles in a row", dut.vectors.op_vector_1));
+        read_stored  <= dut.vectors.stored;
+        read_current <= dut.vectors.current;
+        read_epoch   <= dut.epoch;
+        if (dut.vectors.write_valid)
+            vector_copy[dut.vectors.write_vector] <= dut.vectors.write_word;
     end
 
     // Register bus
@@ -558,6 +603,7 @@ module tb_intr;
     endtask
 
     integer expected_flushes;
+    integer expected_messages;
 
     initial begin
         for (int q = 0; q < 2048; q++) begin
@@ -729,6 +775,26 @@ module tb_intr;
         if (vector_messages[50] != 2)
             fail("vector 50: no message after its count limit was lowered");
 
+        // Register reads of a vector around its writebacks, one cycle apart
+        $display("%0t tb_intr: register accesses meeting writebacks", $time);
+        set_moderation(70, 3, 0);
+        expected_messages = vector_messages[70] + 4;
+        for (int offset = 0; offset < 12; offset++) begin
+            fork
+                count(70, offset % 8);
+                begin
+                    reg [31:0] status;
+                    repeat (offset) @(negedge clk);
+                    reg_access(1'b0, 24'h300468, 32'd0, status);
+                end
+            join
+            repeat (4) @(negedge clk);
+        end
+        wait_us(2);
+        if (vector_messages[70] != expected_messages)
+            fail($sformatf("vector 70: %0d messages, expected %0d for 12 writebacks at a count limit of 3",
+                           vector_messages[70], expected_messages));
+
         reg_expect(24'h000074, messages, "INTERRUPT_MESSAGES");
 
         // A core reset of 254 clock edges clears every vector, also when the
@@ -753,6 +819,8 @@ module tb_intr;
         reset_while_due(1);
         reset_while_due(8);
 
+        if (stale_reads != 0)
+            $display("%0t tb_intr: %0d stale vector reads", $time, stale_reads);
         if (errors == 0)
             $display("PASS tb_intr");
         else
