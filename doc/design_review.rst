@@ -34,7 +34,8 @@ runs after its jobs were made to overlap, and rows 84 to 86 by the
 full-device place and route runs. Rows 87 and 88 were found by
 working cases through the cached far tail of the store engine as it was
 built, row 87 with the case written for it. Row 92 was found while the fix
-of row 74 was tested.
+of row 74 was tested, and row 98 by the full-device and out-of-context
+runs of the interrupt unit.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -51,8 +52,8 @@ runs of ``make -C tb full`` outside CI. Unit means a unit testbench in
 they pass at present or not, and a failing case stays listed as a miss.
 
 * Row 1 is covered by the pin plan check of the flow, rows 60 to 62 by
-  place and route runs of the flow, and row 59 by the build stamp of the
-  testbench.
+  place and route runs of the flow, row 98 by out-of-context runs with
+  ``tb_intr``, and row 59 by the build stamp of the testbench.
 * Rows 11, 16, 28, 33, 49, 64, 65, 72 and 92 are covered by a unit
   testbench alone, or at the top level only by a run that does not aim at them.
 * Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
@@ -1400,3 +1401,32 @@ they pass at present or not, and a failing case stays listed as a miss.
        write scheduler used the count ready a cycle late (f970d4d).
      - Top level: ``interrupt_count_covered`` (a listed miss until row 74
        is fixed).
+   * - 98
+     - A vector operation is decided in one cycle from its RAM word to its
+       write word
+     - The vector pipeline selected the word from the RAM or the write
+       just ahead, compared the epoch tag, applied the operation, compared
+       the count limit and the deadline and raised the message in one
+       cycle, and the next operation on the same vector read the result
+       back in the next cycle. Out of context at a4c9d38 that loop took
+       9.12 ns over 12 logic levels from the forwarding select into the
+       write word (109.63 MHz, as at 428f1f5). In the full device the epoch register was
+       placed apart from the vector logic, and the path from
+       ``intr.epoch`` into the write word limited seed 3 of 449ff55 (a net
+       of 2.87 ns from X11/Y21 to X54/Y24) and seed 1 of 234225d (69.09
+       MHz).
+     - high
+     - The RAM is addressed from the register of the picked vector, and
+       the operation is decided over two stages with the epoch compare
+       selecting only at a register. The pick never takes the vector that
+       it took in the cycle before, so every forwarded word comes from a
+       register, and the vector part compares with its own copy of the epoch
+       (Specification, Timeout flush and interrupt vectors, Vector
+       pipeline). Out of context at 0a100b7 the unit reaches 161.89 and
+       162.00 MHz at grade 8 (seeds 1 and 2) and 144.43 and 145.01 MHz at
+       grade 7.
+     - Unit: ``tb_intr`` checks every word read against the words written
+       (``stale_forward``) and that no vector is picked twice in a row
+       (``no_clash_wait``). Top level: the interrupt and timeout cases in
+       the short run. Runs: ``flow/ooc.sh intr_unit``. The full device was
+       not placed and routed with the change.

@@ -215,18 +215,86 @@ operation per cycle, in this order of priority: a register access, the
 next entry of the stream (a counted writeback, or a message handed over,
 which ends the wait), and a check of the next vector for its time limit.
 The stream entries wait in a four-entry queue and are taken in order.
-Checks take every cycle that nothing else needs. The scheduler starts a
-job at most every third cycle, so checks get at least two cycles in three
-and pass all 256 vectors within 384 cycles (5.12 us). A vector with time limit T
-therefore raises its message from T to T + 6.2 us after its first counted
-writeback (1 us of deadline rounding, 5.12 us of checks and the pipeline).
-The scheduler offers a writeback of a queue with interrupts enabled, or a
-message, only while the vector unit can take its entry
-(``wb_count_ready``), so no entry is lost. It registers ``wb_count_ready``
-and uses it one cycle late. Jobs finish at least three cycles apart, so at
-most one entry is on its way when it picks a writeback or a message, and
-the count FIFO (four entries, ready below three) has room for that entry
-and the new one.
+Checks take every cycle that nothing else needs, and each check moves on
+to the next vector. The scheduler offers a writeback of a queue with
+interrupts enabled, or a message, only while the vector unit can take its
+entry (``wb_count_ready``), so no entry is lost. It registers
+``wb_count_ready`` and uses it one cycle late. Jobs finish at least three
+cycles apart, so at most one entry is on its way when it picks a writeback
+or a message, and the count FIFO (four entries, ready below three) has
+room for that entry and the new one.
+
+Vector pipeline
+~~~~~~~~~~~~~~~
+
+An operation takes five cycles from its pick to the write of its word, so
+that no path of the unit runs from the RAM output through the decision
+back to the RAM in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the pick
+     - Step
+   * - 1
+     - the RAM is addressed from the register of the picked vector
+   * - 2
+     - the RAM word is registered, and the vector is compared with the
+       three writes ahead of it
+   * - 3
+     - the word is taken from the RAM or from a write register, and the
+       register write, the saturated count step, the first deadline, the
+       count limit compare and the time compare are prepared, once for the
+       stored word and once for the reset values, with the epoch compare
+       selecting between them only at the register
+   * - 4
+     - the operation is applied and the message raised, which builds the
+       new word
+   * - 5
+     - the word is written with the current epoch tag, and a raised
+       message enters the message queue
+
+The word of an operation is decided in cycle 4, a cycle after the next
+operation has already taken its own word in cycle 3. The pick therefore
+never takes the vector that it picked in the cycle before. A register
+access or a stream entry on that vector waits one cycle, and the next
+candidate takes the cycle. A check on it is skipped and the checks move
+on, because the operation just ahead judged every limit of that vector,
+including the time limit, one cycle earlier. An operation two, three or
+four cycles behind one on the same vector takes that word from the write
+register or from the two registers behind it, and every later operation
+finds it in the RAM. A register access reads the word of cycle 3, before
+its own write, and its acknowledge leaves the vector part in cycle 4.
+
+The checks, with the skipped ones, still take every cycle that the
+register accesses and the stream leave. The scheduler starts a job at most
+every third cycle, so checks get at least two cycles in three and pass all
+256 vectors within 384 cycles (5.12 us). A vector with time limit T
+therefore raises its message from T to T + 6.3 us after its first counted
+writeback reaches the unit. The sum is 1 us of deadline rounding, 5.12 us
+of checks and 12 cycles (0.16 us) for the waits of the entry, the pipeline
+and the message queue.
+
+Compared with the single-stage decision of 2231c46, a message is raised
+two cycles later, a register access is acknowledged a cycle later, and a
+stream entry can wait up to two cycles, one behind a register access and
+one on a clash. None of this changes what a message covers or lets one
+pass its writeback (review rows 74 and 92).
+
+* An entry that waits stays at the head of its queue, so the stream is
+  still taken in link order, and a message still ends its wait at its own
+  place in the stream, behind every writeback handed before it.
+* A message is raised only by an operation that follows the count of a
+  writeback that it covers, and that count enters the stream only after
+  its writeback frame has been handed to the transmit link. Raising it
+  later keeps it behind that frame.
+* No count is lost. Entries arrive at least three cycles apart and wait at
+  most two cycles, because the next register access comes only after the
+  acknowledge of the one before, so the count FIFO never holds more than
+  two entries.
+* No update is lost. Two operations on one vector are at least two cycles
+  apart, and each reads the word that the one before it wrote, from a
+  write register or from the RAM.
 
 A word of the vector RAM carries the tag of the reset epoch in which it was
 written, as the queue control RAM does, and a word with another tag reads
@@ -235,7 +303,11 @@ and a register access needs no wait after it. The tag is 8 bits and skips
 0, the content of the RAM after configuration. Every check writes its word
 back with the current tag, so one pass of the checks after a reset leaves
 no old tag in the RAM, and an old word could only come back after 255 core
-resets each shorter than a pass.
+resets each shorter than a pass. The vector part compares the tags with a
+registered copy of the epoch, which is a cycle late after the epoch steps.
+The epoch steps only on the first clock edge of a core reset, and no
+operation reaches the compare within three cycles of the reset, so the
+copy is always current when it is used.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -245,8 +317,9 @@ of requests that can meet on a queue, a vector or a register. Two more
 meetings stay inside the unit. A line event and the scan on the same queue
 in one cycle make the scan skip that queue for the pass, as described
 above. A register access, a counted writeback and a check of one vector
-are taken one per cycle in the order of priority above, and each sees the
-result of the one before.
+are taken in the order of priority above, at least two cycles apart, and
+each sees the result of the one before. A check of the vector picked in the
+cycle before is skipped.
 
 Resets
 ~~~~~~
@@ -264,23 +337,14 @@ Resources
 ~~~~~~~~~
 
 Synthesis and placement of ``intr_unit`` alone (``flow/ooc.sh intr_unit``,
-grade 8, seed 1, at 428f1f5) give the figures below. The unit uses 8 EBR
+grade 8, seed 1, at 0a100b7) give the figures below. The unit uses 8 EBR
 against the 6 of the estimate, because the armed flags need a RAM of their
 own to be read and written at one event per cycle while the scan reads the
 deadlines, and the message queue takes one block. Its logic stays well
-inside the 4,000 LUTs of the estimate. ``core_clk`` reaches 109.63 MHz
-against 75 and the aim of 100, and 102.35 MHz at grade 7 (``SPEED=7``,
-seed 1, same commit). At 37a5a3f, with the same vector unit and the older
-count FIFO, grade 8 gave 102.59 MHz on the path from the registered vector
-word through the count limit compare into ``raise``, and at 59c6210, before
-messages went into the count stream, 111.10 MHz (94.83 MHz at grade 7).
-Before the vector pipeline compared the vector a cycle early and judged
-the limits from the stored fields (at 82af572), the same run reached 68.45
-MHz on the path from the forwarded word through the count update into the
-message queue.
-In the synthesis of the whole design without flattening (``make
-resources``, 9f6bdc7) the unit takes 1,035 LUT sites, 8 EBR and 887
-flip-flops against 4,000 LUTs and 6 EBR.
+inside the 4,000 LUTs of the estimate. In the synthesis of the whole
+design without flattening (``make resources``, 9f6bdc7, before the vector
+pipeline was split) the unit took 1,035 LUT sites, 8 EBR and 887
+flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -288,17 +352,56 @@ flip-flops against 4,000 LUTs and 6 EBR.
    * - Cell
      - Count
    * - LUT4 (synthesis without wide LUTs)
-     - 709
+     - 802
    * - CCU2C (two LUTs each)
      - 128
    * - TRELLIS_DPR16X4
      - 5
    * - TRELLIS_FF
-     - 878
+     - 1,046
    * - DP16KD
      - 8
    * - LUTs after placement, of 83,640
-     - 1,069
+     - 1,162
+
+The table below gives ``core_clk`` of the same runs against 75 MHz and the
+aim of 100 MHz. The decision of a vector operation in one cycle limited
+every run before 0a100b7 (review row 98). At 0a100b7 the limiting paths
+are short. They run from the pending register access through the pick into
+the clock enable of the count FIFO head, from the output of the message
+queue RAM (4.10 ns after the clock at grade 8, without an output register)
+into its head buffer, and from the deadline RAM data through the due test
+into the flush issuer.
+
+.. list-table:: ``core_clk`` of ``intr_unit`` out of context, MHz
+   :header-rows: 1
+
+   * - Commit
+     - Grade 8, seed 1
+     - Grade 8, seed 2
+     - Grade 7, seed 1
+     - Grade 7, seed 2
+   * - 428f1f5
+     - 109.63
+     - not run
+     - 102.35
+     - not run
+   * - a4c9d38 (design of 2231c46)
+     - 109.63
+     - 106.52
+     - not run
+     - not run
+   * - 0a100b7
+     - 161.89
+     - 162.00
+     - 144.43
+     - 145.01
+
+Earlier runs of the single-stage decision reached 102.59 MHz at 37a5a3f,
+with the older count FIFO, and 111.10 MHz (94.83 MHz at grade 7) at
+59c6210, before messages went into the count stream. Before the vector
+pipeline compared the vector a cycle early and judged the limits from the
+stored fields (at 82af572), the same run reached 68.45 MHz.
 
 Unit testbench
 ~~~~~~~~~~~~~~
@@ -343,6 +446,16 @@ The real credit unit is run beside them on a quiet link.
    * - count limit, time limit from T to T + 6.4 us, disabled vector,
        count limit lowered while counting, ``VEC_STATUS`` fields
      -
+   * - every word that an operation reads equals the last word written to
+       its vector, from the RAM or a write register, and reads as current
+       exactly when its tag is the epoch
+     - ``stale_forward``: the oldest of the three forwarded writes is
+       dropped
+   * - no vector operated on in two cycles in a row, also with a
+       ``VEC_STATUS`` read of vector 70 at 12 offsets around its
+       writebacks (C = 3, four messages for 12 writebacks)
+     - ``no_clash_wait``: the pick does not wait for the vector picked in
+       the cycle before
    * - a core reset of 254 clock edges returns a written vector to its
        reset values
      - ``epoch_every_edge``: the epoch steps on every edge of a reset and
@@ -364,43 +477,64 @@ Top-level cases
 ~~~~~~~~~~~~~~~
 
 The top-level cases of the unit pass in the short run of ``make -C tb`` at
-37a5a3f, which passes 79 of its 81 checks with the two listed misses
-(``hole_behind_queue`` and ``store_out_order``). Line coverage of the
+0a100b7, which passes 84 of its 86 cases with the two listed misses
+(``hole_behind_four_queues`` and ``store_out_order``). The figures below
+match those of the same run at a4c9d38 except for
+``interrupt_all_vectors``, which read 1,407.5 ns there. Line coverage of the
 short cases (``make -C tb coverage``, e0fcb08, before the count stream
-carried messages) is 93.8% for ``intr_unit``, 100% for ``timeout_unit``, 98.3%
-for ``vector_unit`` and 100% for ``intr_ram``.
+carried messages and before the vector pipeline was split) is 93.8% for
+``intr_unit``, 100% for ``timeout_unit``, 98.3% for ``vector_unit`` and
+100% for ``intr_ram``. It was not measured again.
 
-.. list-table::
+.. list-table:: Short run at 0a100b7
    :header-rows: 1
 
    * - Case
      - Result
      - Worst line latency
+     - Fewest new writebacks before a message
    * - ``timeout_partial_line``
      - pass
-     - 479.3 ns
+     - 503.3 ns
+     -
    * - ``timeout_ring_wrap``
      - pass
-     - 645.1 ns
+     - 669.1 ns
+     -
    * - ``timeout_after_disable``
      - pass
-     - 477.1 ns
-   * - ``timeout_many_queues`` (48 queues, in-order traffic at 49.34 M
+     - 501.1 ns
+     -
+   * - ``timeout_many_queues`` (48 queues, in-order traffic at 48.88 M
        records/s)
      - pass
-     - 1,336.4 ns
+     - 1,291.5 ns
+     -
    * - ``timeout_meets_flush``
      - pass
-     - 482.9 ns
+     - 511.8 ns
+     -
    * - ``interrupt_all_vectors``
      - pass
-     - 1,383.5 ns
+     - 1,402.1 ns
+     - 1
    * - ``interrupt_behind_writeback``
      - pass
-     - 1,883.8 ns
+     - 1,892.0 ns
+     - 1
+   * - ``interrupt_count_covered``
+     - pass
+     - 1,393.6 ns
+     - 4
    * - ``moderation_count``
      - pass
-     - 525.4 ns
+     - 513.4 ns
+     - 4
    * - ``moderation_time``
      - pass
-     - 521.4 ns
+     - 533.4 ns
+     - 1
+   * - ``vector_enable_late``
+     - pass
+     - 505.3 ns
+     - 3
