@@ -1399,8 +1399,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``interrupt_count_covered`` requires 3 and reads 2 at 3b52704. With
        a count limit of 2 it read 1 on the design of e1bcf02 and 2 once the
        write scheduler used the count ready a cycle late (f970d4d).
-     - Top level: ``interrupt_count_covered`` (a listed miss until row 74
-       is fixed).
+     - Top level: ``interrupt_count_covered``, which reads 2 against 3
+       before the fix of row 74 and 4 with it (428f1f5).
    * - 98
      - A vector operation is decided in one cycle from its RAM word to its
        write word
@@ -1410,18 +1410,18 @@ they pass at present or not, and a failing case stays listed as a miss.
        cycle, and the next operation on the same vector read the result
        back in the next cycle. Out of context at a4c9d38 that loop took
        9.12 ns over 12 logic levels from the forwarding select into the
-       write word (109.63 MHz, as at 428f1f5). In the full device the epoch register was
-       placed apart from the vector logic, and the path from
-       ``intr.epoch`` into the write word limited seed 3 of 449ff55 (a net
-       of 2.87 ns from X11/Y21 to X54/Y24) and seed 1 of 234225d (69.09
-       MHz).
+       write word (109.63 MHz, as at 428f1f5). In the full device the
+       epoch register was placed apart from the vector logic, and the path
+       from ``intr.epoch`` into the write word limited seed 3 of 449ff55 (a
+       net of 2.87 ns from X11/Y21 to X54/Y24) and seed 1 of 234225d
+       (69.09 MHz).
      - high
      - The RAM is addressed from the register of the picked vector, and
        the operation is decided over two stages with the epoch compare
        selecting only at a register. The pick never takes the vector that
        it took in the cycle before, so every forwarded word comes from a
-       register, and the vector part compares with its own copy of the epoch
-       (Specification, Timeout flush and interrupt vectors, Vector
+       register, and the vector part compares with its own copy of the
+       epoch (Specification, Timeout flush and interrupt vectors, Vector
        pipeline). Out of context at 0a100b7 the unit reaches 161.89 and
        162.00 MHz at grade 8 (seeds 1 and 2) and 144.43 and 145.01 MHz at
        grade 7.
