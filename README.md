@@ -63,7 +63,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | full-size place and route on LFE5U-85F-8BG554 with the floorplan regions of `flow/floorplan.py` and router2, committed seed (`SPEED=7` for grade 7, `HEATMAP=1` for congestion maps) |
+| `make pnr` | full-size place and route on LFE5U-85F-8BG554 with the floorplan regions of `flow/floorplan.py` and router2 with timing-driven rip-up, committed seed (`SPEED=7` for grade 7, `HEATMAP=1` for congestion maps) |
 | `make pnr-seeds` | the committed seed and three others, all reported |
 | `make bit` | ecppack of the routed design |
 | `make ooc` | out-of-context timing of the coalescer, store engine, scheduler, interrupt unit, control block, both links and the CPU |
@@ -149,14 +149,15 @@ target exists.
   (b1d2c54), receive link 169.26 and 171.35 MHz `rx_clk` (bca1fb2, aim
   167) and transmit link 233.32 and 220.90 MHz `tx_clk` (92821ce). The
   coalescer misses its aim (Known issues).
-- Full-device place and route at grade 8 (`make pnr-seeds`, floorplan
-  regions of `flow/floorplan.py`): at 234225d, the design of main, all
-  four seeds route with no hold violation and meet every clock but
-  `core_clk`, with `rx_clk` 135.06 to 160.98 MHz against 125, `tx_clk`
-  147.62 to 200.56, `ctrl_clk` 69.92 to 73.25 and `hb_stat_clk` 162.42 to
-  186.74 against 50, and the longest clock crossing 7.14 ns against its
-  8 ns bound (`runs/pnr_s8_234225d.rst`). At ccff080 seed 2 met every clock
-  (`core_clk` 75.79 MHz) and ecppack packed it.
+- Full-device place and route at grade 8: `make pnr` passes at a4c9d38
+  (the design of 2231c46) on the committed seed 1, which meets every clock
+  with router2's timing-driven rip-up (`core_clk` 76.05 MHz against 75,
+  `rx_clk` 126.39 against 125, `tx_clk` 172.15, `ctrl_clk` 64.01 and
+  `hb_stat_clk` 174.46 against 50), with no hold violation and the longest
+  clock crossing 6.16 ns against its 8 ns bound (`runs/pnr_s8_a4c9d38.rst`).
+  Seeds 2 and 3 miss `core_clk` by 0.06 and 0.08 ns (74.69 and 74.53 MHz),
+  so `make pnr-seeds` still fails (Known issues). `make bit` was not run on
+  this netlist.
 - Line coverage of the short cases: 93.9% of 4,956 RTL lines against 90%
   (`make -C tb coverage`, a4c9d38).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
@@ -174,7 +175,7 @@ target exists.
 
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
-| `core_clk` misses 75 MHz, so `make pnr`, `make pnr-seeds` and `make bit` fail | 63.68 to 69.09 MHz on seeds 1 to 4 at 234225d; 75.79 MHz on seed 2 at ccff080, the only closure, not on the committed seed | the limit moves from seed to seed between the interrupt vector RAM write, the store engine's pacing request and assembler, and the coalescer's output FIFO write (`runs/pnr_s8_234225d.rst`). Tried: stream registers after the receive FIFO (review row 85), register loads without cross-die enables (row 86), a band from Y23 to Y93 with the coalescer RAMs in rows 46, 70 and 82 (row 84), the overlapped scheduler jobs (row 50) |
+| `make pnr-seeds` fails: only the committed seed meets `core_clk` | seeds 2 to 4 at 74.69, 74.53 and 65.63 MHz with rip-up (a4c9d38); seed 2 of ccff080 met every clock | the S5 forwarding of the coalescer pipeline through the pending check and the deferral decision (10 to 13 LUT levels that run between the context and output sides of the pipeline), the output FIFO write enable, the transmit sender's replay rewind and the interrupt vectors (`runs/pnr_s8_a4c9d38.rst`). Tried: stream registers after the receive FIFO (review row 85), register loads without cross-die enables (row 86), a band from Y23 to Y93 with the coalescer RAMs in rows 46, 70 and 82 (row 84), the overlapped scheduler jobs (row 50), timing-driven rip-up |
 | Grade 7 not closed | `core_clk` 58.82 and 60.38 MHz, `ctrl_clk` 48.56 MHz on seed 1 (2f8b2bc) | the grade 8 paths above, and the control CPU path on `ctrl_clk` |
 | Coalescer misses its out-of-context aim of 100 MHz | 97.59 and 87.30 MHz on seeds 1 and 2 at grade 8, 91.32 at grade 7 (8e430e5) | the loop from the context read through the S4 decision back to the context write (review row 81); the unit testbench does not reach the S4 generation check (row 80) |
 | `store_out_order` misses 2 us | 2,122.8 ns (9366e28) | the lines completed behind a store-out line wait for its reserved place while the store engine serves earlier commands; the Specification, Store-out wait, shows that no grant charge fixes it without costing the one-queue rates their target (review row 53) |
