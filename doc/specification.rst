@@ -2057,7 +2057,7 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
    * - ``rx_word``
      - X2 to X20, Y35 to Y93
      - none
-     - ``rx.lanes[*]``, ``rx.train``, ``rx.frame``
+     - ``rx.lanes[*]``, ``rx.train``, ``rx.frame``, ``core_rst_rx``
    * - ``tx_word``
      - X113 to X124, Y23 to Y81
      - none
@@ -2127,6 +2127,13 @@ counters and the scheduler RAMs into the middle rows between them (seed 1
 at 5e8fe15). The receive strip keeps every ``rx_clk`` path next to its
 pins, so the lanes, which sit along 40 rows of bank 6, meet the framer
 and the training engine within one strip.
+The core reset copy of the receive link (``core_rst_rx``) is placed in the
+strip as well. It drives about 500 reset pins, nearly all in the strip,
+and its path into the reset synchronizers of the receive link is a
+crossing into ``rx_clk`` with the 8 ns bound of the route report. Placed
+beside the core reset synchronizer at X67/Y14, that crossing took 8.06 ns
+(seed 3 of a4c9d38 with the store RAM region), while the path from the
+synchronizer to the copy is an ordinary ``core_clk`` path.
 
 Only units that the placer already puts near their region are
 constrained. The static placer solves the placement without the regions

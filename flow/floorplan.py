@@ -32,6 +32,7 @@ UNITS = [
     ("rx.lanes[", "rx_word", LOGIC_TYPES),
     ("rx.train.", "rx_word", LOGIC_TYPES),
     ("rx.frame.", "rx_word", LOGIC_TYPES),
+    ("core_rst_rx", "rx_word", LOGIC_TYPES),
     ("tx.fifo.", "tx_word", LOGIC_TYPES),
     ("tx.gearbox.", "tx_word", LOGIC_TYPES),
     ("core.", "coalescer", LOGIC_TYPES),
