@@ -171,8 +171,8 @@ timings give the arrival time at every register and RAM input. For
 each unit was placed (median and 10% to 90% of its X and Y), and traces
 the ten worst endpoints with distinct start and end registers back to
 their start. For every path it prints the start and end cells with their
-tiles, the LUT levels, the routing and cell delays, and the longest net
-with the tiles that it spans. ``--hops N`` lists every net of the first N
+tiles, the logic levels (LUTs and carry cells), the routing and cell
+delays, and the longest net with the tiles that it spans. ``--hops N`` lists every net of the first N
 paths. A path of many LUT levels on short nets is too deep and needs a
 register, while a path whose time goes into one or two long nets is a
 placement fault. The cell delays of the trace are those that the

@@ -295,7 +295,7 @@ def main():
                 listed, required_slack(node), exact[node], arrival[node]))
             print("  from %s at X%d/Y%d" % ((start[:90],) + (places.get(start) or (-1, -1))))
             print("  to   %s.%s at X%d/Y%d" % ((node[0][:90], node[1]) + (places.get(node[0]) or (-1, -1))))
-            print("  %d LUT levels, %.2f ns routing, %.2f ns cells, longest net %.2f ns over %d tiles (%s)" % (
+            print("  %d logic levels, %.2f ns routing, %.2f ns cells, longest net %.2f ns over %d tiles (%s)" % (
                 levels, routing, arrival[node] - routing, longest[3], span, longest[0][:60]))
             if listed <= args.hops:
                 for net, source, sink, delay in reversed(hops):

@@ -190,3 +190,10 @@ congestion``.
        clock, seed 3 meets every clock but its reset crossing into
        ``rx_clk`` takes 8.06 ns, and the committed seed misses core_clk by
        0.10 ns
+   * - ``pnr_s8_0e77cde_merge.rst``
+     - 6896eeb with 8ba9890, 0a100b7, 39ef59f and 0e77cde
+     - LFE5U-85F-8BG554 seeds 1 and 2, static placer, router2 without
+       rip-up
+     - core_clk falls to 60.57 and 59.74 MHz on the grant rule of 0e77cde,
+       from the slot count register ``later_slots`` into the credit counts
+       over 14 to 24 logic levels
