@@ -175,13 +175,21 @@ module store_engine (
     end
 
     reg          eop_push;
-    reg  [652:0] eop_push_bits;
+    reg  [511:0] eop_line;
+    reg  [140:0] eop_head;
+    reg          eop_late_pois;
     reg  [4:0]   eop_settle;
     wire         eop_empty;
     wire [2:0]   eop_count;
 
+    // Add the check result of a job's last read to its operation as the
+    // operation is pushed, a cycle after the assembler, since the syndrome
+    // classification and the line image together are too deep for t3
+    wire [652:0] eop_push_data = {eop_line, eop_head[140:34], eop_head[33] | eop_late_pois,
+                                  eop_head[32:0]};
+
     core_fifo #(.WIDTH(653), .DEPTH_LOG2(2), .FLOPS(1)) operation_fifo (
-        .clk(clk), .rst(rst), .push(eop_push), .push_data(eop_push_bits),
+        .clk(clk), .rst(rst), .push(eop_push), .push_data(eop_push_data),
         .pop(eop_ready), .head(eop_bits), .empty(eop_empty), .count(eop_count)
     );
 
@@ -462,7 +470,6 @@ module store_engine (
     // ------------------------------------------------------------------
     // Assembler: builds the line image of each job
     // ------------------------------------------------------------------
-    reg [511:0] stage_data;
     reg [3:0]   stage_mask;
     reg         stage_pois;
     reg [511:0] collect_data;
@@ -501,21 +508,53 @@ module store_engine (
         end
     end
 
+    // Slot contents at the start of a job: the carried record, or an empty
+    // slot with the previous lap's phase
+    reg [511:0] first_data;
+    integer     s;
+
+    always @(*) begin
+        for (s = 0; s < 4; s = s + 1)
+            first_data[128*s +: 128] = d_carried_hot[s] ? d_record : {d_lap, 127'd0};
+    end
+
+    // The line part of the operation register also holds the image between
+    // the reads of a job. Its selects are decided in t2, one copy per slot,
+    // so that each comes from a flip-flop of its own: the read's record, the
+    // slot's first contents, or a slow-path operation. A job's image is
+    // complete in the cycle after its last read, in which it is pushed.
+    wire       t2_push = t2_valid & t2_last & ~(t2_first ? desc_head[1] : d_mode[1]);
+    wire [3:0] t2_slot_hot = 4'b0001 << (t2_chain ? link_row[41:40] : t2_slot);
+    reg        asm_push;
+    reg  [3:0] take_record;
+    reg  [3:0] take_first;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            asm_push <= 1'b0;
+        else
+            asm_push <= t2_push;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        take_record <= {4{t2_valid}} & t2_slot_hot;
+        take_first <= {4{t2_valid & t2_first}} & ~t2_slot_hot;
+    end
+
+    // Image of a collected line, from the same registers
     reg [511:0] asm_data;
     reg [3:0]   asm_mask;
     reg         asm_pois;
-    integer     s;
 
     always @(*) begin
         for (s = 0; s < 4; s = s + 1) begin
             if (t3_slot_hot[s])
                 asm_data[128*s +: 128] = t3_record;
-            else if (!t3_first)
-                asm_data[128*s +: 128] = stage_data[128*s +: 128];
-            else if (d_carried_hot[s])
-                asm_data[128*s +: 128] = d_record;
+            else if (t3_first)
+                asm_data[128*s +: 128] = first_data[128*s +: 128];
             else
-                asm_data[128*s +: 128] = {d_lap, 127'd0};
+                asm_data[128*s +: 128] = eop_line[128*s +: 128];
         end
         asm_mask = t3_slot_hot | (t3_first ? d_carried_hot : stage_mask);
         asm_pois = (stage_pois & ~t3_first) | t3_uncorrectable;
@@ -527,23 +566,54 @@ module store_engine (
     reg [652:0] fsm_eop_bits;
     reg [4:0]   fsm_settle;
 
+    // Load the line image by slot
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            stage_data <= 512'd0;
+            eop_line <= 512'd0;
+        end else begin
+            for (s = 0; s < 4; s = s + 1) begin
+                if (take_record[s])
+                    eop_line[128*s +: 128] <= t3_record;
+                else if (take_first[s])
+                    eop_line[128*s +: 128] <= first_data[128*s +: 128];
+                else if (fsm_eop)
+                    eop_line[128*s +: 128] <= fsm_eop_bits[141 + 128*s +: 128];
+            end
+        end
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
             stage_mask <= 4'd0;
             stage_pois <= 1'b0;
             collect_data <= 512'd0;
             collect_mask <= 4'd0;
             collect_pois <= 1'b0;
             eop_push <= 1'b0;
-            eop_push_bits <= 653'd0;
+            eop_head <= 141'd0;
+            eop_late_pois <= 1'b0;
             eop_settle <= 5'd0;
             ecc_push <= 1'b0;
             ecc_bits <= 72'd0;
         end else begin
-            eop_push <= fsm_eop;
-            eop_push_bits <= fsm_eop_bits;
-            eop_settle <= fsm_settle;
+            eop_push <= fsm_eop | asm_push;
+            eop_late_pois <= asm_push & t3_uncorrectable;
+            if (!asm_push) begin
+                eop_head <= fsm_eop_bits[140:0];
+                eop_settle <= fsm_settle;
+            end else if (d_mode == MODE_GM) begin
+                // Mark the GM of a far line completed here, and the GM of a
+                // store-out, which fills the output place that its record
+                // reserved
+                eop_head <= {d_far_full, d_carried_hot != 4'd0, 105'd0,
+                                         stage_pois & ~t3_first, asm_mask, d_line, d_gen,
+                                         d_queue, OP_GM};
+                eop_settle <= {4'd0, d_far_full};
+            end else begin
+                eop_head <= {107'd0, stage_pois & ~t3_first, asm_mask, d_line,
+                                         d_gen, d_queue, OP_TL};
+                eop_settle <= {3'd0, d_far_three, 1'b0};
+            end
             ecc_push <= t3_valid & (t3_corrected | t3_uncorrectable);
             ecc_bits <= {4'd0, 1'b1, t3_uncorrectable ? 8'h0D : 8'h0C, d_queue,
                          t3_record[111:96], t3_syndrome, 7'd0, t3_high, 6'd0, t3_entry};
@@ -553,33 +623,12 @@ module store_engine (
                 collect_pois <= 1'b0;
             end
             if (t3_valid) begin
-                stage_data <= asm_data;
                 stage_mask <= asm_mask;
                 stage_pois <= asm_pois;
-                if (t3_last) begin
-                    case (d_mode)
-                        MODE_GM: begin
-                            eop_push <= 1'b1;
-                            // Mark the GM of a far line completed here, and
-                            // the GM of a store-out, which fills the output
-                            // place that its record reserved
-                            eop_push_bits <= {asm_data, d_far_full, d_carried_hot != 4'd0, 105'd0,
-                                              asm_pois, asm_mask, d_line, d_gen, d_queue, OP_GM};
-                            eop_settle <= {4'd0, d_far_full};
-                        end
-                        MODE_TL: begin
-                            eop_push <= 1'b1;
-                            eop_push_bits <= {asm_data, 107'd0, asm_pois, asm_mask, d_line,
-                                              d_gen, d_queue, OP_TL};
-                            eop_settle <= {3'd0, d_far_three, 1'b0};
-                        end
-                        MODE_COLLECT: begin
-                            collect_data <= asm_data;
-                            collect_mask <= asm_mask;
-                            collect_pois <= asm_pois;
-                        end
-                        default: ;
-                    endcase
+                if (t3_last && d_mode == MODE_COLLECT) begin
+                    collect_data <= asm_data;
+                    collect_mask <= asm_mask;
+                    collect_pois <= asm_pois;
                 end
             end
         end
@@ -844,14 +893,17 @@ module store_engine (
     // ------------------------------------------------------------------
     // Let one paced line start in every 150 cycles: a register flush or the
     // open line of a teardown from the pipeline, or a stored line of the
-    // teardown job. The pipeline gets the turn (pace_open) in the cycle
-    // after it asks, and the job only in a free cycle in which the pipeline
-    // neither asked nor got the turn. The requests from the pipeline are
-    // registered, since they come from the far side of the coalescer; the
-    // pipeline cannot issue again in the cycle after it took its turn.
+    // teardown job. The requests of the pipeline come from the far side of
+    // the coalescer, so they are registered, and the turn (pace_open) is
+    // made from registers alone two cycles after a request. The job starts
+    // only in a free cycle in which the pipeline neither asked nor got the
+    // turn, so only pace_take_q can close the turn of a registered request.
+    // The turn stays open in the cycle after a take, in which the pipeline
+    // cannot issue.
     localparam [7:0] PACE_CYCLES = 8'd150;
 
     reg  [7:0] pace_left;
+    reg        pace_due;
     reg        pace_free;
     reg        pace_want_q;
     reg        pace_take_q;
@@ -861,6 +913,7 @@ module store_engine (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             pace_left <= 8'd0;
+            pace_due <= 1'b1;
             pace_free <= 1'b0;
             pace_open <= 1'b0;
             pace_want_q <= 1'b0;
@@ -872,8 +925,9 @@ module store_engine (
                 pace_left <= PACE_CYCLES - 8'd1;
             else if (pace_left != 8'd0)
                 pace_left <= pace_left - 8'd1;
-            pace_free <= ~pace_start & (pace_left <= 8'd1);
-            pace_open <= ~pace_start & (pace_left <= 8'd1) & pace_want;
+            pace_due <= ~pace_start & (pace_left <= 8'd2);
+            pace_free <= ~pace_start & pace_due;
+            pace_open <= ~pace_take_q & pace_due & pace_want_q;
         end
     end
 

@@ -226,6 +226,25 @@ module tb_coalescer;
         end
     end
 
+    // Check the pacing at the engine: starts at least 150 cycles apart, and
+    // no take of the pipeline in the cycle after its last one, which the
+    // registered turn relies on
+    integer pace_start_last = -1000;
+    integer pace_start_closest = 1000000;
+    reg     pace_take_before = 1'b0;
+    always @(posedge core_clk) begin
+        if (!core_rst && dut.store.pace_start) begin
+            if (cycle - pace_start_last < pace_start_closest)
+                pace_start_closest = cycle - pace_start_last;
+            if (cycle - pace_start_last < 150)
+                complain("paced start too close to the one before", 0, cycle - pace_start_last);
+            pace_start_last = cycle;
+        end
+        if (!core_rst && dut.pipe.pace_take && pace_take_before)
+            complain("pipeline took the pacing turn in two cycles in a row", 0, 0);
+        pace_take_before = !core_rst && dut.pipe.pace_take;
+    end
+
     // Measure how long the queues wait for each refill
     integer refill_start = 0;
     integer refill_longest = 0;
@@ -1279,6 +1298,8 @@ module tb_coalescer;
                  flag_checks);
         $display("tb_coalescer: output order checked on %0d lines, paced lines at least %0d cycles apart",
                  order_checked, paced_closest);
+        $display("tb_coalescer: paced starts in the engine at least %0d cycles apart",
+                 pace_start_closest);
 
         if (errors == 0) $display("tb_coalescer: PASS");
         else $display("tb_coalescer: FAIL, %0d errors", errors);
