@@ -750,7 +750,14 @@ take a command is too slow to enable 370 flip-flops. Gathers and store-outs go s
 reader, which overlaps the reads of one command with the assembly of the
 one before. The assembler takes the description of a job into registers
 as the job's first read leaves the return pipe, so the line image is built
-from registers. The other commands wait until the reader is idle. The
+from registers. The image is built in the line part of the operation
+register, which holds it between the reads of a job. Each slot of that
+register takes the read's record, the slot's contents at the start of the
+job or a slow-path operation, through selects that are decided a cycle
+ahead with one copy per slot. The check result of a job's last read is
+added to the operation as it is pushed, a cycle after the image, because
+the syndrome classification and the image select together are too deep
+for one cycle. The other commands wait until the reader is idle. The
 operations it makes go to the pipeline entry in the same order as its
 commands.
 
@@ -1075,7 +1082,16 @@ the live tag, the enable bit and ``Q_CONTROL[8]``.
 
 A register flush and a teardown issue only while the flush pacing of the
 engine allows (Specification, Flush pacing), and records are held for them
-only from then on. The engine does not run a teardown in its command
+only from then on. The engine registers the pipeline's request
+(``pace_want``) and take (``pace_take``) and opens the turn
+(``pace_open``) from registers alone, two cycles after a request, because
+the requests come from the far side of the coalescer. The count of 150
+cycles starts in the cycle after a take or a job step, so paced lines
+still start at least 150 cycles apart, which is the spacing that the
+budget of Flush pacing relies on (52 cycles needed). The registered
+request delays the first issue by one cycle and changes no bound. The turn
+stays open in the cycle after a take, in which the pipeline cannot issue,
+since a paced operation issues only into an empty S1 to S4. The engine does not run a teardown in its command
 order. It queues the command and returns to its commands at once. Its
 teardown job takes one step whenever the pacing allows a line, the reader
 is idle and no register flush or teardown waits in the pipeline, and the
@@ -1597,12 +1613,33 @@ assembler no longer reads the FIFO.
    * - far list tail cached and parked in registers (c38e23d)
      - 114.0 MHz
      - not run
+   * - the same at a4c9d38, run again
+     - 116.6 MHz
+     - 109.6 MHz
+   * - pacing turn from registers, operation register built from selects
+       decided in t2 (8ba9890)
+     - 114.7 MHz
+     - 103.6 MHz
 
 With the far list tail cached and parked (c38e23d), the slowest path on
 seed 1 runs from the registered row flags of the slow path through the
 decision of a far record at the cached tail, which also tests the parked
 tail, into the enable of the tail table write data (8.77 ns, 6.75 ns of it
 routing). Seed 2 was not run at that commit.
+
+At 8ba9890 the engine no longer has a path from the pipeline's pacing
+request into a register that the pipeline reads, and the return pipe tags
+reach the operation register through two LUT levels from registers of
+their own. Both had limited seeds of the full device at 234225d. The
+slowest paths of the engine alone are still decisions of the slow path:
+on seed 1 eight LUT levels into the far event register (8.72 ns, 6.88 ns
+of it routing), and on seed 2 from the operation push flag through the
+ready term of the slow path into an enable of the reader (9.65 ns, 7.82
+ns of it routing). Neither seed reaches the aim of 120 MHz that was set
+for this change, and both lost 2 to 6 MHz against a4c9d38 on paths that
+the change did not touch. The netlist has 549 more LUT4 and 501 fewer
+flip-flops (8,492 and 6,857), because the stage register is gone and the
+operation register has its own image select.
 
 Before the changes the slowest path on seed 1 ran from the read pointer of
 the description FIFO through the lap bit and the slot selects to the
@@ -1746,7 +1783,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then twenty copies of the RTL with a fault planted in each,
+Verilator and then twenty-one copies of the RTL with a fault planted in each,
 ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -1875,6 +1912,10 @@ place its output elsewhere than ``build/core/unit``.
        S5 at least 130 cycles apart, and each teardown waits for
        ``Q_CONTROL[8]`` to clear before its checks
      - pass, 139 cycles apart at the closest
+   * - ``tb_coalescer``, pacing at the engine
+     - in every case, paced starts in the engine at least 150 cycles
+       apart, and no take of the pacing turn in two cycles in a row
+     - pass, 150 cycles apart at the closest
    * - planted faults
      - line loop forwarding removed, written index moved by a store
        image, single-bit correction removed, far tail never used, in-order
@@ -1889,8 +1930,9 @@ place its output elsewhere than ``build/core/unit``.
        never used, a run joined at the cached tail one line short, a link
        write of a fast far decision dropped when a reader read displaces
        it, the parked tail never used, a parked tail newer than the link
-       RAM overwritten by the cached one
-     - each caught (c38e23d)
+       RAM overwritten by the cached one, the pacing turn opened a cycle
+       early (``early_pace_turn``)
+     - each caught (c38e23d, ``early_pace_turn`` at 8ba9890)
 
 The far rows give the figures of c38e23d (``tb/unit/core/run.sh``). The
 planted fault of the far tail is caught by the case of three queues, whose

@@ -605,13 +605,12 @@ module store_engine (
                 // Mark the GM of a far line completed here, and the GM of a
                 // store-out, which fills the output place that its record
                 // reserved
-                eop_head <= {d_far_full, d_carried_hot != 4'd0, 105'd0,
-                                         stage_pois & ~t3_first, asm_mask, d_line, d_gen,
-                                         d_queue, OP_GM};
+                eop_head <= {d_far_full, d_carried_hot != 4'd0, 105'd0, stage_pois & ~t3_first,
+                             asm_mask, d_line, d_gen, d_queue, OP_GM};
                 eop_settle <= {4'd0, d_far_full};
             end else begin
-                eop_head <= {107'd0, stage_pois & ~t3_first, asm_mask, d_line,
-                                         d_gen, d_queue, OP_TL};
+                eop_head <= {107'd0, stage_pois & ~t3_first, asm_mask, d_line, d_gen, d_queue,
+                             OP_TL};
                 eop_settle <= {3'd0, d_far_three, 1'b0};
             end
             ecc_push <= t3_valid & (t3_corrected | t3_uncorrectable);

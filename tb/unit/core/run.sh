@@ -125,6 +125,9 @@ plant index_any_queue output_queue.v \
 plant short_flush_pacing store_engine.v \
     "localparam [7:0] PACE_CYCLES = 8'd150;" \
     "localparam [7:0] PACE_CYCLES = 8'd40;"
+plant early_pace_turn store_engine.v \
+    "pace_due <= ~pace_start & (pace_left <= 8'd2);" \
+    "pace_due <= ~pace_start & (pace_left <= 8'd3);"
 plant no_cached_tail store_engine.v \
     "tail_hit <= tail_valid & (tail_queue == c_queue);
             park_hit <= park_valid & (park_queue == c_queue);" \
