@@ -197,3 +197,9 @@ congestion``.
      - core_clk falls to 60.57 and 59.74 MHz on the grant rule of 0e77cde,
        from the slot count register ``later_slots`` into the credit counts
        over 14 to 24 logic levels
+   * - ``pnr_s8_b1c1dc9.rst``
+     - b1c1dc9
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2 with rip-up,
+       store RAM region
+     - every seed meets every clock, core_clk 77.65, 76.21, 81.00 and
+       75.93 MHz, bitstream packed from seed 1
