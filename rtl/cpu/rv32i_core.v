@@ -57,10 +57,7 @@ module rv32i_core (
     reg  [31:0] operand_b;
     reg  [31:0] immediate;
     reg  [31:0] result;
-    reg  [23:0] address;
-    reg         access_bad;
-    reg         access_misaligned;
-    reg         access_window;
+    reg  [12:0] address;
     reg         write_pending;
     reg  [3:0]  trap_cause;
     reg         in_program;
@@ -91,8 +88,7 @@ module rv32i_core (
                            is_half ? 4'b0011 << address[1:0] : 4'b1111;
 
     assign data_address = address[11:2];
-    assign data_write   = (state == S_MEMORY && is_store && !in_program && !access_bad &&
-                           !access_window) ? byte_mask : 4'b0000;
+    assign data_write   = (state == S_MEMORY && is_store && !in_program) ? byte_mask : 4'b0000;
     assign data_wdata   = is_byte ? {4{operand_b[7:0]}} :
                           is_half ? {2{operand_b[15:0]}} : operand_b;
 
@@ -206,42 +202,40 @@ module rv32i_core (
                              is_half ? {{16{load_half[15] && !funct3[2]}}, load_half} :
                              load_word;
 
-    // Judge the access address in the memory state, so that the adder does
-    // not reach the halt, the PC and the bus payload in one cycle
+    // Keep the range checks of the access address off the PC and halt
+    // address enables of other instructions
     wire memory_access = is_load || is_store;
     wire fetch_halt    = pc >= PROGRAM_END;
     wire execute_halt  = trap_cause != 4'd0 || (jumps && target[1]);
+    wire access_halt   = misaligned || bad_access;
 
     // Step through the states of one instruction
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            state             <= S_FETCH;
-            pc                <= 32'd0;
-            next_pc           <= 32'd0;
-            instruction       <= 32'd0;
-            operand_a         <= 32'd0;
-            operand_b         <= 32'd0;
-            immediate         <= 32'd0;
-            result            <= 32'd0;
-            address           <= 24'd0;
-            access_bad        <= 1'b0;
-            access_misaligned <= 1'b0;
-            access_window     <= 1'b0;
-            write_pending     <= 1'b0;
-            trap_cause        <= 4'd0;
-            in_program        <= 1'b0;
-            is_lui            <= 1'b0;
-            is_auipc          <= 1'b0;
-            is_jal            <= 1'b0;
-            is_jalr           <= 1'b0;
-            is_branch         <= 1'b0;
-            is_load           <= 1'b0;
-            is_store          <= 1'b0;
-            is_op             <= 1'b0;
-            writes_rd         <= 1'b0;
-            bus_req           <= 1'b0;
-            halted            <= 1'b0;
-            halt_cause        <= 4'd0;
+            state         <= S_FETCH;
+            pc            <= 32'd0;
+            next_pc       <= 32'd0;
+            instruction   <= 32'd0;
+            operand_a     <= 32'd0;
+            operand_b     <= 32'd0;
+            immediate     <= 32'd0;
+            result        <= 32'd0;
+            address       <= 13'd0;
+            write_pending <= 1'b0;
+            trap_cause    <= 4'd0;
+            in_program    <= 1'b0;
+            is_lui        <= 1'b0;
+            is_auipc      <= 1'b0;
+            is_jal        <= 1'b0;
+            is_jalr       <= 1'b0;
+            is_branch     <= 1'b0;
+            is_load       <= 1'b0;
+            is_store      <= 1'b0;
+            is_op         <= 1'b0;
+            writes_rd     <= 1'b0;
+            bus_req       <= 1'b0;
+            halted        <= 1'b0;
+            halt_cause    <= 4'd0;
         end else begin
             case (state)
                 S_FETCH: begin
@@ -284,12 +278,9 @@ module rv32i_core (
                 end
 
                 S_EXECUTE: begin
-                    address           <= sum[23:0];
-                    access_bad        <= misaligned || bad_access;
-                    access_misaligned <= misaligned;
-                    access_window     <= to_window;
-                    next_pc           <= jumps ? target : pc_plus4;
-                    in_program        <= to_program;
+                    address    <= sum[12:0];
+                    next_pc    <= jumps ? target : pc_plus4;
+                    in_program <= to_program;
                     if (is_lui)
                         result <= immediate;
                     else if (is_auipc)
@@ -304,7 +295,16 @@ module rv32i_core (
                         halted     <= 1'b1;
                         state      <= S_HALT;
                     end else if (memory_access) begin
-                        state <= S_MEMORY;
+                        if (access_halt) begin
+                            halt_cause <= misaligned ? CAUSE_DATA_ALIGN : CAUSE_ACCESS;
+                            halted     <= 1'b1;
+                            state      <= S_HALT;
+                        end else if (to_window) begin
+                            bus_req <= 1'b1;
+                            state   <= S_BUS;
+                        end else begin
+                            state <= S_MEMORY;
+                        end
                     end else begin
                         pc            <= jumps ? target : pc_plus4;
                         write_pending <= writes_rd;
@@ -313,14 +313,7 @@ module rv32i_core (
                 end
 
                 S_MEMORY: begin
-                    if (access_bad) begin
-                        halt_cause <= access_misaligned ? CAUSE_DATA_ALIGN : CAUSE_ACCESS;
-                        halted     <= 1'b1;
-                        state      <= S_HALT;
-                    end else if (access_window) begin
-                        bus_req <= 1'b1;
-                        state   <= S_BUS;
-                    end else if (is_load) begin
+                    if (is_load) begin
                         state <= S_LOAD;
                     end else begin
                         pc    <= next_pc;
@@ -351,13 +344,14 @@ module rv32i_core (
     end
 
     // Keep the bus payload and the halt address through a reset, so that an
-    // access granted as the CPU enters its reset completes unchanged. The
-    // halt address follows the PC until the halt, which is only read once
-    // halted is set.
+    // access granted as the CPU enters its reset completes unchanged. A
+    // window access that halts loads the payload too, which is harmless
+    // because it raises no request. The halt address follows the PC until
+    // the halt, and it is only read once halted is set.
     always @(posedge clk) begin
-        if (state == S_MEMORY && !access_bad && access_window) begin
+        if (state == S_EXECUTE && memory_access && to_window) begin
             bus_we    <= is_store;
-            bus_addr  <= address;
+            bus_addr  <= sum[23:0];
             bus_wdata <= operand_b;
         end
 
