@@ -34,8 +34,8 @@ runs after its jobs were made to overlap, and rows 84 to 86 by the
 full-device place and route runs. Rows 87 and 88 were found by
 working cases through the cached far tail of the store engine as it was
 built, row 87 with the case written for it. Row 92 was found while the fix
-of row 74 was tested, and row 98 by the full-device and out-of-context
-runs of the interrupt unit.
+of row 74 was tested, and rows 98 and 99 by the full-device and
+out-of-context runs of the interrupt unit and the control CPU.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -52,8 +52,9 @@ runs of ``make -C tb full`` outside CI. Unit means a unit testbench in
 they pass at present or not, and a failing case stays listed as a miss.
 
 * Row 1 is covered by the pin plan check of the flow, rows 60 to 62 by
-  place and route runs of the flow, row 98 by out-of-context runs with
-  ``tb_intr``, and row 59 by the build stamp of the testbench.
+  place and route runs of the flow, rows 98 and 99 by out-of-context runs
+  with the unit testbenches, and row 59 by the build stamp of the
+  testbench.
 * Rows 11, 16, 28, 33, 49, 64, 65, 72 and 92 are covered by a unit
   testbench alone, or at the top level only by a run that does not aim at them.
 * Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
@@ -1430,3 +1431,30 @@ they pass at present or not, and a failing case stays listed as a miss.
        (``no_clash_wait``). Top level: the interrupt and timeout cases in
        the short run. Runs: ``flow/ooc.sh intr_unit``. The full device was
        not placed and routed with the change.
+   * - 99
+     - The execute state of the control CPU drives its enables from the
+       adder
+     - The execute state judged a load or store address (program range,
+       data range, register window, alignment) from the adder result and
+       used the halt decision as the enable of the 32-bit halt address,
+       the PC and the 57 bits of the bus payload. Seed 1 of 2f8b2bc at
+       grade 7 missed ``ctrl_clk`` with 48.56 MHz from ``operand_b`` to
+       ``halt_pc``. Out of context at a4c9d38 (grade 7, seed 1) the path
+       from the operand through the adder and the range compare into the
+       enable of ``halt_pc`` took 13.01 ns.
+     - medium
+     - The range checks decide only the state, the halt cause and the bus
+       request of a load or store, the halt address follows the PC until
+       a halt, and the payload of a window access is loaded whether or not
+       it halts (Specification, Control CPU, Resources and timing). The
+       cycle counts are unchanged. Out of context at 55c200d the CPU
+       reaches 81.51 and 83.83 MHz at grade 7 (seeds 1 and 2) against
+       76.84 and 78.31. A first attempt (cac0dc4) checked the address in
+       the memory state, which cost a register window access one cycle and
+       moved the firmware's accesses enough to fail ``bus_write_meeting``
+       and ``recovery_cpu_held``, so it was not kept.
+     - Unit: ``tb_cpu`` halt cases on misaligned, unmapped and window
+       accesses, ``tb_firmware`` and ``rv32i_selftest``. Top level: the
+       firmware cases of the short run. Runs: ``flow/ooc.sh control_cpu``.
+       The full device was not placed and routed at grade 7 with the
+       change.

@@ -105,6 +105,37 @@ from an operand register through the signed comparison and the branch
 decision to the enable of the PC. The CPU stays well inside the estimate
 of 2,500 LUTs and 8 block RAMs.
 
+In the full device at grade 7 the execute state limited ``ctrl_clk``
+(48.56 MHz on seed 1 of 2f8b2bc, review row 99). The adder result went
+through the range checks of the access address into the halt decision,
+and that decision enabled the halt address, the PC and the bus payload.
+Since 55c200d the range checks decide only the state, the halt cause and
+the bus request of a load or store. The PC of other instructions does not
+wait for them, the halt address follows the PC in every state but HALT,
+and the payload of a window access is loaded whether or not the access
+halts. The cycle counts are unchanged. Out of context the limiting paths
+now end at the halt cause (grade 7, seed 1) and at the load alignment from
+the data memory output, 4.85 ns after the clock (grade 7, seed 2).
+
+.. list-table:: ``control_cpu`` out of context, MHz
+   :header-rows: 1
+
+   * - Commit
+     - Grade 8, seed 1
+     - Grade 8, seed 2
+     - Grade 7, seed 1
+     - Grade 7, seed 2
+   * - a4c9d38
+     - 83.39 (at b24bf8b)
+     - 88.41 (at b24bf8b)
+     - 76.84
+     - 78.31
+   * - 55c200d (1,238 LUT4, 81 carry cells, 423 flip-flops)
+     - 94.80
+     - 96.13
+     - 81.51
+     - 83.83
+
 Register bus
 ~~~~~~~~~~~~
 
