@@ -203,3 +203,10 @@ congestion``.
        store RAM region
      - every seed meets every clock, core_clk 77.65, 76.21, 81.00 and
        75.93 MHz, bitstream packed from seed 1
+   * - ``pnr_s8_895a5b1.rst``
+     - 895a5b1
+     - LFE5U-85F-8BG554 seeds 1 to 4, LFE5U-85F-7BG554 seeds 1 and 2,
+       static placer, router2 with rip-up
+     - every grade 8 seed meets every clock (core_clk 78.14 to 80.33
+       MHz), grade 7 misses core_clk at 74.47 and 73.73 MHz in the
+       pipeline, the transmit sender and the store engine
