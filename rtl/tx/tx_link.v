@@ -272,13 +272,20 @@ module tx_link #(
         .close_write(close_write), .close_seq(close_seq), .close_unit(close_unit)
     );
 
+    // At most one frame is in the build, at slot built when head is one
+    // ahead of built
+    reg building_line;
+
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            head  <= 9'd0;
-            built <= 9'd0;
+            head          <= 9'd0;
+            built         <= 9'd0;
+            building_line <= 1'b0;
         end else begin
-            if (accept)
-                head <= head + 9'd1;
+            if (accept) begin
+                head          <= head + 9'd1;
+                building_line <= open_line;
+            end
             if (close_write)
                 built <= close_seq + 9'd1;
         end
@@ -288,7 +295,9 @@ module tx_link #(
     wire [1:0]   read_index;
     wire [143:0] read_units;
     wire [35:0]  read_check;
-    wire         length_line;
+    wire [8:0]   length_next_seq;
+    wire         length_next;
+    wire         length_ack;
 
     tx_replay_buffer replay (
         .clk(core_clk),
@@ -298,7 +307,8 @@ module tx_link #(
         .close_write(close_write), .close_seq(close_seq), .close_unit(close_unit),
         .read_seq(read_seq), .read_index(read_index), .read_units(read_units),
         .read_check(read_check),
-        .length_seq(send_seq), .length_line(length_line)
+        .length_next_seq(length_next_seq), .length_next(length_next),
+        .length_ack_seq(ack), .length_ack(length_ack)
     );
 
     // Send frames and resend on request
@@ -318,13 +328,15 @@ module tx_link #(
         .enable(running && cfg_enable && state == STATE_UP),
         .abort(restart), .renew(link_restart),
         .rewind(tag_replay || timer_fire), .ack(ack), .head(head), .built(built),
+        .building_line(building_line),
         .accept(accept), .accept_line(open_line),
         .word_write(word_write), .word_seq(word_seq), .word_index(word_index),
         .word_held(word_held),
         .close_write(close_write), .close_seq(close_seq), .close_unit(close_unit),
         .credit_add(credit_add), .credit_clear(link_restart || state != STATE_UP),
         .read_seq(read_seq), .read_index(read_index), .read_units(read_units),
-        .read_check(read_check), .length_line(length_line),
+        .read_check(read_check), .length_next_seq(length_next_seq), .length_next(length_next),
+        .length_ack(length_ack),
         .fifo_open(running), .fifo_held(fifo_held),
         .write_count(write_count), .write_units(write_units),
         .send_seq(send_seq), .fresh_seq(fresh_seq), .unsent_seq(unsent_seq),

@@ -20,8 +20,10 @@ module tx_replay_buffer (
     output wire [143:0] read_units,
     output reg  [35:0]  read_check,
 
-    input  wire [8:0]   length_seq,
-    output wire         length_line
+    input  wire [8:0]   length_next_seq,
+    output wire         length_next,
+    input  wire [8:0]   length_ack_seq,
+    output wire         length_ack
 );
 
     // Words 0 to 3 of a slot sit at four addresses of the word RAMs, so a
@@ -66,7 +68,8 @@ module tx_replay_buffer (
         read_check <= check_slots[read_seq];
     end
 
-    // Keep each slot's length where the sender can see it at once
+    // Keep each slot's length where the sender can see it at once, with one
+    // read port for each place that send_seq can move to
     (* no_rw_check *)
     reg line_table [0:511];
 
@@ -75,6 +78,7 @@ module tx_replay_buffer (
             line_table[open_seq] <= open_line;
     end
 
-    assign length_line = line_table[length_seq];
+    assign length_next = line_table[length_next_seq];
+    assign length_ack  = line_table[length_ack_seq];
 
 endmodule

@@ -13,6 +13,7 @@ module tx_sender #(
     input  wire [8:0]   ack,
     input  wire [8:0]   head,
     input  wire [8:0]   built,
+    input  wire         building_line,
 
     input  wire         accept,
     input  wire         accept_line,
@@ -31,7 +32,9 @@ module tx_sender #(
     output wire [1:0]   read_index,
     input  wire [143:0] read_units,
     input  wire [35:0]  read_check,
-    input  wire         length_line,
+    output wire [8:0]   length_next_seq,
+    input  wire         length_next,
+    input  wire         length_ack,
 
     input  wire         fifo_open,
     input  wire [6:0]   fifo_held,
@@ -48,10 +51,12 @@ module tx_sender #(
 );
 
     reg [9:0] credits;
+    reg       have_credit;
     reg       active;
     reg [8:0] frame_seq;
     reg [2:0] word;
     reg       rewind_pending;
+    reg [8:0] send_plus;
 
     reg         stage_valid;
     reg [2:0]   stage_word;
@@ -61,14 +66,30 @@ module tx_sender #(
     reg [1:0] flush_groups;
     reg [1:0] phase;
 
+    // Position of send_seq against head, built and fresh_seq. Each flag is
+    // registered for the value that send_seq takes on the next edge, so the
+    // start decision reads no comparator and no line table.
+    reg at_head;
+    reg at_built;
+    reg at_fresh;
+
+    // Length of the slot at send_seq, from table reads a cycle ahead
+    reg length_plus;
+    reg length_jump;
+    reg length_held;
+    reg moved_plus;
+    reg moved_jump;
+
+    wire slot_length = moved_plus ? length_plus : moved_jump ? length_jump : length_held;
+
     // Pick the next word to read. A line that arrives while nothing waits
-    // starts in the cycle it is accepted.
-    wire direct      = accept && accept_line && send_seq == head;
-    wire slot_line   = direct || length_line;
-    wire is_new      = send_seq == fresh_seq;
-    wire ready_slot  = direct || send_seq != built || (send_seq != head && length_line);
-    wire can_start   = !active && !rewind_pending && ready_slot &&
-                       (!is_new || credits != 10'd0);
+    // starts in the cycle it is accepted. A slot at built that is not yet
+    // at head is the frame in the build, whose length the build holds.
+    wire direct      = accept && accept_line && at_head;
+    wire slot_line   = direct || slot_length;
+    wire is_new      = at_fresh;
+    wire ready_slot  = direct || !at_built || (!at_head && building_line);
+    wire can_start   = !active && !rewind_pending && ready_slot && (!is_new || have_credit);
     reg  room;
     wire issue       = enable && !abort && room && (active || can_start);
     wire start       = issue && !active;
@@ -91,6 +112,12 @@ module tx_sender #(
             room <= fifo_held <= 7'd48;
     end
 
+    // Moves of send_seq
+    wire behind       = unsent_seq - send_seq > unsent_seq - ack;
+    wire fresh_behind = unsent_seq - fresh_seq > unsent_seq - ack;
+    wire rewind_now   = !active && rewind_pending;
+    wire jump         = abort || rewind_now || (!issue && behind);
+
     // Walk the frame a word at a time
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -98,6 +125,7 @@ module tx_sender #(
             frame_seq      <= 9'd0;
             word           <= 3'd0;
             send_seq       <= 9'd0;
+            send_plus      <= 9'd1;
             fresh_seq      <= 9'd0;
             unsent_seq     <= 9'd0;
             rewind_pending <= 1'b0;
@@ -109,6 +137,7 @@ module tx_sender #(
                 // charge every resent frame a new credit
                 active         <= 1'b0;
                 send_seq       <= ack;
+                send_plus      <= ack + 9'd1;
                 rewind_pending <= 1'b0;
                 rewind_done    <= 1'b1;
                 if (renew)
@@ -116,42 +145,106 @@ module tx_sender #(
             end else begin
                 if (rewind)
                     rewind_pending <= 1'b1;
-                if (!active && rewind_pending) begin
+                if (rewind_now) begin
                     send_seq       <= ack;
+                    send_plus      <= ack + 9'd1;
                     rewind_pending <= rewind;
                     rewind_done    <= 1'b1;
                 end else if (start) begin
                     frame_seq <= send_seq;
-                    send_seq  <= send_seq + 9'd1;
+                    send_seq  <= send_plus;
+                    send_plus <= send_plus + 9'd1;
                     active    <= slot_line;
                     word      <= 3'd1;
                     if (is_new)
-                        fresh_seq <= send_seq + 9'd1;
+                        fresh_seq <= send_plus;
                     if (start_first)
-                        unsent_seq <= send_seq + 9'd1;
+                        unsent_seq <= send_plus;
                 end else if (issue) begin
                     word   <= word + 3'd1;
                     active <= word != 3'd4;
-                end else if (unsent_seq - send_seq > unsent_seq - ack) begin
+                end else if (behind) begin
                     // Acknowledged past the resend point, skip what is done
-                    send_seq <= ack;
+                    send_seq  <= ack;
+                    send_plus <= ack + 9'd1;
                 end
-                if (unsent_seq - fresh_seq > unsent_seq - ack && !start)
+                if (fresh_behind && !start)
                     fresh_seq <= ack;
             end
         end
     end
 
-    // Count credits, one spent by each new frame
+    // Set the position flags for the next send_seq, from every place it
+    // can move to
+    wire [8:0] head_plus = head + 9'd1;
+    wire [8:0] built_new = close_seq + 9'd1;
+
     always @(posedge clk or posedge rst) begin
-        if (rst)
-            credits <= 10'd0;
-        else if (credit_clear)
-            credits <= 10'd0;
-        else if (credit_add && !(start && is_new))
-            credits <= credits == 10'h3FF ? credits : credits + 10'd1;
-        else if (!credit_add && start && is_new)
-            credits <= credits - 10'd1;
+        if (rst) begin
+            at_head  <= 1'b1;
+            at_built <= 1'b1;
+            at_fresh <= 1'b1;
+        end else begin
+            if (jump) begin
+                at_head  <= accept ? ack == head_plus : ack == head;
+                at_built <= close_write ? ack == built_new : ack == built;
+            end else if (start) begin
+                at_head  <= accept ? at_head : send_plus == head;
+                at_built <= close_write ? send_plus == built_new : send_plus == built;
+            end else begin
+                at_head  <= accept ? send_seq == head_plus : at_head;
+                at_built <= close_write ? send_seq == built_new : at_built;
+            end
+
+            if (abort)
+                at_fresh <= renew || ack == fresh_seq;
+            else if (jump)
+                at_fresh <= fresh_behind || ack == fresh_seq;
+            else if (start)
+                at_fresh <= is_new || send_plus == fresh_seq;
+            else if (fresh_behind)
+                at_fresh <= send_seq == ack;
+        end
+    end
+
+    // Read the line table where send_seq can go next. A slot that the build
+    // opens on this edge is not in the table yet and comes from the build.
+    assign length_next_seq = send_plus;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            length_plus <= 1'b0;
+            length_jump <= 1'b0;
+            length_held <= 1'b0;
+            moved_plus  <= 1'b0;
+            moved_jump  <= 1'b0;
+        end else begin
+            length_plus <= accept && send_plus == head ? accept_line : length_next;
+            length_jump <= accept && ack == head ? accept_line : length_ack;
+            length_held <= accept && at_head ? accept_line : slot_length;
+            moved_plus  <= start;
+            moved_jump  <= jump;
+        end
+    end
+
+    // Count credits, one spent by each new frame. have_credit follows
+    // credits != 0 for the next edge.
+    wire spend = start && is_new;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            credits     <= 10'd0;
+            have_credit <= 1'b0;
+        end else if (credit_clear) begin
+            credits     <= 10'd0;
+            have_credit <= 1'b0;
+        end else if (credit_add && !spend) begin
+            credits     <= credits == 10'h3FF ? credits : credits + 10'd1;
+            have_credit <= 1'b1;
+        end else if (!credit_add && spend) begin
+            credits     <= credits - 10'd1;
+            have_credit <= credits != 10'd1;
+        end
     end
 
     // Pack the word read one cycle earlier. A word that the frame build

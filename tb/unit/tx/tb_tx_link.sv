@@ -535,6 +535,46 @@ module tb_tx_link;
         end
     end
 
+    // The sender's registered position flags equal the comparisons they
+    // replace, and the slot length it holds equals the length of the frame
+    // opened at send_seq. The planted fault sets at_built for one cycle
+    // while send_seq is behind built.
+    reg [511:0] slot_is_line = 512'd0;
+    integer     flag_checks = 0;
+    integer     building_starts = 0;
+
+    always @(posedge core_clk) begin
+        if (!core_rst) begin
+            flag_checks = flag_checks + 1;
+            if (dut.sender.at_head != (dut.sender.send_seq == dut.head) ||
+                dut.sender.at_built != (dut.sender.send_seq == dut.built) ||
+                dut.sender.at_fresh != (dut.sender.send_seq == dut.sender.fresh_seq) ||
+                dut.sender.have_credit != (dut.sender.credits != 10'd0))
+                fail($sformatf("sender flags head %b built %b fresh %b credit %b at send_seq %0d",
+                               dut.sender.at_head, dut.sender.at_built, dut.sender.at_fresh,
+                               dut.sender.have_credit, dut.sender.send_seq));
+            if (!dut.sender.at_head && dut.sender.slot_length != slot_is_line[dut.sender.send_seq])
+                fail($sformatf("sender holds length %b for slot %0d", dut.sender.slot_length,
+                               dut.sender.send_seq));
+            if (dut.sender.start && !dut.sender.at_head && dut.sender.at_built)
+                building_starts = building_starts + 1;
+            if (dut.accept)
+                slot_is_line[dut.head] = dut.open_line;
+        end
+    end
+
+    initial begin
+        if ($test$plusargs("plant=lookahead")) begin
+            wait (received == 80);
+            @(negedge core_clk);
+            while (dut.sender.at_built)
+                @(negedge core_clk);
+            force dut.sender.at_built = 1'b1;
+            @(negedge core_clk);
+            release dut.sender.at_built;
+        end
+    end
+
     // Events and link restarts
     integer events_replay = 0;
     integer events_timer = 0;
@@ -788,8 +828,10 @@ module tb_tx_link;
         // Few credits, with a rejection while none are left. The planted
         // fault lets the sender spend credits that it does not have.
         credit_window = 2;
-        if (plant == "credit")
+        if (plant == "credit") begin
             force dut.sender.credits = 10'd1;
+            force dut.sender.have_credit = 1'b1;
+        end
         if (plant == "pending")
             force dut.pending_units = 14'd0;
         waiting_max = 0;
@@ -797,6 +839,7 @@ module tb_tx_link;
         source_limit = source_limit + 200;
         drain("two credits", 400);
         release dut.sender.credits;
+        release dut.sender.have_credit;
         release dut.pending_units;
         credit_window = 64;
         if (waiting_max <= 100)
@@ -883,6 +926,10 @@ module tb_tx_link;
         $display("check units read %0d times, each after its write or, %0d times, on it",
                  close_reads, close_bypassed);
         $display("%0d lines started in the cycle they were accepted", direct_starts);
+        $display("sender flags checked in %0d cycles, %0d frames started while in the build",
+                 flag_checks, building_starts);
+        if (building_starts == 0)
+            fail("no frame started while the build still held it");
         $display("%0d waits for FIFO room between frames, %0d of them ended without a start",
                  held_waits, held_fills);
         if (direct_starts == 0 || close_bypassed == 0)
