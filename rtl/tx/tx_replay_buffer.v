@@ -69,8 +69,11 @@ module tx_replay_buffer (
     end
 
     // Keep each slot's length where the sender can see it at once, with one
-    // read port for each place that send_seq can move to
-    (* no_rw_check *)
+    // read port for each place that send_seq can move to. The table is held
+    // in LUT RAM because synthesis otherwise folds the sender's bypass and
+    // read registers into block RAM, whose 4 ns output delay then opens the
+    // start path.
+    (* no_rw_check, ram_style = "distributed" *)
     reg line_table [0:511];
 
     always @(posedge clk) begin

@@ -11,6 +11,8 @@ module tx_sender #(
     input  wire         renew,
     input  wire         rewind,
     input  wire [8:0]   ack,
+    input  wire         ack_load,
+    input  wire [8:0]   ack_next,
     input  wire [8:0]   head,
     input  wire [8:0]   built,
     input  wire         building_line,
@@ -72,6 +74,13 @@ module tx_sender #(
     reg at_head;
     reg at_built;
     reg at_fresh;
+    reg at_unsent;
+
+    // Distances back from unsent_seq, so that each skip test is a single
+    // comparison of registers
+    reg [8:0] send_gap;
+    reg [8:0] fresh_gap;
+    reg [8:0] ack_gap;
 
     // Length of the slot at send_seq, from table reads a cycle ahead
     reg length_plus;
@@ -100,7 +109,7 @@ module tx_sender #(
 
     // Report each frame as it enters the send pipeline
     assign start_units = !start ? 5'd0 : slot_line ? 5'd17 : 5'd4;
-    assign start_first = start && send_seq == unsent_seq;
+    assign start_first = start && at_unsent;
 
     // Judge the FIFO room a cycle early. At most four units are written per
     // cycle, so 48 units then leave room for the word in the stage, the
@@ -113,8 +122,8 @@ module tx_sender #(
     end
 
     // Moves of send_seq
-    wire behind       = unsent_seq - send_seq > unsent_seq - ack;
-    wire fresh_behind = unsent_seq - fresh_seq > unsent_seq - ack;
+    wire behind       = send_gap > ack_gap;
+    wire fresh_behind = fresh_gap > ack_gap;
     wire rewind_now   = !active && rewind_pending;
     wire jump         = abort || rewind_now || (!issue && behind);
 
@@ -174,6 +183,38 @@ module tx_sender #(
         end
     end
 
+    // Follow the distances. A jump sets send_seq to ack and never comes
+    // with a start, so unsent_seq stays.
+    wire [8:0] ack_base = ack_load ? unsent_seq - ack_next : ack_gap;
+    wire [8:0] send_gap_start = start_first ? 9'd0 : send_gap - 9'd1;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            send_gap  <= 9'd0;
+            fresh_gap <= 9'd0;
+            ack_gap   <= 9'd0;
+        end else begin
+            ack_gap <= start_first ? ack_base + 9'd1 : ack_base;
+
+            if (jump)
+                send_gap <= ack_gap;
+            else if (start)
+                send_gap <= send_gap_start;
+
+            if (abort) begin
+                if (renew)
+                    fresh_gap <= ack_gap;
+            end else if (start) begin
+                if (is_new)
+                    fresh_gap <= send_gap_start;
+                else if (start_first)
+                    fresh_gap <= fresh_gap + 9'd1;
+            end else if (fresh_behind) begin
+                fresh_gap <= ack_gap;
+            end
+        end
+    end
+
     // Set the position flags for the next send_seq, from every place it
     // can move to
     wire [8:0] head_plus = head + 9'd1;
@@ -181,9 +222,10 @@ module tx_sender #(
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            at_head  <= 1'b1;
-            at_built <= 1'b1;
-            at_fresh <= 1'b1;
+            at_head   <= 1'b1;
+            at_built  <= 1'b1;
+            at_fresh  <= 1'b1;
+            at_unsent <= 1'b1;
         end else begin
             if (jump) begin
                 at_head  <= accept ? ack == head_plus : ack == head;
@@ -197,13 +239,18 @@ module tx_sender #(
             end
 
             if (abort)
-                at_fresh <= renew || ack == fresh_seq;
+                at_fresh <= renew || ack_gap == fresh_gap;
             else if (jump)
-                at_fresh <= fresh_behind || ack == fresh_seq;
+                at_fresh <= fresh_behind || ack_gap == fresh_gap;
             else if (start)
                 at_fresh <= is_new || send_plus == fresh_seq;
             else if (fresh_behind)
-                at_fresh <= send_seq == ack;
+                at_fresh <= send_gap == ack_gap;
+
+            if (jump)
+                at_unsent <= ack_gap == 9'd0;
+            else if (start)
+                at_unsent <= start_first || send_gap == 9'd1;
         end
     end
 

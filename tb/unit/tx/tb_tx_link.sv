@@ -535,8 +535,8 @@ module tb_tx_link;
         end
     end
 
-    // The sender's registered position flags equal the comparisons they
-    // replace, and the slot length it holds equals the length of the frame
+    // The sender's registered position flags and distances equal the
+    // comparisons and differences they replace, and the slot length it holds equals the length of the frame
     // opened at send_seq. The planted fault sets at_built for one cycle
     // while send_seq is behind built.
     reg [511:0] slot_is_line = 512'd0;
@@ -549,10 +549,16 @@ module tb_tx_link;
             if (dut.sender.at_head != (dut.sender.send_seq == dut.head) ||
                 dut.sender.at_built != (dut.sender.send_seq == dut.built) ||
                 dut.sender.at_fresh != (dut.sender.send_seq == dut.sender.fresh_seq) ||
+                dut.sender.at_unsent != (dut.sender.send_seq == dut.sender.unsent_seq) ||
                 dut.sender.have_credit != (dut.sender.credits != 10'd0))
                 fail($sformatf("sender flags head %b built %b fresh %b credit %b at send_seq %0d",
                                dut.sender.at_head, dut.sender.at_built, dut.sender.at_fresh,
                                dut.sender.have_credit, dut.sender.send_seq));
+            if (dut.sender.send_gap != dut.sender.unsent_seq - dut.sender.send_seq ||
+                dut.sender.fresh_gap != dut.sender.unsent_seq - dut.sender.fresh_seq ||
+                dut.sender.ack_gap != dut.sender.unsent_seq - dut.ack)
+                fail($sformatf("sender distances %0d %0d %0d from unsent_seq %0d", dut.sender.send_gap,
+                               dut.sender.fresh_gap, dut.sender.ack_gap, dut.sender.unsent_seq));
             if (!dut.sender.at_head && dut.sender.slot_length != slot_is_line[dut.sender.send_seq])
                 fail($sformatf("sender holds length %b for slot %0d", dut.sender.slot_length,
                                dut.sender.send_seq));
