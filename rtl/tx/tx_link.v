@@ -109,12 +109,11 @@ module tx_link #(
 
     wire [8:0] send_seq;
     wire [8:0] fresh_seq;
-    wire [8:0] unsent_seq;
 
     wire leave_up     = stat_valid && seen && state == STATE_UP && stat_state != STATE_UP;
     wire new_epoch    = stat_valid && seen && stat_epoch != epoch;
     wire tag_replay   = stat_valid && seen && stat_tag != tag && stat_state == STATE_UP && !new_epoch;
-    wire ack_in_range = unsent_seq - stat_next <= unsent_seq - ack;
+    wire ack_take;
 
     // Track the bridge state and its acknowledgement
     always @(posedge core_clk or posedge core_rst) begin
@@ -129,7 +128,7 @@ module tx_link #(
             state <= stat_state;
             tag   <= stat_tag;
             epoch <= stat_epoch;
-            if (ack_in_range)
+            if (ack_take)
                 ack <= stat_next;
         end
     end
@@ -327,8 +326,8 @@ module tx_link #(
         .clk(core_clk), .rst(core_rst),
         .enable(running && cfg_enable && state == STATE_UP),
         .abort(restart), .renew(link_restart),
-        .rewind(tag_replay || timer_fire), .ack(ack), .ack_load(stat_valid && ack_in_range),
-        .ack_next(stat_next), .head(head), .built(built),
+        .rewind(tag_replay || timer_fire), .ack(ack), .ack_offer(stat_valid),
+        .ack_next(stat_next), .ack_take(ack_take), .head(head), .built(built),
         .building_line(building_line),
         .accept(accept), .accept_line(open_line),
         .word_write(word_write), .word_seq(word_seq), .word_index(word_index),
@@ -340,7 +339,7 @@ module tx_link #(
         .length_ack(length_ack),
         .fifo_open(running), .fifo_held(fifo_held),
         .write_count(write_count), .write_units(write_units),
-        .send_seq(send_seq), .fresh_seq(fresh_seq), .unsent_seq(unsent_seq),
+        .send_seq(send_seq), .fresh_seq(fresh_seq),
         .rewind_done(rewind_done), .start_units(start_units), .start_first(start_first),
         .fill_units(fill_units)
     );

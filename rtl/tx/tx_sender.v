@@ -11,8 +11,9 @@ module tx_sender #(
     input  wire         renew,
     input  wire         rewind,
     input  wire [8:0]   ack,
-    input  wire         ack_load,
+    input  wire         ack_offer,
     input  wire [8:0]   ack_next,
+    output wire         ack_take,
     input  wire [8:0]   head,
     input  wire [8:0]   built,
     input  wire         building_line,
@@ -45,7 +46,6 @@ module tx_sender #(
 
     output reg  [8:0]   send_seq,
     output reg  [8:0]   fresh_seq,
-    output reg  [8:0]   unsent_seq,
     output reg          rewind_done,
     output wire [4:0]   start_units,
     output wire         start_first,
@@ -59,6 +59,8 @@ module tx_sender #(
     reg [2:0] word;
     reg       rewind_pending;
     reg [8:0] send_plus;
+    reg [8:0] unsent_seq;
+    reg [8:0] unsent_plus;
 
     reg         stage_valid;
     reg [2:0]   stage_word;
@@ -137,6 +139,7 @@ module tx_sender #(
             send_plus      <= 9'd1;
             fresh_seq      <= 9'd0;
             unsent_seq     <= 9'd0;
+            unsent_plus    <= 9'd1;
             rewind_pending <= 1'b0;
             rewind_done    <= 1'b0;
         end else begin
@@ -167,8 +170,10 @@ module tx_sender #(
                     word      <= 3'd1;
                     if (is_new)
                         fresh_seq <= send_plus;
-                    if (start_first)
-                        unsent_seq <= send_plus;
+                    if (start_first) begin
+                        unsent_seq  <= send_plus;
+                        unsent_plus <= send_plus + 9'd1;
+                    end
                 end else if (issue) begin
                     word   <= word + 3'd1;
                     active <= word != 3'd4;
@@ -183,9 +188,14 @@ module tx_sender #(
         end
     end
 
+    // Take an acknowledgement that lies between ack and unsent_seq
+    wire [8:0] next_gap      = unsent_seq - ack_next;
+    wire [8:0] next_gap_plus = unsent_plus - ack_next;
+
+    assign ack_take = ack_offer && next_gap <= ack_gap;
+
     // Follow the distances. A jump sets send_seq to ack and never comes
     // with a start, so unsent_seq stays.
-    wire [8:0] ack_base = ack_load ? unsent_seq - ack_next : ack_gap;
     wire [8:0] send_gap_start = start_first ? 9'd0 : send_gap - 9'd1;
 
     always @(posedge clk or posedge rst) begin
@@ -194,7 +204,10 @@ module tx_sender #(
             fresh_gap <= 9'd0;
             ack_gap   <= 9'd0;
         end else begin
-            ack_gap <= start_first ? ack_base + 9'd1 : ack_base;
+            if (ack_take)
+                ack_gap <= start_first ? next_gap_plus : next_gap;
+            else if (start_first)
+                ack_gap <= ack_gap + 9'd1;
 
             if (jump)
                 send_gap <= ack_gap;
