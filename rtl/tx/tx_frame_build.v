@@ -50,14 +50,17 @@ module tx_frame_build (
     endfunction
 
     // verilator lint_off UNUSEDSIGNAL
-    // The sequence and check fields arrive as zero and are replaced.
+    // The sequence and check fields arrive as zero and are replaced, and the
+    // unit count is 17 or 4.
     wire [8:0]  seq_unused   = frm_bits[607:599];
     wire [31:0] check_unused = frm_bits[31:0];
+    wire [3:0]  units_unused = frm_units[3:0];
     // verilator lint_on UNUSEDSIGNAL
 
     assign frm_ready = !rst && !window_full && (!busy || last_step);
     assign accept    = frm_valid && frm_ready;
-    assign open_line = frm_units == 5'd17;
+    // A frame has 17 units or 4, so bit 4 alone tells a line
+    assign open_line = frm_units[4];
 
     // Take a frame
     always @(posedge clk or posedge rst) begin

@@ -96,7 +96,6 @@ module tx_link #(
     wire [15:0] stat_unused = stat_word[15:0];
     // verilator lint_on UNUSEDSIGNAL
 
-    wire [8:0] stat_next  = stat_word[31:23];
     wire [1:0] stat_tag   = stat_word[22:21];
     wire [2:0] stat_state = stat_word[20:18];
     wire [1:0] stat_epoch = stat_word[17:16];
@@ -110,10 +109,37 @@ module tx_link #(
     wire [8:0] send_seq;
     wire [8:0] fresh_seq;
 
-    wire leave_up     = stat_valid && seen && state == STATE_UP && stat_state != STATE_UP;
-    wire new_epoch    = stat_valid && seen && stat_epoch != epoch;
-    wire tag_replay   = stat_valid && seen && stat_tag != tag && stat_state == STATE_UP && !new_epoch;
-    wire ack_take;
+    // Decode each status word in the cycle after the crossing. The fields it
+    // is compared with were set by the word before, which came at least
+    // eight hb_stat_clk cycles earlier, so the comparisons are registered.
+    reg        status_valid;
+    reg [15:0] status_fields;
+    reg        leave_up;
+    reg        new_epoch;
+    reg        tag_replay;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            status_valid  <= 1'b0;
+            status_fields <= 16'd0;
+            leave_up      <= 1'b0;
+            new_epoch     <= 1'b0;
+            tag_replay    <= 1'b0;
+        end else begin
+            status_valid  <= stat_valid;
+            status_fields <= stat_word[31:16];
+            leave_up      <= stat_valid && seen && state == STATE_UP && stat_state != STATE_UP;
+            new_epoch     <= stat_valid && seen && stat_epoch != epoch;
+            tag_replay    <= stat_valid && seen && stat_tag != tag && stat_state == STATE_UP &&
+                             stat_epoch == epoch;
+        end
+    end
+
+    wire [8:0] status_next  = status_fields[15:7];
+    wire [1:0] status_tag   = status_fields[6:5];
+    wire [2:0] status_state = status_fields[4:2];
+    wire [1:0] status_epoch = status_fields[1:0];
+    wire       ack_take;
 
     // Track the bridge state and its acknowledgement
     always @(posedge core_clk or posedge core_rst) begin
@@ -123,13 +149,13 @@ module tx_link #(
             tag   <= 2'd0;
             epoch <= 2'd0;
             ack   <= 9'd0;
-        end else if (stat_valid) begin
+        end else if (status_valid) begin
             seen  <= 1'b1;
-            state <= stat_state;
-            tag   <= stat_tag;
-            epoch <= stat_epoch;
+            state <= status_state;
+            tag   <= status_tag;
+            epoch <= status_epoch;
             if (ack_take)
-                ack <= stat_next;
+                ack <= status_next;
         end
     end
 
@@ -326,8 +352,8 @@ module tx_link #(
         .clk(core_clk), .rst(core_rst),
         .enable(running && cfg_enable && state == STATE_UP),
         .abort(restart), .renew(link_restart),
-        .rewind(tag_replay || timer_fire), .ack(ack), .ack_offer(stat_valid),
-        .ack_next(stat_next), .ack_take(ack_take), .head(head), .built(built),
+        .rewind(tag_replay || timer_fire), .ack(ack), .ack_offer(status_valid),
+        .ack_next(status_next), .ack_take(ack_take), .head(head), .built(built),
         .building_line(building_line),
         .accept(accept), .accept_line(open_line),
         .word_write(word_write), .word_seq(word_seq), .word_index(word_index),

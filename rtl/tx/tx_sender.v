@@ -87,11 +87,15 @@ module tx_sender #(
     // Length of the slot at send_seq, from table reads a cycle ahead
     reg length_plus;
     reg length_jump;
+    reg opened_plus;
+    reg opened_jump;
+    reg opened_line;
     reg length_held;
     reg moved_plus;
     reg moved_jump;
 
-    wire slot_length = moved_plus ? length_plus : moved_jump ? length_jump : length_held;
+    wire slot_length = moved_plus ? (opened_plus ? opened_line : length_plus) :
+                       moved_jump ? (opened_jump ? opened_line : length_jump) : length_held;
 
     // Pick the next word to read. A line that arrives while nothing waits
     // starts in the cycle it is accepted. A slot at built that is not yet
@@ -275,12 +279,18 @@ module tx_sender #(
         if (rst) begin
             length_plus <= 1'b0;
             length_jump <= 1'b0;
+            opened_plus <= 1'b0;
+            opened_jump <= 1'b0;
+            opened_line <= 1'b0;
             length_held <= 1'b0;
             moved_plus  <= 1'b0;
             moved_jump  <= 1'b0;
         end else begin
-            length_plus <= accept && send_plus == head ? accept_line : length_next;
-            length_jump <= accept && ack == head ? accept_line : length_ack;
+            length_plus <= length_next;
+            length_jump <= length_ack;
+            opened_plus <= accept && send_plus == head;
+            opened_jump <= accept && ack == head;
+            opened_line <= accept_line;
             length_held <= accept && at_head ? accept_line : slot_length;
             moved_plus  <= start;
             moved_jump  <= jump;

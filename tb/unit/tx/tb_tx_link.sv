@@ -564,6 +564,8 @@ module tb_tx_link;
                                dut.sender.send_seq));
             if (dut.sender.start && !dut.sender.at_head && dut.sender.at_built)
                 building_starts = building_starts + 1;
+            if (frm_valid && frm_units != 5'd17 && frm_units != 5'd4)
+                fail($sformatf("frame offered with %0d units", frm_units));
             if (dut.accept)
                 slot_is_line[dut.head] = dut.open_line;
         end
