@@ -36,7 +36,9 @@ working cases through the cached far tail of the store engine as it was
 built, row 87 with the case written for it. Row 92 was found while the fix
 of row 74 was tested, and row 98 by the full-device and out-of-context
 runs of the interrupt unit. Rows 96 and 97 were found by reading the
-routed paths of the full device net by net.
+routed paths of the full device net by net. Rows 109 and 110 were found
+by the full-device runs of a4c9d38 and the out-of-context runs of the
+transmit link.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -1459,3 +1461,50 @@ they pass at present or not, and a failing case stays listed as a miss.
        (``no_clash_wait``). Top level: the interrupt and timeout cases in
        the short run. Runs: ``flow/ooc.sh intr_unit``. The full device was
        not placed and routed with the change.
+   * - 109
+     - A frame start is decided through the line table and three sequence
+       comparators
+     - The sender read the length of the slot at ``send_seq`` from the
+       512-entry line table (LUT RAM, one RAM and five multiplexer levels),
+       compared ``send_seq`` with ``head``, ``built`` and ``fresh_seq``,
+       and then decided the start that steps ``send_seq``, spends a credit
+       and drives the word selects. On seeds 2 and 3 of a4c9d38 that path
+       ran from ``send_seq`` into the credit count and ``rewind_pending``
+       over 12 to 13 LUT levels within 25 tiles (slack 0.21 and 0.35 ns at
+       75 MHz), and with rip-up it was the worst ``core_clk`` path of seed 1
+       (slack 0.18 ns). Out of context at a4c9d38 it had 9 levels (121.26
+       and 126.49 MHz on seeds 1 and 2).
+     - medium
+     - Every comparison and the slot length are registered for the value
+       that ``send_seq`` takes on the next edge, and a slot at ``built``
+       that is not at ``head`` takes its length from the build
+       (Specification, Transmit link, Start decision). Starts happen in the
+       same cycles as before, and the unit testbench prints the same frames,
+       latencies and counts at eacb11f as at a4c9d38. The table has a
+       second LUT RAM read port, and with row 110 the link synthesizes to
+       223 more LUT4, 32 more distributed RAM cells and 78 more flip-flops
+       out of context (d7bc600).
+     - Unit: ``tb_tx_link`` checks every flag, distance and held length in
+       every cycle (planted fault ``lookahead``). Top level: the short run
+       and ``rate_one_queue``. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.
+   * - 110
+     - The skip and acknowledgement tests and the status decode feed the
+       sender through carry chains and seven levels
+     - With the start registered (eacb11f, a0b2057), the worst paths of the
+       link out of context ran from ``ack`` through two subtractions and a
+       comparison into ``fresh_seq``, then from ``ack`` through the range
+       test of a status word, a subtraction and an increment into
+       ``ack_gap`` (8.15 and 8.28 ns on seeds 1 and 2 at a0b2057). The
+       status word reached ``fifo_clear``, the frame selects and the event
+       registers over 7 levels through the restart decode (eb118fe).
+     - low
+     - The skip and range tests compare distances from ``unsent_seq`` that
+       are kept as registers, and each status word is decoded in the cycle
+       after the crossing against the fields of the word before. The word
+       acts one core cycle later, which the acknowledge delay, the window
+       and the credit count allow (Specification, Transmit link, Start
+       decision). At d7bc600 no ``core_clk`` path of the link has more than
+       6 levels, and the worst path is the replay RAM read into the word
+       register.
+     - Unit: ``tb_tx_link`` with every planted fault. Top level: the short
+       run. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.

@@ -292,8 +292,8 @@ buffer keeps one 17-unit slot per sequence number, 512 x 17 x 36 bits in
 units of its slot.
 
 The window is far larger than the acknowledgement loop needs. The worst
-acknowledge delay (see Transmit link) is 1.24 us, in which the link sends
-at most 1.24 us x 14.7 M = 19 line frames, or 1.24 us x 62.5 M = 78 short
+acknowledge delay (see Transmit link) is 1.25 us, in which the link sends
+at most 1.25 us x 14.7 M = 19 line frames, or 1.25 us x 62.5 M = 79 short
 frames. The window therefore limits the rate only when the host bridge
 stops acknowledging.
 
@@ -1677,6 +1677,64 @@ cycle. This form keeps wide multiplexers out of the transmit link, where
 a 612-bit read multiplexer and frame selects had kept router2 from
 converging on the full device.
 
+Start decision
+~~~~~~~~~~~~~~
+
+The sender decides a start from registers alone, in the cycle in which the
+frame is ready. ``send_seq`` can move to three places on an edge: it stays,
+it steps to ``send_seq + 1`` on a start, or it jumps to ``ack`` on a link
+restart, a resend or a skip past acknowledged frames. The comparisons that
+the decision needs are therefore registered for the value that
+``send_seq`` takes on the next edge, from each of the three places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Equals
+   * - ``at_head``
+     - ``send_seq == head``
+   * - ``at_built``
+     - ``send_seq == built``
+   * - ``at_fresh``
+     - ``send_seq == fresh_seq``, the frame needs a credit
+   * - ``at_unsent``
+     - ``send_seq == unsent_seq``, the frame was never sent
+   * - ``have_credit``
+     - ``credits != 0``
+   * - ``send_gap``, ``fresh_gap``, ``ack_gap``
+     - ``unsent_seq`` minus ``send_seq``, ``fresh_seq`` and ``ack``
+   * - ``slot_length``
+     - the line flag of the slot at ``send_seq``, when that slot is open
+
+The skip tests compare two distances, and a status word is taken when the
+distance of its ``next`` is at most ``ack_gap``, which is the range rule of
+the Interface (Acknowledgement and replay). At most one frame is in the
+build, at slot ``built`` while ``head`` is one ahead, so a slot at
+``built`` that is not at ``head`` is ready only if the build holds a line.
+The line table is read a cycle ahead at ``send_seq + 1`` and at ``ack``,
+and a slot that the build opens on that edge is taken from the build. A
+frame offered by the write scheduler has 17 units or 4, and bit 4 of
+``frm_units`` tells a line. The unit testbench checks every register of
+the table against its comparison in every cycle.
+
+Each status word is decoded in the cycle after the crossing, against the
+fields of the word before it, which came at least eight ``hb_stat_clk``
+cycles earlier. The word therefore acts one core cycle later, as if the
+crossing were one cycle longer. A later ``ack`` frees the window later and
+never lets a 512th frame in, and the credits are still cleared on the word
+that leaves UP or opens an epoch. Frames started on the old credits in the
+extra cycle are frames that the host bridge must already expect during the
+crossing, because in the link model the device may send frames between the
+host bridge sending a status word and the device taking it (Protocol
+models).
+
+Out of context at grade 8 the link had 9 logic levels from ``send_seq``
+through the line table into the start decision (121.26 and 126.49 MHz
+for ``core_clk`` on seeds 1 and 2 at a4c9d38). With the registers above
+no ``core_clk`` path of the link has more than 6 levels. The figures of
+the change are in the run record of the transmit sender.
+
 Acknowledgement and replay timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1692,13 +1750,15 @@ Acknowledgement and replay timer
      - 640 ns
    * - capture and crossing into ``core_clk``
      - 100 ns
+   * - decode in ``core_clk``
+     - 13 ns
    * - worst acknowledge delay after the last unit of a frame
-     - 1,240 ns
+     - 1,253 ns
 
-``TX_REPLAY_TIMER`` resets to 750 core cycles, 10 us, eight times the worst
-acknowledge delay, so the timer does not fire while frames are merely in
-flight. A frame whose start marker was lost, with no frame after it, is
-resent within 10 us + 1.24 us. The timer runs only while the transmit link
+``TX_REPLAY_TIMER`` resets to 750 core cycles, 10 us, nearly eight times
+the worst acknowledge delay, so the timer does not fire while frames are
+merely in flight. A frame whose start marker was lost, with no frame after
+it, is resent within 10 us + 1.25 us. The timer runs only while the transmit link
 is UP with frames sent and not acknowledged, and restarts whenever ``next``
 moves or a resend starts.
 
