@@ -1729,11 +1729,36 @@ crossing, because in the link model the device may send frames between the
 host bridge sending a status word and the device taking it (Protocol
 models).
 
-Out of context at grade 8 the link had 9 logic levels from ``send_seq``
-through the line table into the start decision (121.26 and 126.49 MHz
-for ``core_clk`` on seeds 1 and 2 at a4c9d38). With the registers above
-no ``core_clk`` path of the link has more than 6 levels. The figures of
-the change are in the run record of the transmit sender.
+Out of context (``flow/ooc.sh tx_link``, aim 100 MHz) the link had 9
+logic levels from ``send_seq`` through the line table into the start
+decision at a4c9d38. At d7bc600 no ``core_clk`` path of the link has more
+than 6 levels, and the worst path on both seeds and grades is the replay
+RAM read (4.26 ns from the clock at grade 8) through the word lanes into
+the word register.
+
+.. list-table:: ``core_clk`` Fmax of ``tx_link`` out of context, MHz
+   :header-rows: 1
+
+   * - Commit
+     - Grade 8, seed 1
+     - Grade 8, seed 2
+     - Grade 7, seed 1
+     - Grade 7, seed 2
+   * - a4c9d38
+     - 121.26
+     - 126.49
+     - 103.73
+     - 109.29
+   * - d7bc600
+     - 136.63
+     - 137.78
+     - 120.55
+     - 120.80
+
+``tx_clk`` (``tx_eclk_pll``, aim 167 MHz) reaches 233.32, 220.90, 186.25
+and 182.98 MHz at a4c9d38 and 204.29, 240.33, 189.32 and 200.28 MHz at
+d7bc600, in the same order. The full device was not placed and routed
+with the change.
 
 Acknowledgement and replay timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
