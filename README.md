@@ -149,15 +149,15 @@ target exists.
   (b1d2c54), receive link 169.26 and 171.35 MHz `rx_clk` (bca1fb2, aim
   167) and transmit link 233.32 and 220.90 MHz `tx_clk` (92821ce). The
   coalescer misses its aim (Known issues).
-- Full-device place and route at grade 8: `make pnr` passes at a4c9d38
-  (the design of 2231c46) on the committed seed 1, which meets every clock
-  with router2's timing-driven rip-up (`core_clk` 76.05 MHz against 75,
-  `rx_clk` 126.39 against 125, `tx_clk` 172.15, `ctrl_clk` 64.01 and
-  `hb_stat_clk` 174.46 against 50), with no hold violation and the longest
-  clock crossing 6.16 ns against its 8 ns bound (`runs/pnr_s8_a4c9d38.rst`).
-  Seeds 2 and 3 miss `core_clk` by 0.06 and 0.08 ns (74.69 and 74.53 MHz),
-  so `make pnr-seeds` still fails (Known issues). `make bit` was not run on
-  this netlist.
+- Full-device place and route at grade 8 meets every clock, hold too, on
+  all four seeds at b1c1dc9 (`make pnr`, router2 with timing-driven
+  rip-up, seeds 1 to 4 one by one): `core_clk` 77.65, 76.21, 81.00 and
+  75.93 MHz against 75, `rx_clk` 143.55 to 153.99 against 125, `tx_clk`
+  170.62 to 196.58, `ctrl_clk` 59.32 to 72.51 and `hb_stat_clk` 153.33
+  to 174.89 against 50, no hold violation, and the longest clock crossing
+  6.20 ns against its 8 ns bound. `make bit` packs seed 1
+  (`runs/pnr_s8_b1c1dc9.rst`). The margin is small (0.16 ns on seed 4, in
+  the S5 forwarding of the coalescer pipeline).
 - Line coverage of the short cases: 93.9% of 4,956 RTL lines against 90%
   (`make -C tb coverage`, a4c9d38).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
@@ -175,8 +175,7 @@ target exists.
 
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
-| `make pnr-seeds` fails: only the committed seed meets `core_clk` | seeds 2 to 4 at 74.69, 74.53 and 65.63 MHz with rip-up (a4c9d38); seed 2 of ccff080 met every clock | the S5 forwarding of the coalescer pipeline through the pending check and the deferral decision (10 to 13 LUT levels that run between the context and output sides of the pipeline), the output FIFO write enable, the transmit sender's replay rewind and the interrupt vectors (`runs/pnr_s8_a4c9d38.rst`). Tried: stream registers after the receive FIFO (review row 85), register loads without cross-die enables (row 86), a band from Y23 to Y93 with the coalescer RAMs in rows 46, 70 and 82 (row 84), the overlapped scheduler jobs (row 50), timing-driven rip-up |
-| Grade 7 not closed | `core_clk` 58.82 and 60.38 MHz, `ctrl_clk` 48.56 MHz on seed 1 (2f8b2bc) | the grade 8 paths above, and the control CPU path on `ctrl_clk` |
+| Grade 7 not closed | `core_clk` 58.82 and 60.38 MHz, `ctrl_clk` 48.56 MHz on seed 1 (2f8b2bc) | the `core_clk` paths that leave little slack at grade 8 (the S5 forwarding of the coalescer pipeline), and the control CPU path on `ctrl_clk` (review row 99, changed at 55c200d and not yet routed at grade 7) |
 | Coalescer misses its out-of-context aim of 100 MHz | 97.59 and 87.30 MHz on seeds 1 and 2 at grade 8, 91.32 at grade 7 (8e430e5) | the loop from the context read through the S4 decision back to the context write (review row 81); the unit testbench does not reach the S4 generation check (row 80) |
 | `store_out_order` misses 2 us | 2,122.8 ns (9366e28) | the lines completed behind a store-out line wait for its reserved place while the store engine serves earlier commands; the Specification, Store-out wait, shows that no grant charge fixes it without costing the one-queue rates their target (review row 53) |
 | `hole_behind_four_queues` misses 2 us | 2,249.5 ns (c38e23d) | far records of four queues in turn miss both the cached and the parked far tail, so every line walks its list from the head; any fixed number of cached tails is defeated by holes in more queues (review rows 57 and 87) |
