@@ -78,10 +78,12 @@ goes to `build/`.
 
 ## Status
 
-The design of main last changed at 2231c46, and a4c9d38 changes only this
-file. Every figure below names the commit and the target that made it,
-and a figure from an older commit is given only where no later run of its
-target exists.
+Every figure below names the commit and the target that made it, and a
+figure from an older commit is given only where no later run of its
+target exists. The design changed after a4c9d38 (the interrupt vectors at
+0a100b7, the store engine's pacing and assembler at 8ba9890, the control
+CPU at 55c200d), and the figures of a4c9d38 have not all been rerun on
+it.
 
 ### Met
 
