@@ -1459,8 +1459,12 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Unit: ``tb_intr`` checks every word read against the words written
        (``stale_forward``) and that no vector is picked twice in a row
        (``no_clash_wait``). Top level: the interrupt and timeout cases in
-       the short run. Runs: ``flow/ooc.sh intr_unit``. The full device was
-       not placed and routed with the change.
+       the short run. Runs: ``flow/ooc.sh intr_unit``, and ``make pnr
+       RIPUP=`` at b6736d8, where grade 8 seed 1 meets every clock
+       (``core_clk`` 75.95 MHz) with a worst slack of 2.44 ns inside the
+       unit. At grade 7 (seed 1) one endpoint of the unit fails by 0.84 ns,
+       the ``Q_TIMEOUT`` copy behind the register bus address decode that
+       the unit shares with the control block.
    * - 99
      - The execute state of the control CPU drives its enables from the
        adder
@@ -1485,6 +1489,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        and ``recovery_cpu_held``, so it was not kept.
      - Unit: ``tb_cpu`` halt cases on misaligned, unmapped and window
        accesses, ``tb_firmware`` and ``rv32i_selftest``. Top level: the
-       firmware cases of the short run. Runs: ``flow/ooc.sh control_cpu``.
-       The full device was not placed and routed at grade 7 with the
-       change.
+       firmware cases of the short run. Runs: ``flow/ooc.sh control_cpu``,
+       and ``make pnr SPEED=7 RIPUP=`` at b6736d8 (seed 1), where
+       ``ctrl_clk`` reaches 63.18 MHz while ``core_clk`` misses at 67.87
+       MHz.

@@ -115,7 +115,9 @@ wait for them, the halt address follows the PC in every state but HALT,
 and the payload of a window access is loaded whether or not the access
 halts. The cycle counts are unchanged. Out of context the limiting paths
 now end at the halt cause (grade 7, seed 1) and at the load alignment from
-the data memory output, 4.85 ns after the clock (grade 7, seed 2).
+the data memory output, 4.85 ns after the clock (grade 7, seed 2). In the
+full device at b6736d8 (``make pnr SPEED=7 RIPUP=``, seed 1) ``ctrl_clk``
+reaches 63.18 MHz, and 74.55 MHz at grade 8 (seed 1).
 
 .. list-table:: ``control_cpu`` out of context, MHz
    :header-rows: 1

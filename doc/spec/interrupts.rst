@@ -397,6 +397,13 @@ into the flush issuer.
      - 144.43
      - 145.01
 
+In the full device at b6736d8 (``make pnr RIPUP=``, seed 1) the worst
+``core_clk`` slack inside the unit is 2.44 ns at grade 8, where every
+clock is met. At grade 7 one endpoint fails by 0.84 ns. It is the write
+of the ``Q_TIMEOUT`` copy (``timeout_write``) behind the register bus
+address decode. The routed paths show that decode shared between the unit
+and the control block, whose own paths through it fail by up to 1.40 ns.
+
 Earlier runs of the single-stage decision reached 102.59 MHz at 37a5a3f,
 with the older count FIFO, and 111.10 MHz (94.83 MHz at grade 7) at
 59c6210, before messages went into the count stream. Before the vector
