@@ -93,11 +93,11 @@ because router1 did not converge on the full device. It runs with
 misses its slack once no wire is overused. On the placements of a4c9d38
 it raised ``core_clk`` on seeds 1 to 3 from 68.43, 71.44 and 68.80 MHz to
 76.05, 74.69 and 74.53 MHz (run record of a4c9d38). Note that router2
-keeps rerouting while an arc fails, up to its limit of 1,500 iterations,
-so a seed that cannot meet ``core_clk`` routes for about half an hour and
-may end below the figure that it reaches without the option (seed 4 of
-a4c9d38, 65.63 against 67.13 MHz). ``RIPUP=`` leaves the option out, so that such
-a run ends in about 12 minutes. Note that ``bit``
+can keep rerouting while arcs fail, up to its limit of 1,500 iterations,
+so a seed that cannot meet ``core_clk`` may route for about half an hour
+and end below the figure that it reaches without the option (seed 4 of
+a4c9d38, 65.63 against 67.13 MHz). ``RIPUP=`` leaves the option out, so
+that such a run ends in about 12 minutes. Note that ``bit``
 depends on ``pnr`` and ``synth``, so after any change of the sources it
 synthesizes, places and routes again before it packs, with the
 ``THREADS`` of its own command line.
@@ -167,20 +167,21 @@ and writes every routed connection, with its driver and sink cells, their
 sites and the routed delay, to ``build/flow/pnr_s<grade>_seed<seed>_arcs.tsv``.
 ``flow/paths.py`` reads that file with the JSON report, whose detailed net
 timings give the arrival time at every register and RAM input. For
-``core_clk`` it counts the failing endpoints of each unit, prints where
-each unit was placed (median and 10% to 90% of its X and Y), and traces
-the ten worst endpoints with distinct start and end registers back to
-their start. For every path it prints the start and end cells with their
-tiles, the logic levels (LUTs and carry cells), the routing and cell
-delays, and the longest net with the tiles that it spans. ``--hops N`` lists every net of the first N
-paths. A path of many LUT levels on short nets is too deep and needs a
-register, while a path whose time goes into one or two long nets is a
-placement fault. The cell delays of the trace are those that the
-critical paths of the report show for the same cell type and ports, so the
-script fails when its traced arrival at the worst endpoint differs from
-the report by more than 0.5 ns. It also fails on an arcs line that it
-cannot parse (an arcs file cut off inside a line, for example), on a
-report without detailed net timings and on a clock that it cannot find.
+``core_clk`` it lists the worst slack and the failing endpoints of each
+unit, prints where each unit was placed (median and 10% to 90% of its X
+and Y), and traces the ten worst endpoints with distinct start and end
+registers back to their start. For every path it prints the start and
+end cells with their tiles, the logic levels (LUTs and carry cells), the
+routing and cell delays, and the longest net with the tiles that it
+spans. ``--hops N`` lists every net of the first N paths. A path of many
+logic levels on short nets is too deep and needs a register, while a path
+whose time goes into one or two long nets is a placement fault. The cell
+delays of the trace are those that the critical paths of the report show
+for the same cell type and ports, so the script fails when its traced
+arrival at the worst endpoint differs from the report by more than
+0.5 ns. It also fails on an arcs line that it cannot parse (an arcs file
+cut off inside a line, for example), on a report without detailed net
+timings and on a clock that it cannot find.
 ``make pnr`` runs it after the route report and fails when either fails.
 
 ``flow/report.py congestion PREFIX`` reads the last router2 congestion map
