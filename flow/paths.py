@@ -132,9 +132,18 @@ def main():
         print("  FAIL the critical paths of the report name no register launch or LUT")
         sys.exit(1)
 
+    # Carry arcs rarely appear on a reported path, so their delay is fitted
+    # below from the exact arrivals rather than taken from the LUT arcs
+    carry = [0.0]
+
+    def is_carry(inport, outport):
+        return base_port(inport) == "FCI" or base_port(outport) == "FCO"
+
     def cell_delay(cell, inport, outport):
         kind = types[cell]
         key = (base_port(inport), base_port(outport))
+        if key not in [k[1] for k in by_type if isinstance(k, tuple) and k[0] == kind] and is_carry(inport, outport):
+            return carry[0]
         return by_type.get((kind, key)) or by_type.get(kind) or by_type["TRELLIS_COMB"]
 
     # Build the timing graph of the clock without its clock nets
@@ -256,6 +265,40 @@ def main():
         print("  %-28s %6d cells  X%d (%d to %d)  Y%d (%d to %d)" % (
             unit[:28], len(spots), xs[middle], xs[low], xs[high], ys[middle], ys[low], ys[high]))
 
+    def walk(node):
+        hops = []
+        carries = 0
+        point = node
+        while point is not None and best.get(point) is not None:
+            step = best[point]
+            if point in fanin:
+                driver, delay, net = step
+                hops.append((net, driver[0], point[0], delay))
+                point = driver
+            else:
+                carries += is_carry(step[1], point[1])
+                point = step
+        return hops, point, carries
+
+    # Fit the carry delay on the worst endpoints whose paths hold carry arcs
+    try:
+        fits = []
+        for node in [node for node in ranked if node in fanin][:40]:
+            resolve(node)
+            if arrival[node] is None:
+                continue
+            carries = walk(node)[2]
+            if carries:
+                fits.append((exact[node] - arrival[node]) / carries)
+        if fits:
+            carry[0] = max(0.0, sorted(fits)[len(fits) // 2])
+            arrival.clear()
+            best.clear()
+        print("paths: carry arcs taken at %.3f ns, fitted on %d paths" % (carry[0], len(fits)))
+    except ValueError as exc:
+        print("  FAIL %s" % exc)
+        sys.exit(1)
+
     # Trace the worst distinct paths back from their endpoints
     try:
         worst_error = 0.0
@@ -270,16 +313,7 @@ def main():
             if arrival[node] is None:
                 continue
             worst_error = max(worst_error, abs(arrival[node] - exact[node])) if not listed else worst_error
-            hops = []
-            point = node
-            while point is not None and best.get(point) is not None:
-                step = best[point]
-                if point in fanin:
-                    driver, delay, net = step
-                    hops.append((net, driver[0], point[0], delay))
-                    point = driver
-                else:
-                    point = step
+            hops, point, _ = walk(node)
             start = point[0] if point else "?"
             pair = (group(start), group(node[0]))
             if pair in shown:
