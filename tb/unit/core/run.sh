@@ -23,7 +23,7 @@ run() {
     fi
     timeout 600 "$build/$name.obj/V$top" > "$build/$name.log" 2>&1
     rm -rf "$build/$name.obj"
-    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|[0-9]+ advances)" "$build/$name.log" | head -30
+    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|[0-9]+ advances|[0-9]+ operations of an old)" "$build/$name.log" | head -30
     grep -q -E "^tb_[a-z_]+: PASS" "$build/$name.log"
 }
 
@@ -142,6 +142,12 @@ plant short_tail_join store_engine.v \
 plant lost_displaced_write store_engine.v \
     "fsm_row_write <= fsm_row_write & rd_issue_now;" \
     "fsm_row_write <= 1'b0;"
+plant generation_always_matches coalescer_pipe.v \
+    "s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_kept[C_GEN] : s3_base_ctx[C_GEN]);" \
+    "s4_gen_match <= 1'b1;"
+plant generation_from_base coalescer_pipe.v \
+    "s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_kept[C_GEN] : s3_base_ctx[C_GEN]);" \
+    "s4_gen_match <= s3[660] == s3_base_ctx[C_GEN];"
 
 # Collect the verdicts, every plant must be caught
 wait

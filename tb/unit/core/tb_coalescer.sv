@@ -388,6 +388,19 @@ module tb_coalescer;
         end
     end
 
+    // Count the engine operations of an old generation that reach S4, and
+    // those right behind the init that started the new one
+    integer old_generation_ops = 0;
+    integer old_generation_behind = 0;
+    always @(posedge core_clk) begin
+        if (!core_rst && dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd1 &&
+            dut.pipe.s4[660] !== dut.pipe.in_gen) begin
+            old_generation_ops = old_generation_ops + 1;
+            if (dut.pipe.s5_valid && dut.pipe.s5[2:0] == 3'd6 && dut.pipe.s5[13:3] == dut.pipe.s4_queue)
+                old_generation_behind = old_generation_behind + 1;
+        end
+    end
+
     // Line count truth, kept by the scoreboard further down
     localparam LINES = KEYS / 4;
     integer line_records [0:LINES-1];
@@ -870,6 +883,47 @@ module tb_coalescer;
         end
         check_landed("store-out index behind another queue", 300, 315);
         check_landed("line of another queue behind a store-out", 400, 415);
+
+        // A queue enabled again while the store-out GM of its old life is on
+        // its way. The delay before the register writes grows by one cycle per
+        // queue, so that the GM reaches S4 after the init, and once right
+        // behind it, where the check must take the generation of the init's
+        // own result.
+        $display("tb_coalescer: queue enabled again ahead of a store-out of its old life");
+        clear_counts;
+        for (q = 500; q < 540; q = q + 1) begin
+            for (n = 16; n < 19; n = n + 1) add(q, n, 0, 0);
+            run_list; settle(40);
+
+            // Accept the old line if its GM still comes ahead of the init
+            for (n = 16; n < 20; n = n + 1) consumed[key_of(q, n)] = 1'b1;
+            add(q, 19, 0, 0);
+            run_list;
+            repeat (q - 500) @(posedge core_clk);
+            reg_write(24'h100000 + 32 * q, 32'd0);
+            reg_write(24'h100000 + 32 * q, {27'd0, 4'd6, 1'b1});
+            settle(60);
+
+            // Start the scoreboard of the new life once the old one is gone
+            for (n = 0; n < 128; n = n + 1) begin
+                sent[key_of(q, n)] = 3'd0;
+                landed[key_of(q, n)] = 1'b0;
+                consumed[key_of(q, n)] = 1'b0;
+            end
+            written[q] = 16'd0;
+            for (n = 16; n < 20; n = n + 1) add(q, n, 0, 1);
+            for (n = 0; n < 16; n = n + 1) add(q, n, 0, 1);
+            run_list; settle(40);
+            expect_equal("written index of the new life", written[q], 20);
+        end
+        check_landed("queue enabled again", 500, 539);
+        expect_equal("store entries after the old lives", store_used, 0);
+        $display("tb_coalescer: %0d operations of an old generation reached S4, %0d right behind the init",
+                 old_generation_ops, old_generation_behind);
+        if (old_generation_ops == 0 || old_generation_behind == 0) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR no GM of an old generation reached S4 after or right behind its init");
+        end
 
         // Ring wrap with a next-lap record early
         $display("tb_coalescer: ring wrap with a next-lap record early");
