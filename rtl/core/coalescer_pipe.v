@@ -275,9 +275,6 @@ module coalescer_pipe (
         issue_bits[29:14] = ({16{take_eop}} & {2'b00, eop_bits[28:15]}) |
                             ({16{take_defer}} & defer_head[26:11]) |
                             ({16{pick_rec}} & rec_data[111:96]);
-        issue_bits[157:30] = ({128{take_eop}} & eop_bits[268:141]) |
-                             ({128{take_defer}} & defer_head[154:27]) |
-                             ({128{pick_rec}} & rec_data);
         issue_bits[654] = (take_defer & defer_head[155]) | (pick_rec & rec_in_order);
         issue_bits[655] = (take_defer & defer_head[156]) | (pick_rec & rec_frame_last);
         issue_bits[656] = take_defer;
@@ -292,6 +289,7 @@ module coalescer_pipe (
     // ------------------------------------------------------------------
     reg          s1_valid;
     reg [BW-1:0] s1;
+    genvar       w, k;
 
     // Register the issued operation before it addresses the RAMs, whose
     // blocks are spread over the die
@@ -307,6 +305,35 @@ module coalescer_pipe (
     // registers, and every use of them is qualified by a valid bit.
     always @(posedge clk)
         s1 <= issue_bits;
+
+    // Register the record field of each source and choose it in S1, so that
+    // the takes of S0 do not drive 128 more bits of the issue select. Each
+    // group of 32 bits has its own copy of the choice.
+    reg  [127:0] s1_eop_record;
+    reg  [127:0] s1_defer_record;
+    reg  [127:0] s1_rec_record;
+    wire [127:0] s1_record;
+
+    always @(posedge clk) begin
+        s1_eop_record <= eop_bits[268:141];
+        s1_defer_record <= defer_head[154:27];
+        s1_rec_record <= rec_data;
+    end
+
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : record_choice
+            reg from_eop, from_defer, from_rec;
+            (* keep *)
+            always @(posedge clk) begin
+                from_eop <= take_eop;
+                from_defer <= take_defer;
+                from_rec <= pick_rec;
+            end
+            assign s1_record[32*w +: 32] = ({32{from_eop}} & s1_eop_record[32*w +: 32]) |
+                                           ({32{from_defer}} & s1_defer_record[32*w +: 32]) |
+                                           ({32{from_rec}} & s1_rec_record[32*w +: 32]);
+        end
+    endgenerate
 
     wire [10:0] read_queue = b_queue(s1);
     assign check_queue = read_queue;
@@ -352,7 +379,7 @@ module coalescer_pipe (
     end
 
     always @(posedge clk) begin
-        s2 <= s1;
+        s2 <= {s1[BW-1:158], s1_record, s1[29:0]};
         s2_ctl_queue <= control_write_queue;
         s2_ctl_data <= control_write_data;
     end
@@ -365,7 +392,6 @@ module coalescer_pipe (
     reg [511:0] line_read_data;
     reg [511:0] line_shares;
 
-    genvar w, k;
     generate
         for (w = 0; w < 8; w = w + 1) begin : line_check
             always @(posedge clk)
@@ -573,8 +599,9 @@ module coalescer_pipe (
                                        s3_base_ctx[C_TD]);
 
     // S4 registers of the precompute
-    reg [3:0]   skip;
-    reg [3:0]   skip_behind;
+    reg [3:0]   skip_kept_reg, skip_moved_reg, behind_kept_reg, behind_moved_reg;
+    reg         skip_pick, behind_pick;
+    reg [3:0]   s4_bit_s;
     reg         s3_same_skip;
     reg         s3_same_ctx;
     reg         s4_advanced_behind;
@@ -614,12 +641,25 @@ module coalescer_pipe (
     always @(posedge clk)
         s4_loop_line <= s3_same;
 
-    // Keep copies of the same-queue flag for the skip select and for the
-    // context loop, next to the context stage
+    // Keep the slot of a record one-hot beside the context stage, apart from
+    // the index in the bundle, which also feeds S5 and the engine command
+    (* keep *)
+    always @(posedge clk)
+        s4_bit_s <= 4'b0001 << s3_slot;
+
+    // Keep copies of the same-queue flag for the skip select, for the
+    // context loop and for the base context, next to the context stage. The
+    // loop copy of the context has one for its head fields and one for each
+    // window line, because a single flag clearing 400 registers took a
+    // routing delay of 1.4 ns.
+    reg         s3_same_base;
+    reg         s3_same_head;
     (* keep *)
     always @(posedge clk) begin
         s3_same_skip <= s3_valid & (b_queue(s3) == b_queue(s2));
         s3_same_ctx <= s3_valid & (b_queue(s3) == b_queue(s2));
+        s3_same_base <= s3_valid & (b_queue(s3) == b_queue(s2));
+        s3_same_head <= s3_valid & (b_queue(s3) == b_queue(s2));
     end
 
     // A queue that is not live has no trusted context. Clear up in the base
@@ -629,7 +669,7 @@ module coalescer_pipe (
     // with an init or a teardown done, which set up themselves.
     always @(posedge clk) begin
         s4 <= s3;
-        s4_base_ctx <= s3_same_ctx ? 144'd0 : {s3_base_ctx[143:1], s3_base_ctx[C_UP] & live_bit};
+        s4_base_ctx <= s3_same_base ? 144'd0 : {s3_base_ctx[143:1], s3_base_ctx[C_UP] & live_bit};
         s4_dec_line <= s3_line;
         s4_k <= s3_k;
         s4_j3 <= s3_gap[2:0];
@@ -663,22 +703,29 @@ module coalescer_pipe (
     wire [7:0] s4_bad_syndrome = s4_syndromes[8*s4_bad_word +: 8];
 
     // Context after an advance: the result without it, with the fields that
-    // an advance sets
+    // an advance sets. Each window line and the head fields take their own
+    // copy of the completion.
     function [143:0] advanced_of;
         input [143:0] kept;
         input [13:0]  open_line;
         input [3:0]   mask;
         input         refill;
         input [104:0] window;
+        input [7:0]   moved;
+        integer       l;
         begin
             advanced_of = kept;
-            advanced_of[C_RP] = refill;
-            advanced_of[C_POIS] = 1'b0;
-            advanced_of[C_WSLOT +: 2] = 2'd0;
-            advanced_of[C_FILL +: 4] = mask;
-            advanced_of[C_PEND +: 4] = mask;
-            advanced_of[C_OPEN +: 14] = open_line;
-            advanced_of[C_WIN +: 105] = window;
+            if (moved[0]) begin
+                advanced_of[C_RP] = refill;
+                advanced_of[C_POIS] = 1'b0;
+                advanced_of[C_WSLOT +: 2] = 2'd0;
+                advanced_of[C_FILL +: 4] = mask;
+                advanced_of[C_PEND +: 4] = mask;
+                advanced_of[C_OPEN +: 14] = open_line;
+            end
+            for (l = 0; l < 7; l = l + 1)
+                if (moved[l + 1])
+                    advanced_of[C_WIN + 15*l +: 15] = window[15*l +: 15];
         end
     endfunction
 
@@ -686,15 +733,17 @@ module coalescer_pipe (
     // when the other one applies (see S5), so the incoming context is an OR
     // of two registers. The loop copy holds the result with and without the
     // advance, and the registered completion picks one in the same LUT.
-    reg  [143:0] s5_loop_kept;
-    reg          s5_loop_moved;
+    reg  [C_WIN - 1:0] s5_loop_head;
+    reg  [9:0]   s5_loop_tail;
+    wire [143:0] s5_loop_kept;
+    reg          s5_loop_moved_head;
+    wire [7:0]   s5_loop_moved;
     reg  [13:0]  s5_loop_open;
     reg  [3:0]   s5_loop_mask;
     reg          s5_loop_refill;
-    reg  [104:0] s5_loop_window;
-    wire [143:0] loop_ctx = s5_loop_moved ? advanced_of(s5_loop_kept, s5_loop_open, s5_loop_mask,
-                                                        s5_loop_refill, s5_loop_window)
-                                          : s5_loop_kept;
+    wire [104:0] s5_loop_window;
+    wire [143:0] loop_ctx = advanced_of(s5_loop_kept, s5_loop_open, s5_loop_mask, s5_loop_refill,
+                                        s5_loop_window, s5_loop_moved);
     wire [143:0] ctx_in = loop_ctx | s4_base_ctx;
     wire [13:0]  s4_line_mask = 14'h3FFF >> (4'd15 - s4_k);
     wire [2:0]   s4_kind = b_kind(s4);
@@ -725,6 +774,7 @@ module coalescer_pipe (
     wire [104:0] win_base = s4_wf_merge ? (in_win | s4_aux[104:0]) : in_win;
     wire [6:0]   written_bits = written_of(win_base);
 
+    wire [3:0]   skip = skip_pick ? skip_moved_reg : skip_kept_reg;
     wire [13:0]  adv_open = (in_open + {10'd0, skip}) & s4_line_mask;
     reg  [104:0] adv_win;
     reg  [14:0]  adv_line;
@@ -747,18 +797,20 @@ module coalescer_pipe (
 
     // Window line that the record or line falls in, with both hits from S3
     wire [2:0]   jw3 = loop_advanced ? s4_jw3_skip : s4_j3;
-    wire [3:0]   bit_s = 4'b0001 << s4_slot;
+    wire [3:0]   bit_s = s4_bit_s;
     wire [7:0]   line_hit;
     wire [7:1]   line_dup;
     wire [7:1]   line_full;
     wire [14:0]  wline_part [1:7];
 
-    // Check every window line in parallel and pick the one hit
+    // Check every window line in parallel and pick the one hit. Only
+    // records use the duplicate and full checks, so they read the incoming
+    // window without the nodes that a WF brings.
     generate
         for (w = 0; w < 8; w = w + 1) begin : window_line
             assign line_hit[w] = loop_advanced ? s4_hit_skip[w] : s4_hit[w];
             if (w > 0) begin : check
-                wire [14:0] entry = win_base[15*(w-1) +: 15];
+                wire [14:0] entry = in_win[15*(w-1) +: 15];
                 assign line_dup[w] = entry[4] | (|(entry[3:0] & bit_s));
                 assign line_full[w] = ((entry[3:0] | bit_s) == 4'b1111);
                 assign wline_part[w] = {15{line_hit[w]}} & entry;
@@ -950,7 +1002,7 @@ module coalescer_pipe (
                         e_code = 8'h01;
                     end else if (!s4_stale && j_open) begin
                         // Merge into the open line
-                        if (in_fill[s4_slot]) begin
+                        if (|(in_fill & bit_s)) begin
                             reject = 1'b1;
                             e_code = 8'h02;
                         end else begin
@@ -1158,12 +1210,16 @@ module coalescer_pipe (
     // the advance taken apart so that the completion only picks one of two
     wire [3:0]  skip_kept = skip_of(written_next | s3_merge_written, td);
     wire [3:0]  skip_moved = skip_of(written_after(written_bits, in_td) | s3_merge_written, in_td);
-    wire [3:0]  skip_next = complete ? skip_moved : skip_kept;
-
+    // Register both counts and let a copy of the registered completion pick
+    // one, since the completion is too late to select them here
     (* keep *)
     always @(posedge clk) begin
-        skip <= s3_same_skip ? skip_next : s3_skip_base;
-        skip_behind <= s3_same_skip ? skip_next : s3_skip_base;
+        skip_moved_reg <= s3_same_skip ? skip_moved : s3_skip_base;
+        behind_moved_reg <= s3_same_skip ? skip_moved : s3_skip_base;
+        skip_kept_reg <= s3_same_skip ? skip_kept : s3_skip_base;
+        behind_kept_reg <= s3_same_skip ? skip_kept : s3_skip_base;
+        skip_pick <= complete;
+        behind_pick <= complete;
     end
 
     // Decode the kind and check the generation of the operation behind a
@@ -1196,6 +1252,7 @@ module coalescer_pipe (
     // value that is ready at the start of the cycle, and the registered
     // completion chooses in S4. No carry chain or context loop is in either
     // path.
+    wire [3:0]  skip_behind = behind_pick ? behind_moved_reg : behind_kept_reg;
     wire [3:0]  behind_low = s3_lines[3:0];
     reg  [7:0]  behind_hit;
     reg  [7:0]  behind_hit_skip;
@@ -1311,9 +1368,11 @@ module coalescer_pipe (
     // S5 merge
     // ------------------------------------------------------------------
     reg         s5_o_valid, s5_o_kind, s5_o_partial, s5_o_pois;
-    reg         s5_o_reserve, s5_o_fill, s5_o_moved;
+    reg         s5_o_reserve, s5_o_fill;
     reg [143:0] s5_kept_ctx;
-    reg         s5_moved;
+    reg         s5_moved_head;
+    wire [7:0]  s5_moved;
+    reg         s5_o_moved;
     reg [13:0]  s5_moved_open;
     reg [3:0]   s5_moved_mask;
     reg         s5_moved_refill;
@@ -1358,7 +1417,6 @@ module coalescer_pipe (
         if (s4_kind == OP_REC)
             s5[541:30] <= {4{s4_entry}};
         s5_kept_ctx <= ctx_kept;
-        s5_moved <= complete;
         s5_moved_open <= adv_open;
         s5_moved_mask <= adv_mask;
         s5_moved_refill <= moved_refill;
@@ -1370,7 +1428,6 @@ module coalescer_pipe (
         // mark the store-out GM that fills it
         s5_o_reserve <= c_valid & (c_kind == CMD_STOREOUT);
         s5_o_fill <= (s4_kind == OP_GM) & s4_aux[105];
-        s5_o_moved <= complete;
         s5_o_partial <= o_partial;
         s5_o_pois <= o_pois;
         s5_o_line <= o_line;
@@ -1412,17 +1469,41 @@ module coalescer_pipe (
     // every context bit.
     (* keep *)
     always @(posedge clk) begin
-        s5_loop_kept <= s3_same_ctx ? ctx_kept : 144'd0;
-        s5_loop_moved <= complete;
-        s5_loop_open <= s3_same_ctx ? adv_open : 14'd0;
-        s5_loop_mask <= s3_same_ctx ? adv_mask : 4'd0;
-        s5_loop_refill <= s3_same_ctx & moved_refill;
-        s5_loop_window <= s3_same_ctx ? adv_win : 105'd0;
+        s5_loop_head <= s3_same_head ? ctx_kept[C_WIN - 1:0] : {C_WIN{1'b0}};
+        s5_loop_tail <= s3_same_head ? ctx_kept[143:C_WIN + 105] : 10'd0;
+        s5_loop_moved_head <= complete;
+        s5_loop_open <= s3_same_head ? adv_open : 14'd0;
+        s5_loop_mask <= s3_same_head ? adv_mask : 4'd0;
+        s5_loop_refill <= s3_same_head & moved_refill;
+        s5_moved_head <= complete;
+        s5_o_moved <= complete;
     end
 
-    assign s5_ctx = s5_moved ? advanced_of(s5_kept_ctx, s5_moved_open, s5_moved_mask,
-                                           s5_moved_refill, s5_moved_window)
-                             : s5_kept_ctx;
+    generate
+        for (w = 0; w < 7; w = w + 1) begin : loop_window
+            reg [14:0] kept_line, moved_line;
+            reg        same, moved, moved_s5;
+            (* keep *)
+            always @(posedge clk) begin
+                same <= s3_valid & (b_queue(s3) == b_queue(s2));
+                kept_line <= same ? ctx_kept[C_WIN + 15*w +: 15] : 15'd0;
+                moved_line <= same ? adv_win[15*w +: 15] : 15'd0;
+                moved <= complete;
+                moved_s5 <= complete;
+            end
+            assign s5_loop_kept[C_WIN + 15*w +: 15] = kept_line;
+            assign s5_loop_window[15*w +: 15] = moved_line;
+            assign s5_loop_moved[w + 1] = moved;
+            assign s5_moved[w + 1] = moved_s5;
+        end
+    endgenerate
+    assign s5_loop_moved[0] = s5_loop_moved_head;
+    assign s5_moved[0] = s5_moved_head;
+    assign s5_loop_kept[C_WIN - 1:0] = s5_loop_head;
+    assign s5_loop_kept[143:C_WIN + 105] = s5_loop_tail;
+
+    assign s5_ctx = advanced_of(s5_kept_ctx, s5_moved_open, s5_moved_mask, s5_moved_refill,
+                                s5_moved_window, s5_moved);
 
     // Merge the slots; the line loop
     wire [511:0] s5_data = b_data(s5);

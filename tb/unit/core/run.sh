@@ -112,8 +112,10 @@ plant teardown_into_busy_pipeline coalescer_pipe.v \
     "~take_defer;"
 
 plant skip_without_advance coalescer_pipe.v \
-    "wire [3:0]  skip_next = complete ? skip_moved : skip_kept;" \
-    "wire [3:0]  skip_next = skip_kept;"
+    "skip_moved_reg <= s3_same_skip ? skip_moved : s3_skip_base;
+        behind_moved_reg <= s3_same_skip ? skip_moved : s3_skip_base;" \
+    "skip_moved_reg <= s3_same_skip ? skip_kept : s3_skip_base;
+        behind_moved_reg <= s3_same_skip ? skip_kept : s3_skip_base;"
 plant no_store_out_place coalescer_pipe.v \
     "s5_o_reserve <= c_valid & (c_kind == CMD_STOREOUT);
         s5_o_fill <= (s4_kind == OP_GM) & s4_aux[105];" \
