@@ -36,7 +36,8 @@ working cases through the cached far tail of the store engine as it was
 built, row 87 with the case written for it. Row 92 was found while the fix
 of row 74 was tested, and row 98 by the full-device and out-of-context
 runs of the interrupt unit. Rows 96 and 97 were found by reading the
-routed paths of the full device net by net.
+routed paths of the full device net by net. Rows 103 and 104 were found
+by listing the slowest paths of the out-of-context runs of the coalescer.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -54,8 +55,9 @@ they pass at present or not, and a failing case stays listed as a miss.
 
 * Row 1 is covered by the pin plan check of the flow, rows 60 to 62, 96
   and 97 by place and route runs of the flow, row 98 by out-of-context
-  runs with ``tb_intr``, and row 59 by the build stamp of the testbench.
-* Rows 11, 16, 28, 33, 49, 64, 65, 72 and 92 are covered by a unit
+  runs with ``tb_intr``, rows 81, 103 and 104 by out-of-context runs with
+  ``tb_coalescer``, and row 59 by the build stamp of the testbench.
+* Rows 11, 16, 28, 33, 49, 64, 65, 72, 80 and 92 are covered by a unit
   testbench alone, or at the top level only by a run that does not aim at them.
 * Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
   58 and 87 have no fix yet, and rows 46, 56 and 57 have none possible.
@@ -1202,12 +1204,16 @@ they pass at present or not, and a failing case stays listed as a miss.
        operation one ahead has the same queue, ``tb_coalescer`` still
        passes (found by planting both faults at cf6af67).
      - medium
-     - None yet in the tests. The testbench compares the registered check
-       with its direct form in every cycle, which shows that the
-       precompute follows the context, but a case with an engine
-       operation of an old generation is still missing.
-     - Unit: the direct-form check of ``tb_coalescer`` only. Whether a
-       top-level case sends such a GM was not checked.
+     - Covered in the tests. A unit case disables and enables 40 queues 0
+       to 39 cycles after the record that completes a window line by a
+       store-out, and on 4 of them the store-out GM of the old life
+       reaches S4 right behind the init. With the check taken from the
+       base context, that case fails and the testbench without it passes
+       (design of 8db1bf8). The check forced true is also caught by the direct-form
+       check, because records carry an arbitrary generation bit.
+     - Unit: ``tb_coalescer`` queue enabled again, planted faults
+       ``generation_always_matches`` and ``generation_from_base``. Whether
+       a top-level case sends such a GM was not checked.
    * - 81
      - Coalescer short of its out-of-context aim of 100 MHz
      - The unit placed and routed alone at grade 8 (``flow/ooc.sh
@@ -1226,10 +1232,14 @@ they pass at present or not, and a failing case stays listed as a miss.
        and the completion picks the context result after the register
        (Line coalescer, Pipeline and Operations and issue). At grade 7
        the unit now meets 75 MHz with 91.3 MHz on seed 1 (68.7 at
-       bd78aeb). What is left is routing inside the S4 loop, which the
-       unit placed alone does not keep together.
-     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
-       1 and 2 and at grade 7 on seed 1.
+       bd78aeb). With the register copies of row 103 and the issue select
+       of row 104 the unit reaches 99.2 and 99.7 MHz at 8db1bf8 (96.7 and
+       92.3 at a4c9d38), still short of the aim. Its slowest endpoints
+       then lie in the S4 loop, the control word path of S3, the output
+       queue and the store engine within 0.4 ns of each other. At grade 7
+       it reaches 79.1 and 80.9 MHz on seeds 1 and 2 at 8db1bf8.
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grades 8 and 7 on
+       seeds 1 and 2.
    * - 82
      - The pick still reaches the message FIFO of the vector unit
      - ``intr_ready`` is the scheduler's interrupt pick, and the message
@@ -1459,3 +1469,45 @@ they pass at present or not, and a failing case stays listed as a miss.
        (``no_clash_wait``). Top level: the interrupt and timeout cases in
        the short run. Runs: ``flow/ooc.sh intr_unit``. The full device was
        not placed and routed with the change.
+   * - 103
+     - Synthesis merges the copies of the loop registers
+     - The completion of S4 is registered for the loop copy of the context
+       and for the forwarding copy, and the queue compare that clears the
+       loop copy has copies of its own. Registers with the same input are
+       merged by yosys unless each is a register of its own name with
+       ``keep``, and the bits of a vector register are merged even then.
+       At a4c9d38 one flip-flop of the completion drove 278 loads and one
+       of the queue compare 140, and the slot of a record in S4 shared its
+       flip-flops with the index of the operation bundle. Out of context
+       the first net of the completion took 1.4 ns on the slowest paths of
+       seed 1 (96.7 MHz), and in the routed device the slowest path of
+       every seed starts there (run record of a4c9d38).
+     - medium
+     - Each window line and the head fields have registers of their own
+       for the completion and the queue compare, the forwarding copy has
+       its own, the slot is a one-hot register beside S4, and both skip
+       counts are registered so that the completion picks one after the
+       register (Line coalescer, Pipeline). The unit reaches 99.2 and
+       99.7 MHz at 8db1bf8. The routed device was not run at that commit.
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
+       1 and 2. Unit: ``tb_coalescer`` with the planted fault
+       ``skip_without_advance``, which now takes the registered count
+       without the advance.
+   * - 104
+     - The issue takes drive the whole record field
+     - The takes of S0 selected 128 bits of record data as well as the
+       kind, queue, index and flags of the issued operation, so each take
+       drove about 170 LUTs. Out of context at a4c9d38 (seed 2) the path
+       from the quiet flag through the takes to the S1 register took 10.9
+       ns, two of its nets 2.8 ns each, and in the routed device the same
+       select drives about 130 LUTs from X23 to X70 (run record of
+       a4c9d38).
+     - medium
+     - The record field of each source is registered as it stands and S1
+       chooses it with registered copies of the takes, one for each 32
+       bits, so the takes drive about 40 bits (Line coalescer, Operations
+       and issue). At 8db1bf8 the slowest path into S1 takes 8.2 and 7.7
+       ns on seeds 1 and 2, against 10.0 and 10.9 ns at a4c9d38 (listed
+       from the SDF of each run, Line coalescer, Resources and timing).
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
+       1 and 2. Unit: ``tb_coalescer``, every case.

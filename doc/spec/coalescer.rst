@@ -344,8 +344,20 @@ it without an advance and once with the fields that an advance sets (open
 line, ``fill``, ``pend``, ``wslot``, ``poisoned``, ``refill`` and the
 window), and a registered copy of the completion picks one after the
 register. In the loop copy that pick shares a LUT with the OR of the base
-context. The completion thus drives two registers and the image fields
+context. The completion thus drives a few registers and the image fields
 instead of every context bit.
+
+No single register may drive the whole context. Each window line and the
+head fields of the loop copy have their own registers of the completion
+and of the queue compare that clears them, and the forwarding copy has its
+own registers of the completion. Each copy is a register of its own name
+with the ``keep`` attribute, because synthesis merges the bits of a vector
+register that share an input, and merges a register without ``keep`` into
+one with it. Before the copies, one register of the completion drove 278
+loads at a4c9d38 (Design review, row 103). The slot of the record in S4 is
+likewise a one-hot register of its own beside the context stage, apart
+from the index in the operation bundle, which also feeds S5 and the engine
+command.
 
 A queue that is not live has no trusted context, so S3 clears ``up`` of the
 base context when the control word read in S1 does not carry the live tag.
@@ -409,10 +421,12 @@ operation ahead has the same queue and completes its line picks one set.
 The skip count n of every operation is registered as it enters S4. S3 takes
 it from the base context. When the operation one ahead has the same queue,
 S4 takes it from its own result instead, and works out the count after its
-advance and the count without one in parallel, so that the completion only
-picks one of them. No carry chain is left in either loop. The seven window
-lines are checked in parallel and the hit picks the result, so the S4 loop
-holds the adder of the new open line and otherwise only selects.
+advance and the count without one in parallel. Both counts are registered,
+and a registered copy of the completion picks one in the next cycle, so the
+completion does not reach the count. No carry chain is left in either
+loop. The seven window lines are checked in parallel and the hit picks the
+result, so the S4 loop holds the adder of the new open line and otherwise
+only selects.
 
 S3 also registers the kind flags that S4 needs (a record in range, the
 same and not stale, a GM of a line that is not a far line, a WF that
@@ -460,9 +474,13 @@ queue, index, record and flag fields. Every use of those fields is
 qualified by the operation kind. Each source is first found ready on its
 own terms, and the priority then masks the lower ones, so no take waits
 for the one above it. The select is an AND-OR of the takes for every
-bit. The record fields are selected whenever no other source is ready,
-without the record's own terms, so that ``rec_ready`` and the select share
-no logic.
+bit. The 128-bit record field of each source (engine, deferral buffer and
+record stream) is registered as it stands, and S1 chooses one with
+registered copies of the takes, one copy for each 32 bits. The takes
+therefore drive about 40 bits of the select instead of 170 (Design
+review, row 104). The record fields are selected whenever no other source
+is ready, without the record's own terms, so that ``rec_ready`` and the
+select share no logic.
 
 A record is issued only when none of the following holds. The conditions
 are registered, so each refers to the cycle before the issue, and each
@@ -1294,8 +1312,8 @@ Cycle table
 The table gives issue slots per record in steady state, for one record
 offered in every cycle. A GM takes one slot. At 75 MHz, 1.5 cycles per
 record is 50 M records/s. The measured column comes from the unit
-testbench (``tb/unit/core/run.sh``), which offers 4,096 records per
-pattern on a ring of 1,024 entries (16,352 records on 2,044 queues with
+testbench (``tb/unit/core/run.sh`` at 8db1bf8), which offers 4,096
+records per pattern on a ring of 1,024 entries (16,352 records on 2,044 queues with
 rings of 64 for the spread pattern) and counts the cycles from the first to
 the last record taken. Stage S1 adds one cycle of latency to every
 operation and leaves these figures unchanged.
@@ -1317,7 +1335,7 @@ operation and leaves these figures unchanged.
      - 0, 1, 2, 4, 5, 6, 3, 8, 9, 10, 7, ...
      - 4 + 1 GM
      - 1.25
-     - 1.249
+     - 1.248
    * - one queue, one swap per line
      - 0, 1, 2, 4, 3, 5, 6, 8, 7, ...
      - 4 + 1 GM
@@ -1327,7 +1345,7 @@ operation and leaves these figures unchanged.
      - 12-15, 8-11, 4-7, 0-3, 28-31, 24-27, ...
      - 4 + 3/4 GM
      - 1.19
-     - 1.187
+     - 1.189
    * - many queues, each in order
      - queue 0 index 0, queue 1 index 0, ..., queue 0 index 1, ...
      - 4
@@ -1472,6 +1490,18 @@ synthesized with and without them.
      - 87.3 MHz
      - 91.3 MHz
      - not run
+   * - the same with the store engine and output queue of a4c9d38
+     - 96.7 MHz
+     - 92.3 MHz
+     - not run
+     - not run
+   * - copies of the completion and the queue compare for each window
+       line, skip counts registered with and without the advance, slot
+       beside S4, record field chosen in S1 (8db1bf8)
+     - 99.2 MHz
+     - 99.7 MHz
+     - 79.1 MHz
+     - 80.9 MHz
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -1743,12 +1773,67 @@ speed 8 by the S4 loop (97.6 and 87.3 MHz, Design review, row 81), and at
 speed 7 the unit meets the 75 MHz requirement on seed 1 with 91.3 MHz.
 Seed 2 was not run at speed 7.
 
+Run again at a4c9d38, which adds the store engine and output queue changes
+of main, the unit reaches 96.7 and 92.3 MHz. Beyond the one critical path
+that nextpnr reports, the 25 slowest endpoints of each run were listed from
+the SDF file that nextpnr writes (``--sdf``), with a longest-path script
+that is not part of the repository. On seed 1 nearly every one of them
+starts at the registered completion of the loop copy, which synthesis had
+merged with the completion register of the forwarding copy, so that one
+flip-flop drove 278 loads and its first net took 1.4 ns. The same register
+starts the slowest path on every seed of the routed device at a4c9d38
+(run record of a4c9d38). On seed 2 the store engine limits the unit, and
+the next path is the issue select, where the takes drive 170 bits of the
+select through two nets of 2.8 ns. Both paths are routing for the most
+part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slowest path
+     - Delay
+   * - speed 8, seed 1 (a4c9d38)
+     - S4, from the registered completion of the loop copy through the
+       window of the advance and the deferral of a record to the quiet
+       flag of the issue holds
+     - 10.34 ns (2.19 ns logic)
+   * - speed 8, seed 2 (a4c9d38)
+     - store engine, from the row match of the slow path to the clock
+       enable of the store data RAM read address
+     - 10.83 ns (2.19 ns logic)
+   * - speed 8, seed 1 (8db1bf8)
+     - S3, from the registered hit of a control word write through the
+       ring size masks and the distance to the registered stale flag after
+       an advance
+     - 10.08 ns (2.72 ns logic)
+   * - speed 8, seed 2 (8db1bf8)
+     - S4, from the loop copy of the advanced mask through the
+       classification of a record to the context result
+     - 10.03 ns (2.19 ns logic)
+
+At 8db1bf8 the copies of the completion and of the queue compare are
+registers of their own, the skip count no longer waits for the completion,
+and the issue takes drive 40 bits. The unit reaches 99.2 and 99.7 MHz,
+just short of the aim on both seeds, with 20,362 LUT4, 365 CCU2C, 986
+LUT RAM, 19,070 flip-flops and 113 EBR (yosys). Each placement took 10 to
+11.5 minutes on one thread, the two seeds side by side. The slowest
+endpoints of both seeds are now spread over the S4 loop, the control word
+path of S3, the output queue and the store engine, within 0.4 ns of each
+other, so the remaining gap is a matter of placement rather than of one
+path. At speed 7 the unit reaches 79.1 and 80.9 MHz on seeds 1 and 2,
+both limited by the S4 loop into the context result. It meets the 75 MHz
+requirement, with less margin than the 91.3 MHz of 8e430e5 on seed 1.
+Speed 7 was not run at a4c9d38, so how much of that loss the copies cause
+and how much the store engine and output queue of a4c9d38 cause is not
+known.
+
 Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then twenty copies of the RTL with a fault planted in each,
-``JOBS`` at a time. Set ``BUILD`` to
+Verilator and then twenty-two copies of the RTL with a fault planted in
+each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
 .. list-table::
@@ -1863,9 +1948,14 @@ place its output elsewhere than ``build/core/unit``.
    * - ``tb_coalescer``, kind flags
      - in every cycle, the kind flags and the generation check that S3
        registers for S4 against their direct forms
-     - pass. No engine operation of an old generation reaches S4, so a
-       wrong check would change nothing else that the testbench sees
-       (Design review, row 80).
+     - pass
+   * - ``tb_coalescer``, queue enabled again
+     - on 40 queues, line 4 leaves by a store-out and the queue is disabled
+       and enabled again 0 to 39 cycles after the record that completes
+       it, so that the store-out GM of the old life may reach S4 after the
+       init, then the new life fills lines 0 to 4
+     - pass, 4 GMs of an old generation reach S4, each right behind its
+       init, and every new life ends at written index 20
    * - ``tb_coalescer``, output order
      - in every case, each full line that a record completed in the open
        line or by a store-out leaves after the lines that records
@@ -1890,8 +1980,10 @@ place its output elsewhere than ``build/core/unit``.
        never used, a run joined at the cached tail one line short, a link
        write of a fast far decision dropped when a reader read displaces
        it, the parked tail never used, a parked tail newer than the link
-       RAM overwritten by the cached one
-     - each caught (c38e23d)
+       RAM overwritten by the cached one, the generation check of S4
+       forced true, the generation check taken from the base context also
+       behind an operation of the same queue
+     - each caught (e693692)
 
 The far rows give the figures of c38e23d (``tb/unit/core/run.sh``). The
 planted fault of the far tail is caught by the case of three queues, whose
@@ -1899,7 +1991,12 @@ third queue misses both tails, the cached tail never used by the limit of
 the far lines in order, and the parked tail never used by the limit of two
 queues in turn. Records held at 3 or 4 commands are not caught, although the bound
 derivation shows that either lets records alone reach the engine bound.
-The far run case needs records at 5 commands to stop.
+The far run case needs records at 5 commands to stop. The generation
+check taken from the base context is caught only by the case of a queue
+enabled again, and the testbench without that case passes with it. The
+check forced true is also caught by the direct-form check of the kind
+flags, because a record carries whatever generation bit the engine stream
+held when it issued.
 
 The testbench offers a record in every cycle and takes every output item
 at once, except in the line count case with the output stalled. It does
