@@ -2025,7 +2025,7 @@ place its output elsewhere than ``build/core/unit``.
        early (``early_pace_turn``), the generation check of S4 forced
        true, the generation check taken from the base context also behind
        an operation of the same queue
-     - each caught (MERGE_COMMIT)
+     - each caught (443b397)
 
 The far rows give the figures of c38e23d (``tb/unit/core/run.sh``). The
 planted fault of the far tail is caught by the case of three queues, whose
