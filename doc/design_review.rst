@@ -34,9 +34,11 @@ runs after its jobs were made to overlap, and rows 84 to 86 by the
 full-device place and route runs. Rows 87 and 88 were found by
 working cases through the cached far tail of the store engine as it was
 built, row 87 with the case written for it. Row 92 was found while the fix
-of row 74 was tested, and row 98 by the full-device and out-of-context
-runs of the interrupt unit. Rows 96 and 97 were found by reading the
-routed paths of the full device net by net. Rows 103 and 104 were found
+of row 74 was tested, and rows 98 and 99 by the full-device and
+out-of-context runs of the interrupt unit and the control CPU. Rows 96
+and 97 were found by reading the routed paths of the full device net by
+net. Rows 109 and 110 were found by the full-device runs of a4c9d38 and
+the out-of-context runs of the transmit link. Rows 103 and 104 were found
 by listing the slowest paths of the out-of-context runs of the coalescer.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
@@ -54,9 +56,10 @@ runs of ``make -C tb full`` outside CI. Unit means a unit testbench in
 they pass at present or not, and a failing case stays listed as a miss.
 
 * Row 1 is covered by the pin plan check of the flow, rows 60 to 62, 96
-  and 97 by place and route runs of the flow, row 98 by out-of-context
-  runs with ``tb_intr``, rows 81, 103 and 104 by out-of-context runs with
-  ``tb_coalescer``, and row 59 by the build stamp of the testbench.
+  and 97 by place and route runs of the flow, rows 98 and 99 by
+  out-of-context runs with the unit testbenches, rows 81, 103 and 104 by
+  out-of-context runs with ``tb_coalescer``, and row 59 by the build stamp
+  of the testbench.
 * Rows 11, 16, 28, 33, 49, 64, 65, 72, 80 and 92 are covered by a unit
   testbench alone, or at the top level only by a run that does not aim at them.
 * Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
@@ -1467,8 +1470,40 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Unit: ``tb_intr`` checks every word read against the words written
        (``stale_forward``) and that no vector is picked twice in a row
        (``no_clash_wait``). Top level: the interrupt and timeout cases in
-       the short run. Runs: ``flow/ooc.sh intr_unit``. The full device was
-       not placed and routed with the change.
+       the short run. Runs: ``flow/ooc.sh intr_unit``, and ``make pnr
+       RIPUP=`` at b6736d8, where grade 8 seed 1 meets every clock
+       (``core_clk`` 75.95 MHz) with a worst slack of 2.44 ns inside the
+       unit. At grade 7 (seed 1) one endpoint of the unit fails by 0.84 ns,
+       the ``Q_TIMEOUT`` copy behind the register bus address decode that
+       the unit shares with the control block.
+   * - 99
+     - The execute state of the control CPU drives its enables from the
+       adder
+     - The execute state judged a load or store address (program range,
+       data range, register window, alignment) from the adder result and
+       used the halt decision as the enable of the 32-bit halt address,
+       the PC and the 57 bits of the bus payload. Seed 1 of 2f8b2bc at
+       grade 7 missed ``ctrl_clk`` with 48.56 MHz from ``operand_b`` to
+       ``halt_pc``. Out of context at a4c9d38 (grade 7, seed 1) the path
+       from the operand through the adder and the range compare into the
+       enable of ``halt_pc`` took 13.01 ns.
+     - medium
+     - The range checks decide only the state, the halt cause and the bus
+       request of a load or store, the halt address follows the PC until
+       a halt, and the payload of a window access is loaded whether or not
+       it halts (Specification, Control CPU, Resources and timing). The
+       cycle counts are unchanged. Out of context at 55c200d the CPU
+       reaches 81.51 and 83.83 MHz at grade 7 (seeds 1 and 2) against
+       76.84 and 78.31. A first attempt (cac0dc4) checked the address in
+       the memory state, which cost a register window access one cycle and
+       moved the firmware's accesses enough to fail ``bus_write_meeting``
+       and ``recovery_cpu_held``, so it was not kept.
+     - Unit: ``tb_cpu`` halt cases on misaligned, unmapped and window
+       accesses, ``tb_firmware`` and ``rv32i_selftest``. Top level: the
+       firmware cases of the short run. Runs: ``flow/ooc.sh control_cpu``,
+       and ``make pnr SPEED=7 RIPUP=`` at b6736d8 (seed 1), where
+       ``ctrl_clk`` reaches 63.18 MHz while ``core_clk`` misses at 67.87
+       MHz.
    * - 103
      - Synthesis merges the copies of the loop registers
      - The completion of S4 is registered for the loop copy of the context
@@ -1511,3 +1546,50 @@ they pass at present or not, and a failing case stays listed as a miss.
        from the SDF of each run, Line coalescer, Resources and timing).
      - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
        1 and 2. Unit: ``tb_coalescer``, every case.
+   * - 109
+     - A frame start is decided through the line table and three sequence
+       comparators
+     - The sender read the length of the slot at ``send_seq`` from the
+       512-entry line table (LUT RAM, one RAM and five multiplexer levels),
+       compared ``send_seq`` with ``head``, ``built`` and ``fresh_seq``,
+       and then decided the start that steps ``send_seq``, spends a credit
+       and drives the word selects. On seeds 2 and 3 of a4c9d38 that path
+       ran from ``send_seq`` into the credit count and ``rewind_pending``
+       over 12 to 13 LUT levels within 25 tiles (slack 0.21 and 0.35 ns at
+       75 MHz), and with rip-up it was the worst ``core_clk`` path of seed 1
+       (slack 0.18 ns). Out of context at a4c9d38 it had 9 levels (121.26
+       and 126.49 MHz on seeds 1 and 2).
+     - medium
+     - Every comparison and the slot length are registered for the value
+       that ``send_seq`` takes on the next edge, and a slot at ``built``
+       that is not at ``head`` takes its length from the build
+       (Specification, Transmit link, Start decision). Starts happen in the
+       same cycles as before, and the unit testbench prints the same frames,
+       latencies and counts at eacb11f as at a4c9d38. The table has a
+       second LUT RAM read port, and with row 110 the link synthesizes to
+       223 more LUT4, 32 more distributed RAM cells and 78 more flip-flops
+       out of context (d7bc600).
+     - Unit: ``tb_tx_link`` checks every flag, distance and held length in
+       every cycle (planted fault ``lookahead``). Top level: the short run
+       and ``rate_one_queue``. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.
+   * - 110
+     - The skip and acknowledgement tests and the status decode feed the
+       sender through carry chains and seven levels
+     - With the start registered (eacb11f, a0b2057), the worst paths of the
+       link out of context ran from ``ack`` through two subtractions and a
+       comparison into ``fresh_seq``, then from ``ack`` through the range
+       test of a status word, a subtraction and an increment into
+       ``ack_gap`` (8.15 and 8.28 ns on seeds 1 and 2 at a0b2057). The
+       status word reached ``fifo_clear``, the frame selects and the event
+       registers over 7 levels through the restart decode (eb118fe).
+     - low
+     - The skip and range tests compare distances from ``unsent_seq`` that
+       are kept as registers, and each status word is decoded in the cycle
+       after the crossing against the fields of the word before. The word
+       acts one core cycle later, which the acknowledge delay, the window
+       and the credit count allow (Specification, Transmit link, Start
+       decision). At d7bc600 no ``core_clk`` path of the link has more than
+       6 levels, and the worst path is the replay RAM read into the word
+       register.
+     - Unit: ``tb_tx_link`` with every planted fault. Top level: the short
+       run. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.

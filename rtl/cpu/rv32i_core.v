@@ -202,10 +202,12 @@ module rv32i_core (
                              is_half ? {{16{load_half[15] && !funct3[2]}}, load_half} :
                              load_word;
 
+    // Keep the range checks of the access address off the PC and halt
+    // address enables of other instructions
     wire memory_access = is_load || is_store;
     wire fetch_halt    = pc >= PROGRAM_END;
-    wire execute_halt  = trap_cause != 4'd0 || (jumps && target[1]) ||
-                         (memory_access && (misaligned || bad_access));
+    wire execute_halt  = trap_cause != 4'd0 || (jumps && target[1]);
+    wire access_halt   = misaligned || bad_access;
 
     // Step through the states of one instruction
     always @(posedge clk or posedge rst) begin
@@ -289,16 +291,20 @@ module rv32i_core (
                         result <= alu_result;
 
                     if (execute_halt) begin
-                        halt_cause <= trap_cause != 4'd0 ? trap_cause :
-                                      (jumps && target[1]) ? CAUSE_JUMP_ALIGN :
-                                      misaligned ? CAUSE_DATA_ALIGN : CAUSE_ACCESS;
+                        halt_cause <= trap_cause != 4'd0 ? trap_cause : CAUSE_JUMP_ALIGN;
                         halted     <= 1'b1;
                         state      <= S_HALT;
-                    end else if (memory_access && to_window) begin
-                        bus_req <= 1'b1;
-                        state   <= S_BUS;
                     end else if (memory_access) begin
-                        state <= S_MEMORY;
+                        if (access_halt) begin
+                            halt_cause <= misaligned ? CAUSE_DATA_ALIGN : CAUSE_ACCESS;
+                            halted     <= 1'b1;
+                            state      <= S_HALT;
+                        end else if (to_window) begin
+                            bus_req <= 1'b1;
+                            state   <= S_BUS;
+                        end else begin
+                            state <= S_MEMORY;
+                        end
                     end else begin
                         pc            <= jumps ? target : pc_plus4;
                         write_pending <= writes_rd;
@@ -338,15 +344,18 @@ module rv32i_core (
     end
 
     // Keep the bus payload and the halt address through a reset, so that an
-    // access granted as the CPU enters its reset completes unchanged
+    // access granted as the CPU enters its reset completes unchanged. A
+    // window access that halts loads the payload too, which is harmless
+    // because it raises no request. The halt address follows the PC until
+    // the halt, and it is only read once halted is set.
     always @(posedge clk) begin
-        if (state == S_EXECUTE && !execute_halt && memory_access && to_window) begin
+        if (state == S_EXECUTE && memory_access && to_window) begin
             bus_we    <= is_store;
             bus_addr  <= sum[23:0];
             bus_wdata <= operand_b;
         end
 
-        if ((state == S_FETCH && fetch_halt) || (state == S_EXECUTE && execute_halt))
+        if (state != S_HALT)
             halt_pc <= pc;
     end
 
