@@ -155,15 +155,26 @@ module tb_top;
   endtask
 
   // Count the frame credits that the grant rule leaves on a quiet link,
-  // where only lines with three slots filled still count. Without a probe
-  // of that count, as on the stand-in and the netlist, none is assumed.
+  // where only the lines with slots filled still count. Without a probe of
+  // the three-slot count, as on the stand-in and the netlist, none is
+  // assumed, and without probes of the slot counts their forms are left out.
   function automatic integer idle_credits();
-    integer three, records, alone;
+    integer three, filled, later, records, alone;
     begin
 `ifdef TB_LINES_THREE
       three = `TB_LINES_THREE;
 `else
       three = 0;
+`endif
+`ifdef TB_FILLED_SLOTS
+      filled = `TB_FILLED_SLOTS;
+`else
+      filled = 4095;
+`endif
+`ifdef TB_LATER_SLOTS
+      later = `TB_LATER_SLOTS;
+`else
+      later = 4095;
 `endif
       idle_credits = 0;
       for (integer frames = 0; frames < asic.frame_credit_limit; frames = frames + 1) begin
@@ -172,6 +183,8 @@ module tb_top;
         // Frames keep 17 of the 440 units free for a timeout flush unless
         // every record can complete a three-slot line
         if (17 * ((records + alone) / 2) <= (three >= records ? 440 : 423)) idle_credits = frames + 1;
+        if (later < 256 && 17 * ((records + later) / 3) <= 423) idle_credits = frames + 1;
+        if (filled < 256 && 17 * (frames + 1 + filled / 4) <= 423) idle_credits = frames + 1;
       end
     end
   endfunction

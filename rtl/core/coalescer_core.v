@@ -29,6 +29,8 @@ module coalescer_core (
     output reg  [10:0]  store_used,
     output reg  [5:0]   out_lines_held,
     output reg  [11:0]  lines_three,
+    output reg  [11:0]  filled_slots,
+    output reg  [11:0]  later_slots,
     output reg          frame_done,
     output reg          frame_done_general,
     output reg          far_busy,
@@ -137,6 +139,8 @@ module coalescer_core (
     wire [19:0]  evt_counts;
     wire [11:0]  context_three;
     wire [11:0]  context_full;
+    wire [12:0]  context_filled;
+    wire [12:0]  context_later;
     wire [5:0]   far_waiting;
     wire         image_staged;
     wire         engine_settle;
@@ -177,6 +181,7 @@ module coalescer_core (
         .evt4_push(evt_push[1]), .evt4_bits(evt_bits[143:72]), .evt4_count(evt_counts[7:4]),
         .frame_done(placed), .frame_done_general(placed_general),
         .far_decided(evt_push[3]), .context_three(context_three), .context_full(context_full),
+        .context_filled(context_filled), .context_later(context_later),
         .far_waiting(far_waiting), .image_staged(image_staged),
         .engine_settle(engine_settle),
         .line_event_valid(open_event_valid), .line_event_queue(open_event_queue),
@@ -270,6 +275,9 @@ module coalescer_core (
     // scheduler, the one being pushed and the one in S5 included, full lines
     // waiting for their image, and far records not yet decided. Count the
     // lines with three slots filled, far records not yet decided included.
+    // Count the slots filled in open lines that are not full, in all and
+    // after the first of each line, and add the store entries, which hold
+    // every record of a window or far line.
     // The sums take two registered steps, so the counts reach the port two
     // cycles late and the frame done pulses one cycle late. The receive link
     // registers all of them again, and its frame count falls a cycle after
@@ -280,6 +288,8 @@ module coalescer_core (
     reg  [6:0]  full_lines;
     reg  [11:0] three_near;
     reg  [10:0] three_far;
+    reg  [12:0] filled_near;
+    reg  [12:0] later_near;
     reg  [10:0] used_first;
     reg         far_first;
     reg  [5:0]  queued_first;
@@ -287,6 +297,8 @@ module coalescer_core (
 
     wire [8:0]  held_sum  = {1'b0, held_near} + {2'd0, held_far} + {2'd0, full_lines};
     wire [12:0] three_sum = {1'b0, three_near} + {2'd0, three_far};
+    wire [13:0] filled_sum = {1'b0, filled_near} + {3'd0, used_first};
+    wire [13:0] later_sum  = {1'b0, later_near} + {3'd0, used_first};
 
     // The far path counts as busy while far records wait for the engine,
     // far lines wait for their image, or the engine has commands while far
@@ -304,9 +316,13 @@ module coalescer_core (
             full_lines         <= 7'd0;
             three_near         <= 12'd0;
             three_far          <= 11'd0;
+            filled_near        <= 13'd0;
+            later_near         <= 13'd0;
             used_first         <= 11'd0;
             out_lines_held     <= 6'd0;
             lines_three        <= 12'd0;
+            filled_slots       <= 12'd0;
+            later_slots        <= 12'd0;
             store_used         <= 11'd0;
             frame_done         <= 1'b0;
             frame_done_general <= 1'b0;
@@ -323,6 +339,8 @@ module coalescer_core (
             full_lines <= context_full[11:6] != 6'd0 ? 7'd64 : {1'b0, context_full[5:0]};
             three_near <= context_three;
             three_far  <= {1'b0, far_three} + {5'd0, far_waiting};
+            filled_near <= context_filled;
+            later_near <= context_later;
             used_first <= store_count;
 
             // Time the far path out
@@ -333,6 +351,8 @@ module coalescer_core (
             // Total, hold at the top, and send
             out_lines_held     <= held_sum[8:6] != 3'd0 ? 6'd63 : held_sum[5:0];
             lines_three        <= three_sum[12] ? 12'hFFF : three_sum[11:0];
+            filled_slots       <= filled_sum[13:12] != 2'd0 ? 12'hFFF : filled_sum[11:0];
+            later_slots        <= later_sum[13:12] != 2'd0 ? 12'hFFF : later_sum[11:0];
             store_used         <= used_first;
             frame_done         <= placed;
             frame_done_general <= placed_general;

@@ -78,6 +78,8 @@ module coalescer_pipe (
     input  wire         far_decided,
     output reg  [11:0]  context_three,
     output reg  [11:0]  context_full,
+    output reg  [12:0]  context_filled,
+    output reg  [12:0]  context_later,
     output reg  [5:0]   far_waiting,
     output wire         image_staged,
     output reg          engine_settle,
@@ -1880,6 +1882,16 @@ module coalescer_pipe (
         end
     endfunction
 
+    // Count the filled slots of an open line that is not full
+    function [1:0] open_filled;
+        input [3:0] mask;
+        reg [2:0] slots;
+        begin
+            slots = slots_of(mask);
+            open_filled = slots == 3'd4 ? 2'd0 : slots[1:0];
+        end
+    endfunction
+
     // Take the old context's lines out in S4 and the new context's lines in
     // from S5, so that no count logic follows the context loop. An init
     // over a context that was not live removes nothing, because that
@@ -1888,9 +1900,14 @@ module coalescer_pipe (
     wire       counted_after = s5_valid & s5_ctx[C_UP];
     wire [3:0] three_after = counted_after ? lines_at_three(s5_ctx) : 4'd0;
     wire [3:0] full_after = counted_after ? lines_full(s5_ctx) : 4'd0;
+    wire [1:0] filled_after = counted_after ? open_filled(s5_ctx[C_FILL +: 4]) : 2'd0;
+    wire [1:0] later_after = filled_after - {1'b0, filled_after != 2'd0};
     wire       far_sent = s5_valid & s5_c_valid & (s5_c_kind == CMD_FAR);
     reg  [3:0] s5_three_before;
     reg  [3:0] s5_full_before;
+    reg  [1:0] s5_filled_before;
+    reg  [1:0] s5_later_before;
+    wire [1:0] filled_before = counted_before ? open_filled(ctx_in[C_FILL +: 4]) : 2'd0;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -1898,6 +1915,10 @@ module coalescer_pipe (
             s5_full_before <= 4'd0;
             context_three <= 12'd0;
             context_full <= 12'd0;
+            s5_filled_before <= 2'd0;
+            s5_later_before <= 2'd0;
+            context_filled <= 13'd0;
+            context_later <= 13'd0;
             far_waiting <= 6'd0;
             engine_settle <= 1'b0;
         end else begin
@@ -1905,6 +1926,10 @@ module coalescer_pipe (
             s5_full_before <= counted_before ? lines_full(ctx_in) : 4'd0;
             context_three <= context_three + {8'd0, three_after} - {8'd0, s5_three_before};
             context_full <= context_full + {8'd0, full_after} - {8'd0, s5_full_before};
+            s5_filled_before <= filled_before;
+            s5_later_before <= filled_before - {1'b0, filled_before != 2'd0};
+            context_filled <= context_filled + {11'd0, filled_after} - {11'd0, s5_filled_before};
+            context_later <= context_later + {11'd0, later_after} - {11'd0, s5_later_before};
             far_waiting <= far_waiting + {5'd0, far_sent} - {5'd0, far_decided};
             engine_settle <= s5_valid & (b_kind(s5) == OP_GM || b_kind(s5) == OP_WF ||
                                          b_kind(s5) == OP_TL || b_kind(s5) == OP_TD);

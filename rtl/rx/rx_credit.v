@@ -17,6 +17,8 @@ module rx_credit #(
     input  wire [11:0] out_units_queued,
     input  wire [5:0]  out_lines_held,
     input  wire [11:0] lines_three,
+    input  wire [11:0] filled_slots,
+    input  wire [11:0] later_slots,
     input  wire        far_busy,
     input  wire [5:0]  far_queued,
     input  wire [4:0]  frame_limit,
@@ -44,6 +46,11 @@ module rx_credit #(
     // The rule needs only half of the three-slot count
     reg [11:0] three_arrived;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg [11:0] later_arrived;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The rule needs only a quarter of the filled slots
+    reg [11:0] filled_arrived;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [10:0] store_arrived;
     reg        far_arrived;
     reg [5:0]  queued_arrived;
@@ -56,6 +63,8 @@ module rx_credit #(
             units_arrived        <= 12'hFFF;
             held_arrived         <= 6'h3F;
             three_arrived        <= 12'hFFF;
+            filled_arrived       <= 12'hFFF;
+            later_arrived        <= 12'hFFF;
             store_arrived        <= 11'h7FF;
             far_arrived          <= 1'b1;
             queued_arrived       <= 6'h3F;
@@ -66,6 +75,8 @@ module rx_credit #(
             units_arrived        <= units_sent;
             held_arrived         <= out_lines_held;
             three_arrived        <= lines_three;
+            filled_arrived       <= filled_slots;
+            later_arrived        <= later_slots;
             store_arrived        <= store_used;
             far_arrived          <= far_busy;
             queued_arrived       <= far_queued;
@@ -119,8 +130,43 @@ module rx_credit #(
         end
     endfunction
 
+    // Rooms by frames in flight for the bound floor((N + S) / 3), one table
+    // for each remainder of S / 3
+    function automatic [14:0] room_thirds(input [4:0] frames, input [1:0] spare, input ahead,
+                                          input [13:0] per_frame, input [13:0] limit);
+        reg [14:0] records;
+        reg [14:0] room;
+        integer    f;
+        integer    r;
+        begin
+            room_thirds = 15'd0;
+            for (f = 0; f < 32; f = f + 1)
+                for (r = 0; r < 3; r = r + 1) begin
+                    records = 15'd4 * ({10'd0, f[4:0]} + {14'd0, ahead});
+                    room    = {1'b0, limit} - (records >> 2) * {1'b0, per_frame} -
+                              15'd17 * ((records + {13'd0, r[1:0]}) / 15'd3);
+                    room_thirds = room_thirds | (frames == f[4:0] && spare == r[1:0] ? room : 15'd0);
+                end
+        end
+    endfunction
+
+    // Split S into 17 floor(S / 3) and S mod 3
+    function automatic [12:0] split_thirds(input [7:0] slots);
+        reg [7:0] third;
+        integer   s;
+        begin
+            split_thirds = 13'd0;
+            for (s = 0; s < 256; s = s + 1) begin
+                third = s[7:0] / 8'd3;
+                split_thirds = split_thirds |
+                               (slots == s[7:0] ? {11'd17 * {3'd0, third}, s[1:0] - 2'd3 * third[1:0]} : 13'd0);
+            end
+        end
+    endfunction
+
     // Engine time of the far records waiting, in output units
     localparam [13:0] FAR_UNITS = FAR_RECORD_UNITS;
+    localparam [13:0] FAR_FRAME = 4 * FAR_RECORD_UNITS;
 
     function automatic [12:0] far_units(input [5:0] records);
         reg [13:0] units;
@@ -138,12 +184,17 @@ module rx_credit #(
     // Evaluate the rule on one snapshot in two registered steps. With
     // A = U + 17 H, h = floor(min(T, 255) / 2) and F frames in flight,
     // 17 P = 34 (F + 1) + 17 min(h, 2 (F + 1)), so the rule holds when
-    // A + 17 h <= limit - 17 - 34 (F + 1) or A <= limit - 68 (F + 1). A also
+    // A + 17 h <= limit - 17 - 34 (F + 1) or A <= limit - 68 (F + 1). Two
+    // more forms hold where few lines have two or more slots filled. With S
+    // the slots filled after the first of each line and K all slots filled,
+    // P is also at most floor((N + S) / 3) and F + 1 + floor(K / 4). A also
     // holds the engine time of the far records waiting, and while the far
     // path is busy every record in flight is charged as a far record.
     reg [12:0] ahead_first;
     reg [14:0] room_one;
     reg [14:0] room_two;
+    reg [14:0] room_three;
+    reg [14:0] room_four;
     reg        frame_limit_ok;
     reg        frame_fits;
 
@@ -156,6 +207,8 @@ module rx_credit #(
     reg        flush_done_arrived;
     reg [14:0] flush_room_one;
     reg [14:0] flush_room_two;
+    reg [14:0] flush_room_three;
+    reg [14:0] flush_room_four;
     reg        flush_clear;
     reg        flush_fits;
 
@@ -164,6 +217,16 @@ module rx_credit #(
     wire [6:0]  three_half    = three_arrived[11:8] != 4'd0 ? 7'h7F : three_arrived[7:1];
     wire [10:0] held_units    = {held_arrived, 4'd0} + {4'd0, held_arrived};
     wire [11:0] three_units   = {1'b0, three_half, 4'd0} + {5'd0, three_half};
+
+    // Counts beyond 255 leave their form out, since every other form is
+    // then lower
+    wire        later_off     = later_arrived[11:8] != 4'd0;
+    wire [12:0] later_split   = split_thirds(later_arrived[7:0]);
+    wire [1:0]  later_spare   = later_split[1:0];
+    wire [10:0] later_units   = later_split[12:2];
+    wire        filled_off    = filled_arrived[11:8] != 4'd0;
+    wire [5:0]  filled_fourth = filled_arrived[7:2];
+    wire [10:0] filled_units  = {1'b0, filled_fourth, 4'd0} + {5'd0, filled_fourth};
     wire [14:0] room_one_base =
         far_arrived ? (flush_out ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT))
@@ -175,6 +238,17 @@ module rx_credit #(
                     : (flush_out ? room_after(frames_now, 14'd68, AHEAD_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd68, AHEAD_LIMIT));
 
+    wire [14:0] room_three_base =
+        far_arrived ? (flush_out ? room_thirds(frames_now, later_spare, 1'b1, FAR_FRAME, SHARED_LIMIT - FLUSH_LIMIT)
+                                 : room_thirds(frames_now, later_spare, 1'b1, FAR_FRAME, SHARED_LIMIT))
+                    : (flush_out ? room_thirds(frames_now, later_spare, 1'b1, 14'd0, SHARED_LIMIT - FLUSH_LIMIT)
+                                 : room_thirds(frames_now, later_spare, 1'b1, 14'd0, SHARED_LIMIT));
+    wire [14:0] room_four_base =
+        far_arrived ? (flush_out ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
+                                 : room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT))
+                    : (flush_out ? room_after(frames_now, 14'd17, SHARED_LIMIT - FLUSH_LIMIT)
+                                 : room_after(frames_now, 14'd17, SHARED_LIMIT));
+
     // A flush adds no frame, so its rooms are those of F frames: one frame's
     // charge is added back to the limit of the table for F + 1
     wire [14:0] flush_one_base =
@@ -183,12 +257,20 @@ module rx_credit #(
     wire [14:0] flush_two_next =
         far_arrived ? room_after(frames_now, 14'd68 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd68 + 4 * FAR_UNITS)
                     : room_after(frames_now, 14'd68, SHARED_LIMIT + 14'd68);
+    wire [14:0] flush_three_base =
+        far_arrived ? room_thirds(frames_now, later_spare, 1'b0, FAR_FRAME, SHARED_LIMIT)
+                    : room_thirds(frames_now, later_spare, 1'b0, 14'd0, SHARED_LIMIT);
+    wire [14:0] flush_four_base =
+        far_arrived ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd17 + 4 * FAR_UNITS)
+                    : room_after(frames_now, 14'd17, SHARED_LIMIT + 14'd17);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             ahead_first    <= 13'h1FFF;
             room_one       <= 15'd0;
             room_two       <= 15'd0;
+            room_three     <= 15'd0;
+            room_four      <= 15'd0;
             frame_limit_ok <= 1'b0;
             frame_fits     <= 1'b0;
             store_need     <= 12'hFFF;
@@ -199,12 +281,16 @@ module rx_credit #(
             ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units} + far_units(queued_arrived);
             room_one       <= room_one_base - {3'b000, three_units};
             room_two       <= room_two_next;
+            room_three     <= later_off ? 15'h4000 : room_three_base - {4'd0, later_units};
+            room_four      <= filled_off ? 15'h4000 : room_four_base - {4'd0, filled_units};
             frame_limit_ok <= frames_now < frame_limit;
 
             // Compare
             frame_fits <= frame_limit_ok &&
                           ((!room_one[14] && {1'b0, ahead_first} <= room_one[13:0]) ||
-                           (!room_two[14] && {1'b0, ahead_first} <= room_two[13:0]));
+                           (!room_two[14] && {1'b0, ahead_first} <= room_two[13:0]) ||
+                           (!room_three[14] && {1'b0, ahead_first} <= room_three[13:0]) ||
+                           (!room_four[14] && {1'b0, ahead_first} <= room_four[13:0]));
 
             // Early credits: the store keeps four entries for every general
             // frame granted and not yet placed, the new one included
@@ -222,6 +308,8 @@ module rx_credit #(
             flush_out          <= 1'b0;
             flush_room_one     <= 15'd0;
             flush_room_two     <= 15'd0;
+            flush_room_three   <= 15'd0;
+            flush_room_four    <= 15'd0;
             flush_clear        <= 1'b0;
             flush_fits         <= 1'b0;
         end else begin
@@ -234,10 +322,14 @@ module rx_credit #(
             // Look up the rooms, then compare
             flush_room_one <= flush_one_base - {3'b000, three_units};
             flush_room_two <= flush_two_next;
+            flush_room_three <= later_off ? 15'h4000 : flush_three_base - {4'd0, later_units};
+            flush_room_four  <= filled_off ? 15'h4000 : flush_four_base - {4'd0, filled_units};
             flush_clear    <= !flush_out && !frames_now[4];
             flush_fits     <= flush_clear &&
                               ((!flush_room_one[14] && {1'b0, ahead_first} <= flush_room_one[13:0]) ||
-                               (!flush_room_two[14] && {1'b0, ahead_first} <= flush_room_two[13:0]));
+                               (!flush_room_two[14] && {1'b0, ahead_first} <= flush_room_two[13:0]) ||
+                               (!flush_room_three[14] && {1'b0, ahead_first} <= flush_room_three[13:0]) ||
+                               (!flush_room_four[14] && {1'b0, ahead_first} <= flush_room_four[13:0]));
         end
     end
 

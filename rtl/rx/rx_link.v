@@ -32,6 +32,8 @@ module rx_link #(
     input  wire [11:0]  out_units_queued,
     input  wire [5:0]   out_lines_held,
     input  wire [11:0]  lines_three,
+    input  wire [11:0]  filled_slots,
+    input  wire [11:0]  later_slots,
     input  wire         far_busy,
     input  wire [5:0]   far_queued,
     input  wire         flush_want,
@@ -374,7 +376,8 @@ module rx_link #(
         .store_used(store_used),
         .frame_done(frame_done), .frame_done_general(frame_done_general),
         .out_units_queued(out_units_queued), .out_lines_held(out_lines_held),
-        .lines_three(lines_three), .far_busy(far_busy), .far_queued(far_queued),
+        .lines_three(lines_three), .filled_slots(filled_slots), .later_slots(later_slots),
+        .far_busy(far_busy), .far_queued(far_queued),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .flush_want(flush_want), .flush_grant(flush_grant), .flush_done(flush_done),
         .credit_frame(rx_credit_frame), .credit_early(rx_credit_early)

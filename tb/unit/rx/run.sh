@@ -75,9 +75,10 @@ if [ -n "$quick" ]; then
     exit $status
 fi
 
-# Plant one fault per copy of a unit; its testbench must fail on each
+# Plant one fault per copy of a unit; its testbench must fail on each. A
+# sixth argument passes plusargs to the testbench run.
 plant() {
-    bench=$1; unit=$2; name=$3; from=$4; to=$5
+    bench=$1; unit=$2; name=$3; from=$4; to=$5; plusargs=${6:-}
     copy=$out/planted_$name
     mkdir -p "$copy"
     python3 - "rtl/rx/$unit.v" "$copy/$unit.v" "$from" "$to" <<'PY'
@@ -95,7 +96,7 @@ PY
     fi
     echo "rx: $bench with planted $name on icarus"
     if iverilog -g2012 -o "$copy/tb.vvp" -s "$bench" "tb/unit/rx/$bench.sv" "$copy/$unit.v" &&
-       vvp -n "$copy/tb.vvp" > "$copy/icarus.log" 2>&1; then
+       vvp -n "$copy/tb.vvp" $plusargs > "$copy/icarus.log" 2>&1; then
         if grep -q "^FAIL $bench" "$copy/icarus.log"; then
             echo "rx: planted $name caught"
         elif grep -q "^PASS $bench" "$copy/icarus.log"; then
@@ -144,6 +145,15 @@ plant tb_rx_credit rx_credit no_far_charge \
 plant tb_rx_credit rx_credit no_far_queued \
     "ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units} + far_units(queued_arrived);" \
     "ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units};"
+plant tb_rx_credit rx_credit no_filled_units \
+    "room_four      <= filled_off ? 15'h4000 : room_four_base - {4'd0, filled_units};" \
+    "room_four      <= filled_off ? 15'h4000 : room_four_base;" +directed
+plant tb_rx_credit rx_credit later_without_spare \
+    "wire [1:0]  later_spare   = later_split[1:0];" \
+    "wire [1:0]  later_spare   = 2'd0;" +directed
+plant tb_rx_credit rx_credit later_for_frames_out \
+    "                                 : room_thirds(frames_now, later_spare, 1'b1, 14'd0, SHARED_LIMIT));" \
+    "                                 : room_thirds(frames_now, later_spare, 1'b0, 14'd0, SHARED_LIMIT));" +directed
 plant tb_rx_credit rx_credit restart_drops_frames \
     "    wire [6:0] undone_next =
         accepted_step" \

@@ -18,6 +18,8 @@ module tb_rx_credit;
     reg  [11:0] units = 0;
     reg  [5:0]  held = 0;
     reg  [11:0] three = 0;
+    reg  [11:0] filled = 12'hFFF;
+    reg  [11:0] later = 12'hFFF;
     reg         far = 0;
     reg  [5:0]  queued = 0;
     reg  [4:0]  frame_limit = 8;
@@ -33,6 +35,10 @@ module tb_rx_credit;
     reg  [10:0] used_sum = 0;
     reg  [5:0]  held_port = 0;
     reg  [11:0] three_port = 0;
+    reg  [11:0] filled_sum = 12'hFFF;
+    reg  [11:0] filled_port = 12'hFFF;
+    reg  [11:0] later_sum = 12'hFFF;
+    reg  [11:0] later_port = 12'hFFF;
     reg  [10:0] used_port = 0;
     reg         far_sum = 0;
     reg         far_port = 0;
@@ -47,6 +53,10 @@ module tb_rx_credit;
         used_sum          <= store_used;
         held_port         <= held_sum;
         three_port        <= three_sum;
+        filled_sum        <= filled;
+        filled_port       <= filled_sum;
+        later_sum         <= later;
+        later_port        <= later_sum;
         used_port         <= used_sum;
         far_sum           <= far;
         far_port          <= far_sum;
@@ -61,6 +71,7 @@ module tb_rx_credit;
         .accepted(accepted), .general(general), .store_used(used_port),
         .frame_done(done_port), .frame_done_general(done_general_port),
         .out_units_queued(units), .out_lines_held(held_port), .lines_three(three_port),
+        .filled_slots(filled_port), .later_slots(later_port),
         .far_busy(far_port), .far_queued(queued_port),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .flush_want(1'b0), .flush_grant(), .flush_done(1'b0),
@@ -75,20 +86,32 @@ module tb_rx_credit;
     integer tight_grants = 0;
     integer tight_early = 0;
     integer far_grants = 0;
+    integer slot_grants = 0;
     integer blocked_by_rule = 0;
 
-    // Most lines that n records can complete with t three-slot lines
-    function automatic integer completable(input integer n, input integer t);
+    // Most lines that n records can complete with t three-slot lines, s
+    // slots filled after the first of each line and k slots filled in all.
+    // Counts of 256 or more are not used.
+    function automatic integer completable(input integer n, input integer t, input integer s,
+                                           input integer k);
         integer m;
         begin
             m = t < n ? t : n;
             completable = m + (n - m) / 2;
+            if (s < 256 && (n + s) / 3 < completable) completable = (n + s) / 3;
+            if (k < 256 && (n + k) / 4 < completable) completable = (n + k) / 4;
         end
     endfunction
 
     function automatic integer units_charged(input integer records, input integer u, input integer h,
                                              input integer t);
-        units_charged = u + 17 * h + 17 * completable(records, t);
+        units_charged = u + 17 * h + 17 * completable(records, t, later, filled);
+    endfunction
+
+    // The same without the slot counts, to tell the grants of their forms
+    function automatic integer units_without_slots(input integer records, input integer u, input integer h,
+                                                   input integer t);
+        units_without_slots = u + 17 * h + 17 * completable(records, t, 4096, 4096);
     endfunction
 
     // The same with the engine time of the far records waiting and of every
@@ -104,13 +127,24 @@ module tb_rx_credit;
         frame_limit_units = t >= records ? LIMIT : LIMIT - FLUSH_UNITS;
     endfunction
 
+    // The limit of the charge that the slot forms allow, which always keep
+    // the flush line free
+    function automatic integer charge_limit(input integer records, input integer t);
+        integer m;
+        begin
+            m = t < records ? t : records;
+            charge_limit = m + (records - m) / 2 > completable(records, t, later, filled) ?
+                           LIMIT - FLUSH_UNITS : frame_limit_units(records, t);
+        end
+    endfunction
+
     // Frame credits that the rule allows with nothing in flight
     function automatic integer expected_credits(input integer u, input integer h, input integer t,
                                                 input integer limit);
         begin
             expected_credits = 0;
             for (integer f = 0; f < limit; f = f + 1)
-                if (units_charged(4 * (f + 1), u, h, t) <= frame_limit_units(4 * (f + 1), t))
+                if (units_charged(4 * (f + 1), u, h, t) <= charge_limit(4 * (f + 1), t))
                     expected_credits = f + 1;
         end
     endfunction
@@ -120,7 +154,7 @@ module tb_rx_credit;
         begin
             expected_far_credits = 0;
             for (integer f = 0; f < 8; f = f + 1)
-                if (far_charged(4 * (f + 1), u, h, t, w, 1) <= frame_limit_units(4 * (f + 1), t))
+                if (far_charged(4 * (f + 1), u, h, t, w, 1) <= charge_limit(4 * (f + 1), t))
                     expected_far_credits = f + 1;
         end
     endfunction
@@ -187,6 +221,9 @@ module tb_rx_credit;
                 frame_limit_units(records_unplaced + 4, three) - 17)
                 tight_grants = tight_grants + 1;
             if (far_settled) far_grants = far_grants + 1;
+            if (units_without_slots(records_unplaced + 4, units, held, three) >
+                frame_limit_units(records_unplaced + 4, three))
+                slot_grants = slot_grants + 1;
         end
 
         if (!rst && dut.early_grant) begin
@@ -263,6 +300,19 @@ module tb_rx_credit;
         end
     endtask
 
+    // Grant from an empty link with slot counts
+    task automatic slot_case(input integer u, input integer t, input integer s, input integer k,
+                             input integer limit);
+        begin
+            later = s[11:0];
+            filled = k[11:0];
+            $display("tb_rx_credit: slots after the first %0d, filled %0d", s, k);
+            edge_case(u, 0, t, limit);
+            later = 12'hFFF;
+            filled = 12'hFFF;
+        end
+    endtask
+
     // Grant early credits against the store and compare
     task automatic early_case(input integer used, input integer expected);
         begin
@@ -323,7 +373,7 @@ module tb_rx_credit;
     // room of a sixth credit would open for a cycle.
     task automatic done_meets_count();
         begin
-            units = LIMIT - 170;
+            units = LIMIT - FLUSH_UNITS - 170;
             held = 0;
             three = 1;
             frame_limit = 8;
@@ -357,6 +407,47 @@ module tb_rx_credit;
         end
     endtask
 
+    // Hold five credits at the edge of the filled-slot form, then place a
+    // frame whose four records each fill a slot as the frame is done. Were
+    // the frame released before the count shows its last slot, the room of
+    // a sixth credit would open for a cycle.
+    task automatic done_meets_slots();
+        begin
+            units = LIMIT - FLUSH_UNITS - 85;
+            held = 0;
+            three = 0;
+            filled = 0;
+            frame_limit = 8;
+            restart();
+            repeat (100) @(posedge clk);
+            #1 accepted = accepted + 8'd1;
+            credits_held = credits_held - 1;
+            undone = undone + 1;
+            undone_seen = undone_seen + 1;
+            repeat (10) @(posedge clk);
+            for (integer i = 0; i < 4; i = i + 1) begin
+                #1 records_unplaced = records_unplaced - 1;
+                filled = filled + 12'd1;
+                if (i == 3) begin
+                    frame_done = 1;
+                    undone = undone - 1;
+                end
+                @(posedge clk);
+            end
+            #1 frame_done = 0;
+            repeat (50) @(posedge clk);
+            if (credits_held != 4) begin
+                errors = errors + 1;
+                $display("tb_rx_credit: ERROR a frame done with its last slot, %0d credits after it, expected 4",
+                         credits_held);
+            end else begin
+                $display("tb_rx_credit: a frame done with its last slot, %0d credits after it as expected",
+                         credits_held);
+            end
+            filled = 12'hFFF;
+        end
+    endtask
+
     // Traffic of records that fill the lines one slot at a time. The unit
     // sees the counts late, as the coalescer sends them, while every grant
     // is checked against the counts of this cycle.
@@ -367,8 +458,8 @@ module tb_rx_credit;
     endfunction
 
     // A record completes a three-slot line, fills the third slot of a line,
-    // fills an earlier slot, or starts a line
-    task automatic fill_slot(inout integer t, inout integer h, inout integer pairs);
+    // fills the second slot, or starts a line
+    task automatic fill_slot(inout integer t, inout integer h, inout integer pairs, inout integer singles);
         integer choice;
         begin
             choice = $unsigned($random(seed)) % 16;
@@ -378,14 +469,17 @@ module tb_rx_credit;
             end else if (pairs > 0 && choice < 11) begin
                 pairs = pairs - 1;
                 t = t + 1;
-            end else if (choice < 14 && pairs < 200) begin
+            end else if (singles > 0 && choice < 14) begin
+                singles = singles - 1;
                 pairs = pairs + 1;
+            end else if (singles < 200) begin
+                singles = singles + 1;
             end
         end
     endtask
 
     task automatic lagged_traffic(input integer cycles);
-        integer u, h, t, w, pairs, used;
+        integer u, h, t, w, pairs, singles, used, stored, slot_left;
         integer waiting, left, gap, drain, mode, mode_left, far_left;
         reg [63:0] general_flags;
         reg        left_general;
@@ -395,6 +489,9 @@ module tb_rx_credit;
             h = 0;
             t = 5;
             pairs = 20;
+            singles = 40;
+            stored = 300;
+            slot_left = 3000;
             used = 900;
             waiting = 0;
             left = 0;
@@ -411,6 +508,8 @@ module tb_rx_credit;
             units = 0;
             held = 0;
             three = 5;
+            later = 12'hFFF;
+            filled = 12'hFFF;
             store_used = 900;
             frame_limit = 8;
             early_limit = 8;
@@ -443,7 +542,15 @@ module tb_rx_credit;
                 // Decide a far record now and then, about one in 16 cycles
                 if (w > 0 && chance(1)) begin
                     w = w - 1;
-                    fill_slot(t, h, pairs);
+                    fill_slot(t, h, pairs, singles);
+                end
+
+                // Hold the slot counts above 255 for a while, as entries
+                // of the store do, or let them bind
+                slot_left = slot_left - 1;
+                if (slot_left <= 0) begin
+                    stored = stored >= 256 ? $unsigned($random(seed)) % 24 : 256 + $unsigned($random(seed)) % 64;
+                    slot_left = 1000 + $unsigned($random(seed)) % 4000;
                 end
 
                 // Place a record of the oldest frame, while the far path is
@@ -460,7 +567,7 @@ module tb_rx_credit;
                         if (far_phase && w < 60 && chance(8))
                             w = w + 1;
                         else
-                            fill_slot(t, h, pairs);
+                            fill_slot(t, h, pairs, singles);
                         if (left_general) begin
                             used = used + 1;
                             general_unplaced = general_unplaced - 1;
@@ -516,6 +623,9 @@ module tb_rx_credit;
                 units = u[11:0];
                 held = h > 63 ? 6'd63 : h[5:0];
                 three = t[11:0];
+                later = pairs + 2 * t + w + stored > 4095 ? 12'hFFF : 12'(pairs + 2 * t + w + stored);
+                filled = singles + 2 * pairs + 3 * t + w + stored > 4095 ? 12'hFFF :
+                         12'(singles + 2 * pairs + 3 * t + w + stored);
                 queued = w[5:0];
                 store_used = used[10:0];
             end
@@ -523,6 +633,8 @@ module tb_rx_credit;
             frame_done_general = 0;
             far = 0;
             queued = 0;
+            later = 12'hFFF;
+            filled = 12'hFFF;
         end
     endtask
 
@@ -575,6 +687,31 @@ module tb_rx_credit;
         edge_case(0, (LIMIT - 34) / 17 + 1, 0, 8);
         edge_case(4095, 63, 4095, 8);
 
+        // Edges of the slot forms, each remainder of S / 3, and counts that
+        // leave a form out
+        slot_case(0, 0, 0, 0, 15);
+        slot_case(0, 0, 4095, 4095, 15);
+        slot_case(LIMIT - FLUSH_UNITS - 136, 0, 4095, 0, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 135, 0, 4095, 0, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 136, 0, 4095, 3, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 153, 0, 4095, 4, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 152, 0, 4095, 4, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 204, 0, 5, 4095, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 203, 0, 5, 4095, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 187, 0, 1, 4095, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 186, 0, 1, 4095, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 187, 0, 2, 4095, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 186, 0, 2, 4095, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 170, 0, 2, 4095, 7);
+        slot_case(LIMIT - FLUSH_UNITS - 169, 0, 2, 4095, 7);
+        slot_case(LIMIT - FLUSH_UNITS - 170, 0, 0, 4095, 8);
+        slot_case(LIMIT - FLUSH_UNITS - 169, 0, 0, 4095, 8);
+        slot_case(0, 0, 255, 255, 15);
+        slot_case(0, 0, 256, 256, 15);
+        slot_case(0, 20, 30, 70, 15);
+        slot_case(LIMIT - 408, 40, 90, 130, 15);
+        slot_case(LIMIT - 340, 8, 16, 24, 15);
+
         // Store reservation of the early credits
         early_case(1024 - 32, 8);
         early_case(1024 - 31, 7);
@@ -594,17 +731,23 @@ module tb_rx_credit;
 
         // A frame done and its last line arriving together
         done_meets_count();
+        done_meets_slots();
 
-        // Records placed while the counts travel
-        lagged_traffic(200000);
-        $display("tb_rx_credit: lagged traffic, %0d grants, %0d within 17 units of the limit, %0d cycles held by the rule",
-                 grants, tight_grants, blocked_by_rule);
-        $display("tb_rx_credit: lagged traffic, %0d early grants, %0d within 4 entries of the store",
-                 early_grants, tight_early);
-        $display("tb_rx_credit: lagged traffic, %0d grants while the far path was busy", far_grants);
-        if (tight_grants < 100 || tight_early < 20 || far_grants < 100) begin
-            errors = errors + 1;
-            $display("tb_rx_credit: ERROR too few grants near the limits to test them");
+        // Records placed while the counts travel, left out with +directed
+        if ($test$plusargs("directed")) begin
+            $display("tb_rx_credit: directed cases only");
+        end else begin
+            lagged_traffic(200000);
+            $display("tb_rx_credit: lagged traffic, %0d grants, %0d within 17 units of the limit, %0d cycles held by the rule",
+                     grants, tight_grants, blocked_by_rule);
+            $display("tb_rx_credit: lagged traffic, %0d early grants, %0d within 4 entries of the store",
+                     early_grants, tight_early);
+            $display("tb_rx_credit: lagged traffic, %0d grants while the far path was busy", far_grants);
+            $display("tb_rx_credit: lagged traffic, %0d grants that only the slot forms allow", slot_grants);
+            if (tight_grants < 100 || tight_early < 20 || far_grants < 100 || slot_grants < 100) begin
+                errors = errors + 1;
+                $display("tb_rx_credit: ERROR too few grants near the limits to test them");
+            end
         end
 
         if (errors == 0) $display("PASS tb_rx_credit");
