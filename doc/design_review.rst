@@ -34,7 +34,9 @@ runs after its jobs were made to overlap, and rows 84 to 86 by the
 full-device place and route runs. Rows 87 and 88 were found by
 working cases through the cached far tail of the store engine as it was
 built, row 87 with the case written for it. Row 92 was found while the fix
-of row 74 was tested.
+of row 74 was tested. Rows 107 and 108 were found by tracing the passes of
+``rate_spread`` and by deriving the rate ceilings of the spread runs again
+with everything that the design adds to them.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -661,8 +663,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        recorded under Figures checked against each other in the
        specification. Random spread over many queues is run as well, and
        row 56 gives its own ceiling.
-     - Top level: ``rate_spread`` (ceiling 39.8 M/s),
-       ``rate_spread_random``.
+     - Top level: ``rate_spread`` (ceiling 39.8 M/s, 36.9 with the
+       writeback share of row 108), ``rate_spread_random``.
    * - 47
      - Far lines complete slower than credits admit them
      - A hole in queue 11 leaves lines 19 to 54 to fill in the far list.
@@ -860,7 +862,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        the verdict takes two cycles instead of three. The rate rose from
        42.38 (5d82608) to 44.00 M records/s (2fb13d4) against a ceiling
        of 45.7 with this loop and 46.9 for a rule that grants as the frame
-       done arrives.
+       done arrives, 44.0 once whole frames are counted (row 108).
      - Top level: ``rate_spread_random`` (a listed miss).
    * - 57
      - The far path charge cannot be derived as a bound
@@ -888,10 +890,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        2,048 ns of the link. With the slower third pass, a round takes
        15,611 ns against the 13,872 ns that any design needs.
      - medium
-     - None yet. A coalescer count of the lines with two slots filled
-       would let the rule charge three records for a line with one slot
-       and four for an empty line (Specification, Rate on spread
-       traffic).
+     - Fixed by the slot forms of the grant rule (row 107).
      - Top level: ``rate_spread`` (a listed miss).
    * - 59
      - A short run can use a testbench binary built from other sources
@@ -1400,3 +1399,47 @@ they pass at present or not, and a failing case stays listed as a miss.
        write scheduler used the count ready a cycle late (f970d4d).
      - Top level: ``interrupt_count_covered`` (a listed miss until row 74
        is fixed).
+   * - 107
+     - Records that open lines are charged as if two of them could
+       complete one
+     - In the first pass of each round of ``rate_spread`` every record
+       goes to an empty line, but with T < N the rule charged N / 2 lines,
+       34 units a frame, and its first frames waited for the lines of the
+       fourth pass to leave. The pass took 2,603 ns against the 2,048 ns
+       of the link (a4c9d38).
+     - medium
+     - The coalescer counts the slots filled in the open lines that are
+       not full, in all (K) and after the first of each line (S), and adds
+       ``store_used`` to both, since every record of any other line holds
+       a store entry. The rule also bounds P by floor((N + S) / 3) and
+       floor((N + K) / 4) (Specification, Grant rule). The first pass takes
+       2,171 ns, and ``rate_spread`` rises from 31.94 to 32.88 M records/s,
+       ``rate_one_queue`` from 51.17 to 51.53, ``rate_last_late`` from
+       50.76 to 51.02, ``rate_reversed`` from 51.07 to 51.58 and
+       ``latency_worst`` from 31.32 to 32.04 with its worst line at 1,870.4
+       against 1,872.0 ns (0e77cde against a4c9d38). The directed case of
+       row 48 had stopped failing on ``done_without_delay`` once the flush
+       reserve left it four credits, and it stands at the edge of the rule
+       again.
+     - Unit: ``tb_rx_credit`` slot edges, a frame done with its last slot,
+       lagged traffic with the slot counts binding, and the planted faults
+       ``no_filled_units``, ``later_without_spare`` and
+       ``later_for_frames_out``. Top level: ``rate_spread`` and the drain
+       check of every case.
+   * - 108
+     - The ceilings of the spread runs leave out what the design adds
+     - Row 46 gives 39.8 M records/s for ``rate_spread`` and row 56 45.7
+       for ``rate_spread_random``. The writeback share sends a short frame
+       after every two lines under a backlog, so a line takes 76 ns and
+       the completing pass needs 7,728 ns, not 6,704 ns. A credit is
+       granted only when a whole frame of 68 units fits, so at the grants
+       of random spread the charge stands between 372 and 440 units and
+       averages about 406, not 440.
+     - low
+     - None needed in the design. The Specification (Rate on spread
+       traffic, Rate on random spread) derives 36.9 M records/s with the
+       writeback share and 35.7 with the training bursts at their full
+       cost for ``rate_spread``, and 44.0 for ``rate_spread_random`` with
+       whole frames, the verdict of the credit unit and the bursts.
+     - Top level: ``rate_spread`` and ``rate_spread_random`` (listed
+       misses).

@@ -652,7 +652,7 @@ the following hold:
 * The frames granted and not yet done are fewer than the frame credit
   limit (8).
 * U + 17 H + 17 P + 17 G <= 440, with the terms of the table below, and
-  U + 17 H + 17 P + 17 G <= 423 while T < N. The 17 units below the limit
+  U + 17 H + 17 P + 17 G <= 423 while P < N. The 17 units below the limit
   are kept for a timeout flush (see Timeout flush charge).
 * The last toggle of the pin is at least four core cycles old.
 
@@ -680,17 +680,45 @@ the following hold:
    * - T
      - ``lines_three`` of the coalescer, the lines with exactly three slots
        filled (open lines, window lines and far lines)
+   * - S
+     - ``later_slots`` of the coalescer, the slots filled after the first
+       of each open line that is not full, plus ``store_used``
+   * - K
+     - ``filled_slots`` of the coalescer, the slots filled in the open
+       lines that are not full, plus ``store_used``
    * - P
-     - m + floor((N - m) / 2) with m = min(N, T), the most lines that N
-       records can complete
+     - the least of m + floor((N - m) / 2) with m = min(N, T),
+       floor((N + S) / 3) and floor((N + K) / 4), the most lines that N
+       records can complete. The unit leaves out a form whose S or K is 256
+       or more
    * - G
      - 1 while a timeout flush has been granted and its image is not yet
        counted in H, otherwise 0
 
-A line completes only when a record fills its last empty slot. A record
-completes a three-slot line alone, and any other line needs at least two
-records, so N records complete at most P lines. P equals floor((N + m) / 2),
-which is the form that the unit computes.
+A line completes only when a record fills its last empty slot, so a line
+with k slots filled needs 4 - k records. A record completes a three-slot
+line alone, and any other line needs at least two records, which gives the
+first form. It equals floor((N + m) / 2), which is what the unit computes.
+If N records complete lines 1 to p with k(i) slots filled before, the sum
+of 4 - k(i) is at most N. With 4 - k = 3 - (k - 1) for k of 1 or more and
+4 for an empty line, 3p is at most N plus the sum of k(i) - 1 over the
+lines that held a record, which gives the second form. With 4p at most N
+plus the sum of k(i), the third form follows.
+
+S and K need to be upper bounds only. The coalescer counts the open lines
+exactly and adds ``store_used`` for every other line, because each record
+of a window line or a far line holds its own store entry until its line
+is the open line or is full (Line coalescer, Reorder store). The slot forms
+decide where few lines hold two or more records, as in the first two
+passes of a round robin over many queues (see Rate on spread traffic).
+While the store holds 256 entries or more, both are left out and the rule
+is the one of T alone. Note that a form can be left out but never clipped,
+since a lower S or K would allow more than the bound.
+
+The unit applies 440 units to the form of T where it gives N, and 423
+units to every other form. Where T >= N but a slot form gives less than
+N, a frame that fits 440 units at N lines also fits 423 units at P, since
+17 P is then at most 17 N - 17, so the unit keeps exactly the rule above.
 
 Early credits follow the rule of the section above, in addition to the
 first and last conditions. Both counts are cleared when the link leaves UP,
@@ -712,8 +740,8 @@ cycle:
      - Registers at the source
      - Registers in the credit unit
      - Age in the credit unit
-   * - H (``out_lines_held``), T (``lines_three``), ``store_used``,
-       ``far_busy``, ``far_queued``
+   * - H (``out_lines_held``), T (``lines_three``), S (``later_slots``),
+       K (``filled_slots``), ``store_used``, ``far_busy``, ``far_queued``
      - 2 (the sum, then the output)
      - 1
      - 3 cycles
@@ -726,23 +754,34 @@ cycle:
      - 2 (the first is placed freely)
      - 2 cycles
 
-The unit takes F, U, H and T of one cycle as a snapshot and evaluates the
-rule on it in two registered steps. The first step adds U + 17 H, looks
-up the rooms of F in two tables and takes 17 h from the first room, and
-the second compares. With h = floor(min(T, 255) / 2) and the limit L,
-floor(min(N, T) / 2) equals min(2 (F + 1), h) because N is even, so the
-rule holds exactly when
+The unit takes F, U, H, T, S and K of one cycle as a snapshot and
+evaluates the rule on it in two registered steps. The first step adds
+U + 17 H, looks up the rooms of F in four tables and takes the count terms
+from three of them, and the second compares. With h = floor(min(T, 255) /
+2) and the limit L, floor(min(N, T) / 2) equals min(2 (F + 1), h) because N
+is even. With S = 3 q + r, floor((N + S) / 3) equals q + floor((N + r) /
+3), and floor((N + K) / 4) equals F + 1 + floor(K / 4). The rule therefore
+holds exactly when one of these holds:
 
-  U + 17 H + 17 h <= L - 17 - 34 (F + 1), or U + 17 H <= L - 68 (F + 1).
+  U + 17 H + 17 h <= L - 17 - 34 (F + 1)
+
+  U + 17 H <= L - 68 (F + 1)
+
+  U + 17 H + 17 q <= L - 17 - 17 floor((4 (F + 1) + r) / 3)
+
+  U + 17 H + 17 floor(K / 4) <= L - 17 - 17 (F + 1)
 
 The second form holds alone only when h >= 2 (F + 1), that is T >= N,
-which is where the rule allows the full limit. A verdict is used two
+which is where the rule allows the full limit. The third table is indexed
+by F and r, and a table of S gives 17 q and r, so no divider is built. A
+form whose S or K is 256 or more gets a negative room. A verdict is used two
 cycles after its snapshot, and only while F has not risen since. F rises
 with a grant, which the four-cycle toggle age keeps out of that window
 anyway, and with a frame accepted while no credit is out. A frame done in
 the window only makes the verdict stricter than needed. The input
 registers and the sums of the first step leave reset at their full
-values, so that no grant follows from cleared counts. The early rule takes
+values, so that no grant follows from cleared counts (S and K at 4,095
+leave their forms out). The early rule takes
 the same two steps, with ``store_used`` three cycles old and the general
 frame count falling with ``frame_done_general`` as F does.
 
@@ -762,15 +801,21 @@ Late counts and exact counts
 
 Consider the rule on exact, current counts, with the records in flight
 counted one by one: a record counts in N until it is placed and by its
-effect on U, H and T after that. Placing a record never raises this
-charge (a record that completes a three-slot line moves one line from P
-to H), a line that moves from H to U leaves it unchanged, and sending
-units lowers it. Between two grants the exact charge therefore never
-rises.
+effect on U, H, T, S and K after that, where S and K are taken as the sums
+over the lines that are not full. Placing a record never raises this
+charge. It lowers N by one and raises S and K by at most one each, which
+leaves every form of P as it was or lower, and a record that completes a
+three-slot line moves one line from P to H. A line that moves from H to U
+leaves the charge unchanged, and sending units lowers it. Between two
+grants the exact charge therefore never rises.
 
 Let s be the coalescer cycle whose H and T the snapshot holds. The
 snapshot charges every record not yet placed at s, because a frame leaves
-F only in the cycle in which H and T first show its last record. It
+F only in the cycle in which H, T, S and K first show its last record. S
+and K as sent are at least the exact sums, because the open-line terms
+are exact and a record of any other line is in ``store_used``, which is
+one cycle newer than the line counts and returns an entry only after the
+record's line has become the open line or is full. It
 charges every line held at s, in H or, if the line has moved on, in U,
 because U is one cycle newer than H. It also charges every frame granted
 since s as four records. Its charge is at least the exact charge at s plus
@@ -787,7 +832,9 @@ one register fewer than the counts because the frame count adds one. The
 credit unit testbench holds five credits at the edge of the rule, places a
 frame whose last record completes the only three-slot line as the frame
 is done, and fails with a sixth credit when ``frame_done`` skips its
-register in the credit unit.
+register in the credit unit. A second case holds five credits at the edge
+of the form of K and places a frame whose four records each fill a slot,
+and fails the same way.
 
 The rule with F on current counts charges a placed record twice until its
 frame is done, in H or T and as one of the four records of its frame, so
@@ -960,11 +1007,11 @@ with the alignment of ``frame_done``, so that G falls in the cycle in which
 H first counts the image, by the argument of Late counts and exact counts.
 A flush that finds nothing to send ends its charge the same way.
 
-Frame grants leave 17 units of the limit free while T < N, because the
+Frame grants leave 17 units of the limit free while P < N, because the
 ASIC can hold its credits unused on a quiet link. If frames could fill the
 charge up to 440 units, a flush would then never fit, and the lines that
 wait for their timeout would stay in the device for as long as the ASIC
-sends nothing. With T >= N every frame takes 68 units, so six frames leave
+sends nothing. With P = N every frame takes 68 units, so six frames leave
 440 - 408 = 32 units and a seventh is never granted. In both cases the
 charge on a quiet link is at most 423 once the output has drained, and a
 flush always fits.
@@ -976,7 +1023,7 @@ included, while frames granted after R only add lines behind R's line. The
 units ahead of and including R's line therefore stay within the 440 units
 of the Worst latency table, and its one flush line remains for a register
 flush or a teardown line. The reserve costs frames only where the rule
-binds with T < N. One queue in order keeps its 8 credits, and with every
+binds with P < N. One queue in order keeps its 8 credits, and with every
 record in flight able to complete a line an idle output still allows 6
 frames.
 
@@ -1108,13 +1155,13 @@ straight through out of ``out_units_queued`` for up to three cycles, so
 the budget charged 17 units more for it at every grant and the limit was
 423.
 
-The rule leaves room where traffic needs it. One queue in order has at
-most one three-slot line, so with 8 frames in flight P = 1 + 15 = 16 and
-272 units, and U + 17 H may reach 151 units (8 lines) before grants stop.
-The frame credit limit is then what stops grants. When every record in
-flight can complete a line (T of at least N), P = N, and an idle output
-allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
-would.
+The rule leaves room where traffic needs it. One queue in order fills at
+most three slots of its open line and nothing in the store, so K is at
+most 3, with 8 frames in flight P = 8 and 136 units, and U + 17 H may
+reach 287 units (16 lines) before grants stop. The frame credit limit is
+then what stops grants. When every record in flight can complete a line
+(T of at least N, and S and K high), P = N, and an idle output allows 6
+frames (17 x 24 = 408 units), as a bound of one line per record would.
 
 The path of R from the receive pins to the output queue is 371 ns (56 + 40
 + 160 + 67 + 48 ns for capture, crossing, coalescer, scheduler and frame
@@ -1221,57 +1268,91 @@ and the limit requires c128 + 2,000 ns at most. The pass must therefore
 spread over at least 128 x 68 - 2,000 = 6,704 ns, whatever the design,
 even with no delay inside the device. The 384 records of the three other
 passes and the first completing record of the next take at least
-385 x 16 = 6,160 ns at the link's 62.5 M records/s. Every 512 records thus
-take at least 12,864 ns, and no design can sustain more than
-512 / 12.864 us = 39.8 M records/s on this pattern under the 2 us limit,
-or 38.6 M records/s once the training bursts take their 3.1%. With the
-writeback share (76 ns a line) the figure for this design is
-512 / (6,160 + 128 x 76 - 2,000) ns = 36.9 M records/s, 35.7 M records/s
-with the training bursts. The run therefore cannot reach 50 M records/s,
-and the rate that it measures is compared with these figures.
+385 x 16 = 6,160 ns at the link's 62.5 M records/s. The table adds what
+this design and the link take on top of that.
 
-The design reaches 32.44 M records/s on the run at 56a499f. Its ANEW
-lines give the time from the first frame of each pass to the first frame
-of the next, over the 12 middle rounds of 512 records:
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Round of 512 records
+     - ``rate_spread`` at most
+   * - any design, output and link alone
+     - 6,704 + 6,160 = 12,864 ns
+     - 39.8 M records/s
+   * - writeback share of this design, one short frame after every two
+       lines under a backlog, so 76 ns a line and 128 x 76 - 2,000 =
+       7,728 ns for the fourth pass
+     - 7,728 + 6,160 = 13,888 ns
+     - 36.9 M records/s
+   * - training bursts, 32 frames in every 1,024 (3.1%), each costing its
+       full length
+     - 13,888 / 0.969 = 14,334 ns
+     - 35.7 M records/s
+
+A burst that falls in one of the three passes that the link bounds costs
+its whole 2,048 ns. One that falls in the fourth pass costs less, because
+the output goes on with the work already queued, so the figure for this
+design lies between 35.7 and 36.9 M records/s. The run cannot reach 50 M
+records/s, and the rate that it measures is compared with these figures.
+
+The ANEW lines of the run give the time from the first frame of each pass
+to the first frame of the next. The table gives their mean over the 12
+middle rounds (``make -C tb full``), before and after the slot forms of the
+grant rule.
 
 .. list-table::
    :header-rows: 1
 
    * - Pass
-     - Measured mean
-     - Least that any design needs
+     - a4c9d38
+     - 0e77cde
+     - Least that this design needs
    * - 1, slot 0 of every queue
-     - 2,667 ns
+     - 2,603 ns
+     - 2,171 ns
      - 2,048 ns
    * - 2, slot 1
-     - 2,048 ns
+     - 2,219 ns
+     - 2,219 ns
      - 2,048 ns
    * - 3, slot 2
-     - 2,304 ns
+     - 2,469 ns
+     - 2,475 ns
      - 2,048 ns
    * - 4, slot 3, every record completes a line
-     - 8,592 ns
-     - 7,728 ns, 128 x 76 - 2,000 ns with the writeback share
+     - 8,661 ns
+     - 8,624 ns
+     - 7,728 ns
    * - round of 512 records
-     - 15,611 ns
+     - 15,952 ns
+     - 15,488 ns
      - 13,872 ns
+   * - ``rate_spread``, whole run
+     - 31.94 M records/s
+     - 32.88 M records/s
+     -
 
-Three causes account for the 1,739 ns. The first pass starts while the
-lines of the fourth pass before it still fill the output. Its records
-open empty lines, so none of them can complete a line, but with T < N the
-rule charges P = N / 2 lines (34 units a frame), because without a count
-of the lines with two slots it must assume that any two records can
-complete one. Its first frames therefore wait for the output to drain,
-619 ns in all. The third pass raises T above N, and from then on every
-record is charged a line, so at most 6 frames are out and the pass runs
-at 24 records per credit loop instead of the link rate (256 ns). The
-fourth pass takes 864 ns more than the bound, and 357 ns of that is the
-path of its first record through the device to the output queue, which
-the bound leaves out. The rest comes from frame boundaries and the credit
-loop. A count of the lines with two slots filled would let the rule
-charge three records for a line with one slot and four for an empty line,
-which removes most of the wait of the first pass. The coalescer does not
-keep that count.
+The first pass starts while the lines of the fourth pass before it still
+fill the output. Its records open empty lines, and before the slot forms
+the rule charged P = N / 2 lines (34 units a frame) for them, because it
+had to assume that any two records could complete a line. With S = 0 the
+second form charges N / 3 lines, and with K = 0 the third charges one line
+a frame, so the pass now loses 123 ns instead of 555 ns. The second pass
+gains nothing, because S passes N / 2 within its first frames and the form
+of T decides from then on.
+
+The third pass raises T above N, and from then on every record in flight
+is charged a line, so at most 6 frames are out and the pass runs at 24
+records per credit loop instead of the link rate. No form can charge less
+there, since the ASIC may send exactly the records that complete the
+three-slot lines. The fourth pass takes about 900 ns more than the bound.
+The path of its first record through the device to the output queue is
+357 ns, and the rule keeps at most 440 units (1,760 ns of line output)
+ahead of a grant, against the 2,000 ns of the limit, because the budget of
+Worst latency holds a flush line, the short frames that pass and the
+arrival of the record. Frame boundaries take the rest. Both the loop of
+the third pass and the path of the fourth lie outside the grant rule.
 
 Rate on random spread
 ~~~~~~~~~~~~~~~~~~~~~

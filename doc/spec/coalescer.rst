@@ -73,6 +73,11 @@ build sit in the same module.
      - out
      - lines with exactly three slots filled (see Line counts), saturating
        at 4,095
+   * - ``filled_slots[11:0]``, ``later_slots[11:0]``
+     - out
+     - slots filled in the open lines that are not full, in all and after
+       the first of each line, plus ``store_used`` (see Line counts),
+       saturating at 4,095
    * - ``frame_done``, ``frame_done_general``
      - out
      - last record of a frame placed, and the frame was general
@@ -1195,6 +1200,14 @@ set, the window lines whose mask has three bits set, the far line nodes
 with three records and the far records not yet decided.
 Since ``fill`` includes the slots reserved by the store, an open line that
 waits for a gather is counted by its reserved slots too.
+
+``filled_slots`` adds the bits of ``fill`` over the open lines that are not
+full, and ``later_slots`` the same less one for each such line that holds a
+record. Both add ``store_used`` instead of counting window and far lines,
+because each of their records holds a store entry until its line becomes
+the open line or is full, so both are upper bounds over every line that is
+not full. The open-line terms are kept like the context terms of
+``lines_three``, and the sums take the same two registers.
 
 The context terms are kept without logic behind the context loop. S4
 registers the counts of the context that an operation reads, S5 computes

@@ -276,8 +276,7 @@ module coalescer_core (
     // waiting for their image, and far records not yet decided. Count the
     // lines with three slots filled, far records not yet decided included.
     // Count the slots filled in open lines that are not full, in all and
-    // after the first of each line, and add the store entries, which hold
-    // every record of a window or far line.
+    // after the first of each line.
     // The sums take two registered steps, so the counts reach the port two
     // cycles late and the frame done pulses one cycle late. The receive link
     // registers all of them again, and its frame count falls a cycle after
@@ -297,8 +296,15 @@ module coalescer_core (
 
     wire [8:0]  held_sum  = {1'b0, held_near} + {2'd0, held_far} + {2'd0, full_lines};
     wire [12:0] three_sum = {1'b0, three_near} + {2'd0, three_far};
-    wire [13:0] filled_sum = {1'b0, filled_near} + {3'd0, used_first};
-    wire [13:0] later_sum  = {1'b0, later_near} + {3'd0, used_first};
+
+    // Send the slot counts only once the store has been empty and the
+    // engine quiet for 255 cycles, and all ones before. A record that the
+    // engine hands back to a line has left the store but reaches the
+    // contexts only as its operation passes S5, so no store term can stand
+    // for it in between.
+    reg  [7:0]  slots_quiet;
+    reg         slots_exact;
+    wire        store_busy = store_count != 11'd0 || cmd_count != 5'd0 || far_waiting != 6'd0 || eop_valid;
 
     // The far path counts as busy while far records wait for the engine,
     // far lines wait for their image, or the engine has commands while far
@@ -321,8 +327,10 @@ module coalescer_core (
             used_first         <= 11'd0;
             out_lines_held     <= 6'd0;
             lines_three        <= 12'd0;
-            filled_slots       <= 12'd0;
-            later_slots        <= 12'd0;
+            filled_slots       <= 12'hFFF;
+            later_slots        <= 12'hFFF;
+            slots_quiet        <= 8'd0;
+            slots_exact        <= 1'b0;
             store_used         <= 11'd0;
             frame_done         <= 1'b0;
             frame_done_general <= 1'b0;
@@ -341,6 +349,8 @@ module coalescer_core (
             three_far  <= {1'b0, far_three} + {5'd0, far_waiting};
             filled_near <= context_filled;
             later_near <= context_later;
+            slots_quiet <= store_busy ? 8'd0 : slots_quiet + {7'd0, slots_quiet != 8'hFF};
+            slots_exact <= !store_busy && slots_quiet == 8'hFF;
             used_first <= store_count;
 
             // Time the far path out
@@ -351,8 +361,8 @@ module coalescer_core (
             // Total, hold at the top, and send
             out_lines_held     <= held_sum[8:6] != 3'd0 ? 6'd63 : held_sum[5:0];
             lines_three        <= three_sum[12] ? 12'hFFF : three_sum[11:0];
-            filled_slots       <= filled_sum[13:12] != 2'd0 ? 12'hFFF : filled_sum[11:0];
-            later_slots        <= later_sum[13:12] != 2'd0 ? 12'hFFF : later_sum[11:0];
+            filled_slots       <= !slots_exact || filled_near[12] ? 12'hFFF : filled_near[11:0];
+            later_slots        <= !slots_exact || later_near[12] ? 12'hFFF : later_near[11:0];
             store_used         <= used_first;
             frame_done         <= placed;
             frame_done_general <= placed_general;

@@ -218,8 +218,8 @@ module rx_credit #(
     wire [10:0] held_units    = {held_arrived, 4'd0} + {4'd0, held_arrived};
     wire [11:0] three_units   = {1'b0, three_half, 4'd0} + {5'd0, three_half};
 
-    // Counts beyond 255 leave their form out, since every other form is
-    // then lower
+    // Leave a form out while its count is 256 or more. That keeps the
+    // tables to eight bits and only makes the rule stricter.
     wire        later_off     = later_arrived[11:8] != 4'd0;
     wire [12:0] later_split   = split_thirds(later_arrived[7:0]);
     wire [1:0]  later_spare   = later_split[1:0];

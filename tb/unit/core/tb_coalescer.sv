@@ -31,6 +31,8 @@ module tb_coalescer;
     wire [10:0]  store_used;
     wire [5:0]   out_lines_held;
     wire [11:0]  lines_three;
+    wire [11:0]  filled_slots;
+    wire [11:0]  later_slots;
     wire         frame_done;
     wire         frame_done_general;
     reg  [10:0]  qcfg_rd_queue = 11'd0;
@@ -65,6 +67,7 @@ module tb_coalescer;
         .flush_valid(flush_valid), .flush_ready(flush_ready), .flush_queue(flush_queue),
         .flush_kind(flush_kind),
         .store_used(store_used), .out_lines_held(out_lines_held), .lines_three(lines_three),
+        .filled_slots(filled_slots), .later_slots(later_slots),
         .frame_done(frame_done), .frame_done_general(frame_done_general),
         .qcfg_rd_queue(qcfg_rd_queue), .qcfg_ring_base(qcfg_ring_base),
         .qcfg_wb_addr(qcfg_wb_addr), .qcfg_int_enable(qcfg_int_enable),
@@ -395,6 +398,10 @@ module tb_coalescer;
     integer truth_three = 0;
     integer truth_full = 0;
     integer truth_torn = 0;
+    integer truth_filled = 0;
+    integer truth_later = 0;
+    integer slot_checks = 0;
+    integer slot_rests = 0;
     integer list_placed = 0;
     integer count_checks = 0;
     integer three_peak = 0;
@@ -570,6 +577,7 @@ module tb_coalescer;
             for (lk = 0; lk < LINES; lk = lk + 1) line_records[lk] = 0;
             for (lk = 0; lk < 2048; lk = lk + 1) tearing[lk] = 1'b0;
             truth_three = 0; truth_full = 0; truth_torn = 0;
+            truth_filled = 0; truth_later = 0;
             core_rst = 1'b1;
             repeat (4) @(posedge core_clk);
             @(negedge core_clk);
@@ -602,12 +610,25 @@ module tb_coalescer;
     endfunction
 
     // Move one line's record count and keep the sums
+    // Slots of a line that is not full, in all and after the first
+    function integer slots_open(input integer count);
+        slots_open = count > 0 && count < 4 ? count : 0;
+    endfunction
+
+    function integer slots_later(input integer count);
+        slots_later = count > 1 && count < 4 ? count - 1 : 0;
+    endfunction
+
     task line_step(input integer q, input integer lk, input integer change);
         integer old_count, new_count;
         begin
             old_count = line_records[lk];
             new_count = old_count + change;
             line_records[lk] = new_count;
+            if (!tearing[q]) begin
+                truth_filled = truth_filled + slots_open(new_count) - slots_open(old_count);
+                truth_later = truth_later + slots_later(new_count) - slots_later(old_count);
+            end
             if (tearing[q]) begin
                 if (old_count == 3) truth_torn = truth_torn - 1;
                 if (new_count == 3) truth_torn = truth_torn + 1;
@@ -643,6 +664,8 @@ module tb_coalescer;
                         truth_three = truth_three - 1;
                         truth_torn = truth_torn + 1;
                     end
+                    truth_filled = truth_filled - slots_open(line_records[lk]);
+                    truth_later = truth_later - slots_later(line_records[lk]);
                 end
             tearing[q] = 1'b1;
         end
@@ -683,6 +706,11 @@ module tb_coalescer;
                     three_moving = three_moving + 1;
             if (lines_three < truth_three - three_moving)
                 complain("lines_three below the three-slot lines placed", truth_three, lines_three);
+            if (filled_slots != 12'hFFF) slot_checks = slot_checks + 1;
+            if (filled_slots != 12'hFFF && filled_slots < truth_filled - 3 * three_moving)
+                complain("filled_slots below the slots placed", truth_filled, filled_slots);
+            if (later_slots != 12'hFFF && later_slots < truth_later - 2 * three_moving)
+                complain("later_slots below the later slots placed", truth_later, later_slots);
             if (out_lines_held < 63 && out_lines_held < truth_full)
                 complain("out_lines_held below the full lines placed", truth_full, out_lines_held);
             if (lines_three + out_lines_held < truth_three + truth_full + truth_torn)
@@ -708,6 +736,14 @@ module tb_coalescer;
     // Compare the counts exactly once nothing moves
     task check_counts_idle(input [8*48-1:0] name);
         begin
+            if (filled_slots != 12'hFFF) slot_rests = slot_rests + 1;
+            if ((filled_slots != 12'hFFF && filled_slots != truth_filled) ||
+                (later_slots != 12'hFFF && later_slots != truth_later) ||
+                (filled_slots == 12'hFFF) != (later_slots == 12'hFFF)) begin
+                errors = errors + 1;
+                $display("tb_coalescer: ERROR slot counts at rest after %0s: filled %0d (placed %0d), later %0d (placed %0d), store %0d",
+                         name, filled_slots, truth_filled, later_slots, truth_later, store_used);
+            end
             if (lines_three != truth_three + truth_torn || out_lines_held != truth_full) begin
                 errors = errors + 1;
                 $display("tb_coalescer: ERROR line counts at rest after %0s: three %0d (placed %0d), held %0d (placed %0d)",
@@ -1275,6 +1311,12 @@ module tb_coalescer;
         $display("tb_coalescer: line counts checked in %0d cycles, highest %0d three-slot and %0d held",
                  count_checks, three_peak, held_peak);
         $display("tb_coalescer: early forms checked in %0d cycles", early_checks);
+        $display("tb_coalescer: line counts of slots checked in %0d cycles and %0d times at rest",
+                 slot_checks, slot_rests);
+        if (slot_checks < 1000 || slot_rests < 3) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR slot counts too rarely sent to check them");
+        end
         $display("tb_coalescer: kind flags and generation check of S4 checked in %0d cycles",
                  flag_checks);
         $display("tb_coalescer: output order checked on %0d lines, paced lines at least %0d cycles apart",
