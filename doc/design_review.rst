@@ -862,7 +862,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        the verdict takes two cycles instead of three. The rate rose from
        42.38 (5d82608) to 44.00 M records/s (2fb13d4) against a ceiling
        of 45.7 with this loop and 46.9 for a rule that grants as the frame
-       done arrives, 44.0 once whole frames are counted (row 108).
+       done arrives, and 43.1 with whole frames and the loop of 9843e18 (row
+       108).
      - Top level: ``rate_spread_random`` (a listed miss).
    * - 57
      - The far path charge cannot be derived as a bound
@@ -1409,19 +1410,24 @@ they pass at present or not, and a failing case stays listed as a miss.
        of the link (a4c9d38).
      - medium
      - The coalescer counts the slots filled in the open lines that are
-       not full, in all (K) and after the first of each line (S), and adds
-       ``store_used`` to both, since every record of any other line holds
-       a store entry. The rule also bounds P by floor((N + S) / 3) and
-       floor((N + K) / 4) (Specification, Grant rule). The first pass takes
-       2,171 ns, and ``rate_spread`` rises from 31.94 to 32.88 M records/s,
-       ``rate_one_queue`` from 51.17 to 51.53, ``rate_last_late`` from
-       50.76 to 51.02, ``rate_reversed`` from 51.07 to 51.58 and
-       ``latency_worst`` from 31.32 to 32.04 with its worst line at 1,870.4
-       against 1,872.0 ns (0e77cde against a4c9d38). The directed case of
-       row 48 had stopped failing on ``done_without_delay`` once the flush
-       reserve left it four credits, and it stands at the edge of the rule
-       again.
-     - Unit: ``tb_rx_credit`` slot edges, a frame done with its last slot,
+       not full, in all (K) and after the first of each line (S), and the
+       rule also bounds P by floor((N + S) / 3) and floor((N + K) / 4)
+       (Specification, Grant rule). Both counts are sent only once the
+       store has been empty and the engine quiet for 255 cycles. A first
+       build (0e77cde) added ``store_used`` instead, and the coalescer unit
+       testbench found a record that the engine hands back to a line
+       missing from both counts until its operation passed S5. With the
+       gate (9843e18) the first pass takes 2,171 ns, ``rate_spread`` rises
+       from 31.94 to 32.88 M records/s, ``rate_one_queue`` from 51.17 to
+       51.53 and ``latency_worst`` from 31.32 to 32.04 with its worst line
+       at 1,870.4 against 1,872.0 ns, and ``rate_last_late``,
+       ``rate_reversed`` and ``rate_spread_random`` read as before (full
+       length against a4c9d38). The directed case of row 48 had stopped
+       failing on ``done_without_delay`` once the flush reserve left it
+       four credits, and it stands at the edge of the rule again.
+     - Unit: ``tb_coalescer`` slot counts against its line truth, seen to
+       fail without the gate and with a wrong later-slot term;
+       ``tb_rx_credit`` slot edges, a frame done with its last slot,
        lagged traffic with the slot counts binding, and the planted faults
        ``no_filled_units``, ``later_without_spare`` and
        ``later_for_frames_out``. Top level: ``rate_spread`` and the drain
@@ -1432,14 +1438,17 @@ they pass at present or not, and a failing case stays listed as a miss.
        for ``rate_spread_random``. The writeback share sends a short frame
        after every two lines under a backlog, so a line takes 76 ns and
        the completing pass needs 7,728 ns, not 6,704 ns. A credit is
-       granted only when a whole frame of 68 units fits, so at the grants
-       of random spread the charge stands between 372 and 440 units and
-       averages about 406, not 440.
+       granted only when a whole frame of 68 units fits, so the charge
+       stands between 372 and 440 units at the grants of random spread and
+       averages about 406, not 440. The credit loop has also grown from
+       30.7 to 32.06 cycles to the frame done at the credit unit since
+       56a499f.
      - low
      - None needed in the design. The Specification (Rate on spread
        traffic, Rate on random spread) derives 36.9 M records/s with the
        writeback share and 35.7 with the training bursts at their full
-       cost for ``rate_spread``, and 44.0 for ``rate_spread_random`` with
-       whole frames, the verdict of the credit unit and the bursts.
+       cost for ``rate_spread``, and 43.1 for ``rate_spread_random`` with
+       the present loop, whole frames, the verdict of the credit unit and
+       the bursts. ``rate_spread_random`` reads 43.2 (9843e18).
      - Top level: ``rate_spread`` and ``rate_spread_random`` (listed
        misses).

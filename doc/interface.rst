@@ -444,10 +444,9 @@ that can stand ahead of a new record is near the latency bound
 out while the reorder store completes far lines (Specification, Far path
 charge). On a quiet link the ASIC
 therefore holds fewer frame credits than a limit of 8 when more than 17
-lines have exactly three slots filled, more than 42 slots are filled after
-the first of their lines and more than 67 slots are filled in all, where
-both slot counts include the reorder store entries in use. A frame credit
-lasts from its grant
+lines have exactly three slots filled and either the reorder store has
+held an entry within the last 255 core cycles or the open lines hold more
+than 42 slots after the first of each line and more than 67 slots in all. A frame credit lasts from its grant
 until its frame has been placed by the coalescer (``frame_done``), and an
 early credit until its general frame has been placed
 (``frame_done_general``). General frames still in the receive FIFO at a

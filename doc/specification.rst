@@ -587,7 +587,9 @@ becomes 421 to 501 ns with the CRC copy, 501 / 80 = 6.3 frame credits
 carry 50 M records/s, and the limit of 8 carries more than the link's
 62.5 M records/s. In ``rate_spread_random`` at 56a499f, 1,927 of 1,940
 credits took 29 to 33 core cycles from the grant to the frame done at the
-credit unit, 30.7 on average, and 26 waited longer for a training burst. Where the output
+credit unit, 30.7 on average, and 26 waited longer for a training burst.
+A probe on the design of 0e77cde measured 32.06 cycles on average and 30
+to 37 cycles for every frame (see Rate on random spread). Where the output
 terms stop grants instead, the unit sees U four cycles and H five cycles
 late, and the output sends up to 14 units in four cycles, so the rule
 holds back up to one line earlier than the exact counts would. That costs
@@ -682,10 +684,10 @@ the following hold:
        filled (open lines, window lines and far lines)
    * - S
      - ``later_slots`` of the coalescer, the slots filled after the first
-       of each open line that is not full, plus ``store_used``
+       of each open line that is not full
    * - K
      - ``filled_slots`` of the coalescer, the slots filled in the open
-       lines that are not full, plus ``store_used``
+       lines that are not full
    * - P
      - the least of m + floor((N - m) / 2) with m = min(N, T),
        floor((N + S) / 3) and floor((N + K) / 4), the most lines that N
@@ -705,15 +707,27 @@ of 4 - k(i) is at most N. With 4 - k = 3 - (k - 1) for k of 1 or more and
 lines that held a record, which gives the second form. With 4p at most N
 plus the sum of k(i), the third form follows.
 
-S and K need to be upper bounds only. The coalescer counts the open lines
-exactly and adds ``store_used`` for every other line, because each record
-of a window line or a far line holds its own store entry until its line
-is the open line or is full (Line coalescer, Reorder store). The slot forms
-decide where few lines hold two or more records, as in the first two
-passes of a round robin over many queues (see Rate on spread traffic).
-While the store holds 256 entries or more, both are left out and the rule
-is the one of T alone. Note that a form can be left out but never clipped,
-since a lower S or K would allow more than the bound.
+S and K need to be upper bounds only, over every line that is not full.
+The coalescer counts the open lines exactly, and it sends both counts only
+while no record can stand in any other line. That is the case once the
+reorder store has been empty, and the command FIFO, the far records not
+yet decided and the operations offered by the store engine have been
+zero, for 255 core cycles, several times the longest engine command (a
+refill of up to 62 cycles). Before that, both counts are 4,095, and the
+coalescer unit testbench checks them against its own line truth in every
+cycle in which they are sent. A store
+term cannot replace the gate, because a record that the engine hands back
+to a line returns its entry before its operation passes S5 and its slot
+shows in the contexts. The coalescer unit testbench saw such a record
+missing from both counts for 14 cycles after a far line became the open
+line.
+
+The slot forms decide where few lines hold two or more records and the
+store is not in use, as in the first two passes of a round robin over
+many queues in ring order (see Rate on spread traffic). The unit leaves a
+form out while its count is 256 or more, which only makes the rule
+stricter. A lower S or K would allow more than the bound, so neither is
+ever clipped.
 
 The unit applies 440 units to the form of T where it gives N, and 423
 units to every other form. Where T >= N but a slot form gives less than
@@ -780,8 +794,9 @@ with a grant, which the four-cycle toggle age keeps out of that window
 anyway, and with a frame accepted while no credit is out. A frame done in
 the window only makes the verdict stricter than needed. The input
 registers and the sums of the first step leave reset at their full
-values, so that no grant follows from cleared counts (S and K at 4,095
-leave their forms out). The early rule takes
+values, so that no grant follows from cleared counts. S and K leave reset
+at 4,095 in the coalescer and in the unit, which leaves their forms out.
+The early rule takes
 the same two steps, with ``store_used`` three cycles old and the general
 frame count falling with ``frame_done_general`` as F does.
 
@@ -802,7 +817,7 @@ Late counts and exact counts
 Consider the rule on exact, current counts, with the records in flight
 counted one by one: a record counts in N until it is placed and by its
 effect on U, H, T, S and K after that, where S and K are taken as the sums
-over the lines that are not full. Placing a record never raises this
+over every line that is not full. Placing a record never raises this
 charge. It lowers N by one and raises S and K by at most one each, which
 leaves every form of P as it was or lower, and a record that completes a
 three-slot line moves one line from P to H. A line that moves from H to U
@@ -812,10 +827,9 @@ grants the exact charge therefore never rises.
 Let s be the coalescer cycle whose H and T the snapshot holds. The
 snapshot charges every record not yet placed at s, because a frame leaves
 F only in the cycle in which H, T, S and K first show its last record. S
-and K as sent are at least the exact sums, because the open-line terms
-are exact and a record of any other line is in ``store_used``, which is
-one cycle newer than the line counts and returns an entry only after the
-record's line has become the open line or is full. It
+and K as sent are either 4,095 or the exact sums, because they are sent
+only while every record of a line that is not full sits in an open line,
+and the open-line terms take the registers of the context terms of T. It
 charges every line held at s, in H or, if the line has moved on, in U,
 because U is one cycle newer than H. It also charges every frame granted
 since s as four records. Its charge is at least the exact charge at s plus
@@ -1306,7 +1320,7 @@ grant rule.
 
    * - Pass
      - a4c9d38
-     - 0e77cde
+     - 9843e18
      - Least that this design needs
    * - 1, slot 0 of every queue
      - 2,603 ns
@@ -1371,32 +1385,66 @@ for the means:
   17 E[N] + E[A] <= 440
 
 Both means follow from Little's law. A record stays in N from its grant
-until the rule learns that it is placed. In the run that took 30.7 core
-cycles (409 ns) on average to the frame done at the credit unit, and the
-two-step verdict adds 3 cycles before the freed room can be granted. A
-line stays in A at least while it waits for the output and while it is
-sent (68 ns). At 50 M records/s the lines arrive at 12.5 M/s and, with
-writebacks waiting, the output carries 13.16 M lines/s (Output budget),
-so it is busy for rho = 0.95 of the time. Taking the line completions as
-random arrivals at one server with a fixed service time of 76 ns, a line
-waits rho x 76 / (2 (1 - rho)) = 720 ns on average, so E[A] is at least
-17 x 12.5 M/s x 788 ns = 167 units.
+until the rule learns that it is placed. At 56a499f that took 30.7 core
+cycles on average to the frame done at the credit unit. A probe of the
+credit unit in a copy of the testbench, not kept in the repository,
+measured 32.06 cycles (427 ns) over the 2,048 frames of the run on the
+design of 0e77cde, 30 to 37 cycles for every frame. The stream registers
+of the receive FIFO (review row 85) account for one cycle of the rise. The
+two-step
+verdict adds 3 cycles before the freed room can be granted, so a record is
+charged for 35.06 cycles (467 ns). A line stays in A at least while it
+waits for the output and while it is sent (68 ns). At 50 M records/s the
+lines arrive at 12.5 M/s and, with writebacks waiting, the output carries
+13.16 M lines/s (Output budget), so it is busy for rho = 0.95 of the time.
+Taking the line completions as random arrivals at one server with a fixed
+service time of 76 ns, a line waits rho x 76 / (2 (1 - rho)) = 722 ns on
+average, so E[A] is at least 17 x 12.5 M/s x 790 ns = 168 units.
 
-For a rule that grants in the cycle in which the frame done arrives,
-E[N] = 50 M/s x 409 ns = 20.4 records, and the sum is 348 + 167 = 515
-units. Even a rule that saw every record as it passed S4, 5 cycles
-earlier, would need 292 + 167 = 459 units. No grant rule therefore
-sustains 50 M records/s on this pattern with the loop as built. The sum
-reaches 440 units at 48.4 M records/s for a rule that grants as the frame
-done arrives and at 47.2 M records/s with the verdict of the credit unit,
-46.9 and 45.7 M records/s once the training bursts take their 3.1%.
-Whole frames leave part of the limit unused at most grants, so the run
-stays below that ceiling. Review row 56, beside row 46, records the case.
+At 50 M records/s a rule that grants as the frame done arrives needs
+17 x 50 M/s x 427 ns + 168 = 531 units, and the credit unit 397 + 168 =
+565 units. Even a rule that saw every record as it passed S4, 5 cycles
+before its frame done reaches the credit unit, would need 475 units. No
+grant rule therefore sustains 50 M records/s on this pattern with the loop
+as built.
+
+A frame credit is granted only when a whole frame, 68 units, fits. Just
+before a grant the charge is therefore at most 372 units and just after
+it at most 440, and since it falls between grants, its mean over time is
+about 406 units rather than 440. The table solves the sum for the rate at
+each step, and the training bursts then take their 3.1%.
 
 .. list-table::
    :header-rows: 1
 
-   * - Design or bound
+   * - Bound
+     - Charge allowed on average
+     - ``rate_spread_random`` at most
+     - With the training bursts
+   * - grant as the frame done arrives (427 ns)
+     - 440 units
+     - 47.9 M records/s
+     - 46.4 M records/s
+   * - verdict of the credit unit (467 ns)
+     - 440 units
+     - 46.5 M records/s
+     - 45.0 M records/s
+   * - verdict of the credit unit, whole frames
+     - 406 units
+     - 44.5 M records/s
+     - 43.1 M records/s
+
+The run reads 43.2 M records/s (9843e18), at the last figure of the
+table, which is only as exact as the queueing model behind E[A]. The rate
+of this pattern is set by the credit loop and by the output queue that
+random line completions build, and neither can be shortened in the grant
+rule. The slot forms of the rule do not apply here, since T is at least N
+at nearly every grant. Review rows 56 and 108 record the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
      - ``rate_spread_random``
    * - counts registered, three-step verdict (5d82608)
      - 42.38 M records/s
@@ -1405,10 +1453,12 @@ stays below that ceiling. Review row 56, beside row 46, records the case.
    * - the same with the timeout flush grant and the credit pin reset
        (2fb13d4)
      - 44.00 M records/s
-   * - ceiling with the two-step verdict, from above
-     - 45.7 M records/s
-   * - ceiling for a rule that grants as the frame done arrives
-     - 46.9 M records/s
+   * - the third read cycle of the scheduler (2b41fb7)
+     - 43.4 M records/s
+   * - before the slot forms (a4c9d38)
+     - 43.2 M records/s
+   * - slot forms of the grant rule (9843e18)
+     - 43.2 M records/s
 
 Queue depths
 ~~~~~~~~~~~~

@@ -76,8 +76,8 @@ build sit in the same module.
    * - ``filled_slots[11:0]``, ``later_slots[11:0]``
      - out
      - slots filled in the open lines that are not full, in all and after
-       the first of each line, plus ``store_used`` (see Line counts),
-       saturating at 4,095
+       the first of each line, 4,095 while the store is in use (see Line
+       counts)
    * - ``frame_done``, ``frame_done_general``
      - out
      - last record of a frame placed, and the frame was general
@@ -1203,11 +1203,13 @@ waits for a gather is counted by its reserved slots too.
 
 ``filled_slots`` adds the bits of ``fill`` over the open lines that are not
 full, and ``later_slots`` the same less one for each such line that holds a
-record. Both add ``store_used`` instead of counting window and far lines,
-because each of their records holds a store entry until its line becomes
-the open line or is full, so both are upper bounds over every line that is
-not full. The open-line terms are kept like the context terms of
-``lines_three``, and the sums take the same two registers.
+record. The open-line terms are kept like the context terms of
+``lines_three`` and take the same two registers. Both counts are sent only
+once ``store_used``, the command FIFO, the far records not yet decided and
+``eop_valid`` have all been zero for 255 cycles, and read 4,095 before
+that, so that no record of a window or far line, and none on its way back
+from the engine, is left out. A count of 4,096 or more is sent as
+4,095.
 
 The context terms are kept without logic behind the context loop. S4
 registers the counts of the context that an operation reads, S5 computes

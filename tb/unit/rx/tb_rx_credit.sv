@@ -490,7 +490,7 @@ module tb_rx_credit;
             t = 5;
             pairs = 20;
             singles = 40;
-            stored = 300;
+            stored = 4096;
             slot_left = 3000;
             used = 900;
             waiting = 0;
@@ -545,11 +545,12 @@ module tb_rx_credit;
                     fill_slot(t, h, pairs, singles);
                 end
 
-                // Hold the slot counts above 255 for a while, as entries
-                // of the store do, or let them bind
+                // Send the slot counts as 4,095 for a while, as the
+                // coalescer does while its store is in use, or let them
+                // bind with a margin above the exact sums
                 slot_left = slot_left - 1;
                 if (slot_left <= 0) begin
-                    stored = stored >= 256 ? $unsigned($random(seed)) % 24 : 256 + $unsigned($random(seed)) % 64;
+                    stored = stored >= 4096 ? $unsigned($random(seed)) % 24 : 4096;
                     slot_left = 1000 + $unsigned($random(seed)) % 4000;
                 end
 
