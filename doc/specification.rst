@@ -700,12 +700,12 @@ the following hold:
 A line completes only when a record fills its last empty slot, so a line
 with k slots filled needs 4 - k records. A record completes a three-slot
 line alone, and any other line needs at least two records, which gives the
-first form. It equals floor((N + m) / 2), which is what the unit computes.
-If N records complete lines 1 to p with k(i) slots filled before, the sum
-of 4 - k(i) is at most N. With 4 - k = 3 - (k - 1) for k of 1 or more and
-4 for an empty line, 3p is at most N plus the sum of k(i) - 1 over the
-lines that held a record, which gives the second form. With 4p at most N
-plus the sum of k(i), the third form follows.
+form of T. It equals floor((N + m) / 2), which is what the unit computes.
+If N records complete p lines with k(1) to k(p) slots filled before, the
+sum of 4 - k(i) is at most N. Because 4 - k is 3 - (k - 1) for k of 1 or
+more and 4 for an empty line, 3 p is at most N plus the sum of k(i) - 1
+over the lines that held a record, and so at most N + S, which gives the
+form of S. Likewise 4 p is at most N + K, the form of K.
 
 S and K need to be upper bounds only, over every line that is not full.
 The coalescer counts the open lines exactly, and it sends both counts only

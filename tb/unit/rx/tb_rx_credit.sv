@@ -20,6 +20,11 @@ module tb_rx_credit;
     reg  [11:0] three = 0;
     reg  [11:0] filled = 12'hFFF;
     reg  [11:0] later = 12'hFFF;
+
+    // Exact slot counts of the lines, which the counts sent to the unit
+    // may only exceed
+    integer     filled_exact = 4095;
+    integer     later_exact = 4095;
     reg         far = 0;
     reg  [5:0]  queued = 0;
     reg  [4:0]  frame_limit = 8;
@@ -105,7 +110,7 @@ module tb_rx_credit;
 
     function automatic integer units_charged(input integer records, input integer u, input integer h,
                                              input integer t);
-        units_charged = u + 17 * h + 17 * completable(records, t, later, filled);
+        units_charged = u + 17 * h + 17 * completable(records, t, later_exact, filled_exact);
     endfunction
 
     // The same without the slot counts, to tell the grants of their forms
@@ -133,7 +138,7 @@ module tb_rx_credit;
         integer m;
         begin
             m = t < records ? t : records;
-            charge_limit = m + (records - m) / 2 > completable(records, t, later, filled) ?
+            charge_limit = m + (records - m) / 2 > completable(records, t, later_exact, filled_exact) ?
                            LIMIT - FLUSH_UNITS : frame_limit_units(records, t);
         end
     endfunction
@@ -306,10 +311,14 @@ module tb_rx_credit;
         begin
             later = s[11:0];
             filled = k[11:0];
+            later_exact = s;
+            filled_exact = k;
             $display("tb_rx_credit: slots after the first %0d, filled %0d", s, k);
             edge_case(u, 0, t, limit);
             later = 12'hFFF;
             filled = 12'hFFF;
+            later_exact = 4095;
+            filled_exact = 4095;
         end
     endtask
 
@@ -417,6 +426,7 @@ module tb_rx_credit;
             held = 0;
             three = 0;
             filled = 0;
+            filled_exact = 0;
             frame_limit = 8;
             restart();
             repeat (100) @(posedge clk);
@@ -428,6 +438,7 @@ module tb_rx_credit;
             for (integer i = 0; i < 4; i = i + 1) begin
                 #1 records_unplaced = records_unplaced - 1;
                 filled = filled + 12'd1;
+                filled_exact = filled_exact + 1;
                 if (i == 3) begin
                     frame_done = 1;
                     undone = undone - 1;
@@ -445,6 +456,7 @@ module tb_rx_credit;
                          credits_held);
             end
             filled = 12'hFFF;
+            filled_exact = 4095;
         end
     endtask
 
@@ -624,9 +636,10 @@ module tb_rx_credit;
                 units = u[11:0];
                 held = h > 63 ? 6'd63 : h[5:0];
                 three = t[11:0];
-                later = pairs + 2 * t + w + stored > 4095 ? 12'hFFF : 12'(pairs + 2 * t + w + stored);
-                filled = singles + 2 * pairs + 3 * t + w + stored > 4095 ? 12'hFFF :
-                         12'(singles + 2 * pairs + 3 * t + w + stored);
+                later_exact = pairs + 2 * t + w;
+                filled_exact = singles + 2 * pairs + 3 * t + w;
+                later = later_exact + stored > 4095 ? 12'hFFF : 12'(later_exact + stored);
+                filled = filled_exact + stored > 4095 ? 12'hFFF : 12'(filled_exact + stored);
                 queued = w[5:0];
                 store_used = used[10:0];
             end
@@ -636,6 +649,8 @@ module tb_rx_credit;
             queued = 0;
             later = 12'hFFF;
             filled = 12'hFFF;
+            later_exact = 4095;
+            filled_exact = 4095;
         end
     endtask
 
