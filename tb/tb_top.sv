@@ -171,8 +171,8 @@ module tb_top;
 `else
       filled = 4095;
 `endif
-`ifdef TB_LATER_SLOTS
-      later = `TB_LATER_SLOTS;
+`ifdef TB_LATER_SPLIT
+      later = &`TB_LATER_SPLIT ? 4095 : `TB_LATER_SPLIT / 68 * 3 + `TB_LATER_SPLIT % 4;
 `else
       later = 4095;
 `endif

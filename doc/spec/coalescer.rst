@@ -1881,6 +1881,14 @@ place its output elsewhere than ``build/core/unit``.
        a teardown that meets the gather of the open line, and every count
        at rest after each case and 0 after the last teardown
      - pass
+   * - ``tb_coalescer``, slot counts
+     - ``filled_slots`` and ``later_slots``, whenever they are sent, at
+       least the slots placed in the lines that are not full (less those
+       of a three-slot line whose fourth record is on its way), and equal
+       to them at rest
+     - pass, sent in 14,851 cycles and at 4 rests; fails without the
+       quiet gate and with the later-slot term of an open line taken as
+       its filled slots
    * - ``tb_coalescer``, refill of one queue
      - line 0 of a queue with far lines 8 to 15 completes, and the refill
        pops 8 nodes while two other queues complete a line each and three

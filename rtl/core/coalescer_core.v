@@ -30,7 +30,7 @@ module coalescer_core (
     output reg  [5:0]   out_lines_held,
     output reg  [11:0]  lines_three,
     output reg  [11:0]  filled_slots,
-    output reg  [11:0]  later_slots,
+    output reg  [12:0]  later_split,
     output reg          frame_done,
     output reg          frame_done_general,
     output reg          far_busy,
@@ -304,6 +304,22 @@ module coalescer_core (
     // for it in between.
     reg  [7:0]  slots_quiet;
     reg         slots_exact;
+
+    // Split the later slots into 17 floor(S / 3) and S mod 3, so that the
+    // credit unit needs no divider behind its input register. Counts of
+    // 256 or more go as all ones.
+    function [12:0] split_thirds(input [7:0] slots);
+        reg [7:0] third;
+        integer   s;
+        begin
+            split_thirds = 13'd0;
+            for (s = 0; s < 256; s = s + 1) begin
+                third = s[7:0] / 8'd3;
+                split_thirds = split_thirds |
+                               (slots == s[7:0] ? {11'd17 * {3'd0, third}, s[1:0] - 2'd3 * third[1:0]} : 13'd0);
+            end
+        end
+    endfunction
     wire        store_busy = store_count != 11'd0 || cmd_count != 5'd0 || far_waiting != 6'd0 || eop_valid;
 
     // The far path counts as busy while far records wait for the engine,
@@ -328,7 +344,7 @@ module coalescer_core (
             out_lines_held     <= 6'd0;
             lines_three        <= 12'd0;
             filled_slots       <= 12'hFFF;
-            later_slots        <= 12'hFFF;
+            later_split        <= 13'h1FFF;
             slots_quiet        <= 8'd0;
             slots_exact        <= 1'b0;
             store_used         <= 11'd0;
@@ -362,7 +378,7 @@ module coalescer_core (
             out_lines_held     <= held_sum[8:6] != 3'd0 ? 6'd63 : held_sum[5:0];
             lines_three        <= three_sum[12] ? 12'hFFF : three_sum[11:0];
             filled_slots       <= !slots_exact || filled_near[12] ? 12'hFFF : filled_near[11:0];
-            later_slots        <= !slots_exact || later_near[12] ? 12'hFFF : later_near[11:0];
+            later_split        <= !slots_exact || later_near[12:8] != 5'd0 ? 13'h1FFF : split_thirds(later_near[7:0]);
             store_used         <= used_first;
             frame_done         <= placed;
             frame_done_general <= placed_general;

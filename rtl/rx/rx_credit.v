@@ -18,7 +18,7 @@ module rx_credit #(
     input  wire [5:0]  out_lines_held,
     input  wire [11:0] lines_three,
     input  wire [11:0] filled_slots,
-    input  wire [11:0] later_slots,
+    input  wire [12:0] later_split,
     input  wire        far_busy,
     input  wire [5:0]  far_queued,
     input  wire [4:0]  frame_limit,
@@ -46,7 +46,7 @@ module rx_credit #(
     // The rule needs only half of the three-slot count
     reg [11:0] three_arrived;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg [11:0] later_arrived;
+    reg [12:0] later_arrived;
     /* verilator lint_off UNUSEDSIGNAL */
     // The rule needs only a quarter of the filled slots
     reg [11:0] filled_arrived;
@@ -64,7 +64,7 @@ module rx_credit #(
             held_arrived         <= 6'h3F;
             three_arrived        <= 12'hFFF;
             filled_arrived       <= 12'hFFF;
-            later_arrived        <= 12'hFFF;
+            later_arrived        <= 13'h1FFF;
             store_arrived        <= 11'h7FF;
             far_arrived          <= 1'b1;
             queued_arrived       <= 6'h3F;
@@ -76,7 +76,7 @@ module rx_credit #(
             held_arrived         <= out_lines_held;
             three_arrived        <= lines_three;
             filled_arrived       <= filled_slots;
-            later_arrived        <= later_slots;
+            later_arrived        <= later_split;
             store_arrived        <= store_used;
             far_arrived          <= far_busy;
             queued_arrived       <= far_queued;
@@ -137,29 +137,13 @@ module rx_credit #(
         reg [14:0] records;
         reg [14:0] room;
         integer    f;
-        integer    r;
         begin
             room_thirds = 15'd0;
-            for (f = 0; f < 32; f = f + 1)
-                for (r = 0; r < 3; r = r + 1) begin
-                    records = 15'd4 * ({10'd0, f[4:0]} + {14'd0, ahead});
-                    room    = {1'b0, limit} - (records >> 2) * {1'b0, per_frame} -
-                              15'd17 * ((records + {13'd0, r[1:0]}) / 15'd3);
-                    room_thirds = room_thirds | (frames == f[4:0] && spare == r[1:0] ? room : 15'd0);
-                end
-        end
-    endfunction
-
-    // Split S into 17 floor(S / 3) and S mod 3
-    function automatic [12:0] split_thirds(input [7:0] slots);
-        reg [7:0] third;
-        integer   s;
-        begin
-            split_thirds = 13'd0;
-            for (s = 0; s < 256; s = s + 1) begin
-                third = s[7:0] / 8'd3;
-                split_thirds = split_thirds |
-                               (slots == s[7:0] ? {11'd17 * {3'd0, third}, s[1:0] - 2'd3 * third[1:0]} : 13'd0);
+            for (f = 0; f < 32; f = f + 1) begin
+                records = 15'd4 * ({10'd0, f[4:0]} + {14'd0, ahead});
+                room    = {1'b0, limit} - (records >> 2) * {1'b0, per_frame} -
+                          15'd17 * ((records + {13'd0, spare}) / 15'd3);
+                room_thirds = room_thirds | (frames == f[4:0] ? room : 15'd0);
             end
         end
     endfunction
@@ -193,7 +177,9 @@ module rx_credit #(
     reg [12:0] ahead_first;
     reg [14:0] room_one;
     reg [14:0] room_two;
-    reg [14:0] room_three;
+    reg [14:0] room_three [0:2];
+    reg [1:0]  later_spare_first;
+    reg        later_off_first;
     reg [14:0] room_four;
     reg        frame_limit_ok;
     reg        frame_fits;
@@ -207,7 +193,7 @@ module rx_credit #(
     reg        flush_done_arrived;
     reg [14:0] flush_room_one;
     reg [14:0] flush_room_two;
-    reg [14:0] flush_room_three;
+    reg [14:0] flush_room_three [0:2];
     reg [14:0] flush_room_four;
     reg        flush_clear;
     reg        flush_fits;
@@ -219,11 +205,11 @@ module rx_credit #(
     wire [11:0] three_units   = {1'b0, three_half, 4'd0} + {5'd0, three_half};
 
     // Leave a form out while its count is 256 or more. That keeps the
-    // tables to eight bits and only makes the rule stricter.
-    wire        later_off     = later_arrived[11:8] != 4'd0;
-    wire [12:0] later_split   = split_thirds(later_arrived[7:0]);
-    wire [1:0]  later_spare   = later_split[1:0];
-    wire [10:0] later_units   = later_split[12:2];
+    // tables to eight bits and only makes the rule stricter. S comes split
+    // into 17 floor(S / 3) and S mod 3, all ones for a form left out.
+    wire        later_off     = &later_arrived;
+    wire [1:0]  later_spare   = later_arrived[1:0];
+    wire [10:0] later_units   = later_arrived[12:2];
     wire        filled_off    = filled_arrived[11:8] != 4'd0;
     wire [5:0]  filled_fourth = filled_arrived[7:2];
     wire [10:0] filled_units  = {1'b0, filled_fourth, 4'd0} + {5'd0, filled_fourth};
@@ -238,11 +224,28 @@ module rx_credit #(
                     : (flush_out ? room_after(frames_now, 14'd68, AHEAD_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd68, AHEAD_LIMIT));
 
-    wire [14:0] room_three_base =
-        far_arrived ? (flush_out ? room_thirds(frames_now, later_spare, 1'b1, FAR_FRAME, SHARED_LIMIT - FLUSH_LIMIT)
-                                 : room_thirds(frames_now, later_spare, 1'b1, FAR_FRAME, SHARED_LIMIT))
-                    : (flush_out ? room_thirds(frames_now, later_spare, 1'b1, 14'd0, SHARED_LIMIT - FLUSH_LIMIT)
-                                 : room_thirds(frames_now, later_spare, 1'b1, 14'd0, SHARED_LIMIT));
+    // Look the room of the S form up for every remainder and select it in
+    // the compare step, so that no table has the remainder among its
+    // selects
+    wire [14:0] room_three_base [0:2];
+    wire [14:0] flush_three_base [0:2];
+
+    genvar spare;
+    generate
+        for (spare = 0; spare < 3; spare = spare + 1) begin : thirds
+            assign room_three_base[spare] =
+                far_arrived ? (flush_out ? room_thirds(frames_now, spare[1:0], 1'b1, FAR_FRAME, SHARED_LIMIT - FLUSH_LIMIT)
+                                         : room_thirds(frames_now, spare[1:0], 1'b1, FAR_FRAME, SHARED_LIMIT))
+                            : (flush_out ? room_thirds(frames_now, spare[1:0], 1'b1, 14'd0, SHARED_LIMIT - FLUSH_LIMIT)
+                                         : room_thirds(frames_now, spare[1:0], 1'b1, 14'd0, SHARED_LIMIT));
+            assign flush_three_base[spare] =
+                far_arrived ? room_thirds(frames_now, spare[1:0], 1'b0, FAR_FRAME, SHARED_LIMIT)
+                            : room_thirds(frames_now, spare[1:0], 1'b0, 14'd0, SHARED_LIMIT);
+        end
+    endgenerate
+
+    wire [14:0] room_three_now       = room_three[later_spare_first];
+    wire [14:0] flush_room_three_now = flush_room_three[later_spare_first];
     wire [14:0] room_four_base =
         far_arrived ? (flush_out ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT))
@@ -257,9 +260,6 @@ module rx_credit #(
     wire [14:0] flush_two_next =
         far_arrived ? room_after(frames_now, 14'd68 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd68 + 4 * FAR_UNITS)
                     : room_after(frames_now, 14'd68, SHARED_LIMIT + 14'd68);
-    wire [14:0] flush_three_base =
-        far_arrived ? room_thirds(frames_now, later_spare, 1'b0, FAR_FRAME, SHARED_LIMIT)
-                    : room_thirds(frames_now, later_spare, 1'b0, 14'd0, SHARED_LIMIT);
     wire [14:0] flush_four_base =
         far_arrived ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd17 + 4 * FAR_UNITS)
                     : room_after(frames_now, 14'd17, SHARED_LIMIT + 14'd17);
@@ -269,7 +269,11 @@ module rx_credit #(
             ahead_first    <= 13'h1FFF;
             room_one       <= 15'd0;
             room_two       <= 15'd0;
-            room_three     <= 15'd0;
+            room_three[0]  <= 15'd0;
+            room_three[1]  <= 15'd0;
+            room_three[2]  <= 15'd0;
+            later_spare_first <= 2'd0;
+            later_off_first <= 1'b1;
             room_four      <= 15'd0;
             frame_limit_ok <= 1'b0;
             frame_fits     <= 1'b0;
@@ -281,7 +285,11 @@ module rx_credit #(
             ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units} + far_units(queued_arrived);
             room_one       <= room_one_base - {3'b000, three_units};
             room_two       <= room_two_next;
-            room_three     <= later_off ? 15'h4000 : room_three_base - {4'd0, later_units};
+            room_three[0]  <= room_three_base[0] - {4'd0, later_units};
+            room_three[1]  <= room_three_base[1] - {4'd0, later_units};
+            room_three[2]  <= room_three_base[2] - {4'd0, later_units};
+            later_spare_first <= later_spare == 2'd3 ? 2'd0 : later_spare;
+            later_off_first <= later_off;
             room_four      <= filled_off ? 15'h4000 : room_four_base - {4'd0, filled_units};
             frame_limit_ok <= frames_now < frame_limit;
 
@@ -289,7 +297,7 @@ module rx_credit #(
             frame_fits <= frame_limit_ok &&
                           ((!room_one[14] && {1'b0, ahead_first} <= room_one[13:0]) ||
                            (!room_two[14] && {1'b0, ahead_first} <= room_two[13:0]) ||
-                           (!room_three[14] && {1'b0, ahead_first} <= room_three[13:0]) ||
+                           (!later_off_first && !room_three_now[14] && {1'b0, ahead_first} <= room_three_now[13:0]) ||
                            (!room_four[14] && {1'b0, ahead_first} <= room_four[13:0]));
 
             // Early credits: the store keeps four entries for every general
@@ -308,7 +316,9 @@ module rx_credit #(
             flush_out          <= 1'b0;
             flush_room_one     <= 15'd0;
             flush_room_two     <= 15'd0;
-            flush_room_three   <= 15'd0;
+            flush_room_three[0] <= 15'd0;
+            flush_room_three[1] <= 15'd0;
+            flush_room_three[2] <= 15'd0;
             flush_room_four    <= 15'd0;
             flush_clear        <= 1'b0;
             flush_fits         <= 1'b0;
@@ -322,13 +332,16 @@ module rx_credit #(
             // Look up the rooms, then compare
             flush_room_one <= flush_one_base - {3'b000, three_units};
             flush_room_two <= flush_two_next;
-            flush_room_three <= later_off ? 15'h4000 : flush_three_base - {4'd0, later_units};
+            flush_room_three[0] <= flush_three_base[0] - {4'd0, later_units};
+            flush_room_three[1] <= flush_three_base[1] - {4'd0, later_units};
+            flush_room_three[2] <= flush_three_base[2] - {4'd0, later_units};
             flush_room_four  <= filled_off ? 15'h4000 : flush_four_base - {4'd0, filled_units};
             flush_clear    <= !flush_out && !frames_now[4];
             flush_fits     <= flush_clear &&
                               ((!flush_room_one[14] && {1'b0, ahead_first} <= flush_room_one[13:0]) ||
                                (!flush_room_two[14] && {1'b0, ahead_first} <= flush_room_two[13:0]) ||
-                               (!flush_room_three[14] && {1'b0, ahead_first} <= flush_room_three[13:0]) ||
+                               (!later_off_first && !flush_room_three_now[14] &&
+                                {1'b0, ahead_first} <= flush_room_three_now[13:0]) ||
                                (!flush_room_four[14] && {1'b0, ahead_first} <= flush_room_four[13:0]));
         end
     end

@@ -234,7 +234,7 @@ module ebony_cqe #(
     wire [5:0]   out_lines_held;
     wire [11:0]  lines_three;
     wire [11:0]  filled_slots;
-    wire [11:0]  later_slots;
+    wire [12:0]  later_split;
     wire         far_busy;
     wire [5:0]   far_queued;
     wire [11:0]  tx_units_queued;
@@ -286,7 +286,7 @@ module ebony_cqe #(
         .store_used(store_used), .frame_done(frame_done),
         .frame_done_general(frame_done_general),
         .out_units_queued(out_units_queued), .out_lines_held(out_lines_held),
-        .lines_three(lines_three), .filled_slots(filled_slots), .later_slots(later_slots),
+        .lines_three(lines_three), .filled_slots(filled_slots), .later_split(later_split),
         .far_busy(far_busy), .far_queued(far_queued),
         .flush_want(flush_want), .flush_grant(flush_grant), .flush_done(flush_done),
         .rx_stat_clk(rx_stat_clk), .rx_stat_strobe(rx_stat_strobe),
@@ -313,7 +313,7 @@ module ebony_cqe #(
         .out_partial(out_partial), .out_poisoned(out_poisoned),
         .out_written(out_written), .out_log2size(out_log2size),
         .out_lines_held(out_lines_held), .lines_three(lines_three),
-        .filled_slots(filled_slots), .later_slots(later_slots),
+        .filled_slots(filled_slots), .later_split(later_split),
         .far_busy(far_busy), .far_queued(far_queued), .flush_done(flush_done),
         .line_event_valid(line_event_valid), .line_event_queue(line_event_queue),
         .line_event_waiting(line_event_waiting),

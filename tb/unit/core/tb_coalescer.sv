@@ -32,7 +32,8 @@ module tb_coalescer;
     wire [5:0]   out_lines_held;
     wire [11:0]  lines_three;
     wire [11:0]  filled_slots;
-    wire [11:0]  later_slots;
+    wire [12:0]  later_split;
+    wire [11:0]  later_slots = &later_split ? 12'hFFF : 12'(later_split[12:2] / 17 * 3 + {9'd0, later_split[1:0]});
     wire         frame_done;
     wire         frame_done_general;
     reg  [10:0]  qcfg_rd_queue = 11'd0;
@@ -67,7 +68,7 @@ module tb_coalescer;
         .flush_valid(flush_valid), .flush_ready(flush_ready), .flush_queue(flush_queue),
         .flush_kind(flush_kind),
         .store_used(store_used), .out_lines_held(out_lines_held), .lines_three(lines_three),
-        .filled_slots(filled_slots), .later_slots(later_slots),
+        .filled_slots(filled_slots), .later_split(later_split),
         .frame_done(frame_done), .frame_done_general(frame_done_general),
         .qcfg_rd_queue(qcfg_rd_queue), .qcfg_ring_base(qcfg_ring_base),
         .qcfg_wb_addr(qcfg_wb_addr), .qcfg_int_enable(qcfg_int_enable),

@@ -149,11 +149,11 @@ plant tb_rx_credit rx_credit no_filled_units \
     "room_four      <= filled_off ? 15'h4000 : room_four_base - {4'd0, filled_units};" \
     "room_four      <= filled_off ? 15'h4000 : room_four_base;" +directed
 plant tb_rx_credit rx_credit later_without_spare \
-    "wire [1:0]  later_spare   = later_split[1:0];" \
+    "wire [1:0]  later_spare   = later_arrived[1:0];" \
     "wire [1:0]  later_spare   = 2'd0;" +directed
 plant tb_rx_credit rx_credit later_for_frames_out \
-    "                                 : room_thirds(frames_now, later_spare, 1'b1, 14'd0, SHARED_LIMIT));" \
-    "                                 : room_thirds(frames_now, later_spare, 1'b0, 14'd0, SHARED_LIMIT));" +directed
+    "                                         : room_thirds(frames_now, spare[1:0], 1'b1, 14'd0, SHARED_LIMIT));" \
+    "                                         : room_thirds(frames_now, spare[1:0], 1'b0, 14'd0, SHARED_LIMIT));" +directed
 plant tb_rx_credit rx_credit restart_drops_frames \
     "    wire [6:0] undone_next =
         accepted_step" \

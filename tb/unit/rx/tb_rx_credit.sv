@@ -42,8 +42,8 @@ module tb_rx_credit;
     reg  [11:0] three_port = 0;
     reg  [11:0] filled_sum = 12'hFFF;
     reg  [11:0] filled_port = 12'hFFF;
-    reg  [11:0] later_sum = 12'hFFF;
-    reg  [11:0] later_port = 12'hFFF;
+    reg  [12:0] later_sum = 13'h1FFF;
+    reg  [12:0] later_port = 13'h1FFF;
     reg  [10:0] used_port = 0;
     reg         far_sum = 0;
     reg         far_port = 0;
@@ -60,7 +60,7 @@ module tb_rx_credit;
         three_port        <= three_sum;
         filled_sum        <= filled;
         filled_port       <= filled_sum;
-        later_sum         <= later;
+        later_sum         <= later < 256 ? {11'(17 * (later / 3)), 2'(later % 3)} : 13'h1FFF;
         later_port        <= later_sum;
         used_port         <= used_sum;
         far_sum           <= far;
@@ -76,7 +76,7 @@ module tb_rx_credit;
         .accepted(accepted), .general(general), .store_used(used_port),
         .frame_done(done_port), .frame_done_general(done_general_port),
         .out_units_queued(units), .out_lines_held(held_port), .lines_three(three_port),
-        .filled_slots(filled_port), .later_slots(later_port),
+        .filled_slots(filled_port), .later_split(later_port),
         .far_busy(far_port), .far_queued(queued_port),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .flush_want(1'b0), .flush_grant(), .flush_done(1'b0),
