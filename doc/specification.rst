@@ -683,8 +683,9 @@ the following hold:
      - ``lines_three`` of the coalescer, the lines with exactly three slots
        filled (open lines, window lines and far lines)
    * - S
-     - ``later_slots`` of the coalescer, the slots filled after the first
-       of each open line that is not full
+     - the slots filled after the first of each open line that is not
+       full, which the coalescer sends as ``later_split``, 17 floor(S / 3)
+       and S mod 3
    * - K
      - ``filled_slots`` of the coalescer, the slots filled in the open
        lines that are not full
@@ -754,7 +755,7 @@ cycle:
      - Registers at the source
      - Registers in the credit unit
      - Age in the credit unit
-   * - H (``out_lines_held``), T (``lines_three``), S (``later_slots``),
+   * - H (``out_lines_held``), T (``lines_three``), S (``later_split``),
        K (``filled_slots``), ``store_used``, ``far_busy``, ``far_queued``
      - 2 (the sum, then the output)
      - 1
@@ -787,8 +788,10 @@ holds exactly when one of these holds:
 
 The second form holds alone only when h >= 2 (F + 1), that is T >= N,
 which is where the rule allows the full limit. The third table is indexed
-by F and r, and a table of S gives 17 q and r, so no divider is built. A
-form whose S or K is 256 or more gets a negative room. A verdict is used two
+by F for each of the three values of r, and the compare step selects the
+room of the r of its snapshot. The coalescer sends 17 q and r from a table
+ahead of its output register, so the unit has no divider behind its input
+register. A form whose S or K is 256 or more is left out. A verdict is used two
 cycles after its snapshot, and only while F has not risen since. F rises
 with a grant, which the four-cycle toggle age keeps out of that window
 anyway, and with a frame accepted while no credit is out. A frame done in
@@ -810,6 +813,17 @@ takes the next values of its two parts, because an adder in front of the
 room tables had made a 9.7 ns path (103.4 MHz at grade 8, 56a499f).
 ``coalescer_core`` reaches 69.7 MHz at e3f67a2 on a path of its S3
 context loop, and the count registers are not on it.
+
+The slot forms cost the credit unit margin. On seed 1 with the same tools,
+``rx_link`` reaches 114.98 MHz at grade 8 before them (receive link as at
+a4c9d38)
+and 100.25 MHz with them (fa1caf6), 86.99 MHz at grade 7, with 6,885 LUTs
+against 6,139. Its slowest ``core_clk`` paths then run from the frame count
+through the room tables into the carry chains of the rooms. A first build
+that split S behind the input register of the unit and selected the
+tables by the remainder reached 79.68 MHz at grade 8, and one that split S
+in the coalescer but still selected by the remainder 96.64 MHz. Grade 7
+was not run on main, so its loss there is not known.
 
 Late counts and exact counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

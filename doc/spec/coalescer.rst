@@ -73,11 +73,15 @@ build sit in the same module.
      - out
      - lines with exactly three slots filled (see Line counts), saturating
        at 4,095
-   * - ``filled_slots[11:0]``, ``later_slots[11:0]``
+   * - ``filled_slots[11:0]``
      - out
-     - slots filled in the open lines that are not full, in all and after
-       the first of each line, 4,095 while the store is in use (see Line
-       counts)
+     - slots filled in the open lines that are not full (see Line
+       counts), 4,095 while the store is in use
+   * - ``later_split[12:0]``
+     - out
+     - S, the slots filled after the first of each open line that is not
+       full, as 17 floor(S / 3) in [12:2] and S mod 3 in [1:0], all ones
+       while the store is in use or S is 256 or more
    * - ``frame_done``, ``frame_done_general``
      - out
      - last record of a frame placed, and the frame was general
@@ -1219,14 +1223,15 @@ Since ``fill`` includes the slots reserved by the store, an open line that
 waits for a gather is counted by its reserved slots too.
 
 ``filled_slots`` adds the bits of ``fill`` over the open lines that are not
-full, and ``later_slots`` the same less one for each such line that holds a
-record. The open-line terms are kept like the context terms of
-``lines_three`` and take the same two registers. Both counts are sent only
-once ``store_used``, the command FIFO, the far records not yet decided and
-``eop_valid`` have all been zero for 255 cycles, and read 4,095 before
-that, so that no record of a window or far line, and none on its way back
-from the engine, is left out. A count of 4,096 or more is sent as
-4,095.
+full, and S the same less one for each such line that holds a record.
+The open-line terms are kept like the context terms of ``lines_three`` and
+take the same two registers, and the second of them also splits S for
+``later_split``. Both counts are sent only once ``store_used``, the
+command FIFO, the far records not yet decided and ``eop_valid`` have all
+been zero for 255 cycles, and read all ones before that, so that no record
+of a window or far line, and none on its way back from the engine, is left
+out. ``filled_slots`` of 4,096 or more is sent as 4,095, and S of 256 or
+more as all ones.
 
 The context terms are kept without logic behind the context loop. S4
 registers the counts of the context that an operation reads, S5 computes
@@ -1882,7 +1887,7 @@ place its output elsewhere than ``build/core/unit``.
        at rest after each case and 0 after the last teardown
      - pass
    * - ``tb_coalescer``, slot counts
-     - ``filled_slots`` and ``later_slots``, whenever they are sent, at
+     - ``filled_slots`` and S from ``later_split``, whenever they are sent, at
        least the slots placed in the lines that are not full (less those
        of a three-slot line whose fourth record is on its way), and equal
        to them at rest

@@ -105,7 +105,9 @@ module rx_credit #(
     // A frame is counted from its grant until frame_done: first as a credit
     // out, then as an accepted frame. The sums are registered from the next
     // values of both counts, so that no adder comes before the room tables.
-    reg  [7:0] frame_total;
+    // Keep F saturated at 31 in a register, so that the room tables
+    // select on register outputs alone
+    reg  [4:0] frames_now;
     reg  [7:0] general_total;
 
     // Rooms by frames in flight, kept as tables so that no adder follows the
@@ -198,7 +200,6 @@ module rx_credit #(
     reg        flush_clear;
     reg        flush_fits;
 
-    wire [4:0]  frames_now    = frame_total[7:5] != 3'd0 ? 5'd31 : frame_total[4:0];
     wire [4:0]  general_now   = general_total[7:5] != 3'd0 ? 5'd31 : general_total[4:0];
     wire [6:0]  three_half    = three_arrived[11:8] != 4'd0 ? 7'h7F : three_arrived[7:1];
     wire [10:0] held_units    = {held_arrived, 4'd0} + {4'd0, held_arrived};
@@ -383,6 +384,7 @@ module rx_credit #(
         general_step && !placed && general_unplaced != 7'd127 ? general_unplaced + 7'd1 :
         !general_step && placed && general_unplaced != 7'd0 ? general_unplaced - 7'd1 :
         general_unplaced;
+    wire [7:0] frame_total_next = {2'b00, frame_out_next} + {1'b0, undone_next};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -392,7 +394,7 @@ module rx_credit #(
             early_out        <= 6'd0;
             accepted_undone  <= 7'd0;
             general_unplaced <= 7'd0;
-            frame_total      <= 8'd0;
+            frames_now       <= 5'd0;
             general_total    <= 8'd0;
             frame_wait       <= 2'd0;
             early_wait       <= 2'd0;
@@ -406,7 +408,7 @@ module rx_credit #(
             early_out        <= early_out_next;
             accepted_undone  <= undone_next;
             general_unplaced <= unplaced_next;
-            frame_total      <= {2'b00, frame_out_next} + {1'b0, undone_next};
+            frames_now       <= frame_total_next[7:5] != 3'd0 ? 5'd31 : frame_total_next[4:0];
             general_total    <= {2'b00, early_out_next} + {1'b0, unplaced_next};
 
             frame_rises <= {frame_rises[0], frame_grant || flush_grant ||

@@ -209,10 +209,10 @@ module tb_rx_credit;
         far_settled = far_age >= 7;
         if (!rst && dut.frame_grant) begin
             grants = grants + 1;
-            if (credits_held + undone_seen != dut.frame_total) begin
+            if ((credits_held + undone_seen > 31 ? 31 : credits_held + undone_seen) != dut.frames_now) begin
                 errors = errors + 1;
                 $display("tb_rx_credit: ERROR at %0t frames in flight %0d, unit counts %0d",
-                         $time, credits_held + undone_seen, dut.frame_total);
+                         $time, credits_held + undone_seen, dut.frames_now);
             end
             if (credits_held + undone >= frame_limit ||
                 far_charged(records_unplaced + 4, units, held, three, queued, far_settled) > LIMIT) begin
