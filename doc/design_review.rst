@@ -1481,10 +1481,19 @@ they pass at present or not, and a failing case stays listed as a miss.
        51.53 and ``latency_worst`` from 31.32 to 32.04 with its worst line
        at 1,870.4 against 1,872.0 ns, and ``rate_last_late``,
        ``rate_reversed`` and ``rate_spread_random`` read as before (full
-       length against a4c9d38). The directed case of row 48 had stopped
-       failing on ``done_without_delay`` once the flush reserve left it
-       four credits, and it stands at the edge of the rule again.
-     - Unit: ``tb_coalescer`` slot counts against its line truth, seen to
+       length against a4c9d38). The coalescer sends S split into 17
+       floor(S / 3) and S mod 3, and the credit unit keeps F saturated in
+       a register, because the build of 0e77cde, with the split and a
+       table selected by the remainder behind the unit's input register,
+       limited ``core_clk`` to about 60 MHz in a routed merge. Out of
+       context ``rx_link`` now reaches 110.98 and 95.07 MHz at grades 8
+       and 7 (88c06a2) against 114.98 and 98.71 MHz before the slot forms.
+       The directed case of row 48 had stopped failing on
+       ``done_without_delay`` once the flush reserve left it four
+       credits, and it stands at the edge of the rule again.
+     - Runs: ``flow/ooc.sh rx_link``; the full device was not placed and
+       routed with 88c06a2. Unit: ``tb_coalescer`` slot counts against its
+       line truth, seen to
        fail without the gate and with a wrong later-slot term;
        ``tb_rx_credit`` slot edges, a frame done with its last slot,
        lagged traffic with the slot counts binding, and the planted faults

@@ -814,16 +814,20 @@ room tables had made a 9.7 ns path (103.4 MHz at grade 8, 56a499f).
 ``coalescer_core`` reaches 69.7 MHz at e3f67a2 on a path of its S3
 context loop, and the count registers are not on it.
 
-The slot forms cost the credit unit margin. On seed 1 with the same tools,
-``rx_link`` reaches 114.98 MHz at grade 8 before them (receive link as at
-a4c9d38)
-and 100.25 MHz with them (fa1caf6), 86.99 MHz at grade 7, with 6,885 LUTs
-against 6,139. Its slowest ``core_clk`` paths then run from the frame count
-through the room tables into the carry chains of the rooms. A first build
-that split S behind the input register of the unit and selected the
-tables by the remainder reached 79.68 MHz at grade 8, and one that split S
-in the coalescer but still selected by the remainder 96.64 MHz. Grade 7
-was not run on main, so its loss there is not known.
+The slot forms cost the credit unit some margin. On seed 1 with the same
+tools, ``rx_link`` reaches 114.98 MHz on ``core_clk`` at grade 8 and 98.71
+MHz at grade 7 before them (receive link as at a4c9d38), and 110.98 and
+95.07 MHz with them (88c06a2), with 6,851 LUTs against 6,139 at grade 8.
+Its slowest ``core_clk`` paths run from the frame count through the room
+tables into the carry chains of the rooms. F is kept saturated in a
+register of its own for this reason. A first build that split S behind
+the input register of the unit and selected the room tables by the
+remainder reached 79.68 MHz at grade 8, and in a full-device run of a
+merge with it the grant rule limited ``core_clk`` to about 60 MHz (run
+record of 6896eeb merged with 0e77cde). Splitting S in the coalescer gave 96.64 MHz,
+selecting the remainder in the compare step 100.25 MHz, and the register
+of F 110.98 MHz. The full device has not been placed and routed with the
+last of these.
 
 Late counts and exact counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
