@@ -25,7 +25,13 @@ module output_queue (
     reg  [544:0] slots [0:63];
     reg  [16:0]  written_slots [0:63];
     wire [544:0] slot_head = slots[read_ptr];
-    wire [16:0]  written_head = written_slots[read_ptr];
+
+    // A fill that moves the written index writes it into the newest item
+    // of its queue, in place of an item of kind 1 behind it, because every
+    // such item costs the write scheduler a job without a frame. The newest
+    // item is the fill's own place or one behind it, so it is still queued.
+    wire         merge = push & fill;
+    wire         place = (push & ~fill) | reserve;
 
     // Keep the images of reserved places in their own FIFO, in the order of
     // the reservations, so that a fill never needs the write port of the
@@ -41,12 +47,58 @@ module output_queue (
         .pop(image_pop), .head(image_head), .empty(image_empty), .count(image_count)
     );
 
+    // Find the newest item of each queue
+    wire [5:0]   newest_slot;
+
+    core_ram #(.WIDTH(6), .ADDR_BITS(11), .OUTPUT_REG(0)) newest_ram (
+        .clk(clk), .write_enable(place), .write_addr(push_bits[11:1]), .write_data(write_ptr),
+        .read_addr(push_bits[11:1]), .read_data(newest_slot)
+    );
+
+    always @(posedge clk) begin
+        if (place)
+            slots[write_ptr] <= {reserve, push_bits[559:556], push_bits[539:0]};
+    end
+
+    // Write the written index a cycle late, once the slot of a merge has
+    // been read. A place and a merge never come in the same cycle, so one
+    // write port serves both.
+    reg          written_late;
+    reg          merge_late;
+    reg  [5:0]   place_slot_late;
+    reg  [15:0]  written_index_late;
+    wire [5:0]   written_slot_late = merge_late ? newest_slot : place_slot_late;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            written_late <= 1'b0;
+            merge_late <= 1'b0;
+        end else begin
+            written_late <= place | merge;
+            merge_late <= merge;
+        end
+    end
+
+    always @(posedge clk) begin
+        place_slot_late <= write_ptr;
+        written_index_late <= push_bits[555:540];
+        if (written_late)
+            written_slots[written_slot_late] <= {merge_late, written_index_late};
+    end
+
+    // Take the written index of an item placed in the last cycle from the
+    // late register, since it reaches the head at once in an empty queue
+    wire         written_bypass = written_late & ~merge_late & (place_slot_late == read_ptr);
+    wire [16:0]  written_head = written_bypass ? {1'b0, written_index_late} :
+                                                 written_slots[read_ptr];
+
     // Present a reserved place with its image and the written index of its
     // reservation or the one moved into it later. Drop a place whose image
     // was void, unless it took a moved index, which then leaves alone as an
-    // item of kind 1.
+    // item of kind 1. A place waits a cycle while a merge is written, since
+    // the merge may be its own.
     wire head_reserved = slot_head[544];
-    wire head_ready = (count != 7'd0) & (~head_reserved | ~image_empty);
+    wire head_ready = (count != 7'd0) & (~head_reserved | (~image_empty & ~merge_late));
     wire head_void = head_reserved & image_head[527];
     wire head_merged = written_head[16];
     wire drop = head_ready & head_void & ~head_merged;
@@ -58,30 +110,6 @@ module output_queue (
          image_head[525:512], slot_head[11:1], head_void} :
         {slot_head[543:540], written_head[15:0], slot_head[539:0]};
     assign image_pop = take & head_reserved;
-
-    // Write the index that a fill moves into the last item when that item
-    // has the same queue, in place of an item of kind 1 behind it, because
-    // every such item costs the write scheduler a job without a frame
-    reg  [5:0]   tail_ptr;
-    reg  [10:0]  tail_queue;
-    wire         tail_stays = count > 7'd1;
-    wire         merge = push & fill & tail_stays & (tail_queue == push_bits[11:1]);
-    wire         place = (push & ~merge) | reserve;
-
-    always @(posedge clk) begin
-        if (place)
-            slots[write_ptr] <= {reserve, push_bits[559:556], push_bits[539:0]};
-        if (place | merge)
-            written_slots[merge ? tail_ptr : write_ptr] <= {merge, push_bits[555:540]};
-    end
-
-    // Track the last item placed
-    always @(posedge clk) begin
-        if (place) begin
-            tail_ptr <= write_ptr;
-            tail_queue <= push_bits[11:1];
-        end
-    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin

@@ -1,6 +1,7 @@
 // Write scheduler
 module write_scheduler #(
-    parameter SHARE_LINE_UNITS = 34
+    parameter SHARE_LINE_UNITS = 34,
+    parameter QUIET_CYCLES = 12
 ) (
     input  wire         core_clk,
     input  wire         core_rst,
@@ -255,8 +256,24 @@ module write_scheduler #(
         end
     end
 
+    // Count the cycles since a line was picked. While lines flow, a
+    // writeback or message goes only after 34 line units, also into a gap
+    // between lines, because one in every gap adds more short frames than
+    // the spare output carries. Otherwise it goes once no line has been
+    // picked for QUIET_CYCLES.
+    reg [3:0] line_quiet;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            line_quiet <= 4'd0;
+        else if (pick_line)
+            line_quiet <= 4'd0;
+        else if (line_quiet != QUIET_CYCLES)
+            line_quiet <= line_quiet + 4'd1;
+    end
+
     // Pick the next job
-    wire share_open     = !candidate_line || share_count >= SHARE;
+    wire share_open     = (!candidate_line && line_quiet == QUIET_CYCLES) || share_count >= SHARE;
     wire can_decide     = !init && (!job_busy || finish);
     wire candidate_wb   = !(candidate_valid && candidate_kind) && pending_valid && share_open &&
                           count_ready;
@@ -314,8 +331,8 @@ module write_scheduler #(
             share_count <= 8'd0;
         else if (pick_line)
             share_count <= share_count + 8'd17 > SHARE_CAP ? SHARE_CAP : share_count + 8'd17;
-        else if ((pick_writeback || pick_interrupt) && candidate_line)
-            share_count <= share_count - SHARE;
+        else if (pick_writeback || pick_interrupt)
+            share_count <= share_count >= SHARE ? share_count - SHARE : 8'd0;
     end
 
     // Finish the job

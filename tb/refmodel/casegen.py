@@ -189,6 +189,18 @@ class Case:
         for queue in range(first_queue, first_queue + queues):
             self.add(queue, [4 * line + 3])
 
+    # Interleave the records held so far, one frame of each queue in turn
+    def in_turn(self):
+        orders = {}
+        for queue, index in self.pending:
+            orders.setdefault(queue, []).append((queue, index))
+        self.pending = []
+        position = 0
+        while any(position < len(order) for order in orders.values()):
+            for order in orders.values():
+                self.pending += order[position:position + self.fill]
+            position += self.fill
+
     # Frame packing
 
     def record_for(self, queue, index):
@@ -288,6 +300,8 @@ class Case:
             self.spread_random(args)
         elif op == "last_slots":
             self.last_slots(args)
+        elif op == "in_turn":
+            self.in_turn()
         elif op == "fill":
             self.fill = int(args[0])
             if not 1 <= self.fill <= 4:
