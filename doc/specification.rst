@@ -406,7 +406,7 @@ frame. At 50 M records/s a line
 completes every 6 core cycles, so the line and a writeback for one queue
 in two lines take 4.5 of them. An item of kind 1 for every line would add
 3 more and hold the input to 40 M records/s, which is why the coalescer
-writes a moved index into the last item of its queue where it can (Line
+writes a moved index into the newest queued item of its queue (Line
 coalescer, Output order).
 
 Writeback and interrupt share
@@ -426,6 +426,24 @@ records/s, 5% above the sustained rate. A limit of 36 units, the nearest
 value to an exact 10%, would let a short frame through only after three
 line frames (51 units) and give 7.3%, which is why 34 is used.
 ``SHARE_LINE_UNITS`` is a parameter of the write scheduler with this value.
+
+The share also holds while lines flow with gaps between them. A writeback
+or message that finds no line waiting goes at once only when no line has
+been picked for 12 core cycles (``QUIET_CYCLES``, a parameter of the
+write scheduler). Otherwise it waits for the 34 line units like one that
+finds a line waiting, and each writeback or message takes 34 units from
+the count, or all of them if fewer are there. Lines that leave from the
+store reach the scheduler with gaps of a few cycles, because each place
+waits for its GM, and a writeback in every gap fills the output link.
+With two queues whose last records come late in turn
+(``rate_last_late_two_queues``), the scheduler sent 3,306 writebacks for
+4,096 lines with the output queue of 57530ca and the earlier rule, which
+with the lines needs 12.05 M x (17 + 0.81 x 4) = 244 M units/s of the
+250 M at the rate reached (48.21 M records/s). The backlog in the link
+then raised U, and the grant rule held the input back. With the rule the
+same run sends 2,062 writebacks and reaches 51.15 M records/s (57530ca,
+``make -C tb full``). When lines stop, a waiting writeback leaves at most
+12 cycles (160 ns) later than before.
 
 A pending writeback carries the written index of its queue as it stood
 when the last line frame of that queue passed to the transmit link, not

@@ -484,8 +484,8 @@ into the queue, plus the one issued next.
 Each bound follows from the operations that a count does not yet show
 when an operation issues. Every operation sends at most one command, one
 output item (or reserved place) and one event of each kind. A GM that
-fills a reserved place may also send an item of kind 1, or write its
-index into the last item, while its image goes to the image FIFO (see
+fills a reserved place sends no item, but may write its moved index
+into a queued item, while its image goes to the image FIFO (see
 Output order). The command and the output item
 are registered at the end of S5 and written a cycle later, the rejection
 event at the end of S4 and the line error event at the end of S5.
@@ -944,33 +944,43 @@ Lines that later records complete therefore leave behind the line, as
 they would if it had completed in the open line.
 
 The image of a filled place goes to a FIFO of 16 images beside the queue,
-in the order of the reservations, so that a GM can fill its place and
-push an item in the same cycle. A place at the head of the queue waits
-for its image. It leaves with the written index of its reservation,
-because every item behind it in the queue was made later. If the GM
-completes the open line (the queue has advanced onto the leaving line
-meanwhile), it moves the written index. If the queue holds at least two
-items and the last of them (a line, an index or a place) has the same
-queue, the new index is written into that item. Otherwise an item of
-kind 1 with the new index is pushed at the tail. If the GM finds its
-generation gone (a purge came between), it fills its place with a void
-image, and the place is dropped at the head. A void place that has taken
-a moved index leaves as an item of kind 1 with that index instead.
+in the order of the reservations, so that a fill never needs the write
+port of the queue. A place at the head of the queue waits for its image.
+It leaves with the written index of its reservation, because every item
+behind it in the queue was made later. If the GM completes the open line
+(the queue has advanced onto the leaving line meanwhile), it moves the
+written index, and the new index is written into the newest item of its
+queue in the output queue (a line, an index or a place). That item is the
+GM's own place or one behind it, so it is always still queued, and the GM
+never pushes an item of its own. If the GM finds its generation gone (a
+purge came between), it fills its place with a void image, and the place
+is dropped at the head. A void place that has taken a moved index leaves
+as an item of kind 1 with that index instead.
 
-Writing the index into the last item gives the write scheduler exactly
-what an item of kind 1 right behind it would give, because every line that
-the index covers is in that item or ahead of it. The written index of
-the item only grows, since the index that it takes was moved later. The
-item of kind 1 is avoided because the write scheduler spends a job of
-three core cycles on every item, with or without a frame (Specification,
-Output budget). With each line's last record three places late, almost
-every line of the queue leaves by a store-out whose GM completes the open
-line, and an item of kind 1 for each of them brought ``rate_last_late``
-from 50.92 to 38.54 M records/s when the places were built. The table
-gives ``rate_last_late`` (``make -C tb full``) at the last design commit
-before the index was written into the last item (bd78aeb) and with it.
-The item counts and busy cycles come from a monitor bound into a copy of
-the testbench for these two runs, which is not part of the repository.
+A RAM of 2,048 slot numbers beside the queue, written with every item and
+place, gives the slot of the newest item of each queue. Its read takes a
+cycle, so the moved index is written a cycle after the fill, through the
+write port of the written indices, which a place written late uses in the
+other cycles. A fill and a place never come in the same cycle, because
+each operation in S5 sends at most one of them. A place at the head waits
+while a moved index is written, since the index may be its own, and an
+item at the head in the cycle after its push takes its written index from
+the late register.
+
+Writing the index into the newest item of its queue gives the write
+scheduler exactly what an item of kind 1 at the tail would give, because
+every line of the queue that the index covers is in that item or ahead
+of it, and the items of other queues behind it do not carry the queue's
+index. The written index of the item only grows, since the index that it
+takes was moved later. The item of kind 1 is avoided because the write
+scheduler spends a job of three core cycles on every item, with or
+without a frame (Specification, Output budget). With each line's last
+record three places late, almost every line of the queue leaves by a
+store-out whose GM completes the open line, and an item of kind 1 for
+each of them brought ``rate_last_late`` from 50.92 to 38.54 M records/s
+when the places were built. The table gives ``rate_last_late`` (``make
+-C tb full``) at the last design commit before the index was written into
+the last item of the queue (bd78aeb) and with it (1a6aa36).
 
 .. list-table::
    :header-rows: 1
@@ -987,6 +997,41 @@ the testbench for these two runs, which is not part of the repository.
    * - core cycles in which an item waited for the scheduler
      - 11,501
      - 1,700
+
+The last item of the queue was often of another queue once two queues
+complete their lines late in turn (``rate_last_late_two_queues``, queues
+2 and 3 taking frames in turn), so 2,275 of the 4,096 lines still sent an
+item of kind 1, and the input fell to 45.55 M records/s at a4c9d38. With
+the index in the newest item of its queue no item of kind 1 is left, and
+the scheduler then spent the gaps that the places leave on writebacks
+until the output link was full (Specification, Writeback and interrupt
+share). The table gives that run at a4c9d38, with the output queue of
+57530ca alone, and at 57530ca, which also holds the writeback rule of the
+scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a4c9d38
+     - Output queue alone
+     - 57530ca
+   * - input rate
+     - 45.55 M records/s
+     - 48.21 M records/s
+     - 51.15 M records/s
+   * - index items and writebacks taken by the scheduler, for 4,096 lines
+     - 2,275 and 2,069
+     - 0 and 3,306
+     - 0 and 2,062
+   * - core cycles in which an item waited for the scheduler
+     - 19,626
+     - 671
+     - 344
+
+The item counts and busy cycles of both tables come from a monitor bound
+into a copy of the testbench for these runs, which is not part of the
+repository.
 
 Records are held from 16 items in the queue, so at most 15 + 8 items of
 records, reservations included, are in it, and the image FIFO never fills.
@@ -1911,4 +1956,4 @@ leaves out lines that wait for a gather and far lines, whose order is not
 kept (see Output order). No case makes a void place take a moved index,
 so the item of kind 1 that such a place leaves as is not exercised, and
 since the testbench takes every item at once, only the full-length rate
-runs show whether moved indices go into the last item.
+runs show whether moved indices go into the newest item of their queue.

@@ -256,21 +256,11 @@ module write_scheduler #(
         end
     end
 
-    // Count the cycles since a line was picked. While lines flow, a
-    // writeback or message goes only after 34 line units, also into a gap
-    // between lines, because one in every gap adds more short frames than
-    // the spare output carries. Otherwise it goes once no line has been
-    // picked for QUIET_CYCLES.
+    // While lines flow, a writeback or message waits for its share of 34
+    // line units even where a gap between two lines could take it, because
+    // one in every gap adds more short frames than the spare output carries.
+    // Once no line has been picked for QUIET_CYCLES it goes at once.
     reg [3:0] line_quiet;
-
-    always @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
-            line_quiet <= 4'd0;
-        else if (pick_line)
-            line_quiet <= 4'd0;
-        else if (line_quiet != QUIET_CYCLES)
-            line_quiet <= line_quiet + 4'd1;
-    end
 
     // Pick the next job
     wire share_open     = (!candidate_line && line_quiet == QUIET_CYCLES) || share_count >= SHARE;
@@ -285,6 +275,16 @@ module write_scheduler #(
     wire pick           = pick_interrupt || pick_index || pick_writeback || pick_line;
 
     assign message_next = message_take || (message_held && !pick_interrupt);
+
+    // Count the cycles since a line was picked
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            line_quiet <= 4'd0;
+        else if (pick_line)
+            line_quiet <= 4'd1;
+        else if (line_quiet != QUIET_CYCLES)
+            line_quiet <= line_quiet + 4'd1;
+    end
 
     // An interrupt job needs no configuration, so the read queue is chosen
     // without the interrupt unit's signals and changes only where a job may

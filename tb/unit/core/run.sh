@@ -120,8 +120,8 @@ plant no_store_out_place coalescer_pipe.v \
     "s5_o_reserve <= 1'b0;
         s5_o_fill <= 1'b0;"
 plant index_any_queue output_queue.v \
-    "wire         merge = push & fill & tail_stays & (tail_queue == push_bits[11:1]);" \
-    "wire         merge = push & fill & tail_stays;"
+    "wire [5:0]   written_slot_late = merge_late ? newest_slot : place_slot_late;" \
+    "wire [5:0]   written_slot_late = merge_late ? place_slot_late - 6'd1 : place_slot_late;"
 plant short_flush_pacing store_engine.v \
     "localparam [7:0] PACE_CYCLES = 8'd150;" \
     "localparam [7:0] PACE_CYCLES = 8'd40;"

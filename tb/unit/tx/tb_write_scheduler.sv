@@ -337,6 +337,8 @@ module tb_write_scheduler;
     integer counted_full = 0;
     integer counted_partial = 0;
     integer ready_share = 100;
+    integer paced_lines = 0;
+    integer paced_short = 0;
 
     always @(posedge core_clk) begin
         if (!core_rst)
@@ -351,6 +353,10 @@ module tb_write_scheduler;
         if (frm_valid && frm_ready) begin
             if (backlog)
                 frames_in_backlog = frames_in_backlog + 1;
+            if (pace != 0 && items_sent < item_limit && frm_bits[611:608] == 4'd1)
+                paced_lines = paced_lines + 1;
+            else if (pace != 0 && items_sent < item_limit)
+                paced_short = paced_short + 1;
             case (frm_bits[611:608])
                 4'd1: check_line(frm_bits, frm_units);
                 4'd2: check_writeback(frm_bits, frm_units);
@@ -601,10 +607,20 @@ module tb_write_scheduler;
             force dut.next_line = 1'b0;
         if (plant == "overcount")
             force dut.held_lines = 6'd34;
+        if (plant == "gapfill")
+            force dut.line_quiet = 4'd12;
         pace = 6;
         item_limit = item_limit + 600;
         wait_drain("paced", 100000);
         pace = 0;
+        release dut.line_quiet;
+
+        // Paced lines leave a gap after each line, and while they flow a
+        // writeback or message may take one only after two lines
+        $display("%0t paced: %0d writeback and interrupt frames among %0d line frames in flow", $time,
+                 paced_short, paced_lines);
+        if (paced_short > paced_lines / 2 + 2)
+            fail($sformatf("paced: %0d short frames for %0d lines", paced_short, paced_lines));
         $display("%0t paced: units held in the scheduler %0d mean, %0d worst", $time,
                  held_sum / held_samples, held_max);
         check_final("paced");
