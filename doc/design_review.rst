@@ -1400,3 +1400,48 @@ they pass at present or not, and a failing case stays listed as a miss.
        write scheduler used the count ready a cycle late (f970d4d).
      - Top level: ``interrupt_count_covered`` (a listed miss until row 74
        is fixed).
+   * - 105
+     - Two queues whose last records come late in turn run below 50 M
+       records/s
+     - Queues 2 and 3 each send every line's last record three places
+       late, and take frames in turn (``rate_last_late_two_queues``). Nearly
+       every line leaves by a store-out whose GM moves the written index,
+       and the last item of the output queue then mostly belongs to the
+       other queue, so the index could not go into it. At a4c9d38, 2,275 of
+       the 4,096 lines pushed an item of kind 1, each a job of three core
+       cycles for the write scheduler, and the input reached 45.55 M
+       records/s.
+     - high
+     - The moved index is written into the newest item of its queue in the
+       output queue, which is the GM's own place or one behind it, found
+       in a RAM of 2,048 slot numbers (Line coalescer, Output order). No
+       item of kind 1 is left in that run, which then reached 48.21 M
+       records/s with the scheduler of a4c9d38 and was held by the
+       writebacks of row 106.
+     - Top level: ``rate_last_late_two_queues``, ``rate_last_late``,
+       ``rate_last_late_short``. Unit: ``tb_coalescer`` store-out index
+       behind another queue, with the planted fault ``index_any_queue``.
+   * - 106
+     - Writebacks in the gaps between lines fill the output link
+     - With row 105 fixed, lines that leave by store-outs reach the write
+       scheduler a few cycles apart, because each place waits for its GM,
+       and the scheduler sent a writeback into every gap. In
+       ``rate_last_late_two_queues`` it sent 3,306 writebacks for 4,096
+       lines, 12.05 M x (17 + 0.81 x 4) = 244 M of the 250 M units/s at the
+       48.21 M records/s reached. The link backlog raised U, and the grant
+       rule held the input back. Lines back to back at 50 M records/s leave
+       a gap of three cycles after each line job as well, so spread traffic
+       could take a writeback per line, 50 M units/s against the 37.5 M
+       spare that row 7 counts on.
+     - high
+     - A writeback or message that finds no line waiting also waits for
+       its 34 line units, unless no line has been picked for 12 cycles
+       (Specification, Writeback and interrupt share). The run sends 2,062
+       writebacks and reaches 51.15 M records/s at 39ef59f. The bounds of
+       row 7 become 870 us with interrupts and 410 us without, because a
+       short frame may now follow a single line only after 12 cycles, and
+       a round of all 2,048 queues at the sustained rate takes 655 us with
+       interrupts and 328 us without.
+     - Top level: ``rate_last_late_two_queues``, ``rate_spread``. Unit:
+       ``tb_write_scheduler`` paced lines, with the planted fault
+       ``gapfill``.

@@ -55,10 +55,11 @@ the section named in the last column.
      - Credits and latency, Timeout flush charge
    * - Writeback and interrupt share of the output
      - one 4-unit writeback or interrupt frame may pass waiting lines after
-       every 34 line units (4 of 38 units, 10.5%)
+       every 34 line units (4 of 38 units, 10.5%), and takes a gap between
+       lines only after those units or 12 cycles after the last line
      - Output budget
    * - Writeback bound with all 2,048 queues pending
-     - 661 us with interrupts, 311 us without
+     - 870 us with interrupts, 410 us without
      - Output budget
    * - ``TX_REPLAY_TIMER`` reset value
      - 750 core cycles (10 us)
@@ -395,10 +396,13 @@ drains.
 With traffic spread over 2,048 queues, each queue completes a line every
 2,048 / 12.5 M = 164 us. A writeback per line would need 12.5 M frames of
 4 units, 50 M units/s, more than the 37.5 M spare. Each queue therefore
-keeps one pending writeback, updated in place while it waits. One round of
-a writeback and an interrupt for every queue is 2,048 x 8 = 16,384 units,
-which the spare output sends in 16,384 / 37.5 M = 437 us, so a writeback
-covers 2.7 lines on average.
+keeps one pending writeback, updated in place while it waits. While lines
+flow, a writeback or interrupt frame goes after every two line frames
+(see the next section), 6.25 M short frames or 25 M units/s of the 37.5 M
+spare, which keeps 12.5 M units/s free for the variation of the line
+rate. One round of a writeback and an interrupt for every queue is 4,096
+short frames, which take 4,096 / 6.25 M = 655 us, so a writeback covers
+4 lines on average.
 
 The write scheduler takes one output item, writeback or interrupt message
 per job, and a job takes three core cycles, whether or not it makes a
@@ -459,16 +463,21 @@ Queues with a pending writeback are served in the order in which they
 became pending, and an interrupt message follows the writeback that it
 reports. Under a backlog a short frame passes after at most 34 line units,
 so each writeback or interrupt frame needs at most 38 units of output,
-152 ns. Interrupt messages go ahead of pending writebacks, and each
+152 ns. Where a single line comes between two short frames, the second
+waits until 12 cycles after that line's pick, which comes at the earliest
+when the first short frame's job ends, so it follows the first after at
+most 15 cycles (200 ns). A short frame therefore leaves at most 200 ns
+after the one before it while others wait. Interrupt messages go ahead of pending writebacks, and each
 message needs a counted writeback, apart from the at most 256 messages
 already waiting. With all 2,048 queues pending and interrupts enabled, the
 2,047 writebacks ahead of a queue's writeback and at most 2,047 + 256
 messages can therefore leave before it, so it leaves at most
-(2 x 2,047 + 256 + 1) x 152 ns = 661 us after the written index of its
+(2 x 2,047 + 256 + 1) x 200 ns = 870 us after the written index of its
 queue moved. A message that it raises without moderation waits at most
-for the 255 messages of other vectors, 39 us more. Without interrupts the
-bound is 2,048 x 152 ns = 311 us. At the sustained rate without a backlog
-a whole round takes the 437 us given above.
+for the 255 messages of other vectors, 51 us more. Without interrupts the
+bound is 2,048 x 200 ns = 410 us. At the sustained rate without a backlog
+a whole round takes the 655 us given above, and 328 us without
+interrupts.
 
 Scheduler cycles
 ~~~~~~~~~~~~~~~~
