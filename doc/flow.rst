@@ -96,7 +96,8 @@ it raised ``core_clk`` on seeds 1 to 3 from 68.43, 71.44 and 68.80 MHz to
 keeps rerouting while an arc fails, up to its limit of 1,500 iterations,
 so a seed that cannot meet ``core_clk`` routes for about half an hour and
 may end below the figure that it reaches without the option (seed 4 of
-a4c9d38, 65.63 against 67.13 MHz). Note that ``bit``
+a4c9d38, 65.63 against 67.13 MHz). ``RIPUP=`` leaves the option out, so that such
+a run ends in about 12 minutes. Note that ``bit``
 depends on ``pnr`` and ``synth``, so after any change of the sources it
 synthesizes, places and routes again before it packs, with the
 ``THREADS`` of its own command line.
@@ -170,8 +171,8 @@ timings give the arrival time at every register and RAM input. For
 each unit was placed (median and 10% to 90% of its X and Y), and traces
 the ten worst endpoints with distinct start and end registers back to
 their start. For every path it prints the start and end cells with their
-tiles, the LUT levels, the routing and cell delays, and the longest net
-with the tiles that it spans. ``--hops N`` lists every net of the first N
+tiles, the logic levels (LUTs and carry cells), the routing and cell
+delays, and the longest net with the tiles that it spans. ``--hops N`` lists every net of the first N
 paths. A path of many LUT levels on short nets is too deep and needs a
 register, while a path whose time goes into one or two long nets is a
 placement fault. The cell delays of the trace are those that the

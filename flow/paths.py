@@ -236,8 +236,12 @@ def main():
     failing = [node for node in ranked if required_slack(node) < 0]
     print("paths: %s at %.2f ns, %d endpoints timed, %d fail" % (clock_name, period, len(exact), len(failing)))
     units = collections.Counter(unit_of(node[0]) for node in failing)
-    for unit, count in units.most_common(12):
-        print("  %6d failing endpoints in %s" % (count, unit))
+    worst = {}
+    for node in ranked:
+        worst.setdefault(unit_of(node[0]), required_slack(node))
+    print("paths: worst slack and failing endpoints by unit")
+    for unit, slack in sorted(worst.items(), key=lambda item: item[1])[:12]:
+        print("  %-28s %6.2f ns %6d" % (unit[:28], slack, units[unit]))
 
     # Show where each unit was placed
     spread = collections.defaultdict(list)
@@ -291,7 +295,7 @@ def main():
                 listed, required_slack(node), exact[node], arrival[node]))
             print("  from %s at X%d/Y%d" % ((start[:90],) + (places.get(start) or (-1, -1))))
             print("  to   %s.%s at X%d/Y%d" % ((node[0][:90], node[1]) + (places.get(node[0]) or (-1, -1))))
-            print("  %d LUT levels, %.2f ns routing, %.2f ns cells, longest net %.2f ns over %d tiles (%s)" % (
+            print("  %d logic levels, %.2f ns routing, %.2f ns cells, longest net %.2f ns over %d tiles (%s)" % (
                 levels, routing, arrival[node] - routing, longest[3], span, longest[0][:60]))
             if listed <= args.hops:
                 for net, source, sink, delay in reversed(hops):
