@@ -1495,8 +1495,13 @@ they pass at present or not, and a failing case stays listed as a miss.
      - high
      - A writeback or message that finds no line waiting also waits for
        its 34 line units, unless no line has been picked for 12 cycles
-       (Specification, Writeback and interrupt share). The run sends 2,062
-       writebacks and reaches 51.15 M records/s at 39ef59f. The bounds of
+       (Specification, Writeback and interrupt share). The run sends 2,064
+       writebacks at 39ef59f and reaches 51.15 M records/s at 465ff09, where
+       ``rate_one_queue``, ``rate_last_late`` and ``rate_reversed`` read
+       51.45, 51.20 and 51.25, ``latency_worst`` 1,869.7 ns,
+       ``rate_spread`` 32.09 and ``rate_spread_random`` 44.0 (both listed
+       misses), and ``rate_last_late_two_queues_short`` 52.69 against
+       51.6. The bounds of
        row 7 become 870 us with interrupts and 410 us without, because a
        short frame may now follow a single line only after 12 cycles, and
        a round of all 2,048 queues at the sustained rate takes 655 us with

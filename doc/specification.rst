@@ -445,9 +445,9 @@ With two queues whose last records come late in turn
 with the lines needs 12.05 M x (17 + 0.81 x 4) = 244 M units/s of the
 250 M at the rate reached (48.21 M records/s). The backlog in the link
 then raised U, and the grant rule held the input back. With the rule the
-same run sends 2,062 writebacks and reaches 51.15 M records/s (57530ca,
-``make -C tb full``). When lines stop, a waiting writeback leaves at most
-12 cycles (160 ns) later than before.
+same run sends 2,064 writebacks (39ef59f) and reaches 51.15 M records/s
+(465ff09, ``make -C tb full``). When lines stop, a waiting writeback
+leaves at most 12 cycles (160 ns) later than before.
 
 A pending writeback carries the written index of its queue as it stood
 when the last line frame of that queue passed to the transmit link, not

@@ -965,8 +965,8 @@ purge came between), it fills its place with a void image, and the place
 is dropped at the head. A void place that has taken a moved index leaves
 as an item of kind 1 with that index instead.
 
-A RAM of 2,048 slot numbers beside the queue, written with every item and
-place, gives the slot of the newest item of each queue. Its read takes a
+A RAM of 2,048 slot numbers beside the queue (one EBR), written with
+every item and place, gives the slot of the newest item of each queue. Its read takes a
 cycle, so the moved index is written a cycle after the fill, through the
 write port of the written indices, which a place written late uses in the
 other cycles. A fill and a place never come in the same cycle, because
@@ -974,6 +974,12 @@ each operation in S5 sends at most one of them. A place at the head waits
 while a moved index is written, since the index may be its own, and an
 item at the head in the cycle after its push takes its written index from
 the late register.
+
+The write of an item or a place into the queue is decided from the
+registered push, fill and reserve alone. No queue compare lies in front
+of the write enables of the 545-bit LUT RAM, where the compare with the
+last item had limited three routed seeds of 2f8b2bc and seed 4 of
+234225d.
 
 Writing the index into the newest item of its queue gives the write
 scheduler exactly what an item of kind 1 at the tail would give, because
@@ -1014,8 +1020,8 @@ the index in the newest item of its queue no item of kind 1 is left, and
 the scheduler then spent the gaps that the places leave on writebacks
 until the output link was full (Specification, Writeback and interrupt
 share). The table gives that run at a4c9d38, with the output queue of
-57530ca alone, and at 57530ca, which also holds the writeback rule of the
-scheduler.
+57530ca and the scheduler of a4c9d38, and at 39ef59f, which also holds the
+writeback rule of the scheduler.
 
 .. list-table::
    :header-rows: 1
@@ -1023,7 +1029,7 @@ scheduler.
    * - Figure
      - a4c9d38
      - Output queue alone
-     - 57530ca
+     - 39ef59f
    * - input rate
      - 45.55 M records/s
      - 48.21 M records/s
@@ -1031,7 +1037,7 @@ scheduler.
    * - index items and writebacks taken by the scheduler, for 4,096 lines
      - 2,275 and 2,069
      - 0 and 3,306
-     - 0 and 2,062
+     - 0 and 2,064
    * - core cycles in which an item waited for the scheduler
      - 19,626
      - 671
