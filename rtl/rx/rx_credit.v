@@ -17,6 +17,8 @@ module rx_credit #(
     input  wire [11:0] out_units_queued,
     input  wire [5:0]  out_lines_held,
     input  wire [11:0] lines_three,
+    input  wire [11:0] filled_slots,
+    input  wire [12:0] later_split,
     input  wire        far_busy,
     input  wire [5:0]  far_queued,
     input  wire [4:0]  frame_limit,
@@ -44,6 +46,11 @@ module rx_credit #(
     // The rule needs only half of the three-slot count
     reg [11:0] three_arrived;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg [12:0] later_arrived;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The rule needs only a quarter of the filled slots
+    reg [11:0] filled_arrived;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg [10:0] store_arrived;
     reg        far_arrived;
     reg [5:0]  queued_arrived;
@@ -56,6 +63,8 @@ module rx_credit #(
             units_arrived        <= 12'hFFF;
             held_arrived         <= 6'h3F;
             three_arrived        <= 12'hFFF;
+            filled_arrived       <= 12'hFFF;
+            later_arrived        <= 13'h1FFF;
             store_arrived        <= 11'h7FF;
             far_arrived          <= 1'b1;
             queued_arrived       <= 6'h3F;
@@ -66,6 +75,8 @@ module rx_credit #(
             units_arrived        <= units_sent;
             held_arrived         <= out_lines_held;
             three_arrived        <= lines_three;
+            filled_arrived       <= filled_slots;
+            later_arrived        <= later_split;
             store_arrived        <= store_used;
             far_arrived          <= far_busy;
             queued_arrived       <= far_queued;
@@ -94,7 +105,9 @@ module rx_credit #(
     // A frame is counted from its grant until frame_done: first as a credit
     // out, then as an accepted frame. The sums are registered from the next
     // values of both counts, so that no adder comes before the room tables.
-    reg  [7:0] frame_total;
+    // Keep F saturated at 31 in a register, so that the room tables
+    // select on register outputs alone
+    reg  [4:0] frames_now;
     reg  [7:0] general_total;
 
     // Rooms by frames in flight, kept as tables so that no adder follows the
@@ -119,8 +132,27 @@ module rx_credit #(
         end
     endfunction
 
+    // Rooms by frames in flight for the bound floor((N + S) / 3), one table
+    // for each remainder of S / 3
+    function automatic [14:0] room_thirds(input [4:0] frames, input [1:0] spare, input ahead,
+                                          input [13:0] per_frame, input [13:0] limit);
+        reg [14:0] records;
+        reg [14:0] room;
+        integer    f;
+        begin
+            room_thirds = 15'd0;
+            for (f = 0; f < 32; f = f + 1) begin
+                records = 15'd4 * ({10'd0, f[4:0]} + {14'd0, ahead});
+                room    = {1'b0, limit} - (records >> 2) * {1'b0, per_frame} -
+                          15'd17 * ((records + {13'd0, spare}) / 15'd3);
+                room_thirds = room_thirds | (frames == f[4:0] ? room : 15'd0);
+            end
+        end
+    endfunction
+
     // Engine time of the far records waiting, in output units
     localparam [13:0] FAR_UNITS = FAR_RECORD_UNITS;
+    localparam [13:0] FAR_FRAME = 4 * FAR_RECORD_UNITS;
 
     function automatic [12:0] far_units(input [5:0] records);
         reg [13:0] units;
@@ -138,12 +170,19 @@ module rx_credit #(
     // Evaluate the rule on one snapshot in two registered steps. With
     // A = U + 17 H, h = floor(min(T, 255) / 2) and F frames in flight,
     // 17 P = 34 (F + 1) + 17 min(h, 2 (F + 1)), so the rule holds when
-    // A + 17 h <= limit - 17 - 34 (F + 1) or A <= limit - 68 (F + 1). A also
+    // A + 17 h <= limit - 17 - 34 (F + 1) or A <= limit - 68 (F + 1). Two
+    // more forms hold where few lines have two or more slots filled. With S
+    // the slots filled after the first of each line and K all slots filled,
+    // P is also at most floor((N + S) / 3) and F + 1 + floor(K / 4). A also
     // holds the engine time of the far records waiting, and while the far
     // path is busy every record in flight is charged as a far record.
     reg [12:0] ahead_first;
     reg [14:0] room_one;
     reg [14:0] room_two;
+    reg [14:0] room_three [0:2];
+    reg [1:0]  later_spare_first;
+    reg        later_off_first;
+    reg [14:0] room_four;
     reg        frame_limit_ok;
     reg        frame_fits;
 
@@ -156,14 +195,25 @@ module rx_credit #(
     reg        flush_done_arrived;
     reg [14:0] flush_room_one;
     reg [14:0] flush_room_two;
+    reg [14:0] flush_room_three [0:2];
+    reg [14:0] flush_room_four;
     reg        flush_clear;
     reg        flush_fits;
 
-    wire [4:0]  frames_now    = frame_total[7:5] != 3'd0 ? 5'd31 : frame_total[4:0];
     wire [4:0]  general_now   = general_total[7:5] != 3'd0 ? 5'd31 : general_total[4:0];
     wire [6:0]  three_half    = three_arrived[11:8] != 4'd0 ? 7'h7F : three_arrived[7:1];
     wire [10:0] held_units    = {held_arrived, 4'd0} + {4'd0, held_arrived};
     wire [11:0] three_units   = {1'b0, three_half, 4'd0} + {5'd0, three_half};
+
+    // Leave a form out while its count is 256 or more. That keeps the
+    // tables to eight bits and only makes the rule stricter. S comes split
+    // into 17 floor(S / 3) and S mod 3, all ones for a form left out.
+    wire        later_off     = &later_arrived;
+    wire [1:0]  later_spare   = later_arrived[1:0];
+    wire [10:0] later_units   = later_arrived[12:2];
+    wire        filled_off    = filled_arrived[11:8] != 4'd0;
+    wire [5:0]  filled_fourth = filled_arrived[7:2];
+    wire [10:0] filled_units  = {1'b0, filled_fourth, 4'd0} + {5'd0, filled_fourth};
     wire [14:0] room_one_base =
         far_arrived ? (flush_out ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT))
@@ -175,6 +225,34 @@ module rx_credit #(
                     : (flush_out ? room_after(frames_now, 14'd68, AHEAD_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd68, AHEAD_LIMIT));
 
+    // Look the room of the S form up for every remainder and select it in
+    // the compare step, so that no table has the remainder among its
+    // selects
+    wire [14:0] room_three_base [0:2];
+    wire [14:0] flush_three_base [0:2];
+
+    genvar spare;
+    generate
+        for (spare = 0; spare < 3; spare = spare + 1) begin : thirds
+            assign room_three_base[spare] =
+                far_arrived ? (flush_out ? room_thirds(frames_now, spare[1:0], 1'b1, FAR_FRAME, SHARED_LIMIT - FLUSH_LIMIT)
+                                         : room_thirds(frames_now, spare[1:0], 1'b1, FAR_FRAME, SHARED_LIMIT))
+                            : (flush_out ? room_thirds(frames_now, spare[1:0], 1'b1, 14'd0, SHARED_LIMIT - FLUSH_LIMIT)
+                                         : room_thirds(frames_now, spare[1:0], 1'b1, 14'd0, SHARED_LIMIT));
+            assign flush_three_base[spare] =
+                far_arrived ? room_thirds(frames_now, spare[1:0], 1'b0, FAR_FRAME, SHARED_LIMIT)
+                            : room_thirds(frames_now, spare[1:0], 1'b0, 14'd0, SHARED_LIMIT);
+        end
+    endgenerate
+
+    wire [14:0] room_three_now       = room_three[later_spare_first];
+    wire [14:0] flush_room_three_now = flush_room_three[later_spare_first];
+    wire [14:0] room_four_base =
+        far_arrived ? (flush_out ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
+                                 : room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT))
+                    : (flush_out ? room_after(frames_now, 14'd17, SHARED_LIMIT - FLUSH_LIMIT)
+                                 : room_after(frames_now, 14'd17, SHARED_LIMIT));
+
     // A flush adds no frame, so its rooms are those of F frames: one frame's
     // charge is added back to the limit of the table for F + 1
     wire [14:0] flush_one_base =
@@ -183,12 +261,21 @@ module rx_credit #(
     wire [14:0] flush_two_next =
         far_arrived ? room_after(frames_now, 14'd68 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd68 + 4 * FAR_UNITS)
                     : room_after(frames_now, 14'd68, SHARED_LIMIT + 14'd68);
+    wire [14:0] flush_four_base =
+        far_arrived ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd17 + 4 * FAR_UNITS)
+                    : room_after(frames_now, 14'd17, SHARED_LIMIT + 14'd17);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             ahead_first    <= 13'h1FFF;
             room_one       <= 15'd0;
             room_two       <= 15'd0;
+            room_three[0]  <= 15'd0;
+            room_three[1]  <= 15'd0;
+            room_three[2]  <= 15'd0;
+            later_spare_first <= 2'd0;
+            later_off_first <= 1'b1;
+            room_four      <= 15'd0;
             frame_limit_ok <= 1'b0;
             frame_fits     <= 1'b0;
             store_need     <= 12'hFFF;
@@ -199,12 +286,20 @@ module rx_credit #(
             ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units} + far_units(queued_arrived);
             room_one       <= room_one_base - {3'b000, three_units};
             room_two       <= room_two_next;
+            room_three[0]  <= room_three_base[0] - {4'd0, later_units};
+            room_three[1]  <= room_three_base[1] - {4'd0, later_units};
+            room_three[2]  <= room_three_base[2] - {4'd0, later_units};
+            later_spare_first <= later_spare == 2'd3 ? 2'd0 : later_spare;
+            later_off_first <= later_off;
+            room_four      <= filled_off ? 15'h4000 : room_four_base - {4'd0, filled_units};
             frame_limit_ok <= frames_now < frame_limit;
 
             // Compare
             frame_fits <= frame_limit_ok &&
                           ((!room_one[14] && {1'b0, ahead_first} <= room_one[13:0]) ||
-                           (!room_two[14] && {1'b0, ahead_first} <= room_two[13:0]));
+                           (!room_two[14] && {1'b0, ahead_first} <= room_two[13:0]) ||
+                           (!later_off_first && !room_three_now[14] && {1'b0, ahead_first} <= room_three_now[13:0]) ||
+                           (!room_four[14] && {1'b0, ahead_first} <= room_four[13:0]));
 
             // Early credits: the store keeps four entries for every general
             // frame granted and not yet placed, the new one included
@@ -222,6 +317,10 @@ module rx_credit #(
             flush_out          <= 1'b0;
             flush_room_one     <= 15'd0;
             flush_room_two     <= 15'd0;
+            flush_room_three[0] <= 15'd0;
+            flush_room_three[1] <= 15'd0;
+            flush_room_three[2] <= 15'd0;
+            flush_room_four    <= 15'd0;
             flush_clear        <= 1'b0;
             flush_fits         <= 1'b0;
         end else begin
@@ -234,10 +333,17 @@ module rx_credit #(
             // Look up the rooms, then compare
             flush_room_one <= flush_one_base - {3'b000, three_units};
             flush_room_two <= flush_two_next;
+            flush_room_three[0] <= flush_three_base[0] - {4'd0, later_units};
+            flush_room_three[1] <= flush_three_base[1] - {4'd0, later_units};
+            flush_room_three[2] <= flush_three_base[2] - {4'd0, later_units};
+            flush_room_four  <= filled_off ? 15'h4000 : flush_four_base - {4'd0, filled_units};
             flush_clear    <= !flush_out && !frames_now[4];
             flush_fits     <= flush_clear &&
                               ((!flush_room_one[14] && {1'b0, ahead_first} <= flush_room_one[13:0]) ||
-                               (!flush_room_two[14] && {1'b0, ahead_first} <= flush_room_two[13:0]));
+                               (!flush_room_two[14] && {1'b0, ahead_first} <= flush_room_two[13:0]) ||
+                               (!later_off_first && !flush_room_three_now[14] &&
+                                {1'b0, ahead_first} <= flush_room_three_now[13:0]) ||
+                               (!flush_room_four[14] && {1'b0, ahead_first} <= flush_room_four[13:0]));
         end
     end
 
@@ -278,6 +384,7 @@ module rx_credit #(
         general_step && !placed && general_unplaced != 7'd127 ? general_unplaced + 7'd1 :
         !general_step && placed && general_unplaced != 7'd0 ? general_unplaced - 7'd1 :
         general_unplaced;
+    wire [7:0] frame_total_next = {2'b00, frame_out_next} + {1'b0, undone_next};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -287,7 +394,7 @@ module rx_credit #(
             early_out        <= 6'd0;
             accepted_undone  <= 7'd0;
             general_unplaced <= 7'd0;
-            frame_total      <= 8'd0;
+            frames_now       <= 5'd0;
             general_total    <= 8'd0;
             frame_wait       <= 2'd0;
             early_wait       <= 2'd0;
@@ -301,7 +408,7 @@ module rx_credit #(
             early_out        <= early_out_next;
             accepted_undone  <= undone_next;
             general_unplaced <= unplaced_next;
-            frame_total      <= {2'b00, frame_out_next} + {1'b0, undone_next};
+            frames_now       <= frame_total_next[7:5] != 3'd0 ? 5'd31 : frame_total_next[4:0];
             general_total    <= {2'b00, early_out_next} + {1'b0, unplaced_next};
 
             frame_rises <= {frame_rises[0], frame_grant || flush_grant ||
