@@ -1519,7 +1519,9 @@ they pass at present or not, and a failing case stays listed as a miss.
        out of context (d7bc600).
      - Unit: ``tb_tx_link`` checks every flag, distance and held length in
        every cycle (planted fault ``lookahead``). Top level: the short run
-       and ``rate_one_queue``. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.
+       and ``rate_one_queue``. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2,
+       and ``make pnr`` seeds 2 and 3 at f2b4694, where the worst transmit
+       path has a slack of 2.96 and 1.74 ns.
    * - 110
      - The skip and acknowledgement tests and the status decode feed the
        sender through carry chains and seven levels

@@ -1729,12 +1729,13 @@ crossing, because in the link model the device may send frames between the
 host bridge sending a status word and the device taking it (Protocol
 models).
 
-Out of context (``flow/ooc.sh tx_link``, aim 100 MHz) the link had 9
-logic levels from ``send_seq`` through the line table into the start
-decision at a4c9d38. At d7bc600 no ``core_clk`` path of the link has more
-than 6 levels, and the worst path on both seeds and grades is the replay
-RAM read (4.26 ns from the clock at grade 8) through the word lanes into
-the word register.
+Counted on the netlist that ``flow/ooc.sh tx_link`` synthesizes, the link
+had 9 LUT levels from ``send_seq`` through the line table into the start
+decision at a4c9d38, and at d7bc600 no ``core_clk`` register input of the
+link is more than 6 levels deep. Placed and routed out of context (aim
+100 MHz), the worst path at d7bc600 on both seeds and grades is the
+replay RAM read (4.26 ns from the clock at grade 8, 5.05 ns at grade 7)
+through the word lanes into the word register.
 
 .. list-table:: ``core_clk`` Fmax of ``tx_link`` out of context, MHz
    :header-rows: 1
@@ -1757,8 +1758,18 @@ the word register.
 
 ``tx_clk`` (``tx_eclk_pll``, aim 167 MHz) reaches 233.32, 220.90, 186.25
 and 182.98 MHz at a4c9d38 and 204.29, 240.33, 189.32 and 200.28 MHz at
-d7bc600, in the same order. The full device was not placed and routed
-with the change.
+d7bc600, in the same order.
+
+On the full device at f2b4694 (``make pnr``, grade 8, timing-driven
+rip-up), seeds 2 and 3 meet every clock with ``core_clk`` at 77.23 and
+76.38 MHz. The worst transmit path is then 172nd of the ``core_clk``
+paths on seed 2 (slack 2.96 ns, inside the CRC of the frame build) and
+57th on seed 3 (slack 1.74 ns, from ``head`` through the bypass
+comparison of the sender into a word select, 3.84 ns on one net), against
+slacks of 0.21 and 0.35 ns on the start decision at a4c9d38. On seed 2
+``make pnr`` still fails, because ``flow/paths.py`` traces the worst
+arrival 0.51 ns away from the report, just over its 0.50 ns tolerance.
+Grade 7 was not placed and routed on the full device.
 
 Acknowledgement and replay timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
