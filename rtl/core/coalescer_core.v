@@ -29,6 +29,8 @@ module coalescer_core (
     output reg  [10:0]  store_used,
     output reg  [5:0]   out_lines_held,
     output reg  [11:0]  lines_three,
+    output reg  [11:0]  filled_slots,
+    output reg  [12:0]  later_split,
     output reg          frame_done,
     output reg          frame_done_general,
     output reg          far_busy,
@@ -137,6 +139,8 @@ module coalescer_core (
     wire [19:0]  evt_counts;
     wire [11:0]  context_three;
     wire [11:0]  context_full;
+    wire [12:0]  context_filled;
+    wire [12:0]  context_later;
     wire [5:0]   far_waiting;
     wire         image_staged;
     wire         engine_settle;
@@ -177,6 +181,7 @@ module coalescer_core (
         .evt4_push(evt_push[1]), .evt4_bits(evt_bits[143:72]), .evt4_count(evt_counts[7:4]),
         .frame_done(placed), .frame_done_general(placed_general),
         .far_decided(evt_push[3]), .context_three(context_three), .context_full(context_full),
+        .context_filled(context_filled), .context_later(context_later),
         .far_waiting(far_waiting), .image_staged(image_staged),
         .engine_settle(engine_settle),
         .line_event_valid(open_event_valid), .line_event_queue(open_event_queue),
@@ -270,6 +275,8 @@ module coalescer_core (
     // scheduler, the one being pushed and the one in S5 included, full lines
     // waiting for their image, and far records not yet decided. Count the
     // lines with three slots filled, far records not yet decided included.
+    // Count the slots filled in open lines that are not full, in all and
+    // after the first of each line.
     // The sums take two registered steps, so the counts reach the port two
     // cycles late and the frame done pulses one cycle late. The receive link
     // registers all of them again, and its frame count falls a cycle after
@@ -280,6 +287,8 @@ module coalescer_core (
     reg  [6:0]  full_lines;
     reg  [11:0] three_near;
     reg  [10:0] three_far;
+    reg  [12:0] filled_near;
+    reg  [12:0] later_near;
     reg  [10:0] used_first;
     reg         far_first;
     reg  [5:0]  queued_first;
@@ -287,6 +296,31 @@ module coalescer_core (
 
     wire [8:0]  held_sum  = {1'b0, held_near} + {2'd0, held_far} + {2'd0, full_lines};
     wire [12:0] three_sum = {1'b0, three_near} + {2'd0, three_far};
+
+    // Send the slot counts only once the store has been empty and the
+    // engine quiet for 255 cycles, and all ones before. A record that the
+    // engine hands back to a line has left the store but reaches the
+    // contexts only as its operation passes S5, so no store term can stand
+    // for it in between.
+    reg  [7:0]  slots_quiet;
+    reg         slots_exact;
+
+    // Split the later slots into 17 floor(S / 3) and S mod 3, so that the
+    // credit unit needs no divider behind its input register. Counts of
+    // 256 or more go as all ones.
+    function [12:0] split_thirds(input [7:0] slots);
+        reg [7:0] third;
+        integer   s;
+        begin
+            split_thirds = 13'd0;
+            for (s = 0; s < 256; s = s + 1) begin
+                third = s[7:0] / 8'd3;
+                split_thirds = split_thirds |
+                               (slots == s[7:0] ? {11'd17 * {3'd0, third}, s[1:0] - 2'd3 * third[1:0]} : 13'd0);
+            end
+        end
+    endfunction
+    wire        store_busy = store_count != 11'd0 || cmd_count != 5'd0 || far_waiting != 6'd0 || eop_valid;
 
     // The far path counts as busy while far records wait for the engine,
     // far lines wait for their image, or the engine has commands while far
@@ -304,9 +338,15 @@ module coalescer_core (
             full_lines         <= 7'd0;
             three_near         <= 12'd0;
             three_far          <= 11'd0;
+            filled_near        <= 13'd0;
+            later_near         <= 13'd0;
             used_first         <= 11'd0;
             out_lines_held     <= 6'd0;
             lines_three        <= 12'd0;
+            filled_slots       <= 12'hFFF;
+            later_split        <= 13'h1FFF;
+            slots_quiet        <= 8'd0;
+            slots_exact        <= 1'b0;
             store_used         <= 11'd0;
             frame_done         <= 1'b0;
             frame_done_general <= 1'b0;
@@ -323,6 +363,10 @@ module coalescer_core (
             full_lines <= context_full[11:6] != 6'd0 ? 7'd64 : {1'b0, context_full[5:0]};
             three_near <= context_three;
             three_far  <= {1'b0, far_three} + {5'd0, far_waiting};
+            filled_near <= context_filled;
+            later_near <= context_later;
+            slots_quiet <= store_busy ? 8'd0 : slots_quiet + {7'd0, slots_quiet != 8'hFF};
+            slots_exact <= !store_busy && slots_quiet == 8'hFF;
             used_first <= store_count;
 
             // Time the far path out
@@ -333,6 +377,8 @@ module coalescer_core (
             // Total, hold at the top, and send
             out_lines_held     <= held_sum[8:6] != 3'd0 ? 6'd63 : held_sum[5:0];
             lines_three        <= three_sum[12] ? 12'hFFF : three_sum[11:0];
+            filled_slots       <= !slots_exact || filled_near[12] ? 12'hFFF : filled_near[11:0];
+            later_split        <= !slots_exact || later_near[12:8] != 5'd0 ? 13'h1FFF : split_thirds(later_near[7:0]);
             store_used         <= used_first;
             frame_done         <= placed;
             frame_done_general <= placed_general;
