@@ -55,10 +55,11 @@ the section named in the last column.
      - Credits and latency, Timeout flush charge
    * - Writeback and interrupt share of the output
      - one 4-unit writeback or interrupt frame may pass waiting lines after
-       every 34 line units (4 of 38 units, 10.5%)
+       every 34 line units (4 of 38 units, 10.5%), and takes a gap between
+       lines only after those units or 12 cycles after the last line
      - Output budget
    * - Writeback bound with all 2,048 queues pending
-     - 661 us with interrupts, 311 us without
+     - 870 us with interrupts, 410 us without
      - Output budget
    * - ``TX_REPLAY_TIMER`` reset value
      - 750 core cycles (10 us)
@@ -395,10 +396,13 @@ drains.
 With traffic spread over 2,048 queues, each queue completes a line every
 2,048 / 12.5 M = 164 us. A writeback per line would need 12.5 M frames of
 4 units, 50 M units/s, more than the 37.5 M spare. Each queue therefore
-keeps one pending writeback, updated in place while it waits. One round of
-a writeback and an interrupt for every queue is 2,048 x 8 = 16,384 units,
-which the spare output sends in 16,384 / 37.5 M = 437 us, so a writeback
-covers 2.7 lines on average.
+keeps one pending writeback, updated in place while it waits. While lines
+flow, a writeback or interrupt frame goes after every two line frames
+(see the next section), 6.25 M short frames or 25 M units/s of the 37.5 M
+spare, which keeps 12.5 M units/s free for the variation of the line
+rate. One round of a writeback and an interrupt for every queue is 4,096
+short frames, which take 4,096 / 6.25 M = 655 us, so a writeback covers
+4 lines on average.
 
 The write scheduler takes one output item, writeback or interrupt message
 per job, and a job takes three core cycles, whether or not it makes a
@@ -406,7 +410,7 @@ frame. At 50 M records/s a line
 completes every 6 core cycles, so the line and a writeback for one queue
 in two lines take 4.5 of them. An item of kind 1 for every line would add
 3 more and hold the input to 40 M records/s, which is why the coalescer
-writes a moved index into the last item of its queue where it can (Line
+writes a moved index into the newest queued item of its queue (Line
 coalescer, Output order).
 
 Writeback and interrupt share
@@ -427,6 +431,24 @@ value to an exact 10%, would let a short frame through only after three
 line frames (51 units) and give 7.3%, which is why 34 is used.
 ``SHARE_LINE_UNITS`` is a parameter of the write scheduler with this value.
 
+The share also holds while lines flow with gaps between them. A writeback
+or message that finds no line waiting goes at once only when no line has
+been picked for 12 core cycles (``QUIET_CYCLES``, a parameter of the
+write scheduler). Otherwise it waits for the 34 line units like one that
+finds a line waiting, and each writeback or message takes 34 units from
+the count, or all of them if fewer are there. Lines that leave from the
+store reach the scheduler with gaps of a few cycles, because each place
+waits for its GM, and a writeback in every gap fills the output link.
+With two queues whose last records come late in turn
+(``rate_last_late_two_queues``), the scheduler sent 3,306 writebacks for
+4,096 lines with the output queue of 57530ca and the earlier rule, which
+with the lines needs 12.05 M x (17 + 0.81 x 4) = 244 M units/s of the
+250 M at the rate reached (48.21 M records/s). The backlog in the link
+then raised U, and the grant rule held the input back. With the rule the
+same run sends 2,064 writebacks (39ef59f) and reaches 51.15 M records/s
+(465ff09, ``make -C tb full``). When lines stop, a waiting writeback
+leaves at most 12 cycles (160 ns) later than before.
+
 A pending writeback carries the written index of its queue as it stood
 when the last line frame of that queue passed to the transmit link, not
 the index of a line image that is still waiting in the scheduler.
@@ -441,16 +463,21 @@ Queues with a pending writeback are served in the order in which they
 became pending, and an interrupt message follows the writeback that it
 reports. Under a backlog a short frame passes after at most 34 line units,
 so each writeback or interrupt frame needs at most 38 units of output,
-152 ns. Interrupt messages go ahead of pending writebacks, and each
+152 ns. Where a single line comes between two short frames, the second
+waits until 12 cycles after that line's pick, which comes at the earliest
+when the first short frame's job ends, so it follows the first after at
+most 15 cycles (200 ns). A short frame therefore leaves at most 200 ns
+after the one before it while others wait. Interrupt messages go ahead of pending writebacks, and each
 message needs a counted writeback, apart from the at most 256 messages
 already waiting. With all 2,048 queues pending and interrupts enabled, the
 2,047 writebacks ahead of a queue's writeback and at most 2,047 + 256
 messages can therefore leave before it, so it leaves at most
-(2 x 2,047 + 256 + 1) x 152 ns = 661 us after the written index of its
+(2 x 2,047 + 256 + 1) x 200 ns = 870 us after the written index of its
 queue moved. A message that it raises without moderation waits at most
-for the 255 messages of other vectors, 39 us more. Without interrupts the
-bound is 2,048 x 152 ns = 311 us. At the sustained rate without a backlog
-a whole round takes the 437 us given above.
+for the 255 messages of other vectors, 51 us more. Without interrupts the
+bound is 2,048 x 200 ns = 410 us. At the sustained rate without a backlog
+a whole round takes the 655 us given above, and 328 us without
+interrupts.
 
 Scheduler cycles
 ~~~~~~~~~~~~~~~~
@@ -1878,12 +1905,13 @@ crossing, because in the link model the device may send frames between the
 host bridge sending a status word and the device taking it (Protocol
 models).
 
-Out of context (``flow/ooc.sh tx_link``, aim 100 MHz) the link had 9
-logic levels from ``send_seq`` through the line table into the start
-decision at a4c9d38. At d7bc600 no ``core_clk`` path of the link has more
-than 6 levels, and the worst path on both seeds and grades is the replay
-RAM read (4.26 ns from the clock at grade 8) through the word lanes into
-the word register.
+Counted on the netlist that ``flow/ooc.sh tx_link`` synthesizes, the link
+had 9 LUT levels from ``send_seq`` through the line table into the start
+decision at a4c9d38, and at d7bc600 no ``core_clk`` register input of the
+link is more than 6 levels deep. Placed and routed out of context (aim
+100 MHz), the worst path at d7bc600 on both seeds and grades is the
+replay RAM read (4.26 ns from the clock at grade 8, 5.05 ns at grade 7)
+through the word lanes into the word register.
 
 .. list-table:: ``core_clk`` Fmax of ``tx_link`` out of context, MHz
    :header-rows: 1
@@ -1906,8 +1934,18 @@ the word register.
 
 ``tx_clk`` (``tx_eclk_pll``, aim 167 MHz) reaches 233.32, 220.90, 186.25
 and 182.98 MHz at a4c9d38 and 204.29, 240.33, 189.32 and 200.28 MHz at
-d7bc600, in the same order. The full device was not placed and routed
-with the change.
+d7bc600, in the same order.
+
+On the full device at f2b4694 (``make pnr``, grade 8, timing-driven
+rip-up), seeds 2 and 3 meet every clock with ``core_clk`` at 77.23 and
+76.38 MHz. The worst transmit path is then 172nd of the ``core_clk``
+paths on seed 2 (slack 2.96 ns, inside the CRC of the frame build) and
+57th on seed 3 (slack 1.74 ns, from ``head`` through the bypass
+comparison of the sender into a word select, 3.84 ns on one net), against
+slacks of 0.21 and 0.35 ns on the start decision at a4c9d38. On seed 2
+``make pnr`` still fails, because ``flow/paths.py`` traces the worst
+arrival 0.51 ns away from the report, just over its 0.50 ns tolerance.
+Grade 7 was not placed and routed on the full device.
 
 Acknowledgement and replay timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
