@@ -37,8 +37,12 @@ built, row 87 with the case written for it. Row 92 was found while the fix
 of row 74 was tested, and rows 98 and 99 by the full-device and
 out-of-context runs of the interrupt unit and the control CPU. Rows 96
 and 97 were found by reading the routed paths of the full device net by
-net. Rows 109 and 110 were found by the full-device runs of a4c9d38 and
-the out-of-context runs of the transmit link.
+net. Rows 107 and 108 were found by tracing the passes of ``rate_spread``
+and by deriving the rate ceilings of the spread runs again with everything
+that the design adds to them. Rows 109 and 110 were found by the
+full-device runs of a4c9d38 and the out-of-context runs of the transmit
+link. Rows 103 and 104 were found
+by listing the slowest paths of the out-of-context runs of the coalescer.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -56,9 +60,10 @@ they pass at present or not, and a failing case stays listed as a miss.
 
 * Row 1 is covered by the pin plan check of the flow, rows 60 to 62, 96
   and 97 by place and route runs of the flow, rows 98 and 99 by
-  out-of-context runs with the unit testbenches, and row 59 by the build
-  stamp of the testbench.
-* Rows 11, 16, 28, 33, 49, 64, 65, 72 and 92 are covered by a unit
+  out-of-context runs with the unit testbenches, rows 81, 103 and 104 by
+  out-of-context runs with ``tb_coalescer``, and row 59 by the build stamp
+  of the testbench.
+* Rows 11, 16, 28, 33, 49, 64, 65, 72, 80 and 92 are covered by a unit
   testbench alone, or at the top level only by a run that does not aim at them.
 * Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
   58 and 87 have no fix yet, and rows 46, 56 and 57 have none possible.
@@ -666,8 +671,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        recorded under Figures checked against each other in the
        specification. Random spread over many queues is run as well, and
        row 56 gives its own ceiling.
-     - Top level: ``rate_spread`` (ceiling 39.8 M/s),
-       ``rate_spread_random``.
+     - Top level: ``rate_spread`` (ceiling 39.8 M/s, 36.9 with the
+       writeback share of row 108), ``rate_spread_random``.
    * - 47
      - Far lines complete slower than credits admit them
      - A hole in queue 11 leaves lines 19 to 54 to fill in the far list.
@@ -865,7 +870,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        the verdict takes two cycles instead of three. The rate rose from
        42.38 (5d82608) to 44.00 M records/s (2fb13d4) against a ceiling
        of 45.7 with this loop and 46.9 for a rule that grants as the frame
-       done arrives.
+       done arrives, and 43.1 with whole frames and the loop of 9843e18 (row
+       108).
      - Top level: ``rate_spread_random`` (a listed miss).
    * - 57
      - The far path charge cannot be derived as a bound
@@ -893,10 +899,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        2,048 ns of the link. With the slower third pass, a round takes
        15,611 ns against the 13,872 ns that any design needs.
      - medium
-     - None yet. A coalescer count of the lines with two slots filled
-       would let the rule charge three records for a line with one slot
-       and four for an empty line (Specification, Rate on spread
-       traffic).
+     - Fixed by the slot forms of the grant rule (row 107).
      - Top level: ``rate_spread`` (a listed miss).
    * - 59
      - A short run can use a testbench binary built from other sources
@@ -1205,12 +1208,16 @@ they pass at present or not, and a failing case stays listed as a miss.
        operation one ahead has the same queue, ``tb_coalescer`` still
        passes (found by planting both faults at cf6af67).
      - medium
-     - None yet in the tests. The testbench compares the registered check
-       with its direct form in every cycle, which shows that the
-       precompute follows the context, but a case with an engine
-       operation of an old generation is still missing.
-     - Unit: the direct-form check of ``tb_coalescer`` only. Whether a
-       top-level case sends such a GM was not checked.
+     - Covered in the tests. A unit case disables and enables 40 queues 0
+       to 39 cycles after the record that completes a window line by a
+       store-out, and on 4 of them the store-out GM of the old life
+       reaches S4 right behind the init. With the check taken from the
+       base context, that case fails and the testbench without it passes
+       (design of 8db1bf8). The check forced true is also caught by the direct-form
+       check, because records carry an arbitrary generation bit.
+     - Unit: ``tb_coalescer`` queue enabled again, planted faults
+       ``generation_always_matches`` and ``generation_from_base``. Whether
+       a top-level case sends such a GM was not checked.
    * - 81
      - Coalescer short of its out-of-context aim of 100 MHz
      - The unit placed and routed alone at grade 8 (``flow/ooc.sh
@@ -1229,10 +1236,14 @@ they pass at present or not, and a failing case stays listed as a miss.
        and the completion picks the context result after the register
        (Line coalescer, Pipeline and Operations and issue). At grade 7
        the unit now meets 75 MHz with 91.3 MHz on seed 1 (68.7 at
-       bd78aeb). What is left is routing inside the S4 loop, which the
-       unit placed alone does not keep together.
-     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
-       1 and 2 and at grade 7 on seed 1.
+       bd78aeb). With the register copies of row 103 and the issue select
+       of row 104 the unit reaches 99.2 and 99.7 MHz at 8db1bf8 (96.7 and
+       92.3 at a4c9d38), still short of the aim. Its slowest endpoints
+       then lie in the S4 loop, the control word path of S3, the output
+       queue and the store engine within 0.4 ns of each other. At grade 7
+       it reaches 79.1 and 80.9 MHz on seeds 1 and 2 at 8db1bf8.
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grades 8 and 7 on
+       seeds 1 and 2.
    * - 82
      - The pick still reaches the message FIFO of the vector unit
      - ``intr_ready`` is the scheduler's interrupt pick, and the message
@@ -1494,6 +1505,159 @@ they pass at present or not, and a failing case stays listed as a miss.
        and ``make pnr SPEED=7 RIPUP=`` at b6736d8 (seed 1), where
        ``ctrl_clk`` reaches 63.18 MHz while ``core_clk`` misses at 67.87
        MHz.
+   * - 103
+     - Synthesis merges the copies of the loop registers
+     - The completion of S4 is registered for the loop copy of the context
+       and for the forwarding copy, and the queue compare that clears the
+       loop copy has copies of its own. Registers with the same input are
+       merged by yosys unless each is a register of its own name with
+       ``keep``, and the bits of a vector register are merged even then.
+       At a4c9d38 one flip-flop of the completion drove 278 loads and one
+       of the queue compare 140, and the slot of a record in S4 shared its
+       flip-flops with the index of the operation bundle. Out of context
+       the first net of the completion took 1.4 ns on the slowest paths of
+       seed 1 (96.7 MHz), and in the routed device the slowest path of
+       every seed starts there (run record of a4c9d38).
+     - medium
+     - Each window line and the head fields have registers of their own
+       for the completion and the queue compare, the forwarding copy has
+       its own, the slot is a one-hot register beside S4, and both skip
+       counts are registered so that the completion picks one after the
+       register (Line coalescer, Pipeline). The unit reaches 99.2 and
+       99.7 MHz at 8db1bf8. The routed device was not run at that commit.
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
+       1 and 2. Unit: ``tb_coalescer`` with the planted fault
+       ``skip_without_advance``, which now takes the registered count
+       without the advance.
+   * - 104
+     - The issue takes drive the whole record field
+     - The takes of S0 selected 128 bits of record data as well as the
+       kind, queue, index and flags of the issued operation, so each take
+       drove about 170 LUTs. Out of context at a4c9d38 (seed 2) the path
+       from the quiet flag through the takes to the S1 register took 10.9
+       ns, two of its nets 2.8 ns each, and in the routed device the same
+       select drives about 130 LUTs from X23 to X70 (run record of
+       a4c9d38).
+     - medium
+     - The record field of each source is registered as it stands and S1
+       chooses it with registered copies of the takes, one for each 32
+       bits, so the takes drive about 40 bits (Line coalescer, Operations
+       and issue). At 8db1bf8 the slowest path into S1 takes 8.2 and 7.7
+       ns on seeds 1 and 2, against 10.0 and 10.9 ns at a4c9d38 (listed
+       from the SDF of each run, Line coalescer, Resources and timing).
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
+       1 and 2. Unit: ``tb_coalescer``, every case.
+   * - 105
+     - Two queues whose last records come late in turn run below 50 M
+       records/s
+     - Queues 2 and 3 each send every line's last record three places
+       late, and take frames in turn (``rate_last_late_two_queues``). Nearly
+       every line leaves by a store-out whose GM moves the written index,
+       and the last item of the output queue then mostly belongs to the
+       other queue, so the index could not go into it. At a4c9d38, 2,275 of
+       the 4,096 lines pushed an item of kind 1, each a job of three core
+       cycles for the write scheduler, and the input reached 45.55 M
+       records/s.
+     - high
+     - The moved index is written into the newest item of its queue in the
+       output queue, which is the GM's own place or one behind it, found
+       in a RAM of 2,048 slot numbers (Line coalescer, Output order). No
+       item of kind 1 is left in that run, which then reached 48.21 M
+       records/s with the scheduler of a4c9d38 and was held by the
+       writebacks of row 106.
+     - Top level: ``rate_last_late_two_queues``, ``rate_last_late``,
+       ``rate_last_late_short``. Unit: ``tb_coalescer`` store-out index
+       behind another queue, with the planted fault ``index_any_queue``.
+   * - 106
+     - Writebacks in the gaps between lines fill the output link
+     - With row 105 fixed, lines that leave by store-outs reach the write
+       scheduler a few cycles apart, because each place waits for its GM,
+       and the scheduler sent a writeback into every gap. In
+       ``rate_last_late_two_queues`` it sent 3,306 writebacks for 4,096
+       lines, 12.05 M x (17 + 0.81 x 4) = 244 M of the 250 M units/s at the
+       48.21 M records/s reached. The link backlog raised U, and the grant
+       rule held the input back. Lines back to back at 50 M records/s leave
+       a gap of three cycles after each line job as well, so spread traffic
+       could take a writeback per line, 50 M units/s against the 37.5 M
+       spare that row 7 counts on.
+     - high
+     - A writeback or message that finds no line waiting also waits for
+       its 34 line units, unless no line has been picked for 12 cycles
+       (Specification, Writeback and interrupt share). The run sends 2,064
+       writebacks at 39ef59f and reaches 51.15 M records/s at 465ff09, where
+       ``rate_one_queue``, ``rate_last_late`` and ``rate_reversed`` read
+       51.45, 51.20 and 51.25, ``latency_worst`` 1,869.7 ns,
+       ``rate_spread`` 32.09 and ``rate_spread_random`` 44.0 (both listed
+       misses), and ``rate_last_late_two_queues_short`` 52.69 against
+       51.6. The bounds of
+       row 7 become 870 us with interrupts and 410 us without, because a
+       short frame may now follow a single line only after 12 cycles, and
+       a round of all 2,048 queues at the sustained rate takes 655 us with
+       interrupts and 328 us without.
+     - Top level: ``rate_last_late_two_queues``, ``rate_spread``. Unit:
+       ``tb_write_scheduler`` paced lines, with the planted fault
+       ``gapfill``.
+   * - 107
+     - Records that open lines are charged as if two of them could
+       complete one
+     - In the first pass of each round of ``rate_spread`` every record
+       goes to an empty line, but with T < N the rule charged N / 2 lines,
+       34 units a frame, and its first frames waited for the lines of the
+       fourth pass to leave. The pass took 2,603 ns against the 2,048 ns
+       of the link (a4c9d38).
+     - medium
+     - The coalescer counts the slots filled in the open lines that are
+       not full, in all (K) and after the first of each line (S), and the
+       rule also bounds P by floor((N + S) / 3) and floor((N + K) / 4)
+       (Specification, Grant rule). Both counts are sent only once the
+       store has been empty and the engine quiet for 255 cycles. A first
+       build (0e77cde) added ``store_used`` instead, and the coalescer unit
+       testbench found a record that the engine hands back to a line
+       missing from both counts until its operation passed S5. With the
+       gate (9843e18) the first pass takes 2,171 ns, ``rate_spread`` rises
+       from 31.94 to 32.88 M records/s, ``rate_one_queue`` from 51.17 to
+       51.53 and ``latency_worst`` from 31.32 to 32.04 with its worst line
+       at 1,870.4 against 1,872.0 ns, and ``rate_last_late``,
+       ``rate_reversed`` and ``rate_spread_random`` read as before (full
+       length against a4c9d38). The coalescer sends S split into 17
+       floor(S / 3) and S mod 3, and the credit unit keeps F saturated in
+       a register, because the build of 0e77cde, with the split and a
+       table selected by the remainder behind the unit's input register,
+       limited ``core_clk`` to about 60 MHz in a routed merge. Out of
+       context ``rx_link`` now reaches 110.98 and 95.07 MHz at grades 8
+       and 7 (88c06a2) against 114.98 and 98.71 MHz before the slot forms.
+       The directed case of row 48 had stopped failing on
+       ``done_without_delay`` once the flush reserve left it four
+       credits, and it stands at the edge of the rule again.
+     - Runs: ``flow/ooc.sh rx_link``; the full device was not placed and
+       routed with 88c06a2. Unit: ``tb_coalescer`` slot counts against its
+       line truth, seen to
+       fail without the gate and with a wrong later-slot term;
+       ``tb_rx_credit`` slot edges, a frame done with its last slot,
+       lagged traffic with the slot counts binding, and the planted faults
+       ``no_filled_units``, ``later_without_spare`` and
+       ``later_for_frames_out``. Top level: ``rate_spread`` and the drain
+       check of every case.
+   * - 108
+     - The ceilings of the spread runs leave out what the design adds
+     - Row 46 gives 39.8 M records/s for ``rate_spread`` and row 56 45.7
+       for ``rate_spread_random``. The writeback share sends a short frame
+       after every two lines under a backlog, so a line takes 76 ns and
+       the completing pass needs 7,728 ns, not 6,704 ns. A credit is
+       granted only when a whole frame of 68 units fits, so the charge
+       stands between 372 and 440 units at the grants of random spread and
+       averages about 406, not 440. The credit loop has also grown from
+       30.7 to 32.06 cycles to the frame done at the credit unit since
+       56a499f.
+     - low
+     - None needed in the design. The Specification (Rate on spread
+       traffic, Rate on random spread) derives 36.9 M records/s with the
+       writeback share and 35.7 with the training bursts at their full
+       cost for ``rate_spread``, and 43.1 for ``rate_spread_random`` with
+       the present loop, whole frames, the verdict of the credit unit and
+       the bursts. ``rate_spread_random`` reads 43.2 (9843e18).
+     - Top level: ``rate_spread`` and ``rate_spread_random`` (listed
+       misses).
    * - 109
      - A frame start is decided through the line table and three sequence
        comparators
@@ -1519,7 +1683,9 @@ they pass at present or not, and a failing case stays listed as a miss.
        out of context (d7bc600).
      - Unit: ``tb_tx_link`` checks every flag, distance and held length in
        every cycle (planted fault ``lookahead``). Top level: the short run
-       and ``rate_one_queue``. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.
+       and ``rate_one_queue``. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2,
+       and ``make pnr`` seeds 2 and 3 at f2b4694, where the worst transmit
+       path has a slack of 2.96 and 1.74 ns.
    * - 110
      - The skip and acknowledgement tests and the status decode feed the
        sender through carry chains and seven levels

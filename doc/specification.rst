@@ -55,10 +55,11 @@ the section named in the last column.
      - Credits and latency, Timeout flush charge
    * - Writeback and interrupt share of the output
      - one 4-unit writeback or interrupt frame may pass waiting lines after
-       every 34 line units (4 of 38 units, 10.5%)
+       every 34 line units (4 of 38 units, 10.5%), and takes a gap between
+       lines only after those units or 12 cycles after the last line
      - Output budget
    * - Writeback bound with all 2,048 queues pending
-     - 661 us with interrupts, 311 us without
+     - 870 us with interrupts, 410 us without
      - Output budget
    * - ``TX_REPLAY_TIMER`` reset value
      - 750 core cycles (10 us)
@@ -395,10 +396,13 @@ drains.
 With traffic spread over 2,048 queues, each queue completes a line every
 2,048 / 12.5 M = 164 us. A writeback per line would need 12.5 M frames of
 4 units, 50 M units/s, more than the 37.5 M spare. Each queue therefore
-keeps one pending writeback, updated in place while it waits. One round of
-a writeback and an interrupt for every queue is 2,048 x 8 = 16,384 units,
-which the spare output sends in 16,384 / 37.5 M = 437 us, so a writeback
-covers 2.7 lines on average.
+keeps one pending writeback, updated in place while it waits. While lines
+flow, a writeback or interrupt frame goes after every two line frames
+(see the next section), 6.25 M short frames or 25 M units/s of the 37.5 M
+spare, which keeps 12.5 M units/s free for the variation of the line
+rate. One round of a writeback and an interrupt for every queue is 4,096
+short frames, which take 4,096 / 6.25 M = 655 us, so a writeback covers
+4 lines on average.
 
 The write scheduler takes one output item, writeback or interrupt message
 per job, and a job takes three core cycles, whether or not it makes a
@@ -406,7 +410,7 @@ frame. At 50 M records/s a line
 completes every 6 core cycles, so the line and a writeback for one queue
 in two lines take 4.5 of them. An item of kind 1 for every line would add
 3 more and hold the input to 40 M records/s, which is why the coalescer
-writes a moved index into the last item of its queue where it can (Line
+writes a moved index into the newest queued item of its queue (Line
 coalescer, Output order).
 
 Writeback and interrupt share
@@ -427,6 +431,24 @@ value to an exact 10%, would let a short frame through only after three
 line frames (51 units) and give 7.3%, which is why 34 is used.
 ``SHARE_LINE_UNITS`` is a parameter of the write scheduler with this value.
 
+The share also holds while lines flow with gaps between them. A writeback
+or message that finds no line waiting goes at once only when no line has
+been picked for 12 core cycles (``QUIET_CYCLES``, a parameter of the
+write scheduler). Otherwise it waits for the 34 line units like one that
+finds a line waiting, and each writeback or message takes 34 units from
+the count, or all of them if fewer are there. Lines that leave from the
+store reach the scheduler with gaps of a few cycles, because each place
+waits for its GM, and a writeback in every gap fills the output link.
+With two queues whose last records come late in turn
+(``rate_last_late_two_queues``), the scheduler sent 3,306 writebacks for
+4,096 lines with the output queue of 57530ca and the earlier rule, which
+with the lines needs 12.05 M x (17 + 0.81 x 4) = 244 M units/s of the
+250 M at the rate reached (48.21 M records/s). The backlog in the link
+then raised U, and the grant rule held the input back. With the rule the
+same run sends 2,064 writebacks (39ef59f) and reaches 51.15 M records/s
+(465ff09, ``make -C tb full``). When lines stop, a waiting writeback
+leaves at most 12 cycles (160 ns) later than before.
+
 A pending writeback carries the written index of its queue as it stood
 when the last line frame of that queue passed to the transmit link, not
 the index of a line image that is still waiting in the scheduler.
@@ -441,16 +463,21 @@ Queues with a pending writeback are served in the order in which they
 became pending, and an interrupt message follows the writeback that it
 reports. Under a backlog a short frame passes after at most 34 line units,
 so each writeback or interrupt frame needs at most 38 units of output,
-152 ns. Interrupt messages go ahead of pending writebacks, and each
+152 ns. Where a single line comes between two short frames, the second
+waits until 12 cycles after that line's pick, which comes at the earliest
+when the first short frame's job ends, so it follows the first after at
+most 15 cycles (200 ns). A short frame therefore leaves at most 200 ns
+after the one before it while others wait. Interrupt messages go ahead of pending writebacks, and each
 message needs a counted writeback, apart from the at most 256 messages
 already waiting. With all 2,048 queues pending and interrupts enabled, the
 2,047 writebacks ahead of a queue's writeback and at most 2,047 + 256
 messages can therefore leave before it, so it leaves at most
-(2 x 2,047 + 256 + 1) x 152 ns = 661 us after the written index of its
+(2 x 2,047 + 256 + 1) x 200 ns = 870 us after the written index of its
 queue moved. A message that it raises without moderation waits at most
-for the 255 messages of other vectors, 39 us more. Without interrupts the
-bound is 2,048 x 152 ns = 311 us. At the sustained rate without a backlog
-a whole round takes the 437 us given above.
+for the 255 messages of other vectors, 51 us more. Without interrupts the
+bound is 2,048 x 200 ns = 410 us. At the sustained rate without a backlog
+a whole round takes the 655 us given above, and 328 us without
+interrupts.
 
 Scheduler cycles
 ~~~~~~~~~~~~~~~~
@@ -587,7 +614,9 @@ becomes 421 to 501 ns with the CRC copy, 501 / 80 = 6.3 frame credits
 carry 50 M records/s, and the limit of 8 carries more than the link's
 62.5 M records/s. In ``rate_spread_random`` at 56a499f, 1,927 of 1,940
 credits took 29 to 33 core cycles from the grant to the frame done at the
-credit unit, 30.7 on average, and 26 waited longer for a training burst. Where the output
+credit unit, 30.7 on average, and 26 waited longer for a training burst.
+A probe on the design of 0e77cde measured 32.06 cycles on average and 30
+to 37 cycles for every frame (see Rate on random spread). Where the output
 terms stop grants instead, the unit sees U four cycles and H five cycles
 late, and the output sends up to 14 units in four cycles, so the rule
 holds back up to one line earlier than the exact counts would. That costs
@@ -652,7 +681,7 @@ the following hold:
 * The frames granted and not yet done are fewer than the frame credit
   limit (8).
 * U + 17 H + 17 P + 17 G <= 440, with the terms of the table below, and
-  U + 17 H + 17 P + 17 G <= 423 while T < N. The 17 units below the limit
+  U + 17 H + 17 P + 17 G <= 423 while P < N. The 17 units below the limit
   are kept for a timeout flush (see Timeout flush charge).
 * The last toggle of the pin is at least four core cycles old.
 
@@ -680,17 +709,58 @@ the following hold:
    * - T
      - ``lines_three`` of the coalescer, the lines with exactly three slots
        filled (open lines, window lines and far lines)
+   * - S
+     - the slots filled after the first of each open line that is not
+       full, which the coalescer sends as ``later_split``, 17 floor(S / 3)
+       and S mod 3
+   * - K
+     - ``filled_slots`` of the coalescer, the slots filled in the open
+       lines that are not full
    * - P
-     - m + floor((N - m) / 2) with m = min(N, T), the most lines that N
-       records can complete
+     - the least of m + floor((N - m) / 2) with m = min(N, T),
+       floor((N + S) / 3) and floor((N + K) / 4), the most lines that N
+       records can complete. The unit leaves out a form whose S or K is 256
+       or more
    * - G
      - 1 while a timeout flush has been granted and its image is not yet
        counted in H, otherwise 0
 
-A line completes only when a record fills its last empty slot. A record
-completes a three-slot line alone, and any other line needs at least two
-records, so N records complete at most P lines. P equals floor((N + m) / 2),
-which is the form that the unit computes.
+A line completes only when a record fills its last empty slot, so a line
+with k slots filled needs 4 - k records. A record completes a three-slot
+line alone, and any other line needs at least two records, which gives the
+form of T. It equals floor((N + m) / 2), which is what the unit computes.
+If N records complete p lines with k(1) to k(p) slots filled before, the
+sum of 4 - k(i) is at most N. Because 4 - k is 3 - (k - 1) for k of 1 or
+more and 4 for an empty line, 3 p is at most N plus the sum of k(i) - 1
+over the lines that held a record, and so at most N + S, which gives the
+form of S. Likewise 4 p is at most N + K, the form of K.
+
+S and K need to be upper bounds only, over every line that is not full.
+The coalescer counts the open lines exactly, and it sends both counts only
+while no record can stand in any other line. That is the case once the
+reorder store has been empty, and the command FIFO, the far records not
+yet decided and the operations offered by the store engine have been
+zero, for 255 core cycles, several times the longest engine command (a
+refill of up to 62 cycles). Before that, both counts are 4,095, and the
+coalescer unit testbench checks them against its own line truth in every
+cycle in which they are sent. A store
+term cannot replace the gate, because a record that the engine hands back
+to a line returns its entry before its operation passes S5 and its slot
+shows in the contexts. The coalescer unit testbench saw such a record
+missing from both counts for 14 cycles after a far line became the open
+line.
+
+The slot forms decide where few lines hold two or more records and the
+store is not in use, as in the first two passes of a round robin over
+many queues in ring order (see Rate on spread traffic). The unit leaves a
+form out while its count is 256 or more, which only makes the rule
+stricter. A lower S or K would allow more than the bound, so neither is
+ever clipped.
+
+The unit applies 440 units to the form of T where it gives N, and 423
+units to every other form. Where T >= N but a slot form gives less than
+N, a frame that fits 440 units at N lines also fits 423 units at P, since
+17 P is then at most 17 N - 17, so the unit keeps exactly the rule above.
 
 Early credits follow the rule of the section above, in addition to the
 first and last conditions. Both counts are cleared when the link leaves UP,
@@ -712,8 +782,8 @@ cycle:
      - Registers at the source
      - Registers in the credit unit
      - Age in the credit unit
-   * - H (``out_lines_held``), T (``lines_three``), ``store_used``,
-       ``far_busy``, ``far_queued``
+   * - H (``out_lines_held``), T (``lines_three``), S (``later_split``),
+       K (``filled_slots``), ``store_used``, ``far_busy``, ``far_queued``
      - 2 (the sum, then the output)
      - 1
      - 3 cycles
@@ -726,23 +796,37 @@ cycle:
      - 2 (the first is placed freely)
      - 2 cycles
 
-The unit takes F, U, H and T of one cycle as a snapshot and evaluates the
-rule on it in two registered steps. The first step adds U + 17 H, looks
-up the rooms of F in two tables and takes 17 h from the first room, and
-the second compares. With h = floor(min(T, 255) / 2) and the limit L,
-floor(min(N, T) / 2) equals min(2 (F + 1), h) because N is even, so the
-rule holds exactly when
+The unit takes F, U, H, T, S and K of one cycle as a snapshot and
+evaluates the rule on it in two registered steps. The first step adds
+U + 17 H, looks up the rooms of F in four tables and takes the count terms
+from three of them, and the second compares. With h = floor(min(T, 255) /
+2) and the limit L, floor(min(N, T) / 2) equals min(2 (F + 1), h) because N
+is even. With S = 3 q + r, floor((N + S) / 3) equals q + floor((N + r) /
+3), and floor((N + K) / 4) equals F + 1 + floor(K / 4). The rule therefore
+holds exactly when one of these holds:
 
-  U + 17 H + 17 h <= L - 17 - 34 (F + 1), or U + 17 H <= L - 68 (F + 1).
+  U + 17 H + 17 h <= L - 17 - 34 (F + 1)
+
+  U + 17 H <= L - 68 (F + 1)
+
+  U + 17 H + 17 q <= L - 17 - 17 floor((4 (F + 1) + r) / 3)
+
+  U + 17 H + 17 floor(K / 4) <= L - 17 - 17 (F + 1)
 
 The second form holds alone only when h >= 2 (F + 1), that is T >= N,
-which is where the rule allows the full limit. A verdict is used two
+which is where the rule allows the full limit. The third table is indexed
+by F for each of the three values of r, and the compare step selects the
+room of the r of its snapshot. The coalescer sends 17 q and r from a table
+ahead of its output register, so the unit has no divider behind its input
+register. A form whose S or K is 256 or more is left out. A verdict is used two
 cycles after its snapshot, and only while F has not risen since. F rises
 with a grant, which the four-cycle toggle age keeps out of that window
 anyway, and with a frame accepted while no credit is out. A frame done in
 the window only makes the verdict stricter than needed. The input
 registers and the sums of the first step leave reset at their full
-values, so that no grant follows from cleared counts. The early rule takes
+values, so that no grant follows from cleared counts. S and K leave reset
+at 4,095 in the coalescer and in the unit, which leaves their forms out.
+The early rule takes
 the same two steps, with ``store_used`` three cycles old and the general
 frame count falling with ``frame_done_general`` as F does.
 
@@ -757,20 +841,40 @@ room tables had made a 9.7 ns path (103.4 MHz at grade 8, 56a499f).
 ``coalescer_core`` reaches 69.7 MHz at e3f67a2 on a path of its S3
 context loop, and the count registers are not on it.
 
+The slot forms cost the credit unit some margin. On seed 1 with the same
+tools, ``rx_link`` reaches 114.98 MHz on ``core_clk`` at grade 8 and 98.71
+MHz at grade 7 before them (receive link as at a4c9d38), and 110.98 and
+95.07 MHz with them (88c06a2), with 6,851 LUTs against 6,139 at grade 8.
+Its slowest ``core_clk`` paths run from the frame count through the room
+tables into the carry chains of the rooms. F is kept saturated in a
+register of its own for this reason. A first build that split S behind
+the input register of the unit and selected the room tables by the
+remainder reached 79.68 MHz at grade 8, and in a full-device run of a
+merge with it the grant rule limited ``core_clk`` to about 60 MHz (run
+record of 6896eeb merged with 0e77cde). Splitting S in the coalescer gave 96.64 MHz,
+selecting the remainder in the compare step 100.25 MHz, and the register
+of F 110.98 MHz. The full device has not been placed and routed with the
+last of these.
+
 Late counts and exact counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Consider the rule on exact, current counts, with the records in flight
 counted one by one: a record counts in N until it is placed and by its
-effect on U, H and T after that. Placing a record never raises this
-charge (a record that completes a three-slot line moves one line from P
-to H), a line that moves from H to U leaves it unchanged, and sending
-units lowers it. Between two grants the exact charge therefore never
-rises.
+effect on U, H, T, S and K after that, where S and K are taken as the sums
+over every line that is not full. Placing a record never raises this
+charge. It lowers N by one and raises S and K by at most one each, which
+leaves every form of P as it was or lower, and a record that completes a
+three-slot line moves one line from P to H. A line that moves from H to U
+leaves the charge unchanged, and sending units lowers it. Between two
+grants the exact charge therefore never rises.
 
 Let s be the coalescer cycle whose H and T the snapshot holds. The
 snapshot charges every record not yet placed at s, because a frame leaves
-F only in the cycle in which H and T first show its last record. It
+F only in the cycle in which H, T, S and K first show its last record. S
+and K as sent are either 4,095 or the exact sums, because they are sent
+only while every record of a line that is not full sits in an open line,
+and the open-line terms take the registers of the context terms of T. It
 charges every line held at s, in H or, if the line has moved on, in U,
 because U is one cycle newer than H. It also charges every frame granted
 since s as four records. Its charge is at least the exact charge at s plus
@@ -787,7 +891,9 @@ one register fewer than the counts because the frame count adds one. The
 credit unit testbench holds five credits at the edge of the rule, places a
 frame whose last record completes the only three-slot line as the frame
 is done, and fails with a sixth credit when ``frame_done`` skips its
-register in the credit unit.
+register in the credit unit. A second case holds five credits at the edge
+of the form of K and places a frame whose four records each fill a slot,
+and fails the same way.
 
 The rule with F on current counts charges a placed record twice until its
 frame is done, in H or T and as one of the four records of its frame, so
@@ -960,11 +1066,11 @@ with the alignment of ``frame_done``, so that G falls in the cycle in which
 H first counts the image, by the argument of Late counts and exact counts.
 A flush that finds nothing to send ends its charge the same way.
 
-Frame grants leave 17 units of the limit free while T < N, because the
+Frame grants leave 17 units of the limit free while P < N, because the
 ASIC can hold its credits unused on a quiet link. If frames could fill the
 charge up to 440 units, a flush would then never fit, and the lines that
 wait for their timeout would stay in the device for as long as the ASIC
-sends nothing. With T >= N every frame takes 68 units, so six frames leave
+sends nothing. With P = N every frame takes 68 units, so six frames leave
 440 - 408 = 32 units and a seventh is never granted. In both cases the
 charge on a quiet link is at most 423 once the output has drained, and a
 flush always fits.
@@ -976,7 +1082,7 @@ included, while frames granted after R only add lines behind R's line. The
 units ahead of and including R's line therefore stay within the 440 units
 of the Worst latency table, and its one flush line remains for a register
 flush or a teardown line. The reserve costs frames only where the rule
-binds with T < N. One queue in order keeps its 8 credits, and with every
+binds with P < N. One queue in order keeps its 8 credits, and with every
 record in flight able to complete a line an idle output still allows 6
 frames.
 
@@ -1108,13 +1214,13 @@ straight through out of ``out_units_queued`` for up to three cycles, so
 the budget charged 17 units more for it at every grant and the limit was
 423.
 
-The rule leaves room where traffic needs it. One queue in order has at
-most one three-slot line, so with 8 frames in flight P = 1 + 15 = 16 and
-272 units, and U + 17 H may reach 151 units (8 lines) before grants stop.
-The frame credit limit is then what stops grants. When every record in
-flight can complete a line (T of at least N), P = N, and an idle output
-allows 6 frames (17 x 24 = 408 units), as a bound of one line per record
-would.
+The rule leaves room where traffic needs it. One queue in order fills at
+most three slots of its open line and nothing in the store, so K is at
+most 3, with 8 frames in flight P = 8 and 136 units, and U + 17 H may
+reach 287 units (16 lines) before grants stop. The frame credit limit is
+then what stops grants. When every record in flight can complete a line
+(T of at least N, and S and K high), P = N, and an idle output allows 6
+frames (17 x 24 = 408 units), as a bound of one line per record would.
 
 The path of R from the receive pins to the output queue is 371 ns (56 + 40
 + 160 + 67 + 48 ns for capture, crossing, coalescer, scheduler and frame
@@ -1221,57 +1327,91 @@ and the limit requires c128 + 2,000 ns at most. The pass must therefore
 spread over at least 128 x 68 - 2,000 = 6,704 ns, whatever the design,
 even with no delay inside the device. The 384 records of the three other
 passes and the first completing record of the next take at least
-385 x 16 = 6,160 ns at the link's 62.5 M records/s. Every 512 records thus
-take at least 12,864 ns, and no design can sustain more than
-512 / 12.864 us = 39.8 M records/s on this pattern under the 2 us limit,
-or 38.6 M records/s once the training bursts take their 3.1%. With the
-writeback share (76 ns a line) the figure for this design is
-512 / (6,160 + 128 x 76 - 2,000) ns = 36.9 M records/s, 35.7 M records/s
-with the training bursts. The run therefore cannot reach 50 M records/s,
-and the rate that it measures is compared with these figures.
+385 x 16 = 6,160 ns at the link's 62.5 M records/s. The table adds what
+this design and the link take on top of that.
 
-The design reaches 32.44 M records/s on the run at 56a499f. Its ANEW
-lines give the time from the first frame of each pass to the first frame
-of the next, over the 12 middle rounds of 512 records:
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Round of 512 records
+     - ``rate_spread`` at most
+   * - any design, output and link alone
+     - 6,704 + 6,160 = 12,864 ns
+     - 39.8 M records/s
+   * - writeback share of this design, one short frame after every two
+       lines under a backlog, so 76 ns a line and 128 x 76 - 2,000 =
+       7,728 ns for the fourth pass
+     - 7,728 + 6,160 = 13,888 ns
+     - 36.9 M records/s
+   * - training bursts, 32 frames in every 1,024 (3.1%), each costing its
+       full length
+     - 13,888 / 0.969 = 14,334 ns
+     - 35.7 M records/s
+
+A burst that falls in one of the three passes that the link bounds costs
+its whole 2,048 ns. One that falls in the fourth pass costs less, because
+the output goes on with the work already queued, so the figure for this
+design lies between 35.7 and 36.9 M records/s. The run cannot reach 50 M
+records/s, and the rate that it measures is compared with these figures.
+
+The ANEW lines of the run give the time from the first frame of each pass
+to the first frame of the next. The table gives their mean over the 12
+middle rounds (``make -C tb full``), before and after the slot forms of the
+grant rule.
 
 .. list-table::
    :header-rows: 1
 
    * - Pass
-     - Measured mean
-     - Least that any design needs
+     - a4c9d38
+     - 9843e18
+     - Least that this design needs
    * - 1, slot 0 of every queue
-     - 2,667 ns
+     - 2,603 ns
+     - 2,171 ns
      - 2,048 ns
    * - 2, slot 1
-     - 2,048 ns
+     - 2,219 ns
+     - 2,219 ns
      - 2,048 ns
    * - 3, slot 2
-     - 2,304 ns
+     - 2,469 ns
+     - 2,475 ns
      - 2,048 ns
    * - 4, slot 3, every record completes a line
-     - 8,592 ns
-     - 7,728 ns, 128 x 76 - 2,000 ns with the writeback share
+     - 8,661 ns
+     - 8,624 ns
+     - 7,728 ns
    * - round of 512 records
-     - 15,611 ns
+     - 15,952 ns
+     - 15,488 ns
      - 13,872 ns
+   * - ``rate_spread``, whole run
+     - 31.94 M records/s
+     - 32.88 M records/s
+     -
 
-Three causes account for the 1,739 ns. The first pass starts while the
-lines of the fourth pass before it still fill the output. Its records
-open empty lines, so none of them can complete a line, but with T < N the
-rule charges P = N / 2 lines (34 units a frame), because without a count
-of the lines with two slots it must assume that any two records can
-complete one. Its first frames therefore wait for the output to drain,
-619 ns in all. The third pass raises T above N, and from then on every
-record is charged a line, so at most 6 frames are out and the pass runs
-at 24 records per credit loop instead of the link rate (256 ns). The
-fourth pass takes 864 ns more than the bound, and 357 ns of that is the
-path of its first record through the device to the output queue, which
-the bound leaves out. The rest comes from frame boundaries and the credit
-loop. A count of the lines with two slots filled would let the rule
-charge three records for a line with one slot and four for an empty line,
-which removes most of the wait of the first pass. The coalescer does not
-keep that count.
+The first pass starts while the lines of the fourth pass before it still
+fill the output. Its records open empty lines, and before the slot forms
+the rule charged P = N / 2 lines (34 units a frame) for them, because it
+had to assume that any two records could complete a line. With S = 0 the
+second form charges N / 3 lines, and with K = 0 the third charges one line
+a frame, so the pass now loses 123 ns instead of 555 ns. The second pass
+gains nothing, because S passes N / 2 within its first frames and the form
+of T decides from then on.
+
+The third pass raises T above N, and from then on every record in flight
+is charged a line, so at most 6 frames are out and the pass runs at 24
+records per credit loop instead of the link rate. No form can charge less
+there, since the ASIC may send exactly the records that complete the
+three-slot lines. The fourth pass takes about 900 ns more than the bound.
+The path of its first record through the device to the output queue is
+357 ns, and the rule keeps at most 440 units (1,760 ns of line output)
+ahead of a grant, against the 2,000 ns of the limit, because the budget of
+Worst latency holds a flush line, the short frames that pass and the
+arrival of the record. Frame boundaries take the rest. Both the loop of
+the third pass and the path of the fourth lie outside the grant rule.
 
 Rate on random spread
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1290,32 +1430,66 @@ for the means:
   17 E[N] + E[A] <= 440
 
 Both means follow from Little's law. A record stays in N from its grant
-until the rule learns that it is placed. In the run that took 30.7 core
-cycles (409 ns) on average to the frame done at the credit unit, and the
-two-step verdict adds 3 cycles before the freed room can be granted. A
-line stays in A at least while it waits for the output and while it is
-sent (68 ns). At 50 M records/s the lines arrive at 12.5 M/s and, with
-writebacks waiting, the output carries 13.16 M lines/s (Output budget),
-so it is busy for rho = 0.95 of the time. Taking the line completions as
-random arrivals at one server with a fixed service time of 76 ns, a line
-waits rho x 76 / (2 (1 - rho)) = 720 ns on average, so E[A] is at least
-17 x 12.5 M/s x 788 ns = 167 units.
+until the rule learns that it is placed. At 56a499f that took 30.7 core
+cycles on average to the frame done at the credit unit. A probe of the
+credit unit in a copy of the testbench, not kept in the repository,
+measured 32.06 cycles (427 ns) over the 2,048 frames of the run on the
+design of 0e77cde, 30 to 37 cycles for every frame. The stream registers
+of the receive FIFO (review row 85) account for one cycle of the rise. The
+two-step
+verdict adds 3 cycles before the freed room can be granted, so a record is
+charged for 35.06 cycles (467 ns). A line stays in A at least while it
+waits for the output and while it is sent (68 ns). At 50 M records/s the
+lines arrive at 12.5 M/s and, with writebacks waiting, the output carries
+13.16 M lines/s (Output budget), so it is busy for rho = 0.95 of the time.
+Taking the line completions as random arrivals at one server with a fixed
+service time of 76 ns, a line waits rho x 76 / (2 (1 - rho)) = 722 ns on
+average, so E[A] is at least 17 x 12.5 M/s x 790 ns = 168 units.
 
-For a rule that grants in the cycle in which the frame done arrives,
-E[N] = 50 M/s x 409 ns = 20.4 records, and the sum is 348 + 167 = 515
-units. Even a rule that saw every record as it passed S4, 5 cycles
-earlier, would need 292 + 167 = 459 units. No grant rule therefore
-sustains 50 M records/s on this pattern with the loop as built. The sum
-reaches 440 units at 48.4 M records/s for a rule that grants as the frame
-done arrives and at 47.2 M records/s with the verdict of the credit unit,
-46.9 and 45.7 M records/s once the training bursts take their 3.1%.
-Whole frames leave part of the limit unused at most grants, so the run
-stays below that ceiling. Review row 56, beside row 46, records the case.
+At 50 M records/s a rule that grants as the frame done arrives needs
+17 x 50 M/s x 427 ns + 168 = 531 units, and the credit unit 397 + 168 =
+565 units. Even a rule that saw every record as it passed S4, 5 cycles
+before its frame done reaches the credit unit, would need 475 units. No
+grant rule therefore sustains 50 M records/s on this pattern with the loop
+as built.
+
+A frame credit is granted only when a whole frame, 68 units, fits. Just
+before a grant the charge is therefore at most 372 units and just after
+it at most 440, and since it falls between grants, its mean over time is
+about 406 units rather than 440. The table solves the sum for the rate at
+each step, and the training bursts then take their 3.1%.
 
 .. list-table::
    :header-rows: 1
 
-   * - Design or bound
+   * - Bound
+     - Charge allowed on average
+     - ``rate_spread_random`` at most
+     - With the training bursts
+   * - grant as the frame done arrives (427 ns)
+     - 440 units
+     - 47.9 M records/s
+     - 46.4 M records/s
+   * - verdict of the credit unit (467 ns)
+     - 440 units
+     - 46.5 M records/s
+     - 45.0 M records/s
+   * - verdict of the credit unit, whole frames
+     - 406 units
+     - 44.5 M records/s
+     - 43.1 M records/s
+
+The run reads 43.2 M records/s (9843e18), at the last figure of the
+table, which is only as exact as the queueing model behind E[A]. The rate
+of this pattern is set by the credit loop and by the output queue that
+random line completions build, and neither can be shortened in the grant
+rule. The slot forms of the rule do not apply here, since T is at least N
+at nearly every grant. Review rows 56 and 108 record the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
      - ``rate_spread_random``
    * - counts registered, three-step verdict (5d82608)
      - 42.38 M records/s
@@ -1324,10 +1498,12 @@ stays below that ceiling. Review row 56, beside row 46, records the case.
    * - the same with the timeout flush grant and the credit pin reset
        (2fb13d4)
      - 44.00 M records/s
-   * - ceiling with the two-step verdict, from above
-     - 45.7 M records/s
-   * - ceiling for a rule that grants as the frame done arrives
-     - 46.9 M records/s
+   * - the third read cycle of the scheduler (2b41fb7)
+     - 43.4 M records/s
+   * - before the slot forms (a4c9d38)
+     - 43.2 M records/s
+   * - slot forms of the grant rule (9843e18)
+     - 43.2 M records/s
 
 Queue depths
 ~~~~~~~~~~~~
@@ -1729,12 +1905,13 @@ crossing, because in the link model the device may send frames between the
 host bridge sending a status word and the device taking it (Protocol
 models).
 
-Out of context (``flow/ooc.sh tx_link``, aim 100 MHz) the link had 9
-logic levels from ``send_seq`` through the line table into the start
-decision at a4c9d38. At d7bc600 no ``core_clk`` path of the link has more
-than 6 levels, and the worst path on both seeds and grades is the replay
-RAM read (4.26 ns from the clock at grade 8) through the word lanes into
-the word register.
+Counted on the netlist that ``flow/ooc.sh tx_link`` synthesizes, the link
+had 9 LUT levels from ``send_seq`` through the line table into the start
+decision at a4c9d38, and at d7bc600 no ``core_clk`` register input of the
+link is more than 6 levels deep. Placed and routed out of context (aim
+100 MHz), the worst path at d7bc600 on both seeds and grades is the
+replay RAM read (4.26 ns from the clock at grade 8, 5.05 ns at grade 7)
+through the word lanes into the word register.
 
 .. list-table:: ``core_clk`` Fmax of ``tx_link`` out of context, MHz
    :header-rows: 1
@@ -1757,8 +1934,18 @@ the word register.
 
 ``tx_clk`` (``tx_eclk_pll``, aim 167 MHz) reaches 233.32, 220.90, 186.25
 and 182.98 MHz at a4c9d38 and 204.29, 240.33, 189.32 and 200.28 MHz at
-d7bc600, in the same order. The full device was not placed and routed
-with the change.
+d7bc600, in the same order.
+
+On the full device at f2b4694 (``make pnr``, grade 8, timing-driven
+rip-up), seeds 2 and 3 meet every clock with ``core_clk`` at 77.23 and
+76.38 MHz. The worst transmit path is then 172nd of the ``core_clk``
+paths on seed 2 (slack 2.96 ns, inside the CRC of the frame build) and
+57th on seed 3 (slack 1.74 ns, from ``head`` through the bypass
+comparison of the sender into a word select, 3.84 ns on one net), against
+slacks of 0.21 and 0.35 ns on the start decision at a4c9d38. On seed 2
+``make pnr`` still fails, because ``flow/paths.py`` traces the worst
+arrival 0.51 ns away from the report, just over its 0.50 ns tolerance.
+Grade 7 was not placed and routed on the full device.
 
 Acknowledgement and replay timer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

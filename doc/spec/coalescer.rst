@@ -73,6 +73,15 @@ build sit in the same module.
      - out
      - lines with exactly three slots filled (see Line counts), saturating
        at 4,095
+   * - ``filled_slots[11:0]``
+     - out
+     - slots filled in the open lines that are not full (see Line
+       counts), 4,095 while the store is in use
+   * - ``later_split[12:0]``
+     - out
+     - S, the slots filled after the first of each open line that is not
+       full, as 17 floor(S / 3) in [12:2] and S mod 3 in [1:0], all ones
+       while the store is in use or S is 256 or more
    * - ``frame_done``, ``frame_done_general``
      - out
      - last record of a frame placed, and the frame was general
@@ -344,8 +353,20 @@ it without an advance and once with the fields that an advance sets (open
 line, ``fill``, ``pend``, ``wslot``, ``poisoned``, ``refill`` and the
 window), and a registered copy of the completion picks one after the
 register. In the loop copy that pick shares a LUT with the OR of the base
-context. The completion thus drives two registers and the image fields
+context. The completion thus drives a few registers and the image fields
 instead of every context bit.
+
+No single register may drive the whole context. Each window line and the
+head fields of the loop copy have their own registers of the completion
+and of the queue compare that clears them, and the forwarding copy has its
+own registers of the completion. Each copy is a register of its own name
+with the ``keep`` attribute, because synthesis merges the bits of a vector
+register that share an input, and merges a register without ``keep`` into
+one with it. Before the copies, one register of the completion drove 278
+loads at a4c9d38 (Design review, row 103). The slot of the record in S4 is
+likewise a one-hot register of its own beside the context stage, apart
+from the index in the operation bundle, which also feeds S5 and the engine
+command.
 
 A queue that is not live has no trusted context, so S3 clears ``up`` of the
 base context when the control word read in S1 does not carry the live tag.
@@ -409,10 +430,12 @@ operation ahead has the same queue and completes its line picks one set.
 The skip count n of every operation is registered as it enters S4. S3 takes
 it from the base context. When the operation one ahead has the same queue,
 S4 takes it from its own result instead, and works out the count after its
-advance and the count without one in parallel, so that the completion only
-picks one of them. No carry chain is left in either loop. The seven window
-lines are checked in parallel and the hit picks the result, so the S4 loop
-holds the adder of the new open line and otherwise only selects.
+advance and the count without one in parallel. Both counts are registered,
+and a registered copy of the completion picks one in the next cycle, so the
+completion does not reach the count. No carry chain is left in either
+loop. The seven window lines are checked in parallel and the hit picks the
+result, so the S4 loop holds the adder of the new open line and otherwise
+only selects.
 
 S3 also registers the kind flags that S4 needs (a record in range, the
 same and not stale, a GM of a line that is not a far line, a WF that
@@ -460,9 +483,13 @@ queue, index, record and flag fields. Every use of those fields is
 qualified by the operation kind. Each source is first found ready on its
 own terms, and the priority then masks the lower ones, so no take waits
 for the one above it. The select is an AND-OR of the takes for every
-bit. The record fields are selected whenever no other source is ready,
-without the record's own terms, so that ``rec_ready`` and the select share
-no logic.
+bit. The 128-bit record field of each source (engine, deferral buffer and
+record stream) is registered as it stands, and S1 chooses one with
+registered copies of the takes, one copy for each 32 bits. The takes
+therefore drive about 40 bits of the select instead of 170 (Design
+review, row 104). The record fields are selected whenever no other source
+is ready, without the record's own terms, so that ``rec_ready`` and the
+select share no logic.
 
 A record is issued only when none of the following holds. The conditions
 are registered, so each refers to the cycle before the issue, and each
@@ -484,8 +511,8 @@ into the queue, plus the one issued next.
 Each bound follows from the operations that a count does not yet show
 when an operation issues. Every operation sends at most one command, one
 output item (or reserved place) and one event of each kind. A GM that
-fills a reserved place may also send an item of kind 1, or write its
-index into the last item, while its image goes to the image FIFO (see
+fills a reserved place sends no item, but may write its moved index
+into a queued item, while its image goes to the image FIFO (see
 Output order). The command and the output item
 are registered at the end of S5 and written a cycle later, the rejection
 event at the end of S4 and the line error event at the end of S5.
@@ -952,33 +979,49 @@ Lines that later records complete therefore leave behind the line, as
 they would if it had completed in the open line.
 
 The image of a filled place goes to a FIFO of 16 images beside the queue,
-in the order of the reservations, so that a GM can fill its place and
-push an item in the same cycle. A place at the head of the queue waits
-for its image. It leaves with the written index of its reservation,
-because every item behind it in the queue was made later. If the GM
-completes the open line (the queue has advanced onto the leaving line
-meanwhile), it moves the written index. If the queue holds at least two
-items and the last of them (a line, an index or a place) has the same
-queue, the new index is written into that item. Otherwise an item of
-kind 1 with the new index is pushed at the tail. If the GM finds its
-generation gone (a purge came between), it fills its place with a void
-image, and the place is dropped at the head. A void place that has taken
-a moved index leaves as an item of kind 1 with that index instead.
+in the order of the reservations, so that a fill never needs the write
+port of the queue. A place at the head of the queue waits for its image.
+It leaves with the written index of its reservation, because every item
+behind it in the queue was made later. If the GM completes the open line
+(the queue has advanced onto the leaving line meanwhile), it moves the
+written index, and the new index is written into the newest item of its
+queue in the output queue (a line, an index or a place). That item is the
+GM's own place or one behind it, so it is always still queued, and the GM
+never pushes an item of its own. If the GM finds its generation gone (a
+purge came between), it fills its place with a void image, and the place
+is dropped at the head. A void place that has taken a moved index leaves
+as an item of kind 1 with that index instead.
 
-Writing the index into the last item gives the write scheduler exactly
-what an item of kind 1 right behind it would give, because every line that
-the index covers is in that item or ahead of it. The written index of
-the item only grows, since the index that it takes was moved later. The
-item of kind 1 is avoided because the write scheduler spends a job of
-three core cycles on every item, with or without a frame (Specification,
-Output budget). With each line's last record three places late, almost
-every line of the queue leaves by a store-out whose GM completes the open
-line, and an item of kind 1 for each of them brought ``rate_last_late``
-from 50.92 to 38.54 M records/s when the places were built. The table
-gives ``rate_last_late`` (``make -C tb full``) at the last design commit
-before the index was written into the last item (bd78aeb) and with it.
-The item counts and busy cycles come from a monitor bound into a copy of
-the testbench for these two runs, which is not part of the repository.
+A RAM of 2,048 slot numbers beside the queue (one EBR), written with
+every item and place, gives the slot of the newest item of each queue. Its read takes a
+cycle, so the moved index is written a cycle after the fill, through the
+write port of the written indices, which a place written late uses in the
+other cycles. A fill and a place never come in the same cycle, because
+each operation in S5 sends at most one of them. A place at the head waits
+while a moved index is written, since the index may be its own, and an
+item at the head in the cycle after its push takes its written index from
+the late register.
+
+The write of an item or a place into the queue is decided from the
+registered push, fill and reserve alone. No queue compare lies in front
+of the write enables of the 545-bit LUT RAM, where the compare with the
+last item had limited three routed seeds of 2f8b2bc and seed 4 of
+234225d.
+
+Writing the index into the newest item of its queue gives the write
+scheduler exactly what an item of kind 1 at the tail would give, because
+every line of the queue that the index covers is in that item or ahead
+of it, and the items of other queues behind it do not carry the queue's
+index. The written index of the item only grows, since the index that it
+takes was moved later. The item of kind 1 is avoided because the write
+scheduler spends a job of three core cycles on every item, with or
+without a frame (Specification, Output budget). With each line's last
+record three places late, almost every line of the queue leaves by a
+store-out whose GM completes the open line, and an item of kind 1 for
+each of them brought ``rate_last_late`` from 50.92 to 38.54 M records/s
+when the places were built. The table gives ``rate_last_late`` (``make
+-C tb full``) at the last design commit before the index was written into
+the last item of the queue (bd78aeb) and with it (1a6aa36).
 
 .. list-table::
    :header-rows: 1
@@ -995,6 +1038,41 @@ the testbench for these two runs, which is not part of the repository.
    * - core cycles in which an item waited for the scheduler
      - 11,501
      - 1,700
+
+The last item of the queue was often of another queue once two queues
+complete their lines late in turn (``rate_last_late_two_queues``, queues
+2 and 3 taking frames in turn), so 2,275 of the 4,096 lines still sent an
+item of kind 1, and the input fell to 45.55 M records/s at a4c9d38. With
+the index in the newest item of its queue no item of kind 1 is left, and
+the scheduler then spent the gaps that the places leave on writebacks
+until the output link was full (Specification, Writeback and interrupt
+share). The table gives that run at a4c9d38, with the output queue of
+57530ca and the scheduler of a4c9d38, and at 39ef59f, which also holds the
+writeback rule of the scheduler.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - a4c9d38
+     - Output queue alone
+     - 39ef59f
+   * - input rate
+     - 45.55 M records/s
+     - 48.21 M records/s
+     - 51.15 M records/s
+   * - index items and writebacks taken by the scheduler, for 4,096 lines
+     - 2,275 and 2,069
+     - 0 and 3,306
+     - 0 and 2,064
+   * - core cycles in which an item waited for the scheduler
+     - 19,626
+     - 671
+     - 344
+
+The item counts and busy cycles of both tables come from a monitor bound
+into a copy of the testbench for these runs, which is not part of the
+repository.
 
 Records are held from 16 items in the queue, so at most 15 + 8 items of
 records, reservations included, are in it, and the image FIFO never fills.
@@ -1213,6 +1291,17 @@ with three records and the far records not yet decided.
 Since ``fill`` includes the slots reserved by the store, an open line that
 waits for a gather is counted by its reserved slots too.
 
+``filled_slots`` adds the bits of ``fill`` over the open lines that are not
+full, and S the same less one for each such line that holds a record.
+The open-line terms are kept like the context terms of ``lines_three`` and
+take the same two registers, and the second of them also splits S for
+``later_split``. Both counts are sent only once ``store_used``, the
+command FIFO, the far records not yet decided and ``eop_valid`` have all
+been zero for 255 cycles, and read all ones before that, so that no record
+of a window or far line, and none on its way back from the engine, is left
+out. ``filled_slots`` of 4,096 or more is sent as 4,095, and S of 256 or
+more as all ones.
+
 The context terms are kept without logic behind the context loop. S4
 registers the counts of the context that an operation reads, S5 computes
 the counts of the context that it writes, and the difference is added at
@@ -1310,8 +1399,8 @@ Cycle table
 The table gives issue slots per record in steady state, for one record
 offered in every cycle. A GM takes one slot. At 75 MHz, 1.5 cycles per
 record is 50 M records/s. The measured column comes from the unit
-testbench (``tb/unit/core/run.sh``), which offers 4,096 records per
-pattern on a ring of 1,024 entries (16,352 records on 2,044 queues with
+testbench (``tb/unit/core/run.sh`` at 8db1bf8), which offers 4,096
+records per pattern on a ring of 1,024 entries (16,352 records on 2,044 queues with
 rings of 64 for the spread pattern) and counts the cycles from the first to
 the last record taken. Stage S1 adds one cycle of latency to every
 operation and leaves these figures unchanged.
@@ -1333,7 +1422,7 @@ operation and leaves these figures unchanged.
      - 0, 1, 2, 4, 5, 6, 3, 8, 9, 10, 7, ...
      - 4 + 1 GM
      - 1.25
-     - 1.249
+     - 1.248
    * - one queue, one swap per line
      - 0, 1, 2, 4, 3, 5, 6, 8, 7, ...
      - 4 + 1 GM
@@ -1343,7 +1432,7 @@ operation and leaves these figures unchanged.
      - 12-15, 8-11, 4-7, 0-3, 28-31, 24-27, ...
      - 4 + 3/4 GM
      - 1.19
-     - 1.187
+     - 1.189
    * - many queues, each in order
      - queue 0 index 0, queue 1 index 0, ..., queue 0 index 1, ...
      - 4
@@ -1488,6 +1577,18 @@ synthesized with and without them.
      - 87.3 MHz
      - 91.3 MHz
      - not run
+   * - the same with the store engine and output queue of a4c9d38
+     - 96.7 MHz
+     - 92.3 MHz
+     - not run
+     - not run
+   * - copies of the completion and the queue compare for each window
+       line, skip counts registered with and without the advance, slot
+       beside S4, record field chosen in S1 (8db1bf8)
+     - 99.2 MHz
+     - 99.7 MHz
+     - 79.1 MHz
+     - 80.9 MHz
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -1780,12 +1881,67 @@ speed 8 by the S4 loop (97.6 and 87.3 MHz, Design review, row 81), and at
 speed 7 the unit meets the 75 MHz requirement on seed 1 with 91.3 MHz.
 Seed 2 was not run at speed 7.
 
+Run again at a4c9d38, which adds the store engine and output queue changes
+of main, the unit reaches 96.7 and 92.3 MHz. Beyond the one critical path
+that nextpnr reports, the 25 slowest endpoints of each run were listed from
+the SDF file that nextpnr writes (``--sdf``), with a longest-path script
+that is not part of the repository. On seed 1 nearly every one of them
+starts at the registered completion of the loop copy, which synthesis had
+merged with the completion register of the forwarding copy, so that one
+flip-flop drove 278 loads and its first net took 1.4 ns. The same register
+starts the slowest path on every seed of the routed device at a4c9d38
+(run record of a4c9d38). On seed 2 the store engine limits the unit, and
+the next path is the issue select, where the takes drive 170 bits of the
+select through two nets of 2.8 ns. Both paths are routing for the most
+part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slowest path
+     - Delay
+   * - speed 8, seed 1 (a4c9d38)
+     - S4, from the registered completion of the loop copy through the
+       window of the advance and the deferral of a record to the quiet
+       flag of the issue holds
+     - 10.34 ns (2.19 ns logic)
+   * - speed 8, seed 2 (a4c9d38)
+     - store engine, from the row match of the slow path to the clock
+       enable of the store data RAM read address
+     - 10.83 ns (2.19 ns logic)
+   * - speed 8, seed 1 (8db1bf8)
+     - S3, from the registered hit of a control word write through the
+       ring size masks and the distance to the registered stale flag after
+       an advance
+     - 10.08 ns (2.72 ns logic)
+   * - speed 8, seed 2 (8db1bf8)
+     - S4, from the loop copy of the advanced mask through the
+       classification of a record to the context result
+     - 10.03 ns (2.19 ns logic)
+
+At 8db1bf8 the copies of the completion and of the queue compare are
+registers of their own, the skip count no longer waits for the completion,
+and the issue takes drive 40 bits. The unit reaches 99.2 and 99.7 MHz,
+just short of the aim on both seeds, with 20,362 LUT4, 365 CCU2C, 986
+LUT RAM, 19,070 flip-flops and 113 EBR (yosys). Each placement took 10 to
+11.5 minutes on one thread, the two seeds side by side. The slowest
+endpoints of both seeds are now spread over the S4 loop, the control word
+path of S3, the output queue and the store engine, within 0.4 ns of each
+other, so the remaining gap is a matter of placement rather than of one
+path. At speed 7 the unit reaches 79.1 and 80.9 MHz on seeds 1 and 2,
+both limited by the S4 loop into the context result. It meets the 75 MHz
+requirement, with less margin than the 91.3 MHz of 8e430e5 on seed 1.
+Speed 7 was not run at a4c9d38, so how much of that loss the copies cause
+and how much the store engine and output queue of a4c9d38 cause is not
+known.
+
 Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then twenty-one copies of the RTL with a fault planted in each,
-``JOBS`` at a time. Set ``BUILD`` to
+Verilator and then twenty-three copies of the RTL with a fault planted in
+each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
 .. list-table::
@@ -1866,6 +2022,14 @@ place its output elsewhere than ``build/core/unit``.
        a teardown that meets the gather of the open line, and every count
        at rest after each case and 0 after the last teardown
      - pass
+   * - ``tb_coalescer``, slot counts
+     - ``filled_slots`` and S from ``later_split``, whenever they are sent, at
+       least the slots placed in the lines that are not full (less those
+       of a three-slot line whose fourth record is on its way), and equal
+       to them at rest
+     - pass, sent in 14,851 cycles and at 4 rests; fails without the
+       quiet gate and with the later-slot term of an open line taken as
+       its filled slots
    * - ``tb_coalescer``, refill of one queue
      - line 0 of a queue with far lines 8 to 15 completes, and the refill
        pops 8 nodes while two other queues complete a line each and three
@@ -1900,9 +2064,14 @@ place its output elsewhere than ``build/core/unit``.
    * - ``tb_coalescer``, kind flags
      - in every cycle, the kind flags and the generation check that S3
        registers for S4 against their direct forms
-     - pass. No engine operation of an old generation reaches S4, so a
-       wrong check would change nothing else that the testbench sees
-       (Design review, row 80).
+     - pass
+   * - ``tb_coalescer``, queue enabled again
+     - on 40 queues, line 4 leaves by a store-out and the queue is disabled
+       and enabled again 0 to 39 cycles after the record that completes
+       it, so that the store-out GM of the old life may reach S4 after the
+       init, then the new life fills lines 0 to 4
+     - pass, 4 GMs of an old generation reach S4, each right behind its
+       init, and every new life ends at written index 20
    * - ``tb_coalescer``, output order
      - in every case, each full line that a record completed in the open
        line or by a store-out leaves after the lines that records
@@ -1932,8 +2101,10 @@ place its output elsewhere than ``build/core/unit``.
        write of a fast far decision dropped when a reader read displaces
        it, the parked tail never used, a parked tail newer than the link
        RAM overwritten by the cached one, the pacing turn opened a cycle
-       early (``early_pace_turn``)
-     - each caught (c38e23d, ``early_pace_turn`` at 8ba9890)
+       early (``early_pace_turn``), the generation check of S4 forced
+       true, the generation check taken from the base context also behind
+       an operation of the same queue
+     - each caught (443b397)
 
 The far rows give the figures of c38e23d (``tb/unit/core/run.sh``). The
 planted fault of the far tail is caught by the case of three queues, whose
@@ -1941,7 +2112,12 @@ third queue misses both tails, the cached tail never used by the limit of
 the far lines in order, and the parked tail never used by the limit of two
 queues in turn. Records held at 3 or 4 commands are not caught, although the bound
 derivation shows that either lets records alone reach the engine bound.
-The far run case needs records at 5 commands to stop.
+The far run case needs records at 5 commands to stop. The generation
+check taken from the base context is caught only by the case of a queue
+enabled again, and the testbench without that case passes with it. The
+check forced true is also caught by the direct-form check of the kind
+flags, because a record carries whatever generation bit the engine stream
+held when it issued.
 
 The testbench offers a record in every cycle and takes every output item
 at once, except in the line count case with the output stalled. It does
@@ -1954,4 +2130,4 @@ leaves out lines that wait for a gather and far lines, whose order is not
 kept (see Output order). No case makes a void place take a moved index,
 so the item of kind 1 that such a place leaves as is not exercised, and
 since the testbench takes every item at once, only the full-length rate
-runs show whether moved indices go into the last item.
+runs show whether moved indices go into the newest item of their queue.

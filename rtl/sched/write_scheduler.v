@@ -1,6 +1,7 @@
 // Write scheduler
 module write_scheduler #(
-    parameter SHARE_LINE_UNITS = 34
+    parameter SHARE_LINE_UNITS = 34,
+    parameter QUIET_CYCLES = 12
 ) (
     input  wire         core_clk,
     input  wire         core_rst,
@@ -255,8 +256,14 @@ module write_scheduler #(
         end
     end
 
+    // While lines flow, a writeback or message waits for its share of 34
+    // line units even where a gap between two lines could take it, because
+    // one in every gap adds more short frames than the spare output carries.
+    // Once no line has been picked for QUIET_CYCLES it goes at once.
+    reg [3:0] line_quiet;
+
     // Pick the next job
-    wire share_open     = !candidate_line || share_count >= SHARE;
+    wire share_open     = (!candidate_line && line_quiet == QUIET_CYCLES) || share_count >= SHARE;
     wire can_decide     = !init && (!job_busy || finish);
     wire candidate_wb   = !(candidate_valid && candidate_kind) && pending_valid && share_open &&
                           count_ready;
@@ -268,6 +275,16 @@ module write_scheduler #(
     wire pick           = pick_interrupt || pick_index || pick_writeback || pick_line;
 
     assign message_next = message_take || (message_held && !pick_interrupt);
+
+    // Count the cycles since a line was picked
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            line_quiet <= 4'd0;
+        else if (pick_line)
+            line_quiet <= 4'd1;
+        else if (line_quiet != QUIET_CYCLES)
+            line_quiet <= line_quiet + 4'd1;
+    end
 
     // An interrupt job needs no configuration, so the read queue is chosen
     // without the interrupt unit's signals and changes only where a job may
@@ -314,8 +331,8 @@ module write_scheduler #(
             share_count <= 8'd0;
         else if (pick_line)
             share_count <= share_count + 8'd17 > SHARE_CAP ? SHARE_CAP : share_count + 8'd17;
-        else if ((pick_writeback || pick_interrupt) && candidate_line)
-            share_count <= share_count - SHARE;
+        else if (pick_writeback || pick_interrupt)
+            share_count <= share_count >= SHARE ? share_count - SHARE : 8'd0;
     end
 
     // Finish the job

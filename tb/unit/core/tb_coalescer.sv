@@ -31,6 +31,9 @@ module tb_coalescer;
     wire [10:0]  store_used;
     wire [5:0]   out_lines_held;
     wire [11:0]  lines_three;
+    wire [11:0]  filled_slots;
+    wire [12:0]  later_split;
+    wire [11:0]  later_slots = &later_split ? 12'hFFF : 12'(later_split[12:2] / 17 * 3 + {9'd0, later_split[1:0]});
     wire         frame_done;
     wire         frame_done_general;
     reg  [10:0]  qcfg_rd_queue = 11'd0;
@@ -65,6 +68,7 @@ module tb_coalescer;
         .flush_valid(flush_valid), .flush_ready(flush_ready), .flush_queue(flush_queue),
         .flush_kind(flush_kind),
         .store_used(store_used), .out_lines_held(out_lines_held), .lines_three(lines_three),
+        .filled_slots(filled_slots), .later_split(later_split),
         .frame_done(frame_done), .frame_done_general(frame_done_general),
         .qcfg_rd_queue(qcfg_rd_queue), .qcfg_ring_base(qcfg_ring_base),
         .qcfg_wb_addr(qcfg_wb_addr), .qcfg_int_enable(qcfg_int_enable),
@@ -407,6 +411,19 @@ module tb_coalescer;
         end
     end
 
+    // Count the engine operations of an old generation that reach S4, and
+    // those right behind the init that started the new one
+    integer old_generation_ops = 0;
+    integer old_generation_behind = 0;
+    always @(posedge core_clk) begin
+        if (!core_rst && dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd1 &&
+            dut.pipe.s4[660] !== dut.pipe.in_gen) begin
+            old_generation_ops = old_generation_ops + 1;
+            if (dut.pipe.s5_valid && dut.pipe.s5[2:0] == 3'd6 && dut.pipe.s5[13:3] == dut.pipe.s4_queue)
+                old_generation_behind = old_generation_behind + 1;
+        end
+    end
+
     // Line count truth, kept by the scoreboard further down
     localparam LINES = KEYS / 4;
     integer line_records [0:LINES-1];
@@ -414,6 +431,10 @@ module tb_coalescer;
     integer truth_three = 0;
     integer truth_full = 0;
     integer truth_torn = 0;
+    integer truth_filled = 0;
+    integer truth_later = 0;
+    integer slot_checks = 0;
+    integer slot_rests = 0;
     integer list_placed = 0;
     integer count_checks = 0;
     integer three_peak = 0;
@@ -589,6 +610,7 @@ module tb_coalescer;
             for (lk = 0; lk < LINES; lk = lk + 1) line_records[lk] = 0;
             for (lk = 0; lk < 2048; lk = lk + 1) tearing[lk] = 1'b0;
             truth_three = 0; truth_full = 0; truth_torn = 0;
+            truth_filled = 0; truth_later = 0;
             core_rst = 1'b1;
             repeat (4) @(posedge core_clk);
             @(negedge core_clk);
@@ -621,12 +643,25 @@ module tb_coalescer;
     endfunction
 
     // Move one line's record count and keep the sums
+    // Slots of a line that is not full, in all and after the first
+    function integer slots_open(input integer count);
+        slots_open = count > 0 && count < 4 ? count : 0;
+    endfunction
+
+    function integer slots_later(input integer count);
+        slots_later = count > 1 && count < 4 ? count - 1 : 0;
+    endfunction
+
     task line_step(input integer q, input integer lk, input integer change);
         integer old_count, new_count;
         begin
             old_count = line_records[lk];
             new_count = old_count + change;
             line_records[lk] = new_count;
+            if (!tearing[q]) begin
+                truth_filled = truth_filled + slots_open(new_count) - slots_open(old_count);
+                truth_later = truth_later + slots_later(new_count) - slots_later(old_count);
+            end
             if (tearing[q]) begin
                 if (old_count == 3) truth_torn = truth_torn - 1;
                 if (new_count == 3) truth_torn = truth_torn + 1;
@@ -662,6 +697,8 @@ module tb_coalescer;
                         truth_three = truth_three - 1;
                         truth_torn = truth_torn + 1;
                     end
+                    truth_filled = truth_filled - slots_open(line_records[lk]);
+                    truth_later = truth_later - slots_later(line_records[lk]);
                 end
             tearing[q] = 1'b1;
         end
@@ -702,6 +739,11 @@ module tb_coalescer;
                     three_moving = three_moving + 1;
             if (lines_three < truth_three - three_moving)
                 complain("lines_three below the three-slot lines placed", truth_three, lines_three);
+            if (filled_slots != 12'hFFF) slot_checks = slot_checks + 1;
+            if (filled_slots != 12'hFFF && filled_slots < truth_filled - 3 * three_moving)
+                complain("filled_slots below the slots placed", truth_filled, filled_slots);
+            if (later_slots != 12'hFFF && later_slots < truth_later - 2 * three_moving)
+                complain("later_slots below the later slots placed", truth_later, later_slots);
             if (out_lines_held < 63 && out_lines_held < truth_full)
                 complain("out_lines_held below the full lines placed", truth_full, out_lines_held);
             if (lines_three + out_lines_held < truth_three + truth_full + truth_torn)
@@ -727,6 +769,14 @@ module tb_coalescer;
     // Compare the counts exactly once nothing moves
     task check_counts_idle(input [8*48-1:0] name);
         begin
+            if (filled_slots != 12'hFFF) slot_rests = slot_rests + 1;
+            if ((filled_slots != 12'hFFF && filled_slots != truth_filled) ||
+                (later_slots != 12'hFFF && later_slots != truth_later) ||
+                (filled_slots == 12'hFFF) != (later_slots == 12'hFFF)) begin
+                errors = errors + 1;
+                $display("tb_coalescer: ERROR slot counts at rest after %0s: filled %0d (placed %0d), later %0d (placed %0d), store %0d",
+                         name, filled_slots, truth_filled, later_slots, truth_later, store_used);
+            end
             if (lines_three != truth_three + truth_torn || out_lines_held != truth_full) begin
                 errors = errors + 1;
                 $display("tb_coalescer: ERROR line counts at rest after %0s: three %0d (placed %0d), held %0d (placed %0d)",
@@ -889,6 +939,47 @@ module tb_coalescer;
         end
         check_landed("store-out index behind another queue", 300, 315);
         check_landed("line of another queue behind a store-out", 400, 415);
+
+        // A queue enabled again while the store-out GM of its old life is on
+        // its way. The delay before the register writes grows by one cycle per
+        // queue, so that the GM reaches S4 after the init, and once right
+        // behind it, where the check must take the generation of the init's
+        // own result.
+        $display("tb_coalescer: queue enabled again ahead of a store-out of its old life");
+        clear_counts;
+        for (q = 500; q < 540; q = q + 1) begin
+            for (n = 16; n < 19; n = n + 1) add(q, n, 0, 0);
+            run_list; settle(40);
+
+            // Accept the old line if its GM still comes ahead of the init
+            for (n = 16; n < 20; n = n + 1) consumed[key_of(q, n)] = 1'b1;
+            add(q, 19, 0, 0);
+            run_list;
+            repeat (q - 500) @(posedge core_clk);
+            reg_write(24'h100000 + 32 * q, 32'd0);
+            reg_write(24'h100000 + 32 * q, {27'd0, 4'd6, 1'b1});
+            settle(60);
+
+            // Start the scoreboard of the new life once the old one is gone
+            for (n = 0; n < 128; n = n + 1) begin
+                sent[key_of(q, n)] = 3'd0;
+                landed[key_of(q, n)] = 1'b0;
+                consumed[key_of(q, n)] = 1'b0;
+            end
+            written[q] = 16'd0;
+            for (n = 16; n < 20; n = n + 1) add(q, n, 0, 1);
+            for (n = 0; n < 16; n = n + 1) add(q, n, 0, 1);
+            run_list; settle(40);
+            expect_equal("written index of the new life", written[q], 20);
+        end
+        check_landed("queue enabled again", 500, 539);
+        expect_equal("store entries after the old lives", store_used, 0);
+        $display("tb_coalescer: %0d operations of an old generation reached S4, %0d right behind the init",
+                 old_generation_ops, old_generation_behind);
+        if (old_generation_ops == 0 || old_generation_behind == 0) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR no GM of an old generation reached S4 after or right behind its init");
+        end
 
         // Ring wrap with a next-lap record early
         $display("tb_coalescer: ring wrap with a next-lap record early");
@@ -1294,6 +1385,12 @@ module tb_coalescer;
         $display("tb_coalescer: line counts checked in %0d cycles, highest %0d three-slot and %0d held",
                  count_checks, three_peak, held_peak);
         $display("tb_coalescer: early forms checked in %0d cycles", early_checks);
+        $display("tb_coalescer: line counts of slots checked in %0d cycles and %0d times at rest",
+                 slot_checks, slot_rests);
+        if (slot_checks < 1000 || slot_rests < 3) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR slot counts too rarely sent to check them");
+        end
         $display("tb_coalescer: kind flags and generation check of S4 checked in %0d cycles",
                  flag_checks);
         $display("tb_coalescer: output order checked on %0d lines, paced lines at least %0d cycles apart",
