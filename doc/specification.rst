@@ -2359,7 +2359,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at a4c9d38 (printed by ``make pnr``)
+.. list-table:: Fill of the regions at 43916fd (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -2367,8 +2367,8 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 27,921 of 48,576 (57%)
-     - 19,023 of 48,576 (39%)
+     - 29,015 of 48,576 (60%)
+     - 18,644 of 48,576 (38%)
      - none
    * - ``store_ram``
      - none
@@ -2377,19 +2377,24 @@ coalescer below the density that failed.
    * - ``coalescer_ram``
      - none
      - none
-     - 96 of 120
+     - 97 of 120
    * - ``rx_word``
-     - 4,193 of 8,360 (50%)
-     - 2,506 of 8,360 (30%)
+     - 4,203 of 8,360 (50%)
+     - 2,507 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 789 of 5,280 (15%)
-     - 149 of 5,280 (3%)
+     - 769 of 5,280 (15%)
+     - 140 of 5,280 (3%)
      - none
    * - ``outer_ram``
      - none
      - none
      - 60 of 70
+
+Note that the coalescer is 130 LUTs below its limit of 29,145 at 43916fd
+(27,921 at a4c9d38), so its next growth needs a larger band or less
+logic. The transmit strip, at 15% of its LUTs, is where the band can
+widen.
 
 The band must reach across the die because the coalescer needs 112 EBRs
 (the line RAM alone takes 64) and an EBR row holds 52, so its RAMs fill

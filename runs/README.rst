@@ -210,3 +210,12 @@ congestion``.
      - every grade 8 seed meets every clock (core_clk 78.14 to 80.33
        MHz), grade 7 misses core_clk at 74.47 and 73.73 MHz in the
        pipeline, the transmit sender and the store engine
+   * - ``pnr_s8_43916fd.rst``
+     - 43916fd, f0fea51
+     - LFE5U-85F-8BG554 seeds 1 to 4 with rip-up, LFE5U-85F-7BG554 seeds
+       1 and 2 without it (43916fd) and with it (f0fea51), static placer,
+       router2
+     - every grade 8 seed meets every clock on both netlists, and at
+       43916fd ``make pnr-seeds`` passes and ``make bit`` packs seed 1
+       (core_clk 75.13 to 79.32 MHz) while grade 7 misses core_clk at
+       67.99 and 69.29 MHz
