@@ -1319,7 +1319,7 @@ this design and the link take on top of that.
      - 36.9 M records/s
    * - training bursts, 32 frames in every 1,024 (3.1%), each costing its
        full length
-     - 13,888 / 0.969 = 14,334 ns
+     - 13,888 x 1,024 / 992 = 14,336 ns
      - 35.7 M records/s
 
 A burst that falls in one of the three passes that the link bounds costs
@@ -1369,8 +1369,8 @@ The first pass starts while the lines of the fourth pass before it still
 fill the output. Its records open empty lines, and before the slot forms
 the rule charged P = N / 2 lines (34 units a frame) for them, because it
 had to assume that any two records could complete a line. With S = 0 the
-second form charges N / 3 lines, and with K = 0 the third charges one line
-a frame, so the pass now loses 123 ns instead of 555 ns. The second pass
+form of S charges N / 3 lines, and with K = 0 the form of K charges one
+line a frame, so the pass now loses 123 ns instead of 555 ns. The second pass
 gains nothing, because S passes N / 2 within its first frames and the form
 of T decides from then on.
 
@@ -1379,8 +1379,8 @@ is charged a line, so at most 6 frames are out and the pass runs at 24
 records per credit loop instead of the link rate. No form can charge less
 there, since the ASIC may send exactly the records that complete the
 three-slot lines. The fourth pass takes about 900 ns more than the bound.
-The path of its first record through the device to the output queue is
-357 ns, and the rule keeps at most 440 units (1,760 ns of line output)
+The path of its first record through the device to the output queue took
+357 ns at 56a499f, and the rule keeps at most 440 units (1,760 ns of line output)
 ahead of a grant, against the 2,000 ns of the limit, because the budget of
 Worst latency holds a flush line, the short frames that pass and the
 arrival of the record. Frame boundaries take the rest. Both the loop of

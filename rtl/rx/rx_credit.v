@@ -103,10 +103,9 @@ module rx_credit #(
     wire       placed        = done_arrived && done_general_arrived;
 
     // A frame is counted from its grant until frame_done: first as a credit
-    // out, then as an accepted frame. The sums are registered from the next
-    // values of both counts, so that no adder comes before the room tables.
-    // Keep F saturated at 31 in a register, so that the room tables
-    // select on register outputs alone
+    // out, then as an accepted frame. F is registered from the next values
+    // of both counts and saturated at 31, so that the room tables select on
+    // register outputs alone. The general count is summed the same way.
     reg  [4:0] frames_now;
     reg  [7:0] general_total;
 
