@@ -1517,7 +1517,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        51.53 and ``latency_worst`` from 31.32 to 32.04 with its worst line
        at 1,870.4 against 1,872.0 ns, and ``rate_last_late``,
        ``rate_reversed`` and ``rate_spread_random`` read as before (full
-       length against a4c9d38). The coalescer sends S split into 17
+       length against a4c9d38, and the same at 7434e08). The coalescer sends S split into 17
        floor(S / 3) and S mod 3, and the credit unit keeps F saturated in
        a register, because the build of 0e77cde, with the split and a
        table selected by the remainder behind the unit's input register,

@@ -1331,7 +1331,7 @@ records/s, and the rate that it measures is compared with these figures.
 The ANEW lines of the run give the time from the first frame of each pass
 to the first frame of the next. The table gives their mean over the 12
 middle rounds (``make -C tb full``), before and after the slot forms of the
-grant rule.
+grant rule. The merged design of 7434e08 gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -1452,11 +1452,11 @@ each step, and the training bursts then take their 3.1%.
      - 44.5 M records/s
      - 43.1 M records/s
 
-The run reads 43.2 M records/s (9843e18), at the last figure of the
-table, which is only as exact as the queueing model behind E[A]. The rate
-of this pattern is set by the credit loop and by the output queue that
-random line completions build, and neither can be shortened in the grant
-rule. The slot forms of the rule do not apply here, since T is at least N
+The run reads 43.2 M records/s (9843e18 and 7434e08), at the last figure
+of the table, which is only as exact as the queueing model behind E[A].
+The rate of this pattern is set by the credit loop and by the output queue
+that random line completions build, and neither can be shortened in the
+grant rule. The slot forms of the rule do not apply here, since T is at least N
 at nearly every grant. Review rows 56 and 108 record the case.
 
 .. list-table::
