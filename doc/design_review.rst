@@ -41,7 +41,9 @@ net. Rows 107 and 108 were found by tracing the passes of ``rate_spread``
 and by deriving the rate ceilings of the spread runs again with everything
 that the design adds to them. Rows 109 and 110 were found by the
 full-device runs of a4c9d38 and the out-of-context runs of the transmit
-link.
+link. Rows 105 and 106 were found by a full-length run of two queues
+written for them, with item and writeback counts from a monitor bound
+into a copy of the testbench.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -66,7 +68,7 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
   58 and 87 have no fix yet, and rows 46, 56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
-  17, 18, 23, 29 and 74 also have a unit testbench case.
+  17, 18, 23, 29, 74, 105 and 106 also have a unit testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -1542,9 +1544,12 @@ they pass at present or not, and a failing case stays listed as a miss.
        short frame may now follow a single line only after 12 cycles, and
        a round of all 2,048 queues at the sustained rate takes 655 us with
        interrupts and 328 us without.
-     - Top level: ``rate_last_late_two_queues``, ``rate_spread``. Unit:
+     - Top level: ``rate_last_late_two_queues`` (51.15 M records/s again
+       at f2988f6, with the other units' changes of that commit),
+       ``rate_last_late_two_queues_short``, ``rate_spread``. Unit:
        ``tb_write_scheduler`` paced lines, with the planted fault
-       ``gapfill``.
+       ``gapfill``. Runs: ``flow/ooc.sh write_scheduler``, 147.36 MHz at
+       grade 8 on seed 1 (f2988f6).
    * - 107
      - Records that open lines are charged as if two of them could
        complete one
