@@ -1517,7 +1517,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        writebacks of row 106.
      - Top level: ``rate_last_late_two_queues``, ``rate_last_late``,
        ``rate_last_late_short``. Unit: ``tb_coalescer`` store-out index
-       behind another queue, with the planted fault ``index_any_queue``.
+       behind another queue, with the planted fault ``index_any_queue``,
+       which now writes the index into the last item of any queue. Runs:
+       ``flow/ooc.sh coalescer_core`` at f2988f6 reaches 87.08 MHz at
+       grade 8 on seed 1, limited in S5 of the pipeline
+       (``s5_loop_mask`` into ``s5_kept_ctx``), with 114 EBR and 986
+       LUT RAM cells. The output FIFO write was not placed and routed in
+       the full device after the change.
    * - 106
      - Writebacks in the gaps between lines fill the output link
      - With row 105 fixed, lines that leave by store-outs reach the write
