@@ -37,7 +37,9 @@ built, row 87 with the case written for it. Row 92 was found while the fix
 of row 74 was tested, and rows 98 and 99 by the full-device and
 out-of-context runs of the interrupt unit and the control CPU. Rows 96
 and 97 were found by reading the routed paths of the full device net by
-net.
+net. Rows 100 and 101 were found by working cases through the store
+engine with store-outs taken ahead of the other commands, row 101 with
+``store_out_order``.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -57,10 +59,11 @@ they pass at present or not, and a failing case stays listed as a miss.
   and 97 by place and route runs of the flow, rows 98 and 99 by
   out-of-context runs with the unit testbenches, and row 59 by the build
   stamp of the testbench.
-* Rows 11, 16, 28, 33, 49, 64, 65, 72 and 92 are covered by a unit
+* Rows 11, 16, 28, 33, 49, 64, 65, 72, 92 and 100 are covered by a unit
   testbench alone, or at the top level only by a run that does not aim at them.
-* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
-  58 and 87 have no fix yet, and rows 46, 56 and 57 have none possible.
+* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 54, 58,
+  87, 100 and 101 have no fix yet, row 53 is fixed in part, and rows 46,
+  56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
   17, 18, 23, 29 and 74 also have a unit testbench case.
 
@@ -818,10 +821,15 @@ they pass at present or not, and a failing case stays listed as a miss.
        that adds 16 lines (the full wait) to H while a place waits leaves
        ``store_out_order`` at 2,122.8 ns and drops ``rate_last_late`` from
        50.76 to 33.66 M records/s, and 6 lines drop it to 48.48
-       (Specification, Store-out wait). The engine must serve a store-out
-       ahead of the commands before it instead.
-     - Top level: ``store_out_order`` (2,122.8 ns at 9366e28, a listed
-       miss).
+       (Specification, Store-out wait). Partly fixed: the engine serves a
+       store-out ahead of the commands queued before it (rows 100 and
+       101), so behind 8 gathers its place is filled after 29 cycles at
+       most instead of 77. The wait for the store-out itself remains
+       (row 101).
+     - Top level: ``store_out_order`` (2,122.8 ns at 9366e28 and at
+       533851e, a listed miss). Unit: ``tb_coalescer``
+       store-out behind gathers, with the planted fault
+       ``no_storeout_priority``.
    * - 54
      - Three-slot lines of a queue in teardown stay in T
      - A queue with 300 stored three-slot lines is torn down. Its lines
@@ -1488,3 +1496,42 @@ they pass at present or not, and a failing case stays listed as a miss.
        firmware cases of the short run. Runs: ``flow/ooc.sh control_cpu``.
        The full device was not placed and routed at grade 7 with the
        change.
+   * - 100
+     - A command waits for the store-outs that pass it
+     - Store-outs are taken ahead of the command FIFO, as row 53 needs.
+       Queue A runs the pattern of ``rate_last_late``, so a store-out
+       reaches the engine about every fifth cycle, while a refill of queue
+       B waits staged. Each store-out keeps the reader for 5 cycles and
+       passes the refill, and the records of queue B stay deferred
+       meanwhile. Once a store-out is queued behind the refill, records
+       are held at 2 commands, so only the operations already issued (up
+       to 8) can bring more store-outs, and the refill waits up to about 9
+       store-outs (54 engine cycles) beyond its bound of 62 cycles.
+     - medium
+     - None. A limit of one pass per staged command was built and
+       dropped, because a teardown that another store-out had passed
+       would then go ahead of an older store-out of its own queue, whose
+       GM would follow the TD. The wait stays bounded by the hold of
+       records, and no command goes ahead of an older store-out (Line
+       coalescer, Store engine).
+     - Unit: ``tb_coalescer`` in every case, with the line count, output
+       order and pacing checks. No case makes store-outs pass a refill.
+   * - 101
+     - The output idles for the store-out's own time
+     - ``store_out_order`` with store-outs taken first. The store-out of
+       queue 40 finds the engine idle, so nothing passes, and its place is
+       filled about 20 cycles after the reservation (the command FIFO and
+       its staging register, three reads of a chain two cycles apart, the
+       return pipe, the operation FIFO and S1 to S5). Meanwhile the 32
+       lines of queues 41 to 72 queue behind the place, and the last of
+       them leaves 2,122.8 ns after its record, as with the commands in
+       order.
+     - high
+     - None yet. The place must be filled about 10 cycles sooner, or the
+       wait charged, and the charge costs the rate (row 53). A head
+       register in the store-out FIFO saves one cycle (2,106.8 ns), but on
+       a copy of the design it took ``rate_last_late`` from 50.76 to 50.51
+       M records/s, so it is not built. A store-out that reads its three
+       stored records before the fourth arrives would take the chain reads
+       out of the wait.
+     - Top level: ``store_out_order`` (a listed miss), ``rate_last_late``.

@@ -1155,12 +1155,12 @@ while the place stands at the head without its image the output idles.
 The budget of Worst latency counts the units ahead of R's line as if the
 output worked on them from the grant, and 440 units is already the
 largest limit, so any idle time ahead of R's line breaks the bound. This
-is the fault of review row 53, and it has no fix yet.
+is the fault of review row 53, and it is fixed only in part.
 
-The place is filled at most 77 core cycles (1,027 ns, 257 units) after
-its record was in S4 when only gathers and store-outs are ahead of the
-store-out, and later with far inserts, refills, purges or a teardown step
-ahead. A charge for that wait must be made at every grant at which a
+With commands taken in order, the place was filled at most 77 core cycles
+(1,027 ns, 257 units) after its record was in S4 when only gathers and
+store-outs were ahead of the store-out, and later with far inserts,
+refills, purges or a teardown step ahead. A charge for that wait must be made at every grant at which a
 place can still come to stand ahead of R's line. That is the case not
 only while a place waits for its image, but whenever a window line holds
 three stored records, because any record in flight may complete it. In
@@ -1197,15 +1197,22 @@ waits for its image. The copy is not part of the repository.
      - 2,122.8 ns
 
 A charge of the wait therefore costs the one-queue rates their target
-before it covers the case at all. What remains is a shorter wait. If the
-store engine served store-outs ahead of the commands queued before them,
-a place would wait for at most one reader job and the store-outs ahead of
-it, and each of those fills a place whose line then keeps the output busy.
-A store-out GM may arrive before the gather of the open line, since it
-then finds its line in the window and leaves it written, so the output
-order of the places allows this. The command order that purges and
-teardowns need, and the protocol model of the coalescer, would have to be
-reworked with it.
+before it covers the case at all. What remains is a shorter wait, so the
+store engine serves store-outs ahead of the commands queued before them
+(Line coalescer, Store engine). A place now waits for the command in work
+and for the store-outs ahead of it, each of which fills a place whose line
+then keeps the output busy. Behind a gather the place is filled at most 29 cycles (387 ns) after
+its record was in S4. A store-out GM may arrive before the gather of the
+open line, since it then finds its line in the window and leaves it
+written, so the output order of the places allows this, and the protocol
+model of the coalescer, which now takes the oldest store-out ahead of the
+other commands, finds no error.
+
+In ``store_out_order`` no command is ahead of the store-out, so the wait is
+the store-out's own time of about 20 cycles from the reservation, and the
+case still misses with its worst line at 2,122.8 ns (``make -C tb`` at
+533851e). Only a shorter store-out or a charge of its own time
+would close the case (review row 101).
 
 Rate on spread traffic
 ~~~~~~~~~~~~~~~~~~~~~~
