@@ -39,7 +39,11 @@ out-of-context runs of the interrupt unit and the control CPU. Rows 96
 and 97 were found by reading the routed paths of the full device net by
 net. Rows 100 and 101 were found by working cases through the store
 engine with store-outs taken ahead of the other commands, row 101 with
-``store_out_order``.
+``store_out_order``. Rows 107 and 108 were found by tracing the passes of
+``rate_spread`` and by deriving the rate ceilings of the spread runs again
+with everything that the design adds to them. Rows 109 and 110 were found
+by the full-device runs of a4c9d38 and the out-of-context runs of the
+transmit link.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -668,8 +672,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        recorded under Figures checked against each other in the
        specification. Random spread over many queues is run as well, and
        row 56 gives its own ceiling.
-     - Top level: ``rate_spread`` (ceiling 39.8 M/s),
-       ``rate_spread_random``.
+     - Top level: ``rate_spread`` (ceiling 39.8 M/s, 36.9 with the
+       writeback share of row 108), ``rate_spread_random``.
    * - 47
      - Far lines complete slower than credits admit them
      - A hole in queue 11 leaves lines 19 to 54 to fill in the far list.
@@ -872,7 +876,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        the verdict takes two cycles instead of three. The rate rose from
        42.38 (5d82608) to 44.00 M records/s (2fb13d4) against a ceiling
        of 45.7 with this loop and 46.9 for a rule that grants as the frame
-       done arrives.
+       done arrives, and 43.1 with whole frames and the loop of 9843e18 (row
+       108).
      - Top level: ``rate_spread_random`` (a listed miss).
    * - 57
      - The far path charge cannot be derived as a bound
@@ -900,10 +905,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        2,048 ns of the link. With the slower third pass, a round takes
        15,611 ns against the 13,872 ns that any design needs.
      - medium
-     - None yet. A coalescer count of the lines with two slots filled
-       would let the rule charge three records for a line with one slot
-       and four for an empty line (Specification, Rate on spread
-       traffic).
+     - Fixed by the slot forms of the grant rule (row 107).
      - Top level: ``rate_spread`` (a listed miss).
    * - 59
      - A short run can use a testbench binary built from other sources
@@ -1467,8 +1469,12 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Unit: ``tb_intr`` checks every word read against the words written
        (``stale_forward``) and that no vector is picked twice in a row
        (``no_clash_wait``). Top level: the interrupt and timeout cases in
-       the short run. Runs: ``flow/ooc.sh intr_unit``. The full device was
-       not placed and routed with the change.
+       the short run. Runs: ``flow/ooc.sh intr_unit``, and ``make pnr
+       RIPUP=`` at b6736d8, where grade 8 seed 1 meets every clock
+       (``core_clk`` 75.95 MHz) with a worst slack of 2.44 ns inside the
+       unit. At grade 7 (seed 1) one endpoint of the unit fails by 0.84 ns,
+       the ``Q_TIMEOUT`` copy behind the register bus address decode that
+       the unit shares with the control block.
    * - 99
      - The execute state of the control CPU drives its enables from the
        adder
@@ -1493,9 +1499,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        and ``recovery_cpu_held``, so it was not kept.
      - Unit: ``tb_cpu`` halt cases on misaligned, unmapped and window
        accesses, ``tb_firmware`` and ``rv32i_selftest``. Top level: the
-       firmware cases of the short run. Runs: ``flow/ooc.sh control_cpu``.
-       The full device was not placed and routed at grade 7 with the
-       change.
+       firmware cases of the short run. Runs: ``flow/ooc.sh control_cpu``,
+       and ``make pnr SPEED=7 RIPUP=`` at b6736d8 (seed 1), where
+       ``ctrl_clk`` reaches 63.18 MHz while ``core_clk`` misses at 67.87
+       MHz.
    * - 100
      - A command waits for the store-outs that pass it
      - Store-outs are taken ahead of the command FIFO, as row 53 needs.
@@ -1535,3 +1542,111 @@ they pass at present or not, and a failing case stays listed as a miss.
        stored records before the fourth arrives would take the chain reads
        out of the wait.
      - Top level: ``store_out_order`` (a listed miss), ``rate_last_late``.
+   * - 107
+     - Records that open lines are charged as if two of them could
+       complete one
+     - In the first pass of each round of ``rate_spread`` every record
+       goes to an empty line, but with T < N the rule charged N / 2 lines,
+       34 units a frame, and its first frames waited for the lines of the
+       fourth pass to leave. The pass took 2,603 ns against the 2,048 ns
+       of the link (a4c9d38).
+     - medium
+     - The coalescer counts the slots filled in the open lines that are
+       not full, in all (K) and after the first of each line (S), and the
+       rule also bounds P by floor((N + S) / 3) and floor((N + K) / 4)
+       (Specification, Grant rule). Both counts are sent only once the
+       store has been empty and the engine quiet for 255 cycles. A first
+       build (0e77cde) added ``store_used`` instead, and the coalescer unit
+       testbench found a record that the engine hands back to a line
+       missing from both counts until its operation passed S5. With the
+       gate (9843e18) the first pass takes 2,171 ns, ``rate_spread`` rises
+       from 31.94 to 32.88 M records/s, ``rate_one_queue`` from 51.17 to
+       51.53 and ``latency_worst`` from 31.32 to 32.04 with its worst line
+       at 1,870.4 against 1,872.0 ns, and ``rate_last_late``,
+       ``rate_reversed`` and ``rate_spread_random`` read as before (full
+       length against a4c9d38). The coalescer sends S split into 17
+       floor(S / 3) and S mod 3, and the credit unit keeps F saturated in
+       a register, because the build of 0e77cde, with the split and a
+       table selected by the remainder behind the unit's input register,
+       limited ``core_clk`` to about 60 MHz in a routed merge. Out of
+       context ``rx_link`` now reaches 110.98 and 95.07 MHz at grades 8
+       and 7 (88c06a2) against 114.98 and 98.71 MHz before the slot forms.
+       The directed case of row 48 had stopped failing on
+       ``done_without_delay`` once the flush reserve left it four
+       credits, and it stands at the edge of the rule again.
+     - Runs: ``flow/ooc.sh rx_link``; the full device was not placed and
+       routed with 88c06a2. Unit: ``tb_coalescer`` slot counts against its
+       line truth, seen to
+       fail without the gate and with a wrong later-slot term;
+       ``tb_rx_credit`` slot edges, a frame done with its last slot,
+       lagged traffic with the slot counts binding, and the planted faults
+       ``no_filled_units``, ``later_without_spare`` and
+       ``later_for_frames_out``. Top level: ``rate_spread`` and the drain
+       check of every case.
+   * - 108
+     - The ceilings of the spread runs leave out what the design adds
+     - Row 46 gives 39.8 M records/s for ``rate_spread`` and row 56 45.7
+       for ``rate_spread_random``. The writeback share sends a short frame
+       after every two lines under a backlog, so a line takes 76 ns and
+       the completing pass needs 7,728 ns, not 6,704 ns. A credit is
+       granted only when a whole frame of 68 units fits, so the charge
+       stands between 372 and 440 units at the grants of random spread and
+       averages about 406, not 440. The credit loop has also grown from
+       30.7 to 32.06 cycles to the frame done at the credit unit since
+       56a499f.
+     - low
+     - None needed in the design. The Specification (Rate on spread
+       traffic, Rate on random spread) derives 36.9 M records/s with the
+       writeback share and 35.7 with the training bursts at their full
+       cost for ``rate_spread``, and 43.1 for ``rate_spread_random`` with
+       the present loop, whole frames, the verdict of the credit unit and
+       the bursts. ``rate_spread_random`` reads 43.2 (9843e18).
+     - Top level: ``rate_spread`` and ``rate_spread_random`` (listed
+       misses).
+   * - 109
+     - A frame start is decided through the line table and three sequence
+       comparators
+     - The sender read the length of the slot at ``send_seq`` from the
+       512-entry line table (LUT RAM, one RAM and five multiplexer levels),
+       compared ``send_seq`` with ``head``, ``built`` and ``fresh_seq``,
+       and then decided the start that steps ``send_seq``, spends a credit
+       and drives the word selects. On seeds 2 and 3 of a4c9d38 that path
+       ran from ``send_seq`` into the credit count and ``rewind_pending``
+       over 12 to 13 LUT levels within 25 tiles (slack 0.21 and 0.35 ns at
+       75 MHz), and with rip-up it was the worst ``core_clk`` path of seed 1
+       (slack 0.18 ns). Out of context at a4c9d38 it had 9 levels (121.26
+       and 126.49 MHz on seeds 1 and 2).
+     - medium
+     - Every comparison and the slot length are registered for the value
+       that ``send_seq`` takes on the next edge, and a slot at ``built``
+       that is not at ``head`` takes its length from the build
+       (Specification, Transmit link, Start decision). Starts happen in the
+       same cycles as before, and the unit testbench prints the same frames,
+       latencies and counts at eacb11f as at a4c9d38. The table has a
+       second LUT RAM read port, and with row 110 the link synthesizes to
+       223 more LUT4, 32 more distributed RAM cells and 78 more flip-flops
+       out of context (d7bc600).
+     - Unit: ``tb_tx_link`` checks every flag, distance and held length in
+       every cycle (planted fault ``lookahead``). Top level: the short run
+       and ``rate_one_queue``. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.
+   * - 110
+     - The skip and acknowledgement tests and the status decode feed the
+       sender through carry chains and seven levels
+     - With the start registered (eacb11f, a0b2057), the worst paths of the
+       link out of context ran from ``ack`` through two subtractions and a
+       comparison into ``fresh_seq``, then from ``ack`` through the range
+       test of a status word, a subtraction and an increment into
+       ``ack_gap`` (8.15 and 8.28 ns on seeds 1 and 2 at a0b2057). The
+       status word reached ``fifo_clear``, the frame selects and the event
+       registers over 7 levels through the restart decode (eb118fe).
+     - low
+     - The skip and range tests compare distances from ``unsent_seq`` that
+       are kept as registers, and each status word is decoded in the cycle
+       after the crossing against the fields of the word before. The word
+       acts one core cycle later, which the acknowledge delay, the window
+       and the credit count allow (Specification, Transmit link, Start
+       decision). At d7bc600 no ``core_clk`` path of the link has more than
+       6 levels, and the worst path is the replay RAM read into the word
+       register.
+     - Unit: ``tb_tx_link`` with every planted fault. Top level: the short
+       run. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.
