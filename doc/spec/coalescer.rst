@@ -1007,10 +1007,10 @@ is dropped at the head. A void place that has taken a moved index leaves
 as an item of kind 1 with that index instead.
 
 A RAM of 2,048 slot numbers beside the queue (one EBR), written with
-every item and place, gives the slot of the newest item of each queue. Its read takes a
-cycle, so the moved index is written a cycle after the fill, through the
-write port of the written indices, which a place written late uses in the
-other cycles. A fill and a place never come in the same cycle, because
+every item and place, gives the slot of the newest item of each queue.
+Its read takes a cycle, so the moved index is written a cycle after the
+fill, through the write port of the written indices, which a place written
+late uses in the other cycles. A fill and a place never come in the same cycle, because
 each operation in S5 sends at most one of them. A place at the head waits
 while a moved index is written, since the index may be its own, and an
 item at the head in the cycle after its push takes its written index from
