@@ -37,11 +37,16 @@ built, row 87 with the case written for it. Row 92 was found while the fix
 of row 74 was tested, and rows 98 and 99 by the full-device and
 out-of-context runs of the interrupt unit and the control CPU. Rows 96
 and 97 were found by reading the routed paths of the full device net by
-net. Rows 107 and 108 were found by tracing the passes of ``rate_spread``
-and by deriving the rate ceilings of the spread runs again with everything
-that the design adds to them. Rows 109 and 110 were found by the
-full-device runs of a4c9d38 and the out-of-context runs of the transmit
-link.
+net. Rows 100 and 101 were found by working cases through the store
+engine with store-outs taken ahead of the other commands, row 101 with
+``store_out_order``. Rows 107 and 108 were found by tracing the passes of
+``rate_spread`` and by deriving the rate ceilings of the spread runs again
+with everything that the design adds to them. Rows 109 and 110 were found
+by the full-device runs of a4c9d38 and the out-of-context runs of the
+transmit link. Rows 103 and 104 were found by listing the slowest paths of
+the out-of-context runs of the coalescer. Rows 105 and 106 were found by
+a full-length run of two queues written for them, with item and writeback
+counts from a monitor bound into a copy of the testbench.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -59,14 +64,16 @@ they pass at present or not, and a failing case stays listed as a miss.
 
 * Row 1 is covered by the pin plan check of the flow, rows 60 to 62, 96
   and 97 by place and route runs of the flow, rows 98 and 99 by
-  out-of-context runs with the unit testbenches, and row 59 by the build
-  stamp of the testbench.
-* Rows 11, 16, 28, 33, 49, 64, 65, 72 and 92 are covered by a unit
-  testbench alone, or at the top level only by a run that does not aim at them.
-* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
-  58 and 87 have no fix yet, and rows 46, 56 and 57 have none possible.
+  out-of-context runs with the unit testbenches, rows 81, 103 and 104 by
+  out-of-context runs with ``tb_coalescer``, and row 59 by the build stamp
+  of the testbench.
+* Rows 11, 16, 28, 33, 49, 64, 65, 72, 80, 92 and 100 are covered by a
+  unit testbench alone, or at the top level only by a run that does not aim at them.
+* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 54, 58,
+  87, 100 and 101 have no fix yet, row 53 is fixed in part, and rows 46,
+  56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
-  17, 18, 23, 29 and 74 also have a unit testbench case.
+  17, 18, 23, 29, 74, 105 and 106 also have a unit testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -822,10 +829,15 @@ they pass at present or not, and a failing case stays listed as a miss.
        that adds 16 lines (the full wait) to H while a place waits leaves
        ``store_out_order`` at 2,122.8 ns and drops ``rate_last_late`` from
        50.76 to 33.66 M records/s, and 6 lines drop it to 48.48
-       (Specification, Store-out wait). The engine must serve a store-out
-       ahead of the commands before it instead.
-     - Top level: ``store_out_order`` (2,122.8 ns at 9366e28, a listed
-       miss).
+       (Specification, Store-out wait). Partly fixed: the engine serves a
+       store-out ahead of the commands queued before it (rows 100 and
+       101), so behind 8 gathers its place is filled after 29 cycles at
+       most instead of 77. The wait for the store-out itself remains
+       (row 101).
+     - Top level: ``store_out_order`` (2,122.8 ns at 9366e28 and at
+       533851e, a listed miss). Unit: ``tb_coalescer``
+       store-out behind gathers, with the planted fault
+       ``no_storeout_priority``.
    * - 54
      - Three-slot lines of a queue in teardown stay in T
      - A queue with 300 stored three-slot lines is torn down. Its lines
@@ -1206,12 +1218,16 @@ they pass at present or not, and a failing case stays listed as a miss.
        operation one ahead has the same queue, ``tb_coalescer`` still
        passes (found by planting both faults at cf6af67).
      - medium
-     - None yet in the tests. The testbench compares the registered check
-       with its direct form in every cycle, which shows that the
-       precompute follows the context, but a case with an engine
-       operation of an old generation is still missing.
-     - Unit: the direct-form check of ``tb_coalescer`` only. Whether a
-       top-level case sends such a GM was not checked.
+     - Covered in the tests. A unit case disables and enables 40 queues 0
+       to 39 cycles after the record that completes a window line by a
+       store-out, and on 4 of them the store-out GM of the old life
+       reaches S4 right behind the init. With the check taken from the
+       base context, that case fails and the testbench without it passes
+       (design of 8db1bf8). The check forced true is also caught by the direct-form
+       check, because records carry an arbitrary generation bit.
+     - Unit: ``tb_coalescer`` queue enabled again, planted faults
+       ``generation_always_matches`` and ``generation_from_base``. Whether
+       a top-level case sends such a GM was not checked.
    * - 81
      - Coalescer short of its out-of-context aim of 100 MHz
      - The unit placed and routed alone at grade 8 (``flow/ooc.sh
@@ -1230,10 +1246,14 @@ they pass at present or not, and a failing case stays listed as a miss.
        and the completion picks the context result after the register
        (Line coalescer, Pipeline and Operations and issue). At grade 7
        the unit now meets 75 MHz with 91.3 MHz on seed 1 (68.7 at
-       bd78aeb). What is left is routing inside the S4 loop, which the
-       unit placed alone does not keep together.
-     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
-       1 and 2 and at grade 7 on seed 1.
+       bd78aeb). With the register copies of row 103 and the issue select
+       of row 104 the unit reaches 99.2 and 99.7 MHz at 8db1bf8 (96.7 and
+       92.3 at a4c9d38), still short of the aim. Its slowest endpoints
+       then lie in the S4 loop, the control word path of S3, the output
+       queue and the store engine within 0.4 ns of each other. At grade 7
+       it reaches 79.1 and 80.9 MHz on seeds 1 and 2 at 8db1bf8.
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grades 8 and 7 on
+       seeds 1 and 2.
    * - 82
      - The pick still reaches the message FIFO of the vector unit
      - ``intr_ready`` is the scheduler's interrupt pick, and the message
@@ -1495,6 +1515,146 @@ they pass at present or not, and a failing case stays listed as a miss.
        and ``make pnr SPEED=7 RIPUP=`` at b6736d8 (seed 1), where
        ``ctrl_clk`` reaches 63.18 MHz while ``core_clk`` misses at 67.87
        MHz.
+   * - 100
+     - A command waits for the store-outs that pass it
+     - Store-outs are taken ahead of the command FIFO, as row 53 needs.
+       Queue A runs the pattern of ``rate_last_late``, so a store-out
+       reaches the engine about every fifth cycle, while a refill of queue
+       B waits staged. Each store-out keeps the reader for 5 cycles and
+       passes the refill, and the records of queue B stay deferred
+       meanwhile. Once a store-out is queued behind the refill, records
+       are held at 2 commands, so only the operations already issued (up
+       to 8) can bring more store-outs, and the refill waits up to about 9
+       store-outs (54 engine cycles) beyond its bound of 62 cycles.
+     - medium
+     - None. A limit of one pass per staged command was built and
+       dropped, because a teardown that another store-out had passed
+       would then go ahead of an older store-out of its own queue, whose
+       GM would follow the TD. The wait stays bounded by the hold of
+       records, and no command goes ahead of an older store-out (Line
+       coalescer, Store engine).
+     - Unit: ``tb_coalescer`` in every case, with the line count, output
+       order and pacing checks. No case makes store-outs pass a refill.
+   * - 101
+     - The output idles for the store-out's own time
+     - ``store_out_order`` with store-outs taken first. The store-out of
+       queue 40 finds the engine idle, so nothing passes, and its place is
+       filled about 20 cycles after the reservation (the command FIFO and
+       its staging register, three reads of a chain two cycles apart, the
+       return pipe, the operation FIFO and S1 to S5). Meanwhile the 32
+       lines of queues 41 to 72 queue behind the place, and the last of
+       them leaves 2,122.8 ns after its record, as with the commands in
+       order.
+     - high
+     - None yet. The place must be filled about 10 cycles sooner, or the
+       wait charged, and the charge costs the rate (row 53). A head
+       register in the store-out FIFO saves one cycle (2,106.8 ns), but on
+       a copy of the design it took ``rate_last_late`` from 50.76 to 50.51
+       M records/s, so it is not built. A store-out that reads its three
+       stored records before the fourth arrives would take the chain reads
+       out of the wait.
+     - Top level: ``store_out_order`` (a listed miss), ``rate_last_late``.
+   * - 103
+     - Synthesis merges the copies of the loop registers
+     - The completion of S4 is registered for the loop copy of the context
+       and for the forwarding copy, and the queue compare that clears the
+       loop copy has copies of its own. Registers with the same input are
+       merged by yosys unless each is a register of its own name with
+       ``keep``, and the bits of a vector register are merged even then.
+       At a4c9d38 one flip-flop of the completion drove 278 loads and one
+       of the queue compare 140, and the slot of a record in S4 shared its
+       flip-flops with the index of the operation bundle. Out of context
+       the first net of the completion took 1.4 ns on the slowest paths of
+       seed 1 (96.7 MHz), and in the routed device the slowest path of
+       every seed starts there (run record of a4c9d38).
+     - medium
+     - Each window line and the head fields have registers of their own
+       for the completion and the queue compare, the forwarding copy has
+       its own, the slot is a one-hot register beside S4, and both skip
+       counts are registered so that the completion picks one after the
+       register (Line coalescer, Pipeline). The unit reaches 99.2 and
+       99.7 MHz at 8db1bf8. The routed device was not run at that commit.
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
+       1 and 2. Unit: ``tb_coalescer`` with the planted fault
+       ``skip_without_advance``, which now takes the registered count
+       without the advance.
+   * - 104
+     - The issue takes drive the whole record field
+     - The takes of S0 selected 128 bits of record data as well as the
+       kind, queue, index and flags of the issued operation, so each take
+       drove about 170 LUTs. Out of context at a4c9d38 (seed 2) the path
+       from the quiet flag through the takes to the S1 register took 10.9
+       ns, two of its nets 2.8 ns each, and in the routed device the same
+       select drives about 130 LUTs from X23 to X70 (run record of
+       a4c9d38).
+     - medium
+     - The record field of each source is registered as it stands and S1
+       chooses it with registered copies of the takes, one for each 32
+       bits, so the takes drive about 40 bits (Line coalescer, Operations
+       and issue). At 8db1bf8 the slowest path into S1 takes 8.2 and 7.7
+       ns on seeds 1 and 2, against 10.0 and 10.9 ns at a4c9d38 (listed
+       from the SDF of each run, Line coalescer, Resources and timing).
+     - Out of context: ``flow/ooc.sh coalescer_core`` at grade 8 on seeds
+       1 and 2. Unit: ``tb_coalescer``, every case.
+   * - 105
+     - Two queues whose last records come late in turn run below 50 M
+       records/s
+     - Queues 2 and 3 each send every line's last record three places
+       late, and take frames in turn (``rate_last_late_two_queues``). Nearly
+       every line leaves by a store-out whose GM moves the written index,
+       and the last item of the output queue then mostly belongs to the
+       other queue, so the index could not go into it. At a4c9d38, 2,275 of
+       the 4,096 lines pushed an item of kind 1, each a job of three core
+       cycles for the write scheduler, and the input reached 45.55 M
+       records/s.
+     - high
+     - The moved index is written into the newest item of its queue in the
+       output queue, which is the GM's own place or one behind it, found
+       in a RAM of 2,048 slot numbers (Line coalescer, Output order). No
+       item of kind 1 is left in that run, which then reached 48.21 M
+       records/s with the scheduler of a4c9d38 and was held by the
+       writebacks of row 106.
+     - Top level: ``rate_last_late_two_queues``, ``rate_last_late``,
+       ``rate_last_late_short``. Unit: ``tb_coalescer`` store-out index
+       behind another queue, with the planted fault ``index_any_queue``,
+       which now writes the index into the last item of any queue. Runs:
+       ``flow/ooc.sh coalescer_core`` at f2988f6 reaches 87.08 MHz at
+       grade 8 on seed 1, limited in S5 of the pipeline
+       (``s5_loop_mask`` into ``s5_kept_ctx``), with 114 EBR and 986
+       LUT RAM cells. The output FIFO write was not placed and routed in
+       the full device after the change.
+   * - 106
+     - Writebacks in the gaps between lines fill the output link
+     - With row 105 fixed, lines that leave by store-outs reach the write
+       scheduler a few cycles apart, because each place waits for its GM,
+       and the scheduler sent a writeback into every gap. In
+       ``rate_last_late_two_queues`` it sent 3,306 writebacks for 4,096
+       lines, 12.05 M x (17 + 0.81 x 4) = 244 M of the 250 M units/s at the
+       48.21 M records/s reached. The link backlog raised U, and the grant
+       rule held the input back. Lines back to back at 50 M records/s leave
+       a gap of three cycles after each line job as well, so spread traffic
+       could take a writeback per line, 50 M units/s against the 37.5 M
+       spare that row 7 counts on.
+     - high
+     - A writeback or message that finds no line waiting also waits for
+       its 34 line units, unless no line has been picked for 12 cycles
+       (Specification, Writeback and interrupt share). The run sends 2,064
+       writebacks at 39ef59f and reaches 51.15 M records/s at 465ff09, where
+       ``rate_one_queue``, ``rate_last_late`` and ``rate_reversed`` read
+       51.45, 51.20 and 51.25, ``latency_worst`` 1,869.7 ns,
+       ``rate_spread`` 32.09 and ``rate_spread_random`` 44.0 (both listed
+       misses), and ``rate_last_late_two_queues_short`` 52.69 against
+       51.6. The bounds of
+       row 7 become 870 us with interrupts and 410 us without, because a
+       short frame may now follow a single line only after 12 cycles, and
+       a round of all 2,048 queues at the sustained rate takes 655 us with
+       interrupts and 328 us without.
+     - Top level: ``rate_last_late_two_queues`` (51.15 M records/s again
+       at f2988f6, with the other units' changes of that commit),
+       ``rate_last_late_two_queues_short``, ``rate_spread``. Unit:
+       ``tb_write_scheduler`` paced lines, with the planted fault
+       ``gapfill``. Runs: ``flow/ooc.sh write_scheduler``, 147.36 MHz at
+       grade 8 on seed 1 (f2988f6).
    * - 107
      - Records that open lines are charged as if two of them could
        complete one
@@ -1581,7 +1741,9 @@ they pass at present or not, and a failing case stays listed as a miss.
        out of context (d7bc600).
      - Unit: ``tb_tx_link`` checks every flag, distance and held length in
        every cycle (planted fault ``lookahead``). Top level: the short run
-       and ``rate_one_queue``. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.
+       and ``rate_one_queue``. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2,
+       and ``make pnr`` seeds 2 and 3 at f2b4694, where the worst transmit
+       path has a slack of 2.96 and 1.74 ns.
    * - 110
      - The skip and acknowledgement tests and the status decode feed the
        sender through carry chains and seven levels

@@ -23,7 +23,7 @@ run() {
     fi
     timeout 600 "$build/$name.obj/V$top" > "$build/$name.log" 2>&1
     rm -rf "$build/$name.obj"
-    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|paced|[0-9]+ advances)" "$build/$name.log" | head -30
+    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|paced|store-out place|[0-9]+ advances|[0-9]+ operations of an old)" "$build/$name.log" | head -30
     grep -q -E "^tb_[a-z_]+: PASS" "$build/$name.log"
 }
 
@@ -112,22 +112,27 @@ plant teardown_into_busy_pipeline coalescer_pipe.v \
     "~take_defer;"
 
 plant skip_without_advance coalescer_pipe.v \
-    "wire [3:0]  skip_next = complete ? skip_moved : skip_kept;" \
-    "wire [3:0]  skip_next = skip_kept;"
+    "skip_moved_reg <= s3_same_skip ? skip_moved : s3_skip_base;
+        behind_moved_reg <= s3_same_skip ? skip_moved : s3_skip_base;" \
+    "skip_moved_reg <= s3_same_skip ? skip_kept : s3_skip_base;
+        behind_moved_reg <= s3_same_skip ? skip_kept : s3_skip_base;"
 plant no_store_out_place coalescer_pipe.v \
     "s5_o_reserve <= c_valid & (c_kind == CMD_STOREOUT);
         s5_o_fill <= (s4_kind == OP_GM) & s4_aux[105];" \
     "s5_o_reserve <= 1'b0;
         s5_o_fill <= 1'b0;"
 plant index_any_queue output_queue.v \
-    "wire         merge = push & fill & tail_stays & (tail_queue == push_bits[11:1]);" \
-    "wire         merge = push & fill & tail_stays;"
+    "wire [5:0]   written_slot_late = merge_late ? newest_slot : place_slot_late;" \
+    "wire [5:0]   written_slot_late = merge_late ? place_slot_late - 6'd1 : place_slot_late;"
 plant short_flush_pacing store_engine.v \
     "localparam [7:0] PACE_CYCLES = 8'd150;" \
     "localparam [7:0] PACE_CYCLES = 8'd40;"
 plant early_pace_turn store_engine.v \
     "pace_due <= ~pace_start & (pace_left <= 8'd2);" \
     "pace_due <= ~pace_start & (pace_left <= 8'd3);"
+plant no_storeout_priority store_engine.v \
+    "wire        so_first = so_valid;" \
+    "wire        so_first = so_valid & cmd_empty;"
 plant no_cached_tail store_engine.v \
     "tail_hit <= tail_valid & (tail_queue == c_queue);
             park_hit <= park_valid & (park_queue == c_queue);" \
@@ -145,6 +150,12 @@ plant short_tail_join store_engine.v \
 plant lost_displaced_write store_engine.v \
     "fsm_row_write <= fsm_row_write & rd_issue_now;" \
     "fsm_row_write <= 1'b0;"
+plant generation_always_matches coalescer_pipe.v \
+    "s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_kept[C_GEN] : s3_base_ctx[C_GEN]);" \
+    "s4_gen_match <= 1'b1;"
+plant generation_from_base coalescer_pipe.v \
+    "s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_kept[C_GEN] : s3_base_ctx[C_GEN]);" \
+    "s4_gen_match <= s3[660] == s3_base_ctx[C_GEN];"
 
 # Collect the verdicts, every plant must be caught
 wait

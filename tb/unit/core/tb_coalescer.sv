@@ -249,6 +249,28 @@ module tb_coalescer;
         pace_take_before = !core_rst && dut.pipe.pace_take;
     end
 
+    // Measure the wait of each reserved output place for its store-out GM,
+    // and count store-outs that the engine takes ahead of a staged command
+    localparam integer STOREOUT_WAIT = 24;
+    integer place_reserved [0:63];
+    integer place_head = 0;
+    integer place_tail = 0;
+    integer place_longest = 0;
+    integer storeouts_ahead = 0;
+    always @(posedge core_clk) begin
+        if (!core_rst && dut.pipe.s5_valid && dut.pipe.s5_o_reserve) begin
+            place_reserved[place_tail % 64] = cycle;
+            place_tail = place_tail + 1;
+        end
+        if (!core_rst && dut.pipe.s5_valid && dut.pipe.s5_o_fill && place_head < place_tail) begin
+            if (cycle - place_reserved[place_head % 64] > place_longest)
+                place_longest = cycle - place_reserved[place_head % 64];
+            place_head = place_head + 1;
+        end
+        if (!core_rst && dut.store.so_load && dut.store.cmd_staged)
+            storeouts_ahead = storeouts_ahead + 1;
+    end
+
     // Measure how long the queues wait for each refill
     integer refill_start = 0;
     integer refill_longest = 0;
@@ -408,6 +430,19 @@ module tb_coalescer;
                 dut.pipe.s4_flush !== (dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd5))
                 complain("kind flags of S4 differ from their direct forms", dut.pipe.s4_queue,
                          dut.pipe.s4[29:14]);
+        end
+    end
+
+    // Count the engine operations of an old generation that reach S4, and
+    // those right behind the init that started the new one
+    integer old_generation_ops = 0;
+    integer old_generation_behind = 0;
+    always @(posedge core_clk) begin
+        if (!core_rst && dut.pipe.s4_valid && dut.pipe.s4_kind == 3'd1 &&
+            dut.pipe.s4[660] !== dut.pipe.in_gen) begin
+            old_generation_ops = old_generation_ops + 1;
+            if (dut.pipe.s5_valid && dut.pipe.s5[2:0] == 3'd6 && dut.pipe.s5[13:3] == dut.pipe.s4_queue)
+                old_generation_behind = old_generation_behind + 1;
         end
     end
 
@@ -926,6 +961,82 @@ module tb_coalescer;
         end
         check_landed("store-out index behind another queue", 300, 315);
         check_landed("line of another queue behind a store-out", 400, 415);
+
+        // A queue enabled again while the store-out GM of its old life is on
+        // its way. The delay before the register writes grows by one cycle per
+        // queue, so that the GM reaches S4 after the init, and once right
+        // behind it, where the check must take the generation of the init's
+        // own result.
+        $display("tb_coalescer: queue enabled again ahead of a store-out of its old life");
+        clear_counts;
+        for (q = 500; q < 540; q = q + 1) begin
+            for (n = 16; n < 19; n = n + 1) add(q, n, 0, 0);
+            run_list; settle(40);
+
+            // Accept the old line if its GM still comes ahead of the init
+            for (n = 16; n < 20; n = n + 1) consumed[key_of(q, n)] = 1'b1;
+            add(q, 19, 0, 0);
+            run_list;
+            repeat (q - 500) @(posedge core_clk);
+            reg_write(24'h100000 + 32 * q, 32'd0);
+            reg_write(24'h100000 + 32 * q, {27'd0, 4'd6, 1'b1});
+            settle(60);
+
+            // Start the scoreboard of the new life once the old one is gone
+            for (n = 0; n < 128; n = n + 1) begin
+                sent[key_of(q, n)] = 3'd0;
+                landed[key_of(q, n)] = 1'b0;
+                consumed[key_of(q, n)] = 1'b0;
+            end
+            written[q] = 16'd0;
+            for (n = 16; n < 20; n = n + 1) add(q, n, 0, 1);
+            for (n = 0; n < 16; n = n + 1) add(q, n, 0, 1);
+            run_list; settle(40);
+            expect_equal("written index of the new life", written[q], 20);
+        end
+        check_landed("queue enabled again", 500, 539);
+        expect_equal("store entries after the old lives", store_used, 0);
+        $display("tb_coalescer: %0d operations of an old generation reached S4, %0d right behind the init",
+                 old_generation_ops, old_generation_behind);
+        if (old_generation_ops == 0 || old_generation_behind == 0) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR no GM of an old generation reached S4 after or right behind its init");
+        end
+
+        // A store-out queued behind eight gathers. Queues 600 to 607 each
+        // hold two records of line 3, and queue 608 three, before the
+        // records that complete line 2 of every queue and line 3 of queue
+        // 608 arrive in one burst. The 2,044 queues case left every queue
+        // at written index 8.
+        $display("tb_coalescer: store-out behind eight gathers");
+        clear_counts;
+        for (q = 600; q < 608; q = q + 1) begin
+            add(q, 13, 0, 1); add(q, 14, 0, 1);
+            for (n = 8; n < 11; n = n + 1) add(q, n, 0, 1);
+        end
+        for (n = 12; n < 15; n = n + 1) add(608, n, 0, 1);
+        for (n = 8; n < 11; n = n + 1) add(608, n, 0, 1);
+        run_list; settle(40);
+        place_longest = 0;
+        value = storeouts_ahead;
+        for (q = 600; q < 608; q = q + 1) add(q, 11, 0, 1);
+        add(608, 15, 0, 1);
+        run_list; settle(60);
+        $display("tb_coalescer: store-out place filled after %0d cycles, %0d store-outs taken ahead of a command",
+                 place_longest, storeouts_ahead - value);
+        if (place_longest > STOREOUT_WAIT) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR store-out place waited %0d cycles, above %0d", place_longest,
+                     STOREOUT_WAIT);
+        end
+        for (q = 600; q < 608; q = q + 1) begin
+            add(q, 12, 0, 1); add(q, 15, 0, 1);
+        end
+        add(608, 11, 0, 1);
+        run_list; settle(60);
+        check_landed("store-out behind gathers", 600, 608);
+        for (q = 600; q < 609; q = q + 1)
+            expect_equal("written index after the store-out case", written[q], 16);
 
         // Ring wrap with a next-lap record early
         $display("tb_coalescer: ring wrap with a next-lap record early");
