@@ -37,12 +37,16 @@ built, row 87 with the case written for it. Row 92 was found while the fix
 of row 74 was tested, and rows 98 and 99 by the full-device and
 out-of-context runs of the interrupt unit and the control CPU. Rows 96
 and 97 were found by reading the routed paths of the full device net by
-net. Rows 107 and 108 were found by tracing the passes of ``rate_spread``
-and by deriving the rate ceilings of the spread runs again with everything
-that the design adds to them. Rows 109 and 110 were found by the
-full-device runs of a4c9d38 and the out-of-context runs of the transmit
-link. Rows 103 and 104 were found
-by listing the slowest paths of the out-of-context runs of the coalescer.
+net. Rows 100 and 101 were found by working cases through the store
+engine with store-outs taken ahead of the other commands, row 101 with
+``store_out_order``. Rows 107 and 108 were found by tracing the passes of
+``rate_spread`` and by deriving the rate ceilings of the spread runs again
+with everything that the design adds to them. Rows 109 and 110 were found
+by the full-device runs of a4c9d38 and the out-of-context runs of the
+transmit link. Rows 103 and 104 were found by listing the slowest paths of
+the out-of-context runs of the coalescer. Rows 105 and 106 were found by
+a full-length run of two queues written for them, with item and writeback
+counts from a monitor bound into a copy of the testbench.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -63,12 +67,13 @@ they pass at present or not, and a failing case stays listed as a miss.
   out-of-context runs with the unit testbenches, rows 81, 103 and 104 by
   out-of-context runs with ``tb_coalescer``, and row 59 by the build stamp
   of the testbench.
-* Rows 11, 16, 28, 33, 49, 64, 65, 72, 80 and 92 are covered by a unit
-  testbench alone, or at the top level only by a run that does not aim at them.
-* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 53, 54,
-  58 and 87 have no fix yet, and rows 46, 56 and 57 have none possible.
+* Rows 11, 16, 28, 33, 49, 64, 65, 72, 80, 92 and 100 are covered by a
+  unit testbench alone, or at the top level only by a run that does not aim at them.
+* Rows 21, 22, 25, 27 and 34 are not covered yet, rows 50, 52, 54, 58,
+  87, 100 and 101 have no fix yet, row 53 is fixed in part, and rows 46,
+  56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
-  17, 18, 23, 29 and 74 also have a unit testbench case.
+  17, 18, 23, 29, 74, 105 and 106 also have a unit testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -824,10 +829,15 @@ they pass at present or not, and a failing case stays listed as a miss.
        that adds 16 lines (the full wait) to H while a place waits leaves
        ``store_out_order`` at 2,122.8 ns and drops ``rate_last_late`` from
        50.76 to 33.66 M records/s, and 6 lines drop it to 48.48
-       (Specification, Store-out wait). The engine must serve a store-out
-       ahead of the commands before it instead.
-     - Top level: ``store_out_order`` (2,122.8 ns at 9366e28, a listed
-       miss).
+       (Specification, Store-out wait). Partly fixed: the engine serves a
+       store-out ahead of the commands queued before it (rows 100 and
+       101), so behind 8 gathers its place is filled after 29 cycles at
+       most instead of 77. The wait for the store-out itself remains
+       (row 101).
+     - Top level: ``store_out_order`` (2,122.8 ns at 9366e28 and at
+       533851e, a listed miss). Unit: ``tb_coalescer``
+       store-out behind gathers, with the planted fault
+       ``no_storeout_priority``.
    * - 54
      - Three-slot lines of a queue in teardown stay in T
      - A queue with 300 stored three-slot lines is torn down. Its lines
@@ -1505,6 +1515,45 @@ they pass at present or not, and a failing case stays listed as a miss.
        and ``make pnr SPEED=7 RIPUP=`` at b6736d8 (seed 1), where
        ``ctrl_clk`` reaches 63.18 MHz while ``core_clk`` misses at 67.87
        MHz.
+   * - 100
+     - A command waits for the store-outs that pass it
+     - Store-outs are taken ahead of the command FIFO, as row 53 needs.
+       Queue A runs the pattern of ``rate_last_late``, so a store-out
+       reaches the engine about every fifth cycle, while a refill of queue
+       B waits staged. Each store-out keeps the reader for 5 cycles and
+       passes the refill, and the records of queue B stay deferred
+       meanwhile. Once a store-out is queued behind the refill, records
+       are held at 2 commands, so only the operations already issued (up
+       to 8) can bring more store-outs, and the refill waits up to about 9
+       store-outs (54 engine cycles) beyond its bound of 62 cycles.
+     - medium
+     - None. A limit of one pass per staged command was built and
+       dropped, because a teardown that another store-out had passed
+       would then go ahead of an older store-out of its own queue, whose
+       GM would follow the TD. The wait stays bounded by the hold of
+       records, and no command goes ahead of an older store-out (Line
+       coalescer, Store engine).
+     - Unit: ``tb_coalescer`` in every case, with the line count, output
+       order and pacing checks. No case makes store-outs pass a refill.
+   * - 101
+     - The output idles for the store-out's own time
+     - ``store_out_order`` with store-outs taken first. The store-out of
+       queue 40 finds the engine idle, so nothing passes, and its place is
+       filled about 20 cycles after the reservation (the command FIFO and
+       its staging register, three reads of a chain two cycles apart, the
+       return pipe, the operation FIFO and S1 to S5). Meanwhile the 32
+       lines of queues 41 to 72 queue behind the place, and the last of
+       them leaves 2,122.8 ns after its record, as with the commands in
+       order.
+     - high
+     - None yet. The place must be filled about 10 cycles sooner, or the
+       wait charged, and the charge costs the rate (row 53). A head
+       register in the store-out FIFO saves one cycle (2,106.8 ns), but on
+       a copy of the design it took ``rate_last_late`` from 50.76 to 50.51
+       M records/s, so it is not built. A store-out that reads its three
+       stored records before the fourth arrives would take the chain reads
+       out of the wait.
+     - Top level: ``store_out_order`` (a listed miss), ``rate_last_late``.
    * - 103
      - Synthesis merges the copies of the loop registers
      - The completion of S4 is registered for the loop copy of the context
@@ -1567,7 +1616,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        writebacks of row 106.
      - Top level: ``rate_last_late_two_queues``, ``rate_last_late``,
        ``rate_last_late_short``. Unit: ``tb_coalescer`` store-out index
-       behind another queue, with the planted fault ``index_any_queue``.
+       behind another queue, with the planted fault ``index_any_queue``,
+       which now writes the index into the last item of any queue. Runs:
+       ``flow/ooc.sh coalescer_core`` at f2988f6 reaches 87.08 MHz at
+       grade 8 on seed 1, limited in S5 of the pipeline
+       (``s5_loop_mask`` into ``s5_kept_ctx``), with 114 EBR and 986
+       LUT RAM cells. The output FIFO write was not placed and routed in
+       the full device after the change.
    * - 106
      - Writebacks in the gaps between lines fill the output link
      - With row 105 fixed, lines that leave by store-outs reach the write
@@ -1594,9 +1649,12 @@ they pass at present or not, and a failing case stays listed as a miss.
        short frame may now follow a single line only after 12 cycles, and
        a round of all 2,048 queues at the sustained rate takes 655 us with
        interrupts and 328 us without.
-     - Top level: ``rate_last_late_two_queues``, ``rate_spread``. Unit:
+     - Top level: ``rate_last_late_two_queues`` (51.15 M records/s again
+       at f2988f6, with the other units' changes of that commit),
+       ``rate_last_late_two_queues_short``, ``rate_spread``. Unit:
        ``tb_write_scheduler`` paced lines, with the planted fault
-       ``gapfill``.
+       ``gapfill``. Runs: ``flow/ooc.sh write_scheduler``, 147.36 MHz at
+       grade 8 on seed 1 (f2988f6).
    * - 107
      - Records that open lines are charged as if two of them could
        complete one
@@ -1619,7 +1677,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        51.53 and ``latency_worst`` from 31.32 to 32.04 with its worst line
        at 1,870.4 against 1,872.0 ns, and ``rate_last_late``,
        ``rate_reversed`` and ``rate_spread_random`` read as before (full
-       length against a4c9d38). The coalescer sends S split into 17
+       length against a4c9d38, and the same at 7434e08). The coalescer sends S split into 17
        floor(S / 3) and S mod 3, and the credit unit keeps F saturated in
        a register, because the build of 0e77cde, with the split and a
        table selected by the remainder behind the unit's input register,

@@ -1261,12 +1261,12 @@ while the place stands at the head without its image the output idles.
 The budget of Worst latency counts the units ahead of R's line as if the
 output worked on them from the grant, and 440 units is already the
 largest limit, so any idle time ahead of R's line breaks the bound. This
-is the fault of review row 53, and it has no fix yet.
+is the fault of review row 53, and it is fixed only in part.
 
-The place is filled at most 77 core cycles (1,027 ns, 257 units) after
-its record was in S4 when only gathers and store-outs are ahead of the
-store-out, and later with far inserts, refills, purges or a teardown step
-ahead. A charge for that wait must be made at every grant at which a
+With commands taken in order, the place was filled at most 77 core cycles
+(1,027 ns, 257 units) after its record was in S4 when only gathers and
+store-outs were ahead of the store-out, and later with far inserts,
+refills, purges or a teardown step ahead. A charge for that wait must be made at every grant at which a
 place can still come to stand ahead of R's line. That is the case not
 only while a place waits for its image, but whenever a window line holds
 three stored records, because any record in flight may complete it. In
@@ -1303,15 +1303,22 @@ waits for its image. The copy is not part of the repository.
      - 2,122.8 ns
 
 A charge of the wait therefore costs the one-queue rates their target
-before it covers the case at all. What remains is a shorter wait. If the
-store engine served store-outs ahead of the commands queued before them,
-a place would wait for at most one reader job and the store-outs ahead of
-it, and each of those fills a place whose line then keeps the output busy.
-A store-out GM may arrive before the gather of the open line, since it
-then finds its line in the window and leaves it written, so the output
-order of the places allows this. The command order that purges and
-teardowns need, and the protocol model of the coalescer, would have to be
-reworked with it.
+before it covers the case at all. What remains is a shorter wait, so the
+store engine serves store-outs ahead of the commands queued before them
+(Line coalescer, Store engine). A place now waits for the command in work
+and for the store-outs ahead of it, each of which fills a place whose line
+then keeps the output busy. Behind a gather the place is filled at most 29 cycles (387 ns) after
+its record was in S4. A store-out GM may arrive before the gather of the
+open line, since it then finds its line in the window and leaves it
+written, so the output order of the places allows this, and the protocol
+model of the coalescer, which now takes the oldest store-out ahead of the
+other commands, finds no error.
+
+In ``store_out_order`` no command is ahead of the store-out, so the wait is
+the store-out's own time of about 20 cycles from the reservation, and the
+case still misses with its worst line at 2,122.8 ns (``make -C tb`` at
+533851e). Only a shorter store-out or a charge of its own time
+would close the case (review row 101).
 
 Rate on spread traffic
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1346,7 +1353,7 @@ this design and the link take on top of that.
      - 36.9 M records/s
    * - training bursts, 32 frames in every 1,024 (3.1%), each costing its
        full length
-     - 13,888 / 0.969 = 14,334 ns
+     - 13,888 x 1,024 / 992 = 14,336 ns
      - 35.7 M records/s
 
 A burst that falls in one of the three passes that the link bounds costs
@@ -1358,7 +1365,7 @@ records/s, and the rate that it measures is compared with these figures.
 The ANEW lines of the run give the time from the first frame of each pass
 to the first frame of the next. The table gives their mean over the 12
 middle rounds (``make -C tb full``), before and after the slot forms of the
-grant rule.
+grant rule. The merged design of 7434e08 gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -1396,8 +1403,8 @@ The first pass starts while the lines of the fourth pass before it still
 fill the output. Its records open empty lines, and before the slot forms
 the rule charged P = N / 2 lines (34 units a frame) for them, because it
 had to assume that any two records could complete a line. With S = 0 the
-second form charges N / 3 lines, and with K = 0 the third charges one line
-a frame, so the pass now loses 123 ns instead of 555 ns. The second pass
+form of S charges N / 3 lines, and with K = 0 the form of K charges one
+line a frame, so the pass now loses 123 ns instead of 555 ns. The second pass
 gains nothing, because S passes N / 2 within its first frames and the form
 of T decides from then on.
 
@@ -1406,8 +1413,8 @@ is charged a line, so at most 6 frames are out and the pass runs at 24
 records per credit loop instead of the link rate. No form can charge less
 there, since the ASIC may send exactly the records that complete the
 three-slot lines. The fourth pass takes about 900 ns more than the bound.
-The path of its first record through the device to the output queue is
-357 ns, and the rule keeps at most 440 units (1,760 ns of line output)
+The path of its first record through the device to the output queue took
+357 ns at 56a499f, and the rule keeps at most 440 units (1,760 ns of line output)
 ahead of a grant, against the 2,000 ns of the limit, because the budget of
 Worst latency holds a flush line, the short frames that pass and the
 arrival of the record. Frame boundaries take the rest. Both the loop of
@@ -1479,11 +1486,11 @@ each step, and the training bursts then take their 3.1%.
      - 44.5 M records/s
      - 43.1 M records/s
 
-The run reads 43.2 M records/s (9843e18), at the last figure of the
-table, which is only as exact as the queueing model behind E[A]. The rate
-of this pattern is set by the credit loop and by the output queue that
-random line completions build, and neither can be shortened in the grant
-rule. The slot forms of the rule do not apply here, since T is at least N
+The run reads 43.2 M records/s (9843e18 and 7434e08), at the last figure
+of the table, which is only as exact as the queueing model behind E[A].
+The rate of this pattern is set by the credit loop and by the output queue
+that random line completions build, and neither can be shortened in the
+grant rule. The slot forms of the rule do not apply here, since T is at least N
 at nearly every grant. Review rows 56 and 108 record the case.
 
 .. list-table::
