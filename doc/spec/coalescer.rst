@@ -1740,6 +1740,10 @@ assembler no longer reads the FIFO.
        decided in t2 (8ba9890)
      - 114.7 MHz
      - 103.6 MHz
+   * - store-outs in a FIFO of their own, selects kept once per 32 bits
+       (533851e, run at be3a689)
+     - 107.2 MHz
+     - 113.8 MHz
 
 With the far list tail cached and parked (c38e23d), the slowest path on
 seed 1 runs from the registered row flags of the slow path through the
@@ -1760,6 +1764,10 @@ for this change, and both lost 2 to 6 MHz against a4c9d38 on paths that
 the change did not touch. The netlist has 549 more LUT4 and 501 fewer
 flip-flops (8,492 and 6,857), because the stage register is gone and the
 operation register has its own image select.
+The store-out FIFO and the copies of the selects take the netlist to
+8,736 LUT4, 197 LUT RAM and 7,082 flip-flops at be3a689. Its slowest path on
+seed 1 is again a decision of the slow path (9.33 ns, 7.50 ns of it
+routing), so the aim of 120 MHz is still not met on either seed.
 
 Before the changes the slowest path on seed 1 ran from the read pointer of
 the description FIFO through the lap bit and the slot selects to the

@@ -183,7 +183,8 @@ Every planted copy under ``model/broken`` is ``model/coalescer.m`` with one
 change, made by ``plant.py``. The copies are committed with it, and
 ``plant.py --check`` fails when one is out of date. ``plant.py --run``
 builds and checks every copy and fails unless each one stops with one of
-the messages below. Which message comes first, and after how many states,
+the messages below. The copies were written again at 533851e, when the store
+engine rule changed, and were not run again since. Which message comes first, and after how many states,
 depends on the timing of the three threads, so the states column shows one
 run. The first two copies are faults in the model itself, and the other
 five put back a rule of the section (see Findings).
