@@ -44,7 +44,9 @@ engine with store-outs taken ahead of the other commands, row 101 with
 with everything that the design adds to them. Rows 109 and 110 were found
 by the full-device runs of a4c9d38 and the out-of-context runs of the
 transmit link. Rows 103 and 104 were found by listing the slowest paths of
-the out-of-context runs of the coalescer.
+the out-of-context runs of the coalescer. Rows 105 and 106 were found by
+a full-length run of two queues written for them, with item and writeback
+counts from a monitor bound into a copy of the testbench.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -71,7 +73,7 @@ they pass at present or not, and a failing case stays listed as a miss.
   87, 100 and 101 have no fix yet, row 53 is fixed in part, and rows 46,
   56 and 57 have none possible.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
-  17, 18, 23, 29 and 74 also have a unit testbench case.
+  17, 18, 23, 29, 74, 105 and 106 also have a unit testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -1614,7 +1616,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        writebacks of row 106.
      - Top level: ``rate_last_late_two_queues``, ``rate_last_late``,
        ``rate_last_late_short``. Unit: ``tb_coalescer`` store-out index
-       behind another queue, with the planted fault ``index_any_queue``.
+       behind another queue, with the planted fault ``index_any_queue``,
+       which now writes the index into the last item of any queue. Runs:
+       ``flow/ooc.sh coalescer_core`` at f2988f6 reaches 87.08 MHz at
+       grade 8 on seed 1, limited in S5 of the pipeline
+       (``s5_loop_mask`` into ``s5_kept_ctx``), with 114 EBR and 986
+       LUT RAM cells. The output FIFO write was not placed and routed in
+       the full device after the change.
    * - 106
      - Writebacks in the gaps between lines fill the output link
      - With row 105 fixed, lines that leave by store-outs reach the write
@@ -1641,9 +1649,12 @@ they pass at present or not, and a failing case stays listed as a miss.
        short frame may now follow a single line only after 12 cycles, and
        a round of all 2,048 queues at the sustained rate takes 655 us with
        interrupts and 328 us without.
-     - Top level: ``rate_last_late_two_queues``, ``rate_spread``. Unit:
+     - Top level: ``rate_last_late_two_queues`` (51.15 M records/s again
+       at f2988f6, with the other units' changes of that commit),
+       ``rate_last_late_two_queues_short``, ``rate_spread``. Unit:
        ``tb_write_scheduler`` paced lines, with the planted fault
-       ``gapfill``.
+       ``gapfill``. Runs: ``flow/ooc.sh write_scheduler``, 147.36 MHz at
+       grade 8 on seed 1 (f2988f6).
    * - 107
      - Records that open lines are charged as if two of them could
        complete one
@@ -1666,7 +1677,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        51.53 and ``latency_worst`` from 31.32 to 32.04 with its worst line
        at 1,870.4 against 1,872.0 ns, and ``rate_last_late``,
        ``rate_reversed`` and ``rate_spread_random`` read as before (full
-       length against a4c9d38). The coalescer sends S split into 17
+       length against a4c9d38, and the same at 7434e08). The coalescer sends S split into 17
        floor(S / 3) and S mod 3, and the credit unit keeps F saturated in
        a register, because the build of 0e77cde, with the split and a
        table selected by the remainder behind the unit's input register,

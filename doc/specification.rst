@@ -1353,7 +1353,7 @@ this design and the link take on top of that.
      - 36.9 M records/s
    * - training bursts, 32 frames in every 1,024 (3.1%), each costing its
        full length
-     - 13,888 / 0.969 = 14,334 ns
+     - 13,888 x 1,024 / 992 = 14,336 ns
      - 35.7 M records/s
 
 A burst that falls in one of the three passes that the link bounds costs
@@ -1365,7 +1365,7 @@ records/s, and the rate that it measures is compared with these figures.
 The ANEW lines of the run give the time from the first frame of each pass
 to the first frame of the next. The table gives their mean over the 12
 middle rounds (``make -C tb full``), before and after the slot forms of the
-grant rule.
+grant rule. The merged design of 7434e08 gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -1403,8 +1403,8 @@ The first pass starts while the lines of the fourth pass before it still
 fill the output. Its records open empty lines, and before the slot forms
 the rule charged P = N / 2 lines (34 units a frame) for them, because it
 had to assume that any two records could complete a line. With S = 0 the
-second form charges N / 3 lines, and with K = 0 the third charges one line
-a frame, so the pass now loses 123 ns instead of 555 ns. The second pass
+form of S charges N / 3 lines, and with K = 0 the form of K charges one
+line a frame, so the pass now loses 123 ns instead of 555 ns. The second pass
 gains nothing, because S passes N / 2 within its first frames and the form
 of T decides from then on.
 
@@ -1413,8 +1413,8 @@ is charged a line, so at most 6 frames are out and the pass runs at 24
 records per credit loop instead of the link rate. No form can charge less
 there, since the ASIC may send exactly the records that complete the
 three-slot lines. The fourth pass takes about 900 ns more than the bound.
-The path of its first record through the device to the output queue is
-357 ns, and the rule keeps at most 440 units (1,760 ns of line output)
+The path of its first record through the device to the output queue took
+357 ns at 56a499f, and the rule keeps at most 440 units (1,760 ns of line output)
 ahead of a grant, against the 2,000 ns of the limit, because the budget of
 Worst latency holds a flush line, the short frames that pass and the
 arrival of the record. Frame boundaries take the rest. Both the loop of
@@ -1486,11 +1486,11 @@ each step, and the training bursts then take their 3.1%.
      - 44.5 M records/s
      - 43.1 M records/s
 
-The run reads 43.2 M records/s (9843e18), at the last figure of the
-table, which is only as exact as the queueing model behind E[A]. The rate
-of this pattern is set by the credit loop and by the output queue that
-random line completions build, and neither can be shortened in the grant
-rule. The slot forms of the rule do not apply here, since T is at least N
+The run reads 43.2 M records/s (9843e18 and 7434e08), at the last figure
+of the table, which is only as exact as the queueing model behind E[A].
+The rate of this pattern is set by the credit loop and by the output queue
+that random line completions build, and neither can be shortened in the
+grant rule. The slot forms of the rule do not apply here, since T is at least N
 at nearly every grant. Review rows 56 and 108 record the case.
 
 .. list-table::
@@ -2366,7 +2366,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at a4c9d38 (printed by ``make pnr``)
+.. list-table:: Fill of the regions at 43916fd (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -2374,8 +2374,8 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 27,921 of 48,576 (57%)
-     - 19,023 of 48,576 (39%)
+     - 29,015 of 48,576 (60%)
+     - 18,644 of 48,576 (38%)
      - none
    * - ``store_ram``
      - none
@@ -2384,19 +2384,24 @@ coalescer below the density that failed.
    * - ``coalescer_ram``
      - none
      - none
-     - 96 of 120
+     - 97 of 120
    * - ``rx_word``
-     - 4,193 of 8,360 (50%)
-     - 2,506 of 8,360 (30%)
+     - 4,203 of 8,360 (50%)
+     - 2,507 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 789 of 5,280 (15%)
-     - 149 of 5,280 (3%)
+     - 769 of 5,280 (15%)
+     - 140 of 5,280 (3%)
      - none
    * - ``outer_ram``
      - none
      - none
      - 60 of 70
+
+Note that the coalescer is 130 LUTs below its limit of 29,145 at 43916fd
+(27,921 at a4c9d38), so its next growth needs a larger band or less
+logic. The transmit strip, at 15% of its LUTs, is where the band can
+widen.
 
 The band must reach across the die because the coalescer needs 112 EBRs
 (the line RAM alone takes 64) and an EBR row holds 52, so its RAMs fill
