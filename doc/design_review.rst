@@ -1251,7 +1251,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        92.3 at a4c9d38), still short of the aim. Its slowest endpoints
        then lie in the S4 loop, the control word path of S3, the output
        queue and the store engine within 0.4 ns of each other. At grade 7
-       it reaches 79.1 and 80.9 MHz on seeds 1 and 2 at 8db1bf8.
+       it reaches 79.1 and 80.9 MHz on seeds 1 and 2 at 8db1bf8. Merged
+       with the store engine, output queue and slot count changes of
+       e005730, the unit meets the aim at grade 8 with 103.4 and 103.6
+       MHz. Grade 7 was not run at that commit.
      - Out of context: ``flow/ooc.sh coalescer_core`` at grades 8 and 7 on
        seeds 1 and 2.
    * - 82

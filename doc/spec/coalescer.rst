@@ -1607,6 +1607,12 @@ synthesized with and without them.
      - 99.7 MHz
      - 79.1 MHz
      - 80.9 MHz
+   * - the same merged with the store engine, output queue and slot counts
+       of main (e005730)
+     - 103.4 MHz
+     - 103.6 MHz
+     - not run
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -1961,6 +1967,11 @@ requirement, with less margin than the 91.3 MHz of 8e430e5 on seed 1.
 Speed 7 was not run at a4c9d38, so how much of that loss the copies cause
 and how much the store engine and output queue of a4c9d38 cause is not
 known.
+
+Merged with the store engine, output queue and slot count changes of main
+(e005730), the unit meets the aim at speed 8 with 103.4 and 103.6 MHz on
+seeds 1 and 2, with 21,554 LUT4, 392 CCU2C, 986 LUT RAM, 18,666
+flip-flops and 114 EBR (yosys). Speed 7 was not run at that commit.
 
 Verification
 ~~~~~~~~~~~~
