@@ -158,9 +158,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        4 units per second, 105% of the output with the lines.
      - high
      - Lines go first, writebacks and interrupts use the spare output, and
-       a pending writeback is updated in place. Every queue is written back
-       within 437 us at the sustained rate, and under a backlog within
-       661 us with interrupts and 311 us without.
+       a pending writeback is updated in place. Every queue was written
+       back within 437 us at the sustained rate, and under a backlog within
+       661 us with interrupts and 311 us without. Since the quiet wait of
+       row 106 (39ef59f) these bounds are 655 us, 870 us and 410 us.
      - Top level: ``rate_spread``, ``spread_queues``. Unit:
        ``tb_write_scheduler`` spread and backlog cases.
    * - 8
