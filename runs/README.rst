@@ -221,8 +221,8 @@ congestion``.
        67.99 and 69.29 MHz
    * - ``pnr_s8_3d4e6c6.rst``
      - 3d4e6c6
-     - LFE5U-85F-8BG554 seeds 1 to 4 with rip-up, LFE5U-85F-7BG554 seed 2
-       without it, coalescer band to X116
+     - LFE5U-85F-8BG554 seeds 1 to 4 with rip-up, LFE5U-85F-7BG554 seeds 1
+       and 2 without it, coalescer band to X116
      - the old band is over its fill limit; with the wider band seed 3
        meets every clock, seeds 2 and 4 miss core_clk at 74.99 and 74.52
        MHz on the credit unit, seed 1 was still routing

@@ -57,6 +57,13 @@ Results
      - 192.86
      - 70.77
      - 145.56
+   * - 7, seed 1, no rip-up
+     - routed at iteration 89
+     - 66.96 fail
+     - 121.45 fail
+     - 163.69
+     - 63.54
+     - 143.06
    * - 7, seed 2, no rip-up
      - routed at iteration 57
      - 64.59 fail
@@ -86,8 +93,8 @@ What failed or went unchecked
 
 Only seed 3 meets every clock among the seeds that ended, so the rule
 of the committed seed and one other is not met on this netlist, and
-``make pnr`` on the committed seed had not ended. Grade 7 seed 1 was
-still placing. On grade 7 seed 2 ``flow/paths.py`` fails: its fitted
+``make pnr`` on the committed seed had not ended. Both grade 7 seeds
+miss ``core_clk``, and seed 1 also ``rx_clk``. On grade 7 seed 2 ``flow/paths.py`` fails: its fitted
 carry delay of 0.262 ns puts the traced arrival 2.17 ns above the exact
 one, so the path list of that run is not trusted. ``make bit`` was not
 run on this netlist.
