@@ -1569,46 +1569,29 @@ end;
 
 -- Store engine
 
--- The engine takes the oldest command, or the oldest store-out ahead of
--- the commands before it
-function first_store_out(i : 0..COMMANDS-1) : boolean;
+rule "store engine finishes a command"
+  command_count > 0 & commands[0].wait = ENGINE_WAIT & !engine_busy
+==>
+var c : command_t;
 begin
-  for j : 0..COMMANDS-1 do
-    if j < i & commands[j].kind = CMD_STORE_OUT then
-      return false;
-    end;
+  c := commands[0];
+  for k : 0..COMMANDS-2 do
+    commands[k] := commands[k+1];
   end;
-  return commands[i].kind = CMD_STORE_OUT;
-end;
+  undefine commands[COMMANDS-1];
+  command_count := command_count - 1;
 
-ruleset i : 0..COMMANDS-1 do
-  rule "store engine finishes a command"
-    i < command_count & commands[i].wait = ENGINE_WAIT & !engine_busy
-    & (i = 0 | first_store_out(i))
-  ==>
-  var c : command_t;
-  begin
-    c := commands[i];
-    for k : 0..COMMANDS-2 do
-      if k >= i then
-        commands[k] := commands[k+1];
-      end;
-    end;
-    undefine commands[COMMANDS-1];
-    command_count := command_count - 1;
-
-    switch c.kind
-    case CMD_GATHER, CMD_STORE_OUT:
-      engine_gather(c);
-    case CMD_FAR:
-      engine_far(c);
-    case CMD_REFILL:
-      engine_refill(c);
-    case CMD_TEARDOWN:
-      engine_teardown(c);
-    end;
-    engine_busy := true;
+  switch c.kind
+  case CMD_GATHER, CMD_STORE_OUT:
+    engine_gather(c);
+  case CMD_FAR:
+    engine_far(c);
+  case CMD_REFILL:
+    engine_refill(c);
+  case CMD_TEARDOWN:
+    engine_teardown(c);
   end;
+  engine_busy := true;
 end;
 
 -- ASIC

@@ -147,13 +147,12 @@ module store_engine (
     wire         fifo_empty;
     wire [299:0] fifo_head;
     wire         fifo_pop;
-    wire [4:0]   fifo_count_unused;
+    wire [4:0]   fifo_count;
     reg          cmd_pop;
-    wire         cmd_storeout = cmd_bits[2:0] == CMD_STOREOUT;
 
     core_fifo #(.WIDTH(300), .DEPTH_LOG2(4)) command_fifo (
-        .clk(clk), .rst(rst), .push(cmd_push & ~cmd_storeout), .push_data(cmd_bits),
-        .pop(fifo_pop), .head(fifo_head), .empty(fifo_empty), .count(fifo_count_unused)
+        .clk(clk), .rst(rst), .push(cmd_push), .push_data(cmd_bits), .pop(fifo_pop),
+        .head(fifo_head), .empty(fifo_empty), .count(fifo_count)
     );
 
     // Stage the next command in a register, since the FIFO read is slow
@@ -161,6 +160,7 @@ module store_engine (
     reg  [299:0] cmd_head;
     wire         cmd_empty = ~cmd_staged;
     assign fifo_pop = ~fifo_empty & (~cmd_staged | cmd_pop);
+    assign cmd_count = fifo_count + {4'd0, cmd_staged};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -172,60 +172,6 @@ module store_engine (
         end else if (cmd_pop) begin
             cmd_staged <= 1'b0;
         end
-    end
-
-    // Queue store-outs apart and serve them ahead of the other commands, so
-    // that a reserved output place waits for little more than the command
-    // in work. Store-outs keep their own order, in which their places were
-    // reserved, and are staged like the other commands.
-    wire         so_fifo_empty;
-    wire [173:0] so_fifo_head;
-    wire         so_fifo_pop;
-    wire [4:0]   so_count_unused;
-    reg          so_pop;
-
-    core_fifo #(.WIDTH(174), .DEPTH_LOG2(4)) storeout_fifo (
-        .clk(clk), .rst(rst), .push(cmd_push & cmd_storeout),
-        .push_data({cmd_bits[299:172], cmd_bits[48:3]}), .pop(so_fifo_pop),
-        .head(so_fifo_head), .empty(so_fifo_empty), .count(so_count_unused)
-    );
-
-    reg          so_valid;
-    reg  [173:0] so_head;
-    assign so_fifo_pop = ~so_fifo_empty & (~so_valid | so_pop);
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            so_valid <= 1'b0;
-            so_head <= 174'd0;
-        end else if (so_fifo_pop) begin
-            so_valid <= 1'b1;
-            so_head <= so_fifo_head;
-        end else if (so_pop) begin
-            so_valid <= 1'b0;
-        end
-    end
-
-    wire [10:0]  s_queue = so_head[10:0];
-    wire         s_gen = so_head[11];
-    wire [3:0]   s_k = so_head[15:12];
-    wire [13:0]  s_line = so_head[29:16];
-    wire [9:0]   s_head = so_head[39:30];
-    wire [3:0]   s_mask = so_head[43:40];
-    wire [1:0]   s_slot = so_head[45:44];
-    wire [127:0] s_record = so_head[173:46];
-
-    // Count every command from its push to the cycle after it is taken, as
-    // the two FIFOs and their staging registers hold them
-    reg  [4:0]   commands_held;
-    assign cmd_count = commands_held;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            commands_held <= 5'd0;
-        else
-            commands_held <= commands_held + {4'd0, cmd_push} - {4'd0, cmd_pop} -
-                             {4'd0, so_pop};
     end
 
     reg          eop_push;
@@ -257,6 +203,7 @@ module store_engine (
     wire [13:0]  c_line = cmd_head[32:19];
     wire [9:0]   c_head = cmd_head[42:33];
     wire [3:0]   c_mask = cmd_head[46:43];
+    wire [1:0]   c_slot = cmd_head[48:47];
     wire [127:0] c_record = cmd_head[299:172];
 
     function [2:0] ones;
@@ -562,39 +509,25 @@ module store_engine (
     end
 
     // Slot contents at the start of a job: the carried record, or an empty
-    // slot with the previous lap's phase. The carried slot is kept once for
-    // every 32 bits of the line, since a single register would drive 128
-    // LUTs spread over the line registers.
-    reg [15:0]  d_carried_group;
+    // slot with the previous lap's phase
     reg [511:0] first_data;
     integer     s;
-    integer     g;
-    integer     i;
-
-    (* keep *)
-    always @(posedge clk) begin
-        if (desc_pop)
-            for (i = 0; i < 16; i = i + 1)
-                d_carried_group[i] <= desc_head[32] & (desc_head[34:33] == i[3:2]);
-    end
 
     always @(*) begin
-        for (g = 0; g < 16; g = g + 1)
-            first_data[32*g +: 32] = d_carried_group[g] ? d_record[32*(g % 4) +: 32] :
-                                     {d_lap & (g % 4 == 3), 31'd0};
+        for (s = 0; s < 4; s = s + 1)
+            first_data[128*s +: 128] = d_carried_hot[s] ? d_record : {d_lap, 127'd0};
     end
 
     // The line part of the operation register also holds the image between
-    // the reads of a job. Its selects are decided in t2, one copy for every
-    // 32 bits, so that each comes from a flip-flop of its own: the read's
-    // record, the slot's first contents, or a slow-path operation. A job's
-    // image is complete in the cycle after its last read, in which it is
-    // pushed.
+    // the reads of a job. Its selects are decided in t2, one copy per slot,
+    // so that each comes from a flip-flop of its own: the read's record, the
+    // slot's first contents, or a slow-path operation. A job's image is
+    // complete in the cycle after its last read, in which it is pushed.
     wire       t2_push = t2_valid & t2_last & ~(t2_first ? desc_head[1] : d_mode[1]);
     wire [3:0] t2_slot_hot = 4'b0001 << (t2_chain ? link_row[41:40] : t2_slot);
     reg        asm_push;
-    reg [15:0] take_record;
-    reg [15:0] take_first;
+    reg  [3:0] take_record;
+    reg  [3:0] take_first;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -605,10 +538,8 @@ module store_engine (
 
     (* keep *)
     always @(posedge clk) begin
-        for (i = 0; i < 16; i = i + 1) begin
-            take_record[i] <= t2_valid & t2_slot_hot[i / 4];
-            take_first[i] <= t2_valid & t2_first & ~t2_slot_hot[i / 4];
-        end
+        take_record <= {4{t2_valid}} & t2_slot_hot;
+        take_first <= {4{t2_valid & t2_first}} & ~t2_slot_hot;
     end
 
     // Image of a collected line, from the same registers
@@ -640,13 +571,13 @@ module store_engine (
         if (rst) begin
             eop_line <= 512'd0;
         end else begin
-            for (i = 0; i < 16; i = i + 1) begin
-                if (take_record[i])
-                    eop_line[32*i +: 32] <= t3_record[32*(i % 4) +: 32];
-                else if (take_first[i])
-                    eop_line[32*i +: 32] <= first_data[32*i +: 32];
+            for (s = 0; s < 4; s = s + 1) begin
+                if (take_record[s])
+                    eop_line[128*s +: 128] <= t3_record;
+                else if (take_first[s])
+                    eop_line[128*s +: 128] <= first_data[128*s +: 128];
                 else if (fsm_eop)
-                    eop_line[32*i +: 32] <= fsm_eop_bits[141 + 32*i +: 32];
+                    eop_line[128*s +: 128] <= fsm_eop_bits[141 + 128*s +: 128];
             end
         end
     end
@@ -775,15 +706,8 @@ module store_engine (
     // that the far list compares start from registers
     wire        bg_want;
     wire        td_queue_full;
-    // Take a staged store-out before a staged command. Both FIFOs take two
-    // cycles from push to staging, so a command never goes ahead of an
-    // older store-out, which a teardown behind a store-out of its queue
-    // relies on.
-    wire        so_first = so_valid;
-    wire        so_load = (state == S_IDLE) & so_first & ~so_pop & (~job_valid | rd_start) &
-                          ~bg_want;
     wire        cmd_load = (state == S_IDLE) & ~cmd_empty & ~cmd_pop & (~job_valid | rd_start) &
-                           ~bg_want & ~so_first & ~(td_queue_full & (c_kind == CMD_TEARDOWN));
+                           ~bg_want & ~(td_queue_full & (c_kind == CMD_TEARDOWN));
     wire [13:0] c_lmask = 14'h3FFF >> (4'd15 - c_k);
     wire [13:0] c_rec_line = cmd_head[64:51] & c_lmask;
     reg  [13:0] lmask;
@@ -1043,7 +967,7 @@ module store_engine (
     wire bg_last = bg_walk & bg_cur[11];
     assign td_queue_pop = ~bg_active & ~td_queue_empty;
     assign bg_want = bg_active & (bg_last | (pace_free & ~pace_open & ~pace_want_q));
-    wire   bg_go = (state == S_IDLE) & bg_want & ~cmd_pop & ~so_pop & reader_idle;
+    wire   bg_go = (state == S_IDLE) & bg_want & ~cmd_pop & reader_idle;
     assign bg_start = bg_go & ~bg_last;
 
     integer b;
@@ -1055,7 +979,6 @@ module store_engine (
             collect_clear <= 1'b0;
             cmd <= 300'd0;
             cmd_pop <= 1'b0;
-            so_pop <= 1'b0;
             job_valid <= 1'b0;
             job_head <= 10'd0;
             job_count <= 3'd0;
@@ -1124,7 +1047,6 @@ module store_engine (
             park_prev_row <= 44'd0;
         end else begin
             cmd_pop <= 1'b0;
-            so_pop <= 1'b0;
 
             // Keep a free or link write that the reader displaced
             fsm_free <= fsm_free & rd_issue_now;
@@ -1191,20 +1113,11 @@ module store_engine (
                         tail_valid <= 1'b0;
                         park_valid <= 1'b0;
                         state <= bg_walk ? S_BG_READ : S_BG_WIN;
-                    end else if (so_load) begin
-                        // Hand a store-out to the reader at once
-                        so_pop <= 1'b1;
-                        job_valid <= 1'b1;
-                        job_head <= s_head;
-                        job_count <= ones(s_mask);
-                        job_node <= 1'b0;
-                        job_free_node <= 1'b1;
-                        job_extra <= 1'b0;
                     end else if (cmd_load) begin
                         cmd_pop <= 1'b1;
                         head_queue <= c_queue;
-                        if (c_kind == CMD_GATHER) begin
-                            // Hand a gather to the reader at once
+                        if (c_kind == CMD_GATHER || c_kind == CMD_STOREOUT) begin
+                            // Hand a gather or store-out to the reader at once
                             job_valid <= 1'b1;
                             job_head <= c_head;
                             job_count <= ones(c_mask);
@@ -1840,9 +1753,8 @@ module store_engine (
                                      c_record) |
                             (ones(row_q[25:22]) == 3'd3 ? SETTLE_THREE : 180'd0);
             default:
-                desc_next = so_first ?
-                            describe(MODE_GM, s_queue, s_gen, s_line, s_k, 1'b1, s_slot, s_record) :
-                            describe(MODE_GM, c_queue, c_gen, c_line, c_k, 1'b0, 2'd0, c_record);
+                desc_next = describe(MODE_GM, c_queue, c_gen, c_line, c_k,
+                                     c_kind == CMD_STOREOUT, c_slot, c_record);
         endcase
     end
 

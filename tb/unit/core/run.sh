@@ -23,7 +23,7 @@ run() {
     fi
     timeout 600 "$build/$name.obj/V$top" > "$build/$name.log" 2>&1
     rm -rf "$build/$name.obj"
-    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|paced|store-out place|[0-9]+ advances|[0-9]+ operations of an old)" "$build/$name.log" | head -30
+    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|paced|[0-9]+ advances|[0-9]+ operations of an old)" "$build/$name.log" | head -30
     grep -q -E "^tb_[a-z_]+: PASS" "$build/$name.log"
 }
 
@@ -130,9 +130,6 @@ plant short_flush_pacing store_engine.v \
 plant early_pace_turn store_engine.v \
     "pace_due <= ~pace_start & (pace_left <= 8'd2);" \
     "pace_due <= ~pace_start & (pace_left <= 8'd3);"
-plant no_storeout_priority store_engine.v \
-    "wire        so_first = so_valid;" \
-    "wire        so_first = so_valid & cmd_empty;"
 plant no_cached_tail store_engine.v \
     "tail_hit <= tail_valid & (tail_queue == c_queue);
             park_hit <= park_valid & (park_queue == c_queue);" \

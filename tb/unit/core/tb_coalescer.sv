@@ -249,28 +249,6 @@ module tb_coalescer;
         pace_take_before = !core_rst && dut.pipe.pace_take;
     end
 
-    // Measure the wait of each reserved output place for its store-out GM,
-    // and count store-outs that the engine takes ahead of a staged command
-    localparam integer STOREOUT_WAIT = 24;
-    integer place_reserved [0:63];
-    integer place_head = 0;
-    integer place_tail = 0;
-    integer place_longest = 0;
-    integer storeouts_ahead = 0;
-    always @(posedge core_clk) begin
-        if (!core_rst && dut.pipe.s5_valid && dut.pipe.s5_o_reserve) begin
-            place_reserved[place_tail % 64] = cycle;
-            place_tail = place_tail + 1;
-        end
-        if (!core_rst && dut.pipe.s5_valid && dut.pipe.s5_o_fill && place_head < place_tail) begin
-            if (cycle - place_reserved[place_head % 64] > place_longest)
-                place_longest = cycle - place_reserved[place_head % 64];
-            place_head = place_head + 1;
-        end
-        if (!core_rst && dut.store.so_load && dut.store.cmd_staged)
-            storeouts_ahead = storeouts_ahead + 1;
-    end
-
     // Measure how long the queues wait for each refill
     integer refill_start = 0;
     integer refill_longest = 0;
@@ -1002,41 +980,6 @@ module tb_coalescer;
             errors = errors + 1;
             $display("tb_coalescer: ERROR no GM of an old generation reached S4 after or right behind its init");
         end
-
-        // A store-out queued behind eight gathers. Queues 600 to 607 each
-        // hold two records of line 3, and queue 608 three, before the
-        // records that complete line 2 of every queue and line 3 of queue
-        // 608 arrive in one burst. The 2,044 queues case left every queue
-        // at written index 8.
-        $display("tb_coalescer: store-out behind eight gathers");
-        clear_counts;
-        for (q = 600; q < 608; q = q + 1) begin
-            add(q, 13, 0, 1); add(q, 14, 0, 1);
-            for (n = 8; n < 11; n = n + 1) add(q, n, 0, 1);
-        end
-        for (n = 12; n < 15; n = n + 1) add(608, n, 0, 1);
-        for (n = 8; n < 11; n = n + 1) add(608, n, 0, 1);
-        run_list; settle(40);
-        place_longest = 0;
-        value = storeouts_ahead;
-        for (q = 600; q < 608; q = q + 1) add(q, 11, 0, 1);
-        add(608, 15, 0, 1);
-        run_list; settle(60);
-        $display("tb_coalescer: store-out place filled after %0d cycles, %0d store-outs taken ahead of a command",
-                 place_longest, storeouts_ahead - value);
-        if (place_longest > STOREOUT_WAIT) begin
-            errors = errors + 1;
-            $display("tb_coalescer: ERROR store-out place waited %0d cycles, above %0d", place_longest,
-                     STOREOUT_WAIT);
-        end
-        for (q = 600; q < 608; q = q + 1) begin
-            add(q, 12, 0, 1); add(q, 15, 0, 1);
-        end
-        add(608, 11, 0, 1);
-        run_list; settle(60);
-        check_landed("store-out behind gathers", 600, 608);
-        for (q = 600; q < 609; q = q + 1)
-            expect_equal("written index after the store-out case", written[q], 16);
 
         // Ring wrap with a next-lap record early
         $display("tb_coalescer: ring wrap with a next-lap record early");
