@@ -2322,7 +2322,7 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
      - EBR sites
      - Cells
    * - ``coalescer``
-     - X21 to X116, Y23 to Y93
+     - X21 to X112, Y23 to Y93
      - none
      - names ``core.*``
    * - ``store_ram``
@@ -2338,7 +2338,7 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
      - none
      - ``rx.lanes[*]``, ``rx.train``, ``rx.frame``, ``core_rst_rx``
    * - ``tx_word``
-     - X117 to X124, Y23 to Y81
+     - X113 to X124, Y23 to Y81
      - none
      - ``tx.fifo``, ``tx.gearbox``
    * - ``outer_ram``
@@ -2349,8 +2349,8 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
 The sizes follow from the netlist after packing. A logic tile holds four
 slices, which are 8 LUTs and 8 flip-flops, and rows 10, 34 and 58
 (multipliers) and 22, 46, 70 and 82 (EBRs) hold no slices. The band from
-Y23 to Y93 therefore has 66 rows of logic, and with 96 columns it holds
-6,336 tiles or 50,688 LUTs. It began at Y23 to Y81 (5,060 tiles), which
+Y23 to Y93 therefore has 66 rows of logic, and with 92 columns it holds
+6,072 tiles or 48,576 LUTs. It began at Y23 to Y81 (5,060 tiles), which
 held the coalescer at 53% of its LUTs at ce4d5b8, but the output queue of
 the store engine and the pipeline changes took the coalescer to 27,711
 LUTs at bd78aeb, 68% of that band. The band was first extended upwards
@@ -2358,18 +2358,18 @@ to Y11, and then three of four seeds diverged with their overuse between
 the top of the band and EBR row 22, where the control logic beside the
 QSPI pins shares the tiles (run record of 0aab306). Extended downwards
 to Y93 instead, with the coalescer RAMs in rows 46, 70 and 82, the same
-netlist routed on all four seeds. The band ended at X112 until the
-coalescer reached 29,354 LUTs at 3d4e6c6, 60.4% of the 48,576 LUTs of 92
-columns, and it now takes four columns from the transmit strip, which
-keeps 8 columns of 55 rows (440 tiles or 3,520 LUTs) at 23% of its LUTs.
-The receive strip has 55 rows of 19 columns, 1,045 tiles or 8,360 LUTs. A region must not be filled above 60% of its
+netlist routed on all four seeds. The band took four columns of the
+transmit strip (to X116) while the store-out FIFO of 533851e held the
+coalescer at 29,354 LUTs, and it ends at X112 again since that FIFO was
+taken out. The receive strip has 55 rows of 19 columns,
+1,045 tiles or 8,360 LUTs. A region must not be filled above 60% of its
 LUTs or flip-flops by its own cells, and its EBRs must fit its EBR sites.
 Without regions, the box in which router2 could not resolve its last
 overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at 3d4e6c6 (printed by ``make pnr``)
+.. list-table:: Fill of the regions at 43916fd (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -2377,8 +2377,8 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 29,354 of 50,688 (58%)
-     - 18,848 of 50,688 (37%)
+     - 29,015 of 48,576 (60%)
+     - 18,644 of 48,576 (38%)
      - none
    * - ``store_ram``
      - none
@@ -2389,20 +2389,22 @@ coalescer below the density that failed.
      - none
      - 97 of 120
    * - ``rx_word``
-     - 4,187 of 8,360 (50%)
-     - 2,508 of 8,360 (30%)
+     - 4,203 of 8,360 (50%)
+     - 2,507 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 798 of 3,520 (23%)
-     - 160 of 3,520 (5%)
+     - 769 of 5,280 (15%)
+     - 140 of 5,280 (3%)
      - none
    * - ``outer_ram``
      - none
      - none
      - 60 of 70
 
-The coalescer grew from 27,921 LUTs at a4c9d38 to 29,015 at 43916fd and
-29,354 at 3d4e6c6, which is 58% of the wider band.
+Note that the coalescer is 130 LUTs below its limit of 29,145 at 43916fd
+(27,921 at a4c9d38), so its next growth needs a larger band or less
+logic. The transmit strip, at 15% of its LUTs, is where the band can
+widen.
 
 The band must reach across the die because the coalescer needs 112 EBRs
 (the line RAM alone takes 64) and an EBR row holds 52, so its RAMs fill
