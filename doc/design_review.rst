@@ -830,15 +830,14 @@ they pass at present or not, and a failing case stays listed as a miss.
        that adds 16 lines (the full wait) to H while a place waits leaves
        ``store_out_order`` at 2,122.8 ns and drops ``rate_last_late`` from
        50.76 to 33.66 M records/s, and 6 lines drop it to 48.48
-       (Specification, Store-out wait). Partly fixed: the engine serves a
-       store-out ahead of the commands queued before it (rows 100 and
-       101), so behind 8 gathers its place is filled after 29 cycles at
-       most instead of 77. The wait for the store-out itself remains
-       (row 101).
+       (Specification, Store-out wait). An engine that serves a
+       store-out ahead of the commands queued before it (533851e, rows 100
+       and 101) filled the place behind 8 gathers after 22 cycles in the
+       unit testbench, but left ``store_out_order`` at 2,122.8 ns and took
+       the coalescer past its floorplan band, so it was taken out at
+       8f8ea8a. The wait for the store-out itself remains (row 101).
      - Top level: ``store_out_order`` (2,122.8 ns at 9366e28 and at
-       533851e, a listed miss). Unit: ``tb_coalescer``
-       store-out behind gathers, with the planted fault
-       ``no_storeout_priority``.
+       533851e, a listed miss).
    * - 54
      - Three-slot lines of a queue in teardown stay in T
      - A queue with 300 stored three-slot lines is torn down. Its lines
@@ -1521,7 +1520,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        MHz.
    * - 100
      - A command waits for the store-outs that pass it
-     - Store-outs are taken ahead of the command FIFO, as row 53 needs.
+     - With store-outs taken ahead of the command FIFO (533851e, taken
+       out at 8f8ea8a).
        Queue A runs the pattern of ``rate_last_late``, so a store-out
        reaches the engine about every fifth cycle, while a refill of queue
        B waits staged. Each store-out keeps the reader for 5 cycles and
@@ -1534,14 +1534,15 @@ they pass at present or not, and a failing case stays listed as a miss.
      - None. A limit of one pass per staged command was built and
        dropped, because a teardown that another store-out had passed
        would then go ahead of an older store-out of its own queue, whose
-       GM would follow the TD. The wait stays bounded by the hold of
-       records, and no command goes ahead of an older store-out (Line
-       coalescer, Store engine).
-     - Unit: ``tb_coalescer`` in every case, with the line count, output
-       order and pacing checks. No case makes store-outs pass a refill.
+       GM would follow the TD. The wait stayed bounded by the hold of
+       records. Since 8f8ea8a the engine takes commands in order again, and
+       nothing passes a command.
+     - Unit: ``tb_coalescer`` at 533851e in every case, with the line
+       count, output order and pacing checks. No case made store-outs pass
+       a refill.
    * - 101
      - The output idles for the store-out's own time
-     - ``store_out_order`` with store-outs taken first. The store-out of
+     - ``store_out_order`` with store-outs taken first (533851e). The store-out of
        queue 40 finds the engine idle, so nothing passes, and its place is
        filled about 20 cycles after the reservation (the command FIFO and
        its staging register, three reads of a chain two cycles apart, the

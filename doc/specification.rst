@@ -1261,12 +1261,12 @@ while the place stands at the head without its image the output idles.
 The budget of Worst latency counts the units ahead of R's line as if the
 output worked on them from the grant, and 440 units is already the
 largest limit, so any idle time ahead of R's line breaks the bound. This
-is the fault of review row 53, and it is fixed only in part.
+is the fault of review row 53, and it has no fix yet.
 
-With commands taken in order, the place was filled at most 77 core cycles
-(1,027 ns, 257 units) after its record was in S4 when only gathers and
-store-outs were ahead of the store-out, and later with far inserts,
-refills, purges or a teardown step ahead. A charge for that wait must be made at every grant at which a
+The place is filled at most 77 core cycles (1,027 ns, 257 units) after
+its record was in S4 when only gathers and store-outs are ahead of the
+store-out, and later with far inserts, refills, purges or a teardown step
+ahead. A charge for that wait must be made at every grant at which a
 place can still come to stand ahead of R's line. That is the case not
 only while a place waits for its image, but whenever a window line holds
 three stored records, because any record in flight may complete it. In
@@ -1303,22 +1303,20 @@ waits for its image. The copy is not part of the repository.
      - 2,122.8 ns
 
 A charge of the wait therefore costs the one-queue rates their target
-before it covers the case at all. What remains is a shorter wait, so the
-store engine serves store-outs ahead of the commands queued before them
-(Line coalescer, Store engine). A place now waits for the command in work
-and for the store-outs ahead of it, each of which fills a place whose line
-then keeps the output busy. Behind a gather the place is filled at most 29 cycles (387 ns) after
-its record was in S4. A store-out GM may arrive before the gather of the
-open line, since it then finds its line in the window and leaves it
-written, so the output order of the places allows this, and the protocol
-model of the coalescer, which now takes the oldest store-out ahead of the
-other commands, finds no error.
-
-In ``store_out_order`` no command is ahead of the store-out, so the wait is
-the store-out's own time of about 20 cycles from the reservation, and the
-case still misses with its worst line at 2,122.8 ns (``make -C tb`` at
-533851e). Only a shorter store-out or a charge of its own time
-would close the case (review row 101).
+before it covers the case at all. What remains is a shorter wait. A store
+engine that takes the oldest store-out ahead of the commands queued before
+it was built at 533851e. A place then waited for the command in work and
+for the store-outs ahead of it, and a store-out behind eight gathers
+filled its place after 22 cycles in the coalescer unit testbench, against
+34 in command order. In ``store_out_order`` no command is ahead of the
+store-out, so the wait is the store-out's own time of about 20 cycles from
+the reservation, and the case still missed at 2,122.8 ns. The copies of
+the assembler selects that the change needed took the coalescer to 29,354
+LUTs, past 60% of its floorplan band, and with the band widened only one
+grade 8 seed of four met ``core_clk``. The change was taken out at
+8f8ea8a, and the engine takes commands in order again. Only a shorter
+store-out or a charge of its own time would close the case (review row
+101).
 
 Rate on spread traffic
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -762,14 +762,7 @@ Store engine
 
 The engine takes commands from the command FIFO in order, no earlier than
 the third cycle after the S4 cycle that sent them, so every store and link
-write of earlier operations is complete. Store-outs are kept apart in a
-FIFO of their own, and the engine takes the oldest store-out ahead of the
-commands that wait in the command FIFO, so that the output place it fills
-waits for little more than the command in work (see Output order). Both
-FIFOs take two cycles from a push to their staging registers, and a staged
-store-out goes first, so no command is taken ahead of an older store-out.
-A command can wait for the store-outs that pass it (Design review, row
-100). It reads store entries through
+write of earlier operations is complete. It reads store entries through
 the store's output register and SECDED decoder. Along a record chain the
 reads are two cycles apart, because the link row of each read passes a
 register beside the link RAM before it addresses the next one. An entry
@@ -789,19 +782,12 @@ from registers. The image is built in the line part of the operation
 register, which holds it between the reads of a job. Each slot of that
 register takes the read's record, the slot's contents at the start of the
 job or a slow-path operation, through selects that are decided a cycle
-ahead, with a copy of each select and of the carried slot for every 32
-bits of the line, because a single register would drive 128 LUTs spread
-over the line registers. The check result of a job's last read is
+ahead with one copy per slot. The check result of a job's last read is
 added to the operation as it is pushed, a cycle after the image, because
 the syndrome classification and the image select together are too deep
 for one cycle. The other commands wait until the reader is idle. The
-operations it makes go to the pipeline entry in the order in which it
-takes the commands, so the GM of a store-out can pass the operations of
-commands sent before it. A store-out may pass any command, also one of its
-own queue: a gather or a far insert works on other lines of the queue, a
-refill ahead of it cannot exist, because records of a refilling queue are
-deferred until its WF, and a purge returns only entries of the queue's old
-generation.
+operations it makes go to the pipeline entry in the same order as its
+commands.
 
 The engine keeps the tail of one queue's far list in registers: the tail
 entry with its row and, where it is known, the element before the tail with
@@ -1111,22 +1097,18 @@ of its place:
      - Core cycles
    * - S5, the command register and the FIFO write
      - 3
-   * - the command in work and the store-outs ahead
+   * - commands ahead of the store-out, at most 9
      - their engine cycles
    * - store-out, to the head of the operation FIFO
      - 10
    * - behind at most 3 operations made earlier, issue, S1 to S6
      - 10
 
-A store-out no longer waits for the commands queued before it. With a
-gather in work and nothing else ahead, the place is filled at most 3 + 6 +
-10 + 10 = 29 cycles (387 ns) after the leaving record was in S4, where it
-was 77 cycles (1,027 ns) behind 8 gathers when commands were taken in
-order. A refill in work adds up to 62 cycles, a far insert its cycles from
-the engine table. Each store-out ahead adds 6 cycles, and its place stands
-ahead in the output queue, so the output is busy with its line meanwhile.
-No command is taken ahead of an older store-out, so the wait is never
-longer than in the command order.
+With gathers and store-outs ahead, each keeps the engine for at most 6
+cycles (5 reader cycles and the dispatch), so the place is filled at most
+3 + 54 + 10 + 10 = 77 cycles (1,027 ns) after the leaving record was in
+S4. Far inserts, refills, purges and a step of the teardown job ahead add
+their engine cycles from the engine table.
 
 The lines behind a place wait for its fill as well, and the output idles
 meanwhile once the items ahead of the place have been sent. The grant rule
@@ -1746,10 +1728,6 @@ assembler no longer reads the FIFO.
        decided in t2 (8ba9890)
      - 114.7 MHz
      - 103.6 MHz
-   * - store-outs in a FIFO of their own, selects kept once per 32 bits
-       (533851e, run at be3a689)
-     - 107.2 MHz
-     - 113.8 MHz
 
 With the far list tail cached and parked (c38e23d), the slowest path on
 seed 1 runs from the registered row flags of the slow path through the
@@ -1770,10 +1748,6 @@ for this change, and both lost 2 to 6 MHz against a4c9d38 on paths that
 the change did not touch. The netlist has 549 more LUT4 and 501 fewer
 flip-flops (8,492 and 6,857), because the stage register is gone and the
 operation register has its own image select.
-The store-out FIFO and the copies of the selects take the netlist to
-8,736 LUT4, 197 LUT RAM and 7,082 flip-flops at be3a689. Its slowest path on
-seed 1 is again a decision of the slow path (9.33 ns, 7.50 ns of it
-routing), so the aim of 120 MHz is still not met on either seed.
 
 Before the changes the slowest path on seed 1 ran from the read pointer of
 the description FIFO through the lap bit and the slot selects to the
@@ -1977,7 +1951,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then twenty-four copies of the RTL with a fault planted in
+Verilator and then twenty-three copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -2091,14 +2065,6 @@ place its output elsewhere than ``build/core/unit``.
        right behind it, so that the store-out GM moves the written index
        while the last output item belongs to the other queue
      - pass, written index 16 on each queue and 12 on each other queue
-   * - ``tb_coalescer``, store-out behind gathers
-     - on queues 500 to 507, line 3 holds two stored records, and on queue
-       508 three, then the records that complete line 2 of every queue and
-       line 3 of queue 508 arrive in one burst, so that the store-out
-       follows eight gathers into the engine
-     - pass, the place filled 22 cycles after its reservation against a
-       limit of 24 (34 with commands taken in order), one store-out taken
-       ahead of a staged command, written index 16 on every queue
    * - ``tb_coalescer``, early forms
      - in every cycle with an advance, the registered skip count against
        the written flags of the incoming window, and for every record in
@@ -2148,9 +2114,8 @@ place its output elsewhere than ``build/core/unit``.
        RAM overwritten by the cached one, the pacing turn opened a cycle
        early (``early_pace_turn``), the generation check of S4 forced
        true, the generation check taken from the base context also behind
-       an operation of the same queue, store-outs taken in the command
-       order (``no_storeout_priority``)
-     - each caught (443b397, ``no_storeout_priority`` at 533851e)
+       an operation of the same queue
+     - each caught (443b397)
 
 The far rows give the figures of c38e23d (``tb/unit/core/run.sh``). The
 planted fault of the far tail is caught by the case of three queues, whose

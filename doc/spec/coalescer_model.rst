@@ -57,10 +57,8 @@ or more).
      - 8 and 8, issue held at 4 free places or fewer
      - 8 and 16
    * - Store engine
-     - a command finishes at any cycle from the fourth after its S3, the
-       oldest command or the oldest store-out ahead of it
-     - fixed cycle counts per command, a staged store-out taken ahead of
-       the staged command
+     - a command finishes at any cycle from the fourth after its S3
+     - fixed cycle counts per command
 
 Queue 0 opens on line 7, the last line of lap 1, so that its records cross
 the ring wrap into lap 0 (indices 14, 15, 0, 1, 2, 3). Queue 1 opens on
@@ -96,13 +94,9 @@ one run.
    * - All
      -
      -
-     - 19,893,159, 35,273,497 rules, 174 s on two threads
+     - 19,885,105, 35,261,222 rules, 123 s on three threads
 
-The run needs 4.6 GB and 3 minutes 48 seconds on two threads, including
-the C compile (3 minutes 16 seconds on three threads before store-outs
-could pass other commands, 19,885,105 states). The model lets the oldest
-store-out pass any command, which includes every order that the staging
-registers allow.
+The run needs 4.6 GB and 3 minutes 16 seconds, including the C compile.
 The same model with a store of 3 entries and ``IN_ORDER_RESERVE`` set to 1,
 which exercises the in-order reserve, was also run once and found no error
 in 19,979,357 states (133 s). That setting is not part of ``make model``.
@@ -183,8 +177,7 @@ Every planted copy under ``model/broken`` is ``model/coalescer.m`` with one
 change, made by ``plant.py``. The copies are committed with it, and
 ``plant.py --check`` fails when one is out of date. ``plant.py --run``
 builds and checks every copy and fails unless each one stops with one of
-the messages below. The copies were written again at 533851e, when the store
-engine rule changed, and were not run again since. Which message comes first, and after how many states,
+the messages below. Which message comes first, and after how many states,
 depends on the timing of the three threads, so the states column shows one
 run. The first two copies are faults in the model itself, and the other
 five put back a rule of the section (see Findings).
