@@ -78,25 +78,40 @@ goes to `build/`.
 
 ## Status
 
-Every figure below names the commit and the target that made it, and a
-figure from an older commit is given only where no later run of its
-target exists. The design changed after a4c9d38 (the interrupt vectors at
-0a100b7, the store engine's pacing and assembler at 8ba9890, the control
-CPU at 55c200d), and the figures of a4c9d38 have not all been rerun on
-it.
+Every figure below names the commit and the target that made it. The
+design of main is that of 9dbe9a8. Its RTL and floorplan equal those of
+43916fd but for comments, since the store-out FIFO of 533851e, which
+gained nothing on `store_out_order` and took the coalescer past its
+floorplan band, was taken out at 8f8ea8a (review row 53). Figures from
+ca93934 are of a design that still held that FIFO.
 
 ### Met
 
-- `make ci` passes in a fresh clone with an empty HOME: 11 of 11 stages
-  in 11 minutes 36 seconds at a4c9d38, package install included, on a
-  machine that was starting other work. The testbench, the unit suites
-  and synthesis run side by side. Lint, synthesis and packing of the whole
-  design pass (32,147 LUT4, 28,769 flip-flops, 1,228 LUT RAM blocks and
-  172 DP16KD after `make synth`), the reset fanout gate passes after
-  packing, and the pin plan passes its check against the Trellis database
-  (61 pins).
-- The top-level testbench passes 84 of its 86 checks (`make -C tb` inside
-  `make ci`, a4c9d38). The two failures are listed misses,
+- Full-device place and route at grade 8 meets every clock, hold too, on
+  all four seeds at 9dbe9a8 (`make pnr`, router2 with timing-driven
+  rip-up, the four seeds run side by side): `core_clk` 75.83, 76.18,
+  75.13 and 79.32 MHz against 75, `rx_clk` 144.13 to 150.01 against 125,
+  `tx_clk` 176.34 to 200.92, `ctrl_clk` 71.68 to 76.51 and `hb_stat_clk`
+  153.47 to 169.72 against 50, no hold violation, and every clock crossing
+  within its 8 ns bound (longest 6.57 ns). `make bit` packs seed 1 into
+  1,455,848 bytes. The same figures were recorded at 43916fd
+  (`runs/pnr_s8_43916fd.rst`), where `make pnr-seeds` passed. The margin
+  is small (0.15 ns on seed 1, in the output queue and the S5 forwarding
+  of the coalescer pipeline).
+- `make ci` in a fresh clone with an empty HOME at 9dbe9a8: 10 of 11
+  stages passed in 17 minutes 1 second, package install included, with
+  four place-and-route runs and the full-length runs sharing the machine.
+  The `mutants` stage failed because planted fault M07 pointed at line
+  1588 of the store engine, which after 8ba9890 holds another statement,
+  so the fault landed where no check reaches it. The row now follows its
+  statement (the free of the teardown job's node in `S_TD_EVAL`) to line
+  1641, and with it `make mutants` catches all 10 planted faults of
+  `tests/mutants.tsv` (M01 to M04 in the control block and the LPF, M05 to
+  M10 in the receive link, coalescer, store engine, transmit link, timeout
+  unit and CPU). A fresh-clone run of `make ci` after that fix was not
+  made before this status was written.
+- The top-level testbench passes 85 of its 87 checks (`make -C tb` in
+  `make ci`, 9dbe9a8). The two failures are listed misses,
   `store_out_order` and `hole_behind_four_queues` (Known issues). Among
   the passing cases are every case of the main path (one queue in order,
   last record late, reversed groups, spread traffic, the ring wrap, CRC
@@ -104,88 +119,70 @@ it.
   a frame, the store filling with in-order frames flowing, each domain's
   reset alone with an access as it ends, all 14 link model
   counterexamples), the far path behind a hole in one, two and three
-  queues (`hole_behind_queue` 1,677.0 ns, `hole_behind_two_queues`
-  1,893.0 ns, `hole_behind_three_queues` 1,709.3 ns, c38e23d), and the
-  cases of the timeout flush, interrupt vectors, control CPU and
-  teardown: a timeout of a partial line and one across a ring wrap, 48
+  queues, the cases of the timeout flush, interrupt vectors, control CPU
+  and teardown (timeouts of a partial line and across a ring wrap, 48
   queues timing out at once under in-order traffic, a timeout meeting
-  register flushes, moderation by count and by time, a message that
-  follows exactly the writebacks that it covers
-  (`interrupt_count_covered`, at least 4 new writebacks against the count
-  limit of 3, 428f1f5), an interrupt that would overtake its writeback,
-  all 256 vectors, a teardown of fifteen stored lines while another queue
-  completes lines (review row 42), teardown through the firmware, bring-up
-  from power-up and recovery after an ASIC reset by the firmware, a
-  control-domain reset alone and a CPU reset alone each with a QSPI and a
-  CPU access right after it, QSPI and CPU writing one register in one
-  cycle, counters after a core reset, the credit pins through a core
-  reset, and `rate_last_late_short`, which holds `rate_last_late` at 51.6
-  M records/s over its 512 frames in CI (52.05 at e24b73c).
-- Full-length runs (`make -C tb full`): `rate_one_queue` 51.17 M
-  records/s and `latency_worst` 1,872.0 ns against 2 us (bd2bcd1),
-  `rate_last_late` 50.76 and `rate_reversed` 51.07 M records/s (e24b73c,
-  review row 76), recovery after an ASIC reset with the firmware in the
-  loop 77.37 us against 1 ms and 512 queues timing out at once under
-  traffic, each flushed within its bound (542.91 us past the timeout
-  against 783.7, worst line latency 1,358.2 ns at 47.66 M records/s), both
-  at e1bcf02. `rate_spread` and `rate_spread_random` miss (Known issues).
-- The RV32I self-checking test program (218 checks of every RV32I
-  instruction and of the halt causes) passes on the control CPU in the
-  unit testbench and on the whole device over QSPI (`make cpu-tb` and
-  `make -C tb cpu-cases`, both in `make ci`), and it reports a fault in
-  copies of the core with SRA as SRL, BGE strict, SLT unsigned and SUB as
-  ADD (9c842e2).
-- The unit testbenches run in `make ci`: the coalescer and store engine
-  (Verilator, 20 planted faults caught), the receive link (11), the
-  transmit link and scheduler (21), the interrupt unit and the control
-  CPU, all passing at a4c9d38.
-- Planted faults of `tests/mutants.tsv`: 10 rows, M01 to M04 in the
-  control block and the LPF and M05 to M10 with one fault each in the
-  receive link, coalescer, store engine, transmit link, timeout unit and
-  CPU. All 10 are caught by checks inside `make ci` (a4c9d38).
-- Out of context at grade 8 (`flow/ooc.sh`, aimed a third above each
-  clock): store engine 114.04 MHz (c38e23d, aim 100), write scheduler
-  150.01 MHz (6f0f2fc), interrupt unit 109.63 MHz (428f1f5; 102.35 at
-  grade 7), control CPU 83.39 and 88.41 MHz on `ctrl_clk` (b24bf8b, aim
-  67), control block 126.68 MHz `ctrl_clk` and 101.88 MHz `core_clk`
-  (b1d2c54), receive link 169.26 and 171.35 MHz `rx_clk` (bca1fb2, aim
-  167) and transmit link 233.32 and 220.90 MHz `tx_clk` (92821ce). The
-  coalescer misses its aim (Known issues).
-- Full-device place and route at grade 8 meets every clock, hold too, on
-  all four seeds at b1c1dc9 (`make pnr`, router2 with timing-driven
-  rip-up, seeds 1 to 4 one by one): `core_clk` 77.65, 76.21, 81.00 and
-  75.93 MHz against 75, `rx_clk` 143.55 to 153.99 against 125, `tx_clk`
-  170.62 to 196.58, `ctrl_clk` 59.32 to 72.51 and `hb_stat_clk` 153.33
-  to 174.89 against 50, no hold violation, and the longest clock crossing
-  6.20 ns against its 8 ns bound. `make bit` packs seed 1
-  (`runs/pnr_s8_b1c1dc9.rst`). The margin is small (0.16 ns on seed 4, in
-  the S5 forwarding of the coalescer pipeline).
-- Line coverage of the short cases: 93.9% of 4,956 RTL lines against 90%
-  (`make -C tb coverage`, a4c9d38).
+  register flushes, moderation by count and by time,
+  `interrupt_count_covered`, an interrupt that would overtake its
+  writeback, all 256 vectors, a teardown of fifteen stored lines while
+  another queue completes lines, teardown through the firmware, bring-up
+  and recovery by the firmware, a control-domain reset and a CPU reset
+  alone each with a QSPI and a CPU access right after it, QSPI and CPU
+  writing one register in one cycle, counters after a core reset, the
+  credit pins through a core reset), and the rate guards
+  `rate_last_late_short` and `rate_last_late_two_queues_short`.
+- Full-length runs at 9dbe9a8 (`make -C tb full`): `rate_one_queue` 51.79,
+  `rate_last_late` 51.20, `rate_reversed` 51.25 and
+  `rate_last_late_two_queues` 51.15 M records/s (45.55 at a4c9d38, review
+  rows 105 and 106), `latency_worst` 1,871.1 ns against 2 us, recovery
+  after an ASIC reset with the firmware in the loop 76.86 us against 1 ms,
+  and 512 queues timing out at once under traffic, each flushed within
+  its bound (543.76 us past the timeout against 783.7, worst line latency
+  1,562.5 ns at 48.14 M records/s). `rate_spread` and
+  `rate_spread_random` miss (Known issues).
+- The unit testbenches run in `make ci` at 9dbe9a8: the coalescer and
+  store engine (Verilator, 23 planted faults caught), the receive link
+  (14), the transmit link and scheduler (23), the interrupt unit and the
+  control CPU. The RV32I self-checking test program (218 checks) passes
+  on the control CPU alone and on the whole device over QSPI, and it
+  reports a fault in copies of the core with SRA as SRL, BGE strict, SLT
+  unsigned and SUB as ADD (9c842e2).
+- Line coverage of the short cases: 94.2% of 5,236 RTL lines against 90%
+  (`make -C tb coverage`, ca93934).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
   and `one_queue_in_order` pass on the synthesized netlist with the
-  firmware loaded (`make -C tb netlist`, a4c9d38).
-- Both Murphi models pass: the coalescer pipeline in 148 s (19,885,105
-  states) and the link protocols in 118 s (2,506,924 states), `make
-  model` at a4c9d38. The pipeline changes since e5a760d that the model
-  does not describe were checked by the coalescer unit scoreboard.
-- A four-state Icarus run of `one_queue_in_order`, `credit_restart` and
-  `teardown_partial` shows no unknown value on any control output after
-  reset (in `make ci`, a4c9d38).
+  firmware loaded (`make -C tb netlist`, ca93934). A four-state Icarus
+  run of `one_queue_in_order`, `credit_restart` and `teardown_partial`
+  shows no unknown value on any control output after reset (in `make ci`,
+  9dbe9a8).
+- Both Murphi models pass (`make model` at a4c9d38, coalescer 148 s and
+  19,885,105 states, links 118 s; the model files of 9dbe9a8 are those of
+  a4c9d38).
+- Out of context at grade 8 (`flow/ooc.sh`, aimed a third above each
+  clock): coalescer 103.35 and 103.62 MHz (e005730, aim 100), store engine
+  114.73 and 103.63 MHz (8ba9890), write scheduler 147.36 MHz (f2988f6),
+  interrupt unit 161.89 and 162.00 MHz (0a100b7; 144.43 and 145.01 at
+  grade 7), control CPU 94.80 and 96.13 MHz on `ctrl_clk` (55c200d; 81.51
+  and 83.83 at grade 7), transmit link `core_clk` 136.63 and 137.78 MHz
+  and `tx_clk` 204.29 and 240.33 (d7bc600), receive link `core_clk`
+  110.98 MHz (88c06a2) and `rx_clk` 169.26 and 171.35 (bca1fb2).
+- Pin plan: 61 pins pass the check against the Trellis database (in
+  `make ci`).
 
 ### Known issues
 
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
-| Grade 7 not closed | `core_clk` 58.82 and 60.38 MHz, `ctrl_clk` 48.56 MHz on seed 1 (2f8b2bc) | the `core_clk` paths that leave little slack at grade 8 (the S5 forwarding of the coalescer pipeline), and the control CPU path on `ctrl_clk` (review row 99, changed at 55c200d and not yet routed at grade 7) |
-| Coalescer misses its out-of-context aim of 100 MHz | 97.59 and 87.30 MHz on seeds 1 and 2 at grade 8, 91.32 at grade 7 (8e430e5) | the loop from the context read through the S4 decision back to the context write (review row 81); the unit testbench does not reach the S4 generation check (row 80) |
-| `store_out_order` misses 2 us | 2,122.8 ns (9366e28) | the lines completed behind a store-out line wait for its reserved place while the store engine serves earlier commands; the Specification, Store-out wait, shows that no grant charge fixes it without costing the one-queue rates their target (review row 53) |
-| `hole_behind_four_queues` misses 2 us | 2,249.5 ns (c38e23d) | far records of four queues in turn miss both the cached and the parked far tail, so every line walks its list from the head; any fixed number of cached tails is defeated by holes in more queues (review rows 57 and 87) |
-| `rate_spread` below 50 M records/s | 31.98 M records/s (2b41fb7) | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit (review row 46); the first pass of each round waits for the output, and the overlapped scheduler jobs cost 0.6 M records/s (row 83) |
-| `rate_spread_random` below 50 M records/s | 43.4 M records/s (2b41fb7) | no grant rule exceeds 46.9 M records/s on random spread with the credit loop as built, 45.7 with the two-step verdict (review rows 56 and 57, Specification, Credit loop) |
-| Open review rows | rows 52, 54 and 55 | a line that waits for its gather can still be overtaken, three-slot lines of a queue in teardown stay counted, and a purge blocks the store engine in command order; a sixth teardown at once waits for one of the five that the engine holds |
-| Resources over the estimate | 172 DP16KD and 32,147 LUT4 cells (`make synth`, a4c9d38) against 147 EBR and 42,000 LUTs | the queue configuration RAM was not in the estimate, and the interrupt unit takes 8 EBR against 6 |
-| Register flush of one queue | built and tested (`Q_CONTROL[9]`, `flush_open_line`, `timeout_meets_flush`) | closing both grades with it is not reached, since neither grade is closed |
+| Grade 7 not closed | `core_clk` 74.47 and 73.73 MHz with rip-up (895a5b1); 67.99 and 69.29 MHz without it at 43916fd | the S5 forwarding of the coalescer pipeline, the credit unit's path from the frame done count (crossing about 100 tiles), the output queue read pointer, and the register bus decode shared by the control block and the interrupt unit (`runs/`, review rows 99 and 107) |
+| Coalescer out of context at grade 7 | 79.05 and 80.92 MHz (8db1bf8) against the aim of 100 | the S4 loop is still 9 to 10 LUT levels (review rows 81 and 103) |
+| `store_out_order` misses 2 us | 2,122.8 ns (9dbe9a8) | the output idles for the store-out's own time of about 20 cycles; a grant charge costs the one-queue rates their target, and store-outs served ahead of earlier commands (533851e) left the case unchanged (review rows 53, 100 and 101) |
+| `hole_behind_four_queues` misses 2 us | 2,233.5 ns (9dbe9a8) | far records of four queues in turn miss both cached far tails, so every line walks its list from the head (review rows 57 and 87) |
+| `rate_spread` below 50 M records/s | 32.98 M records/s (9dbe9a8) | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit, 35.7 with the writeback share and the training bursts (review rows 46 and 108); the slot forms of the grant rule (review row 107) took it from 31.94 |
+| `rate_spread_random` below 50 M records/s | 44.0 M records/s (9dbe9a8) | the Specification derives about 43.1 for any grant rule with the loop as built (review row 108), with the writeback share before the quiet wait of row 106; the run now exceeds that figure, so the ceiling must be derived again |
+| Open review rows | rows 52, 54, 55 and 101 | a line that waits for its gather can still be overtaken, three-slot lines of a queue in teardown stay counted, a purge blocks the store engine in command order, and the store-out's own time (above) |
+| Resources over the estimate | 48,920 LUT sites and 175 EBR (`make resources`, ca93934) against 42,000 and 147 | the line coalescer takes 31,792 LUT sites against 19,500 and 115 EBR against 92, and the queue configuration RAM was not in the estimate |
+| Writeback bound | 870 us with interrupts and 410 us without (39ef59f) | the quiet wait of row 106 lets a writeback follow a single line only after 12 cycles; 661 and 311 us before |
+| Register flush of one queue | built and tested (`Q_CONTROL[9]`, `flush_open_line`, `timeout_meets_flush`) | closed at grade 8 with it; grade 7 is not closed |
 | Assumed device figure | DELAYF tap 25 ps | not confirmed from the device documentation |
 
 The full lists of covered and uncovered review findings are in
