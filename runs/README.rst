@@ -226,3 +226,8 @@ congestion``.
      - the old band is over its fill limit; with the wider band seed 3
        meets every clock, seeds 2 and 4 miss core_clk at 74.99 and 74.52
        MHz on the credit unit, seed 1 was still routing
+   * - ``pnr_s8_9dbe9a8.rst``
+     - 9dbe9a8
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2 with rip-up
+     - without the store-out FIFO all four seeds meet every clock (core_clk
+       75.13 to 79.32 MHz), make bit packs seed 1
