@@ -103,12 +103,14 @@ module store_engine (
         .write_data(head_wdata), .read_addr(head_queue), .read_data(head_rdata)
     );
 
-    // The tail entry is trusted only while the head is not NONE
+    // Tail entry and the node before it ({known, none, entry}). Both are
+    // trusted only while the head is not NONE, and the previous node only
+    // while its known bit is set.
     reg          tail_write;
-    reg  [9:0]   tail_wdata;
-    wire [9:0]   tail_rdata;
+    reg  [21:0]  tail_wdata;
+    wire [21:0]  tail_rdata;
 
-    core_ram #(.WIDTH(10), .ADDR_BITS(11), .OUTPUT_REG(0)) far_tail_ram (
+    core_ram #(.WIDTH(22), .ADDR_BITS(11), .OUTPUT_REG(0)) far_tail_ram (
         .clk(clk), .write_enable(tail_write), .write_addr(head_queue),
         .write_data(tail_wdata), .read_addr(head_queue), .read_data(tail_rdata)
     );
@@ -636,46 +638,49 @@ module store_engine (
     // ------------------------------------------------------------------
     // Dispatcher and slow path
     // ------------------------------------------------------------------
-    localparam S_IDLE = 5'd0;
-    localparam S_FAR_HEAD = 5'd1;
-    localparam S_FAR_READ = 5'd2;
-    localparam S_FAR_EVAL = 5'd3;
-    localparam S_FAR_WRITE2 = 5'd4;
-    localparam S_FAR_OUT = 5'd5;
-    localparam S_JOIN_READ = 5'd6;
-    localparam S_JOIN_EVAL = 5'd7;
-    localparam S_JOIN_FREE = 5'd8;
-    localparam S_REF_GATHER = 5'd9;
-    localparam S_REF_HEAD = 5'd10;
-    localparam S_REF_READ = 5'd11;
-    localparam S_REF_EVAL = 5'd12;
-    localparam S_REF_OPEN = 5'd13;
-    localparam S_REF_DONE = 5'd14;
-    localparam S_TD_WIN = 5'd15;
-    localparam S_TD_HEAD = 5'd16;
-    localparam S_TD_READ = 5'd17;
-    localparam S_TD_EVAL = 5'd18;
-    localparam S_TD_DONE = 5'd19;
-    localparam S_WAIT_HEAD = 5'd20;
-    localparam S_FAR_INSERT = 5'd21;
-    localparam S_ROW_WAIT = 5'd22;
-    localparam S_ROW_HOLD = 5'd23;
-    localparam S_TAIL_READ = 5'd24;
-    localparam S_TAIL_EVAL = 5'd25;
-    localparam S_BG_WIN = 5'd26;
-    localparam S_BG_HEAD = 5'd27;
-    localparam S_BG_READ = 5'd28;
-    localparam S_BG_EVAL = 5'd29;
-    localparam S_BG_DONE = 5'd30;
-    localparam S_FAST = 5'd31;
+    localparam S_IDLE = 6'd0;
+    localparam S_FAR_HEAD = 6'd1;
+    localparam S_FAR_READ = 6'd2;
+    localparam S_FAR_EVAL = 6'd3;
+    localparam S_FAR_WRITE2 = 6'd4;
+    localparam S_FAR_OUT = 6'd5;
+    localparam S_JOIN_READ = 6'd6;
+    localparam S_JOIN_EVAL = 6'd7;
+    localparam S_JOIN_FREE = 6'd8;
+    localparam S_REF_GATHER = 6'd9;
+    localparam S_REF_HEAD = 6'd10;
+    localparam S_REF_READ = 6'd11;
+    localparam S_REF_EVAL = 6'd12;
+    localparam S_REF_OPEN = 6'd13;
+    localparam S_REF_DONE = 6'd14;
+    localparam S_TD_WIN = 6'd15;
+    localparam S_TD_HEAD = 6'd16;
+    localparam S_TD_READ = 6'd17;
+    localparam S_TD_EVAL = 6'd18;
+    localparam S_TD_DONE = 6'd19;
+    localparam S_WAIT_HEAD = 6'd20;
+    localparam S_FAR_INSERT = 6'd21;
+    localparam S_ROW_WAIT = 6'd22;
+    localparam S_ROW_HOLD = 6'd23;
+    localparam S_TAIL_READ = 6'd24;
+    localparam S_TAIL_EVAL = 6'd25;
+    localparam S_BG_WIN = 6'd26;
+    localparam S_BG_HEAD = 6'd27;
+    localparam S_BG_READ = 6'd28;
+    localparam S_BG_EVAL = 6'd29;
+    localparam S_BG_DONE = 6'd30;
+    localparam S_FAST = 6'd31;
+    localparam S_PREV_EVAL = 6'd32;
 
-    reg [4:0]   state;
-    reg [4:0]   after_head;
-    reg [4:0]   after_row;
+    reg [5:0]   state;
+    reg [5:0]   after_head;
+    reg [5:0]   after_row;
     reg [299:0] cmd;
     reg [11:0]  cur;
     reg [11:0]  prev;
     reg [9:0]   tail;
+    reg         tail_prev_ram_known;
+    reg [10:0]  tail_prev_ram;
     reg [43:0]  row;
     reg [43:0]  prev_row;
     reg [43:0]  next_row;
@@ -831,6 +836,15 @@ module store_engine (
         set_next = {r[43:12], next};
     endfunction
 
+    // Tail word after a run join: the run is the new tail, whose previous
+    // node is not known, or the run is now the node before the tail
+    function [21:0] tail_moved;
+        input       run_is_tail;
+        input [9:0] run;
+        input [9:0] old_tail;
+        tail_moved = run_is_tail ? {1'b0, 11'h400, run} : {1'b1, 1'b0, run, old_tail};
+    endfunction
+
     // Written bits of a run inside the window
     function [6:0] run_bits;
         input [13:0] first;
@@ -882,6 +896,9 @@ module store_engine (
     wire tail_beyond = (rec_dist > tail_dist);
     wire tail_join = ~tail_prev[11] & (tail_prev_row[43:42] == ROW_RUN) &
                      (tail_prev_row[25:12] == rec_prev);
+
+    // Run join of a tail line completed from the stored previous node
+    wire prev_join = ~tail_prev_ram[10] & (row_kind == ROW_RUN) & (row_last == rec_prev);
 
     // The link write of a fast decision waits while the reader issues, and
     // the next decision waits until it has landed
@@ -1003,8 +1020,10 @@ module store_engine (
             head_queue <= 11'd0;
             head_wdata <= 12'd0;
             tail_write <= 1'b0;
-            tail_wdata <= 10'd0;
+            tail_wdata <= 22'd0;
             tail <= 10'd0;
+            tail_prev_ram_known <= 1'b0;
+            tail_prev_ram <= 11'd0;
             far_push <= 1'b0;
             far_bits <= 72'd0;
             cur <= NONE;
@@ -1219,7 +1238,7 @@ module store_engine (
                             tail_dirty <= 1'b1;
                             if (tail_join) begin
                                 tail_write <= 1'b1;
-                                tail_wdata <= tail_prev[9:0];
+                                tail_wdata <= {1'b0, 11'h400, tail_prev[9:0]};
                                 tail_entry <= tail_prev[9:0];
                                 tail_row <= {tail_prev_row[43:26], rec_line, tail_row[11:0]};
                                 tail_prev_known <= 1'b0;
@@ -1232,7 +1251,7 @@ module store_engine (
                             fsm_row_addr <= tail_entry;
                             fsm_row_wdata <= set_next(tail_row, {2'b00, k_head});
                             tail_write <= 1'b1;
-                            tail_wdata <= k_head;
+                            tail_wdata <= {1'b1, 1'b0, tail_entry, k_head};
                             tail_prev <= {2'b00, tail_entry};
                             tail_prev_row <= set_next(tail_row, {2'b00, k_head});
                             tail_prev_known <= 1'b1;
@@ -1264,8 +1283,18 @@ module store_engine (
                 S_FAR_HEAD: begin
                     prev <= NONE;
                     cur <= head_rdata;
-                    tail <= tail_rdata;
-                    state <= head_rdata[11] ? S_FAR_READ : S_TAIL_READ;
+                    tail <= tail_rdata[9:0];
+                    tail_prev_ram <= tail_rdata[20:10];
+                    tail_prev_ram_known <= tail_rdata[21];
+                    if (head_rdata[11]) begin
+                        state <= S_FAR_READ;
+                    end else if (fsm_ready) begin
+                        fsm_row_addr <= tail_rdata[9:0];
+                        state <= S_ROW_WAIT;
+                        after_row <= S_TAIL_EVAL;
+                    end else begin
+                        state <= S_TAIL_READ;
+                    end
                 end
 
                 S_TAIL_READ: begin
@@ -1285,7 +1314,7 @@ module store_engine (
                         far_push <= 1'b1;
                         far_bits <= far_event(1'b1, k_queue, k_index);
                         tail_write <= 1'b1;
-                        tail_wdata <= k_head;
+                        tail_wdata <= {1'b1, 1'b0, tail, k_head};
                         row <= set_next(row_q, {2'b00, k_head});
                         cur <= {2'b00, tail};
                         state <= S_FAR_WRITE2;
@@ -1312,9 +1341,49 @@ module store_engine (
                         tail_entry <= tail;
                         tail_row <= {row_q[43:26], row_q[25:22] | rec_bit, k_head, row_q[11:0]};
                         tail_prev_known <= 1'b0;
+                    end else if (row_kind == ROW_NODE && row_same && !row_slot_taken &&
+                                 tail_prev_ram_known) begin
+                        // Read the node before the tail for the run join,
+                        // unless the tail is the head
+                        row <= row_q;
+                        fsm_row_addr <= tail_prev_ram[9:0];
+                        state <= tail_prev_ram[10] ? S_PREV_EVAL : S_ROW_WAIT;
+                        after_row <= S_PREV_EVAL;
                     end else begin
                         state <= S_FAR_READ;
                     end
+                end
+
+                // Complete the tail line as the cached path does: the node
+                // row stays in the link RAM for the reader, and the run that
+                // replaces it is kept in the tail registers
+                S_PREV_EVAL: begin
+                    job_valid <= 1'b1;
+                    job_head <= tail;
+                    job_count <= ones(row[25:22]);
+                    job_node <= 1'b1;
+                    job_free_node <= prev_join;
+                    job_extra <= 1'b1;
+                    job_extra_entry <= k_head;
+                    job_extra_slot <= k_slot;
+                    three_down <= 1'b1;
+                    full_up <= 1'b1;
+                    far_push <= 1'b1;
+                    far_bits <= far_event(1'b1, k_queue, k_index);
+                    tail_valid <= 1'b1;
+                    tail_dirty <= 1'b1;
+                    tail_queue <= k_queue;
+                    tail_prev_known <= 1'b0;
+                    if (prev_join) begin
+                        tail_write <= 1'b1;
+                        tail_wdata <= {1'b0, 11'h400, tail_prev_ram[9:0]};
+                        tail_entry <= tail_prev_ram[9:0];
+                        tail_row <= {row_q[43:26], rec_line, row[11:0]};
+                    end else begin
+                        tail_entry <= tail;
+                        tail_row <= run_row(rec_line, rec_line, row[11:0]);
+                    end
+                    state <= S_IDLE;
                 end
 
                 S_FAR_READ: begin
@@ -1404,9 +1473,12 @@ module store_engine (
                         fsm_row_wdata <= node_row(k_slot, rec_line, rec_bit, 10'd0, cur);
                         far_push <= 1'b1;
                         far_bits <= far_event(1'b1, k_queue, k_index);
-                        if (cur[11]) begin
+                        if (cur[11] || cur[9:0] == tail) begin
                             tail_write <= 1'b1;
-                            tail_wdata <= k_head;
+                            tail_wdata <= cur[11] ? {1'b1, prev[11], prev[9:0], k_head} :
+                                                    {1'b1, 1'b0, k_head, tail};
+                        end
+                        if (cur[11]) begin
                             tail_valid <= 1'b1;
                             tail_queue <= k_queue;
                             tail_entry <= k_head;
@@ -1453,14 +1525,15 @@ module store_engine (
                             fsm_row_wdata <= {prev_row[43:26], next_row[25:12], next_row[11:0]};
                             fsm_free_entry <= cur[9:0];
                             free_step <= 2'd2;
-                            tail_write <= next_row[11];
+                            tail_write <= next_row[11] | (next_row[9:0] == tail);
+                            tail_wdata <= tail_moved(next_row[11], prev[9:0], tail);
                         end else begin
                             fsm_row_wdata <= {prev_row[43:26], rec_line, row[11:0]};
                             fsm_free_entry <= cur[9:0];
                             free_step <= 2'd1;
-                            tail_write <= row[11];
+                            tail_write <= row[11] | (row[9:0] == tail);
+                            tail_wdata <= tail_moved(row[11], prev[9:0], tail);
                         end
-                        tail_wdata <= prev[9:0];
                         fsm_row_addr <= prev[9:0];
                         fsm_free <= 1'b1;
                     end else if (next_valid && next_row[43:42] == ROW_RUN &&
@@ -1469,8 +1542,8 @@ module store_engine (
                         fsm_row_addr <= cur[9:0];
                         fsm_free <= 1'b1;
                         fsm_free_entry <= row[9:0];
-                        tail_write <= next_row[11];
-                        tail_wdata <= cur[9:0];
+                        tail_write <= next_row[11] | (next_row[9:0] == tail);
+                        tail_wdata <= tail_moved(next_row[11], cur[9:0], tail);
                     end else begin
                         fsm_row_wdata <= run_row(rec_line, rec_line, row[11:0]);
                         fsm_row_addr <= cur[9:0];
@@ -1510,6 +1583,7 @@ module store_engine (
                 S_REF_HEAD: begin
                     if (!job_valid && fsm_ready) begin
                         cur <= head_rdata;
+                        tail <= tail_rdata[9:0];
                         state <= S_REF_READ;
                     end
                 end
@@ -1584,10 +1658,14 @@ module store_engine (
                         state <= S_REF_READ;
                 end
 
+                // The tail has no node before it once the refill has taken
+                // every node ahead of it
                 S_REF_DONE: begin
                     if (fsm_ready) begin
                         head_write <= 1'b1;
                         head_wdata <= cur;
+                        tail_write <= ~cur[11] & (cur[9:0] == tail);
+                        tail_wdata <= {1'b1, 11'h400, tail};
                         fsm_eop <= 1'b1;
                         fsm_settle <= {refill_three, 1'b0};
                         state <= S_IDLE;
@@ -1728,7 +1806,7 @@ module store_engine (
     reg [179:0] desc_next;
     always @(*) begin
         case (state)
-            S_FAR_EVAL, S_FAST:
+            S_FAR_EVAL, S_FAST, S_PREV_EVAL:
                 desc_next = describe(MODE_GM, k_queue, k_gen, rec_line, k_k, 1'b0, 2'd0,
                                      c_record) | SETTLE_FULL;
             S_REF_GATHER:

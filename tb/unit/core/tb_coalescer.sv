@@ -618,11 +618,97 @@ module tb_coalescer;
         end
     endtask
 
+    // Engine cycles by step while a far case runs
+    reg     engine_watch = 1'b0;
+    integer engine_steps [0:9];
+    integer engine_lines = 0;
+    integer step_index;
+    initial for (step_index = 0; step_index < 10; step_index = step_index + 1) engine_steps[step_index] = 0;
+
+    function integer engine_step(input [5:0] state, input [5:0] after_row, input [5:0] after_head);
+        case (state)
+            6'd31: engine_step = 1;
+            6'd1, 6'd24, 6'd25: engine_step = 2;
+            6'd20: engine_step = after_head == 6'd1 ? 2 : 8;
+            6'd2, 6'd3: engine_step = 3;
+            6'd21: engine_step = 4;
+            6'd4: engine_step = 5;
+            6'd5, 6'd32: engine_step = 6;
+            6'd6, 6'd7, 6'd8: engine_step = 7;
+            6'd22, 6'd23: engine_step = after_row == 6'd25 ? 2 : after_row == 6'd3 ? 3 :
+                                        after_row == 6'd6 ? 7 : after_row == 6'd32 ? 6 : 8;
+            6'd0: engine_step = 0;
+            default: engine_step = 8;
+        endcase
+    endfunction
+
+    always @(posedge core_clk) begin
+        if (engine_watch && !core_rst) begin
+            step_index = engine_step(dut.store.state, dut.store.after_row, dut.store.after_head);
+            if (step_index == 0 && !dut.store.cmd_empty) step_index = 9;
+            engine_steps[step_index] = engine_steps[step_index] + 1;
+            if (dut.store.full_up) engine_lines = engine_lines + 1;
+        end
+    end
+
+    task report_engine_steps(input integer records);
+        begin
+            $display("tb_coalescer: engine cycles per far record: fast %0.2f, tail read %0.2f, walk %0.2f, insert %0.2f, write back %0.2f",
+                     engine_steps[1] * 1.0 / records, engine_steps[2] * 1.0 / records,
+                     engine_steps[3] * 1.0 / records, engine_steps[4] * 1.0 / records,
+                     engine_steps[5] * 1.0 / records);
+            $display("tb_coalescer: engine cycles per completed far line (%0d lines): walk %0.2f, completion %0.2f, run join %0.2f",
+                     engine_lines, engine_steps[3] * 1.0 / (engine_lines > 0 ? engine_lines : 1),
+                     engine_steps[6] * 1.0 / (engine_lines > 0 ? engine_lines : 1),
+                     engine_steps[7] * 1.0 / (engine_lines > 0 ? engine_lines : 1));
+            $display("tb_coalescer: engine idle with a command %0d, other steps %0d, idle %0d cycles",
+                     engine_steps[9], engine_steps[8], engine_steps[0]);
+            for (step_index = 0; step_index < 10; step_index = step_index + 1) engine_steps[step_index] = 0;
+            engine_lines = 0;
+        end
+    endtask
+
+    // Check the stored tail of a far list and the node before it against
+    // the list in the link RAM as the engine decides a far record from the
+    // tail row. Every row of that queue is written back by then.
+    integer tail_checks = 0;
+    reg [11:0] walk_entry;
+    reg [11:0] walk_last;
+    reg [11:0] walk_before;
+    integer    walk_steps;
+
+    always @(posedge core_clk) begin
+        if (!core_rst && dut.store.state == 6'd25) begin
+            walk_entry = dut.store.far_head_ram.cells[dut.store.head_queue];
+            walk_last = 12'h800;
+            walk_before = 12'h800;
+            walk_steps = 0;
+            while (!walk_entry[11] && walk_steps < 1100) begin
+                walk_before = walk_last;
+                walk_last = walk_entry;
+                walk_entry = dut.store.link_ram.cells[walk_entry[9:0]][11:0];
+                walk_steps = walk_steps + 1;
+            end
+            tail_checks = tail_checks + 1;
+            if (walk_steps >= 1100)
+                complain("far list without an end", dut.store.head_queue, walk_steps);
+            else if (dut.store.tail != walk_last[9:0])
+                complain("stored far tail is not the last node", dut.store.head_queue,
+                         dut.store.tail);
+            else if (dut.store.tail_prev_ram_known &&
+                     (dut.store.tail_prev_ram[10] != walk_before[11] ||
+                      (!walk_before[11] && dut.store.tail_prev_ram[9:0] != walk_before[9:0])))
+                complain("stored node before the far tail is wrong", dut.store.head_queue,
+                         dut.store.tail_prev_ram[9:0]);
+        end
+    end
+
     // Report cycles per record of the last list
     real cycles_per_record;
     localparam real FAR_ORDER_LIMIT = 3.5;
     localparam real FAR_TWO_LIMIT = 4.0;
     localparam real FAR_TURN_LIMIT = 10.0;
+    localparam real FAR_FOUR_LIMIT = 100.0;
     task report_rate(input [8*48-1:0] name);
         begin
             cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
@@ -1153,6 +1239,37 @@ module tb_coalescer;
         expect_equal("store entries left", store_used, 0);
         expect_equal("rejected records", rejected, 0);
 
+        // Far records of four queues in turn behind a hole in line 0, one
+        // record of each queue at a time, so that no cached tail holds
+        $display("tb_coalescer: far records of four queues in turn, lines 1 to 60 behind a hole");
+        clear_counts;
+        for (q = 2044; q < 2048; q = q + 1) enable_queue(q, 10);
+        for (n = 0; n < 3; n = n + 1)
+            for (q = 2044; q < 2048; q = q + 1) add(q, n, 0, 1);
+        for (n = 4; n < 32; n = n + 1)
+            for (q = 2044; q < 2048; q = q + 1) add(q, n, 0, 1);
+        run_list; settle(100);
+        clear_counts;
+        engine_watch = 1'b1;
+        for (n = 32; n < 244; n = n + 1)
+            for (q = 2044; q < 2048; q = q + 1) add(q, n, 0, 1);
+        run_list; settle(100);
+        engine_watch = 1'b0;
+        cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
+        $display("tb_coalescer: far records of four queues, %0d in %0d cycles, %0.3f cycles per record%0s",
+                 list_count, last_accept - first_accept + 1, cycles_per_record,
+                 cycles_per_record <= FAR_FOUR_LIMIT ? "" : ", ABOVE THE LIMIT");
+        if (cycles_per_record > FAR_FOUR_LIMIT) errors = errors + 1;
+        report_engine_steps(list_count);
+        expect_equal("far lines out before the holes", images, 4 * 53);
+        for (q = 2044; q < 2048; q = q + 1) add(q, 3, 0, 1);
+        run_list; settle(200);
+        check_landed("far records of four queues", 2044, 2047);
+        for (q = 2044; q < 2048; q = q + 1)
+            expect_equal("written index after four queues in turn", written[q], 244);
+        expect_equal("store entries left", store_used, 0);
+        expect_equal("rejected records", rejected, 0);
+
         // Duplicates and stale records
         $display("tb_coalescer: duplicates, stale and out of range");
         clear_counts;
@@ -1397,6 +1514,11 @@ module tb_coalescer;
                  order_checked, paced_closest);
         $display("tb_coalescer: paced starts in the engine at least %0d cycles apart",
                  pace_start_closest);
+        $display("tb_coalescer: stored far tails checked %0d times", tail_checks);
+        if (tail_checks < 100) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR stored far tails too rarely read to check them");
+        end
 
         if (errors == 0) $display("tb_coalescer: PASS");
         else $display("tb_coalescer: FAIL, %0d errors", errors);
