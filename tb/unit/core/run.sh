@@ -87,8 +87,10 @@ plant no_single_correction secded_correct.v \
     "assign data = raw ^ flip;" \
     "assign data = raw;"
 plant no_far_tail store_engine.v \
-    "state <= head_rdata[11] ? S_FAR_READ : S_TAIL_READ;" \
-    "state <= S_FAR_READ;"
+    "if (head_rdata[11]) begin
+                        state <= S_FAR_READ;" \
+    "if (1'b1) begin
+                        state <= S_FAR_READ;"
 plant no_order_hold coalescer_pipe.v \
     "wire         order_defer = s4[654] & ~order_room & (in_pend != 4'd0);" \
     "wire         order_defer = 1'b0;"
@@ -144,6 +146,12 @@ plant park_over_newer_row store_engine.v \
 plant short_tail_join store_engine.v \
     "tail_row <= {tail_prev_row[43:26], rec_line, tail_row[11:0]};" \
     "tail_row <= {tail_prev_row[43:26], rec_prev, tail_row[11:0]};"
+plant no_stored_prev_node store_engine.v \
+    "tail_prev_ram_known <= tail_rdata[21];" \
+    "tail_prev_ram_known <= 1'b0;"
+plant stale_prev_after_refill store_engine.v \
+    "tail_write <= ~cur[11] & (cur[9:0] == tail);" \
+    "tail_write <= 1'b0;"
 plant lost_displaced_write store_engine.v \
     "fsm_row_write <= fsm_row_write & rd_issue_now;" \
     "fsm_row_write <= 1'b0;"

@@ -708,7 +708,7 @@ module tb_coalescer;
     localparam real FAR_ORDER_LIMIT = 3.5;
     localparam real FAR_TWO_LIMIT = 4.0;
     localparam real FAR_TURN_LIMIT = 10.0;
-    localparam real FAR_FOUR_LIMIT = 100.0;
+    localparam real FAR_FOUR_LIMIT = 10.5;
     task report_rate(input [8*48-1:0] name);
         begin
             cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
@@ -1267,6 +1267,32 @@ module tb_coalescer;
         check_landed("far records of four queues", 2044, 2047);
         for (q = 2044; q < 2048; q = q + 1)
             expect_equal("written index after four queues in turn", written[q], 244);
+        expect_equal("store entries left", store_used, 0);
+        expect_equal("rejected records", rejected, 0);
+
+        // Changes of the node before a far tail by the slow path: a refill
+        // that takes every node ahead of the tail, a node inserted before
+        // the tail, and a line before the tail completed by a walk
+        $display("tb_coalescer: node before the far tail after a refill, an insert and a walk");
+        clear_counts;
+        enable_queue(2046, 10);
+        for (n = 0; n < 3; n = n + 1) add(2046, n, 0, 1);
+        for (n = 4; n < 32; n = n + 1) add(2046, n, 0, 1);
+        add(2046, 32, 0, 1); add(2046, 80, 0, 1);
+        run_list; settle(100);
+        add(2046, 3, 0, 1);
+        run_list; settle(200);
+        add(2046, 81, 0, 1); add(2046, 82, 0, 1);
+        add(2046, 76, 0, 1); add(2046, 77, 0, 1);
+        add(2046, 83, 0, 1);
+        add(2046, 84, 0, 1);
+        add(2046, 78, 0, 1); add(2046, 79, 0, 1);
+        add(2046, 85, 0, 1); add(2046, 86, 0, 1); add(2046, 87, 0, 1);
+        run_list; settle(100);
+        for (n = 33; n < 76; n = n + 1) add(2046, n, 0, 1);
+        run_list; settle(200);
+        check_landed("node before the far tail", 2046, 2046);
+        expect_equal("written index after the far tail cases", written[2046], 88);
         expect_equal("store entries left", store_used, 0);
         expect_equal("rejected records", rejected, 0);
 
