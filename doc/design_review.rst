@@ -700,9 +700,11 @@ they pass at present or not, and a failing case stays listed as a miss.
        in the registers (Line coalescer, Store engine). A far line of this
        case takes 9 engine cycles instead of about 53, so the 8 frames
        granted before the first far record no longer hold lines 8 to 14
-       past the limit. A far record that misses the cache, walks its list
+       past the limit. A far record that misses the cache is decided at
+       the tail of its list from the far tail table, which also holds the
+       element before the tail (row 87). A far record that walks its list
        or meets a refill is still covered by the calibrated charge alone
-       (rows 57 and 87).
+       (row 57).
      - Top level: ``hole_behind_queue`` (1,653.0 ns at 57be642, 5,237.1
        ns at e1bcf02), ``store_full_in_order``. Unit: ``tb_coalescer`` far
        lines filled in order behind a hole (3.36 cycles per record against
@@ -885,20 +887,25 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Top level: ``rate_spread_random`` (a listed miss).
    * - 57
      - The far path charge cannot be derived as a bound
-     - A far record at the tail of its list takes 8 engine cycles and 12
-       more when it completes its line, and a record that walks a list of
-       up to 1,024 nodes takes 4 cycles for each node passed. A general
-       record can land far with no earlier sign than its own distance in
-       S3, so a bound must charge every general record in flight from its
-       grant. At the tail cost alone that is 84 units a record, one
-       general frame at a time, and ``rate_last_late``, whose frames are
-       all general, falls from 51 to about 9 M records/s.
+     - A far record at the tail of its list takes 7 engine cycles, or 9
+       when it completes its line and about 9 more before the next slow
+       path while the reader reads the line, and a record that walks a
+       list of up to 1,024 nodes takes 4 cycles for each node passed. A
+       general record can land far with no earlier sign than its own
+       distance in S3, so a bound must charge every general record in
+       flight from its grant. At the tail cost alone that is 77 units a
+       record, one general frame at a time, and ``rate_last_late``, whose
+       frames are all general, falls from 51 to about 9 M records/s.
      - high
      - None in the grant rule. The calibrated charge of row 47 stays. The
-       cached far tail of row 47 lets ``hole_behind_queue`` pass, but a
-       record that misses the cache or walks its list is still not bounded
-       (Specification, Far path charge).
-     - Top level: ``hole_behind_queue``, ``rate_last_late``.
+       cached far tail of row 47 and the element before the tail in the
+       far tail table (row 87) keep every record at or beyond the tail of
+       its list from walking it, and the charge of 44 units is above their
+       cost for any number of queues, but a record that walks its list or
+       meets a refill is still not bounded (Specification, Far path
+       charge).
+     - Top level: ``hole_behind_queue``, ``hole_behind_four_queues``,
+       ``rate_last_late``.
    * - 58
      - The first pass of a round-robin spread waits for the output
      - In ``rate_spread`` the first pass of a round opens 128 empty lines
@@ -1354,20 +1361,25 @@ they pass at present or not, and a failing case stays listed as a miss.
        first far lines (9 and 10) of both queues for up to 4,557.1 ns at
        57be642.
      - high
-     - Partly fixed. A second set of tail registers parks the tail of one
-       more queue and swaps it in with one cycle (Line coalescer, Store
-       engine), so two queues in turn pass at 1,893.0 ns and three at
-       1,709.3 ns (c38e23d). With four queues in turn every record misses
-       both tails, and under the calibrated charge of row 47 every line of
-       the last queue takes about 2.15 us. Any fixed number of cached
-       tails is defeated by holes in more queues, so that case has no fix
-       yet (row 57).
+     - A second set of tail registers parks the tail of one more queue and
+       swaps it in with one cycle (Line coalescer, Store engine), so two
+       queues in turn pass at 1,893.0 ns (c38e23d). Any fixed number of
+       cached tails is defeated by holes in more queues, so the far tail
+       table also holds the element before each tail (Line coalescer,
+       Reorder store). The slow path decides a record at or beyond the tail
+       from the table and the tail row, and completes the tail line from
+       the element before the tail as the cached path does, without a
+       walk. A far line of four queues in turn takes about 39 engine cycles
+       instead of 54, whatever the number of queues, and three queues in
+       turn pass at 1,288.3 ns and four at 1,552.6 ns (77fd3bd, against
+       1,721.3 and 2,233.5 ns at 51b4f87). The table takes one more EBR.
      - Top level: ``hole_behind_two_queues``, ``hole_behind_three_queues``
-       and ``hole_behind_four_queues`` (a listed miss at 2,249.5 ns). Unit:
-       ``tb_coalescer`` far records of two queues in turn (3.57 cycles per
-       record against a limit of 4) and of three queues (5.11 against
-       10), with the planted faults ``no_far_tail``, ``no_parked_tail``
-       and ``park_over_newer_row``.
+       and ``hole_behind_four_queues``. Unit: ``tb_coalescer`` far records
+       of two queues in turn (3.57 cycles per record against a limit of 4),
+       of three queues (4.78 against 10) and of four queues in turn behind
+       a hole (9.75 against 10.5, 13.59 with the walk), with the planted
+       faults ``no_far_tail``, ``no_parked_tail``, ``park_over_newer_row``
+       and ``no_stored_prev_node``.
    * - 88
      - The record bound feeds the cached far tail in bursts
      - The far lines of one queue fill in ring order at the cached tail.
@@ -1770,3 +1782,46 @@ they pass at present or not, and a failing case stays listed as a miss.
        register.
      - Unit: ``tb_tx_link`` with every planted fault. Top level: the short
        run. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.
+   * - 112
+     - The element before a far tail goes stale when the slow path changes
+       the list ahead of the tail
+     - Queue 2046 has far nodes of lines 8 and 20. Line 0 completes and the
+       refill opens line 8 from the far list, so node 20 is head and tail,
+       while the tail table still names the entry of node 8, now a record
+       of the open line. In the same way a walk that completes line 19
+       joins it into the run of line 20 right before the tail node 21 and
+       returns the run's entry. The record that completes the tail line
+       then reads a returned entry as the element before the tail, and a
+       join with it loses the lines of the real run (with the join fault
+       planted, the written index of the case stops at 84 of 88).
+     - high
+     - Every change of a far list that moves its tail or the element
+       before the tail writes the tail table in the same step: a node
+       appended, a node inserted right before the tail, a join that makes
+       a run the tail or moves the run before the tail, and a refill that
+       takes every element ahead of the tail (Line coalescer, Reorder
+       store). Where the element is not at hand it is marked not known,
+       and the record that completes the tail line then walks the list.
+     - Unit: ``tb_coalescer`` case of the node before the far tail after a
+       refill, an insert and a walk, and the stored tail and the element
+       before it checked against the link RAM at every slow-path tail read,
+       with the planted faults ``stale_prev_after_refill``,
+       ``stale_prev_after_insert`` and ``stale_prev_after_join``.
+   * - 113
+     - A completed far line holds the next slow path until the reader is
+       idle
+     - In the unit case of four queues in turn behind a hole, a far record
+       takes 1 cycle to be taken, 2.80 cycles in the cached-tail state, 4.55
+       for the tail read, 0.75 for a second link write and 0.74 for the
+       completion, on average (77fd3bd). The slow path and the write-back
+       of a dropped tail wait until the reader is idle, so the record after
+       a completed line waits for the reads of that line, about 8 of the 39
+       cycles of a line.
+     - low
+     - None. ``hole_behind_four_queues`` passes at 1,552.6 ns. Letting the
+       slow path read the link RAM beside a reader job would need every
+       slow-path read and write to yield the link port to the reader, and
+       the write-back of a completed tail run must wait for the reader in
+       any case, because the job reads the node row of the same entry.
+     - Unit: ``tb_coalescer`` four queues in turn, with the engine cycles
+       printed by step.

@@ -957,8 +957,9 @@ Traffic without far lines never sets ``far_busy``, so one queue in order,
 the late last record and reversed groups keep their rates. The charge of
 44 units a record was calibrated on the far path before the tail was
 cached and is kept. A record at the cached tail now needs about a quarter
-of it, and the rest covers the records that miss the cache (8 cycles at
-the tail) and the refills of ``store_full_in_order``. The charge is still
+of it, and the rest covers the records that miss the cache (7 cycles at
+the tail, 9 for the record that completes the line) and the refills of
+``store_full_in_order``. The charge is still
 not a bound, and it stays out of the argument under Late counts and exact
 counts, since a far path that turns busy raises the charge without a
 grant. A far insert that walks the list takes 4 cycles per node passed,
@@ -970,20 +971,49 @@ started. At 3.36 cycles per record those 32 records take about 108 cycles
 (1.4 us) in the engine, and the case passes with a worst line latency of
 1,653.0 ns, against 5,237.1 ns before the cache. With the parked tail,
 two queues that fill their far lines in turn (``hole_behind_two_queues``)
-pass at 1,893.0 ns, and three at 1,709.3 ns, where the far records of one
-queue in three miss. With four queues in turn every record misses both
-tails and takes the slow path, about 55 cycles a line as before the
-cache, and ``hole_behind_four_queues`` misses the limit at 2,249.5 ns on
-every line of its last queue, so the calibrated charge does not cover
-that pattern (review row 87). These figures are from ``make -C tb
-verilator`` at c38e23d.
+pass at 1,893.0 ns (c38e23d). These figures are from ``make -C tb
+verilator``.
+
+With three or more queues in turn the records of each queue miss both
+cached tails. The slow path then decides a record at or beyond the tail of
+its list from the far tail table and the tail row, and the record that
+completes the tail line from the element before the tail, which the table
+also holds, so no such record walks the list. A far line of four queues in
+turn takes about 39 engine cycles, 9.75 core cycles per record in the unit
+testbench, against 54 with the walk (13.59 per record). The charge of 44
+units (13.2 cycles) a record is above that cost for any number of queues,
+although it is still not a bound (see below). The table gives the cases
+before and after the tail table held the element before the tail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``make -C tb``), worst line latency
+     - Walk to complete a line (51b4f87)
+     - Element before the tail stored (77fd3bd)
+   * - ``hole_behind_queue``
+     - 1,677.0 ns
+     - 1,677.0 ns
+   * - ``hole_behind_two_queues``
+     - 1,845.0 ns
+     - 1,845.0 ns
+   * - ``hole_behind_three_queues``
+     - 1,721.3 ns
+     - 1,288.3 ns
+   * - ``hole_behind_four_queues``
+     - 2,233.5 ns (a miss)
+     - 1,552.6 ns
+   * - ``store_full_in_order``
+     - 850.0 ns
+     - 850.0 ns
 
 A charge derived as a bound would have to start at the grant. The engine
 table of Line coalescer, Store engine gives the worst cycles. Any far
 record can miss the cached tail, because the records of another queue or
 a refill drop it. A record that misses and lands at the tail of its list
-takes 8 engine cycles and 12 more when it completes the line, so at least
-20 cycles (267 ns, 67 output units) are owed for every record that can
+takes 7 engine cycles. The record that completes the line takes 9 and
+keeps the next slow path waiting about 9 more for the reader, so up to
+18 cycles (240 ns, 60 output units) are owed for any record that can
 become far. A record that walks
 the list takes 4 cycles for every node passed, and a list can hold up to
 1,024 nodes, so a single record can take more than 4,000 cycles. A refill
@@ -991,16 +1021,16 @@ adds up to 60 cycles for every advance of a queue with a far list. Nothing
 marks a record as far before S3 computes its distance, and a general
 record can land far from its open line with no earlier record of its
 queue. A bound therefore has to charge every general record in flight as
-a far record from its grant. Even at the tail cost alone that is 67 + 17 =
-84 units a record, so the rule would allow one general frame (336 units)
+a far record from its grant. Even at the tail cost alone that is 60 + 17 =
+77 units a record, so the rule would allow one general frame (308 units)
 at a time, about 4 records per credit loop of 450 ns, 9 M records/s.
 Every frame of ``rate_last_late`` and three quarters of those of
 ``rate_reversed`` are general (56a499f), so both would fall from 51 to
 about 9 M records/s. No grant rule can both bound the far path and keep
 those rates. The cached tail brings records that fill a far list in ring
 order close to the rate of the pipeline, which is what
-``hole_behind_queue`` needs. A far record that misses the cache, walks the
-list or meets a refill is still only covered by the calibrated charge.
+``hole_behind_queue`` needs. A far record that walks the list or meets a
+refill is still only covered by the calibrated charge.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ output stream. It also holds the queue configuration registers and
    * - reorder store
      - data 1,024 x 144 (8 EBR), links 1,024 x 44 (3 EBR), free list
        1,024 x 10 (1 EBR), far heads 2,048 x 12 (2 EBR), far tails
-       2,048 x 10 (2 EBR)
+       2,048 x 22 (3 EBR)
      - early records, far line nodes and runs of written lines
    * - store engine
      - staging registers
@@ -750,9 +750,56 @@ hand.
 
 Each queue's far list is a chain of far line nodes and run marks in
 ascending distance from the open line, with its head in the far head table
-and its last element in the far tail table. The tail entry is trusted only
-while the head is not NONE, so a teardown, purge or refill that empties the
-list need not write it. Runs are joined whenever a line between two of them
+and its last element in the far tail table. The tail table also holds the
+element before the tail, so that the record that completes the tail line
+can join the run before it without walking the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Far tail table
+     - Bits
+   * - tail entry
+     - [9:0]
+   * - element before the tail
+     - [19:10] entry, [20] set when the tail is the head
+   * - known
+     - [21] set when [20:10] hold the element before the tail
+
+The whole word is trusted only while the head is not NONE, so a teardown,
+purge or refill that empties the list need not write it. Every change of
+the list that moves its tail or the element before the tail writes the
+word in the same step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Tail
+     - Element before the tail
+   * - new node behind the tail, or the first node of an empty list
+     - the new node
+     - the old tail, or none
+   * - new node inserted right before the tail
+     - unchanged
+     - the new node
+   * - tail line completed and joined to the run before it
+     - that run
+     - not known
+   * - line completed by a walk, joined into a run that ends the list
+     - that run
+     - not known
+   * - line completed by a walk, joined into a run right before the tail
+     - unchanged
+     - that run (the entry that holds it after the join)
+   * - refill that takes every element ahead of the tail
+     - unchanged
+     - none
+
+A tail line completed without a join turns the tail node into a run in
+place, so neither entry changes. The element before the tail is needed only
+while the tail is a node, so it is left unknown whenever a run becomes the
+tail. Runs are joined whenever a line between two of them
 is written, so two runs are never adjacent. A record only leaves an entry
 behind while it waits, and a run mark takes over the entry of the node that
 completed it, so every record raises ``store_used`` by at most one.
@@ -812,12 +859,23 @@ far record of that queue swaps the two sets in one cycle and is then
 decided as above, so the far records of two queues in turn take one cycle
 more each. A far record of a third queue moves the cached tail into the
 parked set, whose old tail is first written back if it is newer than the
-link RAM, and takes the slow path from the far head and tail tables. A
-far record that its cached tail cannot decide drops that tail and takes
-the slow path too, and so does a record that completes the tail node
-while the element before it is not known. The slow path loads the cached
-set again when its result is a new tail node or a record added to the
-tail node. A refill, teardown, purge and every step of the teardown job drop
+link RAM, and takes the slow path. A far record that its cached tail
+cannot decide drops that tail and takes the slow path too.
+
+The slow path reads the far head and tail tables in the second cycle after
+the engine takes the command. Every table write of the command before has
+landed by then, so the read needs no bypass. The tail row is read in the
+same cycle, and a record beyond the tail or for an empty slot of the tail
+node is decided from it. A record that completes the tail node reads the
+element before the tail from the link RAM next and is completed as at the
+cached tail: the node row stays in the link RAM for the reader, and the run
+that replaces it, or the run before it extended by one line, is loaded into
+the cached set. A far record at or beyond the tail of its list therefore
+never walks the list, however many queues take turns. The slow path loads
+the cached set again when its result is a new tail node, a record added to
+the tail node or a completed tail line. A record whose line lies before the
+tail, or that completes the tail node while the element before it is not
+known, walks the list from the head. A refill, teardown, purge and every step of the teardown job drop
 both tails before they start. A cached or parked tail row that is newer
 than the link RAM is written back once it is dropped and the reader is idle,
 and every state that reads a far list waits for that write. The link write
@@ -850,9 +908,9 @@ the node row just written.
        neighbours
      - accept or reject count and event, GM for a completed far line
      - 2 at the cached tail, 3 when that completes the line, 1 more from
-       the parked tail; 8 at the tail otherwise, and 2 more when a tail of
-       another queue is written back first; otherwise 4 per node passed + 13, or + 27 for
-       a completed line
+       the parked tail; 7 at the tail otherwise, 9 when that completes the
+       line, and 2 more when a tail of another queue is written back first;
+       otherwise 4 per node passed + 12, or + 26 for a completed line
    * - refill
      - pop nodes within the new window, jump a run that starts at the open
        line, read the open line's records if it came from the far list
@@ -882,12 +940,21 @@ its next command in cycle 2. When the record completes the line, the node
 row is written in cycle 2, the reader starts in cycle 3 with the node and
 reads the two chained records and the record in cycles 5, 7 and 8, so the
 GM is at the head of the operation FIFO after 13 cycles, and the engine
-takes its next command in cycle 3. A far insert on the slow path that
-passes p nodes compares the record with the next node in cycle 4p + 10. If the record completes that node's line, the engine hands
-the node, its two chained records and the record to the reader (reads 1,
-3, 5 and 6 cycles after the compare), waits until the GM has been pushed
-(10 cycles after the compare), and then reads the next node and joins the
-runs, so it takes its next command 17 cycles after the compare.
+takes its next command in cycle 3. On the slow path the tail row is
+compared in cycle 5, and the engine takes its next command in cycle 7. A
+record that completes the tail line has the element before the tail in
+cycle 8, the reader starts in cycle 9, the GM is at the head of the
+operation FIFO after 19 cycles, and the engine takes its next command in
+cycle 9. Every slow path waits for the reader to be idle, so a far record
+that follows a completed line of another queue starts its tail read only
+after the line's last read, about 9 cycles after the reader starts. A far
+insert on the slow path that passes p nodes compares the record with the
+next node in cycle 4p + 9. If the record completes that node's line, the
+engine hands the node, its two chained records and the record to the
+reader (reads 1, 3, 5 and 6 cycles after the compare), waits until the GM
+has been pushed (10 cycles after the compare), and then reads the next
+node and joins the runs, so it takes its next command 17 cycles after the
+compare.
 
 The refill bound follows from the far list rules. At most one run is
 jumped at the open line. After it the window holds at most 8 nodes, and
@@ -909,11 +976,12 @@ These are the bounds that the grant rule may charge for the engine:
      - 2, or 3 when it completes the line, with the GM at the head of the
        operation FIFO after 13, and 1 more from the parked tail
    * - far record decided at the tail node or beyond it otherwise
-     - 10
+     - 9, or 11 when it completes the line, with the GM at the head of
+       the operation FIFO after 21
    * - far record that passes p nodes of its far list
-     - 4p + 13
+     - 4p + 12
    * - far record that completes its line after p nodes
-     - 4p + 27, the GM at the head of the operation FIFO after 4p + 21
+     - 4p + 26, the GM at the head of the operation FIFO after 4p + 20
    * - line completed in the open line from r stored records (gather)
      - 2r + 4, the reader busy for 2r - 1
    * - window line completed by a record (store-out)

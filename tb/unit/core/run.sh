@@ -152,6 +152,12 @@ plant no_stored_prev_node store_engine.v \
 plant stale_prev_after_refill store_engine.v \
     "tail_write <= ~cur[11] & (cur[9:0] == tail);" \
     "tail_write <= 1'b0;"
+plant stale_prev_after_insert store_engine.v \
+    "{1'b1, 1'b0, k_head, tail};" \
+    "{1'b1, 1'b0, prev[9:0], tail};"
+plant stale_prev_after_join store_engine.v \
+    "tail_wdata <= tail_moved(next_row[11], cur[9:0], tail);" \
+    "tail_wdata <= tail_moved(next_row[11], row[9:0], tail);"
 plant lost_displaced_write store_engine.v \
     "fsm_row_write <= fsm_row_write & rd_issue_now;" \
     "fsm_row_write <= 1'b0;"
