@@ -2468,11 +2468,11 @@ is near, and the search did not end (the stalled seeds at 5e8fe15,
 and every EBR belongs to one of the three EBR regions, which share no
 site, so that no EBR is ever swapped out of its region.
 
-The store engine has 16 EBRs: the store entries (8), the link RAM (3),
-the far head and far tail tables (2 each) and the returned-entry FIFO
+The store engine has 17 EBRs: the store entries (8), the link RAM (3),
+the far head table (2), the far tail table (3) and the returned-entry FIFO
 (1). Rows 46, 70 and 82 have EBR sites at X17, X19, X22, X24, X26 and X28,
-so the columns X17 to X30 hold 18 sites, the fewest that take all 16 with
-one spare row site. When the store RAMs shared the coalescer region, the
+so the columns X17 to X30 hold 18 sites, which take all 17 with one site
+spare. When the store RAMs shared the coalescer region, the
 placer put the store entries at the left end of the rows (X26 to X37) and
 the link and far tables at the right end (X105 to X114), next to the
 context RAM of the pipeline. The engine then spanned the band (10% to 90%

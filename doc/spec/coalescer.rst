@@ -956,6 +956,18 @@ has been pushed (10 cycles after the compare), and then reads the next
 node and joins the runs, so it takes its next command 17 cycles after the
 compare.
 
+With far records of four queues in turn, each filling its lines in ring
+order behind a hole, every record misses both cached tails. The first
+three records of a line take 7 cycles each on the slow path. The record
+that completes the line takes 9, and the record after it waits until the
+reader is idle, at most 9 cycles after the reader starts (reads in cycles
+0, 2, 4 and 5, three return stages and one cycle for the idle flag). Only a
+completed line leaves a cached tail newer than the link RAM, so at most one
+record a line writes back a parked tail first, 2 cycles. A line thus takes
+at most 3 x 7 + 9 + 9 + 2 = 41 cycles, 10.25 a record, and the unit
+testbench holds that case to 10.5 cycles a record, which leaves a cycle a
+line for the bursts of the record bound.
+
 The refill bound follows from the far list rules. At most one run is
 jumped at the open line. After it the window holds at most 8 nodes, and
 one more node is read to see that the window ends, so at most 10 nodes
@@ -1552,7 +1564,7 @@ The unit is synthesized alone and placed and routed out of context with
 The EBR count is over the budget because the budget holds no queue
 configuration RAM (3 + 15 EBR). The link table needs 3 EBR for its 44-bit
 rows, the far heads and the free list take 3 more, and the far tail table
-takes 2. The S1 register, the registered queue compares and the word error
+takes 3, since it holds the element before each tail beside the tail. The S1 register, the registered queue compares and the word error
 flags add 738 flip-flops to the six-stage pipeline, and the syndrome
 shares of the line RAM blocks 448 more than one syndrome per word. The line counts add
 310 LUT4, 49 CCU2C, 3 LUT RAM and 86 flip-flops when the unit is
@@ -2019,7 +2031,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then twenty-three copies of the RTL with a fault planted in
+Verilator and then twenty-seven copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -2075,8 +2087,29 @@ place its output elsewhere than ``build/core/unit``.
      - the same lines on three rings, for each line three records of two
        queues in turn and then three of the third, whose first record
        misses both tails and drops a parked tail newer than the link RAM
-     - pass, 5.11 cycles per far record against a limit of 10, written
+     - pass, 4.78 cycles per far record against a limit of 10, written
        index 352 on all three queues and the store empty at the end
+   * - ``tb_coalescer``, far records of four queues in turn
+     - entries 0 to 2 and 4 to 31 of four rings of 1,024, then 32 to 243
+       with one record of each queue in turn, so that every record misses
+       both cached tails and lines 8 to 60 of each queue complete at the
+       tail of its list, then entry 3 of each queue
+     - pass, 9.75 cycles per far record against a limit of 10.5 (13.59
+       with the walk), engine cycles printed by step, 212 far lines out
+       before the holes fill, written index 244 on every queue and the
+       store empty at the end
+   * - ``tb_coalescer``, node before the far tail
+     - far nodes of lines 8 and 20 on a ring of 1,024, line 0 completed
+       so that the refill leaves node 20 as head and tail, then a node of
+       line 19 inserted before the tail, line 20 completed at the tail, a
+       node of line 21 behind it, and line 19 completed by a walk, which
+       joins it into the run of line 20 before the tail
+     - pass, written index 88 and the store empty at the end
+   * - ``tb_coalescer``, stored far tail
+     - at every tail read of the slow path, the tail entry and, where it
+       is marked known, the element before it, against a walk of the far
+       list in the link RAM
+     - pass, 1,782 reads checked
    * - ``tb_coalescer``, in-order hold
      - 0 and 5, then 1 to 10 in order, with 900 store entries in use
      - pass, 1 record held, none took an entry
@@ -2179,17 +2212,25 @@ place its output elsewhere than ``build/core/unit``.
        never used, a run joined at the cached tail one line short, a link
        write of a fast far decision dropped when a reader read displaces
        it, the parked tail never used, a parked tail newer than the link
-       RAM overwritten by the cached one, the pacing turn opened a cycle
+       RAM overwritten by the cached one, the element before the tail
+       never known (``no_stored_prev_node``), that element left unchanged
+       by a refill that takes every element ahead of the tail, set to the
+       node before an inserted one, and set to the returned entry after a
+       join, the pacing turn opened a cycle
        early (``early_pace_turn``), the generation check of S4 forced
        true, the generation check taken from the base context also behind
        an operation of the same queue
      - each caught (443b397)
 
-The far rows give the figures of c38e23d (``tb/unit/core/run.sh``). The
-planted fault of the far tail is caught by the case of three queues, whose
-third queue misses both tails, the cached tail never used by the limit of
-the far lines in order, and the parked tail never used by the limit of two
-queues in turn. Records held at 3 or 4 commands are not caught, although the bound
+The far rows give the figures of c38e23d (``tb/unit/core/run.sh``), and
+those of three and four queues and the two cases after them the figures of
+77fd3bd. The planted fault of the far tail is caught by the case of three
+queues, whose third queue misses both tails, the cached tail never used by
+the limit of the far lines in order, and the parked tail never used by the
+limit of two queues in turn. The element before the tail never known is
+caught by the limit of four queues in turn, and the three stale elements
+by the check of the stored far tail in the case of the node before the
+far tail. Records held at 3 or 4 commands are not caught, although the bound
 derivation shows that either lets records alone reach the engine bound.
 The far run case needs records at 5 commands to stop. The generation
 check taken from the base context is caught only by the case of a queue

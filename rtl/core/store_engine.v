@@ -638,43 +638,42 @@ module store_engine (
     // ------------------------------------------------------------------
     // Dispatcher and slow path
     // ------------------------------------------------------------------
-    localparam S_IDLE = 6'd0;
-    localparam S_FAR_HEAD = 6'd1;
-    localparam S_FAR_READ = 6'd2;
-    localparam S_FAR_EVAL = 6'd3;
-    localparam S_FAR_WRITE2 = 6'd4;
-    localparam S_FAR_OUT = 6'd5;
-    localparam S_JOIN_READ = 6'd6;
-    localparam S_JOIN_EVAL = 6'd7;
-    localparam S_JOIN_FREE = 6'd8;
-    localparam S_REF_GATHER = 6'd9;
-    localparam S_REF_HEAD = 6'd10;
-    localparam S_REF_READ = 6'd11;
-    localparam S_REF_EVAL = 6'd12;
-    localparam S_REF_OPEN = 6'd13;
-    localparam S_REF_DONE = 6'd14;
-    localparam S_TD_WIN = 6'd15;
-    localparam S_TD_HEAD = 6'd16;
-    localparam S_TD_READ = 6'd17;
-    localparam S_TD_EVAL = 6'd18;
-    localparam S_TD_DONE = 6'd19;
-    localparam S_WAIT_HEAD = 6'd20;
-    localparam S_FAR_INSERT = 6'd21;
-    localparam S_ROW_WAIT = 6'd22;
-    localparam S_ROW_HOLD = 6'd23;
-    localparam S_TAIL_READ = 6'd24;
-    localparam S_TAIL_EVAL = 6'd25;
-    localparam S_BG_WIN = 6'd26;
-    localparam S_BG_HEAD = 6'd27;
-    localparam S_BG_READ = 6'd28;
-    localparam S_BG_EVAL = 6'd29;
-    localparam S_BG_DONE = 6'd30;
-    localparam S_FAST = 6'd31;
-    localparam S_PREV_EVAL = 6'd32;
+    localparam S_IDLE = 5'd0;
+    localparam S_FAR_HEAD = 5'd1;
+    localparam S_FAR_READ = 5'd2;
+    localparam S_FAR_EVAL = 5'd3;
+    localparam S_FAR_WRITE2 = 5'd4;
+    localparam S_FAR_OUT = 5'd5;
+    localparam S_JOIN_READ = 5'd6;
+    localparam S_JOIN_EVAL = 5'd7;
+    localparam S_JOIN_FREE = 5'd8;
+    localparam S_REF_GATHER = 5'd9;
+    localparam S_REF_HEAD = 5'd10;
+    localparam S_REF_READ = 5'd11;
+    localparam S_REF_EVAL = 5'd12;
+    localparam S_REF_OPEN = 5'd13;
+    localparam S_REF_DONE = 5'd14;
+    localparam S_TD_WIN = 5'd15;
+    localparam S_TD_HEAD = 5'd16;
+    localparam S_TD_READ = 5'd17;
+    localparam S_TD_EVAL = 5'd18;
+    localparam S_TD_DONE = 5'd19;
+    localparam S_WAIT_HEAD = 5'd20;
+    localparam S_FAR_INSERT = 5'd21;
+    localparam S_ROW_WAIT = 5'd22;
+    localparam S_ROW_HOLD = 5'd23;
+    localparam S_PREV_EVAL = 5'd24;
+    localparam S_TAIL_EVAL = 5'd25;
+    localparam S_BG_WIN = 5'd26;
+    localparam S_BG_HEAD = 5'd27;
+    localparam S_BG_READ = 5'd28;
+    localparam S_BG_EVAL = 5'd29;
+    localparam S_BG_DONE = 5'd30;
+    localparam S_FAST = 5'd31;
 
-    reg [5:0]   state;
-    reg [5:0]   after_head;
-    reg [5:0]   after_row;
+    reg [4:0]   state;
+    reg [4:0]   after_head;
+    reg [4:0]   after_row;
     reg [299:0] cmd;
     reg [11:0]  cur;
     reg [11:0]  prev;
@@ -1279,7 +1278,9 @@ module store_engine (
                 S_ROW_HOLD: state <= after_row;
 
                 // Try the tail before walking, since records mostly land at
-                // or beyond the last far line and a walk costs 4 cycles a node
+                // or beyond the last far line and a walk costs 4 cycles a node.
+                // The tables are read again in every cycle of a wait here,
+                // and the tail row only once no write-back is pending.
                 S_FAR_HEAD: begin
                     prev <= NONE;
                     cur <= head_rdata;
@@ -1290,16 +1291,6 @@ module store_engine (
                         state <= S_FAR_READ;
                     end else if (fsm_ready) begin
                         fsm_row_addr <= tail_rdata[9:0];
-                        state <= S_ROW_WAIT;
-                        after_row <= S_TAIL_EVAL;
-                    end else begin
-                        state <= S_TAIL_READ;
-                    end
-                end
-
-                S_TAIL_READ: begin
-                    if (fsm_ready) begin
-                        fsm_row_addr <= tail;
                         state <= S_ROW_WAIT;
                         after_row <= S_TAIL_EVAL;
                     end

@@ -625,19 +625,19 @@ module tb_coalescer;
     integer step_index;
     initial for (step_index = 0; step_index < 10; step_index = step_index + 1) engine_steps[step_index] = 0;
 
-    function integer engine_step(input [5:0] state, input [5:0] after_row, input [5:0] after_head);
+    function integer engine_step(input [4:0] state, input [4:0] after_row, input [4:0] after_head);
         case (state)
-            6'd31: engine_step = 1;
-            6'd1, 6'd24, 6'd25: engine_step = 2;
-            6'd20: engine_step = after_head == 6'd1 ? 2 : 8;
-            6'd2, 6'd3: engine_step = 3;
-            6'd21: engine_step = 4;
-            6'd4: engine_step = 5;
-            6'd5, 6'd32: engine_step = 6;
-            6'd6, 6'd7, 6'd8: engine_step = 7;
-            6'd22, 6'd23: engine_step = after_row == 6'd25 ? 2 : after_row == 6'd3 ? 3 :
-                                        after_row == 6'd6 ? 7 : after_row == 6'd32 ? 6 : 8;
-            6'd0: engine_step = 0;
+            5'd31: engine_step = 1;
+            5'd1, 5'd25: engine_step = 2;
+            5'd20: engine_step = after_head == 5'd1 ? 2 : 8;
+            5'd2, 5'd3: engine_step = 3;
+            5'd21: engine_step = 4;
+            5'd4: engine_step = 5;
+            5'd5, 5'd24: engine_step = 6;
+            5'd6, 5'd7, 5'd8: engine_step = 7;
+            5'd22, 5'd23: engine_step = after_row == 5'd25 ? 2 : after_row == 5'd3 ? 3 :
+                                        after_row == 5'd6 ? 7 : after_row == 5'd24 ? 6 : 8;
+            5'd0: engine_step = 0;
             default: engine_step = 8;
         endcase
     endfunction
@@ -678,7 +678,7 @@ module tb_coalescer;
     integer    walk_steps;
 
     always @(posedge core_clk) begin
-        if (!core_rst && dut.store.state == 6'd25) begin
+        if (!core_rst && dut.store.state == 5'd25) begin
             walk_entry = dut.store.far_head_ram.cells[dut.store.head_queue];
             walk_last = 12'h800;
             walk_before = 12'h800;
