@@ -769,6 +769,11 @@ module store_engine (
             tail_same <= (tail_row[43:42] == ROW_NODE) & (tail_row[39:26] == c_rec_line);
             tail_taken <= |(tail_row[25:22] & c_rec_bit);
             tail_fills <= ((tail_row[25:22] | c_rec_bit) == 4'b1111);
+        end else if (state == S_PREV_EVAL) begin
+            tail_hit <= 1'b1;
+            tail_same <= 1'b1;
+            tail_taken <= 1'b0;
+            tail_fills <= 1'b1;
         end else if (park_swap) begin
             tail_hit <= 1'b1;
             park_hit <= 1'b0;
@@ -895,9 +900,6 @@ module store_engine (
     wire tail_beyond = (rec_dist > tail_dist);
     wire tail_join = ~tail_prev[11] & (tail_prev_row[43:42] == ROW_RUN) &
                      (tail_prev_row[25:12] == rec_prev);
-
-    // Run join of a tail line completed from the stored previous node
-    wire prev_join = ~tail_prev_ram[10] & (row_kind == ROW_RUN) & (row_last == rec_prev);
 
     // The link write of a fast decision waits while the reader issues, and
     // the next decision waits until it has landed
@@ -1217,9 +1219,10 @@ module store_engine (
                             far_bits <= far_event(1'b1, k_queue, k_index);
                         end else if (tail_same && !tail_taken && tail_prev_known) begin
                             // Complete the tail line: write the node row for
-                            // the reader, and join the run before it or turn
-                            // the node into a run
-                            fsm_row_write <= 1'b1;
+                            // the reader if the link RAM holds an older one,
+                            // and join the run before it or turn the node into
+                            // a run
+                            fsm_row_write <= tail_dirty;
                             fsm_row_addr <= tail_entry;
                             fsm_row_wdata <= tail_row;
                             job_valid <= 1'b1;
@@ -1334,9 +1337,14 @@ module store_engine (
                         tail_prev_known <= 1'b0;
                     end else if (row_kind == ROW_NODE && row_same && !row_slot_taken &&
                                  tail_prev_ram_known) begin
-                        // Read the node before the tail for the run join,
-                        // unless the tail is the head
-                        row <= row_q;
+                        // Load the tail node into the cached set, read the
+                        // element before it unless the tail is the head, and
+                        // complete the line on the cached path
+                        tail_valid <= 1'b1;
+                        tail_queue <= k_queue;
+                        tail_entry <= tail;
+                        tail_row <= row_q;
+                        tail_prev <= {tail_prev_ram[10], 1'b0, tail_prev_ram[9:0]};
                         fsm_row_addr <= tail_prev_ram[9:0];
                         state <= tail_prev_ram[10] ? S_PREV_EVAL : S_ROW_WAIT;
                         after_row <= S_PREV_EVAL;
@@ -1345,36 +1353,10 @@ module store_engine (
                     end
                 end
 
-                // Complete the tail line as the cached path does: the node
-                // row stays in the link RAM for the reader, and the run that
-                // replaces it is kept in the tail registers
                 S_PREV_EVAL: begin
-                    job_valid <= 1'b1;
-                    job_head <= tail;
-                    job_count <= ones(row[25:22]);
-                    job_node <= 1'b1;
-                    job_free_node <= prev_join;
-                    job_extra <= 1'b1;
-                    job_extra_entry <= k_head;
-                    job_extra_slot <= k_slot;
-                    three_down <= 1'b1;
-                    full_up <= 1'b1;
-                    far_push <= 1'b1;
-                    far_bits <= far_event(1'b1, k_queue, k_index);
-                    tail_valid <= 1'b1;
-                    tail_dirty <= 1'b1;
-                    tail_queue <= k_queue;
-                    tail_prev_known <= 1'b0;
-                    if (prev_join) begin
-                        tail_write <= 1'b1;
-                        tail_wdata <= {1'b0, 11'h400, tail_prev_ram[9:0]};
-                        tail_entry <= tail_prev_ram[9:0];
-                        tail_row <= {row_q[43:26], rec_line, row[11:0]};
-                    end else begin
-                        tail_entry <= tail;
-                        tail_row <= run_row(rec_line, rec_line, row[11:0]);
-                    end
-                    state <= S_IDLE;
+                    tail_prev_row <= row_q;
+                    tail_prev_known <= 1'b1;
+                    state <= S_FAST;
                 end
 
                 S_FAR_READ: begin
@@ -1797,7 +1779,7 @@ module store_engine (
     reg [179:0] desc_next;
     always @(*) begin
         case (state)
-            S_FAR_EVAL, S_FAST, S_PREV_EVAL:
+            S_FAR_EVAL, S_FAST:
                 desc_next = describe(MODE_GM, k_queue, k_gen, rec_line, k_k, 1'b0, 2'd0,
                                      c_record) | SETTLE_FULL;
             S_REF_GATHER:

@@ -708,7 +708,7 @@ module tb_coalescer;
     localparam real FAR_ORDER_LIMIT = 3.5;
     localparam real FAR_TWO_LIMIT = 4.0;
     localparam real FAR_TURN_LIMIT = 10.0;
-    localparam real FAR_FOUR_LIMIT = 10.5;
+    localparam real FAR_FOUR_LIMIT = 11.0;
     task report_rate(input [8*48-1:0] name);
         begin
             cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
