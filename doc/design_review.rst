@@ -887,13 +887,13 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Top level: ``rate_spread_random`` (a listed miss).
    * - 57
      - The far path charge cannot be derived as a bound
-     - A far record at the tail of its list takes 7 engine cycles, or 9
+     - A far record at the tail of its list takes 7 engine cycles, or 10
        when it completes its line and about 9 more before the next slow
        path while the reader reads the line, and a record that walks a
        list of up to 1,024 nodes takes 4 cycles for each node passed. A
        general record can land far with no earlier sign than its own
        distance in S3, so a bound must charge every general record in
-       flight from its grant. At the tail cost alone that is 77 units a
+       flight from its grant. At the tail cost alone that is 80 units a
        record, one general frame at a time, and ``rate_last_late``, whose
        frames are all general, falls from 51 to about 9 M records/s.
      - high
@@ -1367,17 +1367,18 @@ they pass at present or not, and a failing case stays listed as a miss.
        cached tails is defeated by holes in more queues, so the far tail
        table also holds the element before each tail (Line coalescer,
        Reorder store). The slow path decides a record at or beyond the tail
-       from the table and the tail row, and completes the tail line from
-       the element before the tail as the cached path does, without a
-       walk. A far line of four queues in turn takes about 39 engine cycles
-       instead of 54, whatever the number of queues, and three queues in
-       turn pass at 1,288.3 ns and four at 1,552.6 ns (77fd3bd, against
+       from the table and the tail row. For the record that completes the
+       tail line it loads the tail node and the element before it into the
+       cached set and decides the record there, without a walk. A far line
+       of four queues in turn takes about 40 engine cycles instead of 54,
+       whatever the number of queues, and three queues in
+       turn pass at 1,280.1 ns and four at 1,600.1 ns (485fae8, against
        1,721.3 and 2,233.5 ns at 51b4f87). The table takes one more EBR.
      - Top level: ``hole_behind_two_queues``, ``hole_behind_three_queues``
        and ``hole_behind_four_queues``. Unit: ``tb_coalescer`` far records
        of two queues in turn (3.57 cycles per record against a limit of 4),
        of three queues (4.78 against 10) and of four queues in turn behind
-       a hole (9.75 against 10.5, 13.59 with the walk), with the planted
+       a hole (9.99 against 11, 13.59 with the walk), with the planted
        faults ``no_far_tail``, ``no_parked_tail``, ``park_over_newer_row``
        and ``no_stored_prev_node``.
    * - 88
@@ -1811,14 +1812,14 @@ they pass at present or not, and a failing case stays listed as a miss.
      - A completed far line holds the next slow path until the reader is
        idle
      - In the unit case of four queues in turn behind a hole, a far record
-       takes 1 cycle to be taken, 2.80 cycles in the cached-tail state, 4.55
+       takes 1 cycle to be taken, 3.05 cycles in the cached-tail state, 4.55
        for the tail read, 0.75 for a second link write and 0.74 for the
-       completion, on average (77fd3bd). The slow path and the write-back
-       of a dropped tail wait until the reader is idle, so the record after
-       a completed line waits for the reads of that line, about 8 of the 39
-       cycles of a line.
+       read of the element before the tail, on average (485fae8). The slow
+       path and the write-back of a dropped tail wait until the reader is
+       idle, so the record after a completed line waits for the reads of
+       that line, about 8 of the 40 cycles of a line.
      - low
-     - None. ``hole_behind_four_queues`` passes at 1,552.6 ns. Letting the
+     - None. ``hole_behind_four_queues`` passes at 1,600.1 ns. Letting the
        slow path read the link RAM beside a reader job would need every
        slow-path read and write to yield the link port to the reader, and
        the write-back of a completed tail run must wait for the reader in

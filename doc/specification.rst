@@ -958,7 +958,7 @@ the late last record and reversed groups keep their rates. The charge of
 44 units a record was calibrated on the far path before the tail was
 cached and is kept. A record at the cached tail now needs about a quarter
 of it, and the rest covers the records that miss the cache (7 cycles at
-the tail, 9 for the record that completes the line) and the refills of
+the tail, 10 for the record that completes the line) and the refills of
 ``store_full_in_order``. The charge is still
 not a bound, and it stays out of the argument under Late counts and exact
 counts, since a far path that turns busy raises the charge without a
@@ -979,7 +979,7 @@ cached tails. The slow path then decides a record at or beyond the tail of
 its list from the far tail table and the tail row, and the record that
 completes the tail line from the element before the tail, which the table
 also holds, so no such record walks the list. A far line of four queues in
-turn takes about 39 engine cycles, 9.75 core cycles per record in the unit
+turn takes about 40 engine cycles, 9.99 core cycles per record in the unit
 testbench, against 54 with the walk (13.59 per record). The charge of 44
 units (13.2 cycles) a record is above that cost for any number of queues,
 although it is still not a bound (see below). The table gives the cases
@@ -990,7 +990,7 @@ before and after the tail table held the element before the tail.
 
    * - Case (``make -C tb``), worst line latency
      - Walk to complete a line (51b4f87)
-     - Element before the tail stored (77fd3bd)
+     - Element before the tail stored (485fae8)
    * - ``hole_behind_queue``
      - 1,677.0 ns
      - 1,677.0 ns
@@ -999,10 +999,10 @@ before and after the tail table held the element before the tail.
      - 1,845.0 ns
    * - ``hole_behind_three_queues``
      - 1,721.3 ns
-     - 1,288.3 ns
+     - 1,280.1 ns
    * - ``hole_behind_four_queues``
      - 2,233.5 ns (a miss)
-     - 1,552.6 ns
+     - 1,600.1 ns
    * - ``store_full_in_order``
      - 850.0 ns
      - 850.0 ns
@@ -1011,9 +1011,9 @@ A charge derived as a bound would have to start at the grant. The engine
 table of Line coalescer, Store engine gives the worst cycles. Any far
 record can miss the cached tail, because the records of another queue or
 a refill drop it. A record that misses and lands at the tail of its list
-takes 7 engine cycles. The record that completes the line takes 9 and
+takes 7 engine cycles. The record that completes the line takes 10 and
 keeps the next slow path waiting about 9 more for the reader, so up to
-18 cycles (240 ns, 60 output units) are owed for any record that can
+19 cycles (253 ns, 63 output units) are owed for any record that can
 become far. A record that walks
 the list takes 4 cycles for every node passed, and a list can hold up to
 1,024 nodes, so a single record can take more than 4,000 cycles. A refill
@@ -1021,8 +1021,8 @@ adds up to 60 cycles for every advance of a queue with a far list. Nothing
 marks a record as far before S3 computes its distance, and a general
 record can land far from its open line with no earlier record of its
 queue. A bound therefore has to charge every general record in flight as
-a far record from its grant. Even at the tail cost alone that is 60 + 17 =
-77 units a record, so the rule would allow one general frame (308 units)
+a far record from its grant. Even at the tail cost alone that is 63 + 17 =
+80 units a record, so the rule would allow one general frame (320 units)
 at a time, about 4 records per credit loop of 450 ns, 9 M records/s.
 Every frame of ``rate_last_late`` and three quarters of those of
 ``rate_reversed`` are general (56a499f), so both would fall from 51 to

@@ -847,9 +847,10 @@ with a single link write:
   registers.
 * A record beyond the tail gets a new node, which becomes the cached tail,
   and the old tail row is written with its next pointer.
-* A record that completes the tail node's line writes the node row and
-  hands the node, its chained records and the record to the reader, as a
-  far insert that walked to the node would. If the element before the node
+* A record that completes the tail node's line writes the node row, if
+  the cached row is newer than the link RAM, and hands the node, its
+  chained records and the record to the reader, as a far insert that
+  walked to the node would. If the element before the node
   is a run that ends on the line before, the run is extended in the
   registers and the reader returns the node's entry. Otherwise the node
   becomes a run.
@@ -866,12 +867,12 @@ The slow path reads the far head and tail tables in the second cycle after
 the engine takes the command. Every table write of the command before has
 landed by then, so the read needs no bypass. The tail row is read in the
 same cycle, and a record beyond the tail or for an empty slot of the tail
-node is decided from it. A record that completes the tail node reads the
-element before the tail from the link RAM next and is completed as at the
-cached tail: the node row stays in the link RAM for the reader, and the run
-that replaces it, or the run before it extended by one line, is loaded into
-the cached set. A far record at or beyond the tail of its list therefore
-never walks the list, however many queues take turns. The slow path loads
+node is decided from it. A record that completes the tail node loads the
+node into the cached set, and with it the element before the tail, which
+is read from the link RAM next unless the tail is the head. The record is
+then decided at the cached tail as above. A far record at or beyond the
+tail of its list therefore never walks the list, however many queues take
+turns. The slow path loads
 the cached set again when its result is a new tail node, a record added to
 the tail node or a completed tail line. A record whose line lies before the
 tail, or that completes the tail node while the element before it is not
@@ -908,7 +909,7 @@ the node row just written.
        neighbours
      - accept or reject count and event, GM for a completed far line
      - 2 at the cached tail, 3 when that completes the line, 1 more from
-       the parked tail; 7 at the tail otherwise, 9 when that completes the
+       the parked tail; 7 at the tail otherwise, 10 when that completes the
        line, and 2 more when a tail of another queue is written back first;
        otherwise 4 per node passed + 12, or + 26 for a completed line
    * - refill
@@ -937,15 +938,16 @@ takes 10 to appear.
 
 A far record at the cached tail is decided in cycle 1, and the engine takes
 its next command in cycle 2. When the record completes the line, the node
-row is written in cycle 2, the reader starts in cycle 3 with the node and
+row is written in cycle 2 (only if the cached row is newer than the link
+RAM, else the reader starts a cycle earlier), the reader starts in cycle 3 with the node and
 reads the two chained records and the record in cycles 5, 7 and 8, so the
 GM is at the head of the operation FIFO after 13 cycles, and the engine
 takes its next command in cycle 3. On the slow path the tail row is
 compared in cycle 5, and the engine takes its next command in cycle 7. A
 record that completes the tail line has the element before the tail in
-cycle 8, the reader starts in cycle 9, the GM is at the head of the
-operation FIFO after 19 cycles, and the engine takes its next command in
-cycle 9. Every slow path waits for the reader to be idle, so a far record
+cycle 8 and is decided at the cached tail in cycle 9. The reader starts
+in cycle 10, the GM is at the head of the operation FIFO after 20 cycles,
+and the engine takes its next command in cycle 10. Every slow path waits for the reader to be idle, so a far record
 that follows a completed line of another queue starts its tail read only
 after the line's last read, about 9 cycles after the reader starts. A far
 insert on the slow path that passes p nodes compares the record with the
@@ -959,13 +961,13 @@ compare.
 With far records of four queues in turn, each filling its lines in ring
 order behind a hole, every record misses both cached tails. The first
 three records of a line take 7 cycles each on the slow path. The record
-that completes the line takes 9, and the record after it waits until the
+that completes the line takes 10, and the record after it waits until the
 reader is idle, at most 9 cycles after the reader starts (reads in cycles
 0, 2, 4 and 5, three return stages and one cycle for the idle flag). Only a
 completed line leaves a cached tail newer than the link RAM, so at most one
 record a line writes back a parked tail first, 2 cycles. A line thus takes
-at most 3 x 7 + 9 + 9 + 2 = 41 cycles, 10.25 a record, and the unit
-testbench holds that case to 10.5 cycles a record, which leaves a cycle a
+at most 3 x 7 + 10 + 9 + 2 = 42 cycles, 10.5 a record, and the unit
+testbench holds that case to 11 cycles a record, which leaves 2 cycles a
 line for the bursts of the record bound.
 
 The refill bound follows from the far list rules. At most one run is
@@ -988,8 +990,8 @@ These are the bounds that the grant rule may charge for the engine:
      - 2, or 3 when it completes the line, with the GM at the head of the
        operation FIFO after 13, and 1 more from the parked tail
    * - far record decided at the tail node or beyond it otherwise
-     - 9, or 11 when it completes the line, with the GM at the head of
-       the operation FIFO after 21
+     - 9, or 12 when it completes the line, with the GM at the head of
+       the operation FIFO after 22
    * - far record that passes p nodes of its far list
      - 4p + 12
    * - far record that completes its line after p nodes
@@ -1675,6 +1677,22 @@ synthesized with and without them.
      - 103.6 MHz
      - not run
      - not run
+   * - element before the far tail, completion state of its own and six
+       state bits in the store engine (77fd3bd)
+     - 99.8 MHz
+     - 91.5 MHz
+     - not run
+     - not run
+   * - the same with five state bits (1dacd0a)
+     - 101.4 MHz
+     - 101.7 MHz
+     - not run
+     - not run
+   * - tail line completed on the cached path (485fae8)
+     - 103.7 MHz
+     - 87.6 MHz
+     - not run
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -1687,6 +1705,14 @@ the runs side by side on one thread each (``THREADS=1``, which gives the
 same result on every run of the same netlist). The speed 7 figures of
 the b3019dd row come from c51a5bf, which merges the rest of the design
 into b3019dd and leaves the core sources unchanged.
+
+The three rows of the element before the far tail were run the same way.
+Their slowest paths on the seeds below 100 MHz are in S4 and S5 and have
+no cell of the store engine: on seed 2 at 485fae8 from the S4 register
+through the command kind and the teardown flag to the kept context of the
+operation behind (11.41 ns, 9.40 ns of it routing, with nets across 37,
+28 and 58 columns). The netlists differ only in the store engine, so the
+spread is placement, and seed 1 at 485fae8 reaches 103.7 MHz.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
@@ -1808,6 +1834,16 @@ assembler no longer reads the FIFO.
        decided in t2 (8ba9890)
      - 114.7 MHz
      - 103.6 MHz
+   * - element before the far tail in the tail table, with a completion
+       state of its own and six state bits (77fd3bd)
+     - 111.3 MHz
+     - 113.6 MHz
+   * - the same with five state bits (1dacd0a)
+     - 115.4 MHz
+     - 110.4 MHz
+   * - tail line completed on the cached path (485fae8)
+     - 112.3 MHz
+     - 108.9 MHz
 
 With the far list tail cached and parked (c38e23d), the slowest path on
 seed 1 runs from the registered row flags of the slow path through the
@@ -1828,6 +1864,21 @@ for this change, and both lost 2 to 6 MHz against a4c9d38 on paths that
 the change did not touch. The netlist has 549 more LUT4 and 501 fewer
 flip-flops (8,492 and 6,857), because the stage register is gone and the
 operation register has its own image select.
+
+The element before the far tail adds 193 LUT4, 24 flip-flops and one EBR
+to the engine alone at 485fae8 (8,684 LUT4, 6,881 flip-flops and 17 EBR
+in ``flow/ooc.sh``). On both seeds its slowest path now starts at the far
+head table, whose RAM has no output register (4.1 ns from the clock). On
+seed 1 it runs through the choice of the slow path into the link RAM
+address register (8.9 ns), and on seed 2 through the next state into a
+clock enable (9.2 ns). A completion state of its own with a sixth state
+bit (77fd3bd) gave the engine 111.3 and 113.6 MHz, but ``flow/ooc.sh
+coalescer_core`` fell to 99.8 and 91.5 MHz on paths of S4 and S5 that the
+change did not touch, and the full netlist put 29,119 LUTs into the
+coalescer band, 26 below its limit of 60%. With five state bits
+(1dacd0a) the unit reached 101.4 and 101.7 MHz. Completing the tail line
+on the cached path (485fae8) takes a cycle more a line and puts 29,048
+LUTs into the band, against 29,015 at 51b4f87.
 
 Before the changes the slowest path on seed 1 ran from the read pointer of
 the description FIFO through the lap bit and the slot selects to the
@@ -2094,7 +2145,7 @@ place its output elsewhere than ``build/core/unit``.
        with one record of each queue in turn, so that every record misses
        both cached tails and lines 8 to 60 of each queue complete at the
        tail of its list, then entry 3 of each queue
-     - pass, 9.75 cycles per far record against a limit of 10.5 (13.59
+     - pass, 9.99 cycles per far record against a limit of 11 (13.59
        with the walk), engine cycles printed by step, 212 far lines out
        before the holes fill, written index 244 on every queue and the
        store empty at the end
@@ -2109,7 +2160,7 @@ place its output elsewhere than ``build/core/unit``.
      - at every tail read of the slow path, the tail entry and, where it
        is marked known, the element before it, against a walk of the far
        list in the link RAM
-     - pass, 1,782 reads checked
+     - pass, 1,790 reads checked
    * - ``tb_coalescer``, in-order hold
      - 0 and 5, then 1 to 10 in order, with 900 store entries in use
      - pass, 1 record held, none took an entry
@@ -2224,7 +2275,7 @@ place its output elsewhere than ``build/core/unit``.
 
 The far rows give the figures of c38e23d (``tb/unit/core/run.sh``), and
 those of three and four queues and the two cases after them the figures of
-77fd3bd. The planted fault of the far tail is caught by the case of three
+485fae8. The planted fault of the far tail is caught by the case of three
 queues, whose third queue misses both tails, the cached tail never used by
 the limit of the far lines in order, and the parked tail never used by the
 limit of two queues in turn. The element before the tail never known is
