@@ -21,10 +21,11 @@ module output_queue (
     // Place items and reservations in order
     reg  [5:0]   write_ptr;
     reg  [5:0]   read_ptr;
+    reg  [5:0]   read_ahead;
     reg  [4:0]   reserved;
-    reg  [544:0] slots [0:63];
-    reg  [16:0]  written_slots [0:63];
-    wire [544:0] slot_head = slots[read_ptr];
+    reg  [543:0] slots [0:63];
+    reg  [15:0]  written_slots [0:63];
+    wire [543:0] slot_head = slots[read_ptr];
 
     // A fill that moves the written index writes it into the newest item
     // of its queue, in place of an item of kind 1 behind it, because every
@@ -37,15 +38,27 @@ module output_queue (
     // the reservations, so that a fill never needs the write port of the
     // queue that the same operation may push into
     wire         image_empty;
-    wire [527:0] image_head;
+    wire [526:0] image_head;
     wire [4:0]   image_count;
     wire         image_pop;
 
-    core_fifo #(.WIDTH(528), .DEPTH_LOG2(4)) image_fifo (
+    core_fifo #(.WIDTH(527), .DEPTH_LOG2(4)) image_fifo (
         .clk(clk), .rst(rst), .push(fill),
-        .push_data({fill_void, push_bits[539], push_bits[25:12], push_bits[537:26]}),
+        .push_data({push_bits[539], push_bits[25:12], push_bits[537:26]}),
         .pop(image_pop), .head(image_head), .empty(image_empty), .count(image_count)
     );
+
+    // Queue the void flags of the images beside them, with the head in a
+    // register, because a head read from LUT RAM left too little time for
+    // the pop decision
+    wire         void_head;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    core_fifo #(.WIDTH(1), .DEPTH_LOG2(4), .HEAD_REG(1)) void_fifo (
+        .clk(clk), .rst(rst), .push(fill), .push_data(fill_void),
+        .pop(image_pop), .head(void_head), .empty(), .count()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // Find the newest item of each queue
     wire [5:0]   newest_slot;
@@ -57,7 +70,7 @@ module output_queue (
 
     always @(posedge clk) begin
         if (place)
-            slots[write_ptr] <= {reserve, push_bits[559:556], push_bits[539:0]};
+            slots[write_ptr] <= {push_bits[559:556], push_bits[539:0]};
     end
 
     // Write the written index a cycle late, once the slot of a merge has
@@ -83,45 +96,85 @@ module output_queue (
         place_slot_late <= write_ptr;
         written_index_late <= push_bits[555:540];
         if (written_late)
-            written_slots[written_slot_late] <= {merge_late, written_index_late};
+            written_slots[written_slot_late] <= written_index_late;
     end
 
     // Take the written index of an item placed in the last cycle from the
     // late register, since it reaches the head at once in an empty queue
     wire         written_bypass = written_late & ~merge_late & (place_slot_late == read_ptr);
-    wire [16:0]  written_head = written_bypass ? {1'b0, written_index_late} :
-                                                 written_slots[read_ptr];
+    wire [15:0]  written_head = written_bypass ? written_index_late : written_slots[read_ptr];
+
+    // Keep the reserved and merged flags of every place in RAMs of their
+    // own, and those of the head in registers. The read pointer of the
+    // slots drives more than 500 RAM cells, so a flag read through it left
+    // the pop decision too late. Each flag register follows its RAM word
+    // exactly: the next place's word is read ahead, and a write into the
+    // word that becomes the head is taken from the write port instead.
+    reg          reserved_slots [0:63];
+    reg          merged_slots [0:63];
+    reg          head_reserved;
+    reg          head_merged;
+
+    always @(posedge clk) begin
+        if (place)
+            reserved_slots[write_ptr] <= reserve;
+        if (written_late)
+            merged_slots[written_slot_late] <= merge_late;
+    end
+
+    wire         reserved_ahead = reserved_slots[read_ahead];
+    wire         merged_ahead = merged_slots[read_ahead];
+    wire         place_at_head = place & (write_ptr == read_ptr);
+    wire         place_at_ahead = place & (write_ptr == read_ahead);
+    wire         written_at_head = written_late & (written_slot_late == read_ptr);
+    wire         written_at_ahead = written_late & (written_slot_late == read_ahead);
 
     // Present a reserved place with its image and the written index of its
     // reservation or the one moved into it later. Drop a place whose image
     // was void, unless it took a moved index, which then leaves alone as an
     // item of kind 1. A place waits a cycle while a merge is written, since
     // the merge may be its own.
-    wire head_reserved = slot_head[544];
     wire head_ready = (count != 7'd0) & (~head_reserved | (~image_empty & ~merge_late));
-    wire head_void = head_reserved & image_head[527];
-    wire head_merged = written_head[16];
+    wire head_void = head_reserved & void_head;
     wire drop = head_ready & head_void & ~head_merged;
     wire take = (head_valid & pop) | drop;
 
+    // Follow the head's flags. A place never meets a merge, so a place into
+    // the head's word clears its merged flag.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            head_reserved <= 1'b0;
+            head_merged <= 1'b0;
+        end else if (take) begin
+            head_reserved <= place_at_ahead ? reserve : reserved_ahead;
+            head_merged <= ~place_at_ahead & (written_at_ahead ? merge_late : merged_ahead);
+        end else begin
+            head_reserved <= place_at_head ? reserve : head_reserved;
+            head_merged <= ~place_at_head & (written_at_head ? merge_late : head_merged);
+        end
+    end
+
     assign head_valid = head_ready & (~head_void | head_merged);
     assign head_bits = head_reserved ?
-        {slot_head[543:540], written_head[15:0], image_head[526], 1'b0, image_head[511:0],
+        {slot_head[543:540], written_head, image_head[526], 1'b0, image_head[511:0],
          image_head[525:512], slot_head[11:1], head_void} :
-        {slot_head[543:540], written_head[15:0], slot_head[539:0]};
+        {slot_head[543:540], written_head, slot_head[539:0]};
     assign image_pop = take & head_reserved;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             write_ptr <= 6'd0;
             read_ptr <= 6'd0;
+            read_ahead <= 6'd1;
             count <= 7'd0;
             reserved <= 5'd0;
         end else begin
             if (place)
                 write_ptr <= write_ptr + 6'd1;
-            if (take)
+            if (take) begin
                 read_ptr <= read_ptr + 6'd1;
+                read_ahead <= read_ahead + 6'd1;
+            end
             count <= count + {6'd0, place} - {6'd0, take};
             reserved <= reserved + {4'd0, reserve} - {4'd0, take & head_reserved};
         end

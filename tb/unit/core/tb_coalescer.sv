@@ -411,6 +411,47 @@ module tb_coalescer;
         end
     end
 
+    // Head flags of the output queue against the words that the queue has
+    // written, kept here as its RAMs hold them
+    reg     queue_reserved [0:63];
+    reg     queue_merged [0:63];
+    reg     queue_void [0:15];
+    integer void_written = 0;
+    integer void_read = 0;
+    integer head_checks = 0;
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            void_written = 0;
+            void_read = 0;
+        end else begin
+            if (dut.output_fifo.count != 7'd0) begin
+                head_checks = head_checks + 1;
+                if (dut.output_fifo.head_reserved !== queue_reserved[dut.output_fifo.read_ptr])
+                    complain("output queue head reserved flag differs from its word",
+                             dut.output_fifo.read_ptr, head_checks);
+                if (dut.output_fifo.head_merged !== (!dut.output_fifo.written_bypass &&
+                                                     queue_merged[dut.output_fifo.read_ptr]))
+                    complain("output queue head merged flag differs from its word",
+                             dut.output_fifo.read_ptr, head_checks);
+                if (dut.output_fifo.head_reserved && !dut.output_fifo.image_empty &&
+                    dut.output_fifo.void_head !== queue_void[void_read % 16])
+                    complain("output queue void flag differs from its image",
+                             dut.output_fifo.read_ptr, head_checks);
+            end
+
+            if (dut.output_fifo.place)
+                queue_reserved[dut.output_fifo.write_ptr] = dut.output_fifo.reserve;
+            if (dut.output_fifo.written_late)
+                queue_merged[dut.output_fifo.written_slot_late] = dut.output_fifo.merge_late;
+            if (dut.output_fifo.fill) begin
+                queue_void[void_written % 16] = dut.output_fifo.fill_void;
+                void_written = void_written + 1;
+            end
+            if (dut.output_fifo.image_pop)
+                void_read = void_read + 1;
+        end
+    end
+
     // Count the engine operations of an old generation that reach S4, and
     // those right behind the init that started the new one
     integer old_generation_ops = 0;
@@ -1397,6 +1438,7 @@ module tb_coalescer;
                  order_checked, paced_closest);
         $display("tb_coalescer: paced starts in the engine at least %0d cycles apart",
                  pace_start_closest);
+        $display("tb_coalescer: output queue head flags checked in %0d cycles", head_checks);
 
         if (errors == 0) $display("tb_coalescer: PASS");
         else $display("tb_coalescer: FAIL, %0d errors", errors);
