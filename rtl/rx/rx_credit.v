@@ -87,6 +87,8 @@ module rx_credit #(
 
     reg [7:0] accepted_seen;
     reg [7:0] general_seen;
+    reg       accepted_step;
+    reg       general_step;
     reg [5:0] frame_out;
     reg [5:0] early_out;
     reg [6:0] accepted_undone;
@@ -97,9 +99,11 @@ module rx_credit #(
     reg [1:0] early_rises;
 
     // The published count moves at most once per frame, 64 ns, so it steps
-    // by one at most between two core cycles
-    wire       accepted_step = accepted != accepted_seen;
-    wire       general_step  = general != general_seen;
+    // by one at most between two core cycles. Each step is registered
+    // before it is counted, because the count comes from the receive FIFO
+    // at the far side of the die. The step only moves a frame from the
+    // credits out to the frames accepted, so the delay leaves F alone, and
+    // a frame's last record is placed many cycles after its step.
     wire       placed        = done_arrived && done_general_arrived;
 
     // A frame is counted from its grant until frame_done: first as a credit
@@ -389,6 +393,8 @@ module rx_credit #(
         if (rst) begin
             accepted_seen    <= 8'd0;
             general_seen     <= 8'd0;
+            accepted_step    <= 1'b0;
+            general_step     <= 1'b0;
             frame_out        <= 6'd0;
             early_out        <= 6'd0;
             accepted_undone  <= 7'd0;
@@ -402,6 +408,8 @@ module rx_credit #(
         end else begin
             accepted_seen <= accepted;
             general_seen  <= general;
+            accepted_step <= accepted != accepted_seen;
+            general_step  <= general != general_seen;
 
             frame_out        <= frame_out_next;
             early_out        <= early_out_next;

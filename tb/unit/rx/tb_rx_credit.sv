@@ -192,6 +192,20 @@ module tb_rx_credit;
         if (done_seen) undone_seen = undone_seen - 1;
     end
 
+    // Check that every frame done finds its accepted frame counted, since
+    // a done that meets an empty count is lost and leaves F one too high
+    // for good
+    integer done_before_step = 0;
+
+    always @(posedge clk) begin
+        if (!rst && dut.done_arrived && dut.accepted_undone == 7'd0 && !dut.accepted_step) begin
+            done_before_step = done_before_step + 1;
+            errors = errors + 1;
+            if (done_before_step < 5)
+                $display("tb_rx_credit: ERROR at %0t frame done before its accepted step was counted", $time);
+        end
+    end
+
     // Count the toggles of both pins, then check each grant against the
     // rule on the current, exact values
     always @(negedge clk) begin
