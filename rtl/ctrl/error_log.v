@@ -27,7 +27,7 @@ module error_log (
     wire [9:0] stored = write_ptr - read_ptr;
     wire [9:0] held   = stored + {9'd0, head_valid} + {9'd0, fetching};
     wire       accept = log_valid && held != 10'd512;
-    wire       pop    = creg_req && creg_we && creg_addr == 24'h000084;
+    reg        pop;
     wire       fetch  = !fetching && stored != 10'd0 && (!head_valid || pop);
     wire [2:0] losses = {1'b0, log_lost} + {2'd0, log_valid && !accept};
 
@@ -37,6 +37,17 @@ module error_log (
             store[write_ptr[8:0]] <= log_entry;
         if (fetch)
             store_q <= store[read_ptr[8:0]];
+    end
+
+    // Register the pop decode, because the bus bridge sits beside the QSPI
+    // pins and the entry RAM in the outer EBR row. The head moves a cycle
+    // after the write is acknowledged, long before the next access arrives
+    // through the bridge.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            pop <= 1'b0;
+        else
+            pop <= creg_req && creg_we && creg_addr == 24'h000084;
     end
 
     // Keep the oldest entry in a register

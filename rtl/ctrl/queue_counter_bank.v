@@ -34,8 +34,7 @@ module queue_counter_bank (
     reg         stage_inc;
     reg         stage_read;
     reg  [10:0] stage_queue;
-    reg         last_write;
-    reg  [10:0] last_queue;
+    reg         forward;
     reg  [31:0] last_value;
     reg         stage_stale;
 
@@ -66,8 +65,10 @@ module queue_counter_bank (
             count_q <= count[address];
     end
 
-    // Forward the write of the previous cycle, which the RAM read missed
-    wire [31:0] current = last_write && last_queue == stage_queue ? last_value : count_q;
+    // Forward the write of the previous cycle, which the RAM read missed.
+    // The queues are compared a cycle ahead, since a compare after the
+    // stage register left too little time for the add into the RAM.
+    wire [31:0] current = forward ? last_value : count_q;
 
     always @(posedge clk) begin
         if (stage_inc)
@@ -82,7 +83,6 @@ module queue_counter_bank (
             read_pending_queue <= read_queue;
         stage_queue <= address;
         stage_stale <= clearing && address >= clear_queue;
-        last_queue  <= stage_queue;
         last_value  <= current + 32'd1;
     end
 
@@ -94,7 +94,7 @@ module queue_counter_bank (
             read_pending       <= 1'b0;
             stage_inc          <= 1'b0;
             stage_read         <= 1'b0;
-            last_write         <= 1'b0;
+            forward            <= 1'b0;
             read_ack           <= 1'b0;
             read_data          <= 32'd0;
             clearing           <= 1'b1;
@@ -112,7 +112,7 @@ module queue_counter_bank (
 
             stage_inc  <= take_inc;
             stage_read <= take_read;
-            last_write <= stage_inc;
+            forward    <= stage_inc && stage_queue == address;
 
             read_ack  <= stage_read;
             read_data <= stage_read && !stage_stale ? current : 32'd0;
