@@ -98,18 +98,16 @@ ca93934 are of a design that still held that FIFO.
   (`runs/pnr_s8_43916fd.rst`), where `make pnr-seeds` passed. The margin
   is small (0.15 ns on seed 1, in the output queue and the S5 forwarding
   of the coalescer pipeline).
-- `make ci` in a fresh clone with an empty HOME at 9dbe9a8: 10 of 11
-  stages passed in 17 minutes 1 second, package install included, with
-  four place-and-route runs and the full-length runs sharing the machine.
-  The `mutants` stage failed because planted fault M07 pointed at line
-  1588 of the store engine, which after 8ba9890 holds another statement,
-  so the fault landed where no check reaches it. The row now follows its
-  statement (the free of the teardown job's node in `S_TD_EVAL`) to line
-  1641, and with it `make mutants` catches all 10 planted faults of
-  `tests/mutants.tsv` (M01 to M04 in the control block and the LPF, M05 to
-  M10 in the receive link, coalescer, store engine, transmit link, timeout
-  unit and CPU). A fresh-clone run of `make ci` after that fix was not
-  made before this status was written.
+- `make ci` in a fresh clone with an empty HOME at e37be0f (the design of
+  9dbe9a8): all 11 stages passed in 16 minutes 28 seconds, package install
+  included, on an otherwise idle machine (986 s for `make ci` itself).
+  `make mutants` catches all 10 planted faults of `tests/mutants.tsv` (M01
+  to M04 in the control block and the LPF, M05 to M10 in the receive link,
+  coalescer, store engine, transmit link, timeout unit and CPU). The run
+  at 9dbe9a8 before it had failed in the `mutants` stage, because planted
+  fault M07 pointed at line 1588 of the store engine, which after 8ba9890
+  holds another statement. The row now follows its statement (the free of
+  the teardown job's node in `S_TD_EVAL`) to line 1641.
 - The top-level testbench passes 85 of its 87 checks (`make -C tb` in
   `make ci`, 9dbe9a8). The two failures are listed misses,
   `store_out_order` and `hole_behind_four_queues` (Known issues). Among
