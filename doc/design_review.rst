@@ -809,7 +809,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        in the order of the reservations. A place filled by queue (a tag
        in the context) or a grant rule that charges the engine time of
        the gathers waiting would cover it.
-     - Not covered yet. The unit output order check leaves these lines
+     - Top level: ``gather_behind_eight`` (a listed miss, the line of
+       queue 40 at 2,190.3 ns at 6d15154 behind the 32 lines of the
+       records after it) and ``gather_order``, the same with no gather
+       ahead (1,882.7 ns). The unit output order check leaves these lines
        out.
    * - 53
      - Lines behind a reserved place wait for its store-out

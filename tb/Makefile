@@ -25,7 +25,8 @@ DEFINES ?= -DTB_CORE_RESET=dut.cpu_core_reset -DTB_CTRL_RESET=dut.cpu_ctrl_reset
            -DTB_CORE_RESET_OUT=dut.core_rst -DTB_RECORD_READY=dut.rec_ready \
            -DTB_LINES_THREE=dut.lines_three -DTB_FILLED_SLOTS=dut.filled_slots \
            -DTB_LATER_SPLIT=dut.later_split -DTB_FIRMWARE='"$(FIRMWARE_HEX)"' \
-           -DTB_BUS=dut.ctrl -DTB_CPU_RESET_OUT=dut.cpu_rst
+           -DTB_BUS=dut.ctrl -DTB_CPU_RESET_OUT=dut.cpu_rst \
+           -DTB_IMAGE_COUNT=dut.core.output_fifo.image_count
 
 VERILATOR := verilator --binary --timing -j 3 -Wno-fatal --timescale 1ps/1ps \
              --top-module tb_top -Wno-lint -Wno-style

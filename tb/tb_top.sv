@@ -325,6 +325,14 @@ module tb_top;
     if (core_reset_window)
       fail("credit", $sformatf("credit pins change to %b%b during a core reset", rx_credit_frame, rx_credit_early));
 
+  // The image FIFO of the output queue has no room check of its own. Its
+  // 16 entries must never all be in use.
+`ifdef TB_IMAGE_COUNT
+  always @(`TB_IMAGE_COUNT)
+    if (`TB_IMAGE_COUNT >= 16)
+      fail("core", $sformatf("image FIFO of the output queue holds %0d images", `TB_IMAGE_COUNT));
+`endif
+
   // Writes of both masters that meet on one register. The QSPI access must
   // be granted first, so the CPU's value is the one that stays.
 `ifdef TB_BUS

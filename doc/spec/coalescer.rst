@@ -1075,7 +1075,19 @@ into a copy of the testbench for these runs, which is not part of the
 repository.
 
 Records are held from 16 items in the queue, so at most 15 + 8 items of
-records, reservations included, are in it, and the image FIFO never fills.
+records, reservations included, are in it. Up to 23 places can therefore
+stand in the queue, more than the 16 entries of the image FIFO, and the
+FIFO is kept from filling by its order instead. Images are filled in the
+order of their places, so while the place at the head waits for its image
+no other image is in the FIFO, and images collect only while the write
+scheduler takes no item. The scheduler takes an item every few cycles
+unless the transmit link has no room, and the grant rule keeps the link's
+backlog far below its 512 frames. The top-level testbench fails any case in
+which the FIFO holds 16 images (``TB_IMAGE_COUNT``), and
+``store_out_stalled_output``, in which 32 window lines complete while the
+host bridge grants no transmit credit, held at most one image in a probe
+of a copy of the testbench, since the lines wait in the transmit link.
+
 A place waiting at the head blocks the queue until its GM has passed S5.
 The GM must then never wait for room in the queue behind it. The
 operations that the engine makes ahead of that GM come from the commands

@@ -145,11 +145,11 @@ ca93934 are of a design that still held that FIFO.
   on the control CPU alone and on the whole device over QSPI, and it
   reports a fault in copies of the core with SRA as SRL, BGE strict, SLT
   unsigned and SUB as ADD (9c842e2).
-- Line coverage of the short cases: 94.2% of 5,236 RTL lines against 90%
-  (`make -C tb coverage`, ca93934).
+- Line coverage of the short cases: 94.1% of 5,205 RTL lines against 90%
+  (`make -C tb coverage`, 6d15154, the design of 9dbe9a8).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
   and `one_queue_in_order` pass on the synthesized netlist with the
-  firmware loaded (`make -C tb netlist`, ca93934). A four-state Icarus
+  firmware loaded (`make -C tb netlist`, 6d15154). A four-state Icarus
   run of `one_queue_in_order`, `credit_restart` and `teardown_partial`
   shows no unknown value on any control output after reset (in `make ci`,
   9dbe9a8).
