@@ -108,12 +108,15 @@ ca93934 are of a design that still held that FIFO.
   fault M07 pointed at line 1588 of the store engine, which after 8ba9890
   holds another statement. The row now follows its statement (the free of
   the teardown job's node in `S_TD_EVAL`) to line 1641.
-- The top-level testbench passes 85 of its 87 checks (`make -C tb` in
-  `make ci`, 9dbe9a8). The two failures are listed misses,
-  `store_out_order` and `hole_behind_four_queues` (Known issues). Among
+- The top-level testbench passes 87 of its 90 checks on the design of
+  9dbe9a8 (`make -C tb` in `make ci` at 6d15154, 86 of 88, and the two
+  new gather cases alone at 4d5aa00). The three failures are listed
+  misses, `store_out_order`, `hole_behind_four_queues` and
+  `gather_behind_eight` (Known issues). Among
   the passing cases are every case of the main path (one queue in order,
   last record late, reversed groups, spread traffic, the ring wrap, CRC
-  errors on both links, the replay window, an ASIC reset on each edge of
+  errors on both links, the replay window, 32 store-out lines while the
+  host bridge grants no transmit credit, an ASIC reset on each edge of
   a frame, the store filling with in-order frames flowing, each domain's
   reset alone with an access as it ends, all 14 link model
   counterexamples), the far path behind a hole in one, two and three
@@ -177,7 +180,8 @@ ca93934 are of a design that still held that FIFO.
 | `hole_behind_four_queues` misses 2 us | 2,233.5 ns (9dbe9a8) | far records of four queues in turn miss both cached far tails, so every line walks its list from the head (review rows 57 and 87) |
 | `rate_spread` below 50 M records/s | 32.98 M records/s (9dbe9a8) | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit, 35.7 with the writeback share and the training bursts (review rows 46 and 108); the slot forms of the grant rule (review row 107) took it from 31.94 |
 | `rate_spread_random` below 50 M records/s | 44.0 M records/s (9dbe9a8) | the Specification derives about 43.1 for any grant rule with the loop as built (review row 108), with the writeback share before the quiet wait of row 106; the run now exceeds that figure, so the ceiling must be derived again |
-| Open review rows | rows 52, 54, 55 and 101 | a line that waits for its gather can still be overtaken, three-slot lines of a queue in teardown stay counted, a purge blocks the store engine in command order, and the store-out's own time (above) |
+| `gather_behind_eight` misses 2 us | 2,190.3 ns (4d5aa00, design of 9dbe9a8) | a line whose last record arrives while its gather waits behind eight others in the store engine has no place in the output order, so the 32 lines that later records complete leave first (review row 52); `gather_order`, with no gather ahead, passes at 1,882.7 ns |
+| Open review rows | rows 52, 54, 55 and 101 | a line that waits for its gather can still be overtaken (above), three-slot lines of a queue in teardown stay counted, a purge blocks the store engine in command order, and the store-out's own time (above) |
 | Resources over the estimate | 48,920 LUT sites and 175 EBR (`make resources`, ca93934) against 42,000 and 147 | the line coalescer takes 31,792 LUT sites against 19,500 and 115 EBR against 92, and the queue configuration RAM was not in the estimate |
 | Writeback bound | 870 us with interrupts and 410 us without (39ef59f) | the quiet wait of row 106 lets a writeback follow a single line only after 12 cycles; 661 and 311 us before |
 | Register flush of one queue | built and tested (`Q_CONTROL[9]`, `flush_open_line`, `timeout_meets_flush`) | closed at grade 8 with it; grade 7 is not closed |
