@@ -10,7 +10,7 @@ SPEED  ?= 8
 SEED   ?= 1
 PLACER := static
 ROUTER := router2
-THREADS ?= 3
+THREADS ?= 1
 DEVICE := --85k --package CABGA554 --speed $(SPEED)
 CLOCKS := --clock core_clk:75 --clock ctrl_clk:50 --clock rx_clk:125 --clock tx_clk:125
 
@@ -129,11 +129,16 @@ pnr: synth
 	@status=0; python3 flow/report.py route $(PNR).log $(PNR).json $(CLOCKS) || status=1; \
 	python3 flow/paths.py $(PNR)_arcs.tsv $(PNR).json --clock core_clk:75 || status=1; exit $$status
 
-# Committed seed and three others, all reported. The committed seed and at
+# Committed seed and three others side by side, all reported. The committed seed and at
 # least one other must meet every clock.
-pnr-seeds:
-	@others=0; first=1; for seed in 1 2 3 4; do \
-	  if $(MAKE) --no-print-directory pnr SEED=$$seed; then \
+pnr-seeds: synth
+	@for seed in 1 2 3 4; do \
+	  { $(MAKE) --no-print-directory pnr SEED=$$seed > $(FLOW)/pnr_s$(SPEED)_seed$$seed.out 2>&1; \
+	    echo $$? > $(FLOW)/pnr_s$(SPEED)_seed$$seed.rc; } & \
+	done; wait; \
+	others=0; first=1; for seed in 1 2 3 4; do \
+	  cat $(FLOW)/pnr_s$(SPEED)_seed$$seed.out; \
+	  if [ "$$(cat $(FLOW)/pnr_s$(SPEED)_seed$$seed.rc)" = 0 ]; then \
 	    [ $$seed -eq $(SEED) ] && first=0 || others=$$((others + 1)); \
 	  fi; \
 	done; \

@@ -70,7 +70,7 @@ Targets
        route report and the worst ``core_clk`` paths
      - no
    * - ``pnr-seeds``
-     - ``pnr`` on seeds 1 to 4
+     - ``pnr`` on seeds 1 to 4, side by side, each on one thread
      - no
    * - ``bit``
      - ``ecppack`` of the routed design
@@ -86,8 +86,10 @@ Targets
 
 ``HEATMAP=1`` makes ``pnr`` write the router2 congestion maps of every
 iteration next to its log (a new run first removes the maps of an earlier
-one), and ``THREADS`` sets the nextpnr threads
-(3 by default, 1 when you run several seeds at once). Router2 is used
+one), and ``THREADS`` sets the nextpnr threads (1 by default). The
+thread count changes the placement, so every recorded run and the stamp of
+every ``pnr`` output use one thread, and a run with other ``THREADS``
+places again. Router2 is used
 because router1 did not converge on the full device. It runs with
 ``--tmg-ripup``, which rips up and reroutes every net with an arc that
 misses its slack once no wire is overused. On the placements of a4c9d38
