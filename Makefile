@@ -105,7 +105,8 @@ pack: synth
 # Full-size place and route. Router2 is used because router1 did not
 # converge on the full device, and HEATMAP=1 adds its congestion maps. The
 # maps of an earlier run are removed first, since the congestion report
-# reads the highest iteration it finds. A
+# reads the highest iteration it finds, and so is the stamp, so that a run
+# stopped part way is not taken for the finished run before it. A
 # reset net with thousands of pins in fabric routing kept router2 from
 # converging, so such a netlist is refused before the run. Timing-driven
 # rip-up reroutes the arcs that miss their slack once no wire is overused
@@ -120,7 +121,7 @@ pnr: synth
 	python3 flow/report.py fanout $(FLOW)/$(TOP).json
 	@$(STAMP) check $(PNR).sha "$(PNR_OPTIONS) $$(nextpnr-ecp5 --version 2>&1)" $(FLOW)/$(TOP).json $(LPF) $(FLOORPLAN) flow/arcs.py -- $(PNR).config $(PNR).json || { \
 	  echo "pnr: nextpnr-ecp5 speed $(SPEED), seed $(SEED), placer $(PLACER), $(ROUTER)"; \
-	  rm -f $(PNR)_heat_*.csv; \
+	  rm -f $(PNR).sha $(PNR)_heat_*.csv; \
 	  ARCS=$(PNR)_arcs.tsv timeout 5400 nextpnr-ecp5 $(PNR_OPTIONS) $(PNR_HEATMAP) --json $(FLOW)/$(TOP).json --lpf $(LPF) \
 	    --pre-place $(FLOORPLAN) --post-route flow/arcs.py --placed-svg $(PNR)_placed.svg --textcfg $(PNR).config \
 	    --report $(PNR).json --detailed-timing-report -q -l $(PNR).log; \
