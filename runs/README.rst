@@ -231,3 +231,10 @@ congestion``.
      - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2 with rip-up
      - without the store-out FIFO all four seeds meet every clock (core_clk
        75.13 to 79.32 MHz), make bit packs seed 1
+   * - ``pnr_s8_6a9adb3.rst``
+     - 6a9adb3
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2 with rip-up
+     - with the head flags of the output queue, the credit steps and the
+       forwarded counter queues registered, every seed meets every clock
+       (core_clk 78.15, 76.34, 75.99 and 75.70 MHz) and seed 1 keeps
+       0.54 ns

@@ -419,6 +419,7 @@ module tb_coalescer;
     integer void_written = 0;
     integer void_read = 0;
     integer head_checks = 0;
+    integer head_merges = 0;
     always @(posedge core_clk) begin
         if (core_rst) begin
             void_written = 0;
@@ -426,6 +427,8 @@ module tb_coalescer;
         end else begin
             if (dut.output_fifo.count != 7'd0) begin
                 head_checks = head_checks + 1;
+                if (dut.output_fifo.written_at_head && dut.output_fifo.merge_late)
+                    head_merges = head_merges + 1;
                 if (dut.output_fifo.head_reserved !== queue_reserved[dut.output_fifo.read_ptr])
                     complain("output queue head reserved flag differs from its word",
                              dut.output_fifo.read_ptr, head_checks);
@@ -1438,7 +1441,8 @@ module tb_coalescer;
                  order_checked, paced_closest);
         $display("tb_coalescer: paced starts in the engine at least %0d cycles apart",
                  pace_start_closest);
-        $display("tb_coalescer: output queue head flags checked in %0d cycles", head_checks);
+        $display("tb_coalescer: output queue head flags checked in %0d cycles, %0d merges into the head",
+                 head_checks, head_merges);
 
         if (errors == 0) $display("tb_coalescer: PASS");
         else $display("tb_coalescer: FAIL, %0d errors", errors);
