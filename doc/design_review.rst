@@ -808,7 +808,11 @@ they pass at present or not, and a failing case stays listed as a miss.
        gather was sent before R and its GM arrives in command order, not
        in the order of the reservations. A place filled by queue (a tag
        in the context) or a grant rule that charges the engine time of
-       the gathers waiting would cover it.
+       the gathers waiting would cover it. A place reserved as the gather
+       is sent keeps the engine order, since the gather's GM would fill it
+       with the line or void, but the lines completed behind that place
+       then wait for the GM with the output idle, which is the fault of
+       row 53 (``store_out_order``, 2,122.8 ns), so it is not built.
      - Top level: ``gather_behind_eight`` (a listed miss, the line of
        queue 40 at 2,190.3 ns at 6d15154 behind the 32 lines of the
        records after it) and ``gather_order``, the same with no gather
