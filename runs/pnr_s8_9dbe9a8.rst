@@ -83,6 +83,13 @@ What failed or went unchecked
 -----------------------------
 
 ``make pnr-seeds`` was started after the four runs and stopped, because
-its runs use three threads and so placed again; the four seeds were run
-as separate ``make pnr`` targets instead. Grade 7 was not run on this
+its runs used three threads and so placed again; the four seeds were run
+as separate ``make pnr`` targets instead. The stopped run left a cut log
+of seed 3 beside the stamp of the finished one, so its report failed.
+From e239ea8 on, ``make pnr`` runs on one thread unless told otherwise,
+removes the stamp of its seed before nextpnr starts, and ``make
+pnr-seeds`` runs the four seeds side by side. Seeds 1, 2 and 3 were placed
+again that way on the unchanged netlist and gave the figures of the table
+above, and ``make pnr-seeds`` at e239ea8 then passed with all four
+reported. Grade 7 was not run on this
 netlist. The margin is small on every seed (0.15 ns on seed 1).

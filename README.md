@@ -95,7 +95,9 @@ ca93934 are of a design that still held that FIFO.
   153.47 to 169.72 against 50, no hold violation, and every clock crossing
   within its 8 ns bound (longest 6.57 ns). `make bit` packs seed 1 into
   1,455,848 bytes. The same figures were recorded at 43916fd
-  (`runs/pnr_s8_43916fd.rst`), where `make pnr-seeds` passed. The margin
+  (`runs/pnr_s8_43916fd.rst`), and `make pnr-seeds`, which now runs the
+  four seeds side by side on one thread each, passed at e239ea8 with all
+  four reported. The margin
   is small (0.15 ns on seed 1, in the output queue and the S5 forwarding
   of the coalescer pipeline).
 - `make ci` in a fresh clone with an empty HOME at e37be0f (the design of
@@ -182,7 +184,7 @@ ca93934 are of a design that still held that FIFO.
 | `rate_spread_random` below 50 M records/s | 44.0 M records/s (9dbe9a8) | the Specification derives about 43.1 for any grant rule with the loop as built (review row 108), with the writeback share before the quiet wait of row 106; the run now exceeds that figure, so the ceiling must be derived again |
 | `gather_behind_eight` misses 2 us | 2,190.3 ns (4d5aa00, design of 9dbe9a8) | a line whose last record arrives while its gather waits behind eight others in the store engine has no place in the output order, so the 32 lines that later records complete leave first (review row 52); `gather_order`, with no gather ahead, passes at 1,882.7 ns |
 | Open review rows | rows 52, 54, 55 and 101 | a line that waits for its gather can still be overtaken (above), three-slot lines of a queue in teardown stay counted, a purge blocks the store engine in command order, and the store-out's own time (above) |
-| Resources over the estimate | 48,920 LUT sites and 175 EBR (`make resources`, ca93934) against 42,000 and 147 | the line coalescer takes 31,792 LUT sites against 19,500 and 115 EBR against 92, and the queue configuration RAM was not in the estimate |
+| Resources over the estimate | 48,609 LUT sites and 175 EBR (`make resources`, e239ea8, the design of 9dbe9a8) against 42,000 and 147 | the record check, queue contexts and line coalescer take 31,481 LUT sites against 19,500 and 115 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
 | Writeback bound | 870 us with interrupts and 410 us without (39ef59f) | the quiet wait of row 106 lets a writeback follow a single line only after 12 cycles; 661 and 311 us before |
 | Register flush of one queue | built and tested (`Q_CONTROL[9]`, `flush_open_line`, `timeout_meets_flush`) | closed at grade 8 with it; grade 7 is not closed |
 | Assumed device figure | DELAYF tap 25 ps | not confirmed from the device documentation |
