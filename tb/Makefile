@@ -3,7 +3,7 @@ ROOT    := ..
 BUILD   := $(ROOT)/build/tb
 RTL     := $(sort $(wildcard $(ROOT)/rtl/*/*.v))
 MODELS  := $(sort $(wildcard $(ROOT)/sim/ecp5/*.v))
-TB      := tb_pkg.sv tb_delay_line.sv asic_model.sv hb_model.sv qspi_model.sv tb_top.sv
+TB      := tb_pkg.sv tb_delay_line.sv asic_model.sv hb_model.sv qspi_model.sv loop_monitor.sv tb_top.sv
 STANDIN := selfcheck/cqe_standin.sv
 
 CASES   := $(sort $(wildcard $(ROOT)/tests/cases/*.case))
@@ -25,7 +25,8 @@ DEFINES ?= -DTB_CORE_RESET=dut.cpu_core_reset -DTB_CTRL_RESET=dut.cpu_ctrl_reset
            -DTB_CORE_RESET_OUT=dut.core_rst -DTB_RECORD_READY=dut.rec_ready \
            -DTB_LINES_THREE=dut.lines_three -DTB_FILLED_SLOTS=dut.filled_slots \
            -DTB_LATER_SPLIT=dut.later_split -DTB_FIRMWARE='"$(FIRMWARE_HEX)"' \
-           -DTB_BUS=dut.ctrl -DTB_CPU_RESET_OUT=dut.cpu_rst
+           -DTB_BUS=dut.ctrl -DTB_CPU_RESET_OUT=dut.cpu_rst \
+           -DTB_CREDIT_UNIT=dut.rx.credit -DTB_RECEIVE_LINK=dut.rx -DTB_PIPE=dut.core.pipe
 
 VERILATOR := verilator --binary --timing -j 3 -Wno-fatal --timescale 1ps/1ps \
              --top-module tb_top -Wno-lint -Wno-style

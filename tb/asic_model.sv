@@ -104,6 +104,14 @@ module asic_model #(
   reg [2:0]   credit_sync_frame = 3'd0;
   reg [2:0]   credit_sync_early = 3'd0;
 
+  // Frame credit events for the loop monitor, which waits on them only
+  // when the device probes are defined
+  /* verilator lint_off UNUSEDSIGNAL */
+  event       frame_credit_counted;
+  event       frame_credit_spent;
+  event       frame_credits_lost;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // Encoder fault for checking the decoder against it
   reg swap_slots;
   integer skew_seed;
@@ -229,6 +237,7 @@ module asic_model #(
       sequence_origin = sequence_top;
       frame_credits = 0;
       early_credits = 0;
+      -> frame_credits_lost;
       wait_after_reset = 1'b1;
     end
   endtask
@@ -338,6 +347,7 @@ module asic_model #(
         end else begin
           if (need_credit) begin
             frame_credits = frame_credits - 1;
+            -> frame_credit_spent;
             if (!in_order) early_credits = early_credits - 1;
             credit_top = sequence_pointer + 1;
           end
@@ -370,6 +380,7 @@ module asic_model #(
       if (credit_sync_frame[2] != credit_sync_frame[1]) begin
         frame_credits = frame_credits + 1;
         frame_counted_at = $time;
+        -> frame_credit_counted;
         if (frame_credits > frame_credit_limit)
           fail("asic", $sformatf("holds %0d frame credits, limit %0d", frame_credits, frame_credit_limit));
       end
@@ -391,6 +402,7 @@ module asic_model #(
       #(reset_stop_ns * 1000);
       frame_credits = 0;
       early_credits = 0;
+      -> frame_credits_lost;
       credit_sync_frame = {3{rx_credit_frame === 1'b1}};
       credit_sync_early = {3{rx_credit_early === 1'b1}};
       wait_after_reset = 1'b1;
@@ -510,6 +522,7 @@ module asic_model #(
                     state, epoch);
         frame_credits = 0;
         early_credits = 0;
+        -> frame_credits_lost;
       end
       if (wait_after_reset && state != STATE_UP) wait_after_reset = 1'b0;
       if (state == STATE_UP && !wait_after_reset) begin

@@ -106,6 +106,8 @@ module tb_top;
     .hb_stat_data(hb_stat_data)
   );
 
+  loop_monitor credit_loop ();
+
   qspi_model board_controller (
     .qspi_sck(qspi_sck),
     .qspi_cs_n(qspi_cs_n),

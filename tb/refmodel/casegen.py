@@ -450,6 +450,8 @@ class Case:
             self.emit("train", int(args[0]), int(args[1]))
         elif op == "plusarg":
             self.plusargs.append("+" + args[0])
+        elif op == "statistics":
+            self.expect["statistics"] = True
         elif op == "expect_fail":
             self.expect["expect_fail"] = " ".join(args) or "a planted fault"
         elif op == "timeout_us":
@@ -483,6 +485,8 @@ def expand(path, out_dir, full):
                 raise CaseError("%s:%d: %s" % (path, number, error))
     if case.pending:
         raise CaseError("%s: records left without a send" % path)
+    if full:
+        case.expect["statistics"] = True
     case.emit("end")
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "stim.txt"), "w") as handle:

@@ -2,6 +2,7 @@
 # Run log checker
 
 import argparse
+import bisect
 import sys
 
 from cqe_ref import Model, empty_slot, load_json
@@ -40,6 +41,7 @@ class Checker:
         self.failures = []
         self.notes = []
         self.figures = {}
+        self.window = None
 
     def fail(self, text):
         if len(self.failures) < 40:
@@ -597,6 +599,7 @@ class Checker:
             if high > low:
                 count = (9 * len(times)) // 10 - len(times) // 10
                 self.figures["input_rate_mrps"] = round(count * 1e6 / (high - low), 2)
+                self.window = (low, high)
         line_times = [int(w[1]) for _, w in self.run.of("LINE")]
         if len(line_times) >= 16:
             low = line_times[len(line_times) // 10]
@@ -616,6 +619,109 @@ class Checker:
                 recoveries.append(later[0] - stop)
         if recoveries:
             self.figures["worst_recovery_us"] = round(max(recoveries) / 1e6, 2)
+
+    # Credit loop statistics. They only print, and no limit reads them.
+
+    def measure_loop(self):
+        if not self.expect.get("statistics"):
+            return
+        low, high = self.window or (0, 1 << 62)
+        for _, words in self.run.of("LSTOP"):
+            self.notes.append("loop statistics stop at %s ps: %s" % (words[1], " ".join(words[2:])))
+            high = min(high, int(words[1]))
+
+        # Split the loop of every frame granted in the window into its steps
+        loops = [[int(w) for w in words[1:]] for _, words in self.run.of("LOOP")]
+        loops = [times for times in loops if len(times) == 10 and low <= times[0] <= high]
+        if not loops:
+            self.notes.append("loop statistics: no frame granted and done in the window")
+            return
+        period = sum(t[1] - t[0] for t in loops) / len(loops)
+        self.figures["loop_frames"] = len(loops)
+        self.figures["loop_core_period_ps"] = round(period, 1)
+        spans = [(t[9] - t[0]) / period for t in loops]
+        self.figures["loop_grant_to_done_cycles"] = round(sum(spans) / len(spans), 2)
+        self.figures["loop_grant_to_done_range"] = "%d to %d" % (round(min(spans)), round(max(spans)))
+        steps = ("pin", "asic_sync", "asic_answer", "link_and_capture", "fifo_crossing", "fifo_read",
+                 "issue_to_s4", "s4_to_release", "count_crossing")
+        for number, step in enumerate(steps):
+            mean = sum(t[number + 1] - t[number] for t in loops) / len(loops)
+            self.figures["loop_step%d_%s_ns" % (number + 1, step)] = round(mean / 1000, 1)
+
+        # Time from each frame done to the next grant, which is the three
+        # cycles of the verdict when grants wait for that done alone
+        grant_times = sorted(int(words[1]) for _, words in self.run.of("LGRANT"))
+        waits = []
+        for times in loops:
+            later = bisect.bisect_right(grant_times, times[9])
+            if later < len(grant_times):
+                waits.append((grant_times[later] - times[9]) / period)
+        if waits:
+            self.figures["loop_done_to_grant_cycles"] = round(sum(waits) / len(waits), 2)
+
+        # Charge terms of the snapshot behind every grant in the window
+        grants = [[int(w) for w in words[1:]] for _, words in self.run.of("LGRANT")]
+        grants = [g for g in grants if low <= g[0] <= high]
+        if grants:
+            sums = {"n": 0, "u": 0, "h": 0, "far": 0, "p": 0, "charge": 0, "limit": 0}
+            forms = {"whole": 0, "half": 0, "thirds": 0, "quarters": 0}
+            at_least = 0
+            over = 0
+            for _, frames, units, held, three, later, filled, flush, far, queued, _ in grants:
+                records = 4 * (frames + 1)
+                ahead = units + 17 * held + 44 * queued
+                far_charge = 176 * (frames + 1) if far else 0
+                reserve = 423 - 17 * flush
+                half = 127 if three >= 256 else three // 2
+                choices = {"whole": (4 * (frames + 1), 440 - 17 * flush),
+                           "half": (2 * (frames + 1) + half, reserve)}
+                if later != 0x1FFF:
+                    spare = later & 3
+                    choices["thirds"] = ((later >> 2) // 17 + (records + (0 if spare == 3 else spare)) // 3,
+                                         reserve)
+                if filled < 256:
+                    choices["quarters"] = (frames + 1 + filled // 4, reserve)
+                form = max(choices, key=lambda name: choices[name][1] - ahead - far_charge - 17 * choices[name][0])
+                lines, limit = choices[form]
+                charge = ahead + far_charge + 17 * lines + 17 * flush
+                if charge - 17 * flush > limit:
+                    over += 1
+                forms[form] += 1
+                at_least += three >= records
+                for name, value in (("n", 17 * records), ("u", units), ("h", 17 * held),
+                                    ("far", 44 * queued + far_charge), ("p", 17 * lines),
+                                    ("charge", charge), ("limit", limit + 17 * flush)):
+                    sums[name] += value
+            self.figures["grant_count"] = len(grants)
+            for name, total in sums.items():
+                self.figures["grant_%s_units" % name] = round(total / len(grants), 1)
+            self.figures["grant_t_at_least_n_pct"] = round(100 * at_least / len(grants), 1)
+            self.figures["grant_forms"] = " ".join("%s %d" % item for item in forms.items())
+            self.figures["grant_over_limit"] = over
+
+        # Time means of the credit unit's inputs between the window edges
+        sums = [[int(w) for w in words[1:]] for _, words in self.run.of("LSUM")]
+        sums = [row for row in sums if low <= row[0] <= high]
+        if len(sums) >= 2 and sums[-1][1] > sums[0][1]:
+            first, last = sums[0], sums[-1]
+            cycles = last[1] - first[1]
+            frames = (last[2] - first[2]) / cycles
+            units = (last[3] - first[3]) / cycles
+            held = 17 * (last[4] - first[4]) / cycles
+            self.figures["mean_frames_out"] = round(frames, 2)
+            self.figures["mean_n_units"] = round(68 * frames, 1)
+            self.figures["mean_u_units"] = round(units, 1)
+            self.figures["mean_h_units"] = round(held, 1)
+            self.figures["mean_far_units"] = round(44 * (last[5] - first[5]) / cycles, 1)
+
+        # Output frames sent in the window and in the whole run
+        kinds = {"LINE": 17, "WB": 4, "INT": 4}
+        busy = sum(kinds[words[0]] for _, words in self.run.of(*kinds) if low <= int(words[1]) <= high)
+        if self.window:
+            self.figures["output_busy_pct"] = round(100 * 4000 * busy / (high - low), 1)
+        self.figures["output_lines"] = len(self.run.of("LINE"))
+        self.figures["output_writebacks"] = len(self.run.of("WB"))
+        self.figures["output_messages"] = len(self.run.of("INT"))
 
     # Reorder store fill and the in-order frames that pass it
 
@@ -706,6 +812,7 @@ class Checker:
         self.check_writes(model, completion_time)
         self.check_registers(model)
         self.measure(new_frames)
+        self.measure_loop()
         self.measure_store()
         self.check_figures()
         self.model = model
@@ -728,6 +835,8 @@ def main():
     print("  model: %d queues, %d records rejected" % (len(checker.model.queues), rejects))
     for name, value in sorted(checker.figures.items()):
         print("  figure %s = %s" % (name, value))
+    for text in checker.notes:
+        print("  note: %s" % text)
     if passed:
         print("PASS %s" % args.name)
         return 0
