@@ -675,10 +675,15 @@ they pass at present or not, and a failing case stays listed as a miss.
      - high
      - None possible. The latency limit is kept and the arithmetic is
        recorded under Figures checked against each other in the
-       specification. Random spread over many queues is run as well, and
-       row 56 gives its own ceiling.
-     - Top level: ``rate_spread`` (ceiling 39.8 M/s, 36.9 with the
-       writeback share of row 108), ``rate_spread_random``.
+       specification. With the writeback share the bound is 36.9 M
+       records/s, and with the fixed delays of this design in the fourth
+       pass (448 ns from the first frame to its line at the host bridge,
+       1,968 ns of output left at the last grant, 102 ns to the next
+       frame) it is 35.4, or 34.3 with the training bursts at full cost
+       (Specification, Rate on spread traffic). The run reads 32.98
+       (adf3301, design of 9dbe9a8), and the passes show where the rest
+       goes. Random spread is run as well, and row 56 gives its ceiling.
+     - Top level: ``rate_spread`` (a listed miss), ``rate_spread_random``.
    * - 47
      - Far lines complete slower than credits admit them
      - A hole in queue 11 leaves lines 19 to 54 to fill in the far list.
@@ -866,23 +871,28 @@ they pass at present or not, and a failing case stays listed as a miss.
      - No grant rule meets 50 M records/s on random spread with the
        latency limit
      - 128 queues receive records in random order. T is at least N at
-       1,933 of 1,940 grants, so every rule must keep 17 N + U + 17 H
-       within 440 units. At 50 M records/s a record stays in N for 409 ns
-       on average until its frame done reaches the credit unit, 20.4
-       records, and the output is busy 95% of the time with the writeback
-       share, so with random line completions a line waits about 720 ns
-       and U + 17 H averages at least 167 units. The sum is 515 units, and
-       459 even for a rule that saw each record at S4.
+       99.6% of the grants (adf3301), so every rule must keep 17 N + U +
+       17 H within 440 units. A frame stays charged for 428.1 ns from its
+       grant to its frame done in the credit unit and three verdict cycles
+       more, and the rule holds 409 units on average, because grants need
+       room for a whole frame. At 50 M records/s the loop needs 364 units
+       and the verdict 34. Random line completions keep the output queue
+       at 58.9 units at 44.0 M records/s, and a single-server model fitted
+       there gives 179 units at 50 M records/s (95% busy with the
+       writeback share, 722 ns of wait). The sum, 577 units, is over the
+       limit.
      - high
-     - None possible (Specification, Rate on random spread). The
-       scheduler now counts the line that passes straight through, so the
-       budget drops its 17-unit allowance and the limit rises to 440, and
-       the verdict takes two cycles instead of three. The rate rose from
-       42.38 (5d82608) to 44.00 M records/s (2fb13d4) against a ceiling
-       of 45.7 with this loop and 46.9 for a rule that grants as the frame
-       done arrives, and 43.1 with whole frames and the loop of 9843e18 (row
-       108).
-     - Top level: ``rate_spread_random`` (a listed miss).
+     - None in the grant rule (Specification, Rate on random spread). The
+       estimate rests on the queueing model, since the loop and the least
+       output work alone allow up to 55.6 M records/s. On that model the
+       rule as built reaches 44.0 M records/s, a rule that grants as the
+       frame done arrives 46.0, and any rule with this loop 47.5. Each
+       core cycle off the loop adds about 0.6 M records/s, and the five
+       shortenings named in the Specification, 5.1 cycles together, would
+       give about 47.1. They are not built. The run reads 44.0 (adf3301,
+       design of 9dbe9a8), against 42.38 at 5d82608.
+     - Top level: ``rate_spread_random`` (a listed miss), with the credit
+       loop statistics of ``make -C tb full``.
    * - 57
      - The far path charge cannot be derived as a bound
      - A far record at the tail of its list takes 8 engine cycles and 12
@@ -1703,24 +1713,24 @@ they pass at present or not, and a failing case stays listed as a miss.
        check of every case.
    * - 108
      - The ceilings of the spread runs leave out what the design adds
-     - Row 46 gives 39.8 M records/s for ``rate_spread`` and row 56 45.7
+     - Row 46 gave 39.8 M records/s for ``rate_spread`` and row 56 45.7
        for ``rate_spread_random``. The writeback share sends a short frame
        after every two lines under a backlog, so a line takes 76 ns and
        the completing pass needs 7,728 ns, not 6,704 ns. A credit is
-       granted only when a whole frame of 68 units fits, so the charge
-       stands between 372 and 440 units at the grants of random spread and
-       averages about 406, not 440. The credit loop has also grown from
-       30.7 to 32.06 cycles to the frame done at the credit unit since
-       56a499f.
+       granted only when a whole frame of 68 units fits, so the rule holds
+       409 units on average on random spread, not 440, and the credit loop
+       is 32.11 cycles to the frame done in the credit unit (adf3301).
      - low
      - None needed in the design. The Specification (Rate on spread
        traffic, Rate on random spread) derives 36.9 M records/s with the
-       writeback share and 35.7 with the training bursts at their full
-       cost for ``rate_spread``, and 43.1 for ``rate_spread_random`` with
-       the present loop, whole frames, the verdict of the credit unit and
-       the bursts. ``rate_spread_random`` reads 43.2 (9843e18).
+       writeback share, 35.4 with the fixed delays of the fourth pass and
+       34.3 with the training bursts for ``rate_spread``, which reads
+       32.98. For ``rate_spread_random`` it takes the loop, the charge and
+       the output queue from the run, which reads 44.0, and estimates 47.5
+       for any grant rule with this loop. The earlier estimate of 43.1 was
+       below the run of 9dbe9a8 and is withdrawn.
      - Top level: ``rate_spread`` and ``rate_spread_random`` (listed
-       misses).
+       misses), ``loop_statistics`` for the statistics themselves.
    * - 109
      - A frame start is decided through the line table and three sequence
        comparators

@@ -1325,15 +1325,28 @@ The run ``rate_spread`` sends one record to each of 128 queues in turn, in
 ring order within each queue. Every fourth pass then completes 128 lines
 within 128 records, while the three passes before it complete none. The
 line of the last record of such a pass leaves after every line of the pass
-ahead of it. The output sends one line per 68 ns at best (17 units, no
-writeback passing), so if the pass's completing records arrive between
-times c1 and c128, the last line leaves no sooner than c1 + 128 x 68 ns,
-and the limit requires c128 + 2,000 ns at most. The pass must therefore
-spread over at least 128 x 68 - 2,000 = 6,704 ns, whatever the design,
-even with no delay inside the device. The 384 records of the three other
-passes and the first completing record of the next take at least
-385 x 16 = 6,160 ns at the link's 62.5 M records/s. The table adds what
-this design and the link take on top of that.
+ahead of it. The output sends one line per 68 ns at best, so if the pass's
+completing records arrive between times c1 and c128, the last line leaves
+no sooner than c1 + 128 x 68 ns, and the limit requires c128 + 2,000 ns at
+most. The pass must therefore spread over at least 128 x 68 - 2,000 =
+6,704 ns, whatever the design. The 384 records of the three other passes
+and the first completing record of the next take at least 385 x 16 =
+6,160 ns at the link's 62.5 M records/s.
+
+This design adds fixed delays to the fourth pass. Under a backlog the
+writeback share passes a short frame after every two lines, so the 128
+lines take 128 x 76 = 9,728 ns of output. The first line of the pass
+starts at the host bridge at least 448 ns after the frame of its record
+starts at the ASIC, the path through the receive link, the coalescer, the
+scheduler and the frame build. When the last frame of the pass is granted,
+the rule lets at most 440 units of lines and the 13 short frames that pass
+them stand ahead, 1,968 ns of output against the 2,000 ns of the limit.
+That frame starts at least 38 ns after its grant (the pin register, the
+ASIC synchronizer and the shortest reaction of the ASIC model), and the
+first frame of the next pass 64 ns after it. From its first frame to the
+first frame of the next pass, the fourth pass therefore takes at least
+448 + 9,728 - 1,968 + 38 + 64 = 8,310 ns, and each other pass at least its
+32 frames of 64 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1344,152 +1357,284 @@ this design and the link take on top of that.
    * - any design, output and link alone
      - 6,704 + 6,160 = 12,864 ns
      - 39.8 M records/s
-   * - writeback share of this design, one short frame after every two
-       lines under a backlog, so 76 ns a line and 128 x 76 - 2,000 =
-       7,728 ns for the fourth pass
+   * - with the writeback share, 7,728 ns for the fourth pass
      - 7,728 + 6,160 = 13,888 ns
      - 36.9 M records/s
-   * - training bursts, 32 frames in every 1,024 (3.1%), each costing its
-       full length
-     - 13,888 x 1,024 / 992 = 14,336 ns
-     - 35.7 M records/s
+   * - with the fixed delays of this design, 8,310 ns for the fourth pass
+     - 8,310 + 3 x 2,048 = 14,454 ns
+     - 35.4 M records/s
+   * - with the training bursts at their full cost, 32 frames in every
+       1,024
+     - 14,454 x 1,024 / 992 = 14,920 ns
+     - 34.3 M records/s
 
-A burst that falls in one of the three passes that the link bounds costs
-its whole 2,048 ns. One that falls in the fourth pass costs less, because
-the output goes on with the work already queued, so the figure for this
-design lies between 35.7 and 36.9 M records/s. The run cannot reach 50 M
-records/s, and the rate that it measures is compared with these figures.
-
-The ANEW lines of the run give the time from the first frame of each pass
-to the first frame of the next. The table gives their mean over the 12
-middle rounds (``make -C tb full``), before and after the slot forms of the
-grant rule. The merged design of 7434e08 gives the same figures.
+The run reads 32.98 M records/s (``make -C tb full`` at adf3301, design of
+9dbe9a8). The table gives the time from the first frame of each pass to
+the first frame of the next over rounds 2 to 13, which
+``tb/pass_times.py`` takes from the run log. A round that holds a training
+burst loses about 2 us in one pass, and the middle column leaves those
+rounds out. The column of 9843e18 gives the means of the same rounds
+before the writeback share waited for line units.
 
 .. list-table::
    :header-rows: 1
 
    * - Pass
-     - a4c9d38
      - 9843e18
+     - adf3301
+     - adf3301, rounds without a burst
      - Least that this design needs
    * - 1, slot 0 of every queue
-     - 2,603 ns
      - 2,171 ns
+     - 2,176 ns
+     - 2,176 ns
      - 2,048 ns
    * - 2, slot 1
      - 2,219 ns
      - 2,219 ns
      - 2,048 ns
+     - 2,048 ns
    * - 3, slot 2
-     - 2,469 ns
      - 2,475 ns
+     - 2,475 ns
+     - 2,304 ns
      - 2,048 ns
    * - 4, slot 3, every record completes a line
-     - 8,661 ns
      - 8,624 ns
-     - 7,728 ns
+     - 8,576 ns
+     - 8,512 ns
+     - 8,310 ns
    * - round of 512 records
-     - 15,952 ns
      - 15,488 ns
-     - 13,872 ns
-   * - ``rate_spread``, whole run
-     - 31.94 M records/s
-     - 32.88 M records/s
-     -
+     - 15,445 ns (33.15 M records/s)
+     - 15,040 ns (34.04 M records/s)
+     - 14,454 ns (35.42 M records/s)
 
-The first pass starts while the lines of the fourth pass before it still
-fill the output. Its records open empty lines, and before the slot forms
-the rule charged P = N / 2 lines (34 units a frame) for them, because it
-had to assume that any two records could complete a line. With S = 0 the
-form of S charges N / 3 lines, and with K = 0 the form of K charges one
-line a frame, so the pass now loses 123 ns instead of 555 ns. The second pass
-gains nothing, because S passes N / 2 within its first frames and the form
-of T decides from then on.
-
-The third pass raises T above N, and from then on every record in flight
-is charged a line, so at most 6 frames are out and the pass runs at 24
-records per credit loop instead of the link rate. No form can charge less
-there, since the ASIC may send exactly the records that complete the
-three-slot lines. The fourth pass takes about 900 ns more than the bound.
-The path of its first record through the device to the output queue took
-357 ns at 56a499f, and the rule keeps at most 440 units (1,760 ns of line output)
-ahead of a grant, against the 2,000 ns of the limit, because the budget of
-Worst latency holds a flush line, the short frames that pass and the
-arrival of the record. Frame boundaries take the rest. Both the loop of
-the third pass and the path of the fourth lie outside the grant rule.
-
-Rate on random spread
-~~~~~~~~~~~~~~~~~~~~~
-
-The run ``rate_spread_random`` sends 64 records to each of 128 queues,
-each queue in ring order and the queue of every record drawn at random.
-T is at least N at nearly every grant (1,933 of 1,940 grants at 56a499f),
-because many of the 128 open lines hold three slots. The ASIC may then
-send exactly the records that complete those lines, so every grant rule
-must charge each record in flight a line and keep 17 N + A within 440
-units at the grant, where A = U + 17 H is the output work already queued
-and N counts the records granted and not yet placed. Between grants the
-sum only falls, as under Late counts and exact counts, so it also holds
-for the means:
-
-  17 E[N] + E[A] <= 440
-
-Both means follow from Little's law. A record stays in N from its grant
-until the rule learns that it is placed. At 56a499f that took 30.7 core
-cycles on average to the frame done at the credit unit. A probe of the
-credit unit in a copy of the testbench, not kept in the repository,
-measured 32.06 cycles (427 ns) over the 2,048 frames of the run on the
-design of 0e77cde, 30 to 37 cycles for every frame. The stream registers
-of the receive FIFO (review row 85) account for one cycle of the rise. The
-two-step
-verdict adds 3 cycles before the freed room can be granted, so a record is
-charged for 35.06 cycles (467 ns). A line stays in A at least while it
-waits for the output and while it is sent (68 ns). At 50 M records/s the
-lines arrive at 12.5 M/s and, with writebacks waiting, the output carries
-13.16 M lines/s (Output budget), so it is busy for rho = 0.95 of the time.
-Taking the line completions as random arrivals at one server with a fixed
-service time of 76 ns, a line waits rho x 76 / (2 (1 - rho)) = 722 ns on
-average, so E[A] is at least 17 x 12.5 M/s x 790 ns = 168 units.
-
-At 50 M records/s a rule that grants as the frame done arrives needs
-17 x 50 M/s x 427 ns + 168 = 531 units, and the credit unit 397 + 168 =
-565 units. Even a rule that saw every record as it passed S4, 5 cycles
-before its frame done reaches the credit unit, would need 475 units. No
-grant rule therefore sustains 50 M records/s on this pattern with the loop
-as built.
-
-A frame credit is granted only when a whole frame, 68 units, fits. Just
-before a grant the charge is therefore at most 372 units and just after
-it at most 440, and since it falls between grants, its mean over time is
-about 406 units rather than 440. The table solves the sum for the rate at
-each step, and the training bursts then take their 3.1%.
+Without the bursts the run stays 586 ns a round above the bound of this
+design. The first pass loses 128 ns, because it starts while the lines of
+the fourth pass before it still fill the output, and the forms of S and K
+charge one line for each of its frames on top of those lines. The third
+pass loses 256 ns. Once T reaches N, every record in flight is charged a
+line, so at most 6 frames are out, 24 records in a credit loop of about
+35 cycles (468 ns) against the link's 29. No form can charge less there,
+since the ASIC may send exactly the records that complete the three-slot
+lines. The fourth pass loses 202 ns, which the run splits as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bound
-     - Charge allowed on average
-     - ``rate_spread_random`` at most
-     - With the training bursts
-   * - grant as the frame done arrives (427 ns)
-     - 440 units
-     - 47.9 M records/s
-     - 46.4 M records/s
-   * - verdict of the credit unit (467 ns)
-     - 440 units
-     - 46.5 M records/s
-     - 45.0 M records/s
-   * - verdict of the credit unit, whole frames
-     - 406 units
-     - 44.5 M records/s
-     - 43.1 M records/s
+   * - Part of the fourth pass
+     - Least that this design needs
+     - Mean of the run (adf3301)
+   * - first frame to the start of its line frame at the host bridge
+     - 448 ns
+     - 457 ns
+   * - output of the 128 lines and the short frames between them
+     - 9,728 ns
+     - 9,781 ns
+   * - output left at the grant of the last frame
+     - 1,968 ns at most
+     - 1,862 ns
+   * - grant of the last frame to its start
+     - 38 ns
+     - 73 ns
+   * - last frame to the first frame of the next pass
+     - 64 ns
+     - 128 ns
+   * - fourth pass
+     - 8,310 ns
+     - 8,576 ns
 
-The run reads 43.2 M records/s (9843e18 and 7434e08), at the last figure
-of the table, which is only as exact as the queueing model behind E[A].
-The rate of this pattern is set by the credit loop and by the output queue
-that random line completions build, and neither can be shortened in the
-grant rule. The slot forms of the rule do not apply here, since T is at least N
-at nearly every grant. Review rows 56 and 108 record the case.
+The last frame is granted 106 ns later than the limit allows, because a
+grant needs room for the whole frame (68 units). The next pass starts two
+frames after the last one, because grants are at least four core cycles
+apart and the ASIC answers after the frame boundary that follows. The
+bursts then cost 405 ns a round on average, which brings the middle rounds
+to 33.15 M records/s and the rate window of the run to 32.98.
+
+Each gap has its own cause. The writeback share costs 2.9 M records/s
+(39.8 to 36.9), the path of the first completing record to the output and
+the frame boundaries of this design 1.5 (to 35.4), the training bursts 1.1
+(to 34.3), and the charge of the rule in the first and third passes and
+at the last grant 1.3 (to 32.98). The grant rule cannot charge the third
+pass less, and a cycle taken off the credit loop would shorten that pass
+by at most 32 / 6 x 13.3 = 71 ns. A core cycle taken off the record path
+to the output shortens the fourth pass by 13.3 ns. The run cannot reach 50
+M records/s, and the miss stays listed (review row 46).
+
+Rate on random spread
+~~~~~~~~~~~~~~~~~~~~~
+
+The run ``rate_spread_random`` sends 64 records to each of 128 queues, each
+queue in ring order and the queue of every record drawn at random. Many of
+the 128 open lines hold three slots, and T is at least N at 99.6% of the
+1,639 grants in the rate window of the run (``make -C tb full`` at
+adf3301, design of 9dbe9a8). The ASIC may then send exactly the records
+that complete those lines, so every grant rule must charge each record in
+flight a line and keep 17 N + A within 440 units, where A = U + 17 H is
+the output work already queued.
+
+A frame stays in F from its grant until its frame done reaches the credit
+unit, for a time W, and the rule sees it for the three cycles of the
+verdict beyond that (see Count path). By Little's law a record rate r
+keeps r (W + 40 ns) records charged on average, so over time the rule's
+own sum reads
+
+  17 r (W + 40 ns) + E[A] = C
+
+where C is the mean charge that the rule holds, at most 440 units. The
+credit loop statistics of the run (see the testbench guide, Credit loop
+statistics) give each term at 44.0 M records/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the loop
+     - Mean
+     - Could be shortened by
+   * - grant to the toggle of the credit pin
+     - 13.3 ns
+     - nothing, the pin register
+   * - ASIC synchronizer (assumed)
+     - 11.8 ns
+     - nothing in the device
+   * - ASIC reaction, frame boundary and training bursts (assumed)
+     - 49.8 ns
+     - nothing in the device
+   * - frame on the link, capture, check and publish
+     - 133.0 ns
+     - 8 ns without the CRC copy of the framer, which ``rx_clk`` timing
+       needs (Receive frame)
+   * - FIFO pointer crossing
+     - 33.5 ns
+     - nothing, two synchronizer flip-flops
+   * - FIFO read to the frame's last record taken (5 cycles)
+     - 66.7 ns
+     - 1 cycle without the stream registers of review row 85
+   * - issue to S4 (4 cycles)
+     - 53.3 ns
+     - nothing, the pipeline
+   * - S4 to ``frame_done`` (3 cycles)
+     - 40.0 ns
+     - 1 cycle if the line counts take one register step instead of two,
+       with the frame done moved alike
+   * - ``frame_done`` to the credit unit (2 cycles)
+     - 26.7 ns
+     - nothing, the registers at both ends of the long wire
+   * - W, grant to frame done in the credit unit
+     - 428.1 ns (32.11 cycles, 30 to 179)
+     -
+   * - verdict, the frame count and two steps (3 cycles)
+     - 40.0 ns
+     - 1 cycle with a verdict in one step
+
+The frame count register cannot be skipped by a look-up of the rooms for
+one frame less ahead of the frame done. F would then fall a cycle before
+the counts show the frame's last record, which the ordering of Late counts
+and exact counts forbids. A release of each record as its own counts show
+it, in place of the release of its frame, would charge a record 1.5 cycles
+less on average, because the first three records of a frame reach S4 three
+to one cycles before the last. It needs a record count on the done path in
+place of the one-bit ``frame_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - At the grants
+     - Over time
+   * - 17 N at the grant, 68 F over time
+     - 356.1 units
+     - 320.3 units
+   * - U
+     - 46.5 units
+     - 45.5 units
+   * - 17 H
+     - 10.8 units
+     - 13.4 units
+   * - charge
+     - 413.5 units
+     - 379.2 units
+   * - charge as the rule sees it, F three cycles late (derived)
+     -
+     - 409.1 units
+   * - output busy, 2,048 lines and 1,569 writebacks
+     -
+     - 87.9%
+
+The four terms agree with the rate. Little's law gives 4 x 4.71 / 428.1 ns
+= 44.0 M records/s from the mean F of 4.71, and 17 x 44.0 M/s x 468.1 ns +
+58.9 = 409.1 units. A grant needs room for a whole frame, so the grants
+hold the charge 26.5 units under the limit, and between grants it falls as
+frames are done and units are sent. The rule thus holds C = 409 units, 31
+below the limit.
+
+A bound can use only the limit on C, the measured W and the least E[A].
+With no line waiting,
+``loop_statistics`` adds 6.3 units to A at 2.23 M lines/s, so at least 35
+units at the 12.5 M lines/s of 50 M records/s. With C at its limit of 440
+and W as built, r is then at most (440 - 35) / (17 x 428.1 ns) =
+55.6 M records/s. The loop and the fixed delays alone therefore do not
+rule out 50 M records/s on this pattern, and the figures below are
+estimates.
+
+E[A] grows with the rate, because lines that records complete at random
+times queue at the output. The estimate takes them as random arrivals at
+one server with a fixed service of 76 ns, a line and half a short frame as
+the share passes them under a backlog. A line waits rho x 76 ns / (2 (1 -
+rho)) with rho = (r / 4) x 76 ns, and adds 17 units to A for that wait and
+for 121 ns more, the value that gives the measured 58.9 units at 44.0 M
+records/s. At 50 M records/s rho is 0.95, a line waits 722 ns, and E[A] is
+179 units. Solving the sum for r gives the ceilings below. The training
+bursts lie inside W and the measured rate, so no separate factor applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grant rule and loop
+     - C
+     - Loop charged
+     - ``rate_spread_random``
+   * - as built (the run reads 44.0)
+     - 409 units
+     - 468 ns
+     - 44.0 M records/s
+   * - grants as the frame done arrives, no verdict cycles
+     - 409 units
+     - 428 ns
+     - 46.0 M records/s
+   * - any rule with the loop as built, charge held at 440 units
+     - 440 units
+     - 428 ns
+     - 47.5 M records/s
+
+At 50 M records/s the rule as built would need 364 units for the records
+in the loop, 34 for the verdict and 179 for the output queue, 577 units
+against the 409 that it holds. The whole frames take 31 units of the
+limit. The output wait is the largest term, and no grant rule can shorten
+it. The ceiling of any grant rule with this loop, about 47.5 M records/s,
+is an estimate that rests on the queueing model of A, and it lies below
+the target, so the miss stays listed (review row 56).
+
+Each cycle taken off the charged loop adds about 0.6 M records/s on the
+same model. The shortenings named in the table of the loop remove 5.1
+cycles together. Taken one after another, the release of each record (1.5
+cycles), the line counts in one step, the verdict in one step, the receive
+FIFO without stream registers and the framer without its CRC copy give
+45.0, 45.7, 46.2, 46.8 and 47.1 M records/s. None of them is built.
+
+The rule as built would need 15 cycles (200 ns) off its charged loop to
+reach 50 M records/s on this model, and a rule that held 440 units with no
+verdict cycles would need about 10. Apart from the release of each record,
+every shortening gives up a register that timing closure put in, and
+together they gain about 3 M records/s, so none is planned for this
+pattern alone.
+
+The estimate of 43.1 M records/s given here before (9843e18) took A from
+the queueing model alone and the training bursts as a separate factor, and
+the run of 9dbe9a8 exceeds it. The two designs differ in the output queue
+and in the writeback share (review rows 105 and 106). No run has isolated
+the cause of the rise.
 
 .. list-table::
    :header-rows: 1
@@ -1498,17 +1643,12 @@ at nearly every grant. Review rows 56 and 108 record the case.
      - ``rate_spread_random``
    * - counts registered, three-step verdict (5d82608)
      - 42.38 M records/s
-   * - scheduler line counted, two-step verdict (56a499f)
-     - 43.26 M records/s
-   * - the same with the timeout flush grant and the credit pin reset
-       (2fb13d4)
+   * - timeout flush grant and credit pin reset (2fb13d4)
      - 44.00 M records/s
-   * - the third read cycle of the scheduler (2b41fb7)
-     - 43.4 M records/s
-   * - before the slot forms (a4c9d38)
-     - 43.2 M records/s
    * - slot forms of the grant rule (9843e18)
      - 43.2 M records/s
+   * - output queue and writeback share of rows 105 and 106 (9dbe9a8)
+     - 44.0 M records/s
 
 Queue depths
 ~~~~~~~~~~~~
