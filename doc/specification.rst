@@ -1336,9 +1336,9 @@ and the first completing record of the next take at least 385 x 16 =
 This design adds fixed delays to the fourth pass. Under a backlog the
 writeback share passes a short frame after every two lines, so the 128
 lines take 128 x 76 = 9,728 ns of output. The first line of the pass
-starts at the host bridge at least 448 ns after the frame of its record
-starts at the ASIC, the path through the receive link, the coalescer, the
-scheduler and the frame build. When the last frame of the pass is granted,
+starts at the host bridge 448 ns after the frame of its record starts at
+the ASIC, the least that the run below measured for the path through the
+receive link, the coalescer, the scheduler and the frame build. When the last frame of the pass is granted,
 the rule lets at most 440 units of lines and the 13 short frames that pass
 them stand ahead, 1,968 ns of output against the 2,000 ns of the limit.
 That frame starts at least 38 ns after its grant (the pin register, the
