@@ -184,7 +184,7 @@ $(BUILD)/full/%/result: $(ROOT)/tests/cases/full/%.case $(BUILD)/verilator/obj/V
 	@mkdir -p $(BUILD)/full
 	@$(RUN) $< --sim verilator --binary $(BUILD)/verilator/obj/Vtb_top --out $(BUILD)/full --full \
 	  --wall 20000 --quiet > $(BUILD)/full/$*.out 2>&1; \
-	grep -E "^(RUN|PASS|FAIL)|figure" $(BUILD)/full/$*.out || echo "FAIL $*: no verdict"
+	grep -E "^(RUN|PASS|FAIL)|figure|note:" $(BUILD)/full/$*.out || echo "FAIL $*: no verdict"
 
 # Smoke test on the synthesized netlist, with the ECP5 cell models of the
 # installed yosys
