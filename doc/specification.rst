@@ -1585,8 +1585,10 @@ the share passes them under a backlog. A line waits rho x 76 ns / (2 (1 -
 rho)) with rho = (r / 4) x 76 ns, and adds 17 units to A for that wait and
 for 121 ns more, the value that gives the measured 58.9 units at 44.0 M
 records/s. At 50 M records/s rho is 0.95, a line waits 722 ns, and E[A] is
-179 units. Solving the sum for r gives the ceilings below. The training
-bursts lie inside W and the measured rate, so no separate factor applies.
+179 units. Solving the sum for r gives the ceilings below. The model is
+fitted at the one rate of the run and has not been checked at another. The
+training bursts lie inside W and the measured rate, so no separate factor
+applies.
 
 .. list-table::
    :header-rows: 1
