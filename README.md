@@ -180,8 +180,8 @@ ca93934 are of a design that still held that FIFO.
 | Coalescer out of context at grade 7 | 79.05 and 80.92 MHz (8db1bf8) against the aim of 100 | the S4 loop is still 9 to 10 LUT levels (review rows 81 and 103) |
 | `store_out_order` misses 2 us | 2,122.8 ns (9dbe9a8) | the output idles for the store-out's own time of about 20 cycles; a grant charge costs the one-queue rates their target, and store-outs served ahead of earlier commands (533851e) left the case unchanged (review rows 53, 100 and 101) |
 | `hole_behind_four_queues` misses 2 us | 2,233.5 ns (9dbe9a8) | far records of four queues in turn miss both cached far tails, so every line walks its list from the head (review rows 57 and 87) |
-| `rate_spread` below 50 M records/s | 32.98 M records/s (9dbe9a8) | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit, 35.7 with the writeback share and the training bursts (review rows 46 and 108); the slot forms of the grant rule (review row 107) took it from 31.94 |
-| `rate_spread_random` below 50 M records/s | 44.0 M records/s (9dbe9a8) | the Specification derives about 43.1 for any grant rule with the loop as built (review row 108), with the writeback share before the quiet wait of row 106; the run now exceeds that figure, so the ceiling must be derived again |
+| `rate_spread` below 50 M records/s | 32.98 M records/s (9dbe9a8; the same at adf3301) | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design (448 ns from the first completing record to the host bridge, whole-frame grants) to 35.4 and the training bursts to 34.3, and the grant rule's charge in the first and third passes and at the last grant takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The slot forms of the grant rule (review row 107) took it from 31.94 |
+| `rate_spread_random` below 50 M records/s | 44.0 M records/s (9dbe9a8; the same at adf3301) | the grant rule must charge every record in flight a line, since T is at least N at 99.6% of grants; the measured credit loop (428.1 ns to the frame done, 3 verdict cycles) and the output queue of random line completions hold the rule at its own ceiling of 44.0. The loop alone bounds the rate at 55.6, but a queueing model of the output, fitted at the run's rate, estimates about 47.5 for any grant rule with this loop and 50 only with 15 cycles off the charged loop; five shortenings of 5.1 cycles together would give about 47.1 and are not built (Specification, Rate on random spread; review rows 56 and 108). The earlier estimate of 43.1 took the output work from the model alone |
 | `gather_behind_eight` misses 2 us | 2,190.3 ns (4d5aa00, design of 9dbe9a8) | a line whose last record arrives while its gather waits behind eight others in the store engine has no place in the output order, so the 32 lines that later records complete leave first (review row 52); `gather_order`, with no gather ahead, passes at 1,882.7 ns |
 | Open review rows | rows 52, 54, 55 and 101 | a line that waits for its gather can still be overtaken (above), three-slot lines of a queue in teardown stay counted, a purge blocks the store engine in command order, and the store-out's own time (above) |
 | Resources over the estimate | 48,609 LUT sites and 175 EBR (`make resources`, e239ea8, the design of 9dbe9a8) against 42,000 and 147 | the record check, queue contexts and line coalescer take 31,481 LUT sites against 19,500 and 115 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
