@@ -615,8 +615,9 @@ carry 50 M records/s, and the limit of 8 carries more than the link's
 62.5 M records/s. In ``rate_spread_random`` at 56a499f, 1,927 of 1,940
 credits took 29 to 33 core cycles from the grant to the frame done at the
 credit unit, 30.7 on average, and 26 waited longer for a training burst.
-A probe on the design of 0e77cde measured 32.06 cycles on average and 30
-to 37 cycles for every frame (see Rate on random spread). Where the output
+The credit loop statistics of the testbench give 32.11 cycles (428.1 ns)
+on average at adf3301, the design of 9dbe9a8, with every step of the loop
+(see Rate on random spread). Where the output
 terms stop grants instead, the unit sees U four cycles and H five cycles
 late, and the output sends up to 14 units in four cycles, so the rule
 holds back up to one line earlier than the exact counts would. That costs
