@@ -106,6 +106,8 @@ module tb_top;
     .hb_stat_data(hb_stat_data)
   );
 
+  loop_monitor credit_loop ();
+
   qspi_model board_controller (
     .qspi_sck(qspi_sck),
     .qspi_cs_n(qspi_cs_n),
@@ -324,6 +326,14 @@ module tb_top;
   always @(rx_credit_frame or rx_credit_early)
     if (core_reset_window)
       fail("credit", $sformatf("credit pins change to %b%b during a core reset", rx_credit_frame, rx_credit_early));
+
+  // The image FIFO of the output queue has no room check of its own. Its
+  // 16 entries must never all be in use.
+`ifdef TB_IMAGE_COUNT
+  always @(`TB_IMAGE_COUNT)
+    if (`TB_IMAGE_COUNT >= 16)
+      fail("core", $sformatf("image FIFO of the output queue holds %0d images", `TB_IMAGE_COUNT));
+`endif
 
   // Writes of both masters that meet on one register. The QSPI access must
   // be granted first, so the CPU's value is the one that stays.

@@ -95,27 +95,30 @@ ca93934 are of a design that still held that FIFO.
   153.47 to 169.72 against 50, no hold violation, and every clock crossing
   within its 8 ns bound (longest 6.57 ns). `make bit` packs seed 1 into
   1,455,848 bytes. The same figures were recorded at 43916fd
-  (`runs/pnr_s8_43916fd.rst`), where `make pnr-seeds` passed. The margin
+  (`runs/pnr_s8_43916fd.rst`), and `make pnr-seeds`, which now runs the
+  four seeds side by side on one thread each, passed at e239ea8 with all
+  four reported. The margin
   is small (0.15 ns on seed 1, in the output queue and the S5 forwarding
   of the coalescer pipeline).
-- `make ci` in a fresh clone with an empty HOME at 9dbe9a8: 10 of 11
-  stages passed in 17 minutes 1 second, package install included, with
-  four place-and-route runs and the full-length runs sharing the machine.
-  The `mutants` stage failed because planted fault M07 pointed at line
-  1588 of the store engine, which after 8ba9890 holds another statement,
-  so the fault landed where no check reaches it. The row now follows its
-  statement (the free of the teardown job's node in `S_TD_EVAL`) to line
-  1641, and with it `make mutants` catches all 10 planted faults of
-  `tests/mutants.tsv` (M01 to M04 in the control block and the LPF, M05 to
-  M10 in the receive link, coalescer, store engine, transmit link, timeout
-  unit and CPU). A fresh-clone run of `make ci` after that fix was not
-  made before this status was written.
-- The top-level testbench passes 85 of its 87 checks (`make -C tb` in
-  `make ci`, 9dbe9a8). The two failures are listed misses,
-  `store_out_order` and `hole_behind_four_queues` (Known issues). Among
+- `make ci` in a fresh clone with an empty HOME at e37be0f (the design of
+  9dbe9a8): all 11 stages passed in 16 minutes 28 seconds, package install
+  included, on an otherwise idle machine (986 s for `make ci` itself).
+  `make mutants` catches all 10 planted faults of `tests/mutants.tsv` (M01
+  to M04 in the control block and the LPF, M05 to M10 in the receive link,
+  coalescer, store engine, transmit link, timeout unit and CPU). The run
+  at 9dbe9a8 before it had failed in the `mutants` stage, because planted
+  fault M07 pointed at line 1588 of the store engine, which after 8ba9890
+  holds another statement. The row now follows its statement (the free of
+  the teardown job's node in `S_TD_EVAL`) to line 1641.
+- The top-level testbench passes 87 of its 90 checks on the design of
+  9dbe9a8 (`make -C tb` in `make ci` at 6d15154, 86 of 88, and the two
+  new gather cases alone at 4d5aa00). The three failures are listed
+  misses, `store_out_order`, `hole_behind_four_queues` and
+  `gather_behind_eight` (Known issues). Among
   the passing cases are every case of the main path (one queue in order,
   last record late, reversed groups, spread traffic, the ring wrap, CRC
-  errors on both links, the replay window, an ASIC reset on each edge of
+  errors on both links, the replay window, 32 store-out lines while the
+  host bridge grants no transmit credit, an ASIC reset on each edge of
   a frame, the store filling with in-order frames flowing, each domain's
   reset alone with an access as it ends, all 14 link model
   counterexamples), the far path behind a hole in one, two and three
@@ -147,11 +150,11 @@ ca93934 are of a design that still held that FIFO.
   on the control CPU alone and on the whole device over QSPI, and it
   reports a fault in copies of the core with SRA as SRL, BGE strict, SLT
   unsigned and SUB as ADD (9c842e2).
-- Line coverage of the short cases: 94.2% of 5,236 RTL lines against 90%
-  (`make -C tb coverage`, ca93934).
+- Line coverage of the short cases: 94.1% of 5,205 RTL lines against 90%
+  (`make -C tb coverage`, 6d15154, the design of 9dbe9a8).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
   and `one_queue_in_order` pass on the synthesized netlist with the
-  firmware loaded (`make -C tb netlist`, ca93934). A four-state Icarus
+  firmware loaded (`make -C tb netlist`, 6d15154). A four-state Icarus
   run of `one_queue_in_order`, `credit_restart` and `teardown_partial`
   shows no unknown value on any control output after reset (in `make ci`,
   9dbe9a8).
@@ -177,10 +180,11 @@ ca93934 are of a design that still held that FIFO.
 | Coalescer out of context at grade 7 | 79.05 and 80.92 MHz (8db1bf8) against the aim of 100 | the S4 loop is still 9 to 10 LUT levels (review rows 81 and 103) |
 | `store_out_order` misses 2 us | 2,122.8 ns (9dbe9a8) | the output idles for the store-out's own time of about 20 cycles; a grant charge costs the one-queue rates their target, and store-outs served ahead of earlier commands (533851e) left the case unchanged (review rows 53, 100 and 101) |
 | `hole_behind_four_queues` misses 2 us | 2,233.5 ns (9dbe9a8) | far records of four queues in turn miss both cached far tails, so every line walks its list from the head (review rows 57 and 87) |
-| `rate_spread` below 50 M records/s | 32.98 M records/s (9dbe9a8) | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit, 35.7 with the writeback share and the training bursts (review rows 46 and 108); the slot forms of the grant rule (review row 107) took it from 31.94 |
-| `rate_spread_random` below 50 M records/s | 44.0 M records/s (9dbe9a8) | the Specification derives about 43.1 for any grant rule with the loop as built (review row 108), with the writeback share before the quiet wait of row 106; the run now exceeds that figure, so the ceiling must be derived again |
-| Open review rows | rows 52, 54, 55 and 101 | a line that waits for its gather can still be overtaken, three-slot lines of a queue in teardown stay counted, a purge blocks the store engine in command order, and the store-out's own time (above) |
-| Resources over the estimate | 48,920 LUT sites and 175 EBR (`make resources`, ca93934) against 42,000 and 147 | the line coalescer takes 31,792 LUT sites against 19,500 and 115 EBR against 92, and the queue configuration RAM was not in the estimate |
+| `rate_spread` below 50 M records/s | 32.98 M records/s (9dbe9a8; the same at adf3301) | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design (448 ns from the first completing record to the host bridge, whole-frame grants) to 35.4 and the training bursts to 34.3, and the grant rule's charge in the first and third passes and at the last grant takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The slot forms of the grant rule (review row 107) took it from 31.94 |
+| `rate_spread_random` below 50 M records/s | 44.0 M records/s (9dbe9a8; the same at adf3301) | the grant rule must charge every record in flight a line, since T is at least N at 99.6% of grants; the measured credit loop (428.1 ns to the frame done, 3 verdict cycles) and the output queue of random line completions hold the rule at its own ceiling of 44.0. The loop alone bounds the rate at 55.6, but a queueing model of the output, fitted at the run's rate, estimates about 47.5 for any grant rule with this loop and 50 only with 15 cycles off the charged loop; five shortenings of 5.1 cycles together would give about 47.1 and are not built (Specification, Rate on random spread; review rows 56 and 108). The earlier estimate of 43.1 took the output work from the model alone |
+| `gather_behind_eight` misses 2 us | 2,190.3 ns (4d5aa00, design of 9dbe9a8) | a line whose last record arrives while its gather waits behind eight others in the store engine has no place in the output order, so the 32 lines that later records complete leave first (review row 52); `gather_order`, with no gather ahead, passes at 1,882.7 ns |
+| Open review rows | rows 52, 54, 55 and 101 | a line that waits for its gather can still be overtaken (above), three-slot lines of a queue in teardown stay counted, a purge blocks the store engine in command order, and the store-out's own time (above) |
+| Resources over the estimate | 48,609 LUT sites and 175 EBR (`make resources`, e239ea8, the design of 9dbe9a8) against 42,000 and 147 | the record check, queue contexts and line coalescer take 31,481 LUT sites against 19,500 and 115 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
 | Writeback bound | 870 us with interrupts and 410 us without (39ef59f) | the quiet wait of row 106 lets a writeback follow a single line only after 12 cycles; 661 and 311 us before |
 | Register flush of one queue | built and tested (`Q_CONTROL[9]`, `flush_open_line`, `timeout_meets_flush`) | closed at grade 8 with it; grade 7 is not closed |
 | Assumed device figure | DELAYF tap 25 ps | not confirmed from the device documentation |
