@@ -1353,6 +1353,7 @@ module store_engine (
                     end
                 end
 
+                // Take the element before the tail and decide at the cached tail
                 S_PREV_EVAL: begin
                     tail_prev_row <= row_q;
                     tail_prev_known <= 1'b1;
