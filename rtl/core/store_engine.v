@@ -1447,11 +1447,9 @@ module store_engine (
                         fsm_row_wdata <= node_row(k_slot, rec_line, rec_bit, 10'd0, cur);
                         far_push <= 1'b1;
                         far_bits <= far_event(1'b1, k_queue, k_index);
-                        if (cur[11] || cur[9:0] == tail) begin
-                            tail_write <= 1'b1;
-                            tail_wdata <= cur[11] ? {1'b1, prev[11], prev[9:0], k_head} :
-                                                    {1'b1, 1'b0, k_head, tail};
-                        end
+                        tail_write <= 1'b1;
+                        tail_wdata <= cur[11] ? {1'b1, prev[11], prev[9:0], k_head} :
+                                                {1'b0, 11'h400, tail};
                         if (cur[11]) begin
                             tail_valid <= 1'b1;
                             tail_queue <= k_queue;

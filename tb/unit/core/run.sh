@@ -153,8 +153,10 @@ plant stale_prev_after_refill store_engine.v \
     "tail_write <= ~cur[11] & (cur[9:0] == tail);" \
     "tail_write <= 1'b0;"
 plant stale_prev_after_insert store_engine.v \
-    "{1'b1, 1'b0, k_head, tail};" \
-    "{1'b1, 1'b0, prev[9:0], tail};"
+    "{1'b0, 11'h400, tail};
+                        if (cur[11]) begin" \
+    "{1'b1, 1'b0, prev[9:0], tail};
+                        if (cur[11]) begin"
 plant stale_prev_after_join store_engine.v \
     "tail_wdata <= tail_moved(next_row[11], cur[9:0], tail);" \
     "tail_wdata <= tail_moved(next_row[11], row[9:0], tail);"
