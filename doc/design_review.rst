@@ -1815,11 +1815,11 @@ they pass at present or not, and a failing case stays listed as a miss.
      - high
      - Every change of a far list that moves its tail or the element
        before the tail writes the tail table in the same step: a node
-       appended, a node inserted right before the tail, a join that makes
-       a run the tail or moves the run before the tail, and a refill that
-       takes every element ahead of the tail (Line coalescer, Reorder
-       store). Where the element is not at hand it is marked not known,
-       and the record that completes the tail line then walks the list.
+       appended, a join that makes a run the tail or moves the run before
+       the tail, and a refill that takes every element ahead of the tail
+       (Line coalescer, Reorder store). A node inserted in the middle of
+       the list marks the element not known, and the record that completes
+       the tail line then walks the list.
      - Unit: ``tb_coalescer`` case of the node before the far tail after a
        refill, an insert and a walk, and the stored tail and the element
        before it checked against the link RAM at every slow-path tail read,

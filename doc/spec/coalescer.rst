@@ -780,9 +780,9 @@ word in the same step:
    * - new node behind the tail, or the first node of an empty list
      - the new node
      - the old tail, or none
-   * - new node inserted right before the tail
+   * - new node inserted anywhere before the tail
      - unchanged
-     - the new node
+     - not known
    * - tail line completed and joined to the run before it
      - that run
      - not known
@@ -1890,7 +1890,14 @@ change did not touch, and the full netlist put 29,119 LUTs into the
 coalescer band, 26 below its limit of 60%. With five state bits
 (1dacd0a) the unit reached 101.4 and 101.7 MHz. Completing the tail line
 on the cached path (485fae8) takes a cycle more a line and puts 29,048
-LUTs into the band, against 29,015 at 51b4f87.
+LUTs into the band, against 29,015 at 51b4f87. Merged with the output
+queue of 8a6d66a, whose band holds 28,896 LUTs, the same engine put 29,352
+into it, over the limit of 29,145, and the flattened netlist moves by
+some 250 LUTs with a change of a few gates. An insert in the middle of a
+far list therefore marks the element before the tail not known instead of
+comparing the node's place with the tail, which gives 29,076 (ab0acd1).
+The tail line after such an insert walks its list once, and the next node
+appended behind the tail stores the element again.
 
 Before the changes the slowest path on seed 1 ran from the read pointer of
 the description FIFO through the lap bit and the slot selects to the
@@ -2278,8 +2285,8 @@ place its output elsewhere than ``build/core/unit``.
        RAM overwritten by the cached one, the element before the tail
        never known (``no_stored_prev_node``), that element left unchanged
        by a refill that takes every element ahead of the tail, set to the
-       node before an inserted one, and set to the returned entry after a
-       join, the pacing turn opened a cycle
+       node before an inserted one while marked known, and set to the
+       returned entry after a join, the pacing turn opened a cycle
        early (``early_pace_turn``), the generation check of S4 forced
        true, the generation check taken from the base context also behind
        an operation of the same queue
