@@ -47,6 +47,8 @@ transmit link. Rows 103 and 104 were found by listing the slowest paths of
 the out-of-context runs of the coalescer. Rows 105 and 106 were found by
 a full-length run of two queues written for them, with item and writeback
 counts from a monitor bound into a copy of the testbench.
+Rows 114 and 115 were found by listing the worst paths of each unit in
+the full-device runs of 9dbe9a8 at grades 8 and 7.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -1787,3 +1789,48 @@ they pass at present or not, and a failing case stays listed as a miss.
        register.
      - Unit: ``tb_tx_link`` with every planted fault. Top level: the short
        run. Runs: ``flow/ooc.sh tx_link``, seeds 1 and 2.
+   * - 114
+     - The pop decision of the output queue waits for a flag read through
+       the slot pointer
+     - At 9dbe9a8 the reserved flag of the head came from the 545-bit slot
+       RAM through ``read_ptr``, which drives more than 500 LUT RAM cells,
+       and went on through ``out_kind``, the void and merged flags and
+       ``take`` into the image FIFO counters. It was the worst ``core_clk``
+       path of grade 8 seeds 1 and 2 (slack 0.15 and 0.41 ns, 12 and 13
+       levels) and missed by 0.37 ns at grade 7 seed 2.
+     - medium
+     - The reserved and merged flags of every place are kept in RAMs of
+       their own, and those of the head in registers that read the next
+       word ahead and take a write into the head's word from the write
+       port. The void flags of the images run in a 1-bit FIFO with its head
+       in a register (af4dde5). The queue presents the same items in the
+       same cycles, and the coalescer unit testbench prints the figures of
+       9dbe9a8. At 6a9adb3 the worst path of the queue leaves 1.60 to
+       3.68 ns on grade 8 seeds 1 to 4.
+     - Unit: ``tb_coalescer`` compares the head flags with the words that
+       the queue wrote in every cycle with items (planted
+       ``index_any_queue``). Top level: the short run. Runs: ``make pnr``
+       seeds 1 to 4 at 6a9adb3.
+   * - 115
+     - The accepted step of the credit unit crosses the die before it is
+       counted
+     - At 9dbe9a8 the credit unit compared the published count of the
+       receive FIFO with its copy beside the FIFO (X20/Y55), and the step
+       crossed about 100 tiles into the frame counts beside the credit pins
+       over 12 levels (slack 0.68 ns at grade 8 seed 2, -0.46 and -0.81 ns
+       at grade 7 seeds 2 and 1). The queue counter banks compared the
+       forwarded queue after the stage register, ahead of a 32-bit
+       increment into the counter RAM (-0.00 and 0.06 ns at grade 7).
+     - medium
+     - The accepted and general steps are registered before they are
+       counted (a54362e). A step only moves a frame from the credits out to
+       the frames accepted, so F and the grant rule keep their values, and
+       a frame's last record is placed many cycles after its step. The
+       counter banks compare the queues a cycle ahead (6a9adb3). The
+       full-length rates and latencies are those of 9dbe9a8.
+     - Unit: ``tb_rx_credit`` checks every grant against the rule and that
+       no frame done meets an empty count of accepted frames, with its
+       planted faults, and ``ctrl_block_tb`` counts back to back. Top
+       level: ``credit_restart``, ``reset_core_credit_high`` and the
+       full-length ``rate_*`` runs. Runs: ``make pnr`` seeds 1 to 4 at
+       6a9adb3.
