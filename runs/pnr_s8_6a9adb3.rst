@@ -85,8 +85,10 @@ Results
      - 72.34
      - 160.21
 
-Every seed meets every clock with no hold violation listed, and the
-longest clock crossing is 6.03 ns against the 8 ns bound. The worst
+Every seed meets every clock with no hold violation listed. The longest
+crossing between two clocks is 4.80 ns against the 8 ns bound, and the
+longest from an asynchronous source, which the bound leaves out, is
+6.03 ns. The worst
 ``core_clk`` slack is 0.54, 0.23, 0.17 and 0.12 ns on seeds 1 to 4:
 
 .. code-block:: text
@@ -145,5 +147,10 @@ What failed or went unchecked
 -----------------------------
 
 The margin stays small on seeds 3 and 4, on the room look-up of the
-credit unit. Seeds 1 and 2 of 9dbe9a8 were run again before the change,
+credit unit. To keep its cells together, a region for ``rx.credit.*``
+from X84 to X108 and Y4 to Y21 was tried on the same netlist (1,550 of its
+3,400 LUTs, 46%). On seeds 1 and 2 the static placer's strict legaliser
+was still at work 14 minutes after it started, while a whole run without
+the region takes about 13 minutes, and both runs were stopped. The floorplan is
+unchanged. Seeds 1 and 2 of 9dbe9a8 were run again before the change,
 and seeds 3 and 4 of 9dbe9a8 are taken from its own record.
