@@ -238,3 +238,11 @@ congestion``.
        forwarded counter queues registered, every seed meets every clock
        (core_clk 78.15, 76.34, 75.99 and 75.70 MHz) and seed 1 keeps
        0.54 ns
+   * - ``pnr_s7_6a9adb3.rst``
+     - 9dbe9a8, 6a9adb3
+     - LFE5U-85F-7BG554 seeds 1 and 2, static placer, router2 with rip-up,
+       and out-of-context runs of the changed units at both grades
+     - core_clk misses at 73.34 and 72.85 MHz (70.72 and 72.51 at
+       9dbe9a8) in the pipeline, the queue configuration, the counter
+       banks, the credit unit's room look-up and the event arbiter; the
+       coalescer misses its out-of-context aim on the new merged flag path
