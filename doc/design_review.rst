@@ -1806,11 +1806,15 @@ they pass at present or not, and a failing case stays listed as a miss.
        in a register (af4dde5). The queue presents the same items in the
        same cycles, and the coalescer unit testbench prints the figures of
        9dbe9a8. At 6a9adb3 the worst path of the queue leaves 1.60 to
-       3.68 ns on grade 8 seeds 1 to 4.
+       3.68 ns on grade 8 seeds 1 to 4. Out of context the coalescer now
+       misses its 100 MHz aim (97.38 and 93.11 MHz on seeds 1 and 2),
+       because the merged flag compares the newest slot read from an EBR,
+       which the heap placer puts about 50 rows away.
      - Unit: ``tb_coalescer`` compares the head flags with the words that
        the queue wrote in every cycle with items (planted
        ``index_any_queue``). Top level: the short run. Runs: ``make pnr``
-       seeds 1 to 4 at 6a9adb3.
+       seeds 1 to 4 at 6a9adb3, ``flow/ooc.sh coalescer_core`` (misses
+       its aim).
    * - 115
      - The accepted step of the credit unit crosses the die before it is
        counted
