@@ -154,7 +154,7 @@ was still at work 14 minutes after it started, while a whole run without
 the region takes about 13 minutes, and both runs were stopped. The floorplan is
 unchanged. The coalescer testbench sees only 4 merges into the head of
 the output queue, and a copy whose merged flag ignores them still passes
-it, so that branch of the flag register is covered by the argument above
-and the top-level cases alone. Seeds 1 and 2 of 9dbe9a8 were run again
+it, so that branch of the flag register is checked only as far as the
+top-level cases reach it. Seeds 1 and 2 of 9dbe9a8 were run again
 before the change,
 and seeds 3 and 4 of 9dbe9a8 are taken from its own record.
