@@ -147,14 +147,23 @@ What failed or went unchecked
 -----------------------------
 
 The margin stays small on seeds 3 and 4, on the room look-up of the
-credit unit. To keep its cells together, a region for ``rx.credit.*``
-from X84 to X108 and Y4 to Y21 was tried on the same netlist (1,550 of its
-3,400 LUTs, 46%). On seeds 1 and 2 the static placer's strict legaliser
-was still at work 14 minutes after it started, while a whole run without
-the region takes about 13 minutes, and both runs were stopped. The floorplan is
-unchanged. The coalescer testbench sees only 4 merges into the head of
-the output queue, and a copy whose merged flag ignores them still passes
-it, so that branch of the flag register is checked only as far as the
-top-level cases reach it. Seeds 1 and 2 of 9dbe9a8 were run again
-before the change,
-and seeds 3 and 4 of 9dbe9a8 are taken from its own record.
+credit unit. Two fixes were tried and neither landed.
+
+* A region for ``rx.credit.*`` from X84 to X108 and Y4 to Y21 (1,550 of
+  its 3,400 LUTs, 46%) on the same netlist. On seeds 1 and 2 the static
+  placer's strict legaliser was still at work 14 minutes after it
+  started, while a whole run without the region takes about 13 minutes,
+  and both runs were stopped. The floorplan is unchanged.
+* Looking the rooms up a cycle ahead, from the values that F, the far
+  flag and the flush charge take on the next edge (6aef5b3, not merged).
+  ``tb_rx_credit`` printed the same
+  grants and counts as at 6a9adb3, but on that netlist
+  ``flow/floorplan.py`` counted 29,600 LUTs in the coalescer band (61%,
+  limit 60%) against 28,896, although only the credit unit had changed,
+  and all four seeds stopped before placement.
+
+The coalescer testbench sees only 4 merges into the head of the output
+queue, and a copy whose merged flag ignores them still passes it, so
+that branch of the flag register is checked only as far as the
+top-level cases reach it. Seeds 1 and 2 of 9dbe9a8 were run again before
+the change, and seeds 3 and 4 of 9dbe9a8 are taken from its own record.
