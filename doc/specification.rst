@@ -2463,7 +2463,7 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
      - EBR sites
      - Cells
    * - ``coalescer``
-     - X21 to X112, Y23 to Y93
+     - X21 to X113, Y23 to Y93
      - none
      - names ``core.*``
    * - ``store_ram``
@@ -2479,7 +2479,7 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
      - none
      - ``rx.lanes[*]``, ``rx.train``, ``rx.frame``, ``core_rst_rx``
    * - ``tx_word``
-     - X113 to X124, Y23 to Y81
+     - X114 to X124, Y23 to Y81
      - none
      - ``tx.fifo``, ``tx.gearbox``
    * - ``outer_ram``
@@ -2490,8 +2490,8 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
 The sizes follow from the netlist after packing. A logic tile holds four
 slices, which are 8 LUTs and 8 flip-flops, and rows 10, 34 and 58
 (multipliers) and 22, 46, 70 and 82 (EBRs) hold no slices. The band from
-Y23 to Y93 therefore has 66 rows of logic, and with 92 columns it holds
-6,072 tiles or 48,576 LUTs. It began at Y23 to Y81 (5,060 tiles), which
+Y23 to Y93 therefore has 66 rows of logic, and with 93 columns it holds
+6,138 tiles or 49,104 LUTs. It began at Y23 to Y81 (5,060 tiles), which
 held the coalescer at 53% of its LUTs at ce4d5b8, but the output queue of
 the store engine and the pipeline changes took the coalescer to 27,711
 LUTs at bd78aeb, 68% of that band. The band was first extended upwards
@@ -2501,8 +2501,11 @@ QSPI pins shares the tiles (run record of 0aab306). Extended downwards
 to Y93 instead, with the coalescer RAMs in rows 46, 70 and 82, the same
 netlist routed on all four seeds. The band took four columns of the
 transmit strip (to X116) while the store-out FIFO of 533851e held the
-coalescer at 29,354 LUTs, and it ends at X112 again since that FIFO was
-taken out. The receive strip has 55 rows of 19 columns,
+coalescer at 29,354 LUTs, and it ended at X112 again once that FIFO was
+taken out. The stored element before each far tail (review row 112) and
+the head flags of the output queue (review row 114) then took the
+coalescer to 29,352 LUTs, 60.4% of that band, so the band ends at X113
+and the transmit strip begins at X114. The receive strip has 55 rows of 19 columns,
 1,045 tiles or 8,360 LUTs. A region must not be filled above 60% of its
 LUTs or flip-flops by its own cells, and its EBRs must fit its EBR sites.
 Without regions, the box in which router2 could not resolve its last
