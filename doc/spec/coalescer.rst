@@ -1892,7 +1892,7 @@ coalescer band, 26 below its limit of 60%. With five state bits
 on the cached path (485fae8) takes a cycle more a line and puts 29,048
 LUTs into the band, against 29,015 at 51b4f87. Merged with the output
 queue of 8a6d66a, whose band holds 28,896 LUTs, the same engine put 29,352
-into it, over the limit of 29,145, and the flattened netlist moves by
+into it, over the limit of 29,145 of the band to X112, and the flattened netlist moves by
 some 250 LUTs with a change of a few gates. An insert in the middle of a
 far list therefore marks the element before the tail not known instead of
 comparing the node's place with the tail, which gives 29,076 (ab0acd1).
