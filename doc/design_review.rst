@@ -1813,7 +1813,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        returns the run's entry. The record that completes the tail line
        then reads a returned entry as the element before the tail, and a
        join with it loses the lines of the real run (with the join fault
-       planted, the written index of the case stops at 84 of 88).
+       planted at ab0acd1, the written index of the case stops at 84 of
+       88).
      - high
      - Every change of a far list that moves its tail or the element
        before the tail writes the tail table in the same step: a node

@@ -1856,6 +1856,10 @@ assembler no longer reads the FIFO.
    * - tail line completed on the cached path (485fae8)
      - 112.3 MHz
      - 108.9 MHz
+   * - the same with an insert in the middle of a far list leaving the
+       element before the tail not known (ab0acd1)
+     - 110.5 MHz
+     - 110.1 MHz
 
 With the far list tail cached and parked (c38e23d), the slowest path on
 seed 1 runs from the registered row flags of the slow path through the
@@ -2179,7 +2183,7 @@ place its output elsewhere than ``build/core/unit``.
      - at every tail read of the slow path, the tail entry and, where it
        is marked known, the element before it, against a walk of the far
        list in the link RAM
-     - pass, 1,790 reads checked
+     - pass, 1,791 reads checked
    * - ``tb_coalescer``, in-order hold
      - 0 and 5, then 1 to 10 in order, with 900 store entries in use
      - pass, 1 record held, none took an entry
@@ -2290,11 +2294,12 @@ place its output elsewhere than ``build/core/unit``.
        early (``early_pace_turn``), the generation check of S4 forced
        true, the generation check taken from the base context also behind
        an operation of the same queue
-     - each caught (443b397)
+     - each caught (ab0acd1)
 
 The far rows give the figures of c38e23d (``tb/unit/core/run.sh``), and
 those of three and four queues and the two cases after them the figures of
-485fae8. The planted fault of the far tail is caught by the case of three
+ab0acd1. With the element before the tail never known, the case of four
+queues takes 12.61 cycles a record. The planted fault of the far tail is caught by the case of three
 queues, whose third queue misses both tails, the cached tail never used by
 the limit of the far lines in order, and the parked tail never used by the
 limit of two queues in turn. The element before the tail never known is
