@@ -984,7 +984,10 @@ turn takes about 40 engine cycles, 9.99 core cycles per record in the unit
 testbench, against 54 with the walk (13.59 per record). The charge of 44
 units (13.2 cycles) a record is above that cost for any number of queues,
 although it is still not a bound (see below). The table gives the cases
-before and after the tail table held the element before the tail.
+before and after the tail table held the element before the tail. Traffic
+without far lines is not changed by it: at ab0acd1 the full-length
+``rate_last_late`` and ``rate_one_queue`` run at 51.20 and 51.79 M
+records/s and ``latency_worst`` at 1,871.1 ns, as at 51b4f87.
 
 .. list-table::
    :header-rows: 1

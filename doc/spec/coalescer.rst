@@ -868,22 +868,22 @@ the engine takes the command. Every table write of the command before has
 landed by then, so the read needs no bypass. The tail row is read in the
 same cycle, and a record beyond the tail or for an empty slot of the tail
 node is decided from it. A record that completes the tail node loads the
-node into the cached set, and with it the element before the tail, which
-is read from the link RAM next unless the tail is the head. The record is
-then decided at the cached tail as above. A far record at or beyond the
-tail of its list therefore never walks the list, however many queues take
-turns. The slow path loads
-the cached set again when its result is a new tail node, a record added to
-the tail node or a completed tail line. A record whose line lies before the
-tail, or that completes the tail node while the element before it is not
-known, walks the list from the head. A refill, teardown, purge and every step of the teardown job drop
-both tails before they start. A cached or parked tail row that is newer
-than the link RAM is written back once it is dropped and the reader is idle,
-and every state that reads a far list waits for that write. The link write
-of a fast decision goes in the first cycle in which the reader issues no
-read, the next decision waits until the write has landed, and a reader job
-does not start while a write waits, so the job of a completed line reads
-the node row just written.
+node into the cached set, and with it the element before the tail, which is
+read from the link RAM next unless the tail is the head. The record is then
+decided at the cached tail as above. A far record at or beyond the tail of
+its list therefore never walks the list, however many queues take turns.
+The slow path loads the cached set again when its result is a new tail
+node, a record added to the tail node or a completed tail line. A record
+whose line lies before the tail, or that completes the tail node while the
+element before it is not known, walks the list from the head. A refill,
+teardown, purge and every step of the teardown job drop both tails before
+they start. A cached or parked tail row that is newer than the link RAM is
+written back once it is dropped and the reader is idle, and every state
+that reads a far list waits for that write. The link write of a fast
+decision goes in the first cycle in which the reader issues no read, the
+next decision waits until the write has landed, and a reader job does not
+start while a write waits, so the job of a completed line reads the node
+row just written.
 
 .. list-table::
    :header-rows: 1
@@ -936,27 +936,27 @@ for 2r - 1 cycles, and the next gather or store-out starts reading right
 after, so a store-out occupies the reader for 5 cycles although its GM
 takes 10 to appear.
 
-A far record at the cached tail is decided in cycle 1, and the engine takes
-its next command in cycle 2. When the record completes the line, the node
-row is written in cycle 2 (only if the cached row is newer than the link
-RAM, else the reader starts a cycle earlier), the reader starts in cycle 3 with the node and
-reads the two chained records and the record in cycles 5, 7 and 8, so the
-GM is at the head of the operation FIFO after 13 cycles, and the engine
-takes its next command in cycle 3. On the slow path the tail row is
-compared in cycle 5, and the engine takes its next command in cycle 7. A
-record that completes the tail line has the element before the tail in
-cycle 8 and is decided at the cached tail in cycle 9. The reader starts
-in cycle 10, the GM is at the head of the operation FIFO after 20 cycles,
-and the engine takes its next command in cycle 10. Every slow path waits for the reader to be idle, so a far record
-that follows a completed line of another queue starts its tail read only
-after the line's last read, about 9 cycles after the reader starts. A far
-insert on the slow path that passes p nodes compares the record with the
-next node in cycle 4p + 9. If the record completes that node's line, the
-engine hands the node, its two chained records and the record to the
-reader (reads 1, 3, 5 and 6 cycles after the compare), waits until the GM
-has been pushed (10 cycles after the compare), and then reads the next
-node and joins the runs, so it takes its next command 17 cycles after the
-compare.
+A far record at the cached tail is decided in cycle 1, and the engine
+takes its next command in cycle 2. When the record completes the line, the
+node row is written in cycle 2 (only if the cached row is newer than the
+link RAM, else the reader starts a cycle earlier), the reader starts in
+cycle 3 with the node and reads the two chained records and the record in
+cycles 5, 7 and 8, so the GM is at the head of the operation FIFO after 13
+cycles, and the engine takes its next command in cycle 3. On the slow path
+the tail row is compared in cycle 5, and the engine takes its next command
+in cycle 7. A record that completes the tail line has the element before
+the tail in cycle 8 and is decided at the cached tail in cycle 9. The
+reader starts in cycle 10, the GM is at the head of the operation FIFO
+after 20 cycles, and the engine takes its next command in cycle 10. Every
+slow path waits for the reader to be idle, so a far record that follows a
+completed line of another queue starts its tail read only after the line's
+last read, about 9 cycles after the reader starts. A far insert on the
+slow path that passes p nodes compares the record with the next node in
+cycle 4p + 9. If the record completes that node's line, the engine hands
+the node, its two chained records and the record to the reader (reads 1,
+3, 5 and 6 cycles after the compare), waits until the GM has been pushed
+(10 cycles after the compare), and then reads the next node and joins the
+runs, so it takes its next command 17 cycles after the compare.
 
 With far records of four queues in turn, each filling its lines in ring
 order behind a hole, every record misses both cached tails. The first
