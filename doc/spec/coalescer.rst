@@ -1705,6 +1705,12 @@ synthesized with and without them.
      - 87.6 MHz
      - not run
      - not run
+   * - an insert in the middle of a far list leaving the element before
+       the tail not known, merged with the output queue of main (4779b0a)
+     - 91.6 MHz
+     - 94.4 MHz
+     - not run
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -1725,6 +1731,12 @@ through the command kind and the teardown flag to the kept context of the
 operation behind (11.41 ns, 9.40 ns of it routing, with nets across 37,
 28 and 58 columns). The netlists differ only in the store engine, so the
 spread is placement, and seed 1 at 485fae8 reaches 103.7 MHz.
+At 4779b0a, which holds the output queue of 6a9adb3 (97.4 and 87.6 MHz
+without this store engine), the slowest path on seed 1 runs from the loop
+mask of S5 to the kept context (10.91 ns), and on seed 2 from the newest
+slot RAM of the output queue to its reserved flags. Neither has a cell of
+the store engine, and the unit stays below its aim of 100 MHz on both
+seeds.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
