@@ -1864,9 +1864,20 @@ they pass at present or not, and a failing case stays listed as a miss.
        same cycles, and the coalescer unit testbench prints the figures of
        9dbe9a8. At 6a9adb3 the worst path of the queue leaves 1.60 to
        3.68 ns on grade 8 seeds 1 to 4. Out of context the coalescer now
-       misses its 100 MHz aim (97.38 and 93.11 MHz on seeds 1 and 2),
-       because the merged flag compares the newest slot read from an EBR,
-       which the heap placer puts about 50 rows away.
+       misses its 100 MHz aim (97.38 and 93.11 MHz on seeds 1 and 2). On
+       seed 1 of 9fdfccd the worst path starts at the EBR of the newest
+       slots (4.10 ns clock to output without its register), crosses 52
+       rows in 2.90 ns and passes six LUTs into the head flags. A trial
+       that registers the newest slot in the fabric and writes the moved
+       index, the merged flag and the written index of a place two cycles
+       after their operation (2632a31) reached 103.02 and 99.84 MHz, the
+       second limited by ``park_hit`` to ``tail_prev_known`` in the store
+       engine. It was not merged, because a place at the head then waits
+       two cycles for the merge of its own fill, which lowered
+       ``rate_last_late_two_queues`` from 51.15 to 51.12 M records/s
+       (9fdfccd against 2632a31), and because its merge with 4779b0a
+       (7f6c873) put 29,767 LUTs in the coalescer band, 61% against the
+       limit of 60% (29,076 at 4779b0a).
      - Unit: ``tb_coalescer`` compares the head flags with the words that
        the queue wrote in every cycle with items (planted
        ``index_any_queue``). Top level: the short run. Runs: ``make pnr``
