@@ -246,3 +246,10 @@ congestion``.
        9dbe9a8) in the pipeline, the queue configuration, the counter
        banks, the credit unit's room look-up and the event arbiter; the
        coalescer misses its out-of-context aim on the new merged flag path
+   * - ``pnr_s8_3018b7f.rst``
+     - 3018b7f (run on ce06057)
+     - LFE5U-85F-8BG554 seeds 1 to 4 with ``make pnr-seeds``, band to X113
+     - with the element before each far tail stored, seeds 1, 2 and 4 meet
+       every clock (core_clk 77.42, 76.38 and 80.06 MHz), seed 3 misses
+       core_clk at 74.41 MHz in the S5 forwarding, ``make pnr-seeds``
+       passes and ``make bit`` packs seed 1
