@@ -2535,10 +2535,11 @@ to Y93 instead, with the coalescer RAMs in rows 46, 70 and 82, the same
 netlist routed on all four seeds. The band took four columns of the
 transmit strip (to X116) while the store-out FIFO of 533851e held the
 coalescer at 29,354 LUTs, and it ended at X112 again once that FIFO was
-taken out. The stored element before each far tail (review row 112) and
-the head flags of the output queue (review row 114) then took the
-coalescer to 29,352 LUTs, 60.4% of that band, so the band ends at X113
-and the transmit strip begins at X114. The receive strip has 55 rows of 19 columns,
+taken out. A first version of the stored element before each far tail
+(review row 112), merged with the head flags of the output queue (review
+row 114), took the coalescer to 29,352 LUTs, 60.4% of that band, so the
+band ends at X113 and the transmit strip begins at X114. The version
+built holds 29,076 LUTs. The receive strip has 55 rows of 19 columns,
 1,045 tiles or 8,360 LUTs. A region must not be filled above 60% of its
 LUTs or flip-flops by its own cells, and its EBRs must fit its EBR sites.
 Without regions, the box in which router2 could not resolve its last
@@ -2546,7 +2547,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at 43916fd (printed by ``make pnr``)
+.. list-table:: Fill of the regions at 3018b7f (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -2554,34 +2555,37 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 29,015 of 48,576 (60%)
-     - 18,644 of 48,576 (38%)
+     - 29,076 of 49,104 (59%)
+     - 18,668 of 49,104 (38%)
      - none
    * - ``store_ram``
      - none
      - none
-     - 16 of 18
+     - 17 of 18
    * - ``coalescer_ram``
      - none
      - none
      - 97 of 120
    * - ``rx_word``
-     - 4,203 of 8,360 (50%)
-     - 2,507 of 8,360 (30%)
+     - 4,190 of 8,360 (50%)
+     - 2,508 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 769 of 5,280 (15%)
-     - 140 of 5,280 (3%)
+     - 764 of 4,840 (16%)
+     - 140 of 4,840 (3%)
      - none
    * - ``outer_ram``
      - none
      - none
      - 60 of 70
 
-Note that the coalescer is 130 LUTs below its limit of 29,145 at 43916fd
-(27,921 at a4c9d38), so its next growth needs a larger band or less
-logic. The transmit strip, at 15% of its LUTs, is where the band can
-widen.
+Note that the coalescer is 386 LUTs below its limit of 29,462 at
+3018b7f, and that the LUT count that lands in the band has moved by
+several hundred LUTs with changes of a few dozen (review row 114), so a
+change of the coalescer must be checked against the band before it is
+merged. The store engine's RAMs fill 17 of the 18 sites at the left end
+of the coalescer rows. The transmit strip, at 16% of its LUTs, is where
+the band can widen again.
 
 The band must reach across the die because the coalescer needs 112 EBRs
 (the line RAM alone takes 64) and an EBR row holds 52, so its RAMs fill
