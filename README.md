@@ -186,7 +186,7 @@ scripts only.
 | `rate_spread_random` below 50 M records/s | 44.0 M records/s (9dbe9a8 to ce06057) | the grant rule must charge every record in flight a line, since T is at least N at 99.6% of grants; the measured credit loop (428.1 ns to the frame done, 3 verdict cycles) and the output queue of random line completions hold the rule at its own ceiling of 44.0. The loop alone bounds the rate at 55.6, but a queueing model of the output, fitted at the run's rate, estimates about 47.5 for any grant rule with this loop and 50 only with 15 cycles off the charged loop; five shortenings of 5.1 cycles together would give about 47.1 and are not built (Specification, Rate on random spread; review rows 56 and 108) |
 | Open review rows | rows 52, 54, 55, 101 and 113 | a line that waits for its gather can still be overtaken (above), three-slot lines of a queue in teardown stay counted, a purge blocks the store engine in command order, the store-out's own time (above), and after a completed far line the next record of another queue waits about 8 cycles for the reader |
 | Far path charge not a bound | calibrated at 44 units a record while the far path is busy | a far record that walks its list is still not bounded, although no record at or beyond its tail walks since ab0acd1 (review rows 47 and 57) |
-| Resources over the estimate | 48,809 LUT sites and 176 EBR (`make resources` on 6a9adb3 with the store engine of 485fae8) against 42,000 and 147 | the record check, queue contexts and line coalescer take about 31,670 LUT sites against 19,500 and 116 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
+| Resources over the estimate | 48,886 LUT sites and 176 EBR (`make resources` at db5d92e, the design of 3018b7f) against 42,000 and 147 | the record check, queue contexts and line coalescer take 31,747 LUT sites against 19,500 and 116 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
 | Writeback bound | 870 us with interrupts and 410 us without (39ef59f) | the quiet wait of row 106 lets a writeback follow a single line only after 12 cycles; 661 and 311 us before |
 | Register flush of one queue | built and tested (`Q_CONTROL[9]`, `flush_open_line`, `timeout_meets_flush`) | closed at grade 8 with it; grade 7 is not closed |
 | Assumed device figure | DELAYF tap 25 ps | not confirmed from the device documentation |
