@@ -47,8 +47,10 @@ transmit link. Rows 103 and 104 were found by listing the slowest paths of
 the out-of-context runs of the coalescer. Rows 105 and 106 were found by
 a full-length run of two queues written for them, with item and writeback
 counts from a monitor bound into a copy of the testbench.
-Rows 114 and 115 were found by listing the worst paths of each unit in
-the full-device runs of 9dbe9a8 at grades 8 and 7.
+Rows 112 and 113 were found by the unit cases of the stored element
+before each far tail as it was built, and rows 114 and 115 by listing the
+worst paths of each unit in the full-device runs of 9dbe9a8 at grades 8
+and 7.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
