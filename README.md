@@ -101,16 +101,16 @@ scripts only.
   change, all four seeds met every clock (`core_clk` 78.15, 76.34, 75.99
   and 75.70 MHz, `runs/pnr_s8_6a9adb3.rst`), and at 9dbe9a8 as well
   (75.83, 76.18, 75.13 and 79.32 MHz).
-- `make ci` in a fresh clone with an empty HOME at f76ed0a: all 11 stages
-  passed in 14 minutes 42 seconds, package install included (881 s for
-  `make ci` itself), and at e37be0f in 16 minutes 28 seconds. `make
+- `make ci` in a fresh clone with an empty HOME at db5d92e, the design of
+  3018b7f: all 11 stages passed in 16 minutes 41 seconds, package install
+  included, with two grade 7 place-and-route runs sharing the machine (999
+  s for `make ci` itself), and at f76ed0a in 14 minutes 42 seconds. `make
   mutants` catches all 10 planted faults of `tests/mutants.tsv` (M01 to
   M04 in the control block and the LPF, M05 to M10 in the receive link,
   coalescer, store engine, transmit link, timeout unit and CPU).
-- The top-level testbench passes all but its listed misses
-  `store_out_order` and `gather_behind_eight` (`make -C tb` at ab0acd1,
-  73 of the 75 cases of the short run; the full check count of `make ci`
-  is in the CI log). Among the passing cases are every case of the main
+- The top-level testbench passes 89 of its 91 checks (`make -C tb` in the
+  fresh-clone `make ci` at db5d92e). The two failures are the listed
+  misses `store_out_order` and `gather_behind_eight` (Known issues). Among the passing cases are every case of the main
   path (one queue in order, last record late, reversed groups, spread
   traffic, the ring wrap, CRC errors on both links, the replay window, 32
   store-out lines while the host bridge grants no transmit credit, an
