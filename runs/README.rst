@@ -253,3 +253,9 @@ congestion``.
        every clock (core_clk 77.42, 76.38 and 80.06 MHz), seed 3 misses
        core_clk at 74.41 MHz in the S5 forwarding, ``make pnr-seeds``
        passes and ``make bit`` packs seed 1
+   * - ``pnr_s7_3018b7f.rst``
+     - 3018b7f (run on 6c801e6)
+     - LFE5U-85F-7BG554 seeds 1 to 4, static placer, router2 with rip-up
+     - seed 2 meets every clock (core_clk 75.67 MHz), the first grade 7
+       run to do so; seeds 1, 3 and 4 miss core_clk at 73.81, 73.80 and
+       74.72 MHz in the pipeline, the store engine and the credit unit

@@ -179,7 +179,7 @@ scripts only.
 |---|---|---|
 | Grade 8 seed 3 misses `core_clk` | 74.41 MHz at 3018b7f (seeds 1, 2 and 4 meet) | one endpoint of the S5 forwarding of the coalescer pipeline, 11.60 of its 13.44 ns in routing; the pipeline was not changed this round, and at 6a9adb3 all four seeds met |
 | Coalescer out of context below its 100 MHz aim at grade 8 | 97.38 and 93.11 MHz at 6a9adb3, 91.6 and 94.4 at 4779b0a (103.35 and 103.62 at e005730) | the merged flag of the output queue compares the newest slot read from an EBR that the out-of-context placer puts about 50 rows away, and the store engine's far decision and the S5 forwarding follow; a register after that EBR (2632a31) gave 103.02 and 99.84 MHz but cost `rate_last_late_two_queues` 0.03 M records/s and, merged with the store engine, put the coalescer band at 61%, so it was not kept (review row 114) |
-| Grade 7 not closed | `core_clk` 73.34 and 72.85 MHz at 6a9adb3 (seeds 1 and 2) | the coalescer pipeline and the queue configuration, then the counter banks, the credit unit's room look-up, the event arbiter and the timeout unit (`runs/pnr_s7_6a9adb3.rst`); the coalescer reaches 87.55 MHz out of context at grade 7 |
+| Grade 7 not closed | at 3018b7f seed 2 meets every clock (`core_clk` 75.67 MHz), the committed seed 1 and seeds 3 and 4 miss at 73.81, 73.80 and 74.72 MHz (`runs/pnr_s7_3018b7f.rst`) | the coalescer pipeline (S5 forwarding), the store engine and the credit unit's room look-up, then the queue configuration, counter banks, event arbiter and timeout unit (`runs/pnr_s7_6a9adb3.rst`); the coalescer reaches 87.55 MHz out of context at grade 7 (6a9adb3) |
 | `store_out_order` misses 2 us | 2,122.8 ns (9366e28 to ab0acd1) | the output idles for the store-out's own time of about 20 cycles; a grant charge of the wait costs the one-queue rates their target, store-outs served ahead of earlier commands (533851e) left the case unchanged, and a head register in that FIFO gave 2,106.8 ns but lowered `rate_last_late` (review rows 53, 100 and 101) |
 | `gather_behind_eight` misses 2 us | 2,190.3 ns (4d5aa00, design of 9dbe9a8) | a line whose last record arrives while its gather waits behind eight others in the store engine has no place in the output order, so the 32 lines that later records complete leave first; a place reserved with the gather would move the wait onto those lines, as in `store_out_order` (review row 52); `gather_order`, with no gather ahead, passes at 1,882.7 ns |
 | `rate_spread` below 50 M records/s | 32.98 M records/s (9dbe9a8 to ce06057) | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design (448 ns from the first completing record to the host bridge, whole-frame grants) to 35.4 and the training bursts to 34.3, and the grant rule's charge in the first and third passes and at the last grant takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The slot forms of the grant rule (review row 107) took it from 31.94 |
