@@ -11,7 +11,9 @@ module tb_top;
   reg board_rst_n = 1'b0;
 
   // Run the oscillator 50 ppm slow, so the device and ASIC clocks slide past each other
-  always #20001 osc_clk = ~osc_clk;
+  reg osc_running = 1'b1;
+
+  always #20001 if (osc_running) osc_clk = ~osc_clk;
 
   // Device pins
   wire        rx_clk_p;
@@ -328,6 +330,30 @@ module tb_top;
     end
   endtask
 
+  // Stop the board oscillator with board_rst_n high. The PLL loses lock,
+  // which is a core reset, so the credit pins are watched from the stop
+  // until that reset has ended.
+  task automatic oscillator_stop(input integer length_ns);
+    begin
+      $fdisplay(log_fd, "DRESET %0t pll", $time);
+      $display("%0t tb: oscillator stopped for %0d ns, credit pins %b%b", $time, length_ns,
+               rx_credit_frame, rx_credit_early);
+      core_reset_window = 1'b1;
+      osc_running = 1'b0;
+      #(64'd1000 * length_ns);
+      osc_running = 1'b1;
+      $fdisplay(log_fd, "DRESET %0t pll", $time);
+`ifdef TB_CORE_RESET_OUT
+      wait (`TB_CORE_RESET_OUT === 1'b0);
+`else
+      #5000000;
+`endif
+      core_reset_window = 1'b0;
+      $display("%0t tb: core reset after the oscillator stop has ended, credit pins %b%b", $time,
+               rx_credit_frame, rx_credit_early);
+    end
+  endtask
+
   // The credit pins must not toggle from the start of a forced core reset
   // until the reset has ended
   always @(rx_credit_frame or rx_credit_early)
@@ -584,6 +610,10 @@ module tb_top;
           "qgap": begin
             status = $fscanf(stim_fd, "%d", number);
             board_controller.gap = 1000 * number;
+          end
+          "oscstop": begin
+            status = $fscanf(stim_fd, "%d", number);
+            oscillator_stop(number);
           end
           "drift": begin
             status = $fscanf(stim_fd, "%d %d", a, b);

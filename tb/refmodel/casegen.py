@@ -444,6 +444,11 @@ class Case:
             self.emit("abandon")
             self.emit("hbreset")
             self.emit("mark", "core_reset", 0)
+        elif op == "osc_stop":
+            self.emit("oscstop", int(float(args[0]) * 1000))
+            self.emit("abandon")
+            self.emit("hbreset")
+            self.emit("mark", "core_reset", 0)
         elif op == "domain_reset":
             self.emit("dreset", args[0], int(args[1]) if len(args) > 1 else 200)
         elif op == "expect_reg":

@@ -956,8 +956,8 @@ class Checker:
     def check(self):
         for number, words in self.run.of("ERR"):
             self.fail("log line %d: %s" % (number, " ".join(words[1:])))
-        resets = [int(w[1]) for _, w in self.run.of("DRESET") if w[2] in ("ctrl", "core", "corehigh", "board")]
-        retrains = [int(w[1]) for _, w in self.run.of("DRESET") if w[2] in ("tx", "hb", "core", "corehigh", "board")]
+        resets = [int(w[1]) for _, w in self.run.of("DRESET") if w[2] in ("ctrl", "core", "corehigh", "board", "pll")]
+        retrains = [int(w[1]) for _, w in self.run.of("DRESET") if w[2] in ("tx", "hb", "core", "corehigh", "board", "pll")]
         for number, words in self.run.of("HBLOST"):
             time = int(words[1])
             if not any(start <= time <= start + 50000000 for start in retrains):
