@@ -236,6 +236,7 @@ module hb_model #(
       accepted_epoch = 0;
       epoch_floor = next_abs - 1;
       epoch_highest = next_abs - 1;
+      previous_arrival = -1;
       unit_locked = 1'b0;
       in_frame = 1'b0;
       retrain_request = 1'b0;
@@ -295,8 +296,21 @@ module hb_model #(
     end
   endtask
 
+  // Log the first frame of each resend, seen as a number that does not
+  // follow the frame before it. A frame whose start marker was lost counts.
+  integer previous_arrival = -1;
+
+  task automatic note_arrival(input integer frame_abs);
+    begin
+      if (previous_arrival >= 0 && frame_abs <= previous_arrival)
+        $fdisplay(log_fd, "HBRESEND %0t %0d", $time, frame_abs % 512);
+      previous_arrival = frame_abs;
+    end
+  endtask
+
   task automatic receive_unit(input [35:0] unit, input reg marker);
     reg lose;
+    integer reference;
     begin
       lose = 1'b0;
       if (marker) begin
@@ -307,6 +321,8 @@ module hb_model #(
           end
         if (lose) begin
           $display("%0t hb: start marker of frame %0d lost on the wire", $time, frames_received);
+          reference = reported_abs - (hold_acks ? 0 : 16);
+          note_arrival(reference + {23'd0, unit[31:23] - reference[8:0]});
           frames_received = frames_received + 1;
           expected_strays = expected_strays + 17;
           marker = 1'b0;
@@ -347,6 +363,7 @@ module hb_model #(
       $fdisplay(log_fd, "HBRESET %0t %0d", $time, next_abs);
       next_abs = 0;
       reported_abs = 0;
+      previous_arrival = -1;
       max_seen_abs = -1;
       replay_open = 1'b0;
       if (replay_until >= 0) $fdisplay(log_fd, "HBREPLAY %0t end %0d", $time, next_abs);
@@ -390,6 +407,7 @@ module hb_model #(
       frame_number = frame_bits[607:599];
       reference = reported_abs - (hold_acks ? 0 : 16);
       frame_abs = reference + {23'd0, frame_number - reference[8:0]};
+      note_arrival(frame_abs);
 
       // Flip a payload bit by arrival index or on the first arrival of a number
       for (integer i = 0; i < corrupt_count; i = i + 1)

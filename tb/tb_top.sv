@@ -330,6 +330,25 @@ module tb_top;
     end
   endtask
 
+  // Read and pop every entry of the error log
+  task automatic read_error_log();
+    reg [31:0] held;
+    reg [31:0] words [0:3];
+    integer count;
+    begin
+      count = 0;
+      register_read(24'h000080, held);
+      while (held[9:0] != 10'd0 && count < 512) begin
+        for (integer i = 0; i < 4; i = i + 1) register_read(24'h000088 + 24'(4 * i), words[i]);
+        $fdisplay(log_fd, "ELOG %0t %08h %08h %08h %08h", $time, words[0], words[1], words[2], words[3]);
+        register_write(24'h000084, 32'd0);
+        count = count + 1;
+        register_read(24'h000080, held);
+      end
+      $display("%0t tb: %0d error log entries read", $time, count);
+    end
+  endtask
+
   // Stop the board oscillator with board_rst_n high. The PLL loses lock,
   // which is a core reset, so the credit pins are watched from the stop
   // until that reset has ended.
@@ -610,6 +629,10 @@ module tb_top;
           "qgap": begin
             status = $fscanf(stim_fd, "%d", number);
             board_controller.gap = 1000 * number;
+          end
+          "elog": begin
+            read_error_log();
+            status = 1;
           end
           "oscstop": begin
             status = $fscanf(stim_fd, "%d", number);

@@ -444,6 +444,10 @@ class Case:
             self.emit("abandon")
             self.emit("hbreset")
             self.emit("mark", "core_reset", 0)
+        elif op == "error_log":
+            self.emit("elog")
+        elif op == "expect_resend_log":
+            self.expect["resend_log"] = True
         elif op == "osc_stop":
             self.emit("oscstop", int(float(args[0]) * 1000))
             self.emit("abandon")

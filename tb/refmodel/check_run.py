@@ -912,6 +912,25 @@ class Checker:
                     full += 1
             self.figures["in_order_while_full"] = full
 
+    # Word 1 of every resend entry of the error log (codes 0x08 and 0x09)
+    # against the resends that the host bridge saw, in order
+    def check_resend_log(self):
+        if not self.expect.get("resend_log"):
+            return
+        entries = [(int(w[2], 16) & 0xFF, int(w[3], 16) & 0xFFFF) for _, w in self.run.of("ELOG")
+                   if int(w[2], 16) & 0xFF in (0x08, 0x09)]
+        starts = [int(w[2]) for _, w in self.run.of("HBRESEND")]
+        self.figures["resend_entries"] = " ".join("%02x:%d" % entry for entry in entries)
+        self.figures["resends_on_wire"] = " ".join(str(start) for start in starts)
+        if not entries:
+            self.fail("no resend entry in the error log")
+        elif len(entries) != len(starts):
+            self.fail("%d resend entries in the error log, %d resends on the wire" % (len(entries), len(starts)))
+        for number, ((code, index), start) in enumerate(zip(entries, starts)):
+            if index != start:
+                self.fail("resend entry %d (code 0x%02x) gives sequence number %d, the resend on the wire "
+                          "starts at %d" % (number, code, index, start))
+
     def check_figures(self):
         for item in self.expect.get("log_counts", []):
             count = len(self.run.of(item["kind"]))
@@ -975,6 +994,7 @@ class Checker:
         self.measure_teardown(new_frames)
         self.measure_loop()
         self.measure_store()
+        self.check_resend_log()
         self.check_figures()
         self.model = model
         return not self.failures
