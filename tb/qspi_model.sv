@@ -13,8 +13,10 @@ module qspi_model (
   reg       drive_enable = 1'b0;
   reg       busy = 1'b0;
 
-  // Time with qspi_cs_n high after a transaction, at least 80 ns
+  // Time with qspi_cs_n high after a transaction, at least 80 ns, and the
+  // half period of qspi_sck
   integer   gap = 4 * HALF;
+  integer   half = HALF;
 
   assign qspi_io = drive_enable ? drive_value : 4'bzzzz;
 
@@ -29,20 +31,28 @@ module qspi_model (
       drive_enable = 1'b1;
       for (integer i = count - 1; i >= 0; i = i - 1) begin
         drive_value = bits[4 * i +: 4];
-        #(HALF) qspi_sck = 1'b1;
-        #(HALF) qspi_sck = 1'b0;
+        #(half) qspi_sck = 1'b1;
+        #(half) qspi_sck = 1'b0;
       end
+    end
+  endtask
+
+  // Take the port in turn. The check is repeated after every wake-up,
+  // because two callers can be woken by the same release.
+  task automatic claim();
+    begin
+      while (busy) @(busy);
+      busy = 1'b1;
     end
   endtask
 
   task automatic write_register(input [23:0] address, input [31:0] data);
     begin
-      wait (!busy);
-      busy = 1'b1;
+      claim();
       qspi_cs_n = 1'b0;
       send_nibbles({8'h02, address, data}, 16);
       drive_enable = 1'b0;
-      #(HALF) qspi_cs_n = 1'b1;
+      #(half) qspi_cs_n = 1'b1;
       #(gap);
       busy = 1'b0;
     end
@@ -50,24 +60,23 @@ module qspi_model (
 
   task automatic read_register(input [23:0] address, output [31:0] data);
     begin
-      wait (!busy);
-      busy = 1'b1;
+      claim();
       qspi_cs_n = 1'b0;
       send_nibbles({32'd0, 8'h0B, address}, 8);
       drive_enable = 1'b0;
       repeat (8) begin
-        #(HALF) qspi_sck = 1'b1;
-        #(HALF) qspi_sck = 1'b0;
+        #(half) qspi_sck = 1'b1;
+        #(half) qspi_sck = 1'b0;
       end
       data = 32'd0;
       for (integer i = 0; i < 8; i = i + 1) begin
-        #(HALF) qspi_sck = 1'b1;
+        #(half) qspi_sck = 1'b1;
         if (^qspi_io === 1'bx)
           fail("qspi", $sformatf("read of %06h sees %b on qspi_io", address, qspi_io));
         data = {data[27:0], qspi_io};
-        #(HALF) qspi_sck = 1'b0;
+        #(half) qspi_sck = 1'b0;
       end
-      #(HALF) qspi_cs_n = 1'b1;
+      #(half) qspi_cs_n = 1'b1;
       #(gap);
       busy = 1'b0;
     end

@@ -445,6 +445,19 @@ module tb_top;
   end
 `endif
 
+  // Read one register over and over while the stimulus goes on. Each read
+  // waits a picosecond before the next, so that an access of the stimulus
+  // that waits for the port takes its turn.
+  reg        background_on = 1'b0;
+  reg [23:0] background_address = 24'd0;
+
+  initial forever begin : background_reader
+    reg [31:0] data;
+    wait (background_on);
+    register_read(background_address, data);
+    #1;
+  end
+
   // Stimulus interpreter
   integer stim_fd;
   string  stim_path;
@@ -629,6 +642,16 @@ module tb_top;
           "qgap": begin
             status = $fscanf(stim_fd, "%d", number);
             board_controller.gap = 1000 * number;
+          end
+          "qclock": begin
+            status = $fscanf(stim_fd, "%d", number);
+            board_controller.half = number;
+          end
+          "bgread": begin
+            status = $fscanf(stim_fd, "%h", a);
+            background_address = a[23:0];
+            background_on = a[31:24] == 8'd0;
+            $display("%0t tb: background reads of %06h %0s", $time, a[23:0], background_on ? "start" : "stop");
           end
           "elog": begin
             read_error_log();

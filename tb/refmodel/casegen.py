@@ -444,6 +444,16 @@ class Case:
             self.emit("abandon")
             self.emit("hbreset")
             self.emit("mark", "core_reset", 0)
+        elif op == "qspi_clock":
+            mhz = float(args[0])
+            if not 0 < mhz <= 12.5:
+                raise CaseError("qspi_sck runs at up to 12.5 MHz")
+            self.emit("qclock", int(round(500000 / mhz)))
+        elif op == "background_read":
+            if args[0] == "off":
+                self.emit("bgread", "ff000000")
+            else:
+                self.emit("bgread", "%06x" % self.register_address(args[0]))
         elif op == "error_log":
             self.emit("elog")
         elif op == "expect_resend_log":
