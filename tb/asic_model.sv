@@ -160,7 +160,10 @@ module asic_model #(
     end
   endtask
 
-  // Decide whether a frame holds only in-order records
+  // Decide whether a frame holds only in-order records. Below a record,
+  // walk down past the records already sent to the first one not sent. The
+  // record is in order if there is none, or if that one goes out in an
+  // earlier slot of this frame and is in order itself.
   function automatic reg frame_in_order(input integer index);
     reg ok;
     reg [3:0] slot_ok;
@@ -171,10 +174,12 @@ module asic_model #(
       for (integer s = 0; s < 4; s = s + 1) begin
         if (frame_mask[index][s]) begin
           previous = record_previous[4 * index + s];
+          while (previous >= 0 && previous / 4 != index && record_sent[previous] && !record_prefix[previous])
+            previous = record_previous[previous];
           if (previous == -1)
             slot_ok[s] = 1'b1;
           else if (previous >= 0 && previous / 4 == index)
-            slot_ok[s] = slot_ok[previous % 4];
+            slot_ok[s] = previous % 4 < s && slot_ok[previous % 4];
           else if (previous >= 0)
             slot_ok[s] = record_prefix[previous];
           ok = ok & slot_ok[s];
