@@ -345,7 +345,7 @@ module tb_top;
         count = count + 1;
         register_read(24'h000080, held);
       end
-      $display("%0t tb: %0d error log entries read", $time, count);
+      $display("%0t tb: %0d error log entries read, ERROR_LOG_STATUS %08h", $time, count, held);
     end
   endtask
 
@@ -452,7 +452,10 @@ module tb_top;
   reg [23:0] background_address = 24'd0;
 
   initial forever begin : background_reader
+    // The value goes to the run log alone
+    /* verilator lint_off UNUSEDSIGNAL */
     reg [31:0] data;
+    /* verilator lint_on UNUSEDSIGNAL */
     wait (background_on);
     register_read(background_address, data);
     #1;
