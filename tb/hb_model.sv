@@ -37,6 +37,7 @@ module hb_model #(
   integer    frames_received = 0;
   integer    frames_accepted = 0;
   time       last_frame_time = 0;
+  integer    previous_arrival = -1;
 
   // Credits
   integer    credit_pool = 64;
@@ -298,8 +299,6 @@ module hb_model #(
 
   // Log the first frame of each resend, seen as a number that does not
   // follow the frame before it. A frame whose start marker was lost counts.
-  integer previous_arrival = -1;
-
   task automatic note_arrival(input integer frame_abs);
     begin
       if (previous_arrival >= 0 && frame_abs <= previous_arrival)
