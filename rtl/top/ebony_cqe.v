@@ -99,8 +99,8 @@ module ebony_cqe #(
     wire cpu_core_reset = 1'b0;
     wire cpu_ctrl_reset = 1'b0;
     wire ctrl_rst;
-    wire board_reset = !board_rst_n || !pll_lock;
-    wire core_reset_request = board_reset || cpu_core_reset;
+    wire board_reset = !board_rst_n;
+    wire core_reset_request = board_reset || !pll_lock || cpu_core_reset;
     wire core_reset_synced;
 
     // Release the core reset after two synchronizer stages and a third stage
@@ -128,7 +128,7 @@ module ebony_cqe #(
     DCCA core_reset_global (.CLKI(core_rst_coalescer), .CE(1'b1), .CLKO(core_rst_core));
 
     reset_sync ctrl_reset_sync (
-        .clk(ctrl_clk), .rst_in(board_reset || cpu_ctrl_reset), .rst_out(ctrl_rst)
+        .clk(ctrl_clk), .rst_in(board_reset || !pll_lock || cpu_ctrl_reset), .rst_out(ctrl_rst)
     );
 
     // Clear the receive credit pins on the board reset alone
