@@ -2303,10 +2303,14 @@ the decision needs are therefore registered for the value that
 
 The skip tests compare two distances, and a status word is taken when the
 distance of its ``next`` is at most ``ack_gap``, which is the range rule of
-the Interface (Acknowledgement and replay). At most one frame is in the
-build, at slot ``built`` while ``head`` is one ahead, so a slot at
-``built`` that is not at ``head`` is ready only if the build holds a line.
-The line table is read a cycle ahead at ``send_seq + 1`` and at ``ack``,
+the Interface (Acknowledgement and replay). From a resend request until
+the sender has rewound to ``ack``, which waits for the frame in progress,
+no ``next`` is taken, so the resend starts at the number that its error
+log entry gives. A word that arrives in that time acknowledges nothing,
+and the word after it brings the same ``next`` or a later one. At most
+one frame is in the build, at slot ``built`` while ``head`` is one ahead,
+so a slot at ``built`` that is not at ``head`` is ready only if the build
+holds a line. The line table is read a cycle ahead at ``send_seq + 1`` and at ``ack``,
 and a slot that the build opens on that edge is taken from the build. A
 frame offered by the write scheduler has 17 units or 4, and bit 4 of
 ``frm_units`` tells a line. The unit testbench checks every register of

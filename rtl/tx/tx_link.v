@@ -348,11 +348,36 @@ module tx_link #(
     wire         start_first;
     wire [2:0]   fill_units;
 
+    wire resend_request = tag_replay || timer_fire;
+
+    // Hold back acknowledgements from a resend request until the sender
+    // has rewound to ack, which waits for the frame in progress. The resend
+    // then starts at the number logged with the request. A request in the
+    // cycle of a rewind is served by the next one, unless a restart took it.
+    reg resend_pending;
+    reg request_last;
+    reg restart_last;
+
+    wire resend_served  = rewind_done && (!request_last || restart_last);
+    wire resend_waiting = resend_pending && !resend_served;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            resend_pending <= 1'b0;
+            request_last   <= 1'b0;
+            restart_last   <= 1'b0;
+        end else begin
+            resend_pending <= resend_request || resend_waiting;
+            request_last   <= resend_request;
+            restart_last   <= restart;
+        end
+    end
+
     tx_sender sender (
         .clk(core_clk), .rst(core_rst),
         .enable(running && cfg_enable && state == STATE_UP),
         .abort(restart), .renew(link_restart),
-        .rewind(tag_replay || timer_fire), .ack(ack), .ack_offer(status_valid),
+        .rewind(tag_replay || timer_fire), .ack(ack), .ack_offer(status_valid && !resend_waiting),
         .ack_next(status_next), .ack_take(ack_take), .head(head), .built(built),
         .building_line(building_line),
         .accept(accept), .accept_line(open_line),
@@ -467,7 +492,11 @@ module tx_link #(
 
     assign tx_units_queued = queued_units > 14'd4095 ? 12'hFFF : queued_units[11:0];
 
-    // Report each resend
+    // Log where each resend starts. An acknowledgement taken with the
+    // request moves ack on the same edge, before any rewind, but a restart
+    // in that cycle rewinds to the old ack.
+    wire [8:0] resend_start = ack_take && !restart ? status_next : ack;
+
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             evt_valid  <= 1'b0;
@@ -475,10 +504,10 @@ module tx_link #(
             evt_index  <= 16'd0;
             evt_detail <= 32'd0;
         end else begin
-            evt_valid <= tag_replay || timer_fire;
-            if (tag_replay || timer_fire) begin
+            evt_valid <= resend_request;
+            if (resend_request) begin
                 evt_code   <= tag_replay ? 8'h08 : 8'h09;
-                evt_index  <= {7'd0, ack};
+                evt_index  <= {7'd0, resend_start};
                 evt_detail <= {7'd0, send_seq, 7'd0, head};
             end
         end

@@ -10,7 +10,7 @@ SCHED_RTL := $(ROOT)/rtl/sched/write_scheduler.v
 COMMON_RTL := $(COMMON)/bit_sync.v $(COMMON)/gray_sync.v $(COMMON)/reset_sync.v
 TX_SYNTH := $(COMMON_RTL) $(filter-out %/tx_phy.v,$(TX_RTL))
 
-PLANTS_TX    := wirebit prbs content credit close drain latency backtoback latefill hbreset pending loadcopy lookahead
+PLANTS_TX    := wirebit prbs content credit close drain latency backtoback latefill hbreset pending loadcopy lookahead logstart ackhold
 PLANTS_SCHED := order share wbvalue unknown uncounted overcount tableread countready messageready gapfill
 
 .PHONY: all lint sim sim-tx sim-sched plants synth timing clean

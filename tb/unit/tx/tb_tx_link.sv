@@ -605,6 +605,95 @@ module tb_tx_link;
         end
     end
 
+    // Word 1 of every resend event must be the number that the sender
+    // rewinds to for that request. A request is served by the first rewind
+    // or restart after its own cycle, or by a restart in that cycle.
+    logic [8:0] logged_starts [$];
+    logic [8:0] rewound_starts [$];
+    integer     requests_open = 0;
+    integer     start_checks = 0;
+    integer     taken_with_request [0:1];
+    integer     offered_while_waiting = 0;
+    reg         offer_counted = 1'b0;
+
+    initial begin
+        taken_with_request[0] = 0;
+        taken_with_request[1] = 0;
+    end
+
+    always @(posedge core_clk) begin
+        logic request;
+        logic [8:0] logged;
+        logic [8:0] rewound;
+        if (core_rst) begin
+            logged_starts.delete();
+            rewound_starts.delete();
+            requests_open = 0;
+        end else begin
+            request = dut.tag_replay || dut.timer_fire;
+            if (request && dut.ack_take)
+                taken_with_request[dut.tag_replay ? 0 : 1] += 1;
+            if (requests_open > 0 && dut.status_valid && dut.status_next != dut.ack &&
+                dut.sender.next_gap <= dut.sender.ack_gap && !offer_counted) begin
+                offered_while_waiting += 1;
+                offer_counted = 1'b1;
+            end
+            if (evt_valid && (evt_code == 8'h08 || evt_code == 8'h09))
+                logged_starts.push_back(evt_index[8:0]);
+            if (dut.sender.abort || dut.sender.rewind_now) begin
+                repeat (requests_open + (dut.sender.abort && request))
+                    rewound_starts.push_back(dut.ack);
+                requests_open = request && !dut.sender.abort;
+                offer_counted = 1'b0;
+            end else if (request) begin
+                requests_open += 1;
+            end
+            while (logged_starts.size() > 0 && rewound_starts.size() > 0) begin
+                logged = logged_starts.pop_front();
+                rewound = rewound_starts.pop_front();
+                start_checks += 1;
+                if (plant == "logstart" && start_checks == 5)
+                    logged = logged + 9'd1;
+                if (logged != rewound)
+                    fail($sformatf("resend event logs start %0d, the sender rewinds to %0d",
+                                   logged, rewound));
+            end
+        end
+    end
+
+    // The planted fault lets acknowledgements through while a request waits
+    initial begin
+        if ($test$plusargs("plant=ackhold"))
+            force dut.resend_waiting = 1'b0;
+    end
+
+    // Request a resend from the timer in a chosen cycle
+    task automatic force_timer(input string relation);
+        integer waited;
+        begin
+            waited = 0;
+            forever begin
+                @(negedge core_clk);
+                waited += 1;
+                if (waited > 200000) begin
+                    fail($sformatf("resend log: no cycle found for %s", relation));
+                    break;
+                end
+                if (link_state != UP || dut.sender.rewind_pending || requests_open != 0)
+                    continue;
+                if (relation == "taken" && dut.status_valid && dut.ack_take &&
+                    dut.status_next != dut.ack)
+                    break;
+                if (relation == "offered" && dut.stat_valid && dut.sender.active &&
+                    dut.sender.word == 3'd1 && dut.stat_word[31:23] != dut.ack)
+                    break;
+            end
+            force dut.timer_fire = 1'b1;
+            @(negedge core_clk);
+            release dut.timer_fire;
+        end
+    endtask
+
     // Register access
     task automatic creg_access(input logic write, input logic [23:0] addr, input logic [31:0] data,
                                output logic [31:0] result);
@@ -928,6 +1017,22 @@ module tb_tx_link;
         if (held_fills - fills_before < 20)
             fail($sformatf("resend from a full FIFO: only %0d waits for room ended in a fill",
                            held_fills - fills_before));
+
+        // Timer resends whose request meets an acknowledgement, in its own
+        // cycle or while it waits for the frame in progress
+        source_limit = source_limit + 1000;
+        repeat (10) begin
+            force_timer("taken");
+            force_timer("offered");
+        end
+        drain("resend log", 400);
+        $display("%0t resend log: %0d starts checked, acknowledgement taken with %0d host and %0d timer requests, offered to %0d waiting requests",
+                 $time, start_checks, taken_with_request[0], taken_with_request[1], offered_while_waiting);
+        if (logged_starts.size() != 0 || rewound_starts.size() != 0)
+            fail($sformatf("resend log: %0d logged starts and %0d rewinds left unmatched",
+                           logged_starts.size(), rewound_starts.size()));
+        if (taken_with_request[0] == 0 || taken_with_request[1] < 10 || offered_while_waiting < 10)
+            fail("resend log: a cycle relation of request and acknowledgement was not reached");
 
         $display("received %0d frames, accepted %0d, CRC errors %0d, truncated %0d, gaps %0d, duplicates %0d",
                  received, accepted, crc_errors, truncated, gaps, duplicates);
