@@ -2403,3 +2403,42 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Self-test: ``checker_accepts_flush_line_done_in_flight``, whose
        log is also what a device that ignores the flush would give.
        Top level: ``flush_open_line``.
+   * - 149
+     - A loss of PLL lock takes the receive credit pins low
+     - Both receive credit pins stand high on a quiet link with 9 frame
+       and 9 early credits. The 25 MHz oscillator stops for 20 us while
+       ``board_rst_n`` stays high. The lost lock is a core reset, but the
+       credit pin registers took their reset from the same request, which
+       joined the PLL lock with ``board_rst_n``. Both pins fell to 0, and
+       the ASIC counted each edge as a credit that the device never gave.
+     - medium
+     - The credit pin synchronizer takes ``board_rst_n`` alone, and the
+       core and control reset requests add the PLL lock themselves
+       (Specification, Reset plan). No other register is listed there as
+       taking the board reset alone.
+     - Top level: ``credit_pins_pll_loss``, which fails on the design of
+       068b513 (the pins change to 00 during the core reset) and passes on
+       that of 40a73f1, and ``reset_core_credit_high``.
+   * - 150
+     - The error log entry of a transmit resend gives the acknowledgement
+       from before the request
+     - The host bridge refuses a frame, and its next status word carries
+       the new replay tag with ``next`` at 129 while the device's
+       acknowledgement stands at 125. The resend starts at 129, but word 1
+       of the ``0x08`` entry reads 125, because the entry took ``ack`` on
+       the edge on which ``ack`` took ``next`` from that word. A ``0x09``
+       entry whose cycle takes an acknowledgement reads the same way. A
+       request also waits for the frame in progress before the sender
+       rewinds to ``ack``, and a status word taken in that wait moved the
+       resend past the logged number.
+     - medium
+     - The entry takes ``next`` when the word of its cycle is taken and no
+       restart meets it. No ``next`` is taken from a request until the
+       sender has rewound, so the resend starts at the logged number and
+       the next status word brings the acknowledgement (Specification,
+       Start decision).
+     - Top level: ``log_replay_start``, which fails on the design of
+       068b513 (entry 0 gives 37, the resend starts at 40) and passes on
+       that of 40a73f1. Unit: the resend log check of ``tb_tx_link``,
+       which fails on the link of 068b513, with planted faults
+       ``logstart`` and ``ackhold``.
