@@ -2353,10 +2353,17 @@ through the word lanes into the word register.
      - 137.78
      - 120.55
      - 120.80
+   * - 40a73f1
+     - 140.11
+     - 141.68
+     - 117.15
+     - 123.12
 
 ``tx_clk`` (``tx_eclk_pll``, aim 167 MHz) reaches 233.32, 220.90, 186.25
-and 182.98 MHz at a4c9d38 and 204.29, 240.33, 189.32 and 200.28 MHz at
-d7bc600, in the same order.
+and 182.98 MHz at a4c9d38, 204.29, 240.33, 189.32 and 200.28 MHz at
+d7bc600 and 208.81, 208.20, 187.48 and 177.94 MHz at 40a73f1, in the same
+order. At 40a73f1 the worst ``core_clk`` path at grade 7 with seed 1 is
+the replay RAM read into the word register (8.54 ns).
 
 On the full device at f2b4694 (``make pnr``, grade 8, timing-driven
 rip-up), seeds 2 and 3 meet every clock with ``core_clk`` at 77.23 and
