@@ -161,6 +161,15 @@ For a ring of 2^k entries (k from 6 to 15), ``index[k-1:0]`` is the ring
 position and ``index[k]`` is the lap bit. Bits of ``index`` above bit k must
 be zero.
 
+The device rejects a record as stale (``0x01``) when its index is one ring
+or more ahead of the first index of its queue's open line. The ASIC must
+therefore send a record only while its index is less than one ring ahead
+of the first index of the lowest line of its queue that holds an index not
+yet sent. A consumer index inside that line frees none of its positions.
+The open line can stay behind that line while complete lines wait for
+their stored records (see Ordering), so a record close to one ring ahead
+can still be rejected.
+
 Completion entry
 ----------------
 
@@ -616,6 +625,13 @@ is UP again. While ``CONTROL[1]`` is clear the transmit domain is held in
 reset, the data and frame lanes stay low and the forwarded clock keeps
 running.
 
+A transmit retrain (``CONTROL[9]``), or ``CONTROL[1]`` cleared and set
+again, resets the device's side alone and does not make the host bridge
+retrain. While the transmit status word still shows UP, the device resends
+from the last ``next`` that it took as soon as its domain leaves reset, and
+a frame that the reset cut short reaches the host bridge as a bad frame.
+To retrain the lanes, you must restart the host bridge as well.
+
 Ordering
 --------
 
@@ -631,6 +647,14 @@ that later records complete may be sent ahead of it while the store engine
 builds its image, and none once the image is ready. A line completed
 by a far record (8 lines or more ahead of the open line) leaves when the
 store engine has placed that record.
+
+The open line stays at every complete line that waits for its stored
+records. Under out-of-order traffic at full rate it can therefore fall
+several lines behind the lowest line that still lacks a record, and
+records only a few lines out of ring order then also arrive as far
+records. After a late record completes the open line ahead of a long run
+of lines already written, the records of its queue that follow wait until
+the store engine has moved the open line past the run.
 
 The written index of a queue is the ring index, with its lap bit, up to
 which every entry has been handed to the transmit link. An index writeback
@@ -867,7 +891,8 @@ Global registers
      - RW
      - [0] receive link enable, [1] transmit link enable, [2] record
        acceptance enable, [8] receive retrain and [9] transmit retrain
-       (write 1, read 0), reset value ``0x00000007``
+       (write 1, read 0), reset value ``0x00000007``. [9] restarts the
+       device's side alone (see Acknowledgement and replay).
    * - ``0x000008``
      - ``LINK_STATUS``
      - RO
@@ -980,7 +1005,9 @@ Global registers
    * - ``0x000070``
      - ``TIMEOUT_FLUSHES``
      - RO
-     - count of timeout flushes taken by the line coalescer
+     - count of timeout flushes taken by the line coalescer, also of
+       one that sends nothing because its queue was armed before a core
+       reset and has not been started since
    * - ``0x000074``
      - ``INTERRUPT_MESSAGES``
      - RO
@@ -1089,7 +1116,8 @@ has not been started since the last core reset only clears its enable bit.
 While the queue is enabled, a write of ``Q_RING_BASE_*`` or ``Q_WB_ADDR_*``
 is ignored and logged as ``0x0E``, and so is a ``Q_CONTROL`` write that
 changes the ring size, whose other fields still take effect. ``Q_STATUS``
-of a queue that has not been started since the last core reset reads 0.
+reads 0 for a queue that has not been started since the last core reset
+and for one whose teardown has finished.
 
 The open line of a queue with a nonzero ``Q_TIMEOUT`` is sent as a
 partial line once its oldest entry that no line image has carried has
@@ -1203,7 +1231,10 @@ Where requests meet
    * - ``VEC_MODERATION`` written while writebacks are counted
      - The new count limit applies at once. The running time limit keeps
        its deadline, and the new one applies from the next first
-       writeback.
+       writeback. Writebacks counted while T was 0 have the deadline of
+       the first of them, so a new T of 1 or more raises their message at
+       the next check of the vector, or up to 65.5 ms later if that
+       writeback is older than 65.5 ms.
    * - ``VEC_CONTROL[0]`` cleared while a message waits
      - The waiting message is still sent.
    * - a register access to a vector in the cycle of one of its writebacks
@@ -1257,9 +1288,13 @@ The error log holds up to 512 entries of four words.
    * - Code
      - Meaning
    * - ``0x01``
-     - stale record, behind the open line or more than one ring ahead
+     - stale record, behind the open line or one ring or more ahead of
+       its start
    * - ``0x02``
-     - record for a slot that is already filled
+     - record for a slot that is already filled. A copy of an accepted
+       record gets ``0x02`` until the open line of its queue has moved
+       past the record's line, even when that line is complete or has
+       left, and ``0x01`` after.
    * - ``0x03``
      - record for a disabled queue
    * - ``0x04``
@@ -1327,3 +1362,9 @@ section Line coalescer, Events and counters.
 A rejected record is counted in ``RECORDS_REJECTED`` and its queue's
 ``records rejected`` counter (where the queue number is in range) and
 logged. Its frame is still accepted, so the ASIC does not resend it.
+The rejected records of a queue are logged in the order in which they
+arrive, except that a record 8 lines or more ahead of the open line is
+judged by the store engine, so its entry can follow those of later
+records. Records of different queues can be logged out of arrival order,
+because the device can hold the records of one queue for the store
+engine while those of other queues go on.

@@ -174,7 +174,8 @@ because the two RAM ports give an undefined value on such a collision.
    * - ring size, ring base or writeback address while enabled
      - ignored, event ``0x0E`` with the register offset in the detail
    * - ``Q_STATUS`` read
-     - a status operation reads the context in S4
+     - a status operation reads the context in S4. A queue that is not
+       live, also one whose teardown has finished, reads 0 without one.
 
 A register access is acknowledged within 6 cycles, including one in the
 first cycle after reset. A write that issues an operation is acknowledged
@@ -668,9 +669,10 @@ ahead, d = (index - 4 * open) modulo 2^(k+1), j = d / 4 and s = d mod 4.
        command goes to the engine, which decides acceptance. An in-order
        record may instead be deferred.
 
-A second copy of a record whose line has already been written is therefore
-stale (``0x01``), not a duplicate, because its line lies behind the open
-line. A store allocation that finds the free list empty cannot
+A second copy of a record whose line the open line has passed is therefore
+stale (``0x01``), not a duplicate. A copy of a record in the open line or
+ahead of it is a duplicate (``0x02``), even when its line is complete or
+has been written. A store allocation that finds the free list empty cannot
 happen while the credits are honoured. If it does, the record is rejected
 with ``0x01`` and detail 1.
 
