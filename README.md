@@ -157,11 +157,11 @@ miss only while its first failure is a figure bound.
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
 | Grade 8 seed 1 misses `core_clk` | 73.92 MHz (the committed seed 4 and seeds 2 and 3 meet) | the flush verdict of the credit unit, 13 logic levels with 10.95 of 13.64 ns in routing, since the credit unit has no region and spreads above the band (`runs/pnr_s8_1805c7d.rst`); the same verdict missed seed 4 of 157ed6f, and at 3018b7f seed 3 missed in the S5 forwarding. A region for the credit unit or a third step of the verdict was not tried |
-| Line latency with far lists (review row 121) | `far_record_ahead` 4,565.5 ns, random seeds 1 to 4 3,459.4, 4,076.2, 4,046.1 and 4,088.1 ns, `random_short_seed_5` 3,644.4 ns, `random_replay_timer_seed_2` 3,660.1 ns, `coal_cex_deferral_full_back_to_back` 3,549.2 ns against 2 us | every advance of a queue with a far list sends a refill and defers the queue's records until it lands, and the grant rule does not charge that time; at 3018b7f every line over 2 us of the random seeds but four completed while some queue held a far list, and the same mix without far lists passes (`random_short_near_seed_9`). A trial that skipped refills the new window cannot use passed `far_record_ahead` at 1,289.4 ns but lost lines to the stale check of row 141, and was not built |
+| Line latency with far lists (review row 121) | `far_record_ahead` 4,565.5 ns, random seeds 1 to 4 3,459.4, 4,076.2, 4,046.1 and 4,088.1 ns, `random_short_seed_5` 3,644.4 ns, `random_replay_timer_seed_2` 3,660.1 ns, `coal_cex_deferral_full_back_to_back` 3,549.2 ns against 2 us | every advance of a queue with a far list sends a refill and defers the queue's records until it lands, and the grant rule does not charge that time; at 3018b7f every line over 2 us of the random seeds but four completed while some queue held a far list, and the same mix without far lists passes (`random_short_near_seed_9`). Far lists also start under traffic that stays inside the window, because the open line stays at every complete line that waits for its gather or store-out. At full rate it then falls behind, so records of one queue only two lines out of ring order arrive as far records and their lines come under this miss. The records that follow a late record ahead of a long run of written lines wait for the refill that jumps the run. A trial that skipped refills the new window cannot use passed `far_record_ahead` at 1,289.4 ns but lost lines to the stale check of row 141, and was not built |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
 | Far walks (review rows 136 to 138) | `far_walk_refill` 54,877.2 ns, `far_walk_own_line` 111,672.2 ns, `far_walk_two_queues` 27,843.9 ns | a far insert that walks its list now gives way to the commands of other queues (`far_insert_before_tail` passes at 1,642.7 ns against 54,241.3 at 8b1ba63), but a refill of the walking queue stops the deferral buffer, the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
 | `store_out_two_places` misses 2 us (review row 116) | 2,121.2 ns | the place of one queue waits beside the output queue for its store-out, the place of a second then stands at the head without its image, and the lines behind it wait, since only one place waits beside the queue; `store_out_order` and `gather_behind_eight` pass since the output order by age |
-| `rate_spread` below 50 M records/s | 32.98 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108) |
+| `rate_spread` below 50 M records/s | 32.98 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. Round robins over 16 and 32 queues in ring order also stay below 50 M records/s. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full |
 | `rate_spread_random` below 50 M records/s | 44.0 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
 | Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.64 and `teardown_one_three_slot_line` 8.64 M records/s of another queue during the teardown | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
 | Coalescer out of context below its 100 MHz aim | 88.24 MHz (103.35 at e005730) | the output queue's slot compare after an EBR, the store engine's far decision and the S5 forwarding; a register after that EBR cost rate and band room (review row 114). The full device meets 75 MHz on three seeds |
