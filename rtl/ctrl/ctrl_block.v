@@ -76,6 +76,7 @@ module ctrl_block (
     wire [23:0] qspi_addr;
     wire [31:0] qspi_wdata;
     wire        qspi_ack;
+    wire        qspi_quiet;
     wire        bus_ack;
     wire [31:0] bus_rdata;
 
@@ -84,19 +85,13 @@ module ctrl_block (
         .qspi_sck(qspi_sck), .qspi_cs_n(qspi_cs_n),
         .qspi_io_in(qspi_io_in), .qspi_io_out(qspi_io_out), .qspi_io_oe(qspi_io_oe),
         .bus_req(qspi_req), .bus_we(qspi_we), .bus_addr(qspi_addr),
-        .bus_wdata(qspi_wdata), .bus_ack(qspi_ack), .bus_rdata(bus_rdata)
-    );
-
-    // Watch for QSPI transactions
-    wire qspi_idle;
-
-    bit_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) select_sync (
-        .clk(ctrl_clk), .rst(ctrl_rst), .d(qspi_cs_n), .q(qspi_idle)
+        .bus_wdata(qspi_wdata), .bus_ack(qspi_ack), .bus_rdata(bus_rdata),
+        .bus_quiet(qspi_quiet)
     );
 
     // Grant the bus to one master per access, the QSPI port first. The CPU
-    // is granted only between QSPI transactions, so that its access never
-    // delays the data of a QSPI read.
+    // is granted only while the QSPI port is quiet, so that its longest
+    // access ends before a QSPI request can be raised.
     reg         grant_qspi;
     reg         grant_cpu;
     reg         cpu_dropped;
@@ -115,7 +110,7 @@ module ctrl_block (
             grant_cpu  <= 1'b0;
         end else if (bus_ack || (!grant_qspi && !grant_cpu)) begin
             grant_qspi <= !bus_ack && qspi_req;
-            grant_cpu  <= !bus_ack && !qspi_req && cpu_req && qspi_idle;
+            grant_cpu  <= !bus_ack && !qspi_req && cpu_req && qspi_quiet;
         end
     end
 

@@ -14,7 +14,8 @@ module qspi_target (
     output reg  [23:0] bus_addr,
     output reg  [31:0] bus_wdata,
     input  wire        bus_ack,
-    input  wire [31:0] bus_rdata
+    input  wire [31:0] bus_rdata,
+    output wire        bus_quiet
 );
 
     localparam [7:0] CMD_WRITE = 8'h02;
@@ -75,6 +76,15 @@ module qspi_target (
     end
 
     assign qspi_io_out = out_shift[31:28];
+
+    // Flag the bus quiet while this transaction has made its request or is
+    // at least eight rising edges from it. Until its command is in, a
+    // transaction is taken as a read.
+    wire command_known = nibble >= 5'd2;
+    wire read_near     = command == CMD_READ && nibble <= 5'd7;
+    wire write_near    = command == CMD_WRITE && nibble >= 5'd9 && nibble <= 5'd15;
+
+    assign bus_quiet = nibble == 5'd0 || (command_known && !read_near && !write_near);
 
     // Issue the bus access
     always @(posedge clk or posedge rst) begin

@@ -200,7 +200,7 @@ module tb_bus;
         access(1'b0, 24'h000204, 0, data);
         check(data == 32'h0000_0204, "the next access gets its own answer");
 
-        $display("tb_bus: QSPI transactions hold the CPU off");
+        $display("tb_bus: CPU accesses while qspi_cs_n is low and qspi_sck is still");
         fork
             begin
                 repeat (3) begin
@@ -214,7 +214,7 @@ module tb_bus;
                 repeat (12) access(1'b0, 24'h000054, 0, data);
             end
         join
-        check(grants_inside == 0, "no CPU grant starts while qspi_cs_n is low");
+        check(grants_inside > 0, "CPU granted while qspi_cs_n is low and qspi_sck is still");
 
         $display("tb_bus: receive hooks");
         access(1'b0, 24'h00005C, 0, data);

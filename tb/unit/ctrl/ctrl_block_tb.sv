@@ -36,19 +36,26 @@ module ctrl_block_tb;
     reg  [3:0]  core_qcnt_valid = 0, sched_qcnt_valid = 0;
     reg  [10:0] core_qcnt_queue = 0, sched_qcnt_queue = 0;
 
+    reg         cpu_req = 0;
+    reg         cpu_we = 0;
+    reg  [23:0] cpu_addr = 0;
+    reg  [31:0] cpu_wdata = 0;
     wire        cpu_ack;
     wire [31:0] cpu_rdata;
+
+    reg         slow_ack = 0;
+    reg  [31:0] slow_rdata = 0;
 
     ctrl_block dut (
         .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst), .core_clk(core_clk), .core_rst(core_rst),
         .qspi_sck(qspi_sck), .qspi_cs_n(qspi_cs_n), .qspi_io_in(qspi_io),
         .qspi_io_out(qspi_io_out), .qspi_io_oe(qspi_io_oe),
-        .cpu_req(1'b0), .cpu_we(1'b0), .cpu_addr(24'd0), .cpu_wdata(32'd0),
+        .cpu_req(cpu_req), .cpu_we(cpu_we), .cpu_addr(cpu_addr), .cpu_wdata(cpu_wdata),
         .cpu_ack(cpu_ack), .cpu_rdata(cpu_rdata),
         .cpu_halted(1'b0), .cpu_halt_cause(4'd0), .cpu_halt_pc(32'd0),
         .rx_waiting(1'b0), .tx_waiting(1'b0),
         .creg_req(creg_req), .creg_we(creg_we), .creg_addr(creg_addr), .creg_wdata(creg_wdata),
-        .creg_ack(regs_ack), .creg_rdata(regs_rdata),
+        .creg_ack(regs_ack || slow_ack), .creg_rdata(regs_rdata | slow_rdata),
         .regs_creg_ack(regs_ack), .regs_creg_rdata(regs_rdata),
         .cfg_rx_enable(cfg_rx_enable), .cfg_tx_enable(cfg_tx_enable),
         .cfg_accept_enable(cfg_accept_enable),
@@ -133,8 +140,104 @@ module ctrl_block_tb;
         end
     endtask
 
+
+    // Scratch registers at 0x000200 and 0x000204 in core_clk. They answer in
+    // the last cycle that the bridge takes before its time-out, so every
+    // access to them is as long as a bridge access can be.
+    reg [31:0] scratch [0:1];
+
+    always @(posedge core_clk) begin
+        slow_ack   <= 1'b0;
+        slow_rdata <= 32'd0;
+        if (creg_req && creg_addr[23:3] == 21'h40) begin
+            repeat (23) @(posedge core_clk);
+            if (creg_we)
+                scratch[creg_addr[2]] <= creg_wdata;
+            slow_ack   <= 1'b1;
+            slow_rdata <= creg_we ? 32'd0 : scratch[creg_addr[2]];
+        end
+    end
+
+    // CPU port, accesses back to back while cpu_running is set. Each access
+    // writes the scratch register at 0x000204 or reads it back.
+    reg     cpu_running = 0;
+    integer cpu_accesses = 0;
+    real    cpu_wait_limit = 0.0;
+    real    cpu_wait_worst = 0.0;
+    real    cpu_asked;
+    reg [31:0] cpu_value = 32'h0000_1000;
+
+    always begin
+        wait (cpu_running);
+        @(negedge ctrl_clk);
+        cpu_req   = 1;
+        cpu_we    = !cpu_we;
+        cpu_addr  = 24'h000204;
+        cpu_wdata = cpu_value + 1;
+        cpu_asked = $realtime;
+        @(negedge ctrl_clk);
+        while (!cpu_ack) @(negedge ctrl_clk);
+        if ($realtime - cpu_asked > cpu_wait_worst)
+            cpu_wait_worst = $realtime - cpu_asked;
+        if ($realtime - cpu_asked > cpu_wait_limit) begin
+            $display("ctrl_block_tb: FAIL CPU access asked at %0t waited %0.1f ns, limit %0.1f ns", cpu_asked,
+                     $realtime - cpu_asked, cpu_wait_limit);
+            errors = errors + 1;
+        end
+        if (cpu_we) begin
+            cpu_value = cpu_wdata;
+        end else if (cpu_rdata !== cpu_value) begin
+            $display("ctrl_block_tb: FAIL CPU read 0x%08x, expected 0x%08x", cpu_rdata, cpu_value);
+            errors = errors + 1;
+        end
+        cpu_accesses = cpu_accesses + 1;
+        cpu_req = 0;
+    end
+
+    // Check every QSPI access against the bus share rule. A QSPI request is
+    // granted in the next cycle, its access ends within 24 cycles of the
+    // request, and a read has its data before the end of its dummy clocks.
+    integer cycle = 0;
+    integer qspi_asked = 0;
+    integer cpu_granted = -1000;
+    integer read_gap_least = 1000;
+    integer qspi_access_worst = 0;
+    reg     qspi_req_last = 0;
+    reg     grant_cpu_last = 0;
+
+    always @(posedge ctrl_clk) begin
+        cycle = cycle + 1;
+        if (dut.grant_cpu && !grant_cpu_last)
+            cpu_granted = cycle;
+        if (dut.qspi_req && !qspi_req_last) begin
+            qspi_asked = cycle;
+            if (!dut.qspi_we && cycle - cpu_granted < read_gap_least)
+                read_gap_least = cycle - cpu_granted;
+        end
+        if (dut.qspi_req && cycle == qspi_asked + 1 && !dut.grant_qspi) begin
+            $display("ctrl_block_tb: FAIL QSPI request at %0t not granted in the next cycle", $time);
+            errors = errors + 1;
+        end
+        if (dut.qspi_ack) begin
+            if (cycle - qspi_asked + 1 > qspi_access_worst)
+                qspi_access_worst = cycle - qspi_asked + 1;
+            if (cycle - qspi_asked + 1 > 24) begin
+                $display("ctrl_block_tb: FAIL QSPI access at %0t took %0d cycles", $time, cycle - qspi_asked + 1);
+                errors = errors + 1;
+            end
+        end
+        if (!dut.qspi.cs_n && dut.qspi.rise && dut.qspi.command == 8'h0B && dut.qspi.nibble == 5'd15 &&
+            dut.qspi.bus_req) begin
+            $display("ctrl_block_tb: FAIL QSPI read at %0t has no data at the end of its dummy clocks", $time);
+            errors = errors + 1;
+        end
+        qspi_req_last  = dut.qspi_req;
+        grant_cpu_last = dut.grant_cpu;
+    end
+
     integer retrains = 0;
     real half = 40.0;
+    real gap = 200.0;
 
     always @(posedge core_clk)
         if (cfg_rx_retrain) retrains = retrains + 1;
@@ -160,7 +263,7 @@ module ctrl_block_tb;
                 clock_nibble(bits[4*k +: 4], 1);
             host_drive = 0;
             #(half) qspi_cs_n = 1;
-            #200;
+            #(gap);
         end
     endtask
 
@@ -181,7 +284,7 @@ module ctrl_block_tb;
                 #(half) qspi_sck = 0;
             end
             #(half) qspi_cs_n = 1;
-            #200;
+            #(gap);
         end
     endtask
 
@@ -206,6 +309,8 @@ module ctrl_block_tb;
     endtask
 
     integer q;
+    integer first;
+    integer misses;
     reg [31:0] word;
 
     initial begin
@@ -316,6 +421,56 @@ module ctrl_block_tb;
         join
         core_cycles(40);
         check_reg(24'h20009C, 32'd3000, "queue 9 rejected after the run");
+
+        $display("ctrl_block_tb: CPU share during QSPI reads at 1 MHz");
+        qspi_write(24'h000200, 32'h5CA7_C400);
+        half = 500.0;
+        gap = 80.0;
+        cpu_wait_limit = 28.0 * half + 1620.0;
+        first = cpu_accesses;
+        cpu_running = 1;
+        repeat (4) check_reg(24'h000200, 32'h5CA7_C400, "scratch read at 1 MHz");
+        cpu_running = 0;
+        wait (!cpu_req);
+        $display("ctrl_block_tb: %0d CPU accesses in four reads, longest wait %0.1f ns",
+                 cpu_accesses - first, cpu_wait_worst);
+        if (cpu_accesses - first < 20) begin
+            $display("ctrl_block_tb: FAIL the CPU got %0d accesses in four reads at 1 MHz", cpu_accesses - first);
+            errors = errors + 1;
+        end
+
+        $display("ctrl_block_tb: CPU accesses against QSPI reads at 12.5 MHz, swept in phase");
+        half = 40.0;
+        cpu_wait_limit = 28.0 * half + 1620.0;
+        cpu_wait_worst = 0.0;
+        first = cpu_accesses;
+        misses = 0;
+        cpu_running = 1;
+        for (q = 0; q < 200; q = q + 1) begin
+            #(2.9 * q);
+            qspi_read(24'h000200, word);
+            if (word !== 32'h5CA7_C400)
+                misses = misses + 1;
+            if (q % 8 == 7)
+                qspi_write(24'h000200, 32'h5CA7_C400);
+        end
+        cpu_running = 0;
+        wait (!cpu_req);
+        $display("ctrl_block_tb: %0d CPU accesses, longest wait %0.1f ns, QSPI access at most %0d cycles",
+                 cpu_accesses - first, cpu_wait_worst, qspi_access_worst);
+        $display("ctrl_block_tb: nearest CPU grant before a QSPI read request %0d cycles", read_gap_least);
+        if (misses != 0) begin
+            $display("ctrl_block_tb: FAIL %0d of 200 QSPI reads gave wrong data", misses);
+            errors = errors + 1;
+        end else begin
+            $display("ctrl_block_tb: ok   200 QSPI reads against CPU accesses");
+        end
+        if (read_gap_least < 27 || read_gap_least > 28) begin
+            $display("ctrl_block_tb: FAIL nearest CPU grant %0d cycles before a QSPI read request, expected 27 or 28",
+                     read_gap_least);
+            errors = errors + 1;
+        end
+        gap = 200.0;
 
         $display("ctrl_block_tb: core reset alone, then an access");
         @(negedge core_clk) core_rst = 1;
