@@ -2403,3 +2403,25 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Self-test: ``checker_accepts_flush_line_done_in_flight``, whose
        log is also what a device that ignores the flush would give.
        Top level: ``flush_open_line``.
+   * - 148
+     - A slow board controller starves the firmware of register accesses
+     - The CPU was granted only while ``qspi_cs_n`` was high. A board
+       controller that reads ``RX_CRC_ERRORS`` over and over at 1 MHz, 24
+       us a read with 80 ns between reads, left it one access per read.
+       The firmware needs about 20 (``LINK_HOLD``, 17 ``LANE_STATUS``
+       words and the release) before it releases a training, so after an
+       ASIC reset TRAIN timed out after 218 us and the link was still not
+       up 1 ms later.
+     - high
+     - The CPU is granted while the QSPI transaction has had its access or
+       is at least eight ``qspi_sck`` edges from it. The longest CPU
+       access, a bridge time-out with the return of the handshake, leaves
+       the bridge within 29 cycles, before the earliest QSPI request can
+       use it. A QSPI access never waits for the CPU, and a read has its
+       data 6 cycles before the end of its dummy clocks (Specification,
+       Control CPU, Register bus). This replaces the fix of row 63.
+     - Top level: ``cpu_share_slow_qspi``, ``cpu_between_qspi``,
+       ``bus_write_meeting``, ``firmware_bring_up`` and
+       ``firmware_recovery``. Unit: ``ctrl_block_tb``, which fails with
+       the rule of ``qspi_cs_n`` alone and with a grant that ignores the
+       port, and ``tb_bus``.

@@ -753,12 +753,20 @@ instruction, the lower cause number is reported.
 Register bus sharing
 ~~~~~~~~~~~~~~~~~~~~
 
-The QSPI port and the CPU share the register bus, one access at a time.
-The CPU is granted the bus only while ``qspi_cs_n`` is high, and when both
-ask for it in the same ``ctrl_clk`` cycle, the QSPI access goes first. A
-QSPI access therefore does not wait for an access of the firmware, and when
-both write one register, the CPU's write comes later and its value stays.
-While ``qspi_cs_n`` is low the CPU stalls at its next register access.
+The QSPI port and the CPU share the register bus, one access at a time,
+and when both ask for it in the same ``ctrl_clk`` cycle, the QSPI access
+goes first. The CPU is granted the bus only while the QSPI transaction has
+made its access or is at least eight rising edges of ``qspi_sck`` from it.
+That is before the first rising edge after ``qspi_cs_n`` falls, from the
+second to the eighth edge of a write, and after the access, which a read
+makes at its eighth edge and a write at its sixteenth. A QSPI access
+therefore never waits for an access of the firmware. While ``qspi_sck``
+runs, a CPU access waits at most 14 of its periods and 1.62 us
+(Specification, Control CPU, Register bus). When both write one register,
+the later write stays. A CPU write that asks before the ninth edge of a
+QSPI write comes first. One that asks 60 ns or more after that edge, or
+while the QSPI write is pending, comes after it. In between, the order is
+free.
 ``CPU_CONTROL``, ``FW_STATUS``, ``TEARDOWN_REQUEST``, ``CPU_HALT_PC`` and
 ``FW_HEARTBEAT`` are held in ``ctrl_clk`` and answer also during a core
 reset. Every other register goes through the bridge to ``core_clk``.

@@ -2551,9 +2551,8 @@ before the next rising edge.
 
 The nibble changes at least 40 ns after the sampling edge, which leaves
 the controller's hold time far behind. The 8 dummy clocks, 640 ns, cover
-a register read through the bridge to ``core_clk``, which takes about 6
-synchronizer cycles each way and at most 16 core cycles for the
-acknowledge, under 400 ns in all.
+a register read through the bridge to ``core_clk``, time-out included,
+with 6 ``ctrl_clk`` cycles to spare (section Control CPU, Register bus).
 
 Status channels
 ~~~~~~~~~~~~~~~

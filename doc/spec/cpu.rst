@@ -144,11 +144,112 @@ Register bus
 ``ctrl_block`` grants the bus to one master per access, and the grant ends
 with the acknowledge. A request is granted in the cycle after it is
 raised if the bus is idle, the QSPI port first. The CPU is granted only
-while the synchronized ``qspi_cs_n`` is high, so it never starts an access
-inside a QSPI transaction. The table gives the cycles from a CPU request
-to its acknowledge that a monitor of the CPU port counted in
-``firmware_recovery`` (556cad7). The longest waits are those for QSPI
-transactions, while the board controller reads its registers.
+while ``qspi_target`` reports the port quiet, that is, while its
+transaction has raised its request or is at least eight rising edges of
+``qspi_sck`` away from it. The port counts the edges that it detects,
+from 0 while ``qspi_cs_n`` is high, and takes a transaction as a read
+until its command is in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transaction
+     - Edges counted
+     - CPU granted
+   * - any
+     - 0
+     - yes
+   * - any, command not yet in
+     - 1
+     - no
+   * - read (``0x0B``)
+     - 2 to 7
+     - no
+   * - write (``0x02``)
+     - 2 to 8
+     - yes
+   * - write
+     - 9 to 15
+     - no
+   * - read from 8, write from 16, any other command from 2
+     -
+     - yes, once the QSPI request is acknowledged
+
+The eight edges cover the longest access through the bridge to
+``core_clk``. After the grant, the request level rises in one
+``ctrl_clk`` cycle, and the core side acts on it within three
+``core_clk`` cycles. The register answers, or the time-out of
+``bus_bridge`` ends the access, within 25 more. The ``ctrl_clk`` side acts
+on the returned level within three cycles and gives the registered
+acknowledge one cycle later. From grant to acknowledge that is 5
+``ctrl_clk`` and 28 ``core_clk`` cycles (473.3 ns), mapped register or
+not. The return of the handshake lets the next request level rise at most
+3 ``core_clk`` and 3 ``ctrl_clk`` cycles after the level fell, 80 ns after
+the acknowledge. An access granted in the cycle after another one's
+acknowledge can wait 40 ns of that return. A CPU access therefore leaves
+the bridge free at most 593.3 ns after its grant, by the 29th cycle.
+
+At 12.5 MHz the eighth of the edges still to come follows the first by at
+least seven periods, and the edge detection varies by one cycle, so a
+QSPI request comes at least 540 ns (27 cycles) after the last CPU grant
+before it. The first of those edges can be detected in the cycle of that
+grant. The QSPI request is granted in the next cycle and raises its
+request level one cycle later, 29 cycles after the CPU grant at the
+earliest, when the CPU access has left the bridge. A QSPI access
+therefore never waits for the CPU. It is acknowledged at most 24 cycles
+after its request (one cycle for the grant and 473.3 ns). A read loads its
+data into the output shift register at its sixteenth edge, at least 31
+cycles after the request, so 6 cycles are left at 12.5 MHz. A write ends
+within the same 24 cycles, before the next transaction can raise a
+request 80 ns and eight edges later.
+
+A CPU access waits while the port is not quiet or its request is pending.
+In a read that is from the first edge until the acknowledge, seven
+periods and 24 cycles. When a read follows a write closely, its first
+edge can come before the write has been acknowledged, and the two spans
+join. A CPU access is therefore acknowledged at most 14 periods of
+``qspi_sck`` and 81 cycles after its request, 2.74 us at 12.5 MHz and
+15.62 us at 1 MHz. The cycles are those of two QSPI accesses, of its own
+access with the return of the handshake (26), and of the edge detection
+and the grants. A board controller that stops ``qspi_sck`` inside such
+a span holds the CPU off for as long as it stops.
+
+``ctrl_block_tb`` in ``tb/unit/ctrl`` checks the rule against a CPU port
+that asks again in the cycle after every acknowledge and scratch
+registers that answer in the last cycle before the bridge time-out, so
+every bridge access of the run is as long as one can be. It asserts that
+every QSPI request is granted in the next cycle and acknowledged within
+24 cycles, that no read reaches its sixteenth edge without its data, and
+that no CPU access waits longer than the bound above. The table gives its
+figures on the design of 7523d1d (``make ctrl-tb``, Icarus and Verilator alike). A
+grant that ignores the port fails it, with 135 of 200 reads wrong and QSPI
+accesses of 49 cycles, and so does a grant only while ``qspi_cs_n`` is
+high, with 4 CPU accesses in four reads at 1 MHz and a wait of 25.5 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Figure
+     - Result
+   * - 200 reads at 12.5 MHz with a write after every eighth, swept in
+       phase by 2.9 ns a read
+     - nearest CPU grant before a QSPI read request
+     - 28 cycles (at least 27)
+   * -
+     - longest QSPI access
+     - 24 cycles (at most 24)
+   * -
+     - longest CPU wait
+     - 2,240 ns (at most 2,740), 674 accesses
+   * - four reads at 1 MHz with gaps of 80 ns
+     - CPU accesses, longest wait
+     - 144, 7,760 ns (at most 15,620)
+
+The next table gives the cycles from a CPU request to its acknowledge
+that a monitor of the CPU port counted in ``firmware_recovery`` on the
+design of 7523d1d. A wait beyond the access itself is one for the QSPI
+port, the only other master.
 
 .. list-table::
    :header-rows: 1
@@ -157,31 +258,18 @@ transactions, while the board controller reads its registers.
      - Accesses
      - Cycles, fewest to most
    * - CPU registers in ``ctrl_clk``
-     - 150
-     - 3 to 438
+     - 162
+     - 3 to 42
    * - ``LINK_HOLD``, through the bridge, answered at once
-     - 53
-     - 9 to 104
+     - 57
+     - 9 to 50
    * - ``LANE_STATUS``, through the bridge and a round trip to ``rx_clk``
      - 34
      - 13 to 14
 
-A QSPI read raises its request on the eighth rising edge of ``qspi_sck``,
-at least 600 ns after ``qspi_cs_n`` falls at 12.5 MHz. A CPU access can
-be granted up to 60 ns after the fall, before the synchronizer shows it,
-and the slowest register that the firmware reads (``LANE_STATUS``) is
-acknowledged within 14 cycles (280 ns). With about 100 ns for the return
-of the bridge handshake, the access has ended 440 ns after the fall. The QSPI request therefore finds the bus free, and its data is ready
-within the 640 ns of the dummy clocks, as in the QSPI target section.
-This holds for the registers that the firmware uses. A CPU access to an
-unmapped register through the bridge waits 24 core cycles for its
-timeout, and a QSPI read that starts just then can return zero.
-
 The CPU's address and write data are not reset, so a CPU access that is
 granted as the CPU enters its reset completes unchanged. Its acknowledge
-is dropped, and a new CPU request waits until that grant has ended. While
-QSPI transactions follow one another with the shortest gap of 80 ns, the
-CPU gets one access per gap.
+is dropped, and a new CPU request waits until that grant has ended.
 
 Link hooks
 ~~~~~~~~~~
@@ -225,10 +313,9 @@ came 16.3 us and 17.2 us after the wait began in ``reset_each_domain``
 (b24bf8b, with a monitor of the hook signals added to the testbench), well
 inside the 218 us timeout of TRAIN.
 
-While the board controller sends QSPI transactions back to back, the CPU
-gets one register access per gap between them. At power-up, while the
-board controller configured the queues, the transmit start came 16.3 us
-after its wait began in the same run. A teardown request is seen within
+While the board controller sends QSPI transactions back to back, each
+register access of the firmware can wait as long as section Register bus
+allows. A teardown request is seen within
 one pass, and the firmware then writes ``Q_CONTROL[8]``, polls it once per
 pass until it reads 0 and clears the request.
 
@@ -237,9 +324,10 @@ Checks
 
 ``make cpu-tb`` runs the CPU testbenches of ``tb/unit/cpu`` on Icarus. Each
 was seen to fail on a planted fault: an arithmetic right shift taken as a
-logical one, a missing word alignment check, the CPU granted inside a QSPI
-transaction, the acknowledge of a left access passed on, a release taken
-without its wait number, and a firmware with a 31-tap threshold.
+logical one, a missing word alignment check, the CPU held off while
+``qspi_cs_n`` is low, the acknowledge of a left access passed on, a
+release taken without its wait number, and a firmware with a 31-tap
+threshold.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +345,8 @@ without its wait number, and a firmware with a 31-tap threshold.
        access after it, a branch not taken to a misaligned target
      - 20 pass
    * - ``tb_bus``
-     - ``ctrl_block`` with the CPU port: CPU registers, halt report, bus
-       sharing with QSPI, a CPU reset during an access, ``LINK_HOLD``
+     - ``ctrl_block`` with the CPU port: CPU registers, halt report, CPU
+       grants while ``qspi_cs_n`` is low before any edge, a CPU reset during an access, ``LINK_HOLD``
        numbering and commands, CPU and control resets
      - 30 checks pass
    * - ``tb_firmware``
