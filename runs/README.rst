@@ -274,3 +274,10 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
      - ``make release`` in a fresh clone, LFE5U-85F-8BG554 seeds 1 to 4
      - release 1.0: passes with 62 targets met and 13 missed and listed;
        the committed seed 4 and seeds 2 and 3 meet every clock
+   * - ``bus_share_7523d1d.rst``
+     - 068b513, 7523d1d
+     - ``ctrl_block_tb``, ``cpu_share_slow_qspi`` and the short cases,
+       ``flow/ooc.sh ctrl_block`` at grade 8
+     - with the CPU granted while the QSPI port is quiet, the link is back
+       67 us after an ASIC reset under 1 MHz QSPI reads; two hole cases
+       become listed misses, because their first lines are now timed
