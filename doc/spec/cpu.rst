@@ -165,15 +165,21 @@ until its command is in.
    * - read (``0x0B``)
      - 2 to 7
      - no
+   * - read
+     - 8 and more
+     - yes, once its request is acknowledged
    * - write (``0x02``)
      - 2 to 8
      - yes
    * - write
      - 9 to 15
      - no
-   * - read from 8, write from 16, any other command from 2
-     -
-     - yes, once the QSPI request is acknowledged
+   * - write
+     - 16 and more
+     - yes, once its request is acknowledged
+   * - any other command
+     - 2 and more
+     - yes
 
 The eight edges cover the longest access through the bridge to
 ``core_clk``. After the grant, the request level rises in one
