@@ -140,10 +140,9 @@ module ctrl_block_tb;
         end
     endtask
 
-
-    // Scratch registers at 0x000200 and 0x000204 in core_clk. They answer in
-    // the last cycle that the bridge takes before its time-out, so every
-    // access to them is as long as a bridge access can be.
+    // Answer the scratch registers at 0x000200 and 0x000204 in the last
+    // core_clk cycle that the bridge takes before its time-out, so that every
+    // access to them is as long as a bridge access can be
     reg [31:0] scratch [0:1];
 
     always @(posedge core_clk) begin
@@ -158,8 +157,8 @@ module ctrl_block_tb;
         end
     end
 
-    // CPU port, accesses back to back while cpu_running is set. Each access
-    // writes the scratch register at 0x000204 or reads it back.
+    // Stream CPU accesses back to back while cpu_running is set, each a
+    // write of the scratch register at 0x000204 or a read of it
     reg     cpu_running = 0;
     integer cpu_accesses = 0;
     real    cpu_wait_limit = 0.0;
