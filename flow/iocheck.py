@@ -110,6 +110,7 @@ def read_arcs(path):
 class Design:
     def __init__(self, cells):
         self.cells = cells
+        self.balls = None
         self.drivers = {}
         for cell in cells.values():
             for port in CLOCK_OUTPUTS.get(cell["type"], ()):
@@ -127,6 +128,12 @@ class Design:
                 return cell, port
             net = cell["connections"].get(BUFFERS[cell["type"]])
         return None, None
+
+    def bank_of_pad(self, logic):
+        if self.balls is None:
+            self.balls = load_balls()
+        pad = self.cells.get(logic["cell"].rsplit("$", 1)[0])
+        return self.balls.get(pad["attributes"].get("LOC"), {}).get("bank") if pad else None
 
     def bank_of_sync(self, cell):
         match = re.search(r"_BK(\d+)$", cell["bel"])
@@ -317,8 +324,8 @@ def routed_figures(design, arcs, frequencies):
         "ECLKBRIDGECS": counts["ECLKBRIDGECS"],
         "EHXPLLL": counts["EHXPLLL"],
     }
-    for bank, count in syncs.items():
-        figures["ECLKSYNCB of bank %s" % bank] = count
+    for bank in (2, 3, 6, 7):
+        figures["ECLKSYNCB of bank %d" % bank] = syncs[bank]
     figures.update(pll_figures(design, frequencies))
 
     # Routed pad delays, worst pin of each group
@@ -341,6 +348,69 @@ def routed_figures(design, arcs, frequencies):
         figures["QSPI input pads to synchronizer spread"] = max(inputs.values()) - min(inputs.values())
         print("iocheck: QSPI input pads to synchronizer, %s" % ", ".join("%s %.2f" % i for i in sorted(inputs.items())))
     return figures
+
+
+def constant_data(logic):
+    """True for an output register whose four data inputs are tied, such as a forwarded clock."""
+    ties = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
+    return all(logic["connections"].get("TXDATA%d" % i) in ties for i in range(4))
+
+
+def check_edge_clocks(design, arcs, figures, errors):
+    """Each x2 register and the divider of its word clock must share one ECLKSYNCB."""
+    groups = collections.defaultdict(list)
+    for logic in sorted(design.cells.values(), key=lambda c: c["cell"]):
+        kinds = io_cell_kind(logic) or []
+        if logic["type"] != "IOLOGIC" or not {"ODDRX2F", "IDDRX2F"} & set(kinds):
+            continue
+        port = logic["cell"].split("$")[0]
+        connections = logic["connections"]
+        edge, _ = design.source(connections.get("ECLK"))
+        divider, _ = design.source(connections.get("CLK"))
+        if "ODDRX2F" in kinds and constant_data(logic):
+            print("iocheck: %s sends a constant pattern, so its edge clock need not be its divider's" % port)
+            continue
+        if edge is None or edge["type"] != "ECLKSYNCB":
+            errors.append("%s: edge clock %s, not an ECLKSYNCB" % (port, design.describe(connections.get("ECLK"))))
+            continue
+        if divider is None or divider["type"] != "CLKDIVF":
+            errors.append("%s: word clock %s, not a CLKDIVF" % (port, design.describe(connections.get("CLK"))))
+            continue
+        divider_edge, _ = design.source(divider["connections"].get("CLKI"))
+        if divider_edge is not edge:
+            errors.append("%s: edge clock from the ECLKSYNCB at %s, but its word clock divider %s runs from %s; "
+                          "the two must share one ECLKSYNCB so that every edge and restart is common"
+                          % (port, edge["bel"], divider["cell"],
+                             divider_edge["bel"] if divider_edge is not None else "no ECLKSYNCB"))
+            continue
+        groups[(edge["cell"], divider["cell"])].append(logic)
+
+    # Shared edge clocks, their spines and routed delays
+    for (edge_name, divider_name), members in sorted(groups.items()):
+        edge, divider = design.cells[edge_name], design.cells[divider_name]
+        direction = "receive" if any("IDDRX2F" in io_cell_kind(m) for m in members) else "transmit"
+        figures["%s data registers on their divider's ECLKSYNCB" % direction] = len(members)
+        spines = sorted({m["connections"]["ECLK"] for m in members} | {divider["connections"]["CLKI"]})
+        edge_delays = {arc["user"]: arc["delay"] for arc in arcs
+                       if arc["driver"] == edge_name and arc["driver_port"] == "ECLKO"}
+        shown = []
+        for spine in spines:
+            match = re.search(r"\$eclk(\d+)_(\d)$", spine)
+            buffer = spine + "$buffer"
+            shown.append("%s %s ns" % ("bank %s ECLK%s" % match.groups() if match else spine,
+                                       "%.3f" % edge_delays[buffer] if buffer in edge_delays else "-"))
+        word = [arc for arc in arcs if arc["net"] == divider["connections"].get("CDIVX")]
+        fanout = [arc["delay"] for arc in arcs if arc["driver_type"] == "DCCA" and arc["user_type"] == "IOLOGIC"
+                  and arc["user"] in {m["cell"] for m in members}]
+        banks = sorted({design.bank_of_pad(m) for m in members})
+        print("iocheck: %s edge clock, ECLKSYNCB at %s drives %s and %d x2 registers in bank%s %s"
+              % (direction, edge["bel"], divider["bel"], len(members), "s" if len(banks) > 1 else "",
+                 " and ".join(str(b) for b in banks)))
+        print("iocheck: %s edge clock routed from ECLKSYNCB to %s" % (direction, ", ".join(shown)))
+        if word and fanout:
+            print("iocheck: %s word clock routed from CDIVX to %s, then to the registers %.3f to %.3f ns"
+                  % (direction, ", ".join("%s %.3f ns" % (arc["user_type"], arc["delay"]) for arc in word),
+                     min(fanout), max(fanout)))
 
 
 def check_figures(args, figures, errors):
@@ -398,8 +468,12 @@ def main():
     # Pads, I/O cells, clocks and banks
     ports = check_ports(args, design, arcs, supplies, errors)
 
+    # Edge and word clock of every x2 register
+    figures = routed_figures(design, arcs, frequencies)
+    check_edge_clocks(design, arcs, figures, errors)
+
     # Figures of the budgets
-    figures = check_figures(args, routed_figures(design, arcs, frequencies), errors)
+    figures = check_figures(args, figures, errors)
 
     for text in errors:
         print("iocheck: FAIL " + text)
