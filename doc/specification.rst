@@ -2670,9 +2670,11 @@ package pins and banks of the Trellis database (``iodb.json``).
 For every pad the check compares the ball, the site and its bank, the I/O
 standard and direction, and the I/O register that nextpnr packed into the
 pad's IOLOGIC. It traces the edge and word clocks of that IOLOGIC through
-the clock buffers to their ECLKSYNCB, CLKDIVF, PLL output or pin. A fabric
-register is an output driven straight by a flip-flop, with no IOLOGIC. A
-pad that the table does not list fails the check as well.
+the clock buffers to their ECLKSYNCB, CLKDIVF, PLL output or pin, and
+for a register that carries data it requires the ECLKSYNCB of its edge
+clock to be the one that drives its CLKDIVF (Edge and word clocks). A
+fabric register is an output driven straight by a flip-flop, with no
+IOLOGIC. A pad that the table does not list fails the check as well.
 
 .. csv-table:: I/O cells of the routed design
    :file: spec/io_cells.csv
@@ -2802,14 +2804,14 @@ Edge and word clocks
      - SCLK of the receive IDDRX2F, receive logic
    * - ``tx_eclk``, 250 MHz
      - PLL CLKOP
-     - ECLKSYNCB of bank 3 and of bank 2
-     - ECLK of the data and frame ODDRX2F
+     - ECLKSYNCB of bank 3, on ECLK0 of banks 3 and 2
+     - ECLK of the data and frame ODDRX2F, the transmit CLKDIVF
    * - ``tx_eclk90``, 250 MHz
      - PLL CLKOS
-     - a second ECLKSYNCB of bank 3
+     - a second ECLKSYNCB of bank 3, on ECLK1 of bank 3
      - ECLK of the ODDRX2F of ``tx_clk_p``
    * - ``tx_clk``, 125 MHz
-     - ``tx_eclk`` of bank 3
+     - ``tx_eclk``
      - CLKDIVF, DIV 2.0
      - SCLK of the transmit ODDRX2F in banks 3 and 2, gearbox
    * - ``core_clk``, ``ctrl_clk``
@@ -2821,10 +2823,35 @@ Edge and word clocks
      - primary clock network
      - transmit status capture
 
-Bank 3 therefore uses two ECLKSYNCB and bank 2 one, and the ODDRX2F of
-bank 2 take their word clock from the CLKDIVF of bank 3. The routed skew
-between that word clock and the edge clock of bank 2 is not yet reported by
-the flow, and it must stay within the SCLK to ECLK window of the ODDRX2F.
+The transmit data and frame ODDRX2F of both banks and the CLKDIVF that
+makes ``tx_clk`` run from one ECLKSYNCB in bank 3. Its output drives ECLK0
+of bank 3 and, over the neighbour connection of the right edge clock tile,
+ECLK0 of bank 2 (in the Trellis database, ``G_BANK2ECLK0`` selects
+``E2_JNEIGHBORECLK0``, the output of ``ECLKSYNC0_BK3``). Every data
+register therefore sees its word clock in the relation that a CLKDIVF and
+the ODDRX2F of its own edge clock always have, and one ``STOP`` starts
+every edge of the divider and of all 19 registers together. Bank 2 has no
+ECLKSYNCB of its own.
+
+The neighbour connection joins only edge clocks of the same index, so the
+shared clock must take ECLK0 in both banks. nextpnr-ecp5 gives out the
+edge clocks of a bank in the name order of the registers that use them.
+The ODDRX2F of ``tx_clk_p`` is named ``output_clock`` so that it comes
+after ``frame_out`` and ``lane[*].data_out`` and takes ECLK1. With any
+other order nextpnr-ecp5 finds no edge clock route to bank 2 and stops
+before routing. An ECLKBRIDGECS would join the banks as well, but
+nextpnr-ecp5 0.11.1 leaves its mode unset in the configuration, so it is
+not used.
+
+``flow/iocheck.py`` checks on every routed run that each IDDRX2F and
+ODDRX2F that carries data takes its edge clock from the ECLKSYNCB that
+drives the CLKDIVF of its word clock, and ``make pnr`` fails otherwise.
+The ODDRX2F of ``tx_clk_p`` is exempt, because its data is the constant
+1010 and no word boundary shows on its pin. The check prints the routed
+delays from each shared ECLKSYNCB to the edge clock of each bank and from
+the CLKDIVF to the registers. nextpnr gives these dedicated clock paths
+fixed delays in its timing model, so they are the same on every seed and
+do not measure the skew of the device.
 
 To start a link, its ECLKSYNCB are stopped, the CLKDIVF is held in reset
 and released while the edge clocks are stopped, and then the edge clocks

@@ -1,6 +1,10 @@
 // Transmit clocks and output registers
 module tx_phy #(
+    // Every lane shares one edge clock, so the bank of a lane selects
+    // nothing here. The parameter stays for the instance in tx_link.
+    // verilator lint_off UNUSEDPARAM
     parameter [17:0] BANK2_LANES = 18'h3FC00
+    // verilator lint_on UNUSEDPARAM
 ) (
     input  wire        tx_eclk_pll,
     input  wire        tx_eclk90_pll,
@@ -19,9 +23,8 @@ module tx_phy #(
 );
 
     wire lock_sync;
-    wire eclk_bank3;
-    wire eclk90_bank3;
-    wire eclk_bank2;
+    wire eclk;
+    wire eclk90;
     wire gddr_rst;
 
     reg       eclk_stop;
@@ -35,7 +38,7 @@ module tx_phy #(
 
     // Start the edge clocks and the divider together. The divider is
     // released while the edge clocks are stopped, so that its first edge
-    // follows the first edge clock edge in both banks.
+    // follows the first edge clock edge.
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             eclk_stop   <= 1'b1;
@@ -60,12 +63,13 @@ module tx_phy #(
 
     assign clocks_ready = started;
 
-    ECLKSYNCB bank3_sync   (.ECLKI(tx_eclk_pll),   .STOP(eclk_stop), .ECLKO(eclk_bank3));
-    ECLKSYNCB bank3_sync90 (.ECLKI(tx_eclk90_pll), .STOP(eclk_stop), .ECLKO(eclk90_bank3));
-    ECLKSYNCB bank2_sync   (.ECLKI(tx_eclk_pll),   .STOP(eclk_stop), .ECLKO(eclk_bank2));
+    // Run the divider and the data registers of banks 2 and 3 from one
+    // ECLKSYNCB, so that they share every edge and every restart
+    ECLKSYNCB edge_sync    (.ECLKI(tx_eclk_pll),   .STOP(eclk_stop), .ECLKO(eclk));
+    ECLKSYNCB edge_sync90  (.ECLKI(tx_eclk90_pll), .STOP(eclk_stop), .ECLKO(eclk90));
 
     CLKDIVF #(.DIV("2.0")) divider (
-        .CLKI(eclk_bank3), .RST(divider_rst), .ALIGNWD(1'b0), .CDIVX(tx_clk)
+        .CLKI(eclk), .RST(divider_rst), .ALIGNWD(1'b0), .CDIVX(tx_clk)
     );
 
     // Hold the output registers until tx_clk has run a few edges
@@ -73,12 +77,12 @@ module tx_phy #(
         .clk(tx_clk), .rst_in(!started), .rst_out(gddr_rst)
     );
 
-    // Data lanes, each on the edge clock of its bank
+    // Data lanes
     genvar l;
     generate
         for (l = 0; l < 18; l = l + 1) begin : lane
             ODDRX2F data_out (
-                .SCLK(tx_clk), .ECLK(BANK2_LANES[l] ? eclk_bank2 : eclk_bank3), .RST(gddr_rst),
+                .SCLK(tx_clk), .ECLK(eclk), .RST(gddr_rst),
                 .D0(lane_bits[4*l]), .D1(lane_bits[4*l+1]),
                 .D2(lane_bits[4*l+2]), .D3(lane_bits[4*l+3]),
                 .Q(tx_data_p[l])
@@ -87,16 +91,19 @@ module tx_phy #(
     endgenerate
 
     ODDRX2F frame_out (
-        .SCLK(tx_clk), .ECLK(eclk_bank3), .RST(gddr_rst),
+        .SCLK(tx_clk), .ECLK(eclk), .RST(gddr_rst),
         .D0(frame_bits[0]), .D1(frame_bits[1]), .D2(frame_bits[2]), .D3(frame_bits[3]),
         .Q(tx_frame_p)
     );
 
     // Forward the clock from the 90 degree edge clock. Its data is
     // constant, so the SCLK to ECLK transfer has no phase to meet, and each
-    // edge lands in the middle of a data UI.
-    ODDRX2F clock_out (
-        .SCLK(tx_clk), .ECLK(eclk90_bank3), .RST(gddr_rst),
+    // edge lands in the middle of a data UI. Keep the instance name after
+    // those of the data registers. nextpnr-ecp5 gives out the edge clocks of
+    // a bank in name order, and the shared clock must take ECLK0 in both
+    // banks, because bank 2 reaches bank 3's ECLKSYNCB only on that index.
+    ODDRX2F output_clock (
+        .SCLK(tx_clk), .ECLK(eclk90), .RST(gddr_rst),
         .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0),
         .Q(tx_clk_p)
     );
