@@ -68,6 +68,8 @@ store engine as built, each with the case written for it.
 Rows 145 and 146 were found by tracing a flush failure of the
 constrained-random traffic to the checker of the top-level testbench, and
 row 141 by the short random seed 5 on the far path trial of row 119.
+Row 153 was found by tracing the edge and word clocks of the transmit
+registers in the routed design against the clock plan.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -83,8 +85,8 @@ runs of ``make -C tb full`` outside CI. Unit means a unit testbench in
 ``tb/unit``, and model means ``make model``. A row names its cases whether
 they pass at present or not, and a failing case stays listed as a miss.
 
-* Row 1 is covered by the pin plan check of the flow, rows 132 and 133 by
-  its I/O check of the routed design, rows 60 to 62, 96, 97 and 130 by
+* Row 1 is covered by the pin plan check of the flow, rows 132, 133 and
+  153 by its I/O check of the routed design, rows 60 to 62, 96, 97 and 130 by
   place and route runs of the flow, rows 98 and 99 by
   out-of-context runs with the unit testbenches, rows 81, 103 and 104 by
   out-of-context runs with ``tb_coalescer``, and row 59 by the build stamp
@@ -2403,3 +2405,26 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Self-test: ``checker_accepts_flush_line_done_in_flight``, whose
        log is also what a device that ignores the flush would give.
        Top level: ``flush_open_line``.
+   * - 153
+     - The word clock of the bank 2 transmit registers is not bounded
+       against their edge clock
+     - The 8 data ODDRX2F of bank 2 took ECLK from an ECLKSYNCB of bank 2
+       and SCLK from the CLKDIVF of bank 3, which ran from another
+       ECLKSYNCB. The three transmit ECLKSYNCB took ``STOP`` from one
+       fabric register over routes bounded only by the 13.3 ns of the
+       crossing table, so bank 2 could restart up to three edge clock
+       periods from the divider, and no check or report measured the
+       SCLK to ECLK relation of those registers. Outside the window of
+       the ODDRX2F, 8 of the 18 lanes send shifted or corrupt words and
+       the link does not train.
+     - high
+     - The ECLKSYNCB of bank 3 that drives the CLKDIVF now drives ECLK0 of
+       bank 2 as well, so all 19 data and frame registers and the divider
+       share one edge clock and one restart (Specification, Edge and word
+       clocks). The I/O check fails any IDDRX2F or ODDRX2F with data whose
+       edge clock does not come from the ECLKSYNCB of its divider.
+     - Runs: the I/O check of ``make pnr`` on every seed. On the routed
+       seeds 1 to 4 of 068b513 it fails the 8 lanes of bank 2, and on
+       seeds 1 to 4 of 9995d9c it passes (``runs/pnr_s8_9995d9c.rst``).
+       Unit: ``tb_tx_link``, whose ECLKSYNCB and CLKDIVF are behavioural
+       models and do not show skew.

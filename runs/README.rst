@@ -274,3 +274,11 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
      - ``make release`` in a fresh clone, LFE5U-85F-8BG554 seeds 1 to 4
      - release 1.0: passes with 62 targets met and 13 missed and listed;
        the committed seed 4 and seeds 2 and 3 meet every clock
+   * - ``pnr_s8_9995d9c.rst``
+     - 9995d9c
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2 with rip-up
+     - one ECLKSYNCB drives the transmit CLKDIVF and the edge clock of
+       banks 2 and 3, and the I/O check that fails the bank 2 lanes of
+       068b513 passes every seed; seeds 1, 2 and 3 meet every clock
+       (core_clk 77.40, 76.38 and 75.66 MHz), the committed seed 4 misses
+       core_clk at 74.14 MHz in the output queue
