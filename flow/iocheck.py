@@ -397,8 +397,10 @@ def check_edge_clocks(design, arcs, figures, errors):
         for spine in spines:
             match = re.search(r"\$eclk(\d+)_(\d)$", spine)
             buffer = spine + "$buffer"
-            shown.append("%s %s ns" % ("bank %s ECLK%s" % match.groups() if match else spine,
-                                       "%.3f" % edge_delays[buffer] if buffer in edge_delays else "-"))
+            if buffer not in edge_delays:
+                errors.append("%s edge clock: no routed arc from %s to %s" % (direction, edge_name, buffer))
+                continue
+            shown.append("%s %.3f ns" % ("bank %s ECLK%s" % match.groups() if match else spine, edge_delays[buffer]))
         word = [arc for arc in arcs if arc["net"] == divider["connections"].get("CDIVX")]
         fanout = [arc["delay"] for arc in arcs if arc["driver_type"] == "DCCA" and arc["user_type"] == "IOLOGIC"
                   and arc["user"] in {m["cell"] for m in members}]
@@ -407,10 +409,13 @@ def check_edge_clocks(design, arcs, figures, errors):
               % (direction, edge["bel"], divider["bel"], len(members), "s" if len(banks) > 1 else "",
                  " and ".join(str(b) for b in banks)))
         print("iocheck: %s edge clock routed from ECLKSYNCB to %s" % (direction, ", ".join(shown)))
-        if word and fanout:
-            print("iocheck: %s word clock routed from CDIVX to %s, then to the registers %.3f to %.3f ns"
-                  % (direction, ", ".join("%s %.3f ns" % (arc["user_type"], arc["delay"]) for arc in word),
-                     min(fanout), max(fanout)))
+        if len(fanout) != len(members) or not word:
+            errors.append("%s word clock: routed arcs to %d of %d registers and %d from CDIVX"
+                          % (direction, len(fanout), len(members), len(word)))
+            continue
+        print("iocheck: %s word clock routed from CDIVX to %s, then to the registers %.3f to %.3f ns"
+              % (direction, ", ".join("%s %.3f ns" % (arc["user_type"], arc["delay"]) for arc in word),
+                 min(fanout), max(fanout)))
 
 
 def check_figures(args, figures, errors):
