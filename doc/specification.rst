@@ -2826,8 +2826,9 @@ Edge and word clocks
 The transmit data and frame ODDRX2F of both banks and the CLKDIVF that
 makes ``tx_clk`` run from one ECLKSYNCB in bank 3. Its output drives ECLK0
 of bank 3 and, over the neighbour connection of the right edge clock tile,
-ECLK0 of bank 2 (in the Trellis database, ``G_BANK2ECLK0`` selects
-``E2_JNEIGHBORECLK0``, the output of ``ECLKSYNC0_BK3``). Every data
+ECLK0 of bank 2 (in the Trellis database, the ECLK0 mux of bank 2,
+``E2_JECLK0``, selects ``E2_JNEIGHBORECLK0``, which is fixed to the output
+of ``ECLKSYNC0_BK3``). Every data
 register therefore sees its word clock in the relation that a CLKDIVF and
 the ODDRX2F of its own edge clock always have, and one ``STOP`` starts
 every edge of the divider and of all 19 registers together. Bank 2 has no
