@@ -1,6 +1,5 @@
 Run records
-===========
-
+====
 Each record keeps the tool figures and a short note of one run that decided
 something, failed runs included, with the fix that followed. The picture of
 a placement is drawn from nextpnr's ``--placed-svg`` output by
@@ -281,3 +280,11 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
      - with the CPU granted while the QSPI port is quiet, the link is back
        67 us after an ASIC reset under 1 MHz QSPI reads; two hole cases
        become listed misses, because their first lines are now timed
+   * - ``pnr_s8_9995d9c.rst``
+     - 9995d9c
+     - LFE5U-85F-8BG554 seeds 1 to 4, static placer, router2 with rip-up
+     - one ECLKSYNCB drives the transmit CLKDIVF and the edge clock of
+       banks 2 and 3, and the I/O check that fails the bank 2 lanes of
+       068b513 passes every seed; seeds 1, 2 and 3 meet every clock
+       (core_clk 77.40, 76.38 and 75.66 MHz), the committed seed 4 misses
+       core_clk at 74.14 MHz in the output queue
