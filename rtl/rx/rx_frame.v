@@ -11,6 +11,7 @@ module rx_frame #(
     input  wire [67:0]  words,
     input  wire         trained,
     input  wire         probe_busy,
+    input  wire [16:0]  probe_select,
     input  wire         run,
     output reg  [1:0]   frame_offset,
     output reg  [2:0]   word_index,
@@ -30,6 +31,8 @@ module rx_frame #(
     output reg          event_valid,
     output reg  [39:0]  event_data
 );
+
+    localparam [31:0] TRAIN_PATTERN = 32'h8A18207F;
 
     localparam [7:0] CODE_CRC      = 8'h05,
                      CODE_GAP      = 8'h06,
@@ -82,6 +85,14 @@ module rx_frame #(
         begin
             for (k = 0; k < 64; k = k + 1)
                 data_columns[16*k +: 16] = crc_run(16'd0, 64'd1 << k, 64 + unused);
+        end
+    endfunction
+
+    function [15:0] lanes_trained(input [63:0] word, input [3:0] pattern);
+        integer l;
+        begin
+            for (l = 0; l < 16; l = l + 1)
+                lanes_trained[l] = {word[l], word[16 + l], word[32 + l], word[48 + l]} == pattern;
         end
     endfunction
 
@@ -143,11 +154,16 @@ module rx_frame #(
     reg          replay_open;
     reg  [6:0]   repeat_timer;
     reg          probe_loss;
+    reg          frame_lane_tainted;
+    reg  [3:0]   pattern_expect;
+    reg  [15:0]  lane_trained;
+    reg          pattern_run;
 
     reg          verdict_due;
     reg          verdict_ready;
     reg  [15:0]  verdict_check;
     reg          verdict_clean;
+    reg          verdict_frame_lane;
     reg          verdict_crc_ok;
     reg          verdict_start_ok;
     reg  [1:0]   verdict_type;
@@ -251,9 +267,14 @@ module rx_frame #(
 
     // A frame dropped under a probe that was not a good training frame may
     // have been data, and no later frame need show the gap, so ask for a
-    // replay once the probe is over
-    wire dropped_unknown = verdict_ready && !verdict_clean && locked && run &&
-                           (frame_bad || verdict_type != 2'b10);
+    // replay once the probe is over. The probe corrupts the lane it samples
+    // and the CRC covers every lane, so judge the frame by the other lanes
+    // only: the data lanes must carry the training pattern, and the frame
+    // lane, unless it is under probe, the start pattern and type.
+    wire frame_lane_probed = probe_busy && probe_select[16];
+    wire training_intact   = pattern_run &&
+                             (verdict_frame_lane || (verdict_start_ok && verdict_type == 2'b10));
+    wire dropped_unknown   = verdict_ready && !verdict_clean && locked && run && !training_intact;
     wire dropped_due     = probe_loss && !probe_busy;
 
     assign replay_request  = (judge && (frame_bad ||
@@ -285,10 +306,15 @@ module rx_frame #(
             replay_open       <= 1'b0;
             repeat_timer      <= 7'd0;
             probe_loss        <= 1'b0;
+            frame_lane_tainted <= 1'b0;
+            pattern_expect    <= 4'd0;
+            lane_trained      <= 16'd0;
+            pattern_run       <= 1'b0;
             verdict_due       <= 1'b0;
             verdict_ready     <= 1'b0;
             verdict_check     <= 16'd0;
             verdict_clean     <= 1'b0;
+            verdict_frame_lane <= 1'b0;
             verdict_crc_ok    <= 1'b0;
             verdict_start_ok  <= 1'b0;
             verdict_type      <= 2'd0;
@@ -340,6 +366,15 @@ module rx_frame #(
             if (word_index == 3'd1)
                 previous_training <= training_now;
 
+            // Compare each data lane with the training pattern on the CRC
+            // copy of its word, off the lane registers. A frame's last word
+            // is folded in by word 2 of the next frame, in time for its
+            // verdict.
+            pattern_expect <= TRAIN_PATTERN[4*word_index +: 4];
+            lane_trained   <= lanes_trained(crc_data, pattern_expect);
+            pattern_run    <= (word_index == 3'd2 || pattern_run) &&
+                              &(lane_trained | probe_select[15:0]);
+
             // Close the frame. The distance to the next expected number is
             // taken here, ahead of the verdict, because the number moves only
             // on the verdict itself.
@@ -347,6 +382,7 @@ module rx_frame #(
                 verdict_due      <= frame_whole;
                 verdict_check    <= header[15:0];
                 verdict_clean    <= !frame_tainted;
+                verdict_frame_lane <= frame_lane_tainted;
                 verdict_start_ok <= header[31:28] == 4'b1011;
                 verdict_type     <= header[27:26];
                 verdict_seq      <= header[20:16];
@@ -354,9 +390,12 @@ module rx_frame #(
                 verdict_in_order <= header[25];
                 verdict_space    <= frame_space;
                 frame_tainted    <= probe_busy || !trained;
+                frame_lane_tainted <= frame_lane_probed;
                 frame_whole      <= 1'b1;
             end else if (probe_busy) begin
                 frame_tainted <= 1'b1;
+                if (frame_lane_probed)
+                    frame_lane_tainted <= 1'b1;
             end
 
             // Check the CRC once the last word is in

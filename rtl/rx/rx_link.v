@@ -158,6 +158,7 @@ module rx_link #(
     wire         burst_start;
     wire         trained;
     wire         probe_busy;
+    wire [16:0]  probe_select;
     wire [4:0]   status_lane;
     wire [31:0]  status_word;
 
@@ -174,7 +175,7 @@ module rx_link #(
         .frame_gen(gen_states[118:112]), .gen_equal(gen_equal), .slip_counts(slip_counts),
         .skew_we(skew_we), .skew_value(skew_value), .words(words),
         .frame_word(word_index), .frame_locked(locked), .burst_start(burst_start),
-        .trained(trained), .probe_busy(probe_busy),
+        .trained(trained), .probe_busy(probe_busy), .probe_select(probe_select),
         .status_lane(status_lane), .status_word(status_word)
     );
 
@@ -198,7 +199,8 @@ module rx_link #(
         .LOCK_FRAMES(LOCK_FRAMES), .LOSS_FRAMES(LOSS_FRAMES)
     ) frame (
         .clk(rx_clk), .rst(rx_rst), .keep_rst(keep_rst),
-        .words(words), .trained(trained), .probe_busy(probe_busy), .run(rx_run_sync),
+        .words(words), .trained(trained), .probe_busy(probe_busy),
+        .probe_select(probe_select), .run(rx_run_sync),
         .frame_offset(frame_offset), .word_index(word_index),
         .locked(locked), .lock_lost(lock_lost), .burst_start(burst_start),
         .fifo_we(fifo_we), .fifo_waddr(fifo_waddr), .fifo_wdata(fifo_wdata),

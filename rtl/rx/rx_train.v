@@ -42,6 +42,7 @@ module rx_train #(
     input  wire          burst_start,
     output reg           trained,
     output reg           probe_busy,
+    output reg  [16:0]   probe_select,
 
     input  wire [4:0]    status_lane,
     output wire [31:0]   status_word
@@ -506,7 +507,6 @@ module rx_train #(
     // start pattern and type.
     // The lane under probe is also held one-hot, so that its word and its
     // arrival are picked by an AND-OR tree instead of a 17-way mux.
-    reg  [16:0] probe_select;
     reg  [3:0]  probe_word;
     reg  [3:0]  expect_value;
     reg  [3:0]  expect_mask;

@@ -190,6 +190,18 @@ plant tb_rx_frame rx_frame publish_early \
     "verdict_due      <= frame_whole;" \
     "verdict_due      <= frame_whole;
                 verdict_ready    <= frame_whole;"
+plant tb_rx_frame rx_frame probe_judged_by_crc \
+    "wire dropped_unknown   = verdict_ready && !verdict_clean && locked && run && !training_intact;" \
+    "wire dropped_unknown   = verdict_ready && !verdict_clean && locked && run && (frame_bad || verdict_type != 2'b10);"
+plant tb_rx_frame rx_frame probe_lane_checked \
+    "&(lane_trained | probe_select[15:0]);" \
+    "(&lane_trained);"
+plant tb_rx_frame rx_frame frame_lane_trusted \
+    "wire frame_lane_probed = probe_busy && probe_select[16];" \
+    "wire frame_lane_probed = 1'b0;"
+plant tb_rx_frame rx_frame data_lanes_unchecked \
+    "wire training_intact   = pattern_run &&" \
+    "wire training_intact   = 1'b1 &&"
 
 # Collect the Icarus verdicts
 wait

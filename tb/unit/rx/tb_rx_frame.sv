@@ -4,12 +4,16 @@ module tb_rx_frame;
 
     localparam integer PUBLISH_DELAY = 3;
     localparam integer FIFO_FRAMES   = 128;
+    localparam [31:0]  TRAIN_PATTERN = 32'h8A18207F;
 
     reg          clk = 0;
     reg          rst = 1;
     reg          keep_rst = 1;
     reg  [67:0]  words = 0;
     reg  [7:0]   read_count = 0;
+    reg          probe_busy = 0;
+    reg  [16:0]  probe_select = 0;
+    reg  [16:0]  disturbed = 0;
     wire [1:0]   frame_offset;
     wire [2:0]   word_index;
     wire         locked;
@@ -37,7 +41,8 @@ module tb_rx_frame;
 
     rx_frame dut (
         .clk(clk), .rst(rst), .keep_rst(keep_rst),
-        .words(words), .trained(1'b1), .probe_busy(1'b0), .run(1'b1),
+        .words(words), .trained(1'b1), .probe_busy(probe_busy),
+        .probe_select(probe_select), .run(1'b1),
         .frame_offset(frame_offset), .word_index(word_index),
         .locked(locked), .lock_lost(lock_lost), .burst_start(burst_start),
         .fifo_we(fifo_we), .fifo_waddr(fifo_waddr), .fifo_wdata(fifo_wdata),
@@ -77,6 +82,7 @@ module tb_rx_frame;
     integer general = 0;
     integer tags = 0;
     integer crc_events = 0;
+    integer tags_probe = 0;
     integer latency_seen = -1;
     reg [7:0] published_last = 0;
     reg [7:0] general_last = 0;
@@ -129,13 +135,16 @@ module tb_rx_frame;
     endtask
 
     // Send one frame, a word per clock, with the CRC of the interface
-    // definition. A corrupt frame has one record bit flipped after the CRC.
+    // definition. A corrupt frame has one record bit flipped after the CRC,
+    // and every lane in disturbed gets random bits in place of its own, as
+    // a lane sampled off its eye would.
     task automatic send_frame(input [1:0] kind, input in_order, input [3:0] valid,
                               input [4:0] seq, input [511:0] records, input corrupt);
         reg [31:0]  header;
         reg [15:0]  crc;
         reg [63:0]  data;
         reg [511:0] wire_records;
+        reg [16:0]  noise;
         integer     k, w, ui, lane;
         begin
             header = {4'b1011, kind, in_order, valid, seq, 16'h0000};
@@ -152,9 +161,13 @@ module tb_rx_frame;
             for (w = 0; w < 8; w = w + 1) begin
                 data = wire_records[511 - 64*w -: 64];
                 for (ui = 0; ui < 4; ui = ui + 1) begin
-                    words[64 + ui] = header[31 - 4*w - ui];
+                    noise = $urandom;
+                    if (w == 0 && ui == 0)
+                        noise = 17'h1FFFF;
+                    noise = noise & disturbed;
+                    words[64 + ui] = header[31 - 4*w - ui] ^ noise[16];
                     for (lane = 0; lane < 16; lane = lane + 1)
-                        words[4*lane + ui] = data[48 - 16*ui + lane];
+                        words[4*lane + ui] = data[48 - 16*ui + lane] ^ noise[lane];
                 end
                 @(posedge clk);
                 if (w == 7)
@@ -166,6 +179,48 @@ module tb_rx_frame;
 
     task automatic send_idle;
         send_frame(2'b00, 1'b0, 4'b0000, 5'd0, 512'd0, 1'b0);
+    endtask
+
+    // Send a training frame, every data lane carrying the training pattern
+    task automatic send_training(input [4:0] seq);
+        reg [511:0] records;
+        integer     u, lane;
+        begin
+            for (u = 0; u < 32; u = u + 1)
+                for (lane = 0; lane < 16; lane = lane + 1)
+                    records[448 - 64*(u / 4) + 48 - 16*(u % 4) + lane] = TRAIN_PATTERN[u];
+            send_frame(2'b10, 1'b0, 4'b0000, seq, records, 1'b0);
+        end
+    endtask
+
+    // Run a probe of one lane over a few frames and end it inside one more
+    // training frame, as a probe ends inside its burst
+    task automatic probe_frames(input integer lane, input integer frames, input integer data_at,
+                                input integer data_number, input [16:0] noisy);
+        integer f;
+        begin
+            probe_select = 17'd1 << lane;
+            probe_busy   = 1'b1;
+            for (f = 0; f < frames; f = f + 1) begin
+                disturbed = noisy;
+                if (f == data_at)
+                    send_data(data_number, 0);
+                else
+                    send_training(data_number[4:0]);
+            end
+            disturbed = 17'd0;
+            fork
+                send_training(data_number[4:0]);
+                begin
+                    repeat (3) @(negedge clk);
+                    if (tags != tags_probe)
+                        fail("replay request raised while the probe runs");
+                    probe_busy = 1'b0;
+                end
+            join
+            send_idle;
+            send_idle;
+        end
     endtask
 
     // Send data frame number n of the stream, keeping its records for the check
@@ -265,6 +320,51 @@ module tb_rx_frame;
         if (published != published_before + 8) fail("resent frames not published after the reader drained");
         if (general != general_expected) fail("general count does not match the frames without in_order");
         $display("  %0d published, %0d general, %0d replay requests", published, general, tags);
+
+        // Probes corrupt their lane. Good training frames under a probe of
+        // a data lane or of the frame lane must raise no request, and a data
+        // frame or a frame corrupted on a lane not under probe must raise one.
+        $display("Training frames under a probe of data lane 5");
+        tags_probe = tags;
+        published_before = published;
+        probe_frames(5, 6, -1, n, 17'h00020);
+        if (tags != tags_probe) fail("replay request for good training frames under a data lane probe");
+        $display("  %0d replay requests", tags - tags_probe);
+
+        $display("Training frames under a probe of the frame lane");
+        tags_probe = tags;
+        probe_frames(16, 6, -1, n, 17'h10000);
+        if (tags != tags_probe) fail("replay request for good training frames under a frame lane probe");
+        $display("  %0d replay requests", tags - tags_probe);
+
+        $display("Training frame corrupted on lane 9 under a probe of lane 5");
+        tags_probe = tags;
+        probe_frames(5, 1, -1, n, 17'h00220);
+        if (tags != tags_probe + 1) fail("no single replay request for a training frame corrupted off the probe");
+        $display("  %0d replay requests", tags - tags_probe);
+
+        $display("Data frame under a probe of data lane 12");
+        tags_probe = tags;
+        probe_frames(12, 4, 2, n, 17'h01000);
+        if (tags != tags_probe + 1) fail("no single replay request for a data frame under a data lane probe");
+        $display("  %0d replay requests", tags - tags_probe);
+
+        $display("Data frame under a probe of the frame lane");
+        tags_probe = tags;
+        probe_frames(16, 4, 1, n, 17'h10000);
+        if (tags != tags_probe + 1) fail("no single replay request for a data frame under a frame lane probe");
+        $display("  %0d replay requests", tags - tags_probe);
+        if (published != published_before) fail("frame published under a probe");
+
+        $display("Resend after the probes");
+        for (n = published_before; n < published_before + 4; n = n + 1) begin
+            send_data(n, 0);
+            if (n % 3 == 0) general_expected = general_expected + 1;
+        end
+        send_idle;
+        send_idle;
+        if (published != published_before + 4) fail("frames dropped under a probe not published on the resend");
+        $display("  %0d published, %0d replay requests", published, tags);
 
         if (errors == 0) $display("PASS tb_rx_frame");
         else $display("FAIL tb_rx_frame: %0d errors", errors);

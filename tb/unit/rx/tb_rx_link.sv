@@ -156,6 +156,7 @@ module tb_rx_link;
     reg  [1:0]   dev_epoch = 0;
     integer      status_words = 0;
     integer      status_bad = 0;
+    integer      tag_changes = 0;
     reg          need_down = 0;
 
     reg  [127:0] frame_records [0:MAX_FRAMES-1][0:3];
@@ -412,6 +413,7 @@ module tb_rx_link;
                 // Resend from the next expected number on a new replay tag
                 if (word[22:21] != tag_seen) begin
                     tag_seen   = word[22:21];
+                    tag_changes = tag_changes + 1;
                     send_index = frames_acked;
                 end
 
@@ -595,6 +597,21 @@ module tb_rx_link;
     // must then sit at the tap that the steps since the last load give.
     integer line_tap [0:16];
     integer sweep_steps = -1;
+    // Count the probes of data lanes and of the frame lane
+    integer probes_data = 0;
+    integer probes_frame = 0;
+    reg     probe_was_busy = 0;
+
+    always @(posedge dut.rx_clk) begin
+        if (dut.probe_busy && !probe_was_busy) begin
+            if (dut.train.probe_select[16])
+                probes_frame = probes_frame + 1;
+            else
+                probes_data = probes_data + 1;
+        end
+        probe_was_busy = dut.probe_busy;
+    end
+
     integer sweeps_started = 0;
     integer sweeps_finished = 0;
     integer sweep_faults = 0;
@@ -779,6 +796,10 @@ module tb_rx_link;
     endtask
 
     integer tap_before;
+    integer tags_before;
+    integer bursts_before;
+    integer probes_data_before;
+    integer probes_frame_before;
     integer drift_lane;
     integer sweeps_before;
     integer stuck_cycles;
@@ -882,6 +903,10 @@ module tb_rx_link;
         // and let the probes follow it
         $display("Drift of lane %0d by 75 ps", drift_lane);
         tap_before = lane_tap[drift_lane];
+        tags_before = tag_changes;
+        bursts_before = bursts_sent;
+        probes_data_before = probes_data;
+        probes_frame_before = probes_frame;
         drift_ps[drift_lane] = 75;
         frames_wanted = frames_wanted + 600;
         begin : drift_run
@@ -898,6 +923,16 @@ module tb_rx_link;
         $display("  lane %0d centre %0d -> %0d taps after %0d bursts", drift_lane, tap_before, lane_word[6:0], bursts_sent);
         if (lane_word[6:0] >= tap_before) fail("probe did not follow the drift");
         wait_frames_done(300);
+
+        // Go on until every edge has had its turn. Every burst of this
+        // phase is whole and no frame is corrupted, so no probe may raise a
+        // replay request.
+        while (bursts_sent - bursts_before < 36) #1000000;
+        $display("  %0d replay requests in %0d bursts, %0d probes of data lanes, %0d of the frame lane",
+                 tag_changes - tags_before, bursts_sent - bursts_before,
+                 probes_data - probes_data_before, probes_frame - probes_frame_before);
+        if (tag_changes != tags_before) fail("replay request after whole bursts of good training frames");
+        if (probes_frame == probes_frame_before) fail("no probe of the frame lane in 36 bursts");
 
         // Hold lane 9 high through the first sweep after a retrain. The lane
         // then has no eye, so the sweep must restart from loaded taps and
