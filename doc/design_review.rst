@@ -68,6 +68,8 @@ store engine as built, each with the case written for it.
 Rows 145 and 146 were found by tracing a flush failure of the
 constrained-random traffic to the checker of the top-level testbench, and
 row 141 by the short random seed 5 on the far path trial of row 119.
+Row 147 was found by sending whole training bursts at the device pins
+and printing the framer's verdicts on the frames dropped under each probe.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -2403,3 +2405,31 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Self-test: ``checker_accepts_flush_line_done_in_flight``, whose
        log is also what a device that ignores the flush would give.
        Top level: ``flush_open_line``.
+   * - 147
+     - A tracking probe raises a replay request after a burst of good
+       training frames
+     - The ASIC sends whole bursts of 32 good training frames. From the
+       first probe of a late edge on, the frames that arrive while the lane
+       under probe sits at its edge or one tap outside show a good start
+       pattern and type but a bad CRC, because the CRC covers the lane
+       that the probe corrupts. The framer judged dropped frames by start
+       pattern, type and CRC, so it raised a replay request when the probe
+       ended. On an idle link the open request was repeated every 1 us
+       until a data frame arrived, and under traffic the ASIC resent its
+       unacknowledged frames, which were discarded as duplicates.
+     - medium
+     - A frame dropped under a probe is judged by the lanes that the probe
+       leaves intact (Specification, Tracking). The data lanes other than
+       the one under probe must carry the training pattern, and the frame
+       lane must show the start pattern and type ``10`` unless it is under
+       probe. The CRC is not used. Under a probe of the frame lane, a data
+       frame whose slot 0 is not valid and whose slots carry the pattern
+       still passes for a training frame.
+     - Unit: ``tb_rx_frame`` runs good training frames under a probe of a
+       data lane and of the frame lane, a training frame corrupted on
+       another lane and a data frame under each kind of probe, with four
+       planted faults in ``make unit-rx``. ``tb_rx_link`` runs 36 whole
+       bursts after its drift and fails on any request. Run by hand on
+       Verilator, it saw 163 requests in those bursts with the receive
+       link RTL of 068b513 and none at 0a249dd. Top level:
+       ``probe_burst_no_replay``.

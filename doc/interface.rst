@@ -312,7 +312,11 @@ happens:
 
 Frames that arrive during a tracking probe are dropped. If one of them was
 not a good training frame, the device raises a replay request once the
-probe has ended, so a burst cut short does not stall the link.
+probe has ended, so a burst cut short does not stall the link. The device
+judges such a frame by the lanes that the probe leaves intact
+(Specification, Tracking). A data frame whose slot 0 is not valid and
+whose data lanes carry the training pattern can therefore pass for a
+training frame while the frame lane is under probe.
 
 Sequence numbers and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

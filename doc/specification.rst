@@ -2193,7 +2193,16 @@ without a change.
 The frames that arrive while a probe runs are dropped. If any of them was
 not a good training frame (a burst cut short by an ASIC reset, for
 example), a replay request is raised when the probe ends, because no later
-frame need show the gap.
+frame need show the gap. The probe corrupts the lane that it samples, and
+the CRC covers every lane, so the framer judges a dropped frame by the
+other 16 lanes and leaves the CRC out. Every data lane that is not under
+probe must carry the training pattern, and the frame lane must carry the
+start pattern and type ``10`` unless it is the lane under probe. While
+the frame lane is under probe, the data lanes alone decide. A data frame
+then passes only if all four of its slots carry the pattern, which sets
+bits 127:112 of slot 0. A valid record sends bits 116:112 as zero, so
+only a data frame whose slot 0 is not valid and holds those bits would be
+taken for a training frame.
 
 Every edge is probed once in 34 bursts, 2.23 ms, and every centre is
 corrected once in 17 bursts, 1.11 ms. With a board temperature slew of at
@@ -2203,6 +2212,8 @@ most 20 ps/s x 2.23 ms = 0.05 ps between probes. A probe follows one tap
 (at least 18 ps) per 1.11 ms, far more than that. The receive link unit
 testbench shifts lane 2 by 75 ps, with bursts every 96 frames to shorten
 the run, and the probes move the lane's centre from tap 57 to tap 56.
+It then runs on to 36 bursts, so that every edge within reach is probed,
+and fails on any replay request in that time.
 
 The burst length is set by the probe. Because drift is slow, the
 interval is set by cost. A burst every 1,024 frames takes 32 / 1,024 = 3.1%
