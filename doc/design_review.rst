@@ -2432,4 +2432,6 @@ they pass at present or not, and a failing case stays listed as a miss.
        bursts after its drift and fails on any request. Run by hand on
        Verilator, it saw 163 requests in those bursts with the receive
        link RTL of 068b513 and none at 0a249dd. Top level:
-       ``probe_burst_no_replay``.
+       ``probe_burst_no_replay``, whose receive replay tag advanced 56
+       times on the design of 068b513 and never with the receive link RTL
+       of 0a249dd (``make -C tb verilator``).
