@@ -269,7 +269,7 @@ module rx_frame #(
     // have been data, and no later frame need show the gap, so ask for a
     // replay once the probe is over. The probe corrupts the lane it samples
     // and the CRC covers every lane, so judge the frame by the other lanes
-    // only: the data lanes must carry the training pattern, and the frame
+    // only. The data lanes must carry the training pattern, and the frame
     // lane, unless it is under probe, the start pattern and type.
     wire frame_lane_probed = probe_busy && probe_select[16];
     wire training_intact   = pattern_run &&
