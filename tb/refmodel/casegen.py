@@ -155,12 +155,13 @@ class Case:
                     order.append(indices[4 * line - 1])
             order.append(indices[-1])
         elif name == "reversed_groups":
-            if count % 16:
-                raise CaseError("reversed_groups needs groups of four lines")
+            lines = int(args[4]) if len(args) > 4 else 4
+            if lines < 1 or count % (4 * lines):
+                raise CaseError("reversed_groups needs whole groups of %d lines" % lines)
             order = []
-            for group in range(count // 16):
-                for line in reversed(range(4)):
-                    start = 16 * group + 4 * line
+            for group in range(count // (4 * lines)):
+                for line in reversed(range(lines)):
+                    start = 4 * lines * group + 4 * line
                     order += indices[start:start + 4]
         elif name == "shuffled_lines":
             order = list(indices)
