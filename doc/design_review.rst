@@ -1,6 +1,5 @@
 Design review
-=============
-
+======
 The plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Rows 1 to 17 are the faults found
 that way, and rows 18 to 27 are faults found while the budgets of the
@@ -68,6 +67,10 @@ store engine as built, each with the case written for it.
 Rows 145 and 146 were found by tracing a flush failure of the
 constrained-random traffic to the checker of the top-level testbench, and
 row 141 by the short random seed 5 on the far path trial of row 119.
+Row 153 was found by tracing the edge and word clocks of the transmit
+registers in the routed design against the clock plan.
+Row 147 was found by sending whole training bursts at the device pins
+and printing the framer's verdicts on the frames dropped under each probe.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -83,8 +86,8 @@ runs of ``make -C tb full`` outside CI. Unit means a unit testbench in
 ``tb/unit``, and model means ``make model``. A row names its cases whether
 they pass at present or not, and a failing case stays listed as a miss.
 
-* Row 1 is covered by the pin plan check of the flow, rows 132 and 133 by
-  its I/O check of the routed design, rows 60 to 62, 96, 97 and 130 by
+* Row 1 is covered by the pin plan check of the flow, rows 132, 133 and
+  153 by its I/O check of the routed design, rows 60 to 62, 96, 97 and 130 by
   place and route runs of the flow, rows 98 and 99 by
   out-of-context runs with the unit testbenches, rows 81, 103 and 104 by
   out-of-context runs with ``tb_coalescer``, and row 59 by the build stamp
@@ -2403,6 +2406,81 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Self-test: ``checker_accepts_flush_line_done_in_flight``, whose
        log is also what a device that ignores the flush would give.
        Top level: ``flush_open_line``.
+   * - 148
+     - A slow board controller starves the firmware of register accesses
+     - The CPU was granted only while ``qspi_cs_n`` was high. A board
+       controller that reads ``RX_CRC_ERRORS`` over and over at 1 MHz, 24
+       us a read with 80 ns between reads, left it one access per read.
+       The firmware needs about 20 (``LINK_HOLD``, 17 ``LANE_STATUS``
+       words and the release) before it releases a training, so after an
+       ASIC reset TRAIN timed out after 218 us and the link was still not
+       up 1 ms later.
+     - high
+     - The CPU is granted while the QSPI transaction has had its access or
+       is at least eight ``qspi_sck`` edges from it. The longest CPU
+       access, a bridge time-out with the return of the handshake, leaves
+       the bridge within 29 cycles, before the earliest QSPI request can
+       use it. A QSPI access never waits for the CPU, and a read has its
+       data 6 cycles before the end of its dummy clocks (Specification,
+       Control CPU, Register bus). This replaces the fix of row 63.
+     - Top level: ``cpu_share_slow_qspi``, ``cpu_between_qspi``,
+       ``bus_write_meeting``, ``firmware_bring_up`` and
+       ``firmware_recovery``. Unit: ``ctrl_block_tb``, which fails with
+       the rule of ``qspi_cs_n`` alone and with a grant that ignores the
+       port, and ``tb_bus``.
+   * - 153
+     - The word clock of the bank 2 transmit registers is not bounded
+       against their edge clock
+     - The 8 data ODDRX2F of bank 2 took ECLK from an ECLKSYNCB of bank 2
+       and SCLK from the CLKDIVF of bank 3, which ran from another
+       ECLKSYNCB. The three transmit ECLKSYNCB took ``STOP`` from one
+       fabric register over routes bounded only by the 13.3 ns of the
+       crossing table, so bank 2 could restart up to three edge clock
+       periods from the divider, and no check or report measured the
+       SCLK to ECLK relation of those registers. Outside the window of
+       the ODDRX2F, 8 of the 18 lanes send shifted or corrupt words and
+       the link does not train.
+     - high
+     - The ECLKSYNCB of bank 3 that drives the CLKDIVF now drives ECLK0 of
+       bank 2 as well, so all 19 data and frame registers and the divider
+       share one edge clock and one restart (Specification, Edge and word
+       clocks). The I/O check fails any IDDRX2F or ODDRX2F with data whose
+       edge clock does not come from the ECLKSYNCB of its divider.
+     - Runs: the I/O check of ``make pnr`` on every seed. On the routed
+       seeds 1 to 4 of 068b513 it fails the 8 lanes of bank 2, and on
+       seeds 1 to 4 of 9995d9c it passes (``runs/pnr_s8_9995d9c.rst``).
+       Unit: ``tb_tx_link``, whose ECLKSYNCB and CLKDIVF are behavioural
+       models and do not show skew.
+   * - 147
+     - A tracking probe raises a replay request after a burst of good
+       training frames
+     - The ASIC sends whole bursts of 32 good training frames. From the
+       first probe of a late edge on, the frames that arrive while the lane
+       under probe sits at its edge or one tap outside show a good start
+       pattern and type but a bad CRC, because the CRC covers the lane
+       that the probe corrupts. The framer judged dropped frames by start
+       pattern, type and CRC, so it raised a replay request when the probe
+       ended. On an idle link the open request was repeated every 1 us
+       until a data frame arrived, and under traffic the ASIC resent its
+       unacknowledged frames, which were discarded as duplicates.
+     - medium
+     - A frame dropped under a probe is judged by the lanes that the probe
+       leaves intact (Specification, Tracking). The data lanes other than
+       the one under probe must carry the training pattern, and the frame
+       lane must show the start pattern and type ``10`` unless it is under
+       probe. The CRC is not used. Under a probe of the frame lane, a data
+       frame whose slot 0 is not valid and whose slots carry the pattern
+       still passes for a training frame.
+     - Unit: ``tb_rx_frame`` runs good training frames under a probe of a
+       data lane and of the frame lane, a training frame corrupted on
+       another lane and a data frame under each kind of probe, with four
+       planted faults in ``make unit-rx``. ``tb_rx_link`` runs 36 whole
+       bursts after its drift and fails on any request. Run by hand on
+       Verilator, it saw 163 requests in those bursts with the receive
+       link RTL of 068b513 and none at 0a249dd. Top level:
+       ``probe_burst_no_replay``, whose receive replay tag advanced 56
+       times on the design of 068b513 and never with the receive link RTL
+       of 0a249dd (``make -C tb verilator``).
    * - 149
      - A loss of PLL lock takes the receive credit pins low
      - Both receive credit pins stand high on a quiet link with 9 frame
