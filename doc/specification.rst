@@ -2314,10 +2314,14 @@ the decision needs are therefore registered for the value that
 
 The skip tests compare two distances, and a status word is taken when the
 distance of its ``next`` is at most ``ack_gap``, which is the range rule of
-the Interface (Acknowledgement and replay). At most one frame is in the
-build, at slot ``built`` while ``head`` is one ahead, so a slot at
-``built`` that is not at ``head`` is ready only if the build holds a line.
-The line table is read a cycle ahead at ``send_seq + 1`` and at ``ack``,
+the Interface (Acknowledgement and replay). From a resend request until
+the sender has rewound to ``ack``, which waits for the frame in progress,
+no ``next`` is taken, so the resend starts at the number that its error
+log entry gives. A word that arrives in that time acknowledges nothing,
+and the word after it brings the same ``next`` or a later one. At most
+one frame is in the build, at slot ``built`` while ``head`` is one ahead,
+so a slot at ``built`` that is not at ``head`` is ready only if the build
+holds a line. The line table is read a cycle ahead at ``send_seq + 1`` and at ``ack``,
 and a slot that the build opens on that edge is taken from the build. A
 frame offered by the write scheduler has 17 units or 4, and bit 4 of
 ``frm_units`` tells a line. The unit testbench checks every register of
@@ -2360,10 +2364,17 @@ through the word lanes into the word register.
      - 137.78
      - 120.55
      - 120.80
+   * - 40a73f1
+     - 140.11
+     - 141.68
+     - 117.15
+     - 123.12
 
 ``tx_clk`` (``tx_eclk_pll``, aim 167 MHz) reaches 233.32, 220.90, 186.25
-and 182.98 MHz at a4c9d38 and 204.29, 240.33, 189.32 and 200.28 MHz at
-d7bc600, in the same order.
+and 182.98 MHz at a4c9d38, 204.29, 240.33, 189.32 and 200.28 MHz at
+d7bc600 and 208.81, 208.20, 187.48 and 177.94 MHz at 40a73f1, in the same
+order. At 40a73f1 the worst ``core_clk`` path at grade 7 with seed 1 is
+the replay RAM read into the word register (8.54 ns).
 
 On the full device at f2b4694 (``make pnr``, grade 8, timing-driven
 rip-up), seeds 2 and 3 meet every clock with ``core_clk`` at 77.23 and
