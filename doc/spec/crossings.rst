@@ -179,7 +179,8 @@
      - destination period, 20 ns
    * - pins
      - ``core_clk``
-     - ``board_rst_n``, joined with the PLL lock
+     - ``board_rst_n``, joined with the PLL lock for the core reset and
+       alone for the receive credit pin registers
      - asynchronous
      - ``board_rst_n``
      - ``reset_sync``, ``reset_tree``
