@@ -2193,7 +2193,16 @@ without a change.
 The frames that arrive while a probe runs are dropped. If any of them was
 not a good training frame (a burst cut short by an ASIC reset, for
 example), a replay request is raised when the probe ends, because no later
-frame need show the gap.
+frame need show the gap. The probe corrupts the lane that it samples, and
+the CRC covers every lane, so the framer judges a dropped frame by the
+other 16 lanes and leaves the CRC out. Every data lane that is not under
+probe must carry the training pattern, and the frame lane must carry the
+start pattern and type ``10`` unless it is the lane under probe. While
+the frame lane is under probe, the data lanes alone decide. A data frame
+then passes only if all four of its slots carry the pattern, which sets
+bits 127:112 of slot 0. A valid record sends bits 116:112 as zero, so
+only a data frame whose slot 0 is not valid and holds those bits would be
+taken for a training frame.
 
 Every edge is probed once in 34 bursts, 2.23 ms, and every centre is
 corrected once in 17 bursts, 1.11 ms. With a board temperature slew of at
@@ -2203,6 +2212,8 @@ most 20 ps/s x 2.23 ms = 0.05 ps between probes. A probe follows one tap
 (at least 18 ps) per 1.11 ms, far more than that. The receive link unit
 testbench shifts lane 2 by 75 ps, with bursts every 96 frames to shorten
 the run, and the probes move the lane's centre from tap 57 to tap 56.
+It then runs on to 36 bursts, so that every edge within reach is probed,
+and fails on any replay request in that time.
 
 The burst length is set by the probe. Because drift is slow, the
 interval is set by cost. A burst every 1,024 frames takes 32 / 1,024 = 3.1%
@@ -2303,10 +2314,14 @@ the decision needs are therefore registered for the value that
 
 The skip tests compare two distances, and a status word is taken when the
 distance of its ``next`` is at most ``ack_gap``, which is the range rule of
-the Interface (Acknowledgement and replay). At most one frame is in the
-build, at slot ``built`` while ``head`` is one ahead, so a slot at
-``built`` that is not at ``head`` is ready only if the build holds a line.
-The line table is read a cycle ahead at ``send_seq + 1`` and at ``ack``,
+the Interface (Acknowledgement and replay). From a resend request until
+the sender has rewound to ``ack``, which waits for the frame in progress,
+no ``next`` is taken, so the resend starts at the number that its error
+log entry gives. A word that arrives in that time acknowledges nothing,
+and the word after it brings the same ``next`` or a later one. At most
+one frame is in the build, at slot ``built`` while ``head`` is one ahead,
+so a slot at ``built`` that is not at ``head`` is ready only if the build
+holds a line. The line table is read a cycle ahead at ``send_seq + 1`` and at ``ack``,
 and a slot that the build opens on that edge is taken from the build. A
 frame offered by the write scheduler has 17 units or 4, and bit 4 of
 ``frm_units`` tells a line. The unit testbench checks every register of
@@ -2349,10 +2364,17 @@ through the word lanes into the word register.
      - 137.78
      - 120.55
      - 120.80
+   * - 40a73f1
+     - 140.11
+     - 141.68
+     - 117.15
+     - 123.12
 
 ``tx_clk`` (``tx_eclk_pll``, aim 167 MHz) reaches 233.32, 220.90, 186.25
-and 182.98 MHz at a4c9d38 and 204.29, 240.33, 189.32 and 200.28 MHz at
-d7bc600, in the same order.
+and 182.98 MHz at a4c9d38, 204.29, 240.33, 189.32 and 200.28 MHz at
+d7bc600 and 208.81, 208.20, 187.48 and 177.94 MHz at 40a73f1, in the same
+order. At 40a73f1 the worst ``core_clk`` path at grade 7 with seed 1 is
+the replay RAM read into the word register (8.54 ns).
 
 On the full device at f2b4694 (``make pnr``, grade 8, timing-driven
 rip-up), seeds 2 and 3 meet every clock with ``core_clk`` at 77.23 and
@@ -2551,9 +2573,8 @@ before the next rising edge.
 
 The nibble changes at least 40 ns after the sampling edge, which leaves
 the controller's hold time far behind. The 8 dummy clocks, 640 ns, cover
-a register read through the bridge to ``core_clk``, which takes about 6
-synchronizer cycles each way and at most 16 core cycles for the
-acknowledge, under 400 ns in all.
+a register read through the bridge to ``core_clk``, time-out included,
+with 6 ``ctrl_clk`` cycles to spare (section Control CPU, Register bus).
 
 Status channels
 ~~~~~~~~~~~~~~~
@@ -2670,9 +2691,11 @@ package pins and banks of the Trellis database (``iodb.json``).
 For every pad the check compares the ball, the site and its bank, the I/O
 standard and direction, and the I/O register that nextpnr packed into the
 pad's IOLOGIC. It traces the edge and word clocks of that IOLOGIC through
-the clock buffers to their ECLKSYNCB, CLKDIVF, PLL output or pin. A fabric
-register is an output driven straight by a flip-flop, with no IOLOGIC. A
-pad that the table does not list fails the check as well.
+the clock buffers to their ECLKSYNCB, CLKDIVF, PLL output or pin, and
+for a register that carries data it requires the ECLKSYNCB of its edge
+clock to be the one that drives its CLKDIVF (Edge and word clocks). A
+fabric register is an output driven straight by a flip-flop, with no
+IOLOGIC. A pad that the table does not list fails the check as well.
 
 .. csv-table:: I/O cells of the routed design
    :file: spec/io_cells.csv
@@ -2802,14 +2825,14 @@ Edge and word clocks
      - SCLK of the receive IDDRX2F, receive logic
    * - ``tx_eclk``, 250 MHz
      - PLL CLKOP
-     - ECLKSYNCB of bank 3 and of bank 2
-     - ECLK of the data and frame ODDRX2F
+     - ECLKSYNCB of bank 3, on ECLK0 of banks 3 and 2
+     - ECLK of the data and frame ODDRX2F, the transmit CLKDIVF
    * - ``tx_eclk90``, 250 MHz
      - PLL CLKOS
-     - a second ECLKSYNCB of bank 3
+     - a second ECLKSYNCB of bank 3, on ECLK1 of bank 3
      - ECLK of the ODDRX2F of ``tx_clk_p``
    * - ``tx_clk``, 125 MHz
-     - ``tx_eclk`` of bank 3
+     - ``tx_eclk``
      - CLKDIVF, DIV 2.0
      - SCLK of the transmit ODDRX2F in banks 3 and 2, gearbox
    * - ``core_clk``, ``ctrl_clk``
@@ -2821,10 +2844,36 @@ Edge and word clocks
      - primary clock network
      - transmit status capture
 
-Bank 3 therefore uses two ECLKSYNCB and bank 2 one, and the ODDRX2F of
-bank 2 take their word clock from the CLKDIVF of bank 3. The routed skew
-between that word clock and the edge clock of bank 2 is not yet reported by
-the flow, and it must stay within the SCLK to ECLK window of the ODDRX2F.
+The transmit data and frame ODDRX2F of both banks and the CLKDIVF that
+makes ``tx_clk`` run from one ECLKSYNCB in bank 3. Its output drives ECLK0
+of bank 3 and, over the neighbour connection of the right edge clock tile,
+ECLK0 of bank 2 (in the Trellis database, the ECLK0 mux of bank 2,
+``E2_JECLK0``, selects ``E2_JNEIGHBORECLK0``, which is fixed to the output
+of ``ECLKSYNC0_BK3``). Every data
+register therefore sees its word clock in the relation that a CLKDIVF and
+the ODDRX2F of its own edge clock always have, and one ``STOP`` starts
+every edge of the divider and of all 19 registers together. Bank 2 has no
+ECLKSYNCB of its own.
+
+The neighbour connection joins only edge clocks of the same index, so the
+shared clock must take ECLK0 in both banks. nextpnr-ecp5 gives out the
+edge clocks of a bank in the name order of the registers that use them.
+The ODDRX2F of ``tx_clk_p`` is named ``output_clock`` so that it comes
+after ``frame_out`` and ``lane[*].data_out`` and takes ECLK1. With any
+other order nextpnr-ecp5 finds no edge clock route to bank 2 and stops
+before routing. An ECLKBRIDGECS would join the banks as well, but
+nextpnr-ecp5 0.11.1 leaves its mode unset in the configuration, so it is
+not used.
+
+``flow/iocheck.py`` checks on every routed run that each IDDRX2F and
+ODDRX2F that carries data takes its edge clock from the ECLKSYNCB that
+drives the CLKDIVF of its word clock, and ``make pnr`` fails otherwise.
+The ODDRX2F of ``tx_clk_p`` is exempt, because its data is the constant
+1010 and no word boundary shows on its pin. The check prints the routed
+delays from each shared ECLKSYNCB to the edge clock of each bank and from
+the CLKDIVF to the registers. nextpnr gives these dedicated clock paths
+fixed delays in its timing model, so they are the same on every seed and
+do not measure the skew of the device.
 
 To start a link, its ECLKSYNCB are stopped, the CLKDIVF is held in reset
 and released while the edge clocks are stopped, and then the edge clocks
