@@ -1849,8 +1849,7 @@ module coalescer_pipe (
             // engine_ahead for a GM or WF up to S5, and by the re-issued
             // record in flight otherwise, since no other record of the
             // head's queue can advance it.
-            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~defer_inflight &
-                               ~head_refilling;
+            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~defer_inflight;
         end
     end
 
