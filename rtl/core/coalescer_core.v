@@ -328,8 +328,7 @@ module coalescer_core (
     // a refill. It stays busy for 255 cycles after, between the records of
     // a far line. Three-record nodes alone do not count, or a hole that is
     // never filled would hold the charge on a quiet link.
-    wire        far_seen  = far_waiting != 6'd0 || far_full != 6'd0 ||
-                            (far_three != 10'd0 && cmd_count != 5'd0);
+    wire        far_seen  = far_waiting != 6'd0 || far_full != 6'd0 || far_three != 10'd0;
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
