@@ -125,7 +125,6 @@ module coalescer_pipe (
     localparam C_OPEN = 15;
     localparam C_WIN = 29;
     localparam C_GEN = 134;
-    localparam C_UNK = 135;
 
     // ------------------------------------------------------------------
     // Operation bundle carried down the stages
@@ -713,7 +712,6 @@ module coalescer_pipe (
         input [13:0]  open_line;
         input [3:0]   mask;
         input         refill;
-        input [7:0]   unknown;
         input [104:0] window;
         input [7:0]   moved;
         integer       l;
@@ -721,7 +719,6 @@ module coalescer_pipe (
             advanced_of = kept;
             if (moved[0]) begin
                 advanced_of[C_RP] = refill;
-                advanced_of[C_UNK +: 8] = unknown;
                 advanced_of[C_POIS] = 1'b0;
                 advanced_of[C_WSLOT +: 2] = 2'd0;
                 advanced_of[C_FILL +: 4] = mask;
@@ -746,10 +743,9 @@ module coalescer_pipe (
     reg  [13:0]  s5_loop_open;
     reg  [3:0]   s5_loop_mask;
     reg          s5_loop_refill;
-    reg  [7:0]   s5_loop_unknown;
     wire [104:0] s5_loop_window;
     wire [143:0] loop_ctx = advanced_of(s5_loop_kept, s5_loop_open, s5_loop_mask, s5_loop_refill,
-                                        s5_loop_unknown, s5_loop_window, s5_loop_moved);
+                                        s5_loop_window, s5_loop_moved);
     wire [143:0] ctx_in = loop_ctx | s4_base_ctx;
     wire [13:0]  s4_line_mask = 14'h3FFF >> (4'd15 - s4_k);
     wire [2:0]   s4_kind = b_kind(s4);
@@ -771,7 +767,6 @@ module coalescer_pipe (
     wire [13:0]  in_open = ctx_in[C_OPEN +: 14];
     wire [104:0] in_win = ctx_in[C_WIN +: 105];
     wire         in_gen = ctx_in[C_GEN];
-    wire [7:0]   in_unknown = ctx_in[C_UNK +: 8];
 
     // Distance of the record or line from the open line
     wire         loop_advanced = s4_advanced_behind;
@@ -801,11 +796,6 @@ module coalescer_pipe (
     // stays counted until the teardown is done; no gather is sent for it
     wire [3:0]   adv_mask = adv_line[3:0];
     wire         adv_gather = (adv_mask != 4'd0) & (adv_mask != 4'b1111);
-
-    // Lines that the refill of an advance brings in stay unknown until its WF
-    // has left S4, the open line at bit 0 and window line j at bit j
-    wire [7:0]   unknown_base = (s4_wf_merge | s4_wf_jump) ? 8'd0 : in_unknown;
-    wire [7:0]   adv_unknown = (unknown_base >> skip) | ({8{in_far}} & ~(8'hFF >> skip));
 
     // Window line that the record or line falls in, with both hits from S3
     wire [2:0]   jw3 = loop_advanced ? s4_jw3_skip : s4_j3;
@@ -860,13 +850,7 @@ module coalescer_pipe (
     // full checks and not the OR over all seven.
     wire         stale_now = loop_advanced ? s4_stale_advanced : s4_stale;
     wire         gen_match = s4_gen_match;
-    // During a refill, hold only the records that its WF could meet: those
-    // of a line that it brings in, and one that would complete the open line
-    wire         rec_closes = j_open & (in_fill == ~bit_s) & (in_pend == 4'd0);
-    wire         refill_hold = in_rp & (in_unknown[0] | (|(line_hit[7:1] & in_unknown[7:1])) |
-                                        rec_closes);
-    wire         rec_window = s4_rec_near & in_up & ~in_td & ~refill_hold & ~s4_defer_behind &
-                              ~stale_now;
+    wire         rec_window = s4_rec_near & in_up & ~in_td & ~in_rp & ~s4_defer_behind & ~stale_now;
     wire         rec_alloc = rec_window & ~order_defer & spare0_valid;
     wire         gm_window = s4_gm_near & in_up & gen_match;
     wire         wf_jump = s4_wf_jump & in_up & gen_match;
@@ -896,18 +880,18 @@ module coalescer_pipe (
     wire         gm_open = gm_window & j_open;
     wire         wf_open = s4_wf_merge & in_up & gen_match;
     wire         open_complete =
-        (s4_rec_near & in_up & ~in_td & ~in_rp & ~s4_defer_behind & ~stale_now & rec_closes) |
+        (rec_window & j_open & (in_fill == ~bit_s) & (in_pend == 4'd0)) |
         ((gm_open | wf_open) & ((in_fill | s4_mask) == 4'b1111) & ((in_pend & ~s4_mask) == 4'd0));
 
     // Deferral, order wait and refill start of S4, as flat terms. A record
     // reaches the far case when it is stale without the advance ahead but
     // not after it, or when it hits neither the open line nor the window.
     wire         rec_live = s4_rec_good & in_up & ~in_td;
-    wire         rec_far = rec_live & ~refill_hold & ~s4_defer_behind & ~stale_now &
+    wire         rec_far = rec_live & ~in_rp & ~s4_defer_behind & ~stale_now &
                            (s4_stale | (~j_open & ~j_window));
     wire         window_free = |(line_hit[7:1] & ~line_dup & ~line_full);
     wire         order_wait_now = order_defer & ((rec_window & window_free) | rec_far);
-    wire         defer_record = (rec_live & (refill_hold | s4_defer_behind)) | order_wait_now;
+    wire         defer_record = (rec_live & (in_rp | s4_defer_behind)) | order_wait_now;
     wire         refill_start = open_complete & ~in_td & in_far &
                                 (~in_rp | (s4_kind == OP_WF));
 
@@ -962,7 +946,6 @@ module coalescer_pipe (
 
     // Working fields
     reg         up, td, rp, far, pois, gen;
-    reg [7:0]   unknown;
     reg [1:0]   wslot;
     reg [3:0]   fill, pend;
     reg [13:0]  open;
@@ -971,7 +954,6 @@ module coalescer_pipe (
 
     always @(*) begin
         up = in_up; td = in_td; rp = in_rp; far = in_far; pois = in_pois; gen = in_gen;
-        unknown = in_unknown;
         wslot = in_wslot; fill = in_fill; pend = in_pend; open = in_open;
         wmask = 4'd0;
         empty_now = 1'b0;
@@ -1023,7 +1005,7 @@ module coalescer_pipe (
                     end else if (!in_up || in_td) begin
                         reject = 1'b1;
                         e_code = 8'h03;
-                    end else if (refill_hold || s4_defer_behind) begin
+                    end else if (in_rp || s4_defer_behind) begin
                         frame_end = 1'b0;
                     end else if (loop_advanced ? s4_stale_advanced : s4_stale) begin
                         reject = 1'b1;
@@ -1122,7 +1104,6 @@ module coalescer_pipe (
                     refill_done = 1'b1;
                     if (in_up && gen_match) begin
                         rp = 1'b0;
-                        unknown = 8'd0;
                         far = s4_aux[106];
                         if (s4_aux[105]) begin
                             open = s4_op_line;
@@ -1196,7 +1177,6 @@ module coalescer_pipe (
                     c_far = in_far & s4[659];
                     c_purge = s4[659];
                     up = 1'b1; td = 1'b0; rp = 1'b0; far = 1'b0; pois = 1'b0;
-                    unknown = 8'd0;
                     // Start a new generation only over a trusted context, so that
                     // operations still on their way for its old life are dropped
                     gen = s4[659] ? ~in_gen : 1'b0;
@@ -1240,7 +1220,6 @@ module coalescer_pipe (
         ctx_kept[C_OPEN +: 14] = open;
         ctx_kept[C_WIN +: 105] = win_next;
         ctx_kept[C_GEN] = gen;
-        ctx_kept[C_UNK +: 8] = unknown;
     end
 
     // Count a refill once, although a chain of advances over leaving lines
@@ -1417,7 +1396,6 @@ module coalescer_pipe (
     reg [13:0]  s5_moved_open;
     reg [3:0]   s5_moved_mask;
     reg         s5_moved_refill;
-    reg [7:0]   s5_moved_unknown;
     reg [104:0] s5_moved_window;
     reg [13:0]  s5_o_line;
     reg [15:0]  s5_o_written;
@@ -1462,7 +1440,6 @@ module coalescer_pipe (
         s5_moved_open <= adv_open;
         s5_moved_mask <= adv_mask;
         s5_moved_refill <= moved_refill;
-        s5_moved_unknown <= adv_unknown;
         s5_moved_window <= adv_win;
         s5_base_line <= s4_base_line;
         s5_o_valid <= o_valid;
@@ -1518,7 +1495,6 @@ module coalescer_pipe (
         s5_loop_open <= s3_same_head ? adv_open : 14'd0;
         s5_loop_mask <= s3_same_head ? adv_mask : 4'd0;
         s5_loop_refill <= s3_same_head & moved_refill;
-        s5_loop_unknown <= s3_same_head ? adv_unknown : 8'd0;
         s5_moved_head <= complete;
         s5_o_moved <= complete;
     end
@@ -1547,7 +1523,7 @@ module coalescer_pipe (
     assign s5_loop_kept[143:C_WIN + 105] = s5_loop_tail;
 
     assign s5_ctx = advanced_of(s5_kept_ctx, s5_moved_open, s5_moved_mask, s5_moved_refill,
-                                s5_moved_unknown, s5_moved_window, s5_moved);
+                                s5_moved_window, s5_moved);
 
     // Merge the slots; the line loop
     wire [511:0] s5_data = b_data(s5);
@@ -1849,7 +1825,8 @@ module coalescer_pipe (
             // engine_ahead for a GM or WF up to S5, and by the re-issued
             // record in flight otherwise, since no other record of the
             // head's queue can advance it.
-            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~defer_inflight;
+            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~defer_inflight &
+                               ~head_refilling;
         end
     end
 
