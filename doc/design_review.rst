@@ -68,6 +68,7 @@ store engine as built, each with the case written for it.
 Rows 145 and 146 were found by tracing a flush failure of the
 constrained-random traffic to the checker of the top-level testbench, and
 row 141 by the short random seed 5 on the far path trial of row 119.
+Row 152 was found by the case written for it.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -2069,8 +2070,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        not traced. The trial was not built. A fix needs the staleness of a
        record judged against the open line after the advances on their way,
        or a record window stated against the written index. The trial also
-       took the coalescer 346 LUTs further. The cases are listed in
-       ``tb/known_misses.txt``.
+       took the coalescer 346 LUTs further. A later trial held during a
+       refill only the records of the lines that it brings in and the
+       record that would complete the open line (da4e50c), and
+       ``far_record_ahead`` reached 4,350.4 ns, or 3,509.6 ns when the
+       deferral buffer also re-issued during refills (b9287ca), since each
+       line still completes one refill after the one before. It was not
+       kept (row 152). The cases are listed in ``tb/known_misses.txt``.
      - Top level: ``far_record_ahead`` (a listed miss),
        ``random_short_seed_5``, and ``random_seed_1`` to ``random_seed_4``
        of ``make -C tb full``.
@@ -2403,3 +2409,33 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Self-test: ``checker_accepts_flush_line_done_in_flight``, whose
        log is also what a device that ignores the flush would give.
        Top level: ``flush_open_line``.
+   * - 152
+     - Records that drain a full reorder store complete their lines one
+       refill apart after the ASIC has collected credits on a quiet link
+     - In ``drain_full_store`` one queue holds three records in each of
+       lines 1 to 400 behind index 0 until the store is full, and the ASIC
+       then waits. Once the store engine has been idle for 255 cycles the
+       far path is no longer busy, and the grant rule lets the ASIC hold
+       six frame credits, as the Interface (Credits) states for a quiet
+       link with more than 17 three-slot lines. Index 0 and the slot-3
+       records then arrive as up to 24 records at once, each of which
+       completes a line. Every advance of a queue with a far list sends a
+       refill and defers the queue's records until it lands (Line
+       coalescer, Line advance), so the lines leave about 490 ns apart. In
+       a version of the case with lines 1 to 340 and a 10 us wait the last
+       record waits 7,397.6 ns (068b513, ``make -C tb verilator``).
+     - high
+     - Not fixed. Draining 24 such lines pops 24 far nodes and reads
+       their 72 records, which take turns at the link RAM of the store
+       engine, about 9 engine cycles a line in this engine (a node every
+       4 cycles and its three records in 5), or 2.9 us in all, so no change
+       to the refills alone brings the last record within 2 us. A refill hold limited to
+       the lines that the refill brings in, with re-issue from the
+       deferral buffer during refills, gave 3,925.3 ns (b9287ca). Keeping
+       the far path busy on a quiet link while far nodes hold three
+       records, with its 255 cycles counted only as records are taken,
+       keeps one frame ahead and gave 1,943.1 ns (b0ad184), but it changes
+       the quiet-link credits that the Interface states, and the drain
+       check of ``coal_cex_inorder_takes_entry`` then fails with 1 frame
+       credit against 6.
+     - Top level: ``drain_full_store``.

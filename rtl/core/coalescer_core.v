@@ -331,11 +331,6 @@ module coalescer_core (
     wire        far_seen  = far_waiting != 6'd0 || far_full != 6'd0 ||
                             (far_three != 10'd0 && cmd_count != 5'd0);
 
-    // While three-record nodes wait, count those 255 cycles only when a
-    // record is taken. Credits granted on a quiet link would otherwise let
-    // a burst of records complete the nodes' lines one refill apart.
-    wire        far_lapse = far_three == 10'd0 || (rec_valid && rec_ready);
-
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             held_near          <= 8'd0;
@@ -375,7 +370,7 @@ module coalescer_core (
             used_first <= store_count;
 
             // Time the far path out
-            far_quiet    <= far_seen ? 8'd0 : far_quiet + {7'd0, far_quiet != 8'hFF && far_lapse};
+            far_quiet    <= far_seen ? 8'd0 : far_quiet + {7'd0, far_quiet != 8'hFF};
             far_first    <= far_seen || far_quiet != 8'hFF;
             queued_first <= far_waiting;
 
