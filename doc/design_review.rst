@@ -2412,7 +2412,7 @@ they pass at present or not, and a failing case stays listed as a miss.
    * - 152
      - Records that drain a full reorder store complete their lines one
        refill apart after the ASIC has collected credits on a quiet link
-     - In ``drain_full_store`` one queue holds three records in each of
+     - In ``drain_full_store`` queue 6 holds three records in each of
        lines 1 to 400 behind index 0 until the store is full, and the ASIC
        then waits. Once the store engine has been idle for 255 cycles the
        far path is no longer busy, and the grant rule lets the ASIC hold
@@ -2421,21 +2421,23 @@ they pass at present or not, and a failing case stays listed as a miss.
        records then arrive as up to 24 records at once, each of which
        completes a line. Every advance of a queue with a far list sends a
        refill and defers the queue's records until it lands (Line
-       coalescer, Line advance), so the lines leave about 490 ns apart. In
-       a version of the case with lines 1 to 340 and a 10 us wait the last
-       record waits 7,397.6 ns (068b513, ``make -C tb verilator``).
+       coalescer, Line advance), so the lines leave about 490 ns apart, and
+       the last record waits 11,493.5 ns (the design of 068b513 on the
+       testbench of ffbd4ec, ``make -C tb verilator
+       CASE=drain_full_store``).
      - high
      - Not fixed. Draining 24 such lines pops 24 far nodes and reads
        their 72 records, which take turns at the link RAM of the store
        engine, about 9 engine cycles a line in this engine (a node every
        4 cycles and its three records in 5), or 2.9 us in all, so no change
-       to the refills alone brings the last record within 2 us. A refill hold limited to
-       the lines that the refill brings in, with re-issue from the
-       deferral buffer during refills, gave 3,925.3 ns (b9287ca). Keeping
-       the far path busy on a quiet link while far nodes hold three
-       records, with its 255 cycles counted only as records are taken,
-       keeps one frame ahead and gave 1,943.1 ns (b0ad184), but it changes
-       the quiet-link credits that the Interface states, and the drain
-       check of ``coal_cex_inorder_takes_entry`` then fails with 1 frame
-       credit against 6.
+       to the refills alone brings the last record within 2 us. A refill
+       hold limited to the lines that the refill brings in, with re-issue
+       from the deferral buffer during refills, gave 5,013.2 ns (the design
+       of b9287ca). Keeping the far path busy on a quiet link while far
+       nodes hold three records, with its 255 cycles counted only as
+       records are taken, keeps one frame ahead and gave 1,959.5 ns (the
+       design of b0ad184), but it changes the quiet-link credits that the
+       Interface states, and the drain check of
+       ``coal_cex_inorder_takes_entry`` then fails with 1 frame credit
+       against 6.
      - Top level: ``drain_full_store``.
