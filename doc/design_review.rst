@@ -71,6 +71,7 @@ Row 153 was found by tracing the edge and word clocks of the transmit
 registers in the routed design against the clock plan.
 Row 147 was found by sending whole training bursts at the device pins
 and printing the framer's verdicts on the frames dropped under each probe.
+Row 152 was found by the case written for it.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -2072,8 +2073,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        not traced. The trial was not built. A fix needs the staleness of a
        record judged against the open line after the advances on their way,
        or a record window stated against the written index. The trial also
-       took the coalescer 346 LUTs further. The cases are listed in
-       ``tb/known_misses.txt``.
+       took the coalescer 346 LUTs further. A later trial held during a
+       refill only the records of the lines that it brings in and the
+       record that would complete the open line (da4e50c), and
+       ``far_record_ahead`` reached 4,350.4 ns, or 3,509.6 ns when the
+       deferral buffer also re-issued during refills (b9287ca), since each
+       line still completes one refill after the one before. It was not
+       kept (row 152). The cases are listed in ``tb/known_misses.txt``.
      - Top level: ``far_record_ahead`` (a listed miss),
        ``random_short_seed_5``, and ``random_seed_1`` to ``random_seed_4``
        of ``make -C tb full``.
@@ -2520,3 +2526,35 @@ they pass at present or not, and a failing case stays listed as a miss.
        that of 40a73f1. Unit: the resend log check of ``tb_tx_link``,
        which fails on the link of 068b513, with planted faults
        ``logstart`` and ``ackhold``.
+   * - 152
+     - Records that drain a full reorder store complete their lines one
+       refill apart after the ASIC has collected credits on a quiet link
+     - In ``drain_full_store`` queue 6 holds three records in each of
+       lines 1 to 400 behind index 0 until the store is full, and the ASIC
+       then waits. Once the store engine has been idle for 255 cycles the
+       far path is no longer busy, and the grant rule lets the ASIC hold
+       six frame credits, as the Interface (Credits) states for a quiet
+       link with more than 17 three-slot lines. Index 0 and the slot-3
+       records then arrive as up to 24 records at once, each of which
+       completes a line. Every advance of a queue with a far list sends a
+       refill and defers the queue's records until it lands (Line
+       coalescer, Line advance), so the lines leave about 490 ns apart, and
+       the last record waits 11,493.5 ns (the design of 068b513 on the
+       testbench of ffbd4ec, ``make -C tb verilator
+       CASE=drain_full_store``).
+     - high
+     - Not fixed. Draining 24 such lines pops 24 far nodes and reads
+       their 72 records, which take turns at the link RAM of the store
+       engine, about 9 engine cycles a line in this engine (a node every
+       4 cycles and its three records in 5), or 2.9 us in all, so no change
+       to the refills alone brings the last record within 2 us. A refill
+       hold limited to the lines that the refill brings in, with re-issue
+       from the deferral buffer during refills, gave 5,013.2 ns (the design
+       of b9287ca). Keeping the far path busy on a quiet link while far
+       nodes hold three records, with its 255 cycles counted only as
+       records are taken, keeps one frame ahead and gave 1,959.5 ns (the
+       design of b0ad184), but it changes the quiet-link credits that the
+       Interface states, and the drain check of
+       ``coal_cex_inorder_takes_entry`` then fails with 1 frame credit
+       against 6.
+     - Top level: ``drain_full_store``.
