@@ -11,7 +11,9 @@ module tb_top;
   reg board_rst_n = 1'b0;
 
   // Run the oscillator 50 ppm slow, so the device and ASIC clocks slide past each other
-  always #20001 osc_clk = ~osc_clk;
+  reg osc_running = 1'b1;
+
+  always #20001 if (osc_running) osc_clk = ~osc_clk;
 
   // Device pins
   wire        rx_clk_p;
@@ -328,6 +330,49 @@ module tb_top;
     end
   endtask
 
+  // Read and pop every entry of the error log
+  task automatic read_error_log();
+    reg [31:0] held;
+    reg [31:0] words [0:3];
+    integer count;
+    begin
+      count = 0;
+      register_read(24'h000080, held);
+      while (held[9:0] != 10'd0 && count < 512) begin
+        for (integer i = 0; i < 4; i = i + 1) register_read(24'h000088 + 24'(4 * i), words[i]);
+        $fdisplay(log_fd, "ELOG %0t %08h %08h %08h %08h", $time, words[0], words[1], words[2], words[3]);
+        register_write(24'h000084, 32'd0);
+        count = count + 1;
+        register_read(24'h000080, held);
+      end
+      $display("%0t tb: %0d error log entries read, ERROR_LOG_STATUS %08h", $time, count, held);
+    end
+  endtask
+
+  // Stop the board oscillator with board_rst_n high. The PLL loses lock,
+  // which is a core reset, so the credit pins are watched from the stop
+  // until that reset has ended.
+  task automatic oscillator_stop(input integer length_ns);
+    begin
+      $fdisplay(log_fd, "DRESET %0t pll", $time);
+      $display("%0t tb: oscillator stopped for %0d ns, credit pins %b%b", $time, length_ns,
+               rx_credit_frame, rx_credit_early);
+      core_reset_window = 1'b1;
+      osc_running = 1'b0;
+      #(64'd1000 * length_ns);
+      osc_running = 1'b1;
+      $fdisplay(log_fd, "DRESET %0t pll", $time);
+`ifdef TB_CORE_RESET_OUT
+      wait (`TB_CORE_RESET_OUT === 1'b0);
+`else
+      #5000000;
+`endif
+      core_reset_window = 1'b0;
+      $display("%0t tb: core reset after the oscillator stop has ended, credit pins %b%b", $time,
+               rx_credit_frame, rx_credit_early);
+    end
+  endtask
+
   // The credit pins must not toggle from the start of a forced core reset
   // until the reset has ended
   always @(rx_credit_frame or rx_credit_early)
@@ -399,6 +444,22 @@ module tb_top;
     release `TB_RECORD_READY;
   end
 `endif
+
+  // Read one register over and over while the stimulus goes on. Each read
+  // waits a picosecond before the next, so that an access of the stimulus
+  // that waits for the port takes its turn.
+  reg        background_on = 1'b0;
+  reg [23:0] background_address = 24'd0;
+
+  initial forever begin : background_reader
+    // The value goes to the run log alone
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [31:0] data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wait (background_on);
+    register_read(background_address, data);
+    #1;
+  end
 
   // Stimulus interpreter
   integer stim_fd;
@@ -584,6 +645,24 @@ module tb_top;
           "qgap": begin
             status = $fscanf(stim_fd, "%d", number);
             board_controller.gap = 1000 * number;
+          end
+          "qclock": begin
+            status = $fscanf(stim_fd, "%d", number);
+            board_controller.half = number;
+          end
+          "bgread": begin
+            status = $fscanf(stim_fd, "%h", a);
+            background_address = a[23:0];
+            background_on = a[31:24] == 8'd0;
+            $display("%0t tb: background reads of %06h %0s", $time, a[23:0], background_on ? "start" : "stop");
+          end
+          "elog": begin
+            read_error_log();
+            status = 1;
+          end
+          "oscstop": begin
+            status = $fscanf(stim_fd, "%d", number);
+            oscillator_stop(number);
           end
           "drift": begin
             status = $fscanf(stim_fd, "%d %d", a, b);
