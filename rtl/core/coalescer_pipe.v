@@ -1591,6 +1591,30 @@ module coalescer_pipe (
         cmd_bits <= {s5_entry, s5_c_purge, s5_c_far, s5_c_window, b_index(s5), s5_c_slot,
                      s5_cmd_mask, s5_cmd_head, s5_c_line, s5_k, s5_c_gen, b_queue(s5), s5_cmd_kind};
 
+    // Count the commands of S5 and of the push register with the FIFO
+    wire [4:0]  cmd_ahead = cmd_count + {4'd0, cmd_push} + {4'd0, s5_valid & s5_cmd_valid};
+
+    // Compare the queue of each command pushed with those of the two before.
+    // Far inserts are left out, since no open line waits for them.
+    reg  [10:0] cmd_queue_last;
+    reg  [10:0] cmd_queue_before;
+    reg         cmd_repeat_last;
+    reg         cmd_repeat_before;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cmd_queue_last <= 11'd0;
+            cmd_queue_before <= 11'd0;
+            cmd_repeat_last <= 1'b0;
+            cmd_repeat_before <= 1'b0;
+        end else if (cmd_push && cmd_bits[2:0] != CMD_FAR) begin
+            cmd_queue_last <= cmd_bits[13:3];
+            cmd_queue_before <= cmd_queue_last;
+            cmd_repeat_last <= cmd_bits[13:3] == cmd_queue_last;
+            cmd_repeat_before <= cmd_bits[13:3] == cmd_queue_before;
+        end
+    end
+
     // Write the context from the S5 register, a cycle after the context
     // loop, so that the loop does not reach the write ports of the spread
     // context RAM. Forwarding covers the operation five ahead instead.
@@ -1923,11 +1947,18 @@ module coalescer_pipe (
             // Give engine operations the deep part of the output queue, since
             // the GM that fills a reserved place must never wait behind it
             space_engine <= out_room_engine & (evt3_count < 4'd2) & (evt4_count < 4'd1);
-            // Hold records at 2 commands, since up to 8 issued operations are
-            // not yet counted. From 3 they could fill the FIFO to the engine
-            // bound while the engine waits for room for its own operations.
-            cmd_space <= (cmd_count < 5'd2);
-            cmd_space_engine <= (cmd_count < 5'd10);
+            // Hold records at 6 commands and engine operations at 12, counting
+            // those of S5 and the push register, since up to 6 issued
+            // operations are not yet counted. Records alone then stay below
+            // the engine bound, which the engine needs while it waits for
+            // room for its own operations, and engine operations fill at
+            // most the 16 places and the staged command. Hold records also
+            // while the newest command and one of the two before it wait
+            // for one queue, whose next records would otherwise run past its
+            // window while its open line waits for the engine.
+            cmd_space <= (cmd_ahead < 5'd6) & ((cmd_count < 5'd2) | ~cmd_repeat_last) &
+                         ((cmd_count < 5'd3) | ~cmd_repeat_before);
+            cmd_space_engine <= (cmd_ahead < 5'd12);
             // Issue flushes and register operations other than status reads
             // only into an empty S1 to S4, so that no advance ahead of a
             // teardown starts a refill that the teardown misses

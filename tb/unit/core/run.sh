@@ -23,7 +23,7 @@ run() {
     fi
     timeout 600 "$build/$name.obj/V$top" > "$build/$name.log" 2>&1
     rm -rf "$build/$name.obj"
-    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|output queue|paced|[0-9]+ advances|[0-9]+ lines passed|[0-9]+ operations of an old|far records of|engine cycles|stored far tails|purge of [0-9])" "$build/$name.log" | head -40
+    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|output queue|paced|[0-9]+ advances|[0-9]+ lines passed|[0-9]+ operations of an old|far records of|engine cycles|stored far tails|command FIFO|purge of [0-9])" "$build/$name.log" | head -50
     grep -q -E "^tb_[a-z_]+: PASS" "$build/$name.log"
 }
 
@@ -94,9 +94,16 @@ plant no_far_tail store_engine.v \
 plant no_order_hold coalescer_pipe.v \
     "wire         order_defer = s4[654] & ~order_room & (in_pend != 4'd0);" \
     "wire         order_defer = 1'b0;"
-plant record_bound_5 coalescer_pipe.v \
-    "cmd_space <= (cmd_count < 5'd2);" \
-    "cmd_space <= (cmd_count < 5'd5);"
+plant record_bound_8 coalescer_pipe.v \
+    "cmd_space <= (cmd_ahead < 5'd6)" \
+    "cmd_space <= (cmd_ahead < 5'd8)"
+plant no_queue_repeat_hold coalescer_pipe.v \
+    "cmd_space <= (cmd_ahead < 5'd6) & ((cmd_count < 5'd2) | ~cmd_repeat_last) &
+                         ((cmd_count < 5'd3) | ~cmd_repeat_before);" \
+    "cmd_space <= (cmd_ahead < 5'd6);"
+plant records_past_fifo coalescer_pipe.v \
+    "cmd_space <= (cmd_ahead < 5'd6)" \
+    "cmd_space <= (cmd_ahead < 5'd20)"
 plant held_without_far_records coalescer_core.v \
     "{1'b0, far_full} + {1'b0, far_waiting};" \
     "{1'b0, far_full} + {1'b0, 6'd0};"

@@ -293,6 +293,19 @@ module tb_coalescer;
         pace_take_before = !core_rst && dut.pipe.pace_take;
     end
 
+    // Check the command FIFO of the store engine for overflow. The FIFO
+    // count has one bit more than its address, so a push into a full FIFO
+    // shows as a count above the depth.
+    integer command_depth = 1 << $bits(dut.store.command_fifo.write_ptr);
+    integer command_peak = 0;
+    always @(posedge core_clk) begin
+        if (!core_rst) begin
+            if (dut.store.cmd_count > command_peak) command_peak = dut.store.cmd_count;
+            if (dut.store.command_fifo.count > command_depth)
+                complain("store engine command FIFO overflows", 0, dut.store.command_fifo.count);
+        end
+    end
+
     // Measure how long the queues wait for each refill
     integer refill_start = 0;
     integer refill_longest = 0;
@@ -716,6 +729,7 @@ module tb_coalescer;
             first_accept = -1; last_accept = -1;
             check_counts_idle("the previous test");
             list_count = 0; list_next = 0; list_placed = 0;
+            rate_far = 0; rate_deferred = 0;
         end
     endtask
 
@@ -867,12 +881,21 @@ module tb_coalescer;
         end
     end
 
+    // Count far inserts and deferred records, which no rate pattern may have
+    integer rate_far = 0;
+    integer rate_deferred = 0;
+    always @(posedge core_clk) begin
+        if (!core_rst && dut.pipe.cmd_push && dut.pipe.cmd_bits[2:0] == 3'd2) rate_far = rate_far + 1;
+        if (!core_rst && dut.pipe.defer_now) rate_deferred = rate_deferred + 1;
+    end
+
     // Report cycles per record of the last list
     real cycles_per_record;
     localparam real FAR_ORDER_LIMIT = 3.5;
     localparam real FAR_TWO_LIMIT = 4.0;
     localparam real FAR_TURN_LIMIT = 10.0;
     localparam real FAR_FOUR_LIMIT = 11.0;
+    localparam real ALTERNATE_LIMIT = 1.30;
     task report_rate(input [8*48-1:0] name);
         begin
             cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
@@ -880,6 +903,11 @@ module tb_coalescer;
                      name, list_count, last_accept - first_accept + 1, cycles_per_record,
                      cycles_per_record <= 1.5 ? "" : ", ABOVE 1.5");
             if (cycles_per_record > 1.5) errors = errors + 1;
+            if (rate_far != 0 || rate_deferred != 0) begin
+                errors = errors + 1;
+                $display("tb_coalescer: ERROR %0d far inserts and %0d deferred records in a rate pattern",
+                         rate_far, rate_deferred);
+            end
         end
     endtask
 
@@ -1132,6 +1160,34 @@ module tb_coalescer;
         report_rate("reversed groups of four lines");
         check_landed("reversed groups of four lines", 2047, 2047);
         expect_equal("accepted records", accepted, 4096);
+        expect_equal("store entries left", store_used, 0);
+
+        // Two queues alternate record by record, each with every line's last
+        // record three places late, so that their gathers and store-outs
+        // reach the engine together
+        $display("tb_coalescer: two queues alternate, last record three places late");
+        clear_counts;
+        enable_queue(2045, 10);
+        enable_queue(2047, 10);
+        for (n = 0; n < 2048; n = n + 1) begin
+            if (n < 3) value = n;
+            else if (n == 2047) value = 2047;
+            else if ((n - 3) % 4 == 3) value = n - 3;
+            else value = n + 1;
+            add(2045, value & 2047, 0, 1);
+            add(2047, value & 2047, 0, 1);
+        end
+        run_list; settle(60);
+        report_rate("two queues alternate, last late");
+        if (cycles_per_record > ALTERNATE_LIMIT) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR two queues alternate above %0.2f cycles per record",
+                     ALTERNATE_LIMIT);
+        end
+        check_landed("two queues alternate", 2045, 2045);
+        check_landed("two queues alternate", 2047, 2047);
+        expect_equal("accepted records", accepted, 4096);
+        expect_equal("rejected records", rejected, 0);
         expect_equal("store entries left", store_used, 0);
 
         // Traffic over 2,048 queues
@@ -1844,6 +1900,8 @@ module tb_coalescer;
                  pace_start_closest);
         $display("tb_coalescer: output queue head flags checked in %0d cycles, %0d merges into the head",
                  head_checks, head_merges);
+        $display("tb_coalescer: command FIFO filled to %0d of %0d commands and one staged",
+                 command_peak, command_depth);
         $display("tb_coalescer: stored far tails checked %0d times", tail_checks);
         if (tail_checks < 100) begin
             errors = errors + 1;
