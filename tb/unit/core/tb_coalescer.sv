@@ -306,6 +306,18 @@ module tb_coalescer;
         end
     end
 
+    // Check that records and register operations alone stay below the
+    // engine bound of 12 commands, so each of their commands finds at most
+    // 10 in the FIFO. The push register holds the command of S5 a cycle
+    // later, so the kind of its operation is delayed by one cycle.
+    reg command_of_other = 1'b0;
+    always @(posedge core_clk) begin
+        if (!core_rst && dut.pipe.cmd_push && command_of_other && dut.store.cmd_count > 10)
+            complain("records brought the command FIFO to the engine bound", 0, dut.store.cmd_count);
+        command_of_other <= !core_rst && dut.pipe.s5_valid && dut.pipe.s5_cmd_valid &&
+                            !(dut.pipe.s5[2:0] >= 3'd1 && dut.pipe.s5[2:0] <= 3'd4);
+    end
+
     // Measure how long the queues wait for each refill
     integer refill_start = 0;
     integer refill_longest = 0;
