@@ -2403,3 +2403,30 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Self-test: ``checker_accepts_flush_line_done_in_flight``, whose
        log is also what a device that ignores the flush would give.
        Top level: ``flush_open_line``.
+   * - 151
+     - Two queues whose records alternate one by one stay below 50 M
+       records/s
+     - Queues a and a + 1,024, each line's last record three places late,
+       alternate record by record, so that every frame completes a line of
+       both queues and their two store-outs reach the command FIFO
+       together. Records were held while the FIFO held 2 commands, so the
+       record stream stopped behind every such pair. The unit testbench
+       takes 1.374 cycles a record on that pattern at 068b513, against
+       1.25 derived.
+     - high
+     - The command count of the issue bounds adds the command of S5 and
+       the push register, so 6 issued operations are not yet counted.
+       Records are held at 6 commands and engine operations at 12, the
+       highest bounds that the 17 places allow. Records are still held
+       from 2 commands when the two newest commands other than far
+       inserts belong to one queue, or from 3 when the newest and the
+       third newest do, because the reversed groups of four lines
+       otherwise run 8 lines ahead of their open line, take the far path
+       and defer about 200 records (1.49 cycles a record). The pattern
+       now takes 1.248 cycles a record (32817b4).
+     - Unit: ``tb_coalescer`` two queues in turn record by record (limit
+       1.30), no far insert or deferred record in any rate pattern, the
+       command FIFO overflow check, the check that records alone stay
+       below the engine bound, and the planted faults ``record_bound_8``,
+       ``no_queue_repeat_hold`` and ``records_past_fifo``. Top level:
+       ``rate_two_queues_alternate`` (full-length).

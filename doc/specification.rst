@@ -343,6 +343,11 @@ store-out 10).
      - 4
      - 0
      - 1.00
+   * - two queues in turn record by record, each line's last record three
+       places late
+     - 5
+     - 10 (store-out)
+     - 2.50
 
 The issue slots meet the target with margin. The engine cycles meet it
 only if the engine overlaps a command with the latency of the one before
@@ -351,7 +356,11 @@ the engine runs one command at a time, the late pattern falls to 2.5
 cycles per record (30 M records/s), the reversed pattern to 1.88, and the
 swap pattern sits exactly at the limit. The line coalescer section must state the
 engine's occupancy per command as well as its latency. The rate runs
-``rate_last_late`` and ``rate_reversed`` decide.
+``rate_last_late`` and ``rate_reversed`` decide. With two queues in turn
+record by record, the lines of both queues complete in the same frames,
+so one store-out always waits in the command FIFO behind the other, and
+records must not be held for that wait (see Line coalescer, Operations and
+issue). The run ``rate_two_queues_alternate`` decides.
 
 The training bursts tighten the target. A burst stops the input for
 2.048 us in every 65.536 us, and through a burst the coalescer can only work
@@ -911,17 +920,16 @@ Far path charge
 ~~~~~~~~~~~~~~~
 
 A record that lands 8 or more lines ahead of its queue's open line is a
-far insert, and records are held while the engine has two commands queued
-(see Line coalescer, Operations and issue), so every record behind a far
-record waits for its engine time as well. The engine decides a far record
-at the tail of its list from a cached copy of the tail, and keeps a
-second, parked copy for one more queue (see Line coalescer, Store
-engine). In ``hole_behind_queue``, where lines 8 to 60 of
+far insert, and records are held while six commands wait for the engine or
+are on their way to it (see Line coalescer, Operations and issue), so a
+record can wait for the engine time of the far records ahead of it. The
+engine decides a far record at the tail of its list from a cached copy of
+the tail, and keeps a second, parked copy for one more queue (see Line
+coalescer, Store engine). In ``hole_behind_queue``, where lines 8 to 60 of
 queue 11 fill in ring order behind a hole, a far line then takes 9 engine
 cycles: 2 for each of its first three records and 3 for the record that
-completes it. Because the record bound of two commands feeds the engine in
-bursts, the coalescer unit testbench measures 3.36 core cycles per record
-on that pattern (45 ns, 11 output units of 4 ns).
+completes it. The coalescer unit testbench measures 3.36 core cycles per
+record on that pattern (45 ns, 11 output units of 4 ns).
 
 Before the tail was cached, a far line took about 53 cycles (four far
 inserts that read the tail or walked the list, the completion and the run
@@ -984,9 +992,9 @@ cached tails. The slow path then decides a record at or beyond the tail of
 its list from the far tail table and the tail row, and the record that
 completes the tail line from the element before the tail, which the table
 also holds, so no such record walks the list. A far line of four queues in
-turn takes about 40 engine cycles, 9.99 core cycles per record in the unit
-testbench, against 54 with the walk (13.59 per record). The charge of 44
-units (13.2 cycles) a record is above that cost for any number of queues,
+turn takes about 40 engine cycles, 10.00 core cycles per record in the unit
+testbench at 32817b4, against 54 with the walk (13.59 per record). The
+charge of 44 units (13.2 cycles) a record is above that cost for any number of queues,
 although it is still not a bound (see below). The table gives the cases
 before and after the tail table held the element before the tail. Traffic
 without far lines is not changed by it: at ab0acd1 the full-length

@@ -503,8 +503,12 @@ into the queue, plus the one issued next.
   waiting.
 * The output queue (64 items) held 16 items or more. Engine operations
   are held only at 56 or more.
-* The command FIFO of the store engine (16, and one staged command) held 2
-  commands or more. Engine operations are held only at 10 or more.
+* The command FIFO of the store engine (16, and one staged command) held 6
+  commands or more, counting the command of S5 and the one in the push
+  register. Engine operations are held only at 12 or more.
+* The command FIFO and its staged command held 2 commands or more and the
+  two newest commands other than far inserts belong to one queue, or they
+  held 3 or more and the newest and the third newest of those commands do.
 * The rejection event queue (8) held 2 events or more, or the line error
   event queue (8) held one.
 
@@ -527,14 +531,14 @@ event at the end of S4 and the line error event at the end of S5.
      - Worst fill
    * - command FIFO, engine operations
      - 17
-     - 8
-     - 10
-     - 9 + 8 = 17
+     - 6
+     - 12
+     - 11 + 6 = 17
    * - command FIFO, records and register operations
      - 17
-     - 8
-     - 2
-     - 1 + 8 = 9
+     - 6
+     - 6
+     - 5 + 6 = 11
    * - output queue, engine operations
      - 64
      - 8
@@ -558,15 +562,32 @@ event at the end of S4 and the line error event at the end of S5.
 
 The operations not yet counted are the one issued in the cycle before,
 those in S1 to the stage that registers the write, the write register
-itself and the issuing operation. For the command FIFO that is one, five
-(S1 to S5), one and one, so 8. Records must never bring the FIFO to the
-engine bound on their own, because the engine stops taking commands while
-its operation FIFO is full, and the engine operations that would empty it
-are then held, so nothing moves. Records are therefore held from 2
-commands, which lets them fill the FIFO to 9 at most. A record bound of 5
-lets them fill it to 12, and the unit testbench then stops in the far run
-case. The cycle table is unchanged at the bound of 2, because no pattern
-in it keeps more than one command waiting.
+itself and the issuing operation. The command count of the issue bounds
+adds the command assembled in S5 and the one in the push register to the
+FIFO and its staged command, so for the command FIFO that is one, four (S1
+to S4) and one, so 6. Records must never bring the FIFO to the engine
+bound on their own, because the engine stops taking commands while its
+operation FIFO is full, and the engine operations that would empty it are
+then held, so nothing moves. Records are therefore held from 6 commands,
+which lets them fill the FIFO to 11 at most, one below the engine bound.
+Both bounds are the highest that the FIFO of 17 places allows.
+
+The second command rule keeps a queue from running ahead of its own
+engine work. A queue whose gathers or store-outs wait in the FIFO has its
+open line waiting for them, and its next records land further and further
+from that line. Without the rule, the first groups of the reversed
+pattern of the cycle table reach 8 lines ahead of the open line. Five
+records become far inserts, the advance sends a refill, and 196 records of
+the queue are deferred behind it, so the pattern takes 1.49 cycles a
+record instead of 1.19. Commands of different queues do not hold records
+until 6, so two queues whose lines complete in the same frame keep their
+rate (see Cycle table). The rule compares the queue of each command pushed
+with those of the two commands pushed before it, registered a cycle after
+the push. Far inserts are left out of the comparison, because no open line
+waits for them. With them in it, a far record of a walking queue between
+the gathers of another queue lets that queue's records run on, and its
+lines wait up to 115 cycles for their images in the far walk case of the
+unit testbench, against a limit of 100.
 
 Records are not held for a refill. A record of a queue whose refill is
 outstanding finds ``refill`` set in S4 and is deferred. So is a record of a
@@ -1662,9 +1683,11 @@ offered in every cycle. A GM takes one slot. At 75 MHz, 1.5 cycles per
 record is 50 M records/s. The measured column comes from the unit
 testbench (``tb/unit/core/run.sh`` at 8db1bf8), which offers 4,096
 records per pattern on a ring of 1,024 entries (16,352 records on 2,044 queues with
-rings of 64 for the spread pattern) and counts the cycles from the first to
-the last record taken. Stage S1 adds one cycle of latency to every
-operation and leaves these figures unchanged.
+rings of 64 for the spread pattern, 2,048 on each of the two queues in turn)
+and counts the cycles from the first to the last record taken. The last row
+was measured at 32817b4, where the other rows measure the same. Stage S1
+adds one cycle of latency to every operation and leaves these figures
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -1699,6 +1722,12 @@ operation and leaves these figures unchanged.
      - 4
      - 1.00
      - 1.000
+   * - two queues in turn record by record, each line's last record
+       three places late
+     - a 0, b 0, a 1, b 1, a 2, b 2, a 4, b 4, a 5, ...
+     - 4 + 1 GM
+     - 1.25
+     - 1.248
 
 In the late and swapped patterns the gather or store-out of a line runs
 while the queue's next records go on, so the line completes with the GM.
@@ -1707,7 +1736,14 @@ line 0 of the group completes in the open line and skips them. The reader
 spends 5 cycles on a GM of three chained records (its reads are two cycles
 apart), which does not exceed the 5 slots of a line, so the engine keeps
 up. No record waits for an advance in
-any of these patterns, because none of them has far lines.
+any of these patterns, because none of them has far lines, and the unit
+testbench fails a pattern that sends a far insert or defers a record.
+
+With two queues in turn record by record, the lines of both queues
+complete in the same frames, and their store-outs reach the command FIFO
+together. Records go on past them because they belong to two queues (see
+Operations and issue), and the unit testbench holds the pattern to 1.30
+cycles a record.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -2280,11 +2316,19 @@ Merged with the store engine, output queue and slot count changes of main
 seeds 1 and 2, with 21,554 LUT4, 392 CCU2C, 986 LUT RAM, 18,666
 flip-flops and 114 EBR (yosys). Speed 7 was not run at that commit.
 
+With the command rules of Operations and issue (32817b4, ``flow/ooc.sh
+coalescer_core`` at speed 8 on seed 1), the unit reaches 94.04 MHz,
+limited by the S5 loop mask into the context result, with 22,093 LUT4,
+406 CCU2C, 1,004 LUT RAM, 18,862 flip-flops and 115 EBR (yosys). The same
+run of 068b513 reaches 88.24 MHz, limited by the output queue's RAM into
+its wait register, with 22,128 LUT4. The aim of 100 MHz is still missed,
+and speed 7 and other seeds were not run.
+
 Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then thirty-four copies of the RTL with a fault planted in
+Verilator and then thirty-six copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -2305,8 +2349,10 @@ place its output elsewhere than ``build/core/unit``.
        push and a pop in one cycle
      - pass
    * - ``tb_coalescer``, rate patterns
-     - the five patterns of the cycle table, every entry landed with its
-       phase, no writeback ahead of its entries
+     - the six patterns of the cycle table, every entry landed with its
+       phase, no writeback ahead of its entries, no far insert and no
+       deferred record, and two queues in turn record by record at 1.30
+       cycles a record at most
      - pass, figures in the cycle table
    * - ``tb_coalescer``, ring wrap
      - entry 0 of the next lap taken early on a ring of 256
@@ -2320,7 +2366,7 @@ place its output elsewhere than ``build/core/unit``.
      - three slots of far lines 8 to 307 on a ring of 4,096, then the
        fourth slots, which join the lines into one run, and lines 308 to
        310 behind it
-     - pass, 2.79 cycles per far record (8.00 before the tail was cached),
+     - pass, 2.00 cycles per far record (8.00 before the tail was cached),
        written index 1,244 and the store empty at the end
    * - ``tb_coalescer``, far lines in order behind a hole
      - entries 0 to 2 and 4 to 31, then 32 to 799 in order on a ring of
@@ -2333,21 +2379,21 @@ place its output elsewhere than ``build/core/unit``.
      - three slots of far lines 8 to 87 on two rings of 1,024, one record
        of each queue in turn, so that the cached and the parked tail
        swap at every record, then the fourth slots and lines 0 to 7
-     - pass, 3.57 cycles per far record against a limit of 4 (7.94 with
+     - pass, 3.00 cycles per far record against a limit of 4 (7.94 with
        one cached tail), written index 352 on both queues and the store
        empty at the end
    * - ``tb_coalescer``, far records of three queues
      - the same lines on three rings, for each line three records of two
        queues in turn and then three of the third, whose first record
        misses both tails and drops a parked tail newer than the link RAM
-     - pass, 4.78 cycles per far record against a limit of 10, written
+     - pass, 4.75 cycles per far record against a limit of 10, written
        index 352 on all three queues and the store empty at the end
    * - ``tb_coalescer``, far records of four queues in turn
      - entries 0 to 2 and 4 to 31 of four rings of 1,024, then 32 to 243
        with one record of each queue in turn, so that every record misses
        both cached tails and lines 8 to 60 of each queue complete at the
        tail of its list, then entry 3 of each queue
-     - pass, 9.99 cycles per far record against a limit of 11 (13.59
+     - pass, 10.00 cycles per far record against a limit of 11 (13.59
        with the walk), engine cycles printed by step, 212 far lines out
        before the holes fill, written index 244 on every queue and the
        store empty at the end
@@ -2472,10 +2518,19 @@ place its output elsewhere than ``build/core/unit``.
      - in every case, paced starts in the engine at least 150 cycles
        apart, and no take of the pacing turn in two cycles in a row
      - pass, 150 cycles apart at the closest
+   * - ``tb_coalescer``, command FIFO
+     - in every case, the count of the store engine's command FIFO never
+       above its 16 places, every command of a record or register
+       operation pushed with at most 10 commands in the FIFO and its
+       staging register, and the highest count of both
+     - pass, filled to 11
    * - planted faults
      - line loop forwarding removed, written index moved by a store
        image, single-bit correction removed, far tail never used, in-order
-       hold removed, records held at 5 commands, undecided far records left
+       hold removed, records held at 8 commands (``record_bound_8``),
+       records held without the queue rule (``no_queue_repeat_hold``),
+       records not held by the command FIFO (``records_past_fifo``),
+       undecided far records left
        out of ``out_lines_held``, the mask of a line opened during a
        teardown dropped, records of a refilling queue not deferred,
        records held for every refill again, a teardown issued behind
@@ -2498,18 +2553,22 @@ place its output elsewhere than ``build/core/unit``.
        gives way (``walk_dropped_at_turn``)
      - each caught (ab0acd1, the two walk faults at 41d3cfd)
 
-The far rows give the figures of c38e23d (``tb/unit/core/run.sh``), and
-those of three and four queues and the two cases after them the figures of
-ab0acd1. With the element before the tail never known, the case of four
+The far rows give the figures of 32817b4 (``tb/unit/core/run.sh``), where
+the far lines in order measure the same as before. The two cases after them
+give the figures of ab0acd1, and the figures in parentheses are those of
+earlier designs, with records held from 2 commands. With the element before the tail never known, the case of four
 queues takes 12.61 cycles a record. The planted fault of the far tail is caught by the case of three
 queues, whose third queue misses both tails, the cached tail never used by
 the limit of the far lines in order, and the parked tail never used by the
 limit of two queues in turn. The element before the tail never known is
 caught by the limit of four queues in turn, and the three stale elements
 by the check of the stored far tail in the case of the node before the
-far tail. Records held at 3 or 4 commands are not caught, although the bound
-derivation shows that either lets records alone reach the engine bound.
-The far run case needs records at 5 commands to stop. The generation
+far tail. Records held at 8 commands fill the FIFO to 13 in the far run
+case without stopping it, and only the check that records alone stay
+below the engine bound catches them. Records held without the queue rule
+are caught by the far inserts and deferred records of the reversed
+pattern and by the far walk case, and records not held by the command FIFO
+by the overflow check. The generation
 check taken from the base context is caught only by the case of a queue
 enabled again, and the testbench without that case passes with it. The
 check forced true is also caught by the direct-form check of the kind

@@ -446,8 +446,9 @@ credits, and that is false.
 * The RTL follows a different form of the rule: it defers such a record
   while ``store_used`` is 896 or more and its open line has records
   pending, which keeps 128 entries for the at most 31 early credits of 4
-  entries each, and holds records from 2 commands in the command FIFO. The
-  model was not run again with either rule.
+  entries each, and holds records by the command FIFO rules of Line
+  coalescer, Operations and issue. The model was not run again with either
+  rule.
 
 **coal_cex_teardown_meets_refill.** A teardown waits at the entry only while
 its queue is in the busy table. A teardown issued in the cycle before an
