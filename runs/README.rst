@@ -274,3 +274,10 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
      - ``make release`` in a fresh clone, LFE5U-85F-8BG554 seeds 1 to 4
      - release 1.0: passes with 62 targets met and 13 missed and listed;
        the committed seed 4 and seeds 2 and 3 meet every clock
+   * - ``coalescer_command_rules_32817b4.rst``
+     - 32817b4 against 068b513
+     - coalescer unit testbench, full-length rates, ``flow/ooc.sh
+       coalescer_core`` at grade 8 seed 1
+     - two queues in turn record by record reach 51.15 M records/s (48.59
+       before), the other rates unchanged, out of context 94.04 MHz (88.24
+       before)

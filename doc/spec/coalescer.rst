@@ -2551,7 +2551,7 @@ place its output elsewhere than ``build/core/unit``.
        an operation of the same queue, a far walk that never gives way
        (``walk_without_turns``) and a walk popped from the hold when it
        gives way (``walk_dropped_at_turn``)
-     - each caught (ab0acd1, the two walk faults at 41d3cfd)
+     - each caught (37c77b3)
 
 The far rows give the figures of 32817b4 (``tb/unit/core/run.sh``), where
 the far lines in order measure the same as before. The two cases after them
