@@ -74,6 +74,15 @@ commits were made with the same tools:
    32817b4  core_clk  94.04  100.00  75.00  FAIL
             from pipe.s5_loop_mask_TRELLIS_FF_Q_2 to pipe.s5_kept_ctx_TRELLIS_FF_Q_91
 
+The short cases (``make -C tb`` on the RTL of 32817b4) give 102 passed and
+8 failed, and the 8 are the listed misses, as in the fresh-clone ``make
+ci`` at 2a14967, which has the design of 068b513:
+
+.. code-block:: text
+
+   102 passed, 8 failed
+   summary: 8 failures are known misses, 0 are not
+
 Not run
 -------
 
