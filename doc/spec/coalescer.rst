@@ -2556,8 +2556,9 @@ place its output elsewhere than ``build/core/unit``.
 The far rows give the figures of 32817b4 (``tb/unit/core/run.sh``), where
 the far lines in order measure the same as before. The two cases after them
 give the figures of ab0acd1, and the figures in parentheses are those of
-earlier designs, with records held from 2 commands. With the element before the tail never known, the case of four
-queues takes 12.61 cycles a record. The planted fault of the far tail is caught by the case of three
+earlier designs, with records held from 2 commands. With the element
+before the tail never known, the case of four queues takes 12.61 cycles a
+record. The planted fault of the far tail is caught by the case of three
 queues, whose third queue misses both tails, the cached tail never used by
 the limit of the far lines in order, and the parked tail never used by the
 limit of two queues in turn. The element before the tail never known is
