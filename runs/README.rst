@@ -288,3 +288,10 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
        068b513 passes every seed; seeds 1, 2 and 3 meet every clock
        (core_clk 77.40, 76.38 and 75.66 MHz), the committed seed 4 misses
        core_clk at 74.14 MHz in the output queue
+   * - ``coalescer_command_rules_32817b4.rst``
+     - 32817b4 against 068b513
+     - coalescer unit testbench, full-length rates, ``flow/ooc.sh
+       coalescer_core`` at grade 8 seed 1
+     - two queues in turn record by record reach 51.15 M records/s (48.59
+       before), the other rates unchanged, out of context 94.04 MHz (88.24
+       before)
