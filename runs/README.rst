@@ -277,7 +277,7 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
    * - ``coalescer_command_rules_32817b4.rst``
      - 32817b4 against 068b513
      - coalescer unit testbench, full-length rates, ``flow/ooc.sh
-       coalescer_core`` at grade 8 seed 1
+       coalescer_core`` at grade 8, seeds 1 to 3
      - two queues in turn record by record reach 51.15 M records/s (48.59
-       before), the other rates unchanged, out of context 94.04 MHz (88.24
-       before)
+       before), the other rates unchanged, out of context 94.04, 84.45 and
+       91.51 MHz on seeds 1 to 3 (88.24, 95.55 and 85.11 before)

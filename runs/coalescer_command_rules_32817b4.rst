@@ -57,9 +57,9 @@ Results
    * - ``rate_reversed``
      - 51.25 M records/s, 1,301.0 ns
      - 51.25 M records/s, 1,301.0 ns
-   * - ``flow/ooc.sh coalescer_core``, speed 8, seed 1
-     - 88.24 MHz, 22,128 LUT4
-     - 94.04 MHz, 22,093 LUT4
+   * - ``flow/ooc.sh coalescer_core``, speed 8, seeds 1, 2 and 3
+     - 88.24, 95.55 and 85.11 MHz, 22,128 LUT4
+     - 94.04, 84.45 and 91.51 MHz, 22,093 LUT4
 
 The unit figures of 068b513 come from the testbench of 37c77b3 run on the
 RTL of 068b513. The full-length figures of 068b513 are those of the
@@ -69,10 +69,17 @@ commits were made with the same tools:
 
 .. code-block:: text
 
-   068b513  core_clk  88.24  100.00  75.00  FAIL
-            from output_fifo.newest_ram.cells.0.0 to output_fifo.wait_written_TRELLIS_FF_Q_13
-   32817b4  core_clk  94.04  100.00  75.00  FAIL
-            from pipe.s5_loop_mask_TRELLIS_FF_Q_2 to pipe.s5_kept_ctx_TRELLIS_FF_Q_91
+   068b513 seed 1  core_clk  88.24  from output_fifo.newest_ram.cells.0.0 to output_fifo.wait_written_TRELLIS_FF_Q_13
+   068b513 seed 2  core_clk  95.55  from store.far_head_ram.cells.0.1 to store.link_ram.a_addr_LUT4_Z_...
+   068b513 seed 3  core_clk  85.11  from output_fifo.newest_ram.cells.0.0 to output_fifo.wait_written_TRELLIS_FF_Q_9
+   32817b4 seed 1  core_clk  94.04  from pipe.s5_loop_mask_TRELLIS_FF_Q_2 to pipe.s5_kept_ctx_TRELLIS_FF_Q_91
+   32817b4 seed 2  core_clk  84.45  from output_fifo.newest_ram.cells.0.0 to output_fifo.wait_written_TRELLIS_FF_Q_7
+   32817b4 seed 3  core_clk  91.51  from output_fifo.newest_ram.cells.0.0 to output_fifo.wait_written_TRELLIS_FF_Q_12
+
+The three seeds average 89.63 MHz at 068b513 and 90.00 MHz at 32817b4.
+The spread between seeds (about 10 MHz) is larger than the difference, and none
+of the slowest paths contains the command rules, which add 24 flip-flops
+and remove 35 LUT4 in synthesis.
 
 The short cases (``make -C tb`` on the RTL of 32817b4) give 102 passed and
 8 failed, and the 8 are the listed misses, as in the fresh-clone ``make
@@ -86,7 +93,7 @@ ci`` at 2a14967, which has the design of 068b513:
 Not run
 -------
 
-Speed 7, other seeds of the out-of-context run and the full-device place
-and route were not run at 32817b4. The coalescer model was not changed or
+Speed 7, seed 4 of the out-of-context run and the full-device place and
+route were not run at 32817b4. The coalescer model was not changed or
 run, because it holds records by its own scaled FIFO bound and not by the
 RTL bound.

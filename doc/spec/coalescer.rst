@@ -2316,13 +2316,32 @@ Merged with the store engine, output queue and slot count changes of main
 seeds 1 and 2, with 21,554 LUT4, 392 CCU2C, 986 LUT RAM, 18,666
 flip-flops and 114 EBR (yosys). Speed 7 was not run at that commit.
 
-With the command rules of Operations and issue (32817b4, ``flow/ooc.sh
-coalescer_core`` at speed 8 on seed 1), the unit reaches 94.04 MHz,
-limited by the S5 loop mask into the context result, with 22,093 LUT4,
-406 CCU2C, 1,004 LUT RAM, 18,862 flip-flops and 115 EBR (yosys). The same
-run of 068b513 reaches 88.24 MHz, limited by the output queue's RAM into
-its wait register, with 22,128 LUT4. The aim of 100 MHz is still missed,
-and speed 7 and other seeds were not run.
+With the command rules of Operations and issue (32817b4), the unit has
+22,093 LUT4, 406 CCU2C, 1,004 LUT RAM, 18,862 flip-flops and 115 EBR
+(yosys), against 22,128 LUT4, 401 CCU2C and 18,838 flip-flops at 068b513.
+``flow/ooc.sh coalescer_core`` at speed 8 gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 068b513
+     - 32817b4
+   * - 1
+     - 88.24 MHz
+     - 94.04 MHz
+   * - 2
+     - 95.55 MHz
+     - 84.45 MHz
+   * - 3
+     - 85.11 MHz
+     - 91.51 MHz
+
+The slowest path of 32817b4 runs from the output queue's RAM into its wait
+register on seeds 2 and 3 and from the S5 loop mask into the context
+result on seed 1. The first is also the slowest path of 068b513 on seeds 1
+and 3, and neither path contains the command rules. The aim of 100 MHz is
+still missed, and speed 7 was not run.
 
 Verification
 ~~~~~~~~~~~~
