@@ -1480,14 +1480,14 @@ they pass at present or not, and a failing case stays listed as a miss.
      - The record bound feeds the cached far tail in bursts
      - The far lines of one queue fill in ring order at the cached tail.
        The engine can decide such a record in 2 cycles, 9 a line, but
-       records are held from 2 commands with up to 8 issued operations not
-       yet counted, so the engine runs in bursts and waits between them.
-       The unit testbench measures 3.36 cycles per record for lines filled
-       in order and 2.79 for three-slot far lines.
+       at 57be642 records were held from 2 commands with up to 8 issued
+       operations not yet counted, so the engine ran in bursts and waited
+       between them. The unit testbench measured 3.36 cycles per record for
+       lines filled in order and 2.79 for three-slot far lines there.
      - low
-     - None. The bound of 2 commands keeps records alone from reaching the
-       engine bound (Line coalescer, Operations and issue), and at 3.36
-       cycles per record ``hole_behind_queue`` passes at 1,653.0 ns.
+     - None. The record bounds keep records alone below the engine bound
+       (Line coalescer, Operations and issue, and row 151), and
+       ``hole_behind_queue`` passes.
      - Unit: ``tb_coalescer`` far lines in order behind a hole and far
        tail cases (57be642). Top level: ``hole_behind_queue``.
    * - 92
