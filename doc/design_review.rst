@@ -1,5 +1,5 @@
 Design review
-======
+=============
 The plan was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Rows 1 to 17 are the faults found
 that way, and rows 18 to 27 are faults found while the budgets of the
@@ -2412,51 +2412,6 @@ they pass at present or not, and a failing case stays listed as a miss.
      - Self-test: ``checker_accepts_flush_line_done_in_flight``, whose
        log is also what a device that ignores the flush would give.
        Top level: ``flush_open_line``.
-   * - 148
-     - A slow board controller starves the firmware of register accesses
-     - The CPU was granted only while ``qspi_cs_n`` was high. A board
-       controller that reads ``RX_CRC_ERRORS`` over and over at 1 MHz, 24
-       us a read with 80 ns between reads, left it one access per read.
-       The firmware needs about 20 (``LINK_HOLD``, 17 ``LANE_STATUS``
-       words and the release) before it releases a training, so after an
-       ASIC reset TRAIN timed out after 218 us and the link was still not
-       up 1 ms later.
-     - high
-     - The CPU is granted while the QSPI transaction has had its access or
-       is at least eight ``qspi_sck`` edges from it. The longest CPU
-       access, a bridge time-out with the return of the handshake, leaves
-       the bridge within 29 cycles, before the earliest QSPI request can
-       use it. A QSPI access never waits for the CPU, and a read has its
-       data 6 cycles before the end of its dummy clocks (Specification,
-       Control CPU, Register bus). This replaces the fix of row 63.
-     - Top level: ``cpu_share_slow_qspi``, ``cpu_between_qspi``,
-       ``bus_write_meeting``, ``firmware_bring_up`` and
-       ``firmware_recovery``. Unit: ``ctrl_block_tb``, which fails with
-       the rule of ``qspi_cs_n`` alone and with a grant that ignores the
-       port, and ``tb_bus``.
-   * - 153
-     - The word clock of the bank 2 transmit registers is not bounded
-       against their edge clock
-     - The 8 data ODDRX2F of bank 2 took ECLK from an ECLKSYNCB of bank 2
-       and SCLK from the CLKDIVF of bank 3, which ran from another
-       ECLKSYNCB. The three transmit ECLKSYNCB took ``STOP`` from one
-       fabric register over routes bounded only by the 13.3 ns of the
-       crossing table, so bank 2 could restart up to three edge clock
-       periods from the divider, and no check or report measured the
-       SCLK to ECLK relation of those registers. Outside the window of
-       the ODDRX2F, 8 of the 18 lanes send shifted or corrupt words and
-       the link does not train.
-     - high
-     - The ECLKSYNCB of bank 3 that drives the CLKDIVF now drives ECLK0 of
-       bank 2 as well, so all 19 data and frame registers and the divider
-       share one edge clock and one restart (Specification, Edge and word
-       clocks). The I/O check fails any IDDRX2F or ODDRX2F with data whose
-       edge clock does not come from the ECLKSYNCB of its divider.
-     - Runs: the I/O check of ``make pnr`` on every seed. On the routed
-       seeds 1 to 4 of 068b513 it fails the 8 lanes of bank 2, and on
-       seeds 1 to 4 of 9995d9c it passes (``runs/pnr_s8_9995d9c.rst``).
-       Unit: ``tb_tx_link``, whose ECLKSYNCB and CLKDIVF are behavioural
-       models and do not show skew.
    * - 147
      - A tracking probe raises a replay request after a burst of good
        training frames
@@ -2487,6 +2442,28 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``probe_burst_no_replay``, whose receive replay tag advanced 56
        times on the design of 068b513 and never with the receive link RTL
        of 0a249dd (``make -C tb verilator``).
+   * - 148
+     - A slow board controller starves the firmware of register accesses
+     - The CPU was granted only while ``qspi_cs_n`` was high. A board
+       controller that reads ``RX_CRC_ERRORS`` over and over at 1 MHz, 24
+       us a read with 80 ns between reads, left it one access per read.
+       The firmware needs about 20 (``LINK_HOLD``, 17 ``LANE_STATUS``
+       words and the release) before it releases a training, so after an
+       ASIC reset TRAIN timed out after 218 us and the link was still not
+       up 1 ms later.
+     - high
+     - The CPU is granted while the QSPI transaction has had its access or
+       is at least eight ``qspi_sck`` edges from it. The longest CPU
+       access, a bridge time-out with the return of the handshake, leaves
+       the bridge within 29 cycles, before the earliest QSPI request can
+       use it. A QSPI access never waits for the CPU, and a read has its
+       data 6 cycles before the end of its dummy clocks (Specification,
+       Control CPU, Register bus). This replaces the fix of row 63.
+     - Top level: ``cpu_share_slow_qspi``, ``cpu_between_qspi``,
+       ``bus_write_meeting``, ``firmware_bring_up`` and
+       ``firmware_recovery``. Unit: ``ctrl_block_tb``, which fails with
+       the rule of ``qspi_cs_n`` alone and with a grant that ignores the
+       port, and ``tb_bus``.
    * - 149
      - A loss of PLL lock takes the receive credit pins low
      - Both receive credit pins stand high on a quiet link with 9 frame
@@ -2526,6 +2503,36 @@ they pass at present or not, and a failing case stays listed as a miss.
        that of 40a73f1. Unit: the resend log check of ``tb_tx_link``,
        which fails on the link of 068b513, with planted faults
        ``logstart`` and ``ackhold``.
+   * - 151
+     - Two queues whose records alternate one by one stay below 50 M
+       records/s
+     - Queues a and a + 1,024, each line's last record three places late,
+       alternate record by record, so that every frame completes a line of
+       both queues and their two store-outs reach the command FIFO
+       together. Records were held while the FIFO held 2 commands, so the
+       record stream stopped behind every such pair. The unit testbench
+       takes 1.374 cycles a record on that pattern at 068b513, against
+       1.25 derived, and ``rate_two_queues_alternate`` runs at 48.59 M
+       records/s.
+     - high
+     - The command count of the issue bounds adds the command of S5 and
+       the push register, so 6 issued operations are not yet counted.
+       Records are held at 6 commands and engine operations at 12, the
+       highest bounds that the 17 places allow. Records are still held
+       from 2 commands when the two newest commands other than far
+       inserts belong to one queue, or from 3 when the newest and the
+       third newest do, because the reversed groups of four lines
+       otherwise run 8 lines ahead of their open line, take the far path
+       and defer about 200 records (1.49 cycles a record). The pattern
+       now takes 1.248 cycles a record, and ``rate_two_queues_alternate``
+       runs at 51.15 M records/s with a worst line latency of 1,200.7 ns
+       (32817b4).
+     - Unit: ``tb_coalescer`` two queues in turn record by record (limit
+       1.30), no far insert or deferred record in any rate pattern, the
+       command FIFO overflow check, the check that records alone stay
+       below the engine bound, and the planted faults ``record_bound_8``,
+       ``no_queue_repeat_hold`` and ``records_past_fifo``. Top level:
+       ``rate_two_queues_alternate`` (full-length).
    * - 152
      - Records that drain a full reorder store complete their lines one
        refill apart after the ASIC has collected credits on a quiet link
@@ -2558,33 +2565,26 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``coal_cex_inorder_takes_entry`` then fails with 1 frame credit
        against 6.
      - Top level: ``drain_full_store``.
-   * - 151
-     - Two queues whose records alternate one by one stay below 50 M
-       records/s
-     - Queues a and a + 1,024, each line's last record three places late,
-       alternate record by record, so that every frame completes a line of
-       both queues and their two store-outs reach the command FIFO
-       together. Records were held while the FIFO held 2 commands, so the
-       record stream stopped behind every such pair. The unit testbench
-       takes 1.374 cycles a record on that pattern at 068b513, against
-       1.25 derived, and ``rate_two_queues_alternate`` runs at 48.59 M
-       records/s.
+   * - 153
+     - The word clock of the bank 2 transmit registers is not bounded
+       against their edge clock
+     - The 8 data ODDRX2F of bank 2 took ECLK from an ECLKSYNCB of bank 2
+       and SCLK from the CLKDIVF of bank 3, which ran from another
+       ECLKSYNCB. The three transmit ECLKSYNCB took ``STOP`` from one
+       fabric register over routes bounded only by the 13.3 ns of the
+       crossing table, so bank 2 could restart up to three edge clock
+       periods from the divider, and no check or report measured the
+       SCLK to ECLK relation of those registers. Outside the window of
+       the ODDRX2F, 8 of the 18 lanes send shifted or corrupt words and
+       the link does not train.
      - high
-     - The command count of the issue bounds adds the command of S5 and
-       the push register, so 6 issued operations are not yet counted.
-       Records are held at 6 commands and engine operations at 12, the
-       highest bounds that the 17 places allow. Records are still held
-       from 2 commands when the two newest commands other than far
-       inserts belong to one queue, or from 3 when the newest and the
-       third newest do, because the reversed groups of four lines
-       otherwise run 8 lines ahead of their open line, take the far path
-       and defer about 200 records (1.49 cycles a record). The pattern
-       now takes 1.248 cycles a record, and ``rate_two_queues_alternate``
-       runs at 51.15 M records/s with a worst line latency of 1,200.7 ns
-       (32817b4).
-     - Unit: ``tb_coalescer`` two queues in turn record by record (limit
-       1.30), no far insert or deferred record in any rate pattern, the
-       command FIFO overflow check, the check that records alone stay
-       below the engine bound, and the planted faults ``record_bound_8``,
-       ``no_queue_repeat_hold`` and ``records_past_fifo``. Top level:
-       ``rate_two_queues_alternate`` (full-length).
+     - The ECLKSYNCB of bank 3 that drives the CLKDIVF now drives ECLK0 of
+       bank 2 as well, so all 19 data and frame registers and the divider
+       share one edge clock and one restart (Specification, Edge and word
+       clocks). The I/O check fails any IDDRX2F or ODDRX2F with data whose
+       edge clock does not come from the ECLKSYNCB of its divider.
+     - Runs: the I/O check of ``make pnr`` on every seed. On the routed
+       seeds 1 to 4 of 068b513 it fails the 8 lanes of bank 2, and on
+       seeds 1 to 4 of 9995d9c it passes (``runs/pnr_s8_9995d9c.rst``).
+       Unit: ``tb_tx_link``, whose ECLKSYNCB and CLKDIVF are behavioural
+       models and do not show skew.

@@ -1,5 +1,5 @@
 Run records
-====
+===========
 Each record keeps the tool figures and a short note of one run that decided
 something, failed runs included, with the fix that followed. The picture of
 a placement is drawn from nextpnr's ``--placed-svg`` output by
