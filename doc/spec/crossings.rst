@@ -12,9 +12,11 @@
      - ``core_clk``
      - published and general frame counts of the receive FIFO
      - Gray
-     - ``rx.frame.published*``, ``rx.frame.general_gray*``
+     - ``rx.frame.published*``, ``rx.frame.general*``
      - ``rx_sync_bit``
-     - source period, 8 ns
+     - source period, 8 ns. The top bit of a Gray count equals that of its
+       binary count, so synthesis can keep one register for both under
+       either name.
    * - ``core_clk``
      - ``rx_clk``
      - read frame count of the receive FIFO
