@@ -593,12 +593,22 @@ class Checker:
     def replay_windows(self):
         windows = []
         start = None
-        for _, words in self.run.of("HBREPLAY"):
-            edge = words[2]
-            if edge == "start":
-                start = int(words[1]) if start is None else start
+        for number, words in self.run.of("HBREPLAY", "HBGAP", "HBRESET"):
+            if words[0] == "HBRESET":
+                farthest = 0
+            elif words[0] == "HBGAP":
+                if start is not None:
+                    farthest = max(farthest, (int(words[2]) - first) % 512)
+            elif words[2] == "start":
+                if start is None:
+                    start = int(words[1])
+                    first = int(words[3]) % 512
+                    farthest = 0
             elif start is not None:
-                windows.append((start, int(words[1])))
+                end = int(words[1])
+                if farthest:
+                    end = self.resend_caught_up(number, end, (first + farthest) % 512)
+                windows.append((start, end))
                 start = None
         if start is not None:
             windows.append((start, 1 << 62))
@@ -615,6 +625,22 @@ class Checker:
         if down is not None:
             windows.append((down, 1 << 62))
         return windows
+
+    # The bridge ends a replay when it takes the rejected frame again, but the
+    # frames that followed it on the wire are resent after it, and new frames
+    # wait until the resend has caught up. Close the window when the last
+    # frame that reached the bridge before the resend starts again at the
+    # pins, at the retrain window if the link goes down first, or never if
+    # the frame does not arrive.
+    def resend_caught_up(self, after, end, last):
+        for number, words in self.run.of("LINE", "WB", "INT", "HBSTATE", "HBRESET"):
+            if number <= after:
+                continue
+            if words[0] in ("HBSTATE", "HBRESET"):
+                return max(end, int(words[1]))
+            if int(words[2]) == last:
+                return max(end, int(words[1]))
+        return 1 << 62
 
     @staticmethod
     def in_windows(time, start, windows):

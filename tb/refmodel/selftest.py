@@ -353,6 +353,58 @@ for name, case, function in faults:
     report("checker_catches_%s" % name, not good, failures[0] if failures else "not caught")
 
 
+# A replay lasts until the frames that followed the rejected one on the
+# wire have been resent. A line whose record arrives during that resend may
+# leave late, and one whose record arrives after it may not.
+
+
+def replay_log(expect, lines, caught_up_late):
+    out = list(lines)
+    frames = [i for i, line in enumerate(out) if line.split()[0] in ("LINE", "WB", "INT")]
+    for number, i in enumerate(frames):
+        words = out[i].split()
+        words[2] = str(number % 512)
+        out[i] = " ".join(words)
+
+    # Take the record time of the tenth line from a clean check
+    with tempfile.NamedTemporaryFile("w", suffix=".log", delete=False) as handle:
+        handle.write("\n".join(out) + "\n")
+    checker = Checker(expect, Run(handle.name))
+    checker.check()
+    os.unlink(handle.name)
+    late = [i for i in frames if out[i].startswith("LINE")][9]
+    record = [int(out[late].split()[1]) + 68000 - latency
+              for latency, _, _, number in checker.latencies if number == late + 1][0]
+    position = frames.index(late)
+    rejected, resent, last = frames[position - 3], frames[position - 2], frames[position - 1]
+
+    # Reject frame n - 3, resend it, then n - 2 and n - 1, then send line n late
+    words = out[last].split()
+    caught_up = record + 200000 if caught_up_late else int(words[1])
+    words[1] = str(caught_up)
+    out[last] = " ".join(words)
+    words = out[late].split()
+    words[1] = str(record + 2500000)
+    out[late] = " ".join(words)
+    begin = min(caught_up, record) - 400000
+    marks = ["HBREPLAY %d start %d" % (begin, position - 3),
+             "HBGAP %d %d %d" % (begin + 20000, position - 2, position - 3),
+             "HBGAP %d %d %d" % (begin + 40000, position - 1, position - 3),
+             "HBRESEND %d %d" % (begin + 60000, position - 3)]
+    out.insert(resent, "HBREPLAY %d end %d" % (begin + 100000, position - 2))
+    for mark in reversed(marks):
+        out.insert(rejected, mark)
+    return out
+
+
+expect, lines = logs["in_order"]
+good, failures = run_checker(expect, replay_log(expect, lines, True))
+report("checker_excuses_line_behind_resend", good, "; ".join(failures[:2]))
+good, failures = run_checker(expect, replay_log(expect, lines, False))
+found = [text for text in failures if "worst line latency" in text]
+report("checker_catches_line_over_2us_after_resend", bool(found), found[0] if found else "; ".join(failures))
+
+
 # A timeout sends the partial open line no sooner than its timeout and
 # within the slack of the scan
 
