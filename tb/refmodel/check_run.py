@@ -613,15 +613,19 @@ class Checker:
         if start is not None:
             windows.append((start, 1 << 62))
 
-        # A transmit retrain resends every unacknowledged frame, like a replay
+        # A transmit retrain resends every unacknowledged frame, like a replay.
+        # The first bring-up has nothing to resend, so it opens no window.
         down = None
+        up = False
         for _, words in self.run.of("HBSTATE", "HBUP"):
             time = int(words[1])
-            if words[0] == "HBSTATE" and down is None and time > 0:
+            if words[0] == "HBSTATE" and down is None and up:
                 down = time
-            elif words[0] == "HBUP" and down is not None:
-                windows.append((down, time + 10000000))
+            elif words[0] == "HBUP":
+                if down is not None:
+                    windows.append((down, time + 10000000))
                 down = None
+                up = True
         if down is not None:
             windows.append((down, 1 << 62))
         return windows

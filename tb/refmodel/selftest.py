@@ -405,6 +405,21 @@ found = [text for text in failures if "worst line latency" in text]
 report("checker_catches_line_over_2us_after_resend", bool(found), found[0] if found else "; ".join(failures))
 
 
+# The first bring-up of the transmit link resends nothing, so a line that
+# leaves late in the 10 us after it is not excused
+
+
+def late_after_bring_up(lines):
+    out = late_line(lines)
+    return ["HBSTATE 100000 train", "HBUP 500000 1"] + out
+
+
+expect, lines = logs["in_order"]
+good, failures = run_checker(expect, late_after_bring_up(lines))
+found = [text for text in failures if "worst line latency" in text]
+report("checker_catches_line_over_2us_after_bring_up", bool(found), found[0] if found else "; ".join(failures))
+
+
 # A timeout sends the partial open line no sooner than its timeout and
 # within the slack of the scan
 
