@@ -1467,8 +1467,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        cached set and decides the record there, without a walk. A far line
        of four queues in turn takes about 40 engine cycles instead of 54,
        whatever the number of queues, and three queues in
-       turn pass at 1,280.1 ns and four at 1,600.1 ns (485fae8, against
-       1,721.3 and 2,233.5 ns at 51b4f87). The table takes one more EBR.
+       turn reached 1,280.1 ns and four 1,600.1 ns on the lines then timed
+       (485fae8, against 1,721.3 and 2,233.5 ns at 51b4f87). The table
+       takes one more EBR. The first far lines of each queue were not
+       timed in those runs. Timed since ab160da, they take 3,509.1 and
+       2,509.4 ns on the design of 73459d2, since their records are granted
+       before the far path is seen busy (Specification, Far path charge),
+       and both cases are listed misses.
      - Top level: ``hole_behind_two_queues``, ``hole_behind_three_queues``
        and ``hole_behind_four_queues``. Unit: ``tb_coalescer`` far records
        of two queues in turn (3.57 cycles per record against a limit of 4),
@@ -1918,7 +1923,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        slow-path access. In the unit case the slow path and the write-back
        of a dropped tail wait 2.0 engine cycles for the reader per completed
        far line of about 40 (0.50 per far record, 33e7600), and
-       ``hole_behind_four_queues`` passes at 1,600.1 ns. Letting the slow
+       ``hole_behind_four_queues`` reached 1,600.1 ns on the lines then
+       timed (row 87). Letting the slow
        path read the link RAM beside a reader job would need every
        slow-path read and write to yield the link port to the reader, and
        the write-back of a completed tail run would still wait for the

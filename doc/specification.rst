@@ -1023,6 +1023,13 @@ records/s and ``latency_worst`` at 1,871.1 ns, as at 51b4f87.
      - 850.0 ns
      - 850.0 ns
 
+In both runs the transmit link of the three- and four-queue cases came up
+late, and the checker did not time lines within 10 us of that, which left
+out the first far lines of each queue. The checker times them since
+ab160da, and on the design of 73459d2 they take 3,509.1 and 2,509.4 ns,
+because their records are granted before the far path is seen busy, so
+the charge never covers them (Known issues of the README).
+
 A charge derived as a bound would have to start at the grant. The engine
 table of Line coalescer, Store engine gives the worst cycles. Any far
 record can miss the cached tail, because the records of another queue or
