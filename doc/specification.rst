@@ -2970,22 +2970,22 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
 .. figure:: spec/floorplan_s8.png
 
    Placement of the committed seed 4 of grade 8 in the release run of
-   d904978 (design of 1805c7d, ``runs/release_d904978.rst``). Each tile
+   3af1598 (``runs/release_3af1598.rst``). Each tile
    has the colour of the unit with the most cells in it, paler where the
    tile holds few cells. Logic regions are outlined in black and EBR
    regions in grey. Drawn by ``make floorplan-png`` from the cells table
    of the routed run.
 
 In the picture the store engine keeps to the left end of the band beside
-its RAMs (80% of its logic cells from X24 to X62), the coalescer pipeline
-spans the middle (X35 to X101) and the output queue the right end (X73 to
-X113). The scheduler has no region and is placed in the right half of the
-band among the output queue (X77 to X111). The control block, the control
+its RAMs (80% of its logic cells from X23 to X62), the coalescer pipeline
+spans the middle (X35 to X104) and the output queue the right end (X73 to
+X112). The scheduler has no region and is placed in the right half of the
+band among the output queue (X78 to X109). The control block, the control
 CPU and the interrupt unit lie above the band, below the QSPI pins. The
 credit logic of the receive link (``rx.credit``) has no region either and
-sits above the band at the right (X71 to X106, Y9 to Y30), far from the
-receive strip. Its flush verdict is the path that missed ``core_clk`` on
-seed 1 of this design (``runs/pnr_s8_1805c7d.rst``).
+sits above the band, far from the receive strip. Its flush verdict is the
+path that missed ``core_clk`` on seed 3 of this design, from X44/Y13 to
+X96/Y19 (``runs/release_3af1598.rst``).
 
 .. list-table:: Regions of the LFE5U-85F (tile coordinates)
    :header-rows: 1
@@ -3049,7 +3049,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at 1805c7d (printed by ``make pnr``)
+.. list-table:: Fill of the regions at 3af1598 (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -3057,8 +3057,8 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 29,711 of 50,160 (59%)
-     - 18,803 of 50,160 (37%)
+     - 29,852 of 50,160 (60%)
+     - 18,844 of 50,160 (38%)
      - none
    * - ``store_ram``
      - none
@@ -3069,24 +3069,24 @@ coalescer below the density that failed.
      - none
      - 97 of 120
    * - ``rx_word``
-     - 4,213 of 8,360 (50%)
-     - 2,507 of 8,360 (30%)
+     - 4,259 of 8,360 (51%)
+     - 2,526 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 793 of 3,960 (20%)
-     - 156 of 3,960 (4%)
+     - 769 of 3,960 (19%)
+     - 140 of 3,960 (4%)
      - none
    * - ``outer_ram``
      - none
      - none
      - 60 of 70
 
-Note that the coalescer is 385 LUTs below its limit of 30,096 at
-1805c7d, and that the LUT count that lands in the band has moved by
+Note that the coalescer is 244 LUTs below its limit of 30,096 at
+3af1598, and that the LUT count that lands in the band has moved by
 several hundred LUTs with changes of a few dozen (review row 114), so a
 change of the coalescer must be checked against the band before it is
 merged. The store engine's RAMs fill 17 of the 18 sites at the left end
-of the coalescer rows. The transmit strip, at 20% of its LUTs, is where
+of the coalescer rows. The transmit strip, at 19% of its LUTs, is where
 the band can widen again.
 
 The band must reach across the die because the coalescer needs 112 EBRs

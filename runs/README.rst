@@ -295,3 +295,9 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
      - two queues in turn record by record reach 51.15 M records/s (48.59
        before), the other rates unchanged, out of context 94.04, 84.45 and
        91.51 MHz on seeds 1 to 3 (88.24, 95.55 and 85.11 before)
+   * - ``release_3af1598.rst``
+     - 3af1598
+     - ``make release`` in a fresh clone, LFE5U-85F-8BG554 seeds 1 to 4
+     - release 1.1: passes with 64 targets met and 14 missed and listed;
+       the committed seed 4 and seeds 1 and 2 meet every clock, seed 3
+       misses core_clk at 74.18 MHz in the credit unit
