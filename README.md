@@ -79,73 +79,90 @@ goes to `build/`.
 
 ## Status
 
-Release 1.0 is commit d904978, at grade 8. Its design is that of 1805c7d:
-the store engine with the bounded far walk (review row 126), the output
-order by age with the store-out wait register (rows 52, 53, 116 and 117),
-and the coalescer band to X115. Every figure below comes from the release
-run of `make release` in a fresh clone of d904978
-(`runs/release_d904978.rst`), unless it names another commit. The short
-cases are not a stage of the release, and their figures come from `make
--C tb` in the fresh-clone `make ci` below. Commits after d904978 change
-documents, run records, the texts of the listed misses and the number of
-planted copies that the unit stage builds at once, and no design, LPF,
-floorplan or test input.
+Release 1.1 is commit 3af1598, at grade 8. Its design is that of release
+1.0 (d904978) with six mends: frames dropped under a tracking probe are
+judged by the lanes that the probe leaves intact (review row 147), the
+CPU shares the register bus inside QSPI transactions while the port is
+quiet (row 148), the receive credit pins take the board reset alone (row
+149), a transmit resend's log entry gives the number where the resend
+starts (row 150), records wait behind the command FIFO of the store engine
+only at 6 commands, or at 2 or 3 while the newest commands are of one
+queue (row 151), and one ECLKSYNCB drives the divider and the edge clock
+of both transmit banks (row 153). Draining a full reorder store (row 152)
+is not mended. Every figure below comes from the release run of `make
+release` in a fresh clone of 3af1598 (`runs/release_3af1598.rst`), unless
+it names another commit. The short cases are not a stage of the release,
+and their figures come from `make -C tb` in the fresh-clone `make ci` of
+3af1598 below. Commits after 3af1598 change documents, run records and the
+listed misses (their figures, and the receive link's `rx_clk` aim, now
+met, taken off the list), and no design, LPF, floorplan or test input.
 
 ### Met
 
 - Full-device place and route at grade 8 (`make pnr-seeds`, router2 with
   timing-driven rip-up, the four seeds side by side): the committed seed
-  4 and seeds 2 and 3 meet every clock, hold too, with `core_clk` at
-  80.59, 75.11 and 75.42 MHz against 75, `rx_clk` 138.56 to 151.38 against
-  125, `tx_clk` 170.42 to 202.88 against 125, `ctrl_clk` 69.56 to
-  72.66 and `hb_stat_clk` 154.66 to 173.49 against 50. Every routed
+  4 and seeds 1 and 2 meet every clock, hold too, with `core_clk` at
+  77.35, 75.57 and 78.46 MHz against 75, `rx_clk` 128.19 to 157.95
+  against 125, `tx_clk` 175.72 to 193.12 against 125, `ctrl_clk` 70.86
+  to 73.59 and `hb_stat_clk` 147.49 to 161.92 against 50. Every routed
   clock crossing of the four seeds matches its row of the Specification's
-  crossing table and meets that row's own bound (least margin 0.72
-  ns), and the I/O check passes the routed pads, edge clocks and banks
-  against the LPF and the budgets of the Specification on every seed.
-  Seed 1 misses `core_clk` at 73.92 MHz (Known issues), and the committed
-  seed moved from 1 to 4 on this design (`runs/pnr_s8_1805c7d.rst`).
-  `make bit` packs seed 4 into 1,469,452 bytes.
-- Full-length runs (`make -C tb full`): `rate_one_queue` 51.79,
-  `rate_last_late` 51.22, `rate_reversed` 51.25 and
-  `rate_last_late_two_queues` 51.22 M records/s against 50,
-  `latency_worst` 1,871.1 ns against 2 us, recovery after an ASIC reset with
-  the firmware in the loop 76.86 us against 1 ms, 512 queues timing out at
-  once under traffic, each flushed within its bound (543.76 us past the
-  timeout against 783.7), and `teardown_stored_lines_at_rate`. The four
-  random seeds of 1 ms each and the spread and teardown rate runs miss
-  (Known issues).
-- Line coverage of the short cases: 95.2% of 5,350 RTL lines against 90% (`make -C tb coverage`).
+  crossing table and meets that row's own bound (least margin 0.95 ns),
+  and the I/O check passes the routed pads, edge clocks and banks against
+  the LPF and the budgets of the Specification on every seed. It also
+  finds every DDR register that carries data (19 transmit, 17 receive) on
+  the ECLKSYNCB that drives its own word clock divider, so the bank 2
+  transmit lanes share the edge clock and the restart of the divider in
+  bank 3. Seed 3 misses `core_clk` at 74.18 MHz (Known issues). `make
+  bit` packs seed 4 into 1,472,878 bytes.
+- Full-length runs (`make -C tb full`): `rate_one_queue` 51.84,
+  `rate_last_late` 51.22, `rate_reversed` 51.25,
+  `rate_last_late_two_queues` 51.22 and `rate_two_queues_alternate` (two
+  queues in turn record by record) 51.12 M records/s against 50,
+  `latency_worst` 1,867.1 ns against 2 us, recovery after an ASIC reset
+  with the firmware in the loop 77.43 us against 1 ms, 512 queues timing
+  out at once under traffic, each flushed within its bound (540.67 us past
+  the timeout against 783.7), and `teardown_stored_lines_at_rate`. The
+  four random seeds of 1 ms each, `rate_reversed_three` and the spread and
+  teardown rate runs miss (Known issues).
+- Line coverage of the short cases: 95.5% of 5,388 RTL lines against 90%
+  (`make -C tb coverage`).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
   and `one_queue_in_order` pass on the synthesized netlist with the
   firmware loaded (`make -C tb netlist`). The four-state Icarus runs of
   `one_queue_in_order`, `credit_restart` and `teardown_partial` show no
   unknown value on any control output after reset.
 - Both Murphi models pass within five minutes a run (`make model`): the
-  coalescer model in five scenarios, among them the far tail table of the
-  store engine with its cached and parked tails (9,179,986, 5,873,288, 5,441,650, 4,846,314 and 248,637 states in 68, 40, 34, 38 and 2 s), and the link
-  model (2,603,996 states in 73 s).
+  coalescer model in five scenarios (9,179,986, 5,873,288, 5,441,650,
+  4,846,314 and 248,637 states in 74, 47, 41, 44 and 2 s), and the link
+  model (2,603,996 states in 84 s).
 - Out of context at grade 8 (`make ooc`, aimed a third above each clock),
-  every unit meets its aim except the coalescer and the receive link's
-  `rx_clk`: store engine 105.97 MHz, write scheduler 147.36, interrupt unit
-  161.89, control CPU 94.80 on `ctrl_clk`, control block 106.26 on
-  `core_clk`, transmit link 136.63 on `core_clk` and 204.29 on its edge
-  clock, receive link 113.80 on `core_clk`.
+  every unit meets its aim except the coalescer: store engine 105.97 MHz,
+  write scheduler 147.36, interrupt unit 161.89, control CPU 94.80 on
+  `ctrl_clk`, control block 107.50 on `core_clk` and 142.01 on
+  `ctrl_clk`, transmit link 140.11 on `core_clk` and 208.81 on its edge
+  clock, receive link 115.23 on `core_clk` and 170.15 on `rx_clk`.
 - The register flush of one queue (`Q_CONTROL[9]`) is built and tested
   (`flush_open_line`, `timeout_meets_flush` and the flushes of the random
   traffic), and the device closes at grade 8 with it.
 - Pin plan: 61 of 61 ports placed with their I/O standards, no violation
   of the check against the Trellis database (`make pins`).
-- `make ci` in a fresh clone with an empty HOME at 2a14967, the design
-  of the release: all 11 stages passed in 16 minutes 6 seconds, package
-  install included (27 minutes at 23fa8fe, with planted copies of the
-  coalescer built two at a time and grade 7 runs sharing the machine).
-  The top-level testbench passes 102 of its 110 checks, and the 8
-  failures are listed misses whose first failure is their line latency
-  (Known issues). `make mutants` catches all 10 planted
-  faults of `tests/mutants.tsv`, and the unit testbenches catch their own
-  planted faults (34 in the coalescer and store engine, 14 in the receive
-  link, 23 in the transmit link and scheduler).
+- The cases of the six mends pass: `probe_burst_no_replay` (bursts of
+  good training frames under probes of late edges raise no replay
+  request), `cpu_share_slow_qspi` (the link is back 67 us after an ASIC
+  reset under back-to-back QSPI reads at 1 MHz, 67.04 us in `make ci`), `credit_pins_pll_loss`,
+  `log_replay_start`, `rate_two_queues_alternate` and the I/O check of
+  every seed. Each failed on the design of 068b513, the I/O check on the
+  routes of its release run.
+- `make ci` in a fresh clone with an empty HOME at 3af1598: all 11 stages
+  passed in 26 minutes 15 seconds, package install included, above the
+  aim of about 20 minutes. The planted faults of `make mutants` run last
+  and alone, for 5 minutes of that. The top-level testbench
+  passes 104 of its 115 checks, and the 11 failures are listed
+  misses whose first failure is their line latency (Known issues). `make
+  mutants` catches all 10 planted faults of `tests/mutants.tsv`, and the
+  unit testbenches catch their own planted faults (36 in the coalescer
+  and store engine, 18 in the receive link, 25 in the transmit link and
+  scheduler).
 
 ### Known issues
 
@@ -156,38 +173,70 @@ miss only while its first failure is a figure bound.
 
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
-| Grade 8 seed 1 misses `core_clk` | 73.92 MHz (the committed seed 4 and seeds 2 and 3 meet) | the flush verdict of the credit unit, 13 logic levels with 10.95 of 13.64 ns in routing, since the credit unit has no region and spreads above the band (`runs/pnr_s8_1805c7d.rst`); the same verdict missed seed 4 of 157ed6f, and at 3018b7f seed 3 missed in the S5 forwarding. A region for the credit unit or a third step of the verdict was not tried |
-| Line latency with far lists (review row 121) | `far_record_ahead` 4,565.5 ns, random seeds 1 to 4 3,459.4, 4,076.2, 4,046.1 and 4,088.1 ns, `random_short_seed_5` 3,644.4 ns, `random_replay_timer_seed_2` 3,660.1 ns, `coal_cex_deferral_full_back_to_back` 3,549.2 ns against 2 us | every advance of a queue with a far list sends a refill and defers the queue's records until it lands, and the grant rule does not charge that time; at 3018b7f every line over 2 us of the random seeds but four completed while some queue held a far list, and the same mix without far lists passes (`random_short_near_seed_9`). Far lists also start under traffic that stays inside the window, because the open line stays at every complete line that waits for its gather or store-out. At full rate it then falls behind, so records of one queue only two lines out of ring order arrive as far records and their lines come under this miss. The records that follow a late record ahead of a long run of written lines wait for the refill that jumps the run. A trial that skipped refills the new window cannot use passed `far_record_ahead` at 1,289.4 ns but lost lines to the stale check of row 141, and was not built |
+| Grade 8 seed 3 misses `core_clk` | 74.18 MHz (the committed seed 4 and seeds 1 and 2 meet) | the flush verdict of the credit unit, 13 logic levels with 10.88 of 13.54 ns in routing and one net over 52 tiles, since the credit unit has no region and spreads across the band; the same verdict missed seed 1 of release 1.0 (73.92 MHz). A region for the credit unit or a third step of the verdict was not tried |
+| Draining a full reorder store (review row 152) | `drain_full_store` 11,493.4 ns against 2 us | one queue holds three records in each of 400 lines until the store is full, the ASIC collects six frame credits on the quiet link, and the records that complete those lines then arrive together; each advance of a queue with a far list sends a refill and defers its records until it lands, so the lines leave about 490 ns apart, and the store engine's one link RAM port needs about 2.9 us for 24 such lines in any case. A refill hold limited to the lines that the refill brings in, with re-issue from the deferral buffer, reached 5,013.2 ns (b9287ca), and keeping the far path busy on a quiet link 1,959.5 ns (b0ad184), but that changes the quiet-link credits of the Interface and fails `coal_cex_inorder_takes_entry`; neither was merged |
+| Line latency with far lists (review row 121) | `far_record_ahead` 4,565.4 ns, random seeds 1 to 4 3,477.4, 4,108.6, 4,031.4 and 4,071.4 ns, `rate_reversed_three` 3,328.7 ns (and 47.67 M records/s), `random_short_seed_5` 3,574.0 ns, `random_replay_timer_seed_2` 3,660.3 ns, `coal_cex_deferral_full_back_to_back` 3,413.1 ns against 2 us | every advance of a queue with a far list sends a refill and defers the queue's records until it lands, and the grant rule does not charge that time; at 3018b7f every line over 2 us of the random seeds but four completed while some queue held a far list, and the same mix without far lists passes (`random_short_near_seed_9`). Far lists also start under traffic that stays inside the window, because the open line stays at every complete line that waits for its gather or store-out. At full rate it then falls behind, so records of one queue only two lines out of ring order arrive as far records and their lines come under this miss (`rate_reversed_three`, groups of three lines sent last line first). The records that follow a late record ahead of a long run of written lines wait for the refill that jumps the run. A trial that skipped refills the new window cannot use passed `far_record_ahead` at 1,289.4 ns but lost lines to the stale check of row 141, and was not built |
+| First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
-| Far walks (review rows 136 to 138) | `far_walk_refill` 54,877.2 ns, `far_walk_own_line` 111,672.2 ns, `far_walk_two_queues` 27,843.9 ns | a far insert that walks its list now gives way to the commands of other queues (`far_insert_before_tail` passes at 1,642.7 ns against 54,241.3 at 8b1ba63), but a refill of the walking queue stops the deferral buffer, the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
-| `store_out_two_places` misses 2 us (review row 116) | 2,121.2 ns | the place of one queue waits beside the output queue for its store-out, the place of a second then stands at the head without its image, and the lines behind it wait, since only one place waits beside the queue; `store_out_order` and `gather_behind_eight` pass since the output order by age |
-| `rate_spread` below 50 M records/s | 32.98 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. Round robins over 16 and 32 queues in ring order also stay below 50 M records/s. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full |
-| `rate_spread_random` below 50 M records/s | 44.0 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
-| Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.64 and `teardown_one_three_slot_line` 8.64 M records/s of another queue during the teardown | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
-| Coalescer out of context below its 100 MHz aim | 88.24 MHz (103.35 at e005730) | the output queue's slot compare after an EBR, the store engine's far decision and the S5 forwarding; a register after that EBR cost rate and band room (review row 114). The full device meets 75 MHz on three seeds |
-| Receive link `rx_clk` out of context | 166.47 MHz against the 167 MHz aim (169.06 at 6a9adb3, same RTL) | the training engine's status write path; the full device meets 125 MHz on every seed |
-| Resources over the estimate | 49,423 LUT sites and 176 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,284 LUT sites against 19,500 and 116 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
-| Grade 7 not closed | at 3018b7f seed 2 met every clock (`core_clk` 75.67 MHz), seeds 1, 3 and 4 missed at 73.81, 73.80 and 74.72 (`runs/pnr_s7_3018b7f.rst`); on the release design, `make pnr-seeds SPEED=7` was stopped after 30 minutes with all four seeds routed but still in timing-driven rip-up (over 1,000 iterations, 18 to 104 arcs failing) | the coalescer pipeline (S5 forwarding), the store engine and the credit unit's room look-up |
+| Far walks (review rows 136 to 138) | `far_walk_refill` 54,877.4 ns, `far_walk_own_line` 111,672.4 ns, `far_walk_two_queues` 27,844.0 ns | a far insert that walks its list now gives way to the commands of other queues (`far_insert_before_tail` passes), but a refill of the walking queue stops the deferral buffer, the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
+| `store_out_two_places` misses 2 us (review row 116) | 2,118.0 ns | the place of one queue waits beside the output queue for its store-out, the place of a second then stands at the head without its image, and the lines behind it wait, since only one place waits beside the queue; `store_out_order` and `gather_behind_eight` pass since the output order by age |
+| Spread traffic below 50 M records/s | `rate_spread` 32.99 and `rate_spread_16` 49.3 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. A round robin over 16 queues in ring order (`rate_spread_16`), and one over 32 at 45.15 M records/s (068b513, a case not committed), also stay below 50. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full (98% busy over 16 queues) |
+| `rate_spread_random` below 50 M records/s | 43.94 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
+| Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.59 and `teardown_one_three_slot_line` 8.65 M records/s of another queue during the teardown | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
+| Coalescer out of context below its 100 MHz aim | 94.73 MHz (103.35 at e005730) | the far head RAM of the store engine into the link RAM address on seed 1; on other seeds the output queue's slot compare after an EBR and the S5 forwarding; a register after that EBR cost rate and band room (review row 114). The full device meets 75 MHz on three seeds |
+| Resources over the estimate | 49,547 LUT sites and 176 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,306 LUT sites against 19,500 and 116 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
+| Grade 7 not closed | not run on this design; at 3018b7f seed 2 met every clock (`core_clk` 75.67 MHz), seeds 1, 3 and 4 missed at 73.81, 73.80 and 74.72 (`runs/pnr_s7_3018b7f.rst`); on the design of release 1.0, `make pnr-seeds SPEED=7` was stopped after 30 minutes with all four seeds routed but still in timing-driven rip-up | the coalescer pipeline (S5 forwarding), the store engine and the credit unit's room look-up |
 | Writeback bound | 870 us with interrupts and 410 us without (39ef59f) | the quiet wait of review row 106 lets a writeback follow a single line only after 12 cycles; 661 and 311 us before |
 | Flush check weaker while records arrive (review row 146) | 4 of 23 flushes of random seed 3 | the testbench cannot tell when the device takes the `Q_CONTROL` write, so a flush may pass on an empty open line of some moment between the request and the poll |
-| Other open review rows | rows 27, 50, 58, 87, 100, 101 and 140 | see `doc/design_review.rst`; rows 46, 56 and 57 have no fix possible |
+| Other open review rows | rows 27, 50, 58, 100, 101 and 140 | see `doc/design_review.rst`; rows 46, 56 and 57 have no fix possible |
 | Assumed device figure | DELAYF tap 25 ps | not confirmed from the device documentation; training passes at 15 to 33 ps in the unit testbench |
+
+Weaknesses found and not mended, none of which a case of this release
+shows:
+
+- A data frame whose slot 0 is not valid and whose four slots carry the
+  training pattern passes as a training frame while the frame lane itself
+  is probed, since the Interface does not say what an invalid slot holds
+  (Specification, Tracking).
+- The edge clock check of the I/O check proves the structure, not the
+  skew: the timing model gives the edge clock trees fixed delays. Bank 2
+  reaches the ECLKSYNCB of bank 3 through the neighbour edge clock input
+  that the Trellis database describes. A search of the public
+  documentation did not find it in the ECP5 High-Speed I/O technical
+  note. ECLK0 of both banks depends on nextpnr-ecp5 handing out edge
+  clocks in name order (packing fails loudly otherwise).
+- A board controller that stops `qspi_sck` inside a transaction, before
+  the port's access, holds the CPU off the register bus until the clock
+  runs again.
+- A status word that arrives while a resend waits for the frame in
+  progress acknowledges nothing, so a few acknowledged frames can be sent
+  again as duplicates.
+- The `0x09` entry of a replay timer whose expiry meets an
+  acknowledgement is checked only in the transmit link's unit testbench;
+  the top-level models cannot time that cycle.
+- The same-queue hold of the command FIFO compares the three newest
+  commands, so two commands of one queue three or more apart let its
+  records run on until 6 commands.
+- The checker still excuses lines for a fixed 10 us after a transmit
+  retrain or a link drop, where the resend it covers may end sooner.
 
 The full lists of covered and uncovered review findings are in
 `doc/design_review.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d904978 of this repository, for the LFE5U-85F-8BG554
+Release 1.1 is commit 3af1598 of this repository, for the LFE5U-85F-8BG554
 (grade 8). It was checked by `make release` from a fresh clone
-(`runs/release_d904978.rst`), which passed with every miss listed.
+(`runs/release_3af1598.rst`), which passed with every miss listed.
+Release 1.0 (d904978, `runs/release_d904978.rst`) is the design before the
+six mends of Status.
 
 ### Rebuilding the bitstream and firmware
 
 On Debian 13 with the tools named under Build and test on the PATH, from
 a clean checkout:
 
-    git clone <repository> ebony-cqe && cd ebony-cqe && git checkout d904978
+    git clone <repository> ebony-cqe && cd ebony-cqe && git checkout 3af1598
     make bit
 
 `make bit` builds the firmware first (`make fw`, into
