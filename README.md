@@ -148,17 +148,20 @@ met, taken off the list), and no design, LPF, floorplan or test input.
   of the check against the Trellis database (`make pins`).
 - The cases of the six mends pass: `probe_burst_no_replay` (bursts of
   good training frames under probes of late edges raise no replay
-  request), `cpu_share_slow_qspi` (the link is back 67 us after an ASIC
-  reset under back-to-back QSPI reads at 1 MHz, 67.04 us in `make ci`), `credit_pins_pll_loss`,
-  `log_replay_start`, `rate_two_queues_alternate` and the I/O check of
-  every seed. Each failed on the design of 068b513, the I/O check on the
-  routes of its release run.
+  request), `cpu_share_slow_qspi` (the link is back 67.04 us after an
+  ASIC reset under back-to-back QSPI reads at 1 MHz),
+  `credit_pins_pll_loss`, `log_replay_start`, `rate_two_queues_alternate`
+  and the I/O check of every seed. Each failed on the design of 068b513,
+  the I/O check on the routes of its release run. `log_replay_start`
+  passes its line latency since the checker's replay window lasts until
+  the resend has caught up (ab160da), which the Interface's rule on
+  resends requires.
 - `make ci` in a fresh clone with an empty HOME at 3af1598: all 11 stages
   passed in 26 minutes 15 seconds, package install included, above the
   aim of about 20 minutes. The planted faults of `make mutants` run last
-  and alone, for 5 minutes of that. The top-level testbench
-  passes 104 of its 115 checks, and the 11 failures are listed
-  misses whose first failure is their line latency (Known issues). `make
+  and alone, for 5 minutes of that. The top-level testbench passes 104
+  of its 115 checks, and the 11 failures are listed misses whose first
+  failure is their line latency (Known issues). `make
   mutants` catches all 10 planted faults of `tests/mutants.tsv`, and the
   unit testbenches catch their own planted faults (36 in the coalescer
   and store engine, 18 in the receive link, 25 in the transmit link and
