@@ -71,7 +71,9 @@ Row 153 was found by tracing the edge and word clocks of the transmit
 registers in the routed design against the clock plan.
 Row 147 was found by sending whole training bursts at the device pins
 and printing the framer's verdicts on the frames dropped under each probe.
-Row 152 was found by the case written for it.
+Rows 148 to 152 were found by cases at the device pins, with the models
+of the ASIC, the host bridge and the board controller, each now a case of
+the testbench.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -1085,14 +1087,14 @@ they pass at present or not, and a failing case stays listed as a miss.
        it waits those 380 ns, and with its own read of about 400 ns it
        misses the 640 ns of dummy clocks.
      - high
-     - The CPU is granted the bus only while ``qspi_cs_n`` is high. Its
-       access then ends before a QSPI read can ask (Specification, Control
-       CPU, Register bus).
+     - The CPU is granted the bus only while the QSPI port is quiet, at
+       least eight ``qspi_sck`` edges before its access or after it, so a
+       CPU access ends before a QSPI read can ask (row 148; Specification,
+       Control CPU, Register bus).
      - Top level: ``bus_write_meeting``, and every case reads its
        registers over QSPI with the firmware running. Unit:
-       ``tb_bus`` in ``tb/unit/cpu``, no CPU grant inside a QSPI
-       transaction, with the planted fault of a grant that ignores
-       ``qspi_cs_n``.
+       ``ctrl_block_tb``, which fails with a grant that ignores the port,
+       and ``tb_bus`` in ``tb/unit/cpu``.
    * - 64
      - A CPU reset during a granted CPU access hands its acknowledge to the
        next access
