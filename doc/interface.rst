@@ -276,9 +276,9 @@ ASIC sends PRBS-7 (x^7 + x^6 + 1, seed ``1111111``) on all 17 lanes, the
 same bit on every lane in the same UI at its pins. While the state is
 ALIGN it sends idle frames. While the state is UP it sends data and idle
 frames, and every ``TRAIN_INTERVAL`` frames a burst of ``TRAIN_BURST``
-training frames. The data lanes of a training frame carry the first 32 bits
-of PRBS-7 from the seed above, bit 0 in UI 0. The Specification derives both
-burst figures.
+training frames. The data lanes of a training frame carry ``0x8A18207F``,
+the first 32 bits of PRBS-7 beginning with the seed's own seven ones, bit 0
+in UI 0. The Specification derives both burst figures.
 
 Link states
 ~~~~~~~~~~~
