@@ -20,9 +20,10 @@ FIRMWARE := build/fw/firmware.hex
 .PHONY: ci fw lint tb ctrl-tb cpu-tb intr-tb units unit-core unit-rx unit-tx pins pins-doc synth resources pack pnr pnr-seeds bit ooc model mutants release clean
 
 # Every stage runs, even after a failure, and each is counted. The
-# testbench, the unit suites and synthesis run side by side.
+# testbench, the unit suites, the small testbenches and synthesis run side
+# by side, and the planted faults follow synthesis in its lane.
 ci:
-	@bash flow/ci_stages.sh "fw lint" "tb & ctrl-tb cpu-tb intr-tb units & pins synth pack" mutants
+	@bash flow/ci_stages.sh "fw lint" "tb & units & ctrl-tb cpu-tb intr-tb & pins synth pack mutants"
 
 $(FLOW):
 	@mkdir -p $(FLOW)

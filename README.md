@@ -54,7 +54,8 @@ testbenches, the unit testbenches of the coalescer, the receive link and
 the transmit link with their planted faults, the pin-plan check against
 the device database, synthesis of the whole design, nextpnr packing, and
 the planted faults of `tests/mutants.tsv`. The testbench, the unit
-testbenches and synthesis run side by side, each stage with its log in
+testbenches, the small testbenches and synthesis with the planted faults
+behind it run in four lanes side by side, each stage with its log in
 `build/ci/`. It ends with `N passed, N failed` and fails if any stage
 fails. `.ci/run` installs the packages that
 it needs, checks the FPGA tools and calls `make ci`.
