@@ -107,7 +107,7 @@ module coalescer_core (
 
     // Pipeline
     wire         eop_valid;
-    wire [652:0] eop_bits;
+    wire [661:0] eop_bits;
     wire         eop_ready;
     wire         cmd_push;
     wire [299:0] cmd_bits;

@@ -35,7 +35,7 @@ module coalescer_pipe (
     input  wire [23:0]  control_write_data,
 
     input  wire         eop_valid,
-    input  wire [652:0] eop_bits,
+    input  wire [661:0] eop_bits,
     output wire         eop_ready,
 
     output reg          cmd_push,
@@ -125,15 +125,16 @@ module coalescer_pipe (
     localparam C_OPEN = 15;
     localparam C_WIN = 29;
     localparam C_GEN = 134;
+    localparam C_GAP = 135;
 
     // ------------------------------------------------------------------
     // Operation bundle carried down the stages
     // [2:0] kind, [13:3] queue, [29:14] index or line, [541:30] data,
     // [545:542] mask, [546] poisoned, [653:547] aux, [654] in order,
     // [655] frame last, [656] re-issued, [658:657] flush kind, [659] purge,
-    // [660] generation
+    // [660] generation, [669:661] far gap of a WF, [670] re-issue epoch
     // ------------------------------------------------------------------
-    localparam BW = 661;
+    localparam BW = 671;
 
     // Field extractors read one part of the bundle each
     /* verilator lint_off UNUSEDSIGNAL */
@@ -174,6 +175,12 @@ module coalescer_pipe (
         end
     endfunction
 
+    // Far gap of a distance, held at 511 when it is further
+    function [8:0] gap_of;
+        input [13:0] distance;
+        gap_of = (distance[13:9] != 5'd0) ? 9'h1FF : distance[8:0];
+    endfunction
+
     // Written flags of the window that such an advance leaves
     function [6:0] written_after;
         input [6:0] written;
@@ -191,6 +198,8 @@ module coalescer_pipe (
     reg         defer_inflight;
     wire        defer_empty;
     wire [156:0] defer_head;
+    wire        defer_ready;
+    reg         defer_epoch;
 
     // Register the space and hold conditions a cycle early, each threshold
     // one lower for the operation that may issue meanwhile
@@ -219,7 +228,7 @@ module coalescer_pipe (
     wire ready_reg = ~rst & reg_op_valid & space & cmd_space & (~reg_paced | pace_open) &
                      ((quiet & quiet_context) | (reg_op_kind == 2'd0));
     wire ready_eop = ~rst & eop_valid & ~defer_inflight & space_engine & cmd_space_engine;
-    wire ready_defer = ~rst & ~defer_empty & ~defer_inflight & ~engine_ahead & defer_head_free &
+    wire ready_defer = ~rst & defer_ready & ~engine_ahead & defer_head_free &
                        ~order_hold & ~order_waited & space & cmd_space;
     wire ready_flush = ~rst & flush_valid & (~flush_paced | pace_open) & space & cmd_space &
                        quiet & quiet_context;
@@ -268,6 +277,8 @@ module coalescer_pipe (
         issue_bits[541:158] = eop_bits[652:269];
         issue_bits[653:542] = eop_bits[140:29];
         issue_bits[660] = eop_bits[14];
+        issue_bits[669:661] = eop_bits[661:653];
+        issue_bits[670] = defer_epoch;
 
         issue_bits[2:0] = ({3{take_reg}} & reg_kind) | ({3{take_eop}} & eop_bits[2:0]) |
                           ({3{take_flush}} & OP_FLUSH);
@@ -608,12 +619,16 @@ module coalescer_pipe (
     reg         s3_same_ctx;
     reg         s4_advanced_behind;
     reg         s4_defer_behind;
+    reg         s4_stale_epoch;
+    reg         defer_rewind;
     reg         s4_stale_advanced;
     reg [3:0]   s4_k;
     reg [2:0]   s4_j3;
     reg [7:0]   s4_hit;
     reg [7:0]   s4_hit_skip;
     reg [2:0]   s4_jw3_skip;
+    reg [8:0]   s4_gap;
+    reg [8:0]   s4_gap_skip;
     reg         s4_stale;
     reg [1:0]   s4_slot;
     reg [127:0] s4_entry;
@@ -712,6 +727,7 @@ module coalescer_pipe (
         input [13:0]  open_line;
         input [3:0]   mask;
         input         refill;
+        input [8:0]   gap;
         input [104:0] window;
         input [7:0]   moved;
         integer       l;
@@ -719,6 +735,7 @@ module coalescer_pipe (
             advanced_of = kept;
             if (moved[0]) begin
                 advanced_of[C_RP] = refill;
+                advanced_of[C_GAP +: 9] = gap;
                 advanced_of[C_POIS] = 1'b0;
                 advanced_of[C_WSLOT +: 2] = 2'd0;
                 advanced_of[C_FILL +: 4] = mask;
@@ -743,9 +760,10 @@ module coalescer_pipe (
     reg  [13:0]  s5_loop_open;
     reg  [3:0]   s5_loop_mask;
     reg          s5_loop_refill;
+    reg  [8:0]   s5_loop_gap;
     wire [104:0] s5_loop_window;
     wire [143:0] loop_ctx = advanced_of(s5_loop_kept, s5_loop_open, s5_loop_mask, s5_loop_refill,
-                                        s5_loop_window, s5_loop_moved);
+                                        s5_loop_gap, s5_loop_window, s5_loop_moved);
     wire [143:0] ctx_in = loop_ctx | s4_base_ctx;
     wire [13:0]  s4_line_mask = 14'h3FFF >> (4'd15 - s4_k);
     wire [2:0]   s4_kind = b_kind(s4);
@@ -767,9 +785,15 @@ module coalescer_pipe (
     wire [13:0]  in_open = ctx_in[C_OPEN +: 14];
     wire [104:0] in_win = ctx_in[C_WIN +: 105];
     wire         in_gen = ctx_in[C_GEN];
+    wire [8:0]   in_gap = ctx_in[C_GAP +: 9];
 
     // Distance of the record or line from the open line
     wire         loop_advanced = s4_advanced_behind;
+
+    // A re-issued record behind one that S4 deferred again changes nothing
+    wire         s4_squash = s4_valid & s4[656] & (defer_rewind | s4_stale_epoch);
+    wire         held_behind = s4_defer_behind | s4_squash;
+    wire [8:0]   rec_gap = loop_advanced ? s4_gap_skip : s4_gap;
 
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
@@ -796,6 +820,16 @@ module coalescer_pipe (
     // stays counted until the teardown is done; no gather is sent for it
     wire [3:0]   adv_mask = adv_line[3:0];
     wire         adv_gather = (adv_mask != 4'd0) & (adv_mask != 4'b1111);
+
+    // Far gap after an advance, from the WF's gap when a WF completes the
+    // line. A refill is needed only once the far list head reaches the new
+    // window, and a gap that runs below zero is held at zero.
+    wire         wf_gap_used = s4_wf_merge & in_up & s4_gen_match;
+    wire [8:0]   gap_base = wf_gap_used ? s4[661 +: 9] : in_gap;
+    wire         far_base = wf_gap_used ? s4[547 + 106] : in_far;
+    wire [9:0]   gap_left = {1'b0, gap_base} - {6'd0, skip};
+    wire [8:0]   adv_gap = gap_left[9] ? 9'd0 : gap_left[8:0];
+    wire         far_near = far_base & (gap_left[9] | (gap_left[8:3] == 6'd0));
 
     // Window line that the record or line falls in, with both hits from S3
     wire [2:0]   jw3 = loop_advanced ? s4_jw3_skip : s4_j3;
@@ -850,7 +884,18 @@ module coalescer_pipe (
     // full checks and not the OR over all seven.
     wire         stale_now = loop_advanced ? s4_stale_advanced : s4_stale;
     wire         gen_match = s4_gen_match;
-    wire         rec_window = s4_rec_near & in_up & ~in_td & ~in_rp & ~s4_defer_behind & ~stale_now;
+
+    // Records that an outstanding refill may change: stale ones, far ones,
+    // those of window lines from the far gap on, those of an open line that
+    // comes from the far list, and one that would complete the open line
+    // before the WF lands
+    wire [7:0]   gap_above = (in_gap[8:3] == 6'd0) ? (8'hFF << in_gap[2:0]) : 8'd0;
+    wire         rp_reach = stale_now | s4_stale | ~(j_open | j_window) |
+                            (|(line_hit[7:1] & gap_above[7:1])) |
+                            (j_open & (gap_above[0] | ((in_fill == ~bit_s) & (in_pend == 4'd0))));
+    wire         rp_defer = in_rp & rp_reach;
+
+    wire         rec_window = s4_rec_near & in_up & ~in_td & ~rp_defer & ~held_behind & ~stale_now;
     wire         rec_alloc = rec_window & ~order_defer & spare0_valid;
     wire         gm_window = s4_gm_near & in_up & gen_match;
     wire         wf_jump = s4_wf_jump & in_up & gen_match;
@@ -887,12 +932,12 @@ module coalescer_pipe (
     // reaches the far case when it is stale without the advance ahead but
     // not after it, or when it hits neither the open line nor the window.
     wire         rec_live = s4_rec_good & in_up & ~in_td;
-    wire         rec_far = rec_live & ~in_rp & ~s4_defer_behind & ~stale_now &
+    wire         rec_far = rec_live & ~in_rp & ~held_behind & ~stale_now &
                            (s4_stale | (~j_open & ~j_window));
     wire         window_free = |(line_hit[7:1] & ~line_dup & ~line_full);
     wire         order_wait_now = order_defer & ((rec_window & window_free) | rec_far);
-    wire         defer_record = (rec_live & (in_rp | s4_defer_behind)) | order_wait_now;
-    wire         refill_start = open_complete & ~in_td & in_far &
+    wire         defer_record = (rec_live & (rp_defer | s4_defer_behind)) | order_wait_now | s4_squash;
+    wire         refill_start = open_complete & ~in_td & far_near &
                                 (~in_rp | (s4_kind == OP_WF));
 
     // A record that fills the last empty slot while others wait for their
@@ -946,6 +991,7 @@ module coalescer_pipe (
 
     // Working fields
     reg         up, td, rp, far, pois, gen;
+    reg [8:0]   gap;
     reg [1:0]   wslot;
     reg [3:0]   fill, pend;
     reg [13:0]  open;
@@ -954,6 +1000,7 @@ module coalescer_pipe (
 
     always @(*) begin
         up = in_up; td = in_td; rp = in_rp; far = in_far; pois = in_pois; gen = in_gen;
+        gap = in_gap;
         wslot = in_wslot; fill = in_fill; pend = in_pend; open = in_open;
         wmask = 4'd0;
         empty_now = 1'b0;
@@ -999,13 +1046,15 @@ module coalescer_pipe (
             case (s4_kind)
                 OP_REC: begin
                     frame_end = s4[655];
-                    if (s4_reject != 8'd0) begin
+                    if (s4_squash) begin
+                        frame_end = 1'b0;
+                    end else if (s4_reject != 8'd0) begin
                         reject = 1'b1;
                         e_code = s4_reject;
                     end else if (!in_up || in_td) begin
                         reject = 1'b1;
                         e_code = 8'h03;
-                    end else if (in_rp || s4_defer_behind) begin
+                    end else if (rp_defer || s4_defer_behind) begin
                         frame_end = 1'b0;
                     end else if (loop_advanced ? s4_stale_advanced : s4_stale) begin
                         reject = 1'b1;
@@ -1064,6 +1113,10 @@ module coalescer_pipe (
                             a_take = 1'b1;
                             st_write = 1'b1;
                             far = 1'b1;
+                            // Keep the nearest far line, which the engine
+                            // may still reject
+                            if (!in_far || rec_gap < in_gap)
+                                gap = rec_gap;
                             c_valid = 1'b1;
                             c_kind = CMD_FAR;
                             c_head = spare0;
@@ -1105,6 +1158,7 @@ module coalescer_pipe (
                     if (in_up && gen_match) begin
                         rp = 1'b0;
                         far = s4_aux[106];
+                        gap = s4[661 +: 9];
                         if (s4_aux[105]) begin
                             open = s4_op_line;
                             fill = s4_mask;
@@ -1177,6 +1231,7 @@ module coalescer_pipe (
                     c_far = in_far & s4[659];
                     c_purge = s4[659];
                     up = 1'b1; td = 1'b0; rp = 1'b0; far = 1'b0; pois = 1'b0;
+                    gap = 9'd0;
                     // Start a new generation only over a trusted context, so that
                     // operations still on their way for its old life are dropped
                     gen = s4[659] ? ~in_gen : 1'b0;
@@ -1220,11 +1275,12 @@ module coalescer_pipe (
         ctx_kept[C_OPEN +: 14] = open;
         ctx_kept[C_WIN +: 105] = win_next;
         ctx_kept[C_GEN] = gen;
+        ctx_kept[C_GAP +: 9] = gap;
     end
 
     // Count a refill once, although a chain of advances over leaving lines
     // may send it later
-    wire moved_refill = ctx_kept[C_RP] | (~in_td & in_far);
+    wire moved_refill = ctx_kept[C_RP] | (~in_td & far_near);
 
     // Work out the skip count of the operation behind from this result, with
     // the advance taken apart so that the completion only picks one of two
@@ -1290,6 +1346,8 @@ module coalescer_pipe (
         s4_hit <= behind_hit;
         s4_hit_skip <= behind_hit_skip;
         s4_jw3_skip <= s3_gap[2:0] - skip_behind[2:0];
+        s4_gap <= gap_of(s3_lines);
+        s4_gap_skip <= gap_of((s3_lines - {10'd0, skip_behind}) & s3_gap_mask);
     end
 
     // Register what the operation behind needs of this decision, each beside
@@ -1299,6 +1357,7 @@ module coalescer_pipe (
     always @(posedge clk) begin
         s4_advanced_behind <= s3_same_ctx & complete;
         s4_defer_behind <= (s3_follow | (s3_same_ctx & defer_now)) & ~s3[656];
+        s4_stale_epoch <= s3[670] != (defer_epoch ^ defer_rewind);
         s4_stale_advanced <= (~s3_stale & behind_below) |
                              (s3_stale & ~(s3_near & behind_e3_below));
     end
@@ -1396,6 +1455,7 @@ module coalescer_pipe (
     reg [13:0]  s5_moved_open;
     reg [3:0]   s5_moved_mask;
     reg         s5_moved_refill;
+    reg [8:0]   s5_moved_gap;
     reg [104:0] s5_moved_window;
     reg [13:0]  s5_o_line;
     reg [15:0]  s5_o_written;
@@ -1440,6 +1500,7 @@ module coalescer_pipe (
         s5_moved_open <= adv_open;
         s5_moved_mask <= adv_mask;
         s5_moved_refill <= moved_refill;
+        s5_moved_gap <= adv_gap;
         s5_moved_window <= adv_win;
         s5_base_line <= s4_base_line;
         s5_o_valid <= o_valid;
@@ -1464,8 +1525,8 @@ module coalescer_pipe (
         s5_c_valid <= c_valid;
         // Send no refill from a leaving line, since its store-out advances
         // the queue again before the refill would land; that advance sends it
-        s5_c_advance <= complete & ~in_td & ((in_far & (adv_mask != 4'b1111)) | adv_gather);
-        s5_c_refill <= in_far;
+        s5_c_advance <= complete & ~in_td & ((moved_refill & (adv_mask != 4'b1111)) | adv_gather);
+        s5_c_refill <= moved_refill;
         s5_c_adv_head <= adv_line[14:5];
         s5_c_adv_mask <= adv_mask;
         s5_c_adv_gather <= adv_gather;
@@ -1495,6 +1556,7 @@ module coalescer_pipe (
         s5_loop_open <= s3_same_head ? adv_open : 14'd0;
         s5_loop_mask <= s3_same_head ? adv_mask : 4'd0;
         s5_loop_refill <= s3_same_head & moved_refill;
+        s5_loop_gap <= s3_same_head ? adv_gap : 9'd0;
         s5_moved_head <= complete;
         s5_o_moved <= complete;
     end
@@ -1523,7 +1585,7 @@ module coalescer_pipe (
     assign s5_loop_kept[143:C_WIN + 105] = s5_loop_tail;
 
     assign s5_ctx = advanced_of(s5_kept_ctx, s5_moved_open, s5_moved_mask, s5_moved_refill,
-                                s5_moved_window, s5_moved);
+                                s5_moved_gap, s5_moved_window, s5_moved);
 
     // Merge the slots; the line loop
     wire [511:0] s5_data = b_data(s5);
@@ -1700,17 +1762,17 @@ module coalescer_pipe (
     wire [3:0] defer_count;
     reg        defer_pop;
 
-    // Keep only the record fields of a deferred operation
     // Register a deferred record before it enters the buffer, since the
     // buffer slots sit away from the context stage. The holds below see the
-    // registered push as a record in the buffer.
+    // registered push as a record in the buffer. A re-issued record that S4
+    // defers again is not pushed, because it never left its slot.
     reg         defer_push;
     reg [156:0] defer_data;
     always @(posedge clk or posedge rst) begin
         if (rst)
             defer_push <= 1'b0;
         else
-            defer_push <= defer_now;
+            defer_push <= defer_now & ~s4[656];
     end
 
     always @(posedge clk)
@@ -1718,12 +1780,74 @@ module coalescer_pipe (
 
     // Keep the buffer in LUT RAM with its head in a register. In flip-flops
     // its slot select took about a thousand LUTs whose nets led the
-    // congestion of the routed device.
-    core_fifo #(.WIDTH(157), .DEPTH_LOG2(3), .HEAD_REG(1)) defer_fifo (
-        .clk(clk), .rst(rst), .push(defer_push),
-        .push_data(defer_data), .pop(defer_pop),
-        .head(defer_head), .empty(defer_empty), .count(defer_count)
-    );
+    // congestion of the routed device. A record leaves its slot only when it
+    // has passed S4 without a deferral (commit). The read side runs ahead of
+    // the commit, so records are re-issued every other cycle, and a record
+    // deferred again winds the read side back to the commit point (rewind).
+    reg  [3:0]   defer_write_ptr, defer_commit_ptr, defer_read_ptr, defer_load_ptr;
+    reg          defer_head_valid;
+    reg  [156:0] defer_head_word;
+    reg  [156:0] defer_slots [0:7];
+    reg          defer_commit;
+    wire         defer_load_has = (defer_load_ptr != defer_write_ptr) | defer_push;
+    wire         defer_load_bypass = defer_push & (defer_load_ptr == defer_write_ptr);
+    wire         defer_load = (defer_pop | ~defer_head_valid) & ~defer_rewind & defer_load_has;
+    wire [3:0]   defer_commit_next = defer_commit_ptr + {3'd0, defer_commit};
+
+    assign defer_head = defer_head_word;
+    assign defer_ready = defer_head_valid & ~defer_pop & ~defer_rewind;
+    assign defer_count = defer_write_ptr - defer_commit_ptr;
+    assign defer_empty = (defer_write_ptr == defer_commit_ptr);
+
+    always @(posedge clk) begin
+        if (defer_push)
+            defer_slots[defer_write_ptr[2:0]] <= defer_data;
+        if (defer_load)
+            defer_head_word <= defer_load_bypass ? defer_data : defer_slots[defer_load_ptr[2:0]];
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            defer_write_ptr <= 4'd0;
+            defer_commit_ptr <= 4'd0;
+            defer_read_ptr <= 4'd0;
+            defer_load_ptr <= 4'd0;
+            defer_head_valid <= 1'b0;
+        end else begin
+            if (defer_push)
+                defer_write_ptr <= defer_write_ptr + 4'd1;
+            defer_commit_ptr <= defer_commit_next;
+            if (defer_rewind) begin
+                defer_read_ptr <= defer_commit_next;
+                defer_load_ptr <= defer_commit_next;
+                defer_head_valid <= 1'b0;
+            end else begin
+                if (defer_pop)
+                    defer_read_ptr <= defer_read_ptr + 4'd1;
+                if (defer_pop | ~defer_head_valid) begin
+                    defer_head_valid <= defer_load_has;
+                    if (defer_load_has)
+                        defer_load_ptr <= defer_load_ptr + 4'd1;
+                end
+            end
+        end
+    end
+
+    // Commit a re-issued record that passed S4, and rewind on one that S4
+    // deferred again. Re-issued records still in flight behind it carry the
+    // old epoch and change nothing in S4, so that they are issued again in
+    // their order.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            defer_commit <= 1'b0;
+            defer_rewind <= 1'b0;
+            defer_epoch <= 1'b0;
+        end else begin
+            defer_commit <= s4_valid & s4[656] & ~defer_now;
+            defer_rewind <= s4_valid & s4[656] & defer_now & ~s4_squash;
+            defer_epoch <= defer_epoch ^ defer_rewind;
+        end
+    end
 
     // Register whether a GM or WF is in S1 to S5, from the issue and S1 to
     // S4 of the cycle before, so that the re-issue check starts at a register
@@ -1754,45 +1878,46 @@ module coalescer_pipe (
     // decision of S4 off these registers; S3 compares with the record
     // deferred in the cycle before, and S4 defers a record right behind one
     // of its own queue that S4 has just deferred.
+    // Records re-issued and still in flight do not count, since a record
+    // behind them stays behind them unless one is deferred again, which
+    // rewinds them.
     reg [10:0] deferred_queue [0:7];
     reg [7:0]  deferred_valid;
-    reg [2:0]  deferred_write;
-    reg [2:0]  deferred_read;
-    reg [10:0] reissue_queue;
+    reg [7:0]  deferred_issued;
     reg        follow;
     integer    d;
 
     always @(*) begin
-        follow = (s5_deferred & (b_queue(s5) == b_queue(s3))) |
-                 (defer_inflight & (reissue_queue == b_queue(s3)));
+        follow = s5_deferred & (b_queue(s5) == b_queue(s3));
         for (d = 0; d < 8; d = d + 1)
-            if (deferred_valid[d] && deferred_queue[d] == b_queue(s3))
+            if (deferred_valid[d] && (!deferred_issued[d] || defer_rewind) &&
+                deferred_queue[d] == b_queue(s3))
                 follow = 1'b1;
     end
     assign s3_follow = follow;
+
+    always @(posedge clk) begin
+        if (defer_push)
+            deferred_queue[defer_write_ptr[2:0]] <= b_queue(s5);
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             s5_deferred <= 1'b0;
             deferred_valid <= 8'd0;
-            deferred_write <= 3'd0;
-            deferred_read <= 3'd0;
-            reissue_queue <= 11'd0;
+            deferred_issued <= 8'd0;
         end else begin
             s5_deferred <= defer_now;
-            if (s5_deferred) begin
-                deferred_queue[deferred_write] <= b_queue(s5);
-                deferred_write <= deferred_write + 3'd1;
-            end
-            if (defer_pop)
-                deferred_read <= deferred_read + 3'd1;
-            for (d = 0; d < 8; d = d + 1)
-                if (s5_deferred && deferred_write == d[2:0])
+            for (d = 0; d < 8; d = d + 1) begin
+                if (defer_push && defer_write_ptr[2:0] == d[2:0])
                     deferred_valid[d] <= 1'b1;
-                else if (defer_pop && deferred_read == d[2:0])
+                else if (defer_commit && defer_commit_ptr[2:0] == d[2:0])
                     deferred_valid[d] <= 1'b0;
-            if (take_defer)
-                reissue_queue <= defer_head[10:0];
+                if (defer_rewind || (defer_push && defer_write_ptr[2:0] == d[2:0]))
+                    deferred_issued[d] <= 1'b0;
+                else if (take_defer && defer_read_ptr[2:0] == d[2:0])
+                    deferred_issued[d] <= 1'b1;
+            end
         end
     end
 
@@ -1810,18 +1935,24 @@ module coalescer_pipe (
     // queue whose WF passed S4. Both are taken from the registered copies a
     // cycle after S4, so the head check also looks at a refill that is
     // starting now or waiting for its entry.
+    // Check the record that heads the buffer in the next cycle: the one
+    // loaded now, or else the head that stays
+    wire [10:0] check_queue_next = ~(defer_pop | ~defer_head_valid) ? defer_head[10:0] :
+                                   defer_load_bypass ? defer_data[10:0] :
+                                   deferred_queue[defer_load_ptr[2:0]];
+
     always @(*) begin
         refill_set = 4'd0;
         refill_clear = 4'd0;
         head_refilling = refill_overflow |
-                         (refill_started & (refill_seen_queue == defer_head[10:0]));
+                         (refill_started & (refill_seen_queue == check_queue_next));
         for (r = 0; r < 4; r = r + 1) begin
             if (refill_started && !refill_valid[r] && refill_set == 4'd0)
                 refill_set[r] = 1'b1;
             if (refill_finished && refill_valid[r] && refill_queue[r] == refill_seen_queue &&
                 refill_clear == 4'd0)
                 refill_clear[r] = 1'b1;
-            if (refill_valid[r] && refill_queue[r] == defer_head[10:0])
+            if (refill_valid[r] && refill_queue[r] == check_queue_next)
                 head_refilling = 1'b1;
         end
     end
@@ -1844,13 +1975,11 @@ module coalescer_pipe (
             else if (refills_open == 8'd0 && !refill_started)
                 refill_overflow <= 1'b0;
 
-            // Check the head a cycle after it changes, since the check is
-            // registered. A refill that starts meanwhile is caught by
-            // engine_ahead for a GM or WF up to S5, and by the re-issued
-            // record in flight otherwise, since no other record of the
-            // head's queue can advance it.
-            defer_head_free <= ~defer_empty & ~take_defer & ~defer_pop & ~defer_inflight &
-                               ~head_refilling;
+            // Register the check of the next head. A refill that starts
+            // meanwhile is caught by engine_ahead for a GM or WF up to S5,
+            // and otherwise was started by a re-issued record in flight, so
+            // a record of its queue behind it is deferred again and rewinds.
+            defer_head_free <= ~head_refilling;
         end
     end
 
@@ -1898,12 +2027,11 @@ module coalescer_pipe (
                          (s4_kind == OP_GM || s4_kind == OP_WF || s4_kind == OP_TD)) begin
                 order_hold <= 1'b0;
             end
-            if (take_defer) begin
-                defer_inflight <= 1'b1;
-                defer_pop <= 1'b1;
-            end else if (s4_valid && s4[656]) begin
-                defer_inflight <= 1'b0;
-            end
+            // Count a re-issued record in flight until its commit, or until
+            // a rewind makes it wait again
+            defer_pop <= take_defer;
+            defer_inflight <= take_defer |
+                              (defer_read_ptr + {3'd0, defer_pop} != defer_commit_next) & ~defer_rewind;
 
             // Count the frame ends of S4 a cycle later, off the context
             // loop. A record deferred in that cycle shows as a push below.
@@ -2103,7 +2231,7 @@ module coalescer_pipe (
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, adv_line[4], wline[4], s3_control[15:5],
-                    s3_record[116:96], s6_ctx[143:135], b_mask(s6)};
+                    s3_record[116:96], b_mask(s6)};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -9,7 +9,7 @@ module store_engine (
     output wire [4:0]   cmd_count,
 
     output wire         eop_valid,
-    output wire [652:0] eop_bits,
+    output wire [661:0] eop_bits,
     input  wire         eop_ready,
 
     output wire         free_valid,
@@ -179,6 +179,7 @@ module store_engine (
     reg          eop_push;
     reg  [511:0] eop_line;
     reg  [140:0] eop_head;
+    reg  [8:0]   eop_far_gap;
     reg          eop_late_pois;
     reg  [4:0]   eop_settle;
     wire         eop_empty;
@@ -187,10 +188,10 @@ module store_engine (
     // Add the check result of a job's last read to its operation as the
     // operation is pushed, a cycle after the assembler, since the syndrome
     // classification and the line image together are too deep for t3
-    wire [652:0] eop_push_data = {eop_line, eop_head[140:34], eop_head[33] | eop_late_pois,
-                                  eop_head[32:0]};
+    wire [661:0] eop_push_data = {eop_far_gap, eop_line, eop_head[140:34],
+                                  eop_head[33] | eop_late_pois, eop_head[32:0]};
 
-    core_fifo #(.WIDTH(653), .DEPTH_LOG2(2), .FLOPS(1)) operation_fifo (
+    core_fifo #(.WIDTH(662), .DEPTH_LOG2(2), .FLOPS(1)) operation_fifo (
         .clk(clk), .rst(rst), .push(eop_push), .push_data(eop_push_data),
         .pop(eop_ready), .head(eop_bits), .empty(eop_empty), .count(eop_count)
     );
@@ -599,6 +600,7 @@ module store_engine (
     reg         collect_clear;
     reg         fsm_eop;
     reg [652:0] fsm_eop_bits;
+    reg [8:0]   fsm_far_gap;
     reg [4:0]   fsm_settle;
 
     // Load the line image by slot
@@ -626,6 +628,7 @@ module store_engine (
             collect_pois <= 1'b0;
             eop_push <= 1'b0;
             eop_head <= 141'd0;
+            eop_far_gap <= 9'd0;
             eop_late_pois <= 1'b0;
             eop_settle <= 5'd0;
             ecc_push <= 1'b0;
@@ -633,6 +636,7 @@ module store_engine (
         end else begin
             eop_push <= fsm_eop | asm_push;
             eop_late_pois <= asm_push & t3_uncorrectable;
+            eop_far_gap <= asm_push ? 9'd0 : fsm_far_gap;
             if (!asm_push) begin
                 eop_head <= fsm_eop_bits[140:0];
                 eop_settle <= fsm_settle;
@@ -729,6 +733,7 @@ module store_engine (
     reg         three_down;
     reg         full_up;
     reg [3:0]   refill_three;
+    reg [8:0]   far_gap;
 
     wire [10:0]  k_queue = cmd[13:3];
     wire         k_gen = cmd[14];
@@ -888,6 +893,12 @@ module store_engine (
         input [9:0] run;
         input [9:0] old_tail;
         tail_moved = run_is_tail ? {1'b0, 11'h400, run} : {1'b1, 1'b0, run, old_tail};
+    endfunction
+
+    // Distance of the far list head, held at 511 when it is further
+    function [8:0] gap_of;
+        input [13:0] distance;
+        gap_of = (distance[13:9] != 5'd0) ? 9'h1FF : distance[8:0];
     endfunction
 
     // Written bits of a run inside the window
@@ -1055,11 +1066,13 @@ module store_engine (
             fsm_row_wdata <= 44'd0;
             fsm_eop <= 1'b0;
             fsm_eop_bits <= 653'd0;
+            fsm_far_gap <= 9'd0;
             fsm_settle <= 5'd0;
             three_up <= 1'b0;
             three_down <= 1'b0;
             full_up <= 1'b0;
             refill_three <= 4'd0;
+            far_gap <= 9'd0;
             head_write <= 1'b0;
             head_queue <= 11'd0;
             head_wdata <= 12'd0;
@@ -1149,6 +1162,7 @@ module store_engine (
                             {512'd0, 107'd0, 1'b0, 4'd0, bg_line, bg_gen, bg_queue, OP_TD} :
                             {collect_data, ~cur[11], jumped, window, collect_pois,
                              collect_mask, open_line, k_gen, k_queue, OP_WF};
+            fsm_far_gap <= far_gap;
 
             // Copy the staged command in every idle cycle, so that the wide
             // command register is enabled by the state alone
@@ -1686,9 +1700,11 @@ module store_engine (
                                 fsm_row_addr <= cur[9:0];
                                 fsm_row_wdata <= {row_q[43:40], (open_line + 14'd8) & lmask,
                                                   row_q[25:0]};
+                                far_gap <= 9'd8;
                                 state <= S_REF_DONE;
                             end
                         end else begin
+                            far_gap <= gap_of(d_row);
                             state <= S_REF_DONE;
                         end
                     end else if (d_row == 14'd0) begin
@@ -1712,6 +1728,7 @@ module store_engine (
                         cur <= row_q[11:0];
                         state <= S_REF_READ;
                     end else begin
+                        far_gap <= gap_of(d_row);
                         state <= S_REF_DONE;
                     end
                 end
