@@ -1878,12 +1878,16 @@ module coalescer_pipe (
     // decision of S4 off these registers; S3 compares with the record
     // deferred in the cycle before, and S4 defers a record right behind one
     // of its own queue that S4 has just deferred.
-    // Records re-issued and still in flight do not count, since a record
-    // behind them stays behind them unless one is deferred again, which
-    // rewinds them.
+    // A record re-issued before the one in S3 was issued does not count,
+    // since that record stays behind it unless it is deferred again, which
+    // rewinds it. The re-issue is therefore marked 3 cycles after the take,
+    // when an operation issued after it can first reach S3, and a rewind
+    // drops the marks still on their way.
     reg [10:0] deferred_queue [0:7];
     reg [7:0]  deferred_valid;
     reg [7:0]  deferred_issued;
+    reg [3:1]  issue_mark;
+    reg [2:0]  issue_slot [1:3];
     reg        follow;
     integer    d;
 
@@ -1899,6 +1903,9 @@ module coalescer_pipe (
     always @(posedge clk) begin
         if (defer_push)
             deferred_queue[defer_write_ptr[2:0]] <= b_queue(s5);
+        issue_slot[1] <= defer_read_ptr[2:0];
+        issue_slot[2] <= issue_slot[1];
+        issue_slot[3] <= issue_slot[2];
     end
 
     always @(posedge clk or posedge rst) begin
@@ -1906,8 +1913,10 @@ module coalescer_pipe (
             s5_deferred <= 1'b0;
             deferred_valid <= 8'd0;
             deferred_issued <= 8'd0;
+            issue_mark <= 3'd0;
         end else begin
             s5_deferred <= defer_now;
+            issue_mark <= defer_rewind ? 3'd0 : {issue_mark[2:1], take_defer};
             for (d = 0; d < 8; d = d + 1) begin
                 if (defer_push && defer_write_ptr[2:0] == d[2:0])
                     deferred_valid[d] <= 1'b1;
@@ -1915,7 +1924,7 @@ module coalescer_pipe (
                     deferred_valid[d] <= 1'b0;
                 if (defer_rewind || (defer_push && defer_write_ptr[2:0] == d[2:0]))
                     deferred_issued[d] <= 1'b0;
-                else if (take_defer && defer_read_ptr[2:0] == d[2:0])
+                else if (issue_mark[3] && issue_slot[3] == d[2:0])
                     deferred_issued[d] <= 1'b1;
             end
         end
