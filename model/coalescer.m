@@ -65,6 +65,7 @@ type
     teardown : boolean;
     refill : boolean;
     far : boolean;
+    gap : line_t;
     wslot : slot_t;
     fill : mask_t;
     pend : mask_t;
@@ -97,6 +98,7 @@ type
     far : boolean;
     jump : boolean;
     far_empty : boolean;
+    gap : line_t;
     install : array [window_index_t] of install_t;
   end;
 
@@ -119,6 +121,7 @@ type
     far : boolean;
     jump : boolean;
     far_empty : boolean;
+    gap : line_t;
     install : array [window_index_t] of install_t;
 
     -- pipeline registers
@@ -209,6 +212,11 @@ var
   busy_line : array [queue_t] of boolean;
   deferred : array [0..DEFERRED-1] of waiting_t;
   deferred_count : 0..DEFERRED;
+  deferred_issued : 0..DEFERRED;
+  rewound : boolean;
+
+  -- Reissued operation at S0 in this cycle, undefined between cycles
+  reissue_now : boolean;
 
   -- reorder store and its engine
   store : array [entry_t] of store_entry_t;
@@ -222,9 +230,6 @@ var
   engine_op_count : 0..ENGINE_OPS;
   engine_busy : boolean;
 
-  -- Reissued record at S0 in this cycle, undefined between cycles
-  reissue_now : boolean;
-  reissue_queue : queue_t;
 
   -- credits
   early_granted : 0..EARLY_LIMIT;
@@ -482,19 +487,38 @@ end;
 
 -- Queues of the pipeline
 
-function deferred_holds (q : queue_t) : boolean;
+-- Operations re-issued ahead of the asking one do not hold its queue, since
+-- it stays behind them unless one is deferred again. Those re-issued
+-- behind it in S0 to S2 (behind, their number) do.
+function deferred_holds (q : queue_t; behind : 0..3) : boolean;
 begin
   for k : 0..DEFERRED-1 do
-    if k < deferred_count & deferred[k].queue = q then
+    if k + behind >= deferred_issued & k < deferred_count & deferred[k].queue = q then
       return true;
     end;
   end;
   return false;
 end;
 
+function reissued_behind () : 0..3;
+var m : 0..3;
+begin
+  m := 0;
+  if reissue_now then
+    m := m + 1;
+  end;
+  for p : 1..2 do
+    if pipe[p].valid & (pipe[p].kind = OP_RECORD | pipe[p].kind = OP_TEARDOWN)
+       & pipe[p].reissued then
+      m := m + 1;
+    end;
+  end;
+  return m;
+end;
+
 function busy (q : queue_t) : boolean;
 begin
-  return busy_refill[q] | busy_line[q] | deferred_holds(q);
+  return busy_refill[q] | busy_line[q] | deferred_holds(q, 0);
 end;
 
 function reissued_within (last : stage_t) : boolean;
@@ -502,20 +526,6 @@ begin
   for p : 1..STAGES do
     if p <= last & pipe[p].valid & (pipe[p].kind = OP_RECORD | pipe[p].kind = OP_TEARDOWN)
        & pipe[p].reissued then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
--- A reissued record of the queue is at S0 to S2, ahead in queue order
-function reissue_ahead (q : queue_t) : boolean;
-begin
-  if reissue_now & reissue_queue = q then
-    return true;
-  end;
-  for p : 1..2 do
-    if pipe[p].valid & pipe[p].kind = OP_RECORD & pipe[p].reissued & pipe[p].queue = q then
       return true;
     end;
   end;
@@ -621,9 +631,20 @@ end;
 
 procedure issue (var o : op_t);
 var q : queue_t;
+    next : waiting_t;
+    reissue : boolean;
 begin
   undefine o;
   o.valid := false;
+
+  -- The oldest deferred operation not yet in flight may go when its queue
+  -- neither refills nor waits for its open line
+  reissue := false;
+  undefine next;
+  if deferred_issued < deferred_count then
+    next := deferred[deferred_issued];
+    reissue := !busy_refill[next.queue] & !busy_line[next.queue] & command_space();
+  end;
 
   if engine_op_count > 0 then
     -- Issue the oldest operation of the store engine
@@ -640,6 +661,9 @@ begin
     if engine_ops[0].kind = OP_WF then
       o.jump := engine_ops[0].jump;
       o.far_empty := engine_ops[0].far_empty;
+      if !o.far_empty then
+        o.gap := engine_ops[0].gap;
+      end;
       o.install := engine_ops[0].install;
     end;
     for k : 0..ENGINE_OPS-2 do
@@ -648,24 +672,19 @@ begin
     undefine engine_ops[ENGINE_OPS-1];
     engine_op_count := engine_op_count - 1;
 
-  elsif deferred_count > 0 & !busy_refill[deferred[0].queue] & !busy_line[deferred[0].queue]
-        & !reissued_ahead()
-        & command_space() then
-    -- Reissue the oldest deferred operation. The deferral bound does not
-    -- hold it, since the buffer could then never drain.
+  elsif reissue then
+    -- Reissue it, back to back with the one before. It keeps its place in
+    -- the buffer until it has passed S3. The deferral bound does not hold
+    -- it, since the buffer could then never drain.
     o.valid := true;
-    o.kind := deferred[0].kind;
-    o.queue := deferred[0].queue;
+    o.kind := next.kind;
+    o.queue := next.queue;
     if o.kind = OP_RECORD then
-      o.index := deferred[0].index;
-      o.in_order := deferred[0].in_order;
+      o.index := next.index;
+      o.in_order := next.in_order;
     end;
     o.reissued := true;
-    for k : 0..DEFERRED-2 do
-      deferred[k] := deferred[k+1];
-    end;
-    undefine deferred[DEFERRED-1];
-    deferred_count := deferred_count - 1;
+    deferred_issued := deferred_issued + 1;
 
   elsif flush_valid & !busy(flush_queue) & space_for_issue() then
     o.valid := true;
@@ -680,7 +699,10 @@ begin
     undefine flush_queue;
     undefine flush_kind;
 
-  elsif offer_valid & !busy(offer_queue) & space_for_issue() then
+  elsif offer_valid & !busy_line[offer_queue] & !deferred_holds(offer_queue, 0)
+        & space_for_issue() then
+    -- Records go on during a refill of their queue, and S3 defers those
+    -- that the refill may change
     o.valid := true;
     o.kind := OP_RECORD;
     o.queue := offer_queue;
@@ -747,17 +769,16 @@ begin
   end;
 
   -- Take the new open line from the window
+  undefine cmd;
+  cmd.queue := o.queue;
+  cmd.line := c.open;
+  cmd.mask := mask_none();
   if n <= WINDOW then
     c.fill := old[n].mask;
     c.pend := old[n].mask;
-    if !mask_empty(old[n].mask) & !mask_full(old[n].mask) & !c.teardown then
-      undefine cmd;
-      cmd.kind := CMD_GATHER;
-      cmd.queue := o.queue;
-      cmd.line := c.open;
+    if !mask_empty(old[n].mask) & !mask_full(old[n].mask) then
       cmd.head := old[n].head;
       cmd.mask := old[n].mask;
-      push_command(cmd);
     end;
   else
     c.fill := mask_none();
@@ -766,21 +787,32 @@ begin
   c.wslot := 0;
   o.advanced := true;
 
-  -- Start a refill from the far list
+  -- Start a refill once the far list head can reach the new window, or
+  -- send the refill that an advance onto a leaving line left to this one
   if c.far & !c.teardown then
-    c.refill := true;
+    if c.gap > n then
+      c.gap := c.gap - n;
+    else
+      c.gap := 0;
+    end;
+    if c.gap <= WINDOW then
+      c.refill := true;
+    end;
+  end;
+  if c.refill & !c.teardown then
     busy_refill[o.queue] := true;
 
     -- Hold the queue at a leaving line but leave the refill to the advance
     -- that its store-out makes. A refill sent now would be based on a line
-    -- that the store-out moves past before the refill lands.
+    -- that the store-out moves past before the refill lands. The refill
+    -- carries the gather of the new open line.
     if n > WINDOW | !mask_full(old[n].mask) then
-      undefine cmd;
       cmd.kind := CMD_REFILL;
-      cmd.queue := o.queue;
-      cmd.line := c.open;
       push_command(cmd);
     end;
+  elsif !mask_empty(cmd.mask) & !c.teardown then
+    cmd.kind := CMD_GATHER;
+    push_command(cmd);
   end;
 end;
 
@@ -825,6 +857,22 @@ end;
 
 procedure defer (var o : op_t);
 begin
+  -- A re-issued operation deferred again keeps its place at the head, and
+  -- every re-issued one behind it goes back with it
+  if o.reissued then
+    assert deferred_issued > 0 & deferred[0].kind = o.kind & deferred[0].queue = o.queue
+           "re-issued operation is not the head of the deferral buffer";
+    deferred_issued := 0;
+    rewound := true;
+    for p : 1..2 do
+      if pipe[p].valid & (pipe[p].kind = OP_RECORD | pipe[p].kind = OP_TEARDOWN)
+         & pipe[p].reissued then
+        undefine pipe[p];
+        pipe[p].valid := false;
+      end;
+    end;
+    return;
+  end;
   assert deferred_count < DEFERRED "deferral buffer overflows";
   deferred[deferred_count].kind := o.kind;
   deferred[deferred_count].queue := o.queue;
@@ -848,24 +896,32 @@ begin
     reject(o, true);
     return;
   end;
+
+  d := (o.index + INDEX_MOD - (SLOTS * c.open) % INDEX_MOD) % INDEX_MOD;
+  j := d / SLOTS;
+  s := d % SLOTS;
+
+  -- Defer, while a refill is outstanding, a record of a line that it may
+  -- bring in, a stale one, and one that would complete the open line
   if c.refill then
-    defer(o);
-    return;
+    m := c.fill;
+    m[s] := true;
+    if d >= RING | j > WINDOW | j >= c.gap | (j = 0 & mask_full(m) & mask_empty(c.pend)) then
+      defer(o);
+      return;
+    end;
   end;
 
   -- Keep a queue's records behind its deferred ones
-  if !o.reissued & (deferred_holds(o.queue) | reissue_ahead(o.queue)) then
+  if !o.reissued & deferred_holds(o.queue, reissued_behind()) then
     defer(o);
     return;
   end;
 
-  d := (o.index + INDEX_MOD - (SLOTS * c.open) % INDEX_MOD) % INDEX_MOD;
   if d >= RING then
     reject(o, false);
     return;
   end;
-  j := d / SLOTS;
-  s := d % SLOTS;
 
   -- Hold an in-order record that needs an entry beyond the reserve until
   -- the open line merges. Early credits do not cover in-order records, and
@@ -950,6 +1006,11 @@ begin
     store[e].row.slot := s;
     store[e].row.next := NONE;
     o.entry := e;
+    if !c.far then
+      c.gap := j;
+    elsif j < c.gap then
+      c.gap := j;
+    end;
     c.far := true;
     undefine cmd;
     cmd.kind := CMD_FAR;
@@ -1016,8 +1077,12 @@ var dl : line_t;
 begin
   c.refill := false;
   busy_refill[o.queue] := false;
+  busy_line[o.queue] := false;
   if o.far_empty then
     c.far := false;
+    undefine c.gap;
+  else
+    c.gap := o.gap;
   end;
 
   if o.jump then
@@ -1030,14 +1095,19 @@ begin
     o.item := ITEM_INDEX;
   end;
 
-  -- Merge the records of an open line that came from the far list
+  -- Merge the records of the open line, gathered from the window or read
+  -- from a far node
   if o.jump then
     c.fill := mask_none();
   end;
   for s : slot_t do
     if is_record(o.cells[s]) then
-      assert !c.fill[s] "refill merges into a filled slot";
-      c.fill[s] := true;
+      if c.pend[s] then
+        c.pend[s] := false;
+      else
+        assert !c.fill[s] "refill merges into a filled slot";
+        c.fill[s] := true;
+      end;
       o.merge[s] := true;
     end;
   end;
@@ -1052,6 +1122,13 @@ begin
              "refill overwrites a window line in use";
       c.window[dl] := o.install[j].state;
     end;
+  end;
+
+  if !o.jump & complete(c) then
+    o.item := ITEM_FULL;
+    o.source := FROM_LINE;
+    o.item_line := c.open;
+    advance(c, o);
   end;
 end;
 
@@ -1139,10 +1216,23 @@ begin
       enabled[o.queue] := false;
     end;
 
+    -- A re-issued operation that passed leaves the head of the buffer
+    if (o.kind = OP_RECORD | o.kind = OP_TEARDOWN) & o.reissued & !rewound then
+      assert deferred_issued > 0 & deferred[0].kind = o.kind & deferred[0].queue = o.queue
+             "re-issued operation passes out of order";
+      for k : 0..DEFERRED-2 do
+        deferred[k] := deferred[k+1];
+      end;
+      undefine deferred[DEFERRED-1];
+      deferred_count := deferred_count - 1;
+      deferred_issued := deferred_issued - 1;
+    end;
+
     o.written := written_index(c);
     o.context := c;
     undefine o.install;
     undefine o.far_empty;
+    undefine o.gap;
     undefine o.in_order;
     undefine o.reissued;
   end;
@@ -1718,12 +1808,18 @@ begin
   end;
   j := 0;
 
+  -- Gather the records of the new open line that the window held
+  if !mask_empty(c.mask) then
+    read_chain(c.queue, c.line, c.head, mask_count(c.mask), o.cells);
+  end;
+
   x := far_head[c.queue];
   done := false;
   while x != NONE & !done do
     read_link(x);
     dx := line_distance(store[x].row.line, open);
     if dx > WINDOW then
+      o.gap := dx;
       done := true;
     else
       next := store[x].row.next;
@@ -1733,6 +1829,7 @@ begin
         if dx = 0 then
           -- Jump a run that starts at the open line
           assert j = 0 "run jumped after window lines were taken";
+          assert mask_empty(c.mask) "run starts at an open line with stored records";
           open := (store[x].row.last + 1) % LINE_MOD;
           o.jump := true;
           o.cells := empty_line(open);
@@ -1751,6 +1848,7 @@ begin
           if dlast > WINDOW then
             store[x].row.line := (open + WINDOW + 1) % LINE_MOD;
             next := x;
+            o.gap := WINDOW + 1;
             done := true;
           else
             release(x);
@@ -1759,6 +1857,7 @@ begin
 
       elsif dx = 0 then
         -- Read the records of an open line that came from the far list
+        assert mask_empty(c.mask) "far node at an open line with stored records";
         assert !isundefined(store[x].index) "far node holds no record";
         o.cells[store[x].row.slot] := store[x].index;
         read_chain(c.queue, store[x].row.line, store[x].row.chain, mask_count(store[x].row.mask) - 1, o.cells);
@@ -1950,6 +2049,7 @@ begin
   end;
   undefine deferred;
   deferred_count := 0;
+  deferred_issued := 0;
 
   for e : entry_t do
     undefine store[e];
@@ -2032,16 +2132,21 @@ begin
 
   -- Issue into S0 and read the RAMs
   issue(issued);
-  reissue_now := issued.valid & issued.kind = OP_RECORD & issued.reissued;
-  if reissue_now then
-    reissue_queue := issued.queue;
-  end;
+  reissue_now := issued.valid & (issued.kind = OP_RECORD | issued.kind = OP_TEARDOWN)
+                 & issued.reissued;
 
-  -- Run the stages, oldest first, on last cycle's registers
+  -- Run the stages, oldest first, on last cycle's registers. A rewind in
+  -- S3 also takes back the operation re-issued in this cycle.
+  rewound := false;
   stage_write();
   stage_merge();
   stage_context();
   stage_decode();
+  if rewound & issued.valid & (issued.kind = OP_RECORD | issued.kind = OP_TEARDOWN)
+     & issued.reissued then
+    undefine issued;
+    issued.valid := false;
+  end;
 
   -- Age the engine commands
   for k : 0..COMMANDS-1 do
@@ -2072,8 +2177,8 @@ begin
     pipe[p] := pipe[p-1];
   end;
   pipe[1] := issued;
+  undefine rewound;
   undefine reissue_now;
-  undefine reissue_queue;
 end;
 
 -- Store engine

@@ -26,11 +26,8 @@ FAULTS = {
         "records classified during a refill",
         ("refill installs a line outside the window",
          "refill overwrites a window line in use"),
-        """  if c.refill then
-    defer(o);
-    return;
-  end;""",
-        "",
+        """    if d >= RING | j > WINDOW | j >= c.gap | (j = 0 & mask_full(m) & mask_empty(c.pend)) then""",
+        """    if false then""",
     ),
     "refill_at_leaving_line": (
         "refill sent at a leaving line",
@@ -95,10 +92,39 @@ end;""",
     "deferral_bound_on_reissue": (
         "deferred records held by the deferral bound",
         ("deadlock",),
-        """        & !reissued_ahead()
-        & command_space() then""",
-        """        & !reissued_ahead()
-        & space_for_issue() then""",
+        """    reissue := !busy_refill[next.queue] & !busy_line[next.queue] & command_space();""",
+        """    reissue := !busy_refill[next.queue] & !busy_line[next.queue] & space_for_issue();""",
+    ),
+    "gap_not_lowered": (
+        "far record leaves the far gap of a nearer line",
+        ("refill overwrites a window line in use",
+         "refill installs a line outside the window",
+         "far node at an open line with stored records"),
+        """    elsif j < c.gap then
+      c.gap := j;
+    end;""",
+        """    end;""",
+    ),
+    "refill_misses_window": (
+        "records of lines that a refill brings in classified during it",
+        ("refill overwrites a window line in use",
+         "refill installs a line outside the window"),
+        """    if d >= RING | j > WINDOW | j >= c.gap | (j = 0 & mask_full(m) & mask_empty(c.pend)) then""",
+        """    if d >= RING | j > WINDOW | (j = 0 & mask_full(m) & mask_empty(c.pend)) then""",
+    ),
+    "reissue_without_rewind": (
+        "re-issued records behind one deferred again go on",
+        ("re-issued operation passes out of order",
+         "re-issued operation is not the head of the deferral buffer"),
+        """    for p : 1..2 do
+      if pipe[p].valid & (pipe[p].kind = OP_RECORD | pipe[p].kind = OP_TEARDOWN)
+         & pipe[p].reissued then
+        undefine pipe[p];
+        pipe[p].valid := false;
+      end;
+    end;
+    return;""",
+        """    return;""",
     ),
     "park_drops_newer_row": (
         "parking forgets a cached row newer than the link RAM",
