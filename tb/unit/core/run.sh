@@ -23,7 +23,7 @@ run() {
     fi
     timeout 600 "$build/$name.obj/V$top" > "$build/$name.log" 2>&1
     rm -rf "$build/$name.obj"
-    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|output queue|paced|[0-9]+ advances|[0-9]+ lines passed|[0-9]+ operations of an old|far records of|engine cycles|stored far tails|command FIFO|purge of [0-9])" "$build/$name.log" | head -50
+    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|output queue|paced|[0-9]+ advances|[0-9]+ rewinds|[0-9]+ lines passed|[0-9]+ operations of an old|far records of|engine cycles|stored far tails|command FIFO|purge of [0-9])" "$build/$name.log" | head -50
     grep -q -E "^tb_[a-z_]+: PASS" "$build/$name.log"
 }
 
@@ -111,8 +111,17 @@ plant teardown_drops_open_mask coalescer_pipe.v \
     "wire [3:0]   adv_mask = adv_line[3:0];" \
     "wire [3:0]   adv_mask = in_td ? 4'd0 : adv_line[3:0];"
 plant no_refill_defer coalescer_pipe.v \
-    "end else if (in_rp || s4_defer_behind) begin" \
+    "end else if (rp_defer || s4_defer_behind) begin" \
     "end else if (s4_defer_behind) begin"
+plant gap_not_lowered coalescer_pipe.v \
+    "if (!in_far || rec_gap < in_gap)" \
+    "if (!in_far)"
+plant refill_misses_window coalescer_pipe.v \
+    "(|(line_hit[7:1] & gap_above[7:1])) |" \
+    "1'b0 |"
+plant reissue_without_rewind coalescer_pipe.v \
+    "wire         s4_squash = s4_valid & s4[656] & (defer_rewind | s4_stale_epoch);" \
+    "wire         s4_squash = 1'b0;"
 plant global_refill_hold coalescer_pipe.v \
     "rec_valid & cfg_accept_enable & space & cmd_space & record_room &" \
     "rec_valid & cfg_accept_enable & space & cmd_space & record_room & (refills_open == 8'd0) &"

@@ -366,6 +366,9 @@ module tb_coalescer;
 
     // Count records held back during refills
     integer deferred_records = 0;
+    integer rewinds = 0;
+    always @(posedge core_clk)
+        if (!core_rst && dut.pipe.defer_rewind) rewinds = rewinds + 1;
     always @(posedge core_clk)
         if (!core_rst && dut.pipe.defer_now) deferred_records = deferred_records + 1;
 
@@ -1857,6 +1860,48 @@ module tb_coalescer;
         check_landed("teardown behind a refill", 2046, 2046);
         expect_equal("store entries after the teardown", store_used, 0);
         expect_equal("three-slot lines after the teardown", lines_three, 0);
+
+        // A far record nearer than the head of the far list lowers the far
+        // gap, so that the refill that brings its line in comes in time
+        $display("tb_coalescer: far record nearer than the far list head");
+        clear_counts;
+        enable_queue(2046, 10);
+        add(2046, 80, 0, 1);
+        run_list; settle(40);
+        add(2046, 36, 0, 1);
+        run_list; settle(40);
+        for (n = 0; n < 84; n = n + 1)
+            if (n != 36 && n != 80) add(2046, n, 0, 1);
+        run_list; settle(200);
+        check_landed("far record nearer than the head", 2046, 2046);
+        expect_equal("written index behind the nearer far record", written[2046], 84);
+        expect_equal("store entries behind the nearer far record", store_used, 0);
+
+        // Far records of lines 8 to 15, then line 0, which starts a refill,
+        // and records 4 to 7, 37 and 8 to 10, which it defers. Record 7
+        // completes line 1 as it is re-issued and starts the next refill,
+        // so that record 37 meets it and is deferred again while record 8
+        // is re-issued behind it.
+        $display("tb_coalescer: re-issued records that meet the next refill");
+        clear_counts;
+        enable_queue(2046, 10);
+        for (g = 8; g < 16; g = g + 1) add(2046, 4 * g, 0, 1);
+        run_list; settle(40);
+        rewinds = 0;
+        for (n = 0; n < 8; n = n + 1) add(2046, n, 0, 1);
+        add(2046, 37, 0, 1);
+        for (n = 8; n < 64; n = n + 1)
+            if ((n < 32 || n % 4 != 0) && n != 37) add(2046, n, 0, 1);
+        run_list; settle(200);
+        $display("tb_coalescer: %0d rewinds of the deferral buffer", rewinds);
+        check_landed("re-issued records behind refills", 2046, 2046);
+        expect_equal("written index behind refills", written[2046], 64);
+        expect_equal("rejected records behind refills", rejected, 0);
+        expect_equal("store entries behind refills", store_used, 0);
+        if (rewinds == 0) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR no re-issued record was deferred again");
+        end
 
         // Enable a queue with 300 stored lines again without a teardown, so
         // that its init purges the old far list while other commands wait
