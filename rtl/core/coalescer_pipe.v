@@ -895,8 +895,8 @@ module coalescer_pipe (
                             (j_open & (gap_above[0] | ((in_fill == ~bit_s) & (in_pend == 4'd0))));
     wire         rp_defer = in_rp & rp_reach;
 
-    wire         rec_window = s4_rec_near & in_up & ~in_td & ~rp_defer & ~held_behind & ~stale_now;
-    wire         rec_alloc = rec_window & ~order_defer & spare0_valid;
+    wire         rec_clear = s4_rec_near & in_up & ~in_td & ~held_behind & ~stale_now;
+    wire         rec_window = rec_clear & ~rp_defer;
     wire         gm_window = s4_gm_near & in_up & gen_match;
     wire         wf_jump = s4_wf_jump & in_up & gen_match;
     wire         init_now = s4_valid & (s4_kind == OP_INIT);
@@ -907,9 +907,15 @@ module coalescer_pipe (
         for (w = 1; w < 8; w = w + 1) begin : window_next
             wire [14:0] entry = win_base[15*(w-1) +: 15];
             wire        fresh = line_hit[w] & ~line_dup[w];
+
+            // Take the refill hold of this line alone, which is what the
+            // deferral of a record that hits it reduces to, so that the far
+            // gap reaches the window by two levels
+            wire        line_ready = rec_clear & ~(in_rp & (gap_above[w] | s4_stale));
             wire [14:0] updated =
-                (fresh & line_full[w] & rec_window)  ? {entry[14:4], 4'b1111} :
-                (fresh & ~line_full[w] & rec_alloc)  ? {spare0, 1'b0, entry[3:0] | bit_s} :
+                (fresh & line_full[w] & line_ready)  ? {entry[14:4], 4'b1111} :
+                (fresh & ~line_full[w] & line_ready & ~order_defer & spare0_valid) ?
+                                                       {spare0, 1'b0, entry[3:0] | bit_s} :
                 (line_hit[w] & gm_window)            ? {entry[14:5], 5'b10000} : entry;
             assign win_next[15*(w-1) +: 15] = init_now ? 15'd0 :
                                               wf_jump ? s4_aux[15*(w-1) +: 15] : updated;
@@ -925,7 +931,7 @@ module coalescer_pipe (
     wire         gm_open = gm_window & j_open;
     wire         wf_open = s4_wf_merge & in_up & gen_match;
     wire         open_complete =
-        (rec_window & j_open & (in_fill == ~bit_s) & (in_pend == 4'd0)) |
+        (rec_clear & ~in_rp & j_open & (in_fill == ~bit_s) & (in_pend == 4'd0)) |
         ((gm_open | wf_open) & ((in_fill | s4_mask) == 4'b1111) & ((in_pend & ~s4_mask) == 4'd0));
 
     // Deferral, order wait and refill start of S4, as flat terms. A record
