@@ -166,11 +166,12 @@ module tb_top;
   endtask
 
   // Count the frame credits that the grant rule leaves on a quiet link,
-  // where only the lines with slots filled still count. Without a probe of
-  // the three-slot count, as on the stand-in and the netlist, none is
-  // assumed, and without probes of the slot counts their forms are left out.
+  // where only the lines with slots filled still count, and far nodes of
+  // three records keep the far path charge. Without a probe of the
+  // three-slot count, as on the stand-in and the netlist, none is assumed,
+  // and without probes of the slot counts their forms are left out.
   function automatic integer idle_credits();
-    integer three, filled, later, records, alone;
+    integer three, filled, later, far, records, alone, charge;
     begin
 `ifdef TB_LINES_THREE
       three = `TB_LINES_THREE;
@@ -187,15 +188,21 @@ module tb_top;
 `else
       later = 4095;
 `endif
+`ifdef TB_FAR_HELD
+      far = `TB_FAR_HELD ? 1 : 0;
+`else
+      far = 0;
+`endif
       idle_credits = 0;
       for (integer frames = 0; frames < asic.frame_credit_limit; frames = frames + 1) begin
         records = 4 * (frames + 1);
         alone = three < records ? three : records;
+        charge = far * 44 * records;
         // Frames keep 17 of the 440 units free for a timeout flush unless
         // every record can complete a three-slot line
-        if (17 * ((records + alone) / 2) <= (three >= records ? 440 : 423)) idle_credits = frames + 1;
-        if (later < 256 && 17 * ((records + later) / 3) <= 423) idle_credits = frames + 1;
-        if (filled < 256 && 17 * (frames + 1 + filled / 4) <= 423) idle_credits = frames + 1;
+        if (charge + 17 * ((records + alone) / 2) <= (three >= records ? 440 : 423)) idle_credits = frames + 1;
+        if (later < 256 && charge + 17 * ((records + later) / 3) <= 423) idle_credits = frames + 1;
+        if (filled < 256 && charge + 17 * (frames + 1 + filled / 4) <= 423) idle_credits = frames + 1;
       end
     end
   endfunction
@@ -214,14 +221,22 @@ module tb_top;
       end else begin
         $display("%0t tb: drained, %0d frames acknowledged, %0d host frames", $time,
                  asic.sequence_base, hb.frames_accepted);
-        limit = $time + 64'd5000000;
-        while (asic.frame_credits != idle_credits() && !asic.hold_credits && $time < limit)
-          #100000;
-        if (asic.frame_credits != idle_credits() && !asic.hold_credits)
-          fail("drain", $sformatf("ASIC holds %0d frame credits 5 us after the link went quiet, expected %0d of %0d",
-                                  asic.frame_credits, idle_credits(), asic.frame_credit_limit));
-        else if ($time > limit - 64'd4900000)
-          $display("%0t tb: ASIC reached its full frame credits only now", $time);
+        // Judge the credits 5 us after the drain, once the far path has
+        // timed out, so that a count that passes on its way is not taken.
+        // A link that an ASIC reset took down gets 5 us from its return.
+        if (!asic.hold_credits) begin
+          #5000000;
+          while (!asic.was_up && $time < limit) begin
+            #1000000;
+            if (asic.was_up) #5000000;
+          end
+          if (asic.frame_credits != idle_credits())
+            fail("drain", $sformatf("ASIC holds %0d frame credits 5 us after the link went quiet, expected %0d of %0d",
+                                    asic.frame_credits, idle_credits(), asic.frame_credit_limit));
+          else
+            $display("%0t tb: ASIC holds %0d of %0d frame credits on the quiet link, as the grant rule allows",
+                     $time, asic.frame_credits, asic.frame_credit_limit);
+        end
       end
     end
   endtask

@@ -35,6 +35,7 @@ module coalescer_core (
     output reg          frame_done_general,
     output reg          far_busy,
     output reg  [5:0]   far_queued,
+    output reg          far_held,
     output reg          flush_done,
 
     output reg          line_event_valid,
@@ -292,6 +293,7 @@ module coalescer_core (
     reg  [10:0] used_first;
     reg         far_first;
     reg  [5:0]  queued_first;
+    reg         held_first;
     reg  [7:0]  far_quiet;
 
     wire [8:0]  held_sum  = {1'b0, held_near} + {2'd0, held_far} + {2'd0, full_lines};
@@ -326,8 +328,10 @@ module coalescer_core (
     // far lines wait for their image, or the engine has commands while far
     // nodes hold three records, because each advance of such a queue needs
     // a refill. It stays busy for 255 cycles after, between the records of
-    // a far line. Three-record nodes alone do not count, or a hole that is
-    // never filled would hold the charge on a quiet link.
+    // a far line. Three-record nodes alone do not count here. They go out
+    // as far_held, whose charge the credit unit lets lapse once frames
+    // arrive, so that a hole that is never filled does not hold it on a
+    // busy link.
     wire        far_seen  = far_waiting != 6'd0 || far_full != 6'd0 ||
                             (far_three != 10'd0 && cmd_count != 5'd0);
 
@@ -355,6 +359,8 @@ module coalescer_core (
             queued_first       <= 6'd0;
             far_busy           <= 1'b0;
             far_queued         <= 6'd0;
+            held_first         <= 1'b0;
+            far_held           <= 1'b0;
         end else begin
             // Add the near and far terms
             held_near  <= {1'b0, out_lines} + {7'd0, out_push} + {7'd0, out_fill & ~out_fill_void} +
@@ -373,6 +379,7 @@ module coalescer_core (
             far_quiet    <= far_seen ? 8'd0 : far_quiet + {7'd0, far_quiet != 8'hFF};
             far_first    <= far_seen || far_quiet != 8'hFF;
             queued_first <= far_waiting;
+            held_first   <= far_three != 10'd0;
 
             // Total, hold at the top, and send
             out_lines_held     <= held_sum[8:6] != 3'd0 ? 6'd63 : held_sum[5:0];
@@ -384,6 +391,7 @@ module coalescer_core (
             frame_done_general <= placed_general;
             far_busy           <= far_first;
             far_queued         <= queued_first;
+            far_held           <= held_first;
         end
     end
 
