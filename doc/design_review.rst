@@ -2596,3 +2596,33 @@ they pass at present or not, and a failing case stays listed as a miss.
        seeds 1 to 4 of 9995d9c it passes (``runs/pnr_s8_9995d9c.rst``).
        Unit: ``tb_tx_link``, whose ECLKSYNCB and CLKDIVF are behavioural
        models and do not show skew.
+   * - 155
+     - The ASIC collects frame credits on a quiet link that records
+       completing far lines then spend all at once
+     - In ``drain_full_store`` (row 152) queue 6 holds lines 1 to 400 at
+       three records each until the store is full, and the ASIC then
+       waits. The far path charge ended 255 cycles after the store engine
+       went idle, so the ASIC collected six frame credits on the quiet
+       link, as the Interface (Credits) stated for more than 17 three-slot
+       lines. Index 0 and the slot-3 records then arrived as up to 24
+       records at once, each completing a line, and the store engine needs
+       about 9 cycles for each such line, 2.9 us for 24, so no change to
+       the coalescer alone brings the last record within 2 us. It waited
+       11,493.4 ns (ff36bee).
+     - high
+     - The coalescer sends ``far_held`` while far nodes hold three
+       records, and the credit unit keeps the far path charge on from the
+       last snapshot with the far path busy until 8 frames have arrived.
+       While the charge is on at most 4 lines can complete at once, 76
+       engine cycles at most (Specification, Far path charge), and on a
+       quiet link the ASIC holds one frame credit, as the Interface
+       (Credits) now states. The charge ends after 8 frames without far
+       path work, so that a hole that is never filled does not hold it on
+       a busy link. Credits collected on a quiet link after that are not
+       bounded.
+     - Top level: ``drain_full_store``, 1,959.4 ns on the design of
+       66edb49, and the drain check of ``coal_cex_inorder_takes_entry``,
+       which fails with 6 frame credits against 1 when the credit unit
+       leaves ``far_held`` out. Unit: the far node cases of
+       ``tb_rx_credit`` with the planted faults ``no_held_charge`` and
+       ``held_never_lapses``.

@@ -454,13 +454,17 @@ a receiver that has already cleared its counts. It then grants from actual
 free space. The device also holds frame credits back while the output work
 that can stand ahead of a new record is near the latency bound
 (Specification, Credits and latency, Grant rule), and holds at most two
-out while the reorder store completes far lines (Specification, Far path
-charge). On a quiet link the ASIC
+out while the reorder store completes far lines or holds far lines with
+three records (Specification, Far path charge). On a quiet link the ASIC
 therefore holds fewer frame credits than a limit of 8 when more than 17
 lines have exactly three slots filled and either the reorder store has
 held an entry within the last 255 core cycles or the open lines hold more
-than 42 slots after the first of each line and more than 67 slots in all. A frame credit lasts from its grant
-until its frame has been placed by the coalescer (``frame_done``), and an
+than 42 slots after the first of each line and more than 67 slots in all.
+While a far line in the reorder store holds three records, it holds one
+frame credit, or two if no other line has three slots filled, unless 8
+frames have arrived since the store engine last worked on far lines. A
+frame credit lasts from its grant until its frame has been placed by the
+coalescer (``frame_done``), and an
 early credit until its general frame has been placed
 (``frame_done_general``). General frames still in the receive FIFO at a
 restart go on counting against the reorder store.
