@@ -24,7 +24,7 @@ DEFINES ?= -DTB_CORE_RESET=dut.cpu_core_reset -DTB_CTRL_RESET=dut.cpu_ctrl_reset
            -DTB_HB_RESET=dut.tx.hb_reset.rst_in -DTB_CTRL_RESET_OUT=dut.ctrl_rst \
            -DTB_CORE_RESET_OUT=dut.core_rst -DTB_RECORD_READY=dut.rec_ready \
            -DTB_LINES_THREE=dut.lines_three -DTB_FILLED_SLOTS=dut.filled_slots \
-           -DTB_LATER_SPLIT=dut.later_split -DTB_FAR_HELD=dut.far_held -DTB_FIRMWARE='"$(FIRMWARE_HEX)"' \
+           -DTB_LATER_SPLIT=dut.later_split -DTB_FAR_THREE=dut.core.far_three -DTB_FIRMWARE='"$(FIRMWARE_HEX)"' \
            -DTB_BUS=dut.ctrl -DTB_CPU_RESET_OUT=dut.cpu_rst \
            -DTB_IMAGE_COUNT=dut.core.output_fifo.image_count \
            -DTB_CREDIT_UNIT=dut.rx.credit -DTB_RECEIVE_LINK=dut.rx -DTB_PIPE=dut.core.pipe

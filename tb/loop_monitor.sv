@@ -117,7 +117,7 @@ module loop_monitor;
     later_history[0]  = `TB_CREDIT_UNIT.later_arrived;
     filled_history[0] = `TB_CREDIT_UNIT.filled_arrived;
     flush_history[0]  = `TB_CREDIT_UNIT.flush_out;
-    far_history[0]    = `TB_CREDIT_UNIT.far_charged;
+    far_history[0]    = `TB_CREDIT_UNIT.far_arrived;
     queued_history[0] = `TB_CREDIT_UNIT.queued_arrived;
 
     // Follow the frame through the FIFO crossing and the coalescer

@@ -188,8 +188,8 @@ module tb_top;
 `else
       later = 4095;
 `endif
-`ifdef TB_FAR_HELD
-      far = `TB_FAR_HELD ? 1 : 0;
+`ifdef TB_FAR_THREE
+      far = `TB_FAR_THREE != 0 ? 1 : 0;
 `else
       far = 0;
 `endif

@@ -35,7 +35,6 @@ module coalescer_core (
     output reg          frame_done_general,
     output reg          far_busy,
     output reg  [5:0]   far_queued,
-    output reg          far_held,
     output reg          flush_done,
 
     output reg          line_event_valid,
@@ -293,8 +292,9 @@ module coalescer_core (
     reg  [10:0] used_first;
     reg         far_first;
     reg  [5:0]  queued_first;
-    reg         held_first;
     reg  [7:0]  far_quiet;
+    reg  [2:0]  held_frames;
+    reg         held_lapsed;
 
     wire [8:0]  held_sum  = {1'b0, held_near} + {2'd0, held_far} + {2'd0, full_lines};
     wire [12:0] three_sum = {1'b0, three_near} + {2'd0, three_far};
@@ -328,12 +328,17 @@ module coalescer_core (
     // far lines wait for their image, or the engine has commands while far
     // nodes hold three records, because each advance of such a queue needs
     // a refill. It stays busy for 255 cycles after, between the records of
-    // a far line. Three-record nodes alone do not count here. They go out
-    // as far_held, whose charge the credit unit lets lapse once frames
-    // arrive, so that a hole that is never filled does not hold it on a
-    // busy link.
+    // a far line. Three-record nodes alone do not count here.
     wire        far_seen  = far_waiting != 6'd0 || far_full != 6'd0 ||
                             (far_three != 10'd0 && cmd_count != 5'd0);
+    wire        far_timed = far_seen || far_quiet != 8'hFF;
+
+    // Keep the far path busy after that while far nodes hold three records,
+    // until 8 frames have been taken. On a quiet link the ASIC would
+    // otherwise collect credits whose records can each complete one of
+    // those lines at once. The frame count ends it on a busy link, so that
+    // a hole that is never filled does not hold the charge there.
+    wire        frame_taken = rec_valid && rec_ready && rec_frame_last;
 
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
@@ -355,12 +360,12 @@ module coalescer_core (
             frame_done         <= 1'b0;
             frame_done_general <= 1'b0;
             far_quiet          <= 8'hFF;
+            held_frames        <= 3'd0;
+            held_lapsed        <= 1'b0;
             far_first          <= 1'b0;
             queued_first       <= 6'd0;
             far_busy           <= 1'b0;
             far_queued         <= 6'd0;
-            held_first         <= 1'b0;
-            far_held           <= 1'b0;
         end else begin
             // Add the near and far terms
             held_near  <= {1'b0, out_lines} + {7'd0, out_push} + {7'd0, out_fill & ~out_fill_void} +
@@ -377,9 +382,15 @@ module coalescer_core (
 
             // Time the far path out
             far_quiet    <= far_seen ? 8'd0 : far_quiet + {7'd0, far_quiet != 8'hFF};
-            far_first    <= far_seen || far_quiet != 8'hFF;
+            far_first    <= far_timed || (far_three != 10'd0 && !held_lapsed);
+            if (far_timed) begin
+                held_frames <= 3'd0;
+                held_lapsed <= 1'b0;
+            end else if (frame_taken && !held_lapsed) begin
+                held_frames <= held_frames + 3'd1;
+                held_lapsed <= held_frames == 3'd7;
+            end
             queued_first <= far_waiting;
-            held_first   <= far_three != 10'd0;
 
             // Total, hold at the top, and send
             out_lines_held     <= held_sum[8:6] != 3'd0 ? 6'd63 : held_sum[5:0];
@@ -391,7 +402,6 @@ module coalescer_core (
             frame_done_general <= placed_general;
             far_busy           <= far_first;
             far_queued         <= queued_first;
-            far_held           <= held_first;
         end
     end
 

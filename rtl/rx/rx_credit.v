@@ -2,8 +2,7 @@
 module rx_credit #(
     parameter UNITS_AHEAD_LIMIT = 440,
     parameter FAR_RECORD_UNITS  = 44,
-    parameter FLUSH_UNITS       = 17,
-    parameter FAR_LAPSE_FRAMES  = 8
+    parameter FLUSH_UNITS       = 17
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -22,7 +21,6 @@ module rx_credit #(
     input  wire [12:0] later_split,
     input  wire        far_busy,
     input  wire [5:0]  far_queued,
-    input  wire        far_held,
     input  wire [4:0]  frame_limit,
     input  wire [4:0]  early_limit,
     input  wire        flush_want,
@@ -56,7 +54,6 @@ module rx_credit #(
     reg [10:0] store_arrived;
     reg        far_arrived;
     reg [5:0]  queued_arrived;
-    reg        three_far_arrived;
     reg        done_arrived;
     reg        done_general_arrived;
 
@@ -71,7 +68,6 @@ module rx_credit #(
             store_arrived        <= 11'h7FF;
             far_arrived          <= 1'b1;
             queued_arrived       <= 6'h3F;
-            three_far_arrived    <= 1'b1;
             done_arrived         <= 1'b0;
             done_general_arrived <= 1'b0;
         end else begin
@@ -84,7 +80,6 @@ module rx_credit #(
             store_arrived        <= store_used;
             far_arrived          <= far_busy;
             queued_arrived       <= far_queued;
-            three_far_arrived    <= far_held;
             done_arrived         <= frame_done;
             done_general_arrived <= frame_done_general;
         end
@@ -175,28 +170,6 @@ module rx_credit #(
         end
     endfunction
 
-    // Keep the far path charge while far nodes hold three records, until
-    // FAR_LAPSE_FRAMES frames have arrived since the far path was last busy.
-    // On a quiet link the ASIC would otherwise collect credits whose records
-    // can each complete one of those lines at once.
-    localparam [6:0] LAPSE_LAST = FAR_LAPSE_FRAMES - 1;
-    reg  [6:0] far_frames;
-    reg        far_lapsed;
-    wire       far_charged = far_arrived || (three_far_arrived && !far_lapsed);
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            far_frames <= 7'd0;
-            far_lapsed <= 1'b0;
-        end else if (far_arrived) begin
-            far_frames <= 7'd0;
-            far_lapsed <= 1'b0;
-        end else if (accepted_step && !far_lapsed) begin
-            far_frames <= far_frames + 7'd1;
-            far_lapsed <= far_frames == LAPSE_LAST;
-        end
-    end
-
     // Evaluate the rule on one snapshot in two registered steps. With
     // A = U + 17 H, h = floor(min(T, 255) / 2) and F frames in flight,
     // 17 P = 34 (F + 1) + 17 min(h, 2 (F + 1)), so the rule holds when
@@ -205,7 +178,7 @@ module rx_credit #(
     // the slots filled after the first of each line and K all slots filled,
     // P is also at most floor((N + S) / 3) and F + 1 + floor(K / 4). A also
     // holds the engine time of the far records waiting, and while the far
-    // charge is on every record in flight is charged as a far record.
+    // path is busy every record in flight is charged as a far record.
     reg [12:0] ahead_first;
     reg [14:0] room_one;
     reg [14:0] room_two;
@@ -245,12 +218,12 @@ module rx_credit #(
     wire [5:0]  filled_fourth = filled_arrived[7:2];
     wire [10:0] filled_units  = {1'b0, filled_fourth, 4'd0} + {5'd0, filled_fourth};
     wire [14:0] room_one_base =
-        far_charged ? (flush_out ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
+        far_arrived ? (flush_out ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT))
                     : (flush_out ? room_after(frames_now, 14'd34, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34, SHARED_LIMIT));
     wire [14:0] room_two_next =
-        far_charged ? (flush_out ? room_after(frames_now, 14'd68 + 4 * FAR_UNITS, AHEAD_LIMIT - FLUSH_LIMIT)
+        far_arrived ? (flush_out ? room_after(frames_now, 14'd68 + 4 * FAR_UNITS, AHEAD_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd68 + 4 * FAR_UNITS, AHEAD_LIMIT))
                     : (flush_out ? room_after(frames_now, 14'd68, AHEAD_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd68, AHEAD_LIMIT));
@@ -265,12 +238,12 @@ module rx_credit #(
     generate
         for (spare = 0; spare < 3; spare = spare + 1) begin : thirds
             assign room_three_base[spare] =
-                far_charged ? (flush_out ? room_thirds(frames_now, spare[1:0], 1'b1, FAR_FRAME, SHARED_LIMIT - FLUSH_LIMIT)
+                far_arrived ? (flush_out ? room_thirds(frames_now, spare[1:0], 1'b1, FAR_FRAME, SHARED_LIMIT - FLUSH_LIMIT)
                                          : room_thirds(frames_now, spare[1:0], 1'b1, FAR_FRAME, SHARED_LIMIT))
                             : (flush_out ? room_thirds(frames_now, spare[1:0], 1'b1, 14'd0, SHARED_LIMIT - FLUSH_LIMIT)
                                          : room_thirds(frames_now, spare[1:0], 1'b1, 14'd0, SHARED_LIMIT));
             assign flush_three_base[spare] =
-                far_charged ? room_thirds(frames_now, spare[1:0], 1'b0, FAR_FRAME, SHARED_LIMIT)
+                far_arrived ? room_thirds(frames_now, spare[1:0], 1'b0, FAR_FRAME, SHARED_LIMIT)
                             : room_thirds(frames_now, spare[1:0], 1'b0, 14'd0, SHARED_LIMIT);
         end
     endgenerate
@@ -278,7 +251,7 @@ module rx_credit #(
     wire [14:0] room_three_now       = room_three[later_spare_first];
     wire [14:0] flush_room_three_now = flush_room_three[later_spare_first];
     wire [14:0] room_four_base =
-        far_charged ? (flush_out ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
+        far_arrived ? (flush_out ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT))
                     : (flush_out ? room_after(frames_now, 14'd17, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd17, SHARED_LIMIT));
@@ -286,13 +259,13 @@ module rx_credit #(
     // A flush adds no frame, so its rooms are those of F frames: one frame's
     // charge is added back to the limit of the table for F + 1
     wire [14:0] flush_one_base =
-        far_charged ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd34 + 4 * FAR_UNITS)
+        far_arrived ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd34 + 4 * FAR_UNITS)
                     : room_after(frames_now, 14'd34, SHARED_LIMIT + 14'd34);
     wire [14:0] flush_two_next =
-        far_charged ? room_after(frames_now, 14'd68 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd68 + 4 * FAR_UNITS)
+        far_arrived ? room_after(frames_now, 14'd68 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd68 + 4 * FAR_UNITS)
                     : room_after(frames_now, 14'd68, SHARED_LIMIT + 14'd68);
     wire [14:0] flush_four_base =
-        far_charged ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd17 + 4 * FAR_UNITS)
+        far_arrived ? room_after(frames_now, 14'd17 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd17 + 4 * FAR_UNITS)
                     : room_after(frames_now, 14'd17, SHARED_LIMIT + 14'd17);
 
     always @(posedge clk or posedge rst) begin

@@ -149,12 +149,12 @@ plant tb_rx_credit rx_credit no_flush_reserve \
     "localparam [13:0] SHARED_LIMIT = UNITS_AHEAD_LIMIT - FLUSH_UNITS;" \
     "localparam [13:0] SHARED_LIMIT = UNITS_AHEAD_LIMIT;"
 plant tb_rx_credit rx_credit no_far_charge \
-    "        far_charged ? (flush_out ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
+    "        far_arrived ? (flush_out ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT))
                     : (flush_out ? room_after(frames_now, 14'd34, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34, SHARED_LIMIT));
     wire [14:0] room_two_next =
-        far_charged ?" \
+        far_arrived ?" \
     "        1'b0 ? (flush_out ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT))
                     : (flush_out ? room_after(frames_now, 14'd34, SHARED_LIMIT - FLUSH_LIMIT)
@@ -164,12 +164,6 @@ plant tb_rx_credit rx_credit no_far_charge \
 plant tb_rx_credit rx_credit no_far_queued \
     "ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units} + far_units(queued_arrived);" \
     "ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units};"
-plant tb_rx_credit rx_credit no_held_charge \
-    "wire       far_charged = far_arrived || (three_far_arrived && !far_lapsed);" \
-    "wire       far_charged = far_arrived;" +directed
-plant tb_rx_credit rx_credit held_never_lapses \
-    "far_lapsed <= far_frames == LAPSE_LAST;" \
-    "far_lapsed <= 1'b0;" +directed
 plant tb_rx_credit rx_credit no_filled_units \
     "room_four      <= filled_off ? 15'h4000 : room_four_base - {4'd0, filled_units};" \
     "room_four      <= filled_off ? 15'h4000 : room_four_base;" +directed

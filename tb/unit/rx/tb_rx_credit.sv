@@ -27,7 +27,6 @@ module tb_rx_credit;
     integer     later_exact = 4095;
     reg         far = 0;
     reg  [5:0]  queued = 0;
-    reg         three_far = 0;
     reg  [4:0]  frame_limit = 8;
     reg  [4:0]  early_limit = 8;
     wire        credit_frame;
@@ -50,8 +49,6 @@ module tb_rx_credit;
     reg         far_port = 0;
     reg  [5:0]  queued_sum = 0;
     reg  [5:0]  queued_port = 0;
-    reg         three_far_sum = 0;
-    reg         three_far_port = 0;
     reg         done_port = 0;
     reg         done_general_port = 0;
 
@@ -70,8 +67,6 @@ module tb_rx_credit;
         far_port          <= far_sum;
         queued_sum        <= queued;
         queued_port       <= queued_sum;
-        three_far_sum     <= three_far;
-        three_far_port    <= three_far_sum;
         done_port         <= frame_done;
         done_general_port <= frame_done_general;
     end
@@ -82,7 +77,7 @@ module tb_rx_credit;
         .frame_done(done_port), .frame_done_general(done_general_port),
         .out_units_queued(units), .out_lines_held(held_port), .lines_three(three_port),
         .filled_slots(filled_port), .later_split(later_port),
-        .far_busy(far_port), .far_queued(queued_port), .far_held(three_far_port),
+        .far_busy(far_port), .far_queued(queued_port),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .flush_want(1'b0), .flush_grant(), .flush_done(1'b0),
         .credit_frame(credit_frame), .credit_early(credit_early)
@@ -699,62 +694,6 @@ module tb_rx_credit;
         end
     endtask
 
-    // Hold far nodes of three records with the far path idle, as on a
-    // quiet link, then send frames one at a time, each placed before the
-    // next; the far charge lapses at the eighth
-    task automatic held_case(input integer t, input integer frames);
-        integer expected;
-        integer wait_cycles;
-        begin
-            units = 0;
-            held = 0;
-            three = t[11:0];
-            far = 0;
-            queued = 0;
-            three_far = 1;
-            frame_limit = 8;
-            restart();
-            repeat (200) @(posedge clk);
-            expected = expected_far_credits(0, 0, t, 0);
-            if (credits_held != expected) begin
-                errors = errors + 1;
-                $display("tb_rx_credit: ERROR far nodes of three records held, T %0d granted %0d, rule allows %0d",
-                         t, credits_held, expected);
-            end
-
-            for (integer i = 0; i < frames; i = i + 1) begin
-                wait_cycles = 0;
-                while (credits_held == 0 && wait_cycles < 200) begin
-                    @(posedge clk);
-                    wait_cycles = wait_cycles + 1;
-                end
-                #1 accepted = accepted + 8'd1;
-                credits_held = credits_held - 1;
-                undone = undone + 1;
-                undone_seen = undone_seen + 1;
-                repeat (10) @(posedge clk);
-                #1 records_unplaced = records_unplaced - 4;
-                frame_done = 1;
-                undone = undone - 1;
-                @(posedge clk);
-                #1 frame_done = 0;
-                repeat (20) @(posedge clk);
-            end
-
-            repeat (200) @(posedge clk);
-            expected = frames >= 8 ? expected_credits(0, 0, t, 8) : expected_far_credits(0, 0, t, 0);
-            if (credits_held != expected) begin
-                errors = errors + 1;
-                $display("tb_rx_credit: ERROR far nodes of three records held, T %0d, %0d frames after the far path, granted %0d, rule allows %0d",
-                         t, frames, credits_held, expected);
-            end else begin
-                $display("tb_rx_credit: far nodes of three records held, T %0d, %0d frames after the far path, granted %0d as the rule allows",
-                         t, frames, credits_held);
-            end
-            three_far = 0;
-        end
-    endtask
-
     initial begin
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
 
@@ -819,13 +758,6 @@ module tb_rx_credit;
         far_case(0, (LIMIT - 210) / FAR_UNITS);
         far_case(0, (LIMIT - 210) / FAR_UNITS + 1);
         far_case(0, 63);
-
-        // Far charge of far nodes of three records on a quiet link
-        held_case(0, 0);
-        held_case(4095, 0);
-        held_case(4095, 7);
-        held_case(4095, 8);
-        held_case(1, 8);
 
         // A frame done and its last line arriving together
         done_meets_count();
