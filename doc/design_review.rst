@@ -2610,19 +2610,16 @@ they pass at present or not, and a failing case stays listed as a miss.
        the coalescer alone brings the last record within 2 us. It waited
        11,493.4 ns (ff36bee).
      - high
-     - The coalescer sends ``far_held`` while far nodes hold three
-       records, and the credit unit keeps the far path charge on from the
-       last snapshot with the far path busy until 8 frames have arrived.
-       While the charge is on at most 4 lines can complete at once, 76
-       engine cycles at most (Specification, Far path charge), and on a
-       quiet link the ASIC holds one frame credit, as the Interface
-       (Credits) now states. The charge ends after 8 frames without far
-       path work, so that a hole that is never filled does not hold it on
-       a busy link. Credits collected on a quiet link after that are not
+     - The coalescer keeps the far path busy while far nodes hold three
+       records, from the end of its 255 cycles until 8 frames have been
+       taken. While the far path charge is on at most 4 lines can
+       complete at once, 76 engine cycles at most (Specification, Far
+       path charge), and on a quiet link the ASIC holds one frame credit,
+       as the Interface (Credits) now states. The frame count ends the
+       charge so that a hole that is never filled does not hold it on a
+       busy link. Credits collected on a quiet link after that are not
        bounded.
      - Top level: ``drain_full_store``, 1,959.4 ns on the design of
-       66edb49, and the drain check of ``coal_cex_inorder_takes_entry``,
-       which fails with 6 frame credits against 1 when the credit unit
-       leaves ``far_held`` out. Unit: the far node cases of
-       ``tb_rx_credit`` with the planted faults ``no_held_charge`` and
-       ``held_never_lapses``.
+       173e29b, and the drain check of ``coal_cex_inorder_takes_entry``,
+       which fails with 6 frame credits against 1 on the design of
+       ce734eb.

@@ -462,12 +462,12 @@ held an entry within the last 255 core cycles or the open lines hold more
 than 42 slots after the first of each line and more than 67 slots in all.
 While a far line in the reorder store holds three records, it holds one
 frame credit, or two if no other line has three slots filled, unless 8
-frames have arrived since the store engine last worked on far lines. A
-frame credit lasts from its grant until its frame has been placed by the
-coalescer (``frame_done``), and an
-early credit until its general frame has been placed
-(``frame_done_general``). General frames still in the receive FIFO at a
-restart go on counting against the reorder store.
+frames have arrived since the far path last had work (Specification, Far
+path charge). A frame credit lasts from its grant until its frame has been
+placed by the coalescer (``frame_done``), and an early credit until its
+general frame has been placed (``frame_done_general``). General frames
+still in the receive FIFO at a restart go on counting against the reorder
+store.
 
 A sender that leaves its own reset ignores status words until one shows
 TRAIN, and treats the next UP word as a new epoch whose replay tag is its

@@ -793,8 +793,7 @@ cycle:
      - Registers in the credit unit
      - Age in the credit unit
    * - H (``out_lines_held``), T (``lines_three``), S (``later_split``),
-       K (``filled_slots``), ``store_used``, ``far_busy``, ``far_queued``,
-       ``far_held``
+       K (``filled_slots``), ``store_used``, ``far_busy``, ``far_queued``
      - 2 (the sum, then the output)
      - 1
      - 3 cycles
@@ -946,24 +945,22 @@ is busy:
 
 W is ``far_queued``, the far records that the engine has not yet decided.
 The term 176 (F + 1) charges the 4 (F + 1) records in flight at 44 units
-each, because the unit cannot tell which of them will go far. The charge
-is on while the far path is busy (``far_busy``), and after that while far
-nodes hold three records, until frames arrive (see below). The far path
-is busy while W or the completed far lines waiting for their
-image are not zero, or while the engine has commands and far nodes hold
-three records, because every advance of such a queue sends a refill. It
-stays busy for 255 core cycles (3.4 us) after, between the records of a
-far line. Far nodes that only wait for records do not make it busy, but
-they do while other queues send gathers (review row 119). The signals
-take the registers of the counts (see Count path), so a far record moves
-from N to W in one snapshot. With nothing else queued the rule allows two
-frames, because 210 (F + 1) <= 423 only for F + 1 <= 2, which keeps about
-8 records ahead of any record, 1.4 us of engine time.
+each, because the unit cannot tell which of them will go far. The far path
+is busy (``far_busy``) while W or the completed far lines waiting for
+their image are not zero, or while the engine has commands and far nodes
+hold three records, because every advance of such a queue sends a refill.
+It stays busy for 255 core cycles (3.4 us) after, between the records of a
+far line, and after that while far nodes hold three records, until 8
+frames have been taken (see below). Far nodes that only wait for records
+also make it busy while other queues send gathers (review row 119). Both
+signals take the registers of the counts (see Count path), so a far record
+moves from N to W in one snapshot. With nothing else queued the rule
+allows two frames, because 210 (F + 1) <= 423 only for F + 1 <= 2, which
+keeps about 8 records ahead of any record, 1.4 us of engine time.
 
 In the unit the charge is folded into the steps of the snapshot. The
 first step adds 44 W to U, and the rooms of F come from a second pair of
-tables with 34 + 176 and 68 + 176 units per frame, selected while the
-charge is on.
+tables with 34 + 176 and 68 + 176 units per frame.
 
 The charge bounds the lines that records in flight can complete at once.
 With U = H = W = 0 it allows 17 P + 44 N <= 440, or 423 while P < N,
@@ -988,32 +985,30 @@ the 255 cycles of the far path, the ASIC could collect the credits of an
 idle far path while the link is quiet: six frames once more than 17 lines
 have three slots filled (Interface, Credits). Their 24 records can then
 complete 24 lines at once, 2.9 us of engine time at 9 cycles a line
-(review rows 152 and 155). The coalescer therefore also sends
-``far_held`` while far nodes hold three records, and the credit unit keeps
-the charge on from the last snapshot that shows the far path busy until 8
-frames have arrived. No frame arrives on a quiet link, so the charge lasts
-as long as such a node waits, and the ASIC holds one frame credit, or two
-while at most one line has three slots filled.
+(review rows 152 and 155). The coalescer therefore keeps the far path
+busy while far nodes hold three records, from the end of its 255 cycles
+until 8 frames have been taken. No frame arrives on a quiet link, so the
+charge lasts as long as such a node waits, and the ASIC holds one frame
+credit, or two while at most one line has three slots filled.
 
-Once 8 frames, the frame credit limit, have arrived without far path work,
-the link carries traffic, and the charge ends, so that a hole that is
-never filled does not hold it on a busy link. The count starts again each
-time the far path is busy. Credits that the ASIC collects on a quiet link
-after the charge has ended in this way are not bounded by the rule, and
-neither are records of a busy link that switch to completing the far
-nodes' lines.
+Once 8 frames, the frame credit limit, have been taken without far path
+work, the link carries traffic, and the charge ends, so that a hole that
+is never filled does not hold it on a busy link. The count starts again
+each time the far path is busy for another reason. Credits that the ASIC
+collects on a quiet link after the charge has ended in this way are not
+bounded by the rule, and neither are records of a busy link that switch to
+completing the far nodes' lines.
 
 In ``drain_full_store`` queue 6 holds lines 1 to 400 at three records
 each until the store is full, and the ASIC then waits. With the charge the
 ASIC holds one frame credit while it waits, and the last line leaves
 1,959.4 ns after its record, against 11,493.4 ns before, where it held six
-(``make -C tb verilator CASE=drain_full_store``, design of 66edb49). In
+(``make -C tb verilator CASE=drain_full_store``, design of 173e29b). In
 that design each advance of a queue with a far list still waits for its
 refill, about 490 ns a line, which the 4 lines in flight just fit.
 
-Traffic without far lines never sets ``far_busy`` or ``far_held``, so one
-queue in order, the late last record and reversed groups keep their
-rates. The charge of
+Traffic without far lines never sets ``far_busy``, so one queue in order,
+the late last record and reversed groups keep their rates. The charge of
 44 units a record was calibrated on the far path before the tail was
 cached and is kept. A record at the cached tail now needs about a quarter
 of it, and the rest covers the records that miss the cache (7 cycles at
@@ -1266,7 +1261,7 @@ teardown reaches them. Each far node of three records leaves T when its
 TL passes S5, and the open line and the window lines leave when the TD
 reaches S4 (Line coalescer, Line counts). While such a far node is
 counted, it also makes the far path busy whenever the engine has commands,
-and keeps the far path charge on until 8 frames have arrived after that
+and keeps it busy until 8 frames have been taken after that
 (see Far path charge). Both charges only make the rule stricter, so the
 latency bound holds, but the other queues lose rate for lines that no
 record will complete. The charge does not grow with the teardown, because
@@ -1332,6 +1327,11 @@ lines of queue 0. With less charged, its records ran far enough ahead of
 an open line that waited for gathers and store-outs to be rejected as
 stale (review row 141), so the trial was taken out again (1805c7d).
 
+On the design of 173e29b, where the far path also stays busy for far
+nodes of three records until 8 frames have been taken, queue 41 runs at
+45.97 and 45.39 M records/s before and during the teardown of
+``teardown_three_slot_lines``, and at 8.67 and 8.67 M records/s in
+``teardown_one_three_slot_line`` (the settings of ``make -C tb full``).
 Both cases miss 50 M records/s and are listed misses. An exact count
 would take the lines out when the teardown starts. For the open and
 window lines that costs one gate in S5, because the teardown operation
