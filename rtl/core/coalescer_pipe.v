@@ -198,6 +198,9 @@ module coalescer_pipe (
     reg space_engine;
     reg cmd_space;
     reg cmd_space_engine;
+    reg queue_hold;
+    reg [10:0] queue_held;
+    reg defer_queue_held;
     reg quiet;
     reg quiet_context;
     reg record_room;
@@ -220,14 +223,15 @@ module coalescer_pipe (
                      ((quiet & quiet_context) | (reg_op_kind == 2'd0));
     wire ready_eop = ~rst & eop_valid & ~defer_inflight & space_engine & cmd_space_engine;
     wire ready_defer = ~rst & ~defer_empty & ~defer_inflight & ~engine_ahead & defer_head_free &
-                       ~order_hold & ~order_waited & space & cmd_space;
+                       ~order_hold & ~order_waited & space & cmd_space & ~defer_queue_held;
     wire ready_flush = ~rst & flush_valid & (~flush_paced | pace_open) & space & cmd_space &
                        quiet & quiet_context;
 
     // Records go on during a refill: those of the refilling queue, and those
     // behind a deferred record of their queue, are deferred in S4
+    wire rec_queue_held = queue_hold & (rec_data[127:117] == queue_held);
     wire ready_rec = ~rst & rec_valid & cfg_accept_enable & space & cmd_space & record_room &
-                     ~record_yield;
+                     ~record_yield & ~rec_queue_held;
 
     wire take_reg = ready_reg;
     wire take_eop = ready_eop & ~ready_reg;
@@ -1615,6 +1619,9 @@ module coalescer_pipe (
         end
     end
 
+    wire cmd_repeat_waits = ((cmd_count >= 5'd2) & cmd_repeat_last) |
+                            ((cmd_count >= 5'd3) & cmd_repeat_before);
+
     // Write the context from the S5 register, a cycle after the context
     // loop, so that the loop does not reach the write ports of the spread
     // context RAM. Forwarding covers the operation five ahead instead.
@@ -1938,6 +1945,9 @@ module coalescer_pipe (
             space_engine <= 1'b0;
             cmd_space <= 1'b0;
             cmd_space_engine <= 1'b0;
+            queue_hold <= 1'b0;
+            queue_held <= 11'd0;
+            defer_queue_held <= 1'b0;
             quiet <= 1'b0;
             quiet_context <= 1'b0;
             record_room <= 1'b0;
@@ -1952,13 +1962,20 @@ module coalescer_pipe (
             // operations are not yet counted. Records alone then stay below
             // the engine bound, which the engine needs while it waits for
             // room for its own operations, and engine operations fill at
-            // most the 16 places and the staged command. Hold records also
-            // while the newest command and one of the two before it wait
-            // for one queue, whose next records would otherwise run past its
-            // window while its open line waits for the engine.
-            cmd_space <= (cmd_ahead < 5'd6) & ((cmd_count < 5'd2) | ~cmd_repeat_last) &
-                         ((cmd_count < 5'd3) | ~cmd_repeat_before);
+            // most the 16 places and the staged command.
+            cmd_space <= (cmd_ahead < 5'd6);
             cmd_space_engine <= (cmd_ahead < 5'd12);
+
+            // Hold the records of one queue while the newest command and one
+            // of the two before it wait for that queue, whose next records
+            // would otherwise run past its window while its open line waits
+            // for the engine. The head of the deferral buffer is taken only a
+            // cycle after it changes, so its compare is registered, while the
+            // queue of a new record is compared at issue.
+            queue_hold <= cmd_repeat_waits;
+            queue_held <= cmd_queue_last;
+            defer_queue_held <= cmd_repeat_waits & (defer_head[10:0] == cmd_queue_last);
+
             // Issue flushes and register operations other than status reads
             // only into an empty S1 to S4, so that no advance ahead of a
             // teardown starts a refill that the teardown misses

@@ -908,6 +908,7 @@ module tb_coalescer;
     localparam real FAR_TURN_LIMIT = 10.0;
     localparam real FAR_FOUR_LIMIT = 11.0;
     localparam real ALTERNATE_LIMIT = 1.30;
+    localparam real HOLD_OTHER_LIMIT = 1.18;
     task report_rate(input [8*48-1:0] name);
         begin
             cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
@@ -1200,6 +1201,53 @@ module tb_coalescer;
         check_landed("two queues alternate", 2047, 2047);
         expect_equal("accepted records", accepted, 4096);
         expect_equal("rejected records", rejected, 0);
+        expect_equal("store entries left", store_used, 0);
+
+        // Four queues alternate in the same way, so that the same-queue hold
+        // of the command FIFO meets the records of the other three queues
+        $display("tb_coalescer: four queues alternate, last record three places late");
+        clear_counts;
+        for (q = 2044; q < 2048; q = q + 1) enable_queue(q, 10);
+        for (n = 0; n < 1024; n = n + 1) begin
+            if (n < 3) value = n;
+            else if (n == 1023) value = 1023;
+            else if ((n - 3) % 4 == 3) value = n - 3;
+            else value = n + 1;
+            for (q = 2044; q < 2048; q = q + 1) add(q, value, 0, 1);
+        end
+        run_list; settle(60);
+        report_rate("four queues alternate, last late");
+        check_landed("four queues alternate", 2044, 2047);
+        expect_equal("accepted records", accepted, 4096);
+        expect_equal("rejected records", rejected, 0);
+        expect_equal("store entries left", store_used, 0);
+
+        // Two store-outs of one queue back to back, each group followed by
+        // 16 records of a queue in order. The same-queue hold of the command
+        // FIFO must hold only the records of the first queue.
+        $display("tb_coalescer: two store-outs of one queue ahead of a queue in order");
+        clear_counts;
+        enable_queue(2044, 10);
+        enable_queue(2047, 10);
+        for (g = 0; g < 128; g = g + 1) begin
+            for (n = 0; n < 3; n = n + 1) add(2047, 12 * g + n, 0, 1);
+            for (n = 4; n < 7; n = n + 1) add(2047, 12 * g + n, 0, 1);
+            for (n = 8; n < 11; n = n + 1) add(2047, 12 * g + n, 0, 1);
+            add(2047, 12 * g + 7, 0, 1);
+            add(2047, 12 * g + 11, 0, 1);
+            add(2047, 12 * g + 3, 0, 1);
+            for (n = 0; n < 16; n = n + 1) add(2044, 16 * g + n, 0, 1);
+        end
+        run_list; settle(60);
+        report_rate("two store-outs ahead of a queue in order");
+        if (cycles_per_record > HOLD_OTHER_LIMIT) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR two store-outs ahead of a queue in order above %0.2f cycles per record",
+                     HOLD_OTHER_LIMIT);
+        end
+        check_landed("two store-outs ahead of a queue in order", 2044, 2044);
+        check_landed("two store-outs ahead of a queue in order", 2047, 2047);
+        expect_equal("accepted records", accepted, 3584);
         expect_equal("store entries left", store_used, 0);
 
         // Traffic over 2,048 queues
