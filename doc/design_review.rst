@@ -73,7 +73,9 @@ Row 147 was found by sending whole training bursts at the device pins
 and printing the framer's verdicts on the frames dropped under each probe.
 Rows 148 to 152 were found by cases at the device pins, with the models
 of the ASIC, the host bridge and the board controller, each now a case of
-the testbench.
+the testbench. Row 156 was found by the full-length case of four queues in
+turn, with counts of the issue slots from a print in a copy of the
+pipeline.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -2596,3 +2598,33 @@ they pass at present or not, and a failing case stays listed as a miss.
        seeds 1 to 4 of 9995d9c it passes (``runs/pnr_s8_9995d9c.rst``).
        Unit: ``tb_tx_link``, whose ECLKSYNCB and CLKDIVF are behavioural
        models and do not show skew.
+   * - 156
+     - Four queues whose records alternate one by one stay below 50 M
+       records/s
+     - Queues 3, 515, 1,027 and 1,539, each line's last record three
+       places late, alternate record by record
+       (``rate_four_queues_alternate``). The hold of the command FIFO
+       while its newest command and one of the two before it belong to one
+       queue also stopped the records of the other three queues, in 388 of
+       5,000 core cycles of steady traffic, and the run reached 48.87 M
+       records/s (ce734eb). The engine operations took 0.37 issue slots a
+       record against 0.25 for one GM a line, because a line whose gather
+       has not returned when its last record arrives takes a second GM
+       for the carried record, and about half the lines do so.
+     - high
+     - The rule holds only the records and deferred records of the newest
+       command's queue (Line coalescer, Operations and issue), and the run
+       reaches 49.88 M records/s (14a7666). The carried records are not
+       reduced. Their reserved places wait for the gather and then the
+       carried GM, the lines held behind them in the output queue raise
+       the grant rule's charge, and the ASIC waits for frame credits. A
+       copy of 14a7666 that merges such a record without the carry
+       reached 51.10 M records/s, but then the lines of later records
+       pass its line, which the bound of Worst latency does not allow
+       (row 52).
+     - Unit: ``tb_coalescer`` two store-outs of one queue ahead of a queue
+       in order (limit 1.18 cycles a record, 1.215 on the RTL of ce734eb,
+       1.142 at 14a7666) and the planted fault
+       ``repeat_hold_every_queue``. Top level:
+       ``rate_four_queues_alternate`` (full-length) and
+       ``rate_four_queues_alternate_short``, both listed misses.

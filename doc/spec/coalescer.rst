@@ -507,9 +507,11 @@ into the queue, plus the one issued next.
 * The command FIFO of the store engine (16, and one staged command) held 6
   commands or more, counting the command of S5 and the one in the push
   register. Engine operations are held only at 12 or more.
-* The command FIFO and its staged command held 2 commands or more and the
-  two newest commands other than far inserts belong to one queue, or they
-  held 3 or more and the newest and the third newest of those commands do.
+* The record belongs to the queue of the newest command other than a far
+  insert, and the command FIFO and its staged command held 2 commands or
+  more while the command before the newest belongs to that queue too, or
+  3 or more while the one two before it does. Records of other queues are
+  not held by this rule.
 * The rejection event queue (8) held 2 events or more, or the line error
   event queue (8) held one.
 
@@ -580,11 +582,17 @@ from that line. Without the rule, the first groups of the reversed
 pattern of the cycle table reach 8 lines ahead of the open line. Five
 records become far inserts, the advance sends a refill, and 196 records of
 the queue are deferred behind it, so the pattern takes 1.49 cycles a
-record instead of 1.19. Commands of different queues do not hold records
-until 6, so two queues whose lines complete in the same frame keep their
-rate (see Cycle table). The rule compares the queue of each command pushed
-with those of the two commands pushed before it, registered a cycle after
-the push. Far inserts are left out of the comparison, because no open line
+record instead of 1.19. The rule holds only the records of the queue
+whose commands wait, because records of other queues do not land any
+further from their own open lines. Commands of different queues do not
+hold records until 6, so queues whose lines complete in the same frame
+do not stop each other (see Cycle table). The rule compares the queue
+of each command pushed with those of the two commands pushed before it,
+registered a cycle after the push, together with the queue of the newest
+command. The queue of the record at the head of the stream is compared
+with that register at issue. The head of the deferral buffer is taken only
+a cycle after it changes, so its compare is registered with the rule.
+Far inserts are left out of the comparison, because no open line
 waits for them. With them in it, a far record of a walking queue between
 the gathers of another queue lets that queue's records run on, and its
 lines wait up to 115 cycles for their images in the far walk case of the
@@ -632,7 +640,8 @@ exactly as long as if it had been set from S4.
 
 ``rec_ready`` is high exactly when a record would be issued. The output
 queue, command FIFO and event queue bounds apply to the flush stream and to
-deferred records as well. The bounds on the deferral buffer and on held
+deferred records as well, and the queue rule of the command FIFO applies to
+deferred records. The bounds on the deferral buffer and on held
 frame ends hold only the record stream, because deferred records that they
 held would never leave the buffer (Design review, row 128). The deferral
 buffer holds 8 records. It is built in LUT RAM with its head in a
@@ -1686,8 +1695,9 @@ record is 50 M records/s. The measured column comes from the unit
 testbench (``tb/unit/core/run.sh`` at 8db1bf8), which offers 4,096
 records per pattern on a ring of 1,024 entries (16,352 records on 2,044 queues with
 rings of 64 for the spread pattern, 2,048 on each of the two queues in turn)
-and counts the cycles from the first to the last record taken. The last row
-was measured at 32817b4, where the other rows measure the same. Stage S1
+and counts the cycles from the first to the last record taken. The row of
+two queues in turn was measured at 32817b4 and the last two rows at
+14a7666, where the other rows measure the same. Stage S1
 adds one cycle of latency to every operation and leaves these figures
 unchanged.
 
@@ -1730,6 +1740,17 @@ unchanged.
      - 4 + 1 GM
      - 1.25
      - 1.248
+   * - four queues in turn record by record, each line's last record
+       three places late
+     - a 0, b 0, c 0, d 0, a 1, b 1, ...
+     - 4 + 1 or 2 GM
+     - 1.25 to 1.50
+     - 1.310
+   * - two store-outs of one queue, then a queue in order
+     - a 0-2, a 4-6, a 8-10, a 7, a 11, a 3, b 0-15, a 12-14, ...
+     - 4 + 2/7 GM
+     - 1.07
+     - 1.142
 
 In the late and swapped patterns the gather or store-out of a line runs
 while the queue's next records go on, so the line completes with the GM.
@@ -1746,6 +1767,14 @@ complete in the same frames, and their store-outs reach the command FIFO
 together. Records go on past them because they belong to two queues (see
 Operations and issue), and the unit testbench holds the pattern to 1.30
 cycles a record.
+
+With four queues in turn, a line whose gather has not returned when its
+last record arrives takes a second GM for the carried record (Output
+order). About half the lines do so, 0.31 engine operations a record. In
+the last pattern the records of queue a wait while its two store-outs are
+queued, and the records of queue b go on. The unit testbench holds that
+pattern to 1.18 cycles a record, and with the queue rule holding every
+record it takes 1.215.
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -2349,7 +2378,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then thirty-six copies of the RTL with a fault planted in
+Verilator and then thirty-seven copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -2370,10 +2399,11 @@ place its output elsewhere than ``build/core/unit``.
        push and a pop in one cycle
      - pass
    * - ``tb_coalescer``, rate patterns
-     - the six patterns of the cycle table, every entry landed with its
+     - the eight patterns of the cycle table, every entry landed with its
        phase, no writeback ahead of its entries, no far insert and no
-       deferred record, and two queues in turn record by record at 1.30
-       cycles a record at most
+       deferred record, two queues in turn record by record at 1.30
+       cycles a record at most, and two store-outs of one queue ahead of
+       a queue in order at 1.18
      - pass, figures in the cycle table
    * - ``tb_coalescer``, ring wrap
      - entry 0 of the next lap taken early on a ring of 256
@@ -2550,6 +2580,8 @@ place its output elsewhere than ``build/core/unit``.
        image, single-bit correction removed, far tail never used, in-order
        hold removed, records held at 8 commands (``record_bound_8``),
        records held without the queue rule (``no_queue_repeat_hold``),
+       records of every queue held by the queue rule
+       (``repeat_hold_every_queue``),
        records not held by the command FIFO (``records_past_fifo``),
        undecided far records left
        out of ``out_lines_held``, the mask of a line opened during a
