@@ -199,7 +199,8 @@ module coalescer_pipe (
     reg cmd_space;
     reg cmd_space_engine;
     reg queue_hold;
-    reg [10:0] queue_held;
+    reg head_seen;
+    reg head_queue_held;
     reg defer_queue_held;
     reg quiet;
     reg quiet_context;
@@ -228,8 +229,10 @@ module coalescer_pipe (
                        quiet & quiet_context;
 
     // Records go on during a refill: those of the refilling queue, and those
-    // behind a deferred record of their queue, are deferred in S4
-    wire rec_queue_held = queue_hold & (rec_data[127:117] == queue_held);
+    // behind a deferred record of their queue, are deferred in S4. While
+    // the queue rule holds, a record that has just reached the head of the
+    // stream waits a cycle for its registered queue compare.
+    wire rec_queue_held = head_seen ? head_queue_held : queue_hold;
     wire ready_rec = ~rst & rec_valid & cfg_accept_enable & space & cmd_space & record_room &
                      ~record_yield & ~rec_queue_held;
 
@@ -1946,7 +1949,8 @@ module coalescer_pipe (
             cmd_space <= 1'b0;
             cmd_space_engine <= 1'b0;
             queue_hold <= 1'b0;
-            queue_held <= 11'd0;
+            head_seen <= 1'b0;
+            head_queue_held <= 1'b0;
             defer_queue_held <= 1'b0;
             quiet <= 1'b0;
             quiet_context <= 1'b0;
@@ -1969,11 +1973,12 @@ module coalescer_pipe (
             // Hold the records of one queue while the newest command and one
             // of the two before it wait for that queue, whose next records
             // would otherwise run past its window while its open line waits
-            // for the engine. The head of the deferral buffer is taken only a
-            // cycle after it changes, so its compare is registered, while the
-            // queue of a new record is compared at issue.
+            // for the engine. Each compare is registered with the record at
+            // the head of the stream or of the deferral buffer, and counts
+            // only while that head stays.
             queue_hold <= cmd_repeat_waits;
-            queue_held <= cmd_queue_last;
+            head_seen <= rec_valid & ~take_rec;
+            head_queue_held <= cmd_repeat_waits & (rec_data[127:117] == cmd_queue_last);
             defer_queue_held <= cmd_repeat_waits & (defer_head[10:0] == cmd_queue_last);
 
             // Issue flushes and register operations other than status reads

@@ -102,7 +102,7 @@ plant no_queue_repeat_hold coalescer_pipe.v \
                             ((cmd_count >= 5'd3) & cmd_repeat_before);" \
     "wire cmd_repeat_waits = 1'b0;"
 plant repeat_hold_every_queue coalescer_pipe.v \
-    "wire rec_queue_held = queue_hold & (rec_data[127:117] == queue_held);" \
+    "wire rec_queue_held = head_seen ? head_queue_held : queue_hold;" \
     "wire rec_queue_held = queue_hold;"
 plant records_past_fifo coalescer_pipe.v \
     "cmd_space <= (cmd_ahead < 5'd6)" \
