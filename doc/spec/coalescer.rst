@@ -239,8 +239,8 @@ far list of the store.
      - ``gen``
      - generation, toggled by an init over a live context
    * - 143:135
-     - reserved
-     - zero
+     - ``gap``
+     - far gap, see Line advance
 
 A window line is in one of four states. It is empty (mask 0), stored
 (mask neither 0 nor ``1111``), leaving (mask ``1111``, its image on the way
@@ -468,8 +468,7 @@ Operations and issue
      - store engine, in the order it made them
    * - 3
      - deferred record
-     - deferral buffer, one at a time, each after the one before has left
-       S4
+     - deferral buffer, at most one every other cycle
    * - 4
      - flush request
      - ``flush_*``
@@ -590,16 +589,20 @@ the gathers of another queue lets that queue's records run on, and its
 lines wait up to 115 cycles for their images in the far walk case of the
 unit testbench, against a limit of 100.
 
-Records are not held for a refill. A record of a queue whose refill is
-outstanding finds ``refill`` set in S4 and is deferred. So is a record of a
-queue that has a record in the deferral buffer, or one re-issued and not
-yet past S4, which S3 finds by comparing its queue with theirs, and a
-record right behind one of its own queue that S4 has just deferred. No record
-of a refilling queue therefore passes the refill, the deferred records of a
-queue keep their order, and records of other queues go on meanwhile. With
-the buffer at 3 records, records are held, because the 4 operations in S1
-to S4, the one at issue and the one that S4 defers in the cycle of the
-check may all be deferred.
+Records are not held for a refill. While ``refill`` is set, S4 defers a
+record of the queue that the refill may change (see Line advance) and
+lets the others of the queue go on. A record is also deferred when its
+queue has a record in the deferral buffer that had not been re-issued when
+the record itself issued, which S3 finds by comparing its queue with
+theirs, and when it is right behind one of its own queue that S4 has just
+deferred. S3 sees a re-issue three cycles after the take, when a record
+issued after it can first be in S3, since a record issued before it is
+ahead of it in the pipeline. No record therefore passes a
+refill that may change it, the deferred records of a queue keep their
+order, and records of other queues go on meanwhile. With the buffer at 3
+records, records are held, because the 4 operations in S1 to S4, the one
+at issue and the one that S4 defers in the cycle of the check may all be
+deferred.
 
 Flush requests and register operations other than status reads are issued
 only when no refill is outstanding or starting, no record is deferred or
@@ -610,17 +613,24 @@ never starts while a refill is moving nodes into the window.
 
 A deferred record is re-issued only when its queue has no refill
 outstanding, no GM or WF is in S1 to S5 and no engine operation is issued
-meanwhile, so it cannot be deferred a second time by a refill. A table of
-4 queues holds the refills outstanding. When more are open, every queue
-counts as refilling until none is. The check is registered, so it waits a
-cycle after the head of the buffer changes and after a re-issued record
-has left S4. A refill that starts in the cycle of the check is therefore
-started by a GM or WF, which is still in S5, or by the re-issued record,
-because every other record of the head's queue is deferred. While an
-in-order record waits for its open line (see Credits and frame ends), no
-deferred record is re-issued until a GM, WF or TD of that queue has left
-S4. A record that is re-issued and still finds its open line waiting is
-deferred again.
+meanwhile. A table of 4 queues holds the refills outstanding. When more
+are open, every queue counts as refilling until none is. The check is
+registered and is made for the record that heads the buffer in the next
+cycle, so the buffer re-issues one record every other cycle without a gap
+for the check. A re-issued record keeps its slot until it has passed S4
+without a deferral (its commit). A re-issued record that S4 defers again
+is not pushed again. It winds the read side of the buffer back to the
+oldest slot not committed (the rewind), and every re-issued record behind
+it in S1 to S4 changes nothing in S4 and is re-issued again. Those
+records carry an epoch bit that toggles with every rewind, and S4 compares
+it in the cycle after the rewind and from a register after that, so the
+commit follows the order of the buffer. A refill that starts while
+records are re-issued was started by a GM or WF, which the check sees, or
+by a re-issued record, and a record of its queue behind it that the
+refill may change is deferred again and rewinds. While an in-order record
+waits for its open line (see Credits and frame ends), no deferred record
+is re-issued until a GM, WF or TD of that queue has left S4. A record that
+is re-issued and still finds its open line waiting is deferred again.
 
 The issue logic reads none of these conditions from the S4 decision
 directly. Whether a GM or WF is in S1 to S5 is a register, set from the
@@ -637,9 +647,10 @@ frame ends hold only the record stream, because deferred records that they
 held would never leave the buffer (Design review, row 128). The deferral
 buffer holds 8 records. It is built in LUT RAM with its head in a
 register, so the issue select and the head check read no RAM. The head
-register loads from the RAM when the head is taken, and straight from the
-pushed record when the buffer is empty or holds only the head that is
-being taken.
+register loads from the RAM in the cycle after a take and after a rewind,
+and straight from the pushed record when the slot to load is the one being
+written. A slot is free again only after its commit, so the record limit
+counts the re-issued records still in flight.
 
 The outstanding refills are counted, and the table of refilling queues is
 written, a cycle after S4 from registered copies of the start and the end
@@ -666,8 +677,8 @@ ahead, d = (index - 4 * open) modulo 2^(k+1), j = d / 4 and s = d mod 4.
      - rejected, ``0x03`` or ``0x04`` from S3
    * - ``teardown`` set, or ``up`` clear
      - rejected, ``0x03``
-   * - ``refill`` set, or a record of the queue deferred and not yet
-       placed
+   * - ``refill`` set and the record one that the refill may change, or
+       a record of the queue deferred and not re-issued ahead of it
      - deferred, unchanged, into the deferral buffer
    * - d at least 2^k, or the line lies behind the open line left by an
        advance of the operation one ahead
@@ -715,21 +726,47 @@ line and advances the queue in S4, in the same cycle:
    ``fill`` and ``pend`` become 0.
 4. Set ``wslot`` to 0, clear ``poisoned``, and give the next operation of
    the queue the empty line of the new open line.
-5. If ``far`` is set, set ``refill`` and send a refill command in place of
-   the gather (the refill carries the gather). The queue's records are
-   deferred until the WF has left S4. An advance that opens a leaving line
-   sends no refill, because the store-out of that line completes it and
-   advances the queue again before a refill would land. That advance sends
-   the refill, which is counted once.
+5. Lower ``gap`` by n, holding it at 0. If ``far`` is set and ``gap`` is
+   now 7 or less, set ``refill`` and send a refill command in place of the
+   gather (the refill carries the gather). An advance that opens a leaving
+   line sends no refill, because the store-out of that line completes it
+   and advances the queue again before a refill would land. That advance
+   sends the refill, which is counted once.
+
+The far gap (``gap``) is a lower bound, trusted while ``far`` is set, on
+the distance from the open line to the first line of the head element of
+the far list. A far record sets it to its own distance if ``far`` was
+clear and lowers it to that distance otherwise, with 511 standing for any
+larger distance. An advance lowers it by n, and a WF sets it to the
+distance of the element at which the refill stopped, or to 8 when the
+refill cut a run at the end of the window. A far record that the engine
+rejects leaves the gap too low, which costs at most one refill. Every far
+line lies at least ``gap`` lines ahead of the open line, so a refill is
+needed only when the gap falls to 7 or less, and a far list that starts
+well ahead of the open line costs no refill until the open line nears it.
+
+While ``refill`` is set, ``gap`` is at most 7, and the refill changes only
+the lines from ``gap`` on. It installs nodes and runs there, and it moves
+the open line (a jump, or the records of a node) only when ``gap`` is 0.
+S4 therefore defers only these records of the queue: far and stale
+records, records of window lines ``gap`` or more, records of the open line
+when ``gap`` is 0, and a record that would complete the open line, because
+the WF is worked out against that line. Every other record is merged or
+stored as usual. The window lines below ``gap`` are exact in the context,
+and the WF adds its window lines to them with an OR, since it leaves
+those below ``gap`` empty. A record that fills the last empty slot while
+the gather rides with the refill is carried behind the refill, as it is
+behind a gather.
 
 Records of the queue are never held for an advance without a refill. An
 advance without a refill takes the one S4 cycle. The skip count arrives
-registered (see Pipeline), the new open line and the shifted window are
-worked out from the incoming context in parallel with the operation, and
-the operation only selects them, so the S4 loop holds one adder and a few
-selects. A refill takes at most 69
-cycles after the commands ahead of it, as derived under Store
-engine, and the queue's own records are deferred meanwhile.
+registered (see Pipeline), the new open line, the lowered gap and the
+shifted window are worked out from the incoming context in parallel with
+the operation, and the operation only selects them, so the S4 loop holds
+the adder of the open line and the subtraction of the gap side by side,
+and a few selects. A refill takes at most 69 cycles after the commands
+ahead of it, as derived under Store engine, and the records that it may
+change are deferred meanwhile.
 
 The empty line of open line L has in every slot bit 127 equal to bit k-2
 of L (the lap bit) and every other bit zero.
@@ -947,7 +984,7 @@ row just written.
    * - refill
      - pop nodes within the new window, jump a run that starts at the open
        line, read the open line's records if it came from the far list
-     - WF
+     - WF with the far gap
      - 62 at most
    * - teardown
      - queue the command for the teardown job, which sends one stored
@@ -1052,7 +1089,7 @@ finds the line as a run. A GM can never find its line behind the open line,
 because an advance stops at a leaving line.
 
 A WF op installs the nodes it popped into the window, merges any records
-of the open line that it carries, and clears ``refill``. If it jumped a run, it sets the new open line, merges the
+of the open line that it carries, sets ``gap`` and clears ``refill``. If it jumped a run, it sets the new open line, merges the
 records it carries into an empty line, sets ``wslot`` to 0, and sends an
 output item of kind 1, because the written index moved without an image.
 
@@ -1150,11 +1187,11 @@ its queue and a second walk stay unbounded (Design review, rows 137 and
 138).
 
 Records of queue Q are not held by the hold itself. A refill of Q waits in
-the hold, so the records of Q behind it are deferred in S4 (see Operations
-and issue) and stay at the head of the deferral buffer until the walk has
-ended and the refill has left S4. Only the head of the buffer is
-re-issued, so every record deferred behind them waits as long, and frame
-ends are held meanwhile (see Credits and frame ends). Records of other
+the hold, so the records of Q behind it that the refill may change are
+deferred in S4 (see Operations and issue) and stay at the head of the
+deferral buffer until the walk has ended and the refill has left S4. The
+buffer re-issues in its order, so every record deferred behind them waits
+as long, and frame ends are held meanwhile (see Credits and frame ends). Records of other
 queues are deferred when their open line waits for a gather or store-out
 and the store holds 896 entries or more, which a far list long enough for
 a long walk brings about (Design review, row 136). The commands in the
@@ -1916,6 +1953,23 @@ synthesized with and without them.
      - 94.4 MHz
      - not run
      - not run
+   * - the design of release 1.1 (3af1598, run from ce734eb)
+     - 94.73 MHz
+     - 90.67 MHz
+     - not run
+     - not run
+   * - far gap, refill deferral of the lines that a refill may change and
+       the rewinding deferral buffer (aaa414b)
+     - 83.31 MHz
+     - 79.81 MHz
+     - not run
+     - not run
+   * - the same with the refill hold taken per window line and off the
+       completion of the open line (774cf94)
+     - 79.61 MHz
+     - not run
+     - not run
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -1942,6 +1996,23 @@ mask of S5 to the kept context (10.91 ns), and on seed 2 from the newest
 slot RAM of the output queue to its reserved flags. Neither has a cell of
 the store engine, and the unit stays below its aim of 100 MHz on both
 seeds.
+
+The far gap takes the context bits 143 to 135, which synthesis removed
+while they held zero, so the context RAM has its sixteenth EBR again.
+At aaa414b on both seeds and at 774cf94 on seed 1 the slowest path runs
+from the RAM of the newest items of the output queue into the written
+index of the store-out wait register (12.0 ns on seed 1 at aaa414b, 6.3
+ns of it routing, with the EBR 24 columns from its logic). That path is
+unchanged, and the design of 13e606d with the gap left out of the context
+RAM, which leaves 115 EBR, reaches 91.19 MHz on seed 1, so most of the
+loss comes from where the EBR columns are placed. At 13e606d (78.70 MHz
+on seed 1) the slowest path ran from the loop copy of the context through
+the far gap and the refill hold into the completion of the open line
+(12.71 ns). The completion now takes the refill flag alone, which is
+exact because a record that would complete the open line is always one
+that a refill may change, and each window line takes the hold of its own
+line. The unit stays below the 94.73 MHz of release 1.1 on every seed
+run.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
@@ -2382,7 +2453,7 @@ place its output elsewhere than ``build/core/unit``.
      - entries 4 to 1,000 before 0 to 3 on a ring of 4,096, so lines leave
        from the store, a far run forms, the written index stays 0 and then
        jumps, and records behind the refill are deferred
-     - pass, longest refill 28 cycles
+     - pass, longest refill 29 cycles
    * - ``tb_coalescer``, far tail
      - three slots of far lines 8 to 307 on a ring of 4,096, then the
        fourth slots, which join the lines into one run, and lines 308 to
@@ -2468,7 +2539,7 @@ place its output elsewhere than ``build/core/unit``.
        records of the refilling queue arrive behind it. The other queues
        are offered 8 cycles after the record that starts the refill, once
        the refill is counted.
-     - pass, both lines of the other queues left during the refill of 52
+     - pass, both lines of the other queues left during the refill of 53
        cycles, 3 records deferred
    * - ``tb_coalescer``, far walk
      - 300 far nodes of one record (lines 8 to 606) on a ring of 8,192, a
@@ -2488,6 +2559,18 @@ place its output elsewhere than ``build/core/unit``.
        on the flush stream as soon as record 3 is taken, so that the
        advance that starts the refill is still in the pipeline
      - pass, line 8 leaves as a partial image and the store is empty
+   * - ``tb_coalescer``, far record nearer than the head
+     - on a ring of 1,024, a far record of line 20, then one of line 9,
+       then lines 0 to 20 in order, so that only the far gap of line 9
+       sends the refill that brings line 9 in
+     - pass, written index 84 and the store empty
+   * - ``tb_coalescer``, re-issued records behind refills
+     - one-record far nodes of lines 8 to 15, then line 0, which starts a
+       refill, records 4 to 7, 37 and 8 to 10, which it defers, and the
+       rest of lines 1 to 15. Record 7 completes line 1 as it is re-issued
+       and starts the next refill, which record 37 meets while record 8 is
+       re-issued behind it.
+     - pass, 1 rewind, written index 64, no record rejected
    * - ``tb_coalescer``, advance right behind an advance
      - on 40 queues, line 4 leaves from the store, line 3 fills to leaving
        and the last record of line 2 follows after 0 to 39 idle cycles, so
@@ -2570,9 +2653,13 @@ place its output elsewhere than ``build/core/unit``.
        early (``early_pace_turn``), the generation check of S4 forced
        true, the generation check taken from the base context also behind
        an operation of the same queue, a far walk that never gives way
-       (``walk_without_turns``) and a walk popped from the hold when it
-       gives way (``walk_dropped_at_turn``)
-     - each caught (37c77b3)
+       (``walk_without_turns``), a walk popped from the hold when it
+       gives way (``walk_dropped_at_turn``), the far gap left above a
+       nearer far record (``gap_not_lowered``), records of window lines
+       from the far gap on classified during a refill
+       (``refill_misses_window``) and re-issued records behind one deferred
+       again let through (``reissue_without_rewind``)
+     - each caught (45e8421)
 
 The far rows give the figures of 32817b4 (``tb/unit/core/run.sh``), where
 the far lines in order measure the same as before. The two cases after them

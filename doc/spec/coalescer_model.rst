@@ -70,6 +70,28 @@ Store engine section appear in the model as follows.
      - Not modelled as cycles. The engine makes each step in one rule, so
        the write lands before the next step.
 
+Refill and re-issue
+~~~~~~~~~~~~~~~~~~~
+
+The context of the model holds the far gap of the Line advance section,
+scaled to its window of one line. An advance sends a refill when the gap
+falls to 1 or less, and the refill carries the gather of the new open
+line. While a refill is outstanding, S3 defers a record of a line at the
+gap or beyond, a far or stale record and a record that would complete the
+open line, and it classifies every other record of the queue. The WF sets
+the gap to the distance of the element at which the refill stopped.
+
+The deferral buffer keeps a re-issued operation until it has passed S3.
+The model re-issues the oldest operation that is not in flight in any
+cycle in which its queue neither refills nor waits for its open line, so
+it covers the RTL, which re-issues every other cycle. An operation that S3
+defers again keeps its place, and the re-issued operations behind it leave
+the pipeline in that cycle and wait to be re-issued, as the epoch bit
+makes them change nothing in the RTL. A record is deferred behind the
+operations of its queue in the buffer that are not in flight. Engine
+operations issue whenever they are ready, where the RTL holds them while
+re-issued records are in flight.
+
 Size
 ~~~~
 
@@ -147,7 +169,8 @@ each scenario in a run of its own, with ``RUN_SCENARIO`` set by the sed
 script in ``model/coalescer.runs``, and stops a run that takes more than
 five minutes. A run with ``RUN_SCENARIO`` at 0 explores all of them at
 once and is not part of ``make model``. The figures below are from ``make model`` at
-8b8d70e, with the default of three verifier threads.
+3898d0a, with two verifier threads (``THREADS=2``) instead of the default
+three.
 
 .. list-table::
    :header-rows: 1
@@ -160,32 +183,32 @@ once and is not part of ``make model``. The figures below are from ``make model`
    * - ``STORE_AND_FAR``
      - queue 0: 6, queue 1: 2
      - none
-     - 9,179,986
-     - 66 s
+     - 10,993,944
+     - 143 s
    * - ``TIMEOUT_RACE``
      - queue 0: 5, queue 1: 1
      - one timeout flush of either queue at any cycle
-     - 5,873,288
-     - 41 s
+     - 6,140,911
+     - 89 s
    * - ``TEARDOWN``
      - queue 0: 6, queue 1: none
      - one teardown of queue 0 at any cycle
-     - 5,441,650
-     - 33 s
+     - 5,617,923
+     - 67 s
    * - ``FAR_TAIL``
      - queue 0: 7, queue 1: none
      - none
-     - 4,846,314
-     - 36 s
+     - 8,298,619
+     - 121 s
    * - ``FAR_PARK``
      - queue 0: 3, queue 1: 2
      - none
-     - 248,637
-     - 1 s
+     - 274,335
+     - 3 s
 
-The whole ``make model`` run, with the link model (2,506,924 states in
-76 s) and a C compile of about 50 seconds for each run, took 9 minutes
-21 seconds. The model of 062e4b9, before the far tail was added, with a
+The whole ``make model`` run, with the link model (2,603,996 states in
+105 s) and a C compile of about a minute for each run, took 16 minutes
+32 seconds. The model of 062e4b9, before the far tail was added, with a
 store of 3 entries and ``IN_ORDER_RESERVE`` set to 1 (which exercises the
 in-order reserve), found no error in 19,979,357 states (133 s). That
 setting is not part of ``make model``.
@@ -293,12 +316,16 @@ the messages below. Which message comes first, and after how many states,
 depends on the timing of the threads and on the scenarios run, so the
 states column shows one run. The first two copies are faults in the model
 itself, and the next five put back a rule of the section (see Findings).
-The last six break a rule of the far tail or put back the deferral bound on
-reissue. The states are from ``plant.py --run build/model/broken --threads
+The next six break a rule of the far tail or put back the deferral bound on
+reissue, and the last three break the far gap, the refill deferral and the
+rewind of the deferral buffer. The states are from ``plant.py --run build/model/broken --threads
 1 --scenario N`` at 83d2892, which checks scenario N alone: 4
-(``FAR_TAIL``) for the last six copies except ``park_drops_newer_row`` (5,
+(``FAR_TAIL``) for the six copies from ``no_write_back_wait`` to
+``deferral_bound_on_reissue`` except ``park_drops_newer_row`` (5,
 ``FAR_PARK``), 3 (``TEARDOWN``) for ``teardown_during_refill``, and 1
-(``STORE_AND_FAR``) for the others.
+(``STORE_AND_FAR``) for the others. The rows of ``no_hold``,
+``deferral_bound_on_reissue`` and the last three come from 3898d0a,
+with the same scenarios and 4 for the last three.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +344,7 @@ reissue. The states are from ``plant.py --run build/model/broken --threads
      - a record that meets a refill in S3 is classified, not deferred
      - refill installs a line outside the window, refill overwrites a
        window line in use
-     - 4,204,778
+     - 4,695,605
    * - ``refill_at_leaving_line``
      - an advance to a leaving line sends its refill
      - refill installs a line outside the window
@@ -365,7 +392,24 @@ reissue. The states are from ``plant.py --run build/model/broken --threads
    * - ``deferral_bound_on_reissue``
      - deferred records are held by the deferral bound
      - deadlock
-     - 3,632,097
+     - 6,112,802
+   * - ``gap_not_lowered``
+     - a far record leaves the far gap above its own line
+     - refill overwrites a window line in use, refill installs a line
+       outside the window, far node at an open line with stored records
+     - 4,796,310
+   * - ``refill_misses_window``
+     - a record of a line at the far gap or beyond is classified during a
+       refill
+     - refill overwrites a window line in use, refill installs a line
+       outside the window
+     - 1,455,645
+   * - ``reissue_without_rewind``
+     - the re-issued operations behind one deferred again stay in the
+       pipeline
+     - re-issued operation passes out of order, re-issued operation is not
+       the head of the deferral buffer
+     - 5,555,246
 
 Findings
 ~~~~~~~~
