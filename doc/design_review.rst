@@ -71,9 +71,9 @@ Row 153 was found by tracing the edge and word clocks of the transmit
 registers in the routed design against the clock plan.
 Row 147 was found by sending whole training bursts at the device pins
 and printing the framer's verdicts on the frames dropped under each probe.
-Rows 148 to 152 were found by cases at the device pins, with the models
-of the ASIC, the host bridge and the board controller, each now a case of
-the testbench.
+Rows 148 to 152 and 154 were found by cases at the device pins, with the
+models of the ASIC, the host bridge and the board controller, each now a
+case of the testbench.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -98,7 +98,7 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Rows 11, 16, 28, 33, 34, 49, 55, 64, 65, 72, 80, 92, 100, 113 and 117
   are covered by a unit testbench alone, or at the top level only by a run
   that does not aim at them.
-* Rows 27, 50, 54, 58, 87, 100, 101, 116, 119, 121, 136 to 138, 140, 141
+* Rows 27, 50, 54, 58, 87, 100, 101, 116, 119, 136 to 138, 140, 141
   and 146 have no fix yet, rows 22 and 126 are fixed in part, and rows 46,
   56 and 57 have none possible.
 * Rows 139 and 141 have no case that shows them on the design of
@@ -2067,30 +2067,11 @@ they pass at present or not, and a failing case stays listed as a miss.
        to 4, 24 in ``random_short_seed_5``), and the same mix without far
        lists passes.
      - high
-     - Not fixed. A trial sent a refill only when the first far line of
-       the queue can enter its new window, with that line's low 9 bits in
-       the spare bits of the queue context, and held new records after a
-       refill until the deferral buffer was empty. ``far_record_ahead``
-       then passed at 1,289.4 ns and 32.65 M records/s with one refill
-       instead of 58, but ``random_short_seed_5`` lost 15 of the 84 full
-       lines of queue 0. Records 221 to 224 reached S4 while the open line
-       was still 36, because lines 36 to 41 waited for their gathers and
-       store-outs, and were rejected as stale on a ring of 16 lines, where
-       the reference model had already moved to line 42. A refill at every
-       advance holds such records back until the open line moves, which was
-       not traced. The trial was not built. A fix needs the staleness of a
-       record judged against the open line after the advances on their way,
-       or a record window stated against the written index. The trial also
-       took the coalescer 346 LUTs further. A later trial held during a
-       refill only the records of the lines that it brings in and the
-       record that would complete the open line (da4e50c), and
-       ``far_record_ahead`` reached 4,350.4 ns, or 3,509.6 ns when the
-       deferral buffer also re-issued during refills (b9287ca), since each
-       line still completes one refill after the one before. It was not
-       kept (row 152). The cases are listed in ``tb/known_misses.txt``.
-     - Top level: ``far_record_ahead`` (a listed miss),
-       ``random_short_seed_5``, and ``random_seed_1`` to ``random_seed_4``
-       of ``make -C tb full``.
+     - Mended by row 154: a refill is sent only once the far list head can
+       reach the new window of the open line, and it defers only the
+       records that it may change.
+     - Top level: ``far_record_ahead``, ``random_short_seed_5``, and
+       ``random_seed_1`` to ``random_seed_4`` of ``make -C tb full``.
    * - 122
      - A refused first frame of a resend waits for the replay timer
      - In ``random_replay_timer_seed_2`` (seed 2 cut at 150 us of
@@ -2596,3 +2577,55 @@ they pass at present or not, and a failing case stays listed as a miss.
        seeds 1 to 4 of 9995d9c it passes (``runs/pnr_s8_9995d9c.rst``).
        Unit: ``tb_tx_link``, whose ECLKSYNCB and CLKDIVF are behavioural
        models and do not show skew.
+   * - 154
+     - Records of a queue with a far list wait behind a refill at every
+       advance
+     - In ``rate_reversed_three`` one queue sends each group of three lines
+       last line first. The open line stays at each complete line that
+       waits for its gather or store-out, so in the burst after the link
+       comes up it falls 8 lines behind and records of a group arrive as far
+       records. Every advance of a queue with a far list sent a refill and
+       deferred every record of the queue until its WF had left S4. The
+       deferral buffer re-issued a record only after the one before had
+       left S4, one every 6 cycles, and each new record of the queue was
+       deferred behind those still in the buffer, so the buffer did not
+       empty while the stream went on. The queue took one record every 6
+       cycles for about 3 us, and its lines waited up to 3,328.7 ns (47.67 M
+       records/s, the design of 3af1598). In ``drain_full_store`` each line
+       completed in a burst waited for the refill of the line before it
+       (11,493.4 ns), and in ``far_record_ahead`` one record 58 lines ahead
+       of the open line cost a refill at each of the 58 lines below it
+       (4,565.4 ns).
+     - high
+     - The queue context keeps a far gap, a lower bound on the distance of
+       the far list head from the open line, and an advance sends a refill
+       only when the gap falls to 7 or less. While a refill is outstanding,
+       S4 defers only the records that it may change. A re-issued record
+       keeps its slot in the deferral buffer until it has passed S4, the
+       buffer re-issues every other cycle, and a record deferred again
+       rewinds the buffer while the re-issued records behind it change
+       nothing (Line coalescer, Line advance, and Operations and issue).
+       On the design of aaa414b ``far_record_ahead`` takes 989.3 ns,
+       ``far_walk_refill`` 1,922.8 ns and ``random_short_seed_5`` 1,488.2
+       ns, ``rate_reversed_three`` 1,454.0 ns at 48.14 M records/s,
+       ``drain_full_store`` 5,153.1 ns and
+       ``coal_cex_deferral_full_back_to_back`` 2,293.1 ns. The last three
+       stay listed misses with causes of their own (``tb/known_misses.txt``).
+       A trial of the refill rule alone, with new records held after each
+       refill, lost lines of ``random_short_seed_5`` to the stale check of
+       row 141. With records deferred only where a refill may change them
+       and the rewinding buffer, that case passes. The gap gives the
+       context RAM its sixteenth EBR, and the coalescer out of context
+       falls to 79.61 MHz on seed 1 at grade 8 (774cf94), against 94.73
+       MHz for release 1.1 (Line coalescer, Resources and timing).
+     - Top level: ``far_record_ahead``, ``far_walk_refill``,
+       ``random_short_seed_5``, ``random_replay_timer_seed_2``,
+       ``drain_full_store``, ``coal_cex_deferral_full_back_to_back``, and
+       ``rate_reversed_three`` and ``random_seed_1`` to ``random_seed_4``
+       of ``make -C tb full``. Unit: ``tb_coalescer`` with the planted
+       faults ``gap_not_lowered``, ``refill_misses_window`` and
+       ``reissue_without_rewind``. Model: ``make model``, whose scenario
+       ``FAR_TAIL`` found that a record issued just before the re-issue of
+       a deferred record of its queue overtook it (mended in 13e606d). No
+       testbench case shows that overtaking, because the order of a
+       queue's records within a line leaves the entries the same.
