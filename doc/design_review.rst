@@ -2611,6 +2611,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``drain_full_store`` 5,153.1 ns and
        ``coal_cex_deferral_full_back_to_back`` 2,293.1 ns. The last three
        stay listed misses with causes of their own (``tb/known_misses.txt``).
+       At 774cf94 ``random_seed_2`` passes at 1,768.7 ns and
+       ``random_seed_3`` has 3 of 8,955 lines over 2 us (2,203.2 ns, not
+       traced), and ``make -C tb ci`` passes 108 checks with 7 listed
+       misses.
        A trial of the refill rule alone, with new records held after each
        refill, lost lines of ``random_short_seed_5`` to the stale check of
        row 141. With records deferred only where a refill may change them
