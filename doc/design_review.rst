@@ -2614,17 +2614,18 @@ they pass at present or not, and a failing case stays listed as a miss.
      - high
      - The rule holds only the records and deferred records of the newest
        command's queue (Line coalescer, Operations and issue), and the run
-       reaches 49.88 M records/s (14a7666). The carried records are not
+       reaches 49.98 M records/s (1db5d0e). The carried records are not
        reduced. Their reserved places wait for the gather and then the
        carried GM, the lines held behind them in the output queue raise
        the grant rule's charge, and the ASIC waits for frame credits. A
-       copy of 14a7666 that merges such a record without the carry
+       copy of 14a7666, whose rule compared the record's queue at issue,
+       that merges such a record without the carry
        reached 51.10 M records/s, but then the lines of later records
        pass its line, which the bound of Worst latency does not allow
        (row 52).
      - Unit: ``tb_coalescer`` two store-outs of one queue ahead of a queue
        in order (limit 1.18 cycles a record, 1.215 on the RTL of ce734eb,
-       1.142 at 14a7666) and the planted fault
+       1.160 at 1db5d0e) and the planted fault
        ``repeat_hold_every_queue``. Top level:
        ``rate_four_queues_alternate`` (full-length) and
        ``rate_four_queues_alternate_short``, both listed misses.

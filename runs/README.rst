@@ -301,3 +301,12 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
      - release 1.1: passes with 64 targets met and 14 missed and listed;
        the committed seed 4 and seeds 1 and 2 meet every clock, seed 3
        misses core_clk at 74.18 MHz in the credit unit
+   * - ``coalescer_queue_hold_1db5d0e.rst``
+     - 14a7666 and 1db5d0e against ce734eb
+     - full-length rates, ``rate_four_queues_alternate_short``, coalescer
+       unit testbench, ``flow/ooc.sh coalescer_core`` at grade 8, seeds 1
+       to 3
+     - four queues in turn record by record reach 49.98 M records/s (48.87
+       before), still a miss, and the other rates are unchanged; out of
+       context 93.07, 95.10 and 92.06 MHz on seeds 1 to 3 at 1db5d0e
+       (94.73, 90.67 and 89.26 before, 83.46, 80.93 and 75.12 at 14a7666)

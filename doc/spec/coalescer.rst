@@ -510,8 +510,9 @@ into the queue, plus the one issued next.
 * The record belongs to the queue of the newest command other than a far
   insert, and the command FIFO and its staged command held 2 commands or
   more while the command before the newest belongs to that queue too, or
-  3 or more while the one two before it does. Records of other queues are
-  not held by this rule.
+  3 or more while the one two before it does. A record of another queue
+  is held only in its first cycle at the head of the stream, until its
+  compare is registered.
 * The rejection event queue (8) held 2 events or more, or the line error
   event queue (8) held one.
 
@@ -588,10 +589,12 @@ further from their own open lines. Commands of different queues do not
 hold records until 6, so queues whose lines complete in the same frame
 do not stop each other (see Cycle table). The rule compares the queue
 of each command pushed with those of the two commands pushed before it,
-registered a cycle after the push, together with the queue of the newest
-command. The queue of the record at the head of the stream is compared
-with that register at issue. The head of the deferral buffer is taken only
-a cycle after it changes, so its compare is registered with the rule.
+registered a cycle after the push. The queue of the newest command is
+compared with the record at the head of the stream and with the head of
+the deferral buffer, and both compares are registered with the rule. A
+compare counts only while its head stays, so a record that has just
+reached the head of the stream waits a cycle while the rule holds. The
+head of the deferral buffer is taken only a cycle after it changes anyway.
 Far inserts are left out of the comparison, because no open line
 waits for them. With them in it, a far record of a walking queue between
 the gathers of another queue lets that queue's records run on, and its
@@ -1697,7 +1700,7 @@ records per pattern on a ring of 1,024 entries (16,352 records on 2,044 queues w
 rings of 64 for the spread pattern, 2,048 on each of the two queues in turn)
 and counts the cycles from the first to the last record taken. The row of
 two queues in turn was measured at 32817b4 and the last two rows at
-14a7666, where the other rows measure the same. Stage S1
+1db5d0e, where the other rows measure the same. Stage S1
 adds one cycle of latency to every operation and leaves these figures
 unchanged.
 
@@ -1750,7 +1753,7 @@ unchanged.
      - a 0-2, a 4-6, a 8-10, a 7, a 11, a 3, b 0-15, a 12-14, ...
      - 4 + 2/7 GM
      - 1.07
-     - 1.142
+     - 1.160
 
 In the late and swapped patterns the gather or store-out of a line runs
 while the queue's next records go on, so the line completes with the GM.
@@ -1772,7 +1775,8 @@ With four queues in turn, a line whose gather has not returned when its
 last record arrives takes a second GM for the carried record (Output
 order). About half the lines do so, 0.31 engine operations a record. In
 the last pattern the records of queue a wait while its two store-outs are
-queued, and the records of queue b go on. The unit testbench holds that
+queued, and the records of queue b go on, each a cycle after it reaches
+the head of the stream. The unit testbench holds that
 pattern to 1.18 cycles a record, and with the queue rule holding every
 record it takes 1.215.
 
