@@ -1956,30 +1956,49 @@ module coalescer_pipe (
     reg        head_refilling;
     integer    r;
 
+    // Keep beside every deferred record the refills of its queue that were
+    // open when S4 deferred it, and re-issue it once those have finished.
+    // A refill started later is checked in S4 as for a new record, because
+    // every advance of a queue with a far list starts one, and waiting for
+    // all of them held the records of lines it cannot change.
+    reg [3:0]  refill_waits [0:7];
+    reg [3:0]  waits_now;
+    wire [2:0] head_slot_next = ~(defer_pop | ~defer_head_valid) ? defer_read_ptr[2:0] :
+                                defer_load_ptr[2:0];
+    wire [2:0] waits_slot = defer_push ? defer_write_ptr[2:0] : defer_commit_ptr[2:0];
+
     // Pick a free entry for a refill that started, and the entry of the
     // queue whose WF passed S4. Both are taken from the registered copies a
-    // cycle after S4, so the head check also looks at a refill that is
-    // starting now or waiting for its entry.
-    // Check the record that heads the buffer in the next cycle: the one
-    // loaded now, or else the head that stays
-    wire [10:0] check_queue_next = ~(defer_pop | ~defer_head_valid) ? defer_head[10:0] :
-                                   defer_load_bypass ? defer_data[10:0] :
-                                   deferred_queue[defer_load_ptr[2:0]];
+    // cycle after S4.
 
     always @(*) begin
         refill_set = 4'd0;
         refill_clear = 4'd0;
-        head_refilling = refill_overflow |
-                         (refill_started & (refill_seen_queue == check_queue_next));
         for (r = 0; r < 4; r = r + 1) begin
             if (refill_started && !refill_valid[r] && refill_set == 4'd0)
                 refill_set[r] = 1'b1;
             if (refill_finished && refill_valid[r] && refill_queue[r] == refill_seen_queue &&
                 refill_clear == 4'd0)
                 refill_clear[r] = 1'b1;
-            if (refill_valid[r] && refill_queue[r] == check_queue_next)
-                head_refilling = 1'b1;
         end
+
+        // Take the refills open for the record that S4 deferred a cycle ago
+        for (r = 0; r < 4; r = r + 1)
+            waits_now[r] = refill_valid[r] & ~refill_clear[r] & (refill_queue[r] == b_queue(s5));
+
+        // Check the record that heads the buffer in the next cycle
+        head_refilling = refill_overflow |
+                         (|((defer_load_bypass ? waits_now : refill_waits[head_slot_next]) & ~refill_clear));
+    end
+
+    // Write the refills at the push, or in place at a rewind, since a record
+    // that S4 defers again stays in its slot
+    always @(posedge clk) begin
+        for (d = 0; d < 8; d = d + 1)
+            if ((defer_push | defer_rewind) && waits_slot == d[2:0])
+                refill_waits[d] <= waits_now;
+            else
+                refill_waits[d] <= refill_waits[d] & ~refill_clear;
     end
 
     always @(posedge clk or posedge rst) begin
@@ -2000,10 +2019,7 @@ module coalescer_pipe (
             else if (refills_open == 8'd0 && !refill_started)
                 refill_overflow <= 1'b0;
 
-            // Register the check of the next head. A refill that starts
-            // meanwhile is caught by engine_ahead for a GM or WF up to S5,
-            // and otherwise was started by a re-issued record in flight, so
-            // a record of its queue behind it is deferred again and rewinds.
+            // Register the check of the next head
             defer_head_free <= ~head_refilling;
         end
     end
