@@ -2602,17 +2602,25 @@ they pass at present or not, and a failing case stays listed as a miss.
      - The queue context keeps a far gap, a lower bound on the distance of
        the far list head from the open line, and an advance sends a refill
        only when the gap falls to 7 or less. While a refill is outstanding,
-       S4 defers only the records that it may change. A re-issued record
-       keeps its slot in the deferral buffer until it has passed S4, the
-       buffer re-issues every other cycle, and a record deferred again
-       rewinds the buffer while the re-issued records behind it change
-       nothing (Line coalescer, Line advance, and Operations and issue).
+       S4 defers only the records that it may change. A deferred record
+       waits only for the refills of its queue that were open when it was
+       deferred. A re-issued record keeps its slot in the deferral buffer
+       until it has passed S4, the buffer re-issues every other cycle, and
+       a record deferred again rewinds the buffer while the re-issued
+       records behind it change nothing (Line coalescer, Line advance, and
+       Operations and issue).
        On the design of aaa414b ``far_record_ahead`` takes 989.3 ns,
        ``far_walk_refill`` 1,922.8 ns and ``random_short_seed_5`` 1,488.2
        ns, ``rate_reversed_three`` 1,454.0 ns at 48.14 M records/s,
        ``drain_full_store`` 5,153.1 ns and
-       ``coal_cex_deferral_full_back_to_back`` 2,293.1 ns. The last three
-       stay listed misses with causes of their own (``tb/known_misses.txt``).
+       ``coal_cex_deferral_full_back_to_back`` 2,293.1 ns. With the charge
+       of row 155 as well, ``drain_full_store`` took 2,451.2 ns (364de09),
+       because the head of the deferral buffer still waited while any
+       refill of its queue was open, and every advance of queue 6 sent one.
+       With the wait limited to the refills open at the deferral it takes
+       1,890.2 ns (c6cb998). ``rate_reversed_three`` and
+       ``coal_cex_deferral_full_back_to_back`` stay listed misses with
+       causes of their own (``tb/known_misses.txt``).
        A trial of the refill rule alone, with new records held after each
        refill, lost lines of ``random_short_seed_5`` to the stale check of
        row 141. With records deferred only where a refill may change them
@@ -2647,15 +2655,18 @@ they pass at present or not, and a failing case stays listed as a miss.
      - high
      - The coalescer keeps the far path busy while far nodes hold three
        records, from the end of its 255 cycles until 8 frames have been
-       taken. While the far path charge is on at most 4 lines can
-       complete at once, 76 engine cycles at most (Specification, Far
-       path charge), and on a quiet link the ASIC holds one frame credit,
+       taken. While the far path charge is on the records in flight can
+       complete at most 4 lines at once, 76 engine cycles at most, but
+       records already taken that wait for a refill are not charged
+       (Specification, Far path charge). On a quiet link the ASIC holds one
+       frame credit,
        as the Interface (Credits) now states. The frame count ends the
        charge so that a hole that is never filled does not hold it on a
        busy link. Credits collected on a quiet link after that are not
        bounded.
      - Top level: ``drain_full_store``, 1,959.4 ns on the design of
-       173e29b, and the drain check of ``coal_cex_inorder_takes_entry``,
+       173e29b, 2,451.2 ns with row 154 (364de09) and 1,890.2 ns on
+       c6cb998, and the drain check of ``coal_cex_inorder_takes_entry``,
        which fails with 6 frame credits against 1 on the design of
        ce734eb.
    * - 156

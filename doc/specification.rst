@@ -966,9 +966,9 @@ The charge bounds the lines that records in flight can complete at once.
 With U = H = W = 0 it allows 17 P + 44 N <= 440, or 423 while P < N,
 where N = 4 (F + 1). One frame allows P <= 4. Two frames allow
 17 P <= 423 - 352 = 71, so again P <= 4, and three frames (528 units) are
-never granted. At most 4 lines can therefore complete at once while the
-charge is on, whatever the far lists hold. By the engine table of Line
-coalescer, Store engine, a far line that an advance brings in takes about
+never granted. The records in flight can therefore complete at most 4
+lines at once while the charge is on, whatever the far lists hold. By the
+engine table of Line coalescer, Store engine, a far line that an advance brings in takes about
 9 engine cycles (a node read every 4 cycles and its three records in 5),
 and a record that completes a line at a tail that is not cached takes 10
 and holds the reader about 9 more, 19 cycles at most (see below). The 4
@@ -999,13 +999,20 @@ collects on a quiet link after the charge has ended in this way are not
 bounded by the rule, and neither are records of a busy link that switch to
 completing the far nodes' lines.
 
-In ``drain_full_store`` queue 6 holds lines 1 to 400 at three records
-each until the store is full, and the ASIC then waits. With the charge the
-ASIC holds one frame credit while it waits, and the last line leaves
-1,959.4 ns after its record, against 11,493.4 ns before, where it held six
-(``make -C tb verilator CASE=drain_full_store``, design of 173e29b). In
-that design each advance of a queue with a far list still waits for its
-refill, about 490 ns a line, which the 4 lines in flight just fit.
+The bound does not cover records that the coalescer has already taken.
+A record that waits for a refill in the deferral buffer, or as a store-out
+behind the WF, is neither in flight nor in H, and the next frame can be
+granted meanwhile. In ``drain_full_store`` queue 6 holds lines 1 to 400
+at three records each until the store is full, and the ASIC then waits
+with one frame credit. The far list head of queue 6 then lies just beyond
+the window at nearly every advance, so each advance sends a refill of
+about 450 ns, and a deferred record waits only for the refills that were
+open when it was deferred (see Line coalescer, Operations and issue). Up
+to 7 lines whose last records have been taken are still inside the device
+when a frame is granted, and the worst line leaves 1,890.2 ns after its
+record (``make -C tb verilator CASE=drain_full_store``, design of
+c6cb998). The 2 us limit therefore holds on that case with 110 ns to
+spare, but not by the argument above.
 
 Traffic without far lines never sets ``far_busy``, so one queue in order,
 the late last record and reversed groups keep their rates. The charge of

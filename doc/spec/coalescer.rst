@@ -619,10 +619,17 @@ operation waits, so that it gets its empty pipeline. A teardown can then
 never meet in S4 a refill that an operation ahead of it starts, and it
 never starts while a refill is moving nodes into the window.
 
-A deferred record is re-issued only when its queue has no refill
-outstanding, no GM or WF is in S1 to S5 and no engine operation is issued
-meanwhile. A table of 4 queues holds the refills outstanding. When more
-are open, every queue counts as refilling until none is. The check is
+A deferred record is re-issued only when the refills of its queue that
+were open when S4 deferred it have finished, no GM or WF is in S1 to S5
+and no engine operation is issued meanwhile. A table of 4 queues holds the
+refills outstanding, and each slot of the buffer keeps a mask of the table
+entries that it waits for, taken at its push and again at its rewind.
+When more refills are open than the table holds, every deferred record
+waits until none is. A refill that starts after the deferral does not
+hold the record, because every advance of a queue whose far list head is
+just beyond the window starts one. The record meets such a refill in S4
+like a new record, and is deferred again only where that refill may
+change it. The check is
 registered and is made for the record that heads the buffer in the next
 cycle, so the buffer re-issues one record every other cycle without a gap
 for the check. A re-issued record keeps its slot until it has passed S4
@@ -632,10 +639,8 @@ oldest slot not committed (the rewind), and every re-issued record behind
 it in S1 to S4 changes nothing in S4 and is re-issued again. Those
 records carry an epoch bit that toggles with every rewind, and S4 compares
 it in the cycle after the rewind and from a register after that, so the
-commit follows the order of the buffer. A refill that starts while
-records are re-issued was started by a GM or WF, which the check sees, or
-by a re-issued record, and a record of its queue behind it that the
-refill may change is deferred again and rewinds. While an in-order record
+commit follows the order of the buffer. A re-issued record that a
+newer refill may change is likewise deferred again and rewinds. While an in-order record
 waits for its open line (see Credits and frame ends), no deferred record
 is re-issued until a GM, WF or TD of that queue has left S4. A record that
 is re-issued and still finds its open line waiting is deferred again.
@@ -664,10 +669,10 @@ counts the re-issued records still in flight.
 The outstanding refills are counted, and the table of refilling queues is
 written, a cycle after S4 from registered copies of the start and the end
 of a refill and of the queue, because the count and the table would
-otherwise sit at the end of the context loop. The holds and the head check
-see the registered start as well as the count and the table, so nothing
-issues in the cycle between, and a queue leaves the table one cycle after
-its WF has left S4. A deferred record is likewise registered once before
+otherwise sit at the end of the context loop. The holds see the registered
+start as well as the count and the table, so nothing issues in the cycle
+between, and a queue leaves the table one cycle after its WF has left S4.
+The masks of the buffer slots drop the entry in the same cycle. A deferred record is likewise registered once before
 it enters the buffer. The holds, the record limit of the buffer and the
 frame end release treat that register as part of the buffer.
 
