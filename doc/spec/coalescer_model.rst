@@ -82,9 +82,12 @@ open line, and it classifies every other record of the queue. The WF sets
 the gap to the distance of the element at which the refill stopped.
 
 The deferral buffer keeps a re-issued operation until it has passed S3.
-The model re-issues the oldest operation that is not in flight in any
-cycle in which its queue neither refills nor waits for its open line, so
-it covers the RTL, which re-issues every other cycle. An operation that S3
+Each deferred operation keeps whether its queue had a refill outstanding
+when S3 deferred it, and the WF of the queue clears it. The model re-issues
+the oldest operation that is not in flight in any cycle in which it no
+longer waits for that refill and its queue does not wait for its open
+line, so it covers the RTL, which re-issues every other cycle. A refill
+that starts after the deferral is met in S3 like a new record. An operation that S3
 defers again keeps its place, and the re-issued operations behind it leave
 the pipeline in that cycle and wait to be re-issued, as the epoch bit
 makes them change nothing in the RTL. A record is deferred behind the
@@ -603,9 +606,10 @@ the right-hand column, and the RTL should do the same.
        so n is the change of the open line that operation made, whether by
        an advance or by a refill that jumped a run.
    * - Re-issue of deferred operations
-     - The oldest deferred operation is reissued only when its queue has no
-       refill outstanding and no in-order hold, and no reissued operation is
-       in S1 to S3. Of the space bounds, only that of the command FIFO
+     - The oldest deferred operation is reissued only when the refill of
+       its queue that was outstanding at its deferral has landed and its
+       queue has no in-order hold, and no reissued operation is in S1 to
+       S3. Of the space bounds, only that of the command FIFO
        holds it (see ``coal_cex_deferral_full``).
    * - Window fill install
      - A WF installs each popped node at the window line of its own line

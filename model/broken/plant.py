@@ -92,8 +92,8 @@ end;""",
     "deferral_bound_on_reissue": (
         "deferred records held by the deferral bound",
         ("deadlock",),
-        """    reissue := !busy_refill[next.queue] & !busy_line[next.queue] & command_space();""",
-        """    reissue := !busy_refill[next.queue] & !busy_line[next.queue] & space_for_issue();""",
+        """    reissue := !next.refill_wait & !busy_line[next.queue] & command_space();""",
+        """    reissue := !next.refill_wait & !busy_line[next.queue] & space_for_issue();""",
     ),
     "gap_not_lowered": (
         "far record leaves the far gap of a nearer line",

@@ -89,6 +89,7 @@ type
     queue : queue_t;
     index : index_t;
     in_order : boolean;
+    refill_wait : boolean;
   end;
 
   engine_op_t : record
@@ -638,13 +639,14 @@ begin
   undefine o;
   o.valid := false;
 
-  -- The oldest deferred operation not yet in flight may go when its queue
-  -- neither refills nor waits for its open line
+  -- The oldest deferred operation not yet in flight may go once the refill
+  -- that was open at its deferral has landed, unless its queue waits for
+  -- its open line. A refill started later is checked in S3.
   reissue := false;
   undefine next;
   if deferred_issued < deferred_count then
     next := deferred[deferred_issued];
-    reissue := !busy_refill[next.queue] & !busy_line[next.queue] & command_space();
+    reissue := !next.refill_wait & !busy_line[next.queue] & command_space();
   end;
 
   if engine_op_count > 0 then
@@ -865,6 +867,7 @@ begin
            "re-issued operation is not the head of the deferral buffer";
     deferred_issued := 0;
     rewound := true;
+    deferred[0].refill_wait := busy_refill[o.queue];
     for p : 1..2 do
       if pipe[p].valid & (pipe[p].kind = OP_RECORD | pipe[p].kind = OP_TEARDOWN)
          & pipe[p].reissued then
@@ -877,6 +880,7 @@ begin
   assert deferred_count < DEFERRED "deferral buffer overflows";
   deferred[deferred_count].kind := o.kind;
   deferred[deferred_count].queue := o.queue;
+  deferred[deferred_count].refill_wait := busy_refill[o.queue];
   if o.kind = OP_RECORD then
     deferred[deferred_count].index := o.index;
     deferred[deferred_count].in_order := o.in_order;
@@ -1079,6 +1083,11 @@ begin
   c.refill := false;
   busy_refill[o.queue] := false;
   busy_line[o.queue] := false;
+  for k : 0..DEFERRED-1 do
+    if k < deferred_count & deferred[k].queue = o.queue then
+      deferred[k].refill_wait := false;
+    end;
+  end;
   if o.far_empty then
     c.far := false;
     undefine c.gap;
