@@ -171,9 +171,8 @@ The model has five scenarios, each a start state. ``make model`` checks
 each scenario in a run of its own, with ``RUN_SCENARIO`` set by the sed
 script in ``model/coalescer.runs``, and stops a run that takes more than
 five minutes. A run with ``RUN_SCENARIO`` at 0 explores all of them at
-once and is not part of ``make model``. The figures below are from ``make model`` at
-3898d0a, with two verifier threads (``THREADS=2``) instead of the default
-three.
+once and is not part of ``make model``. The figures below are from
+``make model`` at 4cb1b77 with the default three verifier threads.
 
 .. list-table::
    :header-rows: 1
@@ -187,22 +186,22 @@ three.
      - queue 0: 6, queue 1: 2
      - none
      - 10,993,944
-     - 143 s
+     - 98 s
    * - ``TIMEOUT_RACE``
      - queue 0: 5, queue 1: 1
      - one timeout flush of either queue at any cycle
      - 6,140,911
-     - 89 s
+     - 60 s
    * - ``TEARDOWN``
      - queue 0: 6, queue 1: none
      - one teardown of queue 0 at any cycle
      - 5,617,923
-     - 67 s
+     - 40 s
    * - ``FAR_TAIL``
      - queue 0: 7, queue 1: none
      - none
-     - 8,298,619
-     - 121 s
+     - 8,305,172
+     - 72 s
    * - ``FAR_PARK``
      - queue 0: 3, queue 1: 2
      - none
@@ -210,8 +209,8 @@ three.
      - 3 s
 
 The whole ``make model`` run, with the link model (2,603,996 states in
-105 s) and a C compile of about a minute for each run, took 16 minutes
-32 seconds. The model of 062e4b9, before the far tail was added, with a
+98 s) and a C compile of about a minute for each run, took about 14
+minutes. The model of 062e4b9, before the far tail was added, with a
 store of 3 entries and ``IN_ORDER_RESERVE`` set to 1 (which exercises the
 in-order reserve), found no error in 19,979,357 states (133 s). That
 setting is not part of ``make model``.
@@ -328,7 +327,12 @@ rewind of the deferral buffer. The states are from ``plant.py --run build/model/
 ``FAR_PARK``), 3 (``TEARDOWN``) for ``teardown_during_refill``, and 1
 (``STORE_AND_FAR``) for the others. The rows of ``no_hold``,
 ``deferral_bound_on_reissue`` and the last three come from 3898d0a,
-with the same scenarios and 4 for the last three.
+with the same scenarios and 4 for the last three. At 4cb1b77, where a
+deferred operation waits only for the refill outstanding at its deferral,
+``no_hold``, ``deferral_bound_on_reissue``, ``refill_misses_window`` and
+``reissue_without_rewind`` were run again on scenario 4 with three
+threads and each was caught with one of its messages (38,622, 1,613,362,
+104,901 and 1,435,048 states). The other copies were not run again.
 
 .. list-table::
    :header-rows: 1
