@@ -82,9 +82,12 @@ open line, and it classifies every other record of the queue. The WF sets
 the gap to the distance of the element at which the refill stopped.
 
 The deferral buffer keeps a re-issued operation until it has passed S3.
-The model re-issues the oldest operation that is not in flight in any
-cycle in which its queue neither refills nor waits for its open line, so
-it covers the RTL, which re-issues every other cycle. An operation that S3
+Each deferred operation keeps whether its queue had a refill outstanding
+when S3 deferred it, and the WF of the queue clears it. The model re-issues
+the oldest operation that is not in flight in any cycle in which it no
+longer waits for that refill and its queue does not wait for its open
+line, so it covers the RTL, which re-issues every other cycle. A refill
+that starts after the deferral is met in S3 like a new record. An operation that S3
 defers again keeps its place, and the re-issued operations behind it leave
 the pipeline in that cycle and wait to be re-issued, as the epoch bit
 makes them change nothing in the RTL. A record is deferred behind the
@@ -168,9 +171,8 @@ The model has five scenarios, each a start state. ``make model`` checks
 each scenario in a run of its own, with ``RUN_SCENARIO`` set by the sed
 script in ``model/coalescer.runs``, and stops a run that takes more than
 five minutes. A run with ``RUN_SCENARIO`` at 0 explores all of them at
-once and is not part of ``make model``. The figures below are from ``make model`` at
-3898d0a, with two verifier threads (``THREADS=2``) instead of the default
-three.
+once and is not part of ``make model``. The figures below are from
+``make model`` at 4cb1b77 with the default three verifier threads.
 
 .. list-table::
    :header-rows: 1
@@ -184,22 +186,22 @@ three.
      - queue 0: 6, queue 1: 2
      - none
      - 10,993,944
-     - 143 s
+     - 98 s
    * - ``TIMEOUT_RACE``
      - queue 0: 5, queue 1: 1
      - one timeout flush of either queue at any cycle
      - 6,140,911
-     - 89 s
+     - 60 s
    * - ``TEARDOWN``
      - queue 0: 6, queue 1: none
      - one teardown of queue 0 at any cycle
      - 5,617,923
-     - 67 s
+     - 40 s
    * - ``FAR_TAIL``
      - queue 0: 7, queue 1: none
      - none
-     - 8,298,619
-     - 121 s
+     - 8,305,172
+     - 72 s
    * - ``FAR_PARK``
      - queue 0: 3, queue 1: 2
      - none
@@ -207,8 +209,8 @@ three.
      - 3 s
 
 The whole ``make model`` run, with the link model (2,603,996 states in
-105 s) and a C compile of about a minute for each run, took 16 minutes
-32 seconds. The model of 062e4b9, before the far tail was added, with a
+98 s) and a C compile of about a minute for each run, took about 14
+minutes. The model of 062e4b9, before the far tail was added, with a
 store of 3 entries and ``IN_ORDER_RESERVE`` set to 1 (which exercises the
 in-order reserve), found no error in 19,979,357 states (133 s). That
 setting is not part of ``make model``.
@@ -325,7 +327,12 @@ rewind of the deferral buffer. The states are from ``plant.py --run build/model/
 ``FAR_PARK``), 3 (``TEARDOWN``) for ``teardown_during_refill``, and 1
 (``STORE_AND_FAR``) for the others. The rows of ``no_hold``,
 ``deferral_bound_on_reissue`` and the last three come from 3898d0a,
-with the same scenarios and 4 for the last three.
+with the same scenarios and 4 for the last three. At 4cb1b77, where a
+deferred operation waits only for the refill outstanding at its deferral,
+``no_hold``, ``deferral_bound_on_reissue``, ``refill_misses_window`` and
+``reissue_without_rewind`` were run again on scenario 4 with three
+threads and each was caught with one of its messages (38,622, 1,613,362,
+104,901 and 1,435,048 states). The other copies were not run again.
 
 .. list-table::
    :header-rows: 1
@@ -603,9 +610,10 @@ the right-hand column, and the RTL should do the same.
        so n is the change of the open line that operation made, whether by
        an advance or by a refill that jumped a run.
    * - Re-issue of deferred operations
-     - The oldest deferred operation is reissued only when its queue has no
-       refill outstanding and no in-order hold, and no reissued operation is
-       in S1 to S3. Of the space bounds, only that of the command FIFO
+     - The oldest deferred operation is reissued only when the refill of
+       its queue that was outstanding at its deferral has landed and its
+       queue has no in-order hold, and no reissued operation is in S1 to
+       S3. Of the space bounds, only that of the command FIFO
        holds it (see ``coal_cex_deferral_full``).
    * - Window fill install
      - A WF installs each popped node at the window line of its own line
