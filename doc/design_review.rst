@@ -2541,20 +2541,16 @@ they pass at present or not, and a failing case stays listed as a miss.
        testbench of ffbd4ec, ``make -C tb verilator
        CASE=drain_full_store``).
      - high
-     - Not fixed. Draining 24 such lines pops 24 far nodes and reads
-       their 72 records, which take turns at the link RAM of the store
-       engine, about 9 engine cycles a line in this engine (a node every
-       4 cycles and its three records in 5), or 2.9 us in all, so no change
-       to the refills alone brings the last record within 2 us. A refill
-       hold limited to the lines that the refill brings in, with re-issue
-       from the deferral buffer during refills, gave 5,013.2 ns (the design
-       of b9287ca). Keeping the far path busy on a quiet link while far
-       nodes hold three records, with its 255 cycles counted only as
-       records are taken, keeps one frame ahead and gave 1,959.5 ns (the
-       design of b0ad184), but it changes the quiet-link credits that the
-       Interface states, and the drain check of
-       ``coal_cex_inorder_takes_entry`` then fails with 1 frame credit
-       against 6.
+     - Mended by rows 154 and 155. Draining 24 such lines pops 24 far
+       nodes and reads their 72 records, which take turns at the link RAM
+       of the store engine, about 9 engine cycles a line (a node every 4
+       cycles and its three records in 5), or 2.9 us in all, so the
+       refills alone could not bring the last record within 2 us. The far
+       path charge now stays on while far nodes hold three records, so at
+       most 4 such lines complete at once (row 155), and an advance sends
+       a refill only when the far list head can reach the new window, with
+       a deferred record waiting only for the refills open at its deferral
+       (row 154).
      - Top level: ``drain_full_store``.
    * - 153
      - The word clock of the bank 2 transmit registers is not bounded
