@@ -2004,13 +2004,20 @@ synthesized with and without them.
      - not run
      - not run
      - not run
+   * - the same with the far path charge, the issue rule of one queue and
+       a deferred record that waits only for the refills open at its
+       deferral (c6cb998)
+     - 86.20 MHz
+     - not run
+     - not run
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
 MHz at speed 7 on seed 1, which shows how far placement alone moves them.
-The last seven rows hold the line counts and the per-queue refill hold,
+The last eight rows hold the line counts and the per-queue refill hold,
 which the rows above them do not, and they were placed with a target of
-100 MHz where the rows above used 75 MHz. Each figure of the last seven
+100 MHz where the rows above used 75 MHz. Each figure of the last eight
 rows comes from ``flow/ooc.sh coalescer_core`` at the commit given, with
 the runs side by side on one thread each (``THREADS=1``, which gives the
 same result on every run of the same netlist). The speed 7 figures of
