@@ -3027,22 +3027,23 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
 .. figure:: spec/floorplan_s8.png
 
    Placement of the committed seed 4 of grade 8 in the release run of
-   3af1598 (``runs/release_3af1598.rst``). Each tile
+   ce53f54 (``runs/release_ce53f54.rst``). Each tile
    has the colour of the unit with the most cells in it, paler where the
    tile holds few cells. Logic regions are outlined in black and EBR
    regions in grey. Drawn by ``make floorplan-png`` from the cells table
    of the routed run.
 
 In the picture the store engine keeps to the left end of the band beside
-its RAMs (80% of its logic cells from X23 to X62), the coalescer pipeline
-spans the middle (X35 to X104) and the output queue the right end (X73 to
+its RAMs (80% of its logic cells from X24 to X63), the coalescer pipeline
+spans the middle (X36 to X107) and the output queue the right end (X76 to
 X112). The scheduler has no region and is placed in the right half of the
-band among the output queue (X78 to X109). The control block, the control
+band among the output queue (X80 to X109). The control block, the control
 CPU and the interrupt unit lie above the band, below the QSPI pins. The
 credit logic of the receive link (``rx.credit``) has no region either and
-sits above the band, far from the receive strip. Its flush verdict is the
-path that missed ``core_clk`` on seed 3 of this design, from X44/Y13 to
-X96/Y19 (``runs/release_3af1598.rst``).
+sits above the band, far from the receive strip. Its flush verdict
+missed ``core_clk`` on seed 3 of release 1.1, from X44/Y13 to X96/Y19
+(``runs/release_3af1598.rst``), and meets it on every seed of release
+1.2.
 
 .. list-table:: Regions of the LFE5U-85F (tile coordinates)
    :header-rows: 1
@@ -3106,7 +3107,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at 3af1598 (printed by ``make pnr``)
+.. list-table:: Fill of the regions at ce53f54 (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -3114,8 +3115,8 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 29,852 of 50,160 (60%)
-     - 18,844 of 50,160 (38%)
+     - 30,088 of 50,160 (60%)
+     - 19,094 of 50,160 (38%)
      - none
    * - ``store_ram``
      - none
@@ -3124,9 +3125,9 @@ coalescer below the density that failed.
    * - ``coalescer_ram``
      - none
      - none
-     - 97 of 120
+     - 98 of 120
    * - ``rx_word``
-     - 4,259 of 8,360 (51%)
+     - 4,267 of 8,360 (51%)
      - 2,526 of 8,360 (30%)
      - none
    * - ``tx_word``
@@ -3138,8 +3139,8 @@ coalescer below the density that failed.
      - none
      - 60 of 70
 
-Note that the coalescer is 244 LUTs below its limit of 30,096 at
-3af1598, and that the LUT count that lands in the band has moved by
+Note that the coalescer is 8 LUTs below its limit of 30,096 at
+ce53f54, and that the LUT count that lands in the band has moved by
 several hundred LUTs with changes of a few dozen (review row 114), so a
 change of the coalescer must be checked against the band before it is
 merged. The store engine's RAMs fill 17 of the 18 sites at the left end

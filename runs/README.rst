@@ -310,3 +310,10 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
        before), still a miss, and the other rates are unchanged; out of
        context 93.07, 95.10 and 92.06 MHz on seeds 1 to 3 at 1db5d0e
        (94.73, 90.67 and 89.26 before, 83.46, 80.93 and 75.12 at 14a7666)
+   * - ``release_ce53f54.rst``
+     - ce53f54
+     - ``make release`` in a fresh clone, LFE5U-85F-8BG554 seeds 1 to 4
+     - release 1.2: the logs pass with 66 targets met and 13 missed and
+       listed, once the lists after ce53f54 drop seed 3 (now met) and
+       list the receive link's rx_clk_p aim out of context (165.40 MHz);
+       all four seeds meet every clock (core_clk 76.18 to 80.93 MHz)

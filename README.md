@@ -80,93 +80,91 @@ goes to `build/`.
 
 ## Status
 
-Release 1.1 is commit 3af1598, at grade 8. Its design is that of release
-1.0 (d904978) with six mends: frames dropped under a tracking probe are
-judged by the lanes that the probe leaves intact (review row 147), the
-CPU shares the register bus inside QSPI transactions while the port is
-quiet (row 148), the receive credit pins take the board reset alone (row
-149), a transmit resend's log entry gives the number where the resend
-starts (row 150), records wait behind the command FIFO of the store engine
-only at 6 commands, or at 2 or 3 while the newest commands are of one
-queue (row 151), and one ECLKSYNCB drives the divider and the edge clock
-of both transmit banks (row 153). Draining a full reorder store (row 152)
-is not mended. Every figure below comes from the release run of `make
-release` in a fresh clone of 3af1598 (`runs/release_3af1598.rst`), unless
+Release 1.2 is commit ce53f54, at grade 8. Its design is that of release
+1.1 (3af1598) with three mends. An advance sends a refill only when the
+head of the queue's far list can reach the new window, a refill defers
+only the records that it may change, and the deferral buffer re-issues
+every other cycle, each deferred record waiting only for the refills of
+its queue that were open when it was deferred (review row 154). The far
+path charge stays on while far nodes hold three records, until 8 frames
+have been taken, so the ASIC no longer collects frame credits on a quiet
+link that records completing far lines then spend at once (row 155). The
+same-queue hold of the command FIFO holds only the records of that queue
+(row 156). Every figure below comes from the release run of `make
+release` in a fresh clone of ce53f54 (`runs/release_ce53f54.rst`), unless
 it names another commit. The short cases are not a stage of the release,
 and their figures come from `make -C tb` in the fresh-clone `make ci` of
-3af1598 below. Commits after 3af1598 change documents, run records and the
-listed misses (their figures, and the receive link's `rx_clk` aim, now
-met, taken off the list), and no design, LPF, floorplan or test input.
+ce53f54 below. Commits after ce53f54 change documents, run records and
+the listed misses, and no design, LPF, floorplan or test input.
 
 ### Met
 
 - Full-device place and route at grade 8 (`make pnr-seeds`, router2 with
-  timing-driven rip-up, the four seeds side by side): the committed seed
-  4 and seeds 1 and 2 meet every clock, hold too, with `core_clk` at
-  77.35, 75.57 and 78.46 MHz against 75, `rx_clk` 128.19 to 157.95
-  against 125, `tx_clk` 175.72 to 193.12 against 125, `ctrl_clk` 70.86
-  to 73.59 and `hb_stat_clk` 147.49 to 161.92 against 50. Every routed
-  clock crossing of the four seeds matches its row of the Specification's
-  crossing table and meets that row's own bound (least margin 0.95 ns),
+  timing-driven rip-up, the four seeds side by side): all four seeds meet
+  every clock, hold too, with `core_clk` at 80.93, 78.68, 77.33 and 76.18
+  MHz (seeds 1 to 4, 4 committed) against 75, `rx_clk` 134.61 to 152.11
+  against 125, `tx_clk` 170.10 to 191.61 against 125, `ctrl_clk` 69.79 to
+  79.73 and `hb_stat_clk` 141.54 to 168.52 against 50. Every routed clock
+  crossing of the four seeds matches its row of the Specification's
+  crossing table and meets that row's own bound (least margin 0.96 ns),
   and the I/O check passes the routed pads, edge clocks and banks against
-  the LPF and the budgets of the Specification on every seed. It also
-  finds every DDR register that carries data (19 transmit, 17 receive) on
-  the ECLKSYNCB that drives its own word clock divider, so the bank 2
-  transmit lanes share the edge clock and the restart of the divider in
-  bank 3. Seed 3 misses `core_clk` at 74.18 MHz (Known issues). `make
-  bit` packs seed 4 into 1,472,878 bytes.
+  the LPF and the budgets of the Specification on every seed, with every
+  DDR register that carries data on the ECLKSYNCB of its own divider.
+  `make bit` packs seed 4 into 1,480,406 bytes.
 - Full-length runs (`make -C tb full`): `rate_one_queue` 51.84,
   `rate_last_late` 51.22, `rate_reversed` 51.25,
-  `rate_last_late_two_queues` 51.22 and `rate_two_queues_alternate` (two
-  queues in turn record by record) 51.12 M records/s against 50,
-  `latency_worst` 1,867.1 ns against 2 us, recovery after an ASIC reset
-  with the firmware in the loop 77.43 us against 1 ms, 512 queues timing
-  out at once under traffic, each flushed within its bound (540.67 us past
-  the timeout against 783.7), and `teardown_stored_lines_at_rate`. The
-  four random seeds of 1 ms each, `rate_reversed_three` and the spread and
+  `rate_last_late_two_queues` 51.22 and `rate_two_queues_alternate` 51.12
+  M records/s against 50, `latency_worst` 1,867.1 ns against 2 us,
+  `random_seed_1` and `random_seed_2` (1 ms of mixed traffic each) within
+  2 us at 1,682.0 and 1,755.6 ns, recovery after an ASIC reset with the
+  firmware in the loop 77.43 us against 1 ms, 512 queues timing out at
+  once under traffic, each flushed within its bound, and
+  `teardown_stored_lines_at_rate`. Random seeds 3 and 4,
+  `rate_reversed_three`, `rate_four_queues_alternate` and the spread and
   teardown rate runs miss (Known issues).
-- Line coverage of the short cases: 95.5% of 5,388 RTL lines against 90%
+- The cases of the three mends pass: `drain_full_store` (1,890.2 ns,
+  11,493.4 on the design of 3af1598), `far_record_ahead` (989.3 ns),
+  `far_walk_refill` (1,690.8 ns), `random_short_seed_5` (1,472.2 ns),
+  `random_replay_timer_seed_2` (1,755.6 ns), and the drain check of
+  `coal_cex_inorder_takes_entry`, which fails on the design of 3af1598
+  with 6 frame credits held on a quiet link against 1. Each of these
+  cases missed 2 us on the design of 3af1598. `rate_reversed_three` now
+  keeps every line within 2 us (1,440.6 ns, 3,328.7 before) but stays
+  below 50 M records/s.
+- Line coverage of the short cases: 95.5% of 5,483 RTL lines against 90%
   (`make -C tb coverage`).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
   and `one_queue_in_order` pass on the synthesized netlist with the
   firmware loaded (`make -C tb netlist`). The four-state Icarus runs of
   `one_queue_in_order`, `credit_restart` and `teardown_partial` show no
   unknown value on any control output after reset.
-- Both Murphi models pass within five minutes a run (`make model`): the
-  coalescer model in five scenarios (9,179,986, 5,873,288, 5,441,650,
-  4,846,314 and 248,637 states in 74, 47, 41, 44 and 2 s), and the link
-  model (2,603,996 states in 84 s).
-- Out of context at grade 8 (`make ooc`, aimed a third above each clock),
-  every unit meets its aim except the coalescer: store engine 105.97 MHz,
-  write scheduler 147.36, interrupt unit 161.89, control CPU 94.80 on
-  `ctrl_clk`, control block 107.50 on `core_clk` and 142.01 on
-  `ctrl_clk`, transmit link 140.11 on `core_clk` and 208.81 on its edge
-  clock, receive link 115.23 on `core_clk` and 170.15 on `rx_clk`.
+- Both Murphi models pass (`make model`): the coalescer model in five
+  scenarios (10,993,944, 6,140,911, 5,617,923, 8,305,172 and 274,335
+  states in 119, 65, 51, 94 and 4 s) and the link model (2,603,996 states
+  in 98 s).
+- Out of context at grade 8 (`make ooc`, aimed a third above each clock):
+  store engine 113.02 MHz, write scheduler 147.36, interrupt unit 161.89,
+  control CPU 94.80 on `ctrl_clk`, control block 107.50 on `core_clk`
+  and 142.01 on `ctrl_clk`, transmit link 140.11 on `core_clk` and 208.81
+  on its edge clock, receive link 109.67 on `core_clk`. The coalescer
+  (86.20 MHz against 100) and the receive link's `rx_clk` (165.40 MHz
+  against 167) miss their aims (Known issues).
 - The register flush of one queue (`Q_CONTROL[9]`) is built and tested
   (`flush_open_line`, `timeout_meets_flush` and the flushes of the random
   traffic), and the device closes at grade 8 with it.
 - Pin plan: 61 of 61 ports placed with their I/O standards, no violation
   of the check against the Trellis database (`make pins`).
-- The cases of the six mends pass: `probe_burst_no_replay` (bursts of
-  good training frames under probes of late edges raise no replay
-  request), `cpu_share_slow_qspi` (the link is back 67.04 us after an
-  ASIC reset under back-to-back QSPI reads at 1 MHz),
-  `credit_pins_pll_loss`, `log_replay_start`, `rate_two_queues_alternate`
-  and the I/O check of every seed. Each failed on the design of 068b513,
-  the I/O check on the routes of its release run. `log_replay_start`
-  passes its line latency since the checker's replay window lasts until
-  the resend has caught up (ab160da), which the Interface's rule on
-  resends requires.
-- `make ci` in a fresh clone with an empty HOME at 3af1598: all 11 stages
-  passed in 26 minutes 15 seconds, package install included, above the
-  aim of about 20 minutes. The planted faults of `make mutants` run last
-  and alone, for 5 minutes of that. The top-level testbench passes 104
-  of its 115 checks, and the 11 failures are listed misses whose first
-  failure is their line latency (Known issues). `make
-  mutants` catches all 10 planted faults of `tests/mutants.tsv`, and the
-  unit testbenches catch their own planted faults (36 in the coalescer
-  and store engine, 18 in the receive link, 25 in the transmit link and
-  scheduler).
+- `make ci` in a fresh clone with an empty HOME: at ce53f54, run beside the release
+  run, 10 of 11 stages passed in 48 minutes 44 seconds. The top-level
+  testbench stage failed on one case that is not listed,
+  `asic_reset_each_edge`, which reached the 900 s wall-clock limit of a
+  case under the doubled load (432 s alone in `make -C tb ci` of the same
+  design, 364de09 and c6cb998); its other 115 checks passed or failed as
+  listed (108 passed, 7 listed misses). `make mutants` catches all 10
+  planted faults of `tests/mutants.tsv`, and the unit testbenches catch
+  their own planted faults (40 in the coalescer and store engine, 18 in
+  the receive link, 25 in the transmit link and scheduler). The four lanes
+  of `make ci` were not yet timed on an otherwise idle machine.
 
 ### Known issues
 
@@ -177,18 +175,19 @@ miss only while its first failure is a figure bound.
 
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
-| Grade 8 seed 3 misses `core_clk` | 74.18 MHz (the committed seed 4 and seeds 1 and 2 meet) | the flush verdict of the credit unit, 13 logic levels with 10.88 of 13.54 ns in routing and one net over 52 tiles, since the credit unit has no region and spreads across the band; the same verdict missed seed 1 of release 1.0 (73.92 MHz). A region for the credit unit or a third step of the verdict was not tried |
-| Draining a full reorder store (review row 152) | `drain_full_store` 11,493.4 ns against 2 us | one queue holds three records in each of 400 lines until the store is full, the ASIC collects six frame credits on the quiet link, and the records that complete those lines then arrive together; each advance of a queue with a far list sends a refill and defers its records until it lands, so the lines leave about 490 ns apart, and the store engine's one link RAM port needs about 2.9 us for 24 such lines in any case. A refill hold limited to the lines that the refill brings in, with re-issue from the deferral buffer, reached 5,013.2 ns (b9287ca), and keeping the far path busy on a quiet link 1,959.5 ns (b0ad184), but that changes the quiet-link credits of the Interface and fails `coal_cex_inorder_takes_entry`; neither was merged |
-| Line latency with far lists (review row 121) | `far_record_ahead` 4,565.4 ns, random seeds 1 to 4 3,477.4, 4,108.6, 4,031.4 and 4,071.4 ns, `rate_reversed_three` 3,328.7 ns (and 47.67 M records/s), `random_short_seed_5` 3,574.0 ns, `random_replay_timer_seed_2` 3,660.3 ns, `coal_cex_deferral_full_back_to_back` 3,413.1 ns against 2 us | every advance of a queue with a far list sends a refill and defers the queue's records until it lands, and the grant rule does not charge that time; at 3018b7f every line over 2 us of the random seeds but four completed while some queue held a far list, and the same mix without far lists passes (`random_short_near_seed_9`). Far lists also start under traffic that stays inside the window, because the open line stays at every complete line that waits for its gather or store-out. At full rate it then falls behind, so records of one queue only two lines out of ring order arrive as far records and their lines come under this miss (`rate_reversed_three`, groups of three lines sent last line first). The records that follow a late record ahead of a long run of written lines wait for the refill that jumps the run. A trial that skipped refills the new window cannot use passed `far_record_ahead` at 1,289.4 ns but lost lines to the stale check of row 141, and was not built |
+| Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,198.5 and 2,632.9 ns against 2 us | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
+| One queue in reversed groups of three lines (review row 154) | `rate_reversed_three` 48.14 M records/s against 50, every line within 2 us (1,440.6 ns) | with refills rare and deferrals nearly gone, the open line still lags behind the lines that leave by store-outs or wait for gathers, and the waiting record loses issue slots to the engine's GMs and to the same-queue hold of the command FIFO |
+| Four queues in turn record by record (review row 156) | `rate_four_queues_alternate` 49.98 M records/s against 50 (48.87 at 3af1598), `rate_four_queues_alternate_short` 51.22 against 51.6 | about half the lines get their last record while their gather is still out, and that record reaches the line through the engine as a second GM; the reserved place of the line waits for both, and the lines held behind it raise the grant rule's charge. Merging such a record without the engine reached 51.10 M records/s on a copy of the design but lets later lines pass its line (row 52). Letting gathers pass queued commands of other queues in the store engine was not tried |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
-| Far walks (review rows 136 to 138) | `far_walk_refill` 54,877.4 ns, `far_walk_own_line` 111,672.4 ns, `far_walk_two_queues` 27,844.0 ns | a far insert that walks its list now gives way to the commands of other queues (`far_insert_before_tail` passes), but a refill of the walking queue stops the deferral buffer, the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
+| Far walks (review rows 137 and 138) | `far_walk_own_line` 111,672.4 ns, `far_walk_two_queues` 27,844.0 ns | a far insert that walks its list gives way to the commands of other queues (`far_insert_before_tail` passes), and since row 154 a refill of the walking queue no longer holds the records of other queues (`far_walk_refill` passes at 1,690.8 ns), but the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
 | `store_out_two_places` misses 2 us (review row 116) | 2,118.0 ns | the place of one queue waits beside the output queue for its store-out, the place of a second then stands at the head without its image, and the lines behind it wait, since only one place waits beside the queue; `store_out_order` and `gather_behind_eight` pass since the output order by age |
 | Spread traffic below 50 M records/s | `rate_spread` 32.99 and `rate_spread_16` 49.3 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. A round robin over 16 queues in ring order (`rate_spread_16`), and one over 32 at 45.15 M records/s (068b513, a case not committed), also stay below 50. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full (98% busy over 16 queues) |
 | `rate_spread_random` below 50 M records/s | 43.94 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
-| Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.59 and `teardown_one_three_slot_line` 8.65 M records/s of another queue during the teardown | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
-| Coalescer out of context below its 100 MHz aim | 94.73 MHz (103.35 at e005730) | the far head RAM of the store engine into the link RAM address on seed 1; on other seeds the output queue's slot compare after an EBR and the S5 forwarding; a register after that EBR cost rate and band room (review row 114). The full device meets 75 MHz on three seeds |
-| Resources over the estimate | 49,547 LUT sites and 176 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,306 LUT sites against 19,500 and 116 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
+| Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.39 and `teardown_one_three_slot_line` 8.67 M records/s of another queue during the teardown | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
+| Coalescer out of context below its 100 MHz aim | 86.20 MHz (94.73 at 3af1598, 103.35 at e005730) | the store engine from `rd_issue_last` to `c_kind`; the far gap of row 154 gives the context RAM a sixteenth EBR, which moves the output queue's RAM of newest items away from its logic (91.19 MHz with the gap left out of the RAM). The full device meets 75 MHz on all four seeds, and the coalescer region holds 30,088 LUTs against its limit of 30,096 |
+| Receive link out of context below its `rx_clk` aim | 165.40 MHz against 167 (170.15 at 3af1598) | the receive link RTL is unchanged, but `flow/ooc.sh` reads every RTL file, and with the changed coalescer files synthesis gives the unit one LUT4 fewer, whose placement on seed 1 misses the aim; the full device meets `rx_clk` at 134.61 MHz or more |
+| Resources over the estimate | 49,732 LUT sites and 176 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,491 LUT sites against 19,500 and 116 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
 | Grade 7 not closed | not run on this design; at 3018b7f seed 2 met every clock (`core_clk` 75.67 MHz), seeds 1, 3 and 4 missed at 73.81, 73.80 and 74.72 (`runs/pnr_s7_3018b7f.rst`); on the design of release 1.0, `make pnr-seeds SPEED=7` was stopped after 30 minutes with all four seeds routed but still in timing-driven rip-up | the coalescer pipeline (S5 forwarding), the store engine and the credit unit's room look-up |
 | Writeback bound | 870 us with interrupts and 410 us without (39ef59f) | the quiet wait of review row 106 lets a writeback follow a single line only after 12 cycles; 661 and 311 us before |
 | Flush check weaker while records arrive (review row 146) | 4 of 23 flushes of random seed 3 | the testbench cannot tell when the device takes the `Q_CONTROL` write, so a flush may pass on an empty open line of some moment between the request and the poll |
@@ -221,26 +220,47 @@ shows:
 - The same-queue hold of the command FIFO compares the three newest
   commands, so two commands of one queue three or more apart let its
   records run on until 6 commands.
+- The far path charge bounds the lines that records in flight can
+  complete at once to 4, but records already taken that wait for a
+  refill, in the deferral buffer or as store-outs behind the WF, are not
+  charged. `drain_full_store` passes with 110 ns to spare, with up to 7
+  such lines inside the device at a grant, and not by the argument of the
+  Specification (Far path charge).
+- Once 8 frames have been taken without far path work, the charge for far
+  nodes of three records ends, and credits that the ASIC collects on a
+  later quiet link are not bounded, nor are records of a busy link that
+  switch to completing those lines. Only far nodes of three records keep
+  the charge on, not three-slot window lines ahead of far nodes with
+  fewer records.
+- No unit testbench checks the new `far_busy` term or the deferral
+  buffer's wait for the refills open at a deferral. Only the top-level
+  cases check them (`drain_full_store`, which takes 2,451.2 ns without the
+  wait, and the drain check of `coal_cex_inorder_takes_entry`).
+- The coalescer model found that a record issued just before the re-issue
+  of a deferred record of its queue could overtake it (mended before
+  release, review row 154). No testbench case shows that overtaking.
 - The checker still excuses lines for a fixed 10 us after a transmit
   retrain or a link drop, where the resend it covers may end sooner.
 
 The full lists of covered and uncovered review findings are in
 `doc/design_review.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 3af1598 of this repository, for the LFE5U-85F-8BG554
+Release 1.2 is commit ce53f54 of this repository, for the LFE5U-85F-8BG554
 (grade 8). It was checked by `make release` from a fresh clone
-(`runs/release_3af1598.rst`), which passed with every miss listed.
-Release 1.0 (d904978, `runs/release_d904978.rst`) is the design before the
-six mends of Status.
+(`runs/release_ce53f54.rst`), whose logs pass with every miss listed once
+the lists are those after ce53f54. Release 1.1 (3af1598,
+`runs/release_3af1598.rst`) is the design before the three mends of
+Status, and release 1.0 (d904978) the design before the six of release
+1.1.
 
 ### Rebuilding the bitstream and firmware
 
 On Debian 13 with the tools named under Build and test on the PATH, from
 a clean checkout:
 
-    git clone <repository> ebony-cqe && cd ebony-cqe && git checkout 3af1598
+    git clone <repository> ebony-cqe && cd ebony-cqe && git checkout ce53f54
     make bit
 
 `make bit` builds the firmware first (`make fw`, into
