@@ -948,7 +948,7 @@ The term 176 (F + 1) charges the 4 (F + 1) records in flight at 44 units
 each, because the unit cannot tell which of them will go far. The far path
 is busy (``far_busy``) while W or the completed far lines waiting for
 their image are not zero, or while the engine has commands and far nodes
-hold three records, because every advance of such a queue sends a refill.
+hold three records, because an advance of such a queue can need a refill.
 It stays busy for 255 core cycles (3.4 us) after, between the records of a
 far line, and after that while far nodes hold three records, until 8
 frames have been taken (see below). Far nodes that only wait for records
@@ -1091,7 +1091,8 @@ keeps the next slow path waiting about 9 more for the reader, so up to
 become far. A record that walks
 the list takes 4 cycles for every node passed, and a list can hold up to
 1,024 nodes, so a single record can take more than 4,000 cycles. A refill
-adds up to 60 cycles for every advance of a queue with a far list. Nothing
+adds up to 60 cycles for every advance whose new window can reach the head
+of its queue's far list. Nothing
 marks a record as far before S3 computes its distance, and a general
 record can land far from its open line with no earlier record of its
 queue. A bound therefore has to charge every general record in flight as
