@@ -127,8 +127,8 @@ the listed misses, and no design, LPF, floorplan or test input.
   `far_walk_refill` (1,690.8 ns), `random_short_seed_5` (1,472.2 ns),
   `random_replay_timer_seed_2` (1,755.6 ns), and the drain check of
   `coal_cex_inorder_takes_entry`, which fails on the design of 3af1598
-  with 6 frame credits held on a quiet link against 1. Each of these
-  cases missed 2 us on the design of 3af1598. `rate_reversed_three` now
+  with 6 frame credits held on a quiet link against 1. The first five
+  missed 2 us on the design of 3af1598. `rate_reversed_three` now
   keeps every line within 2 us (1,440.6 ns, 3,328.7 before) but stays
   below 50 M records/s.
 - Line coverage of the short cases: 95.5% of 5,483 RTL lines against 90%
