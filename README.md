@@ -154,17 +154,17 @@ the listed misses, and no design, LPF, floorplan or test input.
   traffic), and the device closes at grade 8 with it.
 - Pin plan: 61 of 61 ports placed with their I/O standards, no violation
   of the check against the Trellis database (`make pins`).
-- `make ci` in a fresh clone with an empty HOME: at ce53f54, run beside the release
-  run, 10 of 11 stages passed in 48 minutes 44 seconds. The top-level
-  testbench stage failed on one case that is not listed,
-  `asic_reset_each_edge`, which reached the 900 s wall-clock limit of a
-  case under the doubled load (432 s alone in `make -C tb ci` of the same
-  design, 364de09 and c6cb998); its other 115 checks passed or failed as
-  listed (108 passed, 7 listed misses). `make mutants` catches all 10
-  planted faults of `tests/mutants.tsv`, and the unit testbenches catch
-  their own planted faults (40 in the coalescer and store engine, 18 in
-  the receive link, 25 in the transmit link and scheduler). The four lanes
-  of `make ci` were not yet timed on an otherwise idle machine.
+- `make ci` in a fresh clone with an empty HOME at 51589c8 (the design
+  of ce53f54): all 11 stages passed in 22 minutes 32 seconds, above the
+  aim of about 20 minutes, with the unit suites as the last lane. The
+  top-level testbench passes 109 of its 116 checks, and the 7 failures
+  are listed misses whose first failure is a figure bound (Known issues).
+  `make mutants` catches all 10 planted faults of `tests/mutants.tsv`, and
+  the unit testbenches catch their own planted faults (40 in the
+  coalescer and store engine, 18 in the receive link, 25 in the transmit
+  link and scheduler). The same run at ce53f54 beside the release run
+  failed one stage, because `asic_reset_each_edge` (about 430 s alone)
+  reached the 900 s wall-clock limit of a case under the doubled load.
 
 ### Known issues
 
