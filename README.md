@@ -182,8 +182,8 @@ miss only while its first failure is a figure bound.
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
 | Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,198.5 and 2,632.9 ns against 2 us | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
-| One queue in reversed groups of three lines (review row 154) | `rate_reversed_three` 48.14 M records/s against 50, every line within 2 us (1,440.6 ns); `rate_reversed_three_short` 41.33 against 51.6 on the design of ce53f54 | with refills rare and deferrals nearly gone, the open line still lags behind the lines that leave by store-outs or wait for gathers, and the waiting record loses issue slots to the engine's GMs and to the same-queue hold of the command FIFO. In a probe of the full-length case only 1,405 of 8,184 records landed in the open line, and 2,003 of 2,046 lines left by a store-out or a carried record. The short form runs its first 153 frames at 23.5 to 26.0 M records/s with the far path charge on, and the rest at 52.1 to 53.0. An advance that also skips leaving lines, with the output queue holding the items of a waiting place's own queue, reached 51.28 M records/s on a trial of the design, but opened stored lines whose last records then came before their gathers, and `rate_two_queues_alternate` and `rate_last_late_two_queues` fell to 48.61 and 49.52 |
-| Four queues in turn record by record (review row 156) | `rate_four_queues_alternate` 49.98 M records/s against 50 (48.87 at 3af1598), `rate_four_queues_alternate_short` 51.22 against 51.6 | about half the lines get their last record while their gather is still out, and that record reaches the line through the engine as a second GM; the reserved place of the line waits for both, and the lines held behind it raise the grant rule's charge. Merging such a record without the engine reached 51.10 M records/s on a copy of the design but lets later lines pass its line (row 52). Merging it at once and reserving its place, which the GM of the gather fills, with the images of places kept by a tag of their reservation so that such a fill may come before older places, reached 51.48 M records/s (52.80 in the short form) on a trial of the design, but `rate_reversed_three` fell to 21.62 and its short form to 21.85, with the far path charge on in 149 of 518 grants of the short form against 40 before. The cause of that fall was not traced. Letting gathers pass queued commands of other queues in the store engine was not tried |
+| One queue in reversed groups of three lines (review row 154) | `rate_reversed_three` 48.14 M records/s against 50, every line within 2 us (1,440.6 ns); `rate_reversed_three_short` 41.33 against 51.6 on the design of ce53f54 | with refills rare and deferrals nearly gone, the open line still lags behind the lines that leave by store-outs or wait for gathers, and the waiting record loses issue slots to the engine's GMs and to the same-queue hold of the command FIFO. In a probe of the full-length case only 1,405 of 8,184 records landed in the open line, and 2,003 of 2,046 lines left by a store-out or a carried record. The short form runs its first 153 frames at 23.5 to 26.0 M records/s with the far path charge on, and the rest at 52.1 to 53.0. An advance that also skips leaving lines, with the output queue holding the items of a waiting place's own queue, reached 51.28 M records/s on a trial built on ecd93e1 that is not part of this repository (`make -C tb full` settings), but opened stored lines whose last records then came before their gathers, and `rate_two_queues_alternate` and `rate_last_late_two_queues` fell to 48.61 and 49.52 |
+| Four queues in turn record by record (review row 156) | `rate_four_queues_alternate` 49.98 M records/s against 50 (48.87 at 3af1598), `rate_four_queues_alternate_short` 51.22 against 51.6 | about half the lines get their last record while their gather is still out, and that record reaches the line through the engine as a second GM; the reserved place of the line waits for both, and the lines held behind it raise the grant rule's charge. Merging such a record without the engine reached 51.10 M records/s on a copy of the design but lets later lines pass its line (row 52). Merging it at once and reserving its place, which the GM of the gather fills, with the images of places kept by a tag of their reservation so that such a fill may come before older places, reached 51.48 M records/s (52.80 in the short form) on a trial built on ecd93e1 that is not part of this repository (`make -C tb full` settings and `make -C tb`), but `rate_reversed_three` fell to 21.62 and its short form to 21.85, with the far path charge on in 149 of 518 grants of the short form against 40 before. The cause of that fall was not traced. Letting gathers pass queued commands of other queues in the store engine was not tried |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
 | Far walks (review rows 137 and 138) | `far_walk_own_line` 111,672.4 ns, `far_walk_two_queues` 27,844.0 ns | a far insert that walks its list gives way to the commands of other queues (`far_insert_before_tail` passes), and since row 154 a refill of the walking queue no longer holds the records of other queues (`far_walk_refill` passes at 1,690.8 ns), but the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
