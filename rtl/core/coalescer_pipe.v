@@ -61,8 +61,11 @@ module coalescer_pipe (
     output reg          out_reserve,
     output reg          out_fill,
     output reg          out_fill_void,
+    output reg          out_open,
+    output wire [10:0]  out_queue_next,
     output reg  [559:0] out_bits,
     input  wire [4:0]   out_count,
+    input  wire [4:0]   out_places,
     input  wire         out_room_engine,
 
     output reg          evt3_push,
@@ -154,8 +157,18 @@ module coalescer_pipe (
                       window[34], window[19], window[4]};
     endfunction
 
-    // Lines that an advance moves by: the open line and the written lines
-    // right after it, or only the open line during a teardown
+    // Leaving flags of the seven window lines
+    function [6:0] leaving_of;
+        /* verilator lint_off UNUSEDSIGNAL */
+        input [104:0] window;
+        /* verilator lint_on UNUSEDSIGNAL */
+        integer l;
+        for (l = 0; l < 7; l = l + 1)
+            leaving_of[l] = window[15*l +: 4] == 4'b1111;
+    endfunction
+
+    // Lines that an advance moves by: the open line and the written or
+    // leaving lines right after it, or only the open line during a teardown
     function [3:0] skip_of;
         input [6:0] written;
         input       teardown;
@@ -181,11 +194,11 @@ module coalescer_pipe (
         gap_of = (distance[13:9] != 5'd0) ? 9'h1FF : distance[8:0];
     endfunction
 
-    // Written flags of the window that such an advance leaves
-    function [6:0] written_after;
-        input [6:0] written;
+    // Passed flags of the window that such an advance leaves
+    function [6:0] passing_after;
+        input [6:0] passing;
         input       teardown;
-        written_after = written >> skip_of(written, teardown);
+        passing_after = passing >> skip_of(passing, teardown);
     endfunction
 
     // ------------------------------------------------------------------
@@ -615,7 +628,8 @@ module coalescer_pipe (
     // ahead has the same queue
     wire        s3_wf_merge = (b_kind(s3) == OP_WF) & ~s3[547 + 105];
     wire [6:0]  s3_merge_written = s3_wf_merge ? written_of(s3[547 +: 105]) : 7'd0;
-    wire [3:0]  s3_skip_base = skip_of(written_of(s3_base_ctx[C_WIN +: 105]) | s3_merge_written,
+    wire [3:0]  s3_skip_base = skip_of(written_of(s3_base_ctx[C_WIN +: 105]) |
+                                       leaving_of(s3_base_ctx[C_WIN +: 105]) | s3_merge_written,
                                        s3_base_ctx[C_TD]);
 
     // S4 registers of the precompute
@@ -805,7 +819,7 @@ module coalescer_pipe (
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
     wire [104:0] win_base = s4_wf_merge ? (in_win | s4_aux[104:0]) : in_win;
-    wire [6:0]   written_bits = written_of(win_base);
+    wire [6:0]   passing_bits = written_of(win_base) | leaving_of(win_base);
 
     wire [3:0]   skip = skip_pick ? skip_moved_reg : skip_kept_reg;
     wire [13:0]  adv_open = (in_open + {10'd0, skip}) & s4_line_mask;
@@ -908,7 +922,7 @@ module coalescer_pipe (
     wire         wf_jump = s4_wf_jump & in_up & gen_match;
     wire         init_now = s4_valid & (s4_kind == OP_INIT);
     wire [104:0] win_next;
-    wire [6:0]   written_next;
+    wire [6:0]   passing_next;
 
     generate
         for (w = 1; w < 8; w = w + 1) begin : window_next
@@ -927,10 +941,14 @@ module coalescer_pipe (
             assign win_next[15*(w-1) +: 15] = init_now ? 15'd0 :
                                               wf_jump ? s4_aux[15*(w-1) +: 15] : updated;
 
-            // A record only reaches a line that is not written, so only a GM
-            // sets the written flag
-            assign written_next[w-1] = init_now ? 1'b0 : wf_jump ? s4_aux[15*(w-1) + 4] :
-                                       (line_hit[w] & gm_window) | entry[4];
+            // Mark the lines that the next advance passes: written ones, and
+            // leaving ones, whether they were or a record makes them so now
+            assign passing_next[w-1] = init_now ? 1'b0 :
+                                       wf_jump ? (s4_aux[15*(w-1) + 4] |
+                                                  (s4_aux[15*(w-1) +: 4] == 4'b1111)) :
+                                       (line_hit[w] & gm_window) | entry[4] |
+                                       (entry[3:0] == 4'b1111) |
+                                       (fresh & line_full[w] & line_ready);
         end
     endgenerate
 
@@ -954,13 +972,21 @@ module coalescer_pipe (
                                 (~in_rp | (s4_kind == OP_WF));
 
     // A record that fills the last empty slot while others wait for their
-    // gather is carried by the engine
+    // gather claims the line
     wire         carry_open = (in_fill == ~bit_s) & (in_pend != 4'd0);
 
     // Partial image of the open line, which moves the written index. A line
     // whose slots are all filled sends none, since its full image follows
     // into the place that its last record reserved.
     wire         open_claimed = in_fill == 4'b1111;
+
+    // A claimed line that is not leaving waits for its gather, whose GM or
+    // WF fills the place. An init over it fills the place with a void image.
+    wire         claim_waits = open_claimed & (in_pend != 4'b1111);
+    wire         complete_claimed = open_complete & claim_waits &
+                                    (((s4_kind == OP_GM) & ~s4_aux[105]) | (s4_kind == OP_WF));
+    wire         claim_void = (s4_kind == OP_INIT) & s4[659] & in_up & claim_waits;
+    wire         claim_fill = complete_claimed | claim_void;
     wire         partial_open = ((gm_open & in_td) | (s4_flush & in_up & (merged_now != 4'd0))) &
                                 ~open_claimed;
     wire         written_moves = partial_open & (first_empty > in_wslot);
@@ -1010,6 +1036,7 @@ module coalescer_pipe (
     reg [13:0]  open;
     reg         complete;
     reg         reject;
+    reg         claim;
 
     always @(*) begin
         up = in_up; td = in_td; rp = in_rp; far = in_far; pois = in_pois; gen = in_gen;
@@ -1051,6 +1078,7 @@ module coalescer_pipe (
         dn_teardown = 1'b0;
         complete = open_complete;
         reject = 1'b0;
+        claim = 1'b0;
 
         if (s4_valid) begin
             if (s4_ecc_uncorrectable && in_up && s4_kind != OP_INIT)
@@ -1077,19 +1105,13 @@ module coalescer_pipe (
                         if (|(in_fill & bit_s)) begin
                             reject = 1'b1;
                             e_code = 8'h02;
-                        end else if (carry_open) begin
-                            // Send the last record of a line that waits for
-                            // its gather through the engine behind it, so that
-                            // the line fills a reserved place in its order
-                            fill = in_fill | bit_s;
-                            pend = in_pend | bit_s;
-                            c_valid = 1'b1;
-                            c_kind = CMD_STOREOUT;
-                            c_mask = 4'd0;
-                            q_count[0] = 1'b1;
                         end else begin
+                            // Claim a line whose gather is still out with its
+                            // last record, so that the gather's GM fills the
+                            // line's reserved place
                             fill = in_fill | bit_s;
                             wmask = bit_s;
+                            claim = carry_open;
                             q_count[0] = 1'b1;
                         end
                     end else if (!s4_stale && j_window) begin
@@ -1291,14 +1313,13 @@ module coalescer_pipe (
         ctx_kept[C_GAP +: 9] = gap;
     end
 
-    // Count a refill once, although a chain of advances over leaving lines
-    // may send it later
+    // Keep an outstanding refill through the advance, or start one
     wire moved_refill = ctx_kept[C_RP] | (~in_td & far_near);
 
     // Work out the skip count of the operation behind from this result, with
     // the advance taken apart so that the completion only picks one of two
-    wire [3:0]  skip_kept = skip_of(written_next | s3_merge_written, td);
-    wire [3:0]  skip_moved = skip_of(written_after(written_bits, in_td) | s3_merge_written, in_td);
+    wire [3:0]  skip_kept = skip_of(passing_next | s3_merge_written, td);
+    wire [3:0]  skip_moved = skip_of(passing_after(passing_bits, in_td) | s3_merge_written, in_td);
     // Register both counts and let a copy of the registered completion pick
     // one, since the completion is too late to select them here
     (* keep *)
@@ -1460,7 +1481,7 @@ module coalescer_pipe (
     // S5 merge
     // ------------------------------------------------------------------
     reg         s5_o_valid, s5_o_kind, s5_o_partial, s5_o_pois;
-    reg         s5_o_reserve, s5_o_fill;
+    reg         s5_o_reserve, s5_o_fill, s5_o_open;
     reg [143:0] s5_kept_ctx;
     reg         s5_moved_head;
     wire [7:0]  s5_moved;
@@ -1518,10 +1539,12 @@ module coalescer_pipe (
         s5_base_line <= s4_base_line;
         s5_o_valid <= o_valid;
         s5_o_kind <= o_kind;
-        // Reserve the output place of a line that leaves by a store-out, and
-        // mark the store-out GM that fills it
-        s5_o_reserve <= c_valid & (c_kind == CMD_STOREOUT);
-        s5_o_fill <= (s4_kind == OP_GM) & s4_aux[105];
+        // Reserve the output place of a line that leaves by a store-out or
+        // is claimed, and mark the operation that fills it. The place of a
+        // claimed line finds its image by queue, the others in order.
+        s5_o_reserve <= (c_valid & (c_kind == CMD_STOREOUT)) | claim;
+        s5_o_fill <= ((s4_kind == OP_GM) & s4_aux[105]) | claim_fill;
+        s5_o_open <= claim | claim_fill;
         s5_o_partial <= o_partial;
         s5_o_pois <= o_pois;
         s5_o_line <= o_line;
@@ -1536,9 +1559,7 @@ module coalescer_pipe (
         s5_bad_syndrome <= s4_bad_syndrome;
         s5_line_start <= in_open;
         s5_c_valid <= c_valid;
-        // Send no refill from a leaving line, since its store-out advances
-        // the queue again before the refill would land; that advance sends it
-        s5_c_advance <= complete & ~in_td & ((moved_refill & (adv_mask != 4'b1111)) | adv_gather);
+        s5_c_advance <= complete & ~in_td & (moved_refill | adv_gather);
         s5_c_refill <= moved_refill;
         s5_c_adv_head <= adv_line[14:5];
         s5_c_adv_mask <= adv_mask;
@@ -1725,6 +1746,7 @@ module coalescer_pipe (
             out_push <= 1'b0;
             out_reserve <= 1'b0;
             out_fill <= 1'b0;
+            out_open <= 1'b0;
             evt4_push <= 1'b0;
             line_write <= 1'b0;
         end else begin
@@ -1736,6 +1758,7 @@ module coalescer_pipe (
             out_push <= s5_valid & s5_o_valid & (~s5_o_fill | s5_o_moved);
             out_reserve <= s5_valid & s5_o_reserve;
             out_fill <= s5_valid & s5_o_fill;
+            out_open <= s5_valid & s5_o_open;
             evt4_push <= s5_valid & (s5_ecc_corrected | s5_ecc_uncorrectable);
             line_write <= s5_valid;
         end
@@ -1762,6 +1785,10 @@ module coalescer_pipe (
     end
 
     assign store_data = s6_store_word;
+
+    // Give the output queue the queue of S5 a cycle ahead, so that the place
+    // of a claimed line is found by the time its fill arrives
+    assign out_queue_next = b_queue(s5);
 
     // Encode the line for its write
     generate
@@ -2116,7 +2143,8 @@ module coalescer_pipe (
             record_room <= 1'b0;
             record_yield <= 1'b0;
         end else begin
-            space <= (out_count < 5'd16) & (evt3_count < 4'd2) & (evt4_count < 4'd1);
+            space <= (out_count < 5'd16) & (out_places < 5'd8) & (evt3_count < 4'd2) &
+                     (evt4_count < 4'd1);
             // Give engine operations the deep part of the output queue, since
             // the GM that fills a reserved place must never wait behind it
             space_engine <= out_room_engine & (evt3_count < 4'd2) & (evt4_count < 4'd1);
@@ -2214,6 +2242,17 @@ module coalescer_pipe (
     wire [1:0] filled_after = counted_after ? open_filled(s5_ctx[C_FILL +: 4]) : 2'd0;
     wire [1:0] later_after = filled_after - {1'b0, filled_after != 2'd0};
     wire       far_sent = s5_valid & s5_c_valid & (s5_c_kind == CMD_FAR);
+
+    // Keep a leaving line that an advance passes counted until its GM has
+    // passed S5, and likewise the full lines of a context that an init
+    // replaces, whose GMs find their generation gone
+    wire [6:0] passed_mask = 7'h7F >> (4'd8 - skip);
+    wire [6:0] passed_leaving = leaving_of(win_base) & passed_mask;
+    wire       gm_passed = s4_valid & (s4_kind == OP_GM) & s4_aux[105] &
+                           ~(in_up & gen_match & (j_open | j_window));
+    reg  [2:0] s5_passed;
+    reg        s5_gm_passed;
+    wire [2:0] passed_after = (s5_valid & s5_o_moved) ? s5_passed : 3'd0;
     reg  [3:0] s5_three_before;
     reg  [3:0] s5_full_before;
     reg  [1:0] s5_filled_before;
@@ -2234,9 +2273,15 @@ module coalescer_pipe (
             engine_settle <= 1'b0;
         end else begin
             s5_three_before <= counted_before ? lines_at_three(ctx_in) : 4'd0;
-            s5_full_before <= counted_before ? lines_full(ctx_in) : 4'd0;
+            s5_full_before <= (counted_before & (s4_kind != OP_INIT)) ? lines_full(ctx_in) : 4'd0;
+            s5_passed <= {2'd0, passed_leaving[0]} + {2'd0, passed_leaving[1]} +
+                         {2'd0, passed_leaving[2]} + {2'd0, passed_leaving[3]} +
+                         {2'd0, passed_leaving[4]} + {2'd0, passed_leaving[5]} +
+                         {2'd0, passed_leaving[6]};
+            s5_gm_passed <= gm_passed;
             context_three <= context_three + {8'd0, three_after} - {8'd0, s5_three_before};
-            context_full <= context_full + {8'd0, full_after} - {8'd0, s5_full_before};
+            context_full <= context_full + {8'd0, full_after} + {9'd0, passed_after} -
+                            {8'd0, s5_full_before} - {11'd0, s5_valid & s5_gm_passed};
             s5_filled_before <= filled_before;
             s5_later_before <= filled_before - {1'b0, filled_before != 2'd0};
             context_filled <= context_filled + {11'd0, filled_after} - {11'd0, s5_filled_before};

@@ -9,23 +9,26 @@ module output_queue (
     input  wire [559:0] push_bits,
     input  wire         fill,
     input  wire         fill_void,
+    input  wire         open,
+    input  wire [10:0]  queue_next,
 
     output wire         head_valid,
     output wire [559:0] head_bits,
     input  wire         pop,
 
     output reg  [6:0]   count,
-    output wire [6:0]   lines
+    output wire [6:0]   lines,
+    output reg  [4:0]   reserved
 );
 
     // Place items and reservations in order
     reg  [5:0]   write_ptr;
     reg  [5:0]   read_ptr;
     reg  [5:0]   read_ahead;
-    reg  [4:0]   reserved;
     reg  [6:0]   ring_count;
     reg          wait_valid;
     reg  [5:0]   wait_slot;
+    reg  [3:0]   wait_tag;
     reg  [5:0]   wait_span;
     reg  [3:0]   wait_size;
     reg  [10:0]  wait_queue;
@@ -36,6 +39,8 @@ module output_queue (
     reg          merge_hole;
     reg  [5:0]   newest_late;
     reg  [15:0]  written_hole;
+    reg  [15:0]  wait_floor;
+    reg          wait_floor_held;
     reg  [543:0] slots [0:63];
     reg  [15:0]  written_slots [0:63];
     wire [543:0] slot_head = slots[read_ptr];
@@ -47,31 +52,69 @@ module output_queue (
     wire         merge = push & fill;
     wire         place = (push & ~fill) | reserve;
 
-    // Keep the images of reserved places in their own FIFO, in the order of
-    // the reservations, so that a fill never needs the write port of the
-    // queue that the same operation may push into
-    wire         image_empty;
-    wire [526:0] image_head;
-    wire [4:0]   image_count;
-    wire         image_pop;
+    // Number every place with a tag in reservation order. Places leave in
+    // that order and the pipeline holds records from 8 places, so the 16
+    // tags are never reused while in use.
+    reg  [3:0]   tag_next;
+    wire         reserve_order = reserve & ~open;
+    wire         fill_order = fill & ~open;
 
-    core_fifo #(.WIDTH(527), .DEPTH_LOG2(4)) image_fifo (
-        .clk(clk), .rst(rst), .push(fill),
-        .push_data({push_bits[539], push_bits[25:12], push_bits[537:26]}),
-        .pop(image_pop), .head(image_head), .empty(image_empty), .count(image_count)
-    );
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            tag_next <= 4'd0;
+        else if (reserve)
+            tag_next <= tag_next + 4'd1;
+    end
 
-    // Queue the void flags of the images beside them, with the head in a
-    // register, because a head read from LUT RAM left too little time for
-    // the pop decision
-    wire         void_head;
+    // Find the tag of a store-out fill in the order of the store-out places,
+    // since the engine returns their GMs in command order
+    wire [3:0]   order_tag;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    core_fifo #(.WIDTH(1), .DEPTH_LOG2(4), .HEAD_REG(1)) void_fifo (
-        .clk(clk), .rst(rst), .push(fill), .push_data(fill_void),
-        .pop(image_pop), .head(void_head), .empty(), .count()
+    core_fifo #(.WIDTH(4), .DEPTH_LOG2(4), .HEAD_REG(1)) order_tags (
+        .clk(clk), .rst(rst), .push(reserve_order), .push_data(tag_next),
+        .pop(fill_order), .head(order_tag), .empty(), .count()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Find the tag of a claimed line by its queue. A queue has at most one
+    // claimed line, so the word stays valid until the fill. The RAM is read
+    // a cycle ahead, and a reservation of the same queue in that cycle is
+    // taken from a register, because the RAM returns the old word then.
+    wire [3:0]   open_ram_tag;
+    reg          open_bypass;
+    reg  [3:0]   open_bypass_tag;
+
+    core_ram #(.WIDTH(4), .ADDR_BITS(11), .OUTPUT_REG(0)) open_tags (
+        .clk(clk), .write_enable(reserve & open), .write_addr(push_bits[11:1]), .write_data(tag_next),
+        .read_addr(queue_next), .read_data(open_ram_tag)
+    );
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            open_bypass <= 1'b0;
+        else
+            open_bypass <= reserve & open & (push_bits[11:1] == queue_next);
+    end
+
+    always @(posedge clk)
+        open_bypass_tag <= tag_next;
+
+    wire [3:0]   fill_tag = ~open ? order_tag : open_bypass ? open_bypass_tag : open_ram_tag;
+
+    // Keep the images of reserved places by tag beside the queue, so that a
+    // fill never needs the write port of the queue that the same operation
+    // may push into, and a fill may come ahead of older places
+    reg  [526:0] images [0:15];
+    reg  [15:0]  image_in;
+    reg  [15:0]  image_void;
+    reg  [4:0]   image_count;
+    wire         image_pop;
+
+    always @(posedge clk) begin
+        if (fill)
+            images[fill_tag] <= {push_bits[539], push_bits[25:12], push_bits[537:26]};
+    end
 
     // Find the newest item of each queue
     wire [5:0]   newest_slot;
@@ -125,17 +168,22 @@ module output_queue (
     // word that becomes the head is taken from the write port instead.
     reg          reserved_slots [0:63];
     reg          merged_slots [0:63];
+    reg  [3:0]   tag_slots [0:63];
     reg          head_reserved;
     reg          head_merged;
+    reg  [3:0]   head_tag;
 
     always @(posedge clk) begin
-        if (place)
+        if (place) begin
             reserved_slots[write_ptr] <= reserve;
+            tag_slots[write_ptr] <= tag_next;
+        end
         if (written_late)
             merged_slots[written_slot_late] <= merge_late;
     end
 
     wire         reserved_ahead = reserved_slots[read_ahead];
+    wire [3:0]   tag_ahead = tag_slots[read_ahead];
     wire         merged_ahead = merged_slots[read_ahead];
     wire         place_at_head = place & (write_ptr == read_ptr);
     wire         place_at_ahead = place & (write_ptr == read_ahead);
@@ -148,7 +196,11 @@ module output_queue (
     // item of kind 1. A place waits a cycle while a merge is written, since
     // the merge may be its own.
     wire ring_any = ring_count != 7'd0;
-    wire image_ready = ~image_empty & ~merge_late;
+    wire [3:0] image_tag = wait_valid ? wait_tag : head_tag;
+    wire [526:0] image_head = images[image_tag];
+    wire void_head = image_void[image_tag];
+    wire image_here = image_in[image_tag];
+    wire image_ready = image_here & ~merge_late;
     wire ring_ready = ring_any & (~head_reserved | (~wait_valid & image_ready));
 
     // Serve the waiting place as soon as its image is in, since it is older
@@ -156,7 +208,7 @@ module output_queue (
     // second cycle at the head. Nothing passes once the image is in,
     // because the index that the fill moves may be written into the item.
     wire use_wait = wait_valid & image_ready & ~merge_hole;
-    wire use_ring = ~use_wait & ring_ready & (~wait_valid | (pass_open & image_empty));
+    wire use_ring = ~use_wait & ring_ready & (~wait_valid | (pass_open & ~image_here));
     wire head_void = use_wait ? void_head : head_reserved & void_head;
     wire head_merged_now = use_wait ? wait_merged : head_merged;
     wire drop = (use_wait | use_ring) & head_void & ~head_merged_now;
@@ -166,7 +218,7 @@ module output_queue (
 
     // Move a place that reaches the head before its image to the wait
     // register, so that the items behind it can leave
-    wire move = ~wait_valid & ring_any & head_reserved & image_empty;
+    wire move = ~wait_valid & ring_any & head_reserved & ~image_here;
     wire advance = ring_take | move;
 
     // Follow the head's flags. A place never meets a merge, so a place into
@@ -175,12 +227,15 @@ module output_queue (
         if (rst) begin
             head_reserved <= 1'b0;
             head_merged <= 1'b0;
+            head_tag <= 4'd0;
         end else if (advance) begin
             head_reserved <= place_at_ahead ? reserve : reserved_ahead;
             head_merged <= ~place_at_ahead & (written_at_ahead ? merge_late : merged_ahead);
+            head_tag <= place_at_ahead ? tag_next : tag_ahead;
         end else begin
             head_reserved <= place_at_head ? reserve : head_reserved;
             head_merged <= ~place_at_head & (written_at_head ? merge_late : head_merged);
+            head_tag <= place_at_head ? tag_next : head_tag;
         end
     end
 
@@ -191,7 +246,7 @@ module output_queue (
         head_reserved ?
         {slot_head[543:540], written_head, image_head[526], 1'b0, image_head[511:0],
          image_head[525:512], slot_head[11:1], head_void} :
-        {slot_head[543:540], written_head, slot_head[539:0]};
+        {slot_head[543:540], wait_valid & pass_same ? wait_floor : written_head, slot_head[539:0]};
     assign image_pop = wait_take | (ring_take & head_reserved);
 
     // Keep the waiting place's fields, and take a moved index that is
@@ -207,6 +262,8 @@ module output_queue (
     end
 
     always @(posedge clk) begin
+        if (move)
+            wait_tag <= head_tag;
         if (move) begin
             wait_slot <= read_ptr;
             wait_size <= slot_head[543:540];
@@ -240,15 +297,25 @@ module output_queue (
         written_hole <= written_index_late;
     end
 
-    // Decide a pass from the head and the waiting place of the cycle before.
-    // An item of the place's own queue raises the place's written index to
-    // its own as it passes, so that the index never moves back.
+    // Keep the written index of the place's reservation. An advance may have
+    // passed the place's line, so an item of its queue passes the place with
+    // that index, and the place takes the item's index and leaves with it.
+    // A place that took a moved index before it waited holds such items.
+    always @(posedge clk) begin
+        if (move) begin
+            wait_floor <= written_at_head ? written_index_late : written_head;
+            wait_floor_held <= written_at_head ? merge_late : head_merged;
+        end
+    end
+
+    // Decide a pass from the head and the waiting place of the cycle before
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             pass_open <= 1'b0;
             pass_same <= 1'b0;
         end else begin
-            pass_open <= wait_valid & ~wait_take & ring_any & ~advance & ~head_reserved;
+            pass_open <= wait_valid & ~wait_take & ring_any & ~advance & ~head_reserved &
+                         ((slot_head[11:1] != wait_queue) | ~wait_floor_held);
             pass_same <= slot_head[11:1] == wait_queue;
         end
     end
@@ -273,6 +340,22 @@ module output_queue (
                      (wait_take ? {1'b0, wait_span} : 7'd0);
             reserved <= reserved + {4'd0, reserve} - {4'd0, image_pop};
         end
+    end
+
+    // Mark the images in by tag, and free a tag as its place leaves
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            image_in <= 16'd0;
+            image_count <= 5'd0;
+        end else begin
+            image_in <= (image_in & ~({15'd0, image_pop} << image_tag)) | ({15'd0, fill} << fill_tag);
+            image_count <= image_count + {4'd0, fill} - {4'd0, image_pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fill)
+            image_void[fill_tag] <= fill_void;
     end
 
     // Count the lines held: items, and reserved places whose image is in

@@ -23,7 +23,7 @@ run() {
     fi
     timeout 600 "$build/$name.obj/V$top" > "$build/$name.log" 2>&1
     rm -rf "$build/$name.obj"
-    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|output queue|paced|[0-9]+ advances|[0-9]+ rewinds|[0-9]+ lines passed|[0-9]+ operations of an old|far records of|engine cycles|stored far tails|command FIFO|purge of [0-9])" "$build/$name.log" | head -50
+    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|output queue|paced|[0-9]+ advances|[0-9]+ rewinds|[0-9]+ lines passed|[0-9]+ claimed fills|claims swept|[0-9]+ operations of an old|far records of|engine cycles|stored far tails|command FIFO|purge of [0-9])" "$build/$name.log" | head -50
     grep -q -E "^tb_[a-z_]+: PASS" "$build/$name.log"
 }
 
@@ -138,10 +138,10 @@ plant skip_without_advance coalescer_pipe.v \
     "skip_moved_reg <= s3_same_skip ? skip_kept : s3_skip_base;
         behind_moved_reg <= s3_same_skip ? skip_kept : s3_skip_base;"
 plant no_store_out_place coalescer_pipe.v \
-    "s5_o_reserve <= c_valid & (c_kind == CMD_STOREOUT);
-        s5_o_fill <= (s4_kind == OP_GM) & s4_aux[105];" \
-    "s5_o_reserve <= 1'b0;
-        s5_o_fill <= 1'b0;"
+    "s5_o_reserve <= (c_valid & (c_kind == CMD_STOREOUT)) | claim;
+        s5_o_fill <= ((s4_kind == OP_GM) & s4_aux[105]) | claim_fill;" \
+    "s5_o_reserve <= claim;
+        s5_o_fill <= claim_fill;"
 plant no_index_raise output_queue.v \
     "end else if (ring_take && pass_same) begin" \
     "end else if (1'b0) begin"
@@ -149,11 +149,23 @@ plant lost_hole_index output_queue.v \
     "end else if (merge_hole && newest_late - wait_slot < wait_span) begin" \
     "end else if (1'b0) begin"
 plant no_pass output_queue.v \
-    "wire use_ring = ~use_wait & ring_ready & (~wait_valid | (pass_open & image_empty));" \
+    "wire use_ring = ~use_wait & ring_ready & (~wait_valid | (pass_open & ~image_here));" \
     "wire use_ring = ~use_wait & ring_ready & ~wait_valid;"
 plant no_carry coalescer_pipe.v \
     "wire         carry_open = (in_fill == ~bit_s) & (in_pend != 4'd0);" \
     "wire         carry_open = 1'b0;"
+plant no_claim_tag_bypass output_queue.v \
+    "wire [3:0]   fill_tag = ~open ? order_tag : open_bypass ? open_bypass_tag : open_ram_tag;" \
+    "wire [3:0]   fill_tag = ~open ? order_tag : open_ram_tag;"
+plant claim_tag_in_order output_queue.v \
+    "wire         fill_order = fill & ~open;" \
+    "wire         fill_order = fill;"
+plant claim_tag_in_order_reserve output_queue.v \
+    "wire         reserve_order = reserve & ~open;" \
+    "wire         reserve_order = reserve;"
+plant claim_without_place coalescer_pipe.v \
+    "s5_o_reserve <= (c_valid & (c_kind == CMD_STOREOUT)) | claim;" \
+    "s5_o_reserve <= c_valid & (c_kind == CMD_STOREOUT);"
 plant claimed_partial coalescer_pipe.v \
     "wire         open_claimed = in_fill == 4'b1111;" \
     "wire         open_claimed = 1'b0;"

@@ -205,8 +205,8 @@ module tb_coalescer;
     end
 
     // Check the output order of lines that a record completes in the open
-    // line, in the window (store-out) or while its gather waits (carried by
-    // the engine). The last two fill a reserved place. Lines leave in the
+    // line, in the window (store-out) or while its gather waits (claimed).
+    // The last two fill a reserved place. Lines leave in the
     // order in which those records passed S4, except that a line completed
     // in the open line may pass one place that waits for its image. Lines
     // that complete in the far list are not in this order.
@@ -223,7 +223,7 @@ module tb_coalescer;
             if (dut.pipe.complete) begin
                 completed_at[order_key] = cycle;
                 direct_waiting[order_key] = cycle;
-            end else if (dut.pipe.c_valid && dut.pipe.c_kind == 3'd1) begin
+            end else if ((dut.pipe.c_valid && dut.pipe.c_kind == 3'd1) || dut.pipe.claim) begin
                 completed_at[order_key] = cycle;
                 place_waiting[order_key] = cycle;
             end
@@ -398,11 +398,11 @@ module tb_coalescer;
 
     // Check the skip count, the open line and the hits, which the pipeline
     // works out a cycle early, against their direct forms
-    function [3:0] direct_skip(input [6:0] written, input teardown);
+    function [3:0] direct_skip(input [104:0] window, input teardown);
         integer n;
         begin
             n = 0;
-            while (n < 7 && written[n]) n = n + 1;
+            while (n < 7 && (window[15*n + 4] || window[15*n +: 4] == 4'b1111)) n = n + 1;
             direct_skip = teardown ? 4'd1 : n[3:0] + 4'd1;
         end
     endfunction
@@ -434,7 +434,7 @@ module tb_coalescer;
             early_checks = early_checks + 1;
             if (dut.pipe.s4_advanced_behind)
                 double_advances = double_advances + 1;
-            ahead_skip = direct_skip(dut.pipe.written_bits, dut.pipe.in_td);
+            ahead_skip = direct_skip(dut.pipe.win_base, dut.pipe.in_td);
             if (dut.pipe.skip !== ahead_skip || dut.pipe.skip_behind !== ahead_skip)
                 complain("skip count differs from its direct form", dut.pipe.s4_queue,
                          dut.pipe.s4[29:14]);
@@ -455,7 +455,7 @@ module tb_coalescer;
             // Hits of a record in range and of a gather merge
             if ((dut.pipe.s3[2:0] == 3'd0 && dut.pipe.s3_reject == 8'd0) ||
                 dut.pipe.s3[2:0] == 3'd1) begin
-                ahead_skip = direct_skip(dut.pipe.written_bits, dut.pipe.in_td);
+                ahead_skip = direct_skip(dut.pipe.win_base, dut.pipe.in_td);
                 direct_dist = (dut.pipe.s3_index - {direct_open, 2'b00}) &
                               (16'hFFFF >> (4'd15 - dut.pipe.s3_k));
                 direct_stale = |(direct_dist & (16'h0001 << dut.pipe.s3_k));
@@ -512,7 +512,18 @@ module tb_coalescer;
     // written, kept here as its RAMs hold them
     reg     queue_reserved [0:63];
     reg     queue_merged [0:63];
-    reg     queue_void [0:15];
+    reg     queue_void [int];
+    reg     image_filled [int];
+    integer queue_place [0:63];
+    integer claimed_place [int];
+
+    // Count the fills that take their tag from the bypass register
+    integer bypass_fills = 0;
+
+    always @(posedge core_clk)
+        if (dut.output_fifo.fill && dut.output_fifo.open && dut.output_fifo.open_bypass)
+            bypass_fills = bypass_fills + 1;
+    integer order_places [$];
     integer void_written = 0;
     integer void_read = 0;
     integer head_checks = 0;
@@ -521,6 +532,7 @@ module tb_coalescer;
         if (core_rst) begin
             void_written = 0;
             void_read = 0;
+            order_places.delete();
         end else begin
             if (dut.output_fifo.count != 7'd0) begin
                 head_checks = head_checks + 1;
@@ -533,22 +545,41 @@ module tb_coalescer;
                                                      queue_merged[dut.output_fifo.read_ptr]))
                     complain("output queue head merged flag differs from its word",
                              dut.output_fifo.read_ptr, head_checks);
-                if (dut.output_fifo.head_reserved && !dut.output_fifo.image_empty &&
-                    dut.output_fifo.void_head !== queue_void[void_read % 16])
+                if (dut.output_fifo.head_reserved && !dut.output_fifo.wait_valid &&
+                    dut.output_fifo.image_here !== image_filled[queue_place[dut.output_fifo.read_ptr]])
+                    complain("output queue head image flag differs from its place",
+                             dut.output_fifo.read_ptr, head_checks);
+                if (dut.output_fifo.head_reserved && !dut.output_fifo.wait_valid &&
+                    dut.output_fifo.image_here &&
+                    dut.output_fifo.void_head !== queue_void[queue_place[dut.output_fifo.read_ptr]])
                     complain("output queue void flag differs from its image",
                              dut.output_fifo.read_ptr, head_checks);
             end
 
-            if (dut.output_fifo.place)
+            // Number the places and find the place of every fill: a claimed
+            // line's by its queue, a store-out's in order
+            if (dut.output_fifo.place) begin
                 queue_reserved[dut.output_fifo.write_ptr] = dut.output_fifo.reserve;
+                queue_place[dut.output_fifo.write_ptr] = void_written;
+                if (dut.output_fifo.reserve && dut.output_fifo.open)
+                    claimed_place[dut.output_fifo.push_bits[11:1]] = void_written;
+                else if (dut.output_fifo.reserve)
+                    order_places.push_back(void_written);
+                if (dut.output_fifo.reserve) begin
+                    image_filled[void_written] = 1'b0;
+                    void_written = void_written + 1;
+                end
+            end
             if (dut.output_fifo.written_late)
                 queue_merged[dut.output_fifo.written_slot_late] = dut.output_fifo.merge_late;
             if (dut.output_fifo.fill) begin
-                queue_void[void_written % 16] = dut.output_fifo.fill_void;
-                void_written = void_written + 1;
+                if (dut.output_fifo.open)
+                    void_read = claimed_place[dut.output_fifo.push_bits[11:1]];
+                else
+                    void_read = order_places.pop_front();
+                queue_void[void_read] = dut.output_fifo.fill_void;
+                image_filled[void_read] = 1'b1;
             end
-            if (dut.output_fifo.image_pop)
-                void_read = void_read + 1;
         end
     end
 
@@ -911,6 +942,7 @@ module tb_coalescer;
     localparam real FAR_TURN_LIMIT = 10.0;
     localparam real FAR_FOUR_LIMIT = 11.0;
     localparam real ALTERNATE_LIMIT = 1.30;
+    localparam real FOUR_ALTERNATE_LIMIT = 1.26;
     localparam real HOLD_OTHER_LIMIT = 1.18;
     task report_rate(input [8*48-1:0] name);
         begin
@@ -1220,10 +1252,42 @@ module tb_coalescer;
         end
         run_list; settle(60);
         report_rate("four queues alternate, last late");
+        if (cycles_per_record > FOUR_ALTERNATE_LIMIT) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR four queues alternate above %0.2f cycles per record",
+                     FOUR_ALTERNATE_LIMIT);
+        end
         check_landed("four queues alternate", 2044, 2047);
         expect_equal("accepted records", accepted, 4096);
         expect_equal("rejected records", rejected, 0);
         expect_equal("store entries left", store_used, 0);
+
+        // Three to eight queues in turn record by record, each line's last
+        // record three places late, so that the gathers of the other queues
+        // delay each queue's GM by various amounts and in some lines a claim
+        // and the GM that fills its place meet in consecutive cycles
+        $display("tb_coalescer: claims swept against their gathers");
+        for (g = 3; g < 9; g = g + 1) begin
+            clear_counts;
+            for (q = 2048 - g; q < 2048; q = q + 1) enable_queue(q, 10);
+            for (n = 0; n < 128; n = n + 1) begin
+                if (n < 3) value = n;
+                else if (n == 127) value = 127;
+                else if ((n - 3) % 4 == 3) value = n - 3;
+                else value = n + 1;
+                for (q = 2048 - g; q < 2048; q = q + 1) add(q, value, 0, 1);
+            end
+            run_list; settle(60);
+            check_landed("claims swept", 2048 - g, 2047);
+            expect_equal("accepted records", accepted, 128 * g);
+            expect_equal("rejected records", rejected, 0);
+            expect_equal("store entries left", store_used, 0);
+        end
+        $display("tb_coalescer: %0d claimed fills right behind their claims", bypass_fills);
+        if (bypass_fills == 0) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR no claim met its fill in the next cycle");
+        end
 
         // Two store-outs of one queue back to back, each group followed by
         // 16 records of a queue in order. The same-queue hold of the command
@@ -1354,7 +1418,7 @@ module tb_coalescer;
         expect_passes("far store-out", passes_before);
 
         // The last record of a line that waits behind eight gathers is
-        // carried by the engine, and lines of other queues pass its place
+        // claimed, and lines of other queues pass its place
         $display("tb_coalescer: lines of other queues pass a line that waits for its gather");
         clear_counts;
         passes_before = order_passes;
