@@ -23,7 +23,7 @@ run() {
     fi
     timeout 600 "$build/$name.obj/V$top" > "$build/$name.log" 2>&1
     rm -rf "$build/$name.obj"
-    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|output queue|paced|[0-9]+ advances|[0-9]+ rewinds|[0-9]+ lines passed|[0-9]+ claimed fills|claims swept|[0-9]+ operations of an old|far records of|engine cycles|stored far tails|command FIFO|purge of [0-9])" "$build/$name.log" | head -50
+    grep -E "^tb_[a-z_]+: (rate|PASS|FAIL|ERROR|longest|highest|line counts|lines of other|early forms|kind flags|output order|output queue|paced|[0-9]+ advances|[0-9]+ operations right|[0-9]+ rewinds|[0-9]+ lines passed|[0-9]+ claimed fills|claims swept|[0-9]+ operations of an old|far records of|engine cycles|stored far tails|command FIFO|purge of [0-9])" "$build/$name.log" | head -50
     grep -q -E "^tb_[a-z_]+: PASS" "$build/$name.log"
 }
 
