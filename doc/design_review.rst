@@ -75,7 +75,8 @@ Rows 148 to 152 and 154 were found by cases at the device pins, with the
 models of the ASIC, the host bridge and the board controller, each now a
 case of the testbench. Row 156 was found by the full-length case of four
 queues in turn, with counts of the issue slots from a print in a copy of
-the pipeline.
+the pipeline, and row 157 by a print of S4 in a copy of the pipeline on
+the short form of the reversed case.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -2614,9 +2615,9 @@ they pass at present or not, and a failing case stays listed as a miss.
        because the head of the deferral buffer still waited while any
        refill of its queue was open, and every advance of queue 6 sent one.
        With the wait limited to the refills open at the deferral it takes
-       1,890.2 ns (c6cb998). ``rate_reversed_three`` and
-       ``coal_cex_deferral_full_back_to_back`` stay listed misses with
-       causes of their own (``tb/known_misses.txt``).
+       1,890.2 ns (c6cb998). ``rate_reversed_three`` passes since row 157,
+       and ``coal_cex_deferral_full_back_to_back`` stays a listed miss with
+       a cause of its own (``tb/known_misses.txt``).
        At 774cf94 ``random_seed_2`` passes at 1,768.7 ns and
        ``random_seed_3`` has 3 of 8,955 lines over 2 us (2,203.2 ns, not
        traced).
@@ -2698,4 +2699,57 @@ they pass at present or not, and a failing case stays listed as a miss.
        1.160 at 1db5d0e) and the planted fault
        ``repeat_hold_every_queue``. Top level:
        ``rate_four_queues_alternate`` (full-length) and
-       ``rate_four_queues_alternate_short``, both listed misses.
+       ``rate_four_queues_alternate_short``, which pass since row 157.
+   * - 157
+     - One queue in reversed groups of three lines, and four queues in
+       turn, stay below 50 M records/s
+     - In ``rate_reversed_three`` the advance stopped at every leaving
+       line, so the open line waited for the store-outs of the two lines
+       that each group completes first, and then for the gather of its own
+       line, which the engine took behind those store-outs. The first
+       record of the group after next then came 8 lines ahead of the open
+       line, a far record whose refill deferred the records behind it, and
+       the run reached 48.14 M records/s (ce53f54). In
+       ``rate_four_queues_alternate`` about half the lines got their last
+       record while their gather was out, and that record reached the line
+       through the engine as a second GM, whose place waited for both GMs
+       (49.98 M records/s). Merging that record at once and reserving the
+       place for the gather's GM (a claim) reached 51.48, but
+       ``rate_reversed_three`` then fell to 21.62 on a copy of the design.
+       A print of S4 in the short form showed why. The claim removed the
+       second GM of each group's open line and the same-queue hold that its
+       command caused, so the group's first record reached S4 a cycle
+       before the gather's GM advanced the queue, 8 lines ahead. The far
+       record and the refill after it delayed the next group just as much,
+       so every group repeated it, 7 to 9 far inserts in every 2,000
+       cycles. An advance that also passed leaving lines alone reached
+       51.28 but opened stored lines whose last records then came before
+       their gathers, and the second GMs brought
+       ``rate_two_queues_alternate`` to 48.61.
+     - high
+     - Both changes together. The advance passes leaving lines as well as
+       written ones, so the open line never waits for a store-out, and a
+       line passed while leaving stays counted as a full line until its GM
+       has passed S5. A record that fills the open line's last slot while
+       its gather is out is merged at once and claims the line, and the GM
+       or WF of its gather fills the place, which finds its image by tag in
+       an image store of 16. Records are held from 8 places in use. An item
+       of a waiting place's own queue passes it with the written index of
+       the place's reservation, and the place takes the item's index (Line
+       coalescer, Line advance and Output order). On d9206fd (``make -C tb
+       full`` settings) ``rate_reversed_three`` runs at 51.28 and
+       ``rate_four_queues_alternate`` at 51.48 M records/s, and their short
+       forms at 52.69 and 52.80. The coalescer out of context reaches
+       80.60 MHz on seed 1 at grade 8 (d9206fd) against 86.20 before, with
+       its worst path in the store engine, which the change leaves as it
+       was. The full device was not placed and routed on it.
+     - Unit: ``tb_coalescer`` early forms of the skip count with leaving
+       lines, four queues alternate (limit 1.26 cycles a record, 1.248 on
+       d9206fd), the sweep of 3 to 8 queues in turn, the output order
+       check with claims, the head check by tag, and the planted faults
+       ``claim_without_place``, ``claim_tag_in_order``,
+       ``claim_tag_in_order_reserve``, ``no_claim_tag_bypass``,
+       ``no_index_raise`` and ``lost_hole_index``. Top level:
+       ``rate_reversed_three``, ``rate_four_queues_alternate`` (full-length),
+       their short forms, ``store_out_own_queue``,
+       ``leaving_line_index_order`` and ``carried_line_order``.

@@ -246,7 +246,7 @@ A window line is in one of four states. It is empty (mask 0), stored
 (mask neither 0 nor ``1111``), leaving (mask ``1111``, its image on the way
 from the store) or written (``written`` set, mask 0). The written index
 always lies in the open line, because every line behind it has been
-handed over.
+handed over or holds a reserved place in the output queue.
 
 Line RAM and SECDED
 ~~~~~~~~~~~~~~~~~~~
@@ -380,9 +380,9 @@ therefore works out each window line from its own hit, duplicate and full
 checks, and no OR over the seven lines lies between the classification and
 the window of the result. The completion of the open line is one flat term
 for each operation kind that can complete it (record, GM and WF merge), and
-the written flags that the skip count of the operation behind needs are
-taken from the GM hit alone, because a record only reaches a line that is
-not written.
+the written and leaving flags that the skip count of the operation behind
+needs are taken from each line's own hit: a GM makes its line written, and
+a record that fills a line's last slot makes it leaving.
 
 The base line select of S4 and the selects of the S5 merge (line loop,
 empty line, slot write, advance, image from the operation) are registered
@@ -501,8 +501,9 @@ into the queue, plus the one issued next.
   or 48 frame ends of either kind were held (see Credits and frame ends).
 * A flush request or a register operation other than a status read was
   waiting.
-* The output queue (64 items) held 16 items or more. Engine operations
-  are held only at 56 or more.
+* The output queue (64 items) held 16 items or more, or 8 places or more
+  were in use (see Output order). Engine operations are held only at 56
+  items or more.
 * The command FIFO of the store engine (16, and one staged command) held 6
   commands or more, counting the command of S5 and the one in the push
   register. Engine operations are held only at 12 or more.
@@ -519,7 +520,7 @@ Each bound follows from the operations that a count does not yet show
 when an operation issues. Every operation sends at most one command, one
 output item (or reserved place) and one event of each kind. A GM that
 fills a reserved place sends no item, but may write its moved index
-into a queued item, while its image goes to the image FIFO (see
+into a queued item, while its image goes to the image store (see
 Output order). The command and the output item
 are registered at the end of S5 and written a cycle later, the rejection
 event at the end of S4 and the line error event at the end of S5.
@@ -732,23 +733,26 @@ The open line is complete when ``fill`` is ``1111`` and ``pend`` is 0. The
 operation that completes it (a record or a GM) sends its image as a full
 line and advances the queue in S4, in the same cycle:
 
-1. Count the written lines at the start of the window, w from 0 to 7, and
-   set n = 1 + w. The new open line is ``open + n``.
+1. Count the written and leaving lines at the start of the window, w
+   from 0 to 7, and set n = 1 + w. The new open line is ``open + n``.
 2. Shift the window by n lines. Lines that come in from beyond the window
    are empty.
 3. If n is 7 or less, the new open line takes its state from old window
    line n: ``fill`` and ``pend`` both become its mask. A stored mask sends
-   a gather command with its head. A leaving mask needs nothing, because
-   the store-out already on its way acts as the gather. If n is 8,
-   ``fill`` and ``pend`` become 0.
+   a gather command with its head. If n is 8, ``fill`` and ``pend``
+   become 0.
 4. Set ``wslot`` to 0, clear ``poisoned``, and give the next operation of
    the queue the empty line of the new open line.
 5. Lower ``gap`` by n, holding it at 0. If ``far`` is set and ``gap`` is
    now 7 or less, set ``refill`` and send a refill command in place of the
-   gather (the refill carries the gather). An advance that opens a leaving
-   line sends no refill, because the store-out of that line completes it
-   and advances the queue again before a refill would land. That advance
-   sends the refill, which is counted once.
+   gather (the refill carries the gather).
+
+A leaving line that an advance passes is already complete, and its image
+comes with the GM of its store-out, which fills the place that the line's
+last record reserved (see Output order). The open line thus never waits
+for a store-out, and the records that follow keep landing near it. During
+a teardown an advance moves by one line only, so the open line can then be
+a leaving line, and its store-out acts as its gather.
 
 The far gap (``gap``) is a lower bound, trusted while ``far`` is set, on
 the distance from the open line to the first line of the head element of
@@ -772,8 +776,8 @@ the WF is worked out against that line. Every other record is merged or
 stored as usual. The window lines below ``gap`` are exact in the context,
 and the WF adds its window lines to them with an OR, since it leaves
 those below ``gap`` empty. A record that fills the last empty slot while
-the gather rides with the refill is carried behind the refill, as it is
-behind a gather.
+the gather rides with the refill claims the line, and the WF fills its
+place, as the GM of a gather does.
 
 Records of the queue are never held for an advance without a refill. An
 advance without a refill takes the one S4 cycle. The skip count arrives
@@ -980,10 +984,9 @@ row just written.
      - GM for the open line
      - 2 x records + 4
    * - store-out
-     - read the 3 stored records, add the carried one, return the entries;
-       a store-out of the open line has no stored records and no reads
-     - GM with all four slots, or with the carried slot alone
-     - 10, fewer without reads
+     - read the 3 stored records, add the carried one, return the entries
+     - GM with all four slots
+     - 10
    * - far insert
      - read the tail: a record beyond it gets a new node at the end, and a
        tail node that the record leaves short of four records gains it.
@@ -1102,8 +1105,9 @@ image goes out and the context is unchanged. The engine marks the GM of a
 far line that it completed, and S4 sends such a GM as a far image wherever
 the open line has moved meanwhile, since the queue can advance to that line
 or bring it into the window before the GM arrives. The refill that follows
-finds the line as a run. A GM can never find its line behind the open line,
-because an advance stops at a leaving line.
+finds the line as a run. A store-out GM whose leaving line an advance has
+passed finds its line behind the open line, and S4 sends its image in the
+same way and leaves the context unchanged.
 
 A WF op installs the nodes it popped into the window, merges any records
 of the open line that it carries, sets ``gap`` and clears ``refill``. If it jumped a run, it sets the new open line, merges the
@@ -1241,7 +1245,7 @@ The written index moves only in S4 and only with an item of the open line:
    * - Item
      - Written index after it
    * - full image of the open line
-     - start of the new open line, after skipping written lines
+     - start of the new open line, after passing written and leaving lines
    * - partial image of the open line
      - ``4 * open + s`` with s the first slot merged before the operation
        that is still empty, if that is higher
@@ -1272,17 +1276,27 @@ Lines that later records complete therefore leave behind the line, as
 they would if it had completed in the open line.
 
 A record that fills the last empty slot of the open line while other
-slots wait for their gather is handled the same way. It is not merged.
-S4 marks its slot filled and pending, sends a store-out command without
-stored records that carries the record, and reserves a place. The engine
-takes that command after the gather, so its GM merges the record into a
-line that already holds the gathered slots, completes the line and fills
-the place. The engine hands such a command to the reader as a job without
-reads, which returns no entry and reports no store error.
+slots wait for their gather also reserves a place. It is merged at once,
+and the line is then claimed (``fill`` is ``1111`` and ``pend`` is
+neither 0 nor ``1111``). The GM or WF that brings the gathered slots
+completes the line and fills the place, and an init over a claimed line
+fills it with a void image. A claimed line costs no further GM and no
+engine work, and its place waits only for the gather. A queue has at most
+one claimed line, since only its open line can be claimed.
 
-The image of a filled place goes to a FIFO of 16 images beside the queue,
-in the order of the reservations, so that a fill never needs the write
-port of the queue. A place at the head of the queue waits for its image.
+The image of a filled place is written into an image store of 16 entries
+beside the queue, so that a fill never needs the write port of the queue.
+Every place takes a tag, the number of its reservation modulo 16, and its
+image is written at that tag. The fill of a store-out takes the oldest tag
+of the store-out places not yet filled, because the engine returns
+store-out GMs in the order of their commands. The fill of a claimed line
+takes the tag that its reservation wrote into a RAM of 2,048 tags indexed
+by queue (one EBR). That RAM is read with the queue of S5, a cycle before
+the fill arrives, and a reservation of the same queue in that cycle is
+taken from a register, because the RAM still returns the old word. A
+claimed line can be filled before older places are, since its gather went
+to the engine ahead of their store-outs. A place at the head of the queue
+waits for its image.
 It leaves with the written index of its reservation, because every item
 behind it in the queue was made later. If the GM completes the open line
 (the queue has advanced onto the leaving line meanwhile), it moves the
@@ -1377,29 +1391,24 @@ into a copy of the testbench for these runs, which is not part of the
 repository.
 
 Records are held from 16 items in the queue, so at most 15 + 8 items of
-records, reservations included, are in it. Up to 23 places can therefore
-stand in the queue, more than the 16 entries of the image FIFO, and the
-FIFO is kept from filling by its order instead. Images are filled in the
-order of their places, so while the place at the head waits for its image
-no other image is in the FIFO, and images collect only while the write
-scheduler takes no item. The scheduler takes an item every few cycles
-unless the transmit link has no room, and the grant rule keeps the link's
-backlog far below its 512 frames. The top-level testbench fails any case in
-which the FIFO holds 16 images (``TB_IMAGE_COUNT``), and
-``store_out_stalled_output``, in which 32 window lines complete while the
-host bridge grants no transmit credit, held at most one image in a probe
-of a copy of the testbench, since the lines wait in the transmit link.
+records, reservations included, are in it. Records are also held while 8
+places or more are in use (from the reservation until the place leaves),
+with the same 8 operations not yet counted, so at most 7 + 8 = 15 tags are
+in use. Places leave in the order of their reservations, so the tags in
+use are the last 15 given at most, and a tag is never given again while
+its place is queued. The image store thus never holds more than 15
+images. The top-level testbench fails any case in which it holds 16
+(``TB_IMAGE_COUNT``).
 
 A place waiting at the head blocks the queue until its GM has passed S5.
 The GM must then never wait for room in the queue behind it. The
 operations that the engine makes ahead of that GM come from the commands
-ahead of its store-out, at most 9 (the record that reserved the place
-issued with at most one command queued, behind 7 operations, and the
-engine holds one more), from at most 4 operations already made, from one
-paced teardown line, and from the 6 operations that can issue behind the
-GM before it reaches S6. With the 23 items of records that is at most 43
-items, below the bound of 56 at which engine operations are held, so the
-GM always issues.
+ahead of its store-out or gather, at most 17 (the FIFO and its staged
+command, since an engine operation can send a gather), from at most 4
+operations already made, from one paced teardown line, and from the 6
+operations that can issue behind the GM before it reaches S6. With the 23
+items of records that is at most 51 items, below the bound of 56 at which
+engine operations are held, so the GM always issues.
 
 The store-out time is the time from the leaving record in S4 to the fill
 of its place:
@@ -1422,7 +1431,9 @@ With gathers and store-outs ahead, each keeps the engine for at most 6
 cycles (5 reader cycles and the dispatch), so the place is filled at most
 3 + 54 + 10 + 10 = 77 cycles (1,027 ns) after the leaving record was in
 S4. Far inserts, refills, purges and a step of the teardown job ahead add
-their engine cycles from the engine table.
+their engine cycles from the engine table. The place of a claimed line is
+filled by a GM whose gather reached the engine before the claim, so it is
+filled no later than a store-out sent at the claim would fill it.
 
 Lines behind a place do not wait for its fill. A place that reaches the
 head of the queue before its image moves to a wait register beside the
@@ -1433,11 +1444,16 @@ being written. Its slot stays in use until it leaves, and the count of
 the queue runs from that slot, so the items that passed it still count
 against the bounds above and no slot between is written again.
 
-An item of the place's own queue may pass it too. Its written index does
-not cover the place's line, because an advance stops at a leaving line
-and a carried line is not yet complete. The place takes that index as the
-item passes, because the scheduler writes the index of every item into
-its table as it stands. If the place's GM moves the written index while
+An item of the place's own queue may pass it too. Its written index may
+cover the place's line, because an advance passes leaving lines, so the
+item leaves with the written index of the place's reservation instead,
+which covers only lines that have left. The place takes the item's own
+index as the item passes, and leaves with it after its image. The wait
+register keeps the index of the reservation beside the index that the
+place will carry. A place that had taken a moved index before it reached
+the wait register has lost the index of its reservation, so it holds the
+items of its own queue, which is rare because a moved index goes into the
+newest item of the queue. If the place's GM moves the written index while
 the newest item of the queue has already passed, the index is written
 into a slot that has left, and the wait register takes it in the cycle
 after, from the slot that the RAM of newest items gave. The place
@@ -1473,7 +1489,7 @@ Flush, teardown and init
 A flush (timeout, register or stream) sends the open line as a partial
 image when at least one slot is merged and not every slot is filled, and
 nothing otherwise. A line whose slots are all filled waits only for its
-gather and carried record, and its full image fills a place that is
+gather or store-out, and its full image fills a place that is
 older than the flush, so a partial image behind it would overwrite the
 line. A GM of a queue in teardown skips its partial image for the same
 reason. Slots whose records are still pending in the store are
@@ -1609,11 +1625,13 @@ Count path).
 
 * output items held for the write scheduler, the one being taken included,
   the item being written into the output queue (S6) and the item in S5,
-  whatever their kind, and the images in the image FIFO and the one being
+  whatever their kind, and the images in the image store and the one being
   written into it, but not the reserved places, whose lines are still
   counted as full window lines until their GM reaches S4;
 * full lines of the contexts that wait for their image, which are open
-  lines with ``fill`` at ``1111`` and window lines with mask ``1111``;
+  lines with ``fill`` at ``1111`` and window lines with mask ``1111``, and
+  the leaving lines that an advance has passed, until their GM has passed
+  S5;
 * far lines that the engine has completed, until their GM has passed S5;
 * far records that have left S5 and that the engine has not yet decided.
 
@@ -1678,6 +1696,9 @@ taken it over.
    * - an advance opens a window line
      - unchanged
      - unchanged
+   * - an advance passes a leaving line
+     - unchanged
+     - unchanged, the full line stays until its GM passes S5
    * - a WF installs far nodes in the window
      - context terms +n, far terms -n a cycle later
      -
@@ -1742,7 +1763,7 @@ records per pattern on a ring of 1,024 entries (16,352 records on 2,044 queues w
 rings of 64 for the spread pattern, 2,048 on each of the two queues in turn)
 and counts the cycles from the first to the last record taken. The row of
 two queues in turn was measured at 32817b4 and the last two rows at
-1db5d0e, where the other rows measure the same. Stage S1
+d9206fd, where the other rows measure the same. Stage S1
 adds one cycle of latency to every operation and leaves these figures
 unchanged.
 
@@ -1788,14 +1809,14 @@ unchanged.
    * - four queues in turn record by record, each line's last record
        three places late
      - a 0, b 0, c 0, d 0, a 1, b 1, ...
-     - 4 + 1 or 2 GM
-     - 1.25 to 1.50
-     - 1.310
+     - 4 + 1 GM
+     - 1.25
+     - 1.248
    * - two store-outs of one queue, then a queue in order
      - a 0-2, a 4-6, a 8-10, a 7, a 11, a 3, b 0-15, a 12-14, ...
      - 4 + 2/7 GM
      - 1.07
-     - 1.160
+     - 1.107
 
 In the late and swapped patterns the gather or store-out of a line runs
 while the queue's next records go on, so the line completes with the GM.
@@ -1813,10 +1834,10 @@ together. Records go on past them because they belong to two queues (see
 Operations and issue), and the unit testbench holds the pattern to 1.30
 cycles a record.
 
-With four queues in turn, a line whose gather has not returned when its
-last record arrives takes a second GM for the carried record (Output
-order). About half the lines do so, 0.31 engine operations a record. In
-the last pattern the records of queue a wait while its two store-outs are
+With four queues in turn, most lines get their last record while their
+gather is still out. Such a line is claimed (Output order) and completes
+with the GM of its gather, so every line takes one GM, and the unit
+testbench holds the pattern to 1.26 cycles a record. In the last pattern the records of queue a wait while its two store-outs are
 queued, and the records of queue b go on, each a cycle after it reaches
 the head of the stream. The unit testbench holds that
 pattern to 1.18 cycles a record, and with the queue rule holding every
@@ -2015,13 +2036,19 @@ synthesized with and without them.
      - not run
      - not run
      - not run
+   * - the same with claimed open lines and an advance that passes leaving
+       lines (d9206fd)
+     - 80.60 MHz
+     - not run
+     - not run
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
 MHz at speed 7 on seed 1, which shows how far placement alone moves them.
-The last eight rows hold the line counts and the per-queue refill hold,
+The last nine rows hold the line counts and the per-queue refill hold,
 which the rows above them do not, and they were placed with a target of
-100 MHz where the rows above used 75 MHz. Each figure of the last eight
+100 MHz where the rows above used 75 MHz. Each figure of the last nine
 rows comes from ``flow/ooc.sh coalescer_core`` at the commit given, with
 the runs side by side on one thread each (``THREADS=1``, which gives the
 same result on every run of the same netlist). The speed 7 figures of
@@ -2630,7 +2657,7 @@ place its output elsewhere than ``build/core/unit``.
      - pass, written index 16 on each queue and 12 on each other queue
    * - ``tb_coalescer``, early forms
      - in every cycle with an advance, the registered skip count against
-       the written flags of the incoming window, and for every record in
+       the written and leaving flags of the incoming window, and for every record in
        range and every GM in S3, the open line, the hits with and without
        the advance, the stale flag and the passed flag against the direct
        subtraction
@@ -2648,7 +2675,7 @@ place its output elsewhere than ``build/core/unit``.
        init, and every new life ends at written index 20
    * - ``tb_coalescer``, output order
      - in every case, each full line that a record completed in the open
-       line, by a store-out or carried behind its gather leaves after the
+       line, by a store-out or claimed while its gather is out leaves after the
        lines that records completed before it passed S4, except that a
        line completed in the open line may pass one waiting place, and no
        partial image follows the full image of its line
@@ -2656,8 +2683,8 @@ place its output elsewhere than ``build/core/unit``.
    * - ``tb_coalescer``, lines passing a waiting place
      - 16 open lines complete behind a store-out, behind a store-out two
        lines ahead of the open line with a line of its own queue among
-       them, and behind a line whose last record is carried behind eight
-       gathers, and the written index after each
+       them, and behind a line claimed behind eight gathers, and the
+       written index after each
      - pass, 8, 8 and 7 lines passed the place (RTL of a23f1d3)
    * - ``tb_coalescer``, flush pacing
      - in every case, register flushes, teardowns and teardown lines reach
