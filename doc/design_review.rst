@@ -2696,7 +2696,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        (row 52).
      - Unit: ``tb_coalescer`` two store-outs of one queue ahead of a queue
        in order (limit 1.18 cycles a record, 1.215 on the RTL of ce734eb,
-       1.160 at 1db5d0e) and the planted fault
+       1.160 at 1db5d0e, and since row 157 limit 1.12, 1.107 at d9206fd
+       and 1.143 with every queue held) and the planted fault
        ``repeat_hold_every_queue``. Top level:
        ``rate_four_queues_alternate`` (full-length) and
        ``rate_four_queues_alternate_short``, which pass since row 157.
@@ -2748,8 +2749,15 @@ they pass at present or not, and a failing case stays listed as a miss.
        d9206fd), the sweep of 3 to 8 queues in turn, the output order
        check with claims, the head check by tag, and the planted faults
        ``claim_without_place``, ``claim_tag_in_order``,
-       ``claim_tag_in_order_reserve``, ``no_claim_tag_bypass``,
-       ``no_index_raise`` and ``lost_hole_index``. Top level:
+       ``claim_tag_in_order_reserve``, ``no_claim_tag_bypass`` and
+       ``no_index_raise``. The planted faults ``skip_without_advance``,
+       ``index_any_queue`` and ``lost_hole_index`` are no longer caught
+       (``tb/unit/core/run.sh`` fails on d9206fd). The first changes the
+       skip count of an advance right behind an advance, which now needs a
+       teardown, where both counts are 1. The other two change where the
+       index moved by a GM is written. Only the GM of a claimed line still
+       moves it, and why no unit case shows them was not traced. Top
+       level:
        ``rate_reversed_three``, ``rate_four_queues_alternate`` (full-length),
        their short forms, ``store_out_own_queue``,
        ``leaving_line_index_order`` and ``carried_line_order``.

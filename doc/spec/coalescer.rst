@@ -1840,8 +1840,8 @@ with the GM of its gather, so every line takes one GM, and the unit
 testbench holds the pattern to 1.26 cycles a record. In the last pattern the records of queue a wait while its two store-outs are
 queued, and the records of queue b go on, each a cycle after it reaches
 the head of the stream. The unit testbench holds that
-pattern to 1.18 cycles a record, and with the queue rule holding every
-record it takes 1.215.
+pattern to 1.12 cycles a record, and with the queue rule holding every
+record it takes 1.143 (d9206fd).
 
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -2644,16 +2644,17 @@ place its output elsewhere than ``build/core/unit``.
        and starts the next refill, which record 37 meets while record 8 is
        re-issued behind it.
      - pass, 1 rewind, written index 64, no record rejected
-   * - ``tb_coalescer``, advance right behind an advance
+   * - ``tb_coalescer``, operation right behind an advance
      - on 40 queues, line 4 leaves from the store, line 3 fills to leaving
        and the last record of line 2 follows after 0 to 39 idle cycles, so
-       that the gather of line 3 completes it right behind that record
-     - pass, one such pair, written index 20 on every queue
+       that its advance passes lines 3 and 4 and the store-out GM of line 3
+       comes right behind it
+     - pass, one such operation (d9206fd), written index 20 on every queue
    * - ``tb_coalescer``, store-out index behind another queue
      - on 16 queues, line 3 leaves by a store-out, the record that
        completes line 2 follows, and a line of another queue completes
-       right behind it, so that the store-out GM moves the written index
-       while the last output item belongs to the other queue
+       right behind it, so that the advance passes line 3 while its place
+       waits and the last output item belongs to the other queue
      - pass, written index 16 on each queue and 12 on each other queue
    * - ``tb_coalescer``, early forms
      - in every cycle with an advance, the registered skip count against

@@ -950,7 +950,7 @@ module tb_coalescer;
     localparam real FAR_FOUR_LIMIT = 11.0;
     localparam real ALTERNATE_LIMIT = 1.30;
     localparam real FOUR_ALTERNATE_LIMIT = 1.26;
-    localparam real HOLD_OTHER_LIMIT = 1.18;
+    localparam real HOLD_OTHER_LIMIT = 1.12;
     task report_rate(input [8*48-1:0] name);
         begin
             cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;

@@ -254,6 +254,20 @@ shows:
   release, review row 154). No testbench case shows that overtaking.
 - The checker still excuses lines for a fixed 10 us after a transmit
   retrain or a link drop, where the resend it covers may end sooner.
+- The coalescer model (`make model`) still describes an advance that
+  stops at leaving lines and a last record carried behind its gather, and
+  was not run on the claims and the advance over leaving lines of
+  d9206fd.
+- Since d9206fd the store engine's store-out job without reads is never
+  sent, and an advance right behind an advance of its queue can happen
+  only in a teardown, so the skip count worked out after the advance
+  ahead is exercised only there.
+- Since d9206fd three planted faults of the coalescer unit testbench are
+  not caught (`skip_without_advance`, `index_any_queue` and
+  `lost_hole_index`), so `tb/unit/core/run.sh` fails. The first is
+  equivalent outside a teardown. The other two write the index moved by
+  a GM into the wrong item; only the GM of a claimed line still moves it,
+  and why no unit case shows the fault was not traced (review row 157).
 - `leaving_line_index_order` passed on an earlier copy of the design
   whose advance also skipped leaving lines, which the coalescer unit
   testbench failed with written indices ahead of their entries, because
