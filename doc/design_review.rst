@@ -2749,8 +2749,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        d9206fd), the sweep of 3 to 8 queues in turn, the output order
        check with claims, the head check by tag, and the planted faults
        ``claim_without_place``, ``claim_tag_in_order``,
-       ``claim_tag_in_order_reserve``, ``no_claim_tag_bypass`` and
-       ``no_index_raise``. The planted faults ``skip_without_advance``,
+       ``claim_tag_in_order_reserve``, ``no_claim_tag_bypass``,
+       ``no_index_raise`` and ``pass_without_floor`` (an item of the
+       place's queue passes with its own index, caught as a written index
+       ahead of its entries). The planted faults ``skip_without_advance``,
        ``index_any_queue`` and ``lost_hole_index`` are no longer caught
        (``tb/unit/core/run.sh`` fails on d9206fd). The first changes the
        skip count of an advance right behind an advance, which now needs a

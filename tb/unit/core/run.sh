@@ -145,6 +145,9 @@ plant no_store_out_place coalescer_pipe.v \
 plant no_index_raise output_queue.v \
     "end else if (ring_take && pass_same) begin" \
     "end else if (1'b0) begin"
+plant pass_without_floor output_queue.v \
+    "{slot_head[543:540], wait_valid & pass_same ? wait_floor : written_head, slot_head[539:0]};" \
+    "{slot_head[543:540], written_head, slot_head[539:0]};"
 plant lost_hole_index output_queue.v \
     "end else if (merge_hole && newest_late - wait_slot < wait_span) begin" \
     "end else if (1'b0) begin"
