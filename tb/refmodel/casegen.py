@@ -204,17 +204,26 @@ class Case:
         for line in range(first_line, first_line + count):
             self.add(queue, [4 * line + s for s in slots])
 
-    # Interleave the records held so far, one frame of each queue in turn
-    def in_turn(self):
+    # Interleave the records held so far, one frame of each queue in turn,
+    # or as many records as a turn gives a queue
+    def in_turn(self, args):
+        if len(args) % 2:
+            raise CaseError("in_turn takes pairs of a queue and its records per turn")
+        turns = {}
+        for queue, count in zip(args[0::2], args[1::2]):
+            if int(count) < 1:
+                raise CaseError("a turn of queue %s needs at least one record" % queue)
+            turns[int(queue)] = int(count)
         orders = {}
         for queue, index in self.pending:
             orders.setdefault(queue, []).append((queue, index))
         self.pending = []
-        position = 0
-        while any(position < len(order) for order in orders.values()):
-            for order in orders.values():
-                self.pending += order[position:position + self.fill]
-            position += self.fill
+        positions = {queue: 0 for queue in orders}
+        while any(positions[queue] < len(order) for queue, order in orders.items()):
+            for queue, order in orders.items():
+                step = turns.get(queue, self.fill)
+                self.pending += order[positions[queue]:positions[queue] + step]
+                positions[queue] += step
 
     # Frame packing
 
@@ -337,7 +346,7 @@ class Case:
         elif op == "line_slots":
             self.line_slots(args)
         elif op == "in_turn":
-            self.in_turn()
+            self.in_turn(args)
         elif op == "fill":
             self.fill = int(args[0])
             if not 1 <= self.fill <= 4:
