@@ -198,8 +198,12 @@ module output_queue (
     wire ring_any = ring_count != 7'd0;
     wire [3:0] image_tag = wait_valid ? wait_tag : head_tag;
     wire [526:0] image_head = images[image_tag];
-    wire void_head = image_void[image_tag];
-    wire image_here = image_in[image_tag];
+    reg          head_image_here;
+    reg          head_image_void;
+    reg          wait_image_here;
+    reg          wait_image_void;
+    wire void_head = wait_valid ? wait_image_void : head_image_void;
+    wire image_here = wait_valid ? wait_image_here : head_image_here;
     wire image_ready = image_here & ~merge_late;
     wire ring_ready = ring_any & (~head_reserved | (~wait_valid & image_ready));
 
@@ -356,6 +360,38 @@ module output_queue (
     always @(posedge clk) begin
         if (fill)
             image_void[fill_tag] <= fill_void;
+    end
+
+    // Follow the image flags of the head and of the waiting place in
+    // registers, a cycle ahead of the tags. A flag read through the tag
+    // mux left the pop decision too late. A flag is never cleared here,
+    // because the tag that leaves is never the next head's or waiting tag.
+    wire         fill_next = fill & (fill_tag == tag_next);
+    wire         fill_ahead = fill & (fill_tag == tag_ahead);
+    wire         fill_head = fill & (fill_tag == head_tag);
+    wire         fill_wait = fill & (fill_tag == wait_tag);
+    wire         here_next = image_in[tag_next] | fill_next;
+    wire         void_next = fill_next ? fill_void : image_void[tag_next];
+    wire         here_ahead = image_in[tag_ahead] | fill_ahead;
+    wire         void_ahead = fill_ahead ? fill_void : image_void[tag_ahead];
+    wire         here_head = head_image_here | fill_head;
+    wire         void_head_next = fill_head ? fill_void : head_image_void;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            head_image_here <= 1'b0;
+            wait_image_here <= 1'b0;
+        end else begin
+            head_image_here <= advance ? (place_at_ahead ? here_next : here_ahead) :
+                               place_at_head ? here_next : here_head;
+            wait_image_here <= move ? here_head : wait_image_here | fill_wait;
+        end
+    end
+
+    always @(posedge clk) begin
+        head_image_void <= advance ? (place_at_ahead ? void_next : void_ahead) :
+                           place_at_head ? void_next : void_head_next;
+        wait_image_void <= move ? void_head_next : fill_wait ? fill_void : wait_image_void;
     end
 
     // Count the lines held: items, and reserved places whose image is in

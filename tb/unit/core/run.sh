@@ -169,6 +169,9 @@ plant claim_tag_in_order_reserve output_queue.v \
 plant claim_without_place coalescer_pipe.v \
     "s5_o_reserve <= (c_valid & (c_kind == CMD_STOREOUT)) | claim;" \
     "s5_o_reserve <= c_valid & (c_kind == CMD_STOREOUT);"
+plant image_flag_without_fill output_queue.v \
+    "wire         here_ahead = image_in[tag_ahead] | fill_ahead;" \
+    "wire         here_ahead = image_in[tag_ahead];"
 plant claimed_partial coalescer_pipe.v \
     "wire         open_claimed = in_fill == 4'b1111;" \
     "wire         open_claimed = 1'b0;"

@@ -306,6 +306,21 @@ module tb_coalescer;
         end
     end
 
+    // Check the image flags of the output queue's head and waiting place
+    // against the flags of their tags, which the registers run a cycle ahead of
+    integer image_flag_checks = 0;
+    always @(posedge core_clk) begin
+        if (!core_rst && (dut.output_fifo.wait_valid ||
+                          (dut.output_fifo.head_reserved && dut.output_fifo.ring_count != 7'd0))) begin
+            image_flag_checks = image_flag_checks + 1;
+            if (dut.output_fifo.image_here !== dut.output_fifo.image_in[dut.output_fifo.image_tag])
+                complain("output queue image flag differs from its tag", 0, dut.output_fifo.image_tag);
+            if (dut.output_fifo.image_here &&
+                    dut.output_fifo.void_head !== dut.output_fifo.image_void[dut.output_fifo.image_tag])
+                complain("output queue void flag differs from its tag", 0, dut.output_fifo.image_tag);
+        end
+    end
+
     // Check that records and register operations alone stay below the
     // engine bound of 12 commands, so each of their commands finds at most
     // 10 in the FIFO. The push register holds the command of S5 a cycle
@@ -2080,6 +2095,11 @@ module tb_coalescer;
                  pace_start_closest);
         $display("tb_coalescer: output queue head flags checked in %0d cycles, %0d merges into the head",
                  head_checks, head_merges);
+        $display("tb_coalescer: output queue image flags checked in %0d cycles", image_flag_checks);
+        if (image_flag_checks < 1000) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR output queue image flags too rarely in use to check them");
+        end
         $display("tb_coalescer: command FIFO filled to %0d of %0d commands and one staged",
                  command_peak, command_depth);
         $display("tb_coalescer: stored far tails checked %0d times", tail_checks);
