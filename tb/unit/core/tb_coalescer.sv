@@ -802,16 +802,26 @@ module tb_coalescer;
     endtask
 
     // Check that every expected entry has landed and is covered
+    // Check at rest that every entry was handed over, and that the written
+    // index of each queue has reached the first entry not handed over
+    integer rest_checks = 0;
     task check_landed(input [8*40-1:0] name, input integer q_first, input integer q_last);
-        integer q, index, missing;
+        integer q, index, missing, short;
         begin
             missing = 0;
-            for (q = q_first; q <= q_last; q = q + 1)
+            short = 0;
+            for (q = q_first; q <= q_last; q = q + 1) begin
                 for (index = 0; index < (2 << ring_log2[q]) && index < 8192; index = index + 1)
                     if (sent[key_of(q, index)] != 0 && !landed[key_of(q, index)]) begin
                         missing = missing + 1;
                         if (missing <= 5) complain("entry never written", q, index);
                     end
+                rest_checks = rest_checks + 1;
+                if (landed[key_of(q, written[q])]) begin
+                    short = short + 1;
+                    if (short <= 5) complain("written index short of an entry handed over", q, written[q]);
+                end
+            end
             $display("tb_coalescer: %0s, %0d entries missing", name, missing);
         end
     endtask
