@@ -75,7 +75,10 @@ Rows 148 to 152 and 154 were found by cases at the device pins, with the
 models of the ASIC, the host bridge and the board controller, each now a
 case of the testbench. Row 156 was found by the full-length case of four
 queues in turn, with counts of the issue slots from a print in a copy of
-the pipeline.
+the pipeline. Rows 158 and 159 were found by cases at the device pins of
+far nodes of three records completed at once and of far records at full
+rate, each now a case of the testbench, with prints of the commands and
+deferrals of the pipeline and changed grant rules in copies of the design.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -2699,3 +2702,62 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``repeat_hold_every_queue``. Top level:
        ``rate_four_queues_alternate`` (full-length) and
        ``rate_four_queues_alternate_short``, both listed misses.
+   * - 158
+     - Far lines of three records completed at once after the far path
+       charge has ended leave up to 4.9 us after their records
+     - Queue 21 holds lines 8 to 24 as far nodes of three records and
+       lines 1 to 7 as three-slot window lines. Queue 22 then sends 24
+       frames, which are 8 frames taken without far path work, so the
+       charge ends, and on the quiet link that follows the ASIC collects
+       6 frame credits. Index 0 and the 24 slot-3 records of queue 21 then
+       arrive within 0.4 us and complete 25 lines. Each advance that brings
+       the far list head into the window sends a refill (6 refills, 0.35
+       to 0.73 us from the engine taking the command to the WF), 15
+       records wait in the deferral buffer, and the last line leaves
+       4,863.3 ns after its record (``far_three_after_quiet``, design of
+       ce53f54). Without the quiet link the records of a busy link switch
+       to those lines with 5 or 6 frames out (4,074.3 ns), and two such
+       queues in turn give 4,147.6 ns.
+     - high
+     - None in the design. Ending the charge is what keeps a hole that is
+       never filled from holding a busy link at two frames, and neither
+       of two changed rules tried on copies of the design mends both. With
+       the charge kept while any far node holds three records, probe
+       cases of the same pattern pass at 1,824.2 ns after a quiet link and
+       1,838.4 ns after traffic, but a queue in ring order beside one far
+       node of three records falls from 51.43 to 8.67 M records/s. With
+       the charge kept only while more than 4 far nodes hold three
+       records, that rate stays at 51.43, but 4 far nodes behind 7
+       three-slot window lines still take 2,186.0 ns, as on the design of
+       ce53f54. The cost is in the advance itself: every advance onto a
+       line whose far node is just beyond the window waits for a refill of
+       about 40 core cycles, and the records that complete the next lines
+       wait for it in the deferral buffer. A refill that brings in several
+       far lines at once, with the lines between the far gap and the end
+       of the window handled without a refill, is the mend that remains.
+     - Top level: ``far_three_after_quiet``, ``far_three_after_traffic``
+       and ``far_three_two_queues``, listed misses.
+   * - 159
+     - Far records run at 8 to 10 M records/s
+     - One queue with index 0 held back and indices 1 to 4,500 in ring
+       order (``rate_far_in_order``) runs at 8.19 M records/s: every
+       record of lines 8 on is a far insert, and with about 3 far records
+       undecided at each grant the far path charge of 44 W + 176 (F + 1)
+       leaves room for one frame. A queue in ring order with a far record
+       of another queue after every 64 of its records
+       (``rate_far_beside_queue``) runs at 10.05 M records/s, because
+       each far record keeps the far path busy for 255 core cycles and the
+       far nodes of three records of the other queue then keep it busy
+       until 8 more frames have been taken (design of ce53f54).
+     - high
+     - None in the design. With the far path charge taken out of a copy
+       of the design, the in-order pattern still runs at only 21.9 M
+       records/s, because the store engine decides a far record at the
+       cached tail in 2 cycles and one that completes the line in 3, 9
+       cycles a line or 2.25 a record. 50 M records/s needs a far path of
+       at most 1.47 cycles a record and a charge that bounds its worst
+       case, which the walks of rows 137 and 138 do not allow. A far line
+       found by a hash or index, decided one record a cycle, would give
+       both.
+     - Top level: ``rate_far_in_order`` and ``rate_far_beside_queue``
+       (full-length) and their short forms, listed misses.

@@ -95,9 +95,11 @@ release` in a fresh clone of ce53f54 (`runs/release_ce53f54.rst`), unless
 it names another commit. The short cases are not a stage of the release,
 and their figures come from `make -C tb` in the fresh-clone `make ci` of
 ce53f54 below. Commits after ce53f54 change documents, run records and
-the listed misses, and add three short cases to the top-level testbench
+the listed misses, add three short cases to the top-level testbench
 (`rate_reversed_three_short`, `leaving_line_index_order` and
-`carried_line_order`), and no design, LPF or floorplan.
+`carried_line_order`) and seven cases of far-record traffic (five short,
+two full-length, all listed misses), and a count of records per turn to
+the case command `in_turn`. They change no design, LPF or floorplan.
 
 ### Met
 
@@ -182,6 +184,8 @@ miss only while its first failure is a figure bound.
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
 | Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,198.5 and 2,632.9 ns against 2 us | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
+| Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,863.3 ns, `far_three_after_traffic` 4,074.3 ns and `far_three_two_queues` 4,147.6 ns against 2 us | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A refill that brings in several far lines at once is the mend that remains |
+| Far records below 50 M records/s (review row 159) | `rate_far_in_order` 8.19 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 8.2 and 10.03 against 51.6 | while the far path is busy the grant rule charges 176 units a frame and 44 for each undecided far record, which leaves one frame out; in the second case each far record of the other queue restarts 255 cycles of far path work and its far nodes of three records hold the charge for 8 frames more. With the charge taken out of a copy of the design the in-order pattern reached only 21.9 M records/s, since the store engine takes 9 cycles for a far line at the cached tail. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
 | One queue in reversed groups of three lines (review row 154) | `rate_reversed_three` 48.14 M records/s against 50, every line within 2 us (1,440.6 ns); `rate_reversed_three_short` 41.33 against 51.6 on the design of ce53f54 | with refills rare and deferrals nearly gone, the open line still lags behind the lines that leave by store-outs or wait for gathers, and the waiting record loses issue slots to the engine's GMs and to the same-queue hold of the command FIFO. In a probe of the full-length case only 1,405 of 8,184 records landed in the open line, and 2,003 of 2,046 lines left by a store-out or a carried record. The short form runs its first 153 frames at 23.5 to 26.0 M records/s with the far path charge on, and the rest at 52.1 to 53.0. An advance that also skips leaving lines, with the output queue holding the items of a waiting place's own queue, reached 51.28 M records/s on a trial built on ecd93e1 that is not part of this repository (`make -C tb full` settings), but opened stored lines whose last records then came before their gathers, and `rate_two_queues_alternate` and `rate_last_late_two_queues` fell to 48.61 and 49.52 |
 | Four queues in turn record by record (review row 156) | `rate_four_queues_alternate` 49.98 M records/s against 50 (48.87 at 3af1598), `rate_four_queues_alternate_short` 51.22 against 51.6 | about half the lines get their last record while their gather is still out, and that record reaches the line through the engine as a second GM; the reserved place of the line waits for both, and the lines held behind it raise the grant rule's charge. Merging such a record without the engine reached 51.10 M records/s on a copy of the design but lets later lines pass its line (row 52). Merging it at once and reserving its place, which the GM of the gather fills, with the images of places kept by a tag of their reservation so that such a fill may come before older places, reached 51.48 M records/s (52.80 in the short form) on a trial built on ecd93e1 that is not part of this repository (`make -C tb full` settings and `make -C tb`), but `rate_reversed_three` fell to 21.62 and its short form to 21.85, with the far path charge on in 149 of 518 grants of the short form against 40 before. The cause of that fall was not traced. Letting gathers pass queued commands of other queues in the store engine was not tried |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
@@ -232,12 +236,16 @@ shows:
   charged. `drain_full_store` passes with 110 ns to spare, with up to 7
   such lines inside the device at a grant, and not by the argument of the
   Specification (Far path charge).
-- Once 8 frames have been taken without far path work, the charge for far
-  nodes of three records ends, and credits that the ASIC collects on a
-  later quiet link are not bounded, nor are records of a busy link that
-  switch to completing those lines. Only far nodes of three records keep
-  the charge on, not three-slot window lines ahead of far nodes with
-  fewer records.
+- Only far nodes of three records keep the far path charge on, not
+  three-slot window lines ahead of far nodes with fewer records.
+- Frame credits granted while the far path charge is off stay with the
+  ASIC when a far record turns the charge on again, so the ASIC can hold
+  more than the two frame credits that the Interface (Credits) states
+  while far lines hold three records. The first version of
+  `rate_far_beside_queue_short` showed 5 credits held 5 us after the link
+  went quiet. Both forms of that case now complete the far lines at their
+  end, so that their first failure is the rate, and the drain check of
+  the testbench does not model the end of the charge after 8 frames.
 - No unit testbench checks the new `far_busy` term or the deferral
   buffer's wait for the refills open at a deferral. Only the top-level
   cases check them (`drain_full_store`, which takes 2,451.2 ns without the
