@@ -186,8 +186,8 @@ miss only while its first failure is a figure bound.
 | Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,198.5 and 2,632.9 ns against 2 us | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
 | Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,863.3 ns, `far_three_after_traffic` 4,074.3 ns and `far_three_two_queues` 4,147.6 ns against 2 us | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A refill that brings in several far lines at once is the mend that remains |
 | Far records below 50 M records/s (review row 159) | `rate_far_in_order` 8.19 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 8.2 and 10.03 against 51.6 | while the far path is busy the grant rule charges 176 units a frame and 44 for each undecided far record, which leaves one frame out; in the second case each far record of the other queue restarts 255 cycles of far path work and its far nodes of three records hold the charge for 8 frames more. With the charge taken out of a copy of the design the in-order pattern reached only 21.9 M records/s, since the store engine takes 9 cycles for a far line at the cached tail. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
-| One queue in reversed groups of three lines (review row 154) | `rate_reversed_three` 48.14 M records/s against 50, every line within 2 us (1,440.6 ns); `rate_reversed_three_short` 41.33 against 51.6 on the design of ce53f54 | with refills rare and deferrals nearly gone, the open line still lags behind the lines that leave by store-outs or wait for gathers, and the waiting record loses issue slots to the engine's GMs and to the same-queue hold of the command FIFO. In a probe of the full-length case only 1,405 of 8,184 records landed in the open line, and 2,003 of 2,046 lines left by a store-out or a carried record. The short form runs its first 153 frames at 23.5 to 26.0 M records/s with the far path charge on, and the rest at 52.1 to 53.0. An advance that also skips leaving lines, with the output queue holding the items of a waiting place's own queue, reached 51.28 M records/s on a trial built on ecd93e1 that is not part of this repository (`make -C tb full` settings), but opened stored lines whose last records then came before their gathers, and `rate_two_queues_alternate` and `rate_last_late_two_queues` fell to 48.61 and 49.52 |
-| Four queues in turn record by record (review row 156) | `rate_four_queues_alternate` 49.98 M records/s against 50 (48.87 at 3af1598), `rate_four_queues_alternate_short` 51.22 against 51.6 | about half the lines get their last record while their gather is still out, and that record reaches the line through the engine as a second GM; the reserved place of the line waits for both, and the lines held behind it raise the grant rule's charge. Merging such a record without the engine reached 51.10 M records/s on a copy of the design but lets later lines pass its line (row 52). Merging it at once and reserving its place, which the GM of the gather fills, with the images of places kept by a tag of their reservation so that such a fill may come before older places, reached 51.48 M records/s (52.80 in the short form) on a trial built on ecd93e1 that is not part of this repository (`make -C tb full` settings and `make -C tb`), but `rate_reversed_three` fell to 21.62 and its short form to 21.85, with the far path charge on in 149 of 518 grants of the short form against 40 before. The cause of that fall was not traced. Letting gathers pass queued commands of other queues in the store engine was not tried |
+| One queue in reversed groups of three lines (review row 154) | `rate_reversed_three` 48.14 M records/s against 50, every line within 2 us (1,440.6 ns); `rate_reversed_three_short` 41.33 against 51.6 on the design of ce53f54 | with refills rare and deferrals nearly gone, the open line still lags behind the lines that leave by store-outs or wait for gathers, and the waiting record loses issue slots to the engine's GMs and to the same-queue hold of the command FIFO. In a probe of the full-length case only 1,405 of 8,184 records landed in the open line, and 2,003 of 2,046 lines left by a store-out or a carried record. The short form runs its first 153 frames at 23.5 to 26.0 M records/s with the far path charge on, and the rest at 52.1 to 53.0. An advance that also skips leaving lines, with the output queue holding the items of a waiting place's own queue, reached 51.28 M records/s on a trial built on ecd93e1 that is not part of this repository (`make -C tb full` settings), but opened stored lines whose last records then came before their gathers, and `rate_two_queues_alternate` and `rate_last_late_two_queues` fell to 48.61 and 49.52. Together with the claim of the next row, and with an item of a waiting place's own queue passing the place with the written index of its reservation, a trial built on af5d6fa that is not part of this repository passes both rate cases and their short forms (below), but does not yet close the full device |
+| Four queues in turn record by record (review row 156) | `rate_four_queues_alternate` 49.98 M records/s against 50 (48.87 at 3af1598), `rate_four_queues_alternate_short` 51.22 against 51.6 | about half the lines get their last record while their gather is still out, and that record reaches the line through the engine as a second GM; the reserved place of the line waits for both, and the lines held behind it raise the grant rule's charge. Merging such a record without the engine reached 51.10 M records/s on a copy of the design but lets later lines pass its line (row 52). Merging it at once and reserving its place, which the GM of the gather fills, with the images of places kept by a tag of their reservation so that such a fill may come before older places, reached 51.48 M records/s (52.80 in the short form) on a trial built on ecd93e1 that is not part of this repository (`make -C tb full` settings and `make -C tb`), but `rate_reversed_three` fell to 21.62 and its short form to 21.85, with the far path charge on in 149 of 518 grants of the short form against 40 before. That fall came from the open line stopping at each leaving line: the carried GM and its hold had delayed the records by about a cycle, just enough for the gather's GM to advance the queue first, and without them the first record of a later group reached S4 8 lines ahead and went far. A trial that also lets the advance pass leaving lines, built on af5d6fa and not part of this repository, reached 51.28 M records/s on `rate_reversed_three` and 51.48 on this case (`make -C tb full` settings), 52.69 and 52.80 in the short forms, with no other rate case lower and `make -C tb ci` at 113 passed and 6 listed. It is not in this release because the full device missed 75 MHz on all four seeds of grade 8 (73.39 to 74.70 MHz, in the credit unit and in the output queue), the coalescer out of context fell to 80.60 MHz on seed 1, two planted faults of the coalescer unit testbench were no longer caught, and the coalescer model was not updated |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
 | Far walks (review rows 137 and 138) | `far_walk_own_line` 111,672.4 ns, `far_walk_two_queues` 27,844.0 ns | a far insert that walks its list gives way to the commands of other queues (`far_insert_before_tail` passes), and since row 154 a refill of the walking queue no longer holds the records of other queues (`far_walk_refill` passes at 1,690.8 ns), but the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
@@ -195,7 +195,7 @@ miss only while its first failure is a figure bound.
 | Spread traffic below 50 M records/s | `rate_spread` 32.99 and `rate_spread_16` 49.3 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. A round robin over 16 queues in ring order (`rate_spread_16`), and one over 32 at 45.15 M records/s (068b513, a case not committed), also stay below 50. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full (98% busy over 16 queues) |
 | `rate_spread_random` below 50 M records/s | 43.94 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
 | Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.39 and `teardown_one_three_slot_line` 8.67 M records/s of another queue during the teardown | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
-| Coalescer out of context below its 100 MHz aim | 86.20 MHz (94.73 at 3af1598, 103.35 at e005730) | the store engine from `rd_issue_last` to `c_kind`; the far gap of row 154 gives the context RAM a sixteenth EBR, which moves the output queue's RAM of newest items away from its logic (91.19 MHz with the gap left out of the RAM). The full device meets 75 MHz on all four seeds, and the coalescer region holds 30,088 LUTs against its limit of 30,096 |
+| Coalescer out of context below its 100 MHz aim | 86.20 MHz (94.73 at 3af1598, 103.35 at e005730) | the store engine from `rd_issue_last` to `c_kind`; the far gap of row 154 gives the context RAM a sixteenth EBR, which moves the output queue's RAM of newest items away from its logic (91.19 MHz with the gap left out of the RAM). The full device meets 75 MHz on all four seeds, and the coalescer region holds 30,088 LUTs against its limit of 30,096. A trial built on af5d6fa that is not part of this repository, with the store engine's description and teardown queues written in every cycle and the late written index of the output queue as the last select, gave 90.42, 87.21 and 85.40 MHz on seeds 1 to 3 against 86.20, 90.24 and 83.87, within the spread of the seeds, and the far gap in an EBR of its own gave 76.36 on seed 1. The worst path moves between the store engine, the output queue (its RAM of newest items has no output register) and the pipeline from seed to seed, with most of each path in routing |
 | Receive link out of context below its `rx_clk` aim | 165.40 MHz against 167 (170.15 at 3af1598) | the receive link RTL is unchanged, but `flow/ooc.sh` reads every RTL file, and with the changed coalescer files synthesis gives the unit one LUT4 fewer, whose placement on seed 1 misses the aim; the full device meets `rx_clk` at 134.61 MHz or more |
 | Resources over the estimate | 49,732 LUT sites and 176 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,491 LUT sites against 19,500 and 116 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
 | Grade 7 not closed | not run on this design; at 3018b7f seed 2 met every clock (`core_clk` 75.67 MHz), seeds 1, 3 and 4 missed at 73.81, 73.80 and 74.72 (`runs/pnr_s7_3018b7f.rst`); on the design of release 1.0, `make pnr-seeds SPEED=7` was stopped after 30 minutes with all four seeds routed but still in timing-driven rip-up | the coalescer pipeline (S5 forwarding), the store engine and the credit unit's room look-up |
