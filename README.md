@@ -95,9 +95,12 @@ release` in a fresh clone of ce53f54 (`runs/release_ce53f54.rst`), unless
 it names another commit. The short cases are not a stage of the release,
 and their figures come from `make -C tb` in the fresh-clone `make ci` of
 ce53f54 below. Commits after ce53f54 change documents, run records and
-the listed misses, and add three short cases to the top-level testbench
+the listed misses, add three short cases to the top-level testbench
 (`rate_reversed_three_short`, `leaving_line_index_order` and
-`carried_line_order`). Commit d9206fd changes the coalescer (review row
+`carried_line_order`) and seven cases of far-record traffic (five short,
+two full-length, all listed misses), and a count of records per turn to
+the case command `in_turn`.
+Commit d9206fd changes the coalescer (review row
 157): the advance also passes leaving lines, a record that fills the
 open line's last slot while its gather is out claims the line and its
 output place, and an item of a waiting place's own queue passes it with
@@ -191,6 +194,8 @@ miss only while its first failure is a figure bound.
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
 | Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,198.5 and 2,632.9 ns against 2 us | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
+| Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,863.3 ns, `far_three_after_traffic` 4,074.3 ns and `far_three_two_queues` 4,147.6 ns against 2 us | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A refill that brings in several far lines at once is the mend that remains |
+| Far records below 50 M records/s (review row 159) | `rate_far_in_order` 8.19 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 8.2 and 10.03 against 51.6 | while the far path is busy the grant rule charges 176 units a frame and 44 for each undecided far record, which leaves one frame out; in the second case each far record of the other queue restarts 255 cycles of far path work and its far nodes of three records hold the charge for 8 frames more. With the charge taken out of a copy of the design the in-order pattern reached only 21.9 M records/s, since the store engine takes 9 cycles for a far line at the cached tail. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
 | Far walks (review rows 137 and 138) | `far_walk_own_line` 111,672.4 ns, `far_walk_two_queues` 27,844.0 ns | a far insert that walks its list gives way to the commands of other queues (`far_insert_before_tail` passes), and since row 154 a refill of the walking queue no longer holds the records of other queues (`far_walk_refill` passes at 1,690.8 ns), but the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
@@ -239,12 +244,16 @@ shows:
   charged. `drain_full_store` passes with 110 ns to spare, with up to 7
   such lines inside the device at a grant, and not by the argument of the
   Specification (Far path charge).
-- Once 8 frames have been taken without far path work, the charge for far
-  nodes of three records ends, and credits that the ASIC collects on a
-  later quiet link are not bounded, nor are records of a busy link that
-  switch to completing those lines. Only far nodes of three records keep
-  the charge on, not three-slot window lines ahead of far nodes with
-  fewer records.
+- Only far nodes of three records keep the far path charge on, not
+  three-slot window lines ahead of far nodes with fewer records.
+- Frame credits granted while the far path charge is off stay with the
+  ASIC when a far record turns the charge on again, so the ASIC can hold
+  more than the two frame credits that the Interface (Credits) states
+  while far lines hold three records. The first version of
+  `rate_far_beside_queue_short` showed 5 credits held 5 us after the link
+  went quiet. Both forms of that case now complete the far lines at their
+  end, so that their first failure is the rate, and the drain check of
+  the testbench does not model the end of the charge after 8 frames.
 - No unit testbench checks the new `far_busy` term or the deferral
   buffer's wait for the refills open at a deferral. Only the top-level
   cases check them (`drain_full_store`, which takes 2,451.2 ns without the
