@@ -1308,6 +1308,15 @@ purge came between), it fills its place with a void image, and the place
 is dropped at the head. A void place that has taken a moved index leaves
 as an item of kind 1 with that index instead.
 
+Whether the image of a tag is in, and whether it is void, is held for
+the head and for the waiting place in registers of their own. Each is set
+a cycle ahead from the tag that the head or the waiting place will hold,
+so that the decision to move, serve or drop a place reads no tag mux. A
+flag is only ever set there, never cleared, because the place that
+leaves is never the next head or the next waiting place. The unit
+testbench compares both registers with the flags of their tags in every
+cycle in which one is used.
+
 A RAM of 2,048 slot numbers beside the queue (one EBR), written with
 every item and place, gives the slot of the newest item of each queue.
 Its read takes a cycle, so the moved index is written a cycle after the
@@ -2042,6 +2051,12 @@ synthesized with and without them.
      - not run
      - not run
      - not run
+   * - the same with the image flags of the output queue's head and
+       waiting place in registers (866dadd)
+     - 84.39 MHz
+     - not run
+     - not run
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -2085,6 +2100,17 @@ exact because a record that would complete the open line is always one
 that a refill may change, and each window line takes the hold of its own
 line. The unit stays below the 94.73 MHz of release 1.1 on every seed
 run.
+
+In the full device with the coalescer of d9206fd, the slowest path of
+seed 4 at grade 8 ran from the tag of the output queue's head through
+the image flag of that tag, the move of a place to the wait register and
+the pop decision into the pass decision (13.46 ns, 11.25 ns of it
+routing). The flags of the head and of the waiting place are now
+registers set a cycle ahead (Output order), and at 866dadd the slowest
+path out of context runs in the pipeline instead, from the moved mask of
+S5 through the advanced context into the three-slot flag of the kept
+context (11.85 ns, 8.93 ns of it routing, with the S5 register 47
+columns from its first LUT). Seeds 2 and 3 were not run at 866dadd.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
@@ -2687,6 +2713,16 @@ place its output elsewhere than ``build/core/unit``.
        them, and behind a line claimed behind eight gathers, and the
        written index after each
      - pass, 8, 8 and 7 lines passed the place (RTL of a23f1d3)
+   * - ``tb_coalescer``, written index at rest
+     - at the end of every case, for every queue of the case, the entry at
+       the queue's written index has not been handed over, so the
+       writebacks have reached every line that left in ring order
+     - pass (c71b2b7); fails with a moved index written into the last
+       item of any queue (four queues in turn and the claims swept)
+   * - ``tb_coalescer``, image flags of the output queue
+     - in every cycle in which the head is a place or a place waits, the
+       registered image and void flags against the flags of its tag
+     - pass, 38,137 cycles checked (866dadd)
    * - ``tb_coalescer``, flush pacing
      - in every case, register flushes, teardowns and teardown lines reach
        S5 at least 130 cycles apart, and each teardown waits for

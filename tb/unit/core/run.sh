@@ -148,9 +148,22 @@ plant no_index_raise output_queue.v \
 plant pass_without_floor output_queue.v \
     "{slot_head[543:540], wait_valid & pass_same ? wait_floor : written_head, slot_head[539:0]};" \
     "{slot_head[543:540], written_head, slot_head[539:0]};"
-plant lost_hole_index output_queue.v \
-    "end else if (merge_hole && newest_late - wait_slot < wait_span) begin" \
-    "end else if (1'b0) begin"
+# lost_hole_index (the moved index of a GM whose newest item has passed the
+# waiting place, given to that place) is not planted, because it cannot
+# change an output of this design. A moved index comes only from a GM or WF
+# that completes the open line. The advance passes leaving lines, so the
+# open line never has a store-out, and that GM fills the place of its
+# queue's claimed line. Until that fill the claimed line is the open line
+# and full, so every later item of its queue is a store-out place, and no
+# place ever passes a waiting place. The newest item of the queue is
+# therefore in the span of the waiting place only when it is that place,
+# and then the late write into the waiting slot, a cycle earlier, gives
+# the place the same index and merged flag. No item passes in between,
+# since the image is in. All 1,536 such merges of the testbench (c71b2b7)
+# had the newest item at the waiting slot.
+plant claim_tag_every_place output_queue.v \
+    ".write_enable(reserve & open)," \
+    ".write_enable(reserve),"
 plant no_pass output_queue.v \
     "wire use_ring = ~use_wait & ring_ready & (~wait_valid | (pass_open & ~image_here));" \
     "wire use_ring = ~use_wait & ring_ready & ~wait_valid;"
