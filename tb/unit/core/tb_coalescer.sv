@@ -205,8 +205,8 @@ module tb_coalescer;
     end
 
     // Check the output order of lines that a record completes in the open
-    // line, in the window (store-out) or while its gather waits (carried by
-    // the engine). The last two fill a reserved place. Lines leave in the
+    // line, in the window (store-out) or while its gather waits (claimed).
+    // The last two fill a reserved place. Lines leave in the
     // order in which those records passed S4, except that a line completed
     // in the open line may pass one place that waits for its image. Lines
     // that complete in the far list are not in this order.
@@ -223,7 +223,7 @@ module tb_coalescer;
             if (dut.pipe.complete) begin
                 completed_at[order_key] = cycle;
                 direct_waiting[order_key] = cycle;
-            end else if (dut.pipe.c_valid && dut.pipe.c_kind == 3'd1) begin
+            end else if ((dut.pipe.c_valid && dut.pipe.c_kind == 3'd1) || dut.pipe.claim) begin
                 completed_at[order_key] = cycle;
                 place_waiting[order_key] = cycle;
             end
@@ -303,6 +303,21 @@ module tb_coalescer;
             if (dut.store.cmd_count > command_peak) command_peak = dut.store.cmd_count;
             if (dut.store.command_fifo.count > command_depth)
                 complain("store engine command FIFO overflows", 0, dut.store.command_fifo.count);
+        end
+    end
+
+    // Check the image flags of the output queue's head and waiting place
+    // against the flags of their tags, which the registers run a cycle ahead of
+    integer image_flag_checks = 0;
+    always @(posedge core_clk) begin
+        if (!core_rst && (dut.output_fifo.wait_valid ||
+                          (dut.output_fifo.head_reserved && dut.output_fifo.ring_count != 7'd0))) begin
+            image_flag_checks = image_flag_checks + 1;
+            if (dut.output_fifo.image_here !== dut.output_fifo.image_in[dut.output_fifo.image_tag])
+                complain("output queue image flag differs from its tag", 0, dut.output_fifo.image_tag);
+            if (dut.output_fifo.image_here &&
+                    dut.output_fifo.void_head !== dut.output_fifo.image_void[dut.output_fifo.image_tag])
+                complain("output queue void flag differs from its tag", 0, dut.output_fifo.image_tag);
         end
     end
 
@@ -398,17 +413,24 @@ module tb_coalescer;
 
     // Check the skip count, the open line and the hits, which the pipeline
     // works out a cycle early, against their direct forms
-    function [3:0] direct_skip(input [6:0] written, input teardown);
+    function [3:0] direct_skip(input [104:0] window, input teardown);
         integer n;
         begin
             n = 0;
-            while (n < 7 && written[n]) n = n + 1;
+            while (n < 7 && (window[15*n + 4] || window[15*n +: 4] == 4'b1111)) n = n + 1;
             direct_skip = teardown ? 4'd1 : n[3:0] + 4'd1;
         end
     endfunction
 
     integer early_checks = 0;
     integer double_advances = 0;
+    integer behind_advances = 0;
+    integer behind_before;
+
+    // Count the operations right behind an advance of their queue
+    always @(posedge core_clk)
+        if (!core_rst && dut.pipe.s4_valid && dut.pipe.s4_advanced_behind)
+            behind_advances = behind_advances + 1;
     reg [13:0] direct_open;
     reg [15:0] direct_dist;
     // Hold deferred records back exactly while a GM or WF is in S1 to S5
@@ -434,7 +456,7 @@ module tb_coalescer;
             early_checks = early_checks + 1;
             if (dut.pipe.s4_advanced_behind)
                 double_advances = double_advances + 1;
-            ahead_skip = direct_skip(dut.pipe.written_bits, dut.pipe.in_td);
+            ahead_skip = direct_skip(dut.pipe.win_base, dut.pipe.in_td);
             if (dut.pipe.skip !== ahead_skip || dut.pipe.skip_behind !== ahead_skip)
                 complain("skip count differs from its direct form", dut.pipe.s4_queue,
                          dut.pipe.s4[29:14]);
@@ -455,7 +477,7 @@ module tb_coalescer;
             // Hits of a record in range and of a gather merge
             if ((dut.pipe.s3[2:0] == 3'd0 && dut.pipe.s3_reject == 8'd0) ||
                 dut.pipe.s3[2:0] == 3'd1) begin
-                ahead_skip = direct_skip(dut.pipe.written_bits, dut.pipe.in_td);
+                ahead_skip = direct_skip(dut.pipe.win_base, dut.pipe.in_td);
                 direct_dist = (dut.pipe.s3_index - {direct_open, 2'b00}) &
                               (16'hFFFF >> (4'd15 - dut.pipe.s3_k));
                 direct_stale = |(direct_dist & (16'h0001 << dut.pipe.s3_k));
@@ -512,7 +534,18 @@ module tb_coalescer;
     // written, kept here as its RAMs hold them
     reg     queue_reserved [0:63];
     reg     queue_merged [0:63];
-    reg     queue_void [0:15];
+    reg     queue_void [int];
+    reg     image_filled [int];
+    integer queue_place [0:63];
+    integer claimed_place [int];
+
+    // Count the fills that take their tag from the bypass register
+    integer bypass_fills = 0;
+
+    always @(posedge core_clk)
+        if (dut.output_fifo.fill && dut.output_fifo.open && dut.output_fifo.open_bypass)
+            bypass_fills = bypass_fills + 1;
+    integer order_places [$];
     integer void_written = 0;
     integer void_read = 0;
     integer head_checks = 0;
@@ -521,6 +554,7 @@ module tb_coalescer;
         if (core_rst) begin
             void_written = 0;
             void_read = 0;
+            order_places.delete();
         end else begin
             if (dut.output_fifo.count != 7'd0) begin
                 head_checks = head_checks + 1;
@@ -533,22 +567,41 @@ module tb_coalescer;
                                                      queue_merged[dut.output_fifo.read_ptr]))
                     complain("output queue head merged flag differs from its word",
                              dut.output_fifo.read_ptr, head_checks);
-                if (dut.output_fifo.head_reserved && !dut.output_fifo.image_empty &&
-                    dut.output_fifo.void_head !== queue_void[void_read % 16])
+                if (dut.output_fifo.head_reserved && !dut.output_fifo.wait_valid &&
+                    dut.output_fifo.image_here !== image_filled[queue_place[dut.output_fifo.read_ptr]])
+                    complain("output queue head image flag differs from its place",
+                             dut.output_fifo.read_ptr, head_checks);
+                if (dut.output_fifo.head_reserved && !dut.output_fifo.wait_valid &&
+                    dut.output_fifo.image_here &&
+                    dut.output_fifo.void_head !== queue_void[queue_place[dut.output_fifo.read_ptr]])
                     complain("output queue void flag differs from its image",
                              dut.output_fifo.read_ptr, head_checks);
             end
 
-            if (dut.output_fifo.place)
+            // Number the places and find the place of every fill: a claimed
+            // line's by its queue, a store-out's in order
+            if (dut.output_fifo.place) begin
                 queue_reserved[dut.output_fifo.write_ptr] = dut.output_fifo.reserve;
+                queue_place[dut.output_fifo.write_ptr] = void_written;
+                if (dut.output_fifo.reserve && dut.output_fifo.open)
+                    claimed_place[dut.output_fifo.push_bits[11:1]] = void_written;
+                else if (dut.output_fifo.reserve)
+                    order_places.push_back(void_written);
+                if (dut.output_fifo.reserve) begin
+                    image_filled[void_written] = 1'b0;
+                    void_written = void_written + 1;
+                end
+            end
             if (dut.output_fifo.written_late)
                 queue_merged[dut.output_fifo.written_slot_late] = dut.output_fifo.merge_late;
             if (dut.output_fifo.fill) begin
-                queue_void[void_written % 16] = dut.output_fifo.fill_void;
-                void_written = void_written + 1;
+                if (dut.output_fifo.open)
+                    void_read = claimed_place[dut.output_fifo.push_bits[11:1]];
+                else
+                    void_read = order_places.pop_front();
+                queue_void[void_read] = dut.output_fifo.fill_void;
+                image_filled[void_read] = 1'b1;
             end
-            if (dut.output_fifo.image_pop)
-                void_read = void_read + 1;
         end
     end
 
@@ -749,16 +802,26 @@ module tb_coalescer;
     endtask
 
     // Check that every expected entry has landed and is covered
+    // Check at rest that every entry was handed over, and that the written
+    // index of each queue has reached the first entry not handed over
+    integer rest_checks = 0;
     task check_landed(input [8*40-1:0] name, input integer q_first, input integer q_last);
-        integer q, index, missing;
+        integer q, index, missing, short;
         begin
             missing = 0;
-            for (q = q_first; q <= q_last; q = q + 1)
+            short = 0;
+            for (q = q_first; q <= q_last; q = q + 1) begin
                 for (index = 0; index < (2 << ring_log2[q]) && index < 8192; index = index + 1)
                     if (sent[key_of(q, index)] != 0 && !landed[key_of(q, index)]) begin
                         missing = missing + 1;
                         if (missing <= 5) complain("entry never written", q, index);
                     end
+                rest_checks = rest_checks + 1;
+                if (landed[key_of(q, written[q])]) begin
+                    short = short + 1;
+                    if (short <= 5) complain("written index short of an entry handed over", q, written[q]);
+                end
+            end
             $display("tb_coalescer: %0s, %0d entries missing", name, missing);
         end
     endtask
@@ -911,7 +974,8 @@ module tb_coalescer;
     localparam real FAR_TURN_LIMIT = 10.0;
     localparam real FAR_FOUR_LIMIT = 11.0;
     localparam real ALTERNATE_LIMIT = 1.30;
-    localparam real HOLD_OTHER_LIMIT = 1.18;
+    localparam real FOUR_ALTERNATE_LIMIT = 1.26;
+    localparam real HOLD_OTHER_LIMIT = 1.12;
     task report_rate(input [8*48-1:0] name);
         begin
             cycles_per_record = (last_accept - first_accept + 1) * 1.0 / list_count;
@@ -1220,10 +1284,42 @@ module tb_coalescer;
         end
         run_list; settle(60);
         report_rate("four queues alternate, last late");
+        if (cycles_per_record > FOUR_ALTERNATE_LIMIT) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR four queues alternate above %0.2f cycles per record",
+                     FOUR_ALTERNATE_LIMIT);
+        end
         check_landed("four queues alternate", 2044, 2047);
         expect_equal("accepted records", accepted, 4096);
         expect_equal("rejected records", rejected, 0);
         expect_equal("store entries left", store_used, 0);
+
+        // Three to eight queues in turn record by record, each line's last
+        // record three places late, so that the gathers of the other queues
+        // delay each queue's GM by various amounts and in some lines a claim
+        // and the GM that fills its place meet in consecutive cycles
+        $display("tb_coalescer: claims swept against their gathers");
+        for (g = 3; g < 9; g = g + 1) begin
+            clear_counts;
+            for (q = 2048 - g; q < 2048; q = q + 1) enable_queue(q, 10);
+            for (n = 0; n < 128; n = n + 1) begin
+                if (n < 3) value = n;
+                else if (n == 127) value = 127;
+                else if ((n - 3) % 4 == 3) value = n - 3;
+                else value = n + 1;
+                for (q = 2048 - g; q < 2048; q = q + 1) add(q, value, 0, 1);
+            end
+            run_list; settle(60);
+            check_landed("claims swept", 2048 - g, 2047);
+            expect_equal("accepted records", accepted, 128 * g);
+            expect_equal("rejected records", rejected, 0);
+            expect_equal("store entries left", store_used, 0);
+        end
+        $display("tb_coalescer: %0d claimed fills right behind their claims", bypass_fills);
+        if (bypass_fills == 0) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR no claim met its fill in the next cycle");
+        end
 
         // Two store-outs of one queue back to back, each group followed by
         // 16 records of a queue in order. The same-queue hold of the command
@@ -1265,12 +1361,15 @@ module tb_coalescer;
         check_landed("2,044 queues", 0, 2043);
         expect_equal("full lines", images, 2 * 2044);
 
-        // A gather merge that completes the open line right behind the record
-        // that opened it, with a written line after it. Each queue waits one
-        // more cycle before the completing record, so that some gather lands
-        // in the next issue slot.
-        $display("tb_coalescer: advance right behind an advance");
+        // A store-out GM right behind the record that completes the open
+        // line, whose advance passes the GM's leaving line and a written line
+        // after it. Each queue waits one more cycle before the completing
+        // record, so that some GM lands in the next issue slot. An advance
+        // right behind an advance needs a queue in teardown, because every
+        // advance passes the leaving lines ahead of it.
+        $display("tb_coalescer: operation right behind an advance");
         clear_counts;
+        behind_before = behind_advances;
         for (q = 0; q < 40; q = q + 1) begin
             for (n = 8; n < 11; n = n + 1) add(q, n, 0, 1);
             for (n = 16; n < 20; n = n + 1) add(q, n, 0, 1);
@@ -1280,13 +1379,14 @@ module tb_coalescer;
             repeat (q) @(posedge core_clk);
             add(q, 11, 0, 1);
             run_list; settle(40);
-            expect_equal("written index after two advances", written[q], 20);
+            expect_equal("written index after the advance", written[q], 20);
         end
-        check_landed("advance right behind an advance", 0, 39);
-        $display("tb_coalescer: %0d advances right behind an advance of their queue", double_advances);
-        if (double_advances == 0) begin
+        check_landed("operation right behind an advance", 0, 39);
+        $display("tb_coalescer: %0d operations right behind an advance of their queue, %0d advances among them",
+                 behind_advances - behind_before, double_advances);
+        if (behind_advances == behind_before) begin
             errors = errors + 1;
-            $display("tb_coalescer: ERROR no advance came right behind another");
+            $display("tb_coalescer: ERROR no operation came right behind an advance");
         end
 
         // A store-out that moves the written index while the last output
@@ -1354,7 +1454,7 @@ module tb_coalescer;
         expect_passes("far store-out", passes_before);
 
         // The last record of a line that waits behind eight gathers is
-        // carried by the engine, and lines of other queues pass its place
+        // claimed, and lines of other queues pass its place
         $display("tb_coalescer: lines of other queues pass a line that waits for its gather");
         clear_counts;
         passes_before = order_passes;
@@ -2005,6 +2105,11 @@ module tb_coalescer;
                  pace_start_closest);
         $display("tb_coalescer: output queue head flags checked in %0d cycles, %0d merges into the head",
                  head_checks, head_merges);
+        $display("tb_coalescer: output queue image flags checked in %0d cycles", image_flag_checks);
+        if (image_flag_checks < 1000) begin
+            errors = errors + 1;
+            $display("tb_coalescer: ERROR output queue image flags too rarely in use to check them");
+        end
         $display("tb_coalescer: command FIFO filled to %0d of %0d commands and one staged",
                  command_peak, command_depth);
         $display("tb_coalescer: stored far tails checked %0d times", tail_checks);
