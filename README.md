@@ -80,72 +80,50 @@ goes to `build/`.
 
 ## Status
 
-Release 1.2 is commit ce53f54, at grade 8. Its design is that of release
-1.1 (3af1598) with three mends. An advance sends a refill only when the
-head of the queue's far list can reach the new window, a refill defers
-only the records that it may change, and the deferral buffer re-issues
-every other cycle, each deferred record waiting only for the refills of
-its queue that were open when it was deferred (review row 154). The far
-path charge stays on while far nodes hold three records, until 8 frames
-have been taken, so the ASIC no longer collects frame credits on a quiet
-link that records completing far lines then spend at once (row 155). The
-same-queue hold of the command FIFO holds only the records of that queue
-(row 156). Every figure below comes from the release run of `make
-release` in a fresh clone of ce53f54 (`runs/release_ce53f54.rst`), unless
-it names another commit. The short cases are not a stage of the release,
-and their figures come from `make -C tb` in the fresh-clone `make ci` of
-ce53f54 below. Commits after ce53f54 change documents, run records and
-the listed misses, add three short cases to the top-level testbench
-(`rate_reversed_three_short`, `leaving_line_index_order` and
-`carried_line_order`) and seven cases of far-record traffic (five short,
-two full-length, all listed misses), and a count of records per turn to
-the case command `in_turn`.
-Commit d9206fd changes the coalescer (review row
-157): the advance also passes leaving lines, a record that fills the
-open line's last slot while its gather is out claims the line and its
-output place, and an item of a waiting place's own queue passes it with
-the written index of the place's reservation. On d9206fd
-`rate_reversed_three` runs at 51.28 and `rate_four_queues_alternate` at
-51.48 M records/s (`make -C tb full` settings), and their short forms at
-52.69 and 52.80, so all four pass. That design has not been through
-`make release`, and the full device was not placed and routed on it.
+Release 1.3 is commit a6264a2, at grade 8. Its design is that of release
+1.2 (ce53f54) with one mend (review row 157). A record that fills the
+last empty slot of the open line while the line's gather is out claims
+the line and its output place, which the gather's GM then fills, the
+advance also passes leaving lines, and an item of a waiting place's own
+queue passes the place with the written index of the place's
+reservation. The output queue keeps the image flags of its head and of
+the waiting place in registers, and the coalescer band of the floorplan
+reaches X117. Every figure below comes from the release run of `make
+release` in a fresh clone of a6264a2 (`runs/release_a6264a2.rst`),
+unless it names another commit. The short cases are not a stage of the
+release, and their figures come from `make -C tb` in the fresh-clone
+`make ci` below. Commits after a6264a2 change documents, run records and
+the listed misses only.
 
 ### Met
 
 - Full-device place and route at grade 8 (`make pnr-seeds`, router2 with
-  timing-driven rip-up, the four seeds side by side): all four seeds meet
-  every clock, hold too, with `core_clk` at 80.93, 78.68, 77.33 and 76.18
-  MHz (seeds 1 to 4, 4 committed) against 75, `rx_clk` 134.61 to 152.11
-  against 125, `tx_clk` 170.10 to 191.61 against 125, `ctrl_clk` 69.79 to
-  79.73 and `hb_stat_clk` 141.54 to 168.52 against 50. Every routed clock
+  timing-driven rip-up, the four seeds side by side): the committed seed
+  4 and seeds 2 and 3 meet every clock, hold too, with `core_clk` at
+  75.27, 75.87 and 75.45 MHz against 75. Seed 1 misses `core_clk` at
+  74.96 MHz and meets every other clock (Known issues). On the four seeds
+  `rx_clk` reaches 128.93 to 145.41 MHz against 125, `tx_clk` 153.42 to
+  200.20 against 125, `ctrl_clk` 70.42 to 72.68 and `hb_stat_clk` 155.67
+  to 177.15 against 50, with no hold violation. Every routed clock
   crossing of the four seeds matches its row of the Specification's
-  crossing table and meets that row's own bound (least margin 0.96 ns),
+  crossing table and meets that row's own bound (least margin 0.74 ns),
   and the I/O check passes the routed pads, edge clocks and banks against
   the LPF and the budgets of the Specification on every seed, with every
   DDR register that carries data on the ECLKSYNCB of its own divider.
-  `make bit` packs seed 4 into 1,480,406 bytes.
+  `make bit` packs seed 4 into 1,487,589 bytes.
 - Full-length runs (`make -C tb full`): `rate_one_queue` 51.84,
-  `rate_last_late` 51.22, `rate_reversed` 51.25,
-  `rate_last_late_two_queues` 51.22 and `rate_two_queues_alternate` 51.12
-  M records/s against 50, `latency_worst` 1,867.1 ns against 2 us,
-  `random_seed_1` and `random_seed_2` (1 ms of mixed traffic each) within
-  2 us at 1,682.0 and 1,755.6 ns, recovery after an ASIC reset with the
-  firmware in the loop 77.43 us against 1 ms, 512 queues timing out at
-  once under traffic, each flushed within its bound, and
-  `teardown_stored_lines_at_rate`. Random seeds 3 and 4,
-  `rate_reversed_three`, `rate_four_queues_alternate` and the spread and
-  teardown rate runs miss (Known issues). The first two pass on d9206fd,
-  as stated above.
-- The cases of the three mends pass: `drain_full_store` (1,890.2 ns,
-  11,493.4 on the design of 3af1598), `far_record_ahead` (989.3 ns),
-  `far_walk_refill` (1,690.8 ns), `random_short_seed_5` (1,472.2 ns),
-  `random_replay_timer_seed_2` (1,755.6 ns), and the drain check of
-  `coal_cex_inorder_takes_entry`, which fails on the design of 3af1598
-  with 6 frame credits held on a quiet link against 1. The first five
-  missed 2 us on the design of 3af1598. `rate_reversed_three` now
-  keeps every line within 2 us (1,440.6 ns, 3,328.7 before) but stays
-  below 50 M records/s.
-- Line coverage of the short cases: 95.5% of 5,483 RTL lines against 90%
+  `rate_last_late` 51.22, `rate_reversed` 51.30,
+  `rate_last_late_two_queues` 51.28, `rate_two_queues_alternate` 51.20,
+  `rate_reversed_three` 51.28 (48.14 on the design of ce53f54) and
+  `rate_four_queues_alternate` 51.48 (49.98) M records/s against 50,
+  `latency_worst` 1,867.1 ns against 2 us, `random_seed_1` and
+  `random_seed_2` (1 ms of mixed traffic each) within 2 us at 1,649.8 and
+  1,732.2 ns, recovery after an ASIC reset with the firmware in the loop
+  77.43 us against 1 ms, 512 queues timing out at once under traffic,
+  each flushed within its bound, and `teardown_stored_lines_at_rate`.
+  Random seeds 3 and 4, the far-record rates and the spread and teardown
+  rate runs miss (Known issues).
+- Line coverage of the short cases: 95.5% of 5,547 RTL lines against 90%
   (`make -C tb coverage`).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
   and `one_queue_in_order` pass on the synthesized netlist with the
@@ -154,14 +132,16 @@ the written index of the place's reservation. On d9206fd
   unknown value on any control output after reset.
 - Both Murphi models pass (`make model`): the coalescer model in five
   scenarios (10,993,944, 6,140,911, 5,617,923, 8,305,172 and 274,335
-  states in 119, 65, 51, 94 and 4 s) and the link model (2,603,996 states
-  in 98 s).
+  states in 106, 58, 42, 84 and 3 s) and the link model (2,603,996 states
+  in 84 s). The coalescer model describes the advance and the carried
+  record of release 1.2, not the claim and the advance over leaving lines
+  of row 157 (Known issues).
 - Out of context at grade 8 (`make ooc`, aimed a third above each clock):
   store engine 113.02 MHz, write scheduler 147.36, interrupt unit 161.89,
   control CPU 94.80 on `ctrl_clk`, control block 107.50 on `core_clk`
   and 142.01 on `ctrl_clk`, transmit link 140.11 on `core_clk` and 208.81
-  on its edge clock, receive link 109.67 on `core_clk`. The coalescer
-  (86.20 MHz against 100) and the receive link's `rx_clk` (165.40 MHz
+  on its edge clock, receive link 119.13 on `core_clk`. The coalescer
+  (84.39 MHz against 100) and the receive link's `rx_clk` (157.18 MHz
   against 167) miss their aims (Known issues).
 - The register flush of one queue (`Q_CONTROL[9]`) is built and tested
   (`flush_open_line`, `timeout_meets_flush` and the flushes of the random
@@ -193,7 +173,7 @@ miss only while its first failure is a figure bound.
 
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
-| Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,198.5 and 2,632.9 ns against 2 us | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
+| Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,190.5 and 2,223.6 ns against 2 us (2,198.5 and 2,632.9 on the design of ce53f54) | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
 | Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,863.3 ns, `far_three_after_traffic` 4,074.3 ns and `far_three_two_queues` 4,147.6 ns against 2 us | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A refill that brings in several far lines at once is the mend that remains |
 | Far records below 50 M records/s (review row 159) | `rate_far_in_order` 8.19 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 8.2 and 10.03 against 51.6 | while the far path is busy the grant rule charges 176 units a frame and 44 for each undecided far record, which leaves one frame out; in the second case each far record of the other queue restarts 255 cycles of far path work and its far nodes of three records hold the charge for 8 frames more. With the charge taken out of a copy of the design the in-order pattern reached only 21.9 M records/s, since the store engine takes 9 cycles for a far line at the cached tail. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
@@ -202,10 +182,11 @@ miss only while its first failure is a figure bound.
 | `store_out_two_places` misses 2 us (review row 116) | 2,118.0 ns | the place of one queue waits beside the output queue for its store-out, the place of a second then stands at the head without its image, and the lines behind it wait, since only one place waits beside the queue; `store_out_order` and `gather_behind_eight` pass since the output order by age |
 | Spread traffic below 50 M records/s | `rate_spread` 32.99 and `rate_spread_16` 49.3 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. A round robin over 16 queues in ring order (`rate_spread_16`), and one over 32 at 45.15 M records/s (068b513, a case not committed), also stay below 50. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full (98% busy over 16 queues) |
 | `rate_spread_random` below 50 M records/s | 43.94 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
-| Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.39 and `teardown_one_three_slot_line` 8.67 M records/s of another queue during the teardown | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
-| Coalescer out of context below its 100 MHz aim | 86.20 MHz (94.73 at 3af1598, 103.35 at e005730), 80.60 MHz on d9206fd | the store engine from `rd_issue_last` to `c_kind`, and on d9206fd from the far head RAM through the parked tail compare to the link RAM address, although that commit leaves the store engine unchanged; the far gap of row 154 gives the context RAM a sixteenth EBR, which moves the output queue's RAM of newest items away from its logic (91.19 MHz with the gap left out of the RAM). The full device meets 75 MHz on all four seeds, and the coalescer region holds 30,088 LUTs against its limit of 30,096 |
-| Receive link out of context below its `rx_clk` aim | 165.40 MHz against 167 (170.15 at 3af1598) | the receive link RTL is unchanged, but `flow/ooc.sh` reads every RTL file, and with the changed coalescer files synthesis gives the unit one LUT4 fewer, whose placement on seed 1 misses the aim; the full device meets `rx_clk` at 134.61 MHz or more |
-| Resources over the estimate | 49,732 LUT sites and 176 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,491 LUT sites against 19,500 and 116 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
+| Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.39 and `teardown_one_three_slot_line` 8.67 M records/s of another queue during the teardown (45.52 and 34.36 over the run) | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
+| Coalescer out of context below its 100 MHz aim | 84.39 MHz on seed 1 (86.20 on the design of ce53f54, 94.73 at 3af1598, 103.35 at e005730) | the slowest path runs from the registered window moves of S5 into the three-slot line count of the contexts, 8.93 of its 11.85 ns in routing. The worst path moves between the store engine, the output queue (its RAMs of newest items and of claimed-line tags have no output register) and the pipeline from seed to seed. A trial built on af5d6fa that is not part of this repository, with the store engine's description and teardown queues written in every cycle and the late written index of the output queue as the last select, gave 90.42, 87.21 and 85.40 MHz on seeds 1 to 3 against 86.20, 90.24 and 83.87 for ce53f54, within the spread of the seeds, and the far gap of row 154 in an EBR of its own gave 76.36 on seed 1. The coalescer region holds 30,429 LUTs against its limit of 30,729 (60% of the band to X117) |
+| Receive link out of context below its `rx_clk` aim | 157.18 MHz against 167 (165.40 on the design of ce53f54, 170.15 at 3af1598) | the receive link RTL is unchanged, but `flow/ooc.sh` reads every RTL file, and with the changed coalescer files synthesis gives the unit another netlist, whose placement on seed 1 misses the aim on the frame CRC path; the full device meets `rx_clk` at 128.93 MHz or more |
+| Resources over the estimate | 50,124 LUT sites and 177 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,883 LUT sites against 19,500 and 117 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
+| Seed 1 of grade 8 below 75 MHz | `core_clk` 74.96 MHz on seed 1, while the committed seed 4 and seeds 2 and 3 meet at 75.27, 75.87 and 75.45 | the path runs from the output queue's RAM of claimed-line tags, read without an output register (4.26 ns from the clock), through the fill tag select into the move decision of the output queue, 7.46 of its 13.34 ns in routing. The margins of the meeting seeds are 0.05 to 0.15 ns. A floorplan region for the credit unit (X80 to X110, Y2 to Y21) kept the static placer legalising for over 40 minutes on every seed and was stopped |
 | Grade 7 not closed | not run on this design; at 3018b7f seed 2 met every clock (`core_clk` 75.67 MHz), seeds 1, 3 and 4 missed at 73.81, 73.80 and 74.72 (`runs/pnr_s7_3018b7f.rst`); on the design of release 1.0, `make pnr-seeds SPEED=7` was stopped after 30 minutes with all four seeds routed but still in timing-driven rip-up | the coalescer pipeline (S5 forwarding), the store engine and the credit unit's room look-up |
 | Writeback bound | 870 us with interrupts and 410 us without (39ef59f) | the quiet wait of review row 106 lets a writeback follow a single line only after 12 cycles; 661 and 311 us before |
 | Flush check weaker while records arrive (review row 146) | 4 of 23 flushes of random seed 3 | the testbench cannot tell when the device takes the `Q_CONTROL` write, so a flush may pass on an empty open line of some moment between the request and the poll |
