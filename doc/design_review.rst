@@ -927,7 +927,8 @@ they pass at present or not, and a failing case stays listed as a miss.
        ns at a02adab, which kept items of the place's queue behind it).
        Unit: ``tb_coalescer`` lines of other queues and of the place's own
        queue pass a store-out, with the planted faults ``no_pass``,
-       ``no_index_raise`` and ``lost_hole_index``.
+       ``no_index_raise`` and ``lost_hole_index`` (the last not planted
+       since row 157, where it cannot change an output).
    * - 54
      - Three-slot lines of a queue in teardown stay in T
      - A queue with 300 stored three-slot lines is torn down. Its lines
@@ -2747,7 +2748,21 @@ they pass at present or not, and a failing case stays listed as a miss.
        forms at 52.69 and 52.80. The coalescer out of context reaches
        80.60 MHz on seed 1 at grade 8 (d9206fd) against 86.20 before, with
        its worst path in the store engine, which the change leaves as it
-       was. The full device was not placed and routed on it.
+       was. With the rest of the design it missed 75 MHz on all four
+       seeds of grade 8 (73.39 to 74.70 MHz), in the credit unit on seeds
+       1 to 3 and on seed 4 from the tag of the output queue's head
+       through the image flag of that tag into the pass decision. The
+       image and void flags of the head and of the waiting place are now
+       registers set a cycle ahead (866dadd), and the coalescer band of the
+       floorplan ends at X117, since the coalescer then filled 60.7% of the
+       band to X115 (89db594). At 89db594 (``make pnr`` on seeds 1 to 4 at grade 8, the first three
+       side by side and seed 4 after them) the full device meets every
+       clock on seeds 2, 3 and 4 (committed), with ``core_clk`` at
+       75.87, 75.45 and 75.27 MHz, and seed 1 misses at 74.96 MHz, from
+       the tag RAM of claimed lines through the fill tag into the
+       registered image flags (13.34 ns, 7.46 ns of it routing). The coalescer out of context
+       reaches 84.39 MHz on seed 1 at 866dadd, with its worst path in the
+       advanced context of S5.
      - Unit: ``tb_coalescer`` early forms of the skip count with leaving
        lines, four queues alternate (limit 1.26 cycles a record, 1.248 on
        d9206fd), the sweep of 3 to 8 queues in turn, the output order
@@ -2756,13 +2771,17 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``claim_tag_in_order_reserve``, ``no_claim_tag_bypass``,
        ``no_index_raise`` and ``pass_without_floor`` (an item of the
        place's queue passes with its own index, caught as a written index
-       ahead of its entries). The planted faults ``skip_without_advance``,
-       ``index_any_queue`` and ``lost_hole_index`` are no longer caught
-       (``tb/unit/core/run.sh`` fails on d9206fd). The first changes the
-       skip count of an advance right behind an advance, which now needs a
-       teardown, where both counts are 1. The other two change where the
-       index moved by a GM is written. Only the GM of a claimed line still
-       moves it, and why no unit case shows them was not traced. Top
+       ahead of its entries), ``image_flag_without_fill`` and
+       ``claim_tag_every_place``, the check of the image flags against
+       their tags, and the check at rest that each written index has
+       reached the first entry not handed over, which catches
+       ``index_any_queue`` again. ``lost_hole_index`` cannot change an
+       output of this design and is no longer planted (Line coalescer,
+       Verification). On c78640f the full ``tb/unit/core/run.sh`` catches 45 of its 46
+       planted faults and fails on ``skip_without_advance``, which
+       changes the skip count of an advance right behind an advance of
+       its queue. That now needs a teardown, and whether the fault is
+       equivalent there was not shown. Top
        level:
        ``rate_reversed_three``, ``rate_four_queues_alternate`` (full-length),
        their short forms, ``store_out_own_queue``,

@@ -3044,7 +3044,11 @@ credit logic of the receive link (``rx.credit``) has no region either and
 sits above the band, far from the receive strip. Its flush verdict
 missed ``core_clk`` on seed 3 of release 1.1, from X44/Y13 to X96/Y19
 (``runs/release_3af1598.rst``), and meets it on every seed of release
-1.2.
+1.2. With the coalescer of d9206fd it missed ``core_clk`` on seeds 1 to 3,
+its logic spread from X59 to X114 above the band. A region of its own
+(X80 to X110, Y2 to Y21) was tried on that design, and the legaliser of
+the static placer had not finished on any of the four seeds after 40
+minutes, so the credit logic still has no region.
 
 .. list-table:: Regions of the LFE5U-85F (tile coordinates)
    :header-rows: 1
@@ -3054,7 +3058,7 @@ missed ``core_clk`` on seed 3 of release 1.1, from X44/Y13 to X96/Y19
      - EBR sites
      - Cells
    * - ``coalescer``
-     - X21 to X115, Y23 to Y93
+     - X21 to X117, Y23 to Y93
      - none
      - names ``core.*``
    * - ``store_ram``
@@ -3070,7 +3074,7 @@ missed ``core_clk`` on seed 3 of release 1.1, from X44/Y13 to X96/Y19
      - none
      - ``rx.lanes[*]``, ``rx.train``, ``rx.frame``, ``core_rst_rx``
    * - ``tx_word``
-     - X116 to X124, Y23 to Y81
+     - X118 to X124, Y23 to Y81
      - none
      - ``tx.fifo``, ``tx.gearbox``
    * - ``outer_ram``
@@ -3099,8 +3103,11 @@ row 114), took the coalescer to 29,352 LUTs, 60.4% of that band, so the
 band ended at X113 and the transmit strip began at X114. The bounded far
 walk (review row 126) then took the coalescer to 29,711 LUTs at 1805c7d,
 60.5% of that band (29,551 at 157ed6f with the trial of review row 119),
-so the band now ends at X115 and the transmit strip begins at X116. That band has 6,270 tiles or
-50,160 LUTs, and the transmit strip 495 tiles or 3,960 LUTs. The receive strip has 55 rows of 19 columns,
+so the band ended at X115 and the transmit strip began at X116. The
+registered image flags of the output queue (866dadd) then took the
+coalescer to 30,429 LUTs in the band, 60.7% of it, so the band now ends at
+X117 and the transmit strip begins at X118. That band has 6,402 tiles or
+51,216 LUTs, and the transmit strip 385 tiles or 3,080 LUTs. The receive strip has 55 rows of 19 columns,
 1,045 tiles or 8,360 LUTs. A region must not be filled above 60% of its
 LUTs or flip-flops by its own cells, and its EBRs must fit its EBR sites.
 Without regions, the box in which router2 could not resolve its last
@@ -3108,7 +3115,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at ce53f54 (printed by ``make pnr``)
+.. list-table:: Fill of the regions at 89db594 (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -3116,8 +3123,8 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 30,088 of 50,160 (60%)
-     - 19,094 of 50,160 (38%)
+     - 30,429 of 51,216 (59%)
+     - 19,161 of 51,216 (37%)
      - none
    * - ``store_ram``
      - none
@@ -3126,26 +3133,26 @@ coalescer below the density that failed.
    * - ``coalescer_ram``
      - none
      - none
-     - 98 of 120
+     - 99 of 120
    * - ``rx_word``
-     - 4,267 of 8,360 (51%)
-     - 2,526 of 8,360 (30%)
+     - 4,257 of 8,360 (51%)
+     - 2,527 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 769 of 3,960 (19%)
-     - 140 of 3,960 (4%)
+     - 795 of 3,080 (26%)
+     - 160 of 3,080 (5%)
      - none
    * - ``outer_ram``
      - none
      - none
      - 60 of 70
 
-Note that the coalescer is 8 LUTs below its limit of 30,096 at
-ce53f54, and that the LUT count that lands in the band has moved by
+Note that the coalescer is 300 LUTs below its limit of 30,729 at
+89db594, and that the LUT count that lands in the band has moved by
 several hundred LUTs with changes of a few dozen (review row 114), so a
 change of the coalescer must be checked against the band before it is
 merged. The store engine's RAMs fill 17 of the 18 sites at the left end
-of the coalescer rows. The transmit strip, at 19% of its LUTs, is where
+of the coalescer rows. The transmit strip, at 26% of its LUTs, is where
 the band can widen again.
 
 The band must reach across the die because the coalescer needs 112 EBRs

@@ -2518,7 +2518,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then thirty-seven copies of the RTL with a fault planted in
+Verilator and then forty-six copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -2769,9 +2769,33 @@ place its output elsewhere than ``build/core/unit``.
        gives way (``walk_dropped_at_turn``), the far gap left above a
        nearer far record (``gap_not_lowered``), records of window lines
        from the far gap on classified during a refill
-       (``refill_misses_window``) and re-issued records behind one deferred
-       again let through (``reissue_without_rewind``)
-     - each caught (45e8421)
+       (``refill_misses_window``), re-issued records behind one deferred
+       again let through (``reissue_without_rewind``), the claim, tag and
+       pass faults of the claimed open line (review row 157), the image
+       flag of the head set without a fill of its tag
+       (``image_flag_without_fill``) and the tag RAM of claimed lines
+       written by every place (``claim_tag_every_place``)
+     - 45 of 46 caught (c78640f); ``skip_without_advance`` is not caught,
+       so ``tb/unit/core/run.sh`` fails
+
+The fault ``lost_hole_index`` (a moved index whose newest item
+has already passed the waiting place, not given to that place) is not
+planted, because it cannot change an output of this design. A moved
+index comes only from a GM or WF that completes the open line. The
+advance passes leaving lines, so the open line never has a store-out, and
+that GM fills the place of its queue's claimed line. Until that fill the
+claimed line is the open line and full, so every later item of its queue
+is a store-out place, and a place never passes a waiting place. The
+newest item of the queue is therefore in the span of the waiting place
+only when it is that place, and then the late write into the waiting
+slot gives the place the same index and merged flag a cycle earlier,
+with no item passing in between because the image is in. All 1,536 such
+merges of the testbench at 866dadd had the newest item at the waiting
+slot. ``claim_tag_every_place`` is planted in its place and is caught by
+the time-out of the testbench, since a claimed place whose tag was
+overwritten is never filled. An item of the waiting place's own queue
+that passes a place holding a moved index (the held flag of the wait
+register forced off) is not caught by any case.
 
 The far rows give the figures of 32817b4 (``tb/unit/core/run.sh``), where
 the far lines in order measure the same as before. The two cases after them

@@ -159,7 +159,7 @@ plant pass_without_floor output_queue.v \
 # therefore in the span of the waiting place only when it is that place,
 # and then the late write into the waiting slot, a cycle earlier, gives
 # the place the same index and merged flag. No item passes in between,
-# since the image is in. All 1,536 such merges of the testbench (c71b2b7)
+# since the image is in. All 1,536 such merges of the testbench (866dadd)
 # had the newest item at the waiting slot.
 plant claim_tag_every_place output_queue.v \
     ".write_enable(reserve & open)," \

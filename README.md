@@ -100,15 +100,29 @@ the listed misses, add three short cases to the top-level testbench
 `carried_line_order`) and seven cases of far-record traffic (five short,
 two full-length, all listed misses), and a count of records per turn to
 the case command `in_turn`.
-Commit d9206fd changes the coalescer (review row
-157): the advance also passes leaving lines, a record that fills the
-open line's last slot while its gather is out claims the line and its
-output place, and an item of a waiting place's own queue passes it with
-the written index of the place's reservation. On d9206fd
-`rate_reversed_three` runs at 51.28 and `rate_four_queues_alternate` at
-51.48 M records/s (`make -C tb full` settings), and their short forms at
-52.69 and 52.80, so all four pass. That design has not been through
-`make release`, and the full device was not placed and routed on it.
+
+Commit d9206fd changes the coalescer (review row 157): the advance also
+passes leaving lines, a record that fills the open line's last slot while
+its gather is out claims the line and its output place, and an item of a
+waiting place's own queue passes it with the written index of the place's
+reservation. Commit 866dadd holds the image flags of the output queue's
+head and waiting place in registers set a cycle ahead, and 89db594 widens
+the coalescer band of the floorplan to X117, with the transmit strip from
+X118. That design has not been through `make release`, and nothing of it
+is in release 1.2. On 866dadd (`make -C tb full` settings)
+`rate_reversed_three` runs at 51.28, `rate_four_queues_alternate` at
+51.48, `rate_two_queues_alternate` at 51.2 and
+`rate_last_late_two_queues` at 51.28 M records/s, all within 2 us
+(1,310.6 ns at the worst), and the first two run as on d9206fd. At
+89db594 the four seeds of grade 8 were placed and routed with `make pnr
+SEED=1` to `4` (seeds 1 to 3 side by side, seed 4 after them, not as one
+`make pnr-seeds` run). Seeds 2, 3 and 4 (committed) meet every clock,
+hold too, with `core_clk` at 75.87, 75.45 and 75.27 MHz, `rx_clk` 128.93
+to 145.41 MHz, `tx_clk` 153.42 to 200.20 and `ctrl_clk` 72.40 to 72.68,
+and the route, path and I/O checks pass on each. Seed 1 misses `core_clk`
+at 74.96 MHz (Known issues). The other full-length cases, coverage, the
+netlist smoke test and the rest of `make release` were not run on this
+design.
 
 ### Met
 
@@ -134,8 +148,8 @@ the written index of the place's reservation. On d9206fd
   once under traffic, each flushed within its bound, and
   `teardown_stored_lines_at_rate`. Random seeds 3 and 4,
   `rate_reversed_three`, `rate_four_queues_alternate` and the spread and
-  teardown rate runs miss (Known issues). The first two pass on d9206fd,
-  as stated above.
+  teardown rate runs miss (Known issues). The first two pass on d9206fd
+  and 866dadd, as stated above.
 - The cases of the three mends pass: `drain_full_store` (1,890.2 ns,
   11,493.4 on the design of 3af1598), `far_record_ahead` (989.3 ns),
   `far_walk_refill` (1,690.8 ns), `random_short_seed_5` (1,472.2 ns),
@@ -203,7 +217,8 @@ miss only while its first failure is a figure bound.
 | Spread traffic below 50 M records/s | `rate_spread` 32.99 and `rate_spread_16` 49.3 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. A round robin over 16 queues in ring order (`rate_spread_16`), and one over 32 at 45.15 M records/s (068b513, a case not committed), also stay below 50. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full (98% busy over 16 queues) |
 | `rate_spread_random` below 50 M records/s | 43.94 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
 | Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.39 and `teardown_one_three_slot_line` 8.67 M records/s of another queue during the teardown | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
-| Coalescer out of context below its 100 MHz aim | 86.20 MHz (94.73 at 3af1598, 103.35 at e005730), 80.60 MHz on d9206fd | the store engine from `rd_issue_last` to `c_kind`, and on d9206fd from the far head RAM through the parked tail compare to the link RAM address, although that commit leaves the store engine unchanged; the far gap of row 154 gives the context RAM a sixteenth EBR, which moves the output queue's RAM of newest items away from its logic (91.19 MHz with the gap left out of the RAM). The full device meets 75 MHz on all four seeds, and the coalescer region holds 30,088 LUTs against its limit of 30,096 |
+| Seed 1 of grade 8 on the design of 866dadd (review row 157) | `core_clk` 74.96 MHz against 75 at 89db594; seeds 2, 3 and 4 meet | the tag RAM of claimed lines is an EBR read without output register (4.26 ns to its output at X71/Y46), and its tag reaches the registered image flags of the output queue near X91/Y38 through the fill tag mux and six LUT levels (13.34 ns, 7.46 ns of it routing). Reading that RAM a cycle earlier through the EBR's output register, with the reservations of the last two cycles bypassed, would take the EBR out of the path; it was not tried |
+| Coalescer out of context below its 100 MHz aim | 86.20 MHz (94.73 at 3af1598, 103.35 at e005730), 80.60 MHz on d9206fd and 84.39 on 866dadd (seed 1; seeds 2 and 3 not run) | the store engine from `rd_issue_last` to `c_kind`, on d9206fd from the far head RAM through the parked tail compare to the link RAM address, although that commit leaves the store engine unchanged, and on 866dadd from the moved mask of S5 through the advanced context into its three-slot flag (11.85 ns, 8.93 of it routing); the far gap of row 154 gives the context RAM a sixteenth EBR, which moves the output queue's RAM of newest items away from its logic (91.19 MHz with the gap left out of the RAM). At ce53f54 the full device meets 75 MHz on all four seeds, and the coalescer region holds 30,088 LUTs against its limit of 30,096 |
 | Receive link out of context below its `rx_clk` aim | 165.40 MHz against 167 (170.15 at 3af1598) | the receive link RTL is unchanged, but `flow/ooc.sh` reads every RTL file, and with the changed coalescer files synthesis gives the unit one LUT4 fewer, whose placement on seed 1 misses the aim; the full device meets `rx_clk` at 134.61 MHz or more |
 | Resources over the estimate | 49,732 LUT sites and 176 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,491 LUT sites against 19,500 and 116 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
 | Grade 7 not closed | not run on this design; at 3018b7f seed 2 met every clock (`core_clk` 75.67 MHz), seeds 1, 3 and 4 missed at 73.81, 73.80 and 74.72 (`runs/pnr_s7_3018b7f.rst`); on the design of release 1.0, `make pnr-seeds SPEED=7` was stopped after 30 minutes with all four seeds routed but still in timing-driven rip-up | the coalescer pipeline (S5 forwarding), the store engine and the credit unit's room look-up |
@@ -264,19 +279,28 @@ shows:
 - The checker still excuses lines for a fixed 10 us after a transmit
   retrain or a link drop, where the resend it covers may end sooner.
 - The coalescer model (`make model`) still describes an advance that
-  stops at leaving lines and a last record carried behind its gather, and
-  was not run on the claims and the advance over leaving lines of
-  d9206fd.
+  stops at leaving lines and a last record carried behind its gather. It
+  was not updated to the claims and the advance over leaving lines of
+  d9206fd, and not run on them.
 - Since d9206fd the store engine's store-out job without reads is never
-  sent, and an advance right behind an advance of its queue can happen
-  only in a teardown, so the skip count worked out after the advance
-  ahead is exercised only there.
-- Since d9206fd three planted faults of the coalescer unit testbench are
-  not caught (`skip_without_advance`, `index_any_queue` and
-  `lost_hole_index`), so `tb/unit/core/run.sh` fails. The first is
-  equivalent outside a teardown. The other two write the index moved by
-  a GM into the wrong item; only the GM of a claimed line still moves it,
-  and why no unit case shows the fault was not traced (review row 157).
+  sent, but its path was left in, because the reader's handling of a job
+  without reads is shared with other jobs and was not traced. An advance
+  right behind an advance of its queue can happen only in a teardown, so
+  the skip count worked out after the advance ahead is exercised only
+  there.
+- On c78640f the full `tb/unit/core/run.sh` catches 45 of its 46 planted
+  faults and fails, because `skip_without_advance` is not caught. That
+  fault changes the skip count of an advance right behind an advance of
+  its queue, which since d9206fd needs a teardown, and whether it is
+  equivalent there was not shown. `index_any_queue` is caught again by a
+  check at rest of each queue's written index, and `lost_hole_index` is
+  no longer planted, since it cannot change an output of this design
+  (Line coalescer, Verification); `claim_tag_every_place` is planted
+  instead.
+- No case of the coalescer unit testbench has an item of a waiting
+  place's own queue reach the head while the place holds a moved index,
+  so the held flag that stops such an item from passing is not checked
+  (the flag forced off passes the testbench at c78640f).
 - `leaving_line_index_order` passed on an earlier copy of the design
   whose advance also skipped leaving lines, which the coalescer unit
   testbench failed with written indices ahead of their entries, because
