@@ -295,7 +295,7 @@ shows:
   equivalent there was not shown. `index_any_queue` is caught again by a
   check at rest of each queue's written index, and `lost_hole_index` is
   no longer planted, since it cannot change an output of this design
-  (Line coalescer, Verification); `claim_tag_every_place` is planted
+  (Line coalescer, Verification). `claim_tag_every_place` is planted
   instead.
 - No case of the coalescer unit testbench has an item of a waiting
   place's own queue reach the head while the place holds a moved index,
