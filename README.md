@@ -120,9 +120,11 @@ SEED=1` to `4` (seeds 1 to 3 side by side, seed 4 after them, not as one
 hold too, with `core_clk` at 75.87, 75.45 and 75.27 MHz, `rx_clk` 128.93
 to 145.41 MHz, `tx_clk` 153.42 to 200.20 and `ctrl_clk` 72.40 to 72.68,
 and the route, path and I/O checks pass on each. Seed 1 misses `core_clk`
-at 74.96 MHz (Known issues). The other full-length cases, coverage, the
-netlist smoke test and the rest of `make release` were not run on this
-design.
+at 74.96 MHz (Known issues). On c78640f `make -C tb ci` passes 113 cases
+and fails 11, each a listed miss (the six of release 1.2 that remain and
+the five short far-record cases). The other full-length cases, coverage,
+the netlist smoke test and the rest of `make release` were not run on
+this design.
 
 ### Met
 
