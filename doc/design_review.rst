@@ -2778,7 +2778,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``index_any_queue`` again. ``lost_hole_index`` cannot change an
        output of this design and is no longer planted (Line coalescer,
        Verification). On c78640f the full ``tb/unit/core/run.sh`` catches 45 of its 46
-       planted faults and fails on ``skip_without_advance``, which
+       planted faults and lists ``skip_without_advance`` as a miss, which
        changes the skip count of an advance right behind an advance of
        its queue. That now needs a teardown, and whether the fault is
        equivalent there was not shown. Top

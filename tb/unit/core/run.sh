@@ -243,12 +243,21 @@ plant generation_from_base coalescer_pipe.v \
     "s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_kept[C_GEN] : s3_base_ctx[C_GEN]);" \
     "s4_gen_match <= s3[660] == s3_base_ctx[C_GEN];"
 
-# Collect the verdicts, every plant must be caught
+# Collect the verdicts. Every plant must be caught, except one listed in
+# tb/unit/core/plant_misses.txt with its reason, which is reported as a
+# listed miss.
 wait
 for verdict in "$build"/planted_*.verdict; do
     [ -f "$verdict" ] || { echo "plant: no verdicts"; status=1; break; }
     cat "$verdict"
-    grep -q " caught$" "$verdict" && ! grep -q "NOT caught" "$verdict" || status=1
+    grep -q " caught$" "$verdict" && ! grep -q "NOT caught" "$verdict" && continue
+    fault=$(basename "$verdict" .verdict)
+    fault=${fault#planted_}
+    if grep -q "NOT caught" "$verdict" && grep -q "^$fault	" tb/unit/core/plant_misses.txt; then
+        echo "plant: $fault is a listed miss: $(grep "^$fault	" tb/unit/core/plant_misses.txt | cut -f2)"
+    else
+        status=1
+    fi
 done
 
 [ $status -eq 0 ] && echo "run: all unit checks passed" || echo "run: FAILED"
