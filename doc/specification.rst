@@ -3028,17 +3028,17 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
 .. figure:: spec/floorplan_s8.png
 
    Placement of the committed seed 4 of grade 8 in the release run of
-   ce53f54 (``runs/release_ce53f54.rst``). Each tile
+   a6264a2 (``runs/release_a6264a2.rst``). Each tile
    has the colour of the unit with the most cells in it, paler where the
    tile holds few cells. Logic regions are outlined in black and EBR
    regions in grey. Drawn by ``make floorplan-png`` from the cells table
    of the routed run.
 
 In the picture the store engine keeps to the left end of the band beside
-its RAMs (80% of its logic cells from X24 to X63), the coalescer pipeline
-spans the middle (X36 to X107) and the output queue the right end (X76 to
-X112). The scheduler has no region and is placed in the right half of the
-band among the output queue (X80 to X109). The control block, the control
+its RAMs (80% of its logic cells from X24 to X61), the coalescer pipeline
+spans the middle (X36 to X103) and the output queue the right end (X77 to
+X114). The scheduler has no region and is placed mostly in the right half
+of the band among the output queue (half of its cells right of X96). The control block, the control
 CPU and the interrupt unit lie above the band, below the QSPI pins. The
 credit logic of the receive link (``rx.credit``) has no region either and
 sits above the band, far from the receive strip. Its flush verdict

@@ -317,3 +317,12 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
        listed, once the lists after ce53f54 drop seed 3 (now met) and
        list the receive link's rx_clk_p aim out of context (165.40 MHz);
        all four seeds meet every clock (core_clk 76.18 to 80.93 MHz)
+   * - ``release_a6264a2.rst``
+     - a6264a2
+     - ``make release`` in a fresh clone, LFE5U-85F-8BG554 seeds 1 to 4
+     - release 1.3: the logs pass with 67 targets met and 14 missed and
+       listed, once the lists after a6264a2 list seed 1 (core_clk 74.96
+       MHz) and the new out-of-context figures; seeds 2 to 4 meet every
+       clock (core_clk 75.27 to 75.87 MHz), and ``rate_reversed_three``
+       and ``rate_four_queues_alternate`` pass at 51.28 and 51.48 M
+       records/s

@@ -270,22 +270,23 @@ shows:
 The full lists of covered and uncovered review findings are in
 `doc/design_review.rst`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit ce53f54 of this repository, for the LFE5U-85F-8BG554
+Release 1.3 is commit a6264a2 of this repository, for the LFE5U-85F-8BG554
 (grade 8). It was checked by `make release` from a fresh clone
-(`runs/release_ce53f54.rst`), whose logs pass with every miss listed once
-the lists are those after ce53f54. Release 1.1 (3af1598,
-`runs/release_3af1598.rst`) is the design before the three mends of
-Status, and release 1.0 (d904978) the design before the six of release
-1.1.
+(`runs/release_a6264a2.rst`), whose logs pass with every miss listed once
+the lists are those after a6264a2. Release 1.2 (ce53f54,
+`runs/release_ce53f54.rst`) is the design before the mend of review row
+157, release 1.1 (3af1598, `runs/release_3af1598.rst`) the design before
+the three mends of rows 154 to 156, and release 1.0 (d904978) the design
+before the six of release 1.1.
 
 ### Rebuilding the bitstream and firmware
 
 On Debian 13 with the tools named under Build and test on the PATH, from
 a clean checkout:
 
-    git clone <repository> ebony-cqe && cd ebony-cqe && git checkout ce53f54
+    git clone <repository> ebony-cqe && cd ebony-cqe && git checkout a6264a2
     make bit
 
 `make bit` builds the firmware first (`make fw`, into
