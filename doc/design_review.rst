@@ -2761,8 +2761,9 @@ they pass at present or not, and a failing case stays listed as a miss.
        75.87, 75.45 and 75.27 MHz, and seed 1 misses at 74.96 MHz, from
        the tag RAM of claimed lines through the fill tag into the
        registered image flags (13.34 ns, 7.46 ns of it routing). The coalescer out of context
-       reaches 84.39 MHz on seed 1 at 866dadd, with its worst path in the
-       advanced context of S5.
+       reaches 84.39, 77.42 and 79.22 MHz on seeds 1 to 3 at 866dadd, below
+       86.20, 90.24 and 83.87 before row 157, with its worst paths in the
+       advanced context of S5 and the skip registers of S3.
      - Unit: ``tb_coalescer`` early forms of the skip count with leaving
        lines, four queues alternate (limit 1.26 cycles a record, 1.248 on
        d9206fd), the sweep of 3 to 8 queues in turn, the output order

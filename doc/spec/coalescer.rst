@@ -2054,7 +2054,7 @@ synthesized with and without them.
    * - the same with the image flags of the output queue's head and
        waiting place in registers (866dadd)
      - 84.39 MHz
-     - not run
+     - 77.42 MHz
      - not run
      - not run
 
@@ -2110,7 +2110,11 @@ registers set a cycle ahead (Output order), and at 866dadd the slowest
 path out of context runs in the pipeline instead, from the moved mask of
 S5 through the advanced context into the three-slot flag of the kept
 context (11.85 ns, 8.93 ns of it routing, with the S5 register 47
-columns from its first LUT). Seeds 2 and 3 were not run at 866dadd.
+columns from its first LUT). Seeds 2 and 3 reach 77.42 and 79.22 MHz
+at 866dadd (90.24 and 83.87 at c6cb998), both limited from the same-queue
+flag of the older operation into the skip registers of the operation
+behind, so the unit is below the design before d9206fd on all three
+seeds.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the

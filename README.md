@@ -183,7 +183,7 @@ miss only while its first failure is a figure bound.
 | Spread traffic below 50 M records/s | `rate_spread` 32.99 and `rate_spread_16` 49.3 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. A round robin over 16 queues in ring order (`rate_spread_16`), and one over 32 at 45.15 M records/s (068b513, a case not committed), also stay below 50. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full (98% busy over 16 queues) |
 | `rate_spread_random` below 50 M records/s | 43.94 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
 | Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.39 and `teardown_one_three_slot_line` 8.67 M records/s of another queue during the teardown (45.52 and 34.36 over the run) | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
-| Coalescer out of context below its 100 MHz aim | 84.39 MHz on seed 1 (86.20 on the design of ce53f54, 94.73 at 3af1598, 103.35 at e005730) | the slowest path runs from the registered window moves of S5 into the three-slot line count of the contexts, 8.93 of its 11.85 ns in routing. The worst path moves between the store engine, the output queue (its RAMs of newest items and of claimed-line tags have no output register) and the pipeline from seed to seed. A trial built on af5d6fa that is not part of this repository, with the store engine's description and teardown queues written in every cycle and the late written index of the output queue as the last select, gave 90.42, 87.21 and 85.40 MHz on seeds 1 to 3 against 86.20, 90.24 and 83.87 for ce53f54, within the spread of the seeds, and the far gap of row 154 in an EBR of its own gave 76.36 on seed 1. The coalescer region holds 30,429 LUTs against its limit of 30,729 (60% of the band to X117) |
+| Coalescer out of context below its 100 MHz aim | 84.39, 77.42 and 79.22 MHz on seeds 1 to 3 at 866dadd (86.20, 90.24 and 83.87 on the design of ce53f54, 94.73 at 3af1598, 103.35 at e005730) | the slowest path of seed 1 runs from the registered window moves of S5 into the three-slot line count of the contexts, 8.93 of its 11.85 ns in routing, and those of seeds 2 and 3 from the same-queue flag of the older operation into the skip registers of the operation behind. The worst path moves between the store engine, the output queue (its RAMs of newest items and of claimed-line tags have no output register) and the pipeline from seed to seed. A trial built on af5d6fa that is not part of this repository, with the store engine's description and teardown queues written in every cycle and the late written index of the output queue as the last select, gave 90.42, 87.21 and 85.40 MHz on seeds 1 to 3 against 86.20, 90.24 and 83.87 for ce53f54, within the spread of the seeds, and the far gap of row 154 in an EBR of its own gave 76.36 on seed 1. The coalescer region holds 30,429 LUTs against its limit of 30,729 (60% of the band to X117) |
 | Receive link out of context below its `rx_clk` aim | 157.18 MHz against 167 (165.40 on the design of ce53f54, 170.15 at 3af1598) | the receive link RTL is unchanged, but `flow/ooc.sh` reads every RTL file, and with the changed coalescer files synthesis gives the unit another netlist, whose placement on seed 1 misses the aim on the frame CRC path; the full device meets `rx_clk` at 128.93 MHz or more |
 | Resources over the estimate | 50,124 LUT sites and 177 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,883 LUT sites against 19,500 and 117 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
 | Seed 1 of grade 8 below 75 MHz | `core_clk` 74.96 MHz on seed 1, while the committed seed 4 and seeds 2 and 3 meet at 75.27, 75.87 and 75.45 | the path runs from the output queue's RAM of claimed-line tags, read without an output register (4.26 ns from the clock), through the fill tag select into the move decision of the output queue, 7.46 of its 13.34 ns in routing. The margins of the meeting seeds are 0.05 to 0.15 ns. A floorplan region for the credit unit (X80 to X110, Y2 to Y21) kept the static placer legalising for over 40 minutes on every seed and was stopped |
