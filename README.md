@@ -92,8 +92,12 @@ reaches X117. Every figure below comes from the release run of `make
 release` in a fresh clone of a6264a2 (`runs/release_a6264a2.rst`),
 unless it names another commit. The short cases are not a stage of the
 release, and their figures come from `make -C tb` in the fresh-clone
-`make ci` below. Commits after a6264a2 change documents, run records and
-the listed misses only.
+`make ci` below. The release also adds seven testbench cases of
+far-record traffic (five short, two full-length), all listed misses.
+Commits after a6264a2 change documents, run records, the listed misses
+and the coalescer unit testbench's list of planted faults that it does
+not catch (`tb/unit/core/plant_misses.txt`), and no design, LPF or
+floorplan.
 
 ### Met
 
@@ -123,6 +127,18 @@ the listed misses only.
   each flushed within its bound, and `teardown_stored_lines_at_rate`.
   Random seeds 3 and 4, the far-record rates and the spread and teardown
   rate runs miss (Known issues).
+- Short cases of the mends (`make -C tb` in the fresh-clone `make ci`
+  below): `rate_reversed_three_short` 52.69 and
+  `rate_four_queues_alternate_short` 52.80 M records/s against 51.6
+  (41.33 and 51.22 on the design of ce53f54), `leaving_line_index_order`
+  (1,326.8 ns), `carried_line_order` (1,301.0 ns) and
+  `store_out_own_queue` (1,909.8 ns). The cases of the mends of release
+  1.2 pass: `drain_full_store` (1,613.8 ns, 1,890.2 at ce53f54 and
+  11,493.4 at 3af1598), `far_record_ahead` (989.3 ns), `far_walk_refill`
+  (1,474.8 ns), `random_short_seed_5` (1,472.2 ns),
+  `random_replay_timer_seed_2` (1,476.1 ns), and the drain check of
+  `coal_cex_inorder_takes_entry`, which fails on the design of 3af1598
+  with 6 frame credits held on a quiet link against 1.
 - Line coverage of the short cases: 95.5% of 5,547 RTL lines against 90%
   (`make -C tb coverage`).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
@@ -148,21 +164,16 @@ the listed misses only.
   traffic), and the device closes at grade 8 with it.
 - Pin plan: 61 of 61 ports placed with their I/O standards, no violation
   of the check against the Trellis database (`make pins`).
-- `make ci` in a fresh clone with an empty HOME at 87436de (the design
-  of ce53f54 with the three short cases added after it): all 11 stages
-  passed in 25 minutes 51 seconds, above the aim of about 20 minutes,
-  with the unit suites as the last lane. The top-level testbench passes
-  111 of its 119 checks, and the 8 failures are listed misses whose first
-  failure is a figure bound (Known issues). `leaving_line_index_order`
-  (1,297.5 ns worst line over 960 lines) and `carried_line_order`
-  (1,469.3 ns over 768 lines) pass, and `rate_reversed_three_short` is
-  listed at 41.33 M records/s. `make mutants` catches all 10 planted
-  faults of `tests/mutants.tsv`, and the unit testbenches catch their own
-  planted faults (40 in the coalescer and store engine, 18 in the receive
-  link, 25 in the transmit link and scheduler). A run of `make ci` at
-  ce53f54 beside the release run failed one stage, because
-  `asic_reset_each_edge` (about 430 s alone) reached the 900 s wall-clock
-  limit of a case under the doubled load.
+- `make ci` in a fresh clone with an empty HOME at 18912e8 (the design
+  of a6264a2): all 11 stages passed in 26 minutes 15 seconds, above the
+  aim of about 20 minutes, with the unit suites as the last lane. The
+  top-level testbench passes 113 of its 124 checks, and the 11 failures
+  are listed misses whose first failure is a figure bound (Known
+  issues). `make mutants` catches all 10 planted faults of
+  `tests/mutants.tsv`, and the unit testbenches catch their own planted
+  faults (45 in the coalescer and store engine, with
+  `skip_without_advance` not caught and listed, 18 in the receive link
+  and 25 in the transmit link and scheduler).
 
 ### Known issues
 
@@ -174,7 +185,7 @@ miss only while its first failure is a figure bound.
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
 | Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,190.5 and 2,223.6 ns against 2 us (2,198.5 and 2,632.9 on the design of ce53f54) | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
-| Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,863.3 ns, `far_three_after_traffic` 4,074.3 ns and `far_three_two_queues` 4,147.6 ns against 2 us | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A refill that brings in several far lines at once is the mend that remains |
+| Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,023.3 ns, `far_three_after_traffic` 3,586.2 ns and `far_three_two_queues` 3,895.6 ns against 2 us (4,863.3, 4,074.3 and 4,147.6 on the design of ce53f54) | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A refill that brings in several far lines at once is the mend that remains |
 | Far records below 50 M records/s (review row 159) | `rate_far_in_order` 8.19 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 8.2 and 10.03 against 51.6 | while the far path is busy the grant rule charges 176 units a frame and 44 for each undecided far record, which leaves one frame out; in the second case each far record of the other queue restarts 255 cycles of far path work and its far nodes of three records hold the charge for 8 frames more. With the charge taken out of a copy of the design the in-order pattern reached only 21.9 M records/s, since the store engine takes 9 cycles for a far line at the cached tail. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
