@@ -132,7 +132,7 @@ module coalescer_core (
     wire         out_fill;
     wire         out_fill_void;
     wire         out_open;
-    wire [10:0]  out_queue_next;
+    wire [10:0]  out_queue_ahead;
     wire [4:0]   out_places;
     wire [559:0] out_bits;
     wire [4:0]   out_count;
@@ -178,7 +178,7 @@ module coalescer_core (
         .link_write(link_write), .link_addr(link_addr), .link_data(link_data),
         .store_write(store_write), .store_addr(store_addr), .store_data(store_data),
         .out_push(out_push), .out_reserve(out_reserve), .out_fill(out_fill),
-        .out_fill_void(out_fill_void), .out_open(out_open), .out_queue_next(out_queue_next),
+        .out_fill_void(out_fill_void), .out_open(out_open), .out_queue_ahead(out_queue_ahead),
         .out_bits(out_bits), .out_count(out_count), .out_places(out_places),
         .out_room_engine(out_room_engine),
         .evt3_push(evt_push[0]), .evt3_bits(evt_bits[71:0]), .evt3_count(evt_counts[3:0]),
@@ -262,7 +262,7 @@ module coalescer_core (
     output_queue output_fifo (
         .clk(core_clk), .rst(core_rst), .push(out_push), .reserve(out_reserve),
         .push_bits(out_bits), .fill(out_fill), .fill_void(out_fill_void),
-        .open(out_open), .queue_next(out_queue_next),
+        .open(out_open), .queue_ahead(out_queue_ahead),
         .head_valid(out_valid), .head_bits(out_head), .pop(out_ready),
         .count(out_total), .lines(out_lines), .reserved(out_places)
     );

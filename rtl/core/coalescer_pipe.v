@@ -62,7 +62,7 @@ module coalescer_pipe (
     output reg          out_fill,
     output reg          out_fill_void,
     output reg          out_open,
-    output wire [10:0]  out_queue_next,
+    output wire [10:0]  out_queue_ahead,
     output reg  [559:0] out_bits,
     input  wire [4:0]   out_count,
     input  wire [4:0]   out_places,
@@ -1786,9 +1786,10 @@ module coalescer_pipe (
 
     assign store_data = s6_store_word;
 
-    // Give the output queue the queue of S5 a cycle ahead, so that the place
-    // of a claimed line is found by the time its fill arrives
-    assign out_queue_next = b_queue(s5);
+    // Give the output queue the queue of S4 two cycles ahead, so that the
+    // place of a claimed line is found in a register by the time its fill
+    // arrives
+    assign out_queue_ahead = b_queue(s4);
 
     // Encode the line for its write
     generate

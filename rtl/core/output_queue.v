@@ -10,7 +10,7 @@ module output_queue (
     input  wire         fill,
     input  wire         fill_void,
     input  wire         open,
-    input  wire [10:0]  queue_next,
+    input  wire [10:0]  queue_ahead,
 
     output wire         head_valid,
     output wire [559:0] head_bits,
@@ -77,30 +77,46 @@ module output_queue (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
+    // Follow the queue of the next operation, given two cycles ahead
+    reg  [10:0]  queue_next;
+
+    always @(posedge clk)
+        queue_next <= queue_ahead;
+
     // Find the tag of a claimed line by its queue. A queue has at most one
     // claimed line, so the word stays valid until the fill. The RAM is read
-    // a cycle ahead, and a reservation of the same queue in that cycle is
-    // taken from a register, because the RAM returns the old word then.
+    // two cycles ahead into a register, and a reservation of the same queue
+    // in either of those cycles is taken from the write port instead,
+    // because the read has already passed it.
+    wire         open_write = reserve & open;
     wire [3:0]   open_ram_tag;
-    reg          open_bypass;
-    reg  [3:0]   open_bypass_tag;
+    reg          open_early;
+    reg  [3:0]   open_early_tag;
+    reg  [3:0]   open_tag;
 
     core_ram #(.WIDTH(4), .ADDR_BITS(11), .OUTPUT_REG(0)) open_tags (
-        .clk(clk), .write_enable(reserve & open), .write_addr(push_bits[11:1]), .write_data(tag_next),
-        .read_addr(queue_next), .read_data(open_ram_tag)
+        .clk(clk), .write_enable(open_write), .write_addr(push_bits[11:1]), .write_data(tag_next),
+        .read_addr(queue_ahead), .read_data(open_ram_tag)
     );
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            open_bypass <= 1'b0;
+            open_early <= 1'b0;
         else
-            open_bypass <= reserve & open & (push_bits[11:1] == queue_next);
+            open_early <= open_write & (push_bits[11:1] == queue_ahead);
     end
 
-    always @(posedge clk)
-        open_bypass_tag <= tag_next;
+    always @(posedge clk) begin
+        open_early_tag <= tag_next;
+        if (open_write && push_bits[11:1] == queue_next)
+            open_tag <= tag_next;
+        else if (open_early)
+            open_tag <= open_early_tag;
+        else
+            open_tag <= open_ram_tag;
+    end
 
-    wire [3:0]   fill_tag = ~open ? order_tag : open_bypass ? open_bypass_tag : open_ram_tag;
+    wire [3:0]   fill_tag = ~open ? order_tag : open_tag;
 
     // Keep the images of reserved places by tag beside the queue, so that a
     // fill never needs the write port of the queue that the same operation
@@ -116,13 +132,30 @@ module output_queue (
             images[fill_tag] <= {push_bits[539], push_bits[25:12], push_bits[537:26]};
     end
 
-    // Find the newest item of each queue
-    wire [5:0]   newest_slot;
+    // Find the newest item of each queue. The RAM is read a cycle ahead
+    // of the merge into a register, and a place of the same queue in that
+    // cycle is taken from the write port instead.
+    wire [5:0]   newest_ram_slot;
+    reg          newest_early;
+    reg  [5:0]   newest_early_slot;
+    reg  [5:0]   newest_slot;
 
     core_ram #(.WIDTH(6), .ADDR_BITS(11), .OUTPUT_REG(0)) newest_ram (
         .clk(clk), .write_enable(place), .write_addr(push_bits[11:1]), .write_data(write_ptr),
-        .read_addr(push_bits[11:1]), .read_data(newest_slot)
+        .read_addr(queue_next), .read_data(newest_ram_slot)
     );
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            newest_early <= 1'b0;
+        else
+            newest_early <= place & (push_bits[11:1] == queue_next);
+    end
+
+    always @(posedge clk) begin
+        newest_early_slot <= write_ptr;
+        newest_slot <= newest_early ? newest_early_slot : newest_ram_slot;
+    end
 
     always @(posedge clk) begin
         if (place)

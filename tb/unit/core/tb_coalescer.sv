@@ -539,12 +539,25 @@ module tb_coalescer;
     integer queue_place [0:63];
     integer claimed_place [int];
 
-    // Count the fills that take their tag from the bypass register
+    // Count the fills whose claim came one or two cycles before them, since
+    // the tag RAM read has passed that claim
     integer bypass_fills = 0;
+    integer early_fills = 0;
+    reg     claim_late = 1'b0;
+    reg     claim_early = 1'b0;
+    reg     claim_early_late = 1'b0;
 
-    always @(posedge core_clk)
-        if (dut.output_fifo.fill && dut.output_fifo.open && dut.output_fifo.open_bypass)
+    always @(posedge core_clk) begin
+        if (dut.output_fifo.fill && dut.output_fifo.open && claim_late)
             bypass_fills = bypass_fills + 1;
+        else if (dut.output_fifo.fill && dut.output_fifo.open && claim_early_late)
+            early_fills = early_fills + 1;
+        claim_late <= dut.output_fifo.open_write &&
+                      dut.output_fifo.push_bits[11:1] == dut.output_fifo.queue_next;
+        claim_early <= dut.output_fifo.open_write &&
+                       dut.output_fifo.push_bits[11:1] == dut.output_fifo.queue_ahead;
+        claim_early_late <= claim_early;
+    end
     integer order_places [$];
     integer void_written = 0;
     integer void_read = 0;
@@ -1315,7 +1328,8 @@ module tb_coalescer;
             expect_equal("rejected records", rejected, 0);
             expect_equal("store entries left", store_used, 0);
         end
-        $display("tb_coalescer: %0d claimed fills right behind their claims", bypass_fills);
+        $display("tb_coalescer: %0d claimed fills right behind their claims, %0d two cycles behind",
+                 bypass_fills, early_fills);
         if (bypass_fills == 0) begin
             errors = errors + 1;
             $display("tb_coalescer: ERROR no claim met its fill in the next cycle");
