@@ -171,8 +171,14 @@ plant no_carry coalescer_pipe.v \
     "wire         carry_open = (in_fill == ~bit_s) & (in_pend != 4'd0);" \
     "wire         carry_open = 1'b0;"
 plant no_claim_tag_bypass output_queue.v \
-    "wire [3:0]   fill_tag = ~open ? order_tag : open_bypass ? open_bypass_tag : open_ram_tag;" \
-    "wire [3:0]   fill_tag = ~open ? order_tag : open_ram_tag;"
+    "if (open_write && push_bits[11:1] == queue_next)" \
+    "if (1'b0)"
+plant no_claim_tag_early_bypass output_queue.v \
+    "else if (open_early)" \
+    "else if (1'b0)"
+plant no_newest_slot_bypass output_queue.v \
+    "newest_slot <= newest_early ? newest_early_slot : newest_ram_slot;" \
+    "newest_slot <= newest_ram_slot;"
 plant claim_tag_in_order output_queue.v \
     "wire         fill_order = fill & ~open;" \
     "wire         fill_order = fill;"
