@@ -4,8 +4,7 @@ module core_fifo #(
     parameter WIDTH = 8,
     parameter DEPTH_LOG2 = 4,
     parameter FLOPS = 0,
-    parameter HEAD_REG = 0,
-    parameter WRITE_FREE = 0
+    parameter HEAD_REG = 0
 ) (
     input  wire             clk,
     input  wire             rst,
@@ -76,16 +75,6 @@ module core_fifo #(
                 assign head = slots[read_ptr];
                 always @(posedge clk) begin
                     if (push)
-                        slots[write_ptr] <= push_data;
-                end
-            end else if (WRITE_FREE) begin : lut_ram_free
-                // Write the free slot in every cycle with room, so that the
-                // write enable comes from the count register and not from a
-                // late push. The user must never push while full.
-                reg [WIDTH-1:0] slots [0:DEPTH-1];
-                assign head = slots[read_ptr];
-                always @(posedge clk) begin
-                    if (count != DEPTH)
                         slots[write_ptr] <= push_data;
                 end
             end else begin : lut_ram

@@ -295,9 +295,7 @@ module store_engine (
     reg          desc_push;
     wire         desc_pop;
 
-    // Each description leaves two cycles after its push, so the FIFO is
-    // never full and may write its free slot in every cycle
-    core_fifo #(.WIDTH(180), .DEPTH_LOG2(2), .WRITE_FREE(1)) desc_fifo (
+    core_fifo #(.WIDTH(180), .DEPTH_LOG2(2)) desc_fifo (
         .clk(clk), .rst(rst), .push(desc_push), .push_data(job_desc), .pop(desc_pop),
         .head(desc_head), .empty(desc_empty), .count(desc_count)
     );
@@ -756,10 +754,8 @@ module store_engine (
     reg         own_hold;
     wire        idle_take = (state == S_IDLE) & ~cmd_pop & ~own_hold & (~job_valid | rd_start) &
                             ~bg_want;
-    // Take the kind of a loaded command from the staged command, since a
-    // load excludes the hold's turn, to keep the teardown queue off c_kind
     wire        cmd_load = idle_take & ~sel_hold & ~cmd_empty & ~staged_held &
-                           ~(td_queue_full & (cmd_head[2:0] == CMD_TEARDOWN));
+                           ~(td_queue_full & (c_kind == CMD_TEARDOWN));
     wire        cmd_join = idle_take & ~sel_hold & ~cmd_empty & staged_held & staged_joins;
     wire        hold_load = idle_take & sel_hold & ~hold_empty;
     wire [13:0] c_lmask = 14'h3FFF >> (4'd15 - c_k);
@@ -1013,9 +1009,9 @@ module store_engine (
     wire [2:0]   td_queue_count;
     wire         td_queue_pop;
     assign       td_queue_full = (td_queue_count == 3'd4);
-    wire         td_queue_push = cmd_load & (cmd_head[2:0] == CMD_TEARDOWN);
+    wire         td_queue_push = cmd_load & (c_kind == CMD_TEARDOWN);
 
-    core_fifo #(.WIDTH(136), .DEPTH_LOG2(2), .WRITE_FREE(1)) teardown_fifo (
+    core_fifo #(.WIDTH(136), .DEPTH_LOG2(2)) teardown_fifo (
         .clk(clk), .rst(rst), .push(td_queue_push),
         .push_data({cmd_head[170], cmd_head[169:65], cmd_head[32:19], cmd_head[18:15],
                     cmd_head[14], cmd_head[13:3]}),
@@ -1384,15 +1380,10 @@ module store_engine (
                     end else if (head_rdata[11]) begin
                         state <= S_FAR_READ;
                     end else if (fsm_ready) begin
+                        fsm_row_addr <= tail_rdata[9:0];
                         state <= S_ROW_WAIT;
                         after_row <= S_TAIL_EVAL;
                     end
-
-                    // Set the tail row address without the head's empty
-                    // flag, which comes late from its RAM. An empty list
-                    // goes on to S_FAR_INSERT, which reads no row.
-                    if (!walk_resume && fsm_ready)
-                        fsm_row_addr <= tail_rdata[9:0];
                 end
 
                 // Append beyond the tail or add to the tail node, else walk

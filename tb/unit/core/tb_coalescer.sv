@@ -306,20 +306,6 @@ module tb_coalescer;
         end
     end
 
-    // Check that the description and teardown queues of the store engine
-    // are never pushed while full, since they write their free slot in
-    // every cycle with room
-    integer desc_peak = 0;
-    always @(posedge core_clk) begin
-        if (!core_rst) begin
-            if (dut.store.desc_fifo.count > desc_peak) desc_peak = dut.store.desc_fifo.count;
-            if (dut.store.desc_fifo.push && dut.store.desc_fifo.count == 3'd4)
-                complain("store engine description queue pushed while full", 0, 0);
-            if (dut.store.teardown_fifo.push && dut.store.teardown_fifo.count == 3'd4)
-                complain("store engine teardown queue pushed while full", 0, 0);
-        end
-    end
-
     // Check the image flags of the output queue's head and waiting place
     // against the flags of their tags, which the registers run a cycle ahead of
     integer image_flag_checks = 0;
@@ -2140,7 +2126,6 @@ module tb_coalescer;
         end
         $display("tb_coalescer: command FIFO filled to %0d of %0d commands and one staged",
                  command_peak, command_depth);
-        $display("tb_coalescer: store engine description queue filled to %0d of 4", desc_peak);
         $display("tb_coalescer: stored far tails checked %0d times", tail_checks);
         if (tail_checks < 100) begin
             errors = errors + 1;

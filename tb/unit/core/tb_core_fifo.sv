@@ -1,4 +1,4 @@
-// Registered-head and free-slot FIFO test
+// Registered-head FIFO test
 module tb_core_fifo;
 
     reg         clk = 1'b0;
@@ -13,16 +13,6 @@ module tb_core_fifo;
     core_fifo #(.WIDTH(16), .DEPTH_LOG2(3), .HEAD_REG(1)) dut (
         .clk(clk), .rst(rst), .push(push), .push_data(push_data), .pop(pop),
         .head(head), .empty(empty), .count(count)
-    );
-
-    // The same FIFO in LUT RAM that writes its free slot in every cycle
-    wire [15:0] free_head;
-    wire        free_empty;
-    wire [3:0]  free_count;
-
-    core_fifo #(.WIDTH(16), .DEPTH_LOG2(3), .WRITE_FREE(1)) free_dut (
-        .clk(clk), .rst(rst), .push(push), .push_data(push_data), .pop(pop),
-        .head(free_head), .empty(free_empty), .count(free_count)
     );
 
     always #5 clk = ~clk;
@@ -67,13 +57,6 @@ module tb_core_fifo;
                 if (errors < 10)
                     $display("tb_core_fifo: ERROR cycle %0d count %0d/%0d head %04x/%04x", cycle,
                              count, model_count, head, model[0]);
-                errors = errors + 1;
-            end
-            if (free_count != model_count[3:0] || free_empty != (model_count == 0) ||
-                (model_count != 0 && free_head != model[0])) begin
-                if (errors < 10)
-                    $display("tb_core_fifo: ERROR cycle %0d free-slot FIFO count %0d/%0d head %04x/%04x",
-                             cycle, free_count, model_count, free_head, model[0]);
                 errors = errors + 1;
             end
             if (cycle % 5000 == 4999)
