@@ -1291,9 +1291,11 @@ image is written at that tag. The fill of a store-out takes the oldest tag
 of the store-out places not yet filled, because the engine returns
 store-out GMs in the order of their commands. The fill of a claimed line
 takes the tag that its reservation wrote into a RAM of 2,048 tags indexed
-by queue (one EBR). That RAM is read with the queue of S5, a cycle before
-the fill arrives, and a reservation of the same queue in that cycle is
-taken from a register, because the RAM still returns the old word. A
+by queue (one EBR). That RAM is read with the queue of S4, two cycles
+before the fill arrives, into a register of its own, so that no EBR
+output lies in front of the fill tag. A reservation of the same queue in
+either of those two cycles is taken from the write port instead, the
+later one first, because the read has already passed it. A
 claimed line can be filled before older places are, since its gather went
 to the engine ahead of their store-outs. A place at the head of the queue
 waits for its image.
@@ -1319,9 +1321,11 @@ cycle in which one is used.
 
 A RAM of 2,048 slot numbers beside the queue (one EBR), written with
 every item and place, gives the slot of the newest item of each queue.
-Its read takes a cycle, so the moved index is written a cycle after the
-fill, through the write port of the written indices, which a place written
-late uses in the other cycles. A fill and a place never come in the same cycle, because
+It is read with the queue of S5, a cycle before the fill, into a
+register, and a place of the same queue in that cycle is taken from the
+write port instead. The moved index is therefore written a cycle after
+the fill, through the write port of the written indices, which a place
+written late uses in the other cycles. A fill and a place never come in the same cycle, because
 each operation in S5 sends at most one of them. A place at the head waits
 while a moved index is written, since the index may be its own, and an
 item at the head in the cycle after its push takes its written index from
@@ -2057,6 +2061,18 @@ synthesized with and without them.
      - 77.42 MHz
      - not run
      - not run
+   * - the same with the RAMs of claimed-line tags and newest items of
+       the output queue read a cycle earlier into registers (3224267)
+     - 84.45 MHz
+     - 85.08 MHz
+     - not run
+     - not run
+   * - the same with the store engine's description and teardown queues
+       written in every cycle with room (7808f70, reverted)
+     - 73.84 MHz
+     - 73.41 MHz
+     - not run
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -2115,6 +2131,64 @@ at 866dadd (90.24 and 83.87 at c6cb998), both limited from the same-queue
 flag of the older operation into the skip registers of the operation
 behind, so the unit is below the design before d9206fd on all three
 seeds.
+
+The output queue now reads its RAMs of claimed-line tags and of newest
+items a cycle earlier into registers (Output order). At 3224267 seeds 1
+to 3 reach 84.45, 85.08 and 82.25 MHz, against 84.39, 77.42 and 79.22
+MHz for the same runs of b193746, whose RTL is that of 866dadd. None of
+the three slowest paths has a cell of the output queue any more, and all
+three are mostly routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Slowest path at 3224267
+     - Delay
+     - Routing
+   * - 1
+     - far head table of the store engine, an EBR without output register
+       (4.10 ns from the clock, 30 rows from its logic), through the slow
+       path decisions into the link RAM address register
+     - 11.84 ns
+     - 6.12 ns
+   * - 2
+     - queue configuration register through the record size of S3 and
+       the line distance into the hit flags of S4
+     - 11.75 ns
+     - 9.06 ns
+   * - 3
+     - start of the store engine's reader through the command take to
+       the push of the teardown queue, whose LUT RAM is placed 44 to 47
+       columns from the take, and back into the command kind
+     - 12.16 ns
+     - 10.14 ns
+
+A trial on top of 3224267 (7808f70) took the store engine paths of seeds
+1 and 3 apart. The description and teardown queues wrote their free slot
+in every cycle with room, so that the push moved only the pointer, the
+take read the teardown kind from the staged command, and the tail row
+address was set without the empty flag of the far head. The unit
+testbench printed the same figures as before, but seeds 1 and 2 fell to
+73.84 and 73.41 MHz on a path of the pipeline that the trial does not
+touch, and seed 3 was still routing at the 30-minute limit of
+``flow/ooc.sh``. The path of seeds 1 and 2 runs from the S5 loop register or
+the S4 base context through the window advance, the order wait and the
+command kind of S4 into the kept context (13.54 and 13.62 ns, 11.35 and
+11.43 ns of it routing). The trial was reverted. The
+unit stays below 94.73, 90.67 and 89.26 MHz, the figures of the design of
+release 1.1 on seeds 1 to 3, on every seed run.
+
+In the full device at grade 8 (``make pnr SEED=1`` at 3224267) seed 1
+reaches 74.18 MHz against 75, with a single failing endpoint. The path
+from the claimed-tag RAM through the fill tag into the move decision,
+which limited seed 1 at 74.96 MHz on the design of a6264a2, is gone, and
+the worst path of the output queue keeps 0.63 ns of slack. The failing
+path runs in the pipeline from the generation match of S4 into the
+written index of S5 (13.48 ns, 11.46 ns of it routing, slack -0.15 ns). The
+committed seed 4 meets every clock at 3224267 (``make pnr SEED=4``), with
+``core_clk`` at 75.65 MHz against 75.27 on the design of a6264a2, the
+crossing and I/O checks passing and no hold violation.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
@@ -2522,7 +2596,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then forty-six copies of the RTL with a fault planted in
+Verilator and then forty-eight copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -2777,9 +2851,15 @@ place its output elsewhere than ``build/core/unit``.
        again let through (``reissue_without_rewind``), the claim, tag and
        pass faults of the claimed open line (review row 157), the image
        flag of the head set without a fill of its tag
-       (``image_flag_without_fill``) and the tag RAM of claimed lines
-       written by every place (``claim_tag_every_place``)
-     - 45 of 46 caught (c78640f); ``skip_without_advance`` is not caught
+       (``image_flag_without_fill``), the tag RAM of claimed lines
+       written by every place (``claim_tag_every_place``), and the
+       claimed-tag and newest-slot registers without the write of the
+       cycles since their read (``no_claim_tag_bypass``,
+       ``no_claim_tag_early_bypass``, ``no_newest_slot_bypass``)
+     - 46 of 47 caught in the full run of ffb9c89, where
+       ``claim_tag_every_place`` could not be planted because its line had
+       moved; run alone on its new line it is caught by the time-out.
+       ``skip_without_advance`` is not caught
        and is listed in ``tb/unit/core/plant_misses.txt``, which
        ``tb/unit/core/run.sh`` reads so that only an unlisted miss fails
 

@@ -162,7 +162,7 @@ plant pass_without_floor output_queue.v \
 # since the image is in. All 1,536 such merges of the testbench (866dadd)
 # had the newest item at the waiting slot.
 plant claim_tag_every_place output_queue.v \
-    ".write_enable(reserve & open)," \
+    ".write_enable(open_write)," \
     ".write_enable(reserve),"
 plant no_pass output_queue.v \
     "wire use_ring = ~use_wait & ring_ready & (~wait_valid | (pass_open & ~image_here));" \
