@@ -150,7 +150,8 @@ module store_engine (
     wire [299:0] fifo_head;
     wire         fifo_pop;
     wire [4:0]   fifo_count;
-    reg          cmd_pop;
+    wire         cmd_pop;
+    wire         fast_take;
 
     core_fifo #(.WIDTH(300), .DEPTH_LOG2(4)) command_fifo (
         .clk(clk), .rst(rst), .push(cmd_push), .push_data(cmd_bits), .pop(fifo_pop),
@@ -234,7 +235,7 @@ module store_engine (
     wire         staged_held = ~hold_empty & (cmd_head[13:3] == hold_queue);
     wire         staged_joins = (cmd_head[2:0] == CMD_FAR || cmd_head[2:0] == CMD_REFILL ||
                                  cmd_head[2:0] == CMD_GATHER) & (hold_count != 5'd16);
-    wire         staged_takes = ~cmd_empty & ~cmd_pop & (~staged_held | staged_joins);
+    wire         staged_takes = ~cmd_empty & (~staged_held | staged_joins);
 
     function [2:0] ones;
         input [3:0] mask;
@@ -253,6 +254,12 @@ module store_engine (
     reg  [9:0]  job_extra_entry;
     reg  [1:0]  job_extra_slot;
     reg  [179:0] job_desc;
+
+    // A direct job reads the entries of a cached tail line by slot, with no
+    // link rows, and keeps the store entry of each slot set in job_keep
+    reg         job_direct;
+    reg  [39:0] job_entries;
+    reg  [3:0]  job_keep;
 
     // Description: [1:0] mode, [12:2] queue, [13] generation, [27:14] line,
     // [31:28] k, [32] carried, [34:33] carried slot, [162:35] carried record
@@ -274,6 +281,21 @@ module store_engine (
     reg         rd_extra;
     reg  [9:0]  rd_extra_entry;
     reg  [1:0]  rd_extra_slot;
+    reg         rd_direct;
+    reg  [3:0]  rd_mask;
+    reg  [29:0] rd_entries;
+    reg  [3:0]  rd_keep;
+
+    function [3:0] lowest_slot;
+        input [3:0] mask;
+        lowest_slot = mask & ~(mask - 4'd1);
+    endfunction
+
+    // Slot of a one-hot pick among slots 1 to 3
+    function [1:0] slot_of;
+        input [3:1] hot;
+        slot_of = {hot[3] | hot[2], hot[3] | hot[1]};
+    endfunction
 
     // Return pipe tags: valid, first, last, chain (slot from link), slot, entry
     reg         t1_valid, t1_first, t1_last, t1_chain;
@@ -315,7 +337,7 @@ module store_engine (
     // A job starts only after the link write before it, since a fast far
     // completion writes the node row that the job reads next
     reg  fsm_row_write;
-    wire rd_start = job_valid & ~rd_busy & reader_room & ~fsm_row_write;
+    wire rd_start = job_valid & ~rd_busy & reader_room & (job_direct | ~fsm_row_write);
 
     // Count the jobs between their start and their last read in the assembler
     always @(posedge clk or posedge rst) begin
@@ -352,6 +374,8 @@ module store_engine (
     reg        rd_issue_last;
     reg [1:0]  rd_issue_slot;
     reg        rd_issue_free;
+    reg        row_read_now;
+    wire [3:0] rd_pick = lowest_slot(rd_mask);
 
     always @(*) begin
         rd_issue_now = 1'b0;
@@ -364,7 +388,10 @@ module store_engine (
         if (rd_start) begin
             rd_issue_now = 1'b1;
             rd_issue_first = 1'b1;
-            if (job_count != 3'd0) begin
+            if (job_direct) begin
+                issue_other = job_entries[9:0];
+                rd_issue_free = ~job_keep[0];
+            end else if (job_count != 3'd0) begin
                 issue_other = job_head;
                 rd_issue_chain = 1'b1;
                 rd_issue_last = (job_count == 3'd1) & ~job_extra;
@@ -376,7 +403,15 @@ module store_engine (
                 rd_issue_free = job_extra;
             end
         end else if (rd_busy) begin
-            if (rd_left != 3'd0) begin
+            if (rd_direct) begin
+                rd_issue_now = 1'b1;
+                rd_issue_slot = slot_of(rd_pick[3:1]);
+                issue_other = ({10{rd_pick[1]}} & rd_entries[9:0]) |
+                              ({10{rd_pick[2]}} & rd_entries[19:10]) |
+                              ({10{rd_pick[3]}} & rd_entries[29:20]);
+                rd_issue_last = (rd_mask == rd_pick);
+                rd_issue_free = ~|(rd_keep & rd_pick);
+            end else if (rd_left != 3'd0) begin
                 rd_issue_now = ~rd_wait;
                 rd_issue_chain = ~rd_wait;
                 rd_issue_last = ~rd_wait & (rd_left == 3'd1) & ~rd_extra;
@@ -394,8 +429,10 @@ module store_engine (
         read_entry = rd_issue_entry;
         free_push = rd_issue_now ? rd_issue_free : fsm_free;
         free_push_entry = rd_issue_now ? rd_issue_entry : fsm_free_entry;
-        row_write = rd_issue_now ? 1'b0 : fsm_row_write;
-        row_addr = chain_next | (rd_issue_now ? issue_other : fsm_row_addr);
+        // Leave the link port to the slow path except for chain reads
+        row_read_now = rd_issue_now & rd_issue_chain;
+        row_write = row_read_now ? 1'b0 : fsm_row_write;
+        row_addr = chain_next | (row_read_now ? issue_other : fsm_row_addr);
         row_wdata = fsm_row_wdata;
         desc_push = rd_start;
     end
@@ -409,6 +446,10 @@ module store_engine (
             rd_extra <= 1'b0;
             rd_extra_entry <= 10'd0;
             rd_extra_slot <= 2'd0;
+            rd_direct <= 1'b0;
+            rd_mask <= 4'd0;
+            rd_entries <= 30'd0;
+            rd_keep <= 4'd0;
             t1_valid <= 1'b0; t1_first <= 1'b0; t1_last <= 1'b0; t1_chain <= 1'b0;
             t1_blank <= 1'b0; t2_blank <= 1'b0;
             t1_slot <= 2'd0; t1_entry <= 10'd0;
@@ -423,9 +464,15 @@ module store_engine (
                 rd_extra <= job_extra & (job_count != 3'd0);
                 rd_extra_entry <= job_extra_entry;
                 rd_extra_slot <= job_extra_slot;
+                rd_direct <= job_direct;
+                rd_mask <= 4'b1110;
+                rd_entries <= job_entries[39:10];
+                rd_keep <= job_keep;
             end else if (rd_busy) begin
                 // Alternate chain reads with a wait for the row register
-                if (rd_left != 3'd0) begin
+                if (rd_direct) begin
+                    rd_mask <= rd_mask & ~rd_pick;
+                end else if (rd_left != 3'd0) begin
                     rd_wait <= ~rd_wait;
                     if (!rd_wait) begin
                         rd_node_next <= 1'b0;
@@ -439,7 +486,7 @@ module store_engine (
             end
 
             t1_valid <= rd_issue_now;
-            t1_blank <= rd_start & (job_count == 3'd0) & ~job_extra;
+            t1_blank <= rd_start & (job_count == 3'd0) & ~job_extra & ~job_direct;
             t1_first <= rd_issue_first;
             t1_last <= rd_issue_last;
             t1_chain <= rd_issue_chain;
@@ -752,12 +799,16 @@ module store_engine (
     wire        bg_want;
     wire        td_queue_full;
     reg         own_hold;
-    wire        idle_take = (state == S_IDLE) & ~cmd_pop & ~own_hold & (~job_valid | rd_start) &
+    wire        idle_take = (state == S_IDLE) & ~own_hold & ~hold_push & (~job_valid | rd_start) &
                             ~bg_want;
     wire        cmd_load = idle_take & ~sel_hold & ~cmd_empty & ~staged_held &
                            ~(td_queue_full & (c_kind == CMD_TEARDOWN));
     wire        cmd_join = idle_take & ~sel_hold & ~cmd_empty & staged_held & staged_joins;
     wire        hold_load = idle_take & sel_hold & ~hold_empty;
+
+    // Pop the staged command in the cycle that takes it, so that the next
+    // one can be taken in the cycle after
+    assign      cmd_pop = cmd_load | cmd_join | fast_take;
     wire [13:0] c_lmask = 14'h3FFF >> (4'd15 - c_k);
     wire [13:0] c_rec_line = cmd_next[64:51] & c_lmask;
     reg  [13:0] lmask;
@@ -779,6 +830,8 @@ module store_engine (
     reg         tail_prev_known;
     reg  [11:0] tail_prev;
     reg  [43:0] tail_prev_row;
+    reg         tail_known;
+    reg  [39:0] tail_entries;
     reg         park_valid;
     reg         park_dirty;
     reg  [10:0] park_queue;
@@ -787,6 +840,8 @@ module store_engine (
     reg         park_prev_known;
     reg  [11:0] park_prev;
     reg  [43:0] park_prev_row;
+    reg         park_known;
+    reg  [39:0] park_entries;
     reg         park_hit;
     reg         tail_hit;
     reg         tail_same;
@@ -801,8 +856,47 @@ module store_engine (
     // Swap the parked tail in when the record belongs to its queue
     wire        park_swap = (state == S_FAST) & ~tail_hit & park_hit & ~(tail_dirty & ~tail_valid);
 
+    // Outcome of a far record against the cached tail
+    wire tail_beyond = (rec_dist > tail_dist);
+    wire tail_join = ~tail_prev[11] & (tail_prev_row[43:42] == ROW_RUN) &
+                     (tail_prev_row[25:12] == rec_prev);
+    wire fast_add = tail_same & ~tail_taken & ~tail_fills;
+    wire fast_complete = tail_same & ~tail_taken & tail_fills & tail_prev_known;
+    wire fast_beyond = ~fast_add & ~fast_complete & tail_beyond;
+    wire job_free = ~job_valid | rd_start;
+
+    // A link write of a fast decision may follow one that lands in this
+    // cycle, since only a chain read of the reader displaces it
+    wire fast_room = (~fsm_row_write | ~row_read_now) & (far_count < 4'd6);
+
+    // Take the next far record of the same queue in the cycle of a fast
+    // decision that leaves no link row for the reader to follow, so that
+    // far records at the cached tail are decided one a cycle
+    wire staged_chain = cmd_staged & ~sel_hold & hold_empty & ~own_hold & ~bg_want &
+                        (cmd_head[2:0] == CMD_FAR) & (cmd_head[13:3] == k_queue);
+    wire fast_stays = fast_add | (fast_complete & tail_known & job_free) | fast_beyond;
+    assign fast_take = (state == S_FAST) & tail_hit & fast_room & fast_stays & staged_chain;
+
+    // Forward the decision to the compares of the record taken with it. Every
+    // fast outcome leaves the tail at the record's line: a node with the
+    // record's slot, or a run that ends there after a completion.
+    wire [3:0] forward_mask = fast_add ? (tail_row[25:22] | rec_bit) : rec_bit;
+
     always @(posedge clk) begin
-        if (state == S_IDLE) begin
+        if (fast_take) begin
+            lmask <= c_lmask;
+            rec_line <= c_rec_line;
+            rec_next <= (c_rec_line + 14'd1) & c_lmask;
+            rec_prev <= (c_rec_line - 14'd1) & c_lmask;
+            rec_bit <= c_rec_bit;
+            rec_dist <= (c_rec_line - c_line) & c_lmask;
+            tail_dist <= (rec_line - c_line) & c_lmask;
+            tail_hit <= 1'b1;
+            park_hit <= 1'b0;
+            tail_same <= ~fast_complete & (rec_line == c_rec_line);
+            tail_taken <= |(forward_mask & c_rec_bit);
+            tail_fills <= ((forward_mask | c_rec_bit) == 4'b1111);
+        end else if (state == S_IDLE) begin
             lmask <= c_lmask;
             rec_line <= c_rec_line;
             rec_next <= (c_rec_line + 14'd1) & c_lmask;
@@ -861,6 +955,11 @@ module store_engine (
         d_row_rec <= (row_rdata[39:26] - k_line) & lmask;
         d_last_rec <= (row_rdata[25:12] - k_line) & lmask;
     end
+
+    function [3:0] rec_bit_of;
+        input [1:0] slot;
+        rec_bit_of = 4'b0001 << slot;
+    endfunction
 
     function [43:0] node_row;
         input [1:0]  slot;
@@ -950,14 +1049,6 @@ module store_engine (
     wire fsm_ready = reader_idle & ~eop_push & (eop_count < 3'd3) & (far_count < 4'd6) &
                      ~flush_wait;
 
-    // Outcome of a far record against the cached tail
-    wire tail_beyond = (rec_dist > tail_dist);
-    wire tail_join = ~tail_prev[11] & (tail_prev_row[43:42] == ROW_RUN) &
-                     (tail_prev_row[25:12] == rec_prev);
-
-    // The link write of a fast decision waits while the reader issues, and
-    // the next decision waits until it has landed
-    wire fast_room = ~fsm_row_write & (far_count < 4'd6);
 
     // ------------------------------------------------------------------
     // Flush pacing and the teardown job
@@ -1039,7 +1130,7 @@ module store_engine (
     wire bg_last = bg_walk & bg_cur[11];
     assign td_queue_pop = ~bg_active & ~td_queue_empty;
     assign bg_want = bg_active & (bg_last | (pace_free & ~pace_open & ~pace_want_q));
-    wire   bg_go = (state == S_IDLE) & bg_want & ~cmd_pop & reader_idle;
+    wire   bg_go = (state == S_IDLE) & bg_want & reader_idle;
     assign bg_start = bg_go & ~bg_last;
 
     integer b;
@@ -1050,7 +1141,6 @@ module store_engine (
             after_row <= S_IDLE;
             collect_clear <= 1'b0;
             cmd <= 300'd0;
-            cmd_pop <= 1'b0;
             job_valid <= 1'b0;
             job_head <= 10'd0;
             job_count <= 3'd0;
@@ -1059,6 +1149,9 @@ module store_engine (
             job_extra <= 1'b0;
             job_extra_entry <= 10'd0;
             job_extra_slot <= 2'd0;
+            job_direct <= 1'b0;
+            job_entries <= 40'd0;
+            job_keep <= 4'd0;
             fsm_free <= 1'b0;
             fsm_free_entry <= 10'd0;
             fsm_row_write <= 1'b0;
@@ -1121,6 +1214,10 @@ module store_engine (
             tail_prev_known <= 1'b0;
             tail_prev <= NONE;
             tail_prev_row <= 44'd0;
+            tail_known <= 1'b0;
+            tail_entries <= 40'd0;
+            park_known <= 1'b0;
+            park_entries <= 40'd0;
             park_valid <= 1'b0;
             park_dirty <= 1'b0;
             park_queue <= 11'd0;
@@ -1130,11 +1227,10 @@ module store_engine (
             park_prev <= NONE;
             park_prev_row <= 44'd0;
         end else begin
-            cmd_pop <= 1'b0;
 
             // Keep a free or link write that the reader displaced
             fsm_free <= fsm_free & rd_issue_now;
-            fsm_row_write <= fsm_row_write & rd_issue_now;
+            fsm_row_write <= fsm_row_write & row_read_now;
             fsm_eop <= 1'b0;
             fsm_settle <= 5'd0;
             three_up <= 1'b0;
@@ -1147,6 +1243,8 @@ module store_engine (
             hold_push <= 1'b0;
             if (rd_start)
                 job_valid <= 1'b0;
+            if (!job_valid || rd_start)
+                job_direct <= 1'b0;
 
             // Give the hold its turn once no staged command can be taken
             sel_hold <= ~hold_empty & ~staged_takes;
@@ -1168,6 +1266,8 @@ module store_engine (
             // command register is enabled by the state alone
             if (state == S_IDLE)
                 cmd <= cmd_next;
+            else if (fast_take)
+                cmd[64:0] <= cmd_next[64:0];
 
             // Take the next teardown for the job
             if (td_queue_pop) begin
@@ -1209,10 +1309,8 @@ module store_engine (
                         state <= bg_walk ? S_BG_READ : S_BG_WIN;
                     end else if (cmd_join) begin
                         // Put a later command of the walking queue behind it
-                        cmd_pop <= 1'b1;
                         hold_push <= 1'b1;
                     end else if (cmd_load || hold_load) begin
-                        cmd_pop <= cmd_load;
                         own_hold <= hold_load;
                         walk_resume <= hold_load & walk_parked;
                         if (hold_load)
@@ -1257,6 +1355,10 @@ module store_engine (
                         tail_prev_known <= park_prev_known;
                         tail_prev <= park_prev;
                         tail_prev_row <= park_prev_row;
+                        tail_known <= park_known;
+                        tail_entries <= park_entries;
+                        park_known <= tail_known;
+                        park_entries <= tail_entries;
                         park_valid <= tail_valid;
                         park_dirty <= tail_dirty;
                         park_queue <= tail_queue;
@@ -1280,39 +1382,55 @@ module store_engine (
                                 park_prev_known <= tail_prev_known;
                                 park_prev <= tail_prev;
                                 park_prev_row <= tail_prev_row;
+                                park_known <= tail_known;
+                                park_entries <= tail_entries;
                             end
                             tail_valid <= 1'b0;
                             tail_dirty <= 1'b0;
                             state <= fsm_ready ? S_FAR_HEAD : S_WAIT_HEAD;
                             after_head <= S_FAR_HEAD;
                         end
-                    end else if (fast_room) begin
-                        state <= S_IDLE;
-                        if (tail_same && !tail_taken && !tail_fills) begin
+                    end else if (fast_room && !(fast_complete && !job_free)) begin
+                        state <= fast_take ? S_FAST : S_IDLE;
+                        walk_resume <= 1'b0;
+                        if (fast_add) begin
                             // Add the record to the tail node
                             fsm_row_write <= 1'b1;
                             fsm_row_addr <= k_head;
                             fsm_row_wdata <= {ROW_RECORD, k_slot, 30'd0, tail_row[21:12]};
                             tail_row <= {tail_row[43:26], tail_row[25:22] | rec_bit, k_head,
                                          tail_row[11:0]};
+                            tail_entries[10*k_slot +: 10] <= k_head;
                             tail_dirty <= 1'b1;
                             three_up <= (ones(tail_row[25:22] | rec_bit) == 3'd3);
                             far_push <= 1'b1;
                             far_bits <= far_event(1'b1, k_queue, k_index);
-                        end else if (tail_same && !tail_taken && tail_prev_known) begin
-                            // Complete the tail line: write the node row for
-                            // the reader if the link RAM holds an older one,
-                            // and join the run before it or turn the node into
-                            // a run
-                            fsm_row_write <= tail_dirty;
-                            fsm_row_addr <= tail_entry;
-                            fsm_row_wdata <= tail_row;
+                        end else if (fast_complete) begin
+                            // Complete the tail line and join the run before
+                            // it or turn the node into a run. The reader takes
+                            // the line's entries from the cached tail, or
+                            // follows the node row, which is written first if
+                            // the link RAM holds an older one.
+                            if (tail_known) begin
+                                job_direct <= 1'b1;
+                                job_count <= 3'd0;
+                                job_extra <= 1'b0;
+                                job_keep <= tail_join ? 4'd0 : rec_bit_of(tail_row[41:40]);
+                                for (b = 0; b < 4; b = b + 1)
+                                    job_entries[10*b +: 10] <= (k_slot == b[1:0]) ? k_head :
+                                                               tail_entries[10*b +: 10];
+                            end else begin
+                                fsm_row_write <= tail_dirty;
+                                fsm_row_addr <= tail_entry;
+                                fsm_row_wdata <= tail_row;
+                                job_count <= ones(tail_row[25:22]);
+                                job_extra <= 1'b1;
+                            end
+                            tail_known <= 1'b0;
                             job_valid <= 1'b1;
                             job_head <= tail_entry;
-                            job_count <= ones(tail_row[25:22]);
                             job_node <= 1'b1;
                             job_free_node <= tail_join;
-                            job_extra <= 1'b1;
                             job_extra_entry <= k_head;
                             job_extra_slot <= k_slot;
                             three_down <= 1'b1;
@@ -1331,6 +1449,8 @@ module store_engine (
                             end
                         end else if (tail_beyond) begin
                             // Append a node behind the tail
+                            tail_known <= 1'b1;
+                            tail_entries[10*k_slot +: 10] <= k_head;
                             fsm_row_write <= 1'b1;
                             fsm_row_addr <= tail_entry;
                             fsm_row_wdata <= set_next(tail_row, {2'b00, k_head});
@@ -1402,6 +1522,8 @@ module store_engine (
                         tail_valid <= 1'b1;
                         tail_queue <= k_queue;
                         tail_entry <= k_head;
+                        tail_known <= 1'b1;
+                        tail_entries[10*k_slot +: 10] <= k_head;
                         tail_row <= node_row(k_slot, rec_line, rec_bit, 10'd0, NONE);
                         tail_prev <= {2'b00, tail};
                         tail_prev_row <= set_next(row_q, {2'b00, k_head});
@@ -1422,6 +1544,11 @@ module store_engine (
                         tail_entry <= tail;
                         tail_row <= {row_q[43:26], row_q[25:22] | rec_bit, k_head, row_q[11:0]};
                         tail_prev_known <= 1'b0;
+                        // Trust the cached entries only if the node held its
+                        // own record alone
+                        tail_known <= (row_q[25:22] == rec_bit_of(row_q[41:40]));
+                        for (b = 0; b < 4; b = b + 1)
+                            tail_entries[10*b +: 10] <= (k_slot == b[1:0]) ? k_head : tail;
                     end else if (row_kind == ROW_NODE && row_same && !row_slot_taken &&
                                  tail_prev_ram_known) begin
                         // Load the tail node into the cached set, read the
@@ -1431,6 +1558,7 @@ module store_engine (
                         tail_queue <= k_queue;
                         tail_entry <= tail;
                         tail_row <= row_q;
+                        tail_known <= 1'b0;
                         tail_prev <= {tail_prev_ram[10], 1'b0, tail_prev_ram[9:0]};
                         fsm_row_addr <= tail_prev_ram[9:0];
                         state <= tail_prev_ram[10] ? S_PREV_EVAL : S_ROW_WAIT;
@@ -1559,6 +1687,8 @@ module store_engine (
                             tail_valid <= 1'b1;
                             tail_queue <= k_queue;
                             tail_entry <= k_head;
+                            tail_known <= 1'b1;
+                            tail_entries[10*k_slot +: 10] <= k_head;
                             tail_row <= node_row(k_slot, rec_line, rec_bit, 10'd0, NONE);
                             tail_prev <= prev;
                             tail_prev_row <= set_next(prev_row, {2'b00, k_head});
