@@ -1696,23 +1696,32 @@ module coalescer_pipe (
     reg  [10:0] cmd_queue_before;
     reg         cmd_repeat_last;
     reg         cmd_repeat_before;
+    reg  [4:0]  cmd_far_since;
 
+    // Count the far inserts pushed since the newest other command, so that
+    // the compares hold only while those commands still wait
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             cmd_queue_last <= 11'd0;
             cmd_queue_before <= 11'd0;
             cmd_repeat_last <= 1'b0;
             cmd_repeat_before <= 1'b0;
+            cmd_far_since <= 5'd0;
         end else if (cmd_push && cmd_bits[2:0] != CMD_FAR) begin
             cmd_queue_last <= cmd_bits[13:3];
             cmd_queue_before <= cmd_queue_last;
             cmd_repeat_last <= cmd_bits[13:3] == cmd_queue_last;
             cmd_repeat_before <= cmd_bits[13:3] == cmd_queue_before;
+            cmd_far_since <= 5'd0;
+        end else if (cmd_push && cmd_far_since != 5'd20) begin
+            cmd_far_since <= cmd_far_since + 5'd1;
         end
     end
 
-    wire cmd_repeat_waits = ((cmd_count >= 5'd2) & cmd_repeat_last) |
-                            ((cmd_count >= 5'd3) & cmd_repeat_before);
+    wire [5:0] cmd_waiting = {1'b0, cmd_count} - {1'b0, cmd_far_since};
+    wire cmd_repeat_waits = ~cmd_waiting[5] &
+                            (((cmd_waiting[4:0] >= 5'd2) & cmd_repeat_last) |
+                             ((cmd_waiting[4:0] >= 5'd3) & cmd_repeat_before));
 
     // Write the context from the S5 register, a cycle after the context
     // loop, so that the loop does not reach the write ports of the spread

@@ -235,7 +235,17 @@ module store_engine (
     wire         staged_held = ~hold_empty & (cmd_head[13:3] == hold_queue);
     wire         staged_joins = (cmd_head[2:0] == CMD_FAR || cmd_head[2:0] == CMD_REFILL ||
                                  cmd_head[2:0] == CMD_GATHER) & (hold_count != 5'd16);
-    wire         staged_takes = ~cmd_empty & (~staged_held | staged_joins);
+    // The hold may have its turn in the cycle after a take, as it may once
+    // no staged command can be taken
+    reg          cmd_took;
+    wire         staged_takes = ~cmd_empty & ~cmd_took & (~staged_held | staged_joins);
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            cmd_took <= 1'b0;
+        else
+            cmd_took <= cmd_pop;
+    end
 
     function [2:0] ones;
         input [3:0] mask;
@@ -1392,7 +1402,6 @@ module store_engine (
                         end
                     end else if (fast_room && !(fast_complete && !job_free)) begin
                         state <= fast_take ? S_FAST : S_IDLE;
-                        walk_resume <= 1'b0;
                         if (fast_add) begin
                             // Add the record to the tail node
                             fsm_row_write <= 1'b1;

@@ -98,9 +98,8 @@ plant record_bound_8 coalescer_pipe.v \
     "cmd_space <= (cmd_ahead < 5'd6)" \
     "cmd_space <= (cmd_ahead < 5'd8)"
 plant no_queue_repeat_hold coalescer_pipe.v \
-    "wire cmd_repeat_waits = ((cmd_count >= 5'd2) & cmd_repeat_last) |
-                            ((cmd_count >= 5'd3) & cmd_repeat_before);" \
-    "wire cmd_repeat_waits = 1'b0;"
+    "wire cmd_repeat_waits = ~cmd_waiting[5] &" \
+    "wire cmd_repeat_waits = 1'b0 &"
 plant repeat_hold_every_queue coalescer_pipe.v \
     "wire rec_queue_held = head_seen ? head_queue_held : queue_hold;" \
     "wire rec_queue_held = queue_hold;"
@@ -234,8 +233,17 @@ plant walk_dropped_at_turn store_engine.v \
     "walk_parked <= 1'b1;
                         own_hold <= 1'b1;"
 plant lost_displaced_write store_engine.v \
-    "fsm_row_write <= fsm_row_write & rd_issue_now;" \
+    "fsm_row_write <= fsm_row_write & row_read_now;" \
     "fsm_row_write <= 1'b0;"
+plant forward_stale_fill store_engine.v \
+    "tail_fills <= ((forward_mask | c_rec_bit) == 4'b1111);" \
+    "tail_fills <= ((tail_row[25:22] | c_rec_bit) == 4'b1111);"
+plant forward_stale_line store_engine.v \
+    "tail_same <= ~fast_complete & (rec_line == c_rec_line);" \
+    "tail_same <= ~fast_complete & (tail_row[39:26] == c_rec_line);"
+plant direct_read_stale_entry store_engine.v \
+    "job_entries[10*b +: 10] <= (k_slot == b[1:0]) ? k_head :" \
+    "job_entries[10*b +: 10] <= (k_slot == b[1:0]) ? tail_entries[10*b +: 10] :"
 plant generation_always_matches coalescer_pipe.v \
     "s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_kept[C_GEN] : s3_base_ctx[C_GEN]);" \
     "s4_gen_match <= 1'b1;"

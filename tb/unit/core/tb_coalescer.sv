@@ -969,7 +969,10 @@ module tb_coalescer;
 
     // Report cycles per record of the last list
     real cycles_per_record;
-    localparam real FAR_ORDER_LIMIT = 3.5;
+    // Far records in order take the issue cycles of their line's four
+    // records and its GM, 1.25 a record, and the limit adds the start of
+    // the list
+    localparam real FAR_ORDER_LIMIT = 1.26;
     localparam real FAR_TWO_LIMIT = 4.0;
     localparam real FAR_TURN_LIMIT = 10.0;
     localparam real FAR_FOUR_LIMIT = 11.0;
