@@ -81,6 +81,9 @@ Rows 158 and 159 were found by cases at the device pins of
 far nodes of three records completed at once and of far records at full
 rate, each now a case of the testbench, with prints of the commands and
 deferrals of the pipeline and changed grant rules in copies of the design.
+Row 160 was found by counting the store engine's cycles by state on the
+far lines in order of the coalescer unit testbench, in a copy of that
+testbench.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -111,7 +114,8 @@ they pass at present or not, and a failing case stays listed as a miss.
 * Rows 139 and 141 have no case that shows them on the design of
   1805c7d, and row 145 is covered by the checker self-test.
 * Every other row has a top-level case, and rows 2, 6, 7, 9, 12, 14, 15,
-  17, 18, 23, 27, 29, 74, 105 and 106 also have a unit testbench case.
+  17, 18, 23, 27, 29, 74, 105, 106 and 160 also have a unit testbench
+  case.
 
 .. list-table::
    :header-rows: 1
@@ -2846,3 +2850,37 @@ they pass at present or not, and a failing case stays listed as a miss.
        both.
      - Top level: ``rate_far_in_order`` and ``rate_far_beside_queue``
        (full-length) and their short forms, listed misses.
+   * - 160
+     - Far records at the cached tail take 3.36 cycles a record
+     - One queue with its far lines filled in ring order at the cached
+       tail (the far lines in order of the coalescer unit testbench, and
+       ``rate_far_in_order`` at the pins) takes 13.4 engine cycles a line,
+       3.355 cycles a record, so the device cannot pass about 22 M
+       records/s there whatever the grant rule allows. Counted by state on
+       the design of b193746, a line spends 4 cycles taking commands and 4
+       deciding them, since the staged command is refilled only a cycle
+       after each take, 1.5 waiting for link writes that reader reads hold
+       back, 1 waiting for the job of the completed line to start, and 3
+       idle, because the same-queue hold counts the far records in the
+       command FIFO against the queue's last store-outs and holds its
+       records.
+     - high
+     - The engine decides far records at the cached tail one a cycle. The
+       staged command is popped in the cycle that takes it, the next far
+       record of the queue is taken in the cycle of a decision, and its
+       compares are forwarded from that decision. The cached tail keeps
+       the store entries of its node's records, so the reader of a
+       completed line reads them by slot without link rows, leaves the
+       link port to the decisions' writes and needs no wait for one. The
+       same-queue hold takes the far inserts pushed after the newest
+       other command off the count (Line coalescer, Operations and issue
+       and Store engine). The case takes 1.255 cycles a record at 32f534c,
+       the rate of the issue slots of 4 records and a GM a line, and the
+       unit testbench holds it to 1.26. Far records of two queues in turn
+       still swap the cached and parked tails at every record and take
+       2.99 cycles a record.
+     - Unit: far lines in order behind a hole, and the planted faults
+       ``forward_stale_fill``, ``forward_stale_line`` and
+       ``direct_read_stale_entry``. Top level: ``rate_far_in_order_short``,
+       ``hole_behind_queue``, ``hole_behind_two_queues`` and
+       ``store_full_in_order``.

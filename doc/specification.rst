@@ -926,10 +926,13 @@ record can wait for the engine time of the far records ahead of it. The
 engine decides a far record at the tail of its list from a cached copy of
 the tail, and keeps a second, parked copy for one more queue (see Line
 coalescer, Store engine). In ``hole_behind_queue``, where lines 8 to 60 of
-queue 11 fill in ring order behind a hole, a far line then takes 9 engine
-cycles: 2 for each of its first three records and 3 for the record that
-completes it. The coalescer unit testbench measures 3.36 core cycles per
-record on that pattern (45 ns, 11 output units of 4 ns).
+queue 11 fill in ring order behind a hole, a far line then takes 4
+decisions of one engine cycle, and the engine takes the next far record of
+the queue in the cycle of each decision while it is staged. The pipeline
+issues the line's records and its GM in 5 cycles, so the line takes 5
+engine cycles. The coalescer unit testbench measures 1.255 core cycles per
+record on that pattern (16.7 ns, 4.2 output units of 4 ns), against 3.36
+with a decision every two cycles (32f534c and b193746).
 
 Before the tail was cached, a far line took about 53 cycles (four far
 inserts that read the tail or walked the list, the completion and the run
@@ -1017,7 +1020,7 @@ spare, but not by the argument above.
 Traffic without far lines never sets ``far_busy``, so one queue in order,
 the late last record and reversed groups keep their rates. The charge of
 44 units a record was calibrated on the far path before the tail was
-cached and is kept. A record at the cached tail now needs about a quarter
+cached and is kept. A record at the cached tail now needs about a tenth
 of it, and the rest covers the records that miss the cache (7 cycles at
 the tail, 10 for the record that completes the line) and the refills of
 ``store_full_in_order``. The charge is still
@@ -1031,9 +1034,10 @@ walk lasts. The charge also starts only once the far path is seen busy,
 so the records already granted when the first far record arrives are not
 covered. In ``hole_behind_queue`` the first far
 lines (8 to 14) complete behind the 8 frames granted before the far path
-started. At 3.36 cycles per record those 32 records take about 108 cycles
-(1.4 us) in the engine, and the case passes with a worst line latency of
-1,653.0 ns, against 5,237.1 ns before the cache. With the parked tail,
+started. At 1.26 cycles per record those 32 records take about 40 cycles
+(0.5 us) in the engine, against 108 cycles at 3.36, and the case passes
+with a worst line latency of 1,653.0 ns, against 5,237.1 ns before the
+cache. With the parked tail,
 two queues that fill their far lines in turn (``hole_behind_two_queues``)
 pass at 1,893.0 ns (c38e23d). These figures are from ``make -C tb
 verilator``.

@@ -508,9 +508,10 @@ into the queue, plus the one issued next.
   commands or more, counting the command of S5 and the one in the push
   register. Engine operations are held only at 12 or more.
 * The record belongs to the queue of the newest command other than a far
-  insert, and the command FIFO and its staged command held 2 commands or
-  more while the command before the newest belongs to that queue too, or
-  3 or more while the one two before it does. A record of another queue
+  insert, and the command FIFO and its staged command held, besides the
+  far inserts pushed after that command, 2 commands or more while the
+  command before the newest belongs to that queue too, or 3 or more while
+  the one two before it does. A record of another queue
   is held only in its first cycle at the head of the stream, until its
   compare is registered.
 * The rejection event queue (8) held 2 events or more, or the line error
@@ -599,7 +600,14 @@ Far inserts are left out of the comparison, because no open line
 waits for them. With them in it, a far record of a walking queue between
 the gathers of another queue lets that queue's records run on, and its
 lines wait up to 115 cycles for their images in the far walk case of the
-unit testbench, against a limit of 100.
+unit testbench, against a limit of 100. The far inserts pushed after the
+newest other command are counted and taken off the FIFO count before the
+compare, since the commands that the rule compares are then that many
+places further ahead and may already have been taken. Counted with the
+far inserts, a queue whose far records follow its last store-outs is held
+whenever the engine has two far records queued, which it has in every
+cycle when it decides one far record a cycle, and far records in ring
+order fall from 1.25 to 1.85 cycles a record in the unit testbench.
 
 Records are not held for a refill. While ``refill`` is set, S4 defers a
 record of the queue that the refill may change (see Line advance) and
@@ -907,7 +915,11 @@ the record's line and slot, are registered beside the row, and the line
 fields of the staged command are decoded in every idle cycle of the
 engine, so every compare starts from registers. The command register and
 those fields are enabled by the idle state alone, because the decision to
-take a command is too slow to enable 370 flip-flops. Gathers and store-outs go straight to the
+take a command is too slow to enable 370 flip-flops. Only the low 65 bits
+of the command and the decoded fields also load when a decision at the
+cached tail takes the next command (see below). The staged command is
+popped in the cycle that takes it, so the next one can be taken in the
+cycle after. Gathers and store-outs go straight to the
 reader, which overlaps the reads of one command with the assembly of the
 one before. The assembler takes the description of a job into registers
 as the job's first read leaves the return pipe, so the line image is built
@@ -924,23 +936,44 @@ commands within each queue, and in command order across queues except
 where a command passes a far walk.
 
 The engine keeps the tail of one queue's far list in registers: the tail
-entry with its row and, where it is known, the element before the tail with
-its row. A far record of that queue that lands at the tail node or beyond
-it is decided from these registers in the cycle after the engine takes it,
-with a single link write:
+entry with its row, the store entry of each record of the tail node where
+all of them are known, and, where it is known, the element before the tail
+with its row. A far record of that queue that lands at the tail node or
+beyond it is decided from these registers in the cycle after the engine
+takes it, with at most one link write:
 
 * A record for the tail node's line whose slot is empty is chained to the
   node. Only the record row is written, and the node row stays in the
   registers.
-* A record beyond the tail gets a new node, which becomes the cached tail,
-  and the old tail row is written with its next pointer.
-* A record that completes the tail node's line writes the node row, if
-  the cached row is newer than the link RAM, and hands the node, its
-  chained records and the record to the reader, as a far insert that
-  walked to the node would. If the element before the node
-  is a run that ends on the line before, the run is extended in the
-  registers and the reader returns the node's entry. Otherwise the node
-  becomes a run.
+* A record beyond the tail gets a new node, which becomes the cached tail
+  with its entries known, and the old tail row is written with its next
+  pointer.
+* A record that completes the tail node's line hands the line to the
+  reader. If the entries of the node's records are known, the reader
+  reads the four entries by slot, one a cycle, with no link row and no
+  link write. Otherwise the node row is written, if the cached row is
+  newer than the link RAM, and the reader follows the node and its
+  chained records and then reads the record, as for a far insert that
+  walked to the node. If the element before the node is a run that ends
+  on the line before, the run is extended in the registers and the
+  reader returns the node's entry. Otherwise the node becomes a run.
+
+The entries are known for a node made by a record beyond the tail and for
+a node that the slow path loads while it holds its own record alone. A
+node loaded from the link RAM with chained records keeps the reader on
+the link rows.
+
+In the cycle of a decision at the cached tail the engine also takes the
+staged command if it is a far insert of the same queue, no command waits
+in the hold, the teardown job does not want a step and the decision leaves
+no job that follows link rows. The compares of that command are forwarded
+from the decision. Every such decision leaves the tail at the decided
+record's line, as the node with the record's slot added, a new node with
+that slot alone, or a run that ends on the line, so the distance of the
+tail, the line match, the taken slot and the fill of the next record are
+computed against the decided record's line and the node's mask after the
+decision. Far records of one queue at the cached tail are thus decided
+one a cycle while the command FIFO holds them.
 
 A second set of the same registers holds the tail of one more queue. A
 far record of that queue swaps the two sets in one cycle and is then
@@ -948,7 +981,8 @@ decided as above, so the far records of two queues in turn take one cycle
 more each. A far record of a third queue moves the cached tail into the
 parked set, whose old tail is first written back if it is newer than the
 link RAM, and takes the slow path. A far record that its cached tail
-cannot decide drops that tail and takes the slow path too.
+cannot decide drops that tail and takes the slow path too. The parked
+set keeps the entries of its node as well.
 
 The slow path reads the far head and tail tables in the second cycle after
 the engine takes the command. Every table write of the command before has
@@ -967,10 +1001,13 @@ teardown, purge and every step of the teardown job drop both tails before
 they start. A cached or parked tail row that is newer than the link RAM is
 written back once it is dropped and the reader is idle, and every state
 that reads a far list waits for that write. The link write of a fast
-decision goes in the first cycle in which the reader issues no read, the
-next decision waits until the write has landed, and a reader job does not
-start while a write waits, so the job of a completed line reads the node
-row just written.
+decision goes in the first cycle in which the reader issues no chain read.
+The next decision waits while a write is held back by a chain read, and
+may follow a write that lands in its own cycle. A job that follows link
+rows does not start while a write waits, so the job of a completed line
+reads the node row just written, and no decision is taken with such a
+completion, so no later write can reach that row first. A job that reads
+the cached entries uses no link row and starts beside a waiting write.
 
 .. list-table::
    :header-rows: 1
@@ -996,9 +1033,11 @@ row just written.
        that reaches four records sends its line, becomes a run and joins
        its neighbours
      - accept or reject count and event, GM for a completed far line
-     - 2 at the cached tail, 3 when that completes the line, 1 more from
-       the parked tail; 7 at the tail otherwise, 10 when that completes the
-       line, and 2 more when a tail of another queue is written back first;
+     - 1 at the cached tail when taken with the decision before it, else
+       2, and 3 when that completes a line whose entries are not known, 1
+       more from the parked tail; 7 at the tail otherwise, 10 when that
+       completes the line, and 2 more when a tail of another queue is
+       written back first;
        otherwise 4 per node passed + 12, or + 26 for a completed line,
        and up to 12 more for each turn given to other queues
    * - refill
@@ -1026,12 +1065,25 @@ after, so a store-out occupies the reader for 5 cycles although its GM
 takes 10 to appear.
 
 A far record at the cached tail is decided in cycle 1, and the engine
-takes its next command in cycle 2. When the record completes the line, the
-node row is written in cycle 2 (only if the cached row is newer than the
-link RAM, else the reader starts a cycle earlier), the reader starts in
-cycle 3 with the node and reads the two chained records and the record in
-cycles 5, 7 and 8, so the GM is at the head of the operation FIFO after 13
-cycles, and the engine takes its next command in cycle 3. On the slow path
+takes its next command in cycle 1 if that is the next far record of the
+queue and already staged, else in cycle 2. When the record completes a
+line whose entries are known, the reader starts in cycle 2 and reads the
+four entries in cycles 2 to 5, so the GM is at the head of the operation
+FIFO after 10 cycles. Otherwise the node row is written in cycle 2 (only
+if the cached row is newer than the link RAM, else the reader starts a
+cycle earlier), the reader starts in cycle 3 with the node and reads the
+two chained records and the record in cycles 5, 7 and 8, so the GM is at
+the head of the operation FIFO after 13 cycles, and the engine takes its
+next command in cycle 3.
+
+A far line that one queue fills in ring order at the cached tail thus
+takes 4 decisions, and 4 reads that leave the link port free for the
+decisions' writes. The pipeline issues the line's 4 records and its GM in
+5 cycles, so at most one decision a line finds no staged command and
+takes its next command from the idle state, and the line takes 5 engine
+cycles, 1.25 a record, the rate of the issue. The unit testbench measures
+1.255 cycles a record on that pattern (768 records in 964 cycles) and
+holds it to 1.26, which leaves the start of the list. On the slow path
 the tail row is compared in cycle 5, and the engine takes its next command
 in cycle 7. A record that completes the tail line has the element before
 the tail in cycle 8 and is decided at the cached tail in cycle 9. The
@@ -1076,8 +1128,10 @@ These are the bounds that the grant rule may charge for the engine:
    * - Work
      - Worst engine cycles
    * - far record decided at the cached tail
-     - 2, or 3 when it completes the line, with the GM at the head of the
-       operation FIFO after 13, and 1 more from the parked tail
+     - 1 when taken with the decision before it, else 2, or 3 when it
+       completes a line whose entries are not known, with the GM at the
+       head of the operation FIFO after 10, or 13 when the reader follows
+       link rows, and 1 more from the parked tail
    * - far record decided at the tail node or beyond it otherwise
      - 9, or 12 when it completes the line, with the GM at the head of
        the operation FIFO after 22
@@ -1771,8 +1825,9 @@ testbench (``tb/unit/core/run.sh`` at 8db1bf8), which offers 4,096
 records per pattern on a ring of 1,024 entries (16,352 records on 2,044 queues with
 rings of 64 for the spread pattern, 2,048 on each of the two queues in turn)
 and counts the cycles from the first to the last record taken. The row of
-two queues in turn was measured at 32817b4 and the last two rows at
-d9206fd, where the other rows measure the same. Stage S1
+two queues in turn was measured at 32817b4, the last two rows at
+d9206fd, and the row of far records at 32f534c, where the other rows
+measure the same or up to 0.002 less. Stage S1
 adds one cycle of latency to every operation and leaves these figures
 unchanged.
 
@@ -1826,6 +1881,11 @@ unchanged.
      - 4 + 2/7 GM
      - 1.07
      - 1.107
+   * - one queue behind a hole, far lines 8 on filled in order
+     - 0-2, 4-31, then 32, 33, 34, ... (3 held back)
+     - 4 + 1 GM
+     - 1.25
+     - 1.255
 
 In the late and swapped patterns the gather or store-out of a line runs
 while the queue's next records go on, so the line completes with the GM.
@@ -1836,6 +1896,9 @@ apart), which does not exceed the 5 slots of a line, so the engine keeps
 up. No record waits for an advance in
 any of these patterns, because none of them has far lines, and the unit
 testbench fails a pattern that sends a far insert or defers a record.
+The far row is the exception. Its records land at the cached far tail,
+which the store engine decides one a cycle, and each far line leaves by a
+GM (see Store engine).
 
 With two queues in turn record by record, the lines of both queues
 complete in the same frames, and their store-outs reach the command FIFO
@@ -2561,27 +2624,29 @@ place its output elsewhere than ``build/core/unit``.
      - three slots of far lines 8 to 307 on a ring of 4,096, then the
        fourth slots, which join the lines into one run, and lines 308 to
        310 behind it
-     - pass, 2.00 cycles per far record (8.00 before the tail was cached),
-       written index 1,244 and the store empty at the end
+     - pass, 1.02 cycles per far record (2.00 with a decision every two
+       cycles, 8.00 before the tail was cached), written index 1,244 and
+       the store empty at the end
    * - ``tb_coalescer``, far lines in order behind a hole
      - entries 0 to 2 and 4 to 31, then 32 to 799 in order on a ring of
        4,096, so that lines 8 to 199 fill at the cached tail and join into
        one run, then entry 3 and 800 to 807
-     - pass, 3.36 cycles per far record against a limit of 3.5 (13.58
-       before the tail was cached), 192 far lines out before the hole
-       fills, written index 808 and the store empty at the end
+     - pass, 1.255 cycles per far record against a limit of 1.26 (3.36
+       with a decision every two cycles, 13.58 before the tail was
+       cached), 192 far lines out before the hole fills, written index 808
+       and the store empty at the end
    * - ``tb_coalescer``, far records of two queues in turn
      - three slots of far lines 8 to 87 on two rings of 1,024, one record
        of each queue in turn, so that the cached and the parked tail
        swap at every record, then the fourth slots and lines 0 to 7
-     - pass, 3.00 cycles per far record against a limit of 4 (7.94 with
+     - pass, 2.99 cycles per far record against a limit of 4 (7.94 with
        one cached tail), written index 352 on both queues and the store
        empty at the end
    * - ``tb_coalescer``, far records of three queues
      - the same lines on three rings, for each line three records of two
        queues in turn and then three of the third, whose first record
        misses both tails and drops a parked tail newer than the link RAM
-     - pass, 4.75 cycles per far record against a limit of 10, written
+     - pass, 4.64 cycles per far record against a limit of 10, written
        index 352 on all three queues and the store empty at the end
    * - ``tb_coalescer``, far records of four queues in turn
      - entries 0 to 2 and 4 to 31 of four rings of 1,024, then 32 to 243
@@ -2603,7 +2668,7 @@ place its output elsewhere than ``build/core/unit``.
      - at every tail read of the slow path, the tail entry and, where it
        is marked known, the element before it, against a walk of the far
        list in the link RAM
-     - pass, 1,791 reads checked
+     - pass, 1,796 reads checked
    * - ``tb_coalescer``, in-order hold
      - 0 and 5, then 1 to 10 in order, with 900 store entries in use
      - pass, 1 record held, none took an entry
