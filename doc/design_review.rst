@@ -2865,10 +2865,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        command FIFO against the queue's last store-outs and holds its
        records.
      - high
-     - The engine decides far records at the cached tail one a cycle. The
-       staged command is popped in the cycle that takes it, the next far
-       record of the queue is taken in the cycle of a decision, and its
-       compares are forwarded from that decision. The cached tail keeps
+     - The engine decides far records at the cached tail one a cycle. A
+       far insert is popped from the staging register in the cycle that
+       takes it, the next far record of the queue is taken in the cycle of
+       a decision, and its compares are forwarded from that decision. The cached tail keeps
        the store entries of its node's records, so the reader of a
        completed line reads them by slot without link rows, leaves the
        link port to the decisions' writes and needs no wait for one. The

@@ -917,9 +917,12 @@ engine, so every compare starts from registers. The command register and
 those fields are enabled by the idle state alone, because the decision to
 take a command is too slow to enable 370 flip-flops. Only the low 65 bits
 of the command and the decoded fields also load when a decision at the
-cached tail takes the next command (see below). The staged command is
-popped in the cycle that takes it, so the next one can be taken in the
-cycle after. Gathers and store-outs go straight to the
+cached tail takes the next command (see below). A far insert is popped
+from the staging register in the cycle that takes it, so the decision at
+the cached tail can take the next one. Every other command is popped a
+cycle later, because its take is decided too late for the register's
+enable, and the engine takes no command in that cycle. Gathers and
+store-outs go straight to the
 reader, which overlaps the reads of one command with the assembly of the
 one before. The assembler takes the description of a job into registers
 as the job's first read leaves the return pipe, so the line image is built

@@ -150,8 +150,8 @@ module store_engine (
     wire [299:0] fifo_head;
     wire         fifo_pop;
     wire [4:0]   fifo_count;
-    wire         cmd_pop;
-    wire         fast_take;
+    reg          cmd_pop;
+    wire         pop_now;
 
     core_fifo #(.WIDTH(300), .DEPTH_LOG2(4)) command_fifo (
         .clk(clk), .rst(rst), .push(cmd_push), .push_data(cmd_bits), .pop(fifo_pop),
@@ -162,7 +162,7 @@ module store_engine (
     reg          cmd_staged;
     reg  [299:0] cmd_head;
     wire         cmd_empty = ~cmd_staged;
-    assign fifo_pop = ~fifo_empty & (~cmd_staged | cmd_pop);
+    assign fifo_pop = ~fifo_empty & (~cmd_staged | cmd_pop | pop_now);
     assign cmd_count = fifo_count + {4'd0, cmd_staged};
 
     always @(posedge clk or posedge rst) begin
@@ -172,7 +172,7 @@ module store_engine (
         end else if (fifo_pop) begin
             cmd_staged <= 1'b1;
             cmd_head <= fifo_head;
-        end else if (cmd_pop) begin
+        end else if (cmd_pop || pop_now) begin
             cmd_staged <= 1'b0;
         end
     end
@@ -235,17 +235,7 @@ module store_engine (
     wire         staged_held = ~hold_empty & (cmd_head[13:3] == hold_queue);
     wire         staged_joins = (cmd_head[2:0] == CMD_FAR || cmd_head[2:0] == CMD_REFILL ||
                                  cmd_head[2:0] == CMD_GATHER) & (hold_count != 5'd16);
-    // The hold may have its turn in the cycle after a take, as it may once
-    // no staged command can be taken
-    reg          cmd_took;
-    wire         staged_takes = ~cmd_empty & ~cmd_took & (~staged_held | staged_joins);
-
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            cmd_took <= 1'b0;
-        else
-            cmd_took <= cmd_pop;
-    end
+    wire         staged_takes = ~cmd_empty & ~cmd_pop & (~staged_held | staged_joins);
 
     function [2:0] ones;
         input [3:0] mask;
@@ -809,16 +799,19 @@ module store_engine (
     wire        bg_want;
     wire        td_queue_full;
     reg         own_hold;
-    wire        idle_take = (state == S_IDLE) & ~own_hold & ~hold_push & (~job_valid | rd_start) &
+    wire        idle_take = (state == S_IDLE) & ~cmd_pop & ~own_hold & (~job_valid | rd_start) &
                             ~bg_want;
     wire        cmd_load = idle_take & ~sel_hold & ~cmd_empty & ~staged_held &
                            ~(td_queue_full & (c_kind == CMD_TEARDOWN));
     wire        cmd_join = idle_take & ~sel_hold & ~cmd_empty & staged_held & staged_joins;
     wire        hold_load = idle_take & sel_hold & ~hold_empty;
 
-    // Pop the staged command in the cycle that takes it, so that the next
-    // one can be taken in the cycle after
-    assign      cmd_pop = cmd_load | cmd_join | fast_take;
+    // Pop a far insert in the cycle that takes it, so that the decision
+    // at the cached tail can take the next one. Other commands are popped a
+    // cycle later, since their take is decided too late for the staging
+    // register's enable.
+    wire        fast_take;
+    assign      pop_now = fast_take | (cmd_load & (cmd_head[2:0] == CMD_FAR));
     wire [13:0] c_lmask = 14'h3FFF >> (4'd15 - c_k);
     wire [13:0] c_rec_line = cmd_next[64:51] & c_lmask;
     reg  [13:0] lmask;
@@ -882,7 +875,7 @@ module store_engine (
     // Take the next far record of the same queue in the cycle of a fast
     // decision that leaves no link row for the reader to follow, so that
     // far records at the cached tail are decided one a cycle
-    wire staged_chain = cmd_staged & ~sel_hold & hold_empty & ~own_hold & ~bg_want &
+    wire staged_chain = cmd_staged & ~cmd_pop & ~sel_hold & hold_empty & ~own_hold & ~bg_want &
                         (cmd_head[2:0] == CMD_FAR) & (cmd_head[13:3] == k_queue);
     wire fast_stays = fast_add | (fast_complete & tail_known & job_free) | fast_beyond;
     assign fast_take = (state == S_FAST) & tail_hit & fast_room & fast_stays & staged_chain;
@@ -1140,7 +1133,7 @@ module store_engine (
     wire bg_last = bg_walk & bg_cur[11];
     assign td_queue_pop = ~bg_active & ~td_queue_empty;
     assign bg_want = bg_active & (bg_last | (pace_free & ~pace_open & ~pace_want_q));
-    wire   bg_go = (state == S_IDLE) & bg_want & reader_idle;
+    wire   bg_go = (state == S_IDLE) & bg_want & ~cmd_pop & reader_idle;
     assign bg_start = bg_go & ~bg_last;
 
     integer b;
@@ -1151,6 +1144,7 @@ module store_engine (
             after_row <= S_IDLE;
             collect_clear <= 1'b0;
             cmd <= 300'd0;
+            cmd_pop <= 1'b0;
             job_valid <= 1'b0;
             job_head <= 10'd0;
             job_count <= 3'd0;
@@ -1238,6 +1232,8 @@ module store_engine (
             park_prev_row <= 44'd0;
         end else begin
 
+            cmd_pop <= 1'b0;
+
             // Keep a free or link write that the reader displaced
             fsm_free <= fsm_free & rd_issue_now;
             fsm_row_write <= fsm_row_write & row_read_now;
@@ -1319,8 +1315,10 @@ module store_engine (
                         state <= bg_walk ? S_BG_READ : S_BG_WIN;
                     end else if (cmd_join) begin
                         // Put a later command of the walking queue behind it
+                        cmd_pop <= 1'b1;
                         hold_push <= 1'b1;
                     end else if (cmd_load || hold_load) begin
+                        cmd_pop <= cmd_load & (c_kind != CMD_FAR);
                         own_hold <= hold_load;
                         walk_resume <= hold_load & walk_parked;
                         if (hold_load)
