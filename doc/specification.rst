@@ -932,7 +932,7 @@ the queue in the cycle of each decision while it is staged. The pipeline
 issues the line's records and its GM in 5 cycles, so the line takes 5
 engine cycles. The coalescer unit testbench measures 1.255 core cycles per
 record on that pattern (16.7 ns, 4.2 output units of 4 ns), against 3.36
-with a decision every two cycles (32f534c and b193746).
+with a decision every two cycles (bfbfe5f and b193746).
 
 Before the tail was cached, a far line took about 53 cycles (four far
 inserts that read the tail or walked the list, the completion and the run

@@ -1829,8 +1829,8 @@ records per pattern on a ring of 1,024 entries (16,352 records on 2,044 queues w
 rings of 64 for the spread pattern, 2,048 on each of the two queues in turn)
 and counts the cycles from the first to the last record taken. The row of
 two queues in turn was measured at 32817b4, the last two rows at
-d9206fd, and the row of far records at 32f534c, where the other rows
-measure the same or up to 0.002 less. Stage S1
+d9206fd, where the other rows measure the same, and the row of far
+records at bfbfe5f, where the other rows measure as on b193746. Stage S1
 adds one cycle of latency to every operation and leaves these figures
 unchanged.
 
@@ -2588,7 +2588,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then forty-six copies of the RTL with a fault planted in
+Verilator and then forty-nine copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -2827,8 +2827,13 @@ place its output elsewhere than ``build/core/unit``.
        reserved for a store-out, flush pacing of 40 cycles, a moved
        index written into the last item of any queue, the cached far tail
        never used, a run joined at the cached tail one line short, a link
-       write of a fast far decision dropped when a reader read displaces
-       it, the parked tail never used, a parked tail newer than the link
+       write of a fast far decision dropped when a chain read of the reader
+       displaces it, the fill and the line match of the record taken with
+       a decision at the cached tail compared with the tail before that
+       decision (``forward_stale_fill``, ``forward_stale_line``), the
+       completing record's slot of a line read from the cached entries
+       taken from the cache (``direct_read_stale_entry``), the parked tail
+       never used, a parked tail newer than the link
        RAM overwritten by the cached one, the element before the tail
        never known (``no_stored_prev_node``), that element left unchanged
        by a refill that takes every element ahead of the tail, set to the
@@ -2847,7 +2852,7 @@ place its output elsewhere than ``build/core/unit``.
        flag of the head set without a fill of its tag
        (``image_flag_without_fill``) and the tag RAM of claimed lines
        written by every place (``claim_tag_every_place``)
-     - 45 of 46 caught (c78640f); ``skip_without_advance`` is not caught
+     - 48 of 49 caught (bfbfe5f); ``skip_without_advance`` is not caught
        and is listed in ``tb/unit/core/plant_misses.txt``, which
        ``tb/unit/core/run.sh`` reads so that only an unlisted miss fails
 
@@ -2870,15 +2875,20 @@ overwritten is never filled. An item of the waiting place's own queue
 that passes a place holding a moved index (the held flag of the wait
 register forced off) is not caught by any case.
 
-The far rows give the figures of 32817b4 (``tb/unit/core/run.sh``), where
-the far lines in order measure the same as before. The two cases after them
-give the figures of ab0acd1, and the figures in parentheses are those of
+The far rows give the figures of bfbfe5f (``tb/unit/core/run.sh``).
+The two cases after them give the figures of ab0acd1, and the figures in parentheses are those of
 earlier designs, with records held from 2 commands. With the element
 before the tail never known, the case of four queues takes 12.61 cycles a
 record. The planted fault of the far tail is caught by the case of three
 queues, whose third queue misses both tails, the cached tail never used by
 the limit of the far lines in order, and the parked tail never used by the
-limit of two queues in turn. The element before the tail never known is
+limit of two queues in turn. A stale fill makes the fourth record of each
+far line in order a fourth record of its node, so no far line leaves before
+the hole fills. A stale line match sends every record after a new node to
+the slow path, which decides it correctly, so only the limit of the far
+lines in order catches it. A stale entry lands the line's third record
+in the completing record's slot, which the entry check catches. The
+element before the tail never known is
 caught by the limit of four queues in turn, and the three stale elements
 by the check of the stored far tail in the case of the node before the
 far tail. Records held at 8 commands fill the FIFO to 13 in the far run
