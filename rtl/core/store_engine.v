@@ -334,8 +334,8 @@ module store_engine (
         else
             reader_room <= ({1'b0, eop_count} + {1'b0, jobs_open} < 4'd3) & (ecc_count < 4'd3);
     end
-    // A job starts only after the link write before it, since a fast far
-    // completion writes the node row that the job reads next
+    // A job that follows link rows starts only after the link write before
+    // it, since a fast far completion writes the node row that it reads first
     reg  fsm_row_write;
     wire rd_start = job_valid & ~rd_busy & reader_room & (job_direct | ~fsm_row_write);
 
@@ -1052,7 +1052,6 @@ module store_engine (
     wire fsm_ready = reader_idle & ~eop_push & (eop_count < 3'd3) & (far_count < 4'd6) &
                      ~flush_wait;
 
-
     // ------------------------------------------------------------------
     // Flush pacing and the teardown job
     // ------------------------------------------------------------------
@@ -1231,7 +1230,6 @@ module store_engine (
             park_prev <= NONE;
             park_prev_row <= 44'd0;
         end else begin
-
             cmd_pop <= 1'b0;
 
             // Keep a free or link write that the reader displaced
@@ -1407,7 +1405,9 @@ module store_engine (
                             fsm_row_wdata <= {ROW_RECORD, k_slot, 30'd0, tail_row[21:12]};
                             tail_row <= {tail_row[43:26], tail_row[25:22] | rec_bit, k_head,
                                          tail_row[11:0]};
-                            tail_entries[10*k_slot +: 10] <= k_head;
+                            for (b = 0; b < 4; b = b + 1)
+                                if (k_slot == b[1:0])
+                                    tail_entries[10*b +: 10] <= k_head;
                             tail_dirty <= 1'b1;
                             three_up <= (ones(tail_row[25:22] | rec_bit) == 3'd3);
                             far_push <= 1'b1;
@@ -1457,7 +1457,9 @@ module store_engine (
                         end else if (tail_beyond) begin
                             // Append a node behind the tail
                             tail_known <= 1'b1;
-                            tail_entries[10*k_slot +: 10] <= k_head;
+                            for (b = 0; b < 4; b = b + 1)
+                                if (k_slot == b[1:0])
+                                    tail_entries[10*b +: 10] <= k_head;
                             fsm_row_write <= 1'b1;
                             fsm_row_addr <= tail_entry;
                             fsm_row_wdata <= set_next(tail_row, {2'b00, k_head});
@@ -1530,7 +1532,9 @@ module store_engine (
                         tail_queue <= k_queue;
                         tail_entry <= k_head;
                         tail_known <= 1'b1;
-                        tail_entries[10*k_slot +: 10] <= k_head;
+                        for (b = 0; b < 4; b = b + 1)
+                            if (k_slot == b[1:0])
+                                tail_entries[10*b +: 10] <= k_head;
                         tail_row <= node_row(k_slot, rec_line, rec_bit, 10'd0, NONE);
                         tail_prev <= {2'b00, tail};
                         tail_prev_row <= set_next(row_q, {2'b00, k_head});
@@ -1695,7 +1699,9 @@ module store_engine (
                             tail_queue <= k_queue;
                             tail_entry <= k_head;
                             tail_known <= 1'b1;
-                            tail_entries[10*k_slot +: 10] <= k_head;
+                            for (b = 0; b < 4; b = b + 1)
+                                if (k_slot == b[1:0])
+                                    tail_entries[10*b +: 10] <= k_head;
                             tail_row <= node_row(k_slot, rec_line, rec_bit, 10'd0, NONE);
                             tail_prev <= prev;
                             tail_prev_row <= set_next(prev_row, {2'b00, k_head});
