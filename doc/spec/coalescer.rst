@@ -969,8 +969,10 @@ the link rows.
 In the cycle of a decision at the cached tail the engine also takes the
 staged command if it is a far insert of the same queue, no command waits
 in the hold, the teardown job does not want a step and the decision leaves
-no job that follows link rows. The compares of that command are forwarded
-from the decision. Every such decision leaves the tail at the decided
+no job that follows link rows, and a completion only while no job waits
+for the reader. That take enables the staging register, so it is made
+from registers alone. The compares of that command are forwarded from the
+decision. Every such decision leaves the tail at the decided
 record's line, as the node with the record's slot added, a new node with
 that slot alone, or a run that ends on the line, so the distance of the
 tail, the line match, the taken slot and the fill of the next record are

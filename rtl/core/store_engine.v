@@ -869,15 +869,20 @@ module store_engine (
     wire job_free = ~job_valid | rd_start;
 
     // A link write of a fast decision may follow one that lands in this
-    // cycle, since only a chain read of the reader displaces it
-    wire fast_room = (~fsm_row_write | ~row_read_now) & (far_count < 4'd6);
+    // cycle, since only a chain read of the reader displaces it. While a
+    // write waits, no job that reads link rows can start, so the chain read
+    // is known from the reader's registers.
+    wire chain_walk = rd_busy & ~rd_wait & (rd_left != 3'd0);
+    wire fast_room = (~fsm_row_write | ~chain_walk) & (far_count < 4'd6);
 
     // Take the next far record of the same queue in the cycle of a fast
     // decision that leaves no link row for the reader to follow, so that
-    // far records at the cached tail are decided one a cycle
+    // far records at the cached tail are decided one a cycle. The take
+    // enables the staging register, so it is made from registers alone and
+    // leaves a completion that meets a waiting job to the idle state.
     wire staged_chain = cmd_staged & ~cmd_pop & ~sel_hold & hold_empty & ~own_hold & ~bg_want &
                         (cmd_head[2:0] == CMD_FAR) & (cmd_head[13:3] == k_queue);
-    wire fast_stays = fast_add | (fast_complete & tail_known & job_free) | fast_beyond;
+    wire fast_stays = fast_add | (fast_complete & tail_known & ~job_valid) | fast_beyond;
     assign fast_take = (state == S_FAST) & tail_hit & fast_room & fast_stays & staged_chain;
 
     // Forward the decision to the compares of the record taken with it. Every
