@@ -1627,6 +1627,30 @@ module tb_coalescer;
         expect_equal("store entries left", store_used, 0);
         expect_equal("rejected records", rejected, 0);
 
+        // Far lines of three slots beside a queue whose lines complete by
+        // gathers, so that the link writes of decisions at the cached tail
+        // meet the chain reads of the reader
+        $display("tb_coalescer: far lines of three slots beside gathers of another queue");
+        clear_counts;
+        enable_queue(2046, 10);
+        enable_queue(2047, 10);
+        for (n = 0; n < 3; n = n + 1) add(2047, n, 0, 1);
+        for (g = 8; g < 108; g = g + 1)
+            for (n = 0; n < 4; n = n + 1) begin
+                if (n < 3) add(2046, 4 * g + n, 0, 1);
+                add(2047, n < 3 ? 4 * (g - 7) + n : 4 * (g - 7) - 1, 0, 1);
+            end
+        add(2047, 4 * 101 - 1, 0, 1);
+        run_list; settle(100);
+        for (g = 8; g < 108; g = g + 1) add(2046, 4 * g + 3, 0, 1);
+        for (n = 0; n < 32; n = n + 1) add(2046, n, 0, 1);
+        run_list; settle(200);
+        check_landed("far lines beside gathers", 2046, 2047);
+        expect_equal("written index of the far queue", written[2046], 432);
+        expect_equal("written index of the gathering queue", written[2047], 404);
+        expect_equal("store entries left", store_used, 0);
+        expect_equal("rejected records", rejected, 0);
+
         // Far records of two queues in turn, which the cached and the
         // parked tail decide
         $display("tb_coalescer: far records of two queues in turn, three slots of lines 8 to 87");
