@@ -2640,6 +2640,13 @@ place its output elsewhere than ``build/core/unit``.
        with a decision every two cycles, 13.58 before the tail was
        cached), 192 far lines out before the hole fills, written index 808
        and the store empty at the end
+   * - ``tb_coalescer``, far lines beside gathers
+     - three slots of far lines 8 to 107 of one ring of 1,024, each record
+       beside one of another queue whose every line's last record comes
+       three places late, so that its gathers read chains while far
+       records are decided at the cached tail, then the fourth slots and
+       lines 0 to 7
+     - pass, written index 432 and 404 and the store empty at the end
    * - ``tb_coalescer``, far records of two queues in turn
      - three slots of far lines 8 to 87 on two rings of 1,024, one record
        of each queue in turn, so that the cached and the parked tail
@@ -2889,8 +2896,11 @@ far line in order a fourth record of its node, so no far line leaves before
 the hole fills. A stale line match sends every record after a new node to
 the slow path, which decides it correctly, so only the limit of the far
 lines in order catches it. A stale entry lands the line's third record
-in the completing record's slot, which the entry check catches. The
-element before the tail never known is
+in the completing record's slot, which the entry check catches. A
+dropped link write is caught only by the case of far lines beside
+gathers, as a far list without an end and wrong entries, because the
+reader of a far line completed at the cached tail no longer reads link
+rows. The element before the tail never known is
 caught by the limit of four queues in turn, and the three stale elements
 by the check of the stored far tail in the case of the node before the
 far tail. Records held at 8 commands fill the FIFO to 13 in the far run
