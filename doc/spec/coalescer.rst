@@ -2125,6 +2125,12 @@ synthesized with and without them.
      - 77.42 MHz
      - not run
      - not run
+   * - the same with far records decided one a cycle at the cached tail
+       (154bcd6)
+     - 70.63 MHz
+     - not run
+     - not run
+     - not run
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -2183,6 +2189,24 @@ at 866dadd (90.24 and 83.87 at c6cb998), both limited from the same-queue
 flag of the older operation into the skip registers of the operation
 behind, so the unit is below the design before d9206fd on all three
 seeds.
+
+With far records decided one a cycle at the cached tail (154bcd6) the
+unit misses 75 MHz on seed 1 at speed 8 (70.63 MHz). The slowest path
+runs from the output queue's RAM of claimed-line tags, read without an
+output register (4.26 ns), through the fill tag select into the move
+decision of the output queue (14.16 ns, 8.28 ns of it routing), with
+that EBR placed at row 70 and its logic at rows 24 to 26. It has no cell
+of the store engine, and a run of b46e7b2, whose engine differs only in
+the decision that takes the next record, had the same path at 76.27 MHz
+(13.11 ns). Synthesis gives 23,187 LUT4, 432 CCU2C, 1,008 LUT RAM, 19,357
+flip-flops and 117 EBR, and nextpnr 30,441 logic cells. The store engine
+alone reached 93.27 MHz on seed 1 at 5f2431d, where yosys had mapped the
+slot index of the cached entries to a multiplier (``MULT18X18D``) on the
+slowest path, and 92.11 MHz at b46e7b2 with the slot decoded, from the
+reader registers through the take with a fast decision into the enable of
+the staging register (10.86 ns). At 154bcd6 that take is made from
+registers alone. Neither the engine alone at 154bcd6 nor other seeds of
+the unit were run.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
