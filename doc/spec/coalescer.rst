@@ -2196,11 +2196,11 @@ runs from the output queue's RAM of claimed-line tags, read without an
 output register (4.26 ns), through the fill tag select into the move
 decision of the output queue (14.16 ns, 8.28 ns of it routing), with
 that EBR placed at row 70 and its logic at rows 24 to 26. It has no cell
-of the store engine, and a run of b46e7b2, whose engine differs only in
-the decision that takes the next record, had the same path at 76.27 MHz
-(13.11 ns). Synthesis gives 23,187 LUT4, 432 CCU2C, 1,008 LUT RAM, 19,357
+of the store engine, and a run of bfbfe5f, whose engine differs in the
+slot decode of the cached entries and in the take with a fast decision,
+had the same path at 76.27 MHz (13.11 ns). Synthesis gives 23,187 LUT4, 432 CCU2C, 1,008 LUT RAM, 19,357
 flip-flops and 117 EBR, and nextpnr 30,441 logic cells. The store engine
-alone reached 93.27 MHz on seed 1 at 5f2431d, where yosys had mapped the
+alone reached 93.27 MHz on seed 1 at bfbfe5f, where yosys had mapped the
 slot index of the cached entries to a multiplier (``MULT18X18D``) on the
 slowest path, and 92.11 MHz at b46e7b2 with the slot decoded, from the
 reader registers through the take with a fast decision into the enable of
