@@ -2878,7 +2878,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        the rate of the issue slots of 4 records and a GM a line, and the
        unit testbench holds it to 1.26. Far records of two queues in turn
        still swap the cached and parked tails at every record and take
-       2.99 cycles a record.
+       2.99 cycles a record. Out of context the unit reaches 70.63 MHz on
+       seed 1 at 154bcd6, against 84.39 at 866dadd, limited in the output
+       queue's tag path and not in the engine (Line coalescer, Resources
+       and timing).
      - Unit: far lines in order behind a hole, and the planted faults
        ``forward_stale_fill``, ``forward_stale_line`` and
        ``direct_read_stale_entry``. Top level: ``rate_far_in_order_short``,
