@@ -932,7 +932,33 @@ the queue in the cycle of each decision while it is staged. The pipeline
 issues the line's records and its GM in 5 cycles, so the line takes 5
 engine cycles. The coalescer unit testbench measures 1.255 core cycles per
 record on that pattern (16.7 ns, 4.2 output units of 4 ns), against 3.36
-with a decision every two cycles (bfbfe5f and b193746).
+with a decision every two cycles (``tb/unit/core/run.sh`` at 7f9ccab and
+b193746). The top-level cases of far lines change as follows (``make -C
+tb verilator`` at b193746, ``make -C tb ci`` at 154bcd6, whose RTL is
+that of 7f9ccab).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Decision every two cycles (b193746)
+     - Decision every cycle (154bcd6)
+   * - ``rate_far_in_order_short``, input rate (a listed miss)
+     - 8.2 M records/s
+     - 9.39 M records/s
+   * - ``hole_behind_queue``, worst line latency
+     - 1,677.2 ns
+     - 997.1 ns
+   * - ``hole_behind_two_queues``, worst line latency
+     - 1,749.1 ns
+     - 1,609.1 ns
+   * - ``store_full_in_order``, worst line latency
+     - 1,330.5 ns
+     - 1,330.5 ns
+
+The input rate of far records in order stays low because the grant rule
+charges each undecided far record 44 units, which no longer matches the
+engine (review rows 159 and 160).
 
 Before the tail was cached, a far line took about 53 cycles (four far
 inserts that read the tail or walked the list, the completion and the run
@@ -1035,9 +1061,9 @@ so the records already granted when the first far record arrives are not
 covered. In ``hole_behind_queue`` the first far
 lines (8 to 14) complete behind the 8 frames granted before the far path
 started. At 1.26 cycles per record those 32 records take about 40 cycles
-(0.5 us) in the engine, against 108 cycles at 3.36, and the case passes
-with a worst line latency of 1,653.0 ns, against 5,237.1 ns before the
-cache. With the parked tail,
+(0.5 us) in the engine, against 108 cycles at 3.36, and the case passed
+with a worst line latency of 1,653.0 ns (57be642), against 5,237.1 ns
+before the cache, and passes with 997.1 ns at 154bcd6. With the parked tail,
 two queues that fill their far lines in turn (``hole_behind_two_queues``)
 pass at 1,893.0 ns (c38e23d). These figures are from ``make -C tb
 verilator``.
