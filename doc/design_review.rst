@@ -2874,7 +2874,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        link port to the decisions' writes and needs no wait for one. The
        same-queue hold takes the far inserts pushed after the newest
        other command off the count (Line coalescer, Operations and issue
-       and Store engine). The case takes 1.255 cycles a record at bfbfe5f,
+       and Store engine). The case takes 1.255 cycles a record at 7f9ccab,
        the rate of the issue slots of 4 records and a GM a line, and the
        unit testbench holds it to 1.26. Far records of two queues in turn
        still swap the cached and parked tails at every record and take

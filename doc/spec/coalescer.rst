@@ -1832,7 +1832,7 @@ rings of 64 for the spread pattern, 2,048 on each of the two queues in turn)
 and counts the cycles from the first to the last record taken. The row of
 two queues in turn was measured at 32817b4, the last two rows at
 d9206fd, where the other rows measure the same, and the row of far
-records at bfbfe5f, where the other rows measure as on b193746. Stage S1
+records at 7f9ccab, where the other rows measure as on b193746. Stage S1
 adds one cycle of latency to every operation and leaves these figures
 unchanged.
 
@@ -2885,7 +2885,7 @@ place its output elsewhere than ``build/core/unit``.
        flag of the head set without a fill of its tag
        (``image_flag_without_fill``) and the tag RAM of claimed lines
        written by every place (``claim_tag_every_place``)
-     - 48 of 49 caught (bfbfe5f); ``skip_without_advance`` is not caught
+     - 48 of 49 caught (7f9ccab); ``skip_without_advance`` is not caught
        and is listed in ``tb/unit/core/plant_misses.txt``, which
        ``tb/unit/core/run.sh`` reads so that only an unlisted miss fails
 
@@ -2908,16 +2908,15 @@ overwritten is never filled. An item of the waiting place's own queue
 that passes a place holding a moved index (the held flag of the wait
 register forced off) is not caught by any case.
 
-The far rows give the figures of bfbfe5f (``tb/unit/core/run.sh``).
+The far rows give the figures of 7f9ccab (``tb/unit/core/run.sh``).
 The two cases after them give the figures of ab0acd1, and the figures in parentheses are those of
 earlier designs, with records held from 2 commands. With the element
 before the tail never known, the case of four queues takes 12.61 cycles a
 record. The planted fault of the far tail is caught by the case of three
 queues, whose third queue misses both tails, the cached tail never used by
 the limit of the far lines in order, and the parked tail never used by the
-limit of two queues in turn. A stale fill makes the fourth record of each
-far line in order a fourth record of its node, so no far line leaves before
-the hole fills. A stale line match sends every record after a new node to
+limit of two queues in turn. A stale fill is caught by wrong entries in the
+far lines in order and by the count of far lines out before the hole fills. A stale line match sends every record after a new node to
 the slow path, which decides it correctly, so only the limit of the far
 lines in order catches it. A stale entry lands the line's third record
 in the completing record's slot, which the entry check catches. A
