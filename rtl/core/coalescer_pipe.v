@@ -194,11 +194,29 @@ module coalescer_pipe (
         gap_of = (distance[13:9] != 5'd0) ? 9'h1FF : distance[8:0];
     endfunction
 
-    // Passed flags of the window that such an advance leaves
+    // Passed flags of the window that such an advance leaves, with the
+    // written lines of a WF behind it
     function [6:0] passing_after;
         input [6:0] passing;
+        input [6:0] merged;
         input       teardown;
-        passing_after = passing >> skip_of(passing, teardown);
+        passing_after = (passing | merged) >> skip_of(passing, teardown);
+    endfunction
+
+    // Window lines moved down by the lines that a queue advanced
+    function [104:0] window_down;
+        input [104:0] window;
+        input [2:0]   lines;
+        case (lines)
+            3'd0: window_down = window;
+            3'd1: window_down = window >> 15;
+            3'd2: window_down = window >> 30;
+            3'd3: window_down = window >> 45;
+            3'd4: window_down = window >> 60;
+            3'd5: window_down = window >> 75;
+            3'd6: window_down = window >> 90;
+            default: window_down = 105'd0;
+        endcase
     endfunction
 
     // ------------------------------------------------------------------
@@ -640,10 +658,9 @@ module coalescer_pipe (
     // so no node is shifted out.
     wire [2:0]   wf_shift_kept = 3'd0 - s3_gap[2:0];
     wire [2:0]   wf_shift_moved = skip_behind[2:0] - s3_gap[2:0];
-    wire [104:0] wf_window_kept = s3[547 +: 105] >> (7'd15 * {4'd0, wf_shift_kept});
-    wire [104:0] wf_window_moved = s3[547 +: 105] >> (7'd15 * {4'd0, wf_shift_moved});
-    wire [6:0]  s3_merge_written = s3_wf_merge ? written_of(wf_window_kept) : 7'd0;
-    wire [6:0]  s3_merge_written_moved = s3_wf_merge ? written_of(wf_window_moved) : 7'd0;
+    wire [104:0] wf_window_kept = window_down(s3[547 +: 105], wf_shift_kept);
+    wire [104:0] wf_window_moved = window_down(s3[547 +: 105], wf_shift_moved);
+    wire [6:0]  s3_merge_written = s3_wf_merge ? written_of(s3[547 +: 105]) >> wf_shift_kept : 7'd0;
     wire [3:0]  s3_skip_base = skip_of(written_of(s3_base_ctx[C_WIN +: 105]) |
                                        leaving_of(s3_base_ctx[C_WIN +: 105]) | s3_merge_written,
                                        s3_base_ctx[C_TD]);
@@ -1355,8 +1372,7 @@ module coalescer_pipe (
     // Work out the skip count of the operation behind from this result, with
     // the advance taken apart so that the completion only picks one of two
     wire [3:0]  skip_kept = skip_of(passing_next | s3_merge_written, td);
-    wire [3:0]  skip_moved = skip_of(passing_after(passing_bits, in_td) | s3_merge_written_moved,
-                                     in_td);
+    wire [3:0]  skip_moved = skip_of(passing_after(passing_bits, s3_merge_written, in_td), in_td);
     // Register both counts and let a copy of the registered completion pick
     // one, since the completion is too late to select them here
     (* keep *)
