@@ -631,9 +631,11 @@ entries that it waits for, taken at its push and again at its rewind.
 When more refills are open than the table holds, every deferred record
 waits until none is. A refill that starts after the deferral does not
 hold the record, because every advance of a queue whose far list head is
-just beyond the window starts one. The record meets such a refill in S4
-like a new record, and is deferred again only where that refill may
-change it. The check is
+just beyond the window starts one, and so does a WF that lands while its
+queue has advanced. A WF that starts the next refill ends its own table
+entry and takes a new one in the same cycle. The record meets such a
+refill in S4 like a new record, and is deferred again only where that
+refill may change it. The check is
 registered and is made for the record that heads the buffer in the next
 cycle, so the buffer re-issues one record every other cycle without a gap
 for the check. A re-issued record keeps its slot until it has passed S4
@@ -743,9 +745,12 @@ line and advances the queue in S4, in the same cycle:
    become 0.
 4. Set ``wslot`` to 0, clear ``poisoned``, and give the next operation of
    the queue the empty line of the new open line.
-5. Lower ``gap`` by n, holding it at 0. If ``far`` is set and ``gap`` is
-   now 7 or less, set ``refill`` and send a refill command in place of the
-   gather (the refill carries the gather).
+5. Lower ``gap`` by n, holding it at 0. If ``far`` is set, no refill is
+   outstanding and ``gap`` is now 7 or less, set ``refill`` and send a
+   refill command in place of the gather. The refill carries the gather,
+   and the engine returns the gather's GM ahead of the WF. An advance
+   while a refill is outstanding keeps ``refill`` set and sends the
+   gather alone.
 
 A leaving line that an advance passes is already complete, and its image
 comes with the GM of its store-out, which fills the place that the line's
@@ -769,18 +774,35 @@ well ahead of the open line costs no refill until the open line nears it.
 While ``refill`` is set, ``gap`` is at most 7, and the refill changes only
 the lines from ``gap`` on. It installs nodes and runs there, and it moves
 the open line (a jump, or the records of a node) only when ``gap`` is 0.
-S4 therefore defers only these records of the queue: far and stale
-records, records of window lines ``gap`` or more, records of the open line
-when ``gap`` is 0, and a record that would complete the open line, because
-the WF is worked out against that line. Every other record is merged or
-stored as usual. The window lines below ``gap`` are exact in the context,
-and the WF adds its window lines to them with an OR, since it leaves
-those below ``gap`` empty. A record that fills the last empty slot while
-the gather rides with the refill claims the line, and the WF fills its
-place, as the GM of a gather does.
+The window lines below ``gap`` are exact in the context, so the queue goes
+on below the gap while the refill is out. S4 defers only these records of
+the queue: far and stale records, records of window lines ``gap`` or
+more, records of the open line when ``gap`` is 0, and a record that
+completes the open line when its advance would reach the gap (n at least
+``gap``). Every other record is merged or stored as usual. A record or GM
+that completes the open line with n below ``gap`` advances the queue as
+above, and ``gap`` falls by n, so the new open line and the lines that the
+advance passes are all exact. A GM whose advance would reach the gap
+merges its slots and leaves the line complete but not advanced, and the
+WF completes it. A record that fills the last empty slot while the gather
+is out claims the line, and the GM of the gather fills its place.
 
-Records of the queue are never held for an advance without a refill. An
-advance without a refill takes the one S4 cycle. The skip count arrives
+The WF carries the open line that its refill was worked out for. When the
+queue has advanced by s lines since (s is below the refill's gap, so at
+most 6), S4 moves the WF's window lines and gap down by s lines, adds the
+window lines to the context with an OR, since the WF leaves every line
+below its gap empty, and sets ``gap``. S3 works out s both without and
+with an advance of the operation one ahead, and registers the moved
+window, gap and written flags of each, as it does for the skip count, so
+the S4 loop only picks one. A WF that leaves ``gap`` at 7 or less while
+``far`` is set starts the next refill, for the open line of that moment,
+which brings in every far line that the moved window reaches. Refills
+therefore follow one another while the queue advances under them. The
+lines that came into the window during the advances lie at ``gap`` or
+above, so their records wait for that refill.
+
+Records of the queue are never held for an advance below the gap. An
+advance takes the one S4 cycle. The skip count arrives
 registered (see Pipeline), the new open line, the lowered gap and the
 shifted window are worked out from the incoming context in parallel with
 the operation, and the operation only selects them, so the S4 loop holds
@@ -1002,9 +1024,10 @@ row just written.
        otherwise 4 per node passed + 12, or + 26 for a completed line,
        and up to 12 more for each turn given to other queues
    * - refill
-     - pop nodes within the new window, jump a run that starts at the open
-       line, read the open line's records if it came from the far list
-     - WF with the far gap
+     - read the carried gather, pop nodes within the new window, jump a
+       run that starts at the open line, read the open line's records if
+       it came from the far list
+     - GM of the carried gather, then WF with the far gap
      - 62 at most
    * - teardown
      - queue the command for the teardown job, which sends one stored
@@ -1109,10 +1132,17 @@ finds the line as a run. A store-out GM whose leaving line an advance has
 passed finds its line behind the open line, and S4 sends its image in the
 same way and leaves the context unchanged.
 
-A WF op installs the nodes it popped into the window, merges any records
-of the open line that it carries, sets ``gap`` and clears ``refill``. If it jumped a run, it sets the new open line, merges the
+A WF op installs the nodes it popped into the window, moved down by the
+lines that the queue advanced since its refill (see Line advance), merges
+any records of the open line that it carries, sets ``gap``, and clears
+``refill`` or starts the next refill. It carries records only for an open
+line that came from the far list (``gap`` 0), and then the queue cannot
+have advanced. If it jumped a run, it sets the new open line, merges the
 records it carries into an empty line, sets ``wslot`` to 0, and sends an
 output item of kind 1, because the written index moved without an image.
+A refill that carries the gather of a window line sends that gather's GM
+first, as a gather command would, so the line can complete before the
+WF arrives.
 
 Far walk
 ^^^^^^^^
@@ -1852,6 +1882,18 @@ the head of the stream. The unit testbench holds that
 pattern to 1.12 cycles a record, and with the queue rule holding every
 record it takes 1.143 (d9206fd).
 
+Far lines of three records completed in ring order are paced by the store
+engine, not by issue slots. Each line's three stored records keep the
+reader for 5 cycles (its gather or store-out), each far line costs a node
+read of 4 cycles in a refill, and each refill adds its command, the far
+head read and the read of the node past the window, about 12 cycles. The
+reader and the refill walk never overlap, so 24 lines of which 17 are far
+lines, brought in by 6 refills, take about 24 x 5 + 17 x 4 + 6 x 12 = 260
+engine cycles (3.5 us) whatever the pipeline does. In
+``far_three_after_quiet`` the engine ran 271 cycles from the first refill
+command to the last WF (traced on the design of 2289f45, ``make -C tb
+verilator``).
+
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -2522,7 +2564,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then forty-six copies of the RTL with a fault planted in
+Verilator and then forty-nine copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -2674,6 +2716,15 @@ place its output elsewhere than ``build/core/unit``.
        and starts the next refill, which record 37 meets while record 8 is
        re-issued behind it.
      - pass, 1 rewind, written index 64, no record rejected
+   * - ``tb_coalescer``, far lines of three in ring order
+     - on a ring of 1,024, slots 1 to 3 of line 0 and 0 to 2 of lines 1 to
+       24, so that lines 8 to 24 are far nodes of three records, then
+       index 0 and every slot-3 record in ring order. In every case, each
+       WF that lands on a later open line than its refill's has its window
+       lines and gap moved down by exactly the lines advanced since, and
+       at most 6.
+     - pass, 1 advance under a refill and 1 WF on a later open line
+       (9dbff7f), written index 100, no record rejected
    * - ``tb_coalescer``, operation right behind an advance
      - on 40 queues, line 4 leaves from the store, line 3 fills to leaving
        and the last record of line 2 follows after 0 to 39 idle cycles, so
@@ -2777,8 +2828,11 @@ place its output elsewhere than ``build/core/unit``.
        again let through (``reissue_without_rewind``), the claim, tag and
        pass faults of the claimed open line (review row 157), the image
        flag of the head set without a fill of its tag
-       (``image_flag_without_fill``) and the tag RAM of claimed lines
-       written by every place (``claim_tag_every_place``)
+       (``image_flag_without_fill``), the tag RAM of claimed lines
+       written by every place (``claim_tag_every_place``), the window
+       lines and the gap of a WF not moved by the lines advanced since its
+       refill (``wf_window_unshifted``, ``wf_gap_unshifted``), and no
+       advance while a refill is out (``no_advance_under_refill``)
      - 45 of 46 caught (c78640f); ``skip_without_advance`` is not caught
        and is listed in ``tb/unit/core/plant_misses.txt``, which
        ``tb/unit/core/run.sh`` reads so that only an unlisted miss fails
