@@ -2878,7 +2878,13 @@ they pass at present or not, and a failing case stays listed as a miss.
        overlap, so those 24 lines need about 260 engine cycles (3.5 us)
        however the pipeline orders them (Line coalescer, Cycle table), and
        only a charge that bounds such lines at the grant can keep them
-       within 2 us.
+       within 2 us. Where the gathered line still cannot advance before
+       the WF, the GM ahead of it costs the engine about two cycles, and
+       ``drain_full_store`` leaves 24 ns later than at a6264a2. The
+       coalescer out of context falls to 66.60, 75.41 and 70.46 MHz on
+       seeds 1 to 3 (9dbff7f), each limited on the unchanged path from the
+       output queue's RAM of claimed-line tags (Line coalescer, Resources
+       and timing).
      - Top level: ``coal_cex_deferral_full_back_to_back``,
        ``drain_full_store``, ``hole_behind_queue``,
        ``store_full_in_order``, ``far_walk_refill``,

@@ -2099,6 +2099,23 @@ synthesized with and without them.
      - 77.42 MHz
      - not run
      - not run
+   * - the same with refills that overlap the advances (9dbff7f)
+     - 66.60 MHz
+     - 75.41 MHz
+     - not run
+     - not run
+
+At 9dbff7f the slowest path of seeds 1, 2 and 3 (66.60, 75.41 and 70.46
+MHz) runs from the output queue's RAM of claimed-line tags, read without
+an output register, through the fill tag select into its move decision
+(15.01 ns on seed 1, 9.13 ns of it routing, with the RAM 52 rows from its
+first LUT). That path is unchanged since 866dadd, where seed 1 reaches
+84.39 MHz on the same tools (rerun from b193746). The refill overlap adds
+674 LUT4 and 229 flip-flops (23,369 and 19,417 against 22,695 and
+19,188 at b193746), mostly the two moved copies of the WF window in S3,
+and the placement of that RAM moves with it. Its compare of the skip count
+with the gap sits in front of the completion of S4, and no path through it
+is the slowest on any of the three seeds.
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
