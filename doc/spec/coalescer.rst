@@ -807,7 +807,9 @@ registered (see Pipeline), the new open line, the lowered gap and the
 shifted window are worked out from the incoming context in parallel with
 the operation, and the operation only selects them, so the S4 loop holds
 the adder of the open line and the subtraction of the gap side by side,
-and a few selects. A refill takes at most 69 cycles after the commands
+and a few selects. While a refill is out, a 3-bit compare of the
+registered skip count with the incoming gap decides whether the
+completion may advance. A refill takes at most 69 cycles after the commands
 ahead of it, as derived under Store engine, and the records that it may
 change are deferred meanwhile.
 
