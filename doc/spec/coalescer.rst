@@ -2852,7 +2852,7 @@ place its output elsewhere than ``build/core/unit``.
        lines and the gap of a WF not moved by the lines advanced since its
        refill (``wf_window_unshifted``, ``wf_gap_unshifted``), and no
        advance while a refill is out (``no_advance_under_refill``)
-     - 45 of 46 caught (c78640f); ``skip_without_advance`` is not caught
+     - 48 of 49 caught (9dbff7f); ``skip_without_advance`` is not caught
        and is listed in ``tb/unit/core/plant_misses.txt``, which
        ``tb/unit/core/run.sh`` reads so that only an unlisted miss fails
 
