@@ -79,7 +79,7 @@ module loop_monitor;
   reg [12:0] later_history [0:1];
   reg [11:0] filled_history [0:1];
   reg  [1:0] flush_history;
-  reg  [1:0] far_history;
+  reg  [1:0] far_history [0:1];
   reg  [5:0] queued_history [0:1];
   reg        link_seen = 1'b0;
 
@@ -117,7 +117,8 @@ module loop_monitor;
     later_history[0]  = `TB_CREDIT_UNIT.later_arrived;
     filled_history[0] = `TB_CREDIT_UNIT.filled_arrived;
     flush_history[0]  = `TB_CREDIT_UNIT.flush_out;
-    far_history[0]    = `TB_CREDIT_UNIT.far_arrived;
+    // Far field: 0 off, 1 slow level, 2 fast level
+    far_history[0]    = !`TB_CREDIT_UNIT.far_arrived ? 2'd0 : `TB_CREDIT_UNIT.slow_arrived ? 2'd1 : 2'd2;
     queued_history[0] = `TB_CREDIT_UNIT.queued_arrived;
 
     // Follow the frame through the FIFO crossing and the coalescer

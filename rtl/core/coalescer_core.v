@@ -34,6 +34,7 @@ module coalescer_core (
     output reg          frame_done,
     output reg          frame_done_general,
     output reg          far_busy,
+    output reg          far_slow,
     output reg  [5:0]   far_queued,
     output reg          flush_done,
 
@@ -147,6 +148,7 @@ module coalescer_core (
     wire [5:0]   far_waiting;
     wire         image_staged;
     wire         engine_settle;
+    wire         engine_slow;
     wire [9:0]   far_three;
     wire [5:0]   far_full;
     wire         placed;
@@ -220,7 +222,7 @@ module coalescer_core (
         .store_write(store_write), .store_addr(store_addr), .store_data(store_data),
         .ecc_push(evt_push[2]), .ecc_bits(evt_bits[215:144]), .ecc_count(evt_counts[11:8]),
         .far_push(evt_push[3]), .far_bits(evt_bits[287:216]), .far_count(evt_counts[15:12]),
-        .settle(engine_settle), .far_three(far_three), .far_full(far_full),
+        .settle(engine_settle), .far_three(far_three), .far_full(far_full), .far_slow(engine_slow),
         .pace_want(pace_want), .pace_take(pace_take), .pace_open(pace_open)
     );
 
@@ -300,6 +302,8 @@ module coalescer_core (
     reg  [7:0]  far_quiet;
     reg  [2:0]  held_frames;
     reg         held_lapsed;
+    reg  [7:0]  slow_quiet;
+    reg         slow_first;
 
     wire [8:0]  held_sum  = {1'b0, held_near} + {2'd0, held_far} + {2'd0, full_lines};
     wire [12:0] three_sum = {1'b0, three_near} + {2'd0, three_far};
@@ -345,6 +349,14 @@ module coalescer_core (
     // a hole that is never filled does not hold the charge there.
     wire        frame_taken = rec_valid && rec_ready && rec_frame_last;
 
+    // Charge the far path at its slow level for 255 cycles after any engine
+    // work other than a far record decided at the cached or parked tail. Keep
+    // the slow level while the three-record hold alone keeps the path busy and
+    // while more than one far node holds three records, because a record
+    // that completes such a node away from the tail walks the list or brings
+    // a refill, and credits granted at the fast level stay with the ASIC.
+    wire        slow_timed = engine_slow || slow_quiet != 8'hFF;
+
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             held_near          <= 8'd0;
@@ -367,9 +379,12 @@ module coalescer_core (
             far_quiet          <= 8'hFF;
             held_frames        <= 3'd0;
             held_lapsed        <= 1'b0;
+            slow_quiet         <= 8'hFF;
             far_first          <= 1'b0;
+            slow_first         <= 1'b1;
             queued_first       <= 6'd0;
             far_busy           <= 1'b0;
+            far_slow           <= 1'b1;
             far_queued         <= 6'd0;
         end else begin
             // Add the near and far terms
@@ -388,6 +403,8 @@ module coalescer_core (
             // Time the far path out
             far_quiet    <= far_seen ? 8'd0 : far_quiet + {7'd0, far_quiet != 8'hFF};
             far_first    <= far_timed || (far_three != 10'd0 && !held_lapsed);
+            slow_quiet   <= engine_slow ? 8'd0 : slow_quiet + {7'd0, slow_quiet != 8'hFF};
+            slow_first   <= slow_timed || !far_timed || far_three[9:1] != 9'd0;
             if (far_timed) begin
                 held_frames <= 3'd0;
                 held_lapsed <= 1'b0;
@@ -406,6 +423,7 @@ module coalescer_core (
             frame_done         <= placed;
             frame_done_general <= placed_general;
             far_busy           <= far_first;
+            far_slow           <= slow_first;
             far_queued         <= queued_first;
         end
     end

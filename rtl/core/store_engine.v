@@ -34,6 +34,7 @@ module store_engine (
     input  wire         settle,
     output reg  [9:0]   far_three,
     output reg  [5:0]   far_full,
+    output reg          far_slow,
 
     input  wire         pace_want,
     input  wire         pace_take,
@@ -1041,6 +1042,16 @@ module store_engine (
     assign bg_want = bg_active & (bg_last | (pace_free & ~pace_open & ~pace_want_q));
     wire   bg_go = (state == S_IDLE) & bg_want & ~cmd_pop & reader_idle;
     assign bg_start = bg_go & ~bg_last;
+
+    // Mark every cycle of engine work other than a far record decided at the
+    // cached or parked tail: the slow path, walks, refills, teardowns,
+    // purges and the gathers and store-outs handed to the reader
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            far_slow <= 1'b0;
+        else
+            far_slow <= (state != S_IDLE && state != S_FAST) || (job_valid && !job_node);
+    end
 
     integer b;
     always @(posedge clk or posedge rst) begin

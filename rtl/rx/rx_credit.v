@@ -2,6 +2,8 @@
 module rx_credit #(
     parameter UNITS_AHEAD_LIMIT = 440,
     parameter FAR_RECORD_UNITS  = 44,
+    parameter FAST_RECORD_UNITS = 15,
+    parameter FAST_RESERVE_UNITS = 32,
     parameter FLUSH_UNITS       = 17
 ) (
     input  wire        clk,
@@ -20,6 +22,7 @@ module rx_credit #(
     input  wire [11:0] filled_slots,
     input  wire [12:0] later_split,
     input  wire        far_busy,
+    input  wire        far_slow,
     input  wire [5:0]  far_queued,
     input  wire [4:0]  frame_limit,
     input  wire [4:0]  early_limit,
@@ -53,6 +56,7 @@ module rx_credit #(
     /* verilator lint_on UNUSEDSIGNAL */
     reg [10:0] store_arrived;
     reg        far_arrived;
+    reg        slow_arrived;
     reg [5:0]  queued_arrived;
     reg        done_arrived;
     reg        done_general_arrived;
@@ -67,6 +71,7 @@ module rx_credit #(
             later_arrived        <= 13'h1FFF;
             store_arrived        <= 11'h7FF;
             far_arrived          <= 1'b1;
+            slow_arrived         <= 1'b1;
             queued_arrived       <= 6'h3F;
             done_arrived         <= 1'b0;
             done_general_arrived <= 1'b0;
@@ -79,6 +84,7 @@ module rx_credit #(
             later_arrived        <= later_split;
             store_arrived        <= store_used;
             far_arrived          <= far_busy;
+            slow_arrived         <= far_slow;
             queued_arrived       <= far_queued;
             done_arrived         <= frame_done;
             done_general_arrived <= frame_done_general;
@@ -153,11 +159,14 @@ module rx_credit #(
         end
     endfunction
 
-    // Engine time of the far records waiting, in output units
+    // Engine time of the far records waiting, in output units, at the slow
+    // level or at the level of decisions at the cached and parked tails
     localparam [13:0] FAR_UNITS = FAR_RECORD_UNITS;
     localparam [13:0] FAR_FRAME = 4 * FAR_RECORD_UNITS;
+    localparam [13:0] FAST_UNITS = FAST_RECORD_UNITS;
+    localparam [13:0] FAST_RESERVE = FAST_RESERVE_UNITS;
 
-    function automatic [12:0] far_units(input [5:0] records);
+    function automatic [12:0] far_units(input [5:0] records, input slow);
         reg [13:0] units;
         integer    r;
         begin
@@ -165,7 +174,7 @@ module rx_credit #(
             far_units = 13'd0;
             for (r = 0; r < 64; r = r + 1) begin
                 far_units = far_units | (records == r[5:0] ? units[12:0] : 13'd0);
-                units = units + FAR_UNITS;
+                units = units + (slow ? FAR_UNITS : FAST_UNITS);
             end
         end
     endfunction
@@ -217,12 +226,24 @@ module rx_credit #(
     wire        filled_off    = filled_arrived[11:8] != 4'd0;
     wire [5:0]  filled_fourth = filled_arrived[7:2];
     wire [10:0] filled_units  = {1'b0, filled_fourth, 4'd0} + {5'd0, filled_fourth};
+    // At the fast level the engine and the output overlap, so a record
+    // in flight costs 17 units if it completes a line and FAST_UNITS
+    // otherwise, and FAST_RESERVE covers the last line's own decision and
+    // reads. The whole form keeps the flush line free here, because at 68
+    // units a frame against 64 it can hold where T is below N. The S and K
+    // forms keep the tables of the slow level, which charge more.
+    wire        fast_arrived  = far_arrived && !slow_arrived;
     wire [14:0] room_one_base =
+        fast_arrived ? (flush_out ? room_after(frames_now, 14'd34 + 2 * FAST_UNITS,
+                                               SHARED_LIMIT - FAST_RESERVE - FLUSH_LIMIT)
+                                  : room_after(frames_now, 14'd34 + 2 * FAST_UNITS, SHARED_LIMIT - FAST_RESERVE)) :
         far_arrived ? (flush_out ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT))
                     : (flush_out ? room_after(frames_now, 14'd34, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34, SHARED_LIMIT));
     wire [14:0] room_two_next =
+        fast_arrived ? (flush_out ? room_after(frames_now, 14'd68, SHARED_LIMIT - FAST_RESERVE - FLUSH_LIMIT)
+                                  : room_after(frames_now, 14'd68, SHARED_LIMIT - FAST_RESERVE)) :
         far_arrived ? (flush_out ? room_after(frames_now, 14'd68 + 4 * FAR_UNITS, AHEAD_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd68 + 4 * FAR_UNITS, AHEAD_LIMIT))
                     : (flush_out ? room_after(frames_now, 14'd68, AHEAD_LIMIT - FLUSH_LIMIT)
@@ -259,9 +280,12 @@ module rx_credit #(
     // A flush adds no frame, so its rooms are those of F frames: one frame's
     // charge is added back to the limit of the table for F + 1
     wire [14:0] flush_one_base =
+        fast_arrived ? room_after(frames_now, 14'd34 + 2 * FAST_UNITS,
+                                  SHARED_LIMIT - FAST_RESERVE + 14'd34 + 2 * FAST_UNITS) :
         far_arrived ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd34 + 4 * FAR_UNITS)
                     : room_after(frames_now, 14'd34, SHARED_LIMIT + 14'd34);
     wire [14:0] flush_two_next =
+        fast_arrived ? room_after(frames_now, 14'd68, SHARED_LIMIT - FAST_RESERVE + 14'd68) :
         far_arrived ? room_after(frames_now, 14'd68 + 4 * FAR_UNITS, SHARED_LIMIT + 14'd68 + 4 * FAR_UNITS)
                     : room_after(frames_now, 14'd68, SHARED_LIMIT + 14'd68);
     wire [14:0] flush_four_base =
@@ -286,7 +310,7 @@ module rx_credit #(
             early_fits     <= 1'b0;
         end else begin
             // Add the output terms and look up the rooms of the snapshot
-            ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units} + far_units(queued_arrived);
+            ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units} + far_units(queued_arrived, slow_arrived);
             room_one       <= room_one_base - {3'b000, three_units};
             room_two       <= room_two_next;
             room_three[0]  <= room_three_base[0] - {4'd0, later_units};

@@ -35,6 +35,7 @@ module rx_link #(
     input  wire [11:0]  filled_slots,
     input  wire [12:0]  later_split,
     input  wire         far_busy,
+    input  wire         far_slow,
     input  wire [5:0]   far_queued,
     input  wire         flush_want,
     output wire         flush_grant,
@@ -379,7 +380,7 @@ module rx_link #(
         .frame_done(frame_done), .frame_done_general(frame_done_general),
         .out_units_queued(out_units_queued), .out_lines_held(out_lines_held),
         .lines_three(lines_three), .filled_slots(filled_slots), .later_split(later_split),
-        .far_busy(far_busy), .far_queued(far_queued),
+        .far_busy(far_busy), .far_slow(far_slow), .far_queued(far_queued),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .flush_want(flush_want), .flush_grant(flush_grant), .flush_done(flush_done),
         .credit_frame(rx_credit_frame), .credit_early(rx_credit_early)

@@ -236,6 +236,7 @@ module ebony_cqe #(
     wire [11:0]  filled_slots;
     wire [12:0]  later_split;
     wire         far_busy;
+    wire         far_slow;
     wire [5:0]   far_queued;
     wire [11:0]  tx_units_queued;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -287,7 +288,7 @@ module ebony_cqe #(
         .frame_done_general(frame_done_general),
         .out_units_queued(out_units_queued), .out_lines_held(out_lines_held),
         .lines_three(lines_three), .filled_slots(filled_slots), .later_split(later_split),
-        .far_busy(far_busy), .far_queued(far_queued),
+        .far_busy(far_busy), .far_slow(far_slow), .far_queued(far_queued),
         .flush_want(flush_want), .flush_grant(flush_grant), .flush_done(flush_done),
         .rx_stat_clk(rx_stat_clk), .rx_stat_strobe(rx_stat_strobe),
         .rx_stat_data(rx_stat_data),
@@ -314,7 +315,7 @@ module ebony_cqe #(
         .out_written(out_written), .out_log2size(out_log2size),
         .out_lines_held(out_lines_held), .lines_three(lines_three),
         .filled_slots(filled_slots), .later_split(later_split),
-        .far_busy(far_busy), .far_queued(far_queued), .flush_done(flush_done),
+        .far_busy(far_busy), .far_slow(far_slow), .far_queued(far_queued), .flush_done(flush_done),
         .line_event_valid(line_event_valid), .line_event_queue(line_event_queue),
         .line_event_waiting(line_event_waiting),
         .flush_valid(flush_valid), .flush_ready(flush_ready),

@@ -849,11 +849,15 @@ class Checker:
             over = 0
             for _, frames, units, held, three, later, filled, flush, far, queued, _ in grants:
                 records = 4 * (frames + 1)
-                ahead = units + 17 * held + 44 * queued
-                far_charge = 176 * (frames + 1) if far else 0
+                # Far field 1 is the slow level of the far path charge and 2
+                # the fast level, at which the whole and half forms charge
+                # 15 units a record and 2 more a line, and 32 units once,
+                # and the whole form keeps the flush line free
+                fast = far == 2
+                ahead = units + 17 * held + (15 if fast else 44) * queued
                 reserve = 423 - 17 * flush
                 half = 127 if three >= 256 else three // 2
-                choices = {"whole": (4 * (frames + 1), 440 - 17 * flush),
+                choices = {"whole": (4 * (frames + 1), reserve if fast else 440 - 17 * flush),
                            "half": (2 * (frames + 1) + half, reserve)}
                 if later != 0x1FFF:
                     spare = later & 3
@@ -861,15 +865,25 @@ class Checker:
                                          reserve)
                 if filled < 256:
                     choices["quarters"] = (frames + 1 + filled // 4, reserve)
-                form = max(choices, key=lambda name: choices[name][1] - ahead - far_charge - 17 * choices[name][0])
+
+                def far_units(name):
+                    if not far:
+                        return 0
+                    if fast and name == "whole":
+                        return 32
+                    if fast and name == "half":
+                        return 30 * (frames + 1) + 32
+                    return 176 * (frames + 1)
+                form = max(choices, key=lambda name: choices[name][1] - ahead - far_units(name) - 17 * choices[name][0])
                 lines, limit = choices[form]
+                far_charge = far_units(form)
                 charge = ahead + far_charge + 17 * lines + 17 * flush
                 if charge - 17 * flush > limit:
                     over += 1
                 forms[form] += 1
                 at_least += three >= records
                 for name, value in (("n", 17 * records), ("u", units), ("h", 17 * held),
-                                    ("far", 44 * queued + far_charge), ("p", 17 * lines),
+                                    ("far", ahead - units - 17 * held + far_charge), ("p", 17 * lines),
                                     ("charge", charge), ("limit", limit + 17 * flush)):
                     sums[name] += value
             self.figures["grant_count"] = len(grants)

@@ -84,7 +84,7 @@ module tb_intr;
         .frame_done(1'b0), .frame_done_general(1'b0),
         .out_units_queued(12'd0), .out_lines_held(6'd0), .lines_three(12'd48),
         .filled_slots(12'hFFF), .later_split(13'h1FFF),
-        .far_busy(1'b0), .far_queued(6'd0), .frame_limit(5'd8), .early_limit(5'd8),
+        .far_busy(1'b0), .far_slow(1'b1), .far_queued(6'd0), .frame_limit(5'd8), .early_limit(5'd8),
         .flush_want(credit_want), .flush_grant(credit_grant), .flush_done(credit_done),
         .credit_frame(credit_frame), .credit_early(credit_early)
     );

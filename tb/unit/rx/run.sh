@@ -154,15 +154,31 @@ plant tb_rx_credit rx_credit no_far_charge \
                     : (flush_out ? room_after(frames_now, 14'd34, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34, SHARED_LIMIT));
     wire [14:0] room_two_next =
+        fast_arrived ? (flush_out ? room_after(frames_now, 14'd68, SHARED_LIMIT - FAST_RESERVE - FLUSH_LIMIT)
+                                  : room_after(frames_now, 14'd68, SHARED_LIMIT - FAST_RESERVE)) :
         far_arrived ?" \
     "        1'b0 ? (flush_out ? room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34 + 4 * FAR_UNITS, SHARED_LIMIT))
                     : (flush_out ? room_after(frames_now, 14'd34, SHARED_LIMIT - FLUSH_LIMIT)
                                  : room_after(frames_now, 14'd34, SHARED_LIMIT));
     wire [14:0] room_two_next =
+        fast_arrived ? (flush_out ? room_after(frames_now, 14'd68, SHARED_LIMIT - FAST_RESERVE - FLUSH_LIMIT)
+                                  : room_after(frames_now, 14'd68, SHARED_LIMIT - FAST_RESERVE)) :
         1'b0 ?"
+plant tb_rx_credit rx_credit fast_ignores_slow \
+    "wire        fast_arrived  = far_arrived && !slow_arrived;" \
+    "wire        fast_arrived  = far_arrived;" +directed
+plant tb_rx_credit rx_credit fast_without_reserve \
+    ": room_after(frames_now, 14'd68, SHARED_LIMIT - FAST_RESERVE)) :" \
+    ": room_after(frames_now, 14'd68, SHARED_LIMIT)) :" +directed
+plant tb_rx_credit rx_credit fast_whole_without_flush_line \
+    ": room_after(frames_now, 14'd68, SHARED_LIMIT - FAST_RESERVE)) :" \
+    ": room_after(frames_now, 14'd68, AHEAD_LIMIT - FAST_RESERVE)) :" +directed
+plant tb_rx_credit rx_credit fast_queued_at_slow_units \
+    "units = units + (slow ? FAR_UNITS : FAST_UNITS);" \
+    "units = units + FAR_UNITS;" +directed
 plant tb_rx_credit rx_credit no_far_queued \
-    "ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units} + far_units(queued_arrived);" \
+    "ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units} + far_units(queued_arrived, slow_arrived);" \
     "ahead_first    <= {1'b0, units_arrived} + {2'b00, held_units};"
 plant tb_rx_credit rx_credit no_filled_units \
     "room_four      <= filled_off ? 15'h4000 : room_four_base - {4'd0, filled_units};" \

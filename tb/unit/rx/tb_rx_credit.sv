@@ -5,6 +5,8 @@ module tb_rx_credit;
     localparam integer LIMIT = 440;
     localparam integer FLUSH_UNITS = 17;
     localparam integer FAR_UNITS = 44;
+    localparam integer FAST_UNITS = 15;
+    localparam integer FAST_RESERVE = 32;
 
     reg         clk = 0;
     reg         rst = 1;
@@ -26,6 +28,7 @@ module tb_rx_credit;
     integer     filled_exact = 4095;
     integer     later_exact = 4095;
     reg         far = 0;
+    reg         slow = 1;
     reg  [5:0]  queued = 0;
     reg  [4:0]  frame_limit = 8;
     reg  [4:0]  early_limit = 8;
@@ -47,6 +50,8 @@ module tb_rx_credit;
     reg  [10:0] used_port = 0;
     reg         far_sum = 0;
     reg         far_port = 0;
+    reg         slow_sum = 1;
+    reg         slow_port = 1;
     reg  [5:0]  queued_sum = 0;
     reg  [5:0]  queued_port = 0;
     reg         done_port = 0;
@@ -65,6 +70,8 @@ module tb_rx_credit;
         used_port         <= used_sum;
         far_sum           <= far;
         far_port          <= far_sum;
+        slow_sum          <= slow;
+        slow_port         <= slow_sum;
         queued_sum        <= queued;
         queued_port       <= queued_sum;
         done_port         <= frame_done;
@@ -77,7 +84,7 @@ module tb_rx_credit;
         .frame_done(done_port), .frame_done_general(done_general_port),
         .out_units_queued(units), .out_lines_held(held_port), .lines_three(three_port),
         .filled_slots(filled_port), .later_split(later_port),
-        .far_busy(far_port), .far_queued(queued_port),
+        .far_busy(far_port), .far_slow(slow_port), .far_queued(queued_port),
         .frame_limit(frame_limit), .early_limit(early_limit),
         .flush_want(1'b0), .flush_grant(), .flush_done(1'b0),
         .credit_frame(credit_frame), .credit_early(credit_early)
@@ -91,6 +98,7 @@ module tb_rx_credit;
     integer tight_grants = 0;
     integer tight_early = 0;
     integer far_grants = 0;
+    integer fast_grants = 0;
     integer slot_grants = 0;
     integer blocked_by_rule = 0;
 
@@ -120,10 +128,21 @@ module tb_rx_credit;
     endfunction
 
     // The same with the engine time of the far records waiting and of every
-    // record in flight, while the far path is busy
+    // record in flight, while the far path is busy. At the slow level (1)
+    // every record costs FAR_UNITS on top of its line. At the fast level (2)
+    // the engine and the output overlap, so a record costs 17 units if it
+    // completes a line and FAST_UNITS otherwise, and FAST_RESERVE once.
     function automatic integer far_charged(input integer records, input integer u, input integer h,
-                                           input integer t, input integer w, input integer busy);
-        far_charged = units_charged(records, u, h, t) + (busy ? FAR_UNITS * (records + w) : 0);
+                                           input integer t, input integer w, input integer level);
+        integer lines;
+        begin
+            lines = completable(records, t, later_exact, filled_exact);
+            if (level == 2)
+                far_charged = u + 17 * h + FAST_UNITS * (records + w) + (17 - FAST_UNITS) * lines +
+                              FAST_RESERVE;
+            else
+                far_charged = units_charged(records, u, h, t) + (level == 1 ? FAR_UNITS * (records + w) : 0);
+        end
     endfunction
 
     // Limit of a frame grant: frames leave a flush line free unless every
@@ -143,6 +162,11 @@ module tb_rx_credit;
         end
     endfunction
 
+    // At the fast level every form keeps the flush line free
+    function automatic integer far_limit(input integer records, input integer t, input integer level);
+        far_limit = level == 2 ? LIMIT - FLUSH_UNITS : charge_limit(records, t);
+    endfunction
+
     // Frame credits that the rule allows with nothing in flight
     function automatic integer expected_credits(input integer u, input integer h, input integer t,
                                                 input integer limit);
@@ -155,11 +179,11 @@ module tb_rx_credit;
     endfunction
 
     function automatic integer expected_far_credits(input integer u, input integer h, input integer t,
-                                                    input integer w);
+                                                    input integer w, input integer level);
         begin
             expected_far_credits = 0;
             for (integer f = 0; f < 8; f = f + 1)
-                if (far_charged(4 * (f + 1), u, h, t, w, 1) <= charge_limit(4 * (f + 1), t))
+                if (far_charged(4 * (f + 1), u, h, t, w, level) <= far_limit(4 * (f + 1), t, level))
                     expected_far_credits = f + 1;
         end
     endfunction
@@ -180,11 +204,14 @@ module tb_rx_credit;
     reg     last_early = 0;
     reg     done_seen = 0;
     integer far_age = 0;
+    integer slow_age = 0;
     integer far_settled;
 
     // Charge the far path from the sixth cycle that it is busy, when the
-    // unit's snapshot can show it
+    // unit's snapshot can show it, and its slow level likewise. Until then
+    // the lower charge is the one that the unit must keep.
     always @(posedge clk) far_age <= far ? (far_age < 8 ? far_age + 1 : 8) : 0;
+    always @(posedge clk) slow_age <= slow ? (slow_age < 8 ? slow_age + 1 : 8) : 0;
 
     // Follow the frame done as far as the unit's frame count
     always @(posedge clk) begin
@@ -220,7 +247,7 @@ module tb_rx_credit;
         last_frame = credit_frame;
         last_early = credit_early;
 
-        far_settled = far_age >= 7;
+        far_settled = far_age < 7 ? 0 : slow_age >= 7 ? 1 : 2;
         if (!rst && dut.frame_grant) begin
             grants = grants + 1;
             if ((credits_held + undone_seen > 31 ? 31 : credits_held + undone_seen) != dut.frames_now) begin
@@ -239,7 +266,8 @@ module tb_rx_credit;
             if (far_charged(records_unplaced + 4, units, held, three, queued, far_settled) >
                 frame_limit_units(records_unplaced + 4, three) - 17)
                 tight_grants = tight_grants + 1;
-            if (far_settled) far_grants = far_grants + 1;
+            if (far_settled == 1) far_grants = far_grants + 1;
+            if (far_settled == 2) fast_grants = fast_grants + 1;
             if (units_without_slots(records_unplaced + 4, units, held, three) >
                 frame_limit_units(records_unplaced + 4, three))
                 slot_grants = slot_grants + 1;
@@ -506,7 +534,7 @@ module tb_rx_credit;
 
     task automatic lagged_traffic(input integer cycles);
         integer u, h, t, w, pairs, singles, used, stored, slot_left;
-        integer waiting, left, gap, drain, mode, mode_left, far_left;
+        integer waiting, left, gap, drain, mode, mode_left, far_left, slow_left;
         reg [63:0] general_flags;
         reg        left_general;
         reg        far_phase;
@@ -528,6 +556,8 @@ module tb_rx_credit;
             far_left = 5000;
             far_phase = 0;
             far = 0;
+            slow = 1;
+            slow_left = 3000;
             queued = 0;
             general_flags = 64'd0;
             left_general = 0;
@@ -564,6 +594,13 @@ module tb_rx_credit;
                 end
                 if (far_phase) far = 1;
                 else if (w == 0) far = 0;
+
+                // Switch between the slow and the fast level of the charge
+                slow_left = slow_left - 1;
+                if (slow_left <= 0) begin
+                    slow = !slow;
+                    slow_left = 200 + $unsigned($random(seed)) % 3000;
+                end
 
                 // Decide a far record now and then, about one in 16 cycles
                 if (w > 0 && chance(1)) begin
@@ -660,6 +697,7 @@ module tb_rx_credit;
             frame_done = 0;
             frame_done_general = 0;
             far = 0;
+            slow = 1;
             queued = 0;
             later = 12'hFFF;
             filled = 12'hFFF;
@@ -668,29 +706,33 @@ module tb_rx_credit;
         end
     endtask
 
-    // Grant from an empty link while the far path is busy
-    task automatic far_case(input integer u, input integer w);
+    // Grant from an empty link while the far path is busy, at the slow
+    // level (1) or the fast level (2)
+    task automatic far_case(input integer u, input integer t, input integer w, input integer level);
         integer expected;
         begin
             units = u[11:0];
             held = 0;
-            three = 0;
+            three = t[11:0];
             far = 1;
+            slow = level == 1;
             queued = w[5:0];
             frame_limit = 8;
             restart();
             repeat (200) @(posedge clk);
-            expected = expected_far_credits(u, 0, 0, w);
+            expected = expected_far_credits(u, 0, t, w, level);
             if (credits_held != expected) begin
                 errors = errors + 1;
-                $display("tb_rx_credit: ERROR far path busy, U %0d W %0d granted %0d, rule allows %0d",
-                         u, w, credits_held, expected);
+                $display("tb_rx_credit: ERROR far path busy at level %0d, U %0d T %0d W %0d granted %0d, rule allows %0d",
+                         level, u, t, w, credits_held, expected);
             end else begin
-                $display("tb_rx_credit: far path busy, U %0d W %0d granted %0d as the rule allows",
-                         u, w, credits_held);
+                $display("tb_rx_credit: far path busy at level %0d, U %0d T %0d W %0d granted %0d as the rule allows",
+                         level, u, t, w, credits_held);
             end
             far = 0;
+            slow = 1;
             queued = 0;
+            three = 0;
         end
     endtask
 
@@ -752,12 +794,26 @@ module tb_rx_credit;
         restart_with_frames(5);
 
         // Engine time of the far path
-        far_case(0, 0);
-        far_case(LIMIT - 420, 0);
-        far_case(LIMIT - 419, 0);
-        far_case(0, (LIMIT - 210) / FAR_UNITS);
-        far_case(0, (LIMIT - 210) / FAR_UNITS + 1);
-        far_case(0, 63);
+        far_case(0, 0, 0, 1);
+        far_case(LIMIT - 420, 0, 0, 1);
+        far_case(LIMIT - 419, 0, 0, 1);
+        far_case(0, 0, (LIMIT - 210) / FAR_UNITS, 1);
+        far_case(0, 0, (LIMIT - 210) / FAR_UNITS + 1, 1);
+        far_case(0, 0, 63, 1);
+        far_case(LIMIT - 244, 255, 0, 1);
+        far_case(LIMIT - 243, 255, 0, 1);
+
+        // The fast level: the half form at 64 units a frame and the whole
+        // form at 68, both with the reserve and the flush line, and the far
+        // records waiting
+        far_case(0, 0, 0, 2);
+        far_case(LIMIT - FLUSH_UNITS - FAST_RESERVE - 192, 0, 0, 2);
+        far_case(LIMIT - FLUSH_UNITS - FAST_RESERVE - 191, 0, 0, 2);
+        far_case(LIMIT - FLUSH_UNITS - FAST_RESERVE - 340, 255, 0, 2);
+        far_case(LIMIT - FLUSH_UNITS - FAST_RESERVE - 339, 255, 0, 2);
+        far_case(0, 0, 4, 2);
+        far_case(0, 0, 5, 2);
+        far_case(0, 0, 63, 2);
 
         // A frame done and its last line arriving together
         done_meets_count();
@@ -772,9 +828,11 @@ module tb_rx_credit;
                      grants, tight_grants, blocked_by_rule);
             $display("tb_rx_credit: lagged traffic, %0d early grants, %0d within 4 entries of the store",
                      early_grants, tight_early);
-            $display("tb_rx_credit: lagged traffic, %0d grants while the far path was busy", far_grants);
+            $display("tb_rx_credit: lagged traffic, %0d grants while the far path was busy, %0d of them at the fast level",
+                     far_grants + fast_grants, fast_grants);
             $display("tb_rx_credit: lagged traffic, %0d grants that only the slot forms allow", slot_grants);
-            if (tight_grants < 100 || tight_early < 20 || far_grants < 100 || slot_grants < 100) begin
+            if (tight_grants < 100 || tight_early < 20 || far_grants < 100 || fast_grants < 100 ||
+                slot_grants < 100) begin
                 errors = errors + 1;
                 $display("tb_rx_credit: ERROR too few grants near the limits to test them");
             end

@@ -74,7 +74,7 @@ module tb_rx_link;
         .store_used(11'd0), .frame_done(frame_done), .frame_done_general(frame_done_general),
         .out_units_queued(12'd0), .out_lines_held(6'd0), .lines_three(12'd0),
         .filled_slots(12'd0), .later_split(13'd0),
-        .far_busy(1'b0), .far_queued(6'd0),
+        .far_busy(1'b0), .far_slow(1'b1), .far_queued(6'd0),
         .flush_want(1'b0), .flush_grant(), .flush_done(1'b0),
         .rx_stat_clk(rx_stat_clk), .rx_stat_strobe(rx_stat_strobe), .rx_stat_data(rx_stat_data),
         .cfg_enable(cfg_enable), .cfg_retrain(cfg_retrain),
