@@ -81,6 +81,8 @@ Rows 158 and 159 were found by cases at the device pins of
 far nodes of three records completed at once and of far records at full
 rate, each now a case of the testbench, with prints of the commands and
 deferrals of the pipeline and changed grant rules in copies of the design.
+Row 160 was found by deriving the far path charge again from the engine
+table of the cached tail and running the far cases on the result.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -2846,3 +2848,39 @@ they pass at present or not, and a failing case stays listed as a miss.
        both.
      - Top level: ``rate_far_in_order`` and ``rate_far_beside_queue``
        (full-length) and their short forms, listed misses.
+   * - 160
+     - Far records decided at the cached tail are charged as if each took
+       the slow path
+     - The far path charge of 44 units a record was calibrated before the
+       tail was cached, and it applied to every far record, although the
+       engine decides a record at the cached tail in 2 cycles, 3 when it
+       completes the line, and 1 more from the parked tail. One queue in
+       ring order behind a hole (``rate_far_in_order_short``) ran at 8.2 M
+       records/s with one frame out at most grants (b193746). A lower
+       charge beside any number of far nodes of three records let the ASIC
+       collect five frame credits while the reorder store filled, and
+       ``drain_full_store`` took 3,631.4 ns and ``store_full_in_order``
+       2,121.5 ns (a trial of df2c340 without its last condition).
+     - high
+     - The store engine marks every cycle of other work (``far_slow``).
+       While only decisions at the cached and parked tails run and at most
+       one far node holds three records, the rule charges 15 units a
+       record, with the engine and the output counted side by side and a
+       reserve of 32 units (Specification, Far path charge). The
+       three-record hold keeps the slow level. ``rate_far_in_order`` runs
+       at 23.45 M records/s, limited by the engine's 3.36 cycles a record,
+       and the far cases keep their latencies. ``rate_far_beside_queue``
+       keeps the slow level beside 17 far nodes of three records (row
+       159). Credits granted at the fast level stay with the ASIC when the
+       level turns slow, so a quiet link can then leave more than the
+       Interface (Credits) allows there, as in
+       ``teardown_one_three_slot_line``. The receive link out of context
+       reaches 113.12 MHz on ``core_clk`` at seed 1 against 119.13 before.
+     - Unit: ``tb_rx_credit`` fast-level cases and lagged traffic at both
+       levels, with the planted faults ``fast_ignores_slow``,
+       ``fast_without_reserve``, ``fast_whole_without_flush_line`` and
+       ``fast_queued_at_slow_units``. Top level: ``rate_far_in_order``
+       (full-length) and its short form, listed misses,
+       ``drain_full_store``, ``store_full_in_order``,
+       ``hole_behind_queue``, ``hole_behind_two_queues`` and the drain
+       check of ``teardown_one_three_slot_line``.

@@ -695,6 +695,9 @@ the following hold:
   are kept for a timeout flush (see Timeout flush charge).
 * The last toggle of the pin is at least four core cycles old.
 
+While the far path is busy, the rule also charges the engine time of the
+far records, at a slow or a fast level (see Far path charge).
+
 .. list-table::
    :header-rows: 1
    :widths: 10 90
@@ -793,7 +796,8 @@ cycle:
      - Registers in the credit unit
      - Age in the credit unit
    * - H (``out_lines_held``), T (``lines_three``), S (``later_split``),
-       K (``filled_slots``), ``store_used``, ``far_busy``, ``far_queued``
+       K (``filled_slots``), ``store_used``, ``far_busy``, ``far_slow``,
+       ``far_queued``
      - 2 (the sum, then the output)
      - 1
      - 3 cycles
@@ -962,12 +966,182 @@ In the unit the charge is folded into the steps of the snapshot. The
 first step adds 44 W to U, and the rooms of F come from a second pair of
 tables with 34 + 176 and 68 + 176 units per frame.
 
-The charge bounds the lines that records in flight can complete at once.
-With U = H = W = 0 it allows 17 P + 44 N <= 440, or 423 while P < N,
+This is the slow level of the charge. While the far path is busy only
+with far records that the store engine decides at its cached or parked
+tail, the rule charges a fast level instead. The engine asserts
+``far_slow`` in every cycle in which it does other work: the slow path, a
+walk, a refill, a teardown or purge, or a gather or store-out that it
+hands to the reader. A cached tail is dropped only by such work, so its
+write-back follows it. The coalescer keeps the slow level for 255 core
+cycles after such a cycle, while the hold for far nodes of three records
+alone keeps the far path busy (see below), and while more than one far
+node holds three records. It sends the level as ``far_slow`` beside
+``far_busy``, through the same registers (see Count path).
+
+The fast figure comes from the engine table of Line coalescer, Store
+engine. A far record at the cached tail takes 2 engine cycles, or 3 when
+it completes the line, and 1 more from the parked tail, so a line of two
+queues in turn takes 3 + 3 + 3 + 4 = 13 cycles. The reads of a completed
+line (the node, its two chained records and the record) delay the link
+writes of the decisions behind them. The coalescer unit testbench
+measures 3.36 cycles a record at the cached tail, 13.4 cycles a line
+against the 9 of the table, so the reader adds about 4.4 cycles a line.
+A line then takes about 17.4 cycles, 4.35 cycles or 14.5 output units a
+record, and the fast level charges e = 15 units (``FAST_RECORD_UNITS``)
+for each record in flight and each far record waiting.
+
+At this level the engine and the output work side by side. The engine
+hands each completed line to the output and goes on with the next record,
+so a record that completes a line costs the output 17 units, more than
+its engine time, and any other record costs at most e. Two stages in
+series finish a set of jobs within the sum over the jobs of the longer of
+their two times, plus the shorter time of one job. With N records in
+flight completing P lines, the fast level therefore charges
+
+  U + 17 H + e W + e N + (17 - e) P + R <= L
+
+The reserve R (``FAST_RESERVE_UNITS``, 32 units) holds the e of that one
+job (15 units) and the reads of its line. The GM of a far line completed
+at the parked tail reaches the head of the operation FIFO 14 cycles after
+the engine takes the record, 4 cycles (13.3 units) later than the GM of a
+store-out, which the rule without the far path already covers.
+
+In the forms of the rule this gives a third pair of tables. With P = N
+the form of T charges 17 N + R, or 68 (F + 1) + R. The half form has
+P = 2 (F + 1) + min(h, 2 (F + 1)), so e N + (17 - e) P is at most
+(34 + 2e) (F + 1) + 17 h, that is 64 (F + 1) + 17 h. The unit keeps 17 h
+here, which only adds, so that its first step is unchanged. At 68 units
+a frame against 64 the form of T can hold where T is below N, so at the
+fast level it also keeps the 17 units of a timeout flush free. The forms
+of S and K keep the tables of the slow level, which charge more, and the
+coalescer leaves them out anyway while the store holds an entry, which
+every far node does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Charged while
+     - Each far record waiting
+     - Half form, per frame
+     - Form of T, per frame
+     - Limit of the form of T
+   * - none
+     - the far path is idle
+     - 44 units (W is 0)
+     - 34
+     - 68
+     - 440
+   * - slow
+     - any other far path work in the last 255 cycles, the three-record
+       hold, or more than one far node of three records
+     - 44 units
+     - 34 + 176
+     - 68 + 176
+     - 440
+   * - fast
+     - only decisions at the cached and parked tails
+     - 15 units
+     - 64, and 32 once
+     - 68, and 32 once
+     - 423
+
+With nothing else queued the fast level allows six frames
+(6 x 64 + 32 = 416 <= 423), against two at the slow level.
+
+The fast level is a calibrated charge, as the slow level is. The unit
+sees the slow level about six core cycles after the engine starts other work,
+and a record that misses both cached tails has taken the slow path by
+then. Credits granted at the fast level stay with the ASIC when the level
+turns slow, so up to six frames of records can meet a slow far path. Far
+nodes of one or two records are not counted, and records in flight can
+complete several of them away from the tail at once, each with a walk.
+The 4.4 reader cycles a line are measured on one queue and are not
+derived.
+
+The fast level is withheld beside more than one far node of three
+records, because a record that completes such a node away from the tail
+walks the list or brings a refill, and the credits granted meanwhile stay
+with the ASIC. A trial that allowed the fast level beside any number of
+them (design of df2c340 without that condition) ran
+``rate_far_beside_queue_short`` at 43.41 M records/s, but the ASIC
+collected five frame credits at the fast level while the reorder store
+filled and spent them on records that completed far lines of three
+records. ``drain_full_store`` then took 3,631.4 ns and
+``store_full_in_order`` 2,121.5 ns, against 1,613.8 and 1,330.5 ns. In
+``rate_far_beside_queue`` the other queue holds 17 such nodes, so that
+case keeps the slow level. Even in the trial the form of T held it below
+50 M records/s, because 25 lines with three slots filled let every
+record in flight complete a line, which allows five frames at the fast
+level, as in ``teardown_three_slot_lines``.
+
+Credits granted at the fast level also stay with the ASIC when the far
+path goes quiet. In ``teardown_one_three_slot_line`` queue 40 fills 299
+far lines with one record each at the cached tail and then one far line
+with three records, and the ASIC holds 6 frame credits on the quiet link
+that follows, where the rule allows 2 (the drain check of the testbench
+accepts such credits only when the last grant was made at the fast
+level). At most one far node then holds three records, so at most one
+record of those frames can complete a far line alone.
+
+The table gives the far cases on the design of df2c340 against that of
+b193746. The short cases come from ``make -C tb verilator``, and the
+full-length runs from the settings of ``make -C tb full``, whose earlier
+figures are those of the release run of a6264a2, the same design as
+b193746 (``rate_far_in_order`` at af5d6fa).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Slow level only
+     - With the fast level
+   * - ``rate_far_in_order_short``
+     - 8.2 M records/s
+     - 23.98 M records/s
+   * - ``rate_far_in_order`` (full-length)
+     - 8.19 M records/s
+     - 23.45 M records/s
+   * - ``rate_far_beside_queue_short``
+     - 10.03 M records/s
+     - 10.03 M records/s
+   * - ``rate_far_beside_queue`` (full-length)
+     - 10.05 M records/s
+     - 10.05 M records/s
+   * - ``hole_behind_queue``
+     - 9.78 M records/s, 1,677.2 ns
+     - 19.39 M records/s, 1,677.2 ns
+   * - ``hole_behind_two_queues``
+     - 8.0 M records/s, 1,749.1 ns
+     - 19.43 M records/s, 1,749.1 ns
+   * - ``drain_full_store``
+     - 1,613.8 ns
+     - 1,613.8 ns
+   * - ``store_full_in_order``
+     - 1,330.5 ns
+     - 1,330.5 ns
+   * - ``far_record_ahead``
+     - 989.3 ns
+     - 989.3 ns
+   * - ``random_seed_1`` to ``random_seed_4`` (full-length)
+     - 1,649.8, 1,732.2, 2,190.5 and 2,223.6 ns
+     - 1,693.4, 1,732.7, 2,193.8 and 2,217.4 ns
+   * - ``latency_worst`` (full-length)
+     - 1,867.1 ns
+     - 1,867.1 ns
+
+``rate_far_in_order`` is now limited by the store engine, whose 3.36
+cycles a record at the cached tail allow 22.3 M records/s. The far cases
+that stay listed misses (``hole_behind_three_queues``,
+``hole_behind_four_queues``, the far walks and ``far_three_after_*``)
+keep their figures, since their far work takes the slow path.
+
+At the slow level the charge bounds the lines that records in flight can
+complete at once. With U = H = W = 0 it allows 17 P + 44 N <= 440, or 423 while P < N,
 where N = 4 (F + 1). One frame allows P <= 4. Two frames allow
 17 P <= 423 - 352 = 71, so again P <= 4, and three frames (528 units) are
 never granted. The records in flight can therefore complete at most 4
-lines at once while the charge is on, whatever the far lists hold. By the
+lines at once while the slow level is on, whatever the far lists hold. By the
 engine table of Line coalescer, Store engine, a far line that an advance brings in takes about
 9 engine cycles (a node read every 4 cycles and its three records in 5),
 and a record that completes a line at a tail that is not cached takes 10
@@ -986,8 +1160,8 @@ idle far path while the link is quiet: six frames once more than 17 lines
 have three slots filled (Interface, Credits). Their 24 records can then
 complete 24 lines at once, 2.9 us of engine time at 9 cycles a line
 (review rows 152 and 155). The coalescer therefore keeps the far path
-busy while far nodes hold three records, from the end of its 255 cycles
-until 8 frames have been taken. No frame arrives on a quiet link, so the
+busy at the slow level while far nodes hold three records, from the end
+of its 255 cycles until 8 frames have been taken. No frame arrives on a quiet link, so the
 charge lasts as long as such a node waits, and the ASIC holds one frame
 credit, or two while at most one line has three slots filled.
 
@@ -1015,12 +1189,11 @@ c6cb998). The 2 us limit therefore holds on that case with 110 ns to
 spare, but not by the argument above.
 
 Traffic without far lines never sets ``far_busy``, so one queue in order,
-the late last record and reversed groups keep their rates. The charge of
-44 units a record was calibrated on the far path before the tail was
-cached and is kept. A record at the cached tail now needs about a quarter
-of it, and the rest covers the records that miss the cache (7 cycles at
-the tail, 10 for the record that completes the line) and the refills of
-``store_full_in_order``. The charge is still
+the late last record and reversed groups keep their rates. The slow level
+of 44 units a record was calibrated on the far path before the tail was
+cached and is kept. It covers the records that miss the cache (7 cycles
+at the tail, 10 for the record that completes the line) and the refills
+of ``store_full_in_order``. The charge is still
 not a bound, and it stays out of the argument under Late counts and exact
 counts, since a far path that turns busy raises the charge without a
 grant. A far insert that walks the list takes 4 cycles per node passed,

@@ -1097,6 +1097,13 @@ These are the bounds that the grant rule may charge for the engine:
    * - refill
      - 62, and 69 until its WF has left S4
 
+The engine asserts ``far_slow`` in every cycle in which it works on
+anything other than a far record decided at the cached or parked tail:
+the slow path, a walk, a refill, a teardown job step, a purge, and a
+gather or store-out handed to the reader. The coalescer times it for the
+grant rule, which charges a lower level of engine time while only the
+first two rows of the table above run (Specification, Far path charge).
+
 A GM for line g arrives in S4 in one of three cases. If g is the open line,
 its slots are merged, ``pend`` loses them, and the line may complete. If g
 is in the window, the line is leaving: its image goes out as a full line,

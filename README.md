@@ -97,7 +97,10 @@ far-record traffic (five short, two full-length), all listed misses.
 Commits after a6264a2 change documents, run records, the listed misses
 and the coalescer unit testbench's list of planted faults that it does
 not catch (`tb/unit/core/plant_misses.txt`), and no design, LPF or
-floorplan.
+floorplan, up to df2c340. That commit adds the fast level of the far path
+charge (review row 160), which has been run in simulation and out of
+context on the receive link, but not placed and routed with the full
+device.
 
 ### Met
 
@@ -186,7 +189,7 @@ miss only while its first failure is a figure bound.
 |---|---|---|
 | Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,190.5 and 2,223.6 ns against 2 us (2,198.5 and 2,632.9 on the design of ce53f54) | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
 | Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,023.3 ns, `far_three_after_traffic` 3,586.2 ns and `far_three_two_queues` 3,895.6 ns against 2 us (4,863.3, 4,074.3 and 4,147.6 on the design of ce53f54) | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A refill that brings in several far lines at once is the mend that remains |
-| Far records below 50 M records/s (review row 159) | `rate_far_in_order` 8.19 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 8.2 and 10.03 against 51.6 | while the far path is busy the grant rule charges 176 units a frame and 44 for each undecided far record, which leaves one frame out; in the second case each far record of the other queue restarts 255 cycles of far path work and its far nodes of three records hold the charge for 8 frames more. With the charge taken out of a copy of the design the in-order pattern reached only 21.9 M records/s, since the store engine takes 9 cycles for a far line at the cached tail. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
+| Far records below 50 M records/s (review rows 159 and 160) | `rate_far_in_order` 23.45 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 23.98 and 10.03 against 51.6 (df2c340) | the fast level of the far path charge lets the in-order pattern run up to the store engine, whose 9 cycles for a far line at the cached tail (3.36 a record in the unit testbench) allow 22.3 M records/s. In the second case the other queue holds 17 far nodes of three records, beside which the fast level is withheld, so the rule charges 176 units a frame and 44 for each undecided far record, and each far record of that queue restarts 255 cycles of far path work. A trial with the fast level beside them reached 43.41 M records/s in the short form, held below 50 by the form of T with 25 three-slot lines, but let `drain_full_store` reach 3,631.4 ns. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
 | Far walks (review rows 137 and 138) | `far_walk_own_line` 111,672.4 ns, `far_walk_two_queues` 27,844.0 ns | a far insert that walks its list gives way to the commands of other queues (`far_insert_before_tail` passes), and since row 154 a refill of the walking queue no longer holds the records of other queues (`far_walk_refill` passes at 1,690.8 ns), but the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
@@ -246,6 +249,22 @@ shows:
   went quiet. Both forms of that case now complete the far lines at their
   end, so that their first failure is the rate, and the drain check of
   the testbench does not model the end of the charge after 8 frames.
+- Credits granted at the fast level of the far path charge stay with the
+  ASIC when the level turns slow or the link goes quiet. After a far list
+  of one-record nodes filled at the cached tail and one far node of three
+  records, `teardown_one_three_slot_line` leaves 6 frame credits on the
+  quiet link against the 2 that the rule allows there, and the drain
+  check accepts them because the last grant was at the fast level. Far
+  nodes of one or two records are not counted, so records of those
+  credits can complete several of them away from the tail at once, each
+  with a walk.
+- The fast level takes the slow level about six core cycles after the
+  engine starts other far work, and its 4.4 reader cycles a line are
+  measured on one queue, not derived (Specification, Far path charge).
+- No unit testbench checks the coalescer's timing of `far_slow` (the
+  255 cycles, the three-record hold and the count of three-record nodes),
+  only the credit unit's use of it (`tb_rx_credit`) and the top-level
+  cases.
 - No unit testbench checks the new `far_busy` term or the deferral
   buffer's wait for the refills open at a deferral. Only the top-level
   cases check them (`drain_full_store`, which takes 2,451.2 ns without the
