@@ -1004,7 +1004,8 @@ The reserve R (``FAST_RESERVE_UNITS``, 32 units) holds the e of that one
 job (15 units) and the reads of its line. The GM of a far line completed
 at the parked tail reaches the head of the operation FIFO 14 cycles after
 the engine takes the record, 4 cycles (13.3 units) later than the GM of a
-store-out, which the rule without the far path already covers.
+store-out, which the rule without the far path already covers. The two
+give 28.3 units, rounded up to 32.
 
 In the forms of the rule this gives a third pair of tables. With P = N
 the form of T charges 17 N + R, or 68 (F + 1) + R. The half form has
