@@ -326,3 +326,11 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
        clock (core_clk 75.27 to 75.87 MHz), and ``rate_reversed_three``
        and ``rate_four_queues_alternate`` pass at 51.28 and 51.48 M
        records/s
+   * - ``far_charge_df2c340.rst``
+     - df2c340
+     - ``make -C tb verilator`` far cases, full-length far and random runs,
+       ``flow/ooc.sh rx_link`` seed 1 at grade 8
+     - the fast level of the far path charge: ``rate_far_in_order`` 8.19
+       to 23.45 M records/s, no far case slower; a first form beside far
+       nodes of three records failed ``drain_full_store`` and
+       ``store_full_in_order``
