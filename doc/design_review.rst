@@ -2826,7 +2826,7 @@ they pass at present or not, and a failing case stays listed as a miss.
        wait for it in the deferral buffer. A refill that brings in several
        far lines at once, with the lines between the far gap and the end
        of the window handled without a refill, is the mend that remains.
-       Row 161 lets the refills overlap the advances, which leaves the
+       Row 160 lets the refills overlap the advances, which leaves the
        store engine's own work of about 3.5 us for these lines.
      - Top level: ``far_three_after_quiet``, ``far_three_after_traffic``
        and ``far_three_two_queues``, listed misses.

@@ -97,7 +97,7 @@ far-record traffic (five short, two full-length), all listed misses.
 Commits after a6264a2 change documents, run records, the listed misses
 and the coalescer unit testbench's list of planted faults that it does
 not catch (`tb/unit/core/plant_misses.txt`), and no design, LPF or
-floorplan, except review row 161 (refills that overlap the advances),
+floorplan, except review row 160 (refills that overlap the advances),
 which changes the coalescer pipeline and the refill job of the store
 engine. Its figures name its commits, and it is in no release. On its
 design `make -C tb ci` passes 114 cases with 10 listed misses (9dbff7f),
@@ -190,7 +190,7 @@ miss only while its first failure is a figure bound.
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
 | Line latency with far lists (review rows 121 and 154) | random seeds 3 and 4 2,190.5 and 2,223.6 ns against 2 us (2,198.5 and 2,632.9 on the design of ce53f54), not run since the refills overlap the advances (review row 160) | the lines over 2 us of random seeds 3 and 4 were not traced. `coal_cex_deferral_full_back_to_back` (2,149.1 ns at a6264a2) passes at 705.0 ns since row 160 (9dbff7f). The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
-| Far lines of three records completed at once (review rows 158 and 161) | `far_three_after_quiet` 3,879.3 ns, `far_three_after_traffic` 3,474.2 ns and `far_three_two_queues` 3,771.6 ns against 2 us on the design of 9dbff7f (4,023.3, 3,586.2 and 3,895.6 at a6264a2, 4,863.3, 4,074.3 and 4,147.6 on the design of ce53f54) | With the refills overlapping the advances (row 160) the store engine's own work remains: its reader and refill walk never overlap, so the 24 lines take about 260 engine cycles (3.5 us) (Line coalescer, Cycle table). 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines. Before row 160 each of their advances waited for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A charge that bounds such lines at the grant is the mend that remains |
+| Far lines of three records completed at once (review rows 158 and 160) | `far_three_after_quiet` 3,879.3 ns, `far_three_after_traffic` 3,474.2 ns and `far_three_two_queues` 3,771.6 ns against 2 us on the design of 9dbff7f (4,023.3, 3,586.2 and 3,895.6 at a6264a2, 4,863.3, 4,074.3 and 4,147.6 on the design of ce53f54) | With the refills overlapping the advances (row 160) the store engine's own work remains: its reader and refill walk never overlap, so the 24 lines take about 260 engine cycles (3.5 us) (Line coalescer, Cycle table). 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines. Before row 160 each of their advances waited for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A charge that bounds such lines at the grant is the mend that remains |
 | Far records below 50 M records/s (review row 159) | `rate_far_in_order` 8.19 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 8.2 and 10.03 against 51.6 | while the far path is busy the grant rule charges 176 units a frame and 44 for each undecided far record, which leaves one frame out; in the second case each far record of the other queue restarts 255 cycles of far path work and its far nodes of three records hold the charge for 8 frames more. With the charge taken out of a copy of the design the in-order pattern reached only 21.9 M records/s, since the store engine takes 9 cycles for a far line at the cached tail. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
@@ -264,7 +264,7 @@ shows:
   stops at leaving lines and a last record carried behind its gather. It
   passes, but it was not brought to the claim and the advance over
   leaving lines of review row 157, so it checks neither. Nor does it
-  describe the refills of row 161: its refill still carries the gather
+  describe the refills of row 160: its refill still carries the gather
   into the WF, and every record that would complete the open line is
   deferred while a refill is out, so the advance under a refill, the
   GM returned ahead of the WF and the WF moved by the lines advanced
