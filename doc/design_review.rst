@@ -84,7 +84,7 @@ deferrals of the pipeline and changed grant rules in copies of the design.
 Row 160 was found by counting the store engine's cycles by state on the
 far lines in order of the coalescer unit testbench, in a copy of that
 testbench.
-Row 162 was found by deriving the far path charge again from the engine
+Row 161 was found by deriving the far path charge again from the engine
 table of the cached tail and running the far cases on the result.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
@@ -2826,8 +2826,6 @@ they pass at present or not, and a failing case stays listed as a miss.
        wait for it in the deferral buffer. A refill that brings in several
        far lines at once, with the lines between the far gap and the end
        of the window handled without a refill, is the mend that remains.
-       Row 160 lets the refills overlap the advances, which leaves the
-       store engine's own work of about 3.5 us for these lines.
      - Top level: ``far_three_after_quiet``, ``far_three_after_traffic``
        and ``far_three_two_queues``, listed misses.
    * - 159
@@ -2892,51 +2890,6 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``hole_behind_queue``, ``hole_behind_two_queues`` and
        ``store_full_in_order``.
    * - 161
-     - Each advance of a queue whose far list head lies just beyond the
-       window waits a whole refill
-     - In ``coal_cex_deferral_full_back_to_back`` the records of lines 8 to
-       15 wait as far nodes of one record, so every advance of lines 0 to 7
-       brings the next node into the window and sends a refill. The record
-       that completes the next line was deferred until that refill's WF
-       had left S4, because the WF was worked out against the open line,
-       and the gather of the new open line rode with the refill, so even a
-       line whose records were all in the window waited for the WF. Lines
-       1 to 5 left about 400 ns apart, the last 2,149.1 ns after its record
-       (c6cb998). The far lines of three of row 158 took 4,023.3 ns in
-       ``far_three_after_quiet`` (a6264a2).
-     - high
-     - A refill overlaps the advances of its queue. A record or GM that
-       completes the open line advances the queue while the refill is out,
-       as long as the new open line and the lines that it passes lie below
-       the far gap. The refill returns its carried gather as a GM ahead of
-       the WF. The WF carries the open line of its refill, and S4 moves its
-       window lines and gap down by the lines advanced since, from values
-       that S3 works out for both outcomes of the operation one ahead. A
-       WF that leaves the gap at 7 or less starts the next refill (Line
-       coalescer, Line advance). ``coal_cex_deferral_full_back_to_back``
-       then takes 705.0 ns and ``drain_full_store`` 1,637.7 ns (1,613.8 at
-       a6264a2), both on the design of 9dbff7f (``make -C tb ci``).
-       The three cases of row 158 take 3,474.2 to 3,879.3 ns and stay
-       listed. The store engine's reader and its refill walk never
-       overlap, so those 24 lines need about 260 engine cycles (3.5 us)
-       however the pipeline orders them (Line coalescer, Cycle table), and
-       only a charge that bounds such lines at the grant can keep them
-       within 2 us. Where the gathered line still cannot advance before
-       the WF, the GM ahead of it costs the engine about two cycles, and
-       ``drain_full_store`` leaves 24 ns later than at a6264a2. The
-       coalescer out of context falls to 66.60, 75.41 and 70.46 MHz on
-       seeds 1 to 3 (9dbff7f), each limited on the unchanged path from the
-       output queue's RAM of claimed-line tags (Line coalescer, Resources
-       and timing).
-     - Top level: ``coal_cex_deferral_full_back_to_back``,
-       ``drain_full_store``, ``hole_behind_queue``,
-       ``store_full_in_order``, ``far_walk_refill``,
-       ``coal_cex_teardown_meets_refill`` and the three listed misses of
-       row 158. Unit: ``tb_coalescer`` far lines of three in ring order,
-       with the planted faults ``wf_window_unshifted``,
-       ``wf_gap_unshifted`` and ``no_advance_under_refill``. The coalescer
-       model does not describe the advance under a refill.
-   * - 162
      - Far records decided at the cached tail are charged as if each took
        the slow path
      - The far path charge of 44 units a record was calibrated before the

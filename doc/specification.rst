@@ -1209,17 +1209,13 @@ behind the WF, is neither in flight nor in H, and the next frame can be
 granted meanwhile. In ``drain_full_store`` queue 6 holds lines 1 to 400
 at three records each until the store is full, and the ASIC then waits
 with one frame credit. The far list head of queue 6 then lies just beyond
-the window at nearly every advance, so a refill is out most of the time.
-The queue advances under it as far as the far gap allows, each WF that
-lands on a later open line starts the next refill (see Line coalescer,
-Line advance), and a deferred record waits only for the refills that were
-open when it was deferred (see Line coalescer, Operations and issue). On
-the design of c6cb998, where every advance waited for its refill, up to 7
-lines whose last records had been taken were still inside the device when
-a frame was granted, and the worst line left 1,890.2 ns after its record
-(1,613.8 ns at a6264a2). With the refills overlapping the advances it
-leaves 1,637.7 ns after its record (``make -C tb ci``, design of
-9dbff7f). The 2 us limit therefore holds on that case with 362 ns to
+the window at nearly every advance, so each advance sends a refill of
+about 450 ns, and a deferred record waits only for the refills that were
+open when it was deferred (see Line coalescer, Operations and issue). Up
+to 7 lines whose last records have been taken are still inside the device
+when a frame is granted, and the worst line leaves 1,890.2 ns after its
+record (``make -C tb verilator CASE=drain_full_store``, design of
+c6cb998). The 2 us limit therefore holds on that case with 110 ns to
 spare, but not by the argument above.
 
 Traffic without far lines never sets ``far_busy``, so one queue in order,
@@ -1649,11 +1645,7 @@ own queue. If R belongs to that queue, it waits for at most 69 core cycles
 (920 ns) after the commands ahead of it, which adds to R's path but stays
 short of the output time above. A record of another queue waits for a
 refill only when four records are deferred, which the refilling queue
-alone can cause by sending four records during its refill. A record of
-a line that the next refill brings in waits for that refill as well, and
-a WF that lands after its queue has advanced starts the next refill at
-once, so a record of a queue whose far list head keeps reaching the
-window can wait for several refills in turn. A line that
+alone can cause by sending four records during its refill. A line that
 waits for its gather or leaves by a store-out waits for the same commands,
 and keeps its place in the output order meanwhile (see Store-out wait).
 The bound therefore needs every engine command to be short. The far insert is not bounded. The grant

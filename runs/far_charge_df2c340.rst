@@ -9,7 +9,7 @@ df2c340 adds a fast level of 15 units a record, with the engine and the
 output counted side by side and a reserve of 32 units, which the rule
 uses while the engine only decides far records at its cached or parked
 tail and at most one far node holds three records (Specification, Far
-path charge, review row 162).
+path charge, review row 161).
 
 A first form allowed the fast level beside any number of far nodes of
 three records. The ASIC then collected frame credits at the fast level

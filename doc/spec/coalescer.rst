@@ -639,11 +639,9 @@ entries that it waits for, taken at its push and again at its rewind.
 When more refills are open than the table holds, every deferred record
 waits until none is. A refill that starts after the deferral does not
 hold the record, because every advance of a queue whose far list head is
-just beyond the window starts one, and so does a WF that lands while its
-queue has advanced. A WF that starts the next refill ends its own table
-entry and takes a new one in the same cycle. The record meets such a
-refill in S4 like a new record, and is deferred again only where that
-refill may change it. The check is
+just beyond the window starts one. The record meets such a refill in S4
+like a new record, and is deferred again only where that refill may
+change it. The check is
 registered and is made for the record that heads the buffer in the next
 cycle, so the buffer re-issues one record every other cycle without a gap
 for the check. A re-issued record keeps its slot until it has passed S4
@@ -753,12 +751,9 @@ line and advances the queue in S4, in the same cycle:
    become 0.
 4. Set ``wslot`` to 0, clear ``poisoned``, and give the next operation of
    the queue the empty line of the new open line.
-5. Lower ``gap`` by n, holding it at 0. If ``far`` is set, no refill is
-   outstanding and ``gap`` is now 7 or less, set ``refill`` and send a
-   refill command in place of the gather. The refill carries the gather,
-   and the engine returns the gather's GM ahead of the WF. An advance
-   while a refill is outstanding keeps ``refill`` set and sends the
-   gather alone.
+5. Lower ``gap`` by n, holding it at 0. If ``far`` is set and ``gap`` is
+   now 7 or less, set ``refill`` and send a refill command in place of the
+   gather (the refill carries the gather).
 
 A leaving line that an advance passes is already complete, and its image
 comes with the GM of its store-out, which fills the place that the line's
@@ -782,42 +777,23 @@ well ahead of the open line costs no refill until the open line nears it.
 While ``refill`` is set, ``gap`` is at most 7, and the refill changes only
 the lines from ``gap`` on. It installs nodes and runs there, and it moves
 the open line (a jump, or the records of a node) only when ``gap`` is 0.
-The window lines below ``gap`` are exact in the context, so the queue goes
-on below the gap while the refill is out. S4 defers only these records of
-the queue: far and stale records, records of window lines ``gap`` or
-more, records of the open line when ``gap`` is 0, and a record that
-completes the open line when its advance would reach the gap (n at least
-``gap``). Every other record is merged or stored as usual. A record or GM
-that completes the open line with n below ``gap`` advances the queue as
-above, and ``gap`` falls by n, so the new open line and the lines that the
-advance passes are all exact. A GM whose advance would reach the gap
-merges its slots and leaves the line complete but not advanced, and the
-WF completes it. A record that fills the last empty slot while the gather
-is out claims the line, and the GM of the gather fills its place.
+S4 therefore defers only these records of the queue: far and stale
+records, records of window lines ``gap`` or more, records of the open line
+when ``gap`` is 0, and a record that would complete the open line, because
+the WF is worked out against that line. Every other record is merged or
+stored as usual. The window lines below ``gap`` are exact in the context,
+and the WF adds its window lines to them with an OR, since it leaves
+those below ``gap`` empty. A record that fills the last empty slot while
+the gather rides with the refill claims the line, and the WF fills its
+place, as the GM of a gather does.
 
-The WF carries the open line that its refill was worked out for. When the
-queue has advanced by s lines since (s is below the refill's gap, so at
-most 6), S4 moves the WF's window lines and gap down by s lines, adds the
-window lines to the context with an OR, since the WF leaves every line
-below its gap empty, and sets ``gap``. S3 works out s both without and
-with an advance of the operation one ahead, and registers the moved
-window, gap and written flags of each, as it does for the skip count, so
-the S4 loop only picks one. A WF that leaves ``gap`` at 7 or less while
-``far`` is set starts the next refill, for the open line of that moment,
-which brings in every far line that the moved window reaches. Refills
-therefore follow one another while the queue advances under them. The
-lines that came into the window during the advances lie at ``gap`` or
-above, so their records wait for that refill.
-
-Records of the queue are never held for an advance below the gap. An
-advance takes the one S4 cycle. The skip count arrives
+Records of the queue are never held for an advance without a refill. An
+advance without a refill takes the one S4 cycle. The skip count arrives
 registered (see Pipeline), the new open line, the lowered gap and the
 shifted window are worked out from the incoming context in parallel with
 the operation, and the operation only selects them, so the S4 loop holds
 the adder of the open line and the subtraction of the gap side by side,
-and a few selects. While a refill is out, a 3-bit compare of the
-registered skip count with the incoming gap decides whether the
-completion may advance. A refill takes at most 69 cycles after the commands
+and a few selects. A refill takes at most 69 cycles after the commands
 ahead of it, as derived under Store engine, and the records that it may
 change are deferred meanwhile.
 
@@ -1070,10 +1046,9 @@ the cached entries uses no link row and starts beside a waiting write.
        otherwise 4 per node passed + 12, or + 26 for a completed line,
        and up to 12 more for each turn given to other queues
    * - refill
-     - read the carried gather, pop nodes within the new window, jump a
-       run that starts at the open line, read the open line's records if
-       it came from the far list
-     - GM of the carried gather, then WF with the far gap
+     - pop nodes within the new window, jump a run that starts at the open
+       line, read the open line's records if it came from the far list
+     - WF with the far gap
      - 62 at most
    * - teardown
      - queue the command for the teardown job, which sends one stored
@@ -1200,17 +1175,10 @@ finds the line as a run. A store-out GM whose leaving line an advance has
 passed finds its line behind the open line, and S4 sends its image in the
 same way and leaves the context unchanged.
 
-A WF op installs the nodes it popped into the window, moved down by the
-lines that the queue advanced since its refill (see Line advance), merges
-any records of the open line that it carries, sets ``gap``, and clears
-``refill`` or starts the next refill. It carries records only for an open
-line that came from the far list (``gap`` 0), and then the queue cannot
-have advanced. If it jumped a run, it sets the new open line, merges the
+A WF op installs the nodes it popped into the window, merges any records
+of the open line that it carries, sets ``gap`` and clears ``refill``. If it jumped a run, it sets the new open line, merges the
 records it carries into an empty line, sets ``wslot`` to 0, and sends an
 output item of kind 1, because the written index moved without an image.
-A refill that carries the gather of a window line sends that gather's GM
-first, as a gather command would, so the line can complete before the
-WF arrives.
 
 Far walk
 ^^^^^^^^
@@ -1963,18 +1931,6 @@ the head of the stream. The unit testbench holds that
 pattern to 1.12 cycles a record, and with the queue rule holding every
 record it takes 1.143 (d9206fd).
 
-Far lines of three records completed in ring order are paced by the store
-engine, not by issue slots. Each line's three stored records keep the
-reader for 5 cycles (its gather or store-out), each far line costs a node
-read of 4 cycles in a refill, and each refill adds its command, the far
-head read and the read of the node past the window, about 12 cycles. The
-reader and the refill walk never overlap, so 24 lines of which 17 are far
-lines, brought in by 6 refills, take about 24 x 5 + 17 x 4 + 6 x 12 = 260
-engine cycles (3.5 us) whatever the pipeline does. In
-``far_three_after_quiet`` the engine ran 271 cycles from the first refill
-command to the last WF (traced on the design of 2289f45, ``make -C tb
-verilator``).
-
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -2197,23 +2153,6 @@ synthesized with and without them.
      - not run
      - not run
      - not run
-   * - the same with refills that overlap the advances (9dbff7f)
-     - 66.60 MHz
-     - 75.41 MHz
-     - not run
-     - not run
-
-At 9dbff7f the slowest path of seeds 1, 2 and 3 (66.60, 75.41 and 70.46
-MHz) runs from the output queue's RAM of claimed-line tags, read without
-an output register, through the fill tag select into its move decision
-(15.01 ns on seed 1, 9.13 ns of it routing, with the RAM 52 rows from its
-first LUT). That path is unchanged since 866dadd, where seed 1 reaches
-84.39 MHz on the same tools (rerun from b193746). The refill overlap adds
-674 LUT4 and 229 flip-flops (23,369 and 19,417 against 22,695 and
-19,188 at b193746), mostly the two moved copies of the WF window in S3,
-and the placement of that RAM moves with it. Its compare of the skip count
-with the gap sits in front of the completion of S4, and no path through it
-is the slowest on any of the three seeds.
 
 The six-stage figures come from the design before the issue register was
 added. An earlier run of that design reached 69.4 MHz at speed 8 and 60.1
@@ -2754,6 +2693,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
+Verilator and then forty-eight copies of the RTL with a fault planted in
 Verilator and then forty-nine copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
@@ -2915,15 +2855,6 @@ place its output elsewhere than ``build/core/unit``.
        and starts the next refill, which record 37 meets while record 8 is
        re-issued behind it.
      - pass, 1 rewind, written index 64, no record rejected
-   * - ``tb_coalescer``, far lines of three in ring order
-     - on a ring of 1,024, slots 1 to 3 of line 0 and 0 to 2 of lines 1 to
-       24, so that lines 8 to 24 are far nodes of three records, then
-       index 0 and every slot-3 record in ring order. In every case, each
-       WF that lands on a later open line than its refill's has its window
-       lines and gap moved down by exactly the lines advanced since, and
-       at most 6.
-     - pass, 1 advance under a refill and 1 WF on a later open line
-       (9dbff7f), written index 100, no record rejected
    * - ``tb_coalescer``, operation right behind an advance
      - on 40 queues, line 4 leaves from the store, line 3 fills to leaving
        and the last record of line 2 follows after 0 to 39 idle cycles, so
@@ -3033,14 +2964,17 @@ place its output elsewhere than ``build/core/unit``.
        pass faults of the claimed open line (review row 157), the image
        flag of the head set without a fill of its tag
        (``image_flag_without_fill``), the tag RAM of claimed lines
-       written by every place (``claim_tag_every_place``), the
+       written by every place (``claim_tag_every_place``), and the
        claimed-tag and newest-slot registers without the write of the
        cycles since their read (``no_claim_tag_bypass``,
-       ``no_claim_tag_early_bypass``, ``no_newest_slot_bypass``), the
-       window lines and the gap of a WF not moved by the lines advanced
-       since its refill (``wf_window_unshifted``, ``wf_gap_unshifted``),
-       and no advance while a refill is out (``no_advance_under_refill``)
-     - PLANT_COUNT; ``skip_without_advance`` is not caught
+       ``no_claim_tag_early_bypass``, ``no_newest_slot_bypass``)
+     - 46 of 47 caught in the full run of ffb9c89, where
+       ``claim_tag_every_place`` could not be planted because its line had
+       moved; run alone on its new line it is caught by the time-out.
+       ``skip_without_advance`` is not caught
+       (``image_flag_without_fill``) and the tag RAM of claimed lines
+       written by every place (``claim_tag_every_place``)
+     - 48 of 49 caught (7f9ccab); ``skip_without_advance`` is not caught
        and is listed in ``tb/unit/core/plant_misses.txt``, which
        ``tb/unit/core/run.sh`` reads so that only an unlisted miss fails
 

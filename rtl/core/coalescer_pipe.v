@@ -194,29 +194,11 @@ module coalescer_pipe (
         gap_of = (distance[13:9] != 5'd0) ? 9'h1FF : distance[8:0];
     endfunction
 
-    // Passed flags of the window that such an advance leaves, with the
-    // written lines of a WF behind it
+    // Passed flags of the window that such an advance leaves
     function [6:0] passing_after;
         input [6:0] passing;
-        input [6:0] merged;
         input       teardown;
-        passing_after = (passing | merged) >> skip_of(passing, teardown);
-    endfunction
-
-    // Window lines moved down by the lines that a queue advanced
-    function [104:0] window_down;
-        input [104:0] window;
-        input [2:0]   lines;
-        case (lines)
-            3'd0: window_down = window;
-            3'd1: window_down = window >> 15;
-            3'd2: window_down = window >> 30;
-            3'd3: window_down = window >> 45;
-            3'd4: window_down = window >> 60;
-            3'd5: window_down = window >> 75;
-            3'd6: window_down = window >> 90;
-            default: window_down = 105'd0;
-        endcase
+        passing_after = passing >> skip_of(passing, teardown);
     endfunction
 
     // ------------------------------------------------------------------
@@ -645,34 +627,14 @@ module coalescer_pipe (
     // the base context, and from the S4 result below when the operation one
     // ahead has the same queue
     wire        s3_wf_merge = (b_kind(s3) == OP_WF) & ~s3[547 + 105];
-
-    // S4 registers of the precompute
-    reg [3:0]   skip_kept_reg, skip_moved_reg, behind_kept_reg, behind_moved_reg;
-    reg         skip_pick, behind_pick;
-    wire [3:0]  skip_behind = behind_pick ? behind_moved_reg : behind_kept_reg;
-
-    // Land a WF on the open line that its refill was worked out for. The
-    // queue may have advanced since, so the window lines and the gap of the
-    // WF move down by those lines, without and with an advance of the
-    // operation one ahead. The refill left every line below the gap empty,
-    // so no node is shifted out.
-    wire [2:0]   wf_shift_kept = 3'd0 - s3_gap[2:0];
-    wire [2:0]   wf_shift_moved = skip_behind[2:0] - s3_gap[2:0];
-    wire [104:0] wf_window_kept = window_down(s3[547 +: 105], wf_shift_kept);
-    wire [104:0] wf_window_moved = window_down(s3[547 +: 105], wf_shift_moved);
-    wire [6:0]  s3_merge_written = s3_wf_merge ? written_of(s3[547 +: 105]) >> wf_shift_kept : 7'd0;
+    wire [6:0]  s3_merge_written = s3_wf_merge ? written_of(s3[547 +: 105]) : 7'd0;
     wire [3:0]  s3_skip_base = skip_of(written_of(s3_base_ctx[C_WIN +: 105]) |
                                        leaving_of(s3_base_ctx[C_WIN +: 105]) | s3_merge_written,
                                        s3_base_ctx[C_TD]);
 
-    reg [104:0] s4_wf_window_kept, s4_wf_window_moved;
-    reg [8:0]   s4_wf_gap_kept, s4_wf_gap_moved;
-    always @(posedge clk) begin
-        s4_wf_window_kept <= wf_window_kept;
-        s4_wf_window_moved <= wf_window_moved;
-        s4_wf_gap_kept <= s3[661 +: 9] - {6'd0, wf_shift_kept};
-        s4_wf_gap_moved <= s3[661 +: 9] - {6'd0, wf_shift_moved};
-    end
+    // S4 registers of the precompute
+    reg [3:0]   skip_kept_reg, skip_moved_reg, behind_kept_reg, behind_moved_reg;
+    reg         skip_pick, behind_pick;
     reg [3:0]   s4_bit_s;
     reg         s3_same_skip;
     reg         s3_same_ctx;
@@ -856,9 +818,7 @@ module coalescer_pipe (
 
     // Advance of the open line, worked out from the incoming context in
     // parallel with the operation itself
-    wire [104:0] wf_window = loop_advanced ? s4_wf_window_moved : s4_wf_window_kept;
-    wire [8:0]   wf_gap = loop_advanced ? s4_wf_gap_moved : s4_wf_gap_kept;
-    wire [104:0] win_base = s4_wf_merge ? (in_win | wf_window) : in_win;
+    wire [104:0] win_base = s4_wf_merge ? (in_win | s4_aux[104:0]) : in_win;
     wire [6:0]   passing_bits = written_of(win_base) | leaving_of(win_base);
 
     wire [3:0]   skip = skip_pick ? skip_moved_reg : skip_kept_reg;
@@ -886,7 +846,7 @@ module coalescer_pipe (
     // line. A refill is needed only once the far list head reaches the new
     // window, and a gap that runs below zero is held at zero.
     wire         wf_gap_used = s4_wf_merge & in_up & s4_gen_match;
-    wire [8:0]   gap_base = wf_gap_used ? wf_gap : in_gap;
+    wire [8:0]   gap_base = wf_gap_used ? s4[661 +: 9] : in_gap;
     wire         far_base = wf_gap_used ? s4[547 + 106] : in_far;
     wire [9:0]   gap_left = {1'b0, gap_base} - {6'd0, skip};
     wire [8:0]   adv_gap = gap_left[9] ? 9'd0 : gap_left[8:0];
@@ -951,11 +911,9 @@ module coalescer_pipe (
     // comes from the far list, and one that would complete the open line
     // before the WF lands
     wire [7:0]   gap_above = (in_gap[8:3] == 6'd0) ? (8'hFF << in_gap[2:0]) : 8'd0;
-    wire         adv_reach = (in_gap[8:3] == 6'd0) & (skip[3] | (skip[2:0] >= in_gap[2:0]));
     wire         rp_reach = stale_now | s4_stale | ~(j_open | j_window) |
                             (|(line_hit[7:1] & gap_above[7:1])) |
-                            (j_open & (gap_above[0] |
-                                       ((in_fill == ~bit_s) & (in_pend == 4'd0) & adv_reach)));
+                            (j_open & (gap_above[0] | ((in_fill == ~bit_s) & (in_pend == 4'd0))));
     wire         rp_defer = in_rp & rp_reach;
 
     wire         rec_clear = s4_rec_near & in_up & ~in_td & ~held_behind & ~stale_now;
@@ -997,14 +955,9 @@ module coalescer_pipe (
     // Completion of the open line by a record, a GM or a WF merge
     wire         gm_open = gm_window & j_open;
     wire         wf_open = s4_wf_merge & in_up & gen_match;
-    wire         gm_reach = in_rp & adv_reach;
     wire         open_complete =
-        (rec_clear & ~gm_reach & j_open & (in_fill == ~bit_s) & (in_pend == 4'd0)) |
-        (((gm_open & ~gm_reach) | wf_open) &
-         ((in_fill | s4_mask) == 4'b1111) & ((in_pend & ~s4_mask) == 4'd0));
-
-    // A WF that leaves the far gap at 7 or less starts the next refill
-    wire         wf_refill = s4_aux[106] & (wf_gap[8:3] == 6'd0) & ~in_td;
+        (rec_clear & ~in_rp & j_open & (in_fill == ~bit_s) & (in_pend == 4'd0)) |
+        ((gm_open | wf_open) & ((in_fill | s4_mask) == 4'b1111) & ((in_pend & ~s4_mask) == 4'd0));
 
     // Deferral, order wait and refill start of S4, as flat terms. A record
     // reaches the far case when it is stale without the advance ahead but
@@ -1017,7 +970,6 @@ module coalescer_pipe (
     wire         defer_record = (rec_live & (rp_defer | s4_defer_behind)) | order_wait_now | s4_squash;
     wire         refill_start = open_complete & ~in_td & far_near &
                                 (~in_rp | (s4_kind == OP_WF));
-    wire         refill_again = wf_open & ~open_complete & wf_refill;
 
     // A record that fills the last empty slot while others wait for their
     // gather claims the line
@@ -1118,7 +1070,7 @@ module coalescer_pipe (
         q_count = 4'd0;
         defer_now = defer_record;
         order_wait = order_wait_now;
-        refill_now = refill_start | refill_again;
+        refill_now = refill_start;
         refill_done = 1'b0;
         frame_end = 1'b0;
         st_valid = 1'b0;
@@ -1256,15 +1208,10 @@ module coalescer_pipe (
                             o_line = s4_op_line;
                             o_written = {s4_op_line, 2'b00};
                         end else begin
-                            gap = wf_gap;
-                            rp = wf_refill;
                             fill = in_fill | s4_mask;
                             pend = in_pend & ~s4_mask;
                             wmask = s4_mask;
                             pois = pois | s4_pois;
-                            c_valid = refill_again;
-                            c_kind = CMD_REFILL;
-                            c_mask = 4'd0;
                         end
                     end
                 end
@@ -1372,7 +1319,7 @@ module coalescer_pipe (
     // Work out the skip count of the operation behind from this result, with
     // the advance taken apart so that the completion only picks one of two
     wire [3:0]  skip_kept = skip_of(passing_next | s3_merge_written, td);
-    wire [3:0]  skip_moved = skip_of(passing_after(passing_bits, s3_merge_written, in_td), in_td);
+    wire [3:0]  skip_moved = skip_of(passing_after(passing_bits, in_td) | s3_merge_written, in_td);
     // Register both counts and let a copy of the registered completion pick
     // one, since the completion is too late to select them here
     (* keep *)
@@ -1415,6 +1362,7 @@ module coalescer_pipe (
     // value that is ready at the start of the cycle, and the registered
     // completion chooses in S4. No carry chain or context loop is in either
     // path.
+    wire [3:0]  skip_behind = behind_pick ? behind_moved_reg : behind_kept_reg;
     wire [3:0]  behind_low = s3_lines[3:0];
     reg  [7:0]  behind_hit;
     reg  [7:0]  behind_hit_skip;
@@ -1611,8 +1559,8 @@ module coalescer_pipe (
         s5_bad_syndrome <= s4_bad_syndrome;
         s5_line_start <= in_open;
         s5_c_valid <= c_valid;
-        s5_c_advance <= complete & ~in_td & (refill_start | adv_gather);
-        s5_c_refill <= refill_start;
+        s5_c_advance <= complete & ~in_td & (moved_refill | adv_gather);
+        s5_c_refill <= moved_refill;
         s5_c_adv_head <= adv_line[14:5];
         s5_c_adv_mask <= adv_mask;
         s5_c_adv_gather <= adv_gather;

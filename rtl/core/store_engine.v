@@ -1796,8 +1796,7 @@ module store_engine (
                     state <= S_IDLE;
                 end
 
-                // Refill: send the GM of the open line's window records
-                // first, so that the line can complete ahead of the WF
+                // Refill: gather the open line's window records first
                 S_REF_GATHER: begin
                     if (fsm_ready) begin
                         if (k_mask != 4'd0) begin
@@ -2050,7 +2049,7 @@ module store_engine (
                 desc_next = describe(MODE_GM, k_queue, k_gen, rec_line, k_k, 1'b0, 2'd0,
                                      c_record) | SETTLE_FULL;
             S_REF_GATHER:
-                desc_next = describe(MODE_GM, k_queue, k_gen, k_line, k_k, 1'b0, 2'd0,
+                desc_next = describe(MODE_COLLECT, k_queue, k_gen, k_line, k_k, 1'b0, 2'd0,
                                      c_record);
             S_REF_EVAL:
                 desc_next = describe(MODE_COLLECT, k_queue, k_gen, open_line, k_k, 1'b0, 2'd0,

@@ -256,15 +256,6 @@ plant generation_always_matches coalescer_pipe.v \
 plant generation_from_base coalescer_pipe.v \
     "s4_gen_match <= s3[660] == (s3_same_ctx ? ctx_kept[C_GEN] : s3_base_ctx[C_GEN]);" \
     "s4_gen_match <= s3[660] == s3_base_ctx[C_GEN];"
-plant wf_window_unshifted coalescer_pipe.v \
-    "wire [104:0] wf_window_kept = window_down(s3[547 +: 105], wf_shift_kept);" \
-    "wire [104:0] wf_window_kept = s3[547 +: 105];"
-plant wf_gap_unshifted coalescer_pipe.v \
-    "s4_wf_gap_kept <= s3[661 +: 9] - {6'd0, wf_shift_kept};" \
-    "s4_wf_gap_kept <= s3[661 +: 9];"
-plant no_advance_under_refill coalescer_pipe.v \
-    "wire         gm_reach = in_rp & adv_reach;" \
-    "wire         gm_reach = in_rp;"
 
 # Collect the verdicts. Every plant must be caught, except one listed in
 # tb/unit/core/plant_misses.txt with its reason, which is reported as a

@@ -346,32 +346,6 @@ module tb_coalescer;
         end
     end
 
-    // Count the advances that a record or GM makes while its queue's refill
-    // is out, and check every WF against the lines that the queue advanced
-    // since its refill: the window and the gap land that many lines lower
-    integer refill_advances = 0;
-    integer shifted_fills = 0;
-    integer shift_lines;
-    always @(posedge core_clk) begin
-        if (!core_rst && dut.pipe.s4_valid && dut.pipe.in_up) begin
-            if (dut.pipe.complete && dut.pipe.in_rp && dut.pipe.s4_kind != 3'd2)
-                refill_advances = refill_advances + 1;
-            if (dut.pipe.s4_kind == 3'd2 && dut.pipe.gen_match && !dut.pipe.s4_aux[105]) begin
-                shift_lines = (dut.pipe.in_open - dut.pipe.s4[27:14]) & dut.pipe.s4_line_mask;
-                if (shift_lines > 0) shifted_fills = shifted_fills + 1;
-                if (shift_lines > 6)
-                    complain("WF more than six lines behind its open line", dut.pipe.s4_queue,
-                             shift_lines);
-                else if (dut.pipe.wf_window != dut.pipe.s4_aux[104:0] >> (15 * shift_lines))
-                    complain("WF window lines not moved by the lines advanced", dut.pipe.s4_queue,
-                             shift_lines);
-                else if (dut.pipe.wf_gap != dut.pipe.s4[661 +: 9] - shift_lines)
-                    complain("WF far gap not lowered by the lines advanced", dut.pipe.s4_queue,
-                             shift_lines);
-            end
-        end
-    end
-
     // Count full lines of other queues that leave while a refill is open
     integer refill_queue_watched = -1;
     integer lines_during_refill = 0;
@@ -2116,33 +2090,6 @@ module tb_coalescer;
         if (rewinds == 0) begin
             errors = errors + 1;
             $display("tb_coalescer: ERROR no re-issued record was deferred again");
-        end
-
-        // Far nodes of three records on lines 8 to 24 behind window lines of
-        // three, then index 0 and every last slot in ring order. Each GM of
-        // a gather completes its line while the refill that brings the next
-        // far line in is out, so the queue advances under the refill and
-        // the WF lands on a later open line.
-        $display("tb_coalescer: last slots of far lines of three in ring order");
-        clear_counts;
-        enable_queue(2047, 10);
-        for (n = 1; n < 4; n = n + 1) add(2047, n, 0, 1);
-        for (g = 1; g < 25; g = g + 1)
-            for (n = 0; n < 3; n = n + 1) add(2047, 4 * g + n, 0, 1);
-        run_list; settle(100);
-        refill_advances = 0;
-        shifted_fills = 0;
-        add(2047, 0, 0, 1);
-        for (g = 1; g < 25; g = g + 1) add(2047, 4 * g + 3, 0, 1);
-        run_list; settle(200);
-        $display("tb_coalescer: %0d advances under a refill, %0d WFs landed on a later open line",
-                 refill_advances, shifted_fills);
-        check_landed("last slots behind far lines of three", 2047, 2047);
-        expect_equal("written index behind far lines of three", written[2047], 100);
-        expect_equal("rejected records behind far lines of three", rejected, 0);
-        if (refill_advances == 0 || shifted_fills == 0) begin
-            errors = errors + 1;
-            $display("tb_coalescer: ERROR no advance under a refill or no WF on a later open line");
         end
 
         // Enable a queue with 300 stored lines again without a teardown, so

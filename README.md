@@ -97,12 +97,7 @@ far-record traffic (five short, two full-length), all listed misses.
 Commits after a6264a2 change documents, run records, the listed misses
 and the coalescer unit testbench's list of planted faults that it does
 not catch (`tb/unit/core/plant_misses.txt`), and no design, LPF or
-floorplan, except review row 160 (refills that overlap the advances),
-which changes the coalescer pipeline and the refill job of the store
-engine. Its figures name its commits, and it is in no release. On its
-design `make -C tb ci` passes 114 cases with 10 listed misses (9dbff7f),
-and `coal_cex_deferral_full_back_to_back` has left the list. The
-full-length runs, the device flow and `make model` were not run on it.
+floorplan.
 
 ### Met
 
@@ -189,8 +184,8 @@ miss only while its first failure is a figure bound.
 
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
-| Line latency with far lists (review rows 121 and 154) | random seeds 3 and 4 2,190.5 and 2,223.6 ns against 2 us (2,198.5 and 2,632.9 on the design of ce53f54), not run since the refills overlap the advances (review row 160) | the lines over 2 us of random seeds 3 and 4 were not traced. `coal_cex_deferral_full_back_to_back` (2,149.1 ns at a6264a2) passes at 705.0 ns since row 160 (9dbff7f). The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
-| Far lines of three records completed at once (review rows 158 and 160) | `far_three_after_quiet` 3,879.3 ns, `far_three_after_traffic` 3,474.2 ns and `far_three_two_queues` 3,771.6 ns against 2 us on the design of 9dbff7f (4,023.3, 3,586.2 and 3,895.6 at a6264a2, 4,863.3, 4,074.3 and 4,147.6 on the design of ce53f54) | With the refills overlapping the advances (row 160) the store engine's own work remains: its reader and refill walk never overlap, so the 24 lines take about 260 engine cycles (3.5 us) (Line coalescer, Cycle table). 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines. Before row 160 each of their advances waited for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A charge that bounds such lines at the grant is the mend that remains |
+| Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,190.5 and 2,223.6 ns against 2 us (2,198.5 and 2,632.9 on the design of ce53f54) | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
+| Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,023.3 ns, `far_three_after_traffic` 3,586.2 ns and `far_three_two_queues` 3,895.6 ns against 2 us (4,863.3, 4,074.3 and 4,147.6 on the design of ce53f54) | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A refill that brings in several far lines at once is the mend that remains |
 | Far records below 50 M records/s (review row 159) | `rate_far_in_order` 8.19 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 8.2 and 10.03 against 51.6 | while the far path is busy the grant rule charges 176 units a frame and 44 for each undecided far record, which leaves one frame out; in the second case each far record of the other queue restarts 255 cycles of far path work and its far nodes of three records hold the charge for 8 frames more. With the charge taken out of a copy of the design the in-order pattern reached only 21.9 M records/s, since the store engine takes 9 cycles for a far line at the cached tail. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
@@ -199,7 +194,7 @@ miss only while its first failure is a figure bound.
 | Spread traffic below 50 M records/s | `rate_spread` 32.99 and `rate_spread_16` 49.3 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. A round robin over 16 queues in ring order (`rate_spread_16`), and one over 32 at 45.15 M records/s (068b513, a case not committed), also stay below 50. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full (98% busy over 16 queues) |
 | `rate_spread_random` below 50 M records/s | 43.94 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
 | Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.39 and `teardown_one_three_slot_line` 8.67 M records/s of another queue during the teardown (45.52 and 34.36 over the run) | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
-| Coalescer out of context below its 100 MHz aim | 66.60, 75.41 and 70.46 MHz on seeds 1 to 3 at 9dbff7f, below the 75 MHz requirement on seeds 1 and 3; 84.39, 77.42 and 79.22 MHz at 866dadd (86.20, 90.24 and 83.87 on the design of ce53f54, 94.73 at 3af1598, 103.35 at e005730) | at 9dbff7f the slowest path of all three seeds runs from the output queue's RAM of claimed-line tags through the fill tag select into the move decision (9.13 of 15.01 ns routing on seed 1), a path that the refill overlap of review row 160 does not change but whose placement moves with its 674 more LUT4. At 866dadd the slowest path of seed 1 runs from the registered window moves of S5 into the three-slot line count of the contexts, 8.93 of its 11.85 ns in routing, and those of seeds 2 and 3 from the same-queue flag of the older operation into the skip registers of the operation behind. The worst path moves between the store engine, the output queue (its RAMs of newest items and of claimed-line tags have no output register) and the pipeline from seed to seed. A trial built on af5d6fa that is not part of this repository, with the store engine's description and teardown queues written in every cycle and the late written index of the output queue as the last select, gave 90.42, 87.21 and 85.40 MHz on seeds 1 to 3 against 86.20, 90.24 and 83.87 for ce53f54, within the spread of the seeds, and the far gap of row 154 in an EBR of its own gave 76.36 on seed 1. The coalescer region holds 30,429 LUTs against its limit of 30,729 (60% of the band to X117) |
+| Coalescer out of context below its 100 MHz aim | 84.39, 77.42 and 79.22 MHz on seeds 1 to 3 at 866dadd (86.20, 90.24 and 83.87 on the design of ce53f54, 94.73 at 3af1598, 103.35 at e005730) | the slowest path of seed 1 runs from the registered window moves of S5 into the three-slot line count of the contexts, 8.93 of its 11.85 ns in routing, and those of seeds 2 and 3 from the same-queue flag of the older operation into the skip registers of the operation behind. The worst path moves between the store engine, the output queue (its RAMs of newest items and of claimed-line tags have no output register) and the pipeline from seed to seed. A trial built on af5d6fa that is not part of this repository, with the store engine's description and teardown queues written in every cycle and the late written index of the output queue as the last select, gave 90.42, 87.21 and 85.40 MHz on seeds 1 to 3 against 86.20, 90.24 and 83.87 for ce53f54, within the spread of the seeds, and the far gap of row 154 in an EBR of its own gave 76.36 on seed 1. The coalescer region holds 30,429 LUTs against its limit of 30,729 (60% of the band to X117) |
 | Receive link out of context below its `rx_clk` aim | 157.18 MHz against 167 (165.40 on the design of ce53f54, 170.15 at 3af1598) | the receive link RTL is unchanged, but `flow/ooc.sh` reads every RTL file, and with the changed coalescer files synthesis gives the unit another netlist, whose placement on seed 1 misses the aim on the frame CRC path; the full device meets `rx_clk` at 128.93 MHz or more |
 | Resources over the estimate | 50,124 LUT sites and 177 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,883 LUT sites against 19,500 and 117 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
 | Seed 1 of grade 8 below 75 MHz | `core_clk` 74.96 MHz on seed 1, while the committed seed 4 and seeds 2 and 3 meet at 75.27, 75.87 and 75.45 | the path runs from the output queue's RAM of claimed-line tags, read without an output register (4.26 ns from the clock), through the fill tag select into the move decision of the output queue, 7.46 of its 13.34 ns in routing. The margins of the meeting seeds are 0.05 to 0.15 ns. A floorplan region for the credit unit (X80 to X110, Y2 to Y21) kept the static placer legalising for over 40 minutes on every seed and was stopped |
@@ -238,9 +233,9 @@ shows:
 - The far path charge bounds the lines that records in flight can
   complete at once to 4, but records already taken that wait for a
   refill, in the deferral buffer or as store-outs behind the WF, are not
-  charged. `drain_full_store` passes at 1,637.7 ns (9dbff7f), with up to 7
-  such lines inside the device at a grant on the design of c6cb998, and
-  not by the argument of the Specification (Far path charge).
+  charged. `drain_full_store` passes with 110 ns to spare, with up to 7
+  such lines inside the device at a grant, and not by the argument of the
+  Specification (Far path charge).
 - Only far nodes of three records keep the far path charge on, not
   three-slot window lines ahead of far nodes with fewer records.
 - Frame credits granted while the far path charge is off stay with the
@@ -263,12 +258,7 @@ shows:
 - The coalescer model (`make model`) still describes an advance that
   stops at leaving lines and a last record carried behind its gather. It
   passes, but it was not brought to the claim and the advance over
-  leaving lines of review row 157, so it checks neither. Nor does it
-  describe the refills of row 160: its refill still carries the gather
-  into the WF, and every record that would complete the open line is
-  deferred while a refill is out, so the advance under a refill, the
-  GM returned ahead of the WF and the WF moved by the lines advanced
-  since its refill are checked only by the testbenches.
+  leaving lines of review row 157, so it checks neither.
 - The store engine's store-out job without reads is never sent since row
   157, and an advance right behind an advance of its queue can happen
   only in a teardown, so the skip count worked out after the advance
