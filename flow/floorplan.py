@@ -19,7 +19,7 @@ FILL_LIMIT = 0.60
 REGIONS = {
     "rx_word": dict(box=(2, 35, 20, 93), ebr=()),
     "tx_word": dict(box=(118, 23, 124, 81), ebr=()),
-    "coalescer": dict(box=(21, 23, 117, 93), ebr=()),
+    "coalescer": dict(box=(21, 21, 117, 93), ebr=()),
     "store_ram": dict(box=None, ebr=(((46, 70, 82), (17, 30)),)),
     "coalescer_ram": dict(box=None, ebr=(((46, 70, 82), (31, 124)),)),
     "outer_ram": dict(box=None, ebr=(((22,), (2, 124)), ((46, 70, 82), (2, 16)))),

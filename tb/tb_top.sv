@@ -207,20 +207,6 @@ module tb_top;
     end
   endfunction
 
-  // Note whether the last frame grant was made at the fast level of the far
-  // path charge, and the frames counted with it. Credits granted at that
-  // level stay with the ASIC when the level turns slow, so a quiet link can
-  // leave more of them than the rule allows on it (Far path charge).
-  reg     last_grant_fast = 1'b0;
-  integer fast_frames = 0;
-`ifdef TB_CREDIT_UNIT
-  always @(posedge `TB_CREDIT_UNIT.clk)
-    if (`TB_CREDIT_UNIT.frame_grant === 1'b1) begin
-      last_grant_fast <= `TB_CREDIT_UNIT.far_arrived === 1'b1 && `TB_CREDIT_UNIT.slow_arrived === 1'b0;
-      fast_frames     <= `TB_CREDIT_UNIT.frames_now + 1;
-    end
-`endif
-
   // Wait until every frame is acknowledged and the output is quiet
   task automatic drain(input integer timeout_us);
     time limit;
@@ -244,10 +230,7 @@ module tb_top;
             #1000000;
             if (asic.was_up) #5000000;
           end
-          if (asic.frame_credits > idle_credits() && last_grant_fast && asic.frame_credits <= fast_frames)
-            $display("%0t tb: ASIC holds %0d of %0d frame credits on the quiet link, %0d more than the grant rule allows there, granted at the fast level of the far path charge",
-                     $time, asic.frame_credits, asic.frame_credit_limit, asic.frame_credits - idle_credits());
-          else if (asic.frame_credits != idle_credits())
+          if (asic.frame_credits != idle_credits())
             fail("drain", $sformatf("ASIC holds %0d frame credits 5 us after the link went quiet, expected %0d of %0d",
                                     asic.frame_credits, idle_credits(), asic.frame_credit_limit));
           else
