@@ -453,19 +453,21 @@ status words of that epoch have been sent in full, so its first toggle reaches
 a receiver that has already cleared its counts. It then grants from actual
 free space. The device also holds frame credits back while the output work
 that can stand ahead of a new record is near the latency bound
-(Specification, Credits and latency, Grant rule). It holds at most two
-out while the reorder store works on far lines other than at its cached
-far tails, or holds more than one far line with three records, and at
-most six while it only adds records to far lines at those tails
-(Specification, Far path charge). On a quiet link the ASIC
+(Specification, Credits and latency, Grant rule). It grants up to two
+while the reorder store works on far lines other than at its cached far
+tails, or holds more than one far line with three records, and up to six
+while it only adds records to far lines at those tails (Specification,
+Far path charge). Credits granted at the second level stay with the ASIC
+when other far work starts or the link goes quiet. On a quiet link the ASIC
 therefore holds fewer frame credits than a limit of 8 when more than 17
 lines have exactly three slots filled and either the reorder store has
 held an entry within the last 255 core cycles or the open lines hold more
 than 42 slots after the first of each line and more than 67 slots in all.
 While a far line in the reorder store holds three records and the link
-is quiet, it holds one frame credit, or two if no other line has three slots filled, unless 8
-frames have arrived since the far path last had work (Specification, Far
-path charge). A frame credit lasts from its grant until its frame has been
+is quiet, it holds one frame credit, or two if no other line has three
+slots filled, unless 8 frames have arrived since the far path last had
+work or the credits were granted at the second level before the link went
+quiet (Specification, Far path charge). A frame credit lasts from its grant until its frame has been
 placed by the coalescer (``frame_done``), and an early credit until its
 general frame has been placed (``frame_done_general``). General frames
 still in the receive FIFO at a restart go on counting against the reorder
