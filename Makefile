@@ -7,7 +7,7 @@ FLOW   := build/flow
 STAMP  := python3 flow/stamp.py
 
 SPEED  ?= 8
-SEED   ?= 4
+SEED   ?= 1
 OOC_SEED ?= 1
 PLACER := static
 ROUTER := router2

@@ -127,12 +127,14 @@ its log to ``build/ci/<stage>.log``, which is printed whole when the lanes
 have ended, and the run ends with a line of the form ``N passed, N
 failed``. ``SPEED=7`` selects speed grade 7 for ``pnr``, ``bit`` and
 ``ooc``, ``SEED`` selects another placer seed for ``pnr`` and ``bit``, and
-``OOC_SEED`` one for ``ooc``. The committed seed of the full device is 4,
+``OOC_SEED`` one for ``ooc``. The committed seed of the full device is 1,
 and that of the out-of-context runs is 1. Seed 1 was the committed seed
 up to the release design of 1805c7d, on which it misses ``core_clk`` at
 73.92 MHz while seeds 2, 3 and 4 meet every clock (``make pnr-seeds``,
 ``runs/pnr_s8_1805c7d.rst``), so the committed seed moved to 4, the seed
-with the most slack of that run.
+with the most slack of that run. On the design of 0b57c8f seed 4 misses
+``core_clk`` at 74.64 MHz while seeds 1, 2 and 3 meet at 77.98, 77.22 and
+75.52 MHz (``make release``), so the committed seed moved back to 1.
 
 A stage is redone only when the content of its inputs changes. Each stage
 keeps a SHA-256 stamp of its input files, its options and the tool version
