@@ -960,9 +960,10 @@ that of 7f9ccab).
      - 1,330.5 ns
      - 1,330.5 ns
 
-The input rate of far records in order stays low because the grant rule
-charges each undecided far record 44 units, which no longer matches the
-engine (review rows 159 and 160).
+With the engine alone the input rate of far records in order stays low,
+because the slow level of the charge below prices each far record at 44
+units (review row 159). The fast level of the charge (review row 161)
+raises it.
 
 Before the tail was cached, a far line took about 53 cycles (four far
 inserts that read the tail or walked the list, the completion and the run
@@ -1007,17 +1008,22 @@ alone keeps the far path busy (see below), and while more than one far
 node holds three records. It sends the level as ``far_slow`` beside
 ``far_busy``, through the same registers (see Count path).
 
-The fast figure comes from the engine table of Line coalescer, Store
-engine. A far record at the cached tail takes 2 engine cycles, or 3 when
-it completes the line, and 1 more from the parked tail, so a line of two
-queues in turn takes 3 + 3 + 3 + 4 = 13 cycles. The reads of a completed
-line (the node, its two chained records and the record) delay the link
-writes of the decisions behind them. The coalescer unit testbench
-measures 3.36 cycles a record at the cached tail, 13.4 cycles a line
-against the 9 of the table, so the reader adds about 4.4 cycles a line.
-A line then takes about 17.4 cycles, 4.35 cycles or 14.5 output units a
-record, and the fast level charges e = 15 units (``FAST_RECORD_UNITS``)
-for each record in flight and each far record waiting.
+The fast figure was derived on the engine that decided a far record at
+the cached tail every two cycles. A far record there took 2 engine
+cycles, or 3 when it completed the line, and 1 more from the parked tail,
+so a line of two queues in turn took 3 + 3 + 3 + 4 = 13 cycles. The reads
+of a completed line (the node, its two chained records and the record)
+delayed the link writes of the decisions behind them. The coalescer unit
+testbench measured 3.36 cycles a record at the cached tail, 13.4 cycles a
+line against the 9 of the table, so the reader added about 4.4 cycles a
+line. A line then took about 17.4 cycles, 4.35 cycles or 14.5 output
+units a record, and the fast level charges e = 15 units
+(``FAST_RECORD_UNITS``) for each record in flight and each far record
+waiting. The engine now decides far records one a cycle at the cached
+tail (1.255 cycles a record in the unit testbench, 4.2 units) and at 2.99
+cycles a record with two queues in turn (10.0 units), so e is above the
+cost of both, and the grant rule rather than the engine now limits far
+records in order (see the table below).
 
 At this level the engine and the output work side by side. The engine
 hands each completed line to the output and goes on with the next record,
@@ -1109,10 +1115,10 @@ Credits granted at the fast level also stay with the ASIC when the far
 path goes quiet. In ``teardown_one_three_slot_line`` queue 40 fills 299
 far lines with one record each at the cached tail and then one far line
 with three records, and the ASIC holds 6 frame credits on the quiet link
-that follows, where the rule allows 2 (the drain check of the testbench
-accepts such credits only when the last grant was made at the fast
-level). At most one far node then holds three records, so at most one
-record of those frames can complete a far line alone.
+that follows, where the rule allows 2, so the drain check of the
+testbench fails (a listed miss). At most one far node then holds three
+records, so at most one record of those frames can complete a far line
+alone.
 
 The table gives the far cases on the design of df2c340 against that of
 b193746. The short cases come from ``make -C tb verilator``, and the
@@ -1160,8 +1166,14 @@ b193746 (``rate_far_in_order`` at af5d6fa).
      - 1,867.1 ns
      - 1,867.1 ns
 
-``rate_far_in_order`` is now limited by the store engine, whose 3.36
-cycles a record at the cached tail allow 22.3 M records/s. The far cases
+On that design ``rate_far_in_order`` was limited by the store engine,
+whose 3.36 cycles a record at the cached tail allowed 22.3 M records/s.
+With far records decided one a cycle at the cached tail as well (design
+of 0b57c8f), it reaches 30.37 M records/s (``make release``), and the
+short form 31.3 (``make -C tb ci``). The grant rule now holds it: at the
+fast level each grant still finds the output terms and up to two far
+records waiting, so five frames fit below 423 units where six are needed,
+and a figure of e derived on the present engine would allow more. The far cases
 that stay listed misses (``hole_behind_three_queues``,
 ``hole_behind_four_queues``, the far walks and ``far_three_after_*``)
 keep their figures, since their far work takes the slow path.
