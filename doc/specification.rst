@@ -1170,10 +1170,11 @@ On that design ``rate_far_in_order`` was limited by the store engine,
 whose 3.36 cycles a record at the cached tail allowed 22.3 M records/s.
 With far records decided one a cycle at the cached tail as well (design
 of 0b57c8f), it reaches 30.37 M records/s (``make release``), and the
-short form 31.3 (``make -C tb ci``). The grant rule now holds it: at the
-fast level each grant still finds the output terms and up to two far
-records waiting, so five frames fit below 423 units where six are needed,
-and a figure of e derived on the present engine would allow more. The far cases
+short form 31.3 (``make -C tb ci``). The grant rule now holds it. In the
+short form 384 of 410 grants are made at the fast level, with 18.4 units,
+4.6 held lines and 1.7 far records waiting on average, so at most five
+frames fit below 423 units where six are needed at the credit loop, and a
+figure of e derived on the present engine would allow more. The far cases
 that stay listed misses (``hole_behind_three_queues``,
 ``hole_behind_four_queues``, the far walks and ``far_three_after_*``)
 keep their figures, since their far work takes the slow path.
