@@ -2908,14 +2908,18 @@ they pass at present or not, and a failing case stays listed as a miss.
        one far node holds three records, the rule charges 15 units a
        record, with the engine and the output counted side by side and a
        reserve of 32 units (Specification, Far path charge). The
-       three-record hold keeps the slow level. ``rate_far_in_order`` runs
-       at 23.45 M records/s, limited by the engine's 3.36 cycles a record,
-       and the far cases keep their latencies. ``rate_far_beside_queue``
+       three-record hold keeps the slow level. ``rate_far_in_order`` ran
+       at 23.45 M records/s (df2c340), limited by the engine's 3.36 cycles
+       a record, and with the decisions of row 160 it runs at 30.37 M
+       records/s (0b57c8f, ``make release``), now limited by the charge,
+       whose 15 units were derived on the earlier engine. The far cases
+       keep their latencies. ``rate_far_beside_queue``
        keeps the slow level beside 17 far nodes of three records (row
        159). Credits granted at the fast level stay with the ASIC when the
        level turns slow, so a quiet link can then leave more than the
        Interface (Credits) allows there, as in
-       ``teardown_one_three_slot_line``. The receive link out of context
+       ``teardown_one_three_slot_line``, whose drain check fails (a listed
+       miss). The receive link out of context
        reaches 113.12 MHz on ``core_clk`` at seed 1 against 119.13 before.
      - Unit: ``tb_rx_credit`` fast-level cases and lagged traffic at both
        levels, with the planted faults ``fast_ignores_slow``,
