@@ -86,6 +86,9 @@ far lines in order of the coalescer unit testbench, in a copy of that
 testbench.
 Row 161 was found by deriving the far path charge again from the engine
 table of the cached tail and running the far cases on the result.
+Rows 162 to 164 were found by a review of the documents of rows 160
+and 161, which worked cases of far records through them and ran probe
+cases at the device pins.
 Each row gives the failing case, the fix
 now in the design or the reason for none, and the test or run that covers
 it.
@@ -2929,3 +2932,52 @@ they pass at present or not, and a failing case stays listed as a miss.
        ``drain_full_store``, ``store_full_in_order``,
        ``hole_behind_queue``, ``hole_behind_two_queues`` and the drain
        check of ``teardown_one_three_slot_line``.
+   * - 162
+     - Far nodes ahead of every advance keep lines waiting for refills
+       beyond the case of row 154
+     - Queue 6 holds slot 0 of lines 8 to 120 as far nodes, and lines 0 to
+       119 then complete in ring order four records a frame, so every
+       advance brings the next node into the window and sends a refill,
+       and the record that completes the next line waits for its WF. The
+       worst line leaves 2,550.1 ns after its record
+       (``far_nodes_ahead_of_advances``, 0b57c8f, ``make -C tb ci``).
+       The far path charge is off at most grants. A refill that overlaps
+       the advances of its queue passed the eight-node form of
+       ``coal_cex_deferral_full_back_to_back`` but left this case at
+       2,942.7 ns, so it is not part of this design.
+     - high
+     - None in this design. The refill walk and the reader of the store
+       engine run one after the other, and the lines need a refill walk
+       that runs beside the reads, or a charge for refills at the grant.
+     - Top level: ``far_nodes_ahead_of_advances`` and
+       ``coal_cex_deferral_full_back_to_back``, listed misses.
+   * - 163
+     - The fast level of the far path charge is priced on the engine
+       before row 160
+     - The 15 units a record of row 161 were derived from a decision every
+       two cycles and 4.4 reader cycles a line. With row 160 the engine
+       takes 1.255 cycles a record at the cached tail (4.2 units) and 2.99
+       with two queues in turn (10.0 units). In
+       ``rate_far_in_order_short`` 384 of 410 grants are made at the fast
+       level with about 18 units, 4.6 held lines and 1.7 far records
+       waiting, which leaves room for five frames, and the case runs at
+       31.3 M records/s (0b57c8f).
+     - high
+     - None in this design. A fast level derived on the present engine,
+       with the parked tail priced apart from the cached tail, must be
+       run against the far latency cases before it replaces 15 units.
+     - Top level: ``rate_far_in_order`` and its short form, listed
+       misses.
+   * - 164
+     - Credits granted at the fast level stay with the ASIC on a quiet
+       link
+     - In ``teardown_one_three_slot_line`` the ASIC holds 6 frame credits
+       5 us after the link goes quiet beside one far node of three
+       records, where the grant rule allows 2. A drain check that accepted
+       such credits after a fast-level grant would no longer fail on this
+       case.
+     - medium
+     - The Interface (Credits) states that such credits stay with the
+       ASIC. The drain check keeps the count that the grant rule allows,
+       and the case is a listed miss.
+     - Top level: the drain check of ``teardown_one_three_slot_line``.
