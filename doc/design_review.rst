@@ -2943,8 +2943,10 @@ they pass at present or not, and a failing case stays listed as a miss.
        (``far_nodes_ahead_of_advances``, 0b57c8f, ``make -C tb ci``).
        The far path charge is off at most grants. A refill that overlaps
        the advances of its queue passed the eight-node form of
-       ``coal_cex_deferral_full_back_to_back`` but left this case at
-       2,942.7 ns, so it is not part of this design.
+       ``coal_cex_deferral_full_back_to_back`` (705.0 ns) but left this
+       case at 2,942.7 ns, against 2,518.2 ns on the design of b193746,
+       in a copy of the design that is not part of this repository
+       (``make -C tb verilator``), so it was left out.
      - high
      - None in this design. The refill walk and the reader of the store
        engine run one after the other, and the lines need a refill walk
