@@ -334,3 +334,11 @@ floorplan-png SEED=1`` after ``make pnr SEED=1``.
        to 23.45 M records/s, no far case slower; a first form beside far
        nodes of three records failed ``drain_full_store`` and
        ``store_full_in_order``
+   * - ``release_289cc3a.rst``
+     - 289cc3a
+     - ``make release`` in a fresh clone, LFE5U-85F-8BG554 seeds 1 to 4
+     - not a release: every target meets or is listed but the drain check
+       of ``teardown_one_three_slot_line`` (6 frame credits on a quiet
+       link against 2, review row 164); seeds 1 to 3 meet every clock
+       (core_clk 75.52 to 77.98 MHz), seed 4 misses at 74.64, and
+       ``rate_far_in_order`` runs at 30.37 M records/s (8.19 at a6264a2)
