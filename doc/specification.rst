@@ -3244,8 +3244,8 @@ lower rows that lie beside bank 6. The rest of the logic has no region.
 
 .. figure:: spec/floorplan_s8.png
 
-   Placement of the committed seed 4 of grade 8 in the release run of
-   a6264a2 (``runs/release_a6264a2.rst``). Each tile
+   Placement of the committed seed 1 of grade 8 in the release run of
+   289cc3a (``runs/release_289cc3a.rst``). Each tile
    has the colour of the unit with the most cells in it, paler where the
    tile holds few cells. Logic regions are outlined in black and EBR
    regions in grey. Drawn by ``make floorplan-png`` from the cells table
@@ -3275,7 +3275,7 @@ minutes, so the credit logic still has no region.
      - EBR sites
      - Cells
    * - ``coalescer``
-     - X21 to X117, Y23 to Y93
+     - X21 to X117, Y21 to Y93
      - none
      - names ``core.*``
    * - ``store_ram``
@@ -3323,8 +3323,11 @@ walk (review row 126) then took the coalescer to 29,711 LUTs at 1805c7d,
 so the band ended at X115 and the transmit strip began at X116. The
 registered image flags of the output queue (866dadd) then took the
 coalescer to 30,429 LUTs in the band, 60.7% of it, so the band now ends at
-X117 and the transmit strip begins at X118. That band has 6,402 tiles or
-51,216 LUTs, and the transmit strip 385 tiles or 3,080 LUTs. The receive strip has 55 rows of 19 columns,
+X117 and the transmit strip begins at X118. That band had 6,402 tiles or
+51,216 LUTs. The far decisions of review row 160 and the fast level of
+the far path charge of row 161 then took the coalescer to 30,835 LUTs,
+60.2% of it, so the band now begins at Y21, one row above EBR row 22,
+and holds 6,499 tiles or 51,992 LUTs. The transmit strip 385 tiles or 3,080 LUTs. The receive strip has 55 rows of 19 columns,
 1,045 tiles or 8,360 LUTs. A region must not be filled above 60% of its
 LUTs or flip-flops by its own cells, and its EBRs must fit its EBR sites.
 Without regions, the box in which router2 could not resolve its last
@@ -3332,7 +3335,7 @@ overused wires (X51 to X80, Y44 to Y73) was placed at 64% of its LUTs and
 55% of its flip-flops (seed 1 at 5e8fe15), so the limit keeps the
 coalescer below the density that failed.
 
-.. list-table:: Fill of the regions at 89db594 (printed by ``make pnr``)
+.. list-table:: Fill of the regions at 289cc3a (printed by ``make pnr``)
    :header-rows: 1
 
    * - Region
@@ -3340,8 +3343,8 @@ coalescer below the density that failed.
      - Flip-flops
      - EBRs
    * - ``coalescer``
-     - 30,429 of 51,216 (59%)
-     - 19,161 of 51,216 (37%)
+     - 30,835 of 51,992 (59%)
+     - 19,369 of 51,992 (37%)
      - none
    * - ``store_ram``
      - none
@@ -3352,24 +3355,24 @@ coalescer below the density that failed.
      - none
      - 99 of 120
    * - ``rx_word``
-     - 4,257 of 8,360 (51%)
-     - 2,527 of 8,360 (30%)
+     - 4,258 of 8,360 (51%)
+     - 2,521 of 8,360 (30%)
      - none
    * - ``tx_word``
-     - 795 of 3,080 (26%)
-     - 160 of 3,080 (5%)
+     - 770 of 3,080 (25%)
+     - 140 of 3,080 (5%)
      - none
    * - ``outer_ram``
      - none
      - none
      - 60 of 70
 
-Note that the coalescer is 300 LUTs below its limit of 30,729 at
-89db594, and that the LUT count that lands in the band has moved by
+Note that the coalescer is 360 LUTs below its limit of 31,195 at
+289cc3a, and that the LUT count that lands in the band has moved by
 several hundred LUTs with changes of a few dozen (review row 114), so a
 change of the coalescer must be checked against the band before it is
 merged. The store engine's RAMs fill 17 of the 18 sites at the left end
-of the coalescer rows. The transmit strip, at 26% of its LUTs, is where
+of the coalescer rows. The transmit strip, at 25% of its LUTs, is where
 the band can widen again.
 
 The band must reach across the die because the coalescer needs 112 EBRs
