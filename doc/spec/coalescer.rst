@@ -2147,9 +2147,16 @@ synthesized with and without them.
      - 73.84 MHz
      - 73.41 MHz
      - not run
-   * - the same with far records decided one a cycle at the cached tail
-       (154bcd6)
+     - not run
+   * - the design of 866dadd with far records decided one a cycle at the
+       cached tail (154bcd6)
      - 70.63 MHz
+     - not run
+     - not run
+     - not run
+   * - both of these with the fast level of the far path charge (0b57c8f,
+       ``make release`` at 289cc3a)
+     - 75.91 MHz
      - not run
      - not run
      - not run
@@ -2286,6 +2293,17 @@ reader registers through the take with a fast decision into the enable of
 the staging register (10.86 ns). At 154bcd6 that take is made from
 registers alone. Neither the engine alone at 154bcd6 nor other seeds of
 the unit were run.
+
+The design of 0b57c8f joins both changes with the fast level of the far
+path charge. On seed 1 (``make release`` at 289cc3a) the unit reaches
+75.91 MHz, on a path from the write pointer of the deferral buffer
+through its LUT RAM into the table of open refills (13.18 ns, 11.16 ns of
+it routing, spread over the unit), which none of the three changes
+touches. The store engine alone reaches 102.93 MHz. Synthesis gives
+23,165 LUT4, 19,379 flip-flops and 117 EBR. The unit stays below the
+94.73, 90.67 and 89.26 MHz of the design of 3af1598 and the aim of 100
+MHz, and the full device meets ``core_clk`` on seeds 1 to 3 at 77.98,
+77.22 and 75.52 MHz.
 
 With the RAM address taken from the issue choice, the slowest path at both
 grades ran from the stage valid bits and the space checks through the
@@ -2693,8 +2711,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``tb/unit/core/run.sh`` runs three self-checking testbenches built with
-Verilator and then forty-eight copies of the RTL with a fault planted in
-Verilator and then forty-nine copies of the RTL with a fault planted in
+Verilator and then fifty-one copies of the RTL with a fault planted in
 each, ``JOBS`` at a time. Set ``BUILD`` to
 place its output elsewhere than ``build/core/unit``.
 
@@ -2968,13 +2985,8 @@ place its output elsewhere than ``build/core/unit``.
        claimed-tag and newest-slot registers without the write of the
        cycles since their read (``no_claim_tag_bypass``,
        ``no_claim_tag_early_bypass``, ``no_newest_slot_bypass``)
-     - 46 of 47 caught in the full run of ffb9c89, where
-       ``claim_tag_every_place`` could not be planted because its line had
-       moved; run alone on its new line it is caught by the time-out.
-       ``skip_without_advance`` is not caught
-       (``image_flag_without_fill``) and the tag RAM of claimed lines
-       written by every place (``claim_tag_every_place``)
-     - 48 of 49 caught (7f9ccab); ``skip_without_advance`` is not caught
+     - 50 of 51 caught in the fresh-clone ``make ci`` at abfe60b (the
+       design of 0b57c8f); ``skip_without_advance`` is not caught
        and is listed in ``tb/unit/core/plant_misses.txt``, which
        ``tb/unit/core/run.sh`` reads so that only an unlisted miss fails
 
