@@ -64,7 +64,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | full-size place and route on LFE5U-85F-8BG554 with the floorplan regions of `flow/floorplan.py` and router2 with timing-driven rip-up, committed seed 4 (`SEED=` for another, `SPEED=7` for grade 7, `HEATMAP=1` for congestion maps) |
+| `make pnr` | full-size place and route on LFE5U-85F-8BG554 with the floorplan regions of `flow/floorplan.py` and router2 with timing-driven rip-up, committed seed 1 (`SEED=` for another, `SPEED=7` for grade 7, `HEATMAP=1` for congestion maps) |
 | `make pnr-seeds` | the committed seed and three others, all reported |
 | `make bit` | ecppack of the routed design |
 | `make ooc` | out-of-context timing of the coalescer, store engine, scheduler, interrupt unit, control block, both links and the CPU |
@@ -80,66 +80,67 @@ goes to `build/`.
 
 ## Status
 
-Release 1.3 is commit a6264a2, at grade 8. Its design is that of release
-1.2 (ce53f54) with one mend (review row 157). A record that fills the
-last empty slot of the open line while the line's gather is out claims
-the line and its output place, which the gather's GM then fills, the
-advance also passes leaving lines, and an item of a waiting place's own
-queue passes the place with the written index of the place's
-reservation. The output queue keeps the image flags of its head and of
-the waiting place in registers, and the coalescer band of the floorplan
-reaches X117. Every figure below comes from the release run of `make
-release` in a fresh clone of a6264a2 (`runs/release_a6264a2.rst`),
-unless it names another commit. The short cases are not a stage of the
-release, and their figures come from `make -C tb` in the fresh-clone
-`make ci` below. The release also adds seven testbench cases of
-far-record traffic (five short, two full-length), all listed misses.
-Commits after a6264a2 change documents, run records, the listed misses
-and the coalescer unit testbench's list of planted faults that it does
-not catch (`tb/unit/core/plant_misses.txt`), and no design, LPF or
-floorplan.
+The design of main is that of 0b57c8f, and it is not a release: its
+`make release` run in a fresh clone of 289cc3a (same design, committed
+seed 1; `runs/release_289cc3a.rst`) meets or lists every target but one.
+In `teardown_one_three_slot_line` the ASIC holds 6 frame credits on the
+quiet link where the grant rule allows 2, because credits granted at the
+fast level of the far path charge stay with it (review row 164), and the
+release counts a case as a listed miss only while its first failure is a
+figure bound. Release 1.3 (a6264a2) stays the last release (see Release
+1.3 below).
+
+The design adds three changes to release 1.3. The store engine decides
+far records one a cycle at its cached tail and reads the records of a
+completed far line from entries kept beside the tail, so far records in
+order take 1.255 core cycles a record in the coalescer unit testbench
+against 3.355 (review row 160). The far path charge has a fast level of
+15 units a record while the engine's far work is only decisions at its
+cached and parked tails (review row 161). The output queue reads its RAMs
+of claimed-line tags and newest items a cycle ahead into registers. The
+coalescer band of the floorplan now begins at Y21, and the committed
+placer seed is 1. Every figure below comes from that release run unless
+it names another commit. The short cases are not a stage of the release,
+and their figures come from `make -C tb ci` at 0b57c8f and the fresh-clone
+`make ci` at abfe60b, whose design is that of 0b57c8f. A refill that
+overlaps the advances of its queue was built and left out (review row
+162).
 
 ### Met
 
 - Full-device place and route at grade 8 (`make pnr-seeds`, router2 with
   timing-driven rip-up, the four seeds side by side): the committed seed
-  4 and seeds 2 and 3 meet every clock, hold too, with `core_clk` at
-  75.27, 75.87 and 75.45 MHz against 75. Seed 1 misses `core_clk` at
-  74.96 MHz and meets every other clock (Known issues). On the four seeds
-  `rx_clk` reaches 128.93 to 145.41 MHz against 125, `tx_clk` 153.42 to
-  200.20 against 125, `ctrl_clk` 70.42 to 72.68 and `hb_stat_clk` 155.67
-  to 177.15 against 50, with no hold violation. Every routed clock
-  crossing of the four seeds matches its row of the Specification's
-  crossing table and meets that row's own bound (least margin 0.74 ns),
+  1 and seeds 2 and 3 meet every clock, hold too, with `core_clk` at
+  77.98, 77.22 and 75.52 MHz against 75. Seed 4 misses `core_clk` at
+  74.64 MHz and meets every other clock (Known issues). On seeds 1 to 3
+  `rx_clk` reaches 146.37 to 151.72 MHz against 125, `tx_clk` 174.37 to
+  195.66 against 125, `ctrl_clk` 73.84 to 79.69 and `hb_stat_clk` 166.22
+  to 177.68 against 50, with no hold violation on any seed. Every routed
+  clock crossing of the four seeds matches its row of the Specification's
+  crossing table and meets that row's own bound (least margin 0.96 ns),
   and the I/O check passes the routed pads, edge clocks and banks against
-  the LPF and the budgets of the Specification on every seed, with every
-  DDR register that carries data on the ECLKSYNCB of its own divider.
-  `make bit` packs seed 4 into 1,487,589 bytes.
+  the LPF and the budgets of the Specification on every seed. `make bit`
+  packs seed 1 into 1,498,037 bytes.
 - Full-length runs (`make -C tb full`): `rate_one_queue` 51.84,
   `rate_last_late` 51.22, `rate_reversed` 51.30,
   `rate_last_late_two_queues` 51.28, `rate_two_queues_alternate` 51.20,
-  `rate_reversed_three` 51.28 (48.14 on the design of ce53f54) and
-  `rate_four_queues_alternate` 51.48 (49.98) M records/s against 50,
-  `latency_worst` 1,867.1 ns against 2 us, `random_seed_1` and
-  `random_seed_2` (1 ms of mixed traffic each) within 2 us at 1,649.8 and
-  1,732.2 ns, recovery after an ASIC reset with the firmware in the loop
-  77.43 us against 1 ms, 512 queues timing out at once under traffic,
-  each flushed within its bound, and `teardown_stored_lines_at_rate`.
-  Random seeds 3 and 4, the far-record rates and the spread and teardown
-  rate runs miss (Known issues).
-- Short cases of the mends (`make -C tb` in the fresh-clone `make ci`
-  below): `rate_reversed_three_short` 52.69 and
-  `rate_four_queues_alternate_short` 52.80 M records/s against 51.6
-  (41.33 and 51.22 on the design of ce53f54), `leaving_line_index_order`
-  (1,326.8 ns), `carried_line_order` (1,301.0 ns) and
-  `store_out_own_queue` (1,909.8 ns). The cases of the mends of release
-  1.2 pass: `drain_full_store` (1,613.8 ns, 1,890.2 at ce53f54 and
-  11,493.4 at 3af1598), `far_record_ahead` (989.3 ns), `far_walk_refill`
-  (1,474.8 ns), `random_short_seed_5` (1,472.2 ns),
-  `random_replay_timer_seed_2` (1,476.1 ns), and the drain check of
-  `coal_cex_inorder_takes_entry`, which fails on the design of 3af1598
-  with 6 frame credits held on a quiet link against 1.
-- Line coverage of the short cases: 95.5% of 5,547 RTL lines against 90%
+  `rate_reversed_three` 51.28 and `rate_four_queues_alternate` 51.48 M
+  records/s against 50, `latency_worst` 1,867.1 ns against 2 us,
+  `random_seed_1` and `random_seed_2` (1 ms of mixed traffic each) within
+  2 us at 1,641.7 and 1,869.3 ns, recovery after an ASIC reset with the
+  firmware in the loop 77.43 us against 1 ms, 512 queues timing out at
+  once under traffic, each flushed within its bound, and
+  `teardown_stored_lines_at_rate`. Random seeds 3 and 4, the far-record
+  rates and the spread and teardown rate runs miss (Known issues).
+- Far records: `rate_far_in_order` runs at 30.37 M records/s (8.19 at
+  a6264a2) and its short form at 31.3 (8.2), still below 50 (Known
+  issues). `hole_behind_queue` leaves its worst line at 997.1 ns (1,677.2
+  at b193746) and `hole_behind_two_queues` at 1,609.1 ns (1,749.1), and
+  `coal_cex_deferral_full_back_to_back` at 2,109.1 ns (2,149.1), still a
+  listed miss (`make -C tb ci` at 0b57c8f). `drain_full_store`
+  (1,613.8 ns), `store_full_in_order` (1,330.5 ns), `far_record_ahead`,
+  `far_walk_refill` and the cases of the mends of release 1.3 pass.
+- Line coverage of the short cases: 95.6% of 5,672 RTL lines against 90%
   (`make -C tb coverage`).
 - Netlist smoke test: the block RAM model check, `register_reset_values`
   and `one_queue_in_order` pass on the synthesized netlist with the
@@ -148,32 +149,34 @@ floorplan.
   unknown value on any control output after reset.
 - Both Murphi models pass (`make model`): the coalescer model in five
   scenarios (10,993,944, 6,140,911, 5,617,923, 8,305,172 and 274,335
-  states in 106, 58, 42, 84 and 3 s) and the link model (2,603,996 states
-  in 84 s). The coalescer model describes the advance and the carried
-  record of release 1.2, not the claim and the advance over leaving lines
-  of row 157 (Known issues).
+  states in 117, 60, 57, 121 and 3 s) and the link model (2,603,996
+  states in 109 s). The coalescer model describes the advance and the
+  carried record of release 1.2, not the claim and the advance over
+  leaving lines of row 157 (Known issues), and it was not changed for
+  rows 160 and 161.
 - Out of context at grade 8 (`make ooc`, aimed a third above each clock):
-  store engine 113.02 MHz, write scheduler 147.36, interrupt unit 161.89,
-  control CPU 94.80 on `ctrl_clk`, control block 107.50 on `core_clk`
-  and 142.01 on `ctrl_clk`, transmit link 140.11 on `core_clk` and 208.81
-  on its edge clock, receive link 119.13 on `core_clk`. The coalescer
-  (84.39 MHz against 100) and the receive link's `rx_clk` (157.18 MHz
-  against 167) miss their aims (Known issues).
+  store engine 102.93 MHz (113.02 at a6264a2), write scheduler 147.36,
+  interrupt unit 161.89, control CPU 94.80 on `ctrl_clk`, control block
+  107.50 on `core_clk` and 142.01 on `ctrl_clk`, transmit link 140.11 on
+  `core_clk` and 208.81 on its edge clock, receive link 113.12 on
+  `core_clk`. The coalescer (75.91 MHz against 100) and the receive
+  link's `rx_clk` (157.63 MHz against 167) miss their aims (Known
+  issues).
 - The register flush of one queue (`Q_CONTROL[9]`) is built and tested
   (`flush_open_line`, `timeout_meets_flush` and the flushes of the random
   traffic), and the device closes at grade 8 with it.
 - Pin plan: 61 of 61 ports placed with their I/O standards, no violation
   of the check against the Trellis database (`make pins`).
-- `make ci` in a fresh clone with an empty HOME at 18912e8 (the design
-  of a6264a2): all 11 stages passed in 26 minutes 15 seconds, above the
-  aim of about 20 minutes, with the unit suites as the last lane. The
-  top-level testbench passes 113 of its 124 checks, and the 11 failures
-  are listed misses whose first failure is a figure bound (Known
-  issues). `make mutants` catches all 10 planted faults of
-  `tests/mutants.tsv`, and the unit testbenches catch their own planted
-  faults (45 in the coalescer and store engine, with
-  `skip_without_advance` not caught and listed, 18 in the receive link
-  and 25 in the transmit link and scheduler).
+- `make ci` in a fresh clone with an empty HOME at abfe60b (the design of
+  0b57c8f): all 11 stages passed in 46 minutes 46 seconds while the
+  release run shared the machine, far above the aim of about 20 minutes
+  (26 minutes 15 seconds alone at 18912e8). The top-level testbench
+  passes 113 of its 125 checks, and the 12 failures are listed misses
+  whose first failure is a figure bound (Known issues). `make mutants`
+  catches all 10 planted faults of `tests/mutants.tsv`, and the unit
+  testbenches catch their own planted faults (50 in the coalescer and
+  store engine, with `skip_without_advance` not caught and listed, 22 in
+  the receive link and 25 in the transmit link and scheduler).
 
 ### Known issues
 
@@ -184,20 +187,21 @@ miss only while its first failure is a figure bound.
 
 | Issue | Best figure | Cause, and what was tried |
 |---|---|---|
-| Line latency with far lists (review rows 121 and 154) | `coal_cex_deferral_full_back_to_back` 2,149.1 ns, random seeds 3 and 4 2,190.5 and 2,223.6 ns against 2 us (2,198.5 and 2,632.9 on the design of ce53f54) | in `coal_cex_deferral_full_back_to_back` the records of lines 8 to 15 wait as one-record far nodes, so each advance onto lines 1 to 8 still waits for a refill; the lines over 2 us of random seeds 3 and 4 were not traced. The refill rule of row 154 passes `far_record_ahead`, `far_walk_refill`, `random_short_seed_5`, `random_replay_timer_seed_2`, `drain_full_store` and random seeds 1 and 2 |
-| Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,023.3 ns, `far_three_after_traffic` 3,586.2 ns and `far_three_two_queues` 3,895.6 ns against 2 us (4,863.3, 4,074.3 and 4,147.6 on the design of ce53f54) | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill of about 40 core cycles, with the records of the next lines deferred meanwhile. On copies of the design (probe cases of the same pattern), keeping the charge while any far node holds three records passed both forms at 1,824.2 and 1,838.4 ns but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s, and keeping it only while more than 4 such nodes exist kept that rate but left 4 far nodes behind 7 three-slot window lines at 2,186.0 ns, as before. A refill that brings in several far lines at once is the mend that remains |
-| Far records below 50 M records/s (review row 159) | `rate_far_in_order` 8.19 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 8.2 and 10.03 against 51.6 | while the far path is busy the grant rule charges 176 units a frame and 44 for each undecided far record, which leaves one frame out; in the second case each far record of the other queue restarts 255 cycles of far path work and its far nodes of three records hold the charge for 8 frames more. With the charge taken out of a copy of the design the in-order pattern reached only 21.9 M records/s, since the store engine takes 9 cycles for a far line at the cached tail. The rate needs a far path of at most 1.47 cycles a record with a bounded worst case, which the list walks of rows 137 and 138 do not give |
+| Line latency with far lists (review rows 121, 154 and 162) | `far_nodes_ahead_of_advances` 2,550.1 ns, `coal_cex_deferral_full_back_to_back` 2,109.1 ns, random seeds 3 and 4 2,155.5 and 2,218.8 ns against 2 us | while far nodes lie just beyond the window, each advance sends a refill and the record that completes the next line waits for its WF; the store engine runs the refill walk and the reader one after the other. A refill that overlaps the advances of its queue (a trial not in this design) passed `coal_cex_deferral_full_back_to_back` at 705.0 ns but left `far_nodes_ahead_of_advances` at 2,942.7 ns against 2,518.2 before it, and added 674 LUT4, so it was left out. The lines over 2 us of random seeds 3 and 4 were not traced |
+| Far lines of three records completed at once (review row 158) | `far_three_after_quiet` 4,031.3 ns, `far_three_after_traffic` 3,578.2 ns and `far_three_two_queues` 3,895.6 ns against 2 us (0b57c8f, `make -C tb ci`) | 8 frames without far path work end the far path charge, so the ASIC collects 6 frame credits on a quiet link, or holds 5 or 6 out on a busy one, and its next 24 records complete 25 lines whose advances each wait for a refill. With the refills overlapping the advances (the trial of row 162) the cases took 3,474.2 to 3,879.3 ns, because the store engine needs about 260 cycles for those lines with its refill walk and its reader one after the other. Keeping the charge while any far node holds three records passed both forms on a copy of the design but dropped a queue in ring order beside one such node from 51.43 to 8.67 M records/s. The lines need a refill walk that runs beside the reads, or a charge that bounds such lines at the grant without that loss |
+| Far records below 50 M records/s (review rows 159, 161 and 163) | `rate_far_in_order` 30.37 and `rate_far_beside_queue` 10.05 M records/s against 50; short forms 31.3 and 10.01 against 51.6 (8.19 and 10.05 at a6264a2) | the engine now takes 1.255 cycles a far record in order at the cached tail, and the fast level of the charge, 15 units a record derived on the engine before, holds the first case at five frames; a level derived on the present engine was not built. In the second case the far nodes of three records of the other queue keep the slow level of 44 units a record, and a fast level beside any number of them let `drain_full_store` reach 3,631.4 ns and `store_full_in_order` 2,121.5 ns (df2c340 trial). The list walks of rows 137 and 138 still have no bound |
 | First far lines of three and four queues in turn (review row 87) | `hole_behind_three_queues` 3,509.1 ns, `hole_behind_four_queues` 2,509.4 ns | the records of the first far line of each queue are granted before the far path is seen busy, so the far path charge never covers them, and with three or more queues in turn every such record misses the cached tails and takes the slow path. These lines were not timed before the checker timed lines after the first bring-up of the transmit link (ab160da) |
 | Records rejected as stale while the open line waits (review row 141) | no case of this release shows it | with less charged by the grant rule (the trial of row 119, 157ed6f) `random_short_seed_5` lost 15 of 84 full lines: records more than a ring ahead of an open line that waited for gathers and store-outs were rejected, though the lines before them were complete. The grant rule of this release keeps the ASIC behind in every run, but no bound shows that it must |
-| Far walks (review rows 137 and 138) | `far_walk_own_line` 111,672.4 ns, `far_walk_two_queues` 27,844.0 ns | a far insert that walks its list gives way to the commands of other queues (`far_insert_before_tail` passes), and since row 154 a refill of the walking queue no longer holds the records of other queues (`far_walk_refill` passes at 1,690.8 ns), but the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
-| `store_out_two_places` misses 2 us (review row 116) | 2,118.0 ns | the place of one queue waits beside the output queue for its store-out, the place of a second then stands at the head without its image, and the lines behind it wait, since only one place waits beside the queue; `store_out_order` and `gather_behind_eight` pass since the output order by age |
+| Far walks (review rows 137 and 138) | `far_walk_own_line` 111,176.3 ns, `far_walk_two_queues` 26,388.0 ns (0b57c8f, `make -C tb ci`) | a far insert that walks its list gives way to the commands of other queues (`far_insert_before_tail` passes), and since row 154 a refill of the walking queue no longer holds the records of other queues (`far_walk_refill` passes), but the walking queue's own later commands and a second walking queue have no bound; a far line found by a hash or index would bound them |
+| `store_out_two_places` misses 2 us (review row 116) | 2,118.3 ns | the place of one queue waits beside the output queue for its store-out, the place of a second then stands at the head without its image, and the lines behind it wait, since only one place waits beside the queue; `store_out_order` and `gather_behind_eight` pass since the output order by age |
 | Spread traffic below 50 M records/s | `rate_spread` 32.99 and `rate_spread_16` 49.3 M records/s | no design exceeds 39.8 M records/s on a round robin over 128 queues under the 2 us limit; the writeback share lowers that to 36.9, the fixed delays of this design to 35.4 and the training bursts to 34.3, and the grant rule's charge takes the rest (Specification, Rate on spread traffic; review rows 46 and 108). The miss is not particular to 128 queues. A round robin over 16 queues in ring order (`rate_spread_16`), and one over 32 at 45.15 M records/s (068b513, a case not committed), also stay below 50. The 2 us bound alone allows the rate there, but the grant rule charges the lines that the records in flight can complete on top of an output that lines and writebacks keep nearly full (98% busy over 16 queues) |
 | `rate_spread_random` below 50 M records/s | 43.94 M records/s | the grant rule must charge every record in flight a line; a queueing model of the output estimates about 47.5 for any grant rule with this credit loop (Specification, Rate on random spread; review rows 56 and 108) |
-| Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.39 and `teardown_one_three_slot_line` 8.67 M records/s of another queue during the teardown (45.52 and 34.36 over the run) | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
-| Coalescer out of context below its 100 MHz aim | 84.39, 77.42 and 79.22 MHz on seeds 1 to 3 at 866dadd (86.20, 90.24 and 83.87 on the design of ce53f54, 94.73 at 3af1598, 103.35 at e005730) | the slowest path of seed 1 runs from the registered window moves of S5 into the three-slot line count of the contexts, 8.93 of its 11.85 ns in routing, and those of seeds 2 and 3 from the same-queue flag of the older operation into the skip registers of the operation behind. The worst path moves between the store engine, the output queue (its RAMs of newest items and of claimed-line tags have no output register) and the pipeline from seed to seed. A trial built on af5d6fa that is not part of this repository, with the store engine's description and teardown queues written in every cycle and the late written index of the output queue as the last select, gave 90.42, 87.21 and 85.40 MHz on seeds 1 to 3 against 86.20, 90.24 and 83.87 for ce53f54, within the spread of the seeds, and the far gap of row 154 in an EBR of its own gave 76.36 on seed 1. The coalescer region holds 30,429 LUTs against its limit of 30,729 (60% of the band to X117) |
-| Receive link out of context below its `rx_clk` aim | 157.18 MHz against 167 (165.40 on the design of ce53f54, 170.15 at 3af1598) | the receive link RTL is unchanged, but `flow/ooc.sh` reads every RTL file, and with the changed coalescer files synthesis gives the unit another netlist, whose placement on seed 1 misses the aim on the frame CRC path; the full device meets `rx_clk` at 128.93 MHz or more |
-| Resources over the estimate | 50,124 LUT sites and 177 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take 32,883 LUT sites against 19,500 and 117 EBR against 92, and the queue configuration RAM (18 EBR) was not in the estimate |
-| Seed 1 of grade 8 below 75 MHz | `core_clk` 74.96 MHz on seed 1, while the committed seed 4 and seeds 2 and 3 meet at 75.27, 75.87 and 75.45 | the path runs from the output queue's RAM of claimed-line tags, read without an output register (4.26 ns from the clock), through the fill tag select into the move decision of the output queue, 7.46 of its 13.34 ns in routing. The margins of the meeting seeds are 0.05 to 0.15 ns. A floorplan region for the credit unit (X80 to X110, Y2 to Y21) kept the static placer legalising for over 40 minutes on every seed and was stopped |
+| Teardown rates (review rows 54 and 119) | `teardown_three_slot_lines` 45.39 and `teardown_one_three_slot_line` 8.65 M records/s of another queue during the teardown (45.52 and 34.3 over the run) | three-slot lines of a queue in teardown stay counted until the teardown job reaches them at one per 2 us, and one far node of three records keeps the far path busy while other queues send gathers; the charge ends as the job reaches each line (Specification, Three-slot lines in teardown). A rule that counted the far path busy only while a refill is outstanding kept 47.44 M records/s but let records run ahead into row 141 and was taken out |
+| Frame credits left on a quiet link after fast-level grants (review row 164), the one target that `make release` does not accept | `teardown_one_three_slot_line` holds 6 frame credits 5 us after the link goes quiet, where the grant rule allows 2 | credits granted at the fast level of the far path charge stay with the ASIC when the link goes quiet beside one far node of three records; the Interface (Credits) says so, and the drain check of the testbench keeps the count of the grant rule, so the case fails a check before its figures and the release run fails on it |
+| Coalescer out of context below its 100 MHz aim | 75.91 MHz on seed 1 at 0b57c8f; 84.45, 85.08 and 82.25 MHz on seeds 1 to 3 at 3224267 (94.73, 90.67 and 89.26 at 3af1598) | on seed 1 the path runs from the write pointer of the deferral buffer through its LUT RAM into the table of open refills, 11.16 of 13.18 ns in routing, in logic that the changes since a6264a2 do not touch; the worst path moves across the unit from seed to seed and is mostly routing. Reading the output queue's RAMs a cycle ahead (3224267) took the path of its claimed-line tags off every seed, and a trial that wrote the store engine's description and teardown queues in every cycle lost 11 MHz on seeds 1 and 2 and was reverted. The coalescer region holds 30,835 LUTs against its limit of 31,195 (60% of the band from Y21) |
+| Receive link out of context below its `rx_clk` aim | 157.63 MHz against 167 (165.40 on the design of ce53f54, 170.15 at 3af1598) | the receive link now holds the room tables of the fast charge level; its frame CRC path on seed 1 misses the aim, and the full device meets `rx_clk` at 143.70 MHz or more |
+| Resources over the estimate | 50,747 LUT sites and 177 EBR against 42,000 and 147 | the record check, queue contexts and line coalescer take more than the estimate (store engine 10,730 LUT sites, pipeline 15,253), and the queue configuration RAM (18 EBR) was not in the estimate |
+| Seed 4 of grade 8 below 75 MHz | `core_clk` 74.64 MHz on seed 4, while the committed seed 1 and seeds 2 and 3 meet at 77.98, 77.22 and 75.52 | the path runs in the store engine from the record fields of a far decision into the enable of the cached tail row, 11.02 of its 13.40 ns in routing. Seed 4 was the committed seed of release 1.3, where seed 1 missed at 74.96 MHz |
 | Grade 7 not closed | not run on this design; at 3018b7f seed 2 met every clock (`core_clk` 75.67 MHz), seeds 1, 3 and 4 missed at 73.81, 73.80 and 74.72 (`runs/pnr_s7_3018b7f.rst`); on the design of release 1.0, `make pnr-seeds SPEED=7` was stopped after 30 minutes with all four seeds routed but still in timing-driven rip-up | the coalescer pipeline (S5 forwarding), the store engine and the credit unit's room look-up |
 | Writeback bound | 870 us with interrupts and 410 us without (39ef59f) | the quiet wait of review row 106 lets a writeback follow a single line only after 12 cycles; 661 and 311 us before |
 | Flush check weaker while records arrive (review row 146) | 4 of 23 flushes of random seed 3 | the testbench cannot tell when the device takes the `Q_CONTROL` write, so a flush may pass on an empty open line of some moment between the request and the poll |
@@ -238,14 +242,19 @@ shows:
   Specification (Far path charge).
 - Only far nodes of three records keep the far path charge on, not
   three-slot window lines ahead of far nodes with fewer records.
-- Frame credits granted while the far path charge is off stay with the
-  ASIC when a far record turns the charge on again, so the ASIC can hold
-  more than the two frame credits that the Interface (Credits) states
-  while far lines hold three records. The first version of
-  `rate_far_beside_queue_short` showed 5 credits held 5 us after the link
-  went quiet. Both forms of that case now complete the far lines at their
-  end, so that their first failure is the rate, and the drain check of
-  the testbench does not model the end of the charge after 8 frames.
+- Frame credits granted while the far path charge is off, or at its fast
+  level, stay with the ASIC when a far record turns the slow level on, so
+  the ASIC can hold more than the two frame credits that the Interface
+  (Credits) gives while the store works away from its cached tails. Far
+  nodes of one or two records are not counted by the fast level, so the
+  records of such credits can complete several of them away from the
+  tail at once, each with a walk.
+- No unit testbench checks the coalescer's timing of `far_slow` (its 255
+  cycles, the three-record hold and the count of three-record nodes),
+  only the credit unit's use of it (`tb_rx_credit`) and the top-level
+  cases. The planted fault `forward_stale_line` of the fast decision is
+  caught only by the rate limit of the coalescer unit testbench, since
+  the slow path still decides those records correctly.
 - No unit testbench checks the new `far_busy` term or the deferral
   buffer's wait for the refills open at a deferral. Only the top-level
   cases check them (`drain_full_store`, which takes 2,451.2 ns without the
@@ -258,7 +267,8 @@ shows:
 - The coalescer model (`make model`) still describes an advance that
   stops at leaving lines and a last record carried behind its gather. It
   passes, but it was not brought to the claim and the advance over
-  leaving lines of review row 157, so it checks neither.
+  leaving lines of review row 157, nor to the decisions one a cycle and
+  the fast charge level of rows 160 and 161, so it checks none of them.
 - The store engine's store-out job without reads is never sent since row
   157, and an advance right behind an advance of its queue can happen
   only in a teardown, so the skip count worked out after the advance
@@ -290,7 +300,9 @@ the lists are those after a6264a2. Release 1.2 (ce53f54,
 `runs/release_ce53f54.rst`) is the design before the mend of review row
 157, release 1.1 (3af1598, `runs/release_3af1598.rst`) the design before
 the three mends of rows 154 to 156, and release 1.0 (d904978) the design
-before the six of release 1.1.
+before the six of release 1.1. The design of main after a6264a2 (see
+Status) is not a release, so the figures of a6264a2 are in
+`runs/release_a6264a2.rst`.
 
 ### Rebuilding the bitstream and firmware
 
