@@ -65,8 +65,11 @@ records/s, ``latency_worst`` 1,867.1 ns, random seeds 1 to 4 at 1,693.4,
 ``teardown_one_three_slot_line`` 34.31 M records/s over the run. In that
 last case the drain check first failed, with 6 frame credits held on the
 quiet link against the 2 that the rule allows there, all granted at the
-fast level. The check now accepts credits left by a grant at the fast
-level, and the case fails first on its rate, as listed.
+fast level. The check on that branch was then changed to accept credits
+left by a grant at the fast level, so that the case failed first on its
+rate. That change was not kept: the design of 0b57c8f keeps the count of
+the grant rule in the drain check, and the case fails it (review row
+164, ``runs/release_289cc3a.rst``).
 
 The receive link out of context (``THREADS=1 SPEED=8 SEED=1 sh
 flow/ooc.sh rx_link``) was run before and after:
