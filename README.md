@@ -167,10 +167,10 @@ overlaps the advances of its queue was built and left out (review row
   traffic), and the device closes at grade 8 with it.
 - Pin plan: 61 of 61 ports placed with their I/O standards, no violation
   of the check against the Trellis database (`make pins`).
-- `make ci` in a fresh clone with an empty HOME at abfe60b (the design of
-  0b57c8f): all 11 stages passed in 46 minutes 46 seconds while the
-  release run shared the machine, far above the aim of about 20 minutes
-  (26 minutes 15 seconds alone at 18912e8). The top-level testbench
+- `make ci` in a fresh clone with an empty HOME at c02a38c (the design of
+  0b57c8f): all 11 stages passed in 32 minutes 12 seconds, above the aim
+  of about 20 minutes (26 minutes 15 seconds at 18912e8), with the unit
+  suites and their planted faults as the last lane. The top-level testbench
   passes 113 of its 125 checks, and the 12 failures are listed misses
   whose first failure is a figure bound (Known issues). `make mutants`
   catches all 10 planted faults of `tests/mutants.tsv`, and the unit
